@@ -1,0 +1,328 @@
+Interface of xgtc_rx
+====================
+
+The block receives the upstream word stream of 16 XGS-PON ports after FEC correction and descrambling. It checks each XGTC burst against the bandwidth map, captures PLOAMu messages and DBRu reports, finds the XGEM frames and reassembles their payload per XGEM Port-ID into 256-bit words for the packet buffer manager. This note gives everything that can be seen at the ports and registers. The pipeline, sizes and floorplan are in the plan.
+
+All multi-byte fields are sent most significant byte first. Byte 0 of a 256-bit word is the first byte on the line and sits in bits [255:248]. A lane is a 4-byte unit of a word, so lane k holds bytes 4k to 4k+3 in bits [255-32k -: 32].
+
+Ports
+-----
+
+========================= ===== ======= ========== ====================================================
+Port                      Dir   Width   Clock      Meaning
+========================= ===== ======= ========== ====================================================
+``core_clk``              in    1                  1.0 GHz
+``ring_clk``              in    1                  100 MHz, asynchronous to ``core_clk``
+``core_rst_n``            in    1       async      core reset, active low
+``ring_rst_n``            in    1       async      ring reset, active low
+``in_valid``              in    1       core_clk   a word is presented
+``in_data``               in    256     core_clk   the word
+``in_port``               in    4       core_clk   PON port of the word
+``in_sob``                in    1       core_clk   first word of a burst
+``in_eob``                in    1       core_clk   last word of a burst
+``bwm_valid``             in    1       core_clk   a descriptor is presented
+``bwm_data``              in    64      core_clk   descriptor
+``bwm_ready``             out   1       core_clk   the descriptor is taken at this edge
+``dbru_valid``            out   1       core_clk   a DBRu report is presented (no ready)
+``dbru_data``             out   48      core_clk   DBRu report
+``ring_in_valid``         in    1       ring_clk   a ring byte is presented
+``ring_in_data``          in    8       ring_clk   ring byte
+``ring_out_valid``        out   1       ring_clk   a ring byte is sent
+``ring_out_data``         out   8       ring_clk   ring byte
+``pb_valid``              out   1       core_clk   an output word is sent
+``pb_data``               out   256     core_clk   payload bytes, first byte in [255:248]
+``pb_bytes``              out   6       core_clk   number of valid bytes, 0 to 32
+``pb_sop``                out   1       core_clk   first word of an SDU
+``pb_eop``                out   1       core_clk   last word of an SDU
+``pb_err``                out   1       core_clk   the SDU is damaged
+``pb_handle``             out   16      core_clk   flow handle of the context
+``pb_key``                out   2       core_clk   key index of the SDU
+``pb_credit``             in    1       core_clk   one output word slot is freed
+``ploam_valid``           out   1       core_clk   a PLOAMu beat is presented
+``ploam_data``            out   64      core_clk   PLOAMu beat
+``ploam_port``            out   4       core_clk   port of the message
+``ploam_last``            out   1       core_clk   last (sixth) beat of the message
+``ploam_ready``           in    1       core_clk   the beat is taken at this edge
+``scan_en``               in    1                  scan shift enable, 0 in functional mode
+``scan_mode``             in    1                  scan mode, 0 in functional mode
+``scan_in``               in    16                 scan chain inputs, chains 0 to 14 in core_clk, 15 in ring_clk
+``scan_out``              out   16                 scan chain outputs
+========================= ===== ======= ========== ====================================================
+
+Every output is driven by a flop, and every input is captured in a flop next to its pin. A valid/ready transfer takes place at a rising edge where both are high. A presented beat or descriptor stays unchanged until it is taken.
+
+Clocks and resets
+-----------------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each goes through its own two-stage synchronizer into a synchronous reset of its domain, and each is also synchronized into the other domain. A reset must be held low for at least 4 ``ring_clk`` cycles (40 ns), and both clocks must run while it is low.
+
+Words and descriptors are taken from the third ``core_clk`` rising edge after ``core_rst_n`` rises. A word presented before that edge is ignored and not counted. ``bwm_ready``, ``pb_valid``, ``ploam_valid`` and ``dbru_valid`` are low during a core reset and ``pb_credit`` is ignored. Ring frames whose first byte comes before the third ``ring_clk`` rising edge after ``ring_rst_n`` rises are ignored, and ``ring_out_valid`` is low during a ring reset.
+
+A core reset alone does the following.
+
+- Every pipeline, queue and open context is emptied. Descriptor queues, the DBRu report FIFO and the PLOAMu message slots are emptied, so undrained messages are lost.
+- Every context gets resync and no SDU is open (see Reassembly).
+- The credit counter is set to 8.
+- The counters are cleared.
+- Provisioning is kept: the port bases and the context table's handles and enables.
+- A ring request that arrives while the core domain is in reset gets the answer status 0x02 from the ring side, and nothing is executed.
+
+A ring reset alone aborts any ring frame in progress and leaves the traffic running. A request whose execution has started in the core domain may or may not take effect, and gets no answer. The core domain, on leaving either reset, takes the bridge's current request state as already served, so no stale request is executed.
+
+After power-up the port bases and the context table are unknown until they are written over the ring. Software writes the port base of every port and every context that it uses before traffic starts.
+
+Input word stream
+-----------------
+
+Words of the 16 ports arrive interleaved in any order, at most one per cycle. ``in_port``, ``in_sob`` and ``in_eob`` qualify a word only when ``in_valid`` is high. The words of one burst arrive in order, from the word with ``in_sob`` to the word with ``in_eob`` (a burst of one word has both). The burst starts at byte 0 of its first word, and its layout is as follows.
+
+======================= ================== ===============================================================
+Part                    Length             Content
+======================= ================== ===============================================================
+XGTC header             4 bytes            ONU-ID [31:22], Ind [21:13], HEC [12:0]
+PLOAMu                  48 bytes           present when the burst's first descriptor has its PLOAMu flag
+allocation 1 to n       grant, in lanes    DBRu (one lane) when the descriptor has its DBRu flag, then payload
+XGTC trailer            4 bytes            BIP-32
+padding                 to the word end    ignored
+======================= ================== ===============================================================
+
+The allocations follow each other in the order of their descriptors. Each one occupies exactly its grant size in lanes, including its DBRu lane. The payload of an allocation is a sequence of whole XGEM frames.
+
+Words that break this layout are handled as follows. Each case counts one ``framing_errors``.
+
+- A word of a port with no open burst and without ``in_sob`` is a stray word and is discarded.
+- A word with ``in_sob`` on a port whose burst is still open aborts that burst first.
+- A burst that ends (``in_eob``) before its trailer is cut at that word.
+
+A burst that is aborted or cut, or that loses frame delineation, sets resync on every context of its port whose SDU is open, for frames whose header comes later.
+
+Burst header
+~~~~~~~~~~~~
+
+The HEC of the burst header and of the XGEM header is a BCH(63,12) check plus a parity bit. The 12 check bits come from the generator polynomial x^12 + x^10 + x^8 + x^5 + x^4 + x^3 + 1, computed over the data bits taken most significant first (19 bits for the burst header, 51 for the XGEM header) as the code shortened with leading zeros. They are placed in HEC [12:1]. HEC [0] makes the even parity of the whole field. The block corrects up to two bit errors anywhere in the field and detects three. An error position that falls in the shortened part counts as uncorrectable.
+
+A header with one or two errors is corrected and counted in ``burst_hec_corrected``. An uncorrectable burst header counts ``burst_hec_failed``, the whole burst is discarded, and the port's queued descriptors of that burst are retired (each counts ``descriptors_retired``). The descriptors of a burst are the queue head and the entries after it up to the next entry with its first flag set.
+
+The corrected ONU-ID is compared with the queued descriptors of the port whose first flag is set, oldest first. The first match starts the burst with that descriptor, and every older entry is retired and counted. With no match the burst is discarded, counts ``bursts_unmatched``, and the queue is left as it was. An accepted burst counts ``bursts_accepted``.
+
+Trailer
+~~~~~~~
+
+The trailer follows the last lane of the burst's last allocation. The burst's last allocation is the last queue entry before the next entry with its first flag set, or before the end of the queue. It holds the XOR of all lanes from the burst header to the last allocation lane. A mismatch counts ``bip_errors``, and the data are passed all the same.
+
+A burst that runs longer than its descriptors announce has its trailer taken at the lane after the last announced allocation. The rest of the burst is ignored. A burst with more allocations than the port's queue could hold is therefore seen as a BIP error, and the DBRu reports and frames of the unannounced allocations are lost.
+
+Descriptors
+-----------
+
+``bwm_data`` holds one allocation.
+
+=========== ======= =====================================================================
+Bits        Field   Meaning
+=========== ======= =====================================================================
+[63:60]     port    PON port
+[59]        first   first allocation of a burst
+[58]        ploam   the burst carries a PLOAMu (read only when first is set)
+[57]        dbru    the allocation starts with a DBRu lane
+[56:47]     onu     ONU-ID
+[46:33]     alloc   Alloc-ID
+[32:19]     grant   grant size in lanes, 1 to 16383, including the DBRu lane
+[18:0]      zero    reserved, ignored
+=========== ======= =====================================================================
+
+Each port has a queue of 4 descriptors. A descriptor for a full queue is dropped and counts ``descriptors_dropped``. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut.
+
+XGEM frames
+-----------
+
+An XGEM frame is an 8-byte header followed by its payload, padded with zeros to a whole number of lanes.
+
+=========== ========== ========================================================
+Bits        Field      Meaning
+=========== ========== ========================================================
+[63:50]     PLI        payload length in bytes
+[49:48]     key        key index
+[47:32]     Port-ID    XGEM Port-ID
+[31:14]     options    ignored
+[13]        LF         last fragment of the SDU
+[12:0]      HEC        as for the burst header
+=========== ========== ========================================================
+
+The first frame starts at the first payload lane of the allocation, and each next frame starts at the lane after the previous frame's padding. Frames must be at least 16 bytes long, that is PLI of at least 8, so that at most two headers start in one word. When less than 16 bytes are left in the allocation, they are padding and are ignored.
+
+Delineation is lost in the following cases. Each one counts ``framing_errors`` or ``xgem_hec_failed`` as stated, and the rest of the allocation is discarded.
+
+- The header is uncorrectable. This counts ``xgem_hec_failed``.
+- PLI is less than 8, or the frame would end past the end of its allocation. This counts ``framing_errors``.
+
+A corrected header counts ``xgem_hec_corrected`` and is used as corrected. A frame with the idle Port-ID 0xFFFF is discarded without a count.
+
+DBRu reports
+------------
+
+Each DBRu lane gives one report on ``dbru_data``.
+
+=========== ========= ========================================================
+Bits        Field     Meaning
+=========== ========= ========================================================
+[47:44]     port      PON port
+[43:30]     alloc     Alloc-ID of the allocation
+[29:6]      bufocc    buffer occupancy, the first 3 bytes of the lane
+[5]         crc_err   the CRC-8 in the fourth byte is wrong
+[4:0]       zero      reserved, driven low
+=========== ========= ========================================================
+
+The CRC-8 uses the polynomial x^8 + x^2 + x + 1 with initial value 0, no reflection and no final XOR, over the 3 BufOcc bytes. A report with a bad CRC is still sent, with crc_err set, and counts ``dbru_crc_errors``. Reports leave one per cycle in the order of their lanes in the input stream. The report FIFO holds 64 reports, which is a four-allocation poll on every port. A report that finds the FIFO full is dropped and counts ``reports_dropped``.
+
+PLOAMu messages
+---------------
+
+The 48 bytes after the burst header of a burst whose first descriptor has its PLOAMu flag are one message. Each port has one message slot. A message is captured only when the burst header was accepted and all 48 bytes arrived, and only if the port's slot is free. Otherwise the message is dropped and counts ``reports_dropped``. A slot is freed when the last beat of its message is taken.
+
+A captured message is drained as 6 beats of 64 bits. Beat i carries message bytes 8i to 8i+7 on ``ploam_data``, the port on ``ploam_port``, and ``ploam_last`` is set on beat 5. The beats of one message are sent in order with no other message in between. Messages of different ports leave in any order.
+
+Reassembly
+----------
+
+Contexts
+~~~~~~~~
+
+Each port has ``CONTEXTS_PER_PORT`` contexts (C, 32 in this build). A frame's context is ``port x C + id`` with ``id = Port-ID - PORT_BASE[port]`` (16-bit unsigned difference). A frame whose id is C or more is discarded and counts ``frames_discarded``. So is a frame whose context is not enabled, and that context then gets resync.
+
+Each context has a flow handle and an enable, written over the ring, and two state bits.
+
+- SDU open: an SDU has started on the context and its LF=1 frame has not yet arrived.
+- resync: the context may have lost data. Its frames are passed with ``pb_err`` up to and including the next frame with LF=1, which clears resync.
+
+A core reset clears SDU open and sets resync on every context. A word dropped whole (see Loss) sets resync on every context it carried. The first SDU on each context after a core reset is therefore sent with ``pb_err``.
+
+Output words
+~~~~~~~~~~~~
+
+The payload bytes of an SDU (PLI bytes of each of its frames, without padding) are packed in order into output words of 32 bytes. A word is sent when it is full, and the last word of the SDU when its LF=1 frame ends. Bytes fill a word from ``pb_data[255:248]`` on, and bytes after ``pb_bytes`` are don't care.
+
+=============== ==============================================================================
+Field           Value
+=============== ==============================================================================
+``pb_bytes``    32 on every word but the last of an SDU, 1 to 32 on the last, 0 on a close word
+``pb_sop``      the first word of the SDU
+``pb_eop``      the last word of the SDU
+``pb_err``      any frame of the SDU so far was passed in resync, on every word from then on
+``pb_handle``   the handle of the context
+``pb_key``      the key index of the SDU's first frame
+=============== ==============================================================================
+
+An SDU that lost bytes inside the block always ends with ``pb_err`` on its last word, and one that lost none never has ``pb_err``. Each last word with ``pb_err`` counts ``sdus_errored``.
+
+Words of one context leave in order. Words of different contexts may leave in any order.
+
+Credits
+~~~~~~~
+
+The block holds a credit counter, set to 8 by a core reset. Each ``pb_valid`` uses one credit, and each cycle with ``pb_credit`` high returns one. No word is sent without a credit. The packet buffer manager must be reset with ``core_rst_n``, or credits returned during the reset are lost.
+
+Loss
+~~~~
+
+The block has no backpressure on its input. When credits are withheld long enough, or traffic exceeds the rated load, the skid buffer fills and the next word is dropped whole and counts ``words_dropped``. Every context that the dropped word carried gets resync. An SDU whose last frame ended in the dropped word is closed by a close word (``pb_bytes`` 0, ``pb_eop`` 1, ``pb_err`` 1) on its context.
+
+Register ring
+-------------
+
+The ring is an 8-bit daisy chain of nodes in ``ring_clk``. A frame is 8 bytes on 8 consecutive cycles with ``ring_in_valid`` high, and frames are separated by at least one idle cycle. A frame cut short is discarded.
+
+======= ============================================================
+Byte    Content
+======= ============================================================
+0       op [7:6], hop [5:0]
+1 to 2  address [15:0]
+3 to 6  data [31:0]
+7       status
+======= ============================================================
+
+Op 1 is a read request, op 2 a write request, op 3 a response and op 0 is passed on unchanged. A request with hop above 0 is passed on with hop less one. A request with hop 0 is for this node. It is executed and replaced by a response with the same address, the read data (or the write data), and the status. Responses are passed on unchanged. A passed frame leaves ``ring_out`` one ``ring_clk`` cycle after it arrives. A response starts within 64 ``ring_clk`` cycles after the last byte of its request. The ring master sends one request at a time and waits for its response.
+
+======= ====================================================================
+Status  Meaning
+======= ====================================================================
+0x00    done
+0x01    the address is not mapped, or is read-only and was written
+0x02    the core domain was in reset, nothing was executed
+======= ====================================================================
+
+Registers
+~~~~~~~~~
+
+================================ ====== ===================================================================
+Address                          Access Content
+================================ ====== ===================================================================
+0x0000                           RO     block identifier 0x5847_0000 plus ``CONTEXTS_PER_PORT``
+0x0010 + p (p = 0 to 15)         RW     ``PORT_BASE[p]`` [15:0], the first Port-ID of port p
+0x0100 + n (n = 0 to 15)         RO     counter n, 32 bits, wraps around
+0x1000 + i (i = 0 to 16 C - 1)   RW     context i: handle [15:0], enable [16]; other bits read 0
+================================ ====== ===================================================================
+
+Reads of unmapped bits return 0.
+
+===== ========================== ============================================================
+n     Counter                    Counts
+===== ========================== ============================================================
+0     ``words_accepted``         input words taken
+1     ``words_dropped``          words dropped whole at the skid buffer
+2     ``bursts_accepted``        bursts whose header was accepted and matched
+3     ``burst_hec_corrected``    burst headers with one or two corrected errors
+4     ``burst_hec_failed``       uncorrectable burst headers
+5     ``xgem_hec_corrected``     XGEM headers with one or two corrected errors
+6     ``xgem_hec_failed``        uncorrectable XGEM headers
+7     ``bip_errors``             trailers that did not match
+8     ``dbru_crc_errors``        DBRu lanes with a wrong CRC-8
+9     ``descriptors_dropped``    descriptors for a full queue
+10    ``descriptors_retired``    descriptors retired without their burst
+11    ``bursts_unmatched``       bursts with no matching descriptor
+12    ``frames_discarded``       frames out of the port's range or on a disabled context
+13    ``framing_errors``         stray words, aborted or cut bursts, lost delineation by length
+14    ``reports_dropped``        PLOAMu messages and DBRu reports dropped for lack of room
+15    ``sdus_errored``           last words sent with ``pb_err``
+===== ========================== ============================================================
+
+A counter counts every event, also several in one cycle.
+
+Requests that meet
+------------------
+
+================================================ ================================================================================
+Case                                             Outcome
+================================================ ================================================================================
+Ring write to a context while its SDU is open    Handle and enable change, and the SDU goes on. Words completed by input words
+                                                 that arrived before the request's last byte carry the old handle, words
+                                                 completed by input words after the response's first byte the new one, and the
+                                                 order is free in between.
+Ring write to ``PORT_BASE`` during traffic       The same rule applies to which base a frame uses.
+Ring read of a context                           Returns the handle and enable last written.
+PLOAMu capture on a port whose slot is busy      The new message is dropped and counted, and the old one drains intact.
+PLOAMu capture while another port drains         Both proceed. Capture and drain share the macro, and neither loses data.
+Two fetches on one bank in one word              The word takes one more cycle in the reassembly stage, and nothing is lost.
+Same context in two frames of one word           The second frame continues after the first, with no SRAM access.
+Same context in the next word of the port        The frame sees the update of the word before.
+Descriptor for a full queue                      Dropped and counted, and ``bwm_ready`` stays high.
+Core reset with a ring request in flight         The ring side answers status 0x02.
+Ring reset with a request in flight              No answer. The core does not execute a stale request after the reset.
+================================================ ================================================================================
+
+Rated traffic and latency
+-------------------------
+
+The rated load is 16 ports at 9.953 Gb/s, or input words on 62% of the cycles. The latency of an output word is counted from the cycle in which the input word that completes it is presented (it fills the word, or ends its SDU) to the cycle in which ``pb_valid`` is high for it. While credits are available it is at most 14 cycles under the following arrival model.
+
+- Input words arrive on at most 62% of the cycles over any 100 consecutive cycles, in runs of at most 8 consecutive cycles.
+- Every frame carries at least 20 payload bytes, and SDUs of up to 64 bytes are not fragmented.
+- Let B be a count that rises, at each input word, by the number of output words that the word completes less one, and falls by one in each cycle with no input word, never below zero. B never exceeds 3.
+
+Under this model no word is dropped. The plan derives the envelope in output words per input word and in fetches per bank per cycle.
+
+The testbench's workload run prints ``FIGURE max_latency_cycles N``, the worst latency of any output word with no credit stall, and ``FIGURE sustained_load_pct N``, the percentage of cycles in its window whose input word was carried, meaning that none of its bytes was dropped and all came out in order.
+
+Scan
+----
+
+In functional mode ``scan_en`` and ``scan_mode`` are 0. In shift mode both are 1 and both clocks run at 100 MHz. Scan chains 0 to 14 are clocked by ``core_clk`` and chain 15 by ``ring_clk``. The chains are stitched in the layout, so ``scan_out`` is driven low in the RTL.
