@@ -1,0 +1,45 @@
+{
+  "top": "xgtc_rx",
+  "files": [
+    "rtl/xgtc_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/rx_input.sv",
+    "rtl/xgem_hdr_dec.sv",
+    "rtl/burst_hdr_check.sv",
+    "rtl/bwm_queue.sv",
+    "rtl/burst_tracker.sv",
+    "rtl/boundary_tracker.sv",
+    "rtl/dbru_report.sv",
+    "rtl/ploam_capture.sv",
+    "rtl/reasm_lookup.sv",
+    "rtl/reasm_merge.sv",
+    "rtl/pb_out.sv",
+    "rtl/reg_ring.sv",
+    "rtl/xgtc_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "xgtc_rx_tb",
+    "files": ["tb/xgtc_rx_tb.sv"],
+    "inc": ["tb"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/xgtc_ref.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/xgtc_rx_func.sdc"]},
+  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

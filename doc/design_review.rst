@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed once before design work by readers who had only the requirements and the plan. Each finding below has the case that broke the plan, the change we made, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``). The status of each run is in the README and in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Five ports end 100-byte SDUs in consecutive cycles. Ten output words leave in cycles 11 to 20, so the fifth input word sees 15 cycles.
+     - serious
+     - The 4 spare cycles of the 14-cycle budget also cover output queueing. The output FIFO's head is the output flop. The specification states the arrival model (backlog count B at most 3) and the plan derives the worst backlog from it.
+     - ``workload`` (bursty 100-byte SDUs on five ports, ``FIGURE max_latency_cycles``)
+   * - DR-02
+     - Every frame switches between two even Port-ID offsets on one bank. The 2-entry write buffer overflows and a residue is lost.
+     - serious
+     - The residue is read and written only for fragmented SDUs (SDU open bit). Bank is ``id[0] xor port[0]``. S4 reserves write-buffer entries for evictions in flight. A word with two fetches on one bank is split over two cycles.
+     - ``same_context`` (even-only offsets with a switch on every frame at 62%), pipeline model in ``make model``
+   * - DR-03
+     - Word N of port p carries A's last bytes and header B, word N+1 carries header A. The merge of N forms A's residue in the same cycle as N+1 looks it up, so 12 bytes are lost. A-B-A inside one word had no rule.
+     - serious
+     - Tags are compared at S4 and S5, data is taken at S6 by bypass from S6, S7 and the write buffer. A context closed and reopened within one word stays in the merge logic.
+     - ``same_context`` (A-B-A in consecutive words and inside one word), pipeline model
+   * - DR-04
+     - A DBRu-only poll of an ONU with many allocations puts seven DBRus in one word. S3 cannot match them in one cycle and the queue is too short.
+     - serious
+     - Start and end lanes are computed on descriptor arrival, so S3 only compares lane offsets. At most 4 allocations per burst, stated with the behaviour past it. The DBRu FIFO holds 64 reports.
+     - ``bip_dbru`` (four-allocation polls on several ports in consecutive cycles, and a five-allocation burst)
+   * - DR-05
+     - One 1,500-byte frame per port, round robin. Each word leaves 24 bytes in the residue for 16 to 26 cycles, so the sustained-load figure reads about 1.
+     - serious
+     - A word counts as carried when none of its bytes is dropped and all come out in order. Latency is measured per output word from the input word that completes it.
+     - ``workload`` (round-robin port order among its patterns, ``FIGURE sustained_load_pct``)
+   * - DR-06
+     - Port 3 holds an open context when the core reset is held with no traffic. The clock gates stay closed and the stale open copy survives into the first word after reset.
+     - serious
+     - Every clock gate's enable includes its domain's reset. The specification states the least reset length.
+     - ``reset_core``, and the four-state run from unknown state with no control output unknown after reset
+   * - DR-07
+     - After an odd number of ring transfers a ring reset returns the request toggle to 0 while the core's copy is 1, and the core runs a phantom access. A core reset with a request in flight makes the ring side take a reset value as an answer.
+     - serious
+     - Each reset is synchronized into the other domain. The bridge is held idle while either is asserted, the ring side gives the error answer, and the core loads its last-seen toggle on leaving reset.
+     - ``reset_ring`` (odd and even transfer counts, a request in flight and one in the first ring cycle after reset)
+   * - DR-08
+     - Port 5's fibre is cut with four descriptors queued. A fifth descriptor for port 5 holds ``bwm_ready`` low for good.
+     - serious
+     - ``bwm_ready`` is low only in reset and while the intake flop is full. A descriptor for a full queue is dropped and counted. A burst retires older entries that do not match its ONU-ID.
+     - ``descriptors`` (a dark port and a dark ONU with full queues while the others run)
+   * - DR-09
+     - A dropped word held A's end and B's start. A's next frame is appended without error, and B's tail leaves as a good packet. Across a reset, an SDU's last fragment leaves as a complete SDU.
+     - serious
+     - A resync bit per context, set by core reset and by a dropped word for each context it carried. Frames pass with ``pb_err`` until the next LF=1. A dropped end gets a zero-byte ``pb_err`` close word.
+     - ``credit`` (drops with an SDU end and another start in the dropped word), ``reset_core`` (reset between two fragments)
+   * - DR-10
+     - The plan's structures need about 21,000 flops, more area than was budgeted for all cells.
+     - serious
+     - Output FIFO 8 words, skid buffer 4, compact descriptors. The outline is estimated from a flop inventory and set from the first synthesis.
+     - cell area by module at the first synthesis, the floorplan check and the placement density map
+   * - DR-11
+     - All 8 credits are used and the packet buffer frees 3 words during a core reset. Those pulses are lost and 5 words overrun after the reset.
+     - moderate
+     - The packet buffer manager's receive side is reset with ``core_rst_n``, as the integration notes state.
+     - ``reset_core`` (credits outstanding, packet buffer model reset with the block and checking overrun)
+   * - DR-12
+     - Ten macros at 40 contexts per port do not fit the planned row on the east half.
+     - moderate
+     - The context macros stack in one column, a third one north of it, and the floorplan script places macros from the macro list.
+     - floorplan script and floorplan check, tried at 24, 32 and 40 contexts per port
+   * - DR-13
+     - The BCH decoder's second stage holds about 20 logic levels, which does not fit 1 ns at the slow corner.
+     - moderate
+     - The cube of S1 moves into the first stage. A third stage is added if the decoder alone misses.
+     - synthesis and timing of the decoder alone before the trial netlist
