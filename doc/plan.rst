@@ -1,0 +1,126 @@
+Plan of xgtc_rx
+===============
+
+xgtc_rx is the upstream TC deframer and reassembly block of our 32-port OLT MAC. It takes the corrected, descrambled word stream of 16 XGS-PON ports, checks each burst against the bandwidth map, captures PLOAMu messages and DBRu reports, finds the XGEM frames and reassembles their payload per Port-ID into 256-bit words for the packet buffer manager. The chip carries two instances, one per group of 16 ports. The block is closed flat on ASAP7 at 1.0 GHz with seven SRAM macros. What is seen at the ports and registers is specified in the interface note. This note gives the structure, the sizes and margins behind it, and the floorplan and clocking.
+
+Pipeline
+--------
+
+One input word arrives per cycle at most, and there is no backpressure on the input. The stages are one ``core_clk`` cycle each.
+
+===== ============================== ============================================================================
+Stage Unit                           Work
+===== ============================== ============================================================================
+S0    ``rx_input``                   input flops, per-port tail of the last word (lane 7) for straddled headers
+S1    ``xgem_hdr_dec`` x8,           syndromes S1 and S3 of the eight XGEM header candidates and of the burst
+      ``burst_hdr_check``            header, the cube of S1, BIP-32 prefix folds, DBRu CRC-8 per lane
+S2    same                           error locator and correction, corrected fields, next-header lane
+S3    ``burst_tracker``,             per-port one-cycle loop: burst state, descriptor match, allocation walk,
+      ``boundary_tracker``           PLOAMu and DBRu lanes, trailer, the real headers (0 to 2), segments
+S4    ``reasm_lookup``               Port-ID to context, range check, open-context hit, fetch and eviction,
+                                     bank arbitration, skid buffer
+S5    ``reasm_lookup``               SRAM read, read data flopped beside the macros
+S6    ``reasm_merge``                per-port one-cycle loop: open, fetched or bypassed copy, rotate by the
+                                     residue count, append, emit full words
+S7    ``reasm_merge``                output word build, evictions to the write buffer
+S8    ``pb_out``                     output FIFO
+S9    ``pb_out``                     FIFO head is the output flop, credit counter
+===== ============================== ============================================================================
+
+Beside the pipeline sit ``bwm_queue`` (descriptor queues), ``dbru_report`` (report FIFO), ``ploam_capture`` (PLOAMu packing, macro and drain) and ``reg_ring`` (ring, bridge, provisioning and counters).
+
+The eight candidates of a word are the straddled one (lane 7 of the port's previous word and lane 0) and those starting at lanes 0 to 6. A frame is at least 16 bytes, so at most two headers start in one word, and the boundary tracker chains two 8:1 selects on the next-header lanes computed in S2.
+
+Latency budget
+--------------
+
+A word presented in cycle c is in the S0 flops in c+1 and reaches the output flop in c+10, so the fixed path is 10 cycles. The specification allows 14 cycles while credits are available. The other 4 cycles cover waiting behind other output words and in the skid buffer.
+
+- An input word completes up to three output words: the tail of an open SDU that fills its word and ends, and one whole short SDU. The output carries one word per cycle, so completed words queue in the output FIFO.
+- The backlog count B of the arrival model is exactly the number of output words queued ahead of a new one when nothing else delays them. With B at most 3, an output word waits at most 3 cycles in the FIFO, which gives 13 cycles.
+- The remaining cycle covers one split of a word with two fetches on one bank. A split delays the word by one cycle at S4, and the skid buffer absorbs it.
+
+The testbench's workload run measures the worst latency of every output word, and the sign-off limit holds it to 14.
+
+Throughput envelope
+-------------------
+
+The rated load is 16 ports at 9.953 Gb/s. Each port gives 9.953 / (256 x 1.0) = 0.0389 words per cycle, and 16 ports give 0.62 of the word rate.
+
+Output words per input word follow from the frame mix. A word of 32 bytes with h headers carries 32 - 8h payload bytes.
+
+============================================ ====================== ============================= ==========================
+Frame mix                                    frames per input word  output words per input word   output load at 62% input
+============================================ ====================== ============================= ==========================
+16-byte frames, each a whole 8-byte SDU      2.0                    2.0                           1.24, not sustainable
+28-byte frames, each a whole 20-byte SDU     1.14                   1.14                          0.71
+72-byte frames, each a whole 64-byte SDU     0.44                   0.89                          0.55 (0.89 at full rate)
+1,508-byte frames, each a 1,500-byte SDU     0.02                   0.995                         0.62
+============================================ ====================== ============================= ==========================
+
+No design sustains every mix, since 16-byte frames that each end an SDU need two output words per input word. The arrival model therefore requires at least 20 payload bytes per frame, and bounds short-term excess by the backlog count B.
+
+Fetches per bank follow the same way. A header on a context other than its port's open one fetches the context word from its bank, and the residue pair only when that context's SDU is open. A write-back takes the bank for one cycle only when the evicted context's SDU is still open. At 28-byte frames that each switch context, the two banks see 0.71 fetches per cycle, 0.36 per bank. If every frame is also a fragment that leaves its SDU open, each switch adds one write-back and the load is 0.71 accesses per bank per cycle. Both stay below one access per bank per cycle, and fetches win the bank over write-backs, so write-backs drain in the idle cycles.
+
+Buffers and queues
+------------------
+
+==================== =========== ===================================================================================
+Structure            Depth       Reason
+==================== =========== ===================================================================================
+skid buffer (S4)     4 words     absorbs splits and output-FIFO back-up under the arrival model
+output FIFO          8 words     the packet buffer's credit count, so credit round trips do not stall the output
+write buffer         2 per bank  one eviction in flight and one draining; S4 reserves an entry before it evicts
+descriptor queue     4 per port  the most allocations in one burst
+DBRu report FIFO     64          a four-allocation poll on every port
+PLOAMu slot          1 per port  one 48-byte message at rows 8p to 8p+5 of the 128x64 macro
+credits              8           the packet buffer's receive depth
+==================== =========== ===================================================================================
+
+Reassembly
+----------
+
+Each port has 32 contexts, and a frame's context index is ``port x 32 + id`` with ``id = Port-ID - PORT_BASE[port]``. The contexts are split over two banks by ``id[0] xor port[0]``, so ports working on equal offsets in step spread over both. A bank is one 256x64 context macro and one pair of 256x128 residue macros at the same row, so the 256-bit residue of a context is read from both macros in one cycle.
+
+Single-port macros cannot read and write one bank in the same cycle. The context a port works on is therefore held in flops (index, context word, residue and count) and is not kept in SRAM while it is open. A header on the port's open context needs no SRAM access. Two flop bits per context sit beside the table, SDU open and resync. A core reset clears SDU open and sets resync for every context, so a reset needs no sweep of the table.
+
+The fetch, eviction, write-buffer and bypass rules were model-checked before the reassembly RTL was written. The model-check note gives what the models cover and what their writer had to decide.
+
+Memories
+--------
+
+================================================ ================= ============ ======================================
+Instances                                        Macro             Rows x bits  Content
+================================================ ================= ============ ======================================
+``u_ctx_b0``, ``u_ctx_b1``                       fakeram_256x64    256 x 64     context table
+``u_res_b0_lo``, ``u_res_b0_hi``,                fakeram_256x128   256 x 128    residue store, lo and hi halves
+``u_res_b1_lo``, ``u_res_b1_hi``
+``u_ploam``                                      fakeram7_128x64   128 x 64     PLOAMu messages
+================================================ ================= ============ ======================================
+
+The memory release for tape-out withdrew the 256x256 macro that the first plan used for the residue store. Each 256x256 instance became a lo/hi pair of 256x128 macros read in the same cycle, so the residue latency is unchanged. A build script writes the list of the three macros used from the installed kit, and synthesis and layout read only that list. A check fails if a 256x256 instance appears in any netlist or layout.
+
+The fakeram macros have only a typical timing view. Their clock-to-output is 218 ps, and the constraints put a 10% derate on them. Figures that rest on these views are estimates.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.0 GHz) clocks everything but the ring. ``ring_clk`` (100 MHz, asynchronous) clocks the ring shifter and the ring side of the request/acknowledge bridge.
+
+============================================ ============================================================
+Crossing                                     Scheme
+============================================ ============================================================
+ring request toggle into ``core_clk``        two-flop synchronizer, address, data and op held stable
+core answer toggle into ``ring_clk``         two-flop synchronizer, read data held stable
+``core_rst_n`` into each domain              reset synchronizer in ``core_clk``, and a synchronizer in ``ring_clk``
+``ring_rst_n`` into each domain              reset synchronizer in ``ring_clk``, and a synchronizer in ``core_clk``
+============================================ ============================================================
+
+Every crossing and asynchronous input is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with ``set_false_path -hold``. No clock groups are used, so every crossing keeps a bound.
+
+No ASAP7 scan flop has an asynchronous reset, so each reset passes a two-flop synchronizer into a synchronous reset. A reset must last 4 ``ring_clk`` cycles so that the other domain's synchronizer sees it. Every clock gate's enable includes its domain's reset, so gated registers are reset too. The behaviour of each reset alone is in the interface note.
+
+Scan and clock gating
+---------------------
+
+Every flop but the synchronizers' first stages becomes a scan flop after the floorplan, and the chains are stitched by location after the first global placement, 15 chains in ``core_clk`` and one in ``ring_clk``. No chain ends on a synchronizer's first stage. Clock gates are the ICG wrapper, with ``scan_en`` as test enable. They gate the per-port state groups, the open-context registers by port and the pipeline stages by valid.
