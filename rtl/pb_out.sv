@@ -38,9 +38,11 @@ module pb_out
   end
 
   // FIFO BODY (S8)
+  // Each entry keeps its distance from the write pointer, and the head its
+  // one-hot read select, in registers of their own, so that the wide data
+  // selects and the gate enables do not fan out from a decoded pointer.
   out_word_t [BODY-1:0] body;
-  logic [2:0]           write_pointer;
-  logic [2:0]           read_pointer;
+  logic [BODY-1:0]      read_select;
   logic [2:0]           body_count;
   logic [1:0]           push_count;
   logic                 head_load;
@@ -52,30 +54,33 @@ module pb_out
     end
   end
 
-  function automatic logic [2:0] body_add(logic [2:0] pointer, logic [2:0] step);
-    logic [3:0] sum;
-    sum = 4'(pointer) + 4'(step);
-    if (sum >= 4'(BODY)) begin
-      sum = sum - 4'(BODY);
-    end
-    return sum[2:0];
-  endfunction
-
   for (genvar e = 0; e < BODY; e++) begin : g_body
-    logic [2:0] offset;
-    logic       write;
-    logic       entry_clk;
-    out_word_t  entry;
+    logic [2:0]           offset;
+    logic [3:0]           offset_less;
+    logic [2:0]           offset_next;
+    logic [OUT_SLOTS-1:0] slot_select;   // offset decoded: which S7 slot this entry takes
+    logic                 write;
+    logic                 entry_clk;
+    out_word_t            entry;
 
-    always_comb begin
-      offset = body_add(3'(e), 3'(BODY) - write_pointer);
-      write = 1'b0;
-      for (int j = 0; j < OUT_SLOTS; j++) begin
-        if (s7_valid[j] & (offset == 3'(j))) begin
-          write = 1'b1;
+    assign offset_less = 4'(offset) - 4'(push_count);
+    assign offset_next = offset_less[3] ? 3'(offset_less + 4'(BODY)) : offset_less[2:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        offset <= 3'(e);
+        for (int j = 0; j < OUT_SLOTS; j++) begin
+          slot_select[j] <= (e == j);
+        end
+      end else begin
+        offset <= offset_next;
+        for (int j = 0; j < OUT_SLOTS; j++) begin
+          slot_select[j] <= (offset_next == 3'(j));
         end
       end
     end
+
+    assign write = |(s7_valid & slot_select);
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -86,7 +91,7 @@ module pb_out
 
     always_ff @(posedge entry_clk) begin
       for (int j = 0; j < OUT_SLOTS; j++) begin
-        if (offset == 3'(j)) begin
+        if (slot_select[j]) begin
           entry <= s7_word[j];
         end
       end
@@ -97,12 +102,12 @@ module pb_out
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
+      read_select <= BODY'(1);
       body_count <= 3'd0;
     end else begin
-      write_pointer <= body_add(write_pointer, 3'(push_count));
-      read_pointer <= body_add(read_pointer, 3'(head_load));
+      if (head_load) begin
+        read_select <= {read_select[BODY-2:0], read_select[BODY-1]};
+      end
       body_count <= body_count + 3'(push_count) - 3'(head_load);
     end
   end
@@ -143,7 +148,11 @@ module pb_out
   );
 
   always_ff @(posedge head_clk) begin
-    head <= body[read_pointer];
+    for (int e = 0; e < BODY; e++) begin
+      if (read_select[e]) begin
+        head <= body[e];
+      end
+    end
   end
 
   assign pb_data = head.data;
