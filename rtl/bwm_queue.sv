@@ -1,0 +1,189 @@
+// Descriptor intake and the per-port queues of allocations with their lane positions in the burst.
+module bwm_queue (
+  input  logic             core_clk,
+  input  logic             rst,
+  input  logic             test_enable,
+  input  logic             bwm_valid,
+  input  logic [63:0]      bwm_data,
+  output logic             bwm_ready,
+  input  logic [3:0]       read_port,
+  output logic [3:0]       read_first,
+  output logic [3:0]       read_ploam,
+  output logic [3:0]       read_dbru,
+  output logic [3:0][9:0]  read_onu,
+  output logic [3:0][13:0] read_alloc,
+  output logic [3:0][16:0] read_start,   // first lane of the allocation, counted from the burst header
+  output logic [3:0][16:0] read_end,     // lane after the allocation
+  output logic [2:0]       read_tail,    // sequence number of the next entry to be written
+  input  logic             head_valid,
+  input  logic [3:0]       head_port,
+  input  logic [2:0]       head_seq,     // sequence number of the oldest entry still queued
+  output logic [2:0]       cnt_descriptors_dropped
+);
+
+  localparam int PORTS = 16;
+  localparam int SLOTS = 4;
+  localparam logic [16:0] LAST_LANE = '1;
+
+  typedef struct packed {
+    logic        first;
+    logic        ploam;
+    logic        dbru;
+    logic [9:0]  onu;
+    logic [13:0] alloc;
+    logic [16:0] start;
+    logic [16:0] stop;
+  } entry_t;
+
+  // INTAKE
+  // The intake register is written to its queue or dropped in the next cycle, so it never
+  // holds a descriptor for longer than one cycle and ready only follows the reset.
+  logic         intake_valid;
+  logic [63:19] intake;
+  logic         intake_clk;
+
+  assign bwm_ready = !rst;
+
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      intake_valid <= 1'b0;
+    else
+      intake_valid <= bwm_valid;
+  end
+
+  clock_gate u_intake_gate (
+    .clk         (core_clk),
+    .enable      (bwm_valid || rst),
+    .test_enable (test_enable),
+    .gated_clk   (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    intake <= bwm_data[63:19];
+  end
+
+  // LANE POSITIONS
+  logic [3:0]  intake_port;
+  logic        intake_first;
+  logic        intake_ploam;
+  logic [13:0] intake_grant;
+  logic [16:0] previous_end;
+  logic [16:0] intake_start;
+  logic [17:0] end_sum;
+  logic [16:0] intake_end;
+  entry_t      new_entry;
+
+  assign intake_port = intake[63:60];
+  assign intake_first = intake[59];
+  assign intake_ploam = intake[58];
+  assign intake_grant = intake[32:19];
+
+  always_comb begin
+    if (!intake_first)
+      intake_start = previous_end;
+    else if (intake_ploam)
+      intake_start = 17'd13;
+    else
+      intake_start = 17'd1;
+  end
+
+  assign end_sum = {1'b0, intake_start} + {4'd0, intake_grant};
+  assign intake_end = end_sum[17] ? LAST_LANE : end_sum[16:0];
+
+  assign new_entry.first = intake_first;
+  assign new_entry.ploam = intake_ploam;
+  assign new_entry.dbru = intake[57];
+  assign new_entry.onu = intake[56:47];
+  assign new_entry.alloc = intake[46:33];
+  assign new_entry.start = intake_start;
+  assign new_entry.stop = intake_end;
+
+  // HEAD COPIES
+  // The burst tracker owns the head pointers; this copy lags it by a cycle, which only makes
+  // the full test late by a cycle.
+  logic [PORTS-1:0][2:0] head;
+
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      head <= '0;
+    else if (head_valid)
+      head[head_port] <= head_seq;
+  end
+
+  // QUEUES
+  logic [PORTS-1:0][2:0]            tail;
+  logic [PORTS-1:0][16:0]           last_end;
+  entry_t [PORTS-1:0][SLOTS-1:0]    slots;
+  logic [2:0]                       intake_count;
+  logic                             intake_full;
+
+  assign previous_end = last_end[intake_port];
+  assign intake_count = tail[intake_port] - head[intake_port];
+  assign intake_full = intake_count == 3'(SLOTS);
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic                    port_clk;
+    logic                    port_hit;
+    logic [2:0]              port_tail;
+    logic [16:0]             port_end;
+    entry_t [SLOTS-1:0]      port_slots;
+
+    assign port_hit = intake_valid && intake_port == 4'(port);
+
+    clock_gate u_port_gate (
+      .clk         (core_clk),
+      .enable      (port_hit || rst),
+      .test_enable (test_enable),
+      .gated_clk   (port_clk)
+    );
+
+    // A dropped descriptor still moves the end, so the next allocation of its burst keeps its
+    // true position and the lanes of the dropped one are skipped.
+    always_ff @(posedge port_clk) begin
+      if (rst) begin
+        port_tail <= '0;
+        port_end <= '0;
+      end else begin
+        port_end <= intake_end;
+        if (!intake_full)
+          port_tail <= port_tail + 3'd1;
+      end
+    end
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      always_ff @(posedge port_clk) begin
+        if (!intake_full && port_tail[1:0] == 2'(slot))
+          port_slots[slot] <= new_entry;
+      end
+    end
+
+    assign tail[port] = port_tail;
+    assign last_end[port] = port_end;
+    assign slots[port] = port_slots;
+  end
+
+  // READ PORT
+  entry_t [SLOTS-1:0] read_slots;
+
+  assign read_slots = slots[read_port];
+  assign read_tail = tail[read_port];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_read
+    assign read_first[slot] = read_slots[slot].first;
+    assign read_ploam[slot] = read_slots[slot].ploam;
+    assign read_dbru[slot] = read_slots[slot].dbru;
+    assign read_onu[slot] = read_slots[slot].onu;
+    assign read_alloc[slot] = read_slots[slot].alloc;
+    assign read_start[slot] = read_slots[slot].start;
+    assign read_end[slot] = read_slots[slot].stop;
+  end
+
+  // COUNTER
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      cnt_descriptors_dropped <= '0;
+    else
+      cnt_descriptors_dropped <= {2'b00, intake_valid && intake_full};
+  end
+
+endmodule
