@@ -1,0 +1,633 @@
+// Per-port burst state, descriptor match, allocation walk, DBRu and PLOAMu lanes and the BIP check.
+module burst_tracker (
+  input  logic             core_clk,
+  input  logic             rst,
+  input  logic             test_enable,
+  input  logic             s0_valid,
+  input  logic             s0_sob,
+  input  logic [3:0]       s0_port,
+  input  logic             s2_valid,
+  input  logic             s2_sob,
+  input  logic             s2_eob,
+  input  logic [3:0]       s2_port,
+  input  logic [255:0]     s2_data,
+  input  logic [31:0]      s2_tail,
+  input  logic [1:0]       bh_status,
+  input  logic [9:0]       bh_onu_id,
+  input  logic [31:0]      bip_fold [8],
+  input  logic [7:0]       crc_ok,
+  output logic [3:0]       queue_read_port,
+  input  logic [3:0]       queue_first,
+  input  logic [3:0]       queue_ploam,
+  input  logic [3:0]       queue_dbru,
+  input  logic [3:0][9:0]  queue_onu,
+  input  logic [3:0][13:0] queue_alloc,
+  input  logic [3:0][16:0] queue_start,
+  input  logic [3:0][16:0] queue_end,
+  input  logic [2:0]       queue_tail,
+  output logic             queue_head_valid,
+  output logic [3:0]       queue_head_port,
+  output logic [2:0]       queue_head_seq,
+  output logic [3:0][8:0]  slot_header_lanes,   // lanes -1 to 7 where a header may start
+  output logic [3:0][7:0]  slot_restart_lanes,  // first payload lane, when the allocation has room for a frame
+  output logic [3:0][12:0] slot_end_lane,       // lane after the allocation, from lane 0 of the word
+  output logic [3:0]       slot_in_burst,
+  output logic             burst_run,
+  output logic             burst_resync_before,
+  output logic             burst_resync_after,
+  output logic [3:0]       report_valid,
+  output logic [3:0][47:0] report_data,
+  output logic             capture_start,
+  output logic             capture_finish,
+  output logic             capture_fail,
+  output logic             capture_lost,
+  output logic [3:0]       capture_port,
+  output logic [31:0]      capture_tail,
+  output logic [2:0]       cnt_bursts_accepted,
+  output logic [2:0]       cnt_burst_hec_corrected,
+  output logic [2:0]       cnt_burst_hec_failed,
+  output logic [2:0]       cnt_bip_errors,
+  output logic [2:0]       cnt_descriptors_retired,
+  output logic [2:0]       cnt_bursts_unmatched,
+  output logic [2:0]       cnt_framing_errors
+);
+
+  localparam int PORTS = 16;
+  localparam int SLOTS = 4;
+  localparam int LANES = 8;
+  localparam logic [13:0] LAST_INDEX = '1;
+  localparam logic [1:0] UNCORRECTABLE = 2'd2;
+  localparam logic [1:0] CORRECTED = 2'd1;
+
+  typedef enum logic [1:0] {
+    IDLE   = 2'd0,
+    ACTIVE = 2'd1,
+    IGNORE = 2'd2
+  } mode_t;
+
+  typedef struct packed {
+    mode_t      mode;
+    logic [2:0] head;            // sequence number of the oldest queued descriptor
+    logic [2:0] left;            // allocations of the open burst still queued
+    logic       ploam_pending;   // PLOAMu started in the last word, finishes in the next
+  } control_t;
+
+  function automatic logic [2:0] count_ones(logic [3:0] bits);
+    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+  endfunction
+
+  // Lane positions relative to the word, biased by 32 so that 32 is lane 0. Positions more
+  // than one word away are clamped to 0 or 63.
+  function automatic logic [5:0] relative_lane(logic [16:0] lane, logic [13:0] index,
+                                               logic [13:0] index_next, logic [13:0] index_previous);
+    if (lane[16:3] == index)
+      return {3'b100, lane[2:0]};
+    else if (lane[16:3] == index_next && index != LAST_INDEX)
+      return {3'b101, lane[2:0]};
+    else if (lane[16:3] == index_previous && index != '0)
+      return {3'b011, lane[2:0]};
+    else if (lane[16:3] < index)
+      return 6'd0;
+    else
+      return 6'd63;
+  endfunction
+
+  function automatic logic [31:0] lane_of(logic [255:0] word, int lane);
+    return word[255-32*lane -: 32];
+  endfunction
+
+  // WORD INDEX (S0)
+  // The index of a word in its burst follows from the tags alone, so it is counted two
+  // cycles ahead and the lane positions are compared before S3.
+  logic [PORTS-1:0][13:0] word_index;
+  logic [13:0]            index_read;
+  logic [13:0]            index_next;
+  logic                   s1_valid;
+  logic [3:0]             s1_port;
+  logic [13:0]            s1_index;
+  logic                   s1_clk;
+
+  assign index_read = word_index[s0_port];
+
+  always_comb begin
+    if (s0_sob)
+      index_next = '0;
+    else if (index_read == LAST_INDEX)
+      index_next = index_read;
+    else
+      index_next = index_read + 14'd1;
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_index
+    logic        index_clk;
+    logic [13:0] port_index;
+
+    clock_gate u_index_gate (
+      .clk         (core_clk),
+      .enable      ((s0_valid && s0_port == 4'(port)) || rst),
+      .test_enable (test_enable),
+      .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+      if (rst)
+        port_index <= '0;
+      else
+        port_index <= index_next;
+    end
+
+    assign word_index[port] = port_index;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      s1_valid <= 1'b0;
+    else
+      s1_valid <= s0_valid;
+  end
+
+  clock_gate u_s1_gate (
+    .clk         (core_clk),
+    .enable      (s0_valid || rst),
+    .test_enable (test_enable),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_port <= s0_port;
+    s1_index <= index_next;
+  end
+
+  // PER-PORT STATE
+  control_t [PORTS-1:0]    control;
+  logic [PORTS-1:0][31:0]  bip;
+  control_t                control_next;
+  logic [31:0]             bip_next;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_state
+    logic        state_clk;
+    control_t    port_control;
+    logic [31:0] port_bip;
+
+    clock_gate u_state_gate (
+      .clk         (core_clk),
+      .enable      ((s2_valid && s2_port == 4'(port)) || rst),
+      .test_enable (test_enable),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (rst)
+        port_control <= '0;
+      else
+        port_control <= control_next;
+    end
+
+    always_ff @(posedge state_clk) begin
+      port_bip <= bip_next;
+    end
+
+    assign control[port] = port_control;
+    assign bip[port] = port_bip;
+  end
+
+  // LOOKAHEAD (S1 TO S2)
+  // Queue entries of the S1 word's port are read and compared with its word index here. The
+  // state is read too; a word of the same port now in S2 updates it later, so S3 takes that
+  // update from the bypass register instead.
+  logic [13:0]            index_plus;
+  logic [13:0]            index_minus;
+  logic [SLOTS-1:0][5:0]  start_lane;
+  logic [SLOTS-1:0][5:0]  payload_lane;
+  logic [SLOTS-1:0][5:0]  end_lane;
+  logic [SLOTS-1:0][8:0]  header_lanes;
+  logic [SLOTS-1:0][7:0]  restart_lanes;
+  logic [SLOTS-1:0][7:0]  dbru_lanes;
+  logic [SLOTS-1:0][7:0]  end_lanes;
+  logic [SLOTS-1:0]       passed;
+  logic [SLOTS-1:0]       closed;
+  logic [SLOTS-1:0][12:0] end_distance;
+  logic [SLOTS-1:0][3:0]  group;
+  logic [SLOTS-1:0][2:0]  group_size;
+  logic [SLOTS-1:0][3:0]  group_last;
+
+  assign queue_read_port = s1_port;
+  assign index_plus = s1_index + 14'd1;
+  assign index_minus = s1_index - 14'd1;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_lanes
+    logic [14:0] word_distance;
+
+    assign start_lane[slot] = relative_lane(queue_start[slot], s1_index, index_plus, index_minus);
+    assign end_lane[slot] = relative_lane(queue_end[slot], s1_index, index_plus, index_minus);
+    assign payload_lane[slot] = (queue_dbru[slot] && start_lane[slot] != 6'd63) ? start_lane[slot] + 6'd1 : start_lane[slot];
+
+    for (genvar place = 0; place <= LANES; place++) begin : g_header
+      assign header_lanes[slot][place] = payload_lane[slot] <= 6'(31 + place) && 6'(35 + place) <= end_lane[slot];
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign restart_lanes[slot][lane] = payload_lane[slot] == 6'(32 + lane) && 6'(36 + lane) <= end_lane[slot];
+      assign dbru_lanes[slot][lane] = queue_dbru[slot] && start_lane[slot] == 6'(32 + lane);
+      assign end_lanes[slot][lane] = end_lane[slot] == 6'(32 + lane);
+    end
+
+    assign passed[slot] = end_lane[slot] <= 6'd40;
+    assign closed[slot] = end_lane[slot] <= 6'd39;
+
+    assign word_distance = {1'b0, queue_end[slot][16:3]} - {1'b0, s1_index};
+
+    always_comb begin
+      if (word_distance[14])
+        end_distance[slot] = '0;
+      else if (word_distance[13:10] != '0)
+        end_distance[slot] = '1;
+      else
+        end_distance[slot] = {word_distance[9:0], queue_end[slot][2:0]};
+    end
+  end
+
+  // A burst's descriptors are a first entry and the entries after it up to the next first
+  // entry or the tail.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_group
+    logic [SLOTS-1:0] reach;
+
+    assign reach[0] = 1'b1;
+
+    for (genvar step = 1; step < SLOTS; step++) begin : g_step
+      localparam int NEXT = (slot + step) % SLOTS;
+      assign reach[step] = reach[step-1] && queue_tail[1:0] != 2'(NEXT) && !queue_first[NEXT];
+    end
+
+    for (genvar step = 0; step < SLOTS; step++) begin : g_member
+      localparam int MEMBER = (slot + step) % SLOTS;
+      assign group[slot][MEMBER] = reach[step];
+      if (step == SLOTS - 1) begin : g_end
+        assign group_last[slot][MEMBER] = reach[step];
+      end else begin : g_inner
+        assign group_last[slot][MEMBER] = reach[step] && !reach[step+1];
+      end
+    end
+
+    assign group_size[slot] = count_ones(reach);
+  end
+
+  logic                    ahead_bypass;
+  control_t                ahead_control;
+  logic [31:0]             ahead_bip;
+  logic [2:0]              ahead_tail;
+  logic [SLOTS-1:0]        ahead_first;
+  logic [SLOTS-1:0]        ahead_ploam;
+  logic [SLOTS-1:0][9:0]   ahead_onu;
+  logic [SLOTS-1:0][13:0]  ahead_alloc;
+  logic [SLOTS-1:0][8:0]   ahead_header_lanes;
+  logic [SLOTS-1:0][7:0]   ahead_restart_lanes;
+  logic [SLOTS-1:0][7:0]   ahead_dbru_lanes;
+  logic [SLOTS-1:0][7:0]   ahead_end_lanes;
+  logic [SLOTS-1:0]        ahead_passed;
+  logic [SLOTS-1:0]        ahead_closed;
+  logic [SLOTS-1:0][12:0]  ahead_end_distance;
+  logic [SLOTS-1:0][3:0]   ahead_group;
+  logic [SLOTS-1:0][2:0]   ahead_group_size;
+  logic [SLOTS-1:0][3:0]   ahead_group_last;
+  logic                    ahead_clk;
+
+  clock_gate u_ahead_gate (
+    .clk         (core_clk),
+    .enable      (s1_valid || rst),
+    .test_enable (test_enable),
+    .gated_clk   (ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk) begin
+    ahead_bypass <= s2_valid && s2_port == s1_port;
+    ahead_control <= control[s1_port];
+    ahead_bip <= bip[s1_port];
+    ahead_tail <= queue_tail;
+    ahead_first <= queue_first;
+    ahead_ploam <= queue_ploam;
+    ahead_onu <= queue_onu;
+    ahead_alloc <= queue_alloc;
+    ahead_header_lanes <= header_lanes;
+    ahead_restart_lanes <= restart_lanes;
+    ahead_dbru_lanes <= dbru_lanes;
+    ahead_end_lanes <= end_lanes;
+    ahead_passed <= passed;
+    ahead_closed <= closed;
+    ahead_end_distance <= end_distance;
+    ahead_group <= group;
+    ahead_group_size <= group_size;
+    ahead_group_last <= group_last;
+  end
+
+  // STATE IN (S3)
+  control_t   control_last;
+  logic [31:0] bip_last;
+  control_t   control_in;
+  logic [31:0] bip_in;
+  logic       last_clk;
+
+  assign control_in = ahead_bypass ? control_last : ahead_control;
+  assign bip_in = ahead_bypass ? bip_last : ahead_bip;
+
+  clock_gate u_last_gate (
+    .clk         (core_clk),
+    .enable      (s2_valid || rst),
+    .test_enable (test_enable),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    if (rst)
+      control_last <= '0;
+    else
+      control_last <= control_next;
+  end
+
+  always_ff @(posedge last_clk) begin
+    bip_last <= bip_next;
+  end
+
+  // QUEUE ORDER
+  logic [1:0]             head_slot;
+  logic [2:0]             queued;
+  logic [2:0]             open_left;
+  logic [SLOTS-1:0][1:0]  position;
+  logic [SLOTS-1:0]       queued_slots;
+  logic [SLOTS-1:0]       open_slots;
+  logic [SLOTS-1:0]       open_last;
+  logic [1:0]             open_last_slot;
+
+  assign head_slot = control_in.head[1:0];
+  assign queued = ahead_tail - control_in.head;
+  assign open_left = control_in.mode == ACTIVE ? control_in.left : 3'd0;
+  assign open_last_slot = head_slot + open_left[1:0] - 2'd1;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_position
+    assign position[slot] = 2'(slot) - head_slot;
+    assign queued_slots[slot] = {1'b0, position[slot]} < queued;
+    assign open_slots[slot] = {1'b0, position[slot]} < open_left;
+    assign open_last[slot] = open_last_slot == 2'(slot);
+  end
+
+  // BURST HEADER MATCH
+  // The oldest queued first entry with the header's ONU-ID wins. Entries of a burst that this
+  // word aborts take no part.
+  logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] match;
+  logic             header_ok;
+  logic             accept;
+  logic [1:0]       match_position;
+  logic [1:0]       match_slot;
+  logic [3:0]       match_group;
+  logic [2:0]       match_size;
+  logic [3:0]       match_last;
+  logic             match_ploam;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate
+    assign candidate[slot] = queued_slots[slot] && !open_slots[slot] && ahead_first[slot] && ahead_onu[slot] == bh_onu_id;
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
+    logic older;
+
+    always_comb begin
+      older = 1'b0;
+      for (int other = 0; other < SLOTS; other++) begin
+        if (other != slot && candidate[other] && position[other] < position[slot])
+          older = 1'b1;
+      end
+    end
+
+    assign match[slot] = candidate[slot] && !older;
+  end
+
+  assign header_ok = bh_status != UNCORRECTABLE;
+  assign accept = s2_sob && header_ok && match != '0;
+
+  always_comb begin
+    match_position = '0;
+    match_slot = '0;
+    match_group = '0;
+    match_size = '0;
+    match_last = '0;
+    match_ploam = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      match_position = match_position | ({2{match[slot]}} & position[slot]);
+      match_slot = match_slot | ({2{match[slot]}} & 2'(slot));
+      match_group = match_group | ({4{match[slot]}} & ahead_group[slot]);
+      match_size = match_size | ({3{match[slot]}} & ahead_group_size[slot]);
+      match_last = match_last | ({4{match[slot]}} & ahead_group_last[slot]);
+      match_ploam = match_ploam | (match[slot] && ahead_ploam[slot]);
+    end
+  end
+
+  // ALLOCATION WALK
+  logic [SLOTS-1:0] in_burst;
+  logic [SLOTS-1:0] last_slot;
+  logic             run;
+  logic [SLOTS-1:0] passed_slots;
+  logic             trailer;
+  logic             cut;
+  logic [2:0]       retire_count;
+  logic [2:0]       unpassed_count;
+
+  assign in_burst = s2_sob ? (accept ? match_group : '0) : open_slots;
+  assign last_slot = s2_sob ? match_last : open_last;
+  assign run = s2_valid && (s2_sob ? accept : control_in.mode == ACTIVE);
+  assign passed_slots = in_burst & ((last_slot & ahead_closed) | (~last_slot & ahead_passed));
+  assign trailer = (in_burst & last_slot & ahead_closed) != '0;
+  assign cut = run && s2_eob && !trailer;
+  assign retire_count = count_ones(cut ? in_burst : passed_slots);
+  assign unpassed_count = cut ? count_ones(in_burst & ~ahead_passed) : 3'd0;
+
+  assign slot_header_lanes = ahead_header_lanes;
+  assign slot_restart_lanes = ahead_restart_lanes;
+  assign slot_end_lane = ahead_end_distance;
+  assign slot_in_burst = run ? in_burst : '0;
+  assign burst_run = run;
+
+  // BURST STATE UPDATE
+  logic       abort;
+  logic       stray;
+  logic       unmatched;
+  logic [2:0] base_after_abort;
+  logic [2:0] failed_size;
+  logic [2:0] retired;
+
+  assign abort = s2_sob && control_in.mode != IDLE;
+  assign stray = !s2_sob && control_in.mode == IDLE;
+  assign unmatched = s2_sob && header_ok && match == '0;
+  assign base_after_abort = control_in.head + open_left;
+  assign failed_size = (queued != open_left) ? ahead_group_size[base_after_abort[1:0]] : 3'd0;
+
+  always_comb begin
+    control_next = control_in;
+    retired = '0;
+
+    if (s2_sob && !header_ok) begin
+      control_next.head = base_after_abort + failed_size;
+      control_next.left = '0;
+      retired = open_left + failed_size;
+    end else if (accept) begin
+      control_next.head = control_in.head + 3'(match_position) + retire_count;
+      control_next.left = match_size - retire_count;
+      retired = 3'(match_position) + unpassed_count;
+    end else if (s2_sob) begin
+      control_next.head = base_after_abort;
+      control_next.left = '0;
+      retired = open_left;
+    end else if (control_in.mode == ACTIVE) begin
+      control_next.head = control_in.head + retire_count;
+      control_next.left = control_in.left - retire_count;
+      retired = unpassed_count;
+    end
+
+    if (s2_eob)
+      control_next.mode = IDLE;
+    else if (s2_sob)
+      control_next.mode = (accept && !trailer) ? ACTIVE : IGNORE;
+    else if (control_in.mode == ACTIVE && trailer)
+      control_next.mode = IGNORE;
+
+    control_next.ploam_pending = accept && match_ploam && !s2_eob;
+  end
+
+  // BIP-32
+  logic [31:0]      bip_base;
+  logic [LANES-1:0] trailer_lanes;
+  logic [31:0]      trailer_word;
+  logic [31:0]      fold_before;
+  logic             bip_error;
+
+  assign bip_base = s2_sob ? '0 : bip_in;
+  assign bip_next = bip_base ^ bip_fold[LANES-1];
+
+  always_comb begin
+    trailer_lanes = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (in_burst[slot] && last_slot[slot])
+        trailer_lanes = trailer_lanes | ahead_end_lanes[slot];
+    end
+  end
+
+  always_comb begin
+    trailer_word = '0;
+    fold_before = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      trailer_word = trailer_word | ({32{trailer_lanes[lane]}} & lane_of(s2_data, lane));
+      if (lane > 0)
+        fold_before = fold_before | ({32{trailer_lanes[lane]}} & bip_fold[lane-1]);
+    end
+  end
+
+  assign bip_error = run && trailer && (bip_base ^ fold_before) != trailer_word;
+
+  // DBRU REPORTS
+  // Reports are sent in queue order, which is lane order.
+  logic [1:0]              report_base;
+  logic [SLOTS-1:0]        slot_report;
+  logic [SLOTS-1:0][47:0]  slot_report_data;
+  logic [SLOTS-1:0]        report_valid_next;
+  logic [SLOTS-1:0][47:0]  report_data_next;
+
+  assign report_base = s2_sob ? match_slot : head_slot;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_report
+    logic [31:0] dbru_word;
+    logic        dbru_crc_ok;
+
+    always_comb begin
+      dbru_word = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        dbru_word = dbru_word | ({32{ahead_dbru_lanes[slot][lane]}} & lane_of(s2_data, lane));
+      end
+    end
+
+    assign dbru_crc_ok = (ahead_dbru_lanes[slot] & crc_ok) != '0;
+    assign slot_report[slot] = run && in_burst[slot] && ahead_dbru_lanes[slot] != '0;
+    assign slot_report_data[slot] = {s2_port, ahead_alloc[slot], dbru_word[31:8], !dbru_crc_ok, 5'd0};
+  end
+
+  for (genvar order = 0; order < SLOTS; order++) begin : g_order
+    logic [1:0] slot;
+
+    assign slot = report_base + 2'(order);
+    assign report_valid_next[order] = slot_report[slot];
+    assign report_data_next[order] = slot_report_data[slot];
+  end
+
+  // REGISTERED OUTPUTS
+  logic report_clk;
+  logic capture_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      report_valid <= '0;
+      capture_start <= 1'b0;
+      capture_finish <= 1'b0;
+      capture_fail <= 1'b0;
+      capture_lost <= 1'b0;
+      queue_head_valid <= 1'b0;
+    end else begin
+      report_valid <= report_valid_next;
+      capture_start <= s2_valid && accept && match_ploam && !s2_eob;
+      capture_lost <= s2_valid && accept && match_ploam && s2_eob;
+      capture_fail <= s2_valid && s2_sob && control_in.ploam_pending;
+      capture_finish <= s2_valid && !s2_sob && control_in.ploam_pending;
+      queue_head_valid <= s2_valid && control_next.head != control_in.head;
+    end
+  end
+
+  clock_gate u_report_gate (
+    .clk         (core_clk),
+    .enable      (slot_report != '0 || rst),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    report_data <= report_data_next;
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (core_clk),
+    .enable      (s2_valid || rst),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_port <= s2_port;
+    capture_tail <= s2_tail;
+    queue_head_port <= s2_port;
+    queue_head_seq <= control_next.head;
+  end
+
+  // COUNTERS
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      cnt_bursts_accepted <= '0;
+      cnt_burst_hec_corrected <= '0;
+      cnt_burst_hec_failed <= '0;
+      cnt_bip_errors <= '0;
+      cnt_descriptors_retired <= '0;
+      cnt_bursts_unmatched <= '0;
+      cnt_framing_errors <= '0;
+    end else begin
+      cnt_bursts_accepted <= {2'b00, s2_valid && accept};
+      cnt_burst_hec_corrected <= {2'b00, s2_valid && s2_sob && bh_status == CORRECTED};
+      cnt_burst_hec_failed <= {2'b00, s2_valid && s2_sob && !header_ok};
+      cnt_bip_errors <= {2'b00, bip_error};
+      cnt_descriptors_retired <= s2_valid ? retired : 3'd0;
+      cnt_bursts_unmatched <= {2'b00, s2_valid && unmatched};
+      cnt_framing_errors <= 3'(s2_valid && stray) + 3'(s2_valid && abort) + 3'(cut);
+    end
+  end
+
+  // RESYNC
+  // A discarded burst also sets resync: its lost frames may have continued an open SDU.
+  assign burst_resync_before = s2_valid && abort;
+  assign burst_resync_after = cut || (s2_valid && s2_sob && !accept);
+
+endmodule
