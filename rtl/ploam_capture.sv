@@ -1,0 +1,319 @@
+// PLOAMu message slots: packs each port's message into its macro rows and drains it as six beats.
+module ploam_capture (
+  input  logic         core_clk,
+  input  logic         rst,
+  input  logic         test_enable,
+  input  logic         capture_start,    // first word of an accepted burst with PLOAMu
+  input  logic         capture_finish,   // second word of that burst
+  input  logic         capture_fail,     // the port's burst ended before its message was complete
+  input  logic         capture_lost,     // the burst was cut in its first word
+  input  logic [3:0]   capture_port,
+  input  logic [31:0]  capture_tail,     // lane 7 of the port's previous word
+  input  logic [255:0] s3_data,
+  output logic         ploam_valid,
+  output logic [63:0]  ploam_data,
+  output logic [3:0]   ploam_port,
+  output logic         ploam_last,
+  input  logic         ploam_ready,
+  output logic [2:0]   cnt_reports_dropped
+);
+
+  localparam int PORTS = 16;
+  localparam int GROUPS = 6;
+  localparam int BEATS = 3;
+  localparam int FIFO_DEPTH = 4;
+
+  typedef struct packed {
+    logic [3:0]            port;
+    logic                  second;   // beats 3 to 5 of the message
+    logic [BEATS-1:0][63:0] beats;
+  } group_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [3:0]  port;
+    logic        last;
+  } beat_t;
+
+  // SLOT EVENTS
+  // A message takes its port's slot at its first word and keeps it until its last beat is
+  // taken. The first word's three beats and the second word's three beats are queued as
+  // groups for the macro.
+  logic [PORTS-1:0] busy;
+  logic [PORTS-1:0] filling;
+  logic [PORTS-1:0] stored;
+  logic [2:0]       group_count;
+  logic             room;
+  logic             fail_here;
+  logic             slot_free;
+  logic             start_taken;
+  logic             finish_taken;
+  logic             finish_dropped;
+  logic             push;
+  group_t           new_group;
+
+  assign room = group_count < 3'(GROUPS);
+  assign fail_here = capture_fail && filling[capture_port];
+  assign slot_free = !busy[capture_port] || fail_here;
+  assign start_taken = capture_start && slot_free && room;
+  assign finish_taken = capture_finish && filling[capture_port] && room;
+  assign finish_dropped = capture_finish && filling[capture_port] && !room;
+  assign push = start_taken || finish_taken;
+
+  assign new_group.port = capture_port;
+  assign new_group.second = capture_finish;
+  assign new_group.beats[0] = capture_finish ? {capture_tail, s3_data[255:224]} : s3_data[223:160];
+  assign new_group.beats[1] = capture_finish ? s3_data[223:160] : s3_data[159:96];
+  assign new_group.beats[2] = capture_finish ? s3_data[159:96] : s3_data[95:32];
+
+  // WRITE QUEUE
+  // Six groups hold a run of eight consecutive words that all carry PLOAMu bytes (at most 17
+  // beats waiting at the end of the run, one written each cycle).
+  group_t [GROUPS-1:0] groups;
+  logic [2:0]          group_write;
+  logic [2:0]          group_read;
+  logic [1:0]          beat_index;
+  logic                write_now;
+  logic                group_done;
+  group_t              head_group;
+  logic [6:0]          write_row;
+  logic                message_written;
+  logic                queue_clk;
+
+  assign head_group = groups[group_read];
+  assign write_now = group_count != '0;
+  assign group_done = write_now && beat_index == 2'(BEATS - 1);
+  assign write_row = {head_group.port, head_group.second ? 3'(beat_index) + 3'd3 : 3'(beat_index)};
+  assign message_written = group_done && head_group.second;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      group_write <= '0;
+      group_read <= '0;
+      group_count <= '0;
+      beat_index <= '0;
+    end else begin
+      if (push)
+        group_write <= group_write == 3'(GROUPS - 1) ? 3'd0 : group_write + 3'd1;
+      if (group_done)
+        group_read <= group_read == 3'(GROUPS - 1) ? 3'd0 : group_read + 3'd1;
+      group_count <= group_count + 3'(push) - 3'(group_done);
+      if (group_done)
+        beat_index <= '0;
+      else if (write_now)
+        beat_index <= beat_index + 2'd1;
+    end
+  end
+
+  clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (push || rst),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  for (genvar index = 0; index < GROUPS; index++) begin : g_group
+    group_t entry;
+
+    always_ff @(posedge queue_clk) begin
+      if (push && group_write == 3'(index))
+        entry <= new_group;
+    end
+
+    assign groups[index] = entry;
+  end
+
+  // DRAIN SELECTION
+  // Stored messages are served round robin by port. Capture writes win the macro, so a read
+  // waits for a cycle with no queued beat.
+  logic       drain_active;
+  logic [3:0] drain_port;
+  logic [2:0] read_beat;
+  logic [3:0] served_port;
+  logic       pick;
+  logic [3:0] pick_port;
+  logic       read_now;
+  logic [2:0] outstanding;
+
+  always_comb begin
+    pick = 1'b0;
+    pick_port = '0;
+    for (int offset = PORTS; offset >= 1; offset--) begin
+      if (stored[served_port + 4'(offset)]) begin
+        pick = 1'b1;
+        pick_port = served_port + 4'(offset);
+      end
+    end
+  end
+
+  assign read_now = drain_active && !write_now && outstanding < 3'(FIFO_DEPTH);
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      drain_active <= 1'b0;
+      drain_port <= '0;
+      read_beat <= '0;
+      served_port <= '0;
+    end else if (!drain_active) begin
+      if (pick) begin
+        drain_active <= 1'b1;
+        drain_port <= pick_port;
+        read_beat <= '0;
+        served_port <= pick_port;
+      end
+    end else if (read_now) begin
+      read_beat <= read_beat + 3'd1;
+      if (read_beat == 3'd5)
+        drain_active <= 1'b0;
+    end
+  end
+
+  // MACRO
+  logic [63:0] read_word;
+
+  sram_128x64 u_ploam (
+    .clk   (core_clk),
+    .ce    (write_now || read_now),
+    .we    (write_now),
+    .addr  (write_now ? write_row : {drain_port, read_beat}),
+    .wdata (head_group.beats[beat_index]),
+    .rdata (read_word)
+  );
+
+  // READ DATA
+  logic       read_issued;
+  logic [3:0] issued_port;
+  logic       issued_last;
+  logic       read_valid;
+  beat_t      read_beat_data;
+  logic       read_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      read_issued <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_issued <= read_now;
+      read_valid <= read_issued;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_now) begin
+      issued_port <= drain_port;
+      issued_last <= read_beat == 3'd5;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_issued || rst),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_beat_data.data <= read_word;
+    read_beat_data.port <= issued_port;
+    read_beat_data.last <= issued_last;
+  end
+
+  // BEAT FIFO
+  beat_t [FIFO_DEPTH-1:0] fifo;
+  logic [1:0]             fifo_write;
+  logic [1:0]             fifo_read;
+  logic [2:0]             fifo_count;
+  logic                   fifo_pop;
+  logic                   fifo_clk;
+
+  assign outstanding = 3'(read_issued) + 3'(read_valid) + fifo_count;
+  assign fifo_pop = fifo_count != '0 && (!ploam_valid || ploam_ready);
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      fifo_write <= fifo_write + 2'(read_valid);
+      fifo_read <= fifo_read + 2'(fifo_pop);
+      fifo_count <= fifo_count + 3'(read_valid) - 3'(fifo_pop);
+    end
+  end
+
+  clock_gate u_fifo_gate (
+    .clk         (core_clk),
+    .enable      (read_valid || rst),
+    .test_enable (test_enable),
+    .gated_clk   (fifo_clk)
+  );
+
+  for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_fifo
+    beat_t entry;
+
+    always_ff @(posedge fifo_clk) begin
+      if (read_valid && fifo_write == 2'(index))
+        entry <= read_beat_data;
+    end
+
+    assign fifo[index] = entry;
+  end
+
+  // OUTPUT FLOPS
+  // ploam_ready only moves the output register, so the beat changes at the edge that takes it.
+  beat_t fifo_head;
+  logic  taken_last;
+
+  assign fifo_head = fifo[fifo_read];
+  assign taken_last = ploam_valid && ploam_ready && ploam_last;
+
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      ploam_valid <= 1'b0;
+    else if (fifo_pop)
+      ploam_valid <= 1'b1;
+    else if (ploam_ready)
+      ploam_valid <= 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fifo_pop) begin
+      ploam_data <= fifo_head.data;
+      ploam_port <= fifo_head.port;
+      ploam_last <= fifo_head.last;
+    end
+  end
+
+  // SLOT BITS
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      busy <= '0;
+      filling <= '0;
+      stored <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (capture_port == 4'(port) && (start_taken || finish_taken || fail_here || finish_dropped))
+          filling[port] <= start_taken;
+        if (capture_port == 4'(port) && start_taken)
+          busy[port] <= 1'b1;
+        else if (capture_port == 4'(port) && (fail_here || finish_dropped))
+          busy[port] <= 1'b0;
+        else if (taken_last && ploam_port == 4'(port))
+          busy[port] <= 1'b0;
+        if (message_written && head_group.port == 4'(port))
+          stored[port] <= 1'b1;
+        else if (!drain_active && pick && pick_port == 4'(port))
+          stored[port] <= 1'b0;
+      end
+    end
+  end
+
+  // COUNTER
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      cnt_reports_dropped <= '0;
+    else
+      cnt_reports_dropped <= 3'(fail_here) + 3'(capture_lost) + 3'(capture_start && !start_taken) + 3'(finish_dropped);
+  end
+
+endmodule
