@@ -1,0 +1,75 @@
+# LAYOUT FLOW TO A PLACED DESIGN
+# The stage commands ($(PNR), $(PICTURE)) come from the tool includes under
+# tools/. Each stage reads the database of the one before and writes its own
+# under $(FLOW_RESULTS), so make restarts from the stage whose script or
+# input changed.
+
+FLOW_RESULTS ?= build/flow
+FLOW_NETLIST ?= build/synth/xgtc_rx.v
+FLOW_SDC ?= constraints/xgtc_rx_func.sdc
+MEMORY_LIST ?= build/kit/memories.tcl
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 8
+
+# Outline: derived from the netlist at 48% utilization and 1.6:1 until
+# CORE_WIDTH and CORE_HEIGHT (um) freeze it.
+CORE_UTILIZATION ?= 48
+CORE_ASPECT ?= 1.6
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+PLACE_DENSITY ?= 0.62
+
+export DESIGN = xgtc_rx
+export FLOW_RESULTS FLOW_NETLIST FLOW_SDC MEMORY_LIST PLATFORM_DIR FLOW_THREADS
+export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
+
+FLOW_SETUP = flow/setup.tcl $(MEMORY_LIST)
+
+# $(call flow_stage,INPUT,SCRIPT)
+define flow_stage
+	@mkdir -p $(FLOW_RESULTS)
+	FLOW_INPUT=$(1) FLOW_OUTPUT=$@ $(PNR) $(2) > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; exit 1; }
+endef
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: flow/floorplan.tcl flow/m7_reserve.tcl $(FLOW_SETUP) $(FLOW_NETLIST) $(FLOW_SDC)
+	$(call flow_stage,,flow/floorplan.tcl)
+
+$(FLOW_RESULTS)/2_2_pdn.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
+	$(call flow_stage,$<,flow/pdn.tcl)
+
+$(FLOW_RESULTS)/2_3_scan.odb: $(FLOW_RESULTS)/2_2_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
+	$(call flow_stage,$<,flow/scan_swap.tcl)
+
+$(FLOW_RESULTS)/3_1_global.odb: $(FLOW_RESULTS)/2_3_scan.odb flow/global_place.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call flow_stage,$<,flow/global_place.tcl)
+
+$(FLOW_RESULTS)/3_2_stitch.odb: $(FLOW_RESULTS)/3_1_global.odb flow/scan_stitch.tcl $(FLOW_SETUP)
+	$(call flow_stage,$<,flow/scan_stitch.tcl)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_stitch.odb flow/place.tcl $(FLOW_SETUP) $(FLOW_SDC)
+	$(call flow_stage,$<,flow/place.tcl)
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	@test -f $@
+$(FLOW_RESULTS)/scan_chains.txt: $(FLOW_RESULTS)/3_2_stitch.odb
+	@test -f $@
+
+# LAYOUT PICTURE
+$(FLOW_RESULTS)/$(DESIGN).png: $(FLOW_RESULTS)/3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE) flow/picture.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+# FLOORPLAN AND SCAN CHECK
+$(FLOW_RESULTS)/check_floorplan.txt: scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --memory-list $(MEMORY_LIST) \
+	  --platform $(PLATFORM_DIR) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+.PHONY: floorplan global_place place flow_picture check_floorplan
+floorplan: $(FLOW_RESULTS)/2_3_scan.odb
+global_place: $(FLOW_RESULTS)/3_2_stitch.odb
+place: $(FLOW_RESULTS)/3_place.odb
+flow_picture: $(FLOW_RESULTS)/$(DESIGN).png
+check_floorplan: $(FLOW_RESULTS)/check_floorplan.txt
