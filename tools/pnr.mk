@@ -1,0 +1,4 @@
+# Layout stages run in laypnr, which takes OpenROAD's Tcl. The picture is
+# drawn by OpenROAD itself, since laypnr draws none.
+PNR ?= laypnr -no_splash -exit
+PICTURE ?= openroad -no_splash -exit
