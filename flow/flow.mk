@@ -67,7 +67,13 @@ $(FLOW_RESULTS)/check_floorplan.txt: scripts/check_floorplan.py $(FLOW_RESULTS)/
 	mv $@.tmp $@
 	cat $@
 
-.PHONY: floorplan global_place place flow_picture check_floorplan
+# The check must fail on a port placed on the wrong edge.
+check_floorplan_case:
+	@python3 scripts/check_floorplan.py --only pins --def tests/cases/floorplan_pin_side.def \
+	  > $(FLOW_RESULTS)/check_floorplan_case.txt; status=$$?; cat $(FLOW_RESULTS)/check_floorplan_case.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL pin sides: pb_valid on the west edge" $(FLOW_RESULTS)/check_floorplan_case.txt
+
+.PHONY: floorplan global_place place flow_picture check_floorplan check_floorplan_case
 floorplan: $(FLOW_RESULTS)/2_3_scan.odb
 global_place: $(FLOW_RESULTS)/3_2_stitch.odb
 place: $(FLOW_RESULTS)/3_place.odb

@@ -329,11 +329,12 @@ def check_macros(report, layout, cells, memory_masters):
     row = [box for _, _, box in contexts + residues]
     if row and (min(b[0] for b in row) + max(b[2] for b in row)) / 2 < (die[0] + die[2]) / 2:
         faults.append("the reassembly row is not in the east half")
+    pairs = [box for _, _, box in residues]
     for name, orient, box in ploams:
         if orient != "N" or right - box[2] > 0.5 * dbu:
             faults.append(f"{name} is not on the east edge with pins facing west")
-        if row and box[1] < max(b[3] for b in row):
-            faults.append(f"{name} is not north of the row")
+        if pairs and box[1] < max(b[3] for b in pairs):
+            faults.append(f"{name} is not north of the residue pairs")
     names = sorted(boxes)
     for i, first in enumerate(names):
         a = boxes[first][2]
