@@ -208,11 +208,27 @@ global_connect
 
 # CONSTRAINT GAPS
 # With the chains in place every endpoint, scan inputs included, must be
-# timed by the functional constraints.
-set gaps $results/unconstrained.txt
-check_setup -unconstrained_endpoints -verbose > $gaps
-if {[file size $gaps] > 0} {
-  error "unconstrained endpoints, listed in $gaps"
+# timed by the functional constraints. check_setup also lists endpoints that
+# only a set_max_delay from a port times (the reset synchronizers), so an
+# endpoint counts as a gap only where its slack is infinite.
+check_setup -unconstrained_endpoints -verbose > $results/check_setup.txt
+set gaps {}
+foreach line [split [read [set listing [open $results/check_setup.txt]]] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning:* $name]} {
+    continue
+  }
+  set object [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+  if {[get_property $object slack_max] eq "INF"} {
+    lappend gaps $name
+  }
+}
+close $listing
+set gap_file [open $results/unconstrained.txt w]
+puts $gap_file [join $gaps "\n"]
+close $gap_file
+if {[llength $gaps] > 0} {
+  error "[llength $gaps] unconstrained endpoints, listed in $results/unconstrained.txt"
 }
 
 write_db $::env(FLOW_OUTPUT)
