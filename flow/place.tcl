@@ -5,7 +5,6 @@ source [file dirname [info script]]/setup.tcl
 # port net is buffered only when asked; that builds its tree.
 estimate_parasitics -placement
 repair_design -case_ports
-repair_tie_fanout -separation 5
 global_connect
 
 # LEGAL PLACEMENT

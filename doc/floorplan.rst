@@ -1,0 +1,115 @@
+Floorplan of xgtc_rx
+====================
+
+xgtc_rx is laid out flat as one rectangle, 1.6 times as wide as it is high, with the data flowing west to east. The words enter on the west edge, the descriptors, DBRu reports, register ring and clocks on the north edge, and the packet buffer and PLOAMu outputs leave on the east edge. The south edge carries only the scan ports. The reassembly macros stand in one row on the south edge of the east half. The layout scripts in ``flow/`` find the macros and ports by query and place them from the rules below, so the same scripts serve two or three reassembly banks.
+
+Outline
+-------
+
+The core is sized from the first synthesized netlist for a starting utilization of 48%:
+
+* core area = (cell area + macro area) / 0.48
+* core width = sqrt(1.6 x core area), rounded down to 0.432 um
+* core height = core area / core width, rounded down to a row (0.27 um)
+* die = core + 2.16 um (eight rows) on every side, for the pins
+
+The plan's estimate of 9,500 um2 of cells and 7,384 um2 of macros gives 35,170 um2, or 237 x 148 um. The cell area is the synthesized netlist's, before the scan swap, taps and repair. The scan flops add 0.073 um2 each (SDFHx1 against DFFHQNx1), so about 1,300 um2 at 18,000 flops. Once the outline is frozen, ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold it and the netlist no longer sizes it.
+
+Macros sit on a grid of 0.432 x 2.16 um, the least common pitch of the sites (0.054 um), the rows (0.27 um) and the M4 and M5 tracks (0.048 um). Every macro pin then lies on an M4 track in R0 and MY alike.
+
+Reassembly row
+--------------
+
+The row stands on the south edge, from west to east:
+
+#. the context column, all fakeram_256x64 macros stacked from the south edge, R0, pins facing west to the lookup logic;
+#. for each bank, its residue pair face to face: the lo half in MY (pins east), a pin channel, the hi half in R0 (pins west);
+#. a strip of rows between the last macro and the east edge for the output flops.
+
+=========================== ======== =============================================================
+Space                       Width    Reason
+=========================== ======== =============================================================
+macro                       16.72 um fakeram_256x64 and fakeram_256x128 alike
+pin channel of a pair       10.8 um  room for the M4 pin stubs of two 84 um pin edges (267 pins each)
+back-to-back gap            2.16 um  two halos with nothing between
+east strip                  17.28 um rows of 16.2 um after the halo, over the 14 um that gets taps
+=========================== ======== =============================================================
+
+The row is 16.72 + n x 46.4 um wide for n banks, plus up to 0.432 um a step for the grid: about 110 um for two banks and 157 um for three, so at 40 contexts per port it reaches into the west half. A third context macro stacks on the column (126 um high). Only the residue pairs set the height of the row (84 um).
+
+The PLOAMu macro (fakeram7_128x64) stands against the east edge, R0 with its pins facing west, at the first 2.16 um step at least 8.64 um north of the residue pairs. Its ``ploam_`` ports sit on the east edge in the 21.6 um just north of it, and no port faces the macro itself.
+
+Keep-outs
+---------
+
+* Rows are cut 1.08 um around every macro. Row pieces under 14 um would get no tap, so they are dropped, and the pin channels and back-to-back gaps hold wires only.
+* Partial placement blockages steer global placement away from the pin faces: 40% over 6.48 um in front of each pin channel, and 50% over 4.32 um west of the context column and of the PLOAMu macro. The legalizer treats them as hard and would flag the taps beneath them, so they are removed before detailed placement.
+* The macros block M1 to M4 only, so the merge logic north of the row reaches the pins over M5 and M6.
+
+Pins
+----
+
+===================================================== ======= ======= ==========================================
+Ports                                                 Edge    Layers  Placement
+===================================================== ======= ======= ==========================================
+``in_data``                                           west    M4, M6  byte-lane order, byte 0 (``in_data[255:248]``) north, even bits on M4, odd on M6, at (core height - 8.64 um) / 256
+other ``in_``                                         west    M4, M6  by the pin placer
+``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n`` north   M5      within 4.32 um of the middle
+``bwm_``, ``dbru_``, ``ring_in_``, ``ring_out_``      north   M5      by the pin placer
+``ploam_``                                            east    M4, M6  21.6 um north of the PLOAMu macro
+``pb_``                                               east    M4, M6  by the pin placer, not beside the PLOAMu macro
+``scan_in[k]``, ``scan_out[k]``                       south   M5      in the k-th sixteenth of the edge
+``scan_en``, ``scan_mode``                            south   M5      by the pin placer
+``VDD``, ``VSS``                                      top     M9      every M9 strap
+===================================================== ======= ======= ==========================================
+
+Routing layers
+--------------
+
+Signals route on M1 to M7, clocks on M4 to M7, and the ports are on M4 to M6. M8 and M9 carry only the supply.
+
+The top reserves every third M7 track over the whole outline for its buses. The M7 tracks run north-south at x = 0.016 + 0.064k um from the die's west edge, and track k is reserved where k is a multiple of 3. Each reserved track is a routing blockage 0.032 um wide (one wire) over the full die height, drawn at the floorplan from the track grid and kept in every later database. The wires on the two free tracks between two reserved ones keep the minimum spacing to the blockage.
+
+Power grid
+----------
+
+======= ======== ========= ======== ==============================================================
+Layer   Width    Pitch     Nets     Role
+======= ======== ========= ======== ==============================================================
+M1, M2  0.018 um rows      both     rails along the cell rows
+M5      0.12 um  5.4 um    both     straps, also over the macros, joined to their M4 supply bars
+M6      0.288 um 5.4 um    both     straps, ground and power 0.384 um apart
+M8      1.6 um   10.8 um   each     one strap a net a pitch, centred over an M6 strap of its net
+M9      1.6 um   10.8 um   both     straps, the block's supply pins
+======= ======== ========= ======== ==============================================================
+
+M7 carries no strap. M6 and M8 are both horizontal, and pdngen would join an M6 strap to the M8 strap above it with one via as long as the strap, whose M7 bar crosses every reserved track. So ``flow/pdn.tcl`` draws the M6 to M8 stacks itself: every 2.16 um along each M6 strap under an M8 strap of the same net, on the next M7 track that is not reserved, one column of four cuts on V6 and V7. The cuts are 0.032 um at a pitch of 0.078 um, which keeps the cut spacing of the deck, and the M7 pad is one track wide and 0.288 um long. M8 joins M9 with a cut pitch of 0.114 um. M8 and M9 get the resistance per micron that the extraction rules give a wire of minimum width (8.4e-3 and 8.9e-3), which the platform's wire model leaves out. After the stacks, ``check_power_grid`` must find every shape of both nets connected.
+
+Taps are TAPCELL_ASAP7_75t_R, as tap and end cap, every 25 um along each row. Sign-off allows 30 um from any cell to a tap.
+
+Scan
+----
+
+After the floorplan, every flop but the synchronizers' first stages (register ``meta`` of ``sync_2ff``) is swapped for SDFHx1_ASAP7_75t_R with its SE pin on ``scan_en``. Synthesis maps the flops to DFFHQN, which has QN only, as SDFH has, so the swap keeps the polarity of every register. A flop with a Q output (DFFHQx4 is barred from synthesis and repair) stops the swap.
+
+After the first global placement the flops are stitched by location. The ``core_clk`` flops are split into 15 columns of equal count, west to east, and the ``ring_clk`` flops form one more. A chain climbs the west half of its column and comes back down the east half, zigzagging in bands of four rows, so both ends lie near its scan ports on the south edge. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` through a buffer that replaces the tie to 0 of the RTL. Each flop feeds QN to the next SI, so a bit is inverted once per flop. The chain order is written to ``build/flow/scan_chains.txt`` for the scan shift simulation. ``repair_design`` then buffers ``scan_en``, which the functional constraints hold by case analysis, into a tree.
+
+Placement
+---------
+
+Global placement is timing-driven, with the ports timed against the clock tree still to come, at a target density of 0.62. After the stitch, every endpoint must have a finite slack under the functional constraints, or the flow stops. Then ``repair_design`` and detailed placement follow, and the setup slack is estimated at the slow corner with ideal clocks, the scan flops and clock gates in place, and the derates and uncertainty of the constraints. ``build/flow/3_place.odb`` and ``3_place.def`` are the placed design, the DEF also for the early sign-off run.
+
+Check
+-----
+
+``scripts/check_floorplan.py`` (``make check_floorplan``) reads the floorplan and placed DEFs, the chain order, the LEFs of the cells and of the listed memories, ``flow/setup.tcl`` and the routing limits. It fails on:
+
+* a floorplan utilization more than 1 point from 48%, or an aspect ratio off 1.6 by more than 0.03;
+* a macro master outside the memory list or any 256x256 macro, a count that does not make whole banks, a residue pair not MY/R0 face to face on the south edge with a channel of 8 to 14 um, a context macro not in R0 in one column, a row whose centre is not in the east half, a PLOAMu macro not against the east edge in R0 north of the residue pairs, a macro off the grid, outside the core or overlapping another;
+* a row within the halo of a macro, a row piece under 14 um, or fewer partial blockages at the pin faces than banks plus two;
+* a port on the wrong edge or layer, a clock or reset pin away from the middle of the north edge, ``in_data`` out of byte-lane order, or a supply pin off M9;
+* a reserved M7 track without its full-height blockage, an M7 via pad of the supply on a reserved track, or any M7 supply wire;
+* other than 16 chains (0 to 14 in ``core_clk``, 15 in ``ring_clk``) on their own ports, a synchronizer first stage in a chain or at its end, core chains that differ by more than 2 flops, a scan flop in no chain or in two, a link not wired as listed (repeaters allowed), or a ``scan_en`` tree that misses a scan flop or drives more than 64 loads from one net;
+* a signal layer range in the flow other than M1 up to the top layer of the routing limits.
+
+``make check_floorplan_case`` runs the pin check on ``tests/cases/floorplan_pin_side.def``, a DEF of six ports with ``pb_valid`` on the west edge, and passes only if the check fails on that port.
