@@ -28,8 +28,9 @@ module burst_tracker (
   output logic             queue_head_valid,
   output logic [3:0]       queue_head_port,
   output logic [2:0]       queue_head_seq,
-  output logic [3:0][8:0]  slot_header_lanes,   // lanes -1 to 7 where a header may start
-  output logic [3:0][7:0]  slot_restart_lanes,  // first payload lane, when the allocation has room for a frame
+  output logic [8:0]       burst_header_lanes,  // lanes -1 to 7 where a header may start
+  output logic [7:0]       burst_restart_lanes, // first payload lanes of allocations with room for a frame
+  output logic [3:0][8:0]  slot_header_lanes,
   output logic [3:0][12:0] slot_end_lane,       // lane after the allocation, from lane 0 of the word
   output logic [3:0]       slot_in_burst,
   output logic             burst_run,
@@ -68,7 +69,8 @@ module burst_tracker (
   typedef struct packed {
     mode_t      mode;
     logic [2:0] head;            // sequence number of the oldest queued descriptor
-    logic [2:0] left;            // allocations of the open burst still queued
+    logic [3:0] burst;           // queue slots of the open burst's allocations still queued
+    logic [3:0] last;            // queue slot of the open burst's last allocation
     logic       ploam_pending;   // PLOAMu started in the last word, finishes in the next
   } control_t;
 
@@ -159,10 +161,36 @@ module burst_tracker (
   end
 
   // PER-PORT STATE
+  // A word's new state goes to the result register only, and reaches its port's entry one
+  // cycle later, so that the one-cycle loop drives a single register.
   control_t [PORTS-1:0]    control;
   logic [PORTS-1:0][31:0]  bip;
   control_t                control_next;
   logic [31:0]             bip_next;
+  logic                    result_valid;
+  logic [3:0]              result_port;
+  control_t                control_result;
+  logic [31:0]             bip_result;
+  control_t                control_previous;
+  logic [31:0]             bip_previous;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+      control_result <= '0;
+      control_previous <= '0;
+    end else begin
+      result_valid <= s2_valid;
+      control_result <= control_next;
+      control_previous <= control_result;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    result_port <= s2_port;
+    bip_result <= bip_next;
+    bip_previous <= bip_result;
+  end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_state
     logic        state_clk;
@@ -171,7 +199,7 @@ module burst_tracker (
 
     clock_gate u_state_gate (
       .clk         (core_clk),
-      .enable      ((s2_valid && s2_port == 4'(port)) || rst),
+      .enable      ((result_valid && result_port == 4'(port)) || rst),
       .test_enable (test_enable),
       .gated_clk   (state_clk)
     );
@@ -180,11 +208,11 @@ module burst_tracker (
       if (rst)
         port_control <= '0;
       else
-        port_control <= control_next;
+        port_control <= control_result;
     end
 
     always_ff @(posedge state_clk) begin
-      port_bip <= bip_next;
+      port_bip <= bip_result;
     end
 
     assign control[port] = port_control;
@@ -193,8 +221,8 @@ module burst_tracker (
 
   // LOOKAHEAD (S1 TO S2)
   // Queue entries of the S1 word's port are read and compared with its word index here. The
-  // state is read too; a word of the same port now in S2 updates it later, so S3 takes that
-  // update from the bypass register instead.
+  // state is read too; the two words ahead of it may still change it, so S3 takes their
+  // results from the result and previous registers instead.
   logic [13:0]            index_plus;
   logic [13:0]            index_minus;
   logic [SLOTS-1:0][5:0]  start_lane;
@@ -272,7 +300,30 @@ module burst_tracker (
     assign group_size[slot] = count_ones(reach);
   end
 
-  logic                    ahead_bypass;
+  logic [SLOTS-1:0][8:0] group_header_lanes;
+  logic [SLOTS-1:0][7:0] group_restart_lanes;
+
+  always_comb begin
+    group_header_lanes = '0;
+    group_restart_lanes = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int member = 0; member < SLOTS; member++) begin
+        if (group[slot][member]) begin
+          group_header_lanes[slot] = group_header_lanes[slot] | header_lanes[member];
+          group_restart_lanes[slot] = group_restart_lanes[slot] | restart_lanes[member];
+        end
+      end
+    end
+  end
+
+  logic                    take_result_control;
+  logic                    take_previous_control;
+  logic                    take_ahead_control;
+  logic                    take_result_bip;
+  logic                    take_previous_bip;
+  logic                    take_ahead_bip;
+  logic                    result_hit;
+  logic                    previous_hit;
   control_t                ahead_control;
   logic [31:0]             ahead_bip;
   logic [2:0]              ahead_tail;
@@ -290,7 +341,12 @@ module burst_tracker (
   logic [SLOTS-1:0][3:0]   ahead_group;
   logic [SLOTS-1:0][2:0]   ahead_group_size;
   logic [SLOTS-1:0][3:0]   ahead_group_last;
+  logic [SLOTS-1:0][8:0]   ahead_group_header_lanes;
+  logic [SLOTS-1:0][7:0]   ahead_group_restart_lanes;
   logic                    ahead_clk;
+
+  assign result_hit = s2_valid && s2_port == s1_port;
+  assign previous_hit = result_valid && result_port == s1_port;
 
   clock_gate u_ahead_gate (
     .clk         (core_clk),
@@ -300,7 +356,12 @@ module burst_tracker (
   );
 
   always_ff @(posedge ahead_clk) begin
-    ahead_bypass <= s2_valid && s2_port == s1_port;
+    take_result_control <= result_hit;
+    take_previous_control <= !result_hit && previous_hit;
+    take_ahead_control <= !result_hit && !previous_hit;
+    take_result_bip <= result_hit;
+    take_previous_bip <= !result_hit && previous_hit;
+    take_ahead_bip <= !result_hit && !previous_hit;
     ahead_control <= control[s1_port];
     ahead_bip <= bip[s1_port];
     ahead_tail <= queue_tail;
@@ -318,35 +379,20 @@ module burst_tracker (
     ahead_group <= group;
     ahead_group_size <= group_size;
     ahead_group_last <= group_last;
+    ahead_group_header_lanes <= group_header_lanes;
+    ahead_group_restart_lanes <= group_restart_lanes;
   end
 
   // STATE IN (S3)
-  control_t   control_last;
-  logic [31:0] bip_last;
-  control_t   control_in;
+  control_t    control_in;
   logic [31:0] bip_in;
-  logic       last_clk;
 
-  assign control_in = ahead_bypass ? control_last : ahead_control;
-  assign bip_in = ahead_bypass ? bip_last : ahead_bip;
-
-  clock_gate u_last_gate (
-    .clk         (core_clk),
-    .enable      (s2_valid || rst),
-    .test_enable (test_enable),
-    .gated_clk   (last_clk)
-  );
-
-  always_ff @(posedge last_clk) begin
-    if (rst)
-      control_last <= '0;
-    else
-      control_last <= control_next;
-  end
-
-  always_ff @(posedge last_clk) begin
-    bip_last <= bip_next;
-  end
+  assign control_in = ({$bits(control_t){take_result_control}} & control_result)
+                    | ({$bits(control_t){take_previous_control}} & control_previous)
+                    | ({$bits(control_t){take_ahead_control}} & ahead_control);
+  assign bip_in = ({32{take_result_bip}} & bip_result)
+                | ({32{take_previous_bip}} & bip_previous)
+                | ({32{take_ahead_bip}} & ahead_bip);
 
   // QUEUE ORDER
   logic [1:0]             head_slot;
@@ -355,19 +401,15 @@ module burst_tracker (
   logic [SLOTS-1:0][1:0]  position;
   logic [SLOTS-1:0]       queued_slots;
   logic [SLOTS-1:0]       open_slots;
-  logic [SLOTS-1:0]       open_last;
-  logic [1:0]             open_last_slot;
 
   assign head_slot = control_in.head[1:0];
   assign queued = ahead_tail - control_in.head;
-  assign open_left = control_in.mode == ACTIVE ? control_in.left : 3'd0;
-  assign open_last_slot = head_slot + open_left[1:0] - 2'd1;
+  assign open_slots = control_in.burst;
+  assign open_left = count_ones(open_slots);
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_position
     assign position[slot] = 2'(slot) - head_slot;
     assign queued_slots[slot] = {1'b0, position[slot]} < queued;
-    assign open_slots[slot] = {1'b0, position[slot]} < open_left;
-    assign open_last[slot] = open_last_slot == 2'(slot);
   end
 
   // BURST HEADER MATCH
@@ -380,9 +422,10 @@ module burst_tracker (
   logic [1:0]       match_position;
   logic [1:0]       match_slot;
   logic [3:0]       match_group;
-  logic [2:0]       match_size;
   logic [3:0]       match_last;
   logic             match_ploam;
+  logic [8:0]       match_header_lanes;
+  logic [7:0]       match_restart_lanes;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate
     assign candidate[slot] = queued_slots[slot] && !open_slots[slot] && ahead_first[slot] && ahead_onu[slot] == bh_onu_id;
@@ -409,14 +452,16 @@ module burst_tracker (
     match_position = '0;
     match_slot = '0;
     match_group = '0;
-    match_size = '0;
     match_last = '0;
     match_ploam = 1'b0;
+    match_header_lanes = '0;
+    match_restart_lanes = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
+      match_header_lanes = match_header_lanes | ({9{match[slot]}} & ahead_group_header_lanes[slot]);
+      match_restart_lanes = match_restart_lanes | ({8{match[slot]}} & ahead_group_restart_lanes[slot]);
       match_position = match_position | ({2{match[slot]}} & position[slot]);
       match_slot = match_slot | ({2{match[slot]}} & 2'(slot));
       match_group = match_group | ({4{match[slot]}} & ahead_group[slot]);
-      match_size = match_size | ({3{match[slot]}} & ahead_group_size[slot]);
       match_last = match_last | ({4{match[slot]}} & ahead_group_last[slot]);
       match_ploam = match_ploam | (match[slot] && ahead_ploam[slot]);
     end
@@ -427,24 +472,39 @@ module burst_tracker (
   logic [SLOTS-1:0] last_slot;
   logic             run;
   logic [SLOTS-1:0] passed_slots;
+  logic [SLOTS-1:0] retire_slots;
   logic             trailer;
   logic             cut;
   logic [2:0]       retire_count;
   logic [2:0]       unpassed_count;
+  logic [8:0]       open_header_lanes;
+  logic [7:0]       open_restart_lanes;
 
   assign in_burst = s2_sob ? (accept ? match_group : '0) : open_slots;
-  assign last_slot = s2_sob ? match_last : open_last;
+  assign last_slot = s2_sob ? match_last : control_in.last;
   assign run = s2_valid && (s2_sob ? accept : control_in.mode == ACTIVE);
   assign passed_slots = in_burst & ((last_slot & ahead_closed) | (~last_slot & ahead_passed));
   assign trailer = (in_burst & last_slot & ahead_closed) != '0;
   assign cut = run && s2_eob && !trailer;
-  assign retire_count = count_ones(cut ? in_burst : passed_slots);
+  assign retire_slots = cut ? in_burst : passed_slots;
+  assign retire_count = count_ones(retire_slots);
   assign unpassed_count = cut ? count_ones(in_burst & ~ahead_passed) : 3'd0;
 
+  always_comb begin
+    open_header_lanes = '0;
+    open_restart_lanes = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      open_header_lanes = open_header_lanes | ({9{open_slots[slot]}} & ahead_header_lanes[slot]);
+      open_restart_lanes = open_restart_lanes | ({8{open_slots[slot]}} & ahead_restart_lanes[slot]);
+    end
+  end
+
+  // The masks of a first word come from the matched group, precomputed for every slot.
+  assign burst_header_lanes = s2_sob ? match_header_lanes : open_header_lanes;
+  assign burst_restart_lanes = s2_sob ? match_restart_lanes : open_restart_lanes;
   assign slot_header_lanes = ahead_header_lanes;
-  assign slot_restart_lanes = ahead_restart_lanes;
   assign slot_end_lane = ahead_end_distance;
-  assign slot_in_burst = run ? in_burst : '0;
+  assign slot_in_burst = in_burst;
   assign burst_run = run;
 
   // BURST STATE UPDATE
@@ -467,19 +527,20 @@ module burst_tracker (
 
     if (s2_sob && !header_ok) begin
       control_next.head = base_after_abort + failed_size;
-      control_next.left = '0;
+      control_next.burst = '0;
       retired = open_left + failed_size;
     end else if (accept) begin
       control_next.head = control_in.head + 3'(match_position) + retire_count;
-      control_next.left = match_size - retire_count;
+      control_next.burst = in_burst & ~retire_slots;
+      control_next.last = match_last;
       retired = 3'(match_position) + unpassed_count;
     end else if (s2_sob) begin
       control_next.head = base_after_abort;
-      control_next.left = '0;
+      control_next.burst = '0;
       retired = open_left;
     end else if (control_in.mode == ACTIVE) begin
       control_next.head = control_in.head + retire_count;
-      control_next.left = control_in.left - retire_count;
+      control_next.burst = in_burst & ~retire_slots;
       retired = unpassed_count;
     end
 
@@ -575,7 +636,7 @@ module burst_tracker (
       capture_lost <= s2_valid && accept && match_ploam && s2_eob;
       capture_fail <= s2_valid && s2_sob && control_in.ploam_pending;
       capture_finish <= s2_valid && !s2_sob && control_in.ploam_pending;
-      queue_head_valid <= s2_valid && control_next.head != control_in.head;
+      queue_head_valid <= s2_valid;
     end
   end
 
