@@ -17,8 +17,9 @@ module boundary_tracker
   input  logic [7:0][15:0] hdr_port_id,
   input  logic [7:0]       hdr_lf,
   input  logic [7:0][12:0] hdr_next_lane,
+  input  logic [8:0]       burst_header_lanes,
+  input  logic [7:0]       burst_restart_lanes,
   input  logic [3:0][8:0]  slot_header_lanes,
-  input  logic [3:0][7:0]  slot_restart_lanes,
   input  logic [3:0][12:0] slot_end_lane,
   input  logic [3:0]       slot_in_burst,
   input  logic             burst_run,
@@ -90,14 +91,80 @@ module boundary_tracker
     s1_port <= s0_port;
   end
 
+  // PER-PORT STATE
+  // As in the burst tracker, a word's new state goes to the result register only and reaches
+  // its port's entry one cycle later; S3 takes the two newest results by bypass.
   frame_control_t [PORTS-1:0] control;
   frame_data_t [PORTS-1:0]    frame;
   frame_control_t             control_next;
   frame_data_t                frame_next;
-  logic                       ahead_bypass;
-  frame_control_t             ahead_control;
-  frame_data_t                ahead_frame;
-  logic                       ahead_clk;
+  logic                       result_valid;
+  logic [3:0]                 result_port;
+  frame_control_t             control_result;
+  frame_data_t                frame_result;
+  frame_control_t             control_previous;
+  frame_data_t                frame_previous;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+      control_result <= '{hunt: 1'b1, straddle: 1'b0, next_lane: '0};
+      control_previous <= '{hunt: 1'b1, straddle: 1'b0, next_lane: '0};
+    end else begin
+      result_valid <= s2_valid;
+      control_result <= control_next;
+      control_previous <= control_result;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    result_port <= s2_port;
+    frame_result <= frame_next;
+    frame_previous <= frame_result;
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_state
+    logic           state_clk;
+    frame_control_t port_control;
+    frame_data_t    port_frame;
+
+    clock_gate u_state_gate (
+      .clk         (core_clk),
+      .enable      ((result_valid && result_port == 4'(port)) || rst),
+      .test_enable (test_enable),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (rst)
+        port_control <= '{hunt: 1'b1, straddle: 1'b0, next_lane: '0};
+      else
+        port_control <= control_result;
+    end
+
+    always_ff @(posedge state_clk) begin
+      port_frame <= frame_result;
+    end
+
+    assign control[port] = port_control;
+    assign frame[port] = port_frame;
+  end
+
+  // LOOKAHEAD
+  logic           result_hit;
+  logic           previous_hit;
+  logic           take_result_control;
+  logic           take_previous_control;
+  logic           take_ahead_control;
+  logic           take_result_frame;
+  logic           take_previous_frame;
+  logic           take_ahead_frame;
+  frame_control_t ahead_control;
+  frame_data_t    ahead_frame;
+  logic           ahead_clk;
+
+  assign result_hit = s2_valid && s2_port == s1_port;
+  assign previous_hit = result_valid && result_port == s1_port;
 
   clock_gate u_ahead_gate (
     .clk         (core_clk),
@@ -107,65 +174,25 @@ module boundary_tracker
   );
 
   always_ff @(posedge ahead_clk) begin
-    ahead_bypass <= s2_valid && s2_port == s1_port;
+    take_result_control <= result_hit;
+    take_previous_control <= !result_hit && previous_hit;
+    take_ahead_control <= !result_hit && !previous_hit;
+    take_result_frame <= result_hit;
+    take_previous_frame <= !result_hit && previous_hit;
+    take_ahead_frame <= !result_hit && !previous_hit;
     ahead_control <= control[s1_port];
     ahead_frame <= frame[s1_port];
   end
 
-  // PER-PORT STATE
-  for (genvar port = 0; port < PORTS; port++) begin : g_state
-    logic           state_clk;
-    frame_control_t port_control;
-    frame_data_t    port_frame;
-
-    clock_gate u_state_gate (
-      .clk         (core_clk),
-      .enable      ((s2_valid && s2_port == 4'(port)) || rst),
-      .test_enable (test_enable),
-      .gated_clk   (state_clk)
-    );
-
-    always_ff @(posedge state_clk) begin
-      if (rst)
-        port_control <= '{hunt: 1'b1, straddle: 1'b0, next_lane: '0};
-      else
-        port_control <= control_next;
-    end
-
-    always_ff @(posedge state_clk) begin
-      port_frame <= frame_next;
-    end
-
-    assign control[port] = port_control;
-    assign frame[port] = port_frame;
-  end
-
-  frame_control_t control_last;
-  frame_data_t    frame_last;
   frame_control_t control_in;
   frame_data_t    frame_in;
-  logic           last_clk;
 
-  clock_gate u_last_gate (
-    .clk         (core_clk),
-    .enable      (s2_valid || rst),
-    .test_enable (test_enable),
-    .gated_clk   (last_clk)
-  );
-
-  always_ff @(posedge last_clk) begin
-    if (rst)
-      control_last <= '{hunt: 1'b1, straddle: 1'b0, next_lane: '0};
-    else
-      control_last <= control_next;
-  end
-
-  always_ff @(posedge last_clk) begin
-    frame_last <= frame_next;
-  end
-
-  assign control_in = ahead_bypass ? control_last : ahead_control;
-  assign frame_in = ahead_bypass ? frame_last : ahead_frame;
+  assign control_in = ({$bits(frame_control_t){take_result_control}} & control_result)
+                    | ({$bits(frame_control_t){take_previous_control}} & control_previous)
+                    | ({$bits(frame_control_t){take_ahead_control}} & ahead_control);
+  assign frame_in = ({$bits(frame_data_t){take_result_frame}} & frame_result)
+                  | ({$bits(frame_data_t){take_previous_frame}} & frame_previous)
+                  | ({$bits(frame_data_t){take_ahead_frame}} & ahead_frame);
 
   // START OF THE WORD
   logic              hunting;
@@ -189,16 +216,8 @@ module boundary_tracker
   logic [PLACES-1:0] header_lanes;
   logic [PLACES-1:0] restart_lanes;
 
-  always_comb begin
-    header_lanes = '0;
-    restart_lanes = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (slot_in_burst[slot]) begin
-        header_lanes = header_lanes | slot_header_lanes[slot];
-        restart_lanes = restart_lanes | {slot_restart_lanes[slot], 1'b0};
-      end
-    end
-  end
+  assign header_lanes = burst_header_lanes;
+  assign restart_lanes = {burst_restart_lanes, 1'b0};
 
   // NEXT HEADER FROM EACH PLACE
   // A frame that ends at place p is followed by a header at p when p has room for a frame in
@@ -275,7 +294,6 @@ module boundary_tracker
   logic [PLACES-1:0]     third_header;
   logic [CANDIDATES-1:0] header_one;
   logic [CANDIDATES-1:0] header_two;
-  logic [CANDIDATES-1:0] last_header;
   logic                  any_header;
 
   always_comb begin
@@ -289,7 +307,7 @@ module boundary_tracker
       end
   end
 
-  assign header_one = burst_run ? first_header[CANDIDATES-1:0] : '0;
+  assign header_one = first_header[CANDIDATES-1:0];
 
   always_comb begin
     second_header = '0;
@@ -306,22 +324,41 @@ module boundary_tracker
 
   assign header_two = second_header[CANDIDATES-1:0];
   assign any_header = header_one != '0;
-  assign last_header = header_two != '0 ? header_two : header_one;
 
   // STATE UPDATE
-  logic        carry;
-  logic        straddle_next;
-  logic [12:0] carried_lane;
-  frame_data_t last_frame;
+  // Only the last header of a word can run past it, and a straddling header can follow any of
+  // the word's steps, so both are plain ORs over the headers taken.
+  logic [CANDIDATES-1:0] taken;
+  logic [CANDIDATES-1:0] carrier;
+  logic                  carry;
+  logic                  straddle_next;
+  logic [12:0]           carried_lane;
+  frame_data_t           last_frame;
+
+  assign taken = header_one | header_two;
+  assign carrier = taken & good & runs_on;
+  assign straddle_next = first_header[PLACES-1] || second_header[PLACES-1] || third_header[PLACES-1];
 
   always_comb begin
     carried_lane = '0;
-    last_frame = frame_in;
     carry = 1'b0;
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (last_header[candidate]) begin
-        carried_lane = lane_after_word[candidate];
-        carry = good[candidate] && runs_on[candidate];
+      if (carrier[candidate]) begin
+        carried_lane = carried_lane | lane_after_word[candidate];
+        carry = 1'b1;
+      end
+    end
+    if (!any_header && !hunting && !control_in.straddle && control_in.next_lane > 13'd7) begin
+      carried_lane = control_in.next_lane - 13'd8;
+      carry = 1'b1;
+    end
+  end
+
+  always_comb begin
+    last_frame = frame_in;
+    last_frame.sof_pending = 1'b0;
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      if (carrier[candidate]) begin
         last_frame.pad = 2'd0 - hdr_pli[candidate][1:0];
         last_frame.port_id = hdr_port_id[candidate];
         last_frame.key = hdr_key[candidate];
@@ -330,20 +367,6 @@ module boundary_tracker
         last_frame.sof_pending = candidate == CANDIDATES - 1;
       end
     end
-    if (!any_header) begin
-      carried_lane = control_in.next_lane - 13'd8;
-      carry = !hunting && !control_in.straddle && control_in.next_lane > 13'd7;
-      last_frame.sof_pending = 1'b0;
-    end
-  end
-
-  always_comb begin
-    if (!any_header)
-      straddle_next = first_header[PLACES-1];
-    else if (header_two != '0)
-      straddle_next = third_header[PLACES-1];
-    else
-      straddle_next = second_header[PLACES-1];
   end
 
   always_comb begin
@@ -352,7 +375,7 @@ module boundary_tracker
     if (burst_run) begin
       control_next.hunt = !carry && !straddle_next;
       control_next.straddle = straddle_next;
-      control_next.next_lane = carry ? carried_lane : '0;
+      control_next.next_lane = carried_lane;
       frame_next = last_frame;
     end
   end
@@ -382,6 +405,8 @@ module boundary_tracker
       if (header_two[candidate])
         two_segment = two_segment | header_segment[candidate];
     end
+    one_segment.valid = one_segment.valid && burst_run;
+    two_segment.valid = two_segment.valid && burst_run;
   end
 
   assign none_segment = '0;
@@ -409,7 +434,7 @@ module boundary_tracker
     failed = '0;
     framing = '0;
     for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (header_one[candidate] || header_two[candidate]) begin
+      if (burst_run && taken[candidate]) begin
         corrected = corrected + 2'(hdr_status[candidate] == CORRECTED);
         failed = failed + 2'(hdr_status[candidate] == UNCORRECTABLE);
         framing = framing + 2'(hdr_status[candidate] != UNCORRECTABLE && !good[candidate]);
@@ -417,7 +442,7 @@ module boundary_tracker
     end
   end
 
-  assign lost = ((header_one | header_two) & ~good) != '0;
+  assign lost = burst_run && (taken & ~good) != '0;
 
   // S3 OUTPUT FLOPS
   logic s3_clk;
@@ -455,13 +480,23 @@ module boundary_tracker
   for (genvar index = 0; index < 3; index++) begin : g_segment
     always_ff @(posedge s3_clk) begin
       if (rst)
-        s3_seg[index] <= '0;
+        s3_seg[index].valid <= 1'b0;
       else
-        s3_seg[index] <= segment_next[index];
+        s3_seg[index].valid <= segment_next[index].valid;
+    end
+
+    always_ff @(posedge s3_clk) begin
+      s3_seg[index].port_id <= segment_next[index].port_id;
+      s3_seg[index].first <= segment_next[index].first;
+      s3_seg[index].bytes <= segment_next[index].bytes;
+      s3_seg[index].sof <= segment_next[index].sof;
+      s3_seg[index].eof <= segment_next[index].eof;
+      s3_seg[index].lf <= segment_next[index].lf;
+      s3_seg[index].key <= segment_next[index].key;
     end
   end
 
   // A third header inside lanes -1 to 6 would break the two-select chain.
-  assert property (@(posedge core_clk) disable iff (rst) !s2_valid || third_header[CANDIDATES-1:0] == '0);
+  assert property (@(posedge core_clk) disable iff (rst) !burst_run || third_header[CANDIDATES-1:0] == '0);
 
 endmodule
