@@ -98,6 +98,34 @@ module bwm_queue (
   assign new_entry.start = intake_start;
   assign new_entry.stop = intake_end;
 
+  // STAGED ENTRY
+  // The new entry is registered once before it fans out to the 64 entries. A descriptor taken
+  // at an edge is written two edges later, still before the S1 lookahead of a burst word
+  // presented after it.
+  logic       staged_valid;
+  logic [3:0] staged_port;
+  entry_t     staged_entry;
+  logic       staged_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      staged_valid <= 1'b0;
+    else
+      staged_valid <= intake_valid;
+  end
+
+  clock_gate u_staged_gate (
+    .clk         (core_clk),
+    .enable      (intake_valid || rst),
+    .test_enable (test_enable),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged_port <= intake_port;
+    staged_entry <= new_entry;
+  end
+
   // HEAD COPIES
   // The burst tracker owns the head pointers; this copy lags it by a cycle, which only makes
   // the full test late by a cycle.
@@ -114,47 +142,72 @@ module bwm_queue (
   logic [PORTS-1:0][2:0]            tail;
   logic [PORTS-1:0][16:0]           last_end;
   entry_t [PORTS-1:0][SLOTS-1:0]    slots;
-  logic [2:0]                       intake_count;
-  logic                             intake_full;
+  logic [2:0]                       staged_count;
+  logic                             staged_full;
 
   assign previous_end = last_end[intake_port];
-  assign intake_count = tail[intake_port] - head[intake_port];
-  assign intake_full = intake_count == 3'(SLOTS);
+  assign staged_count = tail[staged_port] - head[staged_port];
+  assign staged_full = staged_count == 3'(SLOTS);
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    logic                    port_clk;
-    logic                    port_hit;
+    logic                    end_clk;
+    logic                    tail_clk;
+    logic                    intake_hit;
+    logic                    staged_hit;
     logic [2:0]              port_tail;
     logic [16:0]             port_end;
     entry_t [SLOTS-1:0]      port_slots;
 
-    assign port_hit = intake_valid && intake_port == 4'(port);
+    assign intake_hit = intake_valid && intake_port == 4'(port);
+    assign staged_hit = staged_valid && staged_port == 4'(port);
 
-    clock_gate u_port_gate (
+    clock_gate u_end_gate (
       .clk         (core_clk),
-      .enable      (port_hit || rst),
+      .enable      (intake_hit || rst),
       .test_enable (test_enable),
-      .gated_clk   (port_clk)
+      .gated_clk   (end_clk)
     );
 
     // A dropped descriptor still moves the end, so the next allocation of its burst keeps its
     // true position and the lanes of the dropped one are skipped.
-    always_ff @(posedge port_clk) begin
-      if (rst) begin
-        port_tail <= '0;
+    always_ff @(posedge end_clk) begin
+      if (rst)
         port_end <= '0;
-      end else begin
+      else
         port_end <= intake_end;
-        if (!intake_full)
-          port_tail <= port_tail + 3'd1;
-      end
     end
 
+    clock_gate u_tail_gate (
+      .clk         (core_clk),
+      .enable      ((staged_hit && !staged_full) || rst),
+      .test_enable (test_enable),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      if (rst)
+        port_tail <= '0;
+      else
+        port_tail <= port_tail + 3'd1;
+    end
+
+    // Each entry has its own gate, so its flops need no hold path.
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      always_ff @(posedge port_clk) begin
-        if (!intake_full && port_tail[1:0] == 2'(slot))
-          port_slots[slot] <= new_entry;
+      logic   slot_clk;
+      entry_t slot_entry;
+
+      clock_gate u_slot_gate (
+        .clk         (core_clk),
+        .enable      ((staged_hit && !staged_full && port_tail[1:0] == 2'(slot)) || rst),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_entry <= staged_entry;
       end
+
+      assign port_slots[slot] = slot_entry;
     end
 
     assign tail[port] = port_tail;
@@ -183,7 +236,7 @@ module bwm_queue (
     if (rst)
       cnt_descriptors_dropped <= '0;
     else
-      cnt_descriptors_dropped <= {2'b00, intake_valid && intake_full};
+      cnt_descriptors_dropped <= {2'b00, staged_valid && staged_full};
   end
 
 endmodule
