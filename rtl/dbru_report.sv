@@ -60,14 +60,14 @@ module dbru_report (
 
   // STORAGE
   // Entry n sits in bank n mod 4, so the up to four reports of one cycle land in four banks.
-  logic [BANKS-1:0][ROWS-1:0][47:0] storage;
+  // The five reserved bits are not stored.
+  logic [BANKS-1:0][ROWS-1:0][42:0] storage;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [INPUTS-1:0] select;
     logic              bank_write;
     logic [3:0]        bank_row;
-    logic [47:0]       bank_data;
-    logic              bank_clk;
+    logic [42:0]       bank_data;
 
     for (genvar i = 0; i < INPUTS; i++) begin : g_select
       assign select[i] = accept[i] && index[i][1:0] == 2'(bank);
@@ -78,25 +78,25 @@ module dbru_report (
       bank_data = '0;
       for (int i = 0; i < INPUTS; i++) begin
         bank_row = bank_row | ({4{select[i]}} & index[i][5:2]);
-        bank_data = bank_data | ({48{select[i]}} & report_data[i]);
+        bank_data = bank_data | ({43{select[i]}} & report_data[i][47:5]);
       end
     end
 
     assign bank_write = |select;
 
-    clock_gate u_bank_gate (
-      .clk         (core_clk),
-      .enable      (bank_write || rst),
-      .test_enable (test_enable),
-      .gated_clk   (bank_clk)
-    );
-
     for (genvar row = 0; row < ROWS; row++) begin : g_row
-      logic [47:0] entry;
+      logic [42:0] entry;
+      logic        row_clk;
 
-      always_ff @(posedge bank_clk) begin
-        if (bank_write && bank_row == 4'(row))
-          entry <= bank_data;
+      clock_gate u_row_gate (
+        .clk         (core_clk),
+        .enable      ((bank_write && bank_row == 4'(row)) || rst),
+        .test_enable (test_enable),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        entry <= bank_data;
       end
 
       assign storage[bank][row] = entry;
@@ -113,7 +113,7 @@ module dbru_report (
 
   always_ff @(posedge core_clk) begin
     if (pop)
-      dbru_data <= storage[read_pointer[1:0]][read_pointer[5:2]];
+      dbru_data <= {storage[read_pointer[1:0]][read_pointer[5:2]], 5'd0};
   end
 
   // COUNTERS
