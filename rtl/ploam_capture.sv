@@ -78,7 +78,6 @@ module ploam_capture (
   group_t              head_group;
   logic [6:0]          write_row;
   logic                message_written;
-  logic                queue_clk;
 
   assign head_group = groups[group_read];
   assign write_now = group_count != '0;
@@ -105,19 +104,19 @@ module ploam_capture (
     end
   end
 
-  clock_gate u_queue_gate (
-    .clk         (core_clk),
-    .enable      (push || rst),
-    .test_enable (test_enable),
-    .gated_clk   (queue_clk)
-  );
-
   for (genvar index = 0; index < GROUPS; index++) begin : g_group
     group_t entry;
+    logic   group_clk;
 
-    always_ff @(posedge queue_clk) begin
-      if (push && group_write == 3'(index))
-        entry <= new_group;
+    clock_gate u_group_gate (
+      .clk         (core_clk),
+      .enable      ((push && group_write == 3'(index)) || rst),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      entry <= new_group;
     end
 
     assign groups[index] = entry;
@@ -135,14 +134,18 @@ module ploam_capture (
   logic       read_now;
   logic [2:0] outstanding;
 
+  logic [PORTS-1:0] after_served;
+  logic [PORTS-1:0] stored_after;
+
+  assign after_served = ~((PORTS'(2) << served_port) - PORTS'(1));
+  assign stored_after = stored & after_served;
+  assign pick = stored != '0;
+
   always_comb begin
-    pick = 1'b0;
     pick_port = '0;
-    for (int offset = PORTS; offset >= 1; offset--) begin
-      if (stored[served_port + 4'(offset)]) begin
-        pick = 1'b1;
-        pick_port = served_port + 4'(offset);
-      end
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      if (stored_after != '0 ? stored_after[port] : stored[port])
+        pick_port = 4'(port);
     end
   end
 
