@@ -23,11 +23,12 @@ module dbru_report (
 
   // ADMISSION
   // Reports are taken in lane order while there is room, so a full FIFO drops the later ones.
+  // Room is judged from the fill alone, without the report leaving in the same cycle.
   logic [5:0]              write_pointer;
   logic [5:0]              read_pointer;
   logic [6:0]              fill;
   logic                    pop;
-  logic [6:0]              room;
+  logic [INPUTS-1:0]       room;
   logic [INPUTS-1:0][2:0]  rank;
   logic [INPUTS-1:0]       accept;
   logic [INPUTS-1:0][5:0]  index;
@@ -35,11 +36,11 @@ module dbru_report (
   logic [INPUTS-1:0]       crc_error;
 
   assign pop = fill != '0;
-  assign room = 7'(DEPTH) - fill + 7'(pop);
 
   for (genvar i = 0; i < INPUTS; i++) begin : g_admit
+    assign room[i] = fill < 7'(DEPTH - i);
     assign rank[i] = count_ones(report_valid & 4'((1 << i) - 1));
-    assign accept[i] = report_valid[i] && 7'(rank[i]) < room;
+    assign accept[i] = report_valid[i] && room[rank[i][1:0]];
     assign index[i] = write_pointer + 6'(rank[i]);
     assign crc_error[i] = report_valid[i] && report_data[i][CRC_ERROR_BIT];
   end
@@ -63,22 +64,25 @@ module dbru_report (
   // The five reserved bits are not stored.
   logic [BANKS-1:0][ROWS-1:0][42:0] storage;
 
+  // A bank's data select does not wait for the room test, which only gates its write.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [INPUTS-1:0] select;
+    logic [INPUTS-1:0] steer;
     logic              bank_write;
     logic [3:0]        bank_row;
     logic [42:0]       bank_data;
 
     for (genvar i = 0; i < INPUTS; i++) begin : g_select
-      assign select[i] = accept[i] && index[i][1:0] == 2'(bank);
+      assign steer[i] = report_valid[i] && index[i][1:0] == 2'(bank);
+      assign select[i] = steer[i] && accept[i];
     end
 
     always_comb begin
       bank_row = '0;
       bank_data = '0;
       for (int i = 0; i < INPUTS; i++) begin
-        bank_row = bank_row | ({4{select[i]}} & index[i][5:2]);
-        bank_data = bank_data | ({43{select[i]}} & report_data[i][47:5]);
+        bank_row = bank_row | ({4{steer[i]}} & index[i][5:2]);
+        bank_data = bank_data | ({43{steer[i]}} & report_data[i][47:5]);
       end
     end
 
