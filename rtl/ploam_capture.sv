@@ -175,21 +175,25 @@ module ploam_capture (
   logic [63:0] read_word;
 
   sram_128x64 u_ploam (
-    .clk   (core_clk),
-    .ce    (write_now || read_now),
-    .we    (write_now),
-    .addr  (write_now ? write_row : {drain_port, read_beat}),
-    .wdata (head_group.beats[beat_index]),
-    .rdata (read_word)
+    .clk         (core_clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .ce          (write_now || read_now),
+    .we          (write_now),
+    .addr        (write_now ? write_row : {drain_port, read_beat}),
+    .wdata       (head_group.beats[beat_index]),
+    .rdata       (read_word)
   );
 
   // READ DATA
+  // The wrapper registers the read data, so a beat reaches the FIFO two edges after its read.
   logic       read_issued;
   logic [3:0] issued_port;
   logic       issued_last;
   logic       read_valid;
+  logic [3:0] read_port;
+  logic       read_last;
   beat_t      read_beat_data;
-  logic       read_clk;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -206,20 +210,15 @@ module ploam_capture (
       issued_port <= drain_port;
       issued_last <= read_beat == 3'd5;
     end
+    if (read_issued) begin
+      read_port <= issued_port;
+      read_last <= issued_last;
+    end
   end
 
-  clock_gate u_read_gate (
-    .clk         (core_clk),
-    .enable      (read_issued || rst),
-    .test_enable (test_enable),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_beat_data.data <= read_word;
-    read_beat_data.port <= issued_port;
-    read_beat_data.last <= issued_last;
-  end
+  assign read_beat_data.data = read_word;
+  assign read_beat_data.port = read_port;
+  assign read_beat_data.last = read_last;
 
   // BEAT FIFO
   beat_t [FIFO_DEPTH-1:0] fifo;
