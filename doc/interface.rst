@@ -94,7 +94,7 @@ Words that break this layout are handled as follows. Each case counts one ``fram
 - A word with ``in_sob`` on a port whose burst is still open aborts that burst first.
 - A burst that ends (``in_eob``) before its trailer is cut at that word.
 
-A burst that is aborted or cut, or that loses frame delineation, sets resync on every context of its port whose SDU is open, for frames whose header comes later.
+A burst that is discarded, aborted or cut, or that loses frame delineation, sets resync on every context of its port whose SDU is open, for frames whose header comes later. A discarded burst may have carried a continuation of such an SDU, so its end must not pass without ``pb_err``.
 
 Burst header
 ~~~~~~~~~~~~
@@ -130,7 +130,7 @@ Bits        Field   Meaning
 [18:0]      zero    reserved, ignored
 =========== ======= =====================================================================
 
-Each port has a queue of 4 descriptors. A descriptor for a full queue is dropped and counts ``descriptors_dropped``. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut.
+Each port has a queue of 4 descriptors. A descriptor for a full queue is dropped and counts ``descriptors_dropped``. The queue is seen as full until two cycles after an entry retires, so a descriptor taken within two cycles of a retirement may still be dropped. A dropped descriptor's grant still counts in the start lane of the burst's later allocations, so they keep their places. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut.
 
 XGEM frames
 -----------
@@ -177,9 +177,9 @@ The CRC-8 uses the polynomial x^8 + x^2 + x + 1 with initial value 0, no reflect
 PLOAMu messages
 ---------------
 
-The 48 bytes after the burst header of a burst whose first descriptor has its PLOAMu flag are one message. Each port has one message slot. A message is captured only when the burst header was accepted and all 48 bytes arrived, and only if the port's slot is free. Otherwise the message is dropped and counts ``reports_dropped``. A slot is freed when the last beat of its message is taken.
+The 48 bytes after the burst header of a burst whose first descriptor has its PLOAMu flag are one message. Each port has one message slot. A message is captured only when the burst header was accepted and all 48 bytes arrived, and only if the port's slot is free. Otherwise the message is dropped and counts ``reports_dropped``. The slot is checked at the burst's first word. Capture writes pass through a write queue of 6 groups of beats that wins the macro over drain reads. It holds the PLOAMu words of 8 consecutive bursts with PLOAMu, and a message that finds it full is dropped and counted too. A slot is freed when the last beat of its message is taken.
 
-A captured message is drained as 6 beats of 64 bits. Beat i carries message bytes 8i to 8i+7 on ``ploam_data``, the port on ``ploam_port``, and ``ploam_last`` is set on beat 5. The beats of one message are sent in order with no other message in between. Messages of different ports leave in any order.
+A captured message is drained as 6 beats of 64 bits. Beat i carries message bytes 8i to 8i+7 on ``ploam_data``, the port on ``ploam_port``, and ``ploam_last`` is set on beat 5. The beats of one message are sent in order with no other message in between, with idle cycles between beats while capture writes hold the macro. Messages of different ports leave in any order.
 
 Reassembly
 ----------
