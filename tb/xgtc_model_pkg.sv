@@ -1,0 +1,812 @@
+package xgtc_model_pkg;
+
+  import xgtc_codes_pkg::*;
+
+  // SIZES
+
+  localparam int PORTS = 16;
+  localparam int CONTEXTS_PER_PORT = 32;
+  localparam int CONTEXTS = PORTS * CONTEXTS_PER_PORT;
+  localparam int COUNTERS = 16;
+  localparam int QUEUE_DEPTH = 4;
+
+  localparam int CNT_WORDS_ACCEPTED = 0;
+  localparam int CNT_WORDS_DROPPED = 1;
+  localparam int CNT_BURSTS_ACCEPTED = 2;
+  localparam int CNT_BURST_HEC_CORRECTED = 3;
+  localparam int CNT_BURST_HEC_FAILED = 4;
+  localparam int CNT_XGEM_HEC_CORRECTED = 5;
+  localparam int CNT_XGEM_HEC_FAILED = 6;
+  localparam int CNT_BIP_ERRORS = 7;
+  localparam int CNT_DBRU_CRC_ERRORS = 8;
+  localparam int CNT_DESCRIPTORS_DROPPED = 9;
+  localparam int CNT_DESCRIPTORS_RETIRED = 10;
+  localparam int CNT_BURSTS_UNMATCHED = 11;
+  localparam int CNT_FRAMES_DISCARDED = 12;
+  localparam int CNT_FRAMING_ERRORS = 13;
+  localparam int CNT_REPORTS_DROPPED = 14;
+  localparam int CNT_SDUS_ERRORED = 15;
+
+  function automatic string counter_name(int index);
+    case (index)
+      CNT_WORDS_ACCEPTED:      return "words_accepted";
+      CNT_WORDS_DROPPED:       return "words_dropped";
+      CNT_BURSTS_ACCEPTED:     return "bursts_accepted";
+      CNT_BURST_HEC_CORRECTED: return "burst_hec_corrected";
+      CNT_BURST_HEC_FAILED:    return "burst_hec_failed";
+      CNT_XGEM_HEC_CORRECTED:  return "xgem_hec_corrected";
+      CNT_XGEM_HEC_FAILED:     return "xgem_hec_failed";
+      CNT_BIP_ERRORS:          return "bip_errors";
+      CNT_DBRU_CRC_ERRORS:     return "dbru_crc_errors";
+      CNT_DESCRIPTORS_DROPPED: return "descriptors_dropped";
+      CNT_DESCRIPTORS_RETIRED: return "descriptors_retired";
+      CNT_BURSTS_UNMATCHED:    return "bursts_unmatched";
+      CNT_FRAMES_DISCARDED:    return "frames_discarded";
+      CNT_FRAMING_ERRORS:      return "framing_errors";
+      CNT_REPORTS_DROPPED:     return "reports_dropped";
+      default:                 return "sdus_errored";
+    endcase
+  endfunction
+
+  // EVENTS
+
+  typedef enum int {
+    EV_WORD,
+    EV_DESCRIPTOR,
+    EV_CORE_RESET,
+    EV_PLOAM_DRAINED
+  } event_kind_t;
+
+  class model_event;
+    event_kind_t kind;
+    realtime     time_at;
+    longint      cycle;
+    int          number;      // input word number, from 0
+    int          port;
+    bit [255:0]  data;
+    bit          sob;
+    bit          eob;
+    bit [63:0]   descriptor;
+  endclass
+
+  // A register write with the time of its request's last byte and of its response's first byte.
+  class setting_change;
+    realtime   time_request;
+    realtime   time_response;
+    bit [31:0] value;
+  endclass
+
+  // A counter read during traffic, bounded by the counts previous and after it.
+  class counter_read;
+    int        index;
+    realtime   time_low;
+    realtime   time_high;
+    bit [31:0] observed;
+    bit        low_taken;
+    bit        high_taken;
+    longint    low;
+    longint    high;
+  endclass
+
+  // OUTPUT RECORDS
+
+  class output_word;
+    int         context_index;
+    int         epoch;
+    bit [255:0] data;
+    int         bytes;
+    bit         sop;
+    bit         eop;
+    bit         err;
+    bit [1:0]   key;
+    bit [15:0]  handle;
+    bit [15:0]  handle_alternate;
+    bit         has_alternate;
+    bit         handle_known;
+    longint     complete_cycle;
+    realtime    complete_time;
+    int         sources[$];
+  endclass
+
+  class ploam_message;
+    int       epoch;
+    int       port;
+    bit [7:0] bytes[48];
+  endclass
+
+  // WORD ACTIONS
+
+  typedef enum int {ACT_SEGMENT, ACT_LOSS, ACT_RESYNC} action_kind_t;
+
+  class word_action;
+    action_kind_t kind;
+    int           context_index;
+    int           port;
+    int           frame_serial;
+    bit [7:0]     bytes[$];
+    bit           sof;
+    bit           eof;
+    bit           lf;
+    bit [1:0]     key;
+  endclass
+
+  // PER-PORT BURST STATE
+
+  localparam int BURST_IDLE = 0;
+  localparam int BURST_ACTIVE = 1;
+  localparam int BURST_DISCARD = 2;
+  localparam int BURST_DONE = 3;
+
+  localparam int FRAME_START = 0;
+  localparam int FRAME_HEADER = 1;
+  localparam int FRAME_PAYLOAD = 2;
+  localparam int FRAME_DEAD = 3;
+
+  class port_state;
+    int        phase;
+    int        lane;
+    bit [31:0] bip;
+    bit        ploam;
+    int        ploam_count;
+    bit [7:0]  ploam_bytes[48];
+    int        allocations;
+    int        retired;
+    int        alloc_start[QUEUE_DEPTH];
+    int        alloc_end[QUEUE_DEPTH];
+    bit        alloc_dbru[QUEUE_DEPTH];
+    bit [13:0] alloc_id[QUEUE_DEPTH];
+    int        trailer_lane;
+    int        frame_phase;
+    bit [31:0] header_first;
+    int        payload_lanes_left;
+    int        payload_bytes_left;
+    int        frame_target;
+    bit        frame_lf;
+    bit [1:0]  frame_key;
+    bit        frame_sof_pending;
+    int        frame_serial;
+    bit [63:0]    queue[$];
+    setting_change base_changes[$];
+    ploam_message messages[$];
+  endclass
+
+  class context_state;
+    setting_change changes[$];
+    output_word    words[$];
+    int            residue_sources[$];
+  endclass
+
+  // REFERENCE MODEL
+
+  class xgtc_model;
+
+    // per-port and per-context records: provisioning as written over the ring, and results
+    port_state    ports[PORTS];
+    context_state contexts[CONTEXTS];
+
+    bit [47:0]    report_data[$];
+    int           report_epoch[$];
+    longint       counters[COUNTERS];
+    counter_read  reads[$];
+    int           epoch;
+    int           provisioning_conflicts;
+    int           body_on_closed_context;
+
+    // which input words are dropped whole at the skid buffer
+    bit           dropped[int];
+
+    // context state
+    bit         sdu_open[CONTEXTS];
+    bit         resync[CONTEXTS];
+    bit         sdu_err[CONTEXTS];
+    bit [1:0]   sdu_key[CONTEXTS];
+    int         words_out[CONTEXTS];
+    bit [255:0] residue_data[CONTEXTS];
+    int         residue_count[CONTEXTS];
+
+    // burst state
+    bit           slot_busy[PORTS];
+    word_action   actions[$];
+    model_event   current;
+    int           completions;
+    int           ends;
+    int           frame_serials;
+    int           current_port;
+
+    function new();
+      hec_init();
+      for (int p = 0; p < PORTS; p++)
+        ports[p] = new();
+      for (int c = 0; c < CONTEXTS; c++)
+        contexts[c] = new();
+      epoch = 0;
+      clear_state();
+      for (int c = 0; c < CONTEXTS; c++)
+        resync[c] = 1;
+    endfunction
+
+    // PROVISIONING
+
+    function void add_base_change(int port, bit [31:0] value, realtime time_request, realtime time_response);
+      setting_change change = new();
+      change.value = value;
+      change.time_request = time_request;
+      change.time_response = time_response;
+      ports[port].base_changes.push_back(change);
+    endfunction
+
+    function void add_context_change(int index, bit [31:0] value, realtime time_request, realtime time_response);
+      setting_change change = new();
+      change.value = value;
+      change.time_request = time_request;
+      change.time_response = time_response;
+      contexts[index].changes.push_back(change);
+    endfunction
+
+    function bit [15:0] base_at(int port, realtime at);
+      bit [15:0] value;
+      value = 0;
+      foreach (ports[port].base_changes[i]) begin
+        if (ports[port].base_changes[i].time_response < at)
+          value = ports[port].base_changes[i].value[15:0];
+        else if (ports[port].base_changes[i].time_request <= at)
+          provisioning_conflicts++;
+      end
+      return value;
+    endfunction
+
+    function bit enable_at(int index, realtime at);
+      bit value;
+      bit [31:0] last;
+      value = 0;
+      foreach (contexts[index].changes[i]) begin
+        last = contexts[index].changes[i].value;
+        if (contexts[index].changes[i].time_response < at)
+          value = last[16];
+        else if (contexts[index].changes[i].time_request <= at) begin
+          bit [31:0] previous;
+          previous = (i > 0) ? contexts[index].changes[i - 1].value : 32'h0;
+          if (previous[16] != last[16])
+            provisioning_conflicts++;
+        end
+      end
+      return value;
+    endfunction
+
+    function void handle_at(int index, realtime at, output bit [15:0] handle, output bit [15:0] alternate,
+                            output bit has_alternate, output bit known);
+      handle = 0;
+      alternate = 0;
+      has_alternate = 0;
+      known = 0;
+      foreach (contexts[index].changes[i]) begin
+        if (contexts[index].changes[i].time_response < at) begin
+          handle = contexts[index].changes[i].value[15:0];
+          known = 1;
+          has_alternate = 0;
+        end else if (contexts[index].changes[i].time_request <= at) begin
+          alternate = contexts[index].changes[i].value[15:0];
+          has_alternate = 1;
+        end
+      end
+    endfunction
+
+    // STATE
+
+    function void clear_state();
+      for (int c = 0; c < CONTEXTS; c++) begin
+        sdu_open[c] = 0;
+        sdu_err[c] = 0;
+        sdu_key[c] = 0;
+        words_out[c] = 0;
+        residue_data[c] = 0;
+        residue_count[c] = 0;
+        contexts[c].residue_sources.delete();
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].phase = BURST_IDLE;
+        ports[p].lane = 0;
+        ports[p].frame_phase = FRAME_DEAD;
+        ports[p].queue.delete();
+        slot_busy[p] = 0;
+      end
+      for (int n = 0; n < COUNTERS; n++)
+        counters[n] = 0;
+    endfunction
+
+    function void core_reset();
+      epoch++;
+      clear_state();
+      for (int c = 0; c < CONTEXTS; c++)
+        resync[c] = 1;
+    endfunction
+
+    // EVENT ENTRY
+
+    function int apply(model_event e);
+      completions = 0;
+      ends = 0;
+      take_counter_snapshots(e.time_at);
+      case (e.kind)
+        EV_WORD:          word_in(e);
+        EV_DESCRIPTOR:    descriptor_in(e.descriptor);
+        EV_CORE_RESET:    core_reset();
+        EV_PLOAM_DRAINED: slot_busy[e.port] = 0;
+        default: ;
+      endcase
+      return completions;
+    endfunction
+
+    function void take_counter_snapshots(realtime at);
+      foreach (reads[i]) begin
+        if (!reads[i].low_taken && at > reads[i].time_low) begin
+          reads[i].low = counters[reads[i].index];
+          reads[i].low_taken = 1;
+        end
+        if (!reads[i].high_taken && at > reads[i].time_high) begin
+          reads[i].high = counters[reads[i].index];
+          reads[i].high_taken = 1;
+        end
+      end
+    endfunction
+
+    function void finish_counter_snapshots();
+      foreach (reads[i]) begin
+        if (!reads[i].low_taken) begin
+          reads[i].low = counters[reads[i].index];
+          reads[i].low_taken = 1;
+        end
+        if (!reads[i].high_taken) begin
+          reads[i].high = counters[reads[i].index];
+          reads[i].high_taken = 1;
+        end
+      end
+    endfunction
+
+    // DESCRIPTORS
+
+    function void descriptor_in(bit [63:0] descriptor);
+      int port;
+      port = descriptor[63:60];
+      if (ports[port].queue.size() >= QUEUE_DEPTH)
+        counters[CNT_DESCRIPTORS_DROPPED]++;
+      else
+        ports[port].queue.push_back(descriptor);
+    endfunction
+
+    function void retire_front(int port, bit counted);
+      if (ports[port].queue.size() == 0)
+        return;
+      void'(ports[port].queue.pop_front());
+      if (counted)
+        counters[CNT_DESCRIPTORS_RETIRED]++;
+    endfunction
+
+    // INPUT WORDS
+
+    function void word_in(model_event e);
+      port_state state;
+      int port;
+      bit stray;
+      port = e.port;
+      state = ports[port];
+      current = e;
+      current_port = port;
+      actions.delete();
+      counters[CNT_WORDS_ACCEPTED]++;
+      stray = 0;
+
+      if (e.sob) begin
+        if (state.phase != BURST_IDLE) begin
+          counters[CNT_FRAMING_ERRORS]++;
+          end_burst_early(port);
+        end
+        state.phase = BURST_ACTIVE;
+        state.lane = 0;
+      end else if (state.phase == BURST_IDLE) begin
+        counters[CNT_FRAMING_ERRORS]++;
+        stray = 1;
+      end
+
+      if (!stray) begin
+        for (int lane = 0; lane < 8; lane++)
+          lane_in(port, e.data[255 - 32 * lane -: 32]);
+        if (e.eob) begin
+          if (state.phase == BURST_ACTIVE) begin
+            counters[CNT_FRAMING_ERRORS]++;
+            end_burst_early(port);
+          end
+          state.phase = BURST_IDLE;
+        end
+      end
+
+      if (dropped.exists(e.number))
+        counters[CNT_WORDS_DROPPED]++;
+      foreach (actions[i])
+        apply_action(actions[i], dropped.exists(e.number));
+    endfunction
+
+    // An aborted or cut burst: loss of delineation, the rest of its allocations retired.
+    function void end_burst_early(int port);
+      port_state state = ports[port];
+      if (state.phase == BURST_ACTIVE) begin
+        add_loss(port);
+        while (state.retired < state.allocations) begin
+          retire_front(port, 0);
+          state.retired++;
+        end
+        if (state.ploam && state.ploam_count < 48)
+          counters[CNT_REPORTS_DROPPED]++;
+      end
+      state.phase = BURST_IDLE;
+    endfunction
+
+    function void add_loss(int port);
+      word_action action = new();
+      action.kind = ACT_LOSS;
+      action.port = port;
+      actions.push_back(action);
+    endfunction
+
+    function void add_resync(int index);
+      word_action action = new();
+      action.kind = ACT_RESYNC;
+      action.context_index = index;
+      actions.push_back(action);
+    endfunction
+
+    function void lane_in(int port, bit [31:0] value);
+      port_state state = ports[port];
+      int lane;
+      lane = state.lane;
+      state.lane++;
+      if (state.phase != BURST_ACTIVE)
+        return;
+
+      if (lane == 0) begin
+        burst_header(port, value);
+        return;
+      end
+
+      if (lane < state.trailer_lane)
+        state.bip = state.bip ^ value;
+
+      if (state.ploam && lane <= 12) begin
+        for (int b = 0; b < 4; b++)
+          state.ploam_bytes[4 * (lane - 1) + b] = value[31 - 8 * b -: 8];
+        state.ploam_count += 4;
+        if (lane == 12)
+          ploam_capture(port);
+        return;
+      end
+
+      if (lane < state.trailer_lane) begin
+        int k;
+        k = state.retired;
+        if (lane == state.alloc_start[k]) begin
+          state.frame_phase = FRAME_START;
+          if (state.alloc_dbru[k]) begin
+            dbru_report(port, state.alloc_id[k], value);
+            state.frame_phase = FRAME_START;
+          end else begin
+            payload_lane(port, value, state.alloc_end[k] - lane);
+          end
+        end else begin
+          payload_lane(port, value, state.alloc_end[k] - lane);
+        end
+        if (lane == state.alloc_end[k] - 1) begin
+          retire_front(port, 0);
+          state.retired++;
+        end
+        return;
+      end
+
+      if (lane == state.trailer_lane) begin
+        if (value != state.bip)
+          counters[CNT_BIP_ERRORS]++;
+        state.phase = BURST_DONE;
+      end
+    endfunction
+
+    function void burst_header(int port, bit [31:0] value);
+      port_state state = ports[port];
+      bit [63:0] corrected;
+      int status;
+      int match;
+      bit [9:0] onu;
+      int start;
+
+      status = hec_decode({32'h0, value}, 32, corrected);
+      if (status == HEC_FAILED) begin
+        counters[CNT_BURST_HEC_FAILED]++;
+        if (ports[port].queue.size() > 0) begin
+          retire_front(port, 1);
+          while (ports[port].queue.size() > 0 && !ports[port].queue[0][59])
+            retire_front(port, 1);
+        end
+        state.phase = BURST_DISCARD;
+        return;
+      end
+      if (status == HEC_CORRECTED)
+        counters[CNT_BURST_HEC_CORRECTED]++;
+
+      onu = corrected[31:22];
+      match = -1;
+      foreach (ports[port].queue[i]) begin
+        if (match < 0 && ports[port].queue[i][59] && ports[port].queue[i][56:47] == onu)
+          match = i;
+      end
+      if (match < 0) begin
+        counters[CNT_BURSTS_UNMATCHED]++;
+        state.phase = BURST_DISCARD;
+        return;
+      end
+      repeat (match)
+        retire_front(port, 1);
+      counters[CNT_BURSTS_ACCEPTED]++;
+
+      state.bip = value;
+      state.ploam = ports[port].queue[0][58];
+      state.ploam_count = 0;
+      state.retired = 0;
+      state.allocations = 0;
+      start = state.ploam ? 13 : 1;
+      foreach (ports[port].queue[i]) begin
+        if (i == state.allocations && (i == 0 || !ports[port].queue[i][59])) begin
+          state.alloc_dbru[i] = ports[port].queue[i][57];
+          state.alloc_id[i] = ports[port].queue[i][46:33];
+          state.alloc_start[i] = start;
+          start += int'(ports[port].queue[i][32:19]);
+          state.alloc_end[i] = start;
+          state.allocations++;
+        end
+      end
+      state.trailer_lane = start;
+      state.frame_phase = FRAME_DEAD;
+    endfunction
+
+    function void ploam_capture(int port);
+      port_state state = ports[port];
+      ploam_message message;
+      if (slot_busy[port]) begin
+        counters[CNT_REPORTS_DROPPED]++;
+        return;
+      end
+      slot_busy[port] = 1;
+      message = new();
+      message.epoch = epoch;
+      message.port = port;
+      message.bytes = state.ploam_bytes;
+      ports[port].messages.push_back(message);
+    endfunction
+
+    function void dbru_report(int port, bit [13:0] alloc, bit [31:0] value);
+      bit crc_error;
+      crc_error = crc8_bufocc(value[31:8]) != value[7:0];
+      if (crc_error)
+        counters[CNT_DBRU_CRC_ERRORS]++;
+      report_data.push_back({port[3:0], alloc, value[31:8], crc_error, 5'b0});
+      report_epoch.push_back(epoch);
+    endfunction
+
+    // XGEM FRAMES
+
+    function void payload_lane(int port, bit [31:0] value, int lanes_left);
+      port_state state = ports[port];
+      case (state.frame_phase)
+        FRAME_START: begin
+          if (lanes_left < 4) begin
+            state.frame_phase = FRAME_DEAD;
+          end else begin
+            state.header_first = value;
+            state.frame_phase = FRAME_HEADER;
+          end
+        end
+        FRAME_HEADER: frame_header(port, {state.header_first, value}, lanes_left - 1);
+        FRAME_PAYLOAD: begin
+          int count;
+          count = (state.payload_bytes_left < 4) ? state.payload_bytes_left : 4;
+          if (state.frame_target >= 0)
+            for (int b = 0; b < count; b++)
+              add_byte(value[31 - 8 * b -: 8]);
+          state.payload_bytes_left -= count;
+          state.payload_lanes_left--;
+          if (state.payload_lanes_left == 0) begin
+            if (state.frame_target >= 0)
+              actions[actions.size() - 1].eof = 1;
+            state.frame_phase = FRAME_START;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void frame_header(int port, bit [63:0] header, int lanes_after);
+      port_state state = ports[port];
+      bit [63:0] corrected;
+      int status;
+      int length;
+      int lanes;
+      bit [15:0] port_id;
+      bit [15:0] id;
+
+      status = hec_decode(header, 64, corrected);
+      if (status == HEC_FAILED) begin
+        counters[CNT_XGEM_HEC_FAILED]++;
+        add_loss(port);
+        state.frame_phase = FRAME_DEAD;
+        return;
+      end
+      if (status == HEC_CORRECTED)
+        counters[CNT_XGEM_HEC_CORRECTED]++;
+
+      length = int'(corrected[63:50]);
+      lanes = (length + 3) / 4;
+      if (length < 8 || lanes > lanes_after) begin
+        counters[CNT_FRAMING_ERRORS]++;
+        add_loss(port);
+        state.frame_phase = FRAME_DEAD;
+        return;
+      end
+
+      port_id = corrected[47:32];
+      state.frame_target = -1;
+      if (port_id != 16'hFFFF) begin
+        id = port_id - base_at(port, current.time_at);
+        if (id >= CONTEXTS_PER_PORT) begin
+          counters[CNT_FRAMES_DISCARDED]++;
+        end else if (!enable_at(port * CONTEXTS_PER_PORT + int'(id), current.time_at)) begin
+          counters[CNT_FRAMES_DISCARDED]++;
+          add_resync(port * CONTEXTS_PER_PORT + int'(id));
+        end else begin
+          state.frame_target = port * CONTEXTS_PER_PORT + int'(id);
+        end
+      end
+      state.frame_key = corrected[49:48];
+      state.frame_lf = corrected[13];
+      state.payload_bytes_left = length;
+      state.payload_lanes_left = lanes;
+      state.frame_sof_pending = 1;
+      state.frame_serial = frame_serials++;
+      state.frame_phase = FRAME_PAYLOAD;
+    endfunction
+
+    function void add_byte(bit [7:0] value);
+      port_state state = ports[current_port];
+      word_action last;
+      if (actions.size() > 0)
+        last = actions[actions.size() - 1];
+      if (actions.size() == 0 || last.kind != ACT_SEGMENT || last.frame_serial != state.frame_serial) begin
+        last = new();
+        last.kind = ACT_SEGMENT;
+        last.context_index = state.frame_target;
+        last.port = current_port;
+        last.frame_serial = state.frame_serial;
+        last.sof = state.frame_sof_pending;
+        last.lf = state.frame_lf;
+        last.key = state.frame_key;
+        actions.push_back(last);
+        state.frame_sof_pending = 0;
+      end
+      last.bytes.push_back(value);
+    endfunction
+
+    // REASSEMBLY
+
+    function void apply_action(word_action action, bit word_dropped);
+      case (action.kind)
+        ACT_LOSS: begin
+          for (int id = 0; id < CONTEXTS_PER_PORT; id++)
+            if (sdu_open[action.port * CONTEXTS_PER_PORT + id])
+              resync[action.port * CONTEXTS_PER_PORT + id] = 1;
+        end
+        ACT_RESYNC: resync[action.context_index] = 1;
+        default: begin
+          if (word_dropped)
+            drop_segment(action);
+          else
+            deliver_segment(action);
+        end
+      endcase
+    endfunction
+
+    function void open_sdu(int index, bit err, bit [1:0] key);
+      sdu_open[index] = 1;
+      sdu_err[index] = err;
+      sdu_key[index] = key;
+      words_out[index] = 0;
+      residue_count[index] = 0;
+      contexts[index].residue_sources.delete();
+    endfunction
+
+    function void close_sdu(int index);
+      sdu_open[index] = 0;
+      sdu_err[index] = 0;
+      residue_count[index] = 0;
+      contexts[index].residue_sources.delete();
+    endfunction
+
+    function void deliver_segment(word_action segment);
+      int index;
+      int total;
+      index = segment.context_index;
+      if (sdu_open[index]) begin
+        if (resync[index])
+          sdu_err[index] = 1;
+        resync[index] = 0;
+      end else begin
+        if (!segment.sof && !resync[index])
+          body_on_closed_context++;
+        open_sdu(index, resync[index] || !segment.sof, segment.key);
+        resync[index] = 0;
+      end
+
+      total = segment.bytes.size();
+      for (int b = 0; b < total; b++) begin
+        residue_data[index][255 - 8 * residue_count[index] -: 8] = segment.bytes[b];
+        residue_count[index]++;
+        if (contexts[index].residue_sources.size() == 0 ||
+            contexts[index].residue_sources[contexts[index].residue_sources.size() - 1] != current.number)
+          contexts[index].residue_sources.push_back(current.number);
+        if (residue_count[index] == 32) begin
+          bit final_word;
+          final_word = (b == total - 1) && segment.eof && segment.lf;
+          emit(index, final_word);
+          if (final_word)
+            close_sdu(index);
+        end
+      end
+      if (segment.eof && segment.lf && sdu_open[index] && residue_count[index] > 0) begin
+        emit(index, 1);
+        close_sdu(index);
+      end
+    endfunction
+
+    // The segment's bytes are lost. An SDU whose end is lost is closed by a zero-byte word, and
+    // the SDU after it starts clean; any other lost segment leaves the context in resync.
+    function void drop_segment(word_action segment);
+      int index;
+      index = segment.context_index;
+      if (segment.eof && segment.lf) begin
+        if (sdu_open[index]) begin
+          residue_count[index] = 0;
+          contexts[index].residue_sources.delete();
+          sdu_err[index] = 1;
+          emit(index, 1);
+          close_sdu(index);
+        end
+        resync[index] = 0;
+      end else begin
+        resync[index] = 1;
+      end
+    endfunction
+
+    function void emit(int index, bit eop);
+      output_word word = new();
+      word.context_index = index;
+      word.epoch = epoch;
+      word.data = residue_data[index];
+      word.bytes = residue_count[index];
+      word.sop = words_out[index] == 0;
+      word.eop = eop;
+      word.err = sdu_err[index];
+      word.key = sdu_key[index];
+      handle_at(index, current.time_at, word.handle, word.handle_alternate, word.has_alternate, word.handle_known);
+      word.complete_cycle = current.cycle;
+      word.complete_time = current.time_at;
+      word.sources = contexts[index].residue_sources;
+      contexts[index].words.push_back(word);
+      words_out[index]++;
+      residue_count[index] = 0;
+      residue_data[index] = 0;
+      contexts[index].residue_sources.delete();
+      completions++;
+      if (eop)
+        ends++;
+      if (eop && word.err)
+        counters[CNT_SDUS_ERRORED]++;
+    endfunction
+
+  endclass
+
+endpackage

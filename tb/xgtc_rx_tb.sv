@@ -1,0 +1,2405 @@
+module xgtc_rx_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import xgtc_codes_pkg::*;
+  import xgtc_model_pkg::*;
+  import xgtc_traffic_pkg::*;
+
+  // CLOCKS AND RESETS
+
+  realtime core_period;
+  logic    core_clk;
+  logic    ring_clk;
+  logic    core_rst_n;
+  logic    ring_rst_n;
+
+  // DUT
+
+  logic         in_valid;
+  logic [255:0] in_data;
+  logic [3:0]   in_port;
+  logic         in_sob;
+  logic         in_eob;
+  logic         bwm_valid;
+  logic [63:0]  bwm_data;
+  logic         bwm_ready;
+  logic         dbru_valid;
+  logic [47:0]  dbru_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         pb_valid;
+  logic [255:0] pb_data;
+  logic [5:0]   pb_bytes;
+  logic         pb_sop;
+  logic         pb_eop;
+  logic         pb_err;
+  logic [15:0]  pb_handle;
+  logic [1:0]   pb_key;
+  logic         pb_credit;
+  logic         ploam_valid;
+  logic         ploam_last;
+  logic [63:0]  ploam_data;
+  logic [3:0]   ploam_port;
+  logic         ploam_ready;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  xgtc_rx dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_port        (in_port),
+    .in_sob         (in_sob),
+    .in_eob         (in_eob),
+    .bwm_valid      (bwm_valid),
+    .bwm_data       (bwm_data),
+    .bwm_ready      (bwm_ready),
+    .dbru_valid     (dbru_valid),
+    .dbru_data      (dbru_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .pb_valid       (pb_valid),
+    .pb_data        (pb_data),
+    .pb_bytes       (pb_bytes),
+    .pb_sop         (pb_sop),
+    .pb_eop         (pb_eop),
+    .pb_err         (pb_err),
+    .pb_handle      (pb_handle),
+    .pb_key         (pb_key),
+    .pb_credit      (pb_credit),
+    .ploam_valid    (ploam_valid),
+    .ploam_data     (ploam_data),
+    .ploam_port     (ploam_port),
+    .ploam_last     (ploam_last),
+    .ploam_ready    (ploam_ready),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN STATE
+
+  string         test_name;
+  int            seed;
+  random_source  random;
+  traffic_source source;
+  xgtc_model     planner;
+  int            errors;
+  bit            present_early;
+  bit            ploam_pending[PORTS];
+
+  // CORE-SIDE BOOKKEEPING
+
+  longint cycle;
+  int     edges_since_release;    // rising edges since core_rst_n rose, 0 in reset
+  int     edges_in_reset;         // rising edges since core_rst_n fell
+  int     bench_epoch;            // core resets released so far
+  bit     core_monitoring;        // outputs are judged
+
+  model_event events[$];
+  int         words_logged;
+
+  // ring writes, for the model: [address, value, request end, response start]
+  bit [15:0] write_address[$];
+  bit [31:0] write_value[$];
+  realtime   write_request[$];
+  realtime   write_response[$];
+  counter_read counter_reads[$];
+
+  // OUTPUTS QUIET IN RESET
+
+  // INPUT WORD DRIVER
+
+  localparam int POLICY_RANDOM = 0;
+  localparam int POLICY_ROUND_ROBIN = 1;
+  localparam int POLICY_LOCKSTEP = 2;
+  localparam int POLICY_END_CLUSTER = 3;
+
+  bit         slot_pattern[100];
+  int         pattern_position;
+  bit         engine_on;
+  bit         shaping;
+  int         policy;
+  int         lockstep_ports[$];
+  int         lockstep_next;
+  int         round_robin_next;
+  int         backlog;
+  int         backlog_peak;
+  int         slots_missed;
+  int         window_slots_missed;
+  int         longest_end_run;
+  int         feed_enabled[PORTS];
+  burst_spec  feed[PORTS];
+  longint     next_build[PORTS];
+  int         build_margin;
+  int         descriptor_margin;
+  int         pending_descriptors_limit;
+
+  // directed words: presented in order, each after its gap of idle cycles
+  bit [255:0] direct_data[$];
+  int         direct_port[$];
+  bit         direct_sob[$];
+  bit         direct_eob[$];
+  int         direct_gap[$];
+
+  // a burst supplied by the test instead of the traffic source
+  burst_spec  next_directed[PORTS][$];
+
+  bit [63:0]  descriptor_fifo[$];
+  burst_spec  descriptor_owner[$];
+
+  int end_run_ports[$];
+  int clusters_of_five;
+
+  // input words as taken, for the model
+  longint word_cycle[$];
+  int     word_port[$];
+
+  // DESCRIPTOR DRIVER
+
+  int bwm_low_run;
+
+  // PACKET BUFFER MODEL
+
+  class observed_word;
+    longint     cycle;
+    realtime    time_at;
+    int         epoch;
+    bit [255:0] data;
+    int         bytes;
+    bit         sop;
+    bit         eop;
+    bit         err;
+    bit [15:0]  handle;
+    bit [1:0]   key;
+    bit         stalled;
+  endclass
+
+  observed_word observed[$];
+  int           buffer_free;
+  longint       credit_due[$];
+  int           credit_delay_min;
+  int           credit_delay_max;
+  bit           credit_hold;
+  bit           stall_flag[longint];
+  int           credits_returned;
+
+  // PLOAMU DRAIN
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  int       ploam_ready_mode;
+  int       ploam_ready_percent;
+  bit [7:0] ploam_current[$];
+  int       ploam_current_port;
+  bit       ploam_previous_valid;
+  bit       ploam_previous_ready;
+  bit [63:0] ploam_previous_data;
+  bit [3:0] ploam_previous_port;
+  bit       ploam_previous_last;
+  int       ploam_seen_port[$];
+  int       ploam_seen_epoch[$];
+  bit [7:0] ploam_seen_bytes[$][$];
+  longint   ploam_drained_cycle[PORTS];
+
+  // DBRU REPORTS
+
+  bit [47:0] reports_seen[$];
+  int        reports_seen_epoch[$];
+
+  // REGISTER RING
+
+  localparam bit [1:0] OP_PASS = 2'd0;
+  localparam bit [1:0] OP_READ = 2'd1;
+  localparam bit [1:0] OP_WRITE = 2'd2;
+  localparam bit [1:0] OP_RESPONSE = 2'd3;
+
+  localparam bit [15:0] ADDRESS_ID = 16'h0000;
+  localparam bit [15:0] ADDRESS_PORT_BASE = 16'h0010;
+  localparam bit [15:0] ADDRESS_COUNTER = 16'h0100;
+  localparam bit [15:0] ADDRESS_CONTEXT = 16'h1000;
+
+  class ring_frame;
+    bit [7:0] bytes[8];
+    realtime  time_first;
+  endclass
+
+  ring_frame ring_received[$];
+  bit [7:0]  ring_collect[$];
+  realtime   ring_collect_time;
+  int        ring_edges_since_release;
+  int        ring_edges_in_reset;
+  int        ring_idle_run;
+
+  int ring_requests;
+  int ring_answers;
+
+  // PROVISIONING
+
+  bit [15:0] port_base[PORTS];
+  bit [15:0] context_handle[CONTEXTS];
+  bit        context_enable[CONTEXTS];
+  int        handle_owner[bit [15:0]];
+
+  // WAITING
+
+  // RESETS
+
+  // END-OF-RUN CHECKS
+
+  int         dropped_window_first;
+  int         dropped_window_last;
+  bit         use_drop_window;
+  bit [31:0]  final_counters[COUNTERS];
+  bit         reports_may_drop;
+  int         load_window_start;
+  int         load_window_cycles;
+  bit         print_figures;
+  int         latency_limit;
+  bit         check_generator;
+  int         max_latency;
+  int         latency_words;
+  int         stalled_words;
+
+  // TEST HELPERS
+
+  // TESTS
+
+  // START
+
+  // WATCHDOG
+
+  // TESTBENCH PROCEDURES
+
+  // Kept in a class so that the simulator compiles each one once instead of inlining it at every call.
+  class testbench;
+
+    // CLOCK-EDGE WORK
+
+    function automatic void count_core_edge();
+      cycle++;
+      if (core_rst_n) begin
+        edges_since_release++;
+        edges_in_reset = 0;
+      end else begin
+        edges_since_release = 0;
+        edges_in_reset++;
+      end
+    endfunction
+
+    function automatic void check_quiet_in_reset();
+      if ((!core_rst_n && edges_in_reset >= 4) || (core_rst_n && edges_since_release <= 3 && core_monitoring)) begin
+        if (bwm_ready !== 1'b0) fail("bwm_ready high during core reset");
+        if (pb_valid !== 1'b0) fail("pb_valid high during core reset");
+        if (ploam_valid !== 1'b0) fail("ploam_valid high during core reset");
+        if (dbru_valid !== 1'b0) fail("dbru_valid high during core reset");
+      end
+    endfunction
+
+    function automatic void drive_input();
+      drive_idle();
+      if (core_rst_n && (edges_since_release >= 2 || present_early)) begin
+        if (edges_since_release >= 2)
+          refill_feeds();
+        if (direct_data.size() > 0) begin
+          if (direct_gap[0] > 0) begin
+            direct_gap[0]--;
+          end else begin
+            in_valid = 1;
+            in_data = direct_data.pop_front();
+            in_port = 4'(direct_port.pop_front());
+            in_sob = direct_sob.pop_front();
+            in_eob = direct_eob.pop_front();
+            void'(direct_gap.pop_front());
+          end
+        end else if (engine_on && edges_since_release >= 2) begin
+          bit slot;
+          slot = slot_pattern[pattern_position];
+          pattern_position = (pattern_position + 1) % 100;
+          if (!slot)
+            end_run_ports.delete();
+          if (slot) begin
+            int port;
+            port = choose_port();
+            if (port < 0) begin
+              end_run_ports.delete();
+              slots_missed++;
+              if (cycle >= load_window_start && cycle < load_window_start + load_window_cycles)
+                window_slots_missed++;
+              if (backlog > 0)
+                backlog--;
+            end else begin
+              burst_spec burst;
+              int completed;
+              burst = feed[port];
+              completed = burst.completions[burst.next_word];
+              in_valid = 1;
+              in_data = burst.words[burst.next_word];
+              in_port = 4'(port);
+              in_sob = burst.word_sob[burst.next_word];
+              in_eob = burst.word_eob[burst.next_word];
+              note_sdu_end(port, burst.ends[burst.next_word] > 0);
+              burst.next_word++;
+              if (burst.next_word == burst.words.size()) begin
+                feed[port] = null;
+                next_build[port] = cycle + build_margin;
+              end
+              backlog = backlog + completed - 1;
+              if (backlog < 0)
+                backlog = 0;
+              if (backlog > backlog_peak)
+                backlog_peak = backlog;
+            end
+          end else if (backlog > 0) begin
+            backlog--;
+          end
+        end
+      end
+    endfunction
+
+    function automatic void log_input_word();
+      if (in_valid && core_taking()) begin
+        model_event e;
+        e = new();
+        e.kind = EV_WORD;
+        e.time_at = $realtime;
+        e.cycle = cycle;
+        e.number = words_logged++;
+        e.port = in_port;
+        e.data = in_data;
+        e.sob = in_sob;
+        e.eob = in_eob;
+        events.push_back(e);
+        word_cycle.push_back(cycle);
+        word_port.push_back(in_port);
+      end
+    endfunction
+
+    function automatic void drive_descriptor();
+      if (!core_rst_n || descriptor_fifo.size() == 0) begin
+        bwm_valid = 0;
+        bwm_data = {random.word32(), random.word32()};
+      end else begin
+        bwm_valid = 1;
+        bwm_data = descriptor_fifo[0];
+      end
+    endfunction
+
+    function automatic void take_descriptor();
+      if (bwm_valid && bwm_ready && core_rst_n) begin
+        if (!core_taking()) begin
+          fail("descriptor taken before the third edge after core reset");
+        end else begin
+          model_event e;
+          burst_spec owner;
+          e = new();
+          e.kind = EV_DESCRIPTOR;
+          e.time_at = $realtime;
+          e.cycle = cycle;
+          e.descriptor = bwm_data;
+          events.push_back(e);
+          void'(descriptor_fifo.pop_front());
+          owner = descriptor_owner.pop_front();
+          if (owner != null) begin
+            owner.descriptors_taken++;
+            if (owner.descriptors_taken == owner.descriptors.size())
+              owner.ready_cycle = cycle + descriptor_margin;
+          end
+        end
+      end
+      // bwm_ready may drop while one descriptor is written to its queue, never for long
+      if (core_rst_n && edges_since_release > 4 && !bwm_ready) begin
+        bwm_low_run++;
+        if (bwm_low_run == 3)
+          fail("bwm_ready low for 3 cycles out of reset");
+      end else begin
+        bwm_low_run = 0;
+      end
+    endfunction
+
+    function automatic void packet_buffer(output bit credit);
+      credit = 0;
+      if (!core_rst_n) begin
+        buffer_free = 8;
+        credit_due.delete();
+        credit = 0;
+        if (pb_valid && core_monitoring && edges_in_reset <= 3) begin
+          observed_word word;
+          word = new();
+          word.cycle = cycle;
+          word.time_at = $realtime;
+          word.epoch = bench_epoch;
+          word.data = pb_data;
+          word.bytes = pb_bytes;
+          word.sop = pb_sop;
+          word.eop = pb_eop;
+          word.err = pb_err;
+          word.handle = pb_handle;
+          word.key = pb_key;
+          word.stalled = 1;
+          observed.push_back(word);
+        end
+      end else begin
+        if (pb_valid && core_monitoring && edges_since_release > 3) begin
+          observed_word word;
+          word = new();
+          word.cycle = cycle;
+          word.time_at = $realtime;
+          word.epoch = bench_epoch;
+          word.data = pb_data;
+          word.bytes = pb_bytes;
+          word.sop = pb_sop;
+          word.eop = pb_eop;
+          word.err = pb_err;
+          word.handle = pb_handle;
+          word.key = pb_key;
+          word.stalled = 0;
+          observed.push_back(word);
+          if (buffer_free == 0)
+            fail($sformatf("packet buffer overrun at cycle %0d", cycle));
+          else
+            buffer_free--;
+          credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
+        end
+        if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+          void'(credit_due.pop_front());
+          buffer_free++;
+          credits_returned++;
+          credit = 1;
+        end else begin
+          credit = 0;
+        end
+        // the block may be short of credits while fewer than three slots are free here
+        if (buffer_free < 3)
+          stall_flag[cycle] = 1;
+      end
+    endfunction
+
+    function automatic void drive_ploam_ready();
+      case (ploam_ready_mode)
+        READY_ALWAYS: ploam_ready = 1;
+        READY_RANDOM: ploam_ready = random.chance(ploam_ready_percent);
+        default:      ploam_ready = 0;
+      endcase
+    endfunction
+
+    function automatic void ploam_monitor();
+      if (!core_rst_n) begin
+        ploam_current.delete();
+        ploam_previous_valid = 0;
+      end else if (core_monitoring && edges_since_release > 3) begin
+        if (ploam_previous_valid && !ploam_previous_ready) begin
+          if (!ploam_valid || ploam_data != ploam_previous_data || ploam_port != ploam_previous_port ||
+              ploam_last != ploam_previous_last)
+            fail("PLOAMu beat changed before it was taken");
+        end
+        if (ploam_valid && ploam_ready) begin
+          if (ploam_current.size() == 0)
+            ploam_current_port = ploam_port;
+          else if (ploam_port != ploam_current_port)
+            fail("PLOAMu beats of two messages interleaved");
+          for (int b = 0; b < 8; b++)
+            ploam_current.push_back(ploam_data[63 - 8 * b -: 8]);
+          if (ploam_last != (ploam_current.size() == 48))
+            fail($sformatf("ploam_last %0d on beat %0d", ploam_last, ploam_current.size() / 8 - 1));
+          if (ploam_current.size() == 48 || ploam_last) begin
+            model_event e;
+            ploam_seen_port.push_back(ploam_current_port);
+            ploam_seen_epoch.push_back(bench_epoch);
+            ploam_seen_bytes.push_back(ploam_current);
+            ploam_current.delete();
+            e = new();
+            e.kind = EV_PLOAM_DRAINED;
+            e.port = ploam_current_port;
+            e.time_at = $realtime;
+            events.push_back(e);
+            ploam_drained_cycle[ploam_current_port] = cycle;
+          end
+        end
+        ploam_previous_valid = ploam_valid;
+        ploam_previous_ready = ploam_ready;
+        ploam_previous_data = ploam_data;
+        ploam_previous_port = ploam_port;
+        ploam_previous_last = ploam_last;
+      end
+    endfunction
+
+    function automatic void dbru_monitor();
+      if (dbru_valid && core_monitoring && (core_rst_n ? edges_since_release > 3 : edges_in_reset <= 3)) begin
+        reports_seen.push_back(dbru_data);
+        reports_seen_epoch.push_back(bench_epoch);
+        if (dbru_data[4:0] != 0)
+          fail("DBRu report with reserved bits set");
+      end
+    endfunction
+
+    function automatic void ring_edge();
+      if (ring_rst_n) begin
+        ring_edges_since_release++;
+        ring_edges_in_reset = 0;
+      end else begin
+        ring_edges_since_release = 0;
+        ring_edges_in_reset++;
+      end
+      if ((!ring_rst_n && ring_edges_in_reset >= 4) || (ring_rst_n && ring_edges_since_release <= 3 && core_monitoring)) begin
+        if (ring_out_valid !== 1'b0)
+          fail("ring_out_valid high during ring reset");
+        ring_collect.delete();
+      end else if (core_monitoring && ring_rst_n) begin
+        if (ring_out_valid) begin
+          if (ring_collect.size() == 0) begin
+            ring_collect_time = $realtime;
+            if (ring_idle_run < 1)
+              fail("ring frames sent without an idle cycle between them");
+          end
+          ring_collect.push_back(ring_out_data);
+          if (ring_collect.size() == 8) begin
+            ring_frame frame;
+            frame = new();
+            foreach (frame.bytes[i])
+              frame.bytes[i] = ring_collect[i];
+            frame.time_first = ring_collect_time;
+            ring_received.push_back(frame);
+            ring_collect.delete();
+          end
+          ring_idle_run = 0;
+        end else begin
+          if (ring_collect.size() != 0)
+            fail($sformatf("ring frame cut short after %0d bytes", ring_collect.size()));
+          ring_collect.delete();
+          ring_idle_run++;
+        end
+      end
+    endfunction
+
+    // The engine's own bursts carry a PLOAMu only while the port's slot is known to be free.
+    function automatic void update_ploam_pending();
+      if (ploam_valid && ploam_ready && ploam_last)
+        ploam_pending[ploam_port] = 0;
+      if (!core_rst_n)
+        for (int p = 0; p < PORTS; p++)
+          ploam_pending[p] = 0;
+    endfunction
+
+    function automatic void fail(string message);
+      errors++;
+      if (errors <= 40)
+        $display("%t MISMATCH %s", $realtime, message);
+    endfunction
+
+    function automatic bit core_taking();
+      return core_rst_n && edges_since_release >= 3;
+    endfunction
+
+    function automatic void set_rate(int percent);
+      // runs of at most 8 words, spread evenly over 100 cycles
+      int filled;
+      for (int i = 0; i < 100; i++)
+        slot_pattern[i] = 0;
+      if (percent == 62) begin
+        int runs[8] = '{8, 8, 7, 8, 8, 8, 7, 8};
+        int gaps[8] = '{5, 5, 4, 5, 5, 5, 4, 5};
+        int position;
+        position = 0;
+        for (int r = 0; r < 8; r++) begin
+          for (int i = 0; i < runs[r]; i++)
+            slot_pattern[position++] = 1;
+          position += gaps[r];
+        end
+      end else begin
+        filled = 0;
+        for (int i = 0; i < 100; i++) begin
+          if ((i + 1) * percent / 100 > filled) begin
+            slot_pattern[i] = 1;
+            filled++;
+          end
+        end
+      end
+    endfunction
+
+    function automatic void plan_burst(burst_spec burst);
+      model_event e;
+      foreach (burst.descriptors[i]) begin
+        e = new();
+        e.kind = EV_DESCRIPTOR;
+        e.descriptor = burst.descriptors[i];
+        e.time_at = 1.0e15;
+        void'(planner.apply(e));
+      end
+      foreach (burst.words[w]) begin
+        e = new();
+        e.kind = EV_WORD;
+        e.port = burst.port;
+        e.data = burst.words[w];
+        e.sob = burst.word_sob[w];
+        e.eob = burst.word_eob[w];
+        e.time_at = 1.0e15;
+        burst.completions[w] = planner.apply(e);
+        burst.ends[w] = planner.ends;
+      end
+      e = new();
+      e.kind = EV_PLOAM_DRAINED;
+      e.port = burst.port;
+      e.time_at = 1.0e15;
+      void'(planner.apply(e));
+    endfunction
+
+    function automatic void queue_burst(burst_spec burst);
+      foreach (burst.descriptors[i]) begin
+        descriptor_fifo.push_back(burst.descriptors[i]);
+        descriptor_owner.push_back(burst);
+      end
+      burst.descriptors_taken = 0;
+      burst.ready_cycle = (burst.descriptors.size() == 0) ? cycle + descriptor_margin : 64'h7FFF_FFFF_FFFF_FFFF;
+      burst.queued = 1;
+    endfunction
+
+    function automatic bit burst_eligible(burst_spec burst);
+      if (burst == null)
+        return 0;
+      return burst.descriptors_taken == burst.descriptors.size() && cycle >= burst.ready_cycle &&
+             burst.next_word < burst.words.size();
+    endfunction
+
+    function automatic bit fits_backlog(burst_spec burst);
+      if (!shaping)
+        return 1;
+      return backlog + burst.completions[burst.next_word] - 1 <= 3;
+    endfunction
+
+    function automatic int choose_port();
+      int candidates[$];
+      if (policy == POLICY_LOCKSTEP && lockstep_ports.size() > 0) begin
+        int port;
+        port = lockstep_ports[lockstep_next];
+        if (burst_eligible(feed[port]) && fits_backlog(feed[port])) begin
+          lockstep_next = (lockstep_next + 1) % lockstep_ports.size();
+          return port;
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          bit member;
+          member = 0;
+          foreach (lockstep_ports[i])
+            if (lockstep_ports[i] == p)
+              member = 1;
+          if (!member && burst_eligible(feed[p]) && fits_backlog(feed[p]))
+            candidates.push_back(p);
+        end
+      end else if (policy == POLICY_END_CLUSTER) begin
+        // Words that end an SDU are held back until five ports have one, then sent in consecutive
+        // cycles: those completing two output words first, as far as the backlog allows.
+        int single[$];
+        int double[$];
+        int others[$];
+        int run_left;
+        for (int p = 0; p < PORTS; p++) begin
+          bit member;
+          if (!burst_eligible(feed[p]) || !fits_backlog(feed[p]))
+            continue;
+          member = 0;
+          foreach (end_run_ports[i])
+            if (end_run_ports[i] == p)
+              member = 1;
+          if (feed[p].ends[feed[p].next_word] == 0)
+            others.push_back(p);
+          else if (member)
+            continue;
+          else if (feed[p].completions[feed[p].next_word] >= 2)
+            double.push_back(p);
+          else
+            single.push_back(p);
+        end
+        run_left = 0;
+        while (run_left < 100 && slot_pattern[(pattern_position + 99 + run_left) % 100])
+          run_left++;
+        if (end_run_ports.size() > 0 || (run_left >= 5 && backlog == 0 &&
+                                         single.size() + ((double.size() < 3) ? double.size() : 3) >= 5)) begin
+          if (double.size() > 0 && backlog < 3)
+            return double[random.range(0, double.size() - 1)];
+          if (single.size() > 0)
+            return single[random.range(0, single.size() - 1)];
+        end
+        candidates = others;
+        if (candidates.size() == 0) begin
+          foreach (single[i]) candidates.push_back(single[i]);
+          foreach (double[i]) candidates.push_back(double[i]);
+        end
+      end else if (policy == POLICY_ROUND_ROBIN) begin
+        for (int k = 0; k < PORTS; k++) begin
+          int port;
+          port = (round_robin_next + k) % PORTS;
+          if (burst_eligible(feed[port]) && fits_backlog(feed[port])) begin
+            round_robin_next = (port + 1) % PORTS;
+            return port;
+          end
+        end
+      end else begin
+        for (int p = 0; p < PORTS; p++)
+          if (burst_eligible(feed[p]) && fits_backlog(feed[p]))
+            candidates.push_back(p);
+      end
+      if (candidates.size() == 0)
+        return -1;
+      return candidates[random.range(0, candidates.size() - 1)];
+    endfunction
+
+    function automatic void refill_feeds();
+      for (int p = 0; p < PORTS; p++) begin
+        burst_spec burst;
+        if (feed[p] != null || cycle < next_build[p])
+          continue;
+        if (next_directed[p].size() > 0) begin
+          burst = next_directed[p].pop_front();
+        end else if (feed_enabled[p] && descriptor_fifo.size() < pending_descriptors_limit) begin
+          burst = source.next_burst(p);
+          if (ploam_pending[p])
+            burst.ploam = 0;
+          if (burst.ploam)
+            ploam_pending[p] = 1;
+          build_burst(burst, random);
+        end else begin
+          continue;
+        end
+        if (shaping)
+          plan_burst(burst);
+        queue_burst(burst);
+        feed[p] = burst;
+      end
+    endfunction
+
+    // Counts runs of words that end SDUs on five different ports in consecutive cycles.
+    function automatic void note_sdu_end(int port, bit ends);
+      bit repeated;
+      if (!ends) begin
+        end_run_ports.delete();
+        return;
+      end
+      repeated = 0;
+      foreach (end_run_ports[i])
+        if (end_run_ports[i] == port)
+          repeated = 1;
+      if (repeated)
+        end_run_ports.delete();
+      end_run_ports.push_back(port);
+      if (end_run_ports.size() == 5)
+        clusters_of_five++;
+      if (end_run_ports.size() > longest_end_run)
+        longest_end_run = end_run_ports.size();
+    endfunction
+
+    function automatic void drive_idle();
+      in_valid = 0;
+      in_data = {8{random.word32()}};
+      in_port = 4'(random.range(0, 15));
+      in_sob = random.chance(50);
+      in_eob = random.chance(50);
+    endfunction
+
+    task automatic ring_send(input bit [7:0] bytes[8], output realtime time_first, output realtime time_last,
+                             input int cut_after = 8);
+      for (int i = 0; i < cut_after; i++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1;
+        ring_in_data = bytes[i];
+        @(posedge ring_clk);
+        if (i == 0)
+          time_first = $realtime;
+        time_last = $realtime;
+      end
+      @(negedge ring_clk);
+      ring_in_valid = 0;
+      ring_in_data = random.byte8();
+    endtask
+
+    function automatic void make_request(output bit [7:0] bytes[8], input bit [1:0] op, input bit [5:0] hop,
+                                         input bit [15:0] address, input bit [31:0] data, input bit [7:0] status = 0);
+      bytes[0] = {op, hop};
+      bytes[1] = address[15:8];
+      bytes[2] = address[7:0];
+      bytes[3] = data[31:24];
+      bytes[4] = data[23:16];
+      bytes[5] = data[15:8];
+      bytes[6] = data[7:0];
+      bytes[7] = status;
+    endfunction
+
+    // One request to this node; waits for its response or for the watchdog.
+    task automatic ring_access(input bit [1:0] op, input bit [15:0] address, input bit [31:0] data,
+                               output bit answered, output bit [31:0] answer_data, output bit [7:0] status,
+                               output realtime time_request, output realtime time_response);
+      bit [7:0] bytes[8];
+      realtime  time_first;
+      make_request(bytes, op, 6'd0, address, data);
+      ring_send(bytes, time_first, time_request);
+      ring_requests++;
+      answered = 0;
+      answer_data = 0;
+      status = 8'hFF;
+      time_response = 0;
+      for (int k = 0; k < 80 && !answered; k++) begin
+        @(posedge ring_clk);
+        #0.1;
+        if (ring_received.size() > 0) begin
+          ring_frame frame;
+          frame = ring_received.pop_front();
+          answered = 1;
+          ring_answers++;
+          time_response = frame.time_first;
+          answer_data = {frame.bytes[3], frame.bytes[4], frame.bytes[5], frame.bytes[6]};
+          status = frame.bytes[7];
+          if (frame.bytes[0][7:6] != OP_RESPONSE)
+            fail($sformatf("ring answer to 0x%04h has op %0d", address, frame.bytes[0][7:6]));
+          if ({frame.bytes[1], frame.bytes[2]} != address)
+            fail($sformatf("ring answer to 0x%04h names 0x%02h%02h", address, frame.bytes[1], frame.bytes[2]));
+          if (time_response - time_request > 64 * 10.0 + 0.5)
+            fail($sformatf("ring answer to 0x%04h started %0.1f ns after the request", address,
+                           time_response - time_request));
+          if (op == OP_WRITE && answer_data != data)
+            fail($sformatf("ring write answer to 0x%04h carries 0x%08h", address, answer_data));
+        end
+      end
+    endtask
+
+    function automatic void note_write(bit [15:0] address, bit [31:0] value, realtime time_request, realtime time_response);
+      write_address.push_back(address);
+      write_value.push_back(value);
+      write_request.push_back(time_request);
+      write_response.push_back(time_response);
+      if (address >= ADDRESS_PORT_BASE && address < ADDRESS_PORT_BASE + PORTS)
+        planner.add_base_change(address - ADDRESS_PORT_BASE, value, 0, 0);
+      if (address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + CONTEXTS)
+        planner.add_context_change(address - ADDRESS_CONTEXT, value, 0, 0);
+    endfunction
+
+    task automatic ring_write(bit [15:0] address, bit [31:0] value, bit [7:0] expected_status = 8'h00);
+      bit answered;
+      bit [31:0] answer;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      ring_access(OP_WRITE, address, value, answered, answer, status, time_request, time_response);
+      if (!answered)
+        fail($sformatf("no ring answer to the write of 0x%04h", address));
+      else if (status != expected_status)
+        fail($sformatf("ring write of 0x%04h: status 0x%02h, expected 0x%02h", address, status, expected_status));
+      if (answered && status == 8'h00)
+        note_write(address, value, time_request, time_response);
+    endtask
+
+    task automatic ring_read(input bit [15:0] address, output bit [31:0] value, input bit [7:0] expected_status = 8'h00);
+      bit answered;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      ring_access(OP_READ, address, 0, answered, value, status, time_request, time_response);
+      if (!answered)
+        fail($sformatf("no ring answer to the read of 0x%04h", address));
+      else if (status != expected_status)
+        fail($sformatf("ring read of 0x%04h: status 0x%02h, expected 0x%02h", address, status, expected_status));
+    endtask
+
+    task automatic ring_expect(bit [15:0] address, bit [31:0] expected);
+      bit [31:0] value;
+      ring_read(address, value);
+      if (value != expected)
+        fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h", address, value, expected));
+    endtask
+
+    // A counter read during traffic, checked later against the model's counts around it.
+    task automatic ring_counter_sample(int index);
+      bit answered;
+      bit [31:0] value;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      counter_read read;
+      ring_access(OP_READ, ADDRESS_COUNTER + 16'(index), 0, answered, value, status, time_request, time_response);
+      if (!answered || status != 0) begin
+        fail($sformatf("counter %0d read during traffic failed", index));
+        return;
+      end
+      read = new();
+      read.index = index;
+      read.time_low = time_request - 40 * core_period;
+      read.time_high = time_response;
+      read.observed = value;
+      counter_reads.push_back(read);
+    endtask
+
+    // A frame for another node, passed on one ring cycle later.
+    task automatic ring_pass(bit [1:0] op, bit [5:0] hop, bit [15:0] address, bit [31:0] data, bit [7:0] status);
+      bit [7:0] bytes[8];
+      bit [7:0] expected[8];
+      realtime time_first;
+      realtime time_last;
+      bit seen;
+      make_request(bytes, op, hop, address, data, status);
+      expected = bytes;
+      if (op == OP_READ || op == OP_WRITE)
+        expected[0] = {op, hop - 6'd1};
+      ring_send(bytes, time_first, time_last);
+      seen = 0;
+      for (int k = 0; k < 20 && !seen; k++) begin
+        @(posedge ring_clk);
+        #0.1;
+        if (ring_received.size() > 0) begin
+          ring_frame frame;
+          frame = ring_received.pop_front();
+          seen = 1;
+          if (frame.bytes != expected)
+            fail($sformatf("passed ring frame op %0d hop %0d changed", op, hop));
+          if (frame.time_first - time_first < 9.5 || frame.time_first - time_first > 10.5)
+            fail($sformatf("passed ring frame left %0.1f ns after it arrived", frame.time_first - time_first));
+        end
+      end
+      if (!seen)
+        fail($sformatf("ring frame op %0d hop %0d was not passed on", op, hop));
+    endtask
+
+    function automatic bit [15:0] first_handle(int index);
+      return 16'(index * 40503 + 16'h2B3D);
+    endfunction
+
+    task automatic write_context(int index, bit [15:0] handle, bit enable);
+      context_handle[index] = handle;
+      context_enable[index] = enable;
+      handle_owner[handle] = index;
+      ring_write(ADDRESS_CONTEXT + 16'(index), {15'h0, enable, handle});
+    endtask
+
+    task automatic write_base(int port, bit [15:0] base);
+      port_base[port] = base;
+      ring_write(ADDRESS_PORT_BASE + 16'(port), {16'h0, base});
+    endtask
+
+    // Port bases for every port, and the listed context numbers of every port enabled with streams.
+    task automatic provision(int ids[$]);
+      bit [31:0] value;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      for (int p = 0; p < PORTS; p++)
+        write_base(p, 16'(random.range(16'h0100, 16'hF000)));
+      for (int p = 0; p < PORTS; p++)
+        foreach (ids[i]) begin
+          int index;
+          index = p * CONTEXTS_PER_PORT + ids[i];
+          write_context(index, first_handle(index), 1);
+          source.add_stream(p, index, port_base[p] + 16'(ids[i]));
+        end
+      ring_expect(ADDRESS_PORT_BASE + 16'd5, {16'h0, port_base[5]});
+      ring_expect(ADDRESS_CONTEXT + 16'(5 * CONTEXTS_PER_PORT + ids[0]),
+                  {15'h0, 1'b1, context_handle[5 * CONTEXTS_PER_PORT + ids[0]]});
+    endtask
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    function automatic bit traffic_pending();
+      if (direct_data.size() > 0 || descriptor_fifo.size() > 0)
+        return 1;
+      for (int p = 0; p < PORTS; p++)
+        if (feed[p] != null || next_directed[p].size() > 0)
+          return 1;
+      return 0;
+    endfunction
+
+    // Stops the random feeds and waits until the block has sent everything.
+    task automatic drain(int quiet_cycles = 200);
+      int quiet;
+      for (int p = 0; p < PORTS; p++)
+        feed_enabled[p] = 0;
+      while (traffic_pending())
+        @(posedge core_clk);
+      quiet = 0;
+      while (quiet < quiet_cycles) begin
+        @(posedge core_clk);
+        if (pb_valid || dbru_valid || ploam_valid)
+          quiet = 0;
+        else
+          quiet++;
+      end
+    endtask
+
+    task automatic push_direct(int port, bit [255:0] data, bit sob, bit eob, int gap);
+      direct_port.push_back(port);
+      direct_data.push_back(data);
+      direct_sob.push_back(sob);
+      direct_eob.push_back(eob);
+      direct_gap.push_back(gap);
+    endtask
+
+    // Sends a built burst's descriptors, waits until they are taken, then presents its words with the given gap.
+    task automatic send_burst_now(burst_spec burst, int gap = 0);
+      queue_burst(burst);
+      while (burst.descriptors_taken < burst.descriptors.size())
+        @(posedge core_clk);
+      wait_cycles(descriptor_margin);
+      foreach (burst.words[w])
+        push_direct(burst.port, burst.words[w], burst.word_sob[w], burst.word_eob[w], (w == 0) ? 0 : gap);
+    endtask
+
+    task automatic wait_direct();
+      while (direct_data.size() > 0)
+        @(posedge core_clk);
+      @(posedge core_clk);
+    endtask
+
+    task automatic core_reset(realtime length);
+      #(0.37);
+      core_rst_n = 0;
+      #(length);
+      core_rst_n = 1;
+    endtask
+
+    task automatic ring_reset(realtime length);
+      #(1.3);
+      ring_rst_n = 0;
+      #(length);
+      ring_rst_n = 1;
+    endtask
+
+    task automatic read_counters();
+      for (int n = 0; n < COUNTERS; n++)
+        ring_read(ADDRESS_COUNTER + 16'(n), final_counters[n]);
+    endtask
+
+    function automatic xgtc_model replay();
+      xgtc_model model = new();
+      foreach (write_address[i]) begin
+        bit [15:0] address;
+        address = write_address[i];
+        if (address >= ADDRESS_PORT_BASE && address < ADDRESS_PORT_BASE + PORTS)
+          model.add_base_change(address - ADDRESS_PORT_BASE, write_value[i], write_request[i], write_response[i]);
+        if (address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + CONTEXTS)
+          model.add_context_change(address - ADDRESS_CONTEXT, write_value[i], write_request[i], write_response[i]);
+      end
+      foreach (counter_reads[i])
+        model.reads.push_back(counter_reads[i]);
+      if (use_drop_window) begin
+        int dropped_count;
+        dropped_count = final_counters[CNT_WORDS_DROPPED];
+        if (dropped_count > dropped_window_last - dropped_window_first + 1)
+          fail($sformatf("%0d words dropped, more than the %0d of the stall window", dropped_count,
+                         dropped_window_last - dropped_window_first + 1));
+        for (int n = dropped_window_last - dropped_count + 1; n <= dropped_window_last; n++)
+          model.dropped[n] = 1;
+        $display("stall window words %0d to %0d, %0d dropped", dropped_window_first, dropped_window_last, dropped_count);
+      end
+      model.epoch = 0;
+      foreach (events[i])
+        void'(model.apply(events[i]));
+      model.finish_counter_snapshots();
+      return model;
+    endfunction
+
+    function automatic bit words_equal(output_word expected, observed_word seen, output string why);
+      why = "";
+      if (seen.bytes != expected.bytes) why = $sformatf("%s bytes %0d/%0d", why, seen.bytes, expected.bytes);
+      if (seen.sop != expected.sop) why = $sformatf("%s sop %0d/%0d", why, seen.sop, expected.sop);
+      if (seen.eop != expected.eop) why = $sformatf("%s eop %0d/%0d", why, seen.eop, expected.eop);
+      if (seen.err != expected.err) why = $sformatf("%s err %0d/%0d", why, seen.err, expected.err);
+      if (seen.key != expected.key) why = $sformatf("%s key %0d/%0d", why, seen.key, expected.key);
+      if (!(seen.handle == expected.handle && expected.handle_known) &&
+          !(expected.has_alternate && seen.handle == expected.handle_alternate))
+        why = $sformatf("%s handle %04h/%04h", why, seen.handle, expected.handle);
+      for (int b = 0; b < expected.bytes && b < 32; b++)
+        if (seen.data[255 - 8 * b -: 8] != expected.data[255 - 8 * b -: 8]) begin
+          why = $sformatf("%s data byte %0d %02h/%02h", why, b, seen.data[255 - 8 * b -: 8],
+                          expected.data[255 - 8 * b -: 8]);
+          break;
+        end
+      return why == "";
+    endfunction
+
+    task automatic check_outputs(xgtc_model model, ref bit not_carried[int]);
+      observed_word by_context[CONTEXTS][$];
+      int final_epoch;
+      final_epoch = bench_epoch;
+
+      foreach (observed[i]) begin
+        if (!handle_owner.exists(observed[i].handle)) begin
+          fail($sformatf("output word at cycle %0d has unknown handle %04h", observed[i].cycle, observed[i].handle));
+          continue;
+        end
+        by_context[handle_owner[observed[i].handle]].push_back(observed[i]);
+      end
+
+      max_latency = 0;
+      latency_words = 0;
+      stalled_words = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        int seen_index;
+        int shown;
+        seen_index = 0;
+        shown = 0;
+        for (int e = 1; e <= final_epoch; e++) begin
+          output_word expected[$];
+          observed_word seen[$];
+          foreach (model.contexts[c].words[i])
+            if (model.contexts[c].words[i].epoch == e)
+              expected.push_back(model.contexts[c].words[i]);
+          foreach (by_context[c][i])
+            if (by_context[c][i].epoch == e)
+              seen.push_back(by_context[c][i]);
+          if (seen.size() > expected.size() || (e == final_epoch && seen.size() != expected.size())) begin
+            fail($sformatf("context %0d epoch %0d: %0d words seen, %0d expected", c, e, seen.size(), expected.size()));
+          end
+          for (int i = 0; i < expected.size(); i++) begin
+            string why;
+            if (i >= seen.size()) begin
+              foreach (expected[i].sources[s])
+                not_carried[expected[i].sources[s]] = 1;
+              continue;
+            end
+            if (!words_equal(expected[i], seen[i], why)) begin
+              foreach (expected[i].sources[s])
+                not_carried[expected[i].sources[s]] = 1;
+              if (shown < 3)
+                fail($sformatf("context %0d epoch %0d word %0d (input cycle %0d, output cycle %0d):%s", c, e, i,
+                               expected[i].complete_cycle, seen[i].cycle, why));
+              else
+                errors++;
+              shown++;
+            end else if (e == final_epoch && !seen[i].stalled) begin
+              bit stalled;
+              int latency;
+              stalled = 0;
+              for (longint k = expected[i].complete_cycle; k <= seen[i].cycle; k++)
+                if (stall_flag.exists(k))
+                  stalled = 1;
+              latency = int'(seen[i].cycle - expected[i].complete_cycle);
+              if (stalled) begin
+                stalled_words++;
+              end else begin
+                latency_words++;
+                if (latency > max_latency)
+                  max_latency = latency;
+              end
+            end
+          end
+        end
+      end
+    endtask
+
+    task automatic check_reports(xgtc_model model);
+      int final_epoch;
+      final_epoch = bench_epoch;
+      for (int e = 1; e <= final_epoch; e++) begin
+        bit [47:0] expected[$];
+        bit [47:0] seen[$];
+        int position;
+        foreach (model.report_data[i])
+          if (model.report_epoch[i] == e)
+            expected.push_back(model.report_data[i]);
+        foreach (reports_seen[i])
+          if (reports_seen_epoch[i] == e)
+            seen.push_back(reports_seen[i]);
+        if (e == final_epoch && reports_may_drop) begin
+          position = 0;
+          foreach (seen[i]) begin
+            while (position < expected.size() && expected[position] != seen[i])
+              position++;
+            if (position == expected.size()) begin
+              fail($sformatf("DBRu report %0d (%012h) out of order or unexpected", i, seen[i]));
+              break;
+            end
+            position++;
+          end
+          model.counters[CNT_REPORTS_DROPPED] += expected.size() - seen.size();
+          continue;
+        end
+        if (seen.size() > expected.size() || (e == final_epoch && seen.size() != expected.size()))
+          fail($sformatf("epoch %0d: %0d DBRu reports seen, %0d expected", e, seen.size(), expected.size()));
+        for (int i = 0; i < seen.size() && i < expected.size(); i++)
+          if (seen[i] != expected[i]) begin
+            fail($sformatf("DBRu report %0d of epoch %0d: %012h, expected %012h", i, e, seen[i], expected[i]));
+            break;
+          end
+      end
+    endtask
+
+    task automatic check_messages(xgtc_model model);
+      int final_epoch;
+      final_epoch = bench_epoch;
+      for (int p = 0; p < PORTS; p++)
+        for (int e = 1; e <= final_epoch; e++) begin
+          ploam_message expected[$];
+          int seen[$];
+          foreach (model.ports[p].messages[i])
+            if (model.ports[p].messages[i].epoch == e)
+              expected.push_back(model.ports[p].messages[i]);
+          foreach (ploam_seen_port[i])
+            if (ploam_seen_port[i] == p && ploam_seen_epoch[i] == e)
+              seen.push_back(i);
+          if (seen.size() > expected.size() || (e == final_epoch && seen.size() != expected.size()))
+            fail($sformatf("port %0d epoch %0d: %0d PLOAMu messages seen, %0d expected", p, e, seen.size(),
+                           expected.size()));
+          for (int i = 0; i < seen.size() && i < expected.size(); i++)
+            for (int b = 0; b < 48; b++)
+              if (ploam_seen_bytes[seen[i]][b] != expected[i].bytes[b]) begin
+                fail($sformatf("PLOAMu message %0d of port %0d, byte %0d: %02h, expected %02h", i, p, b,
+                               ploam_seen_bytes[seen[i]][b], expected[i].bytes[b]));
+                break;
+              end
+        end
+    endtask
+
+    task automatic check_counters(xgtc_model model);
+      for (int n = 0; n < COUNTERS; n++)
+        if (final_counters[n] != 32'(model.counters[n]))
+          fail($sformatf("counter %s reads %0d, expected %0d", counter_name(n), final_counters[n], model.counters[n]));
+      foreach (model.reads[i]) begin
+        counter_read read;
+        read = model.reads[i];
+        if (read.observed < 32'(read.low) || read.observed > 32'(read.high))
+          fail($sformatf("counter %s read %0d during traffic, expected %0d to %0d", counter_name(read.index),
+                         read.observed, read.low, read.high));
+      end
+    endtask
+
+    // Every SDU that the traffic source completed must leave, whole and in order.
+    task automatic compare_with_source(xgtc_model model);
+      for (int p = 0; p < PORTS; p++)
+        foreach (source.streams[p][s]) begin
+          context_stream stream;
+          bit [7:0] current[$];
+          int count;
+          stream = source.streams[p][s];
+          count = 0;
+          foreach (model.contexts[stream.index].words[w]) begin
+            output_word word;
+            word = model.contexts[stream.index].words[w];
+            for (int b = 0; b < word.bytes; b++)
+              current.push_back(word.data[255 - 8 * b -: 8]);
+            if (word.eop) begin
+              if (count >= stream.sent.size() || stream.sent[count] != current)
+                fail($sformatf("model and traffic source disagree on SDU %0d of context %0d", count, stream.index));
+              count++;
+              current.delete();
+            end
+          end
+          if (count != stream.sent.size())
+            fail($sformatf("context %0d: model ends %0d SDUs, source sent %0d", stream.index, count, stream.sent.size()));
+        end
+    endtask
+
+    task automatic finish_run();
+      xgtc_model model;
+      bit not_carried[int];
+      read_counters();
+      if (ring_received.size() != 0)
+        fail($sformatf("%0d unexpected ring frames", ring_received.size()));
+      model = replay();
+      if (model.provisioning_conflicts != 0)
+        fail($sformatf("%0d frames fell inside a provisioning change (traffic not held)", model.provisioning_conflicts));
+      check_outputs(model, not_carried);
+      check_reports(model);
+      check_messages(model);
+      check_counters(model);
+      if (check_generator)
+        compare_with_source(model);
+
+      $display("words %0d, output words %0d, DBRu reports %0d, PLOAMu messages %0d, ring requests %0d",
+               words_logged, observed.size(), reports_seen.size(), ploam_seen_port.size(), ring_requests);
+      for (int n = 0; n < COUNTERS; n++)
+        $display("counter %-20s %0d", counter_name(n), final_counters[n]);
+      $display("latency: %0d words, max %0d cycles, %0d words with a credit stall; backlog peak %0d, missed slots %0d",
+               latency_words, max_latency, stalled_words, backlog_peak, slots_missed);
+
+      if (latency_limit > 0 && max_latency > latency_limit)
+        fail($sformatf("latency %0d cycles, limit %0d", max_latency, latency_limit));
+
+      if (print_figures) begin
+        int carried;
+        int load;
+        carried = 0;
+        foreach (word_cycle[n])
+          if (word_cycle[n] >= load_window_start && word_cycle[n] < load_window_start + load_window_cycles &&
+              !not_carried.exists(n) && !model.dropped.exists(n))
+            carried++;
+        load = carried * 100 / load_window_cycles;
+        $display("window of %0d cycles from cycle %0d: %0d words carried, %0d slots without a word",
+                 load_window_cycles, load_window_start, carried, window_slots_missed);
+        $display("FIGURE max_latency_cycles %0d", max_latency);
+        $display("FIGURE sustained_load_pct %0d", load);
+        if (load < 62)
+          fail($sformatf("sustained load %0d%%, below 62%%", load));
+      end
+
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL test=%s: %0d mismatches", test_name, errors);
+        $error("testbench found %0d mismatches", errors);
+      end
+      $finish;
+    endtask
+
+    // Replaces the traffic source's streams by the listed context numbers of every port.
+    function automatic void use_streams(int ids[$]);
+      for (int p = 0; p < PORTS; p++) begin
+        source.streams[p].delete();
+        source.last_stream[p] = -1;
+        source.port_base[p] = port_base[p];
+        foreach (ids[i])
+          source.add_stream(p, p * CONTEXTS_PER_PORT + ids[i], port_base[p] + 16'(ids[i]));
+      end
+    endfunction
+
+    function automatic void feeds_on(int first = 0, int last = PORTS - 1);
+      for (int p = first; p <= last; p++)
+        feed_enabled[p] = 1;
+      engine_on = 1;
+    endfunction
+
+    function automatic void feeds_off(int first = 0, int last = PORTS - 1);
+      for (int p = first; p <= last; p++)
+        feed_enabled[p] = 0;
+    endfunction
+
+    // Waits until a port has presented its last burst and the margin after it has passed.
+    task automatic wait_port_quiet(int port);
+      feed_enabled[port] = 0;
+      while (feed[port] != null || next_directed[port].size() > 0)
+        @(posedge core_clk);
+      wait_cycles(build_margin + 20);
+    endtask
+
+    function automatic frame_spec data_frame(int port, int id, int length, bit lf, bit [1:0] key = 0);
+      frame_spec frame = new();
+      frame.port_id = port_base[port] + 16'(id);
+      frame.key = key;
+      frame.lf = lf;
+      frame.length = length;
+      frame.length_override = -1;
+      for (int b = 0; b < length; b++)
+        frame.payload.push_back(random.byte8());
+      return frame;
+    endfunction
+
+    function automatic burst_spec empty_burst(int port, bit [9:0] onu);
+      burst_spec burst = new();
+      burst.port = port;
+      burst.onu = onu;
+      burst.indication = 9'(random.range(0, 511));
+      for (int b = 0; b < 48; b++)
+        burst.ploam_bytes[b] = random.byte8();
+      return burst;
+    endfunction
+
+    function automatic allocation_spec frames_allocation(frame_spec frames[$], bit dbru = 0, int grant = 0);
+      allocation_spec allocation = new();
+      allocation.alloc_id = 14'(random.range(1, 16000));
+      allocation.dbru = dbru;
+      allocation.bufocc = {random.byte8(), random.byte8(), random.byte8()};
+      allocation.frames = frames;
+      allocation.grant = grant;
+      allocation.fill_idle = 1;
+      return allocation;
+    endfunction
+
+    task automatic test_workload();
+      int ids[$];
+      ids = '{0, 1, 2, 3};
+      provision(ids);
+      use_streams(ids);
+      check_generator = 1;
+      print_figures = 1;
+      latency_limit = 14;
+      shaping = 1;
+      credit_delay_min = 1;
+      credit_delay_max = 2;
+
+      // random SDU sizes with fragmentation
+      source.settings.sdu_min = 20;
+      source.settings.sdu_max = 1500;
+      source.settings.fragment_percent = 50;
+      source.settings.dbru_percent = 15;
+      source.settings.ploam_percent = 5;
+      policy = POLICY_RANDOM;
+      feeds_on();
+      // the window opens once every port has a burst under way
+      load_window_start = cycle + 300;
+      load_window_cycles = 20000;
+      wait_cycles(6300);
+
+      // long single-frame SDUs, ports in round-robin order
+      source.settings.single_sdu_size = 1500;
+      source.settings.frame_per_sdu = 1;
+      source.settings.allocations_min = 1;
+      source.settings.allocations_max = 2;
+      source.settings.allocation_lanes_min = 380;
+      source.settings.allocation_lanes_max = 400;
+      source.settings.idle_percent = 0;
+      source.settings.ploam_percent = 0;
+      policy = POLICY_ROUND_ROBIN;
+      wait_cycles(5000);
+
+      // 100-byte SDUs whose last words cluster across ports
+      source.settings.single_sdu_size = 100;
+      source.settings.allocation_lanes_min = 27 * 3;
+      source.settings.allocation_lanes_max = 27 * 6;
+      policy = POLICY_END_CLUSTER;
+      wait_cycles(5000);
+
+      // short unfragmented SDUs mixed with long ones
+      source.settings.single_sdu_size = 0;
+      source.settings.frame_per_sdu = 0;
+      source.settings.sdu_min = 20;
+      source.settings.sdu_max = 600;
+      source.settings.allocations_max = 4;
+      source.settings.allocation_lanes_min = 16;
+      source.settings.allocation_lanes_max = 120;
+      source.settings.idle_percent = 10;
+      source.settings.dbru_percent = 20;
+      source.settings.ploam_percent = 5;
+      policy = POLICY_RANDOM;
+      wait_cycles(4200);
+      drain();
+      $display("runs of SDU ends on five ports in consecutive cycles: %0d (longest run %0d)", clusters_of_five,
+               longest_end_run);
+    endtask
+
+    task automatic test_same_context();
+      int ids[$];
+      burst_spec burst;
+      frame_spec frames[$];
+      ids = '{0, 1, 2, 3};
+      provision(ids);
+      use_streams(ids);
+      latency_limit = 14;
+
+      // A-B-A over two consecutive words of one port: A's fragment ends at lane 2, B fills the word,
+      // A continues at lane 0 of the next word
+      for (int port = 2; port < 6; port++) begin
+        burst = empty_burst(port, source.onu[port]);
+        frames.delete();
+        frames.push_back(data_frame(port, 0, 64, 0, 1));
+        frames.push_back(data_frame(port, 1, 12, 1, 2));
+        frames.push_back(data_frame(port, 0, 40, 0, 1));
+        frames.push_back(data_frame(port, 1, 12, 1, 3));
+        frames.push_back(data_frame(port, 0, 40, 1, 1));
+        burst.allocations.push_back(frames_allocation(frames));
+        build_burst(burst, random);
+        send_burst_now(burst, 0);
+      end
+      wait_direct();
+      wait_cycles(100);
+
+      // A-B-A inside one word: A ends at lane 0, a 16-byte frame B, A again at byte 20
+      for (int port = 6; port < 10; port++) begin
+        burst = empty_burst(port, source.onu[port]);
+        frames.delete();
+        frames.push_back(data_frame(port, 2, 20, 0, 2));
+        frames.push_back(data_frame(port, 2, 24, 0, 2));
+        frames.push_back(data_frame(port, 3, 8, 1, 0));
+        frames.push_back(data_frame(port, 2, 40, 1, 2));
+        frames.push_back(data_frame(port, 3, 8, 1, 0));
+        frames.push_back(data_frame(port, 2, 8, 1, 1));
+        burst.allocations.push_back(frames_allocation(frames));
+        build_burst(burst, random);
+        send_burst_now(burst, 0);
+      end
+      wait_direct();
+      wait_cycles(100);
+
+      // back-to-back frames of one context, one word per cycle
+      for (int port = 10; port < 12; port++) begin
+        burst = empty_burst(port, source.onu[port]);
+        frames.delete();
+        for (int f = 0; f < 9; f++)
+          frames.push_back(data_frame(port, 1, 20 + 4 * f, f == 8, 0));
+        burst.allocations.push_back(frames_allocation(frames));
+        build_burst(burst, random);
+        send_burst_now(burst, 0);
+        wait_direct();
+        wait_cycles(100);
+      end
+
+      // even Port-ID offsets, a context switch on every frame, fragmented SDUs at the rated load
+      shaping = 1;
+      credit_delay_min = 1;
+      credit_delay_max = 2;
+      source.settings.alternate = 1;
+      source.settings.sdu_min = 100;
+      source.settings.sdu_max = 300;
+      source.settings.fragment_percent = 100;
+      source.settings.fragment_min = 20;
+      source.settings.frame_max = 40;
+      source.settings.idle_percent = 0;
+      source.settings.dbru_percent = 0;
+      source.settings.allocation_lanes_min = 40;
+      source.settings.allocation_lanes_max = 120;
+      use_streams('{0, 2});
+      policy = POLICY_RANDOM;
+      feeds_on();
+      wait_cycles(4000);
+
+      // every port on one bank (offset parity equal to port parity), ports in step
+      feeds_off();
+      while (traffic_pending())
+        @(posedge core_clk);
+      wait_cycles(50);
+      for (int p = 0; p < PORTS; p++) begin
+        source.streams[p].delete();
+        source.last_stream[p] = -1;
+        source.add_stream(p, p * CONTEXTS_PER_PORT + (p % 2), port_base[p] + 16'(p % 2));
+        source.add_stream(p, p * CONTEXTS_PER_PORT + 2 + (p % 2), port_base[p] + 16'(2 + (p % 2)));
+      end
+      policy = POLICY_ROUND_ROBIN;
+      feeds_on();
+      wait_cycles(4000);
+      drain();
+    endtask
+
+    task automatic test_reset_core();
+      int ids[$];
+      bit answered;
+      bit [31:0] answer;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      int scratch;
+      ids = '{0, 1, 2};
+      provision(ids);
+      use_streams(ids);
+      scratch = 0 * CONTEXTS_PER_PORT + 31;
+      write_context(scratch, 16'h0101, 0);
+      source.settings.sdu_min = 100;
+      source.settings.sdu_max = 900;
+      source.settings.fragment_percent = 90;
+      source.settings.dbru_percent = 20;
+      source.settings.ploam_percent = 20;
+      credit_delay_min = 10;
+      credit_delay_max = 30;
+      feeds_on();
+      wait_cycles(2000);
+
+      // first reset after an odd number of ring transfers, with a request arriving during the reset
+      if (ring_requests % 2 == 0)
+        ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      fork
+        begin
+          #25.0;
+          core_reset(300.0);
+        end
+        begin
+          bit [7:0] bytes[8];
+          realtime time_first;
+          #60.0;
+          ring_access(OP_WRITE, ADDRESS_CONTEXT + 16'(scratch), 32'h0000_0202, answered, answer, status,
+                      time_request, time_response);
+          if (!answered || status != 8'h02)
+            fail($sformatf("ring write during core reset: answered %0d status 0x%02h, expected 0x02", answered, status));
+        end
+      join
+
+      // stray words in the first, second and third cycles after the reset: only the third is taken
+      present_early = 1;
+      push_direct(3, {8{random.word32()}}, 0, 0, 0);
+      push_direct(3, {8{random.word32()}}, 0, 0, 0);
+      push_direct(3, {8{random.word32()}}, 0, 0, 0);
+      wait_direct();
+      present_early = 0;
+
+      // a request in the first ring cycle after the core reset is served
+      ring_access(OP_WRITE, ADDRESS_CONTEXT + 16'(scratch), 32'h0000_0303, answered, answer, status,
+                  time_request, time_response);
+      if (!answered || status != 8'h00)
+        fail($sformatf("ring write after core reset: answered %0d status 0x%02h", answered, status));
+      else
+        note_write(ADDRESS_CONTEXT + 16'(scratch), 32'h0000_0303, time_request, time_response);
+
+      // provisioning survives the reset
+      ring_expect(ADDRESS_PORT_BASE + 16'd7, {16'h0, port_base[7]});
+      ring_expect(ADDRESS_CONTEXT + 16'(9 * CONTEXTS_PER_PORT + 1), {15'h0, 1'b1, context_handle[9 * CONTEXTS_PER_PORT + 1]});
+      ring_expect(ADDRESS_CONTEXT + 16'(scratch), 32'h0000_0303);
+
+      // traffic resumes: open SDUs continue with their next fragments
+      wait_cycles(2000);
+
+      // second reset after an even number of transfers, with a request just sent
+      if (ring_requests % 2 == 1)
+        ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      fork
+        begin
+          ring_access(OP_WRITE, ADDRESS_CONTEXT + 16'(scratch), 32'h0000_0404, answered, answer, status,
+                      time_request, time_response);
+        end
+        begin
+          @(posedge ring_clk);
+          repeat (8) @(posedge ring_clk);
+          #2.0;
+          core_reset(120.0);
+        end
+      join
+      if (!answered || (status != 8'h00 && status != 8'h02))
+        fail($sformatf("ring write in flight at core reset: answered %0d status 0x%02h", answered, status));
+      begin
+        bit [31:0] value;
+        ring_read(ADDRESS_CONTEXT + 16'(scratch), value);
+        if (status == 8'h00 && value != 32'h0000_0404)
+          fail("a ring write answered 0x00 did not take effect");
+        if (value != 32'h0000_0404 && value != 32'h0000_0303)
+          fail($sformatf("scratch context reads 0x%08h after the reset", value));
+        if (value == 32'h0000_0404)
+          note_write(ADDRESS_CONTEXT + 16'(scratch), 32'h0000_0404, time_request, time_response);
+      end
+      wait_cycles(2000);
+      drain();
+      ring_expect(ADDRESS_PORT_BASE + 16'd2, {16'h0, port_base[2]});
+    endtask
+
+    task automatic test_reset_ring();
+      int ids[$];
+      bit answered;
+      bit [31:0] answer;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      bit [7:0] bytes[8];
+      realtime time_first;
+      realtime time_last;
+      int scratch[4];
+      int executed;
+      int sent;
+      bit [31:0] value;
+      ids = '{0, 1};
+      provision(ids);
+      use_streams(ids);
+      for (int i = 0; i < 4; i++) begin
+        scratch[i] = 15 * CONTEXTS_PER_PORT + 28 + i;
+        write_context(scratch[i], 16'(16'h1000 + i), 0);
+      end
+      feeds_on();
+      wait_cycles(500);
+      executed = 0;
+      sent = 0;
+
+      // odd number of transfers, then a request cut short by the ring reset
+      if (ring_requests % 2 == 0)
+        ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      make_request(bytes, OP_WRITE, 0, ADDRESS_CONTEXT + 16'(scratch[0]), 32'h0000_2001);
+      ring_send(bytes, time_first, time_last, 5);
+      sent++;
+      ring_rst_n = 0;
+      repeat (6) @(posedge ring_clk);
+      #1.0;
+      ring_rst_n = 1;
+
+      // a request whose first byte comes in the first ring cycle after the reset is ignored
+      make_request(bytes, OP_WRITE, 0, ADDRESS_CONTEXT + 16'(scratch[1]), 32'h0000_2002);
+      ring_send(bytes, time_first, time_last);
+      sent++;
+      repeat (80) @(posedge ring_clk);
+      if (ring_received.size() != 0) begin
+        fail("ring answer to a request that started before the third edge after the ring reset");
+        ring_received.delete();
+      end
+      ring_expect(ADDRESS_CONTEXT + 16'(scratch[0]), 32'h0000_1000);
+      ring_expect(ADDRESS_CONTEXT + 16'(scratch[1]), 32'h0000_1001);
+
+      // even number of transfers, then a whole request in flight when the ring reset comes
+      if (ring_requests % 2 == 1)
+        ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      make_request(bytes, OP_WRITE, 0, ADDRESS_CONTEXT + 16'(scratch[2]), 32'h0000_2003);
+      ring_send(bytes, time_first, time_last);
+      sent++;
+      #(3.0);
+      ring_rst_n = 0;
+      repeat (5) @(posedge ring_clk);
+      #1.0;
+      ring_rst_n = 1;
+
+      // a request whose first byte comes on the third ring edge after the reset is served
+      @(posedge ring_clk);
+      ring_access(OP_WRITE, ADDRESS_CONTEXT + 16'(scratch[3]), 32'h0000_2004, answered, answer, status,
+                  time_request, time_response);
+      sent++;
+      if (!answered || status != 0)
+        fail($sformatf("request on the third ring edge after reset: answered %0d status 0x%02h", answered, status));
+      else
+        note_write(ADDRESS_CONTEXT + 16'(scratch[3]), 32'h0000_2004, time_request, time_response);
+      repeat (80) @(posedge ring_clk);
+      if (ring_received.size() != 0) begin
+        fail("ring answer after the ring reset to a request that was in flight");
+        ring_received.delete();
+      end
+
+      // count the executed accesses by reading the registers back
+      ring_read(ADDRESS_CONTEXT + 16'(scratch[0]), value);
+      if (value == 32'h0000_2001) executed++;
+      else if (value != 32'h0000_1000) fail($sformatf("cut request target reads 0x%08h", value));
+      if (value == 32'h0000_2001) fail("a ring request cut short by the ring reset took effect");
+      ring_read(ADDRESS_CONTEXT + 16'(scratch[1]), value);
+      if (value == 32'h0000_2002) fail("a ring request in the first cycle after the ring reset took effect");
+      else if (value != 32'h0000_1001) fail($sformatf("ignored request target reads 0x%08h", value));
+      ring_read(ADDRESS_CONTEXT + 16'(scratch[2]), value);
+      if (value == 32'h0000_2003) begin
+        executed++;
+        note_write(ADDRESS_CONTEXT + 16'(scratch[2]), value, time_last, time_last + 1000.0);
+      end else if (value != 32'h0000_1002) begin
+        fail($sformatf("in-flight request target reads 0x%08h", value));
+      end
+      ring_read(ADDRESS_CONTEXT + 16'(scratch[3]), value);
+      if (value == 32'h0000_2004) executed++;
+      else fail($sformatf("served request target reads 0x%08h", value));
+      $display("ring requests around the ring resets: %0d sent, %0d executed (one of them may or may not)", sent, executed);
+      if (executed < 1 || executed > 2)
+        fail($sformatf("%0d accesses executed around the ring resets, expected 1 or 2", executed));
+
+      // a third ring reset alone, traffic keeps running
+      wait_cycles(300);
+      ring_reset(57.0);
+      repeat (4) @(posedge ring_clk);
+      ring_expect(ADDRESS_CONTEXT + 16'(scratch[3]), 32'h0000_2004);
+      wait_cycles(1500);
+      drain();
+    endtask
+
+    task automatic test_hec();
+      int ids[$];
+      int counts[$];
+      ids = '{0, 1};
+      provision(ids);
+      use_streams(ids);
+      source.settings.allocations_max = 2;
+      source.settings.allocation_lanes_min = 20;
+      source.settings.allocation_lanes_max = 60;
+      source.settings.idle_percent = 0;
+      feeds_on(8, 15);
+      counts = '{1, 2, 3, 4, 5, 7};
+
+      // burst headers
+      foreach (counts[k])
+        for (int r = 0; r < 3; r++) begin
+          burst_spec burst;
+          int port;
+          bit [63:0] corrected;
+          port = r;
+          burst = source.next_burst(port);
+          do
+            burst.header_error_mask = error_bits(random, 32, counts[k]);
+          while (counts[k] > 3 && hec_decode({32'h0, hec_encode({32'h0, burst.onu, burst.indication, 13'h0}, 32) ^
+                                              {32'h0, burst.header_error_mask}}, 32, corrected) != HEC_FAILED);
+          burst.bip_over_errors = (r == 1);
+          build_burst(burst, random);
+          next_directed[port].push_back(burst);
+        end
+
+      // XGEM headers, one damaged frame in the middle of an allocation
+      foreach (counts[k])
+        for (int r = 0; r < 4; r++) begin
+          burst_spec burst;
+          frame_spec frames[$];
+          int port;
+          bit [63:0] corrected;
+          port = 3 + r;
+          burst = empty_burst(port, source.onu[port]);
+          frames.push_back(data_frame(port, 0, 40, 0));
+          frames.push_back(data_frame(port, 1, 24 + 4 * r, 1));
+          frames.push_back(data_frame(port, 0, 40, 1));
+          do
+            frames[1].error_mask = error_bits(random, 64, counts[k]);
+          while (counts[k] > 3 && hec_decode(xgem_header(frames[1]), 64, corrected) != HEC_FAILED);
+          frames.push_back(data_frame(port, 1, 28, 1));
+          burst.allocations.push_back(frames_allocation(frames, r == 2));
+          burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 32, 1)}));
+          burst.bip_over_errors = (r == 3);
+          build_burst(burst, random);
+          next_directed[port].push_back(burst);
+        end
+      wait_cycles(3000);
+      feeds_on(0, 7);
+      source.settings.header_error_percent = 20;
+      source.settings.xgem_error_percent = 10;
+      wait_cycles(3000);
+      drain();
+    endtask
+
+    task automatic test_bip_dbru();
+      int ids[$];
+      burst_spec polls[$];
+      ids = '{0, 1};
+      provision(ids);
+      use_streams(ids);
+
+      // four-allocation DBRu-only polls on every port in consecutive cycles
+      for (int round = 0; round < 2; round++) begin
+        polls.delete();
+        for (int port = 0; port < PORTS; port++) begin
+          burst_spec burst;
+          burst = empty_burst(port, source.onu[port]);
+          burst.ploam = (round == 1) && (port % 4 == 0);
+          for (int a = 0; a < 4; a++) begin
+            allocation_spec allocation;
+            allocation = frames_allocation('{}, 1, 1);
+            allocation.crc_error = (port + a) % 5 == 0;
+            burst.allocations.push_back(allocation);
+          end
+          burst.bip_error = (port % 3 == 1);
+          build_burst(burst, random);
+          queue_burst(burst);
+          polls.push_back(burst);
+        end
+        while (descriptor_fifo.size() > 0)
+          @(posedge core_clk);
+        wait_cycles(descriptor_margin + 1);
+        foreach (polls[i])
+          foreach (polls[i].words[w])
+            push_direct(polls[i].port, polls[i].words[w], polls[i].word_sob[w], polls[i].word_eob[w], 0);
+        wait_direct();
+        wait_cycles(150);
+      end
+
+      // five allocations against a queue of four: the fifth descriptor is dropped, and the trailer is
+      // taken at the first lane of the fifth allocation
+      for (int port = 4; port < 7; port++) begin
+        burst_spec burst;
+        burst = empty_burst(port, source.onu[port]);
+        for (int a = 0; a < 5; a++)
+          burst.allocations.push_back(frames_allocation('{data_frame(port, a % 2, 24, 1)}, a >= 3));
+        build_burst(burst, random);
+        send_burst_now(burst, 1);
+        wait_direct();
+        wait_cycles(60);
+      end
+
+      // traffic with trailer and CRC-8 errors
+      source.settings.dbru_percent = 60;
+      source.settings.crc_error_percent = 30;
+      source.settings.bip_error_percent = 30;
+      feeds_on();
+      wait_cycles(4000);
+      drain();
+    endtask
+
+    task automatic test_descriptors();
+      int ids[$];
+      burst_spec dark[$];
+      burst_spec burst;
+      bit [9:0] absent_onu;
+      ids = '{0, 1};
+      provision(ids);
+      use_streams(ids);
+      source.settings.allocations_max = 2;
+      source.settings.allocation_lanes_max = 60;
+      feeds_on(8, 15);
+      wait_cycles(200);
+
+      // a burst from an ONU with no descriptor: discarded, the queue kept for the right ONU
+      burst = source.next_burst(1);
+      build_burst(burst, random);
+      queue_burst(burst);
+      while (burst.descriptors_taken < burst.descriptors.size())
+        @(posedge core_clk);
+      begin
+        burst_spec stranger;
+        stranger = empty_burst(1, source.onu[1] ^ 10'h155);
+        stranger.allocations.push_back(frames_allocation('{data_frame(1, 0, 40, 1)}));
+        build_burst(stranger, random);
+        wait_cycles(4);
+        foreach (stranger.words[w])
+          push_direct(1, stranger.words[w], stranger.word_sob[w], stranger.word_eob[w], 0);
+      end
+      wait_direct();
+      wait_cycles(10);
+      foreach (burst.words[w])
+        push_direct(1, burst.words[w], burst.word_sob[w], burst.word_eob[w], 1);
+      wait_direct();
+      wait_cycles(40);
+
+      // older entries of a silent ONU are retired when a later ONU's burst matches
+      absent_onu = source.onu[2] ^ 10'h2AA;
+      for (int k = 0; k < 3; k++) begin
+        burst_spec silent;
+        silent = empty_burst(2, absent_onu);
+        silent.allocations.push_back(frames_allocation('{data_frame(2, 0, 40, 1)}));
+        build_burst(silent, random);
+        queue_burst(silent);
+      end
+      burst = empty_burst(2, source.onu[2]);
+      burst.allocations.push_back(frames_allocation('{data_frame(2, 1, 60, 1)}));
+      build_burst(burst, random);
+      send_burst_now(burst, 0);
+      wait_direct();
+      wait_cycles(40);
+
+      // a dark port: four bursts announced and not sent, more descriptors for it dropped,
+      // while the other ports go on
+      for (int k = 0; k < 4; k++) begin
+        burst_spec waiting;
+        waiting = empty_burst(5, source.onu[5]);
+        waiting.allocations.push_back(frames_allocation('{data_frame(5, k % 2, 40 + 8 * k, 1)}));
+        build_burst(waiting, random);
+        queue_burst(waiting);
+        dark.push_back(waiting);
+      end
+      for (int k = 0; k < 3; k++) begin
+        burst_spec extra;
+        extra = empty_burst(5, source.onu[5]);
+        extra.allocations.push_back(frames_allocation('{data_frame(5, 0, 40, 1)}, 1));
+        extra.allocations.push_back(frames_allocation('{data_frame(5, 1, 40, 1)}));
+        build_burst(extra, random);
+        queue_burst(extra);
+      end
+      // a dark ONU on port 6 fills three entries ahead of a live one
+      for (int k = 0; k < 3; k++) begin
+        burst_spec silent;
+        silent = empty_burst(6, absent_onu);
+        silent.allocations.push_back(frames_allocation('{data_frame(6, 0, 40, 1)}, 1, 0));
+        build_burst(silent, random);
+        queue_burst(silent);
+      end
+      burst = empty_burst(6, source.onu[6]);
+      burst.allocations.push_back(frames_allocation('{data_frame(6, 1, 44, 1)}));
+      build_burst(burst, random);
+      queue_burst(burst);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(500);
+      foreach (burst.words[w])
+        push_direct(6, burst.words[w], burst.word_sob[w], burst.word_eob[w], 0);
+      wait_direct();
+      wait_cycles(300);
+
+      // the dark port comes back and drains its queue
+      foreach (dark[k]) begin
+        foreach (dark[k].words[w])
+          push_direct(5, dark[k].words[w], dark[k].word_sob[w], dark[k].word_eob[w], 0);
+        wait_direct();
+        wait_cycles(30);
+      end
+
+      // a burst with an uncorrectable header retires its own descriptors
+      burst = source.next_burst(7);
+      burst.header_error_mask = error_bits(random, 32, 3);
+      build_burst(burst, random);
+      send_burst_now(burst, 0);
+      wait_direct();
+      wait_cycles(30);
+      feeds_on(0, 7);
+      wait_cycles(2500);
+      drain();
+    endtask
+
+    task automatic test_ploam();
+      int ids[$];
+      burst_spec burst;
+      ids = '{0, 1};
+      provision(ids);
+      use_streams(ids);
+      source.settings.allocations_max = 2;
+      source.settings.allocation_lanes_max = 50;
+
+      // capture and drain on several ports
+      for (int port = 0; port < 6; port++) begin
+        burst = source.next_burst(port);
+        burst.ploam = 1;
+        build_burst(burst, random);
+        next_directed[port].push_back(burst);
+      end
+      engine_on = 1;
+      wait_cycles(400);
+
+      // a busy slot: the second message on port 3 is dropped, the first drains whole
+      ploam_ready_mode = READY_LOW;
+      burst = source.next_burst(3);
+      burst.ploam = 1;
+      build_burst(burst, random);
+      send_burst_now(burst, 0);
+      wait_direct();
+      wait_cycles(100);
+      burst = source.next_burst(3);
+      burst.ploam = 1;
+      build_burst(burst, random);
+      send_burst_now(burst, 2);
+      wait_direct();
+      wait_cycles(100);
+
+      // capture on one port while another drains slowly
+      ploam_ready_mode = READY_RANDOM;
+      ploam_ready_percent = 20;
+      for (int port = 8; port < 12; port++) begin
+        burst = source.next_burst(port);
+        burst.ploam = 1;
+        build_burst(burst, random);
+        next_directed[port].push_back(burst);
+      end
+      wait_cycles(600);
+
+      // a PLOAMu cut short by the end of its burst is dropped
+      ploam_ready_mode = READY_ALWAYS;
+      burst = source.next_burst(12);
+      burst.ploam = 1;
+      burst.cut_words = 1;
+      build_burst(burst, random);
+      send_burst_now(burst, 0);
+      wait_direct();
+      wait_cycles(100);
+
+      // stalls on ploam_ready under traffic, one message per port at a time
+      ploam_ready_mode = READY_RANDOM;
+      ploam_ready_percent = 40;
+      source.settings.ploam_percent = 60;
+      feeds_on();
+      wait_cycles(4000);
+      ploam_ready_mode = READY_ALWAYS;
+      drain();
+    endtask
+
+    task automatic test_ring_traffic();
+      int ids[$];
+      bit [31:0] value;
+      bit [15:0] handle;
+      int index;
+      ids = '{0, 1, 2};
+      provision(ids);
+      use_streams(ids);
+      source.settings.fragment_percent = 80;
+      feeds_on();
+      wait_cycles(300);
+
+      // counters while traffic runs
+      for (int n = 0; n < COUNTERS; n++)
+        ring_counter_sample(n);
+
+      // frames for other nodes
+      ring_pass(OP_PASS, 6'd5, 16'h1234, 32'hDEAD_BEEF, 8'h5A);
+      ring_pass(OP_READ, 6'd3, 16'h0100, 32'h0, 8'h00);
+      ring_pass(OP_WRITE, 6'd1, 16'h1000, 32'h0001_2345, 8'h00);
+      ring_pass(OP_RESPONSE, 6'd0, 16'h0010, 32'h0000_4321, 8'h01);
+
+      // unmapped and read-only addresses
+      ring_read(16'h0002, value, 8'h01);
+      ring_read(16'h0020, value, 8'h01);
+      ring_read(16'h0110, value, 8'h01);
+      ring_read(ADDRESS_CONTEXT + 16'(CONTEXTS), value, 8'h01);
+      ring_write(ADDRESS_ID, 32'h1, 8'h01);
+      ring_write(ADDRESS_COUNTER + 16'd5, 32'h1, 8'h01);
+      ring_write(16'h0030, 32'h1, 8'h01);
+
+      // unused bits of a context read as zero
+      index = 14 * CONTEXTS_PER_PORT + 20;
+      ring_write(ADDRESS_CONTEXT + 16'(index), 32'hFFFF_FFFF);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), 32'h0001_FFFF);
+      handle_owner[16'hFFFF] = index;
+
+      // a new base on a port held quiet while the others run
+      wait_port_quiet(9);
+      ring_write(ADDRESS_PORT_BASE + 16'd9, 32'hABCD_0000 | 32'(port_base[9]) + 32'h0040);
+      port_base[9] = port_base[9] + 16'h0040;
+      ring_expect(ADDRESS_PORT_BASE + 16'd9, {16'h0, port_base[9]});
+      source.port_base[9] = port_base[9];
+      foreach (source.streams[9][s])
+        source.streams[9][s].port_id = source.streams[9][s].port_id + 16'h0040;
+      feeds_on(9, 9);
+
+      // a context disabled and enabled again while its port is quiet
+      wait_port_quiet(10);
+      index = 10 * CONTEXTS_PER_PORT + 1;
+      write_context(index, context_handle[index], 0);
+      feeds_on(10, 10);
+      wait_cycles(600);
+      wait_port_quiet(10);
+      write_context(index, context_handle[index], 1);
+      feeds_on(10, 10);
+
+      // a new handle on a context in use
+      for (int k = 0; k < 3; k++) begin
+        index = 11 * CONTEXTS_PER_PORT + k;
+        handle = 16'hC000 + 16'(k);
+        write_context(index, handle, 1);
+        ring_expect(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b1, handle});
+      end
+      for (int n = 0; n < COUNTERS; n += 3)
+        ring_counter_sample(n);
+      wait_cycles(1000);
+      drain();
+    endtask
+
+    task automatic test_credit();
+      int ids[$];
+      int closes;
+      ids = '{0, 1, 2};
+      provision(ids);
+      use_streams(ids);
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      source.settings.idle_percent = 0;
+      source.settings.dbru_percent = 0;
+      source.settings.sdu_min = 60;
+      source.settings.sdu_max = 400;
+      source.settings.fragment_percent = 70;
+      source.settings.allocations_min = 1;
+      source.settings.allocations_max = 1;
+      source.settings.allocation_lanes_min = 400;
+      source.settings.allocation_lanes_max = 480;
+      set_rate(40);
+      feeds_on(0, 7);
+      wait_cycles(600);
+
+      // a short stall: output words wait, nothing is lost
+      credit_hold = 1;
+      wait_cycles(8);
+      credit_hold = 0;
+      wait_cycles(400);
+
+      // a long stall: the skid buffer overflows, and every word after that is dropped
+      set_rate(62);
+      credit_hold = 1;
+      dropped_window_first = words_logged;
+      wait_cycles(150);
+      engine_on = 0;
+      wait_cycles(2);
+      dropped_window_last = words_logged - 1;
+      use_drop_window = 1;
+      wait_cycles(20);
+      credit_hold = 0;
+      wait_cycles(200);
+
+      // traffic goes on: contexts in resync end their SDUs marked, then run clean
+      engine_on = 1;
+      set_rate(40);
+      wait_cycles(2500);
+      drain();
+      closes = 0;
+      foreach (observed[i])
+        if (observed[i].bytes == 0 && observed[i].eop)
+          closes++;
+      $display("close words seen: %0d", closes);
+    endtask
+
+    task automatic test_random();
+      int ids[$];
+      ids = '{0, 1, 2, 5};
+      provision(ids);
+      use_streams(ids);
+      shaping = random.chance(50);
+      credit_delay_min = 1;
+      credit_delay_max = random.range(2, 5);
+      set_rate(random.range(30, 62));
+      source.settings.sdu_min = 20;
+      source.settings.sdu_max = random.range(64, 1500);
+      source.settings.fragment_percent = random.range(0, 90);
+      source.settings.allocations_max = random.range(1, 4);
+      source.settings.dbru_percent = random.range(0, 50);
+      source.settings.ploam_percent = random.range(0, 30);
+      source.settings.idle_percent = random.range(0, 20);
+      source.settings.header_error_percent = random.range(0, 10);
+      source.settings.xgem_error_percent = random.range(0, 5);
+      source.settings.bip_error_percent = random.range(0, 20);
+      source.settings.crc_error_percent = random.range(0, 20);
+      source.settings.foreign_percent = random.range(0, 5);
+      source.settings.cut_percent = random.range(0, 5);
+      ploam_ready_mode = READY_RANDOM;
+      ploam_ready_percent = random.range(20, 100);
+      policy = random.range(0, 1);
+      $display("random: rate %0d%%, shaping %0d, policy %0d", slot_count(), shaping, policy);
+      feeds_on();
+      for (int k = 0; k < 6; k++) begin
+        wait_cycles(800);
+        ring_counter_sample(random.range(0, COUNTERS - 1));
+      end
+      drain();
+    endtask
+
+    function automatic int slot_count();
+      int count;
+      count = 0;
+      foreach (slot_pattern[i])
+        count += slot_pattern[i];
+      return count;
+    endfunction
+
+  endclass
+
+  testbench bench = new();
+
+  // CLOCKS
+
+  initial begin
+    core_period = 1.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 0;
+    forever #(core_period / 2.0) core_clk = !core_clk;
+  end
+
+  // The ring clock is offset from the core clock so that no two edges coincide.
+  initial begin
+    ring_clk = 0;
+    #3.3;
+    forever #5.0 ring_clk = !ring_clk;
+  end
+
+  // CORE RESET
+
+  always @(posedge core_rst_n) begin
+    model_event e;
+    bench_epoch++;
+    core_monitoring = 1;
+    e = new();
+    e.kind = EV_CORE_RESET;
+    e.time_at = $realtime;
+    events.push_back(e);
+  end
+
+  // Pending traffic is abandoned at a core reset, since the block forgets every open burst.
+  always @(negedge core_rst_n) begin
+    for (int p = 0; p < PORTS; p++) begin
+      feed[p] = null;
+      next_build[p] = 0;
+    end
+    descriptor_fifo.delete();
+    descriptor_owner.delete();
+    backlog = 0;
+  end
+
+  // CLOCK EDGES
+
+  // One block per clock edge calls every monitor in a fixed order, so that all see the same edge counts.
+  always @(posedge core_clk) begin
+    bit credit;
+    bench.count_core_edge();
+    bench.check_quiet_in_reset();
+    bench.log_input_word();
+    bench.take_descriptor();
+    bench.packet_buffer(credit);
+    pb_credit <= credit;
+    bench.ploam_monitor();
+    bench.dbru_monitor();
+    bench.update_ploam_pending();
+  end
+
+  always @(negedge core_clk) begin
+    bench.drive_input();
+    bench.drive_descriptor();
+    bench.drive_ploam_ready();
+  end
+
+  always @(posedge ring_clk)
+    bench.ring_edge();
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    edges_since_release = 0;
+    edges_in_reset = 0;
+    bench_epoch = 0;
+    core_monitoring = 0;
+    words_logged = 0;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    in_valid = 0;
+    in_data = 0;
+    in_port = 0;
+    in_sob = 0;
+    in_eob = 0;
+    bwm_valid = 0;
+    bwm_data = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    pb_credit = 0;
+    ploam_ready = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    engine_on = 0;
+    shaping = 0;
+    policy = POLICY_RANDOM;
+    backlog = 0;
+    backlog_peak = 0;
+    slots_missed = 0;
+    window_slots_missed = 0;
+    longest_end_run = 0;
+    clusters_of_five = 0;
+    pattern_position = 0;
+    lockstep_next = 0;
+    round_robin_next = 0;
+    build_margin = 16;
+    descriptor_margin = 2;
+    pending_descriptors_limit = 16;
+    buffer_free = 8;
+    credit_delay_min = 1;
+    credit_delay_max = 3;
+    credit_hold = 0;
+    credits_returned = 0;
+    ploam_ready_mode = READY_ALWAYS;
+    ploam_ready_percent = 50;
+    ring_requests = 0;
+    ring_answers = 0;
+    ring_idle_run = 8;
+    ring_edges_since_release = 0;
+    ring_edges_in_reset = 0;
+    use_drop_window = 0;
+    reports_may_drop = 0;
+    print_figures = 0;
+    latency_limit = 0;
+    check_generator = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      feed_enabled[p] = 0;
+      feed[p] = null;
+      next_build[p] = 0;
+      ploam_drained_cycle[p] = 0;
+    end
+    bench.set_rate(62);
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new(longint'(seed) * 7919 + test_name.len());
+    source = new(random);
+    planner = new();
+    if (codes_self_test() != 0)
+      bench.fail("HEC or CRC-8 self-test");
+
+    #100.0;
+    ring_rst_n = 1;
+    #7.0;
+    core_rst_n = 1;
+    repeat (4) @(posedge ring_clk);
+
+    case (test_name)
+      "workload":      bench.test_workload();
+      "reset_core":    bench.test_reset_core();
+      "reset_ring":    bench.test_reset_ring();
+      "hec":           bench.test_hec();
+      "bip_dbru":      bench.test_bip_dbru();
+      "descriptors":   bench.test_descriptors();
+      "ploam":         bench.test_ploam();
+      "ring_traffic":  bench.test_ring_traffic();
+      "credit":        bench.test_credit();
+      "same_context":  bench.test_same_context();
+      "random":        bench.test_random();
+      default:         bench.fail({"unknown test ", test_name});
+    endcase
+    bench.finish_run();
+  end
+
+  initial begin
+    realtime limit;
+    limit = 3.0e6;
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    #(limit);
+    $display("watchdog expired at %t in test %s", $realtime, test_name);
+    $display("BENCH FAIL test=%s: watchdog", test_name);
+    $error("watchdog expired");
+    $finish;
+  end
+
+endmodule
