@@ -51,27 +51,32 @@ pdngen
 # the M7 reservation blocks are skipped. The cut pitch of 0.078 um keeps the
 # cut spacing of the deck.
 proc make_stack_via {name bottom cut top} {
+  set dbu [$::block getDefUnits]
+  set cut_size [expr {round(0.032 * $dbu)}]
+  set cut_space [expr {round(0.046 * $dbu)}]
+  set enclosure [expr {round(0.011 * $dbu)}]
   set via [odb::dbVia_create $::block $name]
   set params [odb::dbViaParams]
   $params setBottomLayer [$::tech findLayer $bottom]
   $params setCutLayer [$::tech findLayer $cut]
   $params setTopLayer [$::tech findLayer $top]
-  $params setXCutSize 32
-  $params setYCutSize 32
-  $params setXCutSpacing 46
-  $params setYCutSpacing 46
+  $params setXCutSize $cut_size
+  $params setYCutSize $cut_size
+  $params setXCutSpacing $cut_space
+  $params setYCutSpacing $cut_space
   $params setNumCutCols 1
   $params setNumCutRows 4
+  # M7 is held to the cut width across the track, M6 and M8 are not.
   if {$bottom eq "M6"} {
-    $params setXBottomEnclosure 11
-    $params setYBottomEnclosure 11
+    $params setXBottomEnclosure $enclosure
+    $params setYBottomEnclosure $enclosure
     $params setXTopEnclosure 0
-    $params setYTopEnclosure 11
+    $params setYTopEnclosure $enclosure
   } else {
     $params setXBottomEnclosure 0
-    $params setYBottomEnclosure 11
-    $params setXTopEnclosure 11
-    $params setYTopEnclosure 11
+    $params setYBottomEnclosure $enclosure
+    $params setXTopEnclosure $enclosure
+    $params setYTopEnclosure $enclosure
   }
   $via setViaParams $params
   return $via
