@@ -2,26 +2,26 @@
 module reg_ring #(
   parameter int CONTEXTS_PER_PORT = 32
 ) (
-  input  logic             ring_clk,
-  input  logic             ring_rst,
-  input  logic             core_rst_in_ring,
-  input  logic             core_clk,
-  input  logic             core_rst,
-  input  logic             ring_rst_in_core,
-  input  logic             test_enable,
-  input  logic             ring_in_valid,
-  input  logic [7:0]       ring_in_data,
-  output logic             ring_out_valid,
-  output logic [7:0]       ring_out_data,
-  output logic [15:0][15:0] port_base,
-  input  logic [15:0][2:0] count_incr,
-  output logic             ctx_req_valid,
-  input  logic             ctx_req_ready,
-  output logic             ctx_req_write,
-  output logic [9:0]       ctx_req_index,
-  output logic [16:0]      ctx_req_wdata,
-  input  logic             ctx_rsp_valid,
-  input  logic [16:0]      ctx_rsp_rdata
+  input  logic                ring_clk,
+  input  logic                ring_rst,
+  input  logic                core_rst_in_ring,
+  input  logic                core_clk,
+  input  logic                core_rst,
+  input  logic                ring_rst_in_core,
+  input  logic                test_enable,
+  input  logic                ring_in_valid,
+  input  logic [7:0]          ring_in_data,
+  output logic                ring_out_valid,
+  output logic [7:0]          ring_out_data,
+  output logic [15:0][15:0]   port_base,
+  input  logic [15:0][2:0]    count_incr,
+  output logic                ctx_req_valid,
+  input  logic                ctx_req_ready,
+  output logic                ctx_req_write,
+  output logic [9:0]          ctx_req_index,
+  output logic [16:0]         ctx_req_wdata,
+  input  logic                ctx_rsp_valid,
+  input  logic [16:0]         ctx_rsp_rdata
 );
 
   localparam logic [31:0] IDENTIFIER = 32'h5847_0000 + 32'(CONTEXTS_PER_PORT);
