@@ -2,6 +2,7 @@
   "top": "xgtc_rx",
   "files": [
     "rtl/xgtc_pkg.sv",
+    "rtl/reasm_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/sram_256x128.sv",
@@ -23,23 +24,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "xgtc_rx_tb",
-    "files": ["tb/xgtc_rx_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/xgtc_rx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/xgtc_ref.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/xgtc_rx_func.sdc"]},
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/xgtc_rx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
