@@ -13,7 +13,7 @@ The core is sized from the first synthesized netlist for a starting utilization 
 * core height = core area / core width, rounded down to a row (0.27 um)
 * die = core + 2.16 um (eight rows) on every side, for the pins
 
-The plan's estimate of 9,500 um2 of cells and 7,384 um2 of macros gives 35,170 um2, or 237 x 148 um. The cell area is the synthesized netlist's, before the scan swap, taps and repair. The scan flops add 0.073 um2 each (SDFHx1 against DFFHQNx1), so about 1,300 um2 at 18,000 flops. Once the outline is frozen, ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold it and the netlist no longer sizes it.
+The plan's estimate of 9,500 um2 of cells and 7,384 um2 of macros gives 35,170 um2, or 237 x 148 um. The cell area is the synthesized netlist's, before the scan swap, taps and repair. The scan swap adds 0.073 um2 a flop (SDFHx1 against DFFHQNx1), about 2,450 um2 for the 33,573 flops of the first netlist. Once the outline is frozen, ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold it and the netlist no longer sizes it.
 
 Macros sit on a grid of 0.432 x 2.16 um, the least common pitch of the sites (0.054 um), the rows (0.27 um) and the M4 and M5 tracks (0.048 um). Every macro pin then lies on an M4 track in R0 and MY alike.
 
@@ -98,6 +98,31 @@ Placement
 ---------
 
 Global placement is timing-driven, with the ports timed against the clock tree still to come, at a target density of 0.62. After the stitch, every endpoint must have a finite slack under the functional constraints, or the flow stops. Then ``repair_design`` and detailed placement follow, and the setup slack is estimated at the slow corner with ideal clocks, the scan flops and clock gates in place, and the derates and uncertainty of the constraints. ``build/flow/3_place.odb`` and ``3_place.def`` are the placed design, the DEF also for the early sign-off run.
+
+First run
+---------
+
+The flow ran once on the first synthesis of the full top (``build/synth/xgtc_rx.v``: 103,507 cells, 33,579 registers), with the functional constraints and the trimmed memory list, on 8 threads. The outline is not frozen yet.
+
+================================================ ==========================================
+Figure                                           Value
+================================================ ==========================================
+cell area of the netlist                         18,150 um2
+macro area                                       7,384 um2
+core                                             291.600 x 182.250 um (53,144 um2)
+die                                              295.920 x 186.570 um
+utilization at the floorplan                     48.05%
+utilization after placement                      54.6%
+reassembly row                                   x = 166.75 to 276.78 um
+scan flops                                       33,573, and 6 synchronizer first stages kept
+chains                                           15 of 2,230 or 2,231 flops, 1 of 111
+reserved M7 tracks                               1,542 of 4,624
+M6 to M8 via stacks                              4,208
+worst setup slack at placement                   -512.6 ps (total -526.3 ns)
+run time                                         1 min 47 s (global placement 75 s)
+================================================ ==========================================
+
+The netlist holds twice the 9,500 um2 of cells that the plan estimated, so the core is 291.6 x 182.3 um against the 237 x 148 um of the plan. The worst paths start at the skid buffer's head pointer (``u_reasm_lookup.item_head``) and end in the counters of ``u_reg_ring`` and the S4 registers of ``u_reasm_lookup``. Synthesis reported the same start point with -851 ps. Every check of ``make check_floorplan`` passed on this run. Routing, the clock tree and the IR drop of the grid have not been run. At 24 contexts per port the macros are those of 32; a run at 40 contexts per port, with its third bank, has not been made on the block's netlist yet.
 
 Check
 -----

@@ -74,7 +74,7 @@ foreach name [lsort [dict keys $by_name]] {
   if {$master_name eq $context_master} {
     lappend contexts $inst
   } elseif {$master_name eq $residue_master} {
-    if {![regexp {^(.*)_(lo|hi)(\..*)?$} $name -> bank half]} {
+    if {![regexp {^(.*)_(lo|hi)([./].*)?$} $name -> bank half]} {
       error "residue macro $name is not named as a lo or hi half"
     }
     dict set banks $bank $half $inst
@@ -206,9 +206,6 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 4.32 -min_dist
 # Row pieces under 14 um get no taps, so they are dropped and stay empty.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
   -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 14
-
-# TIE CELLS
-repair_tie_fanout -separation 5
 
 # FIGURES
 set figures [join [list \

@@ -1,5 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 
+# TIE CELLS
+# One tie cell for each load, beside it. Done here rather than at the
+# floorplan, since the new cells stand off the rows until legalized and the
+# grid check of the floorplan would count them as cut off.
+repair_tie_fanout -separation 5
+
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in the functional constraints, so its
 # port net is buffered only when asked; that builds its tree.

@@ -293,7 +293,7 @@ def check_macros(report, layout, cells, memory_masters):
     ploams = by_master.get(PLOAM_MASTER, [])
     banks = defaultdict(dict)
     for name, orient, box in residues:
-        match = re.match(r"^(.*)_(lo|hi)(\..*)?$", name)
+        match = re.match(r"^(.*)_(lo|hi)([./].*)?$", name)
         if not match:
             report.check("residue names", False, f"{name} is not a lo or hi half")
             continue
