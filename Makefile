@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include tools/checks.mk
 -include model/model.mk
 
 # MEMORY LIST
@@ -37,5 +38,7 @@ help:
 	@echo "make function  sign-off of the design description and the testbench"
 	@echo "make synth     synthesis of the full block"
 	@echo "make place     layout flow through placement"
+	@echo "make reset_xcheck  four-state reset check (RESET_XCHECK_NETLIST=FILE adds a netlist)"
+	@echo "make scan_shift    scan shift through every chain of the placed design"
 	@echo "make model     model check of the reassembly protocol"
 	@echo "make signoff   the whole sign-off"
