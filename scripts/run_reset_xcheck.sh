@@ -74,7 +74,7 @@ if [ -z "$expect" ]; then
     echo "reset_xcheck: PASS on $design in $seconds s"
     exit 0
   fi
-  tail -5 "$out/sim.log"
+  grep -q "^reset_xcheck: FAIL" "$out/sim.log" || tail -5 "$out/sim.log"
   echo "reset_xcheck: FAIL on $design (exit $status, $seconds s), log in $out/sim.log"
   exit 1
 fi

@@ -130,7 +130,7 @@ if [ -z "$expect" ]; then
     echo "scan_shift: PASS on $design in $seconds s"
     exit 0
   fi
-  tail -5 "$out/sim.log"
+  grep -q "^scan_shift: FAIL" "$out/sim.log" || tail -5 "$out/sim.log"
   echo "scan_shift: FAIL on $design (exit $status, $seconds s), log in $out/sim.log"
   exit 1
 fi
