@@ -1,12 +1,14 @@
 # RESET AND SCAN SIMULATIONS
 # Poppy runs both benches in four states from X, with no random start. The
 # reset bench runs on the RTL and, when RESET_XCHECK_NETLIST names one, on a
-# netlist. The scan bench runs on the netlist written from the placed design.
+# netlist. The scan bench runs on the netlist written from the placed design,
+# or from a later DEF named by SCAN_SHIFT_DEF.
 # Netlists take the kit's cell models with their specify blocks off.
 CHECK_SIMULATOR ?= poppy sim --seed 1 --threads 4
 CHECK_GATE_OPTIONS ?= -nospecify
 CHECKS_DIR ?= build/checks
 RESET_XCHECK_NETLIST ?=
+SCAN_SHIFT_DEF ?= $(FLOW_RESULTS)/3_place.def
 SCAN_SHIFT_SWAP ?= 3,4
 
 CHECK_ENV = SIMULATOR='$(CHECK_SIMULATOR)' SIMULATOR_GATE_OPTIONS='$(CHECK_GATE_OPTIONS)' \
@@ -28,12 +30,12 @@ reset_xcheck_case:
 	  --patch tests/cases/reset_xcheck_ploam_valid.patch --expect 'ploam_valid is x'
 
 .PHONY: scan_shift scan_shift_case
-scan_shift: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/scan_chains.txt $(MEMORY_LIST)
+scan_shift: $(SCAN_SHIFT_DEF) $(FLOW_RESULTS)/scan_chains.txt $(MEMORY_LIST)
 	$(CHECK_ENV) scripts/run_scan_shift.sh --out $(CHECKS_DIR)/scan_shift \
-	  --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains.txt
+	  --def $(SCAN_SHIFT_DEF) --chains $(FLOW_RESULTS)/scan_chains.txt
 
 # The bench must fail on a copy of the placed netlist with two scan inputs swapped.
-scan_shift_case: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/scan_chains.txt $(MEMORY_LIST)
+scan_shift_case: $(SCAN_SHIFT_DEF) $(FLOW_RESULTS)/scan_chains.txt $(MEMORY_LIST)
 	$(CHECK_ENV) scripts/run_scan_shift.sh --out $(CHECKS_DIR)/scan_shift_case \
-	  --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains.txt \
+	  --def $(SCAN_SHIFT_DEF) --chains $(FLOW_RESULTS)/scan_chains.txt \
 	  --swap $(SCAN_SHIFT_SWAP) --expect 'scan_shift: FAIL, 2 of 16 chains'
