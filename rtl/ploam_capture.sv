@@ -282,8 +282,15 @@ module ploam_capture (
     if (fifo_pop) begin
       ploam_data <= fifo_head.data;
       ploam_port <= fifo_head.port;
-      ploam_last <= fifo_head.last;
     end
+  end
+
+  // ploam_last is a control output, so it is known from reset on
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      ploam_last <= 1'b0;
+    else if (fifo_pop)
+      ploam_last <= fifo_head.last;
   end
 
   // SLOT BITS
