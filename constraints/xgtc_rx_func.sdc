@@ -86,19 +86,20 @@ set_output_delay {*}$ring -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# core_rst_n and ring_rst_n are asynchronous and feed only their reset
-# synchronizers. The bound keeps the deassertion within one core cycle of
-# the first stage, and hold has no meaning without a launching clock.
+# core_rst_n and ring_rst_n are asynchronous and feed only reset
+# synchronizers, one in each clock domain. The bound keeps the deassertion
+# within one core cycle of the first stage, and hold has no meaning without
+# a launching clock.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CLOCK DOMAIN CROSSINGS
-# core_clk and ring_clk are asynchronous. Every path between them ends at a
-# synchronizer first stage (the bridge toggles and the resets taken into the
-# other domain) or at a register that loads a word held stable until its
-# toggle has been synchronized. The bound keeps each within one core cycle,
-# and hold between unrelated edges has no meaning.
+# core_clk and ring_clk are asynchronous. The register ring bridge is the
+# only path between them: its request and answer toggles end at synchronizer
+# first stages, and its address, data and answer words are held stable until
+# the toggle that qualifies them has been synchronized. The bound keeps each
+# within one core cycle, and hold between unrelated edges has no meaning.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
