@@ -119,6 +119,7 @@ end;
 procedure emit_eop(err: boolean);
 begin
   assert buffer.sdu_open "EOP outside an SDU";
+  cover "error_marked" err & !(buffer.contiguous & buffer.final);
   if !err then
     assert buffer.contiguous & buffer.final "SDU delivered without pb_err but with bytes missing";
     assert !buffer.key_mixed "SDU delivered without pb_err but with two key indices";
@@ -149,11 +150,13 @@ begin
   if ctx.close_pending then
     emit_eop(true);
     ctx.close_pending := false;
+    cover "close_eop" true;
   end;
 
   if ctx.sdu_open then
     if seg.kind = HEAD & seg.key != ctx.key then
       ctx.err := true;
+      cover "key_change" true;
     end;
     ctx.err := ctx.err | ctx.resync;
     ctx.resync := false;
@@ -165,6 +168,7 @@ begin
     ctx.resync := false;
     ctx.key := seg.key;
     emit_sop(seg);
+    cover "headless_frame" seg.kind = BODY;
   else
     error "body segment on a closed context";
   end;
@@ -350,6 +354,7 @@ rule "ring disable"
 begin
   if ctx.sdu_open | ctx.close_pending then
     emit_eop(true);
+    cover "disable_closes" true;
   end;
   context_close();
   ctx.close_pending := false;
