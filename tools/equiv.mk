@@ -15,7 +15,7 @@ EQUIV_RESETS ?=
 EQUIV_RESET_CYCLES ?= 4
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S ?= 540
-EQUIV_RSS_GB ?= 8
+EQUIV_RSS_GB ?= 12
 EQUIV_DIR ?= build/equiv
 EQUIV_LIBS ?= $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,\
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
