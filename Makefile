@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include tools/equiv.mk
 include tools/checks.mk
 -include model/model.mk
 
