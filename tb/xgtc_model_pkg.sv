@@ -48,6 +48,22 @@ package xgtc_model_pkg;
     endcase
   endfunction
 
+  // WORD ACTIONS
+
+  typedef enum int {ACT_SEGMENT, ACT_LOSS, ACT_RESYNC} action_kind_t;
+
+  class word_action;
+    action_kind_t kind;
+    int           context_index;
+    int           port;
+    int           frame_serial;
+    bit [7:0]     bytes[$];
+    bit           sof;
+    bit           eof;
+    bit           lf;
+    bit [1:0]     key;
+  endclass
+
   // EVENTS
 
   typedef enum int {
@@ -67,6 +83,7 @@ package xgtc_model_pkg;
     bit          sob;
     bit          eob;
     bit [63:0]   descriptor;
+    word_action  segments[$];   // payload carried, as the model found it
   endclass
 
   // A register write with the time of its request's last byte and of its response's first byte.
@@ -112,22 +129,6 @@ package xgtc_model_pkg;
     int       epoch;
     int       port;
     bit [7:0] bytes[48];
-  endclass
-
-  // WORD ACTIONS
-
-  typedef enum int {ACT_SEGMENT, ACT_LOSS, ACT_RESYNC} action_kind_t;
-
-  class word_action;
-    action_kind_t kind;
-    int           context_index;
-    int           port;
-    int           frame_serial;
-    bit [7:0]     bytes[$];
-    bit           sof;
-    bit           eof;
-    bit           lf;
-    bit [1:0]     key;
   endclass
 
   // PER-PORT BURST STATE
@@ -422,17 +423,21 @@ package xgtc_model_pkg;
 
       if (dropped.exists(e.number))
         counters[CNT_WORDS_DROPPED]++;
+      e.segments.delete();
+      foreach (actions[i])
+        if (actions[i].kind == ACT_SEGMENT)
+          e.segments.push_back(actions[i]);
       foreach (actions[i])
         apply_action(actions[i], dropped.exists(e.number));
     endfunction
 
-    // An aborted or cut burst: loss of delineation, the rest of its allocations retired.
+    // An aborted or cut burst: loss of delineation, the rest of its allocations retired and counted.
     function void end_burst_early(int port);
       port_state state = ports[port];
       if (state.phase == BURST_ACTIVE) begin
         add_loss(port);
         while (state.retired < state.allocations) begin
-          retire_front(port, 0);
+          retire_front(port, 1);
           state.retired++;
         end
         if (state.ploam && state.ploam_count < 48)
@@ -516,9 +521,11 @@ package xgtc_model_pkg;
       bit [9:0] onu;
       int start;
 
+      // A discarded burst loses whatever its frames carried, so open SDUs of the port go to resync.
       status = hec_decode({32'h0, value}, 32, corrected);
       if (status == HEC_FAILED) begin
         counters[CNT_BURST_HEC_FAILED]++;
+        add_loss(port);
         if (ports[port].queue.size() > 0) begin
           retire_front(port, 1);
           while (ports[port].queue.size() > 0 && !ports[port].queue[0][59])
@@ -538,6 +545,7 @@ package xgtc_model_pkg;
       end
       if (match < 0) begin
         counters[CNT_BURSTS_UNMATCHED]++;
+        add_loss(port);
         state.phase = BURST_DISCARD;
         return;
       end

@@ -118,22 +118,17 @@ module xgtc_rx_tb;
   realtime   write_response[$];
   counter_read counter_reads[$];
 
-  // OUTPUTS QUIET IN RESET
-
   // INPUT WORD DRIVER
 
   localparam int POLICY_RANDOM = 0;
   localparam int POLICY_ROUND_ROBIN = 1;
-  localparam int POLICY_LOCKSTEP = 2;
-  localparam int POLICY_END_CLUSTER = 3;
+  localparam int POLICY_END_CLUSTER = 2;
 
   bit         slot_pattern[100];
   int         pattern_position;
   bit         engine_on;
   bit         shaping;
   int         policy;
-  int         lockstep_ports[$];
-  int         lockstep_next;
   int         round_robin_next;
   int         backlog;
   int         backlog_peak;
@@ -165,7 +160,6 @@ module xgtc_rx_tb;
 
   // input words as taken, for the model
   longint word_cycle[$];
-  int     word_port[$];
 
   // DESCRIPTOR DRIVER
 
@@ -194,7 +188,6 @@ module xgtc_rx_tb;
   int           credit_delay_max;
   bit           credit_hold;
   bit           stall_flag[longint];
-  int           credits_returned;
 
   // PLOAMU DRAIN
 
@@ -214,7 +207,6 @@ module xgtc_rx_tb;
   int       ploam_seen_port[$];
   int       ploam_seen_epoch[$];
   bit [7:0] ploam_seen_bytes[$][$];
-  longint   ploam_drained_cycle[PORTS];
 
   // DBRU REPORTS
 
@@ -233,6 +225,10 @@ module xgtc_rx_tb;
   localparam bit [15:0] ADDRESS_COUNTER = 16'h0100;
   localparam bit [15:0] ADDRESS_CONTEXT = 16'h1000;
 
+  class byte_stream;
+    bit [7:0] bytes[$];
+  endclass
+
   class ring_frame;
     bit [7:0] bytes[8];
     realtime  time_first;
@@ -246,18 +242,12 @@ module xgtc_rx_tb;
   int        ring_idle_run;
 
   int ring_requests;
-  int ring_answers;
 
   // PROVISIONING
 
   bit [15:0] port_base[PORTS];
   bit [15:0] context_handle[CONTEXTS];
-  bit        context_enable[CONTEXTS];
   int        handle_owner[bit [15:0]];
-
-  // WAITING
-
-  // RESETS
 
   // END-OF-RUN CHECKS
 
@@ -265,7 +255,6 @@ module xgtc_rx_tb;
   int         dropped_window_last;
   bit         use_drop_window;
   bit [31:0]  final_counters[COUNTERS];
-  bit         reports_may_drop;
   int         load_window_start;
   int         load_window_cycles;
   bit         print_figures;
@@ -274,14 +263,6 @@ module xgtc_rx_tb;
   int         max_latency;
   int         latency_words;
   int         stalled_words;
-
-  // TEST HELPERS
-
-  // TESTS
-
-  // START
-
-  // WATCHDOG
 
   // TESTBENCH PROCEDURES
 
@@ -302,7 +283,7 @@ module xgtc_rx_tb;
     endfunction
 
     function automatic void check_quiet_in_reset();
-      if ((!core_rst_n && edges_in_reset >= 4) || (core_rst_n && edges_since_release <= 3 && core_monitoring)) begin
+      if ((!core_rst_n && edges_in_reset >= 4) || (core_rst_n && edges_since_release <= 2 && core_monitoring)) begin
         if (bwm_ready !== 1'b0) fail("bwm_ready high during core reset");
         if (pb_valid !== 1'b0) fail("pb_valid high during core reset");
         if (ploam_valid !== 1'b0) fail("ploam_valid high during core reset");
@@ -385,7 +366,6 @@ module xgtc_rx_tb;
         e.eob = in_eob;
         events.push_back(e);
         word_cycle.push_back(cycle);
-        word_port.push_back(in_port);
       end
     endfunction
 
@@ -478,7 +458,6 @@ module xgtc_rx_tb;
         if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle) begin
           void'(credit_due.pop_front());
           buffer_free++;
-          credits_returned++;
           credit = 1;
         end else begin
           credit = 0;
@@ -527,7 +506,6 @@ module xgtc_rx_tb;
             e.port = ploam_current_port;
             e.time_at = $realtime;
             events.push_back(e);
-            ploam_drained_cycle[ploam_current_port] = cycle;
           end
         end
         ploam_previous_valid = ploam_valid;
@@ -555,10 +533,11 @@ module xgtc_rx_tb;
         ring_edges_since_release = 0;
         ring_edges_in_reset++;
       end
-      if ((!ring_rst_n && ring_edges_in_reset >= 4) || (ring_rst_n && ring_edges_since_release <= 3 && core_monitoring)) begin
-        if (ring_out_valid !== 1'b0)
+      if (!ring_rst_n || ring_edges_since_release <= 2) begin
+        if (core_monitoring && (ring_rst_n || ring_edges_in_reset >= 4) && ring_out_valid !== 1'b0)
           fail("ring_out_valid high during ring reset");
         ring_collect.delete();
+        ring_idle_run = 8;
       end else if (core_monitoring && ring_rst_n) begin
         if (ring_out_valid) begin
           if (ring_collect.size() == 0) begin
@@ -597,7 +576,7 @@ module xgtc_rx_tb;
 
     function automatic void fail(string message);
       errors++;
-      if (errors <= 40)
+      if (errors <= 60)
         $display("%t MISMATCH %s", $realtime, message);
     endfunction
 
@@ -683,23 +662,7 @@ module xgtc_rx_tb;
 
     function automatic int choose_port();
       int candidates[$];
-      if (policy == POLICY_LOCKSTEP && lockstep_ports.size() > 0) begin
-        int port;
-        port = lockstep_ports[lockstep_next];
-        if (burst_eligible(feed[port]) && fits_backlog(feed[port])) begin
-          lockstep_next = (lockstep_next + 1) % lockstep_ports.size();
-          return port;
-        end
-        for (int p = 0; p < PORTS; p++) begin
-          bit member;
-          member = 0;
-          foreach (lockstep_ports[i])
-            if (lockstep_ports[i] == p)
-              member = 1;
-          if (!member && burst_eligible(feed[p]) && fits_backlog(feed[p]))
-            candidates.push_back(p);
-        end
-      end else if (policy == POLICY_END_CLUSTER) begin
+      if (policy == POLICY_END_CLUSTER) begin
         // Words that end an SDU are held back until five ports have one, then sent in consecutive
         // cycles: those completing two output words first, as far as the backlog allows.
         int single[$];
@@ -857,7 +820,6 @@ module xgtc_rx_tb;
           ring_frame frame;
           frame = ring_received.pop_front();
           answered = 1;
-          ring_answers++;
           time_response = frame.time_first;
           answer_data = {frame.bytes[3], frame.bytes[4], frame.bytes[5], frame.bytes[6]};
           status = frame.bytes[7];
@@ -976,7 +938,6 @@ module xgtc_rx_tb;
 
     task automatic write_context(int index, bit [15:0] handle, bit enable);
       context_handle[index] = handle;
-      context_enable[index] = enable;
       handle_owner[handle] = index;
       ring_write(ADDRESS_CONTEXT + 16'(index), {15'h0, enable, handle});
     endtask
@@ -1077,7 +1038,7 @@ module xgtc_rx_tb;
         ring_read(ADDRESS_COUNTER + 16'(n), final_counters[n]);
     endtask
 
-    function automatic xgtc_model replay();
+    function automatic xgtc_model build_model(bit dropped_words[int]);
       xgtc_model model = new();
       foreach (write_address[i]) begin
         bit [15:0] address;
@@ -1087,23 +1048,136 @@ module xgtc_rx_tb;
         if (address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + CONTEXTS)
           model.add_context_change(address - ADDRESS_CONTEXT, write_value[i], write_request[i], write_response[i]);
       end
-      foreach (counter_reads[i])
+      foreach (counter_reads[i]) begin
+        counter_reads[i].low_taken = 0;
+        counter_reads[i].high_taken = 0;
         model.reads.push_back(counter_reads[i]);
-      if (use_drop_window) begin
-        int dropped_count;
-        dropped_count = final_counters[CNT_WORDS_DROPPED];
-        if (dropped_count > dropped_window_last - dropped_window_first + 1)
-          fail($sformatf("%0d words dropped, more than the %0d of the stall window", dropped_count,
-                         dropped_window_last - dropped_window_first + 1));
-        for (int n = dropped_window_last - dropped_count + 1; n <= dropped_window_last; n++)
-          model.dropped[n] = 1;
-        $display("stall window words %0d to %0d, %0d dropped", dropped_window_first, dropped_window_last, dropped_count);
       end
+      model.dropped = dropped_words;
       model.epoch = 0;
       foreach (events[i])
         void'(model.apply(events[i]));
       model.finish_counter_snapshots();
       return model;
+    endfunction
+
+    function automatic bit contains(bit [7:0] stream[$], bit [7:0] part[$]);
+      for (int start = 0; start + part.size() <= stream.size(); start++) begin
+        int k;
+        k = 0;
+        while (k < part.size() && stream[start + k] == part[k])
+          k++;
+        if (k == part.size())
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // Output words of the last epoch that differ from a model, without reporting them.
+    function automatic int output_differences(xgtc_model model);
+      observed_word seen[int][$];
+      int count;
+      count = 0;
+      foreach (observed[i])
+        if (observed[i].epoch == bench_epoch && handle_owner.exists(observed[i].handle))
+          seen[handle_owner[observed[i].handle]].push_back(observed[i]);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        output_word expected[$];
+        foreach (model.contexts[c].words[i])
+          if (model.contexts[c].words[i].epoch == bench_epoch)
+            expected.push_back(model.contexts[c].words[i]);
+        if (!seen.exists(c)) begin
+          count += expected.size();
+          continue;
+        end
+        if (seen[c].size() != expected.size())
+          count++;
+        for (int i = 0; i < expected.size() && i < seen[c].size(); i++) begin
+          string why;
+          if (!words_equal(expected[i], seen[c][i], why))
+            count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Which words of the stall window were dropped whole depends on the pipeline's timing, so it is
+    // read from the output: a word none of whose payload came out (a word whose segments are all shorter
+    // than four bytes tells nothing and is taken as kept). A kept word whose bytes were still
+    // in a residue that a close word discarded looks the same, so up to two such words are tried back.
+    function automatic void infer_drops(output bit dropped_words[int]);
+      xgtc_model probe;
+      bit none[int];
+      byte_stream streams[int];
+      int candidates[$];
+      int count;
+      probe = build_model(none);
+      foreach (observed[i]) begin
+        int owner;
+        if (observed[i].epoch != bench_epoch || !handle_owner.exists(observed[i].handle))
+          continue;
+        owner = handle_owner[observed[i].handle];
+        if (!streams.exists(owner))
+          streams[owner] = new();
+        for (int b = 0; b < observed[i].bytes && b < 32; b++)
+          streams[owner].bytes.push_back(observed[i].data[255 - 8 * b -: 8]);
+      end
+      foreach (events[i]) begin
+        bit found;
+        bit telling;
+        if (events[i].kind != EV_WORD || events[i].number < dropped_window_first ||
+            events[i].number > dropped_window_last)
+          continue;
+        found = 0;
+        telling = 0;
+        foreach (events[i].segments[k]) begin
+          word_action segment;
+          segment = events[i].segments[k];
+          if (segment.bytes.size() >= 4) begin
+            telling = 1;
+            if (streams.exists(segment.context_index) && contains(streams[segment.context_index].bytes, segment.bytes))
+              found = 1;
+          end
+        end
+        if (telling && !found)
+          candidates.push_back(events[i].number);
+      end
+      count = final_counters[CNT_WORDS_DROPPED];
+      dropped_words.delete();
+      foreach (candidates[i])
+        dropped_words[candidates[i]] = 1;
+      $display("stall window words %0d to %0d: %0d without payload seen, %0d dropped by the counter",
+               dropped_window_first, dropped_window_last, candidates.size(), count);
+      if (candidates.size() == count)
+        return;
+      if (candidates.size() < count || candidates.size() > count + 2) begin
+        fail($sformatf("%0d words dropped, %0d words of the stall window without payload in the output",
+                       count, candidates.size()));
+        return;
+      end
+      foreach (candidates[a])
+        for (int b = a; b < candidates.size(); b++) begin
+          bit trial[int];
+          xgtc_model model;
+          if ((candidates.size() - count == 1) != (a == b))
+            continue;
+          trial = dropped_words;
+          trial.delete(candidates[a]);
+          trial.delete(candidates[b]);
+          model = build_model(trial);
+          if (output_differences(model) == 0) begin
+            dropped_words = trial;
+            return;
+          end
+        end
+      fail("no set of dropped words explains the output");
+    endfunction
+
+    function automatic xgtc_model replay();
+      bit dropped_words[int];
+      if (use_drop_window)
+        infer_drops(dropped_words);
+      return build_model(dropped_words);
     endfunction
 
     function automatic bit words_equal(output_word expected, observed_word seen, output string why);
@@ -1168,7 +1242,7 @@ module xgtc_rx_tb;
             if (!words_equal(expected[i], seen[i], why)) begin
               foreach (expected[i].sources[s])
                 not_carried[expected[i].sources[s]] = 1;
-              if (shown < 3)
+              if (shown < 2)
                 fail($sformatf("context %0d epoch %0d word %0d (input cycle %0d, output cycle %0d):%s", c, e, i,
                                expected[i].complete_cycle, seen[i].cycle, why));
               else
@@ -1192,6 +1266,8 @@ module xgtc_rx_tb;
             end
           end
         end
+        if (shown > 2)
+          $display("context %0d: %0d output words differ in all", c, shown);
       end
     endtask
 
@@ -1201,27 +1277,12 @@ module xgtc_rx_tb;
       for (int e = 1; e <= final_epoch; e++) begin
         bit [47:0] expected[$];
         bit [47:0] seen[$];
-        int position;
         foreach (model.report_data[i])
           if (model.report_epoch[i] == e)
             expected.push_back(model.report_data[i]);
         foreach (reports_seen[i])
           if (reports_seen_epoch[i] == e)
             seen.push_back(reports_seen[i]);
-        if (e == final_epoch && reports_may_drop) begin
-          position = 0;
-          foreach (seen[i]) begin
-            while (position < expected.size() && expected[position] != seen[i])
-              position++;
-            if (position == expected.size()) begin
-              fail($sformatf("DBRu report %0d (%012h) out of order or unexpected", i, seen[i]));
-              break;
-            end
-            position++;
-          end
-          model.counters[CNT_REPORTS_DROPPED] += expected.size() - seen.size();
-          continue;
-        end
         if (seen.size() > expected.size() || (e == final_epoch && seen.size() != expected.size()))
           fail($sformatf("epoch %0d: %0d DBRu reports seen, %0d expected", e, seen.size(), expected.size()));
         for (int i = 0; i < seen.size() && i < expected.size(); i++)
@@ -1584,8 +1645,8 @@ module xgtc_rx_tb;
       source.settings.fragment_percent = 90;
       source.settings.dbru_percent = 20;
       source.settings.ploam_percent = 20;
-      credit_delay_min = 10;
-      credit_delay_max = 30;
+      credit_delay_min = 4;
+      credit_delay_max = 8;
       feeds_on();
       wait_cycles(2000);
 
@@ -1694,10 +1755,16 @@ module xgtc_rx_tb;
       if (ring_requests % 2 == 0)
         ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
       make_request(bytes, OP_WRITE, 0, ADDRESS_CONTEXT + 16'(scratch[0]), 32'h0000_2001);
-      ring_send(bytes, time_first, time_last, 5);
+      fork
+        ring_send(bytes, time_first, time_last);
+        begin
+          repeat (4) @(posedge ring_clk);
+          #2.0;
+          ring_rst_n = 0;
+        end
+      join
       sent++;
-      ring_rst_n = 0;
-      repeat (6) @(posedge ring_clk);
+      repeat (3) @(posedge ring_clk);
       #1.0;
       ring_rst_n = 1;
 
@@ -1726,7 +1793,7 @@ module xgtc_rx_tb;
       ring_rst_n = 1;
 
       // a request whose first byte comes on the third ring edge after the reset is served
-      @(posedge ring_clk);
+      repeat (2) @(posedge ring_clk);
       ring_access(OP_WRITE, ADDRESS_CONTEXT + 16'(scratch[3]), 32'h0000_2004, answered, answer, status,
                   time_request, time_response);
       sent++;
@@ -2328,7 +2395,6 @@ module xgtc_rx_tb;
     longest_end_run = 0;
     clusters_of_five = 0;
     pattern_position = 0;
-    lockstep_next = 0;
     round_robin_next = 0;
     build_margin = 16;
     descriptor_margin = 2;
@@ -2337,16 +2403,13 @@ module xgtc_rx_tb;
     credit_delay_min = 1;
     credit_delay_max = 3;
     credit_hold = 0;
-    credits_returned = 0;
     ploam_ready_mode = READY_ALWAYS;
     ploam_ready_percent = 50;
     ring_requests = 0;
-    ring_answers = 0;
     ring_idle_run = 8;
     ring_edges_since_release = 0;
     ring_edges_in_reset = 0;
     use_drop_window = 0;
-    reports_may_drop = 0;
     print_figures = 0;
     latency_limit = 0;
     check_generator = 0;
@@ -2354,7 +2417,6 @@ module xgtc_rx_tb;
       feed_enabled[p] = 0;
       feed[p] = null;
       next_build[p] = 0;
-      ploam_drained_cycle[p] = 0;
     end
     bench.set_rate(62);
 

@@ -218,9 +218,17 @@ package xgtc_traffic_pkg;
     // A mask of exactly count distinct bits below width.
     static function automatic bit [63:0] error_bits_of(random_source random, int width, int count);
       bit [63:0] mask;
+      int flipped;
       mask = 0;
-      while ($countones(mask) < count)
-        mask[random.range(0, width - 1)] = 1;
+      flipped = 0;
+      while (flipped < count) begin
+        int position;
+        position = random.range(0, width - 1);
+        if (!mask[position]) begin
+          mask[position] = 1;
+          flipped++;
+        end
+      end
       return mask;
     endfunction
   endclass
