@@ -7,7 +7,7 @@ Connections
 -----------
 
 - The packet buffer manager's receive side must be reset with ``core_rst_n``. Credits that it returns while the block is in reset are lost, and after the reset the block starts with 8 credits, so a packet buffer that kept its state would be overrun.
-- ``core_rst_n`` and ``ring_rst_n`` must each be held low for at least 4 ``ring_clk`` cycles with both clocks running. The block ignores input words and descriptors in the first two ``core_clk`` cycles after ``core_rst_n`` rises.
+- ``core_rst_n`` and ``ring_rst_n`` must each be held low for at least 4 ``ring_clk`` cycles with both clocks running. The block ignores input words in the first two ``core_clk`` cycles after ``core_rst_n`` rises, and raises ``bwm_ready`` one cycle later.
 - The FEC neighbour sends at most one word per cycle and cannot be stalled. Traffic beyond the arrival model of the interface note can lose words, which the block counts and marks with ``pb_err``.
 - All descriptors of a burst must reach ``bwm_*`` before the burst's first word.
 - The register ring master sends one request at a time and waits for its response.

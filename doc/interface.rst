@@ -56,7 +56,7 @@ Clocks and resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each goes through its own two-stage synchronizer into a synchronous reset of its domain, and each is also synchronized into the other domain. A reset must be held low for at least 4 ``ring_clk`` cycles (40 ns), and both clocks must run while it is low.
 
-Words and descriptors are taken from the third ``core_clk`` rising edge after ``core_rst_n`` rises. A word presented before that edge is ignored and not counted. ``bwm_ready``, ``pb_valid``, ``ploam_valid`` and ``dbru_valid`` are low during a core reset and ``pb_credit`` is ignored. Ring frames whose first byte comes before the third ``ring_clk`` rising edge after ``ring_rst_n`` rises are ignored, and ``ring_out_valid`` is low during a ring reset.
+Words are taken from the third ``core_clk`` rising edge after ``core_rst_n`` rises. A word presented before that edge is ignored and not counted. ``bwm_ready`` rises after the third edge, so descriptors are taken from the fourth. ``bwm_ready``, ``pb_valid``, ``ploam_valid`` and ``dbru_valid`` are low during a core reset and ``pb_credit`` is ignored. Ring frames whose first byte comes before the third ``ring_clk`` rising edge after ``ring_rst_n`` rises are ignored, and ``ring_out_valid`` is low during a ring reset.
 
 A core reset alone does the following.
 

@@ -37,18 +37,24 @@ module bwm_queue (
 
   // INTAKE
   // The intake register is written to its queue or dropped in the next cycle, so it never
-  // holds a descriptor for longer than one cycle and ready only follows the reset.
+  // holds a descriptor for longer than one cycle and ready only follows the reset. Ready has
+  // a flop of its own, so that the output does not hang on the reset's buffer tree.
+  logic         ready;
   logic         intake_valid;
   logic [63:19] intake;
   logic         intake_clk;
 
-  assign bwm_ready = !rst;
+  always_ff @(posedge core_clk) begin
+    ready <= !rst;
+  end
+
+  assign bwm_ready = ready;
 
   always_ff @(posedge core_clk) begin
     if (rst)
       intake_valid <= 1'b0;
     else
-      intake_valid <= bwm_valid;
+      intake_valid <= bwm_valid && ready;
   end
 
   clock_gate u_intake_gate (
