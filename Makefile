@@ -33,6 +33,16 @@ early: $(FLOW_RESULTS)/3_place.def
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
+# CI
+# The design and testbench sign-off, the flow through placement with its
+# floorplan and scan check, equivalence of the placed netlist, the early
+# sign-off of the placed design, and the reset and scan simulations.
+CI_STEPS := lock function place check_floorplan equiv early reset_xcheck scan_shift
+
+.PHONY: ci
+ci:
+	scripts/run_ci.sh $(CI_STEPS)
+
 .PHONY: help
 help:
 	@echo "make ci        the checks that CI runs"
