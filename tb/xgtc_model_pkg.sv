@@ -54,14 +54,14 @@ package xgtc_model_pkg;
 
   class word_action;
     action_kind_t kind;
-    int           context_index;
-    int           port;
-    int           frame_serial;
+    int           context_index = 0;
+    int           port = 0;
+    int           frame_serial = 0;
     bit [7:0]     bytes[$];
-    bit           sof;
-    bit           eof;
-    bit           lf;
-    bit [1:0]     key;
+    bit           sof = 0;
+    bit           eof = 0;
+    bit           lf = 0;
+    bit [1:0]     key = 0;
   endclass
 
   // EVENTS
@@ -75,59 +75,59 @@ package xgtc_model_pkg;
 
   class model_event;
     event_kind_t kind;
-    realtime     time_at;
-    longint      cycle;
-    int          number;      // input word number, from 0
-    int          port;
-    bit [255:0]  data;
-    bit          sob;
-    bit          eob;
-    bit [63:0]   descriptor;
+    realtime     time_at = 0;
+    longint      cycle = 0;
+    int          number = 0;      // input word number, from 0
+    int          port = 0;
+    bit [255:0]  data = 0;
+    bit          sob = 0;
+    bit          eob = 0;
+    bit [63:0]   descriptor = 0;
     word_action  segments[$];   // payload carried, as the model found it
   endclass
 
   // A register write with the time of its request's last byte and of its response's first byte.
   class setting_change;
-    realtime   time_request;
-    realtime   time_response;
-    bit [31:0] value;
+    realtime   time_request = 0;
+    realtime   time_response = 0;
+    bit [31:0] value = 0;
   endclass
 
   // A counter read during traffic, bounded by the counts previous and after it.
   class counter_read;
-    int        index;
-    realtime   time_low;
-    realtime   time_high;
-    bit [31:0] observed;
-    bit        low_taken;
-    bit        high_taken;
-    longint    low;
-    longint    high;
+    int        index = 0;
+    realtime   time_low = 0;
+    realtime   time_high = 0;
+    bit [31:0] observed = 0;
+    bit        low_taken = 0;
+    bit        high_taken = 0;
+    longint    low = 0;
+    longint    high = 0;
   endclass
 
   // OUTPUT RECORDS
 
   class output_word;
-    int         context_index;
-    int         epoch;
-    bit [255:0] data;
-    int         bytes;
-    bit         sop;
-    bit         eop;
-    bit         err;
-    bit [1:0]   key;
-    bit [15:0]  handle;
-    bit [15:0]  handle_alternate;
-    bit         has_alternate;
-    bit         handle_known;
-    longint     complete_cycle;
-    realtime    complete_time;
+    int         context_index = 0;
+    int         epoch = 0;
+    bit [255:0] data = 0;
+    int         bytes = 0;
+    bit         sop = 0;
+    bit         eop = 0;
+    bit         err = 0;
+    bit [1:0]   key = 0;
+    bit [15:0]  handle = 0;
+    bit [15:0]  handle_alternate = 0;
+    bit         has_alternate = 0;
+    bit         handle_known = 0;
+    longint     complete_cycle = 0;
+    realtime    complete_time = 0;
     int         sources[$];
   endclass
 
   class ploam_message;
-    int       epoch;
-    int       port;
+    int       epoch = 0;
+    int       port = 0;
     bit [7:0] bytes[48];
   endclass
 
@@ -144,28 +144,28 @@ package xgtc_model_pkg;
   localparam int FRAME_DEAD = 3;
 
   class port_state;
-    int        phase;
-    int        lane;
-    bit [31:0] bip;
-    bit        ploam;
-    int        ploam_count;
+    int        phase = 0;
+    int        lane = 0;
+    bit [31:0] bip = 0;
+    bit        ploam = 0;
+    int        ploam_count = 0;
     bit [7:0]  ploam_bytes[48];
-    int        allocations;
-    int        retired;
+    int        allocations = 0;
+    int        retired = 0;
     int        alloc_start[QUEUE_DEPTH];
     int        alloc_end[QUEUE_DEPTH];
     bit        alloc_dbru[QUEUE_DEPTH];
     bit [13:0] alloc_id[QUEUE_DEPTH];
-    int        trailer_lane;
-    int        frame_phase;
-    bit [31:0] header_first;
-    int        payload_lanes_left;
-    int        payload_bytes_left;
-    int        frame_target;
-    bit        frame_lf;
-    bit [1:0]  frame_key;
-    bit        frame_sof_pending;
-    int        frame_serial;
+    int        trailer_lane = 0;
+    int        frame_phase = 0;
+    bit [31:0] header_first = 0;
+    int        payload_lanes_left = 0;
+    int        payload_bytes_left = 0;
+    int        frame_target = 0;
+    bit        frame_lf = 0;
+    bit [1:0]  frame_key = 0;
+    bit        frame_sof_pending = 0;
+    int        frame_serial = 0;
     bit [63:0]    queue[$];
     setting_change base_changes[$];
     ploam_message messages[$];
@@ -189,9 +189,8 @@ package xgtc_model_pkg;
     int           report_epoch[$];
     longint       counters[COUNTERS];
     counter_read  reads[$];
-    int           epoch;
-    int           provisioning_conflicts;
-    int           body_on_closed_context;
+    int           epoch = 0;
+    int           provisioning_conflicts = 0;
 
     // which input words are dropped whole at the skid buffer
     bit           dropped[int];
@@ -209,10 +208,10 @@ package xgtc_model_pkg;
     bit           slot_busy[PORTS];
     word_action   actions[$];
     model_event   current;
-    int           completions;
-    int           ends;
-    int           frame_serials;
-    int           current_port;
+    int           completions = 0;
+    int           ends = 0;
+    int           frame_serials = 0;
+    int           current_port = 0;
 
     function new();
       hec_init();
@@ -743,8 +742,6 @@ package xgtc_model_pkg;
           sdu_err[index] = 1;
         resync[index] = 0;
       end else begin
-        if (!segment.sof && !resync[index])
-          body_on_closed_context++;
         open_sdu(index, resync[index] || !segment.sof, segment.key);
         resync[index] = 0;
       end

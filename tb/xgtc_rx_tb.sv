@@ -574,6 +574,8 @@ module xgtc_rx_tb;
           ploam_pending[p] = 0;
     endfunction
 
+    // REPORTING
+
     function automatic void fail(string message);
       errors++;
       if (errors <= 60)
@@ -583,6 +585,8 @@ module xgtc_rx_tb;
     function automatic bit core_taking();
       return core_rst_n && edges_since_release >= 3;
     endfunction
+
+    // INPUT WORD ENGINE
 
     function automatic void set_rate(int percent);
       // runs of at most 8 words, spread evenly over 100 cycles
@@ -772,6 +776,8 @@ module xgtc_rx_tb;
       in_eob = random.chance(50);
     endfunction
 
+    // REGISTER RING
+
     task automatic ring_send(input bit [7:0] bytes[8], output realtime time_first, output realtime time_last,
                              input int cut_after = 8);
       for (int i = 0; i < cut_after; i++) begin
@@ -932,6 +938,8 @@ module xgtc_rx_tb;
         fail($sformatf("ring frame op %0d hop %0d was not passed on", op, hop));
     endtask
 
+    // PROVISIONING
+
     function automatic bit [15:0] first_handle(int index);
       return 16'(index * 40503 + 16'h2B3D);
     endfunction
@@ -964,6 +972,8 @@ module xgtc_rx_tb;
       ring_expect(ADDRESS_CONTEXT + 16'(5 * CONTEXTS_PER_PORT + ids[0]),
                   {15'h0, 1'b1, context_handle[5 * CONTEXTS_PER_PORT + ids[0]]});
     endtask
+
+    // WAITING AND DIRECTED WORDS
 
     task automatic wait_cycles(int count);
       repeat (count) @(posedge core_clk);
@@ -1019,6 +1029,8 @@ module xgtc_rx_tb;
       @(posedge core_clk);
     endtask
 
+    // RESETS
+
     task automatic core_reset(realtime length);
       #(0.37);
       core_rst_n = 0;
@@ -1032,6 +1044,8 @@ module xgtc_rx_tb;
       #(length);
       ring_rst_n = 1;
     endtask
+
+    // END-OF-RUN CHECKS
 
     task automatic read_counters();
       for (int n = 0; n < COUNTERS; n++)
@@ -1410,6 +1424,8 @@ module xgtc_rx_tb;
       $finish;
     endtask
 
+    // TEST HELPERS
+
     // Replaces the traffic source's streams by the listed context numbers of every port.
     function automatic void use_streams(int ids[$]);
       for (int p = 0; p < PORTS; p++) begin
@@ -1472,6 +1488,8 @@ module xgtc_rx_tb;
       allocation.fill_idle = 1;
       return allocation;
     endfunction
+
+    // TESTS
 
     task automatic test_workload();
       int ids[$];
@@ -2413,10 +2431,20 @@ module xgtc_rx_tb;
     print_figures = 0;
     latency_limit = 0;
     check_generator = 0;
+    present_early = 0;
+    bwm_low_run = 0;
+    load_window_start = 0;
+    load_window_cycles = 0;
+    ploam_current_port = 0;
+    ploam_previous_valid = 0;
+    ring_collect_time = 0;
+    dropped_window_first = 0;
+    dropped_window_last = -1;
     for (int p = 0; p < PORTS; p++) begin
       feed_enabled[p] = 0;
       feed[p] = null;
       next_build[p] = 0;
+      ploam_pending[p] = 0;
     end
     bench.set_rate(62);
 

@@ -6,39 +6,39 @@ package xgtc_traffic_pkg;
   // BURST DESCRIPTION
 
   class frame_spec;
-    bit [15:0] port_id;
-    bit [1:0]  key;
-    bit        lf;
-    int        length;
+    bit [15:0] port_id = 0;
+    bit [1:0]  key = 0;
+    bit        lf = 0;
+    int        length = 0;
     bit [7:0]  payload[$];
-    bit [17:0] options;
-    bit [63:0] error_mask;       // header bits flipped after the HEC is computed
-    int        length_override;  // PLI written in the header when not negative
+    bit [17:0] options = 0;
+    bit [63:0] error_mask = 0;       // header bits flipped after the HEC is computed
+    int        length_override = -1;  // PLI written in the header when not negative
   endclass
 
   class allocation_spec;
-    bit [13:0] alloc_id;
-    bit        dbru;
-    bit [23:0] bufocc;
-    bit        crc_error;
+    bit [13:0] alloc_id = 0;
+    bit        dbru = 0;
+    bit [23:0] bufocc = 0;
+    bit        crc_error = 0;
     frame_spec frames[$];
-    int        grant;            // lanes; 0 to fit the content
-    bit        fill_idle;        // fill the rest of the grant with an idle frame where it fits
+    int        grant = 0;            // lanes; 0 to fit the content
+    bit        fill_idle = 0;        // fill the rest of the grant with an idle frame where it fits
   endclass
 
   class burst_spec;
-    int             port;
-    bit [9:0]       onu;
-    bit [8:0]       indication;
-    bit [31:0]      header_error_mask;
-    bit             ploam;
+    int             port = 0;
+    bit [9:0]       onu = 0;
+    bit [8:0]       indication = 0;
+    bit [31:0]      header_error_mask = 0;
+    bit             ploam = 0;
     bit [7:0]       ploam_bytes[48];
     allocation_spec allocations[$];
-    int             announced;          // allocations with a descriptor; 0 for all
-    bit             bip_error;
-    bit             bip_over_errors;    // trailer computed over the lanes as sent, errors included
-    int             cut_words;          // eob on this many words, before the trailer; 0 for a whole burst
-    bit             drop_eob;           // no eob on the last word
+    int             announced = 0;          // allocations with a descriptor; 0 for all
+    bit             bip_error = 0;
+    bit             bip_over_errors = 0;    // trailer computed over the lanes as sent, errors included
+    int             cut_words = 0;          // eob on this many words, before the trailer; 0 for a whole burst
+    bit             drop_eob = 0;           // no eob on the last word
 
     // built
     bit [63:0]      descriptors[$];
@@ -49,10 +49,10 @@ package xgtc_traffic_pkg;
     int             ends[$];
 
     // presentation
-    int             next_word;
-    int             descriptors_taken;
-    longint         ready_cycle;
-    bit             queued;
+    int             next_word = 0;
+    int             descriptors_taken = 0;
+    longint         ready_cycle = 0;
+    bit             queued = 0;
   endclass
 
   // BUILDER
@@ -249,11 +249,11 @@ package xgtc_traffic_pkg;
 
   // One XGEM Port-ID of an ONU: the SDUs it sends and how they are cut into frames.
   class context_stream;
-    int        index;
-    bit [15:0] port_id;
-    int        sdu_left;
-    int        sdu_size;
-    bit [1:0]  key;
+    int        index = 0;
+    bit [15:0] port_id = 0;
+    int        sdu_left = 0;
+    int        sdu_size = 0;
+    bit [1:0]  key = 0;
     bit [7:0]  sdu_bytes[$];
     bit [7:0]  sent[$][$];     // whole SDUs, for the generator-to-model cross-check
   endclass
