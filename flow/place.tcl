@@ -33,6 +33,8 @@ report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 puts [exec head -2 $report]
+set unit_report $results/3_place_units.txt
+source [file dirname [info script]]/report_units.tcl
 
 write_db $::env(FLOW_OUTPUT)
 write_def [file rootname $::env(FLOW_OUTPUT)].def
