@@ -1663,8 +1663,9 @@ module xgtc_rx_tb;
       source.settings.fragment_percent = 90;
       source.settings.dbru_percent = 20;
       source.settings.ploam_percent = 20;
-      credit_delay_min = 4;
-      credit_delay_max = 8;
+      // slow enough that credits are outstanding at each reset, fast enough that no word is dropped
+      credit_delay_min = 2;
+      credit_delay_max = 5;
       feeds_on();
       wait_cycles(2000);
 
