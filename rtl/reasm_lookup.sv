@@ -1,4 +1,4 @@
-// Context lookup, skid buffer, fetch and write-back planning and the reassembly memories (S4, S5).
+// Context lookup, skid buffer, fetch and write-back planning and the reassembly memories (S4 to S6).
 module reasm_lookup
   import xgtc_pkg::*;
   import reasm_pkg::*;
@@ -27,12 +27,14 @@ module reasm_lookup
   output logic                                ctx_rsp_valid,
   output logic [16:0]                         ctx_rsp_rdata,
 
-  // MERGE (S6)
-  output merge_beat_t                         s5_beat,
-  output logic [255:0]                        s5_data,
-  output logic [SEGMENTS-1:0][31:0]           s5_mask,          // byte i of the segment's word is taken at and above its count
-  output logic [BANKS_MAX-1:0][15:0]          s5_fetch_handle,
-  output logic [BANKS_MAX-1:0][255:0]         s5_fetch_residue,
+  // MERGE (S7)
+  output logic [3:0]                          s5_port,          // port of the beat that merges next
+  output merge_beat_t                         s6_beat,
+  output merge_lane_t [LANES-1:0]             s6_lane,
+  output logic [255:0]                        s6_data,
+  output logic [SEGMENTS-1:0][31:0]           s6_mask,          // byte at and above the segment's count comes from its word
+  output logic [BANKS_MAX-1:0][15:0]          s6_fetch_handle,
+  output logic [BANKS_MAX-1:0][255:0]         s6_fetch_residue,
   input  logic [BANKS_MAX-1:0][1:0][255:0]    wb_data,
   input  logic                                word_sent,        // pb_valid
 
@@ -43,11 +45,11 @@ module reasm_lookup
   localparam int C = CONTEXTS_PER_PORT;
   localparam int BANKS = (C > 32) ? 3 : 2;
   localparam int ROWS = (C + BANKS - 1) / BANKS;   // rows of one port in one bank
-  localparam int ITEMS = 8;                        // skid entries: words and records of dropped words
-  localparam int SLOTS = 4;                        // skid data slots
+  localparam int ITEMS = 8;                        // skid items: words and records of dropped words
+  localparam int SLOTS = 4;                        // data slots, the word at S5 included
   localparam int RING_DELAY = 7;                   // words that were at S0 to S3 when a request came go first
 
-  // SKID ITEMS
+  // ITEMS
   localparam logic [1:0] ITEM_WORD = 2'd0;     // a word with its data slot
   localparam logic [1:0] ITEM_DROPPED = 2'd1;  // a dropped word: its effect on the context state only
   localparam logic [1:0] ITEM_PORTS = 2'd2;    // dropped words past the records: resync on whole ports
@@ -75,23 +77,53 @@ module reasm_lookup
   } item_t;
 
   typedef struct packed {
-    logic       open;     // SDU open
-    logic       resync;
-    logic       close;    // a zero-byte pb_err EOP is owed
-    logic [4:0] count;
-  } context_state_t;
+    logic open;     // SDU open
+    logic resync;
+    logic close;    // a zero-byte pb_err EOP is owed
+  } context_bits_t;
 
-  // Writes of one beat to the context state, applied one cycle later.
+  // Writes of one beat to the context bits, applied one cycle later.
+  typedef struct packed {
+    logic                          valid;
+    logic [3:0]                    port;
+    logic                          resync_before;
+    logic                          resync_after;
+    logic                          resync_all;
+    logic [SEGMENTS-1:0]           write;
+    logic [SEGMENTS-1:0][5:0]      id;
+    context_bits_t [SEGMENTS-1:0]  bits;
+  } bits_update_t;
+
+  // Beat from the decision (S5) to the word planning (S6).
+  typedef struct packed {
+    logic       touch;
+    logic       deliver;
+    logic       close_first;
+    logic [1:0] source;
+    logic [1:0] link;
+    logic       opens;
+    logic       open_in;      // the SDU was open before the segment
+    logic       ends;         // LF=1 end of the SDU
+    logic       sof;
+    logic [1:0] key;
+    logic       err;
+    logic [5:0] id;
+    logic [4:0] first;
+    logic [5:0] bytes;
+  } plan_segment_t;
+
   typedef struct packed {
     logic                           valid;
     logic [3:0]                     port;
-    logic                           resync_before;
-    logic                           resync_after;
-    logic                           resync_all;
-    logic [SEGMENTS-1:0]            write;
-    logic [SEGMENTS-1:0][5:0]       id;
-    context_state_t [SEGMENTS-1:0]  state;
-  } state_update_t;
+    plan_segment_t [SEGMENTS-1:0]   segment;
+    merge_fetch_t [BANKS_MAX-1:0]   fetch;
+    merge_evict_t [BANKS_MAX-1:0]   evict;
+    logic                           install;
+    logic [1:0]                     last;
+    logic                           patch;
+    logic [15:0]                    handle;
+    logic [2:0]                     words;   // output words reserved
+  } plan_beat_t;
 
   // MAPPING
   function automatic logic [1:0] bank_of(logic [3:0] port, logic [5:0] id);
@@ -106,13 +138,20 @@ module reasm_lookup
     return 8'(int'(port) * ROWS + int'(id) / BANKS);
   endfunction
 
+  // The range check compares the upper Port-ID bits with the base for
+  // either borrow of the low 6-bit difference, so no 16-bit subtraction lies
+  // on the path from S3.
   function automatic lookup_segment_t resolve(segment_t segment, logic [15:0] base);
-    logic [15:0] difference;
+    logic [6:0] low;
+    logic       upper_same;
+    logic       upper_next;
     lookup_segment_t result;
-    difference = segment.port_id - base;
+    low = {1'b0, segment.port_id[5:0]} - {1'b0, base[5:0]};
+    upper_same = segment.port_id[15:6] == base[15:6];
+    upper_next = (segment.port_id[15:6] - 10'd1) == base[15:6];
     result.valid = segment.valid;
-    result.in_range = difference < 16'(C);
-    result.id = difference[5:0];
+    result.in_range = (low[6] ? upper_next : upper_same) & (low[5:0] < 6'(C));
+    result.id = low[5:0];
     result.first = segment.first;
     result.bytes = segment.bytes;
     result.sof = segment.sof;
@@ -122,25 +161,36 @@ module reasm_lookup
     return result;
   endfunction
 
-  // CONTEXT STATE
+  function automatic logic pick_bit(logic [C-1:0] vector, logic [5:0] id);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < C; i++) begin
+      if (id == 6'(i)) begin
+        result = vector[i];
+      end
+    end
+    return result;
+  endfunction
+
+  // CONTEXT BITS
   // Flops beside the table, one row per port. The enables are provisioning
-  // and have no reset.
-  logic [15:0][C-1:0]      state_open;
-  logic [15:0][C-1:0]      state_resync;
-  logic [15:0][C-1:0]      state_close;
-  logic [15:0][C-1:0][4:0] state_count;
-  logic [15:0][C-1:0]      state_enable;
-  state_update_t           update;
+  // and have no reset. Core reset closes every SDU and sets resync
+  // everywhere, without a sweep of the table.
+  logic [15:0][C-1:0] bits_open;
+  logic [15:0][C-1:0] bits_resync;
+  logic [15:0][C-1:0] bits_close;
+  logic [15:0][C-1:0] bits_enable;
+  bits_update_t       update;         // read by the forwarding at S4 and S5
+  bits_update_t       update_table;   // the same, a copy that drives the 16 rows
 
   typedef struct packed {
-    logic [C-1:0]      open;
-    logic [C-1:0]      resync;
-    logic [C-1:0]      close;
-    logic [C-1:0][4:0] count;
-  } port_state_t;
+    logic [C-1:0] open;
+    logic [C-1:0] resync;
+    logic [C-1:0] close;
+  } port_bits_t;
 
-  function automatic port_state_t apply_update(port_state_t current, state_update_t change);
-    port_state_t result;
+  function automatic port_bits_t apply_update(port_bits_t current, bits_update_t change);
+    port_bits_t result;
     result = current;
     if (change.resync_before) begin
       result.resync = result.resync | result.open;
@@ -151,10 +201,9 @@ module reasm_lookup
     for (int k = 0; k < SEGMENTS; k++) begin
       for (int i = 0; i < C; i++) begin
         if (change.write[k] & (change.id[k] == 6'(i))) begin
-          result.open[i] = change.state[k].open;
-          result.resync[i] = change.state[k].resync;
-          result.close[i] = change.state[k].close;
-          result.count[i] = change.state[k].count;
+          result.open[i] = change.bits[k].open;
+          result.resync[i] = change.bits[k].resync;
+          result.close[i] = change.bits[k].close;
         end
       end
     end
@@ -164,61 +213,77 @@ module reasm_lookup
     return result;
   endfunction
 
-  port_state_t updated_row;
-  port_state_t head_row;
+  // The bits of one context with a pending update on top.
+  function automatic context_bits_t forward(context_bits_t current, logic [3:0] port, logic [5:0] id, bits_update_t change);
+    context_bits_t result;
+    logic written;
+    result = current;
+    written = 1'b0;
+    if (change.valid & (change.port == port)) begin
+      if (change.resync_before) begin
+        result.resync = result.resync | result.open;
+      end
+      if (change.resync_all) begin
+        result.resync = 1'b1;
+      end
+      for (int k = 0; k < SEGMENTS; k++) begin
+        if (change.write[k] & (change.id[k] == id)) begin
+          result = change.bits[k];
+        end
+      end
+      if (change.resync_after) begin
+        result.resync = result.resync | result.open;
+      end
+    end
+    return result;
+  endfunction
 
-  always_comb begin
-    port_state_t row;
-    row.open = state_open[update.port];
-    row.resync = state_resync[update.port];
-    row.close = state_close[update.port];
-    row.count = state_count[update.port];
-    updated_row = apply_update(row, update);
+  // Every row applies the update to itself; the clock gate picks the port.
+  // Each row takes the reset from a register of its own, a cycle late, so
+  // that the reset does not fan out to all 1,536 bits from one flop; no word
+  // reaches S5 that early after a reset.
+  logic [15:0] row_rst;
+
+  always_ff @(posedge clk) begin
+    row_rst <= {16{rst}};
   end
 
-  for (genvar q = 0; q < 16; q++) begin : g_state
-    logic              state_clk;
-    logic [C-1:0]      open;
-    logic [C-1:0]      resync;
-    logic [C-1:0]      close;
-    logic [C-1:0][4:0] count;
+  for (genvar q = 0; q < 16; q++) begin : g_bits
+    logic         bits_clk;
+    logic [C-1:0] open;
+    logic [C-1:0] resync;
+    logic [C-1:0] close;
+    port_bits_t   current;
+    port_bits_t   next;
 
-    clock_gate u_state_gate (
+    assign current.open = open;
+    assign current.resync = resync;
+    assign current.close = close;
+    assign next = apply_update(current, update_table);
+
+    clock_gate u_bits_gate (
       .clk         (clk),
-      .enable      ((update.valid & (update.port == 4'(q))) | rst),
+      .enable      ((update_table.valid & (update_table.port == 4'(q))) | rst | row_rst[q]),
       .test_enable (test_enable),
-      .gated_clk   (state_clk)
+      .gated_clk   (bits_clk)
     );
 
-    // Core reset closes every SDU and sets resync everywhere, without a sweep
-    // of the table.
-    always_ff @(posedge state_clk) begin
-      if (rst) begin
+    always_ff @(posedge bits_clk) begin
+      if (row_rst[q]) begin
         open <= '0;
         resync <= '1;
         close <= '0;
       end else begin
-        open <= updated_row.open;
-        resync <= updated_row.resync;
-        close <= updated_row.close;
+        open <= next.open;
+        resync <= next.resync;
+        close <= next.close;
       end
     end
 
-    always_ff @(posedge state_clk) begin
-      count <= updated_row.count;
-    end
-
-    assign state_open[q] = open;
-    assign state_resync[q] = resync;
-    assign state_close[q] = close;
-    assign state_count[q] = count;
+    assign bits_open[q] = open;
+    assign bits_resync[q] = resync;
+    assign bits_close[q] = close;
   end
-
-  // OPEN CONTEXT TAGS
-  // The context whose copy each port's open registers hold once every beat
-  // that has left S4 has been merged.
-  logic [15:0]      open_valid;
-  logic [15:0][5:0] open_id;
 
   // RING REQUEST
   localparam logic [2:0] RING_IDLE = 3'd0;
@@ -231,24 +296,28 @@ module reasm_lookup
 
   logic [2:0]  ring_state;
   logic [2:0]  ring_delay;
+  logic        ring_hold_second;
   logic        ring_write;
   logic [9:0]  ring_index;
   logic [16:0] ring_wdata;
   logic [3:0]  ring_port;
   logic [5:0]  ring_id;
-  logic        ring_accepted;   // the write takes effect
-  logic        ring_owns;       // the ring access holds S4 this cycle
-  logic        ring_close_done;
+  logic        ring_owns;       // the ring access holds S4 and S5
+  logic        ring_start;
+  logic        head_valid;
+  logic [3:0]  item_count;
 
   assign ctx_req_ready = (ring_state == RING_IDLE) & !rst;
-  assign ring_owns = (ring_state == RING_HOLD) | (ring_state == RING_DECIDE) | (ring_state == RING_CLOSE) | (ring_state == RING_ACCESS);
+  assign ring_start = (ring_state == RING_WAIT) & (ring_delay == 3'd0) & (item_count == 4'd0) & !head_valid;
+  assign ring_owns = ring_start | (ring_state == RING_HOLD) | (ring_state == RING_DECIDE) | (ring_state == RING_CLOSE) | (ring_state == RING_ACCESS);
 
   // SKID BUFFER
+  // Items wait in arrival order. Every word holds a data slot from S4 until
+  // its last beat leaves S5, so the word at S5 counts among the 4.
   item_t [ITEMS-1:0]        item;
   logic [ITEMS-1:0][1:0]    item_slot;
   logic [2:0]               item_head;
   logic [2:0]               item_tail;
-  logic [3:0]               item_count;
   logic [1:0]               slot_tail;
   logic [2:0]               slot_count;
   logic [SLOTS-1:0][255:0]  slot_data;
@@ -256,6 +325,9 @@ module reasm_lookup
   logic                     skid_empty;
   item_t                    s3_item;
   logic                     s3_work;
+  item_t                    new_item;          // the S3 word as the skid buffer keeps it
+  item_t                    skid_front;        // a copy of the oldest item, so S4 reads no item multiplexer
+  logic [1:0]               skid_front_slot;
 
   assign skid_empty = (item_count == 4'd0);
   assign s3_work = s3_valid & (s3_seg[0].valid | s3_seg[1].valid | s3_seg[2].valid | s3_resync_before | s3_resync_after);
@@ -271,66 +343,114 @@ module reasm_lookup
     end
   end
 
-  // HEAD
-  item_t        head;
-  logic         head_valid;
-  logic [255:0] head_data;
-  logic         head_from_skid;
+  // HEAD REGISTER
+  // The item at S5, with the bits of its contexts as of the beat before the
+  // one in the update register.
+  item_t                         head;
+  logic [1:0]                    head_slot;
+  context_bits_t [SEGMENTS-1:0]  head_bits;
+  logic [SEGMENTS-1:0]           head_enable;
+  logic                          head_done;     // the head leaves S5 this cycle
+  logic                          head_free;     // the head register takes a new item
+
+  // S4: NEXT ITEM
+  item_t                         next_item;
+  logic                          next_valid;
+  logic                          next_from_skid;
+  logic                          next_from_s3;
+  context_bits_t [SEGMENTS-1:0]  next_bits;
+  logic [SEGMENTS-1:0]           next_enable;
+  context_bits_t [1:0][SEGMENTS-1:0] side_bits;
+  logic [1:0][SEGMENTS-1:0]      side_enable;
+
+  // The ring's close item is looked up on its own, in a cycle with no beat,
+  // so that the ring state does not steer the lookup of the words.
+  item_t         close_item;
+  context_bits_t close_bits;
+  item_t         word_item;
 
   always_comb begin
-    item_t close_item;
     close_item = '0;
     close_item.kind = ITEM_CLOSE;
     close_item.port = ring_port;
     close_item.segment[0].valid = 1'b1;
     close_item.segment[0].in_range = 1'b1;
     close_item.segment[0].id = ring_id;
+    close_bits.open = pick_bit(bits_open[ring_port], ring_id);
+    close_bits.resync = pick_bit(bits_resync[ring_port], ring_id);
+    close_bits.close = pick_bit(bits_close[ring_port], ring_id);
 
-    head_from_skid = 1'b0;
-    if (ring_state == RING_CLOSE) begin
-      head = close_item;
-      head_valid = 1'b1;
+    word_item = skid_empty ? s3_item : skid_front;
+    next_from_skid = 1'b0;
+    next_from_s3 = 1'b0;
+    if (ring_state == RING_DECIDE) begin
+      next_item = close_item;
+      next_valid = ring_write & !ring_wdata[16] & pick_bit(bits_enable[ring_port], ring_id) & (close_bits.open | close_bits.close);
     end else if (ring_owns) begin
-      head = close_item;
-      head_valid = 1'b0;
-    end else if (!skid_empty) begin
-      head = item[item_head];
-      head_valid = 1'b1;
-      head_from_skid = 1'b1;
+      next_item = close_item;
+      next_valid = 1'b0;
     end else begin
-      head = s3_item;
-      head_valid = s3_work;
+      next_item = word_item;
+      next_valid = skid_empty ? s3_work : 1'b1;
+      next_from_skid = !skid_empty;
+      next_from_s3 = skid_empty;
     end
-  end
 
-  always_comb begin
-    head_data = s3_data;
-    if (!skid_empty) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (item_slot[item_head] == 2'(s)) begin
-          head_data = slot_data[s];
-        end
+    // The skid buffer's front and the S3 word are looked up side by side,
+    // and the pending update is applied to the port's row before the context
+    // is picked, so that neither waits for the choice or the Port-ID
+    // difference.
+    for (int side = 0; side < 2; side++) begin
+      item_t candidate_item;
+      port_bits_t row_bits;
+      candidate_item = (side == 0) ? s3_item : skid_front;
+      row_bits.open = bits_open[candidate_item.port];
+      row_bits.resync = bits_resync[candidate_item.port];
+      row_bits.close = bits_close[candidate_item.port];
+      if (update.valid & (update.port == candidate_item.port)) begin
+        row_bits = apply_update(row_bits, update);
+      end
+      for (int k = 0; k < SEGMENTS; k++) begin
+        side_bits[side][k].open = pick_bit(row_bits.open, candidate_item.segment[k].id);
+        side_bits[side][k].resync = pick_bit(row_bits.resync, candidate_item.segment[k].id);
+        side_bits[side][k].close = pick_bit(row_bits.close, candidate_item.segment[k].id);
+        side_enable[side][k] = pick_bit(bits_enable[candidate_item.port], candidate_item.segment[k].id);
       end
     end
+    next_bits = skid_empty ? side_bits[0] : side_bits[1];
+    next_enable = skid_empty ? side_enable[0] : side_enable[1];
+    if (ring_state == RING_DECIDE) begin
+      next_bits[0] = close_bits;
+      next_enable[0] = 1'b1;
+    end
   end
 
-  // HEAD PORT STATE
-  // The port's row, with the writes of the previous beat that are still on
-  // their way into it.
-  logic [C-1:0] head_enable;
+  // S5: CONTEXT BITS OF THE HEAD
+  // The head's bits get the previous beat's writes here, and keep them.
+  context_bits_t [SEGMENTS-1:0] fresh;
 
   always_comb begin
-    port_state_t row;
-    row.open = state_open[head.port];
-    row.resync = state_resync[head.port];
-    row.close = state_close[head.port];
-    row.count = state_count[head.port];
-    if (update.valid & (update.port == head.port)) begin
-      head_row = updated_row;
-    end else begin
-      head_row = row;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      fresh[k] = forward(head_bits[k], head.port, head.segment[k].id, update);
     end
-    head_enable = state_enable[head.port];
+  end
+
+  // OPEN CONTEXT TAGS
+  // The context whose copy each port's open registers hold once every beat
+  // that has left S5 has been merged.
+  logic [15:0]      open_valid;
+  logic [15:0][5:0] open_id;
+  context_bits_t    open_bits;
+
+  always_comb begin
+    context_bits_t looked;
+    looked.open = pick_bit(bits_open[head.port], open_id[head.port]);
+    looked.resync = pick_bit(bits_resync[head.port], open_id[head.port]);
+    looked.close = pick_bit(bits_close[head.port], open_id[head.port]);
+    open_bits = forward(looked, head.port, open_id[head.port], update);
+    if (head.resync_before) begin
+      open_bits.resync = open_bits.resync | open_bits.open;
+    end
   end
 
   // WRITE BUFFER STATE
@@ -358,154 +478,116 @@ module reasm_lookup
   end
 
   // OUTPUT SPACE
-  logic [3:0] outstanding;   // output words planned at S4 and not yet sent
+  // S5 reserves for each beat a bound of its output words that needs no
+  // residue count; S6 gives back what the beat does not use.
+  logic [3:0] outstanding;   // output words reserved and not yet sent
   logic [3:0] space;
 
   assign space = 4'(FIFO_WORDS) - outstanding;
 
-  // SEGMENT STATE AND WORK
-  // Every segment is evaluated with the state left by the segments before it
+  // S5: SEGMENTS
+  // Every segment is evaluated with the bits left by the segments before it
   // in the word, as if all of them went in this beat.
-  context_state_t [SEGMENTS-1:0] state_in;
-  context_state_t [SEGMENTS-1:0] state_out;
-  logic [SEGMENTS-1:0]           enabled;
-  logic [SEGMENTS-1:0]           live;         // segment has a context in range
-  logic [SEGMENTS-1:0]           writes;       // segment changes its context's state
-  logic [SEGMENTS-1:0]           touch;
-  logic [SEGMENTS-1:0]           deliver;
-  logic [SEGMENTS-1:0]           close_first;
-  logic [SEGMENTS-1:0]           opens;
-  logic [SEGMENTS-1:0]           fill;
-  logic [SEGMENTS-1:0]           end_word;
-  logic [SEGMENTS-1:0]           end_exact;    // the SDU ends exactly on a full word
-  logic [SEGMENTS-1:0]           seg_err;
-  logic [SEGMENTS-1:0][5:0]      end_bytes;
-  logic [SEGMENTS-1:0][1:0]      words;
-  logic [SEGMENTS-1:0]           discard;
-  logic [SEGMENTS-1:0][1:0]      bank;
-  logic [SEGMENTS-1:0][7:0]      row;
-  logic [SEGMENTS-1:0][4:0]      rotate;
-  context_state_t                open_state;   // the open context before the beat
+  context_bits_t [SEGMENTS-1:0] bits_in;
+  context_bits_t [SEGMENTS-1:0] bits_out;
+  logic [SEGMENTS-1:0]          live;         // in range, with a context
+  logic [SEGMENTS-1:0]          writes;       // changes its context's bits
+  logic [SEGMENTS-1:0]          touch;        // uses its context's copy at S7
+  logic [SEGMENTS-1:0]          deliver;
+  logic [SEGMENTS-1:0]          close_first;
+  logic [SEGMENTS-1:0]          opens;
+  logic [SEGMENTS-1:0]          ends;
+  logic [SEGMENTS-1:0]          seg_err;
+  logic [SEGMENTS-1:0]          discard;
+  logic [SEGMENTS-1:0][1:0]     bound;        // output words at most
+  logic [SEGMENTS-1:0][1:0]     bank;
+  logic [SEGMENTS-1:0][7:0]     row;
 
-  function automatic context_state_t pick_state(port_state_t row_state, logic [5:0] id);
-    context_state_t result;
-    result = '0;
-    for (int i = 0; i < C; i++) begin
-      if (id == 6'(i)) begin
-        result.open = row_state.open[i];
-        result.resync = row_state.resync[i];
-        result.close = row_state.close[i];
-        result.count = row_state.count[i];
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic pick_bit(logic [C-1:0] vector, logic [5:0] id);
-    logic result;
-    result = 1'b0;
-    for (int i = 0; i < C; i++) begin
-      if (id == 6'(i)) begin
-        result = vector[i];
-      end
-    end
-    return result;
-  endfunction
+  // First segment on its context in the word: its bits need no chain.
+  logic [SEGMENTS-1:0] first_live;
 
   always_comb begin
-    state_out = '0;
-    open_state = pick_state(head_row, open_id[head.port]);
-    if (head.resync_before) begin
-      open_state.resync = open_state.resync | open_state.open;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      first_live[k] = 1'b1;
+      for (int j = 0; j < k; j++) begin
+        if (head.segment[j].valid & head.segment[j].in_range & (head.segment[j].id == head.segment[k].id)) begin
+          first_live[k] = 1'b0;
+        end
+      end
     end
+  end
 
+  always_comb begin
+    bits_out = '0;
     for (int k = 0; k < SEGMENTS; k++) begin
       lookup_segment_t segment;
-      context_state_t looked;
-      logic [6:0] total;
-      logic ends;
       segment = head.segment[k];
       bank[k] = bank_of(head.port, segment.id);
       row[k] = row_of(head.port, segment.id);
       live[k] = segment.valid & segment.in_range;
-      enabled[k] = pick_bit(head_enable, segment.id);
 
-      looked = pick_state(head_row, segment.id);
+      bits_in[k] = fresh[k];
       if (head.resync_before) begin
-        looked.resync = looked.resync | looked.open;
+        bits_in[k].resync = bits_in[k].resync | bits_in[k].open;
       end
-      state_in[k] = looked;
       for (int j = 0; j < k; j++) begin
         if (live[j] & live[k] & (head.segment[j].id == segment.id)) begin
-          state_in[k] = state_out[j];
+          bits_in[k] = bits_out[j];
         end
       end
 
-      ends = segment.eof & segment.lf;
-      total = 7'(state_in[k].open ? state_in[k].count : 5'd0) + 7'(segment.bytes);
-      state_out[k] = state_in[k];
+      ends[k] = segment.eof & segment.lf;
+      bits_out[k] = bits_in[k];
       writes[k] = 1'b0;
       touch[k] = 1'b0;
       deliver[k] = 1'b0;
       close_first[k] = 1'b0;
       opens[k] = 1'b0;
-      fill[k] = 1'b0;
-      end_word[k] = 1'b0;
-      end_exact[k] = 1'b0;
       seg_err[k] = 1'b0;
-      end_bytes[k] = '0;
       discard[k] = 1'b0;
-      rotate[k] = (state_in[k].open ? state_in[k].count : 5'd0) - segment.first;
 
       if (live[k]) begin
         if (head.kind == ITEM_WORD) begin
-          if (!enabled[k]) begin
+          writes[k] = 1'b1;
+          if (!head_enable[k]) begin
             discard[k] = segment.sof;
-            writes[k] = 1'b1;
-            state_out[k].resync = 1'b1;
+            bits_out[k].resync = 1'b1;
           end else begin
-            writes[k] = 1'b1;
             touch[k] = 1'b1;
             deliver[k] = 1'b1;
-            close_first[k] = state_in[k].close;
-            opens[k] = !state_in[k].open;
-            seg_err[k] = state_in[k].resync | (!state_in[k].open & !segment.sof);
-            fill[k] = total >= 7'd32;
-            end_exact[k] = ends & (total == 7'd32);
-            end_word[k] = ends & (total != 7'd32);
-            end_bytes[k] = (total > 7'd32) ? 6'(total - 7'd32) : 6'(total);
-            state_out[k].open = !ends;
-            state_out[k].close = 1'b0;
-            state_out[k].resync = !ends & seg_err[k];
-            state_out[k].count = ends ? 5'd0 : total[4:0];
+            close_first[k] = fresh[k].close & first_live[k];
+            opens[k] = !bits_in[k].open;
+            seg_err[k] = bits_in[k].resync | (!bits_in[k].open & !segment.sof);
+            bits_out[k].open = !ends[k];
+            bits_out[k].close = 1'b0;
+            bits_out[k].resync = !ends[k] & seg_err[k];
           end
         end else if (head.kind == ITEM_DROPPED) begin
           // A lost LF=1 end closes the SDU, which owes its zero-byte pb_err
           // EOP until the context is next merged, and the SDU after it starts
           // clean. Any other lost segment leaves the context in resync.
-          if (enabled[k]) begin
+          if (head_enable[k]) begin
             writes[k] = 1'b1;
-            if (ends) begin
-              state_out[k].close = state_in[k].close | state_in[k].open;
-              state_out[k].open = 1'b0;
-              state_out[k].resync = 1'b0;
-              state_out[k].count = 5'd0;
+            if (ends[k]) begin
+              bits_out[k].close = bits_in[k].close | bits_in[k].open;
+              bits_out[k].open = 1'b0;
+              bits_out[k].resync = 1'b0;
             end else begin
-              state_out[k].resync = 1'b1;
+              bits_out[k].resync = 1'b1;
             end
           end
         end else if (head.kind == ITEM_CLOSE) begin
           writes[k] = 1'b1;
-          touch[k] = state_in[k].open | state_in[k].close;
-          close_first[k] = state_in[k].open | state_in[k].close;
-          state_out[k] = '0;
+          touch[k] = bits_in[k].open | bits_in[k].close;
+          close_first[k] = bits_in[k].open | bits_in[k].close;
+          bits_out[k] = '0;
         end
       end
-      words[k] = 2'(close_first[k]) + 2'(fill[k]) + 2'(end_word[k]);
+      bound[k] = 2'(close_first[k]) + 2'(deliver[k]) + 2'(deliver[k] & ends[k]);
     end
   end
 
-  // CANDIDATE READS
+  // S5: CANDIDATE READS
   // The macros are read for the first segment of each bank that may need a
   // fetch, judged on the low Port-ID bits alone so that the address leaves
   // early. A read that the beat does not use is harmless.
@@ -513,9 +595,9 @@ module reasm_lookup
   logic [BANKS_MAX-1:0]      bank_read;
   logic [BANKS_MAX-1:0][1:0] bank_first;
   logic [BANKS_MAX-1:0]      residue_read;
-  logic                      beat_slot;      // S4 plans a beat this cycle
+  logic                      beat_slot;      // S5 decides a beat this cycle
 
-  assign beat_slot = head_valid & (head.kind != ITEM_PORTS) & (head.kind != ITEM_DROPPED);
+  assign beat_slot = head_valid & ((head.kind == ITEM_WORD) | (head.kind == ITEM_CLOSE));
 
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
@@ -530,34 +612,32 @@ module reasm_lookup
     bank_first = '0;
     residue_read = '0;
     for (int b = 0; b < BANKS; b++) begin
-      bank_read[b] = 1'b0;
-      bank_first[b] = '0;
       for (int k = SEGMENTS - 1; k >= 0; k--) begin
         if (candidate[k] & (bank[k] == 2'(b))) begin
           bank_read[b] = beat_slot;
           bank_first[b] = 2'(k);
         end
       end
-      residue_read[b] = bank_read[b] & !wb_force[b] & (state_in[bank_first[b]].open | state_in[bank_first[b]].close);
+      residue_read[b] = bank_read[b] & !wb_force[b] & (fresh[bank_first[b]].open | fresh[bank_first[b]].close);
     end
   end
 
-  // BEAT PLANNING
+  // S5: BEAT DECISION
   // The beat takes the longest run of the head's segments, from the first,
   // that the banks, the write buffer and the output space can carry this
-  // cycle. The rest waits at the head of the skid buffer.
-  logic [SEGMENTS-1:0]            first_touch;
-  logic [SEGMENTS-1:0]            fetch;
-  logic [SEGMENTS-1:0]            is_open;
-  logic [SEGMENTS:1]              prefix_fits;
+  // cycle. The rest stays in the head register.
+  logic [SEGMENTS-1:0]              first_touch;
+  logic [SEGMENTS-1:0]              fetch;
+  logic [SEGMENTS-1:0]              is_open;
+  logic [SEGMENTS:1]                prefix_fits;
   logic [SEGMENTS:1][BANKS_MAX-1:0] prefix_evict_open;
-  logic [SEGMENTS:1][SEGMENTS-1:0] prefix_evict;
-  logic [SEGMENTS:1][1:0]         prefix_last;
-  logic [SEGMENTS:1]              prefix_touch;
-  logic [SEGMENTS:1][2:0]         prefix_words;
-  logic [SEGMENTS:1][1:0]         prefix_open_last;   // last segment on the open context
-  logic [SEGMENTS:1]              prefix_open_touched;
-  logic [1:0]                     open_bank;
+  logic [SEGMENTS:1][SEGMENTS-1:0]  prefix_evict;
+  logic [SEGMENTS:1][1:0]           prefix_last;
+  logic [SEGMENTS:1]                prefix_touch;
+  logic [SEGMENTS:1][2:0]           prefix_words;
+  logic [SEGMENTS:1][1:0]           prefix_open_last;
+  logic [SEGMENTS:1]                prefix_open_touched;
+  logic [1:0]                       open_bank;
 
   always_comb begin
     prefix_fits = '0;
@@ -583,26 +663,23 @@ module reasm_lookup
     for (int n = 1; n <= SEGMENTS; n++) begin
       logic [BANKS_MAX-1:0][1:0] fetches;
       logic [BANKS_MAX-1:0][1:0] evictions;
-      logic                  leaves_live;
-      logic                  fits;
-      logic [1:0]            last;
-      logic                  any;
-      logic                  open_touched;
-      logic [1:0]            open_last;
-      logic                  open_left;
-      logic                  open_live;
+      logic                      fits;
+      logic [1:0]                last;
+      logic                      any;
+      logic                      open_touched;
+      logic [1:0]                open_last;
+      logic                      open_left;
+      logic                      open_live;
+      logic                      leaves_live;
 
       fits = 1'b1;
-      leaves_live = 1'b0;
       any = 1'b0;
       last = '0;
       open_touched = 1'b0;
       open_last = '0;
       fetches = '0;
       evictions = '0;
-      prefix_evict[n] = '0;
-      prefix_evict_open[n] = '0;
-      prefix_words[n] = '0;
+      leaves_live = 1'b0;
 
       for (int k = 0; k < n; k++) begin
         if (touch[k]) begin
@@ -613,46 +690,55 @@ module reasm_lookup
           open_touched = 1'b1;
           open_last = 2'(k);
         end
-        prefix_words[n] = prefix_words[n] + 3'(words[k]);
+        prefix_words[n] = prefix_words[n] + 3'(bound[k]);
         if (fetch[k]) begin
           fetches[bank[k]] = fetches[bank[k]] + 2'd1;
           if (bank_first[bank[k]] != 2'(k)) begin
             fits = 1'b0;
           end
-          if (wb_force[bank[k]] & (state_in[k].open | state_in[k].close)) begin
+          if (wb_force[bank[k]] & (fresh[k].open | fresh[k].close)) begin
             fits = 1'b0;
           end
         end
       end
 
-      // Contexts left open or owing a close go to the write buffer.
+      // Contexts left open or owing a close go to the write buffer. The check
+      // of room counts every context the beat leaves, live or not, so that it
+      // needs no context bits; only the live ones take a slot.
       open_left = open_valid[head.port] & any & !is_open[last];
-      open_live = open_state.open | open_state.close;
-      for (int k = 0; k < n; k++) begin
-        if (live[k] & is_open[k]) begin
-          open_live = state_out[k].open | state_out[k].close;
-        end
-      end
-      if (open_left & open_live) begin
-        prefix_evict_open[n][open_bank] = 1'b1;
+      if (open_left) begin
         evictions[open_bank] = evictions[open_bank] + 2'd1;
       end
       for (int k = 0; k < n; k++) begin
         if (fetch[k] & (head.segment[k].id != head.segment[last].id)) begin
-          leaves_live = state_out[k].open | state_out[k].close;
+          evictions[bank[k]] = evictions[bank[k]] + 2'd1;
+        end
+      end
+
+      open_live = open_bits.open | open_bits.close;
+      for (int k = 0; k < n; k++) begin
+        if (live[k] & is_open[k]) begin
+          open_live = bits_out[k].open | bits_out[k].close;
+        end
+      end
+      if (open_left & open_live) begin
+        prefix_evict_open[n][open_bank] = 1'b1;
+      end
+      for (int k = 0; k < n; k++) begin
+        if (fetch[k] & (head.segment[k].id != head.segment[last].id)) begin
+          leaves_live = bits_out[k].open | bits_out[k].close;
           for (int m = k + 1; m < n; m++) begin
             if (live[m] & (head.segment[m].id == head.segment[k].id)) begin
-              leaves_live = state_out[m].open | state_out[m].close;
+              leaves_live = bits_out[m].open | bits_out[m].close;
             end
           end
           if (leaves_live) begin
             prefix_evict[n][k] = 1'b1;
-            evictions[bank[k]] = evictions[bank[k]] + 2'd1;
           end
         end
       end
 
-      for (int b = 0; b < BANKS; b++) begin
+      for (int b = 0; b < BANKS_MAX; b++) begin
         if (fetches[b] > 2'd1) begin
           fits = 1'b0;
         end
@@ -678,12 +764,10 @@ module reasm_lookup
     end
   end
 
-  // BEAT DECISION
   logic [1:0]            taken;          // segments taken: 0 to 3
   logic [SEGMENTS-1:0]   included;
-  logic                  head_done;
   logic                  advance;
-  logic [3:0]            ports_left_port;
+  logic [3:0]            ports_port;
   logic [15:0]           ports_left;
 
   always_comb begin
@@ -712,32 +796,36 @@ module reasm_lookup
 
     // One port of a whole-port resync per cycle.
     ports_left = head.ports;
-    ports_left_port = '0;
+    ports_port = '0;
     for (int q = 15; q >= 0; q--) begin
       if (head.ports[q]) begin
-        ports_left_port = 4'(q);
+        ports_port = 4'(q);
       end
     end
-    ports_left[ports_left_port] = 1'b0;
+    ports_left[ports_port] = 1'b0;
     if (head.kind == ITEM_PORTS) begin
       head_done = (ports_left == '0);
     end
 
     advance = head_valid & ((included != '0) | head_done | (head.kind == ITEM_PORTS)) & !rst;
+    head_done = head_valid & head_done & advance;
   end
 
-  // BEAT TO S5
-  merge_beat_t beat;
-  state_update_t update_next;
+  // S5: BEAT
+  plan_beat_t                beat;
+  bits_update_t              update_next;
   logic [BANKS_MAX-1:0]      reserve;
   logic [BANKS_MAX-1:0]      reserve_slot;
   logic [BANKS_MAX-1:0][7:0] reserve_row;
   logic [BANKS_MAX-1:0]      claim;
   logic [BANKS_MAX-1:0]      claim_slot;
-  logic [2:0]             beat_words;
+  logic                      ring_access;
+  logic                      ring_enabled;
+  logic                      ring_accepted;
+  logic                      ring_macro_write;
+  logic                      patch_next;
 
   always_comb begin
-    logic [1:0] slot_index;
     logic [1:0] source;
 
     beat = '0;
@@ -747,25 +835,21 @@ module reasm_lookup
     reserve_row = '0;
     claim = '0;
     claim_slot = '0;
-    beat_words = '0;
+    source = '0;
 
-    if (taken != 2'd0) begin
-      beat_words = prefix_words[taken];
-    end
-
-    // segments
-    slot_index = '0;
     for (int k = 0; k < SEGMENTS; k++) begin
       beat.segment[k].touch = included[k] & touch[k];
       beat.segment[k].deliver = deliver[k];
       beat.segment[k].close_first = close_first[k];
       beat.segment[k].opens = opens[k];
+      beat.segment[k].open_in = bits_in[k].open;
+      beat.segment[k].ends = ends[k];
       beat.segment[k].sof = head.segment[k].sof;
       beat.segment[k].key = head.segment[k].key;
       beat.segment[k].err = seg_err[k];
-      beat.segment[k].count = state_in[k].open ? state_in[k].count : 5'd0;
-      beat.segment[k].rotate = rotate[k];
-      beat.segment[k].overflow = fill[k];
+      beat.segment[k].id = head.segment[k].id;
+      beat.segment[k].first = head.segment[k].first;
+      beat.segment[k].bytes = head.segment[k].bytes;
       if (is_open[k]) begin
         beat.segment[k].source = SOURCE_OPEN;
       end else begin
@@ -777,32 +861,6 @@ module reasm_lookup
           beat.segment[k].source = SOURCE_CHAIN;
           beat.segment[k].link = 2'(j);
         end
-      end
-
-      // output words in order: close, full, end
-      if (included[k] & close_first[k]) begin
-        beat.slot[slot_index].valid = 1'b1;
-        beat.slot[slot_index].segment = 2'(k);
-        beat.slot[slot_index].kind = WORD_CLOSE;
-        beat.slot[slot_index].bytes = '0;
-        beat.slot[slot_index].eop = 1'b1;
-        slot_index = slot_index + 2'd1;
-      end
-      if (included[k] & fill[k]) begin
-        beat.slot[slot_index].valid = 1'b1;
-        beat.slot[slot_index].segment = 2'(k);
-        beat.slot[slot_index].kind = WORD_FULL;
-        beat.slot[slot_index].bytes = 6'd32;
-        beat.slot[slot_index].eop = end_exact[k];
-        slot_index = slot_index + 2'd1;
-      end
-      if (included[k] & end_word[k]) begin
-        beat.slot[slot_index].valid = 1'b1;
-        beat.slot[slot_index].segment = 2'(k);
-        beat.slot[slot_index].kind = WORD_END;
-        beat.slot[slot_index].bytes = end_bytes[k];
-        beat.slot[slot_index].eop = 1'b1;
-        slot_index = slot_index + 2'd1;
       end
     end
 
@@ -824,12 +882,12 @@ module reasm_lookup
     end
 
     // evictions and write-buffer reservations
-    source = '0;
     for (int b = 0; b < BANKS_MAX; b++) begin
       reserve_slot[b] = (wb_state[b][0] != WB_FREE);
     end
     if (taken != 2'd0) begin
-      for (int b = 0; b < BANKS; b++) begin
+      beat.words = prefix_words[taken];
+      for (int b = 0; b < BANKS_MAX; b++) begin
         if (prefix_evict_open[taken][b]) begin
           reserve[b] = 1'b1;
           reserve_row[b] = row_of(head.port, open_id[head.port]);
@@ -860,8 +918,13 @@ module reasm_lookup
     end
 
     beat.valid = advance & (beat.install | (beat.evict != '0));
+    if (ring_access) begin
+      beat.port = ring_port;
+    end
+    beat.patch = patch_next;
+    beat.handle = ring_wdata[15:0];
 
-    // state writes
+    // bit writes
     update_next = '0;
     update_next.valid = advance;
     update_next.port = head.port;
@@ -870,29 +933,31 @@ module reasm_lookup
     for (int k = 0; k < SEGMENTS; k++) begin
       update_next.write[k] = included[k] & live[k] & writes[k];
       update_next.id[k] = head.segment[k].id;
-      update_next.state[k] = state_out[k];
+      update_next.bits[k] = bits_out[k];
     end
     if (head.kind == ITEM_PORTS) begin
-      update_next.port = ports_left_port;
+      update_next.port = ports_port;
       update_next.resync_all = 1'b1;
     end
-    if ((ring_state == RING_ACCESS) & ring_write & ring_accepted) begin
+    if (ring_macro_write) begin
       // Disabling leaves the context idle and clean; enabling starts it in
       // resync, since its frames were ignored meanwhile.
       update_next.valid = 1'b1;
       update_next.port = ring_port;
-      update_next.write[0] = pick_bit(state_enable[ring_port], ring_id) != ring_wdata[16];
+      update_next.write[0] = ring_enabled != ring_wdata[16];
       update_next.id[0] = ring_id;
-      update_next.state[0] = '0;
-      update_next.state[0].resync = ring_wdata[16];
+      update_next.bits[0] = '0;
+      update_next.bits[0].resync = ring_wdata[16];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       update.valid <= 1'b0;
+      update_table.valid <= 1'b0;
     end else begin
       update <= update_next;
+      update_table <= update_next;
     end
   end
 
@@ -906,41 +971,76 @@ module reasm_lookup
     end
   end
 
-  // SKID UPDATE
-  logic s3_queue;     // the S3 word must wait in the skid buffer
-  logic s3_drop;      // it finds no data slot and is dropped whole
-  logic tail_merge;   // no item is free: the tail becomes a whole-port resync
-  logic head_pop;
-  logic head_keep;
-  item_t s3_rest;
+  // HEAD AND SKID UPDATE
+  logic  s3_queue;     // the S3 word waits in the skid buffer
+  logic  s3_drop;      // no data slot is free: it is dropped whole
+  logic  tail_merge;   // no item is free: the tail becomes a whole-port resync
+  logic  skid_pop;
+  logic  s3_slot;      // the S3 word takes a data slot
+  logic  word_done;    // the head's data slot is freed
   item_t head_rest;
   logic [2:0] tail_index;
 
   always_comb begin
-    s3_rest = s3_item;
+    head_free = !head_valid | head_done;
+    skid_pop = head_free & next_from_skid;
+    s3_queue = s3_work & !(head_free & next_from_s3);
+    // With the skid buffer empty a word always finds room, so the drop needs
+    // no beat decision.
+    s3_drop = s3_work & !skid_empty & ((slot_count == 3'(SLOTS)) | (item_count == 4'(ITEMS)));
+    tail_merge = s3_drop & (item_count == 4'(ITEMS));
+    s3_slot = s3_work & !s3_drop;
+    word_done = head_done & (head.kind == ITEM_WORD);
+    tail_index = item_tail - 3'd1;
+
     head_rest = head;
-    if (advance) begin
-      for (int k = 0; k < SEGMENTS; k++) begin
-        if (included[k]) begin
-          s3_rest.segment[k].valid = 1'b0;
-          head_rest.segment[k].valid = 1'b0;
-        end
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (included[k]) begin
+        head_rest.segment[k].valid = 1'b0;
       end
-      s3_rest.resync_before = 1'b0;
+    end
+    if (advance) begin
       head_rest.resync_before = 1'b0;
       head_rest.ports = ports_left;
     end
-    if (ring_owns | !skid_empty) begin
-      s3_queue = s3_work;
-      s3_rest = s3_item;
-    end else begin
-      s3_queue = s3_work & !(advance & head_done);
+  end
+
+  // The head register's clock runs when a new item enters or a beat leaves.
+  logic head_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= next_valid;
     end
-    s3_drop = s3_queue & ((slot_count == 3'(SLOTS)) | (item_count == 4'(ITEMS)));
-    tail_merge = s3_drop & (item_count == 4'(ITEMS));
-    head_pop = head_from_skid & advance & head_done;
-    head_keep = head_from_skid & advance & !head_done;
-    tail_index = item_tail - 3'd1;
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free | advance | rst),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_free) begin
+      head <= next_item;
+      head_enable <= next_enable;
+      head_slot <= next_from_skid ? skid_front_slot : slot_tail;
+    end else begin
+      head <= head_rest;
+    end
+  end
+
+  // The head's bits take every beat's writes as they pass, also while the
+  // head waits.
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head_bits <= next_bits;
+    end else begin
+      head_bits <= fresh;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -955,20 +1055,20 @@ module reasm_lookup
       logic [2:0] slots_next;
       count_next = item_count;
       slots_next = slot_count;
-      if (head_pop) begin
+      if (skid_pop) begin
         item_head <= item_head + 3'd1;
         count_next = count_next - 4'd1;
-        if (item[item_head].kind == ITEM_WORD) begin
-          slots_next = slots_next - 3'd1;
-        end
+      end
+      if (word_done) begin
+        slots_next = slots_next - 3'd1;
       end
       if (s3_queue & !tail_merge) begin
         item_tail <= item_tail + 3'd1;
         count_next = count_next + 4'd1;
-        if (!s3_drop) begin
-          slot_tail <= slot_tail + 2'd1;
-          slots_next = slots_next + 3'd1;
-        end
+      end
+      if (s3_slot) begin
+        slot_tail <= slot_tail + 2'd1;
+        slots_next = slots_next + 3'd1;
       end
       if (tail_merge & (item[tail_index].kind == ITEM_WORD)) begin
         slot_tail <= slot_tail - 2'd1;
@@ -980,35 +1080,30 @@ module reasm_lookup
   end
 
   for (genvar e = 0; e < ITEMS; e++) begin : g_item
-    logic  write_new;
-    logic  write_head;
-    logic  write_merge;
-    logic  item_clk;
-    item_t entry;
+    logic       write_new;
+    logic       write_merge;
+    logic       item_clk;
+    item_t      entry;
     logic [1:0] entry_slot;
 
     assign write_new = s3_queue & !tail_merge & (item_tail == 3'(e));
-    assign write_head = head_keep & (item_head == 3'(e));
     assign write_merge = tail_merge & (tail_index == 3'(e));
 
     clock_gate u_item_gate (
       .clk         (clk),
-      .enable      (write_new | write_head | write_merge | rst),
+      .enable      (write_new | write_merge | rst),
       .test_enable (test_enable),
       .gated_clk   (item_clk)
     );
 
-    // A dropped word keeps only its effect on the context state. When no item
+    // A dropped word keeps only its effect on the context bits. When no item
     // is free, the youngest item and the new word become a resync of their
     // whole ports, which still marks every SDU that lost bytes.
     always_ff @(posedge item_clk) begin
-      if (write_new) begin
-        entry <= s3_rest;
-        entry.kind <= s3_drop ? ITEM_DROPPED : ITEM_WORD;
+      if (!tail_merge) begin
+        entry <= new_item;
         entry_slot <= slot_tail;
-      end else if (write_head) begin
-        entry <= head_rest;
-      end else if (write_merge) begin
+      end else begin
         entry.kind <= ITEM_PORTS;
         entry.resync_before <= 1'b0;
         entry.resync_after <= 1'b0;
@@ -1025,12 +1120,41 @@ module reasm_lookup
     assign item_slot[e] = entry_slot;
   end
 
+  // SKID FRONT COPY
+  logic  front_load;
+  logic  front_from_new;
+  logic  front_clk;
+
+  always_comb begin
+    new_item = s3_item;
+    new_item.kind = s3_drop ? ITEM_DROPPED : ITEM_WORD;
+    front_from_new = (item_count <= 4'd1);
+    front_load = (s3_queue & !tail_merge & skid_empty) | (skid_pop & ((item_count != 4'd1) | (s3_queue & !tail_merge)));
+  end
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_load | rst),
+    .test_enable (test_enable),
+    .gated_clk   (front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    if (front_from_new) begin
+      skid_front <= new_item;
+      skid_front_slot <= slot_tail;
+    end else begin
+      skid_front <= item[item_head + 3'd1];
+      skid_front_slot <= item_slot[item_head + 3'd1];
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic         write;
     logic         slot_clk;
     logic [255:0] entry;
 
-    assign write = s3_queue & !s3_drop & (slot_tail == 2'(s));
+    assign write = s3_slot & (slot_tail == 2'(s));
 
     clock_gate u_slot_gate (
       .clk         (clk),
@@ -1047,7 +1171,7 @@ module reasm_lookup
   end
 
   // WRITE BUFFER STATE UPDATE
-  // S4 reserves a slot for each eviction and claims the slot that a fetch
+  // S5 reserves a slot for each eviction and claims the slot that a fetch
   // takes by bypass; the merge fills and consumes them; the drain frees them.
   logic [BANKS_MAX-1:0] drain;
 
@@ -1056,12 +1180,12 @@ module reasm_lookup
       wb_state <= '0;
       wb_claimed <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
+      for (int b = 0; b < BANKS_MAX; b++) begin
         for (int s = 0; s < 2; s++) begin
-          if (s5_beat.valid & s5_beat.evict[b].valid & (s5_beat.evict[b].slot == 1'(s))) begin
+          if (s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == 1'(s))) begin
             wb_state[b][s] <= WB_VALID;
           end
-          if (s5_beat.valid & s5_beat.fetch[b].valid & s5_beat.fetch[b].bypass & (s5_beat.fetch[b].slot == 1'(s))) begin
+          if (s6_beat.valid & s6_beat.fetch[b].valid & s6_beat.fetch[b].bypass & (s6_beat.fetch[b].slot == 1'(s))) begin
             wb_state[b][s] <= WB_FREE;
             wb_claimed[b][s] <= 1'b0;
           end
@@ -1080,39 +1204,36 @@ module reasm_lookup
     end
   end
 
-  // OUTPUT SPACE UPDATE
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + (advance ? 4'(beat_words) : 4'd0) - 4'(word_sent);
-    end
-  end
-
   // RING ACCESS
   // A context access waits until the words ahead of it have left the skid
-  // buffer and then holds S4, so that it falls between the words in the order
-  // of arrival. A write that disables a context with an SDU open first sends
-  // that SDU's zero-byte pb_err EOP through the pipeline.
-  logic       ring_live;
-  logic       ring_enabled;
+  // buffer and S5, and then holds S4 and S5, so that it falls between the
+  // words in the order of arrival. A write that disables a context with an
+  // SDU open first sends that SDU's zero-byte pb_err EOP through the
+  // pipeline.
   logic [1:0] ring_bank;
   logic [7:0] ring_row;
 
   assign ring_bank = bank_of(ring_port, ring_id);
   assign ring_row = row_of(ring_port, ring_id);
-  assign ring_enabled = pick_bit(state_enable[ring_port], ring_id);
-  assign ring_live = pick_bit(state_open[ring_port], ring_id) | pick_bit(state_close[ring_port], ring_id);
-  assign ring_close_done = (ring_state == RING_CLOSE) & advance;
+  assign ring_access = (ring_state == RING_ACCESS);
+
+  always_ff @(posedge clk) begin
+    if (ring_state == RING_DECIDE) begin
+      ring_enabled <= pick_bit(bits_enable[ring_port], ring_id);
+    end
+  end
 
   // The handle of an enabled context is not rewritten, so that every SDU
   // carries one handle; such a write changes nothing and answers the value
   // held.
   assign ring_accepted = !ring_enabled | !ring_wdata[16];
+  assign ring_macro_write = ring_access & ring_write & ring_accepted;
+  assign patch_next = ring_macro_write & open_valid[ring_port] & (open_id[ring_port] == ring_id);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_state <= RING_IDLE;
+      ring_hold_second <= 1'b0;
     end else begin
       case (ring_state)
         RING_IDLE: begin
@@ -1121,22 +1242,22 @@ module reasm_lookup
           end
         end
         RING_WAIT: begin
-          if ((ring_delay == 3'd0) & skid_empty) begin
+          if (ring_start) begin
             ring_state <= RING_HOLD;
           end
         end
         RING_HOLD: begin
-          ring_state <= RING_DECIDE;
-        end
-        RING_DECIDE: begin
-          if (ring_write & ring_enabled & !ring_wdata[16] & ring_live) begin
-            ring_state <= RING_CLOSE;
-          end else begin
-            ring_state <= RING_ACCESS;
+          // two cycles, so that the last beat's bit writes are in the table
+          ring_hold_second <= !ring_hold_second;
+          if (ring_hold_second) begin
+            ring_state <= RING_DECIDE;
           end
         end
+        RING_DECIDE: begin
+          ring_state <= next_valid ? RING_CLOSE : RING_ACCESS;
+        end
         RING_CLOSE: begin
-          if (ring_close_done) begin
+          if (head_done) begin
             ring_state <= RING_ACCESS;
           end
         end
@@ -1174,12 +1295,6 @@ module reasm_lookup
     end
   end
 
-  logic ring_access;
-  logic ring_macro_write;
-
-  assign ring_access = (ring_state == RING_ACCESS);
-  assign ring_macro_write = ring_access & ring_write & ring_accepted;
-
   for (genvar q = 0; q < 16; q++) begin : g_enable
     logic         write;
     logic         enable_clk;
@@ -1202,7 +1317,7 @@ module reasm_lookup
       end
     end
 
-    assign state_enable[q] = enable;
+    assign bits_enable[q] = enable;
   end
 
   logic [1:0]  ring_answer_stage;
@@ -1244,8 +1359,11 @@ module reasm_lookup
     residue_ce = '0;
     residue_addr = '0;
     residue_wdata = '0;
+    // The residue address follows the candidate alone, so that it does not
+    // wait for the context bits; a bank with a candidate drains only when
+    // forced.
     for (int b = 0; b < BANKS; b++) begin
-      drain[b] = drain_ready[b] & !residue_read[b];
+      drain[b] = drain_ready[b] & (!bank_read[b] | wb_force[b]);
       if (ring_access & (ring_bank == 2'(b))) begin
         context_ce[b] = 1'b1;
         context_we[b] = ring_macro_write;
@@ -1256,7 +1374,7 @@ module reasm_lookup
         context_addr[b] = row[bank_first[b]];
       end
       residue_ce[b] = residue_read[b] | drain[b];
-      residue_addr[b] = drain[b] ? wb_row[b][drain_slot[b]] : row[bank_first[b]];
+      residue_addr[b] = (bank_read[b] & !wb_force[b]) ? row[bank_first[b]] : wb_row[b][drain_slot[b]];
       residue_wdata[b] = wb_data[b][drain_slot[b]];
     end
   end
@@ -1365,97 +1483,315 @@ module reasm_lookup
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < BANKS_MAX; b++) begin
-      s5_fetch_handle[b] = context_rdata[b][15:0];
-      s5_fetch_residue[b] = residue_rdata[b];
-    end
-  end
-
   if (BANKS < BANKS_MAX) begin : g_no_third_bank
     assign context_rdata[BANKS_MAX-1] = '0;
     assign residue_rdata[BANKS_MAX-1] = '0;
   end
 
-  assign ctx_rsp_valid = ring_answer_stage[1];
-  assign ctx_rsp_rdata = ring_answer_write ? ring_answer_data : context_rdata[ring_answer_bank][16:0];
-
-  // S4 AND S5 REGISTERS
-  // The valid bits run every cycle; the rest of each stage is clocked only
-  // when it takes a beat.
-  merge_beat_t  s4_body;
-  merge_beat_t  s5_body;
-  logic         s4_valid;
-  logic         s4_patch;
-  logic         s5_valid;
-  logic         s5_patch;
-  logic [255:0] s4_data;
-  logic         s4_clk;
-  logic         s5_clk;
-  logic         patch_next;
-
-  assign patch_next = ring_macro_write & open_valid[ring_port] & (open_id[ring_port] == ring_id);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s4_valid <= 1'b0;
-      s4_patch <= 1'b0;
-      s5_valid <= 1'b0;
-      s5_patch <= 1'b0;
-    end else begin
-      s4_valid <= beat.valid;
-      s4_patch <= patch_next;
-      s5_valid <= s4_valid;
-      s5_patch <= s4_patch;
+  always_comb begin
+    for (int b = 0; b < BANKS_MAX; b++) begin
+      s6_fetch_handle[b] = context_rdata[b][15:0];
+      s6_fetch_residue[b] = residue_rdata[b];
     end
   end
 
-  clock_gate u_s4_gate (
-    .clk         (clk),
-    .enable      (beat.valid | patch_next | rst),
-    .test_enable (test_enable),
-    .gated_clk   (s4_clk)
-  );
+  assign ctx_rsp_valid = ring_answer_stage[1];
+  assign ctx_rsp_rdata = ring_answer_write ? ring_answer_data : context_rdata[ring_answer_bank][16:0];
 
-  always_ff @(posedge s4_clk) begin
-    s4_body <= beat;
-    s4_body.port <= ring_access ? ring_port : beat.port;
-    s4_body.handle <= ring_wdata[15:0];
-    s4_data <= head_data;
+  // S5 REGISTERS
+  // The valid bits run every cycle; the rest of each stage is clocked only
+  // when it takes a beat.
+  plan_beat_t        s5_body;
+  logic              s5_valid;
+  logic              s5_patch;
+  logic [255:0]      s5_data;
+  logic [C-1:0][4:0] s5_count_row;   // the port's counts, before the beat at S6
+  logic              s5_clk;
+  logic [15:0][C-1:0][4:0] count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+      s5_patch <= 1'b0;
+    end else begin
+      s5_valid <= beat.valid;
+      s5_patch <= beat.patch;
+    end
   end
 
   clock_gate u_s5_gate (
     .clk         (clk),
-    .enable      (s4_valid | s4_patch | rst),
+    .enable      (beat.valid | beat.patch | rst),
     .test_enable (test_enable),
     .gated_clk   (s5_clk)
   );
 
   always_ff @(posedge s5_clk) begin
-    s5_body <= s4_body;
-    s5_data <= s4_data;
+    s5_body <= beat;
+    s5_data <= slot_data[head_slot];
+    s5_count_row <= count[head.port];
+  end
+
+  // S6: OUTPUT WORDS OF THE BEAT
+  // The residue counts are read and written here, one cycle after the beat
+  // was decided, so that no count lies on the decision path. Every segment
+  // gets its count, its full and end words and the rotation of its bytes.
+  logic [C-1:0][4:0]       count_row;
+  logic [C-1:0][4:0]       count_row_next;
+  logic                    last_forward;    // the beat before, on the same port, wrote counts not yet in s5_count_row
+  logic [C-1:0][4:0]       last_row;
+  merge_beat_t             plan;
+  logic [SEGMENTS-1:0][4:0]  plan_count;
+  logic [SEGMENTS-1:0][6:0]  plan_total;
+  logic [2:0]              plan_words;
+
+  logic [SEGMENTS-1:0]       plan_fill;
+  logic [SEGMENTS-1:0]       plan_end;
+  logic [SEGMENTS-1:0][1:0]  plan_offset;    // output slot of the segment's first word
+
+  always_comb begin
+    logic [4:0] base [SEGMENTS];
+    logic [4:0] sum_01;
+    logic [4:0] sum_012;
+    logic [4:0] sum_11;
+    plan_segment_t [SEGMENTS-1:0] segment;
+
+    count_row = last_forward ? last_row : s5_count_row;
+    segment = s5_body.segment;
+
+    // Counts of the segments, picked from both rows and chosen after, so that
+    // the wide row select is off the path. A segment on a context met
+    // earlier in the beat continues from that segment's total; the sums are
+    // formed side by side rather than one after the other.
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic [4:0] from_table;
+      logic [4:0] from_last;
+      from_table = '0;
+      from_last = '0;
+      for (int i = 0; i < C; i++) begin
+        if (segment[k].id == 6'(i)) begin
+          from_table = s5_count_row[i];
+          from_last = last_row[i];
+        end
+      end
+      base[k] = last_forward ? from_last : from_table;
+    end
+    plan_count[0] = segment[0].open_in ? base[0] : 5'd0;
+    sum_01 = plan_count[0] + 5'(segment[0].bytes);
+    sum_11 = base[1] + 5'(segment[1].bytes);
+    sum_012 = plan_count[0] + 5'(segment[0].bytes) + 5'(segment[1].bytes);
+    plan_count[1] = '0;
+    if (segment[1].open_in) begin
+      plan_count[1] = (segment[1].source == SOURCE_CHAIN) ? sum_01 : base[1];
+    end
+    plan_count[2] = '0;
+    if (segment[2].open_in) begin
+      if (segment[2].source != SOURCE_CHAIN) begin
+        plan_count[2] = base[2];
+      end else if (segment[2].link == 2'd0) begin
+        plan_count[2] = sum_01;
+      end else if (!segment[1].open_in) begin
+        plan_count[2] = 5'(segment[1].bytes);
+      end else if (segment[1].source == SOURCE_CHAIN) begin
+        plan_count[2] = sum_012;
+      end else begin
+        plan_count[2] = sum_11;
+      end
+    end
+
+    for (int k = 0; k < SEGMENTS; k++) begin
+      plan_total[k] = 7'(plan_count[k]) + 7'(segment[k].bytes);
+      plan_fill[k] = segment[k].touch & segment[k].deliver & (plan_total[k] >= 7'd32);
+      plan_end[k] = segment[k].touch & segment[k].deliver & segment[k].ends & (plan_total[k] != 7'd32);
+    end
+
+    // Output words in order: close, full, end.
+    plan_offset[0] = 2'd0;
+    plan_offset[1] = 2'(segment[0].touch & segment[0].close_first) + 2'(plan_fill[0]) + 2'(plan_end[0]);
+    plan_offset[2] = plan_offset[1] + 2'(segment[1].touch & segment[1].close_first) + 2'(plan_fill[1]) + 2'(plan_end[1]);
+    plan_words = 3'(plan_offset[2]) + 3'(segment[2].touch & segment[2].close_first) + 3'(plan_fill[2]) + 3'(plan_end[2]);
+
+    plan = '0;
+    plan.valid = s5_valid;
+    plan.port = s5_body.port;
+    plan.fetch = s5_body.fetch;
+    plan.evict = s5_body.evict;
+    plan.install = s5_body.install;
+    plan.last = s5_body.last;
+    plan.patch = s5_patch;
+    plan.handle = s5_body.handle;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic [1:0] full_slot;
+      logic [1:0] end_slot;
+      full_slot = plan_offset[k] + 2'(segment[k].close_first);
+      end_slot = full_slot + 2'(plan_fill[k]);
+
+      plan.segment[k].touch = segment[k].touch;
+      plan.segment[k].deliver = segment[k].deliver;
+      plan.segment[k].close_first = segment[k].close_first;
+      plan.segment[k].source = segment[k].source;
+      plan.segment[k].link = segment[k].link;
+      plan.segment[k].opens = segment[k].opens;
+      plan.segment[k].sof = segment[k].sof;
+      plan.segment[k].key = segment[k].key;
+      plan.segment[k].err = segment[k].err;
+      plan.segment[k].count = plan_count[k];
+      plan.segment[k].rotate = plan_count[k] - segment[k].first;
+      plan.segment[k].overflow = plan_fill[k];
+
+      for (int j = 0; j < OUT_SLOTS; j++) begin
+        if (segment[k].touch & segment[k].close_first & (plan_offset[k] == 2'(j))) begin
+          plan.slot[j].valid = 1'b1;
+          plan.slot[j].segment = 2'(k);
+          plan.slot[j].kind = WORD_CLOSE;
+          plan.slot[j].bytes = '0;
+          plan.slot[j].eop = 1'b1;
+        end
+        if (plan_fill[k] & (full_slot == 2'(j))) begin
+          plan.slot[j].valid = 1'b1;
+          plan.slot[j].segment = 2'(k);
+          plan.slot[j].kind = WORD_FULL;
+          plan.slot[j].bytes = 6'd32;
+          plan.slot[j].eop = segment[k].ends & (plan_total[k] == 7'd32);
+        end
+        if (plan_end[k] & (end_slot == 2'(j))) begin
+          plan.slot[j].valid = 1'b1;
+          plan.slot[j].segment = 2'(k);
+          plan.slot[j].kind = WORD_END;
+          plan.slot[j].bytes = (plan_total[k] > 7'd32) ? 6'(plan_total[k] - 7'd32) : 6'(plan_total[k]);
+          plan.slot[j].eop = 1'b1;
+        end
+      end
+    end
+
+    count_row_next = count_row;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (segment[k].touch & segment[k].deliver) begin
+        for (int i = 0; i < C; i++) begin
+          if (segment[k].id == 6'(i)) begin
+            count_row_next[i] = segment[k].ends ? 5'd0 : plan_total[k][4:0];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_forward <= 1'b0;
+    end else begin
+      last_forward <= s5_valid & beat.valid & (s5_body.port == beat.port);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      last_row <= count_row_next;
+    end
+  end
+
+  for (genvar q = 0; q < 16; q++) begin : g_count
+    logic              count_clk;
+    logic [C-1:0][4:0] entry;
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      ((s5_valid & (s5_body.port == 4'(q))) | rst),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      entry <= count_row_next;
+    end
+
+    assign count[q] = entry;
+  end
+
+  // OUTPUT SPACE UPDATE
+  // The words that S6 found a beat not to need are given back one cycle
+  // later, which only delays a little space.
+  logic [3:0] unused;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unused <= '0;
+      outstanding <= '0;
+    end else begin
+      unused <= s5_valid ? 4'(s5_body.words) - 4'(plan_words) : 4'd0;
+      outstanding <= outstanding + (advance ? 4'(beat.words) : 4'd0) - 4'(word_sent) - unused;
+    end
+  end
+
+  // S6 REGISTERS
+  merge_beat_t s6_body;
+  logic        s6_valid;
+  logic        s6_patch;
+  logic        s6_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s6_valid <= 1'b0;
+      s6_patch <= 1'b0;
+    end else begin
+      s6_valid <= plan.valid;
+      s6_patch <= plan.patch;
+    end
+  end
+
+  clock_gate u_s6_gate (
+    .clk         (clk),
+    .enable      (s5_valid | s5_patch | rst),
+    .test_enable (test_enable),
+    .gated_clk   (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
+    s6_body <= plan;
+    s6_data <= s5_data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < SEGMENTS; k++) begin
+        s6_lane[lane].rotate[k] <= plan.segment[k].rotate;
+        s6_lane[lane].overflow[k] <= plan.segment[k].overflow;
+        s6_lane[lane].source[k] <= plan.segment[k].source;
+        s6_lane[lane].link[k] <= plan.segment[k].link;
+      end
+      s6_lane[lane].last <= plan.last;
+      for (int b = 0; b < BANKS_MAX; b++) begin
+        s6_lane[lane].bypass[b] <= plan.fetch[b].bypass;
+        s6_lane[lane].bypass_slot[b] <= plan.fetch[b].slot;
+        s6_lane[lane].from_open[b] <= plan.evict[b].from_open;
+        s6_lane[lane].evict_segment[b] <= plan.evict[b].segment;
+      end
+    end
     for (int k = 0; k < SEGMENTS; k++) begin
       for (int i = 0; i < 32; i++) begin
-        s5_mask[k][31 - i] <= 5'(i) >= s4_body.segment[k].count;
+        s6_mask[k][31 - i] <= 5'(i) >= plan_count[k];
       end
     end
   end
 
   always_comb begin
-    s5_beat = s5_body;
-    s5_beat.valid = s5_valid;
-    s5_beat.patch = s5_patch;
+    s6_beat = s6_body;
+    s6_beat.valid = s6_valid;
+    s6_beat.patch = s6_patch;
   end
 
+  assign s5_port = s5_body.port;
+
   // COUNTERS
-  always_comb begin
-    cnt_words_dropped = {2'd0, s3_drop} + {2'd0, tail_merge & (item[tail_index].kind == ITEM_WORD)};
-    cnt_frames_discarded = '0;
-    if (advance & (head.kind == ITEM_WORD)) begin
-      for (int k = 0; k < SEGMENTS; k++) begin
-        if (included[k] & (discard[k] | (head.segment[k].sof & !head.segment[k].in_range))) begin
-          cnt_frames_discarded = cnt_frames_discarded + 3'd1;
-        end
+  // Registered, so that the top's counter adders start from flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_words_dropped <= '0;
+      cnt_frames_discarded <= '0;
+    end else begin
+      cnt_words_dropped <= {2'd0, s3_drop} + {2'd0, tail_merge & (item[tail_index].kind == ITEM_WORD)};
+      cnt_frames_discarded <= '0;
+      if (advance & (head.kind == ITEM_WORD)) begin
+        cnt_frames_discarded <= {2'd0, included[0] & (discard[0] | (head.segment[0].sof & !head.segment[0].in_range))}
+                              + {2'd0, included[1] & (discard[1] | (head.segment[1].sof & !head.segment[1].in_range))}
+                              + {2'd0, included[2] & (discard[2] | (head.segment[2].sof & !head.segment[2].in_range))};
       end
     end
   end

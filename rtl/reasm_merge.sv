@@ -1,4 +1,4 @@
-// Residue merge of each port's open context, output word build and write-back data (S6, S7).
+// Residue merge of each port's open context, output word build and write-back data (S7).
 module reasm_merge
   import reasm_pkg::*;
 (
@@ -6,12 +6,14 @@ module reasm_merge
   input  logic                               rst,
   input  logic                               test_enable,
 
-  // S5
-  input  merge_beat_t                        s5_beat,
-  input  logic [255:0]                       s5_data,
-  input  logic [SEGMENTS-1:0][31:0]          s5_mask,
-  input  logic [BANKS_MAX-1:0][15:0]         s5_fetch_handle,
-  input  logic [BANKS_MAX-1:0][255:0]        s5_fetch_residue,
+  // S6
+  input  logic [3:0]                         s5_port,
+  input  merge_beat_t                        s6_beat,
+  input  merge_lane_t [LANES-1:0]            s6_lane,
+  input  logic [255:0]                       s6_data,
+  input  logic [SEGMENTS-1:0][31:0]          s6_mask,
+  input  logic [BANKS_MAX-1:0][15:0]         s6_fetch_handle,
+  input  logic [BANKS_MAX-1:0][255:0]        s6_fetch_residue,
 
   // WRITE BUFFER
   output logic [BANKS_MAX-1:0][1:0][255:0]   wb_data,
@@ -21,35 +23,36 @@ module reasm_merge
   output out_word_t [OUT_SLOTS-1:0]          s7_word
 );
 
-  function automatic logic [255:0] rotate_bytes(logic [255:0] data, logic [4:0] amount);
-    logic [255:0] result;
-    result = data;
-    if (amount[0]) begin
-      result = {result[7:0], result[255:8]};
-    end
-    if (amount[1]) begin
-      result = {result[15:0], result[255:16]};
-    end
-    if (amount[2]) begin
-      result = {result[31:0], result[255:32]};
-    end
-    if (amount[3]) begin
-      result = {result[63:0], result[255:64]};
-    end
-    if (amount[4]) begin
-      result = {result[127:0], result[255:128]};
-    end
-    return result;
-  endfunction
-
   // OPEN COPIES
+  // The next beat's open copy is picked from the 16 ports a cycle ahead, and
+  // taken from this beat's result when both beats are on one port, so that
+  // the one-cycle loop holds no 16-way multiplexer.
   logic [15:0][15:0]  open_handle;
   logic [15:0][255:0] open_copy;
   logic [15:0]        port_handle;
   logic [255:0]       port_copy;
+  logic [15:0]        port_handle_next;
+  logic [255:0]       port_copy_next;
+  logic [255:0]       copy_after;      // the beat's new open copy
+  logic [15:0]        handle_after;
 
-  assign port_handle = open_handle[s5_beat.port];
-  assign port_copy = open_copy[s5_beat.port];
+  always_comb begin
+    port_copy_next = open_copy[s5_port];
+    port_handle_next = open_handle[s5_port];
+    if (s6_beat.port == s5_port) begin
+      if (s6_beat.valid & s6_beat.install) begin
+        port_copy_next = copy_after;
+        port_handle_next = handle_after;
+      end else if (s6_beat.patch) begin
+        port_handle_next = s6_beat.handle;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_copy <= port_copy_next;
+    port_handle <= port_handle_next;
+  end
 
   // FETCHED COPIES
   // The bypass multiplexer sits after the read-data flops, off the macro
@@ -58,7 +61,12 @@ module reasm_merge
 
   always_comb begin
     for (int b = 0; b < BANKS_MAX; b++) begin
-      fetched_copy[b] = s5_beat.fetch[b].bypass ? wb_data[b][s5_beat.fetch[b].slot] : s5_fetch_residue[b];
+      for (int i = 0; i < 32; i++) begin
+        fetched_copy[b][8*i +: 8] = s6_fetch_residue[b][8*i +: 8];
+        if (s6_lane[i/4].bypass[b]) begin
+          fetched_copy[b][8*i +: 8] = wb_data[b][s6_lane[i/4].bypass_slot[b]][8*i +: 8];
+        end
+      end
     end
   end
 
@@ -72,35 +80,68 @@ module reasm_merge
   copy_state_t [SEGMENTS-1:0] state_now;
   copy_state_t [SEGMENTS-1:0] state_out;
 
+  // Byte i of a word sits in bits [8i+7:8i] here, which is byte 31-i on the
+  // line; lane i/4 gives its selects.
   always_comb begin
     copy_out = '0;
     handle_in = '0;
     for (int k = 0; k < SEGMENTS; k++) begin
       merge_segment_t segment;
-      segment = s5_beat.segment[k];
+      logic [255:0]   level;
+      segment = s6_beat.segment[k];
 
-      copy_in[k] = port_copy;
+      // source copy
+      for (int i = 0; i < 32; i++) begin
+        merge_lane_t lane;
+        lane = s6_lane[i/4];
+        copy_in[k][8*i +: 8] = port_copy[8*i +: 8];
+        if (lane.source[k] == SOURCE_FETCH) begin
+          for (int b = 0; b < BANKS_MAX; b++) begin
+            if (lane.link[k] == 2'(b)) begin
+              copy_in[k][8*i +: 8] = fetched_copy[b][8*i +: 8];
+            end
+          end
+        end else if (lane.source[k] == SOURCE_CHAIN) begin
+          for (int j = 0; j < k; j++) begin
+            if (lane.link[k] == 2'(j)) begin
+              copy_in[k][8*i +: 8] = copy_out[j][8*i +: 8];
+            end
+          end
+        end
+      end
       handle_in[k] = port_handle;
       if (segment.source == SOURCE_FETCH) begin
         for (int b = 0; b < BANKS_MAX; b++) begin
           if (segment.link == 2'(b)) begin
-            copy_in[k] = fetched_copy[b];
-            handle_in[k] = s5_fetch_handle[b];
+            handle_in[k] = s6_fetch_handle[b];
           end
         end
       end else if (segment.source == SOURCE_CHAIN) begin
         for (int j = 0; j < k; j++) begin
           if (segment.link == 2'(j)) begin
-            copy_in[k] = copy_out[j];
             handle_in[k] = handle_in[j];
           end
         end
       end
       state_in[k] = copy_in[k][7:0];
 
-      rotated[k] = rotate_bytes(s5_data, segment.rotate);
+      // rotate by (count - first) bytes towards the end of the word
+      level = s6_data;
+      for (int step = 0; step < 5; step++) begin
+        logic [511:0] doubled;
+        logic [255:0] shifted;
+        doubled = {level, level} >> (8 * (1 << step));
+        shifted = doubled[255:0];
+        for (int i = 0; i < 32; i++) begin
+          if (s6_lane[i/4].rotate[k][step]) begin
+            level[8*i +: 8] = shifted[8*i +: 8];
+          end
+        end
+      end
+      rotated[k] = level;
+
       for (int i = 0; i < 32; i++) begin
-        merged[k][8*i +: 8] = s5_mask[k][i] ? rotated[k][8*i +: 8] : copy_in[k][8*i +: 8];
+        merged[k][8*i +: 8] = s6_mask[k][i] ? rotated[k][8*i +: 8] : copy_in[k][8*i +: 8];
       end
 
       // An SDU whose fragments bring two key indices is marked damaged.
@@ -115,20 +156,29 @@ module reasm_merge
       state_out[k] = state_now[k];
       state_out[k].sop = state_now[k].sop & !segment.overflow;
 
-      copy_out[k] = {segment.overflow ? rotated[k][255:8] : merged[k][255:8], state_out[k]};
+      for (int i = 1; i < 32; i++) begin
+        copy_out[k][8*i +: 8] = s6_lane[i/4].overflow[k] ? rotated[k][8*i +: 8] : merged[k][8*i +: 8];
+      end
+      copy_out[k][7:0] = state_out[k];
     end
   end
 
-  // OUTPUT WORDS (S6)
-  logic [OUT_SLOTS-1:0]      s6_valid;
-  out_word_t [OUT_SLOTS-1:0] s6_word;
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      copy_after[8*i +: 8] = copy_out[s6_lane[i/4].last][8*i +: 8];
+    end
+  end
+
+  assign handle_after = handle_in[s6_beat.last];
+
+  // OUTPUT WORDS
   out_word_t [OUT_SLOTS-1:0] word_next;
 
   always_comb begin
     for (int j = 0; j < OUT_SLOTS; j++) begin
       merge_slot_t slot;
       logic [1:0] k;
-      slot = s5_beat.slot[j];
+      slot = s6_beat.slot[j];
       k = slot.segment;
       word_next[j].bytes = slot.bytes;
       word_next[j].eop = slot.eop;
@@ -142,66 +192,55 @@ module reasm_merge
         word_next[j].data = merged[k];
         word_next[j].sop = state_now[k].sop;
         word_next[j].key = state_now[k].key;
-        word_next[j].err = s5_beat.segment[k].err | state_now[k].err;
+        word_next[j].err = s6_beat.segment[k].err | state_now[k].err;
       end else begin
-        word_next[j].data = s5_beat.segment[k].overflow ? rotated[k] : merged[k];
-        word_next[j].sop = state_now[k].sop & !s5_beat.segment[k].overflow;
+        word_next[j].data = s6_beat.segment[k].overflow ? rotated[k] : merged[k];
+        word_next[j].sop = state_now[k].sop & !s6_beat.segment[k].overflow;
         word_next[j].key = state_now[k].key;
-        word_next[j].err = s5_beat.segment[k].err | state_now[k].err;
+        word_next[j].err = s6_beat.segment[k].err | state_now[k].err;
       end
     end
   end
 
-  logic s6_clk;
   logic s7_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s6_valid <= '0;
       s7_valid <= '0;
     end else begin
       for (int j = 0; j < OUT_SLOTS; j++) begin
-        s6_valid[j] <= s5_beat.valid & s5_beat.slot[j].valid;
+        s7_valid[j] <= s6_beat.valid & s6_beat.slot[j].valid;
       end
-      s7_valid <= s6_valid;
     end
   end
 
-  clock_gate u_s6_gate (
-    .clk         (clk),
-    .enable      ((s5_beat.valid & s5_beat.slot[0].valid) | rst),
-    .test_enable (test_enable),
-    .gated_clk   (s6_clk)
-  );
-
-  always_ff @(posedge s6_clk) begin
-    s6_word <= word_next;
-  end
-
-  // S7
   clock_gate u_s7_gate (
     .clk         (clk),
-    .enable      (s6_valid[0] | rst),
+    .enable      ((s6_beat.valid & s6_beat.slot[0].valid) | rst),
     .test_enable (test_enable),
     .gated_clk   (s7_clk)
   );
 
   always_ff @(posedge s7_clk) begin
-    s7_word <= s6_word;
+    s7_word <= word_next;
   end
 
   // WRITE BUFFER DATA
   for (genvar b = 0; b < BANKS_MAX; b++) begin : g_write_buffer
     logic [255:0] evicted;
 
-    assign evicted = s5_beat.evict[b].from_open ? port_copy : copy_out[s5_beat.evict[b].segment];
+    always_comb begin
+      for (int i = 0; i < 32; i++) begin
+        evicted[8*i +: 8] = s6_lane[i/4].from_open[b] ? port_copy[8*i +: 8] : copy_out[s6_lane[i/4].evict_segment[b]][8*i +: 8];
+      end
+    end
 
     for (genvar s = 0; s < 2; s++) begin : g_slot
       logic write;
       logic slot_clk;
       logic [255:0] entry;
 
-      assign write = s5_beat.valid & s5_beat.evict[b].valid & (s5_beat.evict[b].slot == 1'(s));
+      assign write = s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == 1'(s));
 
       clock_gate u_slot_gate (
         .clk         (clk),
@@ -227,8 +266,8 @@ module reasm_merge
     logic [255:0] copy;
     logic [15:0]  handle;
 
-    assign install = s5_beat.valid & s5_beat.install & (s5_beat.port == 4'(q));
-    assign patch = s5_beat.patch & (s5_beat.port == 4'(q));
+    assign install = s6_beat.valid & s6_beat.install & (s6_beat.port == 4'(q));
+    assign patch = s6_beat.patch & (s6_beat.port == 4'(q));
 
     clock_gate u_open_gate (
       .clk         (clk),
@@ -239,10 +278,10 @@ module reasm_merge
 
     always_ff @(posedge open_clk) begin
       if (install) begin
-        copy <= copy_out[s5_beat.last];
-        handle <= handle_in[s5_beat.last];
+        copy <= copy_after;
+        handle <= handle_after;
       end else if (patch) begin
-        handle <= s5_beat.handle;
+        handle <= s6_beat.handle;
       end
     end
 

@@ -73,6 +73,22 @@ package reasm_pkg;
     logic       eop;
   } merge_slot_t;
 
+  // Copies of the wide selects of one beat, one for each 32-bit lane of the
+  // merge, so that no select fans out to all 256 bits.
+  localparam int LANES = 8;
+
+  typedef struct packed {
+    logic [SEGMENTS-1:0][4:0]  rotate;
+    logic [SEGMENTS-1:0]       overflow;
+    logic [SEGMENTS-1:0][1:0]  source;
+    logic [SEGMENTS-1:0][1:0]  link;
+    logic [1:0]                last;
+    logic [BANKS_MAX-1:0]      bypass;
+    logic [BANKS_MAX-1:0]      bypass_slot;
+    logic [BANKS_MAX-1:0]      from_open;
+    logic [BANKS_MAX-1:0][1:0] evict_segment;
+  } merge_lane_t;
+
   typedef struct packed {
     logic                                valid;
     logic [3:0]                          port;
