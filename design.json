@@ -50,18 +50,30 @@
   "bench": {
     "top": "xgtc_rx_tb",
     "files": [
+      "tb/xgtc_codes_pkg.sv",
+      "tb/xgtc_model_pkg.sv",
+      "tb/xgtc_traffic_pkg.sv",
       "tb/xgtc_rx_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
-    "seconds": 40,
+    "inc": [],
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=hec",
+      "+test=bip_dbru",
+      "+test=descriptors",
+      "+test=ploam",
+      "+test=ring_traffic",
+      "+test=credit",
+      "+test=same_context",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/xgtc_ref.sv",
+  "model": "tb/xgtc_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
