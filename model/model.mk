@@ -12,27 +12,30 @@ MODEL_TIMEOUT ?= 300
 model_context := xgem_context
 model_pipe_ports := reasm_pipe PORTS=2 CONTEXTS=2 HEADS=1 SKID_DEPTH=1 COUNTS=2 OTHER_LF=false DROPS=2 HOLDS=false RING=false RESETS=false
 model_pipe_frames := reasm_pipe PORTS=1 CONTEXTS=3 HEADS=2 SKID_DEPTH=1 COUNTS=4 OTHER_LF=false DROPS=0 HOLDS=false RING=false RESETS=false
-model_pipe_holds := reasm_pipe PORTS=1 CONTEXTS=2 HEADS=1 SKID_DEPTH=2 COUNTS=2 DROPS=2 HOLDS=true RING=false RESETS=false
+model_pipe_holds := reasm_pipe PORTS=1 CONTEXTS=2 HEADS=1 SKID_DEPTH=1 COUNTS=2 DROPS=2 HOLDS=true RING=false RESETS=false
 model_pipe_ring := reasm_pipe PORTS=1 CONTEXTS=2 HEADS=1 SKID_DEPTH=1 COUNTS=2 DROPS=1 HOLDS=false RING=true RESETS=true
+model_pipe_skid := reasm_pipe PORTS=1 CONTEXTS=2 HEADS=1 SKID_DEPTH=4 COUNTS=2 DROPS=1 HOLDS=false RING=false RESETS=false
 
-MODEL_CONFIGS := context pipe_ports pipe_frames pipe_holds pipe_ring
+MODEL_CONFIGS := context pipe_ports pipe_frames pipe_holds pipe_ring pipe_skid
 
 # covers that a configuration cannot reach; every other cover must be hit
 unreached_pipe_ports := reopened_in_word split_fetch drain_held ring_hit ring_fetch ring_write_reset
-unreached_pipe_frames := observed_dropped summaries_merged close_eop error_marked drain_held ring_hit ring_fetch ring_write_reset
+unreached_pipe_frames := observed_dropped summaries_merged close_eop error_marked ring_hit ring_fetch ring_write_reset
 unreached_pipe_holds := reopened_in_word split_fetch ring_hit ring_fetch ring_write_reset
 unreached_pipe_ring := reopened_in_word split_fetch summaries_merged
+unreached_pipe_skid := reopened_in_word split_fetch summaries_merged ring_hit ring_fetch ring_write_reset
 
 # broken variant: configuration, BROKEN value, expected message
 broken_context_1 := context 1 SDU delivered without pb_err
 broken_context_2 := context 2 SDU delivered without pb_err
 broken_context_3 := context 3 handle changed inside an SDU
+broken_context_4 := context 4 SDU delivered without pb_err
 broken_pipe_1 := pipe_frames 1 residue needed at S6
 broken_pipe_2 := pipe_holds 2 residue needed at S6
-broken_pipe_3 := pipe_holds 3 SDU delivered without pb_err
+broken_pipe_3 := pipe_holds 3 zero-byte pb_err EOP for an SDU that ended
 broken_pipe_4 := pipe_ring 4 one copy of the context holds the reference
 
-MODEL_BROKEN := context_1 context_2 context_3 pipe_1 pipe_2 pipe_3 pipe_4
+MODEL_BROKEN := context_1 context_2 context_3 context_4 pipe_1 pipe_2 pipe_3 pipe_4
 
 .PHONY: model model-broken model-tools
 
@@ -40,7 +43,8 @@ model-tools:
 	@command -v $(RUMUR) >/dev/null 2>&1 || { apt-get update && apt-get install -y rumur; }
 
 # Writes the model with its constants set and builds its verifier; an
-# unknown constant is an error. $(1) name, $(2) model file and settings.
+# unknown constant is an error. $(1) name, $(2) model file and settings,
+# $(3) threads if not the default.
 define model_build
 	@mkdir -p $(MODEL_BUILD)
 	@set -e; set -- $(2); source=$$1; shift; \
@@ -50,7 +54,7 @@ define model_build
 	  grep -q -E "^  $$name: " $(MODEL_BUILD)/$(1).m || { echo "model: no constant $$name in $$source"; exit 1; }; \
 	  sed -i -E "s/^  $$name: [^;]*;/  $$name: $$value;/" $(MODEL_BUILD)/$(1).m; \
 	done
-	@$(RUMUR) --quiet --deadlock-detection stuck --pack-state off --threads $(MODEL_THREADS) \
+	@$(RUMUR) --quiet --deadlock-detection stuck --pack-state off --threads $(or $(3),$(MODEL_THREADS)) \
 	  --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
 	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
 endef
@@ -80,14 +84,15 @@ model-run-%:
 	  echo "model $*: FAIL (exit $$status after $$seconds s, unhit covers: $$unhit), see $$log"; exit 1; \
 	fi
 
-# Each broken variant must fail, and with its own message.
+# Each broken variant must fail, and with its own message. One thread gives
+# the shortest counterexample.
 model-broken: model-tools
 	@set -e; for variant in $(MODEL_BROKEN); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-broken-run-$$variant; \
 	done
 
 model-broken-run-%:
-	$(call model_build,broken_$*,$(model_$(word 1,$(broken_$*))) BROKEN=$(word 2,$(broken_$*)))
+	$(call model_build,broken_$*,$(model_$(word 1,$(broken_$*))) BROKEN=$(word 2,$(broken_$*)),1)
 	@status=0; \
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/broken_$* > $(MODEL_BUILD)/broken_$*.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q "$(wordlist 3,99,$(broken_$*))" $(MODEL_BUILD)/broken_$*.log; then \

@@ -8,6 +8,7 @@ const
   --   1  a loss of delineation does not set resync
   --   2  a dropped LF=1 end neither closes the SDU nor sets resync
   --   3  a ring write of the handle is accepted while the context is enabled
+  --   4  a loss of delineation sets resync only where an SDU is open
   BROKEN: 0;
 
 -- TYPES
@@ -203,7 +204,7 @@ end;
 
 procedure context_resync();
 begin
-  if ctx.enabled & BROKEN != 1 then
+  if ctx.enabled & BROKEN != 1 & (BROKEN != 4 | ctx.sdu_open) then
     ctx.resync := true;
   end;
   last_event := OTHER;
