@@ -19,7 +19,7 @@ model_pipe_skid := reasm_pipe PORTS=1 CONTEXTS=2 HEADS=1 SKID_DEPTH=4 COUNTS=2 D
 MODEL_CONFIGS := context pipe_ports pipe_frames pipe_holds pipe_ring pipe_skid
 
 # covers that a configuration cannot reach; every other cover must be hit
-unreached_pipe_ports := reopened_in_word split_fetch drain_held ring_hit ring_fetch ring_write_reset
+unreached_pipe_ports := reopened_in_word split_fetch ring_hit ring_fetch ring_write_reset
 unreached_pipe_frames := observed_dropped summaries_merged close_eop error_marked ring_hit ring_fetch ring_write_reset
 unreached_pipe_holds := reopened_in_word split_fetch ring_hit ring_fetch ring_write_reset
 unreached_pipe_ring := reopened_in_word split_fetch summaries_merged

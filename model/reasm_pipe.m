@@ -130,6 +130,7 @@ var
   skid_count: skid_count_t;
   stage5: entry_t;
   stage6: entry_t;
+  moving: entry_t;                 -- from S4 to S5, within a cycle only
   stage7: stage7_t;
   write_buffer: array[bank_t] of write_buffer_t;
   reserved: array[bank_t] of buffer_count_t;
@@ -470,7 +471,7 @@ begin
     return false;
   end;
   return (skid_count > 0 & entry_holds_row(skid[0], c))
-         | entry_holds_row(stage5, c) | entry_holds_row(stage6, c);
+         | entry_holds_row(moving, c) | entry_holds_row(stage5, c) | entry_holds_row(stage6, c);
 end;
 
 -- S6 MERGE
@@ -870,7 +871,6 @@ var
   out: stage7_t;
   full: boolean;
   moved: boolean;
-  leaving: entry_t;
 begin
   -- SRAM reads of fetches issued last cycle
   for b: bank_t do
@@ -880,6 +880,34 @@ begin
     entry_reads(skid[0], busy);
   end;
   entry_reads(stage5, busy);
+
+  -- S4 lookup on the state at the start of the cycle
+  incoming := arrival;
+  full := skid_count = SKID_DEPTH;
+  if incoming.valid & !full then
+    if !incoming.ring then
+      word_reference(incoming);
+    end;
+    skid_push(incoming);
+  end;
+
+  moved := false;
+  if skid_count > 0 then
+    moved := lookup_step(hold, skid[0]);
+    if moved then
+      moving := skid[0];
+      skid_pop();
+    end;
+  end;
+
+  if incoming.valid & full then
+    if moved then
+      word_reference(incoming);
+      skid_push(incoming);
+    else
+      word_drop(incoming);
+    end;
+  end;
 
   -- S6 merge against the write buffer as it stands at the start of the cycle
   undefine out;
@@ -899,42 +927,14 @@ begin
     end;
   end;
 
-  -- S7 to the write buffer
+  -- S7 to the write buffer, and every stage moves
   if !hold then
     stage7_write();
     stage7 := out;
     stage6 := stage5;
-    entry_clear(stage5);
+    stage5 := moving;
   end;
-
-  -- S4 lookup
-  incoming := arrival;
-  full := skid_count = SKID_DEPTH;
-  if incoming.valid & !full then
-    if !incoming.ring then
-      word_reference(incoming);
-    end;
-    skid_push(incoming);
-  end;
-
-  moved := false;
-  if skid_count > 0 then
-    moved := lookup_step(hold, skid[0]);
-    if moved then
-      leaving := skid[0];
-      skid_pop();
-      stage5 := leaving;
-    end;
-  end;
-
-  if incoming.valid & full then
-    if moved then
-      word_reference(incoming);
-      skid_push(incoming);
-    else
-      word_drop(incoming);
-    end;
-  end;
+  entry_clear(moving);
 end;
 
 -- INPUT WORDS
@@ -967,6 +967,7 @@ ruleset o: id_t do
     skid_count := 0;
     entry_clear(stage5);
     entry_clear(stage6);
+    entry_clear(moving);
     stage7_clear();
     for b: bank_t do
       write_buffer[b].count := 0;
@@ -1075,6 +1076,7 @@ begin
   skid_count := 0;
   entry_clear(stage5);
   entry_clear(stage6);
+  entry_clear(moving);
   stage7_clear();
   for b: bank_t do
     write_buffer[b].count := 0;
