@@ -431,8 +431,9 @@ begin
   c := context_of(p, f.id);
   assert !busy[bank_of(c)] "two reads on one bank in one cycle";
   busy[bank_of(c)] := true;
+  -- A row the model has forgotten reads as undefined, and the merge fails
+  -- if it ever uses one.
   f.data := sram[c];
-  -- an unwritten row reads as undefined, which the merge must never use
   if !f.residue then
     copy_drop_residue(f.data);
   end;
