@@ -8,7 +8,7 @@ include tools/pnr.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
--include model/model.mk
+include model/model.mk
 
 # MEMORY LIST
 $(MEMORY_LIST): scripts/make_memory_list.tcl

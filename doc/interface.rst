@@ -94,7 +94,7 @@ Words that break this layout are handled as follows. Each case counts one ``fram
 - A word with ``in_sob`` on a port whose burst is still open aborts that burst first.
 - A burst that ends (``in_eob``) before its trailer is cut at that word.
 
-A burst that is discarded, aborted or cut, or that loses frame delineation, sets resync on every context of its port whose SDU is open, for frames whose header comes later. A discarded burst may have carried a continuation of such an SDU, so its end must not pass without ``pb_err``.
+A burst that is discarded, aborted or cut, or that loses frame delineation, sets resync on every context of its port, for frames whose header comes later. The lost part may have held the first fragment of an SDU on a context that had none open, or a continuation of an open one, so the next fragment on any context of the port must not pass as a good SDU.
 
 Burst header
 ~~~~~~~~~~~~
@@ -187,14 +187,16 @@ Reassembly
 Contexts
 ~~~~~~~~
 
-Each port has ``CONTEXTS_PER_PORT`` contexts (C, 32 in this build). A frame's context is ``port x C + id`` with ``id = Port-ID - PORT_BASE[port]`` (16-bit unsigned difference). A frame whose id is C or more is discarded and counts ``frames_discarded``. So is a frame whose context is not enabled, and that context then gets resync.
+Each port has ``CONTEXTS_PER_PORT`` contexts (C, 32 in this build). A frame's context is ``port x C + id`` with ``id = Port-ID - PORT_BASE[port]`` (16-bit unsigned difference). A frame whose id is C or more is discarded and counts ``frames_discarded``, and no context's state changes. So is a frame whose context is not enabled.
 
 Each context has a flow handle and an enable, written over the ring, and two state bits.
 
 - SDU open: an SDU has started on the context and its LF=1 frame has not yet arrived.
-- resync: the context may have lost data. Its frames are passed with ``pb_err`` up to and including the next frame with LF=1, which clears resync.
+- resync: the context may have lost data. Its frames are passed with ``pb_err`` up to and including the next frame with LF=1, which clears resync. A frame that arrives on a context in resync with no SDU open starts an SDU marked ``pb_err``.
 
-A core reset clears SDU open and sets resync on every context. A word dropped whole (see Loss) sets resync on every context it carried. The first SDU on each context after a core reset is therefore sent with ``pb_err``.
+A core reset clears SDU open and sets resync on every context. The first SDU on each context after a core reset is therefore sent with ``pb_err``.
+
+The handle of a context can change only while the context is disabled. A write that disables a context whose SDU is open closes that SDU with a close word (see Loss) under the old handle. A write that enables a disabled context sets resync on it. A write that leaves an enabled context enabled keeps its handle and is answered with status 0x00. So every word of one SDU carries one handle.
 
 Output words
 ~~~~~~~~~~~~
@@ -207,12 +209,12 @@ Field           Value
 ``pb_bytes``    32 on every word but the last of an SDU, 1 to 32 on the last, 0 on a close word
 ``pb_sop``      the first word of the SDU
 ``pb_eop``      the last word of the SDU
-``pb_err``      any frame of the SDU so far was passed in resync, on every word from then on
+``pb_err``      any frame of the SDU so far was passed in resync, or had another key index than the first, on every word from then on
 ``pb_handle``   the handle of the context
 ``pb_key``      the key index of the SDU's first frame
 =============== ==============================================================================
 
-An SDU that lost bytes inside the block always ends with ``pb_err`` on its last word, and one that lost none never has ``pb_err``. Each last word with ``pb_err`` counts ``sdus_errored``.
+An SDU that lost bytes inside the block always ends with ``pb_err`` on its last word. One that lost none has ``pb_err`` only if its context was in resync when it started (after a core reset, a drop, a lost burst or an enable) or its fragments changed key index. Each last word with ``pb_err`` counts ``sdus_errored``.
 
 Words of one context leave in order. Words of different contexts may leave in any order.
 
@@ -224,7 +226,9 @@ The block holds a credit counter, set to 8 by a core reset. Each ``pb_valid`` us
 Loss
 ~~~~
 
-The block has no backpressure on its input. When credits are withheld long enough, or traffic exceeds the rated load, the skid buffer fills and the next word is dropped whole and counts ``words_dropped``. Every context that the dropped word carried gets resync. An SDU whose last frame ended in the dropped word is closed by a close word (``pb_bytes`` 0, ``pb_eop`` 1, ``pb_err`` 1) on its context.
+The block has no backpressure on its input. When credits are withheld long enough, or traffic exceeds the rated load, the skid buffer fills and the next word is dropped whole and counts ``words_dropped``. For each context that the dropped word carried, the last of its frames in that word decides. If that frame's LF=1 end was in the word, the SDU is closed by a close word (``pb_bytes`` 0, ``pb_eop`` 1, ``pb_err`` 1, ``pb_sop`` 1 if no word of the SDU had left), its residue is discarded, and resync is cleared. Otherwise the context gets resync. An SDU that lay wholly inside the dropped word gives nothing.
+
+The close word is sent on its context before any later word of that context. It is owed in a state bit and sent when the context is next merged, that is with the context's next frame or ring write, since only then is its handle at hand.
 
 Register ring
 -------------
@@ -293,11 +297,12 @@ Requests that meet
 ================================================ ================================================================================
 Case                                             Outcome
 ================================================ ================================================================================
-Ring write to a context while its SDU is open    Handle and enable change, and the SDU goes on. Words completed by input words
-                                                 that arrived before the request's last byte carry the old handle, words
-                                                 completed by input words after the response's first byte the new one, and the
-                                                 order is free in between.
-Ring write to ``PORT_BASE`` during traffic       The same rule applies to which base a frame uses.
+Ring write to a context while its SDU is open    An enabled context keeps its handle (status 0x00). A disable closes the SDU with
+                                                 a close word under the old handle. The write reaches the table through the
+                                                 reassembly pipeline and is answered once it is in the SRAM.
+Ring write to ``PORT_BASE`` during traffic       Frames whose input word arrived before the request's last byte use the old base,
+                                                 frames after the response's first byte the new one, and the order is free in
+                                                 between.
 Ring read of a context                           Returns the handle and enable last written.
 PLOAMu capture on a port whose slot is busy      The new message is dropped and counted, and the old one drains intact.
 PLOAMu capture while another port drains         Both proceed. Capture and drain share the macro, and neither loses data.

@@ -84,7 +84,7 @@ Each port has 32 contexts, and a frame's context index is ``port x 32 + id`` wit
 
 Single-port macros cannot read and write one bank in the same cycle. The context a port works on is therefore held in flops (index, context word, residue and count) and is not kept in SRAM while it is open. A header on the port's open context needs no SRAM access. Two flop bits per context sit beside the table, SDU open and resync. A core reset clears SDU open and sets resync for every context, so a reset needs no sweep of the table.
 
-The fetch, eviction, write-buffer and bypass rules were model-checked before the reassembly RTL was written. The model-check note gives what the models cover and what their writer had to decide.
+The fetch, eviction, write-buffer and bypass rules are model-checked in two Murphi models (``make model``). The message model landed before the reassembly RTL, and the pipeline model after its first version, whose rules were then brought in line with the model's findings. The model-check note gives what the models cover, what they leave out, and the rules that their writer had to decide.
 
 Memories
 --------
