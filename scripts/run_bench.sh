@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Builds the top-level testbench in Verilator with the project's cell and macro models and runs every run of design.json.
+set -u
+out=${1:-build/tb}
+mkdir -p "$out"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+verilator --binary --timing -Wno-fatal --top-module xgtc_rx_tb -Mdir "$out/obj" -o xgtc_rx_tb -j 4 \
+  $rtl tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+  tb/models/fakeram7_128x64.sv $bench > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+passed=0
+failed=0
+while IFS= read -r run; do
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  if "$out/obj/xgtc_rx_tb" $run +period_ns=1.0 > "$out/$name.log" 2>&1 && [ "$(tail -n 1 "$out/$name.log")" = "BENCH PASS" ]; then
+    passed=$((passed + 1))
+    echo "PASS $name $(grep -h '^FIGURE' "$out/$name.log" | tr '\n' ' ')"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name: $(grep -m1 -E 'BENCH FAIL|Error|mismatch' "$out/$name.log")"
+  fi
+done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+echo "bench: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
