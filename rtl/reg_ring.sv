@@ -451,12 +451,25 @@ module reg_ring #(
   end
 
   // COUNTERS
+  // The increments are registered before the adders, so that no path runs from
+  // the units' event logic into a 32-bit add. Every event is counted one cycle
+  // later, which a ring read cannot tell.
+  logic [15:0][2:0] count_step;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      count_step <= '0;
+    end else begin
+      count_step <= count_incr;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int n = 0; n < 16; n++) begin
       if (core_rst) begin
         counter[n] <= 32'd0;
       end else begin
-        counter[n] <= counter[n] + 32'(count_incr[n]);
+        counter[n] <= counter[n] + 32'(count_step[n]);
       end
     end
   end
