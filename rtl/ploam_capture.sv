@@ -124,13 +124,18 @@ module ploam_capture (
 
   // DRAIN SELECTION
   // Stored messages are served round robin by port. Capture writes win the macro, so a read
-  // waits for a cycle with no queued beat.
+  // waits for a cycle with no queued beat. The choice is registered, so a message that was
+  // just stored waits one more cycle; a drain lasts six cycles at least, so the registered
+  // choice always sees the last one's stored and served bits.
   logic       drain_active;
   logic [3:0] drain_port;
   logic [2:0] read_beat;
   logic [3:0] served_port;
   logic       pick;
   logic [3:0] pick_port;
+  logic       next_valid;
+  logic [3:0] next_port;
+  logic       drain_start;
   logic       read_now;
   logic [2:0] outstanding;
 
@@ -149,6 +154,18 @@ module ploam_capture (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      next_valid <= 1'b0;
+    else
+      next_valid <= pick;
+  end
+
+  always_ff @(posedge core_clk) begin
+    next_port <= pick_port;
+  end
+
+  assign drain_start = !drain_active && next_valid;
   assign read_now = drain_active && !write_now && outstanding < 3'(FIFO_DEPTH);
 
   always_ff @(posedge core_clk) begin
@@ -157,13 +174,11 @@ module ploam_capture (
       drain_port <= '0;
       read_beat <= '0;
       served_port <= '0;
-    end else if (!drain_active) begin
-      if (pick) begin
-        drain_active <= 1'b1;
-        drain_port <= pick_port;
-        read_beat <= '0;
-        served_port <= pick_port;
-      end
+    end else if (drain_start) begin
+      drain_active <= 1'b1;
+      drain_port <= next_port;
+      read_beat <= '0;
+      served_port <= next_port;
     end else if (read_now) begin
       read_beat <= read_beat + 3'd1;
       if (read_beat == 3'd5)
@@ -227,9 +242,11 @@ module ploam_capture (
   logic [2:0]             fifo_count;
   logic                   fifo_pop;
   logic                   fifo_clk;
+  logic                   beat_open;
 
   assign outstanding = 3'(read_issued) + 3'(read_valid) + fifo_count;
-  assign fifo_pop = fifo_count != '0 && (!ploam_valid || ploam_ready);
+  assign beat_open = ploam_ready || !ploam_valid;
+  assign fifo_pop = fifo_count != '0 && beat_open;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -278,8 +295,11 @@ module ploam_capture (
       ploam_valid <= 1'b0;
   end
 
+  // The data and port flops load in every cycle that frees the output, also from an empty
+  // FIFO, since they are not read without ploam_valid. ploam_ready then passes a single OR on
+  // its way to their seventy enables.
   always_ff @(posedge core_clk) begin
-    if (fifo_pop) begin
+    if (beat_open) begin
       ploam_data <= fifo_head.data;
       ploam_port <= fifo_head.port;
     end
@@ -311,7 +331,7 @@ module ploam_capture (
           busy[port] <= 1'b0;
         if (message_written && head_group.port == 4'(port))
           stored[port] <= 1'b1;
-        else if (!drain_active && pick && pick_port == 4'(port))
+        else if (drain_start && next_port == 4'(port))
           stored[port] <= 1'b0;
       end
     end
