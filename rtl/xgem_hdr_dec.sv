@@ -7,6 +7,8 @@ module xgem_hdr_dec #(
   input  logic        test_enable,
   input  logic        cand_valid,
   input  logic [63:0] cand,
+  input  logic [3:0]  cand_port,        // port of the word, read only by the straddled candidate
+  input  logic [31:0] next_tail,        // last lane of the word, read only by the straddled candidate
   output logic [1:0]  hdr_status,       // 0 clean, 1 corrected, 2 uncorrectable
   output logic [13:0] hdr_pli,
   output logic [1:0]  hdr_key,
@@ -16,6 +18,7 @@ module xgem_hdr_dec #(
 );
 
   localparam int STAGES = 2;            // cand_valid to outputs, in core_clk cycles
+  localparam int PORTS = 16;
 
   localparam logic [1:0] CLEAN = 2'd0;
   localparam logic [1:0] CORRECTED = 2'd1;
@@ -115,13 +118,66 @@ module xgem_hdr_dec #(
   localparam logic [5:0][5:0] TRACE_FORM = trace_form();
 
   // S1 SYNDROMES
+  typedef struct packed {
+    logic [5:0] syndrome1;
+    logic [5:0] syndrome3;
+    logic       parity;
+  } share_t;                            // share of the straddled candidate's upper half
+
   logic [5:0] syndrome1;
   logic [5:0] syndrome3;
+  logic       parity;
 
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      syndrome1[k] = ^(cand & SYNDROME1_MASKS[k]);
-      syndrome3[k] = ^(cand & SYNDROME3_MASKS[k]);
+  if (START_LANE < 0) begin : g_straddled
+    // The upper half of this candidate is the last lane of the port's previous word. Its share
+    // of the syndromes and parity is worked out when that lane arrives and kept per port, so
+    // the 16:1 read by port feeds one XOR here rather than the syndrome trees.
+    share_t                 next_share;
+    share_t [PORTS-1:0]     shares;
+    share_t                 upper;
+
+    always_comb begin
+      for (int k = 0; k < 6; k++) begin
+        next_share.syndrome1[k] = ^(next_tail & SYNDROME1_MASKS[k][63:32]);
+        next_share.syndrome3[k] = ^(next_tail & SYNDROME3_MASKS[k][63:32]);
+      end
+      next_share.parity = ^next_tail;
+    end
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_share
+      logic   share_clk;
+      share_t port_share;
+
+      clock_gate u_share_gate (
+        .clk         (core_clk),
+        .enable      ((cand_valid && cand_port == 4'(port)) || rst),
+        .test_enable (test_enable),
+        .gated_clk   (share_clk)
+      );
+
+      always_ff @(posedge share_clk) begin
+        port_share <= next_share;
+      end
+
+      assign shares[port] = port_share;
+    end
+
+    assign upper = shares[cand_port];
+
+    always_comb begin
+      for (int k = 0; k < 6; k++) begin
+        syndrome1[k] = ^(cand[31:0] & SYNDROME1_MASKS[k][31:0]) ^ upper.syndrome1[k];
+        syndrome3[k] = ^(cand[31:0] & SYNDROME3_MASKS[k][31:0]) ^ upper.syndrome3[k];
+      end
+      parity = ^cand[31:0] ^ upper.parity;
+    end
+  end else begin : g_whole
+    always_comb begin
+      for (int k = 0; k < 6; k++) begin
+        syndrome1[k] = ^(cand & SYNDROME1_MASKS[k]);
+        syndrome3[k] = ^(cand & SYNDROME3_MASKS[k]);
+      end
+      parity = ^cand;
     end
   end
 
@@ -154,7 +210,7 @@ module xgem_hdr_dec #(
     s1_syndrome1 <= syndrome1;
     s1_residual <= syndrome3 ^ CUBE[syndrome1];
     s1_inverse_cube <= INVERSE_CUBE[syndrome1];
-    s1_parity <= ^cand;
+    s1_parity <= parity;
     s1_pli <= cand[63:50];
     s1_key <= cand[49:48];
     s1_port_id <= cand[47:32];

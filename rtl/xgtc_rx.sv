@@ -153,6 +153,8 @@ module xgtc_rx
       .test_enable   (scan_en),
       .cand_valid    (s0_valid),
       .cand          ({s0_lanes[8 - j], s0_lanes[7 - j]}),
+      .cand_port     (s0_port),
+      .next_tail     (s0_lanes[0]),
       .hdr_status    (hdr_status[j]),
       .hdr_pli       (hdr_pli[j]),
       .hdr_key       (hdr_key[j]),
