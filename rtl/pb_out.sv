@@ -21,6 +21,9 @@ module pb_out
   output logic [1:0]                  pb_key,
   input  logic                        pb_credit,
 
+  // S5
+  output logic [1:0]                  sure_to_leave,  // words that leave in the next three cycles whatever comes
+
   output logic [2:0]                  cnt_sdus_errored
 );
 
@@ -162,6 +165,20 @@ module pb_out
   assign pb_err = head.err;
   assign pb_handle = head.handle;
   assign pb_key = head.key;
+
+  // DEPARTURES IN HAND
+  // A word in the FIFO with a credit in hand leaves within three cycles, so
+  // S5 may plan its room ahead of it.
+  logic [3:0] fifo_words;
+
+  assign fifo_words = 4'(body_count) + 4'(head_full & !pb_valid);
+
+  always_comb begin
+    sure_to_leave = 2'd3;
+    if ((fifo_words < 4'd3) | (credits < 4'd3)) begin
+      sure_to_leave = (fifo_words < credits) ? 2'(fifo_words) : 2'(credits);
+    end
+  end
 
   // COUNTER
   assign cnt_sdus_errored = {2'd0, pb_valid & head.eop & head.err};

@@ -37,6 +37,7 @@ module reasm_lookup
   output logic [BANKS_MAX-1:0][255:0]         s6_fetch_residue,
   input  logic [BANKS_MAX-1:0][1:0][255:0]    wb_data,
   input  logic                                word_sent,        // pb_valid
+  input  logic [1:0]                          sure_to_leave,    // FIFO words that leave within three cycles
 
   output logic [2:0]                          cnt_words_dropped,
   output logic [2:0]                          cnt_frames_discarded
@@ -46,7 +47,7 @@ module reasm_lookup
   localparam int BANKS = (C > 32) ? 3 : 2;
   localparam int ROWS = (C + BANKS - 1) / BANKS;   // rows of one port in one bank
   localparam int ITEMS = 8;                        // skid items: words and records of dropped words
-  localparam int SLOTS = 4;                        // data slots, the word at S5 included
+  localparam int SLOTS = 5;                        // data slots: the word at S5 and 4 waiting
   localparam int RING_DELAY = 7;                   // words that were at S0 to S3 when a request came go first
 
   // ITEMS
@@ -189,13 +190,13 @@ module reasm_lookup
     logic [C-1:0] close;
   } port_bits_t;
 
+  // A burst that is cut or loses delineation puts every context of its port
+  // in resync, whether or not an SDU is open there: the block cannot tell a
+  // first fragment from a later one.
   function automatic port_bits_t apply_update(port_bits_t current, bits_update_t change);
     port_bits_t result;
     result = current;
-    if (change.resync_before) begin
-      result.resync = result.resync | result.open;
-    end
-    if (change.resync_all) begin
+    if (change.resync_before | change.resync_all) begin
       result.resync = '1;
     end
     for (int k = 0; k < SEGMENTS; k++) begin
@@ -208,7 +209,7 @@ module reasm_lookup
       end
     end
     if (change.resync_after) begin
-      result.resync = result.resync | result.open;
+      result.resync = '1;
     end
     return result;
   endfunction
@@ -216,14 +217,9 @@ module reasm_lookup
   // The bits of one context with a pending update on top.
   function automatic context_bits_t forward(context_bits_t current, logic [3:0] port, logic [5:0] id, bits_update_t change);
     context_bits_t result;
-    logic written;
     result = current;
-    written = 1'b0;
     if (change.valid & (change.port == port)) begin
-      if (change.resync_before) begin
-        result.resync = result.resync | result.open;
-      end
-      if (change.resync_all) begin
+      if (change.resync_before | change.resync_all) begin
         result.resync = 1'b1;
       end
       for (int k = 0; k < SEGMENTS; k++) begin
@@ -232,7 +228,7 @@ module reasm_lookup
         end
       end
       if (change.resync_after) begin
-        result.resync = result.resync | result.open;
+        result.resync = 1'b1;
       end
     end
     return result;
@@ -315,10 +311,10 @@ module reasm_lookup
   // Items wait in arrival order. Every word holds a data slot from S4 until
   // its last beat leaves S5, so the word at S5 counts among the 4.
   item_t [ITEMS-1:0]        item;
-  logic [ITEMS-1:0][1:0]    item_slot;
+  logic [ITEMS-1:0][2:0]    item_slot;
   logic [2:0]               item_head;
   logic [2:0]               item_tail;
-  logic [1:0]               slot_tail;
+  logic [2:0]               slot_tail;
   logic [2:0]               slot_count;
   logic [SLOTS-1:0][255:0]  slot_data;
 
@@ -327,7 +323,7 @@ module reasm_lookup
   logic                     s3_work;
   item_t                    new_item;          // the S3 word as the skid buffer keeps it
   item_t                    skid_front;        // a copy of the oldest item, so S4 reads no item multiplexer
-  logic [1:0]               skid_front_slot;
+  logic [2:0]               skid_front_slot;
 
   assign skid_empty = (item_count == 4'd0);
   assign s3_work = s3_valid & (s3_seg[0].valid | s3_seg[1].valid | s3_seg[2].valid | s3_resync_before | s3_resync_after);
@@ -347,7 +343,7 @@ module reasm_lookup
   // The item at S5, with the bits of its contexts as of the beat before the
   // one in the update register.
   item_t                         head;
-  logic [1:0]                    head_slot;
+  logic [2:0]                    head_slot;
   context_bits_t [SEGMENTS-1:0]  head_bits;
   logic [SEGMENTS-1:0]           head_enable;
   logic                          head_done;     // the head leaves S5 this cycle
@@ -449,7 +445,7 @@ module reasm_lookup
     looked.close = pick_bit(bits_close[head.port], open_id[head.port]);
     open_bits = forward(looked, head.port, open_id[head.port], update);
     if (head.resync_before) begin
-      open_bits.resync = open_bits.resync | open_bits.open;
+      open_bits.resync = 1'b1;
     end
   end
 
@@ -471,19 +467,22 @@ module reasm_lookup
       wb_free[b] = (wb_state[b][0] == WB_FREE) | (wb_state[b][1] == WB_FREE);
       drain_slot[b] = !((wb_state[b][0] == WB_VALID) & !wb_claimed[b][0]);
       drain_ready[b] = (wb_state[b][drain_slot[b]] == WB_VALID) & !wb_claimed[b][drain_slot[b]];
-      // Both slots hold write-backs that no fetch waits for: the bank is
-      // given to the drain, since a fetch would otherwise keep it forever.
-      wb_force[b] = (wb_state[b][0] == WB_VALID) & !wb_claimed[b][0] & (wb_state[b][1] == WB_VALID) & !wb_claimed[b][1];
+      // The bank is given to the drain, ahead of a fetch, when no slot is
+      // free, so that an eviction seldom finds the buffer full and fetches
+      // cannot keep a write-back out forever.
+      wb_force[b] = drain_ready[b] & !wb_free[b];
     end
   end
 
   // OUTPUT SPACE
   // S5 reserves for each beat a bound of its output words that needs no
-  // residue count; S6 gives back what the beat does not use.
+  // residue count; S6 gives back what the beat does not use. FIFO words with
+  // a credit in hand leave before the beat's words arrive, so they count as
+  // room.
   logic [3:0] outstanding;   // output words reserved and not yet sent
   logic [3:0] space;
 
-  assign space = 4'(FIFO_WORDS) - outstanding;
+  assign space = 4'(FIFO_WORDS) - outstanding + 4'(sure_to_leave);
 
   // S5: SEGMENTS
   // Every segment is evaluated with the bits left by the segments before it
@@ -528,7 +527,7 @@ module reasm_lookup
 
       bits_in[k] = fresh[k];
       if (head.resync_before) begin
-        bits_in[k].resync = bits_in[k].resync | bits_in[k].open;
+        bits_in[k].resync = 1'b1;
       end
       for (int j = 0; j < k; j++) begin
         if (live[j] & live[k] & (head.segment[j].id == segment.id)) begin
@@ -589,9 +588,10 @@ module reasm_lookup
 
   // S5: CANDIDATE READS
   // The macros are read for the first segment of each bank that may need a
-  // fetch, judged on the low Port-ID bits alone so that the address leaves
+  // fetch, judged on registered fields alone so that the address leaves
   // early. A read that the beat does not use is harmless.
   logic [SEGMENTS-1:0]       candidate;
+  logic [SEGMENTS-1:0]       candidate_bypass;   // its copy waits in the write buffer: no residue read
   logic [BANKS_MAX-1:0]      bank_read;
   logic [BANKS_MAX-1:0][1:0] bank_first;
   logic [BANKS_MAX-1:0]      residue_read;
@@ -601,9 +601,16 @@ module reasm_lookup
 
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
-      candidate[k] = head.segment[k].valid & !(open_valid[head.port] & (open_id[head.port] == head.segment[k].id));
+      candidate[k] = head.segment[k].valid & head.segment[k].in_range & head_enable[k]
+                     & !(open_valid[head.port] & (open_id[head.port] == head.segment[k].id));
+      candidate_bypass[k] = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if ((wb_state[bank[k]][s] != WB_FREE) & !wb_claimed[bank[k]][s] & (wb_row[bank[k]][s] == row[k])) begin
+          candidate_bypass[k] = 1'b1;
+        end
+      end
       for (int j = 0; j < k; j++) begin
-        if (head.segment[j].valid & (head.segment[j].id == head.segment[k].id)) begin
+        if (head.segment[j].valid & head.segment[j].in_range & (head.segment[j].id == head.segment[k].id)) begin
           candidate[k] = 1'b0;
         end
       end
@@ -618,7 +625,12 @@ module reasm_lookup
           bank_first[b] = 2'(k);
         end
       end
-      residue_read[b] = bank_read[b] & !wb_force[b] & (fresh[bank_first[b]].open | fresh[bank_first[b]].close);
+      // The registered bits decide the residue read, so that the macro pins
+      // wait for no forwarding. They lag only where the beat before touched
+      // the context, and then its copy comes from the open registers or the
+      // write buffer; a fetch that still finds its residue unread waits.
+      residue_read[b] = bank_read[b] & !wb_force[b] & (head_bits[bank_first[b]].open | head_bits[bank_first[b]].close)
+                        & !candidate_bypass[bank_first[b]];
     end
   end
 
@@ -628,6 +640,7 @@ module reasm_lookup
   // cycle. The rest stays in the head register.
   logic [SEGMENTS-1:0]              first_touch;
   logic [SEGMENTS-1:0]              fetch;
+  logic [SEGMENTS-1:0]              fetch_bypass;   // the context's newest copy waits in the write buffer
   logic [SEGMENTS-1:0]              is_open;
   logic [SEGMENTS:1]                prefix_fits;
   logic [SEGMENTS:1][BANKS_MAX-1:0] prefix_evict_open;
@@ -658,6 +671,12 @@ module reasm_lookup
         end
       end
       fetch[k] = first_touch[k] & !is_open[k];
+      fetch_bypass[k] = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if ((wb_state[bank[k]][s] != WB_FREE) & !wb_claimed[bank[k]][s] & (wb_row[bank[k]][s] == row[k])) begin
+          fetch_bypass[k] = 1'b1;
+        end
+      end
     end
 
     for (int n = 1; n <= SEGMENTS; n++) begin
@@ -696,44 +715,43 @@ module reasm_lookup
           if (bank_first[bank[k]] != 2'(k)) begin
             fits = 1'b0;
           end
-          if (wb_force[bank[k]] & (fresh[k].open | fresh[k].close)) begin
+          if ((fresh[k].open | fresh[k].close) & !residue_read[bank[k]] & !fetch_bypass[k]) begin
+            fits = 1'b0;
+          end
+          // Its copy leaves the write buffer for the macro in this very cycle:
+          // the fetch reads the row in the next.
+          if (fetch_bypass[k] & drain[bank[k]] & (wb_row[bank[k]][drain_slot[bank[k]]] == row[k])) begin
             fits = 1'b0;
           end
         end
       end
 
-      // Contexts left open or owing a close go to the write buffer. The check
-      // of room counts every context the beat leaves, live or not, so that it
-      // needs no context bits; only the live ones take a slot.
+      // Contexts left open or owing a close go to the write buffer. A context
+      // that a word delivers to stays live unless its last segment in the
+      // beat ends the SDU, so only the open context that the beat does not
+      // touch needs its bits here.
       open_left = open_valid[head.port] & any & !is_open[last];
-      if (open_left) begin
-        evictions[open_bank] = evictions[open_bank] + 2'd1;
-      end
-      for (int k = 0; k < n; k++) begin
-        if (fetch[k] & (head.segment[k].id != head.segment[last].id)) begin
-          evictions[bank[k]] = evictions[bank[k]] + 2'd1;
-        end
-      end
-
       open_live = open_bits.open | open_bits.close;
       for (int k = 0; k < n; k++) begin
-        if (live[k] & is_open[k]) begin
-          open_live = bits_out[k].open | bits_out[k].close;
+        if (touch[k] & is_open[k]) begin
+          open_live = deliver[k] & !ends[k];
         end
       end
       if (open_left & open_live) begin
         prefix_evict_open[n][open_bank] = 1'b1;
+        evictions[open_bank] = evictions[open_bank] + 2'd1;
       end
       for (int k = 0; k < n; k++) begin
         if (fetch[k] & (head.segment[k].id != head.segment[last].id)) begin
-          leaves_live = bits_out[k].open | bits_out[k].close;
+          leaves_live = deliver[k] & !ends[k];
           for (int m = k + 1; m < n; m++) begin
-            if (live[m] & (head.segment[m].id == head.segment[k].id)) begin
-              leaves_live = bits_out[m].open | bits_out[m].close;
+            if (touch[m] & (head.segment[m].id == head.segment[k].id)) begin
+              leaves_live = deliver[m] & !ends[m];
             end
           end
           if (leaves_live) begin
             prefix_evict[n][k] = 1'b1;
+            evictions[bank[k]] = evictions[bank[k]] + 2'd1;
           end
         end
       end
@@ -1067,11 +1085,11 @@ module reasm_lookup
         count_next = count_next + 4'd1;
       end
       if (s3_slot) begin
-        slot_tail <= slot_tail + 2'd1;
+        slot_tail <= (slot_tail == 3'(SLOTS - 1)) ? 3'd0 : slot_tail + 3'd1;
         slots_next = slots_next + 3'd1;
       end
       if (tail_merge & (item[tail_index].kind == ITEM_WORD)) begin
-        slot_tail <= slot_tail - 2'd1;
+        slot_tail <= (slot_tail == 3'd0) ? 3'(SLOTS - 1) : slot_tail - 3'd1;
         slots_next = slots_next - 3'd1;
       end
       item_count <= count_next;
@@ -1084,7 +1102,7 @@ module reasm_lookup
     logic       write_merge;
     logic       item_clk;
     item_t      entry;
-    logic [1:0] entry_slot;
+    logic [2:0] entry_slot;
 
     assign write_new = s3_queue & !tail_merge & (item_tail == 3'(e));
     assign write_merge = tail_merge & (tail_index == 3'(e));
@@ -1154,7 +1172,7 @@ module reasm_lookup
     logic         slot_clk;
     logic [255:0] entry;
 
-    assign write = s3_slot & (slot_tail == 2'(s));
+    assign write = s3_slot & (slot_tail == 3'(s));
 
     clock_gate u_slot_gate (
       .clk         (clk),
@@ -1359,11 +1377,8 @@ module reasm_lookup
     residue_ce = '0;
     residue_addr = '0;
     residue_wdata = '0;
-    // The residue address follows the candidate alone, so that it does not
-    // wait for the context bits; a bank with a candidate drains only when
-    // forced.
     for (int b = 0; b < BANKS; b++) begin
-      drain[b] = drain_ready[b] & (!bank_read[b] | wb_force[b]);
+      drain[b] = drain_ready[b] & !residue_read[b];
       if (ring_access & (ring_bank == 2'(b))) begin
         context_ce[b] = 1'b1;
         context_we[b] = ring_macro_write;
@@ -1374,7 +1389,7 @@ module reasm_lookup
         context_addr[b] = row[bank_first[b]];
       end
       residue_ce[b] = residue_read[b] | drain[b];
-      residue_addr[b] = (bank_read[b] & !wb_force[b]) ? row[bank_first[b]] : wb_row[b][drain_slot[b]];
+      residue_addr[b] = residue_read[b] ? row[bank_first[b]] : wb_row[b][drain_slot[b]];
       residue_wdata[b] = wb_data[b][drain_slot[b]];
     end
   end
@@ -1528,7 +1543,11 @@ module reasm_lookup
 
   always_ff @(posedge s5_clk) begin
     s5_body <= beat;
-    s5_data <= slot_data[head_slot];
+    for (int k = 0; k < SLOTS; k++) begin
+      if (head_slot == 3'(k)) begin
+        s5_data <= slot_data[k];
+      end
+    end
     s5_count_row <= count[head.port];
   end
 
@@ -1542,6 +1561,7 @@ module reasm_lookup
   logic [C-1:0][4:0]       last_row;
   merge_beat_t             plan;
   logic [SEGMENTS-1:0][4:0]  plan_count;
+  logic [SEGMENTS-1:0][4:0]  plan_rotate;
   logic [SEGMENTS-1:0][6:0]  plan_total;
   logic [2:0]              plan_words;
 
@@ -1576,26 +1596,59 @@ module reasm_lookup
       end
       base[k] = last_forward ? from_last : from_table;
     end
-    plan_count[0] = segment[0].open_in ? base[0] : 5'd0;
-    sum_01 = plan_count[0] + 5'(segment[0].bytes);
-    sum_11 = base[1] + 5'(segment[1].bytes);
-    sum_012 = plan_count[0] + 5'(segment[0].bytes) + 5'(segment[1].bytes);
-    plan_count[1] = '0;
-    if (segment[1].open_in) begin
-      plan_count[1] = (segment[1].source == SOURCE_CHAIN) ? sum_01 : base[1];
-    end
-    plan_count[2] = '0;
-    if (segment[2].open_in) begin
-      if (segment[2].source != SOURCE_CHAIN) begin
-        plan_count[2] = base[2];
+    // Each count is one of a few sums, chosen by control bits alone; the
+    // rotation is formed beside it from the same sums less the first byte.
+    begin
+      logic [4:0] start;
+      logic [2:0] choice [SEGMENTS];
+      start = segment[0].open_in ? base[0] : 5'd0;
+      sum_01 = start + 5'(segment[0].bytes);
+      sum_11 = base[1] + 5'(segment[1].bytes);
+      sum_012 = start + 5'(segment[0].bytes) + 5'(segment[1].bytes);
+      choice[0] = segment[0].open_in ? 3'd1 : 3'd0;
+      choice[1] = !segment[1].open_in ? 3'd0 : (segment[1].source == SOURCE_CHAIN) ? 3'd2 : 3'd1;
+      if (!segment[2].open_in) begin
+        choice[2] = 3'd0;
+      end else if (segment[2].source != SOURCE_CHAIN) begin
+        choice[2] = 3'd1;
       end else if (segment[2].link == 2'd0) begin
-        plan_count[2] = sum_01;
+        choice[2] = 3'd2;
       end else if (!segment[1].open_in) begin
-        plan_count[2] = 5'(segment[1].bytes);
+        choice[2] = 3'd5;
       end else if (segment[1].source == SOURCE_CHAIN) begin
-        plan_count[2] = sum_012;
+        choice[2] = 3'd3;
       end else begin
-        plan_count[2] = sum_11;
+        choice[2] = 3'd4;
+      end
+      for (int k = 0; k < SEGMENTS; k++) begin
+        logic [4:0] first;
+        first = segment[k].first;
+        case (choice[k])
+          3'd1: begin
+            plan_count[k] = base[k];
+            plan_rotate[k] = base[k] - first;
+          end
+          3'd2: begin
+            plan_count[k] = sum_01;
+            plan_rotate[k] = start + 5'(segment[0].bytes) - first;
+          end
+          3'd3: begin
+            plan_count[k] = sum_012;
+            plan_rotate[k] = start + 5'(segment[0].bytes) + 5'(segment[1].bytes) - first;
+          end
+          3'd4: begin
+            plan_count[k] = sum_11;
+            plan_rotate[k] = base[1] + 5'(segment[1].bytes) - first;
+          end
+          3'd5: begin
+            plan_count[k] = 5'(segment[1].bytes);
+            plan_rotate[k] = 5'(segment[1].bytes) - first;
+          end
+          default: begin
+            plan_count[k] = 5'd0;
+            plan_rotate[k] = 5'd0 - first;
+          end
+        endcase
       end
     end
 
@@ -1636,7 +1689,7 @@ module reasm_lookup
       plan.segment[k].key = segment[k].key;
       plan.segment[k].err = segment[k].err;
       plan.segment[k].count = plan_count[k];
-      plan.segment[k].rotate = plan_count[k] - segment[k].first;
+      plan.segment[k].rotate = plan_rotate[k];
       plan.segment[k].overflow = plan_fill[k];
 
       for (int j = 0; j < OUT_SLOTS; j++) begin
