@@ -12,7 +12,7 @@ passed=0
 failed=0
 while IFS= read -r run; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
-  if "$out/obj/xgtc_rx_tb" $run +period_ns=1.0 > "$out/$name.log" 2>&1 && [ "$(tail -n 1 "$out/$name.log")" = "BENCH PASS" ]; then
+  if "$out/obj/xgtc_rx_tb" $run +period_ns=1.0 > "$out/$name.log" 2>&1 && [ "$(grep -v "^- " "$out/$name.log" | tail -n 1)" = "BENCH PASS" ]; then
     passed=$((passed + 1))
     echo "PASS $name $(grep -h '^FIGURE' "$out/$name.log" | tr '\n' ' ')"
   else
