@@ -381,7 +381,7 @@ module reasm_lookup
     next_from_s3 = 1'b0;
     if (ring_state == RING_DECIDE) begin
       next_item = close_item;
-      next_valid = ring_write & !ring_wdata[16] & pick_bit(bits_enable[ring_port], ring_id) & (close_bits.open | close_bits.close);
+      next_valid = ring_write & !ring_wdata[16] & (close_bits.open | close_bits.close);
     end else if (ring_owns) begin
       next_item = close_item;
       next_valid = 1'b0;
@@ -461,6 +461,7 @@ module reasm_lookup
   logic [BANKS_MAX-1:0]           wb_force;
   logic [BANKS_MAX-1:0]           drain_slot;
   logic [BANKS_MAX-1:0]           drain_ready;
+  logic [BANKS_MAX-1:0]           drain;          // a write-back takes its bank's residue pair this cycle
 
   always_comb begin
     for (int b = 0; b < BANKS_MAX; b++) begin
@@ -838,7 +839,7 @@ module reasm_lookup
   logic [BANKS_MAX-1:0]      claim;
   logic [BANKS_MAX-1:0]      claim_slot;
   logic                      ring_access;
-  logic                      ring_enabled;
+  logic                      ring_live;         // the context had an SDU open or a close owed
   logic                      ring_accepted;
   logic                      ring_macro_write;
   logic                      patch_next;
@@ -958,11 +959,12 @@ module reasm_lookup
       update_next.resync_all = 1'b1;
     end
     if (ring_macro_write) begin
-      // Disabling leaves the context idle and clean; enabling starts it in
-      // resync, since its frames were ignored meanwhile.
+      // A write that takes effect finds no SDU open. Disabling leaves the
+      // context idle and clean; a write that leaves it enabled starts it in
+      // resync, since its frames may have been ignored meanwhile.
       update_next.valid = 1'b1;
       update_next.port = ring_port;
-      update_next.write[0] = ring_enabled != ring_wdata[16];
+      update_next.write[0] = 1'b1;
       update_next.id[0] = ring_id;
       update_next.bits[0] = '0;
       update_next.bits[0].resync = ring_wdata[16];
@@ -1191,8 +1193,6 @@ module reasm_lookup
   // WRITE BUFFER STATE UPDATE
   // S5 reserves a slot for each eviction and claims the slot that a fetch
   // takes by bypass; the merge fills and consumes them; the drain frees them.
-  logic [BANKS_MAX-1:0] drain;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_state <= '0;
@@ -1237,14 +1237,15 @@ module reasm_lookup
 
   always_ff @(posedge clk) begin
     if (ring_state == RING_DECIDE) begin
-      ring_enabled <= pick_bit(bits_enable[ring_port], ring_id);
+      ring_live <= close_bits.open | close_bits.close;
     end
   end
 
-  // The handle of an enabled context is not rewritten, so that every SDU
-  // carries one handle; such a write changes nothing and answers the value
-  // held.
-  assign ring_accepted = !ring_enabled | !ring_wdata[16];
+  // A write that leaves the context enabled is refused while it has an SDU
+  // open or a close owed, so that every word of an SDU carries one handle;
+  // such a write changes nothing and answers the value held. The refusal
+  // needs no enable bit, which is unknown after power-up until written.
+  assign ring_accepted = !(ring_wdata[16] & ring_live);
   assign ring_macro_write = ring_access & ring_write & ring_accepted;
   assign patch_next = ring_macro_write & open_valid[ring_port] & (open_id[ring_port] == ring_id);
 
