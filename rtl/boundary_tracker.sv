@@ -68,6 +68,15 @@ module boundary_tracker
     return found;
   endfunction
 
+  // At most two headers are taken in a word.
+  function automatic logic [2:0] count_ones(logic [CANDIDATES-1:0] bits);
+    logic [2:0] count;
+    count = '0;
+    for (int candidate = 0; candidate < CANDIDATES; candidate++)
+      count = count + 3'(bits[candidate]);
+    return count;
+  endfunction
+
   // LOOKAHEAD
   logic       s1_valid;
   logic [3:0] s1_port;
@@ -424,25 +433,44 @@ module boundary_tracker
   end
 
   // CHECKS
-  logic [1:0] corrected;
-  logic [1:0] failed;
-  logic [1:0] framing;
-  logic       lost;
+  // The headers taken are registered by kind and counted a cycle later, so that no adder
+  // hangs on the end of the header chain.
+  logic [CANDIDATES-1:0] corrected_taken;
+  logic [CANDIDATES-1:0] failed_taken;
+  logic [CANDIDATES-1:0] framing_taken;
+  logic [CANDIDATES-1:0] corrected_seen;
+  logic [CANDIDATES-1:0] failed_seen;
+  logic [CANDIDATES-1:0] framing_seen;
+  logic                  lost;
 
-  always_comb begin
-    corrected = '0;
-    failed = '0;
-    framing = '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (burst_run && taken[candidate]) begin
-        corrected = corrected + 2'(hdr_status[candidate] == CORRECTED);
-        failed = failed + 2'(hdr_status[candidate] == UNCORRECTABLE);
-        framing = framing + 2'(hdr_status[candidate] != UNCORRECTABLE && !good[candidate]);
-      end
-    end
+  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_check
+    logic counted;
+
+    assign counted = burst_run && taken[candidate];
+    assign corrected_taken[candidate] = counted && hdr_status[candidate] == CORRECTED;
+    assign failed_taken[candidate] = counted && hdr_status[candidate] == UNCORRECTABLE;
+    assign framing_taken[candidate] = counted && hdr_status[candidate] != UNCORRECTABLE && !good[candidate];
   end
 
   assign lost = burst_run && (taken & ~good) != '0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      corrected_seen <= '0;
+      failed_seen <= '0;
+      framing_seen <= '0;
+      cnt_xgem_hec_corrected <= '0;
+      cnt_xgem_hec_failed <= '0;
+      cnt_framing_errors <= '0;
+    end else begin
+      corrected_seen <= corrected_taken;
+      failed_seen <= failed_taken;
+      framing_seen <= framing_taken;
+      cnt_xgem_hec_corrected <= count_ones(corrected_seen);
+      cnt_xgem_hec_failed <= count_ones(failed_seen);
+      cnt_framing_errors <= count_ones(framing_seen);
+    end
+  end
 
   // S3 OUTPUT FLOPS
   logic s3_clk;
@@ -452,16 +480,10 @@ module boundary_tracker
       s3_valid <= 1'b0;
       s3_resync_before <= 1'b0;
       s3_resync_after <= 1'b0;
-      cnt_xgem_hec_corrected <= '0;
-      cnt_xgem_hec_failed <= '0;
-      cnt_framing_errors <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_resync_before <= burst_resync_before;
       s3_resync_after <= burst_resync_after || lost;
-      cnt_xgem_hec_corrected <= {1'b0, corrected};
-      cnt_xgem_hec_failed <= {1'b0, failed};
-      cnt_framing_errors <= {1'b0, framing};
     end
   end
 

@@ -476,7 +476,7 @@ module burst_tracker (
   logic             trailer;
   logic             cut;
   logic [2:0]       retire_count;
-  logic [2:0]       unpassed_count;
+  logic [SLOTS-1:0] unpassed_slots;
   logic [8:0]       open_header_lanes;
   logic [7:0]       open_restart_lanes;
 
@@ -488,7 +488,7 @@ module burst_tracker (
   assign cut = run && s2_eob && !trailer;
   assign retire_slots = cut ? in_burst : passed_slots;
   assign retire_count = count_ones(retire_slots);
-  assign unpassed_count = cut ? count_ones(in_burst & ~ahead_passed) : 3'd0;
+  assign unpassed_slots = cut ? in_burst & ~ahead_passed : '0;
 
   always_comb begin
     open_header_lanes = '0;
@@ -513,7 +513,7 @@ module burst_tracker (
   logic       unmatched;
   logic [2:0] base_after_abort;
   logic [2:0] failed_size;
-  logic [2:0] retired;
+  logic [2:0] retired_before;   // retired ahead of the walk, without the unpassed entries of a cut
 
   assign abort = s2_sob && control_in.mode != IDLE;
   assign stray = !s2_sob && control_in.mode == IDLE;
@@ -523,25 +523,25 @@ module burst_tracker (
 
   always_comb begin
     control_next = control_in;
-    retired = '0;
+    retired_before = '0;
 
     if (s2_sob && !header_ok) begin
       control_next.head = base_after_abort + failed_size;
       control_next.burst = '0;
-      retired = open_left + failed_size;
+      retired_before = open_left + failed_size;
     end else if (accept) begin
       control_next.head = control_in.head + 3'(match_position) + retire_count;
       control_next.burst = in_burst & ~retire_slots;
       control_next.last = match_last;
-      retired = 3'(match_position) + unpassed_count;
+      retired_before = 3'(match_position);
     end else if (s2_sob) begin
       control_next.head = base_after_abort;
       control_next.burst = '0;
-      retired = open_left;
+      retired_before = open_left;
     end else if (control_in.mode == ACTIVE) begin
       control_next.head = control_in.head + retire_count;
       control_next.burst = in_burst & ~retire_slots;
-      retired = unpassed_count;
+      retired_before = '0;
     end
 
     if (s2_eob)
@@ -555,10 +555,12 @@ module burst_tracker (
   end
 
   // BIP-32
+  // Every lane is checked as a trailer in parallel, from the state and the folds alone, and the
+  // burst's allocations then pick one result.
   logic [31:0]      bip_base;
   logic [LANES-1:0] trailer_lanes;
-  logic [31:0]      trailer_word;
-  logic [31:0]      fold_before;
+  logic [LANES-1:0] lane_mismatch;
+  logic             base_mismatch;
   logic             bip_error;
 
   assign bip_base = s2_sob ? '0 : bip_in;
@@ -572,17 +574,15 @@ module burst_tracker (
     end
   end
 
-  always_comb begin
-    trailer_word = '0;
-    fold_before = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      trailer_word = trailer_word | ({32{trailer_lanes[lane]}} & lane_of(s2_data, lane));
-      if (lane > 0)
-        fold_before = fold_before | ({32{trailer_lanes[lane]}} & bip_fold[lane-1]);
-    end
+  assign lane_mismatch[0] = bip_base != lane_of(s2_data, 0);
+
+  for (genvar lane = 1; lane < LANES; lane++) begin : g_trailer
+    assign lane_mismatch[lane] = (bip_base ^ bip_fold[lane-1]) != lane_of(s2_data, lane);
   end
 
-  assign bip_error = run && trailer && (bip_base ^ fold_before) != trailer_word;
+  // A trailer before this word's lanes compares with zero.
+  assign base_mismatch = bip_base != '0;
+  assign bip_error = run && trailer && (trailer_lanes == '0 ? base_mismatch : (trailer_lanes & lane_mismatch) != '0);
 
   // DBRU REPORTS
   // Reports are sent in queue order, which is lane order.
@@ -666,6 +666,30 @@ module burst_tracker (
   end
 
   // COUNTERS
+  // Descriptors retired and framing errors hang on the allocation walk, so their parts are
+  // registered and added a cycle later.
+  logic [2:0]       retired_seen;
+  logic [SLOTS-1:0] unpassed_seen;
+  logic             stray_seen;
+  logic             abort_seen;
+  logic             cut_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      retired_seen <= '0;
+      unpassed_seen <= '0;
+      stray_seen <= 1'b0;
+      abort_seen <= 1'b0;
+      cut_seen <= 1'b0;
+    end else begin
+      retired_seen <= s2_valid ? retired_before : 3'd0;
+      unpassed_seen <= unpassed_slots;
+      stray_seen <= s2_valid && stray;
+      abort_seen <= s2_valid && abort;
+      cut_seen <= cut;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (rst) begin
       cnt_bursts_accepted <= '0;
@@ -680,9 +704,9 @@ module burst_tracker (
       cnt_burst_hec_corrected <= {2'b00, s2_valid && s2_sob && bh_status == CORRECTED};
       cnt_burst_hec_failed <= {2'b00, s2_valid && s2_sob && !header_ok};
       cnt_bip_errors <= {2'b00, bip_error};
-      cnt_descriptors_retired <= s2_valid ? retired : 3'd0;
+      cnt_descriptors_retired <= retired_seen + count_ones(unpassed_seen);
       cnt_bursts_unmatched <= {2'b00, s2_valid && unmatched};
-      cnt_framing_errors <= 3'(s2_valid && stray) + 3'(s2_valid && abort) + 3'(cut);
+      cnt_framing_errors <= 3'(stray_seen) + 3'(abort_seen) + 3'(cut_seen);
     end
   end
 
