@@ -147,6 +147,7 @@ create_blockage -region [list [expr {$ploam_x - 4.32}] $ploam_y $ploam_x $ploam_
 foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
+source [file dirname [info script]]/check_macros.tcl
 
 # M7 RESERVATION
 source [file dirname [info script]]/m7_reserve.tcl

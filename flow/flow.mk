@@ -26,28 +26,30 @@ export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
 FLOW_SETUP = flow/setup.tcl $(MEMORY_LIST)
 
 # $(call flow_stage,INPUT,SCRIPT)
+# A stage that fails leaves no database behind, so the next run starts there.
 define flow_stage
 	@mkdir -p $(FLOW_RESULTS)
 	FLOW_INPUT=$(1) FLOW_OUTPUT=$@ $(PNR) $(2) > $(basename $@).log 2>&1 \
-	  || { tail -20 $(basename $@).log; exit 1; }
+	  || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
 endef
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: flow/floorplan.tcl flow/m7_reserve.tcl $(FLOW_SETUP) $(FLOW_NETLIST) $(FLOW_SDC)
+$(FLOW_RESULTS)/2_1_floorplan.odb: flow/floorplan.tcl flow/check_macros.tcl flow/m7_reserve.tcl $(FLOW_SETUP) $(FLOW_NETLIST) $(FLOW_SDC)
 	$(call flow_stage,,flow/floorplan.tcl)
 
-$(FLOW_RESULTS)/2_2_pdn.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/pdn.tcl $(FLOW_SETUP)
+$(FLOW_RESULTS)/2_2_pdn.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/pdn.tcl flow/check_supply.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call flow_stage,$<,flow/pdn.tcl)
 
-$(FLOW_RESULTS)/2_3_scan.odb: $(FLOW_RESULTS)/2_2_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP)
+$(FLOW_RESULTS)/2_3_scan.odb: $(FLOW_RESULTS)/2_2_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call flow_stage,$<,flow/scan_swap.tcl)
 
 $(FLOW_RESULTS)/3_1_global.odb: $(FLOW_RESULTS)/2_3_scan.odb flow/global_place.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call flow_stage,$<,flow/global_place.tcl)
 
-$(FLOW_RESULTS)/3_2_stitch.odb: $(FLOW_RESULTS)/3_1_global.odb flow/scan_stitch.tcl $(FLOW_SETUP)
+$(FLOW_RESULTS)/3_2_stitch.odb: $(FLOW_RESULTS)/3_1_global.odb flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
 	$(call flow_stage,$<,flow/scan_stitch.tcl)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_stitch.odb flow/place.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_stitch.odb flow/place.tcl flow/report_units.tcl flow/check_supply.tcl \
+  $(FLOW_SETUP) $(FLOW_SDC)
 	$(call flow_stage,$<,flow/place.tcl)
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
@@ -72,6 +74,43 @@ check_floorplan_case:
 	@python3 scripts/check_floorplan.py --only pins --def tests/cases/floorplan_pin_side.def \
 	  > $(FLOW_RESULTS)/check_floorplan_case.txt; status=$$?; cat $(FLOW_RESULTS)/check_floorplan_case.txt; \
 	  test $$status -eq 1 && grep -q "^FAIL pin sides: pb_valid on the west edge" $(FLOW_RESULTS)/check_floorplan_case.txt
+
+# FLOW CHECKS ON BAD INPUTS
+# Each case must stop its stage with the message named. The unmatched
+# constraint and the unconstrained endpoints run the floorplan and stitch
+# stages on a bad constraint file. The other cases break one stage's
+# database and run that stage's check on it.
+FLOW_CASES ?= $(FLOW_RESULTS)/cases
+
+# $(call flow_case,NAME,MESSAGE,COMMAND)
+define flow_case
+	@mkdir -p $(FLOW_CASES)
+	@$(3) > $(FLOW_CASES)/$(1).log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "$(2)" $(FLOW_CASES)/$(1).log; then \
+	    echo "flow_checks_case: $(1) stops the flow (exit $$status):"; \
+	    grep -A3 "$(2)" $(FLOW_CASES)/$(1).log | head -4 | sed 's/^/  /'; \
+	  else \
+	    echo "flow_checks_case: $(1) was not caught (exit $$status), see $(FLOW_CASES)/$(1).log"; exit 1; \
+	  fi
+endef
+
+.PHONY: flow_checks_case
+flow_checks_case: $(FLOW_NETLIST) $(MEMORY_LIST) $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_pdn.odb \
+  $(FLOW_RESULTS)/3_1_global.odb $(FLOW_RESULTS)/3_place.odb
+	$(call flow_case,unmatched_port,constraints of tests/cases/unmatched_port.sdc that match nothing,\
+	  FLOW_RESULTS=$(FLOW_CASES) FLOW_INPUT= FLOW_OUTPUT=$(FLOW_CASES)/unmatched_port.odb \
+	  FLOW_SDC=tests/cases/unmatched_port.sdc $(PNR) flow/floorplan.tcl)
+	$(call flow_case,macro_overlap,illegal macro placement,\
+	  FLOW_RESULTS=$(FLOW_CASES) FLOW_INPUT=$(FLOW_RESULTS)/2_1_floorplan.odb $(PNR) tests/cases/macro_overlap.tcl)
+	$(call flow_case,supply_open,unconnected supply pins,\
+	  FLOW_RESULTS=$(FLOW_CASES) FLOW_INPUT=$(FLOW_RESULTS)/2_2_pdn.odb $(PNR) tests/cases/supply_open.tcl)
+	$(call flow_case,grid_open,Check connectivity failed on VDD,\
+	  FLOW_RESULTS=$(FLOW_CASES) FLOW_INPUT=$(FLOW_RESULTS)/2_2_pdn.odb $(PNR) tests/cases/grid_open.tcl)
+	$(call flow_case,unconstrained_ring,unconstrained endpoints,\
+	  FLOW_RESULTS=$(FLOW_CASES) FLOW_INPUT=$(FLOW_RESULTS)/3_1_global.odb FLOW_OUTPUT=$(FLOW_CASES)/unconstrained_ring.odb \
+	  FLOW_SDC=tests/cases/unconstrained_ring.sdc $(PNR) flow/scan_stitch.tcl)
+	$(call flow_case,cell_off_row,detailed placement checks failed,\
+	  FLOW_RESULTS=$(FLOW_CASES) FLOW_INPUT=$(FLOW_RESULTS)/3_place.odb $(PNR) tests/cases/cell_off_row.tcl)
 
 .PHONY: floorplan global_place place flow_picture check_floorplan check_floorplan_case
 floorplan: $(FLOW_RESULTS)/2_3_scan.odb

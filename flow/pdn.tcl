@@ -128,7 +128,6 @@ foreach net_name {VDD VSS} {
 }
 puts "M6 to M8 via stacks: $stack_count"
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+source [file dirname [info script]]/check_supply.tcl
 
 write_db $::env(FLOW_OUTPUT)

@@ -38,7 +38,14 @@ if {$::env(FLOW_INPUT) eq ""} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-read_sdc $::env(FLOW_SDC)
+# CONSTRAINTS
+# A constraint whose object is not found, or that is left with an empty list,
+# only warns in the reader, so the stage stops on such a warning itself.
+tee -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
+set unmatched [regexp -all -inline -line {^.*(?:not found|lists is empty).*$} $sdc_messages]
+if {[llength $unmatched]} {
+  error "constraints of $::env(FLOW_SDC) that match nothing:\n[join $unmatched \n]"
+}
 
 # WIRE MODEL
 # The platform file gives M8 and M9 no resistance, which stops the grid
