@@ -23,18 +23,63 @@ foreach blockage [$block getBlockages] {
   }
 }
 detailed_placement
+
+# SETUP REPAIR
+# Slow corner, ideal clocks, placement wires. The repair aims 50 ps past zero
+# for the clock tree and the routes still to come.
+estimate_parasitics -placement
+set report $results/3_place_timing.txt
+set channel [open $report w]
+puts $channel "before setup repair"
+close $channel
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+
+# Setup repair would also take buffers out of the scan_en tree, whose nets
+# are constant in functional mode, and load its nets past the limit of the
+# floorplan check. The tree is held as repair_design built it.
+set scan_tree_nets [list [[$block findBTerm scan_en] getNet]]
+set scan_tree_cells {}
+for {set index 0} {$index < [llength $scan_tree_nets]} {incr index} {
+  foreach iterm [[lindex $scan_tree_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend scan_tree_cells $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend scan_tree_nets [$output getNet]
+      }
+    }
+  }
+}
+foreach object [concat $scan_tree_nets $scan_tree_cells] {
+  $object setDoNotTouch 1
+}
+puts "scan_en tree: [llength $scan_tree_cells] buffers held through setup repair"
+repair_timing -setup -setup_margin 50
+foreach object [concat $scan_tree_nets $scan_tree_cells] {
+  $object setDoNotTouch 0
+}
+global_connect
+detailed_placement
 check_placement -verbose
 
 # SETUP ESTIMATE
-# Slow corner, ideal clocks, placement wires.
 estimate_parasitics -placement
-set report $results/3_place_timing.txt
-report_worst_slack -max -digits 1 > $report
+set channel [open $report a]
+puts $channel "\nafter setup repair"
+close $channel
+report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
-puts [exec head -2 $report]
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+puts [exec head -9 $report]
 set unit_report $results/3_place_units.txt
 source [file dirname [info script]]/report_units.tcl
+
+source [file dirname [info script]]/check_supply.tcl
 
 write_db $::env(FLOW_OUTPUT)
 write_def [file rootname $::env(FLOW_OUTPUT)].def
