@@ -1,8 +1,7 @@
 # LAYOUT FLOW TO A PLACED DESIGN
 # The stage commands ($(PNR), $(PICTURE)) come from the tool includes under
 # tools/. Each stage reads the database of the one before and writes its own
-# under $(FLOW_RESULTS), so make restarts from the stage whose script or
-# input changed.
+# under $(FLOW_RESULTS).
 
 FLOW_RESULTS ?= build/flow
 FLOW_NETLIST ?= build/synth/xgtc_rx.v
@@ -25,6 +24,20 @@ export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
 
 FLOW_SETUP = flow/setup.tcl $(MEMORY_LIST)
 
+# INPUT STAMPS
+# A stage depends on the stamp of its inputs rather than on their dates. The
+# stamp holds the content hash of each input file and the value of each
+# setting, and is rewritten only when one of them changes, so a fresh
+# checkout, which dates every file anew, redoes no stage. The database of the
+# stage before is still judged by its date. The thread count is left out.
+FLOW_STAMP_SETTINGS = 'DESIGN=$(DESIGN)' 'PLATFORM_DIR=$(PLATFORM_DIR)' 'PNR=$(PNR)'
+
+# $(call flow_stamp,SETTINGS)
+define flow_stamp
+	@mkdir -p $(dir $@)
+	@scripts/stamp_inputs.sh $@ $(filter-out FORCE,$^) -- $(FLOW_STAMP_SETTINGS) $(1)
+endef
+
 # $(call flow_stage,INPUT,SCRIPT)
 # A stage that fails leaves no database behind, so the next run starts there.
 define flow_stage
@@ -33,23 +46,41 @@ define flow_stage
 	  || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
 endef
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: flow/floorplan.tcl flow/check_macros.tcl flow/m7_reserve.tcl $(FLOW_SETUP) $(FLOW_NETLIST) $(FLOW_SDC)
+.PHONY: FORCE
+FORCE:
+
+# STAGES
+$(FLOW_RESULTS)/2_1_floorplan.inputs.sha: flow/floorplan.tcl flow/check_macros.tcl flow/m7_reserve.tcl \
+  $(FLOW_SETUP) $(FLOW_NETLIST) $(FLOW_SDC) FORCE
+	$(call flow_stamp,'CORE_UTILIZATION=$(CORE_UTILIZATION)' 'CORE_ASPECT=$(CORE_ASPECT)' \
+	  'CORE_WIDTH=$(CORE_WIDTH)' 'CORE_HEIGHT=$(CORE_HEIGHT)')
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/2_1_floorplan.inputs.sha
 	$(call flow_stage,,flow/floorplan.tcl)
 
-$(FLOW_RESULTS)/2_2_pdn.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/pdn.tcl flow/check_supply.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_RESULTS)/2_2_pdn.inputs.sha: flow/pdn.tcl flow/check_supply.tcl $(FLOW_SETUP) $(FLOW_SDC) FORCE
+	$(call flow_stamp)
+$(FLOW_RESULTS)/2_2_pdn.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_pdn.inputs.sha
 	$(call flow_stage,$<,flow/pdn.tcl)
 
-$(FLOW_RESULTS)/2_3_scan.odb: $(FLOW_RESULTS)/2_2_pdn.odb flow/scan_swap.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_RESULTS)/2_3_scan.inputs.sha: flow/scan_swap.tcl $(FLOW_SETUP) $(FLOW_SDC) FORCE
+	$(call flow_stamp)
+$(FLOW_RESULTS)/2_3_scan.odb: $(FLOW_RESULTS)/2_2_pdn.odb $(FLOW_RESULTS)/2_3_scan.inputs.sha
 	$(call flow_stage,$<,flow/scan_swap.tcl)
 
-$(FLOW_RESULTS)/3_1_global.odb: $(FLOW_RESULTS)/2_3_scan.odb flow/global_place.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_RESULTS)/3_1_global.inputs.sha: flow/global_place.tcl $(FLOW_SETUP) $(FLOW_SDC) FORCE
+	$(call flow_stamp,'PLACE_DENSITY=$(PLACE_DENSITY)')
+$(FLOW_RESULTS)/3_1_global.odb: $(FLOW_RESULTS)/2_3_scan.odb $(FLOW_RESULTS)/3_1_global.inputs.sha
 	$(call flow_stage,$<,flow/global_place.tcl)
 
-$(FLOW_RESULTS)/3_2_stitch.odb: $(FLOW_RESULTS)/3_1_global.odb flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_RESULTS)/3_2_stitch.inputs.sha: flow/scan_stitch.tcl $(FLOW_SETUP) $(FLOW_SDC) FORCE
+	$(call flow_stamp)
+$(FLOW_RESULTS)/3_2_stitch.odb: $(FLOW_RESULTS)/3_1_global.odb $(FLOW_RESULTS)/3_2_stitch.inputs.sha
 	$(call flow_stage,$<,flow/scan_stitch.tcl)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_stitch.odb flow/place.tcl flow/report_units.tcl flow/check_supply.tcl \
-  $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_RESULTS)/3_place.inputs.sha: flow/place.tcl flow/report_units.tcl flow/check_supply.tcl \
+  $(FLOW_SETUP) $(FLOW_SDC) FORCE
+	$(call flow_stamp)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_stitch.odb $(FLOW_RESULTS)/3_place.inputs.sha
 	$(call flow_stage,$<,flow/place.tcl)
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
