@@ -15,7 +15,7 @@ The core is sized from the first synthesized netlist for a starting utilization 
 
 The plan's estimate of 9,500 um2 of cells and 7,384 um2 of macros gives 35,170 um2, or 237 x 148 um. The cell area is the synthesized netlist's, before the scan swap, taps and repair. The scan swap adds 0.073 um2 a flop (SDFHx1 against DFFHQNx1), about 2,450 um2 for the 33,573 flops of the first netlist. Once the outline is frozen, ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold it and the netlist no longer sizes it.
 
-Macros sit on a grid of 0.432 x 2.16 um, the least common pitch of the sites (0.054 um), the rows (0.27 um) and the M4 and M5 tracks (0.048 um). Every macro pin then lies on an M4 track in R0 and MY alike.
+The reassembly row and the PLOAMu macro start on a grid of 0.432 x 2.16 um, the least common pitch of the sites (0.054 um), the rows (0.27 um) and the M4 and M5 tracks (0.048 um). The context macros stack flush, and their height of 42 um is a whole number of M4 pitches, so the second one stands at 44.16 um, off the 2.16 um grid but on the tracks. What every macro must meet is the site width across and the M4 pitch up, which puts every macro pin on an M4 track in R0 and MY alike.
 
 Reassembly row
 --------------
@@ -49,19 +49,19 @@ Keep-outs
 Pins
 ----
 
-===================================================== ======= ======= ==========================================
-Ports                                                 Edge    Layers  Placement
-===================================================== ======= ======= ==========================================
-``in_data``                                           west    M4, M6  byte-lane order, byte 0 (``in_data[255:248]``) north, even bits on M4, odd on M6, at (core height - 8.64 um) / 256
-other ``in_``                                         west    M4, M6  by the pin placer
-``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n`` north   M5      within 4.32 um of the middle
-``bwm_``, ``dbru_``, ``ring_in_``, ``ring_out_``      north   M5      by the pin placer
-``ploam_``                                            east    M4, M6  21.6 um north of the PLOAMu macro
-``pb_``                                               east    M4, M6  by the pin placer, not beside the PLOAMu macro
-``scan_in[k]``, ``scan_out[k]``                       south   M5      in the k-th sixteenth of the edge
-``scan_en``, ``scan_mode``                            south   M5      by the pin placer
-``VDD``, ``VSS``                                      top     M9      every M9 strap
-===================================================== ======= ======= ==========================================
+============================================================ ======= ======= ==========================================
+Ports                                                        Edge    Layers  Placement
+============================================================ ======= ======= ==========================================
+``in_data``                                                  west    M4, M6  byte-lane order, byte 0 (``in_data[255:248]``) north, even bits on M4, odd on M6, at (core height - 8.64 um) / 256
+other ``in_``                                                west    M4, M6  by the pin placer
+``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``   north   M5      within 4.32 um of the middle
+``bwm_``, ``dbru_``, ``ring_in_``, ``ring_out_``             north   M5      by the pin placer
+``ploam_``                                                   east    M4, M6  21.6 um north of the PLOAMu macro
+``pb_``                                                      east    M4, M6  by the pin placer, not beside the PLOAMu macro
+``scan_in[k]``, ``scan_out[k]``                              south   M5      in the k-th sixteenth of the edge
+``scan_en``, ``scan_mode``                                   south   M5      by the pin placer
+``VDD``, ``VSS``                                             top     M9      every M9 strap
+============================================================ ======= ======= ==========================================
 
 Routing layers
 --------------
@@ -97,7 +97,61 @@ After the first global placement the flops are stitched by location. The ``core_
 Placement
 ---------
 
-Global placement is timing-driven, with the ports timed against the clock tree still to come, at a target density of 0.62. After the stitch, every endpoint must have a finite slack under the functional constraints, or the flow stops. Then ``repair_design`` and detailed placement follow, and the setup slack is estimated at the slow corner with ideal clocks, the scan flops and clock gates in place, and the derates and uncertainty of the constraints. ``build/flow/3_place.odb`` and ``3_place.def`` are the placed design, the DEF also for the early sign-off run.
+Global placement is timing-driven, with the ports timed against the clock tree still to come, at a target density of 0.62. After the stitch, every endpoint must have a finite slack under the functional constraints, or the flow stops. Then ``repair_design`` and detailed placement follow.
+
+Setup repair (``repair_timing -setup``) comes next, at the slow corner with ideal clocks and placement wires, the scan flops and clock gates in place, and the derates and uncertainty of the constraints. It aims 50 ps past zero, which we keep for the clock tree and the routes still to come. A second detailed placement takes in its changes, and ``check_placement`` must pass. The ``scan_en`` tree is held (do not touch) through the repair. Its nets are constant in functional mode, and without the hold the repair took buffers out of it until two of its nets drove 65 loads, one over the limit of the floorplan check.
+
+The placed design is ``build/flow/3_place.odb`` and ``3_place.def``, the DEF also for the early sign-off run. The stage writes two reports:
+
+* ``3_place_timing.txt``: worst slack and total negative slack before and after the repair, the design area, and the five worst paths of each path group;
+* ``3_place_units.txt``: for each instance of the top, its worst slack, its failing endpoints and the two ends of its worst path, for the owners of the RTL.
+
+Flow checks
+-----------
+
+CI runs the flow through placement, and these checks stop it:
+
+=========================== ================== ==========================================================================
+Check                       Stage              Stops on
+=========================== ================== ==========================================================================
+constraints                 every stage        a warning of the SDC reader that an object was not found or that a list is empty
+macros                      floorplan          a macro not placed, outside the core, off the site and M4 track grid, or overlapping another
+supply                      grid, placement    a power or ground pin not on VDD or VSS, or a shape or placed cell of either net cut off from the block pins (``check_power_grid``)
+endpoints                   stitch             an endpoint with no finite slack under the functional constraints
+legal placement             placement          any fault of ``check_placement``
+=========================== ================== ==========================================================================
+
+The constraint check is in ``flow/setup.tcl``, the macro and supply checks in ``flow/check_macros.tcl`` and ``flow/check_supply.tcl``, and the endpoint check at the end of ``flow/scan_stitch.tcl``. ``check_power_grid`` alone cannot see a pin that is on no net, so the supply check first looks at every supply pin.
+
+``make flow_checks_case`` shows each check failing on a bad input and passes only if every case stops with the message expected. The cases are in ``tests/cases/``:
+
+======================== ======================================================================== ==================================================
+Case                     Input                                                                    Message
+======================== ======================================================================== ==================================================
+``unmatched_port``       floorplan stage with ``unmatched_port.sdc``, which names a port          ``port 'in_frame' not found``
+                         ``in_frame``
+``macro_overlap``        floorplan database with the westmost residue macro moved 3 um west       off the site and M4 track grid, and two overlaps
+``supply_open``          grid database with the power pin of one flop taken off VDD               unconnected supply pins, 1 in all
+``grid_open``            grid database without the M6 to M8 via stacks of VDD                     ``Check connectivity failed on VDD``
+``unconstrained_ring``   stitch stage with ``unconstrained_ring.sdc``, which defines no ring_clk  979 unconstrained endpoints
+``cell_off_row``         placed database with one scan flop moved half a row up                   ``detailed placement checks failed``
+======================== ======================================================================== ==================================================
+
+Restarts
+--------
+
+Each stage depends on a stamp of its inputs, ``build/flow/<stage>.inputs.sha``, rather than on their dates. ``scripts/stamp_inputs.sh`` writes the content hash of every input file (the stage's scripts, ``flow/setup.tcl``, the memory list, the netlist for the floorplan, the constraints) and the settings of the stage (outline, density, platform and layout command), and rewrites the stamp only when a line changes. It prints what changed, so the log tells why a stage runs again. The database of the stage before still counts by its date. Synthesis has a stamp of the same kind in its own folder.
+
+A fresh checkout, which dates every file anew, therefore redoes no stage whose inputs are unchanged. Some limits remain:
+
+* the thread count is not part of any stamp;
+* a change of a recipe in ``flow/flow.mk`` redoes no stage, except the picture, whose stamp holds the makefile;
+* ``make -n`` lists every stage, because it does not run the stamp rules that would show them current.
+
+Layout picture
+--------------
+
+``make flow_picture`` draws ``build/flow/xgtc_rx.png``, 800 pixels wide, from ``3_place.def`` with OpenROAD's ``save_image`` (``flow/picture.tcl``). Standard cells are drawn only where they span a few pixels, so two views are saved at four times the width: the cells, the macros with their obstructions and the pins, and apart from them the M9 supply straps. ImageMagick lays the straps over the cells at 30% and scales the picture down.
 
 First run
 ---------
@@ -123,6 +177,25 @@ run time                                         1 min 47 s (global placement 75
 ================================================ ==========================================
 
 The netlist holds twice the 9,500 um2 of cells that the plan estimated, so the core is 291.6 x 182.3 um against the 237 x 148 um of the plan. The worst paths start at the skid buffer's head pointer (``u_reasm_lookup.item_head``) and end in the counters of ``u_reg_ring`` and the S4 registers of ``u_reasm_lookup``. Synthesis reported the same start point with -851 ps. Every check of ``make check_floorplan`` passed on this run. Routing, the clock tree and the IR drop of the grid have not been run. At 24 contexts per port the macros are those of 32; a run at 40 contexts per port, with its third bank, has not been made on the block's netlist yet.
+
+Run with setup repair
+---------------------
+
+The flow ran again on the same netlist with the checks above, the setup repair and the held ``scan_en`` tree, from an empty results folder on 8 threads (``make -o build/synth/xgtc_rx.v place``). The RTL in the working tree did not elaborate at that time, so synthesis was not run with it. The outline, macros, pins and chains are those of the first run. The figures before the repair are from the stage's timing report and, for the endpoints, the area and the SLVT share, from a separate run of the same steps up to the repair.
+
+================================================ ==================== ====================
+Figure                                           before repair        after repair
+================================================ ==================== ====================
+worst setup slack                                -512.6 ps            -309.7 ps
+total negative slack                             -526.3 ns            -328.3 ns
+failing endpoints                                1,891                1,535
+design area (utilization)                        29,143 um2 (55%)     29,143 um2 (55%)
+SLVT share of the cells, taps left out           14.8%                13.8%
+================================================ ==================== ====================
+
+The repair rebuilt 2,183 cones of logic, took out 4,223 buffers and put in 3,050, resized 67,385 cells (51,228 of them to another threshold voltage) and added 3 hold buffers. The whole flow took 1 min 28 s, of which global placement took 31 s and the placement stage 41 s (31 s of setup repair). Every check of ``make check_floorplan`` passed, and ``make flow_checks_case`` stopped on all six cases.
+
+The worst paths are logic depth. The skid buffer's head pointer (``u_reasm_lookup.item_head``) still starts the worst path of ``u_reasm_lookup`` (46 gates to ``outstanding``) and of ``u_reg_ring`` (45 gates to a drop counter 94 um away). The header decoders miss by 108 to 246 ps on their first stage, where the syndromes are built from the input flops, and ``u_dec[0]`` is 170 um from its input flop. The clock tree, routing and the IR drop have not been run.
 
 Check
 -----
