@@ -343,7 +343,7 @@ module reasm_lookup
   // The item at S5, with the bits of its contexts as of the beat before the
   // one in the update register.
   item_t                         head;
-  logic [2:0]                    head_slot;
+  logic [7:0][SLOTS-1:0]         head_slot_sel;  // one-hot data slot of the head, a copy per 32-bit lane
   context_bits_t [SEGMENTS-1:0]  head_bits;
   logic [SEGMENTS-1:0]           head_enable;
   logic                          head_done;     // the head leaves S5 this cycle
@@ -1047,7 +1047,11 @@ module reasm_lookup
     if (head_free) begin
       head <= next_item;
       head_enable <= next_enable;
-      head_slot <= next_from_skid ? skid_front_slot : slot_tail;
+      for (int l = 0; l < 8; l++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          head_slot_sel[l][k] <= (next_from_skid ? skid_front_slot : slot_tail) == 3'(k);
+        end
+      end
     end else begin
       head <= head_rest;
     end
@@ -1544,10 +1548,13 @@ module reasm_lookup
 
   always_ff @(posedge s5_clk) begin
     s5_body <= beat;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (head_slot == 3'(k)) begin
-        s5_data <= slot_data[k];
+    for (int l = 0; l < 8; l++) begin
+      logic [31:0] lane;
+      lane = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        lane |= {32{head_slot_sel[l][k]}} & slot_data[k][l*32 +: 32];
       end
+      s5_data[l*32 +: 32] <= lane;
     end
     s5_count_row <= count[head.port];
   end
