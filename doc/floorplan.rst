@@ -99,7 +99,7 @@ Placement
 
 Global placement is timing-driven, with the ports timed against the clock tree still to come, at a target density of 0.62. After the stitch, every endpoint must have a finite slack under the functional constraints, or the flow stops. Then ``repair_design`` and detailed placement follow.
 
-Setup repair (``repair_timing -setup``) comes next, at the slow corner with ideal clocks and placement wires, the scan flops and clock gates in place, and the derates and uncertainty of the constraints. It aims 50 ps past zero, which we keep for the clock tree and the routes still to come. A second detailed placement takes in its changes, and ``check_placement`` must pass. The ``scan_en`` tree is held (do not touch) through the repair. Its nets are constant in functional mode, and without the hold the repair took buffers out of it until two of its nets drove 65 loads, one over the limit of the floorplan check.
+Setup repair (``repair_timing -setup``) comes next, at the slow corner with ideal clocks and placement wires, the scan flops and clock gates in place, and the derates and uncertainty of the constraints. It aims 50 ps past zero, which we keep for the clock tree and the routes still to come. A second detailed placement takes in its changes, and ``check_placement`` must pass. The ``scan_en`` tree is held (do not touch) through the repair. Its nets are constant in functional mode, and without the hold the repair reworked it and left two of its nets with 65 loads, one over the limit of the floorplan check.
 
 The placed design is ``build/flow/3_place.odb`` and ``3_place.def``, the DEF also for the early sign-off run. The stage writes two reports:
 

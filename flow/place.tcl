@@ -35,9 +35,9 @@ close $channel
 report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 
-# Setup repair would also take buffers out of the scan_en tree, whose nets
-# are constant in functional mode, and load its nets past the limit of the
-# floorplan check. The tree is held as repair_design built it.
+# Setup repair also reworks the scan_en tree, whose nets are constant in
+# functional mode, and left two of its nets with 65 loads, over the limit of
+# the floorplan check. The tree is held as repair_design built it.
 set scan_tree_nets [list [[$block findBTerm scan_en] getNet]]
 set scan_tree_cells {}
 for {set index 0} {$index < [llength $scan_tree_nets]} {incr index} {
