@@ -27,9 +27,10 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core is snapped to the sites and rows, and macros go on a 0.432 x
-# 2.16 um grid, the common pitch of the sites, the rows and the M4/M5
-# tracks, so every macro pin lands on a track.
+# The core is snapped to the sites and rows, and the reassembly row and the
+# PLOAMu macro start on a 0.432 x 2.16 um grid, the common pitch of the sites,
+# the rows and the M4/M5 tracks. The context macros stack flush, and 42 um is
+# a whole number of M4 pitches, so every macro pin lands on a track.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT)
 set margin 2.16
