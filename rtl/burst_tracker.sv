@@ -104,20 +104,31 @@ module burst_tracker (
   logic [PORTS-1:0][13:0] word_index;
   logic [13:0]            index_read;
   logic [13:0]            index_next;
+  logic [13:0]            index_after;       // index_next plus one, modulo 2^14
+  logic [13:0]            index_before;      // index_next less one, modulo 2^14
   logic                   s1_valid;
   logic [3:0]             s1_port;
   logic [13:0]            s1_index;
+  logic [13:0]            s1_index_after;
+  logic [13:0]            s1_index_before;
   logic                   s1_clk;
 
   assign index_read = word_index[s0_port];
 
   always_comb begin
-    if (s0_sob)
+    if (s0_sob) begin
       index_next = '0;
-    else if (index_read == LAST_INDEX)
+      index_after = 14'd1;
+      index_before = LAST_INDEX;
+    end else if (index_read == LAST_INDEX) begin
       index_next = index_read;
-    else
+      index_after = '0;
+      index_before = LAST_INDEX - 14'd1;
+    end else begin
       index_next = index_read + 14'd1;
+      index_after = index_read + 14'd2;
+      index_before = index_read;
+    end
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_index
@@ -158,6 +169,8 @@ module burst_tracker (
   always_ff @(posedge s1_clk) begin
     s1_port <= s0_port;
     s1_index <= index_next;
+    s1_index_after <= index_after;
+    s1_index_before <= index_before;
   end
 
   // PER-PORT STATE
@@ -240,8 +253,8 @@ module burst_tracker (
   logic [SLOTS-1:0][3:0]  group_last;
 
   assign queue_read_port = s1_port;
-  assign index_plus = s1_index + 14'd1;
-  assign index_minus = s1_index - 14'd1;
+  assign index_plus = s1_index_after;
+  assign index_minus = s1_index_before;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_lanes
     logic [14:0] word_distance;

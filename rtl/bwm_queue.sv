@@ -6,6 +6,8 @@ module bwm_queue (
   input  logic             bwm_valid,
   input  logic [63:0]      bwm_data,
   output logic             bwm_ready,
+  input  logic             early_valid,  // a word is in S0
+  input  logic [3:0]       early_port,   // its port, for the fields registered a cycle ahead
   input  logic [3:0]       read_port,
   output logic [3:0]       read_first,
   output logic [3:0]       read_ploam,
@@ -222,19 +224,51 @@ module bwm_queue (
   end
 
   // READ PORT
+  // The first flags, lane positions and tail are read with the port of the word in S0 and
+  // registered, so that the burst tracker compares lane positions straight from flops in S1.
+  // The entry that the staged register writes at the end of that cycle is taken from it, so the
+  // registered fields are those that a read in S1 would see. The other fields go straight to
+  // the tracker's S2 registers and are read in S1.
   entry_t [SLOTS-1:0] read_slots;
+  entry_t [SLOTS-1:0] early_slots;
+  logic [2:0]         early_tail;
+  logic               early_hit;
+  logic               early_clk;
+
+  assign early_hit = staged_valid && !staged_full && staged_port == early_port;
+
+  always_comb begin
+    early_slots = slots[early_port];
+    early_tail = tail[early_port];
+    if (early_hit) begin
+      early_slots[early_tail[1:0]] = staged_entry;
+      early_tail = early_tail + 3'd1;
+    end
+  end
+
+  clock_gate u_early_gate (
+    .clk         (core_clk),
+    .enable      (early_valid || rst),
+    .test_enable (test_enable),
+    .gated_clk   (early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    read_tail <= early_tail;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      read_first[slot] <= early_slots[slot].first;
+      read_dbru[slot] <= early_slots[slot].dbru;
+      read_start[slot] <= early_slots[slot].start;
+      read_end[slot] <= early_slots[slot].stop;
+    end
+  end
 
   assign read_slots = slots[read_port];
-  assign read_tail = tail[read_port];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_read
-    assign read_first[slot] = read_slots[slot].first;
     assign read_ploam[slot] = read_slots[slot].ploam;
-    assign read_dbru[slot] = read_slots[slot].dbru;
     assign read_onu[slot] = read_slots[slot].onu;
     assign read_alloc[slot] = read_slots[slot].alloc;
-    assign read_start[slot] = read_slots[slot].start;
-    assign read_end[slot] = read_slots[slot].stop;
   end
 
   // COUNTER

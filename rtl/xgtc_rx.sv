@@ -206,6 +206,8 @@ module xgtc_rx
     .bwm_valid               (bwm_valid),
     .bwm_data                (bwm_data),
     .bwm_ready               (bwm_ready),
+    .early_valid             (s0_valid),
+    .early_port              (s0_port),
     .read_port               (queue_read_port),
     .read_first              (queue_first),
     .read_ploam              (queue_ploam),
@@ -392,12 +394,15 @@ module xgtc_rx
   logic [16:0]                      ctx_req_wdata;
   logic                             ctx_rsp_valid;
   logic [16:0]                      ctx_rsp_rdata;
-  merge_beat_t                      s5_beat;
-  logic [255:0]                     s5_data;
-  logic [SEGMENTS-1:0][31:0]        s5_mask;
-  logic [BANKS_MAX-1:0][15:0]       s5_fetch_handle;
-  logic [BANKS_MAX-1:0][255:0]      s5_fetch_residue;
+  logic [3:0]                       s5_merge_port;
+  merge_beat_t                      s6_beat;
+  merge_lane_t [LANES-1:0]          s6_lane;
+  logic [255:0]                     s6_data;
+  logic [SEGMENTS-1:0][31:0]        s6_mask;
+  logic [BANKS_MAX-1:0][15:0]       s6_fetch_handle;
+  logic [BANKS_MAX-1:0][255:0]      s6_fetch_residue;
   logic [BANKS_MAX-1:0][1:0][255:0] wb_data;
+  logic [1:0]                       sure_to_leave;
   logic [2:0]                       cnt_words_dropped;
   logic [2:0]                       cnt_frames_discarded;
 
@@ -421,13 +426,16 @@ module xgtc_rx
     .ctx_req_wdata        (ctx_req_wdata),
     .ctx_rsp_valid        (ctx_rsp_valid),
     .ctx_rsp_rdata        (ctx_rsp_rdata),
-    .s5_beat              (s5_beat),
-    .s5_data              (s5_data),
-    .s5_mask              (s5_mask),
-    .s5_fetch_handle      (s5_fetch_handle),
-    .s5_fetch_residue     (s5_fetch_residue),
+    .s5_port              (s5_merge_port),
+    .s6_beat              (s6_beat),
+    .s6_lane              (s6_lane),
+    .s6_data              (s6_data),
+    .s6_mask              (s6_mask),
+    .s6_fetch_handle      (s6_fetch_handle),
+    .s6_fetch_residue     (s6_fetch_residue),
     .wb_data              (wb_data),
     .word_sent            (pb_valid),
+    .sure_to_leave        (sure_to_leave),
     .cnt_words_dropped    (cnt_words_dropped),
     .cnt_frames_discarded (cnt_frames_discarded)
   );
@@ -439,11 +447,13 @@ module xgtc_rx
     .clk              (core_clk),
     .rst              (core_rst),
     .test_enable      (scan_en),
-    .s5_beat          (s5_beat),
-    .s5_data          (s5_data),
-    .s5_mask          (s5_mask),
-    .s5_fetch_handle  (s5_fetch_handle),
-    .s5_fetch_residue (s5_fetch_residue),
+    .s5_port          (s5_merge_port),
+    .s6_beat          (s6_beat),
+    .s6_lane          (s6_lane),
+    .s6_data          (s6_data),
+    .s6_mask          (s6_mask),
+    .s6_fetch_handle  (s6_fetch_handle),
+    .s6_fetch_residue (s6_fetch_residue),
     .wb_data          (wb_data),
     .s7_valid         (s7_valid),
     .s7_word          (s7_word)
@@ -466,6 +476,7 @@ module xgtc_rx
     .pb_handle        (pb_handle),
     .pb_key           (pb_key),
     .pb_credit        (pb_credit),
+    .sure_to_leave    (sure_to_leave),
     .cnt_sdus_errored (cnt_sdus_errored)
   );
 
