@@ -4,7 +4,7 @@
 # under $(FLOW_RESULTS).
 
 FLOW_RESULTS ?= build/flow
-FLOW_NETLIST ?= build/synth/xgtc_rx.v
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/xgtc_rx_func.sdc
 MEMORY_LIST ?= build/kit/memories.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
