@@ -50,7 +50,7 @@ package xgtc_model_pkg;
 
   // WORD ACTIONS
 
-  typedef enum int {ACT_SEGMENT, ACT_LOSS, ACT_RESYNC} action_kind_t;
+  typedef enum int {ACT_SEGMENT, ACT_LOSS} action_kind_t;
 
   class word_action;
     action_kind_t kind;
@@ -70,7 +70,8 @@ package xgtc_model_pkg;
     EV_WORD,
     EV_DESCRIPTOR,
     EV_CORE_RESET,
-    EV_PLOAM_DRAINED
+    EV_PLOAM_DRAINED,
+    EV_CONTEXT_WRITE
   } event_kind_t;
 
   class model_event;
@@ -83,6 +84,9 @@ package xgtc_model_pkg;
     bit          sob = 0;
     bit          eob = 0;
     bit [63:0]   descriptor = 0;
+    int          context_index = 0;
+    bit [31:0]   value = 0;       // context write
+    realtime     time_end = 0;    // first byte of the context write's response
     word_action  segments[$];   // payload carried, as the model found it
   endclass
 
@@ -91,6 +95,7 @@ package xgtc_model_pkg;
     realtime   time_request = 0;
     realtime   time_response = 0;
     bit [31:0] value = 0;
+    bit        toggles = 0;       // the write changed the context's enable
   endclass
 
   // A counter read during traffic, bounded by the counts previous and after it.
@@ -117,9 +122,9 @@ package xgtc_model_pkg;
     bit         err = 0;
     bit [1:0]   key = 0;
     bit [15:0]  handle = 0;
-    bit [15:0]  handle_alternate = 0;
-    bit         has_alternate = 0;
-    bit         handle_known = 0;
+    bit         owed = 0;         // close word of a dropped end, sent at the context's next merge
+    bit         forced = 0;       // a later merge of the context has sent the owed close word
+    bit         timed = 1;        // completed by an input word, so its latency counts
     longint     complete_cycle = 0;
     realtime    complete_time = 0;
     int         sources[$];
@@ -195,9 +200,15 @@ package xgtc_model_pkg;
     // which input words are dropped whole at the skid buffer
     bit           dropped[int];
 
+    // context table as the block holds it
+    bit         enabled[CONTEXTS];
+    bit [15:0]  handle[CONTEXTS];
+
     // context state
     bit         sdu_open[CONTEXTS];
     bit         resync[CONTEXTS];
+    bit         close_owed[CONTEXTS];
+    output_word owed_word[CONTEXTS];
     bit         sdu_err[CONTEXTS];
     bit [1:0]   sdu_key[CONTEXTS];
     int         words_out[CONTEXTS];
@@ -220,6 +231,10 @@ package xgtc_model_pkg;
       for (int c = 0; c < CONTEXTS; c++)
         contexts[c] = new();
       epoch = 0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        enabled[c] = 0;
+        handle[c] = 0;
+      end
       clear_state();
       for (int c = 0; c < CONTEXTS; c++)
         resync[c] = 1;
@@ -235,14 +250,6 @@ package xgtc_model_pkg;
       ports[port].base_changes.push_back(change);
     endfunction
 
-    function void add_context_change(int index, bit [31:0] value, realtime time_request, realtime time_response);
-      setting_change change = new();
-      change.value = value;
-      change.time_request = time_request;
-      change.time_response = time_response;
-      contexts[index].changes.push_back(change);
-    endfunction
-
     function bit [15:0] base_at(int port, realtime at);
       bit [15:0] value;
       value = 0;
@@ -255,40 +262,39 @@ package xgtc_model_pkg;
       return value;
     endfunction
 
-    function bit enable_at(int index, realtime at);
-      bit value;
-      bit [31:0] last;
-      value = 0;
-      foreach (contexts[index].changes[i]) begin
-        last = contexts[index].changes[i].value;
-        if (contexts[index].changes[i].time_response < at)
-          value = last[16];
-        else if (contexts[index].changes[i].time_request <= at) begin
-          bit [31:0] previous;
-          previous = (i > 0) ? contexts[index].changes[i - 1].value : 32'h0;
-          if (previous[16] != last[16])
-            provisioning_conflicts++;
-        end
+    // A context write as the block applies it: an owed close word goes first, a disable closes the
+    // open SDU under the old handle, and the handle of an enabled context that stays enabled is kept.
+    function void context_write(int index, bit [31:0] value, realtime time_request, realtime time_response);
+      setting_change change = new();
+      change.value = value;
+      change.time_request = time_request;
+      change.time_response = time_response;
+      change.toggles = enabled[index] != value[16];
+      contexts[index].changes.push_back(change);
+
+      if (close_owed[index])
+        send_owed_close(index);
+      if (enabled[index] && !value[16] && sdu_open[index]) begin
+        residue_count[index] = 0;
+        residue_data[index] = 0;
+        contexts[index].residue_sources.delete();
+        sdu_err[index] = 1;
+        emit(index, 1, 0, 0);
+        close_sdu(index);
       end
-      return value;
+      if (!(enabled[index] && value[16]))
+        handle[index] = value[15:0];
+      if (!enabled[index] && value[16])
+        resync[index] = 1;
+      enabled[index] = value[16];
     endfunction
 
-    function void handle_at(int index, realtime at, output bit [15:0] handle, output bit [15:0] alternate,
-                            output bit has_alternate, output bit known);
-      handle = 0;
-      alternate = 0;
-      has_alternate = 0;
-      known = 0;
-      foreach (contexts[index].changes[i]) begin
-        if (contexts[index].changes[i].time_response < at) begin
-          handle = contexts[index].changes[i].value[15:0];
-          known = 1;
-          has_alternate = 0;
-        end else if (contexts[index].changes[i].time_request <= at) begin
-          alternate = contexts[index].changes[i].value[15:0];
-          has_alternate = 1;
-        end
-      end
+    // A frame inside a write that changes the enable may see either state.
+    function void note_enable_conflict(int index, realtime at);
+      foreach (contexts[index].changes[i])
+        if (contexts[index].changes[i].toggles && contexts[index].changes[i].time_request <= at &&
+            at <= contexts[index].changes[i].time_response)
+          provisioning_conflicts++;
     endfunction
 
     // STATE
@@ -301,6 +307,8 @@ package xgtc_model_pkg;
         words_out[c] = 0;
         residue_data[c] = 0;
         residue_count[c] = 0;
+        close_owed[c] = 0;
+        owed_word[c] = null;
         contexts[c].residue_sources.delete();
       end
       for (int p = 0; p < PORTS; p++) begin
@@ -332,6 +340,7 @@ package xgtc_model_pkg;
         EV_DESCRIPTOR:    descriptor_in(e.descriptor);
         EV_CORE_RESET:    core_reset();
         EV_PLOAM_DRAINED: slot_busy[e.port] = 0;
+        EV_CONTEXT_WRITE: context_write(e.context_index, e.value, e.time_at, e.time_end);
         default: ;
       endcase
       return completions;
@@ -426,8 +435,19 @@ package xgtc_model_pkg;
       foreach (actions[i])
         if (actions[i].kind == ACT_SEGMENT)
           e.segments.push_back(actions[i]);
-      foreach (actions[i])
-        apply_action(actions[i], dropped.exists(e.number));
+      if (dropped.exists(e.number)) begin
+        // per context, the last of its frames in the dropped word decides
+        int last_segment[int];
+        foreach (actions[i])
+          if (actions[i].kind == ACT_SEGMENT)
+            last_segment[actions[i].context_index] = i;
+        foreach (actions[i])
+          if (actions[i].kind == ACT_LOSS || last_segment[actions[i].context_index] == i)
+            apply_action(actions[i], 1);
+      end else begin
+        foreach (actions[i])
+          apply_action(actions[i], 0);
+      end
     endfunction
 
     // An aborted or cut burst: loss of delineation, the rest of its allocations retired and counted.
@@ -449,13 +469,6 @@ package xgtc_model_pkg;
       word_action action = new();
       action.kind = ACT_LOSS;
       action.port = port;
-      actions.push_back(action);
-    endfunction
-
-    function void add_resync(int index);
-      word_action action = new();
-      action.kind = ACT_RESYNC;
-      action.context_index = index;
       actions.push_back(action);
     endfunction
 
@@ -520,7 +533,6 @@ package xgtc_model_pkg;
       bit [9:0] onu;
       int start;
 
-      // A discarded burst loses whatever its frames carried, so open SDUs of the port go to resync.
       status = hec_decode({32'h0, value}, 32, corrected);
       if (status == HEC_FAILED) begin
         counters[CNT_BURST_HEC_FAILED]++;
@@ -662,11 +674,12 @@ package xgtc_model_pkg;
         id = port_id - base_at(port, current.time_at);
         if (id >= CONTEXTS_PER_PORT) begin
           counters[CNT_FRAMES_DISCARDED]++;
-        end else if (!enable_at(port * CONTEXTS_PER_PORT + int'(id), current.time_at)) begin
-          counters[CNT_FRAMES_DISCARDED]++;
-          add_resync(port * CONTEXTS_PER_PORT + int'(id));
         end else begin
-          state.frame_target = port * CONTEXTS_PER_PORT + int'(id);
+          note_enable_conflict(port * CONTEXTS_PER_PORT + int'(id), current.time_at);
+          if (!enabled[port * CONTEXTS_PER_PORT + int'(id)])
+            counters[CNT_FRAMES_DISCARDED]++;
+          else
+            state.frame_target = port * CONTEXTS_PER_PORT + int'(id);
         end
       end
       state.frame_key = corrected[49:48];
@@ -704,10 +717,8 @@ package xgtc_model_pkg;
       case (action.kind)
         ACT_LOSS: begin
           for (int id = 0; id < CONTEXTS_PER_PORT; id++)
-            if (sdu_open[action.port * CONTEXTS_PER_PORT + id])
-              resync[action.port * CONTEXTS_PER_PORT + id] = 1;
+            resync[action.port * CONTEXTS_PER_PORT + id] = 1;
         end
-        ACT_RESYNC: resync[action.context_index] = 1;
         default: begin
           if (word_dropped)
             drop_segment(action);
@@ -737,8 +748,10 @@ package xgtc_model_pkg;
       int index;
       int total;
       index = segment.context_index;
+      if (close_owed[index])
+        send_owed_close(index);
       if (sdu_open[index]) begin
-        if (resync[index])
+        if (resync[index] || segment.key != sdu_key[index])
           sdu_err[index] = 1;
         resync[index] = 0;
       end else begin
@@ -767,17 +780,19 @@ package xgtc_model_pkg;
       end
     endfunction
 
-    // The segment's bytes are lost. An SDU whose end is lost is closed by a zero-byte word, and
-    // the SDU after it starts clean; any other lost segment leaves the context in resync.
+    // The last segment of a context in a dropped word. A lost LF=1 end closes the open SDU by a zero-byte
+    // word that is owed until the context's next merge, and the SDU after it starts clean. Any other
+    // lost segment leaves the context in resync.
     function void drop_segment(word_action segment);
       int index;
       index = segment.context_index;
       if (segment.eof && segment.lf) begin
         if (sdu_open[index]) begin
           residue_count[index] = 0;
+          residue_data[index] = 0;
           contexts[index].residue_sources.delete();
           sdu_err[index] = 1;
-          emit(index, 1);
+          emit(index, 1, 1, 0);
           close_sdu(index);
         end
         resync[index] = 0;
@@ -786,7 +801,22 @@ package xgtc_model_pkg;
       end
     endfunction
 
-    function void emit(int index, bit eop);
+    function void send_owed_close(int index);
+      output_word word;
+      word = owed_word[index];
+      close_owed[index] = 0;
+      owed_word[index] = null;
+      word.forced = 1;
+      if (current != null) begin
+        word.complete_cycle = current.cycle;
+        word.complete_time = current.time_at;
+      end
+      completions++;
+      ends++;
+      counters[CNT_SDUS_ERRORED]++;
+    endfunction
+
+    function void emit(int index, bit eop, bit owed = 0, bit timed = 1);
       output_word word = new();
       word.context_index = index;
       word.epoch = epoch;
@@ -796,15 +826,24 @@ package xgtc_model_pkg;
       word.eop = eop;
       word.err = sdu_err[index];
       word.key = sdu_key[index];
-      handle_at(index, current.time_at, word.handle, word.handle_alternate, word.has_alternate, word.handle_known);
-      word.complete_cycle = current.cycle;
-      word.complete_time = current.time_at;
+      word.handle = handle[index];
+      word.owed = owed;
+      word.timed = timed;
+      if (current != null) begin
+        word.complete_cycle = current.cycle;
+        word.complete_time = current.time_at;
+      end
       word.sources = contexts[index].residue_sources;
       contexts[index].words.push_back(word);
       words_out[index]++;
       residue_count[index] = 0;
       residue_data[index] = 0;
       contexts[index].residue_sources.delete();
+      if (owed) begin
+        close_owed[index] = 1;
+        owed_word[index] = word;
+        return;
+      end
       completions++;
       if (eop)
         ends++;

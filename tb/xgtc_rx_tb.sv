@@ -245,15 +245,36 @@ module xgtc_rx_tb;
 
   // PROVISIONING
 
+  localparam int CONTEXT_UNKNOWN = 0;
+  localparam int CONTEXT_DISABLED = 1;
+  localparam int CONTEXT_ENABLED = 2;
+
   bit [15:0] port_base[PORTS];
   bit [15:0] context_handle[CONTEXTS];
+  int        context_mode[CONTEXTS];
   int        handle_owner[bit [15:0]];
+
+  // DIRECTED CASES
+
+  // a directed case: its name, the contexts it uses and its input cycles, to name it in mismatches
+  string      case_name[$];
+  int         case_contexts[$][$];
+  longint     case_first_cycle[$];
+  longint     case_last_cycle[$];
+  string      current_case;
+  bit         failed_case[string];
+
+  // a case that needs one input word kept and a later one dropped in the same trial
+  string      reach_name[$];
+  int         reach_kept[$];
+  int         reach_dropped[$];
 
   // END-OF-RUN CHECKS
 
-  int         dropped_window_first;
-  int         dropped_window_last;
-  bit         use_drop_window;
+  int         drop_window_first[$];
+  int         drop_window_last[$];
+  int         drop_window_count[$];
+  bit [31:0]  drop_counter_base;
   bit [31:0]  final_counters[COUNTERS];
   int         load_window_start;
   int         load_window_cycles;
@@ -289,6 +310,8 @@ module xgtc_rx_tb;
         if (ploam_valid !== 1'b0) fail("ploam_valid high during core reset");
         if (dbru_valid !== 1'b0) fail("dbru_valid high during core reset");
       end
+      if (core_rst_n && edges_since_release == 3 && core_monitoring && bwm_ready !== 1'b0)
+        fail("bwm_ready high at the third edge after core reset");
     endfunction
 
     function automatic void drive_input();
@@ -381,8 +404,8 @@ module xgtc_rx_tb;
 
     function automatic void take_descriptor();
       if (bwm_valid && bwm_ready && core_rst_n) begin
-        if (!core_taking()) begin
-          fail("descriptor taken before the third edge after core reset");
+        if (edges_since_release < 4) begin
+          fail("descriptor taken before the fourth edge after core reset");
         end else begin
           model_event e;
           burst_spec owner;
@@ -577,10 +600,64 @@ module xgtc_rx_tb;
     // REPORTING
 
     function automatic void fail(string message);
+      fail_in_case(current_case, message);
+    endfunction
+
+    function automatic void fail_in_case(string name, string message);
+      if (name != "") begin
+        failed_case[name] = 1;
+        message = {name, ": ", message};
+      end
       errors++;
-      if (errors <= 60)
+      if (errors <= 60 || name != "")
         $display("%t MISMATCH %s", $realtime, message);
     endfunction
+
+    // DIRECTED CASES
+
+    function automatic void case_begin(string name, int contexts[$]);
+      case_name.push_back(name);
+      case_contexts.push_back(contexts);
+      case_first_cycle.push_back(cycle);
+      case_last_cycle.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      current_case = name;
+      $display("%s: from cycle %0d", name, cycle);
+    endfunction
+
+    function automatic void case_end();
+      case_last_cycle[case_last_cycle.size() - 1] = cycle;
+      $display("%s: to cycle %0d", current_case, cycle);
+      current_case = "";
+    endfunction
+
+    // The case whose contexts and input cycles hold an output word, or "".
+    function automatic string case_of(int context_index, longint at);
+      foreach (case_name[k])
+        if (at >= case_first_cycle[k] && at <= case_last_cycle[k])
+          foreach (case_contexts[k][i])
+            if (case_contexts[k][i] == context_index)
+              return case_name[k];
+      return "";
+    endfunction
+
+    // STALL WINDOWS
+
+    // Opened while nothing can be dropped, closed after its last word, counted once that word has passed.
+    task automatic drop_window_open();
+      ring_read(ADDRESS_COUNTER + 16'(CNT_WORDS_DROPPED), drop_counter_base);
+      drop_window_first.push_back(words_logged);
+    endtask
+
+    function automatic void drop_window_close();
+      drop_window_last.push_back(words_logged - 1);
+    endfunction
+
+    task automatic drop_window_count_read();
+      bit [31:0] value;
+      ring_read(ADDRESS_COUNTER + 16'(CNT_WORDS_DROPPED), value);
+      drop_window_count.push_back(int'(value - drop_counter_base));
+      drop_counter_base = value;
+    endtask
 
     function automatic bit core_taking();
       return core_rst_n && edges_since_release >= 3;
@@ -849,8 +926,17 @@ module xgtc_rx_tb;
       write_response.push_back(time_response);
       if (address >= ADDRESS_PORT_BASE && address < ADDRESS_PORT_BASE + PORTS)
         planner.add_base_change(address - ADDRESS_PORT_BASE, value, 0, 0);
-      if (address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + CONTEXTS)
-        planner.add_context_change(address - ADDRESS_CONTEXT, value, 0, 0);
+      if (address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + CONTEXTS) begin
+        int index;
+        index = address - ADDRESS_CONTEXT;
+        planner.context_write(index, value, 0, 0);
+        // the handle of an enabled context that stays enabled is kept
+        if (!(context_mode[index] == CONTEXT_ENABLED && value[16])) begin
+          context_handle[index] = value[15:0];
+          handle_owner[value[15:0]] = index;
+        end
+        context_mode[index] = value[16] ? CONTEXT_ENABLED : CONTEXT_DISABLED;
+      end
     endfunction
 
     task automatic ring_write(bit [15:0] address, bit [31:0] value, bit [7:0] expected_status = 8'h00);
@@ -944,9 +1030,10 @@ module xgtc_rx_tb;
       return 16'(index * 40503 + 16'h2B3D);
     endfunction
 
+    // A context whose enable is unknown is disabled first, since an enabled context keeps its handle.
     task automatic write_context(int index, bit [15:0] handle, bit enable);
-      context_handle[index] = handle;
-      handle_owner[handle] = index;
+      if (enable && context_mode[index] == CONTEXT_UNKNOWN)
+        ring_write(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b0, handle});
       ring_write(ADDRESS_CONTEXT + 16'(index), {15'h0, enable, handle});
     endtask
 
@@ -1052,16 +1139,28 @@ module xgtc_rx_tb;
         ring_read(ADDRESS_COUNTER + 16'(n), final_counters[n]);
     endtask
 
+    // Context writes take effect in the event order at the last byte of their request.
     function automatic xgtc_model build_model(bit dropped_words[int]);
       xgtc_model model = new();
+      model_event writes[$];
+      int next_write;
       foreach (write_address[i]) begin
         bit [15:0] address;
         address = write_address[i];
         if (address >= ADDRESS_PORT_BASE && address < ADDRESS_PORT_BASE + PORTS)
           model.add_base_change(address - ADDRESS_PORT_BASE, write_value[i], write_request[i], write_response[i]);
-        if (address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + CONTEXTS)
-          model.add_context_change(address - ADDRESS_CONTEXT, write_value[i], write_request[i], write_response[i]);
+        if (address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + CONTEXTS) begin
+          model_event e;
+          e = new();
+          e.kind = EV_CONTEXT_WRITE;
+          e.context_index = address - ADDRESS_CONTEXT;
+          e.value = write_value[i];
+          e.time_at = write_request[i];
+          e.time_end = write_response[i];
+          writes.push_back(e);
+        end
       end
+      writes.sort with (item.time_at);
       foreach (counter_reads[i]) begin
         counter_reads[i].low_taken = 0;
         counter_reads[i].high_taken = 0;
@@ -1069,8 +1168,14 @@ module xgtc_rx_tb;
       end
       model.dropped = dropped_words;
       model.epoch = 0;
-      foreach (events[i])
+      next_write = 0;
+      foreach (events[i]) begin
+        while (next_write < writes.size() && writes[next_write].time_at < events[i].time_at)
+          void'(model.apply(writes[next_write++]));
         void'(model.apply(events[i]));
+      end
+      while (next_write < writes.size())
+        void'(model.apply(writes[next_write++]));
       model.finish_counter_snapshots();
       return model;
     endfunction
@@ -1087,45 +1192,27 @@ module xgtc_rx_tb;
       return 0;
     endfunction
 
-    // Output words of the last epoch that differ from a model, without reporting them.
-    function automatic int output_differences(xgtc_model model);
-      observed_word seen[int][$];
-      int count;
-      count = 0;
-      foreach (observed[i])
-        if (observed[i].epoch == bench_epoch && handle_owner.exists(observed[i].handle))
-          seen[handle_owner[observed[i].handle]].push_back(observed[i]);
-      for (int c = 0; c < CONTEXTS; c++) begin
-        output_word expected[$];
-        foreach (model.contexts[c].words[i])
-          if (model.contexts[c].words[i].epoch == bench_epoch)
-            expected.push_back(model.contexts[c].words[i]);
-        if (!seen.exists(c)) begin
-          count += expected.size();
+    // Credits are withheld over the whole of a stall window, so once the skid buffer is full every later word
+    // of the window is dropped. The words_dropped counter read around the window gives the number, and the
+    // dropped words are the last ones of the window.
+    function automatic void window_drops(output bit dropped_words[int]);
+      dropped_words.delete();
+      foreach (drop_window_first[w]) begin
+        int size;
+        size = drop_window_last[w] - drop_window_first[w] + 1;
+        $display("stall window %0d, words %0d to %0d: %0d dropped by the counter", w, drop_window_first[w],
+                 drop_window_last[w], drop_window_count[w]);
+        if (drop_window_count[w] > size || drop_window_count[w] < 0) begin
+          fail($sformatf("stall window %0d: %0d words dropped of %0d presented", w, drop_window_count[w], size));
           continue;
         end
-        if (seen[c].size() != expected.size())
-          count++;
-        for (int i = 0; i < expected.size() && i < seen[c].size(); i++) begin
-          string why;
-          if (!words_equal(expected[i], seen[c][i], why))
-            count++;
-        end
+        for (int n = drop_window_last[w] - drop_window_count[w] + 1; n <= drop_window_last[w]; n++)
+          dropped_words[n] = 1;
       end
-      return count;
     endfunction
 
-    // Which words of the stall window were dropped whole depends on the pipeline's timing, so it is
-    // read from the output: a word none of whose payload came out (a word whose segments are all shorter
-    // than four bytes tells nothing and is taken as kept). A kept word whose bytes were still
-    // in a residue that a close word discarded looks the same, so up to two such words are tried back.
-    function automatic void infer_drops(output bit dropped_words[int]);
-      xgtc_model probe;
-      bit none[int];
-      byte_stream streams[int];
-      int candidates[$];
-      int count;
-      probe = build_model(none);
+    // The payload bytes that came out in the last epoch, per context.
+    function automatic void output_streams(ref byte_stream streams[int]);
       foreach (observed[i]) begin
         int owner;
         if (observed[i].epoch != bench_epoch || !handle_owner.exists(observed[i].handle))
@@ -1136,62 +1223,60 @@ module xgtc_rx_tb;
         for (int b = 0; b < observed[i].bytes && b < 32; b++)
           streams[owner].bytes.push_back(observed[i].data[255 - 8 * b -: 8]);
       end
+    endfunction
+
+    // No payload of a word taken as dropped may come out (segments shorter than four bytes tell nothing).
+    function automatic void check_dropped_payload(xgtc_model model);
+      byte_stream streams[int];
+      output_streams(streams);
       foreach (events[i]) begin
-        bit found;
-        bit telling;
-        if (events[i].kind != EV_WORD || events[i].number < dropped_window_first ||
-            events[i].number > dropped_window_last)
+        if (events[i].kind != EV_WORD || !model.dropped.exists(events[i].number))
           continue;
-        found = 0;
-        telling = 0;
         foreach (events[i].segments[k]) begin
           word_action segment;
           segment = events[i].segments[k];
-          if (segment.bytes.size() >= 4) begin
-            telling = 1;
-            if (streams.exists(segment.context_index) && contains(streams[segment.context_index].bytes, segment.bytes))
-              found = 1;
-          end
+          if (segment.bytes.size() >= 4 && streams.exists(segment.context_index) &&
+              contains(streams[segment.context_index].bytes, segment.bytes))
+            fail($sformatf("payload of input word %0d (cycle %0d, context %0d) came out, but the word is counted as dropped",
+                           events[i].number, events[i].cycle, segment.context_index));
         end
-        if (telling && !found)
-          candidates.push_back(events[i].number);
       end
-      count = final_counters[CNT_WORDS_DROPPED];
-      dropped_words.delete();
-      foreach (candidates[i])
-        dropped_words[candidates[i]] = 1;
-      $display("stall window words %0d to %0d: %0d without payload seen, %0d dropped by the counter",
-               dropped_window_first, dropped_window_last, candidates.size(), count);
-      if (candidates.size() == count)
-        return;
-      if (candidates.size() < count || candidates.size() > count + 2) begin
-        fail($sformatf("%0d words dropped, %0d words of the stall window without payload in the output",
-                       count, candidates.size()));
-        return;
-      end
-      foreach (candidates[a])
-        for (int b = a; b < candidates.size(); b++) begin
-          bit trial[int];
-          xgtc_model model;
-          if ((candidates.size() - count == 1) != (a == b))
-            continue;
-          trial = dropped_words;
-          trial.delete(candidates[a]);
-          trial.delete(candidates[b]);
-          model = build_model(trial);
-          if (output_differences(model) == 0) begin
-            dropped_words = trial;
-            return;
-          end
-        end
-      fail("no set of dropped words explains the output");
+    endfunction
+
+    // +show_windows lists every word of the stall windows with its segments and whether their bytes came out.
+    function automatic void show_windows(xgtc_model model);
+      byte_stream streams[int];
+      output_streams(streams);
+      foreach (events[i])
+        if (events[i].kind == EV_WORD)
+          foreach (drop_window_first[w])
+            if (events[i].number >= drop_window_first[w] && events[i].number <= drop_window_last[w]) begin
+              string line;
+              line = $sformatf("window %0d word %0d port %0d dropped %0d:", w, events[i].number, events[i].port,
+                               model.dropped.exists(events[i].number));
+              foreach (events[i].segments[k])
+                line = $sformatf("%s context %0d %0d bytes sof %0d eof %0d lf %0d seen %0d;", line,
+                                 events[i].segments[k].context_index, events[i].segments[k].bytes.size(),
+                                 events[i].segments[k].sof, events[i].segments[k].eof, events[i].segments[k].lf,
+                                 streams.exists(events[i].segments[k].context_index) &&
+                                 contains(streams[events[i].segments[k].context_index].bytes, events[i].segments[k].bytes));
+              $display("%s", line);
+            end
     endfunction
 
     function automatic xgtc_model replay();
       bit dropped_words[int];
-      if (use_drop_window)
-        infer_drops(dropped_words);
-      return build_model(dropped_words);
+      xgtc_model model;
+      window_drops(dropped_words);
+      model = build_model(dropped_words);
+      if (drop_window_first.size() > 0)
+        check_dropped_payload(model);
+      if ($test$plusargs("show_windows"))
+        show_windows(model);
+      if (final_counters[CNT_WORDS_DROPPED] != 32'(dropped_words.size()))
+        fail($sformatf("words_dropped reads %0d, %0d counted in the stall windows", final_counters[CNT_WORDS_DROPPED],
+                       dropped_words.size()));
+      return model;
     endfunction
 
     function automatic bit words_equal(output_word expected, observed_word seen, output string why);
@@ -1201,8 +1286,7 @@ module xgtc_rx_tb;
       if (seen.eop != expected.eop) why = $sformatf("%s eop %0d/%0d", why, seen.eop, expected.eop);
       if (seen.err != expected.err) why = $sformatf("%s err %0d/%0d", why, seen.err, expected.err);
       if (seen.key != expected.key) why = $sformatf("%s key %0d/%0d", why, seen.key, expected.key);
-      if (!(seen.handle == expected.handle && expected.handle_known) &&
-          !(expected.has_alternate && seen.handle == expected.handle_alternate))
+      if (seen.handle != expected.handle)
         why = $sformatf("%s handle %04h/%04h", why, seen.handle, expected.handle);
       for (int b = 0; b < expected.bytes && b < 32; b++)
         if (seen.data[255 - 8 * b -: 8] != expected.data[255 - 8 * b -: 8]) begin
@@ -1216,6 +1300,7 @@ module xgtc_rx_tb;
     task automatic check_outputs(xgtc_model model, ref bit not_carried[int]);
       observed_word by_context[CONTEXTS][$];
       int final_epoch;
+      int shown_context;
       final_epoch = bench_epoch;
 
       foreach (observed[i]) begin
@@ -1226,12 +1311,29 @@ module xgtc_rx_tb;
         by_context[handle_owner[observed[i].handle]].push_back(observed[i]);
       end
 
+      // +show_context=N lists the words of one context, seen and expected
+      if ($value$plusargs("show_context=%d", shown_context) && shown_context >= 0 && shown_context < CONTEXTS) begin
+        foreach (model.contexts[shown_context].words[i])
+          $display("expected %0d: epoch %0d bytes %0d sop %0d eop %0d err %0d key %0d handle %04h input cycle %0d%s", i,
+                   model.contexts[shown_context].words[i].epoch, model.contexts[shown_context].words[i].bytes,
+                   model.contexts[shown_context].words[i].sop, model.contexts[shown_context].words[i].eop,
+                   model.contexts[shown_context].words[i].err, model.contexts[shown_context].words[i].key,
+                   model.contexts[shown_context].words[i].handle, model.contexts[shown_context].words[i].complete_cycle,
+                   model.contexts[shown_context].words[i].owed ? " owed" : "");
+        foreach (by_context[shown_context][i])
+          $display("seen %0d: epoch %0d bytes %0d sop %0d eop %0d err %0d key %0d handle %04h output cycle %0d", i,
+                   by_context[shown_context][i].epoch, by_context[shown_context][i].bytes, by_context[shown_context][i].sop,
+                   by_context[shown_context][i].eop, by_context[shown_context][i].err, by_context[shown_context][i].key,
+                   by_context[shown_context][i].handle, by_context[shown_context][i].cycle);
+      end
+
       max_latency = 0;
       latency_words = 0;
       stalled_words = 0;
       for (int c = 0; c < CONTEXTS; c++) begin
         int seen_index;
         int shown;
+        bit owed_last;
         seen_index = 0;
         shown = 0;
         for (int e = 1; e <= final_epoch; e++) begin
@@ -1243,8 +1345,13 @@ module xgtc_rx_tb;
           foreach (by_context[c][i])
             if (by_context[c][i].epoch == e)
               seen.push_back(by_context[c][i]);
-          if (seen.size() > expected.size() || (e == final_epoch && seen.size() != expected.size())) begin
-            fail($sformatf("context %0d epoch %0d: %0d words seen, %0d expected", c, e, seen.size(), expected.size()));
+          // A close word still owed at the end of the run comes with the context's next merge, so it may be missing.
+          owed_last = expected.size() > 0 && expected[expected.size() - 1].owed && !expected[expected.size() - 1].forced;
+          if (seen.size() > expected.size() ||
+              (e == final_epoch && seen.size() != expected.size() && !(owed_last && seen.size() == expected.size() - 1))) begin
+            fail_in_case(case_of(c, (expected.size() > 0) ? expected[expected.size() - 1].complete_cycle : 0),
+                         $sformatf("context %0d epoch %0d: %0d words seen, %0d expected", c, e, seen.size(),
+                                   expected.size()));
           end
           for (int i = 0; i < expected.size(); i++) begin
             string why;
@@ -1254,15 +1361,20 @@ module xgtc_rx_tb;
               continue;
             end
             if (!words_equal(expected[i], seen[i], why)) begin
+              string name;
               foreach (expected[i].sources[s])
                 not_carried[expected[i].sources[s]] = 1;
-              if (shown < 2)
-                fail($sformatf("context %0d epoch %0d word %0d (input cycle %0d, output cycle %0d):%s", c, e, i,
-                               expected[i].complete_cycle, seen[i].cycle, why));
-              else
+              name = case_of(c, expected[i].complete_cycle);
+              if (shown < 2) begin
+                fail_in_case(name, $sformatf("context %0d epoch %0d word %0d (input cycle %0d, output cycle %0d):%s", c, e,
+                                             i, expected[i].complete_cycle, seen[i].cycle, why));
+              end else begin
                 errors++;
+                if (name != "")
+                  failed_case[name] = 1;
+              end
               shown++;
-            end else if (e == final_epoch && !seen[i].stalled) begin
+            end else if (e == final_epoch && !seen[i].stalled && expected[i].timed) begin
               bit stalled;
               int latency;
               stalled = 0;
@@ -1372,6 +1484,20 @@ module xgtc_rx_tb;
         end
     endtask
 
+    // A case that needs a kept word followed by a dropped one fails when no trial gave that order.
+    function automatic void check_reached(xgtc_model model);
+      bit reached[string];
+      foreach (reach_name[k]) begin
+        if (!reached.exists(reach_name[k]))
+          reached[reach_name[k]] = 0;
+        if (!model.dropped.exists(reach_kept[k]) && model.dropped.exists(reach_dropped[k]))
+          reached[reach_name[k]] = 1;
+      end
+      foreach (reached[name])
+        if (!reached[name])
+          fail_in_case(name, "no trial dropped the word that ends the SDU while keeping the word before it");
+    endfunction
+
     task automatic finish_run();
       xgtc_model model;
       bit not_carried[int];
@@ -1398,6 +1524,8 @@ module xgtc_rx_tb;
       if (latency_limit > 0 && max_latency > latency_limit)
         fail($sformatf("latency %0d cycles, limit %0d", max_latency, latency_limit));
 
+      check_reached(model);
+
       if (print_figures) begin
         int carried;
         int load;
@@ -1418,7 +1546,11 @@ module xgtc_rx_tb;
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
-        $display("BENCH FAIL test=%s: %0d mismatches", test_name, errors);
+        string cases;
+        cases = "";
+        foreach (failed_case[name])
+          cases = {cases, (cases == "") ? "; in " : ", ", name};
+        $display("BENCH FAIL test=%s: %0d mismatches%s", test_name, errors, cases);
         $error("testbench found %0d mismatches", errors);
       end
       $finish;
@@ -2179,11 +2311,11 @@ module xgtc_rx_tb;
       ring_write(ADDRESS_COUNTER + 16'd5, 32'h1, 8'h01);
       ring_write(16'h0030, 32'h1, 8'h01);
 
-      // unused bits of a context read as zero
+      // unused bits of a context read as zero; the context is disabled first, as its enable is unknown
       index = 14 * CONTEXTS_PER_PORT + 20;
+      ring_write(ADDRESS_CONTEXT + 16'(index), 32'hFFFE_FFFF);
       ring_write(ADDRESS_CONTEXT + 16'(index), 32'hFFFF_FFFF);
       ring_expect(ADDRESS_CONTEXT + 16'(index), 32'h0001_FFFF);
-      handle_owner[16'hFFFF] = index;
 
       // a new base on a port held quiet while the others run
       wait_port_quiet(9);
@@ -2205,11 +2337,11 @@ module xgtc_rx_tb;
       write_context(index, context_handle[index], 1);
       feeds_on(10, 10);
 
-      // a new handle on a context in use
+      // a new handle on a context in use is not taken, and the write is answered 0x00
       for (int k = 0; k < 3; k++) begin
         index = 11 * CONTEXTS_PER_PORT + k;
-        handle = 16'hC000 + 16'(k);
-        write_context(index, handle, 1);
+        handle = context_handle[index];
+        write_context(index, 16'hC000 + 16'(k), 1);
         ring_expect(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b1, handle});
       end
       for (int n = 0; n < COUNTERS; n += 3)
@@ -2235,6 +2367,7 @@ module xgtc_rx_tb;
       source.settings.allocations_max = 1;
       source.settings.allocation_lanes_min = 400;
       source.settings.allocation_lanes_max = 480;
+
       set_rate(40);
       feeds_on(0, 7);
       wait_cycles(600);
@@ -2247,15 +2380,15 @@ module xgtc_rx_tb;
 
       // a long stall: the skid buffer overflows, and every word after that is dropped
       set_rate(62);
+      drop_window_open();
       credit_hold = 1;
-      dropped_window_first = words_logged;
       wait_cycles(150);
       engine_on = 0;
       wait_cycles(2);
-      dropped_window_last = words_logged - 1;
-      use_drop_window = 1;
+      drop_window_close();
       wait_cycles(20);
       credit_hold = 0;
+      drop_window_count_read();
       wait_cycles(200);
 
       // traffic goes on: contexts in resync end their SDUs marked, then run clean
@@ -2388,6 +2521,7 @@ module xgtc_rx_tb;
     bench_epoch = 0;
     core_monitoring = 0;
     words_logged = 0;
+    current_case = "";
     core_rst_n = 0;
     ring_rst_n = 0;
     in_valid = 0;
@@ -2428,7 +2562,6 @@ module xgtc_rx_tb;
     ring_idle_run = 8;
     ring_edges_since_release = 0;
     ring_edges_in_reset = 0;
-    use_drop_window = 0;
     print_figures = 0;
     latency_limit = 0;
     check_generator = 0;
@@ -2439,14 +2572,14 @@ module xgtc_rx_tb;
     ploam_current_port = 0;
     ploam_previous_valid = 0;
     ring_collect_time = 0;
-    dropped_window_first = 0;
-    dropped_window_last = -1;
     for (int p = 0; p < PORTS; p++) begin
       feed_enabled[p] = 0;
       feed[p] = null;
       next_build[p] = 0;
       ploam_pending[p] = 0;
     end
+    for (int c = 0; c < CONTEXTS; c++)
+      context_mode[c] = CONTEXT_UNKNOWN;
     bench.set_rate(62);
 
     if (!$value$plusargs("test=%s", test_name))
