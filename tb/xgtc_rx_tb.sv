@@ -187,6 +187,9 @@ module xgtc_rx_tb;
   int           credit_delay_min;
   int           credit_delay_max;
   bit           credit_hold;
+  bit           credit_pattern[$];     // while on, a credit may return only in cycles whose bit is set
+  bit           credit_pattern_on;
+  int           credit_pattern_step;
   bit           stall_flag[longint];
 
   // PLOAMU DRAIN
@@ -478,13 +481,16 @@ module xgtc_rx_tb;
             buffer_free--;
           credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
         end
-        if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle &&
+            (!credit_pattern_on || credit_pattern[credit_pattern_step % credit_pattern.size()])) begin
           void'(credit_due.pop_front());
           buffer_free++;
           credit = 1;
         end else begin
           credit = 0;
         end
+        if (credit_pattern_on)
+          credit_pattern_step++;
         // the block may be short of credits while fewer than three slots are free here
         if (buffer_free < 3)
           stall_flag[cycle] = 1;
@@ -1621,6 +1627,61 @@ module xgtc_rx_tb;
       return allocation;
     endfunction
 
+    function automatic burst_spec frames_burst(int port, frame_spec frames[$]);
+      burst_spec burst;
+      burst = empty_burst(port, source.onu[port]);
+      burst.allocations.push_back(frames_allocation(frames));
+      build_burst(burst, random);
+      return burst;
+    endfunction
+
+    // A burst of whole SDUs, one ending in each word, so that every word completes exactly one output word.
+    function automatic burst_spec filler_burst(int port, int id, int words);
+      frame_spec frames[$];
+      if (words == 1) begin
+        frames.push_back(data_frame(port, id, 16, 1));
+      end else begin
+        frames.push_back(data_frame(port, id, 20, 1));
+        for (int w = 1; w < words - 1; w++)
+          frames.push_back(data_frame(port, id, 24, 1));
+        frames.push_back(data_frame(port, id, 20, 1));
+      end
+      return frames_burst(port, frames);
+    endfunction
+
+    // Queues the descriptors of several bursts and waits until all are taken.
+    task automatic announce(burst_spec bursts[$]);
+      bit waiting;
+      foreach (bursts[i])
+        queue_burst(bursts[i]);
+      do begin
+        @(posedge core_clk);
+        waiting = 0;
+        foreach (bursts[i])
+          if (bursts[i].descriptors_taken < bursts[i].descriptors.size())
+            waiting = 1;
+      end while (waiting);
+      wait_cycles(descriptor_margin);
+    endtask
+
+    task automatic push_burst(burst_spec burst, int gap = 0);
+      foreach (burst.words[w])
+        push_direct(burst.port, burst.words[w], burst.word_sob[w], burst.word_eob[w], gap);
+    endtask
+
+    // Waits until the packet buffer has returned every credit and the outputs are quiet.
+    task automatic wait_output_quiet(int quiet_cycles = 40);
+      int quiet;
+      quiet = 0;
+      while (quiet < quiet_cycles) begin
+        @(posedge core_clk);
+        if (pb_valid || credit_due.size() > 0)
+          quiet = 0;
+        else
+          quiet++;
+      end
+    endtask
+
     // TESTS
 
     task automatic test_workload();
@@ -1741,6 +1802,10 @@ module xgtc_rx_tb;
         wait_cycles(100);
       end
 
+      case_stale_row();
+      case_loss_before_first_fragment();
+      case_key_change();
+
       // even Port-ID offsets, a context switch on every frame, fragmented SDUs at the rated load
       shaping = 1;
       credit_delay_min = 1;
@@ -1775,6 +1840,92 @@ module xgtc_rx_tb;
       feeds_on();
       wait_cycles(4000);
       drain();
+    endtask
+
+    // Reassembly model check, counterexample 1 (no bypass from S7): a word leaves context 0 for context 1 with
+    // both SDUs open, and the next word of the port, one cycle later, goes back to context 0 while its residue
+    // is on its way to the SRAM. Contexts 0 and 1 are on different banks on ports 12 and 13, and contexts 0
+    // and 2 on one bank on ports 14 and 15.
+    task automatic case_stale_row();
+      burst_spec bursts[$];
+      int contexts[$];
+      for (int port = 12; port < 16; port++) begin
+        frame_spec frames[$];
+        int other;
+        other = (port < 14) ? 1 : 2;
+        contexts.push_back(port * CONTEXTS_PER_PORT);
+        contexts.push_back(port * CONTEXTS_PER_PORT + other);
+        frames.push_back(data_frame(port, 3, 20, 1));
+        frames.push_back(data_frame(port, 0, 8, 0, 1));
+        frames.push_back(data_frame(port, other, 8, 0, 2));
+        frames.push_back(data_frame(port, 0, 24, 0, 1));
+        frames.push_back(data_frame(port, other, 8, 1, 2));
+        frames.push_back(data_frame(port, 0, 8, 1, 1));
+        bursts.push_back(frames_burst(port, frames));
+      end
+      case_begin("counterexample 1 (no bypass from S7)", contexts);
+      announce(bursts);
+      foreach (bursts[i])
+        push_burst(bursts[i]);
+      wait_direct();
+      wait_cycles(100);
+      case_end();
+    endtask
+
+    // Reassembly model check, counterexample 5 (resync only where an SDU is open): with context 3 idle and
+    // clean, an uncorrectable XGEM header ends delineation ahead of fragment 1 of an SDU on it. Fragment 2
+    // arrives in the next burst and must end with pb_err, and so must a whole SDU on context 2, which had
+    // nothing open either. The SDUs after them are clean.
+    task automatic case_loss_before_first_fragment();
+      int port;
+      frame_spec frames[$];
+      burst_spec burst;
+      bit [63:0] corrected;
+      port = 12;
+      case_begin("counterexample 5 (resync only where an SDU is open)",
+                 '{port * CONTEXTS_PER_PORT + 2, port * CONTEXTS_PER_PORT + 3});
+
+      // both contexts leave resync
+      burst = frames_burst(port, '{data_frame(port, 3, 20, 1), data_frame(port, 2, 20, 1)});
+      send_burst_now(burst, 0);
+      wait_direct();
+
+      // delineation lost before fragment 1
+      frames.push_back(data_frame(port, 2, 20, 1));
+      do
+        frames[0].error_mask = error_bits(random, 64, 3);
+      while (hec_decode(xgem_header(frames[0]), 64, corrected) != HEC_FAILED);
+      frames.push_back(data_frame(port, 3, 40, 0));
+      burst = empty_burst(port, source.onu[port]);
+      burst.allocations.push_back(frames_allocation(frames));
+      burst.bip_over_errors = 1;
+      build_burst(burst, random);
+      send_burst_now(burst, 0);
+      wait_direct();
+
+      // fragment 2, then clean SDUs
+      burst = frames_burst(port, '{data_frame(port, 3, 20, 1), data_frame(port, 2, 24, 1)});
+      send_burst_now(burst, 0);
+      wait_direct();
+      burst = frames_burst(port, '{data_frame(port, 3, 28, 1), data_frame(port, 2, 20, 1)});
+      send_burst_now(burst, 0);
+      wait_direct();
+      wait_cycles(100);
+      case_end();
+    endtask
+
+    // A fragment with another key index than the SDU's first marks the SDU from that fragment on.
+    task automatic case_key_change();
+      int port;
+      burst_spec burst;
+      port = 13;
+      case_begin("key index change inside an SDU", '{port * CONTEXTS_PER_PORT + 3});
+      burst = frames_burst(port, '{data_frame(port, 3, 20, 1, 1), data_frame(port, 3, 40, 0, 1),
+                                   data_frame(port, 3, 20, 1, 2), data_frame(port, 3, 36, 1, 2)});
+      send_burst_now(burst, 0);
+      wait_direct();
+      wait_cycles(100);
+      case_end();
     endtask
 
     task automatic test_reset_core();
@@ -1871,9 +2022,59 @@ module xgtc_rx_tb;
         if (value == 32'h0000_0404)
           note_write(ADDRESS_CONTEXT + 16'(scratch), 32'h0000_0404, time_request, time_response);
       end
-      wait_cycles(2000);
+      wait_cycles(1000);
+
+      case_write_before_reset();
+      wait_cycles(1000);
       drain();
       ring_expect(ADDRESS_PORT_BASE + 16'd2, {16'h0, port_base[2]});
+    endtask
+
+    // Reassembly model check, counterexample 4 (ring write kept only in the open copy), the order with a
+    // reset: context 4 of port 5 has an SDU open and is the port's open context, a ring write disables it,
+    // and a core reset follows two cycles after the answer. An answered write must be in the table: it
+    // reads back disabled, a frame on it is discarded, and after a new handle and an enable the next SDU
+    // carries the new handle.
+    task automatic case_write_before_reset();
+      int index;
+      bit answered;
+      bit [31:0] answer;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      index = 5 * CONTEXTS_PER_PORT + 4;
+      wait_port_quiet(5);
+      case_begin("counterexample 4 (ring write kept only in the open copy), with a core reset", '{index});
+      write_context(index, 16'h4C04, 1);
+      send_burst_now(frames_burst(5, '{data_frame(5, 4, 40, 0, 2)}), 0);
+      wait_direct();
+      wait_cycles(40);
+      fork
+        ring_access(OP_WRITE, ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b0, context_handle[index]}, answered, answer,
+                    status, time_request, time_response);
+        begin
+          @(posedge ring_out_valid);
+          repeat (2) @(posedge core_clk);
+          core_reset(60.0);
+        end
+      join
+      if (!answered || status != 8'h00)
+        fail($sformatf("disable of context %0d: answered %0d status 0x%02h, expected 0x00", index, answered, status));
+      else
+        note_write(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b0, context_handle[index]}, time_request, time_response);
+      wait_cycles(20);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b0, context_handle[index]});
+      send_burst_now(frames_burst(5, '{data_frame(5, 4, 20, 1, 2)}), 0);
+      wait_direct();
+      wait_cycles(40);
+      write_context(index, 16'h4D04, 0);
+      write_context(index, 16'h4D04, 1);
+      send_burst_now(frames_burst(5, '{data_frame(5, 4, 44, 1, 2)}), 0);
+      wait_direct();
+      wait_cycles(60);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b1, 16'h4D04});
+      case_end();
+      feeds_on(5, 5);
     endtask
 
     task automatic test_reset_ring();
@@ -2346,13 +2547,229 @@ module xgtc_rx_tb;
       end
       for (int n = 0; n < COUNTERS; n += 3)
         ring_counter_sample(n);
+
+      case_handle_in_open_sdu();
+      case_write_on_open_copy();
+      case_disable_open_sdu();
+      feeds_on(12, 13);
       wait_cycles(1000);
       drain();
+    endtask
+
+    // Reassembly model check, counterexample 6 (handle written during an open SDU): the first segment of a
+    // frame on context 5 of port 12 completes an output word, a ring write gives the enabled context a new
+    // handle, and the frame's second segment follows. The write is answered 0x00, the context keeps its
+    // handle, and every word of the SDU carries it.
+    task automatic case_handle_in_open_sdu();
+      int index;
+      bit [15:0] handle;
+      burst_spec opening;
+      burst_spec split;
+      index = 12 * CONTEXTS_PER_PORT + 5;
+      wait_port_quiet(12);
+      case_begin("counterexample 6 (handle written during an open SDU)", '{index});
+      write_context(index, 16'h6A05, 1);
+      handle = context_handle[index];
+      opening = frames_burst(12, '{data_frame(12, 5, 20, 1), data_frame(12, 5, 24, 0, 1)});
+      send_burst_now(opening, 0);
+      wait_direct();
+      split = frames_burst(12, '{data_frame(12, 5, 52, 0, 1), data_frame(12, 5, 16, 1, 1)});
+      announce('{split});
+      push_direct(12, split.words[0], split.word_sob[0], split.word_eob[0], 0);
+      wait_direct();
+      wait_cycles(40);
+      write_context(index, 16'h6B05, 1);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b1, handle});
+      for (int w = 1; w < split.words.size(); w++)
+        push_direct(12, split.words[w], split.word_sob[w], split.word_eob[w], 0);
+      wait_direct();
+      wait_cycles(100);
+      case_end();
+    endtask
+
+    // Reassembly model check, counterexample 4 (ring write kept only in the open copy), the order without a
+    // reset: context 5 of port 13 ends its SDU and stays the port's open context, a ring write disables it,
+    // and a frame on context 6 takes the port's open register without a write-back. The disable must have
+    // reached the table: it reads back, a frame on context 5 is discarded, and after a new handle and an
+    // enable the next SDU carries the new handle.
+    task automatic case_write_on_open_copy();
+      int index;
+      int other;
+      index = 13 * CONTEXTS_PER_PORT + 5;
+      other = 13 * CONTEXTS_PER_PORT + 6;
+      wait_port_quiet(13);
+      case_begin("counterexample 4 (ring write kept only in the open copy), without a reset", '{index, other});
+      write_context(index, 16'h4D05, 1);
+      write_context(other, 16'h4D06, 1);
+      send_burst_now(frames_burst(13, '{data_frame(13, 6, 20, 1), data_frame(13, 5, 24, 1)}), 0);
+      wait_direct();
+      wait_cycles(40);
+      write_context(index, context_handle[index], 0);
+      send_burst_now(frames_burst(13, '{data_frame(13, 6, 28, 1)}), 0);
+      wait_direct();
+      wait_cycles(40);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b0, context_handle[index]});
+      send_burst_now(frames_burst(13, '{data_frame(13, 5, 20, 1)}), 0);
+      wait_direct();
+      wait_cycles(40);
+      write_context(index, 16'h4E05, 0);
+      write_context(index, 16'h4E05, 1);
+      send_burst_now(frames_burst(13, '{data_frame(13, 5, 36, 1)}), 0);
+      wait_direct();
+      wait_cycles(40);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b1, 16'h4E05});
+      wait_cycles(60);
+      case_end();
+    endtask
+
+    // A write that disables a context whose SDU is open sends a close word under the old handle, after
+    // which the context's frames are discarded.
+    task automatic case_disable_open_sdu();
+      int index;
+      index = 13 * CONTEXTS_PER_PORT + 7;
+      case_begin("disable with an open SDU", '{index});
+      write_context(index, 16'h4D07, 1);
+      send_burst_now(frames_burst(13, '{data_frame(13, 7, 20, 1), data_frame(13, 7, 40, 0)}), 0);
+      wait_direct();
+      wait_cycles(40);
+      write_context(index, 16'h4D07, 0);
+      send_burst_now(frames_burst(13, '{data_frame(13, 7, 24, 1)}), 0);
+      wait_direct();
+      wait_cycles(60);
+      case_end();
+    endtask
+
+    // How many words the block takes while credits are withheld before it drops one: words of port 11 that
+    // each complete one output word, more than the packet buffer, the output FIFO, the stages and the skid
+    // buffer can hold. The words dropped are the last of the stall window.
+    task automatic measure_absorption(output int taken);
+      burst_spec filler;
+      filler = filler_burst(11, 2, 40);
+      wait_output_quiet();
+      announce('{filler});
+      drop_window_open();
+      credit_hold = 1;
+      push_burst(filler);
+      wait_direct();
+      drop_window_close();
+      wait_cycles(10);
+      credit_hold = 0;
+      wait_output_quiet();
+      drop_window_count_read();
+      taken = filler.words.size() - drop_window_count[drop_window_count.size() - 1];
+      $display("with credits withheld the block takes %0d words and drops the next", taken);
+      if (taken >= filler.words.size())
+        fail($sformatf("no word dropped of %0d sent while credits were withheld", filler.words.size()));
+    endtask
+
+    // Reassembly model check, counterexample 2 (a write-back drains while a fetch holds an older row): on
+    // port 8, contexts 0 and 1 have SDUs open, a frame on context 0 and one on context 1 in the next word
+    // each complete an output word, and after one word of port 9 context 0 comes back. The port 9 word stands
+    // for the trace's idle cycle: it separates the two words of context 0 in the stages without a read of
+    // context 0's bank. With credits withheld, words of port 9 ahead of the case fill the packet buffer, the
+    // output FIFO and the stages, one short of a drop. Credits then return in a pattern with gaps, and since
+    // every word completes an output word, each missing credit holds the stages after S4 for a cycle.
+    task automatic case_hold_during_fetch(int taken);
+      bit patterns[4][$];
+      burst_spec closing;
+      patterns[0] = '{1, 0};
+      patterns[1] = '{0, 1};
+      patterns[2] = '{1, 0, 0};
+      patterns[3] = '{1, 1, 0};
+      case_begin("counterexample 2 (write-back drained while a fetch holds an older row)",
+                 '{8 * CONTEXTS_PER_PORT, 8 * CONTEXTS_PER_PORT + 1, 9 * CONTEXTS_PER_PORT + 2});
+      for (int trial = 0; trial < 4; trial++) begin
+        burst_spec setup;
+        burst_spec filler;
+        burst_spec probe;
+        int ahead;
+        ahead = (taken > 7) ? taken - 7 : 1;
+        setup = frames_burst(8, '{data_frame(8, 1, 20, 1, 2), data_frame(8, 0, 24, 0, 1), data_frame(8, 1, 24, 0, 2)});
+        filler = filler_burst(9, 2, ahead + 2);
+        probe = frames_burst(8, '{data_frame(8, 0, 20, 0, 1), data_frame(8, 1, 24, 0, 2), data_frame(8, 0, 24, 0, 1),
+                                  data_frame(8, 0, 16, 1, 1)});
+        wait_output_quiet();
+        send_burst_now(setup, 0);
+        wait_direct();
+        wait_output_quiet();
+        announce('{filler, probe});
+        credit_hold = 1;
+        for (int w = 0; w < ahead; w++)
+          push_direct(9, filler.words[w], filler.word_sob[w], filler.word_eob[w], 0);
+        push_direct(8, probe.words[0], probe.word_sob[0], probe.word_eob[0], 0);
+        push_direct(8, probe.words[1], probe.word_sob[1], probe.word_eob[1], 0);
+        push_direct(9, filler.words[ahead], filler.word_sob[ahead], filler.word_eob[ahead], 0);
+        push_direct(8, probe.words[2], probe.word_sob[2], probe.word_eob[2], 0);
+        push_direct(8, probe.words[3], probe.word_sob[3], probe.word_eob[3], 0);
+        push_direct(9, filler.words[ahead + 1], filler.word_sob[ahead + 1], filler.word_eob[ahead + 1], 0);
+        wait_direct();
+        wait_cycles(10);
+        credit_pattern = patterns[trial];
+        credit_pattern_step = 0;
+        credit_pattern_on = 1;
+        credit_hold = 0;
+        wait_cycles(80);
+        credit_pattern_on = 0;
+      end
+      closing = frames_burst(8, '{data_frame(8, 1, 20, 1, 2)});
+      send_burst_now(closing, 0);
+      wait_direct();
+      wait_output_quiet();
+      case_end();
+    endtask
+
+    // Reassembly model check, counterexamples 3 (drop applied when dropped) and 7 (dropped LF=1 end ignored):
+    // on port 10, context 0 gets fragments with LF=0 in three words, the third after an idle cycle, and the
+    // LF=1 fragment in the fourth. Credits are withheld while words of port 9 fill the packet buffer, the
+    // output FIFO, the stages and the skid buffer, so that the fourth word is dropped while the third waits.
+    // The close word must follow the bytes of the first three and carry pb_err. It is owed until the
+    // context's next frame, which then starts a clean SDU. The trials send from two words fewer to two more
+    // than the measured room allows, and at least one must drop the fourth word alone.
+    task automatic case_drop_behind_waiting_words(int taken);
+      case_begin("counterexamples 3 and 7 (drop applied when dropped, dropped LF=1 end ignored)",
+                 '{10 * CONTEXTS_PER_PORT, 9 * CONTEXTS_PER_PORT + 2});
+      for (int shift = -2; shift <= 2; shift++) begin
+        burst_spec filler;
+        burst_spec probe;
+        burst_spec next;
+        int first_word;
+        filler = filler_burst(9, 2, (taken - 3 + shift > 1) ? taken - 3 + shift : 1);
+        probe = frames_burst(10, '{data_frame(10, 0, 20, 0, 3), data_frame(10, 0, 24, 0, 3), data_frame(10, 0, 24, 0, 3),
+                                   data_frame(10, 0, 20, 1, 3)});
+        next = frames_burst(10, '{data_frame(10, 0, 20, 1, 1)});
+        wait_output_quiet();
+        announce('{filler, probe});
+        drop_window_open();
+        first_word = words_logged + filler.words.size();
+        credit_hold = 1;
+        push_burst(filler);
+        foreach (probe.words[w])
+          push_direct(10, probe.words[w], probe.word_sob[w], probe.word_eob[w], (w == 2) ? 1 : 0);
+        wait_direct();
+        drop_window_close();
+        wait_cycles(10);
+        credit_hold = 0;
+        wait_output_quiet();
+        drop_window_count_read();
+        reach_name.push_back("counterexample 3 (drop applied when dropped)");
+        reach_kept.push_back(first_word + 2);
+        reach_dropped.push_back(first_word + 3);
+        reach_name.push_back("counterexample 7 (dropped LF=1 end ignored)");
+        reach_kept.push_back(first_word);
+        reach_dropped.push_back(first_word + 3);
+
+        // the next frame sends the owed close word ahead of its own SDU
+        send_burst_now(next, 0);
+        wait_direct();
+      end
+      wait_output_quiet();
+      case_end();
     endtask
 
     task automatic test_credit();
       int ids[$];
       int closes;
+      int taken;
       ids = '{0, 1, 2};
       provision(ids);
       use_streams(ids);
@@ -2367,6 +2784,10 @@ module xgtc_rx_tb;
       source.settings.allocations_max = 1;
       source.settings.allocation_lanes_min = 400;
       source.settings.allocation_lanes_max = 480;
+
+      measure_absorption(taken);
+      case_hold_during_fetch(taken);
+      case_drop_behind_waiting_words(taken);
 
       set_rate(40);
       feeds_on(0, 7);
@@ -2556,6 +2977,8 @@ module xgtc_rx_tb;
     credit_delay_min = 1;
     credit_delay_max = 3;
     credit_hold = 0;
+    credit_pattern_on = 0;
+    credit_pattern_step = 0;
     ploam_ready_mode = READY_ALWAYS;
     ploam_ready_percent = 50;
     ring_requests = 0;
