@@ -1,0 +1,50 @@
+Runs
+====
+
+Every run below is the layout flow through placement (``make place``) at the slow corner with ideal clocks, scan flops swapped and chains stitched, clock gates, 5% OCV and 30 ps of setup uncertainty. Slacks are the flow's placement estimate, not sign-off figures. Hold, overflow and DRC columns stay empty until the clock tree and routing exist.
+
+===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
+Run   RTL commit     Stage         Cells     WNS (ps)     TNS (ns)     Hold    Overflow  DRC  Cell area (um2)  Note
+===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
+P1    before 790485a placement     103,507   -512.6       -526.3       --      --        --   18,150           first synthesis, no setup repair
+P2    before 790485a placement     103,507   -309.7       -328.3       --      --        --   18,150           same netlist, setup repair added
+P3    8cce98d        placement     113,907   +67.8        0.0          --      --        --   19,046           reworked reassembly and front end
+===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
+
+Cells are those of the synthesized netlist. Cell area is the synthesized standard-cell area, before the scan swap, taps and repair. The core is 296.8 x 185.5 um in P3 (48.0% at the floorplan, 54.1% after placement).
+
+P1: first placement of the full block
+-------------------------------------
+
+The first synthesis of the full top gave 103,507 cells with 33,579 registers, against the plan's estimate of about 50,000 cells and 18,000 flops. Synthesis missed the clock by 656 ps by its own layout estimate and relaxed the whole clock for it. Placement, with no timing repair, read:
+
+::
+
+    worst slack max -512.6
+    tns max -526318.9
+
+By unit (``3_place_units.txt``), the worst endpoints were in the register ring's counters (-512.6 ps, fed from reassembly state), the reassembly lookup (-506.9 ps, 1,126 endpoints), PLOAMu capture (-408.8 ps, ``ploam_ready`` fanning out to 70 enables), the burst tracker (-389.2 ps) and the straddled header decoder (-265.6 ps, the 16:1 tail read feeding the syndrome trees).
+
+Fixes that followed: the reassembly moved its beat decision next to the macro read and its residue counts to S6, the ring registers its counter increments before the adders, PLOAMu capture loads its output flops on every cycle that frees the output, the straddled decoder keeps each port's share of the syndromes beside it, and the descriptor queue reads its lane positions one stage ahead.
+
+P2: setup repair at placement
+-----------------------------
+
+The same netlist as P1 with ``repair_timing`` (50 ps margin) added to the placement stage. The worst slack went from -512.6 to -309.7 ps and TNS from -526.3 to -328.3 ns, with 1,535 endpoints still failing. The repair reworked the ``scan_en`` buffer tree and left two nets with 65 loads, which the floorplan check caught, so the flow now holds that tree through the repair. The repaired placed netlist was proved equal to its RTL (exit 0, 118 s). The remaining misses were RTL paths, so the next step was RTL work, not flow settings.
+
+P3: after the RTL timing fixes
+------------------------------
+
+The RTL at 8cce98d synthesized to 113,907 cells (34,698 registers, 26,269 um2 with macros), with the clock missed by 108 ps by synthesis's own estimate. Placement read:
+
+::
+
+    before setup repair
+    worst slack max -63.2
+    tns max -1106.2
+
+    after setup repair
+    worst slack max 67.8
+    tns max 0.0
+
+Every floorplan and scan check passed (utilization 48.07% at the floorplan, 16 chains, 1,569 of 1,569 reserved M7 tracks blocked, no M7 supply wire). SLVT cells are 7.9% of the 124,765 placed standard cells. The trial netlist target, a placed design within 5% of 1.0 GHz, is met at this stage. The cell count stays about twice the plan's estimate, which the plan records.
