@@ -77,6 +77,30 @@ PLOAMu slot          1 per port  one 48-byte message at rows 8p to 8p+5 of the 1
 credits              8           the packet buffer's receive depth
 ==================== =========== ===================================================================================
 
+Size
+----
+
+The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers, and the RTL of run P3 (see the run records) gives 113,907 cells with 34,698 registers, 18,886 um2 of standard cells and 7,384 um2 of macros.
+
+======================= ========= ========== ===============================================================
+Unit                    Cells     Registers  Main contents
+======================= ========= ========== ===============================================================
+``reasm_merge``         30,000    7,600      per-port open copies (16 x 320 bits), merge and output build
+``reasm_lookup``        17,100    8,150      skid buffer, write buffers, state bits, macro read registers
+``pb_out``              8,000     2,300      output FIFO of 8 words
+``burst_tracker``       7,200     1,800      per-port burst state, descriptor match, allocation walk
+``bwm_queue``           5,400     4,400      16 queues of 4 descriptors with precomputed lanes
+``dbru_report``         5,100     2,800      64-report FIFO
+``boundary_tracker``    4,300     1,100      per-port delineation state and segments
+``reg_ring``            3,800     1,000      ring, bridge, port bases, 16 counters
+``ploam_capture``       3,600     1,700      write queue, slots, drain
+front end               11,600    2,300      input flops, tails, eight decoders, burst header check
+======================= ========= ========== ===============================================================
+
+The table is the first synthesis by unit, rounded. The flop inventory of the first plan left out the pipeline copies of the 256-bit word between S0 and S7, the descriptor queues' precomputed lanes and the DBRu FIFO at its final depth of 64.
+
+``CONTEXTS_PER_PORT`` was tried over its accepted range at the first synthesis: 24 gave 102,013 cells, 32 gave 103,507 and 40 gave 109,228 (with a third bank, ten macros). The parameter moves the count by under 7% over its whole range, so no setting comes near 50,000. We keep the planned 32 contexts per port, since 24 saves 1.5% of the cells for a quarter fewer contexts. The planned size is corrected to about 114,000 synthesized cells. This is above the 100,000 cells of the sign-off limits, and within the 1.5 times that the size check allows a synthesized netlist.
+
 Reassembly
 ----------
 
