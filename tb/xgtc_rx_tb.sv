@@ -2549,6 +2549,7 @@ module xgtc_rx_tb;
         ring_counter_sample(n);
 
       case_handle_in_open_sdu();
+      case_handle_on_idle_context();
       case_write_on_open_copy();
       case_disable_open_sdu();
       feeds_on(12, 13);
@@ -2584,6 +2585,26 @@ module xgtc_rx_tb;
         push_direct(12, split.words[w], split.word_sob[w], split.word_eob[w], 0);
       wait_direct();
       wait_cycles(100);
+      case_end();
+    endtask
+
+    // A write that leaves an enabled context enabled keeps its handle also when no SDU is open, and puts the
+    // context in no resync: the next SDU carries the old handle and no pb_err.
+    task automatic case_handle_on_idle_context();
+      int index;
+      bit [15:0] handle;
+      index = 12 * CONTEXTS_PER_PORT + 6;
+      case_begin("handle written to an enabled context with no SDU open", '{index});
+      write_context(index, 16'h6A06, 1);
+      handle = context_handle[index];
+      send_burst_now(frames_burst(12, '{data_frame(12, 6, 20, 1)}), 0);
+      wait_direct();
+      wait_cycles(40);
+      write_context(index, 16'h6B06, 1);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b1, handle});
+      send_burst_now(frames_burst(12, '{data_frame(12, 6, 36, 1)}), 0);
+      wait_direct();
+      wait_cycles(60);
       case_end();
     endtask
 
