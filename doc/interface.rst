@@ -228,7 +228,7 @@ Loss
 
 The block has no backpressure on its input. When credits are withheld long enough, or traffic exceeds the rated load, the skid buffer fills and the next word is dropped whole and counts ``words_dropped``. For each context that the dropped word carried, the last of its frames in that word decides. If that frame's LF=1 end was in the word, the SDU is closed by a close word (``pb_bytes`` 0, ``pb_eop`` 1, ``pb_err`` 1, ``pb_sop`` 1 if no word of the SDU had left), its residue is discarded, and resync is cleared. Otherwise the context gets resync. An SDU that lay wholly inside the dropped word gives nothing.
 
-The close word is sent on its context before any later word of that context. It is owed in a state bit and sent when the context is next merged, that is with the context's next frame or ring write, since only then is its handle at hand.
+The close word is sent on its context before any later word of that context. It is owed in a state bit and sent when the context is next merged, that is with the context's next frame or ring write, since only then is its handle at hand. A core reset clears an owed close word, since the reset ends every SDU. Several dropped words in a row are taken one by one, so a close word owed by one is not lost to a later one.
 
 Register ring
 -------------
@@ -303,7 +303,7 @@ Ring write to a context while its SDU is open    An enabled context keeps its ha
 Ring write to ``PORT_BASE`` during traffic       Frames whose input word arrived before the request's last byte use the old base,
                                                  frames after the response's first byte the new one, and the order is free in
                                                  between.
-Ring read of a context                           Returns the handle and enable last written.
+Ring read of a context                           Returns the context's handle and enable as they are, after every earlier write.
 PLOAMu capture on a port whose slot is busy      The new message is dropped and counted, and the old one drains intact.
 PLOAMu capture while another port drains         Both proceed. Capture and drain share the macro, and neither loses data.
 Two fetches on one bank in one word              The word takes one more cycle in the reassembly stage, and nothing is lost.
