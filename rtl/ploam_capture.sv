@@ -51,10 +51,14 @@ module ploam_capture (
   logic             finish_dropped;
   logic             push;
   group_t           new_group;
+  logic             freed;           // the last beat of a message was taken at the last edge
+  logic [3:0]       freed_port;
 
+  // A slot is cleared a cycle after its last beat is taken, so that ploam_ready ends at one
+  // flop here, and counts as free in between.
   assign room = group_count < 3'(GROUPS);
   assign fail_here = capture_fail && filling[capture_port];
-  assign slot_free = !busy[capture_port] || fail_here;
+  assign slot_free = !busy[capture_port] || fail_here || (freed && freed_port == capture_port);
   assign start_taken = capture_start && slot_free && room;
   assign finish_taken = capture_finish && filling[capture_port] && room;
   assign finish_dropped = capture_finish && filling[capture_port] && !room;
@@ -315,6 +319,17 @@ module ploam_capture (
 
   // SLOT BITS
   always_ff @(posedge core_clk) begin
+    if (rst)
+      freed <= 1'b0;
+    else
+      freed <= taken_last;
+  end
+
+  always_ff @(posedge core_clk) begin
+    freed_port <= ploam_port;
+  end
+
+  always_ff @(posedge core_clk) begin
     if (rst) begin
       busy <= '0;
       filling <= '0;
@@ -327,7 +342,7 @@ module ploam_capture (
           busy[port] <= 1'b1;
         else if (capture_port == 4'(port) && (fail_here || finish_dropped))
           busy[port] <= 1'b0;
-        else if (taken_last && ploam_port == 4'(port))
+        else if (freed && freed_port == 4'(port))
           busy[port] <= 1'b0;
         if (message_written && head_group.port == 4'(port))
           stored[port] <= 1'b1;
