@@ -142,14 +142,18 @@ module burst_hdr_check (
     end
   end
 
-  logic             s1_valid;
-  logic             s1_clk;
-  logic [5:0]       s1_syndrome1;
-  logic [5:0]       s1_residual;        // S3 + S1^3, zero for a single error
-  logic             s1_parity;
-  logic [9:0]       s1_onu_id;
-  logic [7:0][31:0] s1_prefix;
-  logic [7:0]       s1_crc_ok;
+  // The syndromes are registered in four copies, each feeding the locators of a quarter of the
+  // positions, so that no register drives all 31 of them.
+  localparam int COPIES = 4;
+
+  logic                   s1_valid;
+  logic                   s1_clk;
+  logic [COPIES-1:0][5:0] s1_syndrome1;
+  logic [COPIES-1:0][5:0] s1_residual;  // S3 + S1^3, zero for a single error
+  logic                   s1_parity;
+  logic [9:0]             s1_onu_id;
+  logic [7:0][31:0]       s1_prefix;
+  logic [7:0]             s1_crc_ok;
 
   always_ff @(posedge core_clk) begin
     if (rst)
@@ -166,8 +170,10 @@ module burst_hdr_check (
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_syndrome1 <= syndrome1;
-    s1_residual <= syndrome3 ^ CUBE[syndrome1];
+    for (int copy = 0; copy < COPIES; copy++) begin
+      s1_syndrome1[copy] <= syndrome1;
+      s1_residual[copy] <= syndrome3 ^ CUBE[syndrome1];
+    end
     s1_parity <= ^lane[0];
     s1_onu_id <= lane[0][31:22];
     s1_prefix <= prefix;
@@ -182,13 +188,13 @@ module burst_hdr_check (
   logic [31:1][5:0] locator;
   logic [31:1]      flip;
 
-  assign syndrome1_nonzero = |s1_syndrome1;
-  assign residual_nonzero = |s1_residual;
+  assign syndrome1_nonzero = |s1_syndrome1[0];
+  assign residual_nonzero = |s1_residual[0];
 
   always_comb begin
     for (int position = 1; position < 32; position++) begin
       for (int k = 0; k < 6; k++)
-        locator[position][k] = ^(s1_syndrome1 & LOCATOR_MAPS[position][k]) ^ s1_residual[k];
+        locator[position][k] = ^(s1_syndrome1[position % COPIES] & LOCATOR_MAPS[position][k]) ^ s1_residual[position % COPIES][k];
       flip[position] = syndrome1_nonzero && locator[position] == 6'd0;
     end
   end
