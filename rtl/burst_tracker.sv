@@ -574,7 +574,7 @@ module burst_tracker (
   logic [LANES-1:0] trailer_lanes;
   logic [LANES-1:0] lane_mismatch;
   logic             base_mismatch;
-  logic             bip_error;
+  logic             bip_error;         // found in the word before
 
   assign bip_base = s2_sob ? '0 : bip_in;
   assign bip_next = bip_base ^ bip_fold[LANES-1];
@@ -593,9 +593,35 @@ module burst_tracker (
     assign lane_mismatch[lane] = (bip_base ^ bip_fold[lane-1]) != lane_of(s2_data, lane);
   end
 
-  // A trailer before this word's lanes compares with zero.
+  // A trailer before this word's lanes compares with zero. The lane picked and the results are
+  // registered and the error is counted a cycle later.
+  logic [LANES-1:0] trailer_checked;
+  logic             base_checked;
+  logic [LANES-1:0] checked_seen;
+  logic [LANES-1:0] mismatch_seen;
+  logic             base_checked_seen;
+  logic             base_mismatch_seen;
+
   assign base_mismatch = bip_base != '0;
-  assign bip_error = run && trailer && (trailer_lanes == '0 ? base_mismatch : (trailer_lanes & lane_mismatch) != '0);
+  assign trailer_checked = (run && trailer) ? trailer_lanes : '0;
+  assign base_checked = run && trailer && trailer_lanes == '0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      checked_seen <= '0;
+      base_checked_seen <= 1'b0;
+    end else begin
+      checked_seen <= trailer_checked;
+      base_checked_seen <= base_checked;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    mismatch_seen <= lane_mismatch;
+    base_mismatch_seen <= base_mismatch;
+  end
+
+  assign bip_error = (checked_seen & mismatch_seen) != '0 || (base_checked_seen && base_mismatch_seen);
 
   // DBRU REPORTS
   // Reports are sent in queue order, which is lane order.
