@@ -150,10 +150,17 @@ module pb_out
     .gated_clk   (head_clk)
   );
 
+  // The head's flags are control outputs, so they are known from reset on.
   always_ff @(posedge head_clk) begin
-    for (int e = 0; e < BODY; e++) begin
-      if (read_select[e]) begin
-        head <= body[e];
+    if (rst) begin
+      head.sop <= 1'b0;
+      head.eop <= 1'b0;
+      head.err <= 1'b0;
+    end else begin
+      for (int e = 0; e < BODY; e++) begin
+        if (read_select[e]) begin
+          head <= body[e];
+        end
       end
     end
   end
