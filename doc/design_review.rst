@@ -77,3 +77,28 @@ The plan was reviewed once before design work by readers who had only the requir
      - moderate
      - The cube of S1 moves into the first stage. A third stage is added if the decoder alone misses.
      - synthesis and timing of the decoder alone before the trial netlist
+   * - DR-14
+     - A lost burst held the first fragment of an SDU on a context with no SDU open. Setting resync only on open contexts lets fragment 2 (LF=1) leave as a good SDU. Found by the message model.
+     - serious
+     - A discarded, aborted or cut burst, or lost delineation, sets resync on every context of its port.
+     - ``same_context`` (counterexample 5)
+   * - DR-15
+     - A handle written over the ring while its context's SDU is open gives one SDU words under two handles. Found by the message model.
+     - moderate
+     - A handle changes only when the context has no SDU open. A disable closes an open SDU with a close word under the old handle.
+     - ``ring_traffic`` (counterexample 6, disable with an open SDU, write to an enabled idle context)
+   * - DR-16
+     - With output holds, a write-back drains while a fetch that read an older row of the same context waits in S4 to S6, and the merge takes the stale row. Found by the pipeline model.
+     - serious
+     - An entry does not drain while such a fetch is in flight, or output space is reserved at S4 so that S5 to S7 never hold.
+     - ``credit`` (counterexample 2)
+   * - DR-17
+     - A ring write that updates only the open copy is lost at a core reset or when the copy is not written back. Found by the pipeline model.
+     - serious
+     - Every ring write goes through the write buffer to the SRAM and is answered only once it is there.
+     - ``reset_core`` and ``ring_traffic`` (counterexample 4)
+   * - DR-18
+     - A dropped word held an open SDU's LF=1 end. With no close word owed, the next SDU on that context is appended to the old one without ``pb_err``. Found by the message model.
+     - serious
+     - For each context the last of its frames in a dropped word decides. A lost LF=1 end owes a close word, sent before any later word of the context.
+     - ``credit`` (counterexamples 3 and 7)
