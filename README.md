@@ -4,6 +4,8 @@ xgtc_rx is the XGS-PON upstream TC deframer and reassembly block of a 32-port OL
 
 ![Placed layout of xgtc_rx](doc/figures/xgtc_rx_placed.png)
 
+The placed design of run P3, drawn by `flow/picture.tcl` (`make flow_picture`): the macro row on the south edge of the east half, the PLOAMu macro on the east edge, standard cells in grey and the M9 grid lightly over them.
+
 ## Status
 
 The block is **not signed off**. This is the trial netlist: the full-size RTL, its testbench, constraints and a placed design at 1.0 GHz. Clock tree, routing and the whole sign-off run have not been made yet. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
