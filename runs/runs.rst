@@ -9,6 +9,7 @@ Run   RTL commit     Stage         Cells     WNS (ps)     TNS (ns)     Hold    O
 P1    before 790485a placement     103,507   -512.6       -526.3       --      --        --   18,150           first synthesis, no setup repair
 P2    before 790485a placement     103,507   -309.7       -328.3       --      --        --   18,150           same netlist, setup repair added
 P3    8cce98d        placement     113,907   +67.8        0.0          --      --        --   19,046           reworked reassembly and front end
+P4    d2559b3        placement     112,232   +75.2        0.0          --      --        --   19,048           front-end and tracker timing fixes
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
 
 Cells are those of the synthesized netlist. Cell area is the synthesized standard-cell area, before the scan swap, taps and repair. The core is 296.8 x 185.5 um in P3 (48.0% at the floorplan, 54.1% after placement).
@@ -48,3 +49,20 @@ The RTL at 8cce98d synthesized to 113,907 cells (34,698 registers, 26,269 um2 wi
     tns max 0.0
 
 Every floorplan and scan check passed (utilization 48.07% at the floorplan, 16 chains, 1,569 of 1,569 reserved M7 tracks blocked, no M7 supply wire). SLVT cells are 7.9% of the 124,765 placed standard cells. The trial netlist target, a placed design within 5% of 1.0 GHz, is met at this stage. The cell count stays about twice the plan's estimate, which the plan records.
+
+P4: after the front-end and tracker fixes
+-----------------------------------------
+
+The RTL at d2559b3 adds the register ring's registered counter increments, the PLOAMu drain and slot changes, the straddled decoder's per-port syndrome shares, the descriptor lookahead, the trackers' parallel trailer checks, and the resets that the four-state check asked for. It synthesized to 112,232 cells (34,759 registers). This run is the CI run of commit 863b456 on a clean checkout:
+
+::
+
+    before setup repair
+    worst slack max -165.0
+    tns max -49653.4
+
+    after setup repair
+    worst slack max 75.2
+    tns max 0.0
+
+No unit has a failing endpoint after the repair. Utilization is 48.01% at the floorplan and 54.05% after placement, and SLVT cells are 9.1% of the 122,310 placed standard cells. The placed netlist was proved equal to the RTL (exit 0), and all 16 scan chains shift correctly. Before the repair, the worst paths are the reassembly lookup, the ``ploam_ready`` buffer tree to the drain flops (-135.6 ps in a run of the same RTL), and the decoders' S1 and S2 paths, which synthesis leaves short because a reassembly path sets its target 90 to 108 ps beyond the clock.
