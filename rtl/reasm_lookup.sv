@@ -35,7 +35,7 @@ module reasm_lookup
   output logic [SEGMENTS-1:0][31:0]           s6_mask,          // byte at and above the segment's count comes from its word
   output logic [BANKS_MAX-1:0][15:0]          s6_fetch_handle,
   output logic [BANKS_MAX-1:0][255:0]         s6_fetch_residue,
-  input  logic [BANKS_MAX-1:0][1:0][255:0]    wb_data,
+  input  logic [BANKS_MAX-1:0][1:0][255:0]    wb_data,          // [0]: the copy evicted at S6; [1] is spare
   input  logic                                word_sent,        // pb_valid
   input  logic [1:0]                          sure_to_leave,    // FIFO words that leave within three cycles
 
@@ -53,7 +53,7 @@ module reasm_lookup
   // ITEMS
   localparam logic [1:0] ITEM_WORD = 2'd0;     // a word with its data slot
   localparam logic [1:0] ITEM_DROPPED = 2'd1;  // a dropped word: its effect on the context state only
-  localparam logic [1:0] ITEM_PORTS = 2'd2;    // dropped words past the records: resync on whole ports
+  localparam logic [1:0] ITEM_PORTS = 2'd2;    // dropped words past the records: the drop table, or resync on whole ports
   localparam logic [1:0] ITEM_CLOSE = 2'd3;    // ring disable of a context with an SDU to close
 
   typedef struct packed {
@@ -74,6 +74,7 @@ module reasm_lookup
     logic                           resync_before;
     logic                           resync_after;
     logic [15:0]                    ports;
+    logic                           drop_table; // the ports' rows of the drop table apply
     lookup_segment_t [SEGMENTS-1:0] segment;
   } item_t;
 
@@ -90,6 +91,7 @@ module reasm_lookup
     logic                          resync_before;
     logic                          resync_after;
     logic                          resync_all;
+    logic                          drop_table; // apply the port's row of the drop table
     logic [SEGMENTS-1:0]           write;
     logic [SEGMENTS-1:0][5:0]      id;
     context_bits_t [SEGMENTS-1:0]  bits;
@@ -181,6 +183,8 @@ module reasm_lookup
   logic [15:0][C-1:0] bits_resync;
   logic [15:0][C-1:0] bits_close;
   logic [15:0][C-1:0] bits_enable;
+  logic [15:0][C-1:0] drop_end;       // drop table: an LF=1 end was the last frame lost
+  logic [15:0][C-1:0] drop_mid;       // drop table: resync after the last end lost
   bits_update_t       update;         // read by the forwarding at S4 and S5
   bits_update_t       update_table;   // the same, a copy that drives the 16 rows
 
@@ -193,11 +197,23 @@ module reasm_lookup
   // A burst that is cut or loses delineation puts every context of its port
   // in resync, whether or not an SDU is open there: the block cannot tell a
   // first fragment from a later one.
-  function automatic port_bits_t apply_update(port_bits_t current, bits_update_t change);
+  function automatic port_bits_t apply_update(port_bits_t current, bits_update_t change, logic [C-1:0] drop_end,
+                                               logic [C-1:0] drop_mid, logic [C-1:0] enable);
     port_bits_t result;
     result = current;
     if (change.resync_before | change.resync_all) begin
       result.resync = '1;
+    end
+    if (change.drop_table) begin
+      for (int i = 0; i < C; i++) begin
+        if (enable[i] & drop_end[i]) begin
+          result.close[i] = current.close[i] | current.open[i];
+          result.open[i] = 1'b0;
+          result.resync[i] = drop_mid[i];
+        end else if (enable[i] & drop_mid[i]) begin
+          result.resync[i] = 1'b1;
+        end
+      end
     end
     for (int k = 0; k < SEGMENTS; k++) begin
       for (int i = 0; i < C; i++) begin
@@ -255,7 +271,7 @@ module reasm_lookup
     assign current.open = open;
     assign current.resync = resync;
     assign current.close = close;
-    assign next = apply_update(current, update_table);
+    assign next = apply_update(current, update_table, drop_end[q], drop_mid[q], bits_enable[q]);
 
     clock_gate u_bits_gate (
       .clk         (clk),
@@ -284,7 +300,6 @@ module reasm_lookup
   // RING REQUEST
   localparam logic [2:0] RING_IDLE = 3'd0;
   localparam logic [2:0] RING_WAIT = 3'd1;
-  localparam logic [2:0] RING_HOLD = 3'd2;
   localparam logic [2:0] RING_DECIDE = 3'd3;
   localparam logic [2:0] RING_CLOSE = 3'd4;
   localparam logic [2:0] RING_ACCESS = 3'd5;
@@ -292,7 +307,6 @@ module reasm_lookup
 
   logic [2:0]  ring_state;
   logic [2:0]  ring_delay;
-  logic        ring_hold_second;
   logic        ring_write;
   logic [9:0]  ring_index;
   logic [16:0] ring_wdata;
@@ -305,7 +319,7 @@ module reasm_lookup
 
   assign ctx_req_ready = (ring_state == RING_IDLE) & !rst;
   assign ring_start = (ring_state == RING_WAIT) & (ring_delay == 3'd0) & (item_count == 4'd0) & !head_valid;
-  assign ring_owns = ring_start | (ring_state == RING_HOLD) | (ring_state == RING_DECIDE) | (ring_state == RING_CLOSE) | (ring_state == RING_ACCESS);
+  assign ring_owns = ring_start | (ring_state == RING_DECIDE) | (ring_state == RING_CLOSE) | (ring_state == RING_ACCESS);
 
   // SKID BUFFER
   // Items wait in arrival order. Every word holds a data slot from S4 until
@@ -334,6 +348,7 @@ module reasm_lookup
     s3_item.resync_before = s3_resync_before;
     s3_item.resync_after = s3_resync_after;
     s3_item.ports = '0;
+    s3_item.drop_table = 1'b0;
     for (int k = 0; k < SEGMENTS; k++) begin
       s3_item.segment[k] = resolve(s3_seg[k], port_base[s3_port]);
     end
@@ -382,7 +397,9 @@ module reasm_lookup
     if (ring_state == RING_DECIDE) begin
       next_item = close_item;
       next_valid = ring_write & !ring_wdata[16] & (close_bits.open | close_bits.close);
-    end else if (ring_owns) begin
+    end else if (ring_owns | (update.valid & update.drop_table)) begin
+      // A row of the drop table reaches the bits a cycle after S5 and is not
+      // forwarded, so the next item waits for it.
       next_item = close_item;
       next_valid = 1'b0;
     end else begin
@@ -404,7 +421,7 @@ module reasm_lookup
       row_bits.resync = bits_resync[candidate_item.port];
       row_bits.close = bits_close[candidate_item.port];
       if (update.valid & (update.port == candidate_item.port)) begin
-        row_bits = apply_update(row_bits, update);
+        row_bits = apply_update(row_bits, update, '0, '0, '0);
       end
       for (int k = 0; k < SEGMENTS; k++) begin
         side_bits[side][k].open = pick_bit(row_bits.open, candidate_item.segment[k].id);
@@ -454,20 +471,32 @@ module reasm_lookup
   localparam logic [1:0] WB_RESERVED = 2'd1;
   localparam logic [1:0] WB_VALID = 2'd2;
 
-  logic [BANKS_MAX-1:0][1:0][1:0] wb_state;
-  logic [BANKS_MAX-1:0][1:0]      wb_claimed;
-  logic [BANKS_MAX-1:0][1:0][7:0] wb_row;
+  logic [BANKS_MAX-1:0][WB_SLOTS-1:0][1:0] wb_state;
+  logic [BANKS_MAX-1:0][WB_SLOTS-1:0]      wb_claimed;
+  logic [BANKS_MAX-1:0][WB_SLOTS-1:0][7:0] wb_row;
   logic [BANKS_MAX-1:0]           wb_free;
   logic [BANKS_MAX-1:0]           wb_force;
-  logic [BANKS_MAX-1:0]           drain_slot;
+  logic [BANKS_MAX-1:0][WB_BITS-1:0] drain_slot;
   logic [BANKS_MAX-1:0]           drain_ready;
   logic [BANKS_MAX-1:0]           drain;          // a write-back takes its bank's residue pair this cycle
 
+  logic [BANKS_MAX-1:0][WB_SLOTS-1:0] wb_wanted;      // a context of the head word waits in this slot
+
+  // The slot to write back is chosen a cycle ahead, so that the select of
+  // the macros' data pins comes straight from a register.
+  logic [BANKS_MAX-1:0]               drain_pending;
+  logic [BANKS_MAX-1:0]               drain_pending_next;
+  logic [BANKS_MAX-1:0][WB_BITS-1:0]  drain_slot_next;
+
   always_comb begin
     for (int b = 0; b < BANKS_MAX; b++) begin
-      wb_free[b] = (wb_state[b][0] == WB_FREE) | (wb_state[b][1] == WB_FREE);
-      drain_slot[b] = !((wb_state[b][0] == WB_VALID) & !wb_claimed[b][0]);
-      drain_ready[b] = (wb_state[b][drain_slot[b]] == WB_VALID) & !wb_claimed[b][drain_slot[b]];
+      wb_free[b] = 1'b0;
+      for (int s = 0; s < WB_SLOTS; s++) begin
+        if (wb_state[b][s] == WB_FREE) begin
+          wb_free[b] = 1'b1;
+        end
+      end
+      drain_ready[b] = drain_pending[b] & (wb_state[b][drain_slot[b]] == WB_VALID) & !wb_claimed[b][drain_slot[b]];
       // The bank is given to the drain, ahead of a fetch, when no slot is
       // free, so that an eviction seldom finds the buffer full and fetches
       // cannot keep a write-back out forever.
@@ -505,13 +534,20 @@ module reasm_lookup
 
   // First segment on its context in the word: its bits need no chain.
   logic [SEGMENTS-1:0] first_live;
+  logic [SEGMENTS-1:0] last_live;
 
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
       first_live[k] = 1'b1;
-      for (int j = 0; j < k; j++) begin
+      last_live[k] = 1'b1;
+      for (int j = 0; j < SEGMENTS; j++) begin
         if (head.segment[j].valid & head.segment[j].in_range & (head.segment[j].id == head.segment[k].id)) begin
-          first_live[k] = 1'b0;
+          if (j < k) begin
+            first_live[k] = 1'b0;
+          end
+          if (j > k) begin
+            last_live[k] = 1'b0;
+          end
         end
       end
     end
@@ -563,10 +599,11 @@ module reasm_lookup
             bits_out[k].resync = !ends[k] & seg_err[k];
           end
         end else if (head.kind == ITEM_DROPPED) begin
-          // A lost LF=1 end closes the SDU, which owes its zero-byte pb_err
-          // EOP until the context is next merged, and the SDU after it starts
-          // clean. Any other lost segment leaves the context in resync.
-          if (head_enable[k]) begin
+          // The context's last frame in the word decides. A lost LF=1 end
+          // closes the SDU, which owes its zero-byte pb_err EOP until the
+          // context is next merged, and the SDU after it starts clean. Any
+          // other lost frame leaves the context in resync.
+          if (head_enable[k] & last_live[k]) begin
             writes[k] = 1'b1;
             if (ends[k]) begin
               bits_out[k].close = bits_in[k].close | bits_in[k].open;
@@ -605,7 +642,7 @@ module reasm_lookup
       candidate[k] = head.segment[k].valid & head.segment[k].in_range & head_enable[k]
                      & !(open_valid[head.port] & (open_id[head.port] == head.segment[k].id));
       candidate_bypass[k] = 1'b0;
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < WB_SLOTS; s++) begin
         if ((wb_state[bank[k]][s] != WB_FREE) & !wb_claimed[bank[k]][s] & (wb_row[bank[k]][s] == row[k])) begin
           candidate_bypass[k] = 1'b1;
         end
@@ -613,6 +650,14 @@ module reasm_lookup
       for (int j = 0; j < k; j++) begin
         if (head.segment[j].valid & head.segment[j].in_range & (head.segment[j].id == head.segment[k].id)) begin
           candidate[k] = 1'b0;
+        end
+      end
+    end
+    wb_wanted = '0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      for (int s = 0; s < WB_SLOTS; s++) begin
+        if (beat_slot & candidate[k] & (wb_row[bank[k]][s] == row[k])) begin
+          wb_wanted[bank[k]][s] = 1'b1;
         end
       end
     end
@@ -673,7 +718,7 @@ module reasm_lookup
       end
       fetch[k] = first_touch[k] & !is_open[k];
       fetch_bypass[k] = 1'b0;
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < WB_SLOTS; s++) begin
         if ((wb_state[bank[k]][s] != WB_FREE) & !wb_claimed[bank[k]][s] & (wb_row[bank[k]][s] == row[k])) begin
           fetch_bypass[k] = 1'b1;
         end
@@ -834,12 +879,12 @@ module reasm_lookup
   plan_beat_t                beat;
   bits_update_t              update_next;
   logic [BANKS_MAX-1:0]      reserve;
-  logic [BANKS_MAX-1:0]      reserve_slot;
+  logic [BANKS_MAX-1:0][WB_BITS-1:0] reserve_slot;
   logic [BANKS_MAX-1:0][7:0] reserve_row;
   logic [BANKS_MAX-1:0]      claim;
-  logic [BANKS_MAX-1:0]      claim_slot;
+  logic [BANKS_MAX-1:0][WB_BITS-1:0] claim_slot;
   logic                      ring_access;
-  logic                      ring_live;         // the context had an SDU open or a close owed
+  logic                      ring_enabled;
   logic                      ring_accepted;
   logic                      ring_macro_write;
   logic                      patch_next;
@@ -885,16 +930,16 @@ module reasm_lookup
 
     // fetches and write-buffer claims
     // A claimed slot holds a copy that an earlier beat has taken and will be
-    // freed by its merge; the newest copy is the other slot, if any.
+    // freed by its merge; the newest copy is in another slot, if any.
     for (int k = 0; k < SEGMENTS; k++) begin
       if (included[k] & fetch[k]) begin
         beat.fetch[bank[k]].valid = 1'b1;
-        for (int s = 0; s < 2; s++) begin
+        for (int s = 0; s < WB_SLOTS; s++) begin
           if ((wb_state[bank[k]][s] != WB_FREE) & !wb_claimed[bank[k]][s] & (wb_row[bank[k]][s] == row[k])) begin
             beat.fetch[bank[k]].bypass = 1'b1;
-            beat.fetch[bank[k]].slot = 1'(s);
+            beat.fetch[bank[k]].slot = WB_BITS'(s);
             claim[bank[k]] = 1'b1;
-            claim_slot[bank[k]] = 1'(s);
+            claim_slot[bank[k]] = WB_BITS'(s);
           end
         end
       end
@@ -902,7 +947,11 @@ module reasm_lookup
 
     // evictions and write-buffer reservations
     for (int b = 0; b < BANKS_MAX; b++) begin
-      reserve_slot[b] = (wb_state[b][0] != WB_FREE);
+      for (int s = WB_SLOTS - 1; s >= 0; s--) begin
+        if (wb_state[b][s] == WB_FREE) begin
+          reserve_slot[b] = WB_BITS'(s);
+        end
+      end
     end
     if (taken != 2'd0) begin
       beat.words = prefix_words[taken];
@@ -956,15 +1005,15 @@ module reasm_lookup
     end
     if (head.kind == ITEM_PORTS) begin
       update_next.port = ports_port;
-      update_next.resync_all = 1'b1;
+      update_next.resync_all = !head.drop_table;
+      update_next.drop_table = head.drop_table;
     end
     if (ring_macro_write) begin
-      // A write that takes effect finds no SDU open. Disabling leaves the
-      // context idle and clean; a write that leaves it enabled starts it in
-      // resync, since its frames may have been ignored meanwhile.
+      // Disabling leaves the context idle and clean; enabling starts it in
+      // resync, since its frames were ignored meanwhile.
       update_next.valid = 1'b1;
       update_next.port = ring_port;
-      update_next.write[0] = 1'b1;
+      update_next.write[0] = ring_enabled != ring_wdata[16];
       update_next.id[0] = ring_id;
       update_next.bits[0] = '0;
       update_next.bits[0].resync = ring_wdata[16];
@@ -993,8 +1042,11 @@ module reasm_lookup
 
   // HEAD AND SKID UPDATE
   logic  s3_queue;     // the S3 word waits in the skid buffer
-  logic  s3_drop;      // no data slot is free: it is dropped whole
-  logic  tail_merge;   // no item is free: the tail becomes a whole-port resync
+  logic  table_pending;  // an item holds the drop table
+  logic  table_create;
+  logic  table_write;
+  logic  s3_drop;      // no room: the word is dropped whole
+  logic  tail_merge;   // no item is free: the tail takes the word
   logic  skid_pop;
   logic  s3_slot;      // the S3 word takes a data slot
   logic  word_done;    // the head's data slot is freed
@@ -1007,7 +1059,9 @@ module reasm_lookup
     s3_queue = s3_work & !(head_free & next_from_s3);
     // With the skid buffer empty a word always finds room, so the drop needs
     // no beat decision.
-    s3_drop = s3_work & !skid_empty & ((slot_count == 3'(SLOTS)) | (item_count == 4'(ITEMS)));
+    // The last item is kept for a record, so that the youngest item is
+    // never a word when the records run out.
+    s3_drop = s3_work & !skid_empty & ((slot_count == 3'(SLOTS)) | (item_count >= 4'(ITEMS - 1)));
     tail_merge = s3_drop & (item_count == 4'(ITEMS));
     s3_slot = s3_work & !s3_drop;
     word_done = head_done & (head.kind == ITEM_WORD);
@@ -1094,10 +1148,6 @@ module reasm_lookup
         slot_tail <= (slot_tail == 3'(SLOTS - 1)) ? 3'd0 : slot_tail + 3'd1;
         slots_next = slots_next + 3'd1;
       end
-      if (tail_merge & (item[tail_index].kind == ITEM_WORD)) begin
-        slot_tail <= (slot_tail == 3'd0) ? 3'(SLOTS - 1) : slot_tail - 3'd1;
-        slots_next = slots_next - 3'd1;
-      end
       item_count <= count_next;
       slot_count <= slots_next;
     end
@@ -1120,9 +1170,11 @@ module reasm_lookup
       .gated_clk   (item_clk)
     );
 
-    // A dropped word keeps only its effect on the context bits. When no item
-    // is free, the youngest item and the new word become a resync of their
-    // whole ports, which still marks every SDU that lost bytes.
+    // A dropped word keeps only its effect on the context bits. The last
+    // item goes to the drop table, which takes every later drop while it is
+    // the youngest. If an older item already holds the table, the youngest
+    // item and the new word become a resync of their whole ports, which
+    // still marks every SDU that lost bytes.
     always_ff @(posedge item_clk) begin
       if (!tail_merge) begin
         entry <= new_item;
@@ -1136,12 +1188,111 @@ module reasm_lookup
           entry.ports <= entry.ports | (16'd1 << s3_port);
         end else begin
           entry.ports <= (16'd1 << entry.port) | (16'd1 << s3_port);
+          entry.drop_table <= 1'b0;
         end
       end
     end
 
     assign item[e] = entry;
     assign item_slot[e] = entry_slot;
+  end
+
+  // DROP TABLE
+  // One item at a time holds the table: a dropped word that finds one item
+  // free takes it for the table, and later drops merge into it while it is
+  // the youngest. Its rows apply at S5, one port a cycle, in the order of
+  // the items around it. A word's masks reach the rows a cycle late, long
+  // before the item can reach S5.
+  typedef struct packed {
+    logic [C-1:0] ends;       // the context's last frame ended its SDU
+    logic [C-1:0] cuts;       // the context's last frame went on, or the port was cut
+  } drop_masks_t;
+
+  // The context's last frame in a dropped word decides; a cut before or
+  // after the word puts every context of the port in resync.
+  function automatic drop_masks_t word_masks(item_t word);
+    drop_masks_t masks;
+    masks = '0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      logic last;
+      last = word.segment[k].valid & word.segment[k].in_range;
+      for (int j = k + 1; j < SEGMENTS; j++) begin
+        if (word.segment[j].valid & word.segment[j].in_range & (word.segment[j].id == word.segment[k].id)) begin
+          last = 1'b0;
+        end
+      end
+      for (int i = 0; i < C; i++) begin
+        if (last & (word.segment[k].id == 6'(i))) begin
+          masks.ends[i] = word.segment[k].eof & word.segment[k].lf;
+          masks.cuts[i] = !(word.segment[k].eof & word.segment[k].lf);
+        end
+      end
+    end
+    if (word.resync_before) begin
+      masks.cuts = masks.cuts | ~masks.ends;
+    end
+    if (word.resync_after) begin
+      masks.cuts = '1;
+    end
+    return masks;
+  endfunction
+
+  logic        table_fill;     // masks of a dropped word wait for the rows
+  logic [3:0]  fill_port;
+  drop_masks_t fill_masks;
+
+  assign table_create = s3_drop & (item_count == 4'(ITEMS - 1)) & !table_pending & !(update.valid & update.drop_table);
+  assign table_write = table_create | (tail_merge & (item[tail_index].kind == ITEM_PORTS) & item[tail_index].drop_table);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_fill <= 1'b0;
+    end else begin
+      table_fill <= table_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_write) begin
+      fill_port <= s3_port;
+      fill_masks <= word_masks(s3_item);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_pending <= 1'b0;
+    end else if (table_create) begin
+      table_pending <= 1'b1;
+    end else if (head_done & (head.kind == ITEM_PORTS) & head.drop_table) begin
+      table_pending <= 1'b0;
+    end
+  end
+
+  for (genvar q = 0; q < 16; q++) begin : g_drop_row
+    logic row_write;
+    logic row_clear;
+    logic row_clk;
+
+    assign row_clear = update_table.valid & update_table.drop_table & (update_table.port == 4'(q));
+    assign row_write = table_fill & (fill_port == 4'(q));
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_write | row_clear | row_rst[q]),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (row_rst[q] | row_clear) begin
+        drop_end[q] <= '0;
+        drop_mid[q] <= '0;
+      end else begin
+        drop_end[q] <= drop_end[q] | fill_masks.ends;
+        drop_mid[q] <= (drop_mid[q] & ~fill_masks.ends) | fill_masks.cuts;
+      end
+    end
   end
 
   // SKID FRONT COPY
@@ -1152,6 +1303,14 @@ module reasm_lookup
   always_comb begin
     new_item = s3_item;
     new_item.kind = s3_drop ? ITEM_DROPPED : ITEM_WORD;
+    if (table_create) begin
+      new_item.kind = ITEM_PORTS;
+      new_item.ports = 16'd1 << s3_port;
+      new_item.drop_table = 1'b1;
+      new_item.resync_before = 1'b0;
+      new_item.resync_after = 1'b0;
+      new_item.segment = '0;
+    end
     front_from_new = (item_count <= 4'd1);
     front_load = (s3_queue & !tail_merge & skid_empty) | (skid_pop & ((item_count != 4'd1) | (s3_queue & !tail_merge)));
   end
@@ -1194,6 +1353,72 @@ module reasm_lookup
     assign slot_data[s] = entry;
   end
 
+  // next write-back
+  // The slot chosen last time goes behind the others: it has either been
+  // written back or lost the bank to a read. A copy that the head word is
+  // about to take by bypass stays while another slot is free.
+  always_comb begin
+    for (int b = 0; b < BANKS_MAX; b++) begin
+      logic [WB_SLOTS-1:0] ready;
+      logic [WB_SLOTS-1:0] other;
+
+      for (int s = 0; s < WB_SLOTS; s++) begin
+        ready[s] = ((wb_state[b][s] == WB_VALID) | (s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == WB_BITS'(s))))
+                   & !wb_claimed[b][s] & (!wb_wanted[b][s] | !wb_free[b]);
+        other[s] = ready[s] & !(drain_pending[b] & (drain_slot[b] == WB_BITS'(s)));
+      end
+      drain_slot_next[b] = '0;
+      for (int s = WB_SLOTS - 1; s >= 0; s--) begin
+        if ((other != '0) ? other[s] : ready[s]) begin
+          drain_slot_next[b] = WB_BITS'(s);
+        end
+      end
+      drain_pending_next[b] = (ready != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_pending <= '0;
+    end else begin
+      drain_pending <= drain_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_slot <= drain_slot_next;
+  end
+
+  // WRITE BUFFER DATA
+  logic [BANKS_MAX-1:0][WB_SLOTS-1:0][255:0] wb_entry;
+
+  for (genvar b = 0; b < BANKS_MAX; b++) begin : g_write_buffer
+    if (b < BANKS) begin : g_slots
+      for (genvar s = 0; s < WB_SLOTS; s++) begin : g_slot
+        logic write;
+        logic slot_clk;
+        logic [255:0] entry;
+
+        assign write = s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == WB_BITS'(s));
+
+        clock_gate u_slot_gate (
+          .clk         (clk),
+          .enable      (write | rst),
+          .test_enable (test_enable),
+          .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          entry <= wb_data[b][0];
+        end
+
+        assign wb_entry[b][s] = entry;
+      end
+    end else begin : g_none
+      assign wb_entry[b] = '0;
+    end
+  end
+
   // WRITE BUFFER STATE UPDATE
   // S5 reserves a slot for each eviction and claims the slot that a fetch
   // takes by bypass; the merge fills and consumes them; the drain frees them.
@@ -1203,22 +1428,22 @@ module reasm_lookup
       wb_claimed <= '0;
     end else begin
       for (int b = 0; b < BANKS_MAX; b++) begin
-        for (int s = 0; s < 2; s++) begin
-          if (s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == 1'(s))) begin
+        for (int s = 0; s < WB_SLOTS; s++) begin
+          if (s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == WB_BITS'(s))) begin
             wb_state[b][s] <= WB_VALID;
           end
-          if (s6_beat.valid & s6_beat.fetch[b].valid & s6_beat.fetch[b].bypass & (s6_beat.fetch[b].slot == 1'(s))) begin
+          if (s6_beat.valid & s6_beat.fetch[b].valid & s6_beat.fetch[b].bypass & (s6_beat.fetch[b].slot == WB_BITS'(s))) begin
             wb_state[b][s] <= WB_FREE;
             wb_claimed[b][s] <= 1'b0;
           end
-          if (drain[b] & (drain_slot[b] == 1'(s))) begin
+          if (drain[b] & (drain_slot[b] == WB_BITS'(s))) begin
             wb_state[b][s] <= WB_FREE;
           end
-          if (advance & reserve[b] & (reserve_slot[b] == 1'(s))) begin
+          if (advance & reserve[b] & (reserve_slot[b] == WB_BITS'(s))) begin
             wb_state[b][s] <= WB_RESERVED;
             wb_row[b][s] <= reserve_row[b];
           end
-          if (advance & claim[b] & (claim_slot[b] == 1'(s))) begin
+          if (advance & claim[b] & (claim_slot[b] == WB_BITS'(s))) begin
             wb_claimed[b][s] <= 1'b1;
           end
         end
@@ -1241,22 +1466,20 @@ module reasm_lookup
 
   always_ff @(posedge clk) begin
     if (ring_state == RING_DECIDE) begin
-      ring_live <= close_bits.open | close_bits.close;
+      ring_enabled <= pick_bit(bits_enable[ring_port], ring_id);
     end
   end
 
-  // A write that leaves the context enabled is refused while it has an SDU
-  // open or a close owed, so that every word of an SDU carries one handle;
-  // such a write changes nothing and answers the value held. The refusal
-  // needs no enable bit, which is unknown after power-up until written.
-  assign ring_accepted = !(ring_wdata[16] & ring_live);
+  // The handle of an enabled context is not rewritten, so that every SDU
+  // carries one handle; such a write changes nothing and answers the value
+  // held.
+  assign ring_accepted = !ring_enabled | !ring_wdata[16];
   assign ring_macro_write = ring_access & ring_write & ring_accepted;
   assign patch_next = ring_macro_write & open_valid[ring_port] & (open_id[ring_port] == ring_id);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_state <= RING_IDLE;
-      ring_hold_second <= 1'b0;
     end else begin
       case (ring_state)
         RING_IDLE: begin
@@ -1265,14 +1488,8 @@ module reasm_lookup
           end
         end
         RING_WAIT: begin
+          // The last beat's bit writes reach the table with this edge.
           if (ring_start) begin
-            ring_state <= RING_HOLD;
-          end
-        end
-        RING_HOLD: begin
-          // two cycles, so that the last beat's bit writes are in the table
-          ring_hold_second <= !ring_hold_second;
-          if (ring_hold_second) begin
             ring_state <= RING_DECIDE;
           end
         end
@@ -1395,7 +1612,7 @@ module reasm_lookup
       end
       residue_ce[b] = residue_read[b] | drain[b];
       residue_addr[b] = residue_read[b] ? row[bank_first[b]] : wb_row[b][drain_slot[b]];
-      residue_wdata[b] = wb_data[b][drain_slot[b]];
+      residue_wdata[b] = wb_entry[b][drain_slot[b]];
     end
   end
 
@@ -1508,10 +1725,17 @@ module reasm_lookup
     assign residue_rdata[BANKS_MAX-1] = '0;
   end
 
+  // The bypass select sits after the read-data flops, off the macro output
+  // path.
   always_comb begin
     for (int b = 0; b < BANKS_MAX; b++) begin
       s6_fetch_handle[b] = context_rdata[b][15:0];
-      s6_fetch_residue[b] = residue_rdata[b];
+      for (int i = 0; i < 32; i++) begin
+        s6_fetch_residue[b][8*i +: 8] = residue_rdata[b][8*i +: 8];
+        if (s6_lane[i/4].bypass[b]) begin
+          s6_fetch_residue[b][8*i +: 8] = wb_entry[b][s6_lane[i/4].bypass_slot[b]][8*i +: 8];
+        end
+      end
     end
   end
 
@@ -1847,7 +2071,7 @@ module reasm_lookup
       cnt_words_dropped <= '0;
       cnt_frames_discarded <= '0;
     end else begin
-      cnt_words_dropped <= {2'd0, s3_drop} + {2'd0, tail_merge & (item[tail_index].kind == ITEM_WORD)};
+      cnt_words_dropped <= {2'd0, s3_drop};
       cnt_frames_discarded <= '0;
       if (advance & (head.kind == ITEM_WORD)) begin
         cnt_frames_discarded <= {2'd0, included[0] & (discard[0] | (head.segment[0].sof & !head.segment[0].in_range))}

@@ -15,8 +15,8 @@ module reasm_merge
   input  logic [BANKS_MAX-1:0][15:0]         s6_fetch_handle,
   input  logic [BANKS_MAX-1:0][255:0]        s6_fetch_residue,
 
-  // WRITE BUFFER
-  output logic [BANKS_MAX-1:0][1:0][255:0]   wb_data,
+  // EVICTIONS
+  output logic [BANKS_MAX-1:0][1:0][255:0]   wb_data,          // [0]: the copy evicted to the bank's write buffer; [1] is spare
 
   // S7
   output logic [OUT_SLOTS-1:0]               s7_valid,
@@ -55,20 +55,11 @@ module reasm_merge
   end
 
   // FETCHED COPIES
-  // The bypass multiplexer sits after the read-data flops, off the macro
-  // output path.
+  // The write buffer's copy, when the fetch takes it by bypass, arrives in
+  // place of the read data.
   logic [BANKS_MAX-1:0][255:0] fetched_copy;
 
-  always_comb begin
-    for (int b = 0; b < BANKS_MAX; b++) begin
-      for (int i = 0; i < 32; i++) begin
-        fetched_copy[b][8*i +: 8] = s6_fetch_residue[b][8*i +: 8];
-        if (s6_lane[i/4].bypass[b]) begin
-          fetched_copy[b][8*i +: 8] = wb_data[b][s6_lane[i/4].bypass_slot[b]][8*i +: 8];
-        end
-      end
-    end
-  end
+  assign fetched_copy = s6_fetch_residue;
 
   // SEGMENTS
   logic [SEGMENTS-1:0][255:0] copy_in;
@@ -225,8 +216,8 @@ module reasm_merge
     s7_word <= word_next;
   end
 
-  // WRITE BUFFER DATA
-  for (genvar b = 0; b < BANKS_MAX; b++) begin : g_write_buffer
+  // EVICTED COPIES
+  for (genvar b = 0; b < BANKS_MAX; b++) begin : g_evict
     logic [255:0] evicted;
 
     always_comb begin
@@ -235,26 +226,8 @@ module reasm_merge
       end
     end
 
-    for (genvar s = 0; s < 2; s++) begin : g_slot
-      logic write;
-      logic slot_clk;
-      logic [255:0] entry;
-
-      assign write = s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == 1'(s));
-
-      clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (write | rst),
-        .test_enable (test_enable),
-        .gated_clk   (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        entry <= evicted;
-      end
-
-      assign wb_data[b][s] = entry;
-    end
+    assign wb_data[b][0] = evicted;
+    assign wb_data[b][1] = '0;
   end
 
   // OPEN COPY UPDATE

@@ -6,6 +6,8 @@ package reasm_pkg;
   localparam int FIFO_WORDS = 8;  // output FIFO including its head
   localparam int BANKS_MAX = 3;   // context banks at 33 to 40 contexts per port
   localparam int SEGMENTS = 3;    // payload segments of one input word
+  localparam int WB_SLOTS = 8;    // write-buffer slots of each bank
+  localparam int WB_BITS = (WB_SLOTS > 2) ? $clog2(WB_SLOTS) : 1;
 
   // OUTPUT WORD TO THE PACKET BUFFER
   typedef struct packed {
@@ -55,14 +57,14 @@ package reasm_pkg;
   typedef struct packed {
     logic       valid;
     logic       bypass;       // the copy is in write-buffer slot `slot`
-    logic       slot;
+    logic [WB_BITS-1:0] slot;
   } merge_fetch_t;
 
   typedef struct packed {
     logic       valid;
     logic       from_open;    // the port's open copy, untouched in the beat
     logic [1:0] segment;      // else the copy left by this segment
-    logic       slot;
+    logic [WB_BITS-1:0] slot;
   } merge_evict_t;
 
   typedef struct packed {
@@ -84,7 +86,7 @@ package reasm_pkg;
     logic [SEGMENTS-1:0][1:0]  link;
     logic [1:0]                last;
     logic [BANKS_MAX-1:0]      bypass;
-    logic [BANKS_MAX-1:0]      bypass_slot;
+    logic [BANKS_MAX-1:0][WB_BITS-1:0] bypass_slot;
     logic [BANKS_MAX-1:0]      from_open;
     logic [BANKS_MAX-1:0][1:0] evict_segment;
   } merge_lane_t;
