@@ -102,3 +102,8 @@ The plan was reviewed once before design work by readers who had only the requir
      - serious
      - For each context the last of its frames in a dropped word decides. A lost LF=1 end owes a close word, sent before any later word of the context.
      - ``credit`` (counterexamples 3 and 7)
+   * - DR-19
+     - Every port works on fragmented SDUs whose contexts all fall in one bank. Each switch evicts an open context, and two write-buffer entries a bank cannot hold the evictions while fetches take the bank, so words are dropped and latency reaches 19 cycles under the arrival model. DR-02 assumed unfragmented SDUs. Found by the testbench.
+     - serious
+     - Eight write-buffer slots a bank, held beside the macros, and an exact table of dropped words past the skid buffer's records. The architecture's two-entry write buffer is changed by this, which needs the same review as other changes to the architecture.
+     - ``same_context`` (even-only offsets with a switch on every fragmented frame at 62%)
