@@ -11,7 +11,7 @@ Connections
 - The FEC neighbour sends at most one word per cycle and cannot be stalled. Traffic beyond the arrival model of the interface note can lose words, which the block counts and marks with ``pb_err``.
 - All descriptors of a burst must reach ``bwm_*`` before the burst's first word.
 - The register ring master sends one request at a time and waits for its response.
-- Software writes every port base and every context it uses after power-up. Both are kept over a core reset and are unknown after power-up.
+- Software writes every port base and every context it uses after power-up. Both are kept over a core reset and are unknown after power-up. Each context is written first with its enable low and its handle, then enabled, since a write that leaves an enabled context enabled keeps its handle.
 
 Physical
 --------

@@ -69,7 +69,7 @@ A core reset alone does the following.
 
 A ring reset alone aborts any ring frame in progress and leaves the traffic running. A request whose execution has started in the core domain may or may not take effect, and gets no answer. The core domain, on leaving either reset, takes the bridge's current request state as already served, so no stale request is executed.
 
-After power-up the port bases and the context table are unknown until they are written over the ring. Software writes the port base of every port and every context that it uses before traffic starts.
+After power-up the port bases and the context table are unknown until they are written over the ring. Software writes the port base of every port and every context that it uses before traffic starts, each context first disabled with its handle and then enabled.
 
 Input word stream
 -----------------

@@ -36,7 +36,7 @@ Latency budget
 
 A word presented in cycle c is in the S0 flops in c+1 and reaches the output flop in c+10, so the fixed path is 10 cycles. The specification allows 14 cycles while credits are available. The other 4 cycles cover waiting behind other output words and in the skid buffer.
 
-- An input word completes up to three output words: the tail of an open SDU that fills its word and ends, and one whole short SDU. The output carries one word per cycle, so completed words queue in the output FIFO.
+- An input word can complete up to five output words, and the reassembly splits it into beats of at most three. The output carries one word per cycle, so completed words queue in the output FIFO.
 - The backlog count B of the arrival model is exactly the number of output words queued ahead of a new one when nothing else delays them. With B at most 3, an output word waits at most 3 cycles in the FIFO, which gives 13 cycles.
 - The remaining cycle covers one split of a word with two fetches on one bank. A split delays the word by one cycle at S4, and the skid buffer absorbs it.
 
@@ -70,7 +70,7 @@ Structure            Depth       Reason
 ==================== =========== ===================================================================================
 skid buffer (S4)     4 words     absorbs splits and output-FIFO back-up under the arrival model
 output FIFO          8 words     the packet buffer's credit count, so credit round trips do not stall the output
-write buffer         2 per bank  one eviction in flight and one draining; S4 reserves an entry before it evicts
+write buffer         8 per bank  evictions of fragmented SDUs on one bank while fetches hold it; reserved before eviction
 descriptor queue     4 per port  the most allocations in one burst
 DBRu report FIFO     64          a four-allocation poll on every port
 PLOAMu slot          1 per port  one 48-byte message at rows 8p to 8p+5 of the 128x64 macro
