@@ -80,7 +80,7 @@ credits              8           the packet buffer's receive depth
 Size
 ----
 
-The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers, and the RTL of run P3 (see the run records) gives 113,907 cells with 34,698 registers, 18,886 um2 of standard cells and 7,384 um2 of macros.
+The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The RTL of run P5 (see the run records), whose reassembly has eight write-buffer slots a bank, gives 128,771 cells with 38,561 registers, 21,439 um2 of standard cells and 7,384 um2 of macros.
 
 ======================= ========= ========== ===============================================================
 Unit                    Cells     Registers  Main contents
@@ -99,7 +99,7 @@ front end               11,600    2,300      input flops, tails, eight decoders,
 
 The table is the first synthesis by unit, rounded. The flop inventory of the first plan left out the pipeline copies of the 256-bit word between S0 and S7, the descriptor queues' precomputed lanes and the DBRu FIFO at its final depth of 64.
 
-``CONTEXTS_PER_PORT`` was tried over its accepted range at the first synthesis: 24 gave 102,013 cells, 32 gave 103,507 and 40 gave 109,228 (with a third bank, ten macros). The parameter moves the count by under 7% over its whole range, so no setting comes near 50,000. We keep the planned 32 contexts per port, since 24 saves 1.5% of the cells for a quarter fewer contexts. The planned size is corrected to about 114,000 synthesized cells. This is above the 100,000 cells of the sign-off limits, and within the 1.5 times that the size check allows a synthesized netlist.
+``CONTEXTS_PER_PORT`` was tried over its accepted range at the first synthesis: 24 gave 102,013 cells, 32 gave 103,507 and 40 gave 109,228 (with a third bank, ten macros). The parameter moves the count by under 7% over its whole range, so no setting comes near 50,000. We keep the planned 32 contexts per port, since 24 saves 1.5% of the cells for a quarter fewer contexts. The planned size is corrected to about 129,000 synthesized cells. This is above the 100,000 cells of the sign-off limits, and within the 1.5 times that the size check allows a synthesized netlist.
 
 Reassembly
 ----------

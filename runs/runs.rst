@@ -10,6 +10,7 @@ P1    before 790485a placement     103,507   -512.6       -526.3       --      -
 P2    before 790485a placement     103,507   -309.7       -328.3       --      --        --   18,150           same netlist, setup repair added
 P3    8cce98d        placement     113,907   +67.8        0.0          --      --        --   19,046           reworked reassembly and front end
 P4    d2559b3        placement     112,232   +75.2        0.0          --      --        --   19,048           front-end and tracker timing fixes
+P5    056cb40        placement     128,771   +67.6        0.0          --      --        --   21,439           reassembly with eight write-buffer slots
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
 
 Cells are those of the synthesized netlist. Cell area is the synthesized standard-cell area, before the scan swap, taps and repair. The core is 296.8 x 185.5 um in P3 (48.0% at the floorplan, 54.1% after placement).
@@ -66,3 +67,20 @@ The RTL at d2559b3 adds the register ring's registered counter increments, the P
     tns max 0.0
 
 No unit has a failing endpoint after the repair. Utilization is 48.01% at the floorplan and 54.05% after placement, and SLVT cells are 9.1% of the 122,310 placed standard cells. The placed netlist was proved equal to the RTL (exit 0), and all 16 scan chains shift correctly. Before the repair, the worst paths are the reassembly lookup, the ``ploam_ready`` buffer tree to the drain flops (-135.6 ps in a run of the same RTL), and the decoders' S1 and S2 paths, which synthesis leaves short because a reassembly path sets its target 90 to 108 ps beyond the clock.
+
+P5: the reassembly that passes every run
+----------------------------------------
+
+The RTL at 056cb40 gives the reassembly eight write-buffer slots a bank and an exact table of dropped words, after the testbench showed words dropped and 19 cycles of latency with two slots (design review DR-19). All twelve runs of the testbench pass. The block grew to 128,771 synthesized cells (38,561 registers, 21,439 um2 of standard cells), so the outline, which is not yet frozen, grew to a core of 309.7 x 193.9 um. This run is the CI run of commit 0bb0e38 on a clean checkout:
+
+::
+
+    before setup repair
+    worst slack max -146.1
+    tns max -23589.6
+
+    after setup repair
+    worst slack max 67.6
+    tns max 0.0
+
+Utilization is 48.00% at the floorplan and 54.30% after placement, and SLVT cells are 8.0% of the 141,765 placed standard cells. The floorplan and scan checks, the equivalence proof of the placed netlist, the early sign-off and the scan shift simulation passed in the same CI run.

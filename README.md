@@ -4,7 +4,7 @@ xgtc_rx is the XGS-PON upstream TC deframer and reassembly block of a 32-port OL
 
 ![Placed layout of xgtc_rx](doc/figures/xgtc_rx_placed.png)
 
-The placed design of run P4, drawn by `flow/picture.tcl` (`make flow_picture`): the macro row on the south edge of the east half, the PLOAMu macro on the east edge, standard cells in grey and the M9 grid lightly over them.
+The placed design of run P5, drawn by `flow/picture.tcl` (`make flow_picture`): the macro row on the south edge of the east half, the PLOAMu macro on the east edge, standard cells in grey and the M9 grid lightly over them.
 
 ## Status
 
@@ -12,20 +12,21 @@ The block is **not signed off**. This is the trial netlist: the full-size RTL, i
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | placement estimate, ideal clocks: worst setup slack +75.2 ps, TNS 0 (-165.0 ps before setup repair) | run P4 (CI at 863b456, RTL d2559b3), `runs/runs.rst` |
-| ring_clk, scan shift | 100 MHz | in the same placement estimate; shift mode not yet timed | run P4 |
-| Port budgets and crossings | as the limits state | early sign-off of the placed design: sdc 23 of 23, constrained, exceptions and taps pass | run P4 |
-| Starting utilization | 48% | 48.01% at the floorplan, 54.05% after placement | run P4 |
-| SLVT share | at most 32% of cells | 9.1% of 122,310 placed standard cells | run P4 |
-| Latency without credit stall | at most 14 cycles | 13 (`FIGURE max_latency_cycles`) in the workload run; 19 in the same_context run, a listed miss | bench in run P4 |
-| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`) | bench in run P4 |
-| Testbench | every run passes | 9 of 12 pass; same_context, credit and ring_traffic fail (`tb/pending`) | bench in run P4 |
-| No 256x256 macro | none in any netlist or layout | none in the synthesized netlist (`scripts/check_no_wide_macro.tcl`) | run P4 |
-| M7 reservation | every third M7 track free | every reserved track blocked over the whole die, no M7 supply wire | run P4, floorplan check |
-| Equivalence | placed netlist equal to the RTL | proved, exit 0 | run P4 |
-| Scan chains | full scan, shift through every chain | 16 chains, all shift correctly | run P4 |
-| Reset | no control output unknown after reset | no control output unknown (four-state check on the RTL) | run P4 |
-| Size | about 50,000 cells planned; sign-off limit 100,000 | 112,232 synthesized cells | run P4, see the plan's Size section |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | placement estimate, ideal clocks: worst setup slack +67.6 ps, TNS 0 (-146.1 ps before setup repair) | run P5 (CI at 0bb0e38, RTL 056cb40), `runs/runs.rst` |
+| ring_clk, scan shift | 100 MHz | in the same placement estimate; shift mode not yet timed | run P5 |
+| Port budgets and crossings | as the limits state | early sign-off of the placed design: sdc 23 of 23, constrained, exceptions and taps pass | run P5 |
+| Starting utilization | 48% | 48.00% at the floorplan, 54.30% after placement | run P5 |
+| SLVT share | at most 32% of cells | 8.0% of 141,765 placed standard cells | run P5 |
+| Latency without credit stall | at most 14 cycles | 13 (`FIGURE max_latency_cycles`) in the workload run | bench in run P5 |
+| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`) | bench in run P5 |
+| Testbench | every run passes | 12 of 12 pass | bench in run P5 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 19 of 30 and 11 of 20 caught, a listed miss (`signoff/pending`) | mutant run on the RTL of 056cb40 |
+| No 256x256 macro | none in any netlist or layout | none in the synthesized netlist (`scripts/check_no_wide_macro.tcl`) | run P5 |
+| M7 reservation | every third M7 track free | every reserved track blocked over the whole die, no M7 supply wire | run P5, floorplan check |
+| Equivalence | placed netlist equal to the RTL | proved, exit 0 | run P5 |
+| Scan chains | full scan, shift through every chain | 16 chains, all shift correctly | run P5 |
+| Reset | no control output unknown after reset | no control output unknown (four-state check on the RTL) | run P5 |
+| Size | about 50,000 cells planned; sign-off limit 100,000 | 128,771 synthesized cells | run P5, see the plan's Size section |
 | Static IR drop | at most 3% per rail | not run | |
 | Sign-off | SIGNOFF PASS | not run; only lock, design, bench and the early run | |
 
@@ -47,6 +48,6 @@ The project needs `signoff` (the sign-off command), the team's synthesis, layout
 
     make ci
 
-It runs `signoff lock`, the sign-off of the design description and the testbench (`signoff run signoff/xgtc_rx.toml --only lock,design,bench`), synthesis and the layout flow through placement, the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the placed design, the four-state reset check and the scan shift simulation. A step that fails is a CI failure unless `signoff/pending` lists it with its reason.
+It runs `signoff lock`, the sign-off of the design description, the testbench and its mutants (`signoff run signoff/xgtc_rx.toml --only lock,design,bench,mutants`), synthesis and the layout flow through placement, the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the placed design, the four-state reset check and the scan shift simulation. A step that fails is a CI failure unless `signoff/pending` lists it with its reason.
 
 Other targets: `make synth`, `make place`, `make model` (outside CI), `make signoff` (the whole sign-off, outside CI).
