@@ -4,6 +4,7 @@
 # its options for a netlist; both are set by the make include under tools/.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+source scripts/check_lib.sh
 
 out=""
 netlist=""
@@ -49,10 +50,7 @@ else
   # The netlist takes the kit's clock gate model, so only the macro models
   # come from the bench.
   test -f "$netlist" || { echo "reset_xcheck: FAIL, no netlist $netlist"; exit 1; }
-  cells="${PLATFORM_DIR:?}/verilog/stdcell"
-  kit_models=$(ls "$cells"/asap7sc7p5t_*.v "$cells/empty.v")
-  python3 scripts/make_vt_models.py --output "$out/vt_models.v" --suffix L --suffix SL $kit_models
-  { echo "$kit_models"; echo "$out/vt_models.v"; ls tb/models/fakeram*.sv; echo "$netlist"; } > "$files"
+  { gate_models "$out"; ls tb/models/fakeram*.sv; echo "$netlist"; } > "$files"
   gate_options="${SIMULATOR_GATE_OPTIONS:-}"
 fi
 echo tests/reset_xcheck_tb.sv >> "$files"
@@ -66,21 +64,5 @@ seconds=$(( $(date +%s) - start ))
 design="${netlist:-RTL${patch_file:+ with $patch_file}}"
 
 # VERDICT
-# A run passes only with exit 0 and the bench's own PASS line. A bad input
-# must end in the bench's FAIL line and name the expected output.
 grep -E "is [01xz]+ at|^reset_xcheck:" "$out/sim.log" | sed 's/^[A-Z]*: [^ ]*: //' || true
-if [ -z "$expect" ]; then
-  if [ "$status" -eq 0 ] && grep -q "^reset_xcheck: PASS" "$out/sim.log"; then
-    echo "reset_xcheck: PASS on $design in $seconds s"
-    exit 0
-  fi
-  grep -q "^reset_xcheck: FAIL" "$out/sim.log" || tail -5 "$out/sim.log"
-  echo "reset_xcheck: FAIL on $design (exit $status, $seconds s), log in $out/sim.log"
-  exit 1
-fi
-if [ "$status" -ne 0 ] && grep -q "^reset_xcheck: FAIL" "$out/sim.log" && grep -q "$expect" "$out/sim.log"; then
-  echo "reset_xcheck: bad input caught on $design in $seconds s"
-  exit 0
-fi
-echo "reset_xcheck: FAIL, the bad input $design was not caught as '$expect' (exit $status)"
-exit 1
+check_verdict reset_xcheck "$out/sim.log" "$status" "$seconds" "$design" "$expect" "bad input"

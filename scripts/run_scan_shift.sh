@@ -4,6 +4,7 @@
 # its options for a netlist; both are set by the make include under tools/.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+source scripts/check_lib.sh
 
 out=""
 def=""
@@ -108,11 +109,8 @@ for chain, length in sorted(lengths.items()):
 EOF
 
 # FILES
-cells="${PLATFORM_DIR:?}/verilog/stdcell"
-kit_models=$(ls "$cells"/asap7sc7p5t_*.v "$cells/empty.v")
-python3 scripts/make_vt_models.py --output "$out/vt_models.v" --suffix L --suffix SL $kit_models
 files="$out/files.f"
-{ echo "$kit_models"; echo "$out/vt_models.v"; ls tb/models/fakeram*.sv; echo "$netlist"; echo tests/scan_shift_tb.sv; } > "$files"
+{ gate_models "$out"; ls tb/models/fakeram*.sv; echo "$netlist"; echo tests/scan_shift_tb.sv; } > "$files"
 
 # RUN
 status=0
@@ -122,21 +120,5 @@ seconds=$(( $(date +%s) - start ))
 design="$def${swap:+ with scan_in[${swap/,/] and scan_in[}] swapped}"
 
 # VERDICT
-# A run passes only with exit 0 and the bench's own PASS line. A broken chain
-# must end in the bench's FAIL line and name the expected chain.
 grep -E "^scan_shift:|scan_out\[[0-9]+\] is" "$out/sim.log" | sed 's/^[A-Z]*: [^ ]*: //' || true
-if [ -z "$expect" ]; then
-  if [ "$status" -eq 0 ] && grep -q "^scan_shift: PASS" "$out/sim.log"; then
-    echo "scan_shift: PASS on $design in $seconds s"
-    exit 0
-  fi
-  grep -q "^scan_shift: FAIL" "$out/sim.log" || tail -5 "$out/sim.log"
-  echo "scan_shift: FAIL on $design (exit $status, $seconds s), log in $out/sim.log"
-  exit 1
-fi
-if [ "$status" -ne 0 ] && grep -q "^scan_shift: FAIL" "$out/sim.log" && grep -q "$expect" "$out/sim.log"; then
-  echo "scan_shift: broken chain caught on $design in $seconds s"
-  exit 0
-fi
-echo "scan_shift: FAIL, the broken chain of $design was not caught as '$expect' (exit $status)"
-exit 1
+check_verdict scan_shift "$out/sim.log" "$status" "$seconds" "$design" "$expect" "broken chain"
