@@ -55,7 +55,9 @@
       "tb/xgtc_traffic_pkg.sv",
       "tb/xgtc_rx_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",

@@ -7,7 +7,7 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["fi
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 verilator --binary --timing -Wno-fatal --top-module xgtc_rx_tb -Mdir "$out/obj" -o xgtc_rx_tb -j 4 \
   $rtl tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
-  tb/models/fakeram7_128x64.sv $bench > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+  tb/models/fakeram7_128x64.sv -Itb $bench > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 passed=0
 failed=0
 while IFS= read -r run; do

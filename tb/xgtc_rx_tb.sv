@@ -2887,6 +2887,11 @@ module xgtc_rx_tb;
       return count;
     endfunction
 
+    // DIRECTED RUNS
+    // Each file defines a task that starts the run it knows by name and reports whether it knew it.
+    `include "xgtc_rx_review_runs.svh"
+    `include "xgtc_rx_directed_runs.svh"
+
   endclass
 
   testbench bench = new();
@@ -3054,7 +3059,14 @@ module xgtc_rx_tb;
       "credit":        bench.test_credit();
       "same_context":  bench.test_same_context();
       "random":        bench.test_random();
-      default:         bench.fail({"unknown test ", test_name});
+      default: begin
+        bit known;
+        bench.run_review(test_name, known);
+        if (!known)
+          bench.run_directed(test_name, known);
+        if (!known)
+          bench.fail({"unknown test ", test_name});
+      end
     endcase
     bench.finish_run();
   end
