@@ -23,6 +23,8 @@ Port                      Dir   Width   Clock      Meaning
 ``bwm_valid``             in    1       core_clk   a descriptor is presented
 ``bwm_data``              in    64      core_clk   descriptor
 ``bwm_ready``             out   1       core_clk   the descriptor is taken at this edge
+``bwm_room``              out   16      core_clk   bit p: port p's descriptor queue has room
+``bwm_time``              out   16      core_clk   block time, in units of 8 ``core_clk`` cycles
 ``dbru_valid``            out   1       core_clk   a DBRu report is presented (no ready)
 ``dbru_data``             out   48      core_clk   DBRu report
 ``ring_in_valid``         in    1       ring_clk   a ring byte is presented
@@ -103,7 +105,7 @@ The HEC of the burst header and of the XGEM header is a BCH(63,12) check plus a 
 
 A header with one or two errors is corrected and counted in ``burst_hec_corrected``. An uncorrectable burst header counts ``burst_hec_failed``, the whole burst is discarded, and the port's queued descriptors of that burst are retired (each counts ``descriptors_retired``). The descriptors of a burst are the queue head and the entries after it up to the next entry with its first flag set.
 
-The corrected ONU-ID is compared with the queued descriptors of the port whose first flag is set, oldest first. The first match starts the burst with that descriptor, and every older entry is retired and counted. With no match the burst is discarded, counts ``bursts_unmatched``, and the queue is left as it was. An accepted burst counts ``bursts_accepted``.
+The corrected ONU-ID is compared with the queued descriptors of the port whose first flag is set, oldest first. The first match starts the burst with that descriptor, and every older entry is retired and counted. Since missed bursts are retired at their due time, the oldest match is the burst that was scheduled, even when one ONU has several bursts queued. With no match the burst is discarded, counts ``bursts_unmatched``, and the queue is left as it was. An accepted burst counts ``bursts_accepted``.
 
 Trailer
 ~~~~~~~
@@ -127,10 +129,22 @@ Bits        Field   Meaning
 [56:47]     onu     ONU-ID
 [46:33]     alloc   Alloc-ID
 [32:19]     grant   grant size in lanes, 1 to 16383, including the DBRu lane
-[18:0]      zero    reserved, ignored
+[18:3]      due     latest block time for the burst's first word (read only when first is set)
+[2:0]       zero    reserved, ignored
 =========== ======= =====================================================================
 
-Each port has a queue of 4 descriptors. A descriptor for a full queue is dropped and counts ``descriptors_dropped``. The queue is seen as full until two cycles after an entry retires, so a descriptor taken within two cycles of a retirement may still be dropped. A dropped descriptor's grant still counts in the start lane of the burst's later allocations, so they keep their places. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut.
+Each port has a queue of 8 descriptors, so the descriptors of a port's next burst can be sent while a burst of 4 allocations runs. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut.
+
+Bit p of ``bwm_room`` is high when port p's queue can take another descriptor, counting every descriptor already taken. A descriptor for port p that is sent in a cycle in which bit p is high is never dropped. The DBA block sends a port's descriptors only then. A descriptor that is sent anyway to a full queue is dropped and counts ``descriptors_dropped``. Its grant still counts in the start lane of the burst's later allocations, so they keep their places. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others.
+
+Block time
+~~~~~~~~~~
+
+``bwm_time`` counts core cycles in units of 8. A core reset sets it to 0, and it wraps at 2^16. The DBA block reads it to fill in the due time of each burst, which is the latest block time at which the burst's first word may arrive, allowing for the ONU's timing tolerance. A due time is compared modulo 2^16, so it must lie less than 2^15 units (262 us) ahead of ``bwm_time`` when the descriptor is sent.
+
+When ``bwm_time`` passes the due time of the burst at the head of a port's queue while no burst of that port is open, the burst was missed. Its descriptors (the head and the entries after it up to the next entry with its first flag set) are retired, each counting ``descriptors_retired``, and resync is set on every context of the port. The check is made once in each block time unit, so a missed burst is retired within 16 cycles after its due time has passed. A burst whose first word arrives in those 16 cycles may either match its descriptors or find them retired, and the order is free.
+
+A burst's descriptors that are retired without their burst, by a missed due time, an uncorrectable burst header or an older match, set resync on every context of the port, since the burst's frames may have held fragments of any context.
 
 XGEM frames
 -----------
@@ -177,7 +191,7 @@ The CRC-8 uses the polynomial x^8 + x^2 + x + 1 with initial value 0, no reflect
 PLOAMu messages
 ---------------
 
-The 48 bytes after the burst header of a burst whose first descriptor has its PLOAMu flag are one message. Each port has one message slot. A message is captured only when the burst header was accepted and all 48 bytes arrived, and only if the port's slot is free. Otherwise the message is dropped and counts ``reports_dropped``. The slot is checked at the burst's first word. Capture writes pass through a write queue of 6 groups of beats that wins the macro over drain reads. It holds the PLOAMu words of 8 consecutive bursts with PLOAMu, and a message that finds it full is dropped and counted too. A slot is freed when the last beat of its message is taken.
+The 48 bytes after the burst header of a burst whose first descriptor has its PLOAMu flag are one message. Each port has one message slot. A message is captured only when the burst header was accepted and all 48 bytes arrived, and only if the port's slot is free. Otherwise the message is dropped and counts ``reports_dropped``. The slot is checked at the burst's first word. Capture writes pass through a write queue that wins the macro over drain reads, so no message is lost to the macro's write rate. Each input word of a message gives 3 beats and the macro takes one a cycle, so the queue holds 22 groups of 3 beats. That is enough for 16 messages whose 32 words arrive in consecutive cycles. A slot is freed when the last beat of its message is taken.
 
 A captured message is drained as 6 beats of 64 bits. Beat i carries message bytes 8i to 8i+7 on ``ploam_data``, the port on ``ploam_port``, and ``ploam_last`` is set on beat 5. The beats of one message are sent in order with no other message in between, with idle cycles between beats while capture writes hold the macro. Messages of different ports leave in any order.
 
@@ -309,7 +323,10 @@ PLOAMu capture while another port drains         Both proceed. Capture and drain
 Two fetches on one bank in one word              The word takes one more cycle in the reassembly stage, and nothing is lost.
 Same context in two frames of one word           The second frame continues after the first, with no SRAM access.
 Same context in the next word of the port        The frame sees the update of the word before.
-Descriptor for a full queue                      Dropped and counted, and ``bwm_ready`` stays high.
+Descriptor for a full queue                      Dropped and counted, and ``bwm_ready`` stays high. ``bwm_room`` was low for the port.
+Burst start within 16 cycles after its due time  The burst matches its descriptors, or finds them retired and is discarded. The
+                                                 order is free.
+PLOAMu bursts starting on all ports together     Every message whose slot is free is captured and drained intact.
 Core reset with a ring request in flight         The ring side answers status 0x02.
 Ring reset with a request in flight              No answer. The core does not execute a stale request after the reset.
 ================================================ ================================================================================
