@@ -8,7 +8,8 @@ package xgtc_model_pkg;
   localparam int CONTEXTS_PER_PORT = 32;
   localparam int CONTEXTS = PORTS * CONTEXTS_PER_PORT;
   localparam int COUNTERS = 16;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int ROOM_LAG = 32;           // cycles that bwm_room may stay low after an entry leaves
 
   localparam int CNT_WORDS_ACCEPTED = 0;
   localparam int CNT_WORDS_DROPPED = 1;
@@ -71,7 +72,8 @@ package xgtc_model_pkg;
     EV_DESCRIPTOR,
     EV_CORE_RESET,
     EV_PLOAM_DRAINED,
-    EV_CONTEXT_WRITE
+    EV_CONTEXT_WRITE,
+    EV_TICK
   } event_kind_t;
 
   class model_event;
@@ -87,6 +89,7 @@ package xgtc_model_pkg;
     int          context_index = 0;
     bit [31:0]   value = 0;       // context write
     realtime     time_end = 0;    // first byte of the context write's response
+    bit [15:0]   block_time = 0;  // bwm_time in the event's cycle
     word_action  segments[$];   // payload carried, as the model found it
   endclass
 
@@ -172,6 +175,9 @@ package xgtc_model_pkg;
     bit        frame_sof_pending = 0;
     int        frame_serial = 0;
     bit [63:0]    queue[$];
+    bit           missed = 0;       // a burst was retired at its due time
+    bit [15:0]    missed_time = 0;
+    int           room_low_run = 0;
     setting_change base_changes[$];
     ploam_message messages[$];
   endclass
@@ -196,6 +202,12 @@ package xgtc_model_pkg;
     counter_read  reads[$];
     int           epoch = 0;
     int           provisioning_conflicts = 0;
+
+    // due times are judged only in the replay, with bwm_time sampled at every event
+    bit           due_checks = 0;
+    bit [15:0]    block_time = 0;
+    int           due_conflicts = 0;
+    string        complaints[$];
 
     // which input words are dropped whole at the skid buffer
     bit           dropped[int];
@@ -316,6 +328,8 @@ package xgtc_model_pkg;
         ports[p].lane = 0;
         ports[p].frame_phase = FRAME_DEAD;
         ports[p].queue.delete();
+        ports[p].missed = 0;
+        ports[p].room_low_run = 0;
         slot_busy[p] = 0;
       end
       for (int n = 0; n < COUNTERS; n++)
@@ -341,6 +355,7 @@ package xgtc_model_pkg;
         EV_CORE_RESET:    core_reset();
         EV_PLOAM_DRAINED: slot_busy[e.port] = 0;
         EV_CONTEXT_WRITE: context_write(e.context_index, e.value, e.time_at, e.time_end);
+        EV_TICK:          tick(e.block_time);
         default: ;
       endcase
       return completions;
@@ -383,6 +398,72 @@ package xgtc_model_pkg;
         ports[port].queue.push_back(descriptor);
     endfunction
 
+    // BLOCK TIME
+
+    // Signed distance from a due time to the block time, modulo 2^16.
+    function int past_due(bit [15:0] at, bit [15:0] due);
+      bit [15:0] difference;
+      difference = at - due;
+      return int'(signed'(difference));
+    endfunction
+
+    // A port with no open burst whose head burst is past its due time retires that burst and goes into
+    // resync. The model retires at the first step past the due time, the earliest that the block may.
+    function void tick(bit [15:0] now);
+      block_time = now;
+      if (!due_checks)
+        return;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p].phase != BURST_IDLE)
+          continue;
+        while (ports[p].queue.size() > 0 && ports[p].queue[0][59] && past_due(now, ports[p].queue[0][18:3]) > 0) begin
+          retire_front(p, 1);
+          while (ports[p].queue.size() > 0 && !ports[p].queue[0][59])
+            retire_front(p, 1);
+          for (int id = 0; id < CONTEXTS_PER_PORT; id++)
+            resync[p * CONTEXTS_PER_PORT + id] = 1;
+          ports[p].missed = 1;
+          ports[p].missed_time = now;
+        end
+      end
+    endfunction
+
+    // A burst that starts close to its due time may see its descriptors retired or not. Traffic keeps
+    // clear of that window, from one step before the due time to two steps after the retirement.
+    function void check_due_window(int port, bit [15:0] now);
+      if (!due_checks)
+        return;
+      if (ports[port].queue.size() > 0 && ports[port].queue[0][59] &&
+          past_due(now, ports[port].queue[0][18:3]) >= -1 && past_due(now, ports[port].queue[0][18:3]) <= 0) begin
+        due_conflicts++;
+        complaints.push_back($sformatf("burst on port %0d starts at block time %0d, due %0d: too close to call", port,
+                                       now, ports[port].queue[0][18:3]));
+      end
+      if (ports[port].missed && past_due(now, ports[port].missed_time) >= 0 && past_due(now, ports[port].missed_time) <= 2) begin
+        due_conflicts++;
+        complaints.push_back($sformatf("burst on port %0d starts at block time %0d, a missed burst retired at %0d: too close to call",
+                                       port, now, ports[port].missed_time));
+      end
+    endfunction
+
+    // bwm_room as sampled in one cycle, against the queues after every earlier event. The model retires no
+    // later than the block, so a full queue here is full there too.
+    function void check_room(longint at, bit [15:0] room);
+      for (int p = 0; p < PORTS; p++) begin
+        if (room[p] && ports[p].queue.size() >= QUEUE_DEPTH)
+          complaints.push_back($sformatf("bwm_room[%0d] high at cycle %0d with %0d descriptors queued", p, at,
+                                         ports[p].queue.size()));
+        if (!room[p] && ports[p].queue.size() < QUEUE_DEPTH) begin
+          ports[p].room_low_run++;
+          if (ports[p].room_low_run == ROOM_LAG)
+            complaints.push_back($sformatf("bwm_room[%0d] low for %0d cycles up to cycle %0d with %0d descriptors queued", p,
+                                           ROOM_LAG, at, ports[p].queue.size()));
+        end else begin
+          ports[p].room_low_run = 0;
+        end
+      end
+    endfunction
+
     function void retire_front(int port, bit counted);
       if (ports[port].queue.size() == 0)
         return;
@@ -406,6 +487,8 @@ package xgtc_model_pkg;
       stray = 0;
 
       if (e.sob) begin
+        if (state.phase == BURST_IDLE)
+          check_due_window(port, e.block_time);
         if (state.phase != BURST_IDLE) begin
           counters[CNT_FRAMING_ERRORS]++;
           end_burst_early(port);
@@ -560,6 +643,9 @@ package xgtc_model_pkg;
         state.phase = BURST_DISCARD;
         return;
       end
+      // older bursts retired without their words may have held fragments of any context
+      if (match > 0)
+        add_loss(port);
       repeat (match)
         retire_front(port, 1);
       counters[CNT_BURSTS_ACCEPTED]++;

@@ -25,6 +25,8 @@ module xgtc_rx_tb;
   logic         bwm_valid;
   logic [63:0]  bwm_data;
   logic         bwm_ready;
+  logic [15:0]  bwm_room;
+  logic [15:0]  bwm_time;
   logic         dbru_valid;
   logic [47:0]  dbru_data;
   logic         ring_in_valid;
@@ -63,6 +65,8 @@ module xgtc_rx_tb;
     .bwm_valid      (bwm_valid),
     .bwm_data       (bwm_data),
     .bwm_ready      (bwm_ready),
+    .bwm_room       (bwm_room),
+    .bwm_time       (bwm_time),
     .dbru_valid     (dbru_valid),
     .dbru_data      (dbru_data),
     .ring_in_valid  (ring_in_valid),
@@ -154,6 +158,9 @@ module xgtc_rx_tb;
 
   bit [63:0]  descriptor_fifo[$];
   burst_spec  descriptor_owner[$];
+  int         descriptor_tolerance[$];   // due time filled in from bwm_time when first presented; -1 to keep
+  bit         descriptor_presented;
+  bit         descriptor_ignore_room;    // overfill: send without waiting for bwm_room
 
   int end_run_ports[$];
   int clusters_of_five;
@@ -164,6 +171,14 @@ module xgtc_rx_tb;
   // DESCRIPTOR DRIVER
 
   int bwm_low_run;
+
+  // BLOCK TIME AND ROOM
+
+  bit        block_logging;             // bwm_time steps and bwm_room samples go to the model
+  bit [15:0] time_seen;
+  longint    time_step_cycle;
+  int        time_steps;
+  bit [16:0] room_log[longint];         // bwm_room by cycle, bit 16 set where it is judged
 
   // PACKET BUFFER MODEL
 
@@ -378,6 +393,48 @@ module xgtc_rx_tb;
       end
     endfunction
 
+    // bwm_time is 0 in and after a core reset and steps by one every 8 cycles. Each step goes to the model,
+    // which retires missed bursts by it, and bwm_room is kept for the replay.
+    function automatic void watch_block_time();
+      if (!core_rst_n) begin
+        if (edges_in_reset >= 4 && bwm_time !== 16'h0)
+          fail($sformatf("bwm_time %04h during core reset", bwm_time));
+        time_seen = 0;
+        time_step_cycle = cycle;
+        time_steps = 0;
+      end else if (edges_since_release <= 3) begin
+        if (core_monitoring && bwm_time !== 16'h0)
+          fail($sformatf("bwm_time %04h at edge %0d after core reset", bwm_time, edges_since_release));
+        time_seen = 0;
+        time_step_cycle = cycle;
+        time_steps = 0;
+      end else if (core_monitoring) begin
+        if (bwm_time !== time_seen) begin
+          if (bwm_time !== time_seen + 16'd1)
+            fail($sformatf("bwm_time steps from %04h to %04h", time_seen, bwm_time));
+          else if (time_steps > 0 && cycle - time_step_cycle != 8)
+            fail($sformatf("bwm_time steps to %04h %0d cycles after the step before", bwm_time, cycle - time_step_cycle));
+          time_seen = bwm_time;
+          time_step_cycle = cycle;
+          time_steps++;
+          if (block_logging) begin
+            model_event e;
+            e = new();
+            e.kind = EV_TICK;
+            e.time_at = $realtime;
+            e.cycle = cycle;
+            e.block_time = bwm_time;
+            events.push_back(e);
+          end
+        end else if (cycle - time_step_cycle > ((time_steps == 0) ? 16 : 8)) begin
+          fail($sformatf("bwm_time stays at %04h for %0d cycles", bwm_time, cycle - time_step_cycle));
+          time_step_cycle = cycle;
+        end
+      end
+      if (block_logging)
+        room_log[cycle] = {core_rst_n && edges_since_release >= 4 && core_monitoring && !$isunknown(bwm_room), bwm_room};
+    endfunction
+
     function automatic void log_input_word();
       if (in_valid && core_taking()) begin
         model_event e;
@@ -390,18 +447,32 @@ module xgtc_rx_tb;
         e.data = in_data;
         e.sob = in_sob;
         e.eob = in_eob;
+        e.block_time = bwm_time;
         events.push_back(e);
         word_cycle.push_back(cycle);
       end
     endfunction
 
+    // A port's descriptor waits for its bwm_room bit, and once presented stays until it is taken.
     function automatic void drive_descriptor();
       if (!core_rst_n || descriptor_fifo.size() == 0) begin
         bwm_valid = 0;
         bwm_data = {random.word32(), random.word32()};
+        descriptor_presented = 0;
+      end else if (!descriptor_presented && !descriptor_ignore_room && bwm_room[descriptor_fifo[0][63:60]] !== 1'b1) begin
+        bwm_valid = 0;
+        bwm_data = {random.word32(), random.word32()};
       end else begin
+        if (!descriptor_presented && descriptor_tolerance[0] >= 0) begin
+          bit [63:0] descriptor;
+          descriptor = descriptor_fifo[0];
+          descriptor[18:3] = bwm_time + 16'(descriptor_tolerance[0]);
+          descriptor_fifo[0] = descriptor;
+          descriptor_tolerance[0] = -1;
+        end
         bwm_valid = 1;
         bwm_data = descriptor_fifo[0];
+        descriptor_presented = 1;
       end
     endfunction
 
@@ -417,8 +488,11 @@ module xgtc_rx_tb;
           e.time_at = $realtime;
           e.cycle = cycle;
           e.descriptor = bwm_data;
+          e.block_time = bwm_time;
           events.push_back(e);
           void'(descriptor_fifo.pop_front());
+          void'(descriptor_tolerance.pop_front());
+          descriptor_presented = 0;
           owner = descriptor_owner.pop_front();
           if (owner != null) begin
             owner.descriptors_taken++;
@@ -728,6 +802,7 @@ module xgtc_rx_tb;
       foreach (burst.descriptors[i]) begin
         descriptor_fifo.push_back(burst.descriptors[i]);
         descriptor_owner.push_back(burst);
+        descriptor_tolerance.push_back(burst.descriptors[i][59] ? burst.due_tolerance : -1);
       end
       burst.descriptors_taken = 0;
       burst.ready_cycle = (burst.descriptors.size() == 0) ? cycle + descriptor_margin : 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1145,11 +1220,21 @@ module xgtc_rx_tb;
         ring_read(ADDRESS_COUNTER + 16'(n), final_counters[n]);
     endtask
 
+    // The bwm_room sample of a cycle shows the queues after the events of the cycles before it.
+    function automatic void check_room_until(xgtc_model model, longint last, ref longint checked);
+      for (longint c = checked + 1; c <= last; c++)
+        if (room_log.exists(c) && room_log[c][16])
+          model.check_room(c, room_log[c][15:0]);
+      if (last > checked)
+        checked = last;
+    endfunction
+
     // Context writes take effect in the event order at the last byte of their request.
     function automatic xgtc_model build_model(bit dropped_words[int]);
       xgtc_model model = new();
       model_event writes[$];
       int next_write;
+      longint room_checked;
       foreach (write_address[i]) begin
         bit [15:0] address;
         address = write_address[i];
@@ -1174,14 +1259,19 @@ module xgtc_rx_tb;
       end
       model.dropped = dropped_words;
       model.epoch = 0;
+      model.due_checks = 1;
       next_write = 0;
+      room_checked = 0;
       foreach (events[i]) begin
         while (next_write < writes.size() && writes[next_write].time_at < events[i].time_at)
           void'(model.apply(writes[next_write++]));
+        if (events[i].cycle > 0)
+          check_room_until(model, events[i].cycle, room_checked);
         void'(model.apply(events[i]));
       end
       while (next_write < writes.size())
         void'(model.apply(writes[next_write++]));
+      check_room_until(model, cycle, room_checked);
       model.finish_counter_snapshots();
       return model;
     endfunction
@@ -1507,12 +1597,18 @@ module xgtc_rx_tb;
     task automatic finish_run();
       xgtc_model model;
       bit not_carried[int];
+      block_logging = 0;
       read_counters();
       if (ring_received.size() != 0)
         fail($sformatf("%0d unexpected ring frames", ring_received.size()));
       model = replay();
       if (model.provisioning_conflicts != 0)
         fail($sformatf("%0d frames fell inside a provisioning change (traffic not held)", model.provisioning_conflicts));
+      foreach (model.complaints[i])
+        if (i < 20)
+          fail(model.complaints[i]);
+      if (model.complaints.size() > 20)
+        fail($sformatf("%0d more block time and room mismatches", model.complaints.size() - 20));
       check_outputs(model, not_carried);
       check_reports(model);
       check_messages(model);
@@ -2285,13 +2381,13 @@ module xgtc_rx_tb;
         wait_cycles(150);
       end
 
-      // five allocations against a queue of four: the fifth descriptor is dropped, and the trailer is
-      // taken at the first lane of the fifth allocation
+      // five allocations with four announced: the trailer is taken at the first lane of the fifth
       for (int port = 4; port < 7; port++) begin
         burst_spec burst;
         burst = empty_burst(port, source.onu[port]);
         for (int a = 0; a < 5; a++)
           burst.allocations.push_back(frames_allocation('{data_frame(port, a % 2, 24, 1)}, a >= 3));
+        burst.announced = 4;
         build_burst(burst, random);
         send_burst_now(burst, 1);
         wait_direct();
@@ -2358,9 +2454,10 @@ module xgtc_rx_tb;
       wait_direct();
       wait_cycles(40);
 
-      // a dark port: four bursts announced and not sent, more descriptors for it dropped,
-      // while the other ports go on
-      for (int k = 0; k < 4; k++) begin
+      // a dark port: eight bursts announced and not sent, more descriptors for it sent without room and
+      // dropped, while the other ports go on
+      descriptor_ignore_room = 1;
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
         burst_spec waiting;
         waiting = empty_burst(5, source.onu[5]);
         waiting.allocations.push_back(frames_allocation('{data_frame(5, k % 2, 40 + 8 * k, 1)}));
@@ -2403,6 +2500,7 @@ module xgtc_rx_tb;
         wait_direct();
         wait_cycles(30);
       end
+      descriptor_ignore_room = 0;
 
       // a burst with an uncorrectable header retires its own descriptors
       burst = source.next_burst(7);
@@ -2921,6 +3019,7 @@ module xgtc_rx_tb;
     e = new();
     e.kind = EV_CORE_RESET;
     e.time_at = $realtime;
+    e.cycle = cycle;
     events.push_back(e);
   end
 
@@ -2932,6 +3031,8 @@ module xgtc_rx_tb;
     end
     descriptor_fifo.delete();
     descriptor_owner.delete();
+    descriptor_tolerance.delete();
+    descriptor_presented = 0;
     backlog = 0;
   end
 
@@ -2942,6 +3043,7 @@ module xgtc_rx_tb;
     bit credit;
     bench.count_core_edge();
     bench.check_quiet_in_reset();
+    bench.watch_block_time();
     bench.log_input_word();
     bench.take_descriptor();
     bench.packet_buffer(credit);
@@ -3016,6 +3118,12 @@ module xgtc_rx_tb;
     check_generator = 0;
     present_early = 0;
     bwm_low_run = 0;
+    descriptor_presented = 0;
+    descriptor_ignore_room = 0;
+    block_logging = 1;
+    time_seen = 0;
+    time_step_cycle = 0;
+    time_steps = 0;
     load_window_start = 0;
     load_window_cycles = 0;
     ploam_current_port = 0;

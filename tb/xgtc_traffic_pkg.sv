@@ -39,6 +39,8 @@ package xgtc_traffic_pkg;
     bit             bip_over_errors = 0;    // trailer computed over the lanes as sent, errors included
     int             cut_words = 0;          // eob on this many words, before the trailer; 0 for a whole burst
     bit             drop_eob = 0;           // no eob on the last word
+    int             due_tolerance = 4000;   // due time in block time units after sending; negative keeps the built one
+    bit [15:0]      due = 0;                // built into the first descriptor
 
     // built
     bit [63:0]      descriptors[$];
@@ -167,6 +169,8 @@ package xgtc_traffic_pkg;
         descriptor[46:33] = allocation.alloc_id;
         descriptor[32:19] = allocation.grant[13:0];
         descriptor[18:0] = random.word32();
+        if (a == 0)
+          descriptor[18:3] = burst.due;
         if (a < announced)
           burst.descriptors.push_back(descriptor);
       end
