@@ -71,7 +71,12 @@
       "+test=credit",
       "+test=same_context",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=review_missed_burst",
+      "+test=review_lost_fragment",
+      "+test=review_descriptor_room",
+      "+test=review_ploam_all_ports",
+      "+test=review_ring_handle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,558 @@
     task automatic run_review(string name, output bit known);
       known = 1;
       case (name)
+        "review_missed_burst":      test_review_missed_burst();
+        "review_lost_fragment":     test_review_lost_fragment();
+        "review_descriptor_room":   test_review_descriptor_room();
+        "review_ploam_all_ports":   test_review_ploam_all_ports();
+        "review_ring_handle":       test_review_ring_handle();
         default: known = 0;
       endcase
+    endtask
+
+    // REVIEW HELPERS
+
+    // Port bases and enabled contexts for the listed ports alone, to keep the runs short.
+    task automatic provision_ports(int ports[$], int ids[$]);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      foreach (ports[k]) begin
+        write_base(ports[k], 16'(random.range(16'h0100, 16'hF000)));
+        source.port_base[ports[k]] = port_base[ports[k]];
+        foreach (ids[i])
+          write_context(ports[k] * CONTEXTS_PER_PORT + ids[i], first_handle(ports[k] * CONTEXTS_PER_PORT + ids[i]), 1);
+      end
+    endtask
+
+    function automatic void expect_true(bit condition, string message);
+      if (!condition)
+        fail(message);
+    endfunction
+
+    task automatic expect_counter(int index, bit [31:0] expected);
+      bit [31:0] value;
+      ring_read(ADDRESS_COUNTER + 16'(index), value);
+      if (value != expected)
+        fail($sformatf("counter %s reads %0d at cycle %0d, expected %0d", counter_name(index), value, cycle, expected));
+    endtask
+
+    // Last words of SDUs under one handle that left after a cycle, oldest first.
+    function automatic void sdu_ends(bit [15:0] handle, longint from, ref observed_word found[$]);
+      found.delete();
+      foreach (observed[i])
+        if (observed[i].cycle > from && observed[i].handle == handle && observed[i].eop)
+          found.push_back(observed[i]);
+    endfunction
+
+    function automatic int words_with_handle(bit [15:0] handle, longint from);
+      int count;
+      count = 0;
+      foreach (observed[i])
+        if (observed[i].cycle > from && observed[i].handle == handle)
+          count++;
+      return count;
+    endfunction
+
+    // The pb_err of the first SDU end under a handle after a cycle, or -1 when none left.
+    function automatic int first_end_error(bit [15:0] handle, longint from);
+      observed_word found[$];
+      sdu_ends(handle, from, found);
+      if (found.size() == 0)
+        return -1;
+      return found[0].err;
+    endfunction
+
+    task automatic wait_block_time(bit [15:0] target);
+      while (int'(signed'(16'(bwm_time - target))) < 0)
+        @(posedge core_clk);
+    endtask
+
+    function automatic burst_spec single_burst(int port, bit [9:0] onu, frame_spec frames[$], bit dbru = 0, int grant = 0);
+      burst_spec burst;
+      burst = empty_burst(port, onu);
+      burst.allocations.push_back(frames_allocation(frames, dbru, grant));
+      build_burst(burst, random);
+      return burst;
+    endfunction
+
+    // A burst whose first descriptor carries a due time a given number of units from now.
+    function automatic burst_spec due_burst(int port, bit [9:0] onu, frame_spec frames[$], int units, bit dbru = 0,
+                                           int grant = 0);
+      burst_spec burst;
+      burst = empty_burst(port, onu);
+      burst.allocations.push_back(frames_allocation(frames, dbru, grant));
+      burst.due = bwm_time + 16'(units);
+      burst.due_tolerance = -1;
+      build_burst(burst, random);
+      return burst;
+    endfunction
+
+    task automatic send_and_settle(burst_spec burst, int settle = 60);
+      send_burst_now(burst, 0);
+      wait_direct();
+      wait_cycles(settle);
+    endtask
+
+    // MISSED BURST
+
+    // Port 3 serves ONU 5 alone. The first of eight queued bursts (1,000 bytes with a DBRu) never comes and
+    // is retired at its due time, which the queue shows by raising bwm_room[3]. The next burst has the same
+    // ONU-ID and must be parsed with its own descriptor (200 bytes, no DBRu), and so must the six after it.
+    task automatic test_review_missed_burst();
+      int port;
+      int base;
+      burst_spec warm;
+      burst_spec missed;
+      burst_spec bursts[$];
+      int reports_before;
+      longint start;
+      longint passed_cycle;
+      longint room_cycle;
+      bit early;
+      port = 3;
+      base = port * CONTEXTS_PER_PORT;
+      provision_ports('{port}, '{0, 1});
+      source.onu[port] = 10'd5;
+      case_begin("review_missed_burst", '{base, base + 1});
+
+      // both contexts leave the resync of their enable
+      warm = single_burst(port, 5, '{data_frame(port, 0, 20, 1), data_frame(port, 1, 20, 1)});
+      send_and_settle(warm);
+
+      // D1 due 60 units from now, D2 to D8 with the usual margin
+      missed = due_burst(port, 5, '{data_frame(port, 0, 600, 1), data_frame(port, 1, 300, 1)}, 60, 1, 250);
+      expect_true(missed.descriptors.size() == 1 && missed.allocations[0].grant == 250, "D1 is not one 250-lane allocation");
+      bursts.push_back(single_burst(port, 5, '{data_frame(port, 0, 60, 1), data_frame(port, 1, 80, 1)}, 0, 50));
+      for (int k = 0; k < 6; k++)
+        bursts.push_back(single_burst(port, 5, '{data_frame(port, k % 2, 24 + 8 * k, 1), data_frame(port, 1 - k % 2, 20, 1)}));
+      reports_before = reports_seen.size();
+      start = cycle;
+      announce('{missed, bursts[0], bursts[1], bursts[2], bursts[3], bursts[4], bursts[5], bursts[6]});
+      wait_cycles(4);
+      expect_true(bwm_room[port] === 1'b0, "bwm_room[3] high with eight descriptors queued");
+
+      // the queue stays full up to the due time and retires D1 within 16 cycles after it has passed
+      early = 0;
+      while (bwm_time != missed.due + 16'd1) begin
+        @(posedge core_clk);
+        if (bwm_room[port] !== 1'b0 && !early) begin
+          fail($sformatf("bwm_room[3] high at cycle %0d, block time %0d, before D1's due time %0d", cycle, bwm_time,
+                         missed.due));
+          early = 1;
+        end
+      end
+      passed_cycle = cycle;
+      room_cycle = 0;
+      for (int k = 0; k < 40 && room_cycle == 0; k++) begin
+        @(posedge core_clk);
+        if (bwm_room[port] === 1'b1)
+          room_cycle = cycle;
+      end
+      $display("D1 due %0d: block time passed it at cycle %0d, bwm_room[3] rose at cycle %0d", missed.due, passed_cycle,
+               room_cycle);
+      if (room_cycle == 0)
+        fail($sformatf("D1 not retired within 40 cycles after its due time %0d passed at cycle %0d", missed.due,
+                       passed_cycle));
+      else if (room_cycle - passed_cycle > 18)
+        fail($sformatf("D1 retired %0d cycles after its due time passed, expected at most 16 and the output flop",
+                       room_cycle - passed_cycle));
+      wait_block_time(missed.due + 16'd4);
+      expect_counter(CNT_DESCRIPTORS_RETIRED, 1);
+
+      // the next burst, same ONU-ID, with D2: no DBRu, frames at their lanes, each SDU marked by the resync
+      push_burst(bursts[0]);
+      wait_direct();
+      wait_cycles(60);
+      expect_true(reports_seen.size() == reports_before,
+                  $sformatf("%0d DBRu reports after the missed burst, expected none", reports_seen.size() - reports_before));
+      expect_true(first_end_error(context_handle[base], start) == 1, "first SDU of context 0 after the miss: no pb_err");
+      expect_true(first_end_error(context_handle[base + 1], start) == 1, "first SDU of context 1 after the miss: no pb_err");
+
+      // the bursts after it, each with its own descriptor, run clean
+      for (int k = 1; k < bursts.size(); k++) begin
+        longint since;
+        since = cycle;
+        push_burst(bursts[k]);
+        wait_direct();
+        wait_cycles(60);
+        expect_true(first_end_error(context_handle[base], since) == 0, $sformatf("burst %0d after the miss: context 0 SDU with pb_err or missing", k));
+        expect_true(first_end_error(context_handle[base + 1], since) == 0, $sformatf("burst %0d after the miss: context 1 SDU with pb_err or missing", k));
+      end
+      expect_true(reports_seen.size() == reports_before, "DBRu report from a burst without a DBRu");
+      expect_counter(CNT_DESCRIPTORS_RETIRED, 1);
+      expect_counter(CNT_BURSTS_ACCEPTED, 8);
+      expect_counter(CNT_DESCRIPTORS_DROPPED, 0);
+      case_end();
+      wait_output_quiet();
+    endtask
+
+    // LOST FRAGMENT
+
+    // Context 2 of a port gets the first 600 bytes of SDU X with LF=0. The rest of X is lost: its XGEM
+    // header is uncorrectable (port 4), its burst never comes and is retired at the due time (port 5), or its
+    // burst header is uncorrectable (port 6). A complete SDU Y with LF=1 follows on the context, so the packet
+    // that ends with Y must end with pb_err. The SDU after it is clean.
+    task automatic test_review_lost_fragment();
+      provision_ports('{4, 5, 6}, '{1, 2});
+      for (int variant = 0; variant < 3; variant++)
+        lost_fragment_variant(variant);
+    endtask
+
+    task automatic lost_fragment_variant(int variant);
+      bit [31:0] retired_before;
+      bit [31:0] value;
+      int port;
+      int index;
+      bit [15:0] handle;
+      bit [9:0] onu;
+      burst_spec burst;
+      frame_spec frames[$];
+      bit [63:0] corrected;
+      longint since;
+      string name;
+      port = 4 + variant;
+      index = port * CONTEXTS_PER_PORT + 2;
+      handle = context_handle[index];
+      onu = source.onu[port];
+      case (variant)
+        0:       name = "review_lost_fragment, uncorrectable XGEM header";
+        1:       name = "review_lost_fragment, missed burst";
+        default: name = "review_lost_fragment, uncorrectable burst header";
+      endcase
+      case_begin(name, '{index, index - 1});
+
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 2, 20, 1), data_frame(port, 1, 20, 1)}));
+
+      // first 600 bytes of X
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 2, 600, 0, 1)}));
+      since = cycle;
+
+      // the rest of X, lost
+      case (variant)
+        0: begin
+          frames.push_back(data_frame(port, 2, 400, 1, 1));
+          do
+            frames[0].error_mask = error_bits(random, 64, 3);
+          while (hec_decode(xgem_header(frames[0]), 64, corrected) != HEC_FAILED);
+          frames.push_back(data_frame(port, 1, 24, 1));
+          burst = empty_burst(port, onu);
+          burst.allocations.push_back(frames_allocation(frames));
+          burst.bip_over_errors = 1;
+          build_burst(burst, random);
+          send_and_settle(burst);
+          expect_counter(CNT_XGEM_HEC_FAILED, 1);
+        end
+        1: begin
+          ring_read(ADDRESS_COUNTER + 16'(CNT_DESCRIPTORS_RETIRED), retired_before);
+          burst = due_burst(port, onu, '{data_frame(port, 2, 400, 1, 1)}, 60);
+          announce('{burst});
+          wait_block_time(burst.due + 16'd4);
+          ring_read(ADDRESS_COUNTER + 16'(CNT_DESCRIPTORS_RETIRED), value);
+          expect_true(value == retired_before + 1, $sformatf("descriptors_retired %0d, expected %0d", value, retired_before + 1));
+        end
+        default: begin
+          burst = empty_burst(port, onu);
+          burst.allocations.push_back(frames_allocation('{data_frame(port, 2, 400, 1, 1)}));
+          do
+            burst.header_error_mask = error_bits(random, 32, 3);
+          while (hec_decode({32'h0, hec_encode({32'h0, onu, burst.indication, 13'h0}, 32) ^ {32'h0, burst.header_error_mask}},
+                            32, corrected) != HEC_FAILED);
+          build_burst(burst, random);
+          ring_read(ADDRESS_COUNTER + 16'(CNT_DESCRIPTORS_RETIRED), retired_before);
+          send_and_settle(burst);
+          expect_counter(CNT_BURST_HEC_FAILED, 1);
+          ring_read(ADDRESS_COUNTER + 16'(CNT_DESCRIPTORS_RETIRED), value);
+          expect_true(value == retired_before + 1, $sformatf("descriptors_retired %0d, expected %0d", value, retired_before + 1));
+        end
+      endcase
+
+      // Y whole, then a clean SDU
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 2, 100, 1, 1)}));
+      expect_true(first_end_error(handle, since) == 1,
+                  $sformatf("the packet that ends with Y did not end with pb_err (%0d)", first_end_error(handle, since)));
+      since = cycle;
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 2, 60, 1, 2)}));
+      expect_true(first_end_error(handle, since) == 0, "the SDU after Y is marked or missing");
+      case_end();
+    endtask
+
+    // DESCRIPTOR ROOM
+
+    // Port 3's queue fills while bwm_room[3] is high and descriptors go one per cycle, and none is dropped.
+    // A four-allocation burst's successor is queued while it runs. Then descriptors sent to the full queue
+    // anyway are dropped, while bwm_ready stays up and descriptors of other ports pass.
+    task automatic test_review_descriptor_room();
+      int port;
+      burst_spec waiting[$];
+      burst_spec first_poll;
+      burst_spec second_poll;
+      burst_spec extra[$];
+      burst_spec others[$];
+      bit [9:0] onu;
+      longint taken_cycle;
+      longint start;
+      int ready_low;
+      port = 3;
+      onu = source.onu[port];
+      provision_ports('{port, 8, 9}, '{0, 1});
+      case_begin("review_descriptor_room", '{port * CONTEXTS_PER_PORT, port * CONTEXTS_PER_PORT + 1});
+
+      // nine bursts announced back to back: eight fit, the ninth waits for room
+      for (int k = 0; k < QUEUE_DEPTH + 1; k++)
+        waiting.push_back(single_burst(port, onu, '{data_frame(port, k % 2, 20 + 4 * k, 1)}, k % 3 == 0));
+      foreach (waiting[k])
+        queue_burst(waiting[k]);
+      start = cycle;
+      while (waiting[QUEUE_DEPTH - 1].descriptors_taken == 0 && cycle < start + 100)
+        @(posedge core_clk);
+      $display("eight descriptors taken in %0d cycles", cycle - start);
+      wait_cycles(50);
+      expect_true(waiting[QUEUE_DEPTH].descriptors_taken == 0, "ninth descriptor taken while the queue was full");
+      expect_true(bwm_room[port] === 1'b0, "bwm_room[3] high with eight descriptors queued");
+      expect_counter(CNT_DESCRIPTORS_DROPPED, 0);
+
+      // the first burst frees an entry for the ninth
+      push_burst(waiting[0]);
+      wait_direct();
+      start = cycle;
+      while (waiting[QUEUE_DEPTH].descriptors_taken == 0 && cycle < start + 100)
+        @(posedge core_clk);
+      expect_true(waiting[QUEUE_DEPTH].descriptors_taken == 1, "ninth descriptor not taken after the first burst");
+      wait_cycles(descriptor_margin);
+      for (int k = 1; k <= QUEUE_DEPTH; k++) begin
+        push_burst(waiting[k]);
+        wait_direct();
+      end
+      wait_cycles(60);
+      expect_counter(CNT_DESCRIPTORS_DROPPED, 0);
+
+      // a four-allocation burst runs while the next one's four descriptors are taken
+      first_poll = empty_burst(port, onu);
+      second_poll = empty_burst(port, onu);
+      for (int a = 0; a < 4; a++) begin
+        first_poll.allocations.push_back(frames_allocation('{data_frame(port, a % 2, 40, 1)}, a % 2, 16));
+        second_poll.allocations.push_back(frames_allocation('{data_frame(port, 1 - a % 2, 36, 1)}, 1 - a % 2, 15));
+      end
+      build_burst(first_poll, random);
+      build_burst(second_poll, random);
+      announce('{first_poll});
+      push_burst(first_poll, 1);
+      queue_burst(second_poll);
+      while (second_poll.descriptors_taken < 4)
+        @(posedge core_clk);
+      taken_cycle = cycle;
+      expect_true(direct_data.size() > 0, "the second burst's descriptors were taken only after the first burst ended");
+      wait_direct();
+      wait_cycles(descriptor_margin);
+      push_burst(second_poll);
+      wait_direct();
+      wait_cycles(60);
+      $display("second four-allocation burst queued at cycle %0d", taken_cycle);
+
+      // full queue, then two more for port 3 sent anyway between descriptors of ports 8 and 9
+      for (int k = 0; k < QUEUE_DEPTH; k++)
+        extra.push_back(single_burst(port, onu, '{data_frame(port, k % 2, 24, 1)}));
+      announce(extra);
+      wait_cycles(4);
+      expect_true(bwm_room[port] === 1'b0, "bwm_room[3] high with eight descriptors queued");
+      others.push_back(single_burst(port, onu, '{data_frame(port, 0, 28, 1)}));
+      others.push_back(single_burst(8, source.onu[8], '{data_frame(8, 0, 32, 1)}));
+      others.push_back(single_burst(port, onu, '{data_frame(port, 1, 28, 1)}));
+      others.push_back(single_burst(9, source.onu[9], '{data_frame(9, 1, 36, 1)}));
+      descriptor_ignore_room = 1;
+      foreach (others[k])
+        queue_burst(others[k]);
+      start = cycle;
+      ready_low = 0;
+      while (descriptor_fifo.size() > 0 && cycle < start + 40) begin
+        @(posedge core_clk);
+        if (bwm_ready !== 1'b1)
+          ready_low++;
+      end
+      descriptor_ignore_room = 0;
+      $display("four descriptors past a full queue taken in %0d cycles, bwm_ready low in %0d", cycle - start, ready_low);
+      expect_true(descriptor_fifo.size() == 0, "descriptors past a full queue not taken within 40 cycles");
+      expect_true(cycle - start <= 8, $sformatf("four descriptors past a full queue took %0d cycles", cycle - start));
+      expect_counter(CNT_DESCRIPTORS_DROPPED, 2);
+
+      // ports 8 and 9 run, then port 3 drains its full queue
+      push_burst(others[1]);
+      push_burst(others[3]);
+      wait_direct();
+      foreach (extra[k]) begin
+        push_burst(extra[k]);
+        wait_direct();
+      end
+      wait_cycles(60);
+      expect_counter(CNT_DESCRIPTORS_DROPPED, 2);
+      expect_counter(CNT_BIP_ERRORS, 0);
+      case_end();
+      wait_output_quiet();
+    endtask
+
+    // PLOAMU ON ALL PORTS
+
+    // Sixteen ports start a burst with a PLOAMu in the same cycles, their 32 words in consecutive cycles,
+    // first all first words and then all second words, later interleaved by port. ploam_ready is held low
+    // for a while. Every message must drain whole, in order and on its own port, and none may be dropped.
+    task automatic test_review_ploam_all_ports();
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      case_begin("review_ploam_all_ports", '{});
+      for (int round = 0; round < 2; round++)
+        ploam_round(round);
+      case_end();
+    endtask
+
+    task automatic ploam_round(int round);
+      burst_spec bursts[$];
+      int seen_before;
+      int drained[PORTS];
+      ploam_ready_mode = READY_LOW;
+      for (int p = 0; p < PORTS; p++) begin
+        burst_spec burst;
+        burst = empty_burst(p, source.onu[p]);
+        burst.ploam = 1;
+        burst.allocations.push_back(frames_allocation('{}, 1, 1));
+        build_burst(burst, random);
+        expect_true(burst.words.size() == 2, $sformatf("PLOAMu burst of port %0d is %0d words", p, burst.words.size()));
+        bursts.push_back(burst);
+      end
+      announce(bursts);
+      seen_before = ploam_seen_port.size();
+      if (round == 0) begin
+        foreach (bursts[p])
+          push_direct(p, bursts[p].words[0], 1, 0, 0);
+        foreach (bursts[p])
+          push_direct(p, bursts[p].words[1], 0, 1, 0);
+      end else begin
+        foreach (bursts[p]) begin
+          push_direct(p, bursts[p].words[0], 1, 0, 0);
+          push_direct(p, bursts[p].words[1], 0, 1, 0);
+        end
+      end
+      wait_direct();
+      wait_cycles(200);
+      expect_true(ploam_seen_port.size() == seen_before, "PLOAMu beat taken while ploam_ready was low");
+      if (round == 1) begin
+        ploam_ready_mode = READY_RANDOM;
+        ploam_ready_percent = 30;
+        wait_cycles(150);
+      end
+      ploam_ready_mode = READY_ALWAYS;
+      wait_cycles(200);
+
+      foreach (drained[p])
+        drained[p] = 0;
+      for (int i = seen_before; i < ploam_seen_port.size(); i++) begin
+        int p;
+        p = ploam_seen_port[i];
+        drained[p]++;
+        for (int b = 0; b < 48; b++)
+          if (ploam_seen_bytes[i][b] != bursts[p].ploam_bytes[b]) begin
+            fail($sformatf("round %0d: PLOAMu message of port %0d, byte %0d: %02h, expected %02h", round, p, b,
+                           ploam_seen_bytes[i][b], bursts[p].ploam_bytes[b]));
+            break;
+          end
+      end
+      foreach (drained[p])
+        expect_true(drained[p] == 1, $sformatf("round %0d: %0d PLOAMu messages of port %0d drained, expected 1", round,
+                                               drained[p], p));
+      expect_counter(CNT_REPORTS_DROPPED, 0);
+    endtask
+
+    // RING HANDLE
+
+    // Context 5 of port 3, enabled with handle 0x10, has an SDU open when the ring writes handle 0x20 and
+    // leaves it enabled: the write is answered 0x00, the handle is kept and read back, and the SDU ends under
+    // 0x10. A disable closes the next open SDU under 0x10, and 0x20 written while disabled and then enabled
+    // marks the next SDU. A handle written just before a core reset is kept.
+    task automatic test_review_ring_handle();
+      int port;
+      int index;
+      bit [9:0] onu;
+      longint since;
+      observed_word found[$];
+      bit answered;
+      bit [31:0] answer;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      port = 3;
+      index = port * CONTEXTS_PER_PORT + 5;
+      onu = source.onu[port];
+      provision_ports('{port}, '{4});
+      case_begin("review_ring_handle", '{index});
+      write_context(index, 16'h0010, 0);
+      write_context(index, 16'h0010, 1);
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 5, 20, 1)}));
+
+      // an open SDU: one word out, 8 bytes waiting
+      since = cycle;
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 5, 40, 0, 1)}));
+      expect_true(words_with_handle(16'h0010, since) == 1, "the open SDU's first word did not leave under 0x0010");
+
+      // a new handle with the context left enabled is answered 0x00 and not taken
+      write_context(index, 16'h0020, 1);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), 32'h0001_0010);
+      since = cycle;
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 5, 60, 1, 1)}));
+      sdu_ends(16'h0010, since, found);
+      expect_true(found.size() == 1 && found[0].err == 0 && found[0].bytes == 4,
+                  "the open SDU did not end under 0x0010 with its last 4 bytes and no pb_err");
+      expect_true(words_with_handle(16'h0020, 0) == 0, "a word left under 0x0020 while the context kept 0x0010");
+
+      // a disable closes an open SDU under the old handle
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 5, 44, 0, 2)}));
+      since = cycle;
+      write_context(index, 16'h0010, 0);
+      wait_cycles(40);
+      sdu_ends(16'h0010, since, found);
+      expect_true(found.size() == 1 && found[0].bytes == 0 && found[0].err == 1 && found[0].sop == 0,
+                  "no close word under 0x0010 after the disable");
+
+      // a new handle while disabled, then enabled: the next SDU carries it, marked by the enable
+      write_context(index, 16'h0020, 0);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), 32'h0000_0020);
+      write_context(index, 16'h0020, 1);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), 32'h0001_0020);
+      since = cycle;
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 5, 50, 1, 3)}));
+      sdu_ends(16'h0020, since, found);
+      expect_true(found.size() == 1 && found[0].err == 1, "the SDU after the enable did not end under 0x0020 with pb_err");
+      expect_true(words_with_handle(16'h0010, since) == 0, "a word left under 0x0010 after the handle changed");
+
+      // a handle written while disabled, a core reset two cycles after its response starts
+      write_context(index, 16'h0020, 0);
+      fork
+        ring_access(OP_WRITE, ADDRESS_CONTEXT + 16'(index), 32'h0000_0030, answered, answer, status, time_request,
+                    time_response);
+        begin
+          @(posedge ring_out_valid);
+          repeat (2) @(posedge core_clk);
+          core_reset(60.0);
+        end
+      join
+      if (!answered || status != 8'h00)
+        fail($sformatf("write of 0x0030 before the core reset: answered %0d status 0x%02h", answered, status));
+      else
+        note_write(ADDRESS_CONTEXT + 16'(index), 32'h0000_0030, time_request, time_response);
+      wait_cycles(20);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), 32'h0000_0030);
+      write_context(index, 16'h0030, 1);
+      since = cycle;
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 5, 28, 1)}));
+      sdu_ends(16'h0030, since, found);
+      expect_true(found.size() == 1 && found[0].err == 1, "the SDU after the reset did not end under 0x0030 with pb_err");
+
+      // an enable with a new handle, a core reset right after the response's last byte
+      write_context(index, 16'h0040, 0);
+      ring_write(ADDRESS_CONTEXT + 16'(index), 32'h0001_0040);
+      core_reset(60.0);
+      wait_cycles(20);
+      ring_expect(ADDRESS_CONTEXT + 16'(index), 32'h0001_0040);
+      since = cycle;
+      send_and_settle(single_burst(port, onu, '{data_frame(port, 5, 36, 1)}));
+      sdu_ends(16'h0040, since, found);
+      expect_true(found.size() == 1 && found[0].err == 1, "the SDU after the second reset did not end under 0x0040 with pb_err");
+      case_end();
+      wait_output_quiet();
     endtask
