@@ -19,7 +19,9 @@ module ploam_capture (
 );
 
   localparam int PORTS = 16;
-  localparam int GROUPS = 6;
+  localparam int GROUPS = 22;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int COUNT_BITS = $clog2(GROUPS + 1);
   localparam int BEATS = 3;
   localparam int FIFO_DEPTH = 4;
 
@@ -42,7 +44,7 @@ module ploam_capture (
   logic [PORTS-1:0] busy;
   logic [PORTS-1:0] filling;
   logic [PORTS-1:0] stored;
-  logic [2:0]       group_count;
+  logic [COUNT_BITS-1:0] group_count;
   logic             room;
   logic             fail_here;
   logic             slot_free;
@@ -50,19 +52,34 @@ module ploam_capture (
   logic             finish_taken;
   logic             finish_dropped;
   logic             push;
+  logic             group_load;      // the tail entry takes the capture word
   group_t           new_group;
   logic             freed;           // the last beat of a message was taken at the last edge
   logic [3:0]       freed_port;
+  logic [PORTS-1:0] port_selected;   // capture_port, one-hot
+  logic [PORTS-1:0] port_free;       // the slot can take a message at this edge
+  logic [PORTS-1:0] port_start;      // a message takes the slot
+  logic [PORTS-1:0] port_release;    // the message under way ends without being stored
 
   // A slot is cleared a cycle after its last beat is taken, so that ploam_ready ends at one
   // flop here, and counts as free in between.
-  assign room = group_count < 3'(GROUPS);
+  // Each slot's bits are decided from its own flops and the decoded port, so that only the
+  // queue pointers and the counter wait for the 16:1 slot lookup.
+  for (genvar port = 0; port < PORTS; port++) begin : g_slot
+    assign port_selected[port] = capture_port == 4'(port);
+    assign port_free[port] = !busy[port] || (capture_fail && filling[port]) || (freed && freed_port == 4'(port));
+    assign port_start[port] = port_selected[port] && capture_start && room && port_free[port];
+    assign port_release[port] = port_selected[port] && filling[port] && (capture_fail || (capture_finish && !room));
+  end
+
+  assign room = group_count < COUNT_BITS'(GROUPS);
   assign fail_here = capture_fail && filling[capture_port];
-  assign slot_free = !busy[capture_port] || fail_here || (freed && freed_port == capture_port);
+  assign slot_free = port_free[capture_port];
   assign start_taken = capture_start && slot_free && room;
   assign finish_taken = capture_finish && filling[capture_port] && room;
   assign finish_dropped = capture_finish && filling[capture_port] && !room;
   assign push = start_taken || finish_taken;
+  assign group_load = (capture_start || capture_finish) && room;
 
   assign new_group.port = capture_port;
   assign new_group.second = capture_finish;
@@ -71,23 +88,38 @@ module ploam_capture (
   assign new_group.beats[2] = capture_finish ? s3_data[159:96] : s3_data[95:32];
 
   // WRITE QUEUE
-  // Six groups hold a run of eight consecutive words that all carry PLOAMu bytes (at most 17
-  // beats waiting at the end of the run, one written each cycle).
-  group_t [GROUPS-1:0] groups;
-  logic [2:0]          group_write;
-  logic [2:0]          group_read;
-  logic [1:0]          beat_index;
-  logic                write_now;
-  logic                group_done;
-  group_t              head_group;
-  logic [6:0]          write_row;
-  logic                message_written;
+  // Sixteen messages that start together bring 32 words and 96 beats in 32 consecutive cycles,
+  // and one beat leaves for the macro each cycle. When the last word is queued, 31 beats have
+  // left (ten groups and one beat), so 22 groups are held.
+  //
+  // While groups wait, the macro is written in every cycle after the first, so reads stop. A
+  // slot can then be freed only once, by a message whose reads are done, and the next message
+  // of that port cannot be drained. So with one slot a port, no port pushes more than two
+  // groups between two moments at which the queue is empty, and the queue never fills. The
+  // exception is a PLOAMu burst aborted after its first word. It frees its slot and leaves its
+  // group queued, so a port that keeps aborting such bursts can fill the queue. The room check
+  // and its drop count stay for that case.
+  group_t [GROUPS-1:0]   groups;
+  logic [GROUP_BITS-1:0] group_write;
+  logic [GROUP_BITS-1:0] group_read;
+  logic [COUNT_BITS-1:0] count_kept;   // occupancy after this cycle without a push
+  logic [COUNT_BITS-1:0] count_pushed; // and with one
+  logic [1:0]            beat_index;
+  logic                  queue_pop;        // a beat leaves the queue for the write register
+  logic                  group_done;
+  group_t                head_group;
+  logic [6:0]            head_row;
+  logic                  head_last;        // the beat ends its message
 
   assign head_group = groups[group_read];
-  assign write_now = group_count != '0;
-  assign group_done = write_now && beat_index == 2'(BEATS - 1);
-  assign write_row = {head_group.port, head_group.second ? 3'(beat_index) + 3'd3 : 3'(beat_index)};
-  assign message_written = group_done && head_group.second;
+  assign queue_pop = group_count != '0;
+  assign group_done = queue_pop && beat_index == 2'(BEATS - 1);
+  assign head_row = {head_group.port, head_group.second ? 3'(beat_index) + 3'd3 : 3'(beat_index)};
+  assign head_last = group_done && head_group.second;
+
+  // Both next counts come from flops, so the late push only picks one.
+  assign count_kept = group_count - COUNT_BITS'(group_done);
+  assign count_pushed = group_count + COUNT_BITS'(!group_done);
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -97,24 +129,58 @@ module ploam_capture (
       beat_index <= '0;
     end else begin
       if (push)
-        group_write <= group_write == 3'(GROUPS - 1) ? 3'd0 : group_write + 3'd1;
+        group_write <= group_write == GROUP_BITS'(GROUPS - 1) ? '0 : group_write + 1'b1;
       if (group_done)
-        group_read <= group_read == 3'(GROUPS - 1) ? 3'd0 : group_read + 3'd1;
-      group_count <= group_count + 3'(push) - 3'(group_done);
+        group_read <= group_read == GROUP_BITS'(GROUPS - 1) ? '0 : group_read + 1'b1;
+      group_count <= push ? count_pushed : count_kept;
       if (group_done)
         beat_index <= '0;
-      else if (write_now)
+      else if (queue_pop)
         beat_index <= beat_index + 2'd1;
     end
   end
 
+  // WRITE REGISTER
+  // The beat picked from the 22 groups is registered before the macro pins, so that the group
+  // select has a cycle of its own. A message counts as stored once its last beat is written.
+  logic        write_now;
+  logic [6:0]  write_row;
+  logic [63:0] write_data;
+  logic        message_written;
+  logic        write_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      write_now <= 1'b0;
+      message_written <= 1'b0;
+    end else begin
+      write_now <= queue_pop;
+      message_written <= head_last;
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (queue_pop || rst),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_row <= head_row;
+    write_data <= head_group.beats[beat_index];
+  end
+
+  // The tail entry loads on every capture word while there is room, also when the slot check
+  // fails, so that the 22 gate enables wait for no slot lookup. The entry counts only once push
+  // moves the tail past it.
   for (genvar index = 0; index < GROUPS; index++) begin : g_group
     group_t entry;
     logic   group_clk;
 
     clock_gate u_group_gate (
       .clk         (core_clk),
-      .enable      ((push && group_write == 3'(index)) || rst),
+      .enable      ((group_load && group_write == GROUP_BITS'(index)) || rst),
       .test_enable (test_enable),
       .gated_clk   (group_clk)
     );
@@ -128,9 +194,9 @@ module ploam_capture (
 
   // DRAIN SELECTION
   // Stored messages are served round robin by port. Capture writes win the macro, so a read
-  // waits for a cycle with no queued beat. The choice is registered, so a message that was
-  // just stored waits one more cycle; a drain lasts six cycles at least, so the registered
-  // choice always sees the last one's stored and served bits.
+  // waits for a cycle with no beat in the write register. The choice is registered, so a
+  // message that was just stored waits one more cycle; a drain lasts six cycles at least, so
+  // the registered choice always sees the last one's stored and served bits.
   logic       drain_active;
   logic [3:0] drain_port;
   logic [2:0] read_beat;
@@ -200,7 +266,7 @@ module ploam_capture (
     .ce          (write_now || read_now),
     .we          (write_now),
     .addr        (write_now ? write_row : {drain_port, read_beat}),
-    .wdata       (head_group.beats[beat_index]),
+    .wdata       (write_data),
     .rdata       (read_word)
   );
 
@@ -244,6 +310,8 @@ module ploam_capture (
   logic [1:0]             fifo_write;
   logic [1:0]             fifo_read;
   logic [2:0]             fifo_count;
+  logic [2:0]             fifo_count_held;
+  logic [2:0]             fifo_count_popped;
   logic                   fifo_pop;
   logic                   fifo_clk;
   logic                   beat_open;
@@ -251,6 +319,10 @@ module ploam_capture (
   assign outstanding = 3'(read_issued) + 3'(read_valid) + fifo_count;
   assign beat_open = ploam_ready || !ploam_valid;
   assign fifo_pop = fifo_count != '0 && beat_open;
+
+  // Next counts with and without a pop
+  assign fifo_count_held = fifo_count + 3'(read_valid);
+  assign fifo_count_popped = fifo_count_held - 3'(fifo_count != '0);
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -260,7 +332,7 @@ module ploam_capture (
     end else begin
       fifo_write <= fifo_write + 2'(read_valid);
       fifo_read <= fifo_read + 2'(fifo_pop);
-      fifo_count <= fifo_count + 3'(read_valid) - 3'(fifo_pop);
+      fifo_count <= beat_open ? fifo_count_popped : fifo_count_held;
     end
   end
 
@@ -336,15 +408,17 @@ module ploam_capture (
       stored <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
-        if (capture_port == 4'(port) && (start_taken || finish_taken || fail_here || finish_dropped))
-          filling[port] <= start_taken;
-        if (capture_port == 4'(port) && start_taken)
+        if (port_start[port])
+          filling[port] <= 1'b1;
+        else if (port_selected[port] && (capture_finish || capture_fail))
+          filling[port] <= 1'b0;
+        if (port_start[port])
           busy[port] <= 1'b1;
-        else if (capture_port == 4'(port) && (fail_here || finish_dropped))
+        else if (port_release[port])
           busy[port] <= 1'b0;
         else if (freed && freed_port == 4'(port))
           busy[port] <= 1'b0;
-        if (message_written && head_group.port == 4'(port))
+        if (message_written && write_row[6:3] == 4'(port))
           stored[port] <= 1'b1;
         else if (drain_start && next_port == 4'(port))
           stored[port] <= 1'b0;
@@ -353,11 +427,18 @@ module ploam_capture (
   end
 
   // COUNTER
+  // A start dropped for its slot or for room adds one to the drops known without that lookup.
+  logic [2:0] drops_known;
+  logic       start_dropped;
+
+  assign drops_known = 3'(fail_here) + 3'(capture_lost) + 3'(finish_dropped);
+  assign start_dropped = capture_start && !start_taken;
+
   always_ff @(posedge core_clk) begin
     if (rst)
       cnt_reports_dropped <= '0;
     else
-      cnt_reports_dropped <= 3'(fail_here) + 3'(capture_lost) + 3'(capture_start && !start_taken) + 3'(finish_dropped);
+      cnt_reports_dropped <= start_dropped ? drops_known + 3'd1 : drops_known;
   end
 
 endmodule
