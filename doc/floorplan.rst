@@ -15,7 +15,7 @@ The core is sized from the first synthesized netlist for a starting utilization 
 
 The plan's estimate of 9,500 um2 of cells and 7,384 um2 of macros gives 35,170 um2, or 237 x 148 um. The cell area is the synthesized netlist's, before the scan swap, taps and repair. The scan swap adds 0.073 um2 a flop (SDFHx1 against DFFHQNx1), about 2,450 um2 for the 33,573 flops of the first netlist. Once the outline is frozen, ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold it and the netlist no longer sizes it.
 
-The reassembly row and the PLOAMu macro start on a grid of 0.432 x 2.16 um, the least common pitch of the sites (0.054 um), the rows (0.27 um) and the M4 and M5 tracks (0.048 um). The context macros stack flush, and their height of 42 um is a whole number of M4 pitches, so the second one stands at 44.16 um, off the 2.16 um grid but on the tracks. What every macro must meet is the site width across and the M4 pitch up, which puts every macro pin on an M4 track in R0 and MY alike.
+The reassembly row and the PLOAMu macro start on a grid of 0.432 x 2.16 um, the least common pitch of the sites (0.054 um), the rows (0.27 um) and the M4 and M5 tracks (0.048 um). The context macros stack 2.16 um apart, and their height of 42 um is a whole number of M4 pitches, so the second one stands at 46.32 um, off the 2.16 um grid but on the tracks. Stacked flush, the first pin of the upper macro (``rd_out[0]``, 0.048 um above its lower edge) lay against the supply bar along the top of the lower macro, and the router left a short there in the first routed run. What every macro must meet is the site width across and the M4 pitch up, which puts every macro pin on an M4 track in R0 and MY alike.
 
 Reassembly row
 --------------

@@ -29,8 +29,10 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # The core is snapped to the sites and rows, and the reassembly row and the
 # PLOAMu macro start on a 0.432 x 2.16 um grid, the common pitch of the sites,
-# the rows and the M4/M5 tracks. The context macros stack flush, and 42 um is
-# a whole number of M4 pitches, so every macro pin lands on a track.
+# the rows and the M4/M5 tracks. The context macros stack 2.16 um apart, and
+# 42 um is a whole number of M4 pitches, so every macro pin lands on a track.
+# Stacked flush, the lowest pin of the upper macro sat against the supply bar
+# along the top of the lower one, and the router could not reach it.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT)
 set margin 2.16
@@ -109,11 +111,12 @@ set row_width [expr {$macro_width + [dict size $banks] * ($back_gap + $pair_widt
 set x [snap [expr {$core_right - $east_channel - $row_width}] $x_grid]
 
 set y $core_bottom
+set context_gap 2.16
 foreach inst $contexts {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-  set y [expr {$y + [um [[$inst getMaster] getHeight]]}]
+  set y [expr {$y + [um [[$inst getMaster] getHeight]] + $context_gap}]
 }
-set context_top $y
+set context_top [expr {$y - $context_gap}]
 set x [snap_up [expr {$x + $macro_width + $back_gap}] $x_grid]
 
 foreach bank [lsort [dict keys $banks]] {

@@ -22,6 +22,12 @@ export DESIGN = xgtc_rx
 export FLOW_RESULTS FLOW_NETLIST FLOW_SDC MEMORY_LIST PLATFORM_DIR FLOW_THREADS
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
 
+# Stage hooks from the tool include, if any, add options of the tool's own.
+FLOW_HOOK_CTS ?=
+FLOW_HOOK_ROUTE ?=
+FLOW_HOOKS = $(FLOW_HOOK_CTS)
+export FLOW_HOOK_CTS FLOW_HOOK_ROUTE
+
 FLOW_SETUP = flow/setup.tcl $(MEMORY_LIST)
 
 # INPUT STAMPS
@@ -38,11 +44,11 @@ define flow_stamp
 	@scripts/stamp_inputs.sh $@ $(filter-out FORCE,$^) -- $(FLOW_STAMP_SETTINGS) $(1)
 endef
 
-# $(call flow_stage,INPUT,SCRIPT)
+# $(call flow_stage,INPUT,SCRIPT[,SETTINGS])
 # A stage that fails leaves no database behind, so the next run starts there.
 define flow_stage
 	@mkdir -p $(FLOW_RESULTS)
-	FLOW_INPUT=$(1) FLOW_OUTPUT=$@ $(PNR) $(2) > $(basename $@).log 2>&1 \
+	$(3) FLOW_INPUT=$(1) FLOW_OUTPUT=$@ $(PNR) $(2) > $(basename $@).log 2>&1 \
 	  || { tail -20 $(basename $@).log; rm -f $@; exit 1; }
 endef
 
@@ -82,6 +88,45 @@ $(FLOW_RESULTS)/3_place.inputs.sha: flow/place.tcl flow/report_units.tcl flow/ch
 	$(call flow_stamp)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_2_stitch.odb $(FLOW_RESULTS)/3_place.inputs.sha
 	$(call flow_stage,$<,flow/place.tcl)
+
+# From the clock tree on, each stage times the slow and the fast corner.
+FLOW_LATE_SETTINGS = FLOW_CORNERS='slow fast'
+$(FLOW_RESULTS)/4_cts.inputs.sha: flow/cts.tcl flow/clock_lib.tcl flow/check_supply.tcl $(FLOW_SETUP) $(FLOW_SDC) \
+  $(FLOW_HOOKS) FORCE
+	$(call flow_stamp,$(FLOW_LATE_SETTINGS) 'FLOW_HOOK_CTS=$(FLOW_HOOK_CTS)')
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.inputs.sha
+	$(call flow_stage,$<,flow/cts.tcl,$(FLOW_LATE_SETTINGS))
+
+$(FLOW_RESULTS)/5_1_grt.inputs.sha: flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC) FORCE
+	$(call flow_stamp,$(FLOW_LATE_SETTINGS))
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_1_grt.inputs.sha
+	$(call flow_stage,$<,flow/global_route.tcl,$(FLOW_LATE_SETTINGS))
+
+$(FLOW_RESULTS)/5_2_route.inputs.sha: flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC) $(FLOW_HOOK_ROUTE) FORCE
+	$(call flow_stamp,$(FLOW_LATE_SETTINGS) 'FLOW_HOOK_ROUTE=$(FLOW_HOOK_ROUTE)')
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_route.inputs.sha
+	$(call flow_stage,$<,flow/route.tcl,$(FLOW_LATE_SETTINGS))
+
+$(FLOW_RESULTS)/6_final.inputs.sha: flow/final.tcl flow/check_supply.tcl $(FLOW_SETUP) $(FLOW_SDC) FORCE
+	$(call flow_stamp,$(FLOW_LATE_SETTINGS))
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/6_final.inputs.sha
+	$(call flow_stage,$<,flow/final.tcl,$(FLOW_LATE_SETTINGS))
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.odb
+	@test -f $@
+
+# GDS MERGE
+# The macros have no layout in the kit, so their cells stay empty, as in the
+# platform's own flow.
+GDS_LIBRARIES = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+$(FLOW_RESULTS)/6_final.gds: scripts/merge_gds.py $(FLOW_RESULTS)/6_final.def $(MEMORY_LIST)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_RESULTS)/6_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(GDS_LEFS) $(shell tclsh scripts/list_memory.tcl $(MEMORY_LIST) memory_lefs),--lef $(lef)) \
+	  $(foreach gds,$(GDS_LIBRARIES),--gds $(gds)) --allow-empty 'fakeram.*' --out $@.tmp > $(FLOW_RESULTS)/6_final_gds.log 2>&1 \
+	  || { cat $(FLOW_RESULTS)/6_final_gds.log; exit 1; }
+	mv $@.tmp $@
+	cat $(FLOW_RESULTS)/6_final_gds.log
 
 $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 	@test -f $@
@@ -153,8 +198,13 @@ flow_checks_case: $(FLOW_NETLIST) $(MEMORY_LIST) $(FLOW_RESULTS)/2_1_floorplan.o
 	$(call flow_case,cell_off_row,detailed placement checks failed,\
 	  FLOW_RESULTS=$(FLOW_CASES) FLOW_INPUT=$(FLOW_RESULTS)/3_place.odb $(PNR) tests/cases/cell_off_row.tcl)
 
-.PHONY: floorplan global_place place flow_picture check_floorplan check_floorplan_case
+.PHONY: floorplan global_place place cts global_route route final gds flow_picture check_floorplan check_floorplan_case
 floorplan: $(FLOW_RESULTS)/2_3_scan.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+global_route: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_2_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 global_place: $(FLOW_RESULTS)/3_2_stitch.odb
 place: $(FLOW_RESULTS)/3_place.odb
 flow_picture: $(FLOW_RESULTS)/$(DESIGN).png

@@ -9,16 +9,28 @@ set tap_master TAPCELL_ASAP7_75t_R
 set scan_flop SDFHx1_ASAP7_75t_R
 set row_site asap7sc7p5t
 
-# LIBRARIES (slow corner)
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                 SEQ_%s_SS_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
-  }
+# LIBRARIES
+# Placement works at the slow corner alone. The clock tree and routing stages
+# load the fast corner as well, so that hold is repaired where it binds. The
+# macros have one view, which serves both corners.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+set corner_process {slow SS fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib $memory_libs {
-  read_liberty $lib
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  set process [dict get $corner_process $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $process]
+    }
+  }
+  foreach lib $memory_libs {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 # DESIGN

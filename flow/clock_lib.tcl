@@ -1,0 +1,89 @@
+# CLOCK NETWORK QUERIES
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The port that a buffer's input traces back to through buffers alone, or ""
+# where the way passes a clock gate or any other cell.
+proc buffer_root_port {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[input_iterm $inst] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+# Tree buffers of core_clk with no clock gate above them that drive flops.
+proc ungated_leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] isCore]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential]} {
+          set drives_flops 1
+          break
+        }
+      }
+    }
+    if {$drives_flops && [buffer_root_port $inst] eq "core_clk"} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+proc nearest_instance {iterm candidates} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  set best NULL
+  set best_distance 0
+  foreach inst $candidates {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
