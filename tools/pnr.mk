@@ -2,3 +2,6 @@
 # drawn by OpenROAD itself, since laypnr draws none.
 PNR ?= laypnr -no_splash -exit
 PICTURE ?= openroad -no_splash -exit
+
+# Stage hooks with laypnr's own commands.
+FLOW_HOOK_ROUTE ?= tools/hooks/route.tcl
