@@ -306,33 +306,30 @@ module ploam_capture (
   assign read_beat_data.last = read_last;
 
   // BEAT FIFO
+  // The pointers carry a wrap bit and the count is their difference, so that ploam_ready only
+  // enables the read pointer and feeds no adder.
   beat_t [FIFO_DEPTH-1:0] fifo;
-  logic [1:0]             fifo_write;
-  logic [1:0]             fifo_read;
+  logic [2:0]             fifo_write;
+  logic [2:0]             fifo_read;
   logic [2:0]             fifo_count;
-  logic [2:0]             fifo_count_held;
-  logic [2:0]             fifo_count_popped;
   logic                   fifo_pop;
   logic                   fifo_clk;
   logic                   beat_open;
 
+  assign fifo_count = fifo_write - fifo_read;
   assign outstanding = 3'(read_issued) + 3'(read_valid) + fifo_count;
   assign beat_open = ploam_ready || !ploam_valid;
   assign fifo_pop = fifo_count != '0 && beat_open;
-
-  // Next counts with and without a pop
-  assign fifo_count_held = fifo_count + 3'(read_valid);
-  assign fifo_count_popped = fifo_count_held - 3'(fifo_count != '0);
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
       fifo_write <= '0;
       fifo_read <= '0;
-      fifo_count <= '0;
     end else begin
-      fifo_write <= fifo_write + 2'(read_valid);
-      fifo_read <= fifo_read + 2'(fifo_pop);
-      fifo_count <= beat_open ? fifo_count_popped : fifo_count_held;
+      if (read_valid)
+        fifo_write <= fifo_write + 3'd1;
+      if (fifo_pop)
+        fifo_read <= fifo_read + 3'd1;
     end
   end
 
@@ -347,7 +344,7 @@ module ploam_capture (
     beat_t entry;
 
     always_ff @(posedge fifo_clk) begin
-      if (read_valid && fifo_write == 2'(index))
+      if (read_valid && fifo_write[1:0] == 2'(index))
         entry <= read_beat_data;
     end
 
@@ -359,7 +356,7 @@ module ploam_capture (
   beat_t fifo_head;
   logic  taken_last;
 
-  assign fifo_head = fifo[fifo_read];
+  assign fifo_head = fifo[fifo_read[1:0]];
   assign taken_last = ploam_valid && ploam_ready && ploam_last;
 
   always_ff @(posedge core_clk) begin
