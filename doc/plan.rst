@@ -74,13 +74,14 @@ write buffer         8 per bank  evictions of fragmented SDUs on one bank while 
 descriptor queue     4 per port  the most allocations in one burst
 DBRu report FIFO     64          a four-allocation poll on every port
 PLOAMu slot          1 per port  one 48-byte message at rows 8p to 8p+5 of the 128x64 macro
+PLOAMu write queue   22 groups   16 messages starting together bring 96 beats in 32 cycles, and one is written a cycle
 credits              8           the packet buffer's receive depth
 ==================== =========== ===================================================================================
 
 Size
 ----
 
-The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The RTL of run P5 (see the run records), whose reassembly has eight write-buffer slots a bank, gives 128,771 cells with 38,561 registers, 21,439 um2 of standard cells and 7,384 um2 of macros.
+The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The RTL of run P5 (see the run records), whose reassembly has eight write-buffer slots a bank, gives 128,771 cells with 38,561 registers, 21,439 um2 of standard cells and 7,384 um2 of macros. The PLOAMu write queue has since grown from 6 to 22 groups, which in the synthesis of 4cae7a6 takes ``ploam_capture`` from 3,644 to 8,468 cells, from 1,696 to 4,926 registers and from 1,072 to 2,236 um2.
 
 ======================= ========= ========== ===============================================================
 Unit                    Cells     Registers  Main contents
@@ -93,13 +94,13 @@ Unit                    Cells     Registers  Main contents
 ``dbru_report``         5,100     2,800      64-report FIFO
 ``boundary_tracker``    4,300     1,100      per-port delineation state and segments
 ``reg_ring``            3,800     1,000      ring, bridge, port bases, 16 counters
-``ploam_capture``       3,600     1,700      write queue, slots, drain
+``ploam_capture``       8,500     4,900      write queue of 22 groups, slots, drain
 front end               11,600    2,300      input flops, tails, eight decoders, burst header check
 ======================= ========= ========== ===============================================================
 
-The table is the first synthesis by unit, rounded. The flop inventory of the first plan left out the pipeline copies of the 256-bit word between S0 and S7, the descriptor queues' precomputed lanes and the DBRu FIFO at its final depth of 64.
+The table is the first synthesis by unit, rounded, except for the ``ploam_capture`` row, which is the synthesis of 4cae7a6. The flop inventory of the first plan left out the pipeline copies of the 256-bit word between S0 and S7, the descriptor queues' precomputed lanes and the DBRu FIFO at its final depth of 64.
 
-``CONTEXTS_PER_PORT`` was tried over its accepted range at the first synthesis: 24 gave 102,013 cells, 32 gave 103,507 and 40 gave 109,228 (with a third bank, ten macros). The parameter moves the count by under 7% over its whole range, so no setting comes near 50,000. We keep the planned 32 contexts per port, since 24 saves 1.5% of the cells for a quarter fewer contexts. The planned size is corrected to about 129,000 synthesized cells. This is above the 100,000 cells of the sign-off limits, and within the 1.5 times that the size check allows a synthesized netlist.
+``CONTEXTS_PER_PORT`` was tried over its accepted range at the first synthesis: 24 gave 102,013 cells, 32 gave 103,507 and 40 gave 109,228 (with a third bank, ten macros). The parameter moves the count by under 7% over its whole range, so no setting comes near 50,000. We keep the planned 32 contexts per port, since 24 saves 1.5% of the cells for a quarter fewer contexts. The planned size is corrected to about 129,000 synthesized cells, and to about 134,000 with the larger PLOAMu write queue. This is above the 100,000 cells of the sign-off limits, and within the 1.5 times that the size check allows a synthesized netlist.
 
 Reassembly
 ----------
