@@ -67,7 +67,7 @@ A core reset alone does the following.
 - The credit counter is set to 8.
 - The counters are cleared.
 - Provisioning is kept: the port bases and the context table's handles and enables.
-- A ring request that arrives while the core domain is in reset gets the answer status 0x02 from the ring side, and nothing is executed.
+- A ring request that arrives while the core domain is in reset gets the answer status 0x02 from the ring side, and nothing is executed. A request that was executed in the core domain but whose answer had not yet reached the ring side when the reset began also gets status 0x02, and its write has taken effect.
 
 A ring reset alone aborts any ring frame in progress and leaves the traffic running. A request whose execution has started in the core domain may or may not take effect, and gets no answer. The core domain, on leaving either reset, takes the bridge's current request state as already served, so no stale request is executed.
 
@@ -191,7 +191,7 @@ The CRC-8 uses the polynomial x^8 + x^2 + x + 1 with initial value 0, no reflect
 PLOAMu messages
 ---------------
 
-The 48 bytes after the burst header of a burst whose first descriptor has its PLOAMu flag are one message. Each port has one message slot. A message is captured only when the burst header was accepted and all 48 bytes arrived, and only if the port's slot is free. Otherwise the message is dropped and counts ``reports_dropped``. The slot is checked at the burst's first word. Capture writes pass through a write queue that wins the macro over drain reads, so no message is lost to the macro's write rate. Each input word of a message gives 3 beats and the macro takes one a cycle, so the queue holds 22 groups of 3 beats. That is enough for 16 messages whose 32 words arrive in consecutive cycles. A slot is freed when the last beat of its message is taken.
+The 48 bytes after the burst header of a burst whose first descriptor has its PLOAMu flag are one message. Each port has one message slot. A message is captured only when the burst header was accepted and all 48 bytes arrived, and only if the port's slot is free. Otherwise the message is dropped and counts ``reports_dropped``. The slot is checked at the burst's first word. Capture writes pass through a write queue that wins the macro over drain reads, so no message is lost to the macro's write rate. Each input word of a message gives 3 beats and the macro takes one a cycle, so the queue holds 22 groups of 3 beats. That is enough for 16 messages whose 32 words arrive in consecutive cycles, so no message of a burst that keeps the layout is lost to the queue. A PLOAMu burst aborted by a new ``in_sob`` on its second word frees its slot but leaves its first beats in the queue, so repeated aborts can still fill it, and the message that finds it full is dropped and counts ``reports_dropped``. A slot is freed when the last beat of its message is taken.
 
 A captured message is drained as 6 beats of 64 bits. Beat i carries message bytes 8i to 8i+7 on ``ploam_data``, the port on ``ploam_port``, and ``ploam_last`` is set on beat 5. The beats of one message are sent in order with no other message in between, with idle cycles between beats while capture writes hold the macro. Messages of different ports leave in any order.
 
@@ -265,7 +265,7 @@ Status  Meaning
 ======= ====================================================================
 0x00    done
 0x01    the address is not mapped, or is read-only and was written
-0x02    the core domain was in reset, nothing was executed
+0x02    the core domain was in reset; nothing was executed, unless the reset began while the answer was on its way
 ======= ====================================================================
 
 Registers
