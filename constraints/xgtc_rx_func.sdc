@@ -44,7 +44,7 @@ set_input_delay {*}$core -min 0 $word_inputs
 set descriptor_inputs [get_ports {bwm_valid bwm_data*}]
 set_input_delay {*}$core -max 450 $descriptor_inputs
 set_input_delay {*}$core -min 0 $descriptor_inputs
-set north_outputs [get_ports {bwm_ready dbru_valid dbru_data*}]
+set north_outputs [get_ports {bwm_ready bwm_room* bwm_time* dbru_valid dbru_data*}]
 set_output_delay {*}$core -max 450 $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 

@@ -17,17 +17,22 @@ module burst_tracker (
   input  logic [31:0]      bip_fold [8],
   input  logic [7:0]       crc_ok,
   output logic [3:0]       queue_read_port,
-  input  logic [3:0]       queue_first,
-  input  logic [3:0]       queue_ploam,
-  input  logic [3:0]       queue_dbru,
-  input  logic [3:0][9:0]  queue_onu,
-  input  logic [3:0][13:0] queue_alloc,
-  input  logic [3:0][16:0] queue_start,
-  input  logic [3:0][16:0] queue_end,
-  input  logic [2:0]       queue_tail,
+  input  logic [7:0]       queue_first,
+  input  logic [7:0]       queue_ploam,
+  input  logic [7:0]       queue_dbru,
+  input  logic [7:0][9:0]  queue_onu,
+  input  logic [7:0][13:0] queue_alloc,
+  input  logic [7:0][16:0] queue_start,
+  input  logic [7:0][16:0] queue_end,
+  input  logic [3:0]       queue_tail,
   output logic             queue_head_valid,
   output logic [3:0]       queue_head_port,
-  output logic [2:0]       queue_head_seq,
+  output logic [3:0]       queue_head_seq,
+  input  logic [1:0]       missed_valid,        // head burst of port 2 x missed_pair + i is past its due time
+  input  logic [2:0]       missed_pair,
+  input  logic [1:0][3:0]  missed_head,
+  input  logic [1:0][3:0]  missed_size,
+  output logic [1:0]       missed_taken,
   output logic [8:0]       burst_header_lanes,  // lanes -1 to 7 where a header may start
   output logic [7:0]       burst_restart_lanes, // first payload lanes of allocations with room for a frame
   output logic [3:0][8:0]  slot_header_lanes,
@@ -54,7 +59,8 @@ module burst_tracker (
 );
 
   localparam int PORTS = 16;
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 8;
+  localparam int ALLOCATIONS = 4;   // most allocations in one burst, and slots seen by the boundary tracker
   localparam int LANES = 8;
   localparam logic [13:0] LAST_INDEX = '1;
   localparam logic [1:0] UNCORRECTABLE = 2'd2;
@@ -68,14 +74,19 @@ module burst_tracker (
 
   typedef struct packed {
     mode_t      mode;
-    logic [2:0] head;            // sequence number of the oldest queued descriptor
-    logic [3:0] burst;           // queue slots of the open burst's allocations still queued
-    logic [3:0] last;            // queue slot of the open burst's last allocation
+    logic [3:0] head;            // sequence number of the oldest queued descriptor
+    logic [7:0] burst;           // queue slots of the open burst's allocations still queued
+    logic [7:0] last;            // queue slot of the open burst's last allocation
     logic       ploam_pending;   // PLOAMu started in the last word, finishes in the next
   } control_t;
 
-  function automatic logic [2:0] count_ones(logic [3:0] bits);
-    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+  function automatic logic [3:0] count_ones(logic [SLOTS-1:0] bits);
+    logic [3:0] count;
+    count = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      count = count + 4'(bits[slot]);
+    end
+    return count;
   endfunction
 
   // Lane positions relative to the word, biased by 32 so that 32 is lane 0. Positions more
@@ -205,14 +216,46 @@ module burst_tracker (
     bip_previous <= bip_result;
   end
 
+  // MISSED BURSTS
+  // A burst past its due time is retired straight in its port's register, in a cycle in which
+  // no word of the port is at S1 or S2 or in the result register, since those hold or are about
+  // to read a copy of the state. The head must still be the one that the queue checked, and no
+  // burst of the port may be open. A port that is busy is tried again a block time unit later.
+  // The next word of the port then carries the resync to the reassembly.
+  logic [1:0][3:0]  missed_next;
+  logic [PORTS-1:0] retire_missed;
+  logic [PORTS-1:0] resync_owed;
+
+  for (genvar side = 0; side < 2; side++) begin : g_missed_next
+    assign missed_next[side] = missed_head[side] + missed_size[side];
+  end
+
   for (genvar port = 0; port < PORTS; port++) begin : g_state
+    localparam int SIDE = port % 2;
+    localparam int PAIR = port / 2;
+
     logic        state_clk;
     control_t    port_control;
+    control_t    retired_control;
     logic [31:0] port_bip;
+    logic        result_here;
+    logic        busy;
+    logic        missed;
+    logic        owed;          // resync for the port's next word
+
+    assign result_here = result_valid && result_port == 4'(port);
+    assign busy = (s1_valid && s1_port == 4'(port)) || (s2_valid && s2_port == 4'(port)) || result_here;
+    assign missed = missed_valid[SIDE] && missed_pair == 3'(PAIR) && !busy
+                 && port_control.mode == IDLE && port_control.head == missed_head[SIDE];
+
+    always_comb begin
+      retired_control = port_control;
+      retired_control.head = missed_next[SIDE];
+    end
 
     clock_gate u_state_gate (
       .clk         (core_clk),
-      .enable      ((result_valid && result_port == 4'(port)) || rst),
+      .enable      (result_here || missed || rst),
       .test_enable (test_enable),
       .gated_clk   (state_clk)
     );
@@ -220,16 +263,31 @@ module burst_tracker (
     always_ff @(posedge state_clk) begin
       if (rst)
         port_control <= '0;
+      else if (missed)
+        port_control <= retired_control;
       else
         port_control <= control_result;
     end
 
+    // A retirement also loads another word's BIP here. The port has no burst open, and its next
+    // first word starts the BIP from zero.
     always_ff @(posedge state_clk) begin
       port_bip <= bip_result;
     end
 
+    always_ff @(posedge core_clk) begin
+      if (rst)
+        owed <= 1'b0;
+      else if (missed)
+        owed <= 1'b1;
+      else if (s1_valid && s1_port == 4'(port))
+        owed <= 1'b0;
+    end
+
     assign control[port] = port_control;
     assign bip[port] = port_bip;
+    assign retire_missed[port] = missed;
+    assign resync_owed[port] = owed;
   end
 
   // LOOKAHEAD (S1 TO S2)
@@ -248,9 +306,9 @@ module burst_tracker (
   logic [SLOTS-1:0]       passed;
   logic [SLOTS-1:0]       closed;
   logic [SLOTS-1:0][12:0] end_distance;
-  logic [SLOTS-1:0][3:0]  group;
-  logic [SLOTS-1:0][2:0]  group_size;
-  logic [SLOTS-1:0][3:0]  group_last;
+  logic [SLOTS-1:0][SLOTS-1:0] group;
+  logic [SLOTS-1:0][3:0]       group_size;
+  logic [SLOTS-1:0][SLOTS-1:0] group_last;
 
   assign queue_read_port = s1_port;
   assign index_plus = s1_index_after;
@@ -289,7 +347,8 @@ module burst_tracker (
   end
 
   // A burst's descriptors are a first entry and the entries after it up to the next first
-  // entry or the tail.
+  // entry or the tail. The burst's allocations are the first four of them; the size counts all,
+  // for a burst retired whole.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_group
     logic [SLOTS-1:0] reach;
 
@@ -297,20 +356,45 @@ module burst_tracker (
 
     for (genvar step = 1; step < SLOTS; step++) begin : g_step
       localparam int NEXT = (slot + step) % SLOTS;
-      assign reach[step] = reach[step-1] && queue_tail[1:0] != 2'(NEXT) && !queue_first[NEXT];
+      assign reach[step] = reach[step-1] && queue_tail[2:0] != 3'(NEXT) && !queue_first[NEXT];
     end
 
     for (genvar step = 0; step < SLOTS; step++) begin : g_member
       localparam int MEMBER = (slot + step) % SLOTS;
-      assign group[slot][MEMBER] = reach[step];
-      if (step == SLOTS - 1) begin : g_end
+      if (step >= ALLOCATIONS) begin : g_outside
+        assign group[slot][MEMBER] = 1'b0;
+        assign group_last[slot][MEMBER] = 1'b0;
+      end else if (step == ALLOCATIONS - 1) begin : g_end
+        assign group[slot][MEMBER] = reach[step];
         assign group_last[slot][MEMBER] = reach[step];
       end else begin : g_inner
+        assign group[slot][MEMBER] = reach[step];
         assign group_last[slot][MEMBER] = reach[step] && !reach[step+1];
       end
     end
 
     assign group_size[slot] = count_ones(reach);
+  end
+
+  // The first entry that a slot's group would start from, looked for at most three slots back,
+  // since a burst has at most four allocations.
+  logic [SLOTS-1:0]       owner_found;
+  logic [SLOTS-1:0][9:0]  owner_onu;
+  logic [SLOTS-1:0][1:0]  owner_distance;
+
+  always_comb begin
+    owner_found = '0;
+    owner_onu = '0;
+    owner_distance = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int step = ALLOCATIONS - 1; step >= 0; step--) begin
+        if (queue_first[(slot - step + SLOTS) % SLOTS]) begin
+          owner_found[slot] = 1'b1;
+          owner_onu[slot] = queue_onu[(slot - step + SLOTS) % SLOTS];
+          owner_distance[slot] = 2'(step);
+        end
+      end
+    end
   end
 
   logic [SLOTS-1:0][8:0] group_header_lanes;
@@ -339,7 +423,8 @@ module burst_tracker (
   logic                    previous_hit;
   control_t                ahead_control;
   logic [31:0]             ahead_bip;
-  logic [2:0]              ahead_tail;
+  logic [3:0]              ahead_tail;
+  logic                    ahead_owed;
   logic [SLOTS-1:0]        ahead_first;
   logic [SLOTS-1:0]        ahead_ploam;
   logic [SLOTS-1:0][9:0]   ahead_onu;
@@ -351,11 +436,14 @@ module burst_tracker (
   logic [SLOTS-1:0]        ahead_passed;
   logic [SLOTS-1:0]        ahead_closed;
   logic [SLOTS-1:0][12:0]  ahead_end_distance;
-  logic [SLOTS-1:0][3:0]   ahead_group;
-  logic [SLOTS-1:0][2:0]   ahead_group_size;
-  logic [SLOTS-1:0][3:0]   ahead_group_last;
+  logic [SLOTS-1:0][SLOTS-1:0] ahead_group;
+  logic [SLOTS-1:0][3:0]   ahead_group_size;
+  logic [SLOTS-1:0][SLOTS-1:0] ahead_group_last;
   logic [SLOTS-1:0][8:0]   ahead_group_header_lanes;
   logic [SLOTS-1:0][7:0]   ahead_group_restart_lanes;
+  logic [SLOTS-1:0]        ahead_owner_found;
+  logic [SLOTS-1:0][9:0]   ahead_owner_onu;
+  logic [SLOTS-1:0][1:0]   ahead_owner_distance;
   logic                    ahead_clk;
 
   assign result_hit = s2_valid && s2_port == s1_port;
@@ -378,6 +466,7 @@ module burst_tracker (
     ahead_control <= control[s1_port];
     ahead_bip <= bip[s1_port];
     ahead_tail <= queue_tail;
+    ahead_owed <= resync_owed[s1_port];
     ahead_first <= queue_first;
     ahead_ploam <= queue_ploam;
     ahead_onu <= queue_onu;
@@ -394,6 +483,9 @@ module burst_tracker (
     ahead_group_last <= group_last;
     ahead_group_header_lanes <= group_header_lanes;
     ahead_group_restart_lanes <= group_restart_lanes;
+    ahead_owner_found <= owner_found;
+    ahead_owner_onu <= owner_onu;
+    ahead_owner_distance <= owner_distance;
   end
 
   // STATE IN (S3)
@@ -408,20 +500,22 @@ module burst_tracker (
                 | ({32{take_ahead_bip}} & ahead_bip);
 
   // QUEUE ORDER
-  logic [1:0]             head_slot;
-  logic [2:0]             queued;
-  logic [2:0]             open_left;
-  logic [SLOTS-1:0][1:0]  position;
+  logic [2:0]             head_slot;
+  logic [3:0]             queued;
+  logic [3:0]             open_left;
+  logic [SLOTS-1:0][2:0]  position;
   logic [SLOTS-1:0]       queued_slots;
   logic [SLOTS-1:0]       open_slots;
+  logic [SLOTS-1:0]       head_mask;
 
-  assign head_slot = control_in.head[1:0];
+  assign head_slot = control_in.head[2:0];
   assign queued = ahead_tail - control_in.head;
   assign open_slots = control_in.burst;
   assign open_left = count_ones(open_slots);
+  assign head_mask = SLOTS'(1) << head_slot;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_position
-    assign position[slot] = 2'(slot) - head_slot;
+    assign position[slot] = 3'(slot) - head_slot;
     assign queued_slots[slot] = {1'b0, position[slot]} < queued;
   end
 
@@ -432,10 +526,11 @@ module burst_tracker (
   logic [SLOTS-1:0] match;
   logic             header_ok;
   logic             accept;
-  logic [1:0]       match_position;
-  logic [1:0]       match_slot;
-  logic [3:0]       match_group;
-  logic [3:0]       match_last;
+  logic             skipped;       // older entries are retired by the match
+  logic [2:0]       match_position;
+  logic [2:0]       match_slot;
+  logic [SLOTS-1:0] match_group;
+  logic [SLOTS-1:0] match_last;
   logic             match_ploam;
   logic [8:0]       match_header_lanes;
   logic [7:0]       match_restart_lanes;
@@ -460,6 +555,7 @@ module burst_tracker (
 
   assign header_ok = bh_status != UNCORRECTABLE;
   assign accept = s2_sob && header_ok && match != '0;
+  assign skipped = accept && (candidate & head_mask) == '0;
 
   always_comb begin
     match_position = '0;
@@ -472,11 +568,55 @@ module burst_tracker (
     for (int slot = 0; slot < SLOTS; slot++) begin
       match_header_lanes = match_header_lanes | ({9{match[slot]}} & ahead_group_header_lanes[slot]);
       match_restart_lanes = match_restart_lanes | ({8{match[slot]}} & ahead_group_restart_lanes[slot]);
-      match_position = match_position | ({2{match[slot]}} & position[slot]);
-      match_slot = match_slot | ({2{match[slot]}} & 2'(slot));
-      match_group = match_group | ({4{match[slot]}} & ahead_group[slot]);
-      match_last = match_last | ({4{match[slot]}} & ahead_group_last[slot]);
+      match_position = match_position | ({3{match[slot]}} & position[slot]);
+      match_slot = match_slot | ({3{match[slot]}} & 3'(slot));
+      match_group = match_group | ({SLOTS{match[slot]}} & ahead_group[slot]);
+      match_last = match_last | ({SLOTS{match[slot]}} & ahead_group_last[slot]);
       match_ploam = match_ploam | (match[slot] && ahead_ploam[slot]);
+    end
+  end
+
+  // MATCH OUTCOMES
+  // What a first word does to the queue when it matches slot s is worked out for every slot
+  // from the lookahead registers, beside the match, so that the match only picks one. The next
+  // head is kept as {0, s} plus the allocations retired, and the match adds the wrap of s.
+  logic [SLOTS-1:0][SLOTS-1:0] pass_mask;     // allocations that the first word passes
+  logic [SLOTS-1:0][SLOTS-1:0] keep_mask;     // allocations left open after the first word
+  logic [SLOTS-1:0]            group_trailer; // the trailer is in the first word
+  logic [SLOTS-1:0][3:0]       outcome_next;
+  logic [SLOTS-1:0][3:0]       failed_next;   // {0, s} plus the descriptors of its burst
+  logic [SLOTS-1:0]            below_head;    // slot s comes before the head slot in its number
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_outcome
+    logic cut_here;
+
+    assign pass_mask[slot] = ahead_group[slot] & ((ahead_group_last[slot] & ahead_closed) | (~ahead_group_last[slot] & ahead_passed));
+    assign group_trailer[slot] = (ahead_group[slot] & ahead_group_last[slot] & ahead_closed) != '0;
+    assign cut_here = s2_eob && !group_trailer[slot];
+    assign outcome_next[slot] = 4'(slot) + (cut_here ? count_ones(ahead_group[slot]) : count_ones(pass_mask[slot]));
+    assign keep_mask[slot] = cut_here ? '0 : ahead_group[slot] & ~pass_mask[slot];
+    assign failed_next[slot] = 4'(slot) + ahead_group_size[slot];
+    assign below_head[slot] = 3'(slot) < head_slot;
+  end
+
+  logic [3:0]       match_next;
+  logic [SLOTS-1:0] match_keep;
+  logic [SLOTS-1:0] match_pass;
+  logic             match_trailer;
+  logic             match_wrap;
+
+  always_comb begin
+    match_next = '0;
+    match_keep = '0;
+    match_pass = '0;
+    match_trailer = 1'b0;
+    match_wrap = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      match_next = match_next | ({4{match[slot]}} & outcome_next[slot]);
+      match_keep = match_keep | ({SLOTS{match[slot]}} & keep_mask[slot]);
+      match_pass = match_pass | ({SLOTS{match[slot]}} & pass_mask[slot]);
+      match_trailer = match_trailer | (match[slot] && group_trailer[slot]);
+      match_wrap = match_wrap | (match[slot] && below_head[slot]);
     end
   end
 
@@ -484,11 +624,12 @@ module burst_tracker (
   logic [SLOTS-1:0] in_burst;
   logic [SLOTS-1:0] last_slot;
   logic             run;
+  logic [SLOTS-1:0] open_passed;
   logic [SLOTS-1:0] passed_slots;
   logic [SLOTS-1:0] retire_slots;
   logic             trailer;
   logic             cut;
-  logic [2:0]       retire_count;
+  logic [3:0]       retire_count;
   logic [SLOTS-1:0] unpassed_slots;
   logic [8:0]       open_header_lanes;
   logic [7:0]       open_restart_lanes;
@@ -496,11 +637,12 @@ module burst_tracker (
   assign in_burst = s2_sob ? (accept ? match_group : '0) : open_slots;
   assign last_slot = s2_sob ? match_last : control_in.last;
   assign run = s2_valid && (s2_sob ? accept : control_in.mode == ACTIVE);
-  assign passed_slots = in_burst & ((last_slot & ahead_closed) | (~last_slot & ahead_passed));
-  assign trailer = (in_burst & last_slot & ahead_closed) != '0;
+  assign open_passed = open_slots & ((control_in.last & ahead_closed) | (~control_in.last & ahead_passed));
+  assign passed_slots = s2_sob ? (accept ? match_pass : '0) : open_passed;
+  assign trailer = s2_sob ? accept && match_trailer : (open_slots & control_in.last & ahead_closed) != '0;
   assign cut = run && s2_eob && !trailer;
   assign retire_slots = cut ? in_burst : passed_slots;
-  assign retire_count = count_ones(retire_slots);
+  assign retire_count = count_ones(cut ? open_slots : open_passed);
   assign unpassed_slots = cut ? in_burst & ~ahead_passed : '0;
 
   always_comb begin
@@ -515,45 +657,88 @@ module burst_tracker (
   // The masks of a first word come from the matched group, precomputed for every slot.
   assign burst_header_lanes = s2_sob ? match_header_lanes : open_header_lanes;
   assign burst_restart_lanes = s2_sob ? match_restart_lanes : open_restart_lanes;
-  assign slot_header_lanes = ahead_header_lanes;
-  assign slot_end_lane = ahead_end_distance;
-  assign slot_in_burst = in_burst;
   assign burst_run = run;
 
+  // The allocations of a burst are at most four neighbouring slots, which differ in their low
+  // two bits, so slots k and k+4 share the boundary tracker's slot k. The choice between them
+  // must not wait for the match, since the boundary tracker compares the end lane after it.
+  // A first word takes the slot whose group starts with a queued first entry of the header's
+  // ONU-ID, the older one if both do: when either slot is in the matched group, that is it,
+  // since an older such group would have been the match.
+  logic [SLOTS-1:0] eligible;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_eligible
+    assign eligible[slot] = ahead_owner_found[slot] && ahead_owner_onu[slot] == bh_onu_id && queued_slots[slot]
+                         && {1'b0, ahead_owner_distance[slot]} <= position[slot] && !open_slots[slot];
+  end
+
+  for (genvar low = 0; low < ALLOCATIONS; low++) begin : g_fold
+    logic upper_older;
+    logic upper;
+
+    assign upper_older = position[low + ALLOCATIONS] < position[low];
+    assign upper = s2_sob ? eligible[low + ALLOCATIONS] && (!eligible[low] || upper_older) : open_slots[low + ALLOCATIONS];
+    assign slot_in_burst[low] = in_burst[low] || in_burst[low + ALLOCATIONS];
+    assign slot_header_lanes[low] = upper ? ahead_header_lanes[low + ALLOCATIONS] : ahead_header_lanes[low];
+    assign slot_end_lane[low] = upper ? ahead_end_distance[low + ALLOCATIONS] : ahead_end_distance[low];
+  end
+
   // BURST STATE UPDATE
-  logic       abort;
-  logic       stray;
-  logic       unmatched;
-  logic [2:0] base_after_abort;
-  logic [2:0] failed_size;
-  logic [2:0] retired_before;   // retired ahead of the walk, without the unpassed entries of a cut
+  // The open allocations run from the head, so the entry after them is the first slot that is
+  // not open but follows an open one.
+  logic             abort;
+  logic             stray;
+  logic             unmatched;
+  logic [SLOTS-1:0] base_mask;      // slot after the open allocations
+  logic             base_queued;
+  logic             base_wrap;
+  logic [3:0]       base_next;      // {0, slot} of that entry
+  logic [3:0]       base_failed;    // and the entry after its burst
+  logic [3:0]       base_size;
+  logic [3:0]       failed_size;
+  logic [3:0]       retired_before; // retired ahead of the walk, without the unpassed entries of a cut
 
   assign abort = s2_sob && control_in.mode != IDLE;
   assign stray = !s2_sob && control_in.mode == IDLE;
   assign unmatched = s2_sob && header_ok && match == '0;
-  assign base_after_abort = control_in.head + open_left;
-  assign failed_size = (queued != open_left) ? ahead_group_size[base_after_abort[1:0]] : 3'd0;
+  assign base_mask = (open_slots != '0) ? {open_slots[SLOTS-2:0], open_slots[SLOTS-1]} & ~open_slots : head_mask;
+  assign base_queued = (base_mask & queued_slots) != '0;
+
+  always_comb begin
+    base_next = '0;
+    base_failed = '0;
+    base_size = '0;
+    base_wrap = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      base_next = base_next | ({4{base_mask[slot]}} & 4'(slot));
+      base_failed = base_failed | ({4{base_mask[slot]}} & failed_next[slot]);
+      base_size = base_size | ({4{base_mask[slot]}} & ahead_group_size[slot]);
+      base_wrap = base_wrap | (base_mask[slot] && below_head[slot]);
+    end
+  end
+
+  assign failed_size = base_queued ? base_size : 4'd0;
 
   always_comb begin
     control_next = control_in;
     retired_before = '0;
 
     if (s2_sob && !header_ok) begin
-      control_next.head = base_after_abort + failed_size;
+      control_next.head = (base_queued ? base_failed : base_next) ^ {control_in.head[3] ^ base_wrap, 3'b000};
       control_next.burst = '0;
       retired_before = open_left + failed_size;
     end else if (accept) begin
-      control_next.head = control_in.head + 3'(match_position) + retire_count;
-      control_next.burst = in_burst & ~retire_slots;
+      control_next.head = match_next ^ {control_in.head[3] ^ match_wrap, 3'b000};
+      control_next.burst = match_keep;
       control_next.last = match_last;
-      retired_before = 3'(match_position);
+      retired_before = 4'(match_position);
     end else if (s2_sob) begin
-      control_next.head = base_after_abort;
+      control_next.head = base_next ^ {control_in.head[3] ^ base_wrap, 3'b000};
       control_next.burst = '0;
       retired_before = open_left;
     end else if (control_in.mode == ACTIVE) begin
       control_next.head = control_in.head + retire_count;
-      control_next.burst = in_burst & ~retire_slots;
+      control_next.burst = open_slots & ~retire_slots;
       retired_before = '0;
     end
 
@@ -625,11 +810,11 @@ module burst_tracker (
 
   // DBRU REPORTS
   // Reports are sent in queue order, which is lane order.
-  logic [1:0]              report_base;
+  logic [2:0]              report_base;
   logic [SLOTS-1:0]        slot_report;
   logic [SLOTS-1:0][47:0]  slot_report_data;
-  logic [SLOTS-1:0]        report_valid_next;
-  logic [SLOTS-1:0][47:0]  report_data_next;
+  logic [ALLOCATIONS-1:0]        report_valid_next;
+  logic [ALLOCATIONS-1:0][47:0]  report_data_next;
 
   assign report_base = s2_sob ? match_slot : head_slot;
 
@@ -649,10 +834,10 @@ module burst_tracker (
     assign slot_report_data[slot] = {s2_port, ahead_alloc[slot], dbru_word[31:8], !dbru_crc_ok, 5'd0};
   end
 
-  for (genvar order = 0; order < SLOTS; order++) begin : g_order
-    logic [1:0] slot;
+  for (genvar order = 0; order < ALLOCATIONS; order++) begin : g_order
+    logic [2:0] slot;
 
-    assign slot = report_base + 2'(order);
+    assign slot = report_base + 3'(order);
     assign report_valid_next[order] = slot_report[slot];
     assign report_data_next[order] = slot_report_data[slot];
   end
@@ -704,11 +889,32 @@ module burst_tracker (
     queue_head_seq <= control_next.head;
   end
 
+  // MISSED BURSTS TAKEN
+  logic [1:0] taken_now;
+  logic [4:0] missed_count;
+
+  always_comb begin
+    taken_now = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      taken_now[port % 2] = taken_now[port % 2] | retire_missed[port];
+    end
+  end
+
+  assign missed_count = (taken_now[0] ? 5'(missed_size[0]) : 5'd0) + (taken_now[1] ? 5'(missed_size[1]) : 5'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      missed_taken <= '0;
+    else
+      missed_taken <= taken_now;
+  end
+
   // COUNTERS
   // Descriptors retired and framing errors hang on the allocation walk, so their parts are
   // registered and added a cycle later.
-  logic [2:0]       retired_seen;
+  logic [3:0]       retired_seen;
   logic [SLOTS-1:0] unpassed_seen;
+  logic [4:0]       missed_seen;
   logic             stray_seen;
   logic             abort_seen;
   logic             cut_seen;
@@ -717,15 +923,44 @@ module burst_tracker (
     if (rst) begin
       retired_seen <= '0;
       unpassed_seen <= '0;
+      missed_seen <= '0;
       stray_seen <= 1'b0;
       abort_seen <= 1'b0;
       cut_seen <= 1'b0;
     end else begin
-      retired_seen <= s2_valid ? retired_before : 3'd0;
+      retired_seen <= s2_valid ? retired_before : 4'd0;
       unpassed_seen <= unpassed_slots;
+      missed_seen <= missed_count;
       stray_seen <= s2_valid && stray;
       abort_seen <= s2_valid && abort;
       cut_seen <= cut;
+    end
+  end
+
+  // Up to 24 descriptors can retire in one cycle, more than the counter takes, so the excess is
+  // carried. Every descriptor retires once, so the carry stays below 128 (at most 128 queued,
+  // and one taken a cycle).
+  logic [4:0] retired_events;
+  logic [7:0] retired_sum;
+  logic [2:0] retired_taken;
+  logic [7:0] retired_carry;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      retired_events <= '0;
+      retired_carry <= '0;
+    end else begin
+      retired_events <= 5'(retired_seen) + 5'(count_ones(unpassed_seen)) + missed_seen;
+      retired_carry <= retired_sum - 8'(retired_taken);
+    end
+  end
+
+  assign retired_sum = 8'(retired_events) + retired_carry;
+  assign retired_taken = (retired_sum > 8'd7) ? 3'd7 : retired_sum[2:0];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst) begin
+      assert (retired_sum < 8'd128);
     end
   end
 
@@ -743,15 +978,17 @@ module burst_tracker (
       cnt_burst_hec_corrected <= {2'b00, s2_valid && s2_sob && bh_status == CORRECTED};
       cnt_burst_hec_failed <= {2'b00, s2_valid && s2_sob && !header_ok};
       cnt_bip_errors <= {2'b00, bip_error};
-      cnt_descriptors_retired <= retired_seen + count_ones(unpassed_seen);
+      cnt_descriptors_retired <= retired_taken;
       cnt_bursts_unmatched <= {2'b00, s2_valid && unmatched};
       cnt_framing_errors <= 3'(stray_seen) + 3'(abort_seen) + 3'(cut_seen);
     end
   end
 
   // RESYNC
-  // A discarded burst also sets resync: its lost frames may have continued an open SDU.
-  assign burst_resync_before = s2_valid && abort;
+  // A discarded burst also sets resync: its lost frames may have continued an open SDU. So do
+  // bursts whose descriptors were retired without them, by a match further down the queue or
+  // at their due time, ahead of this word's frames.
+  assign burst_resync_before = s2_valid && (abort || skipped || ahead_owed);
   assign burst_resync_after = cut || (s2_valid && s2_sob && !accept);
 
 endmodule

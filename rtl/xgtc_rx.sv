@@ -21,6 +21,8 @@ module xgtc_rx
   input  logic         bwm_valid,
   input  logic [63:0]  bwm_data,
   output logic         bwm_ready,
+  output logic [15:0]  bwm_room,
+  output logic [15:0]  bwm_time,
   output logic         dbru_valid,
   output logic [47:0]  dbru_data,
 
@@ -186,17 +188,22 @@ module xgtc_rx
   // ==========================================================================
 
   logic [3:0]       queue_read_port;
-  logic [3:0]       queue_first;
-  logic [3:0]       queue_ploam;
-  logic [3:0]       queue_dbru;
-  logic [3:0][9:0]  queue_onu;
-  logic [3:0][13:0] queue_alloc;
-  logic [3:0][16:0] queue_start;
-  logic [3:0][16:0] queue_end;
-  logic [2:0]       queue_tail;
+  logic [7:0]       queue_first;
+  logic [7:0]       queue_ploam;
+  logic [7:0]       queue_dbru;
+  logic [7:0][9:0]  queue_onu;
+  logic [7:0][13:0] queue_alloc;
+  logic [7:0][16:0] queue_start;
+  logic [7:0][16:0] queue_end;
+  logic [3:0]       queue_tail;
   logic             queue_head_valid;
   logic [3:0]       queue_head_port;
-  logic [2:0]       queue_head_seq;
+  logic [3:0]       queue_head_seq;
+  logic [1:0]       missed_valid;
+  logic [2:0]       missed_pair;
+  logic [1:0][3:0]  missed_head;
+  logic [1:0][3:0]  missed_size;
+  logic [1:0]       missed_taken;
   logic [2:0]       cnt_descriptors_dropped;
 
   bwm_queue u_bwm_queue (
@@ -206,6 +213,8 @@ module xgtc_rx
     .bwm_valid               (bwm_valid),
     .bwm_data                (bwm_data),
     .bwm_ready               (bwm_ready),
+    .bwm_room                (bwm_room),
+    .bwm_time                (bwm_time),
     .early_valid             (s0_valid),
     .early_port              (s0_port),
     .read_port               (queue_read_port),
@@ -220,6 +229,11 @@ module xgtc_rx
     .head_valid              (queue_head_valid),
     .head_port               (queue_head_port),
     .head_seq                (queue_head_seq),
+    .missed_valid            (missed_valid),
+    .missed_pair             (missed_pair),
+    .missed_head             (missed_head),
+    .missed_size             (missed_size),
+    .missed_taken            (missed_taken),
     .cnt_descriptors_dropped (cnt_descriptors_dropped)
   );
 
@@ -276,6 +290,11 @@ module xgtc_rx
     .queue_head_valid        (queue_head_valid),
     .queue_head_port         (queue_head_port),
     .queue_head_seq          (queue_head_seq),
+    .missed_valid            (missed_valid),
+    .missed_pair             (missed_pair),
+    .missed_head             (missed_head),
+    .missed_size             (missed_size),
+    .missed_taken            (missed_taken),
     .burst_header_lanes      (burst_header_lanes),
     .burst_restart_lanes     (burst_restart_lanes),
     .slot_header_lanes       (slot_header_lanes),
