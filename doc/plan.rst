@@ -71,7 +71,7 @@ Structure            Depth       Reason
 skid buffer (S4)     4 words     absorbs splits and output-FIFO back-up under the arrival model
 output FIFO          8 words     the packet buffer's credit count, so credit round trips do not stall the output
 write buffer         8 per bank  evictions of fragmented SDUs on one bank while fetches hold it; reserved before eviction
-descriptor queue     4 per port  the most allocations in one burst
+descriptor queue     8 per port  a burst of 4 allocations and the descriptors of the port's next burst
 DBRu report FIFO     64          a four-allocation poll on every port
 PLOAMu slot          1 per port  one 48-byte message at rows 8p to 8p+5 of the 128x64 macro
 PLOAMu write queue   22 groups   16 messages starting together bring 96 beats in 32 cycles, and one is written a cycle
@@ -90,7 +90,7 @@ Unit                    Cells     Registers  Main contents
 ``reasm_lookup``        17,100    8,150      skid buffer, write buffers, state bits, macro read registers
 ``pb_out``              8,000     2,300      output FIFO of 8 words
 ``burst_tracker``       7,200     1,800      per-port burst state, descriptor match, allocation walk
-``bwm_queue``           5,400     4,400      16 queues of 4 descriptors with precomputed lanes
+``bwm_queue``           14,500    8,800      16 queues of 8 descriptors with precomputed lanes, block time
 ``dbru_report``         5,100     2,800      64-report FIFO
 ``boundary_tracker``    4,300     1,100      per-port delineation state and segments
 ``reg_ring``            3,800     1,000      ring, bridge, port bases, 16 counters
@@ -99,6 +99,8 @@ front end               11,600    2,300      input flops, tails, eight decoders,
 ======================= ========= ========== ===============================================================
 
 The table is the first synthesis by unit, rounded, except for the ``ploam_capture`` row, which is the synthesis of 4cae7a6. The flop inventory of the first plan left out the pipeline copies of the 256-bit word between S0 and S7, the descriptor queues' precomputed lanes and the DBRu FIFO at its final depth of 64.
+
+The ``bwm_queue`` row is the synthesis of 0418abb, whose queues hold 8 descriptors each with their due times: 14,491 cells, 8,787 registers and 3,301 um2, up from 6,868, 4,535 and 1,609 um2 with the queues of 4 of 1b3f0ea. A first entry keeps its due time in place of its start lane, which follows from its PLOAMu flag, so the due times add no register to the 128 entries.
 
 ``CONTEXTS_PER_PORT`` was tried over its accepted range at the first synthesis: 24 gave 102,013 cells, 32 gave 103,507 and 40 gave 109,228 (with a third bank, ten macros). The parameter moves the count by under 7% over its whole range, so no setting comes near 50,000. We keep the planned 32 contexts per port, since 24 saves 1.5% of the cells for a quarter fewer contexts. The planned size is corrected to about 129,000 synthesized cells, and to about 134,000 with the larger PLOAMu write queue. This is above the 100,000 cells of the sign-off limits, and within the 1.5 times that the size check allows a synthesized netlist.
 
