@@ -576,15 +576,19 @@ def main():
     parser.add_argument("--platform", help="platform folder with the cell LEFs")
     parser.add_argument("--setup", default="flow/setup.tcl")
     parser.add_argument("--limits", default="signoff/xgtc_rx.limits.toml")
-    parser.add_argument("--only", choices=["pins"], help="run one group alone, for a DEF without the rest")
+    parser.add_argument("--only", type=lambda text: text.split(","),
+                        help="comma-separated groups (pins, macros) to run alone on the DEF of --def, "
+                             "such as a final DEF; macros needs --memory-list and --platform")
     args = parser.parse_args()
 
     report = Report()
     try:
         placed_path = args.placed_def or os.path.join(args.results, "3_place.def")
-        if args.only == "pins":
-            check_pins(report, read_def(placed_path))
-        else:
+        groups = args.only or []
+        unknown = set(groups) - {"pins", "macros"}
+        if unknown:
+            raise CheckError(f"no group {', '.join(sorted(unknown))}; --only takes pins and macros")
+        if groups != ["pins"]:
             with open(args.memory_list) as handle:
                 memory_text = handle.read()
             memory_lefs = re.findall(r"[^\s{}\"]+\.lef\b", memory_text)
@@ -593,6 +597,13 @@ def main():
             if not memory_lefs or not cell_lefs:
                 raise CheckError("no memory or cell LEFs found")
             cells = read_lef_cells(cell_lefs + memory_lefs)
+        if groups:
+            layout = read_def(placed_path)
+            if "macros" in groups:
+                check_macros(report, layout, cells, memory_masters)
+            if "pins" in groups:
+                check_pins(report, layout)
+        else:
             floorplan = read_def(args.floorplan_def or os.path.join(args.results, "2_1_floorplan.def"))
             placed = read_def(placed_path)
             nets = read_nets(placed_path)
