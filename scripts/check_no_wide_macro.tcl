@@ -32,6 +32,13 @@ proc scan_netlist {path} {
   regsub -all {/\*.*?\*/} $text { } text
   regsub -all {//[^\n]*} $text { } text
   regsub -all {\(\*.*?\*\)} $text { } text
+
+  # Compiler directives take none, one or the rest of the line as arguments.
+  # They are removed with exactly those, since a statement that follows one
+  # would otherwise lose its first word, which is the master.
+  regsub -all -line {`(define|timescale|line|pragma|begin_keywords|end_keywords)\M.*$} $text { } text
+  regsub -all {`(ifdef|ifndef|elsif|undef|include|default_nettype|unconnected_drive)\s+\S+} $text { } text
+  regsub -all {`(else|endif|celldefine|endcelldefine|resetall|nounconnected_drive|undefineall)\M} $text { } text
   regsub -all {\mendmodule\M} $text {;} text
   set keywords {module macromodule input output inout wire tri wand wor supply0 supply1
                 reg logic assign parameter localparam defparam specify endspecify
@@ -43,9 +50,8 @@ proc scan_netlist {path} {
     if {![llength $words]} continue
     set first [lindex $words 0]
     if {[string index $first 0] eq "`"} {
-      set words [lrange $words 2 end]
-      set first [lindex $words 0]
-      if {![llength $words]} continue
+      lappend found "unknown directive $first"
+      continue
     }
     if {$first eq "module" || $first eq "macromodule"} {
       set name [lindex [split [lindex $words 1] "(#"] 0]
