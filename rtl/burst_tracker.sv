@@ -601,20 +601,17 @@ module burst_tracker (
 
   logic [3:0]       match_next;
   logic [SLOTS-1:0] match_keep;
-  logic [SLOTS-1:0] match_pass;
   logic             match_trailer;
   logic             match_wrap;
 
   always_comb begin
     match_next = '0;
     match_keep = '0;
-    match_pass = '0;
     match_trailer = 1'b0;
     match_wrap = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       match_next = match_next | ({4{match[slot]}} & outcome_next[slot]);
       match_keep = match_keep | ({SLOTS{match[slot]}} & keep_mask[slot]);
-      match_pass = match_pass | ({SLOTS{match[slot]}} & pass_mask[slot]);
       match_trailer = match_trailer | (match[slot] && group_trailer[slot]);
       match_wrap = match_wrap | (match[slot] && below_head[slot]);
     end
@@ -625,10 +622,10 @@ module burst_tracker (
   logic [SLOTS-1:0] last_slot;
   logic             run;
   logic [SLOTS-1:0] open_passed;
-  logic [SLOTS-1:0] passed_slots;
-  logic [SLOTS-1:0] retire_slots;
   logic             trailer;
   logic             cut;
+  logic             open_trailer;
+  logic             open_cut;      // the cut of a word that continues a burst, without the match
   logic [3:0]       retire_count;
   logic [SLOTS-1:0] unpassed_slots;
   logic [8:0]       open_header_lanes;
@@ -638,11 +635,11 @@ module burst_tracker (
   assign last_slot = s2_sob ? match_last : control_in.last;
   assign run = s2_valid && (s2_sob ? accept : control_in.mode == ACTIVE);
   assign open_passed = open_slots & ((control_in.last & ahead_closed) | (~control_in.last & ahead_passed));
-  assign passed_slots = s2_sob ? (accept ? match_pass : '0) : open_passed;
-  assign trailer = s2_sob ? accept && match_trailer : (open_slots & control_in.last & ahead_closed) != '0;
+  assign open_trailer = (open_slots & control_in.last & ahead_closed) != '0;
+  assign open_cut = s2_eob && !open_trailer;
+  assign trailer = s2_sob ? accept && match_trailer : open_trailer;
   assign cut = run && s2_eob && !trailer;
-  assign retire_slots = cut ? in_burst : passed_slots;
-  assign retire_count = count_ones(cut ? open_slots : open_passed);
+  assign retire_count = count_ones(open_cut ? open_slots : open_passed);
   assign unpassed_slots = cut ? in_burst & ~ahead_passed : '0;
 
   always_comb begin
@@ -738,7 +735,7 @@ module burst_tracker (
       retired_before = open_left;
     end else if (control_in.mode == ACTIVE) begin
       control_next.head = control_in.head + retire_count;
-      control_next.burst = open_slots & ~retire_slots;
+      control_next.burst = open_cut ? '0 : open_slots & ~open_passed;
       retired_before = '0;
     end
 
@@ -746,7 +743,7 @@ module burst_tracker (
       control_next.mode = IDLE;
     else if (s2_sob)
       control_next.mode = (accept && !trailer) ? ACTIVE : IGNORE;
-    else if (control_in.mode == ACTIVE && trailer)
+    else if (control_in.mode == ACTIVE && open_trailer)
       control_next.mode = IGNORE;
 
     control_next.ploam_pending = accept && match_ploam && !s2_eob;

@@ -118,12 +118,13 @@ module bwm_queue (
   assign new_entry.stop = intake_end;
 
   // STAGED ENTRY
-  // The new entry is registered once before it fans out to the 128 entries. A descriptor taken
-  // at an edge is written two edges later, still before the S1 lookahead of a burst word
-  // presented after it.
+  // The new entry is registered before it fans out to the 128 entries, in a copy for each half
+  // of the ports. A descriptor taken at an edge is written two edges later, still before the S1
+  // lookahead of a burst word presented after it.
   logic       staged_valid;
   logic [3:0] staged_port;
   entry_t     staged_entry;
+  entry_t     staged_upper;   // the copy that ports 8 to 15 write
   logic       staged_clk;
 
   always_ff @(posedge core_clk) begin
@@ -143,6 +144,7 @@ module bwm_queue (
   always_ff @(posedge staged_clk) begin
     staged_port <= intake_port;
     staged_entry <= new_entry;
+    staged_upper <= new_entry;
   end
 
   // HEAD COPIES
@@ -234,7 +236,7 @@ module bwm_queue (
       );
 
       always_ff @(posedge slot_clk) begin
-        slot_entry <= staged_entry;
+        slot_entry <= (port < PORTS / 2) ? staged_entry : staged_upper;
       end
 
       assign port_slots[slot] = slot_entry;
