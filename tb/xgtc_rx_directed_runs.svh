@@ -1,6 +1,241 @@
     task automatic run_directed(string name, output bit known);
       known = 1;
       case (name)
+        "all_contexts": test_all_contexts();
         default: known = 0;
       endcase
+    endtask
+
+    // DIRECTED RUN HELPERS
+
+    // Port base and enabled contexts of one port.
+    task automatic enable_ids_of_port(int port, int ids[$]);
+      write_base(port, 16'(random.range(16'h0100, 16'hF000)));
+      foreach (ids[i])
+        write_context(port * CONTEXTS_PER_PORT + ids[i], first_handle(port * CONTEXTS_PER_PORT + ids[i]), 1);
+    endtask
+
+    function automatic void ids_from_to(output int ids[$], input int first, int last, int step = 1);
+      ids.delete();
+      for (int id = first; id <= last; id += step)
+        ids.push_back(id);
+    endfunction
+
+    function automatic void shuffle_id_order(ref int ids[$]);
+      for (int i = ids.size() - 1; i > 0; i--) begin
+        int j;
+        int kept;
+        j = random.range(0, i);
+        kept = ids[i];
+        ids[i] = ids[j];
+        ids[j] = kept;
+      end
+    endfunction
+
+    function automatic void contexts_of_ids(output int contexts[$], input int port, int ids[$]);
+      contexts.delete();
+      foreach (ids[i])
+        contexts.push_back(port * CONTEXTS_PER_PORT + ids[i]);
+    endfunction
+
+    // One frame per id, all of one length, in one burst.
+    function automatic burst_spec burst_of_equal_frames(int port, int ids[$], int length, bit lf);
+      frame_spec frames[$];
+      foreach (ids[i])
+        frames.push_back(data_frame(port, ids[i], length, lf, 2'(ids[i] % 4)));
+      return frames_burst(port, frames);
+    endfunction
+
+    // Sends a burst with a gap between its words and waits until its output has left.
+    task automatic send_burst_and_wait(burst_spec burst, int gap);
+      send_burst_now(burst, gap);
+      wait_direct();
+      wait_output_quiet();
+    endtask
+
+    // Sends a burst in runs of back-to-back words with idle cycles between the runs, and waits until its
+    // output has left.
+    task automatic send_burst_in_runs(burst_spec burst, int run, int gap);
+      announce('{burst});
+      foreach (burst.words[w])
+        push_direct(burst.port, burst.words[w], burst.word_sob[w], burst.word_eob[w], (w > 0 && w % run == 0) ? gap : 0);
+      wait_direct();
+      wait_output_quiet();
+    endtask
+
+    // ALL CONTEXTS OF A PORT
+
+    task automatic test_all_contexts();
+      int all_ids[$];
+      int first_ids[$];
+      ids_from_to(all_ids, 0, CONTEXTS_PER_PORT - 1);
+      ids_from_to(first_ids, 0, 0);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(12, all_ids);
+      enable_ids_of_port(13, first_ids);
+      for (int port = 0; port < 8; port++)
+        enable_ids_of_port(port, first_ids);
+
+      case_every_context();
+      case_full_write_buffer();
+      case_bypass_before_idle();
+      case_three_segments();
+      case_long_frame();
+      case_short_length();
+      case_disable_every_context();
+      wait_output_quiet();
+    endtask
+
+    // Fragments on all 32 contexts of port 12, one burst a round with its words back to back, so that
+    // consecutive beats of the port carry the residue counts of every context. The lengths give each
+    // context a count that differs from those of its neighbours in id, and the second round's short
+    // frames put two headers in many words.
+    task automatic case_every_context();
+      int ids[$];
+      int contexts[$];
+      ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1);
+      contexts_of_ids(contexts, 12, ids);
+      case_begin("every context of a port, back to back", contexts);
+      for (int round = 0; round < 3; round++) begin
+        frame_spec frames[$];
+        shuffle_id_order(ids);
+        foreach (ids[i]) begin
+          int length;
+          case (round)
+            0: length = 20 + 4 * ((ids[i] + 1) % 3);
+            1: length = 8 + 4 * ((ids[i] + 1) % 4);
+            default: length = 12 + 4 * (ids[i] % 5);
+          endcase
+          frames.push_back(data_frame(12, ids[i], length, round == 2, 2'(ids[i] % 4)));
+        end
+        send_burst_in_runs(frames_burst(12, frames), (round == 0) ? 64 : 2, 4);
+      end
+      case_end();
+    endtask
+
+    // The even ids of port 12 share bank 0. Each 32-byte frame ends in lane 0 of the next word, so every
+    // word fetches one context with its residue and evicts the one before. Back to back, the fetches keep
+    // the bank busy, so the eight write-buffer slots fill and further evictions wait for forced drains.
+    // The second round takes the copies of the first from the buffer or the macro again.
+    task automatic case_full_write_buffer();
+      int ids[$];
+      int contexts[$];
+      int rounds[2][$];
+      ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1, 2);
+      contexts_of_ids(contexts, 12, ids);
+      // the fourth eviction of each round has row bit 1 set
+      rounds[0] = '{0, 2, 6, 4, 8, 10, 14, 12, 16, 18, 22, 20};
+      rounds[1] = '{28, 24, 30, 26, 20, 22, 16, 18, 12, 14, 8, 10};
+      case_begin("write buffer filled on one bank", contexts);
+      send_burst_and_wait(burst_of_equal_frames(12, ids, 24, 0), 12);
+      foreach (rounds[r]) begin
+        send_burst_now(burst_of_equal_frames(12, rounds[r], 24, 0), 0);
+        wait_direct();
+        wait_cycles(60);
+      end
+      shuffle_id_order(ids);
+      send_burst_in_runs(burst_of_equal_frames(12, ids, 24, 0), 6, 4);
+      send_burst_and_wait(burst_of_equal_frames(12, ids, 20, 1), 4);
+      case_end();
+    endtask
+
+    // A write-buffer copy taken by bypass frees its slot. With the stages idle after that beat, the same
+    // slot is reserved by the next eviction, and two cycles later a frame fetches the evicted context
+    // again: its newest copy is still on its way to the slot and must be taken from there, not from the
+    // macro row, which is older.
+    task automatic case_bypass_before_idle();
+      int a;
+      int b;
+      int c;
+      int d;
+      burst_spec bursts[$];
+      for (int trial = 0; trial < 2; trial++) begin
+        a = 9 + 8 * trial;
+        b = a + 2;
+        c = a + 4;
+        d = 2 + 8 * trial;
+        case_begin($sformatf("bypass slot reused after idle stages, trial %0d", trial),
+                   '{12 * CONTEXTS_PER_PORT + a, 12 * CONTEXTS_PER_PORT + b, 12 * CONTEXTS_PER_PORT + c,
+                     12 * CONTEXTS_PER_PORT + d});
+        send_burst_and_wait(frames_burst(12, '{data_frame(12, a, 20, 0), data_frame(12, b, 20, 0), data_frame(12, c, 20, 0),
+                                           data_frame(12, 1, 20, 1)}), 12);
+        bursts.delete();
+        bursts.push_back(frames_burst(12, '{data_frame(12, a, 24, 0), data_frame(12, b, 24, 0), data_frame(12, a, 20, 0)}));
+        bursts.push_back(frames_burst(12, '{data_frame(12, c, 24, 0), data_frame(12, d, 24, 0), data_frame(12, a, 24, 0)}));
+        announce(bursts);
+        push_burst(bursts[0]);
+        wait_direct();
+        wait_cycles(4 + trial);
+        push_burst(bursts[1]);
+        wait_direct();
+        wait_output_quiet();
+        send_burst_and_wait(frames_burst(12, '{data_frame(12, a, 20, 1), data_frame(12, c, 20, 1), data_frame(12, d, 20, 1)}),
+                        4);
+        case_end();
+      end
+    endtask
+
+    // A word with the end of the open context's frame, a whole 16-byte frame and the header of a third
+    // frame, so that the third segment fetches a context of its own. Even ids of port 12 are on bank 0
+    // and their odd neighbours on bank 1, with other handles.
+    task automatic case_three_segments();
+      int contexts[$];
+      for (int z = 0; z < 8; z += 2)
+        contexts.push_back(12 * CONTEXTS_PER_PORT + z);
+      case_begin("third segment of a word fetches its context", contexts);
+      for (int z = 0; z < 8; z += 2) begin
+        // the first round starts an SDU on the third frame, the second continues it
+        send_burst_and_wait(frames_burst(12, '{data_frame(12, 1, 24, 1), data_frame(12, 3, 8, 1), data_frame(12, z, 20, 0)}), 0);
+        send_burst_and_wait(frames_burst(12, '{data_frame(12, 1, 24, 1), data_frame(12, 3, 8, 1), data_frame(12, z, 20, 1)}), 0);
+      end
+      case_end();
+    endtask
+
+    // A 3000-byte frame on port 13, whose next header lies more than 512 lanes ahead for its first words.
+    task automatic case_long_frame();
+      case_begin("frame longer than 2048 bytes", '{13 * CONTEXTS_PER_PORT});
+      send_burst_and_wait(frames_burst(13, '{data_frame(13, 0, 3000, 1), data_frame(13, 0, 40, 1)}), 0);
+      case_end();
+    endtask
+
+    // An XGEM header with PLI below 8 at each of the eight header positions of a word, the last one
+    // straddling two words. Delineation is lost for the rest of the allocation, and the next allocation
+    // starts clean but in resync.
+    task automatic case_short_length();
+      int contexts[$];
+      for (int port = 0; port < 8; port++)
+        contexts.push_back(port * CONTEXTS_PER_PORT);
+      case_begin("XGEM header with PLI below 8", contexts);
+      for (int port = 0; port < 8; port++) begin
+        burst_spec burst;
+        frame_spec short_frame;
+        short_frame = data_frame(port, 0, 8, 1);
+        short_frame.length_override = random.range(0, 7);
+        burst = empty_burst(port, source.onu[port]);
+        burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 4 * (5 + port), 0), short_frame,
+                                                        data_frame(port, 0, 20, 1)}));
+        burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 24, 1)}));
+        build_burst(burst, random);
+        send_burst_and_wait(burst, 0);
+      end
+      case_end();
+    endtask
+
+    // SDUs open on the ids of port 12 with bit 3 clear, and every context of the port disabled in turn:
+    // a close word exactly for each open one.
+    task automatic case_disable_every_context();
+      int ids[$];
+      int open_ids[$];
+      int contexts[$];
+      ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1);
+      contexts_of_ids(contexts, 12, ids);
+      foreach (ids[i])
+        if (!ids[i][3])
+          open_ids.push_back(ids[i]);
+      case_begin("every context of a port disabled", contexts);
+      send_burst_and_wait(burst_of_equal_frames(12, open_ids, 20, 0), 2);
+      foreach (ids[i])
+        write_context(12 * CONTEXTS_PER_PORT + ids[i], context_handle[12 * CONTEXTS_PER_PORT + ids[i]], 0);
+      wait_output_quiet();
+      case_end();
     endtask
