@@ -76,7 +76,8 @@
       "+test=review_lost_fragment",
       "+test=review_descriptor_room",
       "+test=review_ploam_all_ports",
-      "+test=review_ring_handle"
+      "+test=review_ring_handle",
+      "+test=all_contexts"
     ]
   },
   "spec": "doc/interface.rst",
