@@ -1,10 +1,5 @@
-# Run as: openroad -no_splash -exit scripts/report_clock_tree.tcl, with
-#   CLOCK_TREE_DEF, CLOCK_TREE_SPEF     final layout and its parasitics (required)
-#   CLOCK_TREE_SDC                      default constraints/xgtc_rx_func.sdc
-#   CLOCK_TREE_LIMITS                   clock, skew and insertion delay limits in ps,
-#                                       default "core_clk 60 450 ring_clk 60 450"
-#   CLOCK_TREE_SINKS                    sink kinds, default "flop gate macro"
-#   PLATFORM_DIR, MEMORY_LIST           as in the flow
+# Usage: CLOCK_TREE_DEF=FILE CLOCK_TREE_SPEF=FILE openroad -no_splash -exit scripts/report_clock_tree.tcl
+# (the settings read below with their defaults; flow/targets.mk passes them)
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -78,12 +73,6 @@ set registers {}
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
-set macros {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set macros [$inst getName] 1
-  }
-}
 set sinks {}
 foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
   if {[get_property $pin direction] ne "input"} {
@@ -94,7 +83,7 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
   if {$master ne "" && ([get_property $master is_buffer] || [get_property $master is_inverter])} {
     continue
   }
-  if {[dict exists $macros [get_full_name $cell]]} {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
     set kind macro
   } elseif {[dict exists $registers [get_full_name $cell]]} {
     set kind flop
