@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include flow/targets.mk
 include tools/equiv.mk
 include tools/checks.mk
 include model/model.mk
@@ -30,8 +31,33 @@ function:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
+# The feed points of the static IR-drop analysis come from the final layout's
+# M9 straps under the chip's bump array, and are committed beside the
+# configuration that includes them.
+POWER_SOURCES := signoff/xgtc_rx_power.toml
+SIGNOFF_CORES ?= 4
+
+.PHONY: power_sources signoff_run
+power_sources: $(FLOW_RESULTS)/6_final.def
+	python3 scripts/make_power_sources.py --def $< --out $(POWER_SOURCES)
+	@git diff --quiet -- $(POWER_SOURCES) 2>/dev/null || echo "note: $(POWER_SOURCES) changed, commit it with the layout"
+
+signoff_run: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def power_sources
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/xgtc_rx
+
+.PHONY: scan_shift_final reset_xcheck_final
+scan_shift_final: $(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan_shift SCAN_SHIFT_DEF=$< CHECKS_DIR=build/checks_final
+
+reset_xcheck_final: $(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory reset_xcheck_netlist RESET_XCHECK_NETLIST=$< CHECKS_DIR=build/checks_final
+
+# The whole sign-off rebuilds the design to GDS, runs the sign-off command,
+# and then the project's own checks of the final layout and netlist.
+SIGNOFF_STEPS := signoff_run check_final check_final_case scan_shift_final reset_xcheck_final
+
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	RUN_NAME=signoff scripts/run_ci.sh $(SIGNOFF_STEPS)
 
 # CI
 # The design and testbench sign-off, the flow through placement with its

@@ -7,7 +7,7 @@ set -u
 passed=0
 failed=0
 unlisted=()
-mkdir -p build/ci
+mkdir -p "build/${RUN_NAME:-ci}"
 
 pending_reason() {
   [ -f signoff/pending ] || return 1
@@ -15,7 +15,7 @@ pending_reason() {
 }
 
 for step in "$@"; do
-  log="build/ci/${step}.log"
+  log="build/${RUN_NAME:-ci}/${step}.log"
   start=$(date +%s)
   if make --no-print-directory "$step" > "$log" 2>&1; then
     passed=$((passed + 1))
@@ -35,5 +35,5 @@ done
 if [ "${#unlisted[@]}" -gt 0 ]; then
   echo "failed and not listed as pending: ${unlisted[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "${RUN_NAME:-ci}: $passed passed, $failed failed"
 [ "${#unlisted[@]}" -eq 0 ]

@@ -1,4 +1,4 @@
-include = "signoff/xgtc_rx.limits.toml"
+include = ["signoff/xgtc_rx.limits.toml", "signoff/xgtc_rx_power.toml"]
 design = "design.json"
 
 [files]
@@ -57,3 +57,37 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# CLOCK-DOMAIN CROSSINGS
+# Scan shift bypasses no reset and adds no crossing, so the entries hold in
+# the functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.meta", "u_core_rst_to_ring.meta"]
+modes = ["func"]
+reason = "asynchronous core reset, into a two-flop reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.meta", "u_ring_rst_to_core.meta"]
+modes = ["func"]
+reason = "asynchronous ring reset, into a two-flop reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.request_toggle", "u_reg_ring.answer_toggle"]
+reason = "request and answer toggles of the ring bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.frame_address", "u_reg_ring.frame_data", "u_reg_ring.frame_write"]
+to = ["u_reg_ring.command_address", "u_reg_ring.command_data", "u_reg_ring.command_write"]
+reason = "the request words stay unchanged from the request toggle until the answer, and the core loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.answer_data"]
+to = ["u_reg_ring.response_data"]
+reason = "the answer word stays unchanged from the answer toggle until the next request, and the ring side loads it on the synchronized toggle"
