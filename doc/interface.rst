@@ -112,7 +112,7 @@ Trailer
 
 The trailer follows the last lane of the burst's last allocation. The burst's last allocation is the last queue entry before the next entry with its first flag set, or before the end of the queue. It holds the XOR of all lanes from the burst header to the last allocation lane. A mismatch counts ``bip_errors``, and the data are passed all the same.
 
-A burst that runs longer than its descriptors announce has its trailer taken at the lane after the last announced allocation. The rest of the burst is ignored. A burst with more allocations than the port's queue could hold is therefore seen as a BIP error, and the DBRu reports and frames of the unannounced allocations are lost.
+A burst that runs longer than its descriptors announce has its trailer taken at the lane after the last announced allocation. The rest of the burst is ignored. A burst is walked through its first 4 allocations only. A burst with more allocations, whether they were announced or not, is therefore seen as a BIP error, and the DBRu reports and frames of the allocations after the fourth are lost. Queued entries of such a burst after its fourth stay in the queue until the port's next match retires them.
 
 Descriptors
 -----------
@@ -142,7 +142,7 @@ Block time
 
 ``bwm_time`` counts core cycles in units of 8. A core reset sets it to 0, and it wraps at 2^16. The DBA block reads it to fill in the due time of each burst, which is the latest block time at which the burst's first word may arrive, allowing for the ONU's timing tolerance. A due time is compared modulo 2^16, so it must lie less than 2^15 units (262 us) ahead of ``bwm_time`` when the descriptor is sent.
 
-When ``bwm_time`` passes the due time of the burst at the head of a port's queue while no burst of that port is open, the burst was missed. Its descriptors (the head and the entries after it up to the next entry with its first flag set) are retired, each counting ``descriptors_retired``, and resync is set on every context of the port. The check is made once in each block time unit, so a missed burst is retired within 16 cycles after its due time has passed. A burst whose first word arrives in those 16 cycles may either match its descriptors or find them retired, and the order is free.
+When ``bwm_time`` passes the due time of the burst at the head of a port's queue while no burst of that port is open, the burst was missed. Its descriptors (the head and the entries after it up to the next entry with its first flag set) are retired, each counting ``descriptors_retired``, and resync is set on every context of the port. The check is made once in each block time unit, so a missed burst is retired within 16 cycles after its due time has passed. Words of the port that arrive with no burst open (stray words) can put the retirement off by a further unit each. A burst whose first word arrives in those 16 cycles may either match its descriptors or find them retired, and the order is free. A queue head without its first flag (its burst's first descriptor was dropped) has no due time. It is not checked, and stays until the port's next match retires it.
 
 A burst's descriptors that are retired without their burst, by a missed due time, an uncorrectable burst header or an older match, set resync on every context of the port, since the burst's frames may have held fragments of any context.
 
@@ -323,7 +323,7 @@ PLOAMu capture while another port drains         Both proceed. Capture and drain
 Two fetches on one bank in one word              The word takes one more cycle in the reassembly stage, and nothing is lost.
 Same context in two frames of one word           The second frame continues after the first, with no SRAM access.
 Same context in the next word of the port        The frame sees the update of the word before.
-Descriptor for a full queue                      Dropped and counted, and ``bwm_ready`` stays high. ``bwm_room`` was low for the port.
+Descriptor for a full queue                      Dropped and counted. ``bwm_room`` was low for the port, and ``bwm_ready`` does not stay low for it.
 Burst start within 16 cycles after its due time  The burst matches its descriptors, or finds them retired and is discarded. The
                                                  order is free.
 PLOAMu bursts starting on all ports together     Every message whose slot is free is captured and drained intact.
