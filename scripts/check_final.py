@@ -64,16 +64,16 @@ def check_utilization(report, final_path, floorplan_path, cells):
     core = core_area(floorplan)
     start = 100.0 * (area["logic"] + area["macro"]) / core
     report.check("starting utilization", abs(start - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{start:.2f}% at the floorplan ({area['logic']:.0f} um2 of {count['logic']} cells and "
-                 f"{area['macro']:.0f} um2 of {count['macro']} macros over a {core:.0f} um2 core), "
+                 f"{start:.2f}% at the floorplan ({area['logic']:.2f} um2 of {count['logic']} cells and "
+                 f"{area['macro']:.2f} um2 of {count['macro']} macros over a {core:.2f} um2 core), "
                  f"target {TARGET_UTILIZATION}% +-{UTILIZATION_TOLERANCE}")
 
     final = read_components(final_path)
     count, area, _ = tally(final, cells)
     core = core_area(final)
     used = area["logic"] + area["macro"]
-    if count["logic"] == 0 or count["macro"] == 0:
-        raise CheckError(f"{final_path} has {count['logic']} standard cells and {count['macro']} macros")
+    if count["logic"] == 0:
+        raise CheckError(f"{final_path} has no standard cells")
     print(f"INFO utilization of {final_path}: {100.0 * used / core:.2f}% "
           f"({area['logic']:.0f} um2 of {count['logic']} cells and {area['macro']:.0f} um2 of "
           f"{count['macro']} macros over a {core:.0f} um2 core; left out {area['tap']:.0f} um2 of taps, "

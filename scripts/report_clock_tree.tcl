@@ -138,6 +138,7 @@ foreach {clock skew_limit insertion_limit} $limits {
     }
   }
   puts "INFO $clock sinks: [join $counts {, }]"
+  report_clock_latency -clocks $clock
 
   set verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
