@@ -114,7 +114,7 @@ check_final_case:
 	  CLOCK_TREE_SDC=tests/cases/clock_skew.sdc $(TIMER) scripts/report_clock_tree.tcl)
 	$(call final_case,m7_def,FAIL M7 reservation: 5 of 15,\
 	  python3 scripts/check_m7_reservation.py --def tests/cases/m7_reserved_track.def $(FINAL_KIT))
-	$(call final_case,m7_gds,FAIL M7 reservation in the GDS: 2 places,\
+	$(call final_case,m7_gds,FAIL M7 reservation in the GDS: 2 areas of M7 metal,\
 	  $(LAYOUT_PYTHON) tests/cases/make_bad_gds.py $(FINAL_CASES_DIR) \
 	  && $(LAYOUT_PYTHON) scripts/check_gds_reservation.py $(FINAL_CASES_DIR)/m7_on_reserved_track.gds \
 	  tests/cases/m7_reserved_track.def --platform $(PLATFORM_DIR))

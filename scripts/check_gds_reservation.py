@@ -81,7 +81,8 @@ def main():
         hits = metal & bands
         boxes = sorted((polygon.bbox().left, polygon.bbox().bottom) for polygon in hits.each_merged())
         report.check(f"{LAYER} reservation in the GDS", hits.is_empty(),
-                     f"{len(boxes)} places where {LAYER} metal overlaps one of {len(reserved)} reserved tracks "
+                     f"{len(boxes)} {'area' if len(boxes) == 1 else 'areas'} of {LAYER} metal on one of "
+                     f"{len(reserved)} reserved tracks "
                      f"(every third of {len(tracks)}, {width / def_dbu:.3f} um wide, from {args.track_def}); "
                      f"read {', '.join(read)} in cell {top.name}"
                      + ("; first at " + ", ".join(f"({x * layout.dbu:.3f}, {y * layout.dbu:.3f}) um"
