@@ -28,7 +28,8 @@ comma := ,
 WIDE_MACRO_FILES = $(sort $(SYNTH_NETLIST) $(FINAL_CHECKS_DIR)/3_place.v $(FINAL_NETLIST) $(FINAL_DEF) \
   $(FINAL_GDS) $(wildcard $(FLOW_RESULTS)/*.v $(FLOW_RESULTS)/*.def))
 
-CLOCK_TREE_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' MEMORY_LIST='$(MEMORY_LIST)' CLOCK_TREE_LIMITS='$(CLOCK_TREE_LIMITS)'
+CLOCK_TREE_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' MEMORY_LIST='$(MEMORY_LIST)' \
+  CLOCK_TREE_LIMITS='$(CLOCK_TREE_LIMITS)'
 
 # $(call final_check,NAME,COMMAND)
 # A check that exits non-zero without a FAIL line, or passes without a PASS
@@ -53,7 +54,8 @@ endef
 check_final: FINAL_KEEP_GOING := 1
 check_final: $(addprefix final_,$(FINAL_CHECKS))
 	@failed=0; for check in $(FINAL_CHECKS); do \
-	  [ "$$(cat $(FINAL_CHECKS_DIR)/$$check.status)" = 0 ] || { failed=$$((failed + 1)); echo "check_final: $$check failed"; }; \
+	  [ "$$(cat $(FINAL_CHECKS_DIR)/$$check.status)" = 0 ] \
+	    || { failed=$$((failed + 1)); echo "check_final: $$check failed"; }; \
 	done; \
 	echo "check_final: $$failed of $(words $(FINAL_CHECKS)) checks failed"; [ $$failed -eq 0 ]
 

@@ -27,10 +27,12 @@ def layer_numbers(technology):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=f"Hold every third {LAYER} track free of any {LAYER} shape in a GDS.")
+    parser = argparse.ArgumentParser(
+        description=f"Hold every third {LAYER} track free of any {LAYER} shape in a GDS.")
     parser.add_argument("gds")
     parser.add_argument("track_def", help=f"DEF whose DIEAREA and {LAYER} TRACKS give the reserved tracks")
-    parser.add_argument("--platform", required=True, help="platform folder with KLayout/*.lyt and the technology LEF")
+    parser.add_argument("--platform", required=True,
+                        help="platform folder with KLayout/*.lyt and the technology LEF")
     args = parser.parse_args()
 
     report = Report()

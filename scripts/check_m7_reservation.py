@@ -91,7 +91,7 @@ def read_lef(paths, dbu):
                 layer = words[index + 1]
             elif block == "MACRO" and word == "SIZE":
                 masters[name]["size"] = (float(words[index + 1]) * dbu, float(words[index + 3]) * dbu)
-            elif block in ("VIA", "MACRO") and word in ("RECT", "POLYGON") and (block == "VIA" or layer in CUT_LAYERS | {LAYER}):
+            elif word in ("RECT", "POLYGON") and (block == "VIA" or block == "MACRO" and layer in CUT_LAYERS | {LAYER}):
                 start = index + 1
                 if words[start] == "MASK":
                     start += 2
@@ -164,7 +164,8 @@ def read_def_vias(path, vias):
                     (bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4]),
                     (cut, (0, 0), (0, 0))):
                 box = (-half_x - enclose_x, -half_y - enclose_y, half_x + enclose_x, half_y + enclose_y)
-                shapes.append((layer, tuple(number(v) for v in shift(box, origin_x + offset_x, origin_y + offset_y))))
+                box = shift(box, origin_x + offset_x, origin_y + offset_y)
+                shapes.append((layer, tuple(number(v) for v in box)))
         else:
             for at, word in enumerate(text):
                 if word in ("RECT", "POLYGON"):
@@ -395,7 +396,8 @@ def reserved_blockages(path, header, reserved, half):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=f"Hold every third {LAYER} track of a DEF free of any {LAYER} shape.")
+    parser = argparse.ArgumentParser(
+        description=f"Hold every third {LAYER} track of a DEF free of any {LAYER} shape.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--platform", required=True, help="platform folder with the technology and cell LEFs")
     parser.add_argument("--memory-list", required=True, help="Tcl memory list; its .lef paths are read")
