@@ -67,23 +67,3 @@ proc ungated_leaf_buffers {} {
   }
   return $leaves
 }
-
-proc nearest_instance {iterm candidates} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-  }
-  set best NULL
-  set best_distance 0
-  foreach inst $candidates {
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}

@@ -39,14 +39,50 @@ if {[info exists ::env(FLOW_HOOK_CTS)] && $::env(FLOW_HOOK_CTS) ne ""} {
 }
 clock_tree_synthesis {*}$cts_options
 
+# CONSTRAINTS AFTER THE TREE
+# The port delays follow the tree's mean arrival, so the file is read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
 # MACROS ON THE REGISTER TREE
-set leaves [ungated_leaf_buffers]
+# Each macro joins the ungated leaf whose output edge is nearest the median of
+# all leaves, with a picosecond counted for each micron of distance. The
+# nearest leaf alone can be a buffer higher in the tree that also drives a
+# few flops, which clocked one macro 200 ps early in the first routed run.
+set leaves {}
+set leaf_arrivals {}
+foreach leaf [ungated_leaf_buffers] {
+  set arrival [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+  lappend leaves [list $leaf $arrival]
+  lappend leaf_arrivals $arrival
+}
+set leaf_arrivals [lsort -real $leaf_arrivals]
+set median_arrival [lindex $leaf_arrivals [expr {[llength $leaf_arrivals] / 2}]]
+puts [format "ungated leaves: %d, median output edge %.1f ps" [llength $leaves] $median_arrival]
+set dbu [$block getDefUnits]
 foreach pair $macro_clock_pins {
-  lassign $pair iterm old_net
-  set leaf [nearest_instance $iterm $leaves]
+  set iterm [lindex $pair 0]
+  set box [[$iterm getInst] getBBox]
+  set pin_x [$box xMin]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_score 0
+  foreach leaf_pair $leaves {
+    lassign $leaf_pair leaf arrival
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {double(abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)) / $dbu}]
+    set score [expr {abs($arrival - $median_arrival) + $distance}]
+    if {$best eq "" || $score < $best_score} {
+      set best $leaf_pair
+      set best_score $score
+    }
+  }
+  lassign $best leaf arrival
   set leaf_net [[output_iterm $leaf] getNet]
   $iterm connect $leaf_net
-  puts "[[$iterm getInst] getName]/clk on [$leaf_net getName]"
+  puts [format "%s/clk on %s, leaf edge %.1f ps" [[$iterm getInst] getName] [$leaf_net getName] $arrival]
 }
 foreach pair $macro_clock_pins {
   set old_net [lindex $pair 1]
@@ -57,11 +93,6 @@ foreach pair $macro_clock_pins {
 global_connect
 detailed_placement
 
-# CONSTRAINTS AFTER THE TREE
-# The port delays follow the tree's mean arrival, so the file is read again.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 set report $results/4_cts_timing.txt
 set channel [open $report w]

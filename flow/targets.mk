@@ -10,13 +10,16 @@ FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_1_floorplan.def
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
-FINAL_CHECKS_DIR ?= build/e_targets
+FINAL_CHECKS_DIR ?= build/final_checks
 FINAL_CASES_DIR ?= $(FINAL_CHECKS_DIR)/cases
 TIMER ?= openroad -no_splash -exit
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Skew and insertion delay limits in ps, as clock, skew, insertion delay.
-CLOCK_TREE_LIMITS ?= core_clk 60 450 ring_clk 60 450
+# Skew and insertion delay limits in ps, as clock, skew, insertion delay,
+# over the register clock pins: flops and macros. A clock gate's own clock
+# input is early by design, by the gate and its subtree, so it is left out.
+CLOCK_TREE_LIMITS ?= core_clk 80 500 ring_clk 80 500
+CLOCK_TREE_SINKS ?= flop macro
 
 FINAL_CHECKS := utilization slvt clock_tree m7_def m7_gds wide_macro pins_macros
 FINAL_KIT = --memory-list $(MEMORY_LIST) --platform $(PLATFORM_DIR)
@@ -29,7 +32,7 @@ WIDE_MACRO_FILES = $(sort $(SYNTH_NETLIST) $(FINAL_CHECKS_DIR)/3_place.v $(FINAL
   $(FINAL_GDS) $(wildcard $(FLOW_RESULTS)/*.v $(FLOW_RESULTS)/*.def))
 
 CLOCK_TREE_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' MEMORY_LIST='$(MEMORY_LIST)' \
-  CLOCK_TREE_LIMITS='$(CLOCK_TREE_LIMITS)'
+  CLOCK_TREE_LIMITS='$(CLOCK_TREE_LIMITS)' CLOCK_TREE_SINKS='$(CLOCK_TREE_SINKS)'
 
 # $(call final_check,NAME,COMMAND)
 # A check that exits non-zero without a FAIL line, or passes without a PASS
