@@ -4,4 +4,5 @@ PNR ?= laypnr -no_splash -exit
 PICTURE ?= openroad -no_splash -exit
 
 # Stage hooks with laypnr's own commands.
+FLOW_HOOK_CTS ?= tools/hooks/cts.tcl
 FLOW_HOOK_ROUTE ?= tools/hooks/route.tcl
