@@ -25,6 +25,8 @@ module reset_xcheck_tb;
   // DUT
 
   logic         bwm_ready;
+  logic [15:0]  bwm_room;
+  logic [15:0]  bwm_time;
   logic         dbru_valid;
   logic [47:0]  dbru_data;
   logic         ring_out_valid;
@@ -56,6 +58,8 @@ module reset_xcheck_tb;
     .bwm_valid      (1'b0),
     .bwm_data       (64'd0),
     .bwm_ready      (bwm_ready),
+    .bwm_room       (bwm_room),
+    .bwm_time       (bwm_time),
     .dbru_valid     (dbru_valid),
     .dbru_data      (dbru_data),
     .ring_in_valid  (1'b0),
@@ -85,7 +89,8 @@ module reset_xcheck_tb;
   // CONTROL OUTPUTS
   // Only the control outputs are judged. Data outputs (dbru_data, pb_data,
   // pb_bytes, pb_handle, pb_key, ploam_data, ploam_port, ring_out_data) may be
-  // unknown while their valid is low.
+  // unknown while their valid is low. bwm_room and bwm_time have no valid and
+  // are judged on every bit.
 
   localparam int CORE_OUTPUTS = 8;
 
@@ -97,6 +102,15 @@ module reset_xcheck_tb;
 
   assign core_outputs = {ploam_last, ploam_valid, pb_err, pb_eop, pb_sop, pb_valid, dbru_valid, bwm_ready};
 
+  localparam int CORE_VECTORS = 2;
+
+  string vector_names [CORE_VECTORS] = '{"bwm_room", "bwm_time"};
+
+  logic [15:0] core_vectors [CORE_VECTORS];
+
+  assign core_vectors[0] = bwm_room;
+  assign core_vectors[1] = bwm_time;
+
   // CHECK AFTER RELEASE
   // Outputs are sampled half a cycle after each rising edge of their clock,
   // from the first falling edge after both resets are released to the end of
@@ -105,6 +119,7 @@ module reset_xcheck_tb;
   bit     released;
   int     failures;
   bit     core_failed [CORE_OUTPUTS];
+  bit     vector_failed [CORE_VECTORS];
   bit     ring_failed;
   longint core_samples;
   longint ring_samples;
@@ -117,6 +132,14 @@ module reset_xcheck_tb;
           core_failed[i] = 1'b1;
           failures++;
           $error("%s is %b at %0.1f ns, %0.1f ns after reset release", core_names[i], core_outputs[i],
+                 $realtime, $realtime - RESET_LENGTH);
+        end
+      end
+      for (int i = 0; i < CORE_VECTORS; i++) begin
+        if ($isunknown(core_vectors[i]) && !vector_failed[i]) begin
+          vector_failed[i] = 1'b1;
+          failures++;
+          $error("%s is %b at %0.1f ns, %0.1f ns after reset release", vector_names[i], core_vectors[i],
                  $realtime, $realtime - RESET_LENGTH);
         end
       end
