@@ -16,29 +16,27 @@ global_connect
 check_placement -verbose
 
 # CHECKS ON THE ROUTED DESIGN
-set drc_report $results/6_final_drc.rpt
 check_antennas -report_file $results/6_final_antenna.rpt
 source [file dirname [info script]]/check_supply.tcl
 
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set report $results/6_final_timing.txt
-set channel [open $report w]
-puts $channel "final, extracted"
-close $channel
-foreach corner $corners {
-  set channel [open $report a]
-  puts $channel "\ncorner $corner"
-  close $channel
-  report_worst_slack -max -corner $corner -digits 1 >> $report
-  report_worst_slack -min -corner $corner -digits 1 >> $report
-}
-report_tns -digits 1 >> $report
-report_clock_skew -digits 1 >> $report
-report_design_area >> $report
-puts [exec cat $report]
-write_spef $results/6_final.spef
-
+# DATABASE
+# Written before the extraction, which drops the router's patches.
 write_db $::env(FLOW_OUTPUT)
 write_def [file rootname $::env(FLOW_OUTPUT)].def
 write_verilog [file rootname $::env(FLOW_OUTPUT)].v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+set report $results/6_final_timing.txt
+set channel [open $report w]
+puts $channel "final, extracted, slow and fast corners"
+close $channel
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+puts [exec cat $report]

@@ -66,7 +66,9 @@ def main():
         if cell_index not in used and layout.is_valid_cell_index(cell_index):
             if layout.cell(cell_index).is_top():
                 layout.delete_cell_rec(cell_index)
-    layout.write(args.out)
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    layout.write(args.out, save_options)
     empty_cells = sorted(name for name in emptied if layout.cell(name).is_empty())
     print(f"merged {len(emptied)} cells into {top.name}, empty by rule: {empty_cells}")
     return 0
