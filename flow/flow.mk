@@ -10,12 +10,13 @@ MEMORY_LIST ?= build/kit/memories.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 8
 
-# Outline: derived from the netlist at 48% utilization and 1.6:1 until
-# CORE_WIDTH and CORE_HEIGHT (um) freeze it.
+# Outline: frozen with the RTL. It is what 48% utilization and 1.6:1 give
+# for the frozen netlist (25,202.4 um2 of cells and 7,383.6 um2 of macros).
+# Emptied, both sizes are derived from the netlist again.
 CORE_UTILIZATION ?= 48
 CORE_ASPECT ?= 1.6
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+CORE_WIDTH ?= 329.184
+CORE_HEIGHT ?= 206.010
 PLACE_DENSITY ?= 0.62
 
 export DESIGN = xgtc_rx
