@@ -107,3 +107,28 @@ The plan was reviewed once before design work by readers who had only the requir
      - serious
      - Eight write-buffer slots a bank, held beside the macros, and an exact table of dropped words past the skid buffer's records. The architecture's two-entry write buffer is changed by this, which needs the same review as other changes to the architecture.
      - ``same_context`` (even-only offsets with a switch on every fragmented frame at 62%)
+   * - DR-20
+     - Port 3 serves one ONU. The burst of descriptor D1 never arrives, so D1 stays at the head, and the next burst of the same ONU is parsed with D1's DBRu lane and lanes. Every later burst of the port is off by one descriptor. Found by a second review of the plan.
+     - serious
+     - Each burst's first descriptor carries a due time against the block time ``bwm_time``. A burst whose due time passes with no burst of the port open is retired and sets resync on the port.
+     - ``review_missed_burst``
+   * - DR-21
+     - The rest of an open SDU is lost in a missed burst or behind an uncorrectable header, and the next SDU on the context is appended to its first part without ``pb_err``. Found by a second review of the plan.
+     - serious
+     - An uncorrectable burst or XGEM header already set resync on the port. A missed burst (DR-20) and the entries retired by a later match now set it too.
+     - ``review_lost_fragment`` (uncorrectable XGEM header, missed burst, uncorrectable burst header)
+   * - DR-22
+     - Descriptors sent to a port whose queue of 4 is full are taken by the handshake and dropped, and the DBA block cannot see it. A burst of 4 allocations fills the queue, so the next burst's descriptors cannot be sent in time. Found by a second review of the plan.
+     - serious
+     - Queues of 8 descriptors a port, and the output ``bwm_room`` with a bit a port. A descriptor sent while its port's bit is high is never dropped.
+     - ``review_descriptor_room``
+   * - DR-23
+     - All 16 ports start a PLOAMu burst together. Their 32 words bring 96 beats, the single-port macro takes one a cycle, and a write queue of 6 groups drops most messages. Found by a second review of the plan.
+     - serious
+     - A write queue of 22 groups of 3 beats, which holds 32 such words arriving in consecutive cycles.
+     - ``review_ploam_all_ports``
+   * - DR-24
+     - A ring write changes the handle of a context whose SDU is open, so the SDU's words leave under two handles, or the write is lost when the open copy is not written back. Found by a second review of the plan.
+     - none
+     - Already handled: a write that leaves an enabled context enabled keeps its handle, a disable closes the SDU under the old handle, and every ring write reaches the SRAM before it is answered (DR-17).
+     - ``review_ring_handle``
