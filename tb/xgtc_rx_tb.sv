@@ -103,6 +103,7 @@ module xgtc_rx_tb;
   int            errors;
   bit            present_early;
   bit            ploam_pending[PORTS];
+  realtime       test_start;
 
   // CORE-SIDE BOOKKEEPING
 
@@ -1645,8 +1646,9 @@ module xgtc_rx_tb;
           fail($sformatf("sustained load %0d%%, below 62%%", load));
       end
 
+      // A failed test ends the run, and the tests after it in the run are not started.
       if (errors == 0) begin
-        $display("BENCH PASS");
+        $display("test %s passed at %0.1f ns", test_name, $realtime);
       end else begin
         string cases;
         cases = "";
@@ -1654,8 +1656,8 @@ module xgtc_rx_tb;
           cases = {cases, (cases == "") ? "; in " : ", ", name};
         $display("BENCH FAIL test=%s: %0d mismatches%s", test_name, errors, cases);
         $error("testbench found %0d mismatches", errors);
+        $finish;
       end
-      $finish;
     endtask
 
     // TEST HELPERS
@@ -3062,15 +3064,12 @@ module xgtc_rx_tb;
   always @(posedge ring_clk)
     bench.ring_edge();
 
-  initial begin
-    errors = 0;
-    cycle = 0;
-    edges_since_release = 0;
-    edges_in_reset = 0;
-    bench_epoch = 0;
-    core_monitoring = 0;
-    words_logged = 0;
-    current_case = "";
+  // RUN STATE SETTING
+
+  // Both resets asserted, the DUT's inputs idle and every bench variable, queue and model as a fresh run
+  // has them. The random source is seeded from the test's own name, so that a test gets the same stimulus
+  // in a run of several tests as in a run of its own.
+  task automatic start_state(string name);
     core_rst_n = 0;
     ring_rst_n = 0;
     in_valid = 0;
@@ -3087,6 +3086,24 @@ module xgtc_rx_tb;
     scan_en = 0;
     scan_mode = 0;
     scan_in = 0;
+
+    // run state and core-side bookkeeping
+    errors = 0;
+    present_early = 0;
+    cycle = 0;
+    edges_since_release = 0;
+    edges_in_reset = 0;
+    bench_epoch = 0;
+    core_monitoring = 0;
+    events.delete();
+    words_logged = 0;
+    write_address.delete();
+    write_value.delete();
+    write_request.delete();
+    write_response.delete();
+    counter_reads.delete();
+
+    // input words and descriptors
     engine_on = 0;
     shaping = 0;
     policy = POLICY_RANDOM;
@@ -3101,89 +3118,186 @@ module xgtc_rx_tb;
     build_margin = 16;
     descriptor_margin = 2;
     pending_descriptors_limit = 16;
-    buffer_free = 8;
-    credit_delay_min = 1;
-    credit_delay_max = 3;
-    credit_hold = 0;
-    credit_pattern_on = 0;
-    credit_pattern_step = 0;
-    ploam_ready_mode = READY_ALWAYS;
-    ploam_ready_percent = 50;
-    ring_requests = 0;
-    ring_idle_run = 8;
-    ring_edges_since_release = 0;
-    ring_edges_in_reset = 0;
-    print_figures = 0;
-    latency_limit = 0;
-    check_generator = 0;
-    present_early = 0;
-    bwm_low_run = 0;
-    descriptor_presented = 0;
-    descriptor_ignore_room = 0;
-    block_logging = 1;
-    time_seen = 0;
-    time_step_cycle = 0;
-    time_steps = 0;
-    load_window_start = 0;
-    load_window_cycles = 0;
-    ploam_current_port = 0;
-    ploam_previous_valid = 0;
-    ring_collect_time = 0;
     for (int p = 0; p < PORTS; p++) begin
       feed_enabled[p] = 0;
       feed[p] = null;
       next_build[p] = 0;
+      next_directed[p].delete();
       ploam_pending[p] = 0;
     end
-    for (int c = 0; c < CONTEXTS; c++)
-      context_mode[c] = CONTEXT_UNKNOWN;
-    bench.set_rate(62);
+    direct_data.delete();
+    direct_port.delete();
+    direct_sob.delete();
+    direct_eob.delete();
+    direct_gap.delete();
+    descriptor_fifo.delete();
+    descriptor_owner.delete();
+    descriptor_tolerance.delete();
+    descriptor_presented = 0;
+    descriptor_ignore_room = 0;
+    end_run_ports.delete();
+    word_cycle.delete();
+    bwm_low_run = 0;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    // block time and room
+    block_logging = 1;
+    time_seen = 0;
+    time_step_cycle = 0;
+    time_steps = 0;
+    room_log.delete();
+
+    // packet buffer
+    observed.delete();
+    buffer_free = 8;
+    credit_due.delete();
+    credit_delay_min = 1;
+    credit_delay_max = 3;
+    credit_hold = 0;
+    credit_pattern.delete();
+    credit_pattern_on = 0;
+    credit_pattern_step = 0;
+    stall_flag.delete();
+
+    // PLOAMu drain and DBRu reports
+    ploam_ready_mode = READY_ALWAYS;
+    ploam_ready_percent = 50;
+    ploam_current.delete();
+    ploam_current_port = 0;
+    ploam_previous_valid = 0;
+    ploam_previous_ready = 0;
+    ploam_previous_data = 0;
+    ploam_previous_port = 0;
+    ploam_previous_last = 0;
+    ploam_seen_port.delete();
+    ploam_seen_epoch.delete();
+    ploam_seen_bytes.delete();
+    reports_seen.delete();
+    reports_seen_epoch.delete();
+
+    // register ring and provisioning
+    ring_received.delete();
+    ring_collect.delete();
+    ring_collect_time = 0;
+    ring_edges_since_release = 0;
+    ring_edges_in_reset = 0;
+    ring_idle_run = 8;
+    ring_requests = 0;
+    for (int p = 0; p < PORTS; p++)
+      port_base[p] = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_handle[c] = 0;
+      context_mode[c] = CONTEXT_UNKNOWN;
+    end
+    handle_owner.delete();
+
+    // directed cases
+    case_name.delete();
+    case_contexts.delete();
+    case_first_cycle.delete();
+    case_last_cycle.delete();
+    current_case = "";
+    failed_case.delete();
+    reach_name.delete();
+    reach_kept.delete();
+    reach_dropped.delete();
+
+    // end-of-run checks
+    drop_window_first.delete();
+    drop_window_last.delete();
+    drop_window_count.delete();
+    drop_counter_base = 0;
+    for (int n = 0; n < COUNTERS; n++)
+      final_counters[n] = 0;
+    load_window_start = 0;
+    load_window_cycles = 0;
+    print_figures = 0;
+    latency_limit = 0;
+    check_generator = 0;
+    max_latency = 0;
+    latency_words = 0;
+    stalled_words = 0;
+
+    bench.set_rate(62);
+    test_name = name;
     random = new(longint'(seed) * 7919 + test_name.len());
     source = new(random);
     planner = new();
-    if (codes_self_test() != 0)
-      bench.fail("HEC or CRC-8 self-test");
+  endtask
 
-    #100.0;
-    ring_rst_n = 1;
-    #7.0;
-    core_rst_n = 1;
-    repeat (4) @(posedge ring_clk);
+  // TEST SEQUENCE
 
-    case (test_name)
-      "workload":      bench.test_workload();
-      "reset_core":    bench.test_reset_core();
-      "reset_ring":    bench.test_reset_ring();
-      "hec":           bench.test_hec();
-      "bip_dbru":      bench.test_bip_dbru();
-      "descriptors":   bench.test_descriptors();
-      "ploam":         bench.test_ploam();
-      "ring_traffic":  bench.test_ring_traffic();
-      "credit":        bench.test_credit();
-      "same_context":  bench.test_same_context();
-      "random":        bench.test_random();
-      default: begin
-        bit known;
-        bench.run_review(test_name, known);
-        if (!known)
-          bench.run_directed(test_name, known);
-        if (!known)
-          bench.fail({"unknown test ", test_name});
+  initial begin
+    string run;
+    string tests[$];
+    int    from;
+
+    if (!$value$plusargs("test=%s", run))
+      run = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    from = 0;
+    for (int i = 0; i <= run.len(); i++)
+      if (i == run.len() || run[i] == "+") begin
+        tests.push_back(run.substr(from, i - 1));
+        from = i + 1;
       end
-    endcase
-    bench.finish_run();
+
+    foreach (tests[t]) begin
+      // A later test starts 0.25 ns past a multiple of 10 ns. That keeps its new random source clear of the
+      // core falling edge, where the input drivers draw from it, and puts every clock edge of the reset
+      // sequence in the same cycle as in a run of the test alone.
+      if (t > 0)
+        #(10.0 * $floor($realtime / 10.0) + 10.25 - $realtime);
+      start_state(tests[t]);
+      test_start = $realtime;
+      $display("test %s started at %0.1f ns", test_name, $realtime);
+      if (t == 0 && codes_self_test() != 0)
+        bench.fail("HEC or CRC-8 self-test");
+
+      #100.0;
+      ring_rst_n = 1;
+      #7.0;
+      core_rst_n = 1;
+      repeat (4) @(posedge ring_clk);
+
+      // A run names one test or several joined by '+' (+test=hec+bip_dbru), run in order with the resets
+      // and start_state between them. A new test joins the run of its kind in the bench's plusargs while
+      // that run stays under about 5 seconds in the simulator, and must print the same lines there as alone.
+      // Port bases and the context table survive the resets, so a test writes each one that it sends on.
+      case (test_name)
+        "workload":      bench.test_workload();
+        "reset_core":    bench.test_reset_core();
+        "reset_ring":    bench.test_reset_ring();
+        "hec":           bench.test_hec();
+        "bip_dbru":      bench.test_bip_dbru();
+        "descriptors":   bench.test_descriptors();
+        "ploam":         bench.test_ploam();
+        "ring_traffic":  bench.test_ring_traffic();
+        "credit":        bench.test_credit();
+        "same_context":  bench.test_same_context();
+        "random":        bench.test_random();
+        default: begin
+          bit known;
+          bench.run_review(test_name, known);
+          if (!known)
+            bench.run_directed(test_name, known);
+          if (!known)
+            bench.fail({"unknown test ", test_name});
+        end
+      endcase
+      bench.finish_run();
+    end
+    $display("BENCH PASS");
+    $finish;
   end
 
+  // The watchdog counts from the start of each test.
   initial begin
     realtime limit;
     limit = 3.0e6;
     void'($value$plusargs("watchdog_ns=%f", limit));
-    #(limit);
+    while ($realtime < test_start + limit)
+      #(test_start + limit - $realtime);
     $display("watchdog expired at %t in test %s", $realtime, test_name);
     $display("BENCH FAIL test=%s: watchdog", test_name);
     $error("watchdog expired");
