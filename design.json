@@ -63,20 +63,14 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=hec",
-      "+test=bip_dbru",
-      "+test=descriptors",
-      "+test=ploam",
+      "+test=hec+bip_dbru",
+      "+test=descriptors+ploam",
       "+test=ring_traffic",
       "+test=credit",
       "+test=same_context",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=review_missed_burst",
-      "+test=review_lost_fragment",
-      "+test=review_descriptor_room",
-      "+test=review_ploam_all_ports",
-      "+test=review_ring_handle",
+      "+test=review_missed_burst+review_lost_fragment+review_descriptor_room+review_ploam_all_ports+review_ring_handle",
       "+test=all_contexts"
     ]
   },
