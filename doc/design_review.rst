@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed once before design work by readers who had only the requirements and the plan. Each finding below has the case that broke the plan, the change we made, and the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``). The status of each run is in the README and in ``signoff/pending``.
+The plan was reviewed once before design work by readers who had only the requirements and the plan. Each finding below has the case that broke the plan, the change we made, and the test or run that covers it. Test names are tests of the top-level testbench. Each runs alone with ``+test=NAME``, and the sign-off runs join several with ``+``. The status of each run is in the README and in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
