@@ -32,6 +32,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow; the RTL ties scan_out low"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["bwm_data[0]", "bwm_data[1]", "bwm_data[2]"]
+reason = "reserved descriptor bits, which the specification says are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the chip's test controller drives it with scan_en; the clock gates take scan_en as their test enable, and no reset or clock is bypassed in test, so the block needs no mode input of its own"
+
 # PORTS THAT THE SPECIFICATION'S BUDGETS LEAVE OUT
 # Clock and reset inputs of the core domain take the same driver as every other input.
 [[timing.port]]
