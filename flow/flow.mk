@@ -139,10 +139,11 @@ $(FLOW_RESULTS)/scan_chains.txt: $(FLOW_RESULTS)/3_2_stitch.odb
 # views are saved at four times the width. The grid view is laid over the
 # cells at 30%, and the whole is scaled down to 64 colours for the README.
 PICTURE_WIDTH ?= 800
+PICTURE_DEF ?= $(FLOW_RESULTS)/6_final.def
 
 $(FLOW_RESULTS)/$(DESIGN).inputs.sha: flow/picture.tcl flow/flow.mk $(MEMORY_LIST) FORCE
 	$(call flow_stamp,'PICTURE=$(PICTURE)' 'PICTURE_WIDTH=$(PICTURE_WIDTH)')
-$(FLOW_RESULTS)/$(DESIGN).png: $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/$(DESIGN).inputs.sha
+$(FLOW_RESULTS)/$(DESIGN).png: $(PICTURE_DEF) $(FLOW_RESULTS)/$(DESIGN).inputs.sha
 	PICTURE_DEF=$< PICTURE_OUTPUT=$(basename $@) PICTURE_WIDTH=$$(( 4 * $(PICTURE_WIDTH) )) \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl > $(basename $@).log 2>&1 \
 	  || { tail -20 $(basename $@).log; exit 1; }

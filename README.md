@@ -2,9 +2,9 @@
 
 xgtc_rx is the XGS-PON upstream TC deframer and reassembly block of a 32-port OLT MAC. It takes the corrected, descrambled 256-bit word stream of 16 PON ports, checks each XGTC burst against the bandwidth map (header HEC, descriptor match, BIP-32), captures PLOAMu messages and DBRu reports, delineates the XGEM frames with eight header decoders, and reassembles their payload per Port-ID into 256-bit words for the packet buffer manager. It is closed flat on ASAP7 at 1.0 GHz with seven SRAM macros: two 256x64 context macros, four 256x128 residue macros (the rebanked residue store that replaced the withdrawn 256x256 macro) and one 128x64 PLOAMu macro.
 
-![Placed layout of xgtc_rx](doc/figures/xgtc_rx_placed.png)
+![Routed layout of xgtc_rx](doc/figures/xgtc_rx_routed.png)
 
-The placed design of run P5, drawn by `flow/picture.tcl` (`make flow_picture`): the macro row on the south edge of the east half, the PLOAMu macro on the east edge, standard cells in grey and the M9 grid lightly over them.
+The routed design of run R3 (RTL frozen at c6ece96), drawn by `flow/picture.tcl` (`make flow_picture`): M4 to M6 wiring over the cells, the macro row on the south edge of the east half with its pin channels, the PLOAMu macro on the east edge, and the M9 grid lightly over all.
 
 ## Status
 
