@@ -2,6 +2,7 @@
       known = 1;
       case (name)
         "all_contexts": test_all_contexts();
+        "drop_table":   test_drop_table();
         default: known = 0;
       endcase
     endtask
@@ -86,27 +87,31 @@
       wait_output_quiet();
     endtask
 
-    // Fragments on all 32 contexts of port 12, one burst a round with its words back to back, so that
-    // consecutive beats of the port carry the residue counts of every context. The lengths give each
-    // context a count that differs from those of its neighbours in id, and the second round's short
-    // frames put two headers in many words.
+    // Fragments on all 32 contexts of port 12. The first round puts its words back to back, so that
+    // consecutive beats of the port carry the residue counts of every context, and leaves each context
+    // a count 4 bytes away from that of the id 4 apart. The next two rounds are frames of 8 bytes, each
+    // word holding the end of one frame, a whole frame and the start of a third, and the second of them
+    // shifts the order by one, so that every context comes as each of the three segments of a word.
     task automatic case_every_context();
       int ids[$];
       int contexts[$];
       ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1);
       contexts_of_ids(contexts, 12, ids);
       case_begin("every context of a port, back to back", contexts);
-      for (int round = 0; round < 3; round++) begin
+      for (int round = 0; round < 4; round++) begin
         frame_spec frames[$];
-        shuffle_id_order(ids);
+        if (round == 2)
+          ids.push_back(ids.pop_front());
+        else
+          shuffle_id_order(ids);
         foreach (ids[i]) begin
           int length;
           case (round)
-            0: length = 20 + 4 * ((ids[i] + 1) % 3);
-            1: length = 8 + 4 * ((ids[i] + 1) % 4);
+            0: length = 20 + 4 * ids[i][2];
+            1, 2: length = 8;
             default: length = 12 + 4 * (ids[i] % 5);
           endcase
-          frames.push_back(data_frame(12, ids[i], length, round == 2, 2'(ids[i] % 4)));
+          frames.push_back(data_frame(12, ids[i], length, round == 3, 2'(ids[i] % 4)));
         end
         send_burst_in_runs(frames_burst(12, frames), (round == 0) ? 64 : 2, 4);
       end
@@ -142,7 +147,7 @@
     // A write-buffer copy taken by bypass frees its slot. With the stages idle after that beat, the same
     // slot is reserved by the next eviction, and two cycles later a frame fetches the evicted context
     // again: its newest copy is still on its way to the slot and must be taken from there, not from the
-    // macro row, which is older.
+    // macro row, which is older. The trials use one bank each.
     task automatic case_bypass_before_idle();
       int a;
       int b;
@@ -150,17 +155,17 @@
       int d;
       burst_spec bursts[$];
       for (int trial = 0; trial < 2; trial++) begin
-        a = 9 + 8 * trial;
+        a = 9 - trial;
         b = a + 2;
         c = a + 4;
-        d = 2 + 8 * trial;
+        d = 2 + trial;
         case_begin($sformatf("bypass slot reused after idle stages, trial %0d", trial),
                    '{12 * CONTEXTS_PER_PORT + a, 12 * CONTEXTS_PER_PORT + b, 12 * CONTEXTS_PER_PORT + c,
                      12 * CONTEXTS_PER_PORT + d});
         send_burst_and_wait(frames_burst(12, '{data_frame(12, a, 20, 0), data_frame(12, b, 20, 0), data_frame(12, c, 20, 0),
                                            data_frame(12, 1, 20, 1)}), 12);
         bursts.delete();
-        bursts.push_back(frames_burst(12, '{data_frame(12, a, 24, 0), data_frame(12, b, 24, 0), data_frame(12, a, 20, 0)}));
+        bursts.push_back(frames_burst(12, '{data_frame(12, a, 24, 0), data_frame(12, b, 24, 0), data_frame(12, a, 16, 0)}));
         bursts.push_back(frames_burst(12, '{data_frame(12, c, 24, 0), data_frame(12, d, 24, 0), data_frame(12, a, 24, 0)}));
         announce(bursts);
         push_burst(bursts[0]);
@@ -192,9 +197,10 @@
     endtask
 
     // A 3000-byte frame on port 13, whose next header lies more than 512 lanes ahead for its first words.
+    // Its words come three cycles apart, so that each finds the port's state in its own register.
     task automatic case_long_frame();
       case_begin("frame longer than 2048 bytes", '{13 * CONTEXTS_PER_PORT});
-      send_burst_and_wait(frames_burst(13, '{data_frame(13, 0, 3000, 1), data_frame(13, 0, 40, 1)}), 0);
+      send_burst_and_wait(frames_burst(13, '{data_frame(13, 0, 3000, 1), data_frame(13, 0, 40, 1)}), 3);
       case_end();
     endtask
 
@@ -237,5 +243,216 @@
       foreach (ids[i])
         write_context(12 * CONTEXTS_PER_PORT + ids[i], context_handle[12 * CONTEXTS_PER_PORT + ids[i]], 0);
       wait_output_quiet();
+      case_end();
+    endtask
+
+    // DROPS PAST THE SKID RECORDS
+
+    // A one-word burst with one frame of 16 payload bytes.
+    function automatic burst_spec one_word_burst(int port, int id, bit lf);
+      return frames_burst(port, '{data_frame(port, id, 16, lf, 2'(id % 4))});
+    endfunction
+
+    // A burst whose first word has eob, so that it is cut with a frame open.
+    function automatic burst_spec cut_burst(int port, int id);
+      burst_spec burst;
+      burst = empty_burst(port, source.onu[port]);
+      burst.allocations.push_back(frames_allocation('{data_frame(port, id, 40, 0, 2'(id % 4))}));
+      burst.cut_words = 1;
+      build_burst(burst, random);
+      return burst;
+    endfunction
+
+    // With credits withheld, fills the block with words of port 11 up to its measured room and presents
+    // the probes, which are all dropped. The counter is read while credits are still withheld.
+    task automatic stall_and_drop(int taken, burst_spec probes[$]);
+      burst_spec filler;
+      burst_spec all[$];
+      filler = filler_burst(11, 2, taken);
+      all.push_back(filler);
+      foreach (probes[i])
+        all.push_back(probes[i]);
+      wait_output_quiet();
+      announce(all);
+      drop_window_open();
+      credit_hold = 1;
+      push_burst(filler);
+      foreach (probes[i])
+        push_burst(probes[i]);
+      wait_direct();
+      drop_window_close();
+      wait_cycles(10);
+      drop_window_count_read();
+    endtask
+
+    task automatic release_credits();
+      credit_hold = 0;
+      wait_output_quiet();
+    endtask
+
+    task automatic test_drop_table();
+      int ids[$];
+      int all_ids[$];
+      int ports[$];
+      int taken;
+      ids_from_to(ids, 0, 3);
+      ids_from_to(all_ids, 0, CONTEXTS_PER_PORT - 1);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      ports = '{1, 3, 4, 5, 11};
+      foreach (ports[i])
+        enable_ids_of_port(ports[i], ids);
+      enable_ids_of_port(2, all_ids);
+      enable_ids_of_port(7, all_ids);
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+
+      case_descriptor_after_reset();
+      measure_absorption(taken);
+      case_drop_table_ends(taken);
+      case_drop_table_every_context(taken);
+      case_drop_table_again(taken);
+      wait_output_quiet();
+    endtask
+
+    // A core reset with a burst's descriptor waiting: it is presented from the first cycle after the
+    // reset, without waiting for bwm_room, and must be taken once, at the fourth edge. A second burst of the same ONU follows. The case
+    // comes first in its run, so that the reset cuts no output of the others.
+    task automatic case_descriptor_after_reset();
+      burst_spec first;
+      burst_spec second;
+      case_begin("descriptor presented as a core reset ends", '{3 * CONTEXTS_PER_PORT});
+      first = frames_burst(3, '{data_frame(3, 0, 20, 1)});
+      second = frames_burst(3, '{data_frame(3, 0, 28, 1)});
+      descriptor_ignore_room = 1;
+      fork
+        core_reset(60.0);
+        begin
+          #30.0;
+          queue_burst(first);
+        end
+      join
+      while (first.descriptors_taken < first.descriptors.size())
+        @(posedge core_clk);
+      descriptor_ignore_room = 0;
+      wait_cycles(descriptor_margin);
+      push_burst(first);
+      wait_direct();
+      wait_output_quiet();
+      send_burst_and_wait(second, 0);
+      case_end();
+    endtask
+
+    // Words dropped past the skid buffer's records go to the drop table. The first three probes are
+    // records, and the next three, each the LF=1 end of an open SDU, go to the table. Each closed SDU owes
+    // its close word, and the SDU after it starts clean. Two credits then let one item leave while
+    // credits are withheld again, and the next two dropped words, bursts cut on their first word, meet
+    // the youngest record and become a resync of their ports.
+    task automatic case_drop_table_ends(int taken);
+      burst_spec probes[$];
+      int contexts[$];
+      contexts = '{1 * CONTEXTS_PER_PORT + 1, 2 * CONTEXTS_PER_PORT + 1, 3 * CONTEXTS_PER_PORT + 1,
+                   4 * CONTEXTS_PER_PORT + 1, 5 * CONTEXTS_PER_PORT + 1, 7 * CONTEXTS_PER_PORT + 1,
+                   7 * CONTEXTS_PER_PORT + 0, 7 * CONTEXTS_PER_PORT + 3, 4 * CONTEXTS_PER_PORT + 3, 5 * CONTEXTS_PER_PORT + 3};
+      case_begin("drop table: SDU ends lost past the records", contexts);
+
+      // first fragments, and a first SDU that clears the resync of each context checked after the
+      // resync of its port
+      send_burst_and_wait(frames_burst(4, '{data_frame(4, 3, 20, 1, 3)}), 0);
+      send_burst_and_wait(frames_burst(5, '{data_frame(5, 3, 20, 1, 3)}), 0);
+      foreach (contexts[i])
+        if (contexts[i] % CONTEXTS_PER_PORT == 1)
+          send_burst_and_wait(one_word_burst(contexts[i] / CONTEXTS_PER_PORT, 1, 0), 0);
+
+      probes.push_back(one_word_burst(3, 1, 1));
+      probes.push_back(one_word_burst(4, 1, 0));
+      probes.push_back(one_word_burst(5, 1, 0));
+      probes.push_back(one_word_burst(2, 1, 1));
+      probes.push_back(one_word_burst(7, 1, 1));
+      probes.push_back(one_word_burst(1, 1, 1));
+      stall_and_drop(taken, probes);
+
+      // one item leaves, then two cut bursts
+      credit_hold = 0;
+      wait_cycles(2);
+      credit_hold = 1;
+      wait_cycles(10);
+      probes = '{cut_burst(4, 2), cut_burst(5, 2)};
+      announce(probes);
+      drop_window_open();
+      foreach (probes[i])
+        push_burst(probes[i]);
+      wait_direct();
+      drop_window_close();
+      wait_cycles(10);
+      release_credits();
+      drop_window_count_read();
+
+      // new SDUs after the closes, and SDUs on contexts of the resynced ports
+      send_burst_and_wait(frames_burst(2, '{data_frame(2, 1, 20, 1, 1), data_frame(2, 1, 24, 1, 1)}), 0);
+      send_burst_and_wait(frames_burst(1, '{data_frame(1, 1, 20, 0, 1)}), 0);
+      send_burst_and_wait(frames_burst(4, '{data_frame(4, 3, 20, 1, 3)}), 0);
+      send_burst_and_wait(frames_burst(5, '{data_frame(5, 3, 20, 1, 3)}), 0);
+
+      // a close owed on port 7 and a frame on the same bank ahead of it in one word: two fetches on one
+      // bank split the word, and the close word comes once
+      send_burst_and_wait(frames_burst(7, '{data_frame(7, 0, 20, 1)}), 0);
+      send_burst_and_wait(frames_burst(7, '{data_frame(7, 3, 8, 1, 3), data_frame(7, 1, 20, 1, 1)}), 0);
+
+      // two frames of port 3's closed context in one word: one close word ahead of both
+      send_burst_and_wait(frames_burst(3, '{data_frame(3, 1, 8, 0, 1), data_frame(3, 1, 20, 0, 1), data_frame(3, 1, 20, 1, 1)}),
+                          0);
+      case_end();
+    endtask
+
+    // Every context of ports 2 and 7 ends an SDU in words that go to the drop table. Frames of 8 bytes
+    // put in each word the end of one frame, a whole frame and the start of a third, and the second
+    // stall shifts the order by one, so that each context's end comes once as the first segment of a
+    // word and once as the second. Contexts are in resync before the first stall and have SDUs open
+    // before the second. After each, every context must start a clean SDU.
+    task automatic case_drop_table_every_context(int taken);
+      int ids[$];
+      int contexts[$];
+      int order[$];
+      ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1);
+      contexts_of_ids(contexts, 2, ids);
+      foreach (ids[i])
+        contexts.push_back(7 * CONTEXTS_PER_PORT + ids[i]);
+      case_begin("drop table: SDU ends of every context", contexts);
+      order = ids;
+      shuffle_id_order(order);
+      for (int stall = 0; stall < 2; stall++) begin
+        burst_spec probes[$];
+        if (stall == 1) begin
+          order.push_back(order.pop_front());
+          send_burst_in_runs(burst_of_equal_frames(2, order, 8, 0), 2, 4);
+          send_burst_in_runs(burst_of_equal_frames(7, order, 8, 0), 2, 4);
+        end
+        probes.push_back(one_word_burst(3, 3, 1));
+        probes.push_back(one_word_burst(4, 0, 1));
+        probes.push_back(one_word_burst(5, 0, 1));
+        probes.push_back(burst_of_equal_frames(2, order, 8, 1));
+        probes.push_back(burst_of_equal_frames(7, order, 8, 1));
+        stall_and_drop(taken, probes);
+        release_credits();
+        send_burst_in_runs(burst_of_equal_frames(2, ids, 20, 1), 2, 4);
+        send_burst_in_runs(burst_of_equal_frames(7, ids, 20, 1), 2, 4);
+      end
+      case_end();
+    endtask
+
+    // A second table on port 1 with another context alone: the SDU reopened on context 1 since the
+    // first table must stay open.
+    task automatic case_drop_table_again(int taken);
+      burst_spec probes[$];
+      case_begin("drop table applied twice on one port", '{1 * CONTEXTS_PER_PORT + 1, 1 * CONTEXTS_PER_PORT + 2});
+      send_burst_and_wait(frames_burst(1, '{data_frame(1, 2, 20, 0, 2)}), 0);
+      probes.push_back(one_word_burst(3, 2, 0));
+      probes.push_back(one_word_burst(4, 2, 0));
+      probes.push_back(one_word_burst(5, 2, 0));
+      probes.push_back(one_word_burst(1, 2, 1));
+      probes.push_back(one_word_burst(2, 2, 0));
+      stall_and_drop(taken, probes);
+      release_credits();
+      send_burst_and_wait(frames_burst(1, '{data_frame(1, 1, 24, 1, 1), data_frame(1, 2, 20, 1, 2)}), 0);
       case_end();
     endtask
