@@ -81,28 +81,29 @@ credits              8           the packet buffer's receive depth
 Size
 ----
 
-The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The RTL of run P5 (see the run records), whose reassembly has eight write-buffer slots a bank, gives 128,771 cells with 38,561 registers, 21,439 um2 of standard cells and 7,384 um2 of macros. The PLOAMu write queue has since grown from 6 to 22 groups, which in the synthesis of 4cae7a6 takes ``ploam_capture`` from 3,644 to 8,468 cells, from 1,696 to 4,926 registers and from 1,072 to 2,236 um2.
+The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The reassembly's eight write-buffer slots a bank (run P5) took it to 128,771 cells. The second review's fixes then added queues of 8 descriptors with due times and room bits, and a PLOAMu write queue of 22 groups. The frozen RTL (c6ece96) synthesizes to 146,766 cells with 46,907 registers, 25,202 um2 of standard cells and 7,384 um2 of macros. This is above the 100,000 cells of the sign-off limits, and within the 1.5 times that the size check allows a synthesized netlist, with about 3,000 cells to spare.
 
 ======================= ========= ========== ===============================================================
 Unit                    Cells     Registers  Main contents
 ======================= ========= ========== ===============================================================
-``reasm_merge``         30,000    7,600      per-port open copies (16 x 320 bits), merge and output build
-``reasm_lookup``        17,100    8,150      skid buffer, write buffers, state bits, macro read registers
+``reasm_lookup``        49,700    14,700     Port-ID lookup, skid buffer, write buffers of 8 a bank, drop
+                                             table, state bits, macro read registers
+``reasm_merge``         16,000    5,500      per-port open copies (16 x 320 bits), merge and output build
+``bwm_queue``           14,600    8,850      16 queues of 8 descriptors with precomputed lanes, block time
+``burst_tracker``       13,000    2,650      per-port burst state, descriptor match, allocation walk, due
+                                             times
+top                     13,700    6          logic between the units
+``ploam_capture``       8,400     4,900      write queue of 22 groups, slots, drain
 ``pb_out``              8,000     2,300      output FIFO of 8 words
-``burst_tracker``       7,200     1,800      per-port burst state, descriptor match, allocation walk
-``bwm_queue``           14,500    8,800      16 queues of 8 descriptors with precomputed lanes, block time
-``dbru_report``         5,100     2,800      64-report FIFO
-``boundary_tracker``    4,300     1,100      per-port delineation state and segments
-``reg_ring``            3,800     1,000      ring, bridge, port bases, 16 counters
-``ploam_capture``       8,500     4,900      write queue of 22 groups, slots, drain
-front end               11,600    2,300      input flops, tails, eight decoders, burst header check
+``dbru_report``         5,100     2,850      64-report FIFO
+``boundary_tracker``    4,900     1,150      per-port delineation state and segments
+``reg_ring``            4,000     1,050      ring, bridge, port bases, 16 counters
+front end               9,200     3,000      input flops, tails, eight decoders, burst header check
 ======================= ========= ========== ===============================================================
 
-The table is the first synthesis by unit, rounded, except for the ``ploam_capture`` row, which is the synthesis of 4cae7a6. The flop inventory of the first plan left out the pipeline copies of the 256-bit word between S0 and S7, the descriptor queues' precomputed lanes and the DBRu FIFO at its final depth of 64.
+The table is the synthesis of the frozen RTL by unit, rounded. The flop inventory of the first plan left out the pipeline copies of the 256-bit word between S0 and S7, the descriptor queues' precomputed lanes and the DBRu FIFO at its final depth of 64. A first descriptor keeps its due time in place of its start lane, which follows from its PLOAMu flag, so the due times add no register to the 128 entries.
 
-The ``bwm_queue`` row is the synthesis of 0418abb, whose queues hold 8 descriptors each with their due times: 14,491 cells, 8,787 registers and 3,301 um2, up from 6,868, 4,535 and 1,609 um2 with the queues of 4 of 1b3f0ea. A first entry keeps its due time in place of its start lane, which follows from its PLOAMu flag, so the due times add no register to the 128 entries.
-
-``CONTEXTS_PER_PORT`` was tried over its accepted range at the first synthesis: 24 gave 102,013 cells, 32 gave 103,507 and 40 gave 109,228 (with a third bank, ten macros). The parameter moves the count by under 7% over its whole range, so no setting comes near 50,000. We keep the planned 32 contexts per port, since 24 saves 1.5% of the cells for a quarter fewer contexts. The planned size is corrected to about 129,000 synthesized cells, and to about 134,000 with the larger PLOAMu write queue. This is above the 100,000 cells of the sign-off limits, and within the 1.5 times that the size check allows a synthesized netlist.
+``CONTEXTS_PER_PORT`` was tried over its accepted range at the first synthesis: 24 gave 102,013 cells, 32 gave 103,507 and 40 gave 109,228 (with a third bank, ten macros). The parameter moves the count by under 7% over its whole range, so no setting comes near 50,000. We keep the planned 32 contexts per port, since 24 saves 1.5% of the cells for a quarter fewer contexts. The planned size is corrected to the frozen RTL's 146,766 synthesized cells.
 
 Reassembly
 ----------
@@ -147,7 +148,40 @@ Every crossing and asynchronous input is bounded by ``set_max_delay -ignore_cloc
 
 No ASAP7 scan flop has an asynchronous reset, so each reset passes a two-flop synchronizer into a synchronous reset. A reset must last 4 ``ring_clk`` cycles so that the other domain's synchronizer sees it. Every clock gate's enable includes its domain's reset, so gated registers are reset too. The behaviour of each reset alone is in the interface note.
 
+Clock tree
+----------
+
+The tree is built after placement from the floorplan's data flow, not from the tool's defaults.
+
+- Both trees use low-Vt buffers (BUFx4 to BUFx16f, a BUFx24 root), which shorten the insertion delay that the port budgets pay for. Clock nets are estimated and routed on M4 to M7, and the estimate takes M5's resistance, well under the platform's figure for clock nets.
+- Sinks are clustered 24 at a time within 40 um, and branches behind clock gates are balanced against the free ones. The tree builder's skew is bounded at 40 ps, since it would otherwise spend skew on data paths.
+- The seven macros are taken off the clock net before the tree is built, because the tree builder would give them a tree of their own, clocked well ahead of the flops that read them. Each is then hung on the ungated leaf of the register tree whose edge is nearest the median leaf, with a picosecond counted for each micron of distance.
+- Once the tree stands, the constraints are read again with the tree built, so the port delays, which follow the tree's mean arrival, move with it. Setup and hold are then repaired at the slow and fast corners.
+
+We hold ``core_clk`` and ``ring_clk`` each to 80 ps of skew and 500 ps of insertion delay over their register clock pins (flops and macros) at the slow corner on extracted wires. A clock gate's own clock input is early by design, by the gate and its subtree, so it is not counted. ``scripts/report_clock_tree.tcl`` measures both on the final layout.
+
+Power feed
+----------
+
+The chip feeds the block from a flip-chip bump array over it, 40 um in both directions from half a pitch inside the die, with power and ground bumps in a checkerboard. Each bump lands on a 16 um pad, which joins the block's M9 straps of its net that pass under it. The M9 straps are the block's supply pins. The static IR-drop analysis takes three feed points on each strap under each pad, written from the final DEF by ``scripts/make_power_sources.py``. The macros draw the specification's powers (8 mW for each 256x128, 5 mW for each 256x64 and 3 mW for the 128x64) on top of the workload's activity. The limit of 3% a rail is the block's own share. The chip integrator must keep the bump pitch and pads at least this dense over the block.
+
 Scan and clock gating
 ---------------------
 
 Every flop but the synchronizers' first stages becomes a scan flop after the floorplan, and the chains are stitched by location after the first global placement, 15 chains in ``core_clk`` and one in ``ring_clk``. No chain ends on a synchronizer's first stage. Clock gates are the ICG wrapper, with ``scan_en`` as test enable. They gate the per-port state groups, the open-context registers by port and the pipeline stages by valid.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c6ece96, the last commit that changes ``rtl/``. It holds the fixes of the second review (descriptor queues of 8 with room bits and due times, resync on missed bursts, the PLOAMu write queue of 22 groups). Every later change to the RTL needs a reason from a report, a review or a failing test, and is listed below with it.
+
+The outline is frozen with it. At the starting utilization of 48% and an aspect of 1.6:1, the frozen netlist's 25,202.4 um2 of cells and 7,383.6 um2 of macros need a core of 67,888 um2, 329.57 x 206.23 um. Its width is snapped down to the 0.432 um macro grid and its height to the 0.27 um rows, which gives 48.05%:
+
+============ ============ ============ =============
+Outline      Width (um)   Height (um)  Area (um2)
+============ ============ ============ =============
+core         329.184      206.010      67,815.2
+die          333.504      210.330      70,145.9
+============ ============ ============ =============
+
+The die adds a margin of 2.16 um on each side. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold the core, so the outline no longer follows the netlist.
