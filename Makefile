@@ -26,7 +26,7 @@ lock:
 	signoff lock
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
