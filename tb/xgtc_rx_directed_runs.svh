@@ -3,6 +3,7 @@
       case (name)
         "all_contexts": test_all_contexts();
         "drop_table":   test_drop_table();
+        "drop_merge":   test_drop_merge();
         default: known = 0;
       endcase
     endtask
@@ -39,9 +40,11 @@
         contexts.push_back(port * CONTEXTS_PER_PORT + ids[i]);
     endfunction
 
-    // One frame per id, all of one length, in one burst.
-    function automatic burst_spec burst_of_equal_frames(int port, int ids[$], int length, bit lf);
+    // One frame per id, all of one length, in one burst, optionally behind an idle frame of 8 bytes.
+    function automatic burst_spec burst_of_equal_frames(int port, int ids[$], int length, bit lf, bit idle_first = 0);
       frame_spec frames[$];
+      if (idle_first)
+        frames.push_back(builder::idle_frame(random, 4));
       foreach (ids[i])
         frames.push_back(data_frame(port, ids[i], length, lf, 2'(ids[i] % 4)));
       return frames_burst(port, frames);
@@ -405,9 +408,9 @@
     endtask
 
     // Every context of ports 2 and 7 ends an SDU in words that go to the drop table. Frames of 8 bytes
-    // put in each word the end of one frame, a whole frame and the start of a third, and the second
-    // stall shifts the order by one, so that each context's end comes once as the first segment of a
-    // word and once as the second. Contexts are in resync before the first stall and have SDUs open
+    // behind an idle frame put in each word the end of one frame, a whole frame and the start of a third,
+    // and the second stall shifts the order by one, so that each context's end comes once as the first
+    // segment of a word and once as the second. Contexts are in resync before the first stall and have SDUs open
     // before the second. After each, every context must start a clean SDU.
     task automatic case_drop_table_every_context(int taken);
       int ids[$];
@@ -430,8 +433,8 @@
         probes.push_back(one_word_burst(3, 3, 1));
         probes.push_back(one_word_burst(4, 0, 1));
         probes.push_back(one_word_burst(5, 0, 1));
-        probes.push_back(burst_of_equal_frames(2, order, 8, 1));
-        probes.push_back(burst_of_equal_frames(7, order, 8, 1));
+        probes.push_back(burst_of_equal_frames(2, order, 8, 1, 1));
+        probes.push_back(burst_of_equal_frames(7, order, 8, 1, 1));
         stall_and_drop(taken, probes);
         release_credits();
         send_burst_in_runs(burst_of_equal_frames(2, ids, 20, 1), 2, 4);
@@ -455,4 +458,57 @@
       release_credits();
       send_burst_and_wait(frames_burst(1, '{data_frame(1, 1, 24, 1, 1), data_frame(1, 2, 20, 1, 2)}), 0);
       case_end();
+    endtask
+
+    // Two words dropped one after the other while the drop table waits in the skid buffer behind a
+    // record: the first becomes a record and the second meets it. Each carries the LF=1 end of an open
+    // SDU, which must close by a close word and leave the next SDU clean, and an SDU open on another
+    // context of the port must stay clean.
+    task automatic test_drop_merge();
+      int ids[$];
+      int taken;
+      burst_spec probes[$];
+      ids_from_to(ids, 0, 3);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(4, ids);
+      enable_ids_of_port(5, ids);
+      enable_ids_of_port(11, ids);
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      measure_absorption(taken);
+
+      case_begin("two SDU ends dropped behind the drop table",
+                 '{4 * CONTEXTS_PER_PORT + 1, 4 * CONTEXTS_PER_PORT + 2, 5 * CONTEXTS_PER_PORT + 1});
+      send_burst_and_wait(frames_burst(4, '{data_frame(4, 2, 20, 1, 2)}), 0);
+      send_burst_and_wait(one_word_burst(4, 1, 0), 0);
+      send_burst_and_wait(one_word_burst(5, 1, 0), 0);
+      send_burst_and_wait(frames_burst(4, '{data_frame(4, 2, 20, 0, 2)}), 0);
+
+      // three records and the table
+      probes.push_back(one_word_burst(4, 0, 1));
+      probes.push_back(one_word_burst(5, 0, 1));
+      probes.push_back(one_word_burst(4, 3, 1));
+      probes.push_back(one_word_burst(5, 3, 1));
+      stall_and_drop(taken, probes);
+
+      // one item leaves, then the two SDU ends
+      credit_hold = 0;
+      wait_cycles(2);
+      credit_hold = 1;
+      wait_cycles(10);
+      probes = '{one_word_burst(4, 1, 1), one_word_burst(5, 1, 1)};
+      announce(probes);
+      drop_window_open();
+      foreach (probes[i])
+        push_burst(probes[i]);
+      wait_direct();
+      drop_window_close();
+      wait_cycles(10);
+      release_credits();
+      drop_window_count_read();
+
+      send_burst_and_wait(frames_burst(4, '{data_frame(4, 1, 20, 1, 1), data_frame(4, 2, 24, 1, 2)}), 0);
+      send_burst_and_wait(frames_burst(5, '{data_frame(5, 1, 20, 1, 1)}), 0);
+      case_end();
+      wait_output_quiet();
     endtask
