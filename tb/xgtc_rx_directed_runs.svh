@@ -91,10 +91,10 @@
     endtask
 
     // Fragments on all 32 contexts of port 12. The first round puts its words back to back, so that
-    // consecutive beats of the port carry the residue counts of every context, and leaves each context
-    // a count 4 bytes away from that of the id 4 apart. The next two rounds are frames of 8 bytes, each
-    // word holding the end of one frame, a whole frame and the start of a third, and the second of them
-    // shifts the order by one, so that every context comes as each of the three segments of a word.
+    // consecutive beats of the port carry the residue counts of every context, and leaves 20 bytes on
+    // each context with id bit 2 clear and 24 on the others. The next two rounds are frames of 8 bytes,
+    // each word holding the end of one frame, a whole frame and the start of a third, and the second of
+    // them shifts the order by one, so that every context comes as each of the three segments of a word.
     task automatic case_every_context();
       int ids[$];
       int contexts[$];
@@ -131,7 +131,7 @@
       int rounds[2][$];
       ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1, 2);
       contexts_of_ids(contexts, 12, ids);
-      // the fourth eviction of each round has row bit 1 set
+      // the fourth context evicted in each round has an id of 4 to 7 modulo 8
       rounds[0] = '{0, 2, 6, 4, 8, 10, 14, 12, 16, 18, 22, 20};
       rounds[1] = '{28, 24, 30, 26, 20, 22, 16, 18, 12, 14, 8, 10};
       case_begin("write buffer filled on one bank", contexts);
