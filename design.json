@@ -71,7 +71,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=review_missed_burst+review_lost_fragment+review_descriptor_room+review_ploam_all_ports+review_ring_handle",
-      "+test=all_contexts+drop_table"
+      "+test=all_contexts+drop_table+drop_merge"
     ]
   },
   "spec": "doc/interface.rst",
