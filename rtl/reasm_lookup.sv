@@ -1046,7 +1046,8 @@ module reasm_lookup
   logic  table_create;
   logic  table_write;
   logic  s3_drop;      // no room: the word is dropped whole
-  logic  tail_merge;   // no item is free: the tail takes the word
+  logic  tail_merge;   // the tail takes the word
+  logic  tail_table;   // the youngest item holds the drop table
   logic  skid_pop;
   logic  s3_slot;      // the S3 word takes a data slot
   logic  word_done;    // the head's data slot is freed
@@ -1062,10 +1063,14 @@ module reasm_lookup
     // The last item is kept for a record, so that the youngest item is
     // never a word when the records run out.
     s3_drop = s3_work & !skid_empty & ((slot_count == 3'(SLOTS)) | (item_count >= 4'(ITEMS - 1)));
-    tail_merge = s3_drop & (item_count == 4'(ITEMS));
+    tail_index = item_tail - 3'd1;
+    tail_table = (item[tail_index].kind == ITEM_PORTS) & item[tail_index].drop_table;
+    // A drop joins the table whenever the table is the youngest item. Taking
+    // the last item for a record instead would leave the next drop only the
+    // resync of whole ports, which loses the record's close word.
+    tail_merge = s3_drop & ((item_count == 4'(ITEMS)) | tail_table);
     s3_slot = s3_work & !s3_drop;
     word_done = head_done & (head.kind == ITEM_WORD);
-    tail_index = item_tail - 3'd1;
 
     head_rest = head;
     for (int k = 0; k < SEGMENTS; k++) begin
@@ -1242,7 +1247,7 @@ module reasm_lookup
   drop_masks_t fill_masks;
 
   assign table_create = s3_drop & (item_count == 4'(ITEMS - 1)) & !table_pending & !(update.valid & update.drop_table);
-  assign table_write = table_create | (tail_merge & (item[tail_index].kind == ITEM_PORTS) & item[tail_index].drop_table);
+  assign table_write = table_create | (tail_merge & tail_table);
 
   always_ff @(posedge clk) begin
     if (rst) begin
