@@ -51,7 +51,7 @@ Port                      Dir   Width   Clock      Meaning
 ``scan_out``              out   16                 scan chain outputs
 ========================= ===== ======= ========== ====================================================
 
-Every output is driven by a flop, and every input is captured in a flop next to its pin. A valid/ready transfer takes place at a rising edge where both are high. A presented beat or descriptor stays unchanged until it is taken.
+Every output is driven by a flop, and every input is captured in a flop next to its pin. Three inputs also drive a few gates ahead of their flops: ``bwm_valid`` and the port field of ``bwm_data`` feed the room bits, so that a descriptor taken at an edge counts at once, and ``ploam_ready`` advances the drain. Their input delays are the specification's all the same. A valid/ready transfer takes place at a rising edge where both are high. A presented beat or descriptor stays unchanged until it is taken.
 
 Clocks and resets
 -----------------
