@@ -6,6 +6,12 @@ source [file dirname [info script]]/setup.tcl
 # grid check of the floorplan would count them as cut off.
 repair_tie_fanout -separation 5
 
+# INPUT BUFFERS
+# A few inputs (bwm_valid and the descriptor's port field for bwm_room, and
+# ploam_ready) drive gates ahead of their flops. Each input gets a buffer at
+# its pin so that no port meets logic directly.
+buffer_ports -inputs
+
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in the functional constraints, so its
 # port net is buffered only when asked; that builds its tree.
