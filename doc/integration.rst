@@ -18,7 +18,7 @@ Physical
 
 - The block is a rectangle of aspect 1.6:1 with its long side east-west. Input words enter on the west edge, the packet buffer and PLOAMu interfaces leave on the east edge, and descriptors, DBRu reports, the ring, clocks and resets are on the north edge. The south edge carries only the scan ports.
 - Every third M7 track over the whole outline is left free for the top's buses: the tracks at x = 0.016 + 0.064k um from the west edge of the die, for k a multiple of 3, are blocked over the full height. The block routes signals on M1 to M7 elsewhere and carries power on M8 and M9, with its supply pins on M9.
-- The static IR-drop limit of 3% per rail covers the block's own drop. The top's share of the drop adds to it. The block's figure assumes a bump array over it at a pitch of 40 um, power and ground in a checkerboard, each bump on a 16 um pad joined to the M9 straps beneath (see the plan's power feed). A sparser feed raises the block's drop.
+- The static IR-drop limit of 3% per rail covers the block's own drop. The top's share of the drop adds to it. The block's figure assumes a bump array over it at a pitch of 40 um, centred on the block, power and ground in a checkerboard, each bump on a 16 um pad joined to the M9 straps beneath (see the plan's power feed). A sparser feed raises the block's drop.
 
 Timing
 ------

@@ -55,15 +55,20 @@ def main():
     die, straps = read_def(args.def_path)
 
     # BUMPS
-    # A square array from half a pitch inside the die, power and ground in a
-    # checkerboard. Each bump's pad covers the M9 straps within PAD_HALF_UM.
+    # A square array centred on the die, with a bump half a pitch to each side
+    # of the centre lines, power and ground in a checkerboard. Each bump's pad
+    # covers the M9 straps within PAD_HALF_UM.
     sources = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
+    centre_x = (die[0] + die[2]) / 2
+    centre_y = (die[1] + die[3]) / 2
+    first_x = centre_x - args.pitch / 2 - args.pitch * int((centre_x - args.pitch / 2 - die[0]) // args.pitch)
+    first_y = centre_y - args.pitch / 2 - args.pitch * int((centre_y - args.pitch / 2 - die[1]) // args.pitch)
     column = 0
-    x = die[0] + args.pitch / 2
+    x = first_x
     while x < die[2]:
         row = 0
-        y = die[1] + args.pitch / 2
+        y = first_y
         while y < die[3]:
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             points = []
