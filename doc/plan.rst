@@ -173,11 +173,11 @@ Every flop but the synchronizers' first stages becomes a scan flop after the flo
 RTL freeze
 ----------
 
-The RTL is frozen at commit c6ece96, the last commit that changes ``rtl/``. It holds the fixes of the second review (descriptor queues of 8 with room bits and due times, resync on missed bursts, the PLOAMu write queue of 22 groups). Every later change to the RTL needs a reason from a report, a review or a failing test, and is listed below with it.
+The RTL is frozen at commit c6ece96. It holds the fixes of the second review (descriptor queues of 8 with room bits and due times, resync on missed bursts, the PLOAMu write queue of 22 groups). The outline is frozen with it. Every later change to the RTL needs a reason from a report, a review or a failing test, and is listed below with it.
 
-- 24455ac, for the failing directed test drop_merge: a word dropped while the drop table is the youngest skid item now joins the table. It took the last item as a record before, and the next drop then fell back to a resync of whole ports, which lost the record's close word.
+- 24455ac, for the failing directed test drop_merge: a word dropped while the drop table is the youngest skid item now joins the table. It took the last item as a record before, and the next drop then fell back to a resync of whole ports, which lost the record's close word. The netlist grew by 36 cells, and the outline stays.
 
-The outline is frozen with it. At the starting utilization of 48% and an aspect of 1.6:1, the frozen netlist's 25,202.4 um2 of cells and 7,383.6 um2 of macros need a core of 67,888 um2, 329.57 x 206.23 um. Its width is snapped down to the 0.432 um macro grid and its height to the 0.27 um rows, which gives 48.05%:
+At the starting utilization of 48% and an aspect of 1.6:1, the frozen netlist's 25,202.4 um2 of cells and 7,383.6 um2 of macros need a core of 67,888 um2, 329.57 x 206.23 um. Its width is snapped down to the 0.432 um macro grid and its height to the 0.27 um rows, which gives 48.05%:
 
 ============ ============ ============ =============
 Outline      Width (um)   Height (um)  Area (um2)
