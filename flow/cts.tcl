@@ -51,6 +51,8 @@ estimate_parasitics -placement
 # all leaves, with a picosecond counted for each micron of distance. The
 # nearest leaf alone can be a buffer higher in the tree that also drives a
 # few flops, which clocked one macro 200 ps early in the first routed run.
+# A leaf takes one macro at most: three on one leaf broke the clock slew
+# limit at its flops.
 set leaves {}
 set leaf_arrivals {}
 foreach leaf [ungated_leaf_buffers] {
@@ -80,6 +82,7 @@ foreach pair $macro_clock_pins {
     }
   }
   lassign $best leaf arrival
+  set leaves [lsearch -all -inline -not -exact $leaves $best]
   set leaf_net [[output_iterm $leaf] getNet]
   $iterm connect $leaf_net
   puts [format "%s/clk on %s, leaf edge %.1f ps" [[$iterm getInst] getName] [$leaf_net getName] $arrival]
