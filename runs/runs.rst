@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below is the layout flow through placement (``make place``) at the slow corner with ideal clocks, scan flops swapped and chains stitched, clock gates, 5% OCV and 30 ps of setup uncertainty. Slacks are the flow's placement estimate, not sign-off figures. Hold, overflow and DRC columns stay empty until the clock tree and routing exist.
+Runs P1 to P5 are the layout flow through placement (``make place``) at the slow corner with ideal clocks, scan flops swapped and chains stitched, clock gates, 5% OCV and 30 ps of setup uncertainty. Runs R1 to R6 go on to GDS (``make gds``): clock tree, global and detailed route and fillers, at the slow and fast corners. Slacks in the table are the flow's own (placement estimate for P runs, its extraction of the final routes for R runs), not sign-off figures. Overflow counts global-route edges over their full capacity, and DRC counts the router's markers.
 
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
 Run   RTL commit     Stage         Cells     WNS (ps)     TNS (ns)     Hold    Overflow  DRC  Cell area (um2)  Note
@@ -11,9 +11,15 @@ P2    before 790485a placement     103,507   -309.7       -328.3       --      -
 P3    8cce98d        placement     113,907   +67.8        0.0          --      --        --   19,046           reworked reassembly and front end
 P4    d2559b3        placement     112,232   +75.2        0.0          --      --        --   19,048           front-end and tracker timing fixes
 P5    056cb40        placement     128,771   +67.6        0.0          --      --        --   21,439           reassembly with eight write-buffer slots
+R1    056cb40        route         128,771   +61.5        0.0          +5.7    0         1    21,439           context macros stacked flush
+R2    056cb40        GDS           128,771   +50.9        0.0          +9.3    0         0    21,439           context macros 2.16 um apart; sign-off S1
+R3    c6ece96        GDS           146,766   +27.8        0.0          +8.0    0         0    25,202           frozen RTL and outline; sign-off S2
+R4    c6ece96        GDS           146,766   +41.1        0.0          +9.3    0         0    25,202           R3 without the tree's skew bound
+R5    24455ac        GDS           146,802   +38.6        0.0          +5.2    0         0    25,216           input buffers; clock slew missed at one leaf
+R6    24455ac        GDS           146,802   +30.8        0.0          +8.3    0         0    25,216           one macro a leaf; sign-off S3
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
 
-Cells are those of the synthesized netlist. Cell area is the synthesized standard-cell area, before the scan swap, taps and repair. The core is 296.8 x 185.5 um in P3 (48.0% at the floorplan, 54.1% after placement).
+Cells are those of the synthesized netlist. Cell area is the synthesized standard-cell area, before the scan swap, taps and repair. The core is 296.8 x 185.5 um in P3 (48.0% at the floorplan, 54.1% after placement), 309.7 x 193.9 um in P5, R1 and R2, and 329.184 x 206.010 um, frozen, from R3 on.
 
 P1: first placement of the full block
 -------------------------------------
@@ -84,3 +90,87 @@ The RTL at 056cb40 gives the reassembly eight write-buffer slots a bank and an e
     tns max 0.0
 
 Utilization is 48.00% at the floorplan and 54.30% after placement, and SLVT cells are 8.0% of the 141,765 placed standard cells. The floorplan and scan checks, the equivalence proof of the placed netlist, the early sign-off and the scan shift simulation passed in the same CI run.
+
+R1 and R2: first routed design
+------------------------------
+
+The clock tree, routing and final stages were added to the flow and run on the RTL of P5. Both trees use low-Vt buffers with clock wires estimated on M5, and the macros are taken off the clock net before the tree is built and hung on a leaf of the register tree afterwards. Global route (a quarter of each layer held back) ended with 55 edges over the adjusted capacity and none over the full one. Detailed route on M2 to M7 left one marker:
+
+::
+
+    violation type: Short
+        srcs: net:u_reasm_lookup.g_bank\[1\].g_b1.u_ctx_b1._002_ net:VSS
+        bbox = (184.9440, 44.2080) - (184.9690, 44.2320) on Layer M4
+
+The net is ``rd_out[0]`` of the upper context macro, whose pin lies 0.048 um above its lower edge. With the two context macros stacked flush, the pin sat against the M4 supply bar along the top of the lower macro. R2 stands them 2.16 um apart, and routed with no marker. The router's repair on its own extraction then read +51.2 ps of setup and +9.3 ps of hold, and the final stage's extraction +50.9 and +9.3 ps, TNS 0 at both corners.
+
+The whole sign-off ran on R2 as S1 (see below) until it was stopped for R3.
+
+R3: frozen RTL
+--------------
+
+The RTL at c6ece96 holds the fixes of the second review of the plan, and the outline is frozen at what 48% gives for its netlist. It synthesized to 146,766 cells (46,907 registers), and placement read -140.6 ps before repair and +23.3 ps after. A first route of this RTL on the unfrozen outline, with the macros hung on their nearest leaf, routed with no marker at +34.5 ps. In R3 each macro joins the leaf whose edge is nearest the median leaf, and the tree builder's skew is bounded at 40 ps. The clock tree stage read +1.5 ps and +9.9 ps after its repair, global route +23.3 and +10.0 ps with 26 edges over the adjusted capacity and none over the full one, and detailed route left no marker:
+
+::
+
+    final, extracted, slow and fast corners
+    worst slack max 27.8
+    tns max 0.0
+    worst slack min 8.0
+    tns min 0.0
+
+Flow stage times on the shared machine at 8 threads: synthesis 3 minutes, floorplan to placement 2 to 7, clock tree 2 to 5, global route 2, detailed route with repair 2 to 8, final and GDS merge 4.
+
+The project's clock-tree check (``make check_final``) reads the final DEF and SPEF at the slow corner. Over 46,793 flops and 7 macro clock pins of ``core_clk``:
+
+::
+
+    clock_tree: INFO core_clk sinks: 46793 flops at 417.7 to 523.0 ps, 7 macro clock pins at 480.3 to 532.5 ps
+    clock_tree: FAIL core_clk skew: 114.8 ps over 46800 sinks (at most 80 ps)
+    clock_tree: FAIL core_clk insertion delay: 417.7 to 532.5 ps (at most 500 ps)
+
+The tree builder reported 412.1 to 446.3 ps (34.1 ps of skew) on its own estimate, so about 80 ps of spread comes in later, through the repairs after the tree and the routing of the clock nets. The macros, hung on leaves after the tree was built, end latest. ``ring_clk`` passes (2.5 ps, 135 to 138 ps). Every other own check passed on R3: starting utilization 48.05%, SLVT 7.65% of 204,512 standard cells, the M7 reservation in the DEF (0 of 147,258 shapes on 1,737 reserved tracks) and in the GDS, no 256x256 macro in any netlist, DEF or GDS, pin sides and macro placement, the scan shift through all 16 chains of the final netlist and the four-state reset check of the final netlist.
+
+R4: the tree without its skew bound
+-----------------------------------
+
+R4 repeats R3 from placement without the tree builder's skew bound of 40 ps. The tree came out earlier and as even (343.5 to 382.5 ps, 39.0 ps), and the routed design read +41.1 ps of setup and +9.3 ps of hold with no marker. After routing, though, the flops spread over 347.2 to 481.8 ps and the macros over 402.7 to 508.0 ps, 160.8 ps of skew, so R3 stays the design of record. Both runs show that the spread grows after the tree is built. The next attempt keeps the tree out of the timing repairs and routes the clock nets ahead of the signals.
+
+S2: the whole sign-off of R3
+----------------------------
+
+``signoff run signoff/xgtc_rx.toml -j 6`` ran on R3 for 110 minutes, beside other work, and was stopped once R6 was ready, before its DRC, routing, clock, mutant and constraint checks had reported. What it reported:
+
+::
+
+    PASS  size         2 of 2 items passed, 123 s
+    PASS  structure    7 of 7 items passed, 253 s
+    PASS  coverage     3 of 3 items passed, 488 s
+    PASS  crossings    7 of 7 items passed, 820 s
+    PASS  equiv        6 of 6 items passed, 1156 s
+    PASS  lvs          7 of 7 items passed, 3669 s
+    PASS  rtl          7 of 7 items passed, 4131 s
+    FAIL  electrical   12 of 13 items passed, 5373 s
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: bwm_data[60], bwm_data[61], bwm_data[62], bwm_valid, ploam_ready
+    PASS  slack        36 of 36 items passed, 5407 s
+    PASS  gatesim      24 of 24 items passed, 5426 s
+    PASS  power        4 of 4 items passed, 5833 s
+    FAIL  ir           1 of 2 items passed, 6608 s
+            fail drop/VDD: 3.2957 % (at most 3), 23.1 mV at u_ploam_capture.u_ploam.u_macro (322.856, 105.84)
+
+Design, placement, grid, bench, macros, parasitics and corners passed too. Setup and hold pass in both modes at every corner on signoff's own extraction. The first run, S1 on R2, had stopped at two configuration faults that S2 no longer shows: the crossings had no entries, and the reserved descriptor bits and ``scan_mode`` were not listed as unread inputs.
+
+The three inputs of the electrical miss drive gates ahead of their flops (the room bits and the PLOAMu drain), which the specification now says, so placement buffers every input at its pin from R5 on. The IR-drop miss sat on the east edge, where the bump array, counted from the die's corner, left 33 um without a bump column. The feed model now centres the array on the block, as the integration notes ask of the chip.
+
+R5 and R6: the last RTL change and the input buffers
+----------------------------------------------------
+
+The RTL at 24455ac fixes the drop table's merge of two dropped words (found by the directed test drop_merge), and grew the netlist by 36 cells within the frozen outline. Placement with its input buffers read -228.1 ps before repair and +76.2 ps after. R5 routed clean at +38.6 ps, but the final report showed 13 flops over the clock slew limit (339 ps against 320), all on one leaf that carried three residue macros. From R6 each leaf takes one macro at most, and the final report shows no slew, capacitance or fanout miss:
+
+::
+
+    final, extracted, slow and fast corners
+    worst slack max 30.8
+    tns max 0.0
+    worst slack min 8.3
+    tns min 0.0
