@@ -10,7 +10,29 @@ The routed design of run R6 (RTL 24455ac), drawn by `flow/picture.tcl` (`make fl
 
 The block is **not signed off**. The full-size design has been taken through scan, clock tree, routing, fill and the GDS merge (`make gds`), and the whole sign-off has run on it. The RTL is frozen at c6ece96, with one later change (24455ac) for a failing directed test, and the outline is frozen with it (see the plan's RTL freeze section). Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
-SIGNOFF_TABLE
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | sign-off slack passes in func and shift at every corner (36 of 36 items) on R3; flow's extraction of R6: setup +30.8 ps, hold +8.3 ps, TNS 0 | S2 on R3; run R6 |
+| ring_clk, scan shift | 100 MHz | in the same slack check | S2 on R3 |
+| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; every input buffered at its pin from R5 on (S2 found 5 inputs meeting logic) | S2 on R3 |
+| Starting utilization | 48% | 48.07% at the floorplan, 59.91% final (taps, decaps and fill left out) | R6, `make check_final` |
+| SLVT share | at most 32% of cells | 7.80% of 198,546 standard cells | R6, `make check_final` |
+| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | 114.8 ps and 532.5 ps on R3, a listed miss | R3, `make check_final` |
+| Static IR drop | at most 3% per rail | VDD 3.30% on R3 with the bump array counted from the die's corner, a miss; VSS passed. The array is now centred on the block | S2 on R3 |
+| Latency without credit stall | at most 14 cycles | 13 (`FIGURE max_latency_cycles`) | bench at 24455ac |
+| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`) | bench at 24455ac |
+| Testbench | every run passes, at most 12 runs | 12 runs (29 tests) pass | bench at 24455ac |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | coverage at ba9ff2d (RTL of c6ece96) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 | mutants at 24455ac |
+| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R3, `make check_final` |
+| M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 shapes on them in the final DEF and GDS | R3, `make check_final` |
+| Pin sides and macros | as the floorplan states | pass on the final DEF | R3, `make check_final` |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 | S2 on R3 |
+| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R3, `make scan_shift_final` |
+| Reset | no control output unknown after reset | none unknown in the final netlist | R3, `make reset_xcheck_final` |
+| Routing | no DRC marker | router: 0 markers; sign-off DRC on R6 pending | run R6 |
+| Size | about 50,000 cells planned; sign-off limit 100,000, check at 1.5 times | 146,802 synthesized cells, size check passes | S2 on R3, synthesis of 24455ac |
+| Sign-off | SIGNOFF PASS | not signed off; the whole run S3 on R6 is the latest | S3 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
