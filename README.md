@@ -21,7 +21,7 @@ The block is **not signed off**. The full-size design has been taken through sca
 | Static IR drop | at most 3% per rail | VDD 3.30% on R3 with the bump array counted from the die's corner, a miss; VSS passed. The array is now centred on the block | S2 on R3 |
 | Latency without credit stall | at most 14 cycles | 13 (`FIGURE max_latency_cycles`) | bench at 24455ac |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`) | bench at 24455ac |
-| Testbench | every run passes, at most 12 runs | 12 runs (29 tests) pass | bench at 24455ac |
+| Testbench | every run passes, at most 12 runs | 12 runs of 19 tests pass (random in two seeds) | bench at 24455ac |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | coverage at ba9ff2d (RTL of c6ece96) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 | mutants at 24455ac |
 | No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R3, `make check_final` |
