@@ -17,19 +17,19 @@ The block is **not signed off**. The full-size design has been taken through sca
 | Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; every input buffered at its pin from R5 on (S2 found 5 inputs meeting logic) | S2 on R3 |
 | Starting utilization | 48% | 48.07% at the floorplan, 59.91% final (taps, decaps and fill left out) | R6, `make check_final` |
 | SLVT share | at most 32% of cells | 7.80% of 198,546 standard cells | R6, `make check_final` |
-| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | 114.8 ps and 532.5 ps on R3, a listed miss | R3, `make check_final` |
+| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 107.0 ps, a listed miss (flops alone 72 ps, macros later by their pin load); insertion 374.5 to 481.5 ps | R6, `make check_final` |
 | Static IR drop | at most 3% per rail | VDD 3.30% on R3 with the bump array counted from the die's corner, a miss; VSS passed. The array is now centred on the block | S2 on R3 |
 | Latency without credit stall | at most 14 cycles | 13 (`FIGURE max_latency_cycles`) | bench at 24455ac |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`) | bench at 24455ac |
 | Testbench | every run passes, at most 12 runs | 12 runs of 19 tests pass (random in two seeds) | bench at 24455ac |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.0% of branches | coverage at ba9ff2d (RTL of c6ece96) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 16 of 20 | mutants at 24455ac |
-| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R3, `make check_final` |
-| M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 shapes on them in the final DEF and GDS | R3, `make check_final` |
-| Pin sides and macros | as the floorplan states | pass on the final DEF | R3, `make check_final` |
+| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R6, `make check_final` |
+| M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 142,462 M7 and via shapes on them in the final DEF, none in the GDS | R6, `make check_final` |
+| Pin sides and macros | as the floorplan states | pass on the final DEF | R6, `make check_final` |
 | Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 | S2 on R3 |
-| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R3, `make scan_shift_final` |
-| Reset | no control output unknown after reset | none unknown in the final netlist | R3, `make reset_xcheck_final` |
+| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R6, `make scan_shift_final` |
+| Reset | no control output unknown after reset | none unknown in the final netlist | R6, `make reset_xcheck_final` |
 | Routing | no DRC marker | router: 0 markers; sign-off DRC on R6 pending | run R6 |
 | Size | about 50,000 cells planned; sign-off limit 100,000, check at 1.5 times | 146,802 synthesized cells, size check passes | S2 on R3, synthesis of 24455ac |
 | Sign-off | SIGNOFF PASS | not signed off; the whole run S3 on R6 is the latest | S3 |
