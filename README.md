@@ -12,9 +12,9 @@ The block is **not signed off**. The full-size design has been taken through sca
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | sign-off slack passes in func and shift at every corner (36 of 36 items) on R3; flow's extraction of R6: setup +30.8 ps, hold +8.3 ps, TNS 0 | S2 on R3; run R6 |
-| ring_clk, scan shift | 100 MHz | in the same slack check | S2 on R3 |
-| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; every input buffered at its pin from R5 on (S2 found 5 inputs meeting logic) | S2 on R3 |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | sign-off slack passes in func and shift at every corner (36 of 36 items); the flow's own extraction read setup +30.8 ps, hold +8.3 ps, TNS 0 | S3 on R6 |
+| ring_clk, scan shift | 100 MHz | in the same slack check | S3 on R6 |
+| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13 (slew, load, port buffers) | S3 on R6 |
 | Starting utilization | 48% | 48.07% at the floorplan, 59.91% final (taps, decaps and fill left out) | R6, `make check_final` |
 | SLVT share | at most 32% of cells | 7.80% of 198,546 standard cells | R6, `make check_final` |
 | Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 107.0 ps, a listed miss (flops alone 72 ps, macros later by their pin load); insertion 374.5 to 481.5 ps | R6, `make check_final` |
@@ -27,11 +27,11 @@ The block is **not signed off**. The full-size design has been taken through sca
 | No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R6, `make check_final` |
 | M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 142,462 M7 and via shapes on them in the final DEF, none in the GDS | R6, `make check_final` |
 | Pin sides and macros | as the floorplan states | pass on the final DEF | R6, `make check_final` |
-| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 | S2 on R3 |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 on R6, rtl 7 of 7 on R3 | S3 on R6, S2 on R3 |
 | Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R6, `make scan_shift_final` |
 | Reset | no control output unknown after reset | none unknown in the final netlist | R6, `make reset_xcheck_final` |
 | Routing | no DRC marker | router: 0 markers; sign-off DRC on R6 pending | run R6 |
-| Size | about 50,000 cells planned; sign-off limit 100,000, check at 1.5 times | 146,802 synthesized cells, size check passes | S2 on R3, synthesis of 24455ac |
+| Size | about 50,000 cells planned; sign-off limit 100,000, check at 1.5 times | 146,802 synthesized cells, size check passes | S3 on R6 |
 | Sign-off | SIGNOFF PASS | not signed off; the whole run S3 on R6 is the latest | S3 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
