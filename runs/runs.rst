@@ -174,3 +174,24 @@ The RTL at 24455ac fixes the drop table's merge of two dropped words (found by t
     tns max 0.0
     worst slack min 8.3
     tns min 0.0
+
+S3: the whole sign-off of R6
+----------------------------
+
+``signoff run signoff/xgtc_rx.toml -j 8`` started on R6 at commit 26afdb7, with the feed points of the centred bump array. At the time of this record it had reported the following, after 91 minutes:
+
+::
+
+    PASS  size         2 of 2 items passed, 124 s
+    PASS  structure    7 of 7 items passed, 255 s
+    PASS  coverage     3 of 3 items passed, 428 s
+    PASS  crossings    7 of 7 items passed, 1006 s
+    PASS  equiv        6 of 6 items passed, 1312 s
+    PASS  lvs          7 of 7 items passed, 2092 s
+    PASS  gatesim      24 of 24 items passed, 4579 s
+    PASS  electrical   13 of 13 items passed, 5212 s
+    PASS  slack        36 of 36 items passed, 5245 s
+    PASS  rtl          7 of 7 items passed, 5265 s
+    PASS  power        4 of 4 items passed, 5454 s
+
+Design, placement, bench, grid, macros, parasitics and corners passed too. The input buffers cleared the electrical miss of S2, and setup and hold pass in both modes at every corner. The IR drop, DRC, routing, clock, constraint, mutant and goal checks had not reported yet. The cells' own power in power/instances.tsv sums to 42.4 mW at TT, before the macros' 45 mW. The own checks of R6 are in the R5 and R6 record and the README: all pass but the clock skew.
