@@ -18,7 +18,7 @@ The block is **not signed off**. The full-size design has been taken through sca
 | Starting utilization | 48% | 48.07% at the floorplan, 59.91% final (taps, decaps and fill left out) | R6, `make check_final` |
 | SLVT share | at most 32% of cells | 7.80% of 198,546 standard cells | R6, `make check_final` |
 | Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 107.0 ps, a listed miss (flops alone 72 ps, macros later by their pin load); insertion 374.5 to 481.5 ps | R6, `make check_final` |
-| Static IR drop | at most 3% per rail | VDD 3.30% on R3 with the bump array counted from the die's corner, a miss; VSS passed. The array is now centred on the block | S2 on R3 |
+| Static IR drop | at most 3% per rail | VDD 3.30% on R3 with the bump array counted from the die's corner, a miss, and VSS within; the array is now centred on the block, and S3's IR check on R6 had not reported when this landed | S2 on R3 |
 | Latency without credit stall | at most 14 cycles | 13 (`FIGURE max_latency_cycles`) | bench at 24455ac |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`) | bench at 24455ac |
 | Testbench | every run passes, at most 12 runs | 12 runs of 19 tests pass (random in two seeds) | bench at 24455ac |
@@ -30,9 +30,9 @@ The block is **not signed off**. The full-size design has been taken through sca
 | Equivalence | final netlist equal to the RTL | equiv 6 of 6 on R6, rtl 7 of 7 on R3 | S3 on R6, S2 on R3 |
 | Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R6, `make scan_shift_final` |
 | Reset | no control output unknown after reset | none unknown in the final netlist | R6, `make reset_xcheck_final` |
-| Routing | no DRC marker | router: 0 markers; sign-off DRC on R6 pending | run R6 |
+| Routing and DRC | no marker | the router left 0 markers on R6; sign-off's routing and DRC checks had not reported in S3 or S2 when this landed | run R6 |
 | Size | about 50,000 cells planned; sign-off limit 100,000, check at 1.5 times | 146,802 synthesized cells, size check passes | S3 on R6 |
-| Sign-off | SIGNOFF PASS | not signed off; the whole run S3 on R6 is the latest | S3 |
+| Sign-off | SIGNOFF PASS | not signed off: S3 on R6 passed the 18 checks that had reported (power included), and IR drop, DRC, routing, clocks, constraints, mutants and goals had not reported; see `signoff/pending` | S3 on R6 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
