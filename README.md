@@ -8,7 +8,7 @@ The routed design of run R6 (RTL 24455ac), drawn by `flow/picture.tcl` (`make fl
 
 ## Status
 
-The block is **not signed off**. The full-size design has been taken through scan, clock tree, routing, fill and the GDS merge (`make gds`), and the whole sign-off has run on it. The RTL is frozen at c6ece96, with one later change (24455ac) for a failing directed test, and the outline is frozen with it (see the plan's RTL freeze section). Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
+The block is **not signed off**. The full-size design has been taken through scan, clock tree, routing, fill and the GDS merge (`make gds`), and the whole sign-off was run on it. When this landed, every check of that run that had reported passed, and IR drop, DRC, routing, clocks, constraints, mutants and goals had not yet reported. The RTL is frozen at c6ece96, with one later change (24455ac) for a failing directed test, and the outline is frozen with it (see the plan's RTL freeze section). Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
