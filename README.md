@@ -8,7 +8,7 @@ The routed design of run R6 (RTL 24455ac), drawn by `flow/picture.tcl` (`make fl
 
 ## Status
 
-The block is **not signed off**. The full-size design has been taken through scan, clock tree, routing, fill and the GDS merge (`make gds`), and the whole sign-off was run on it. When this landed, every check of that run that had reported passed, and IR drop, DRC, routing, clocks, constraints, mutants and goals had not yet reported. The RTL is frozen at c6ece96, with one later change (24455ac) for a failing directed test, and the outline is frozen with it (see the plan's RTL freeze section). Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
+The block is **not signed off**. The full-size design has been taken through scan, clock tree, routing, fill and the GDS merge (`make gds`), and the whole sign-off was run on it. When this landed, every check of that run that had reported passed, IR drop and DRC included, and routing, clocks, constraints, mutants and goals had not yet reported. The RTL is frozen at c6ece96, with one later change (24455ac) for a failing directed test, and the outline is frozen with it (see the plan's RTL freeze section). Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -18,7 +18,7 @@ The block is **not signed off**. The full-size design has been taken through sca
 | Starting utilization | 48% | 48.07% at the floorplan, 59.91% final (taps, decaps and fill left out) | R6, `make check_final` |
 | SLVT share | at most 32% of cells | 7.80% of 198,546 standard cells | R6, `make check_final` |
 | Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 107.0 ps, a listed miss (flops alone 72 ps, macros later by their pin load); insertion 374.5 to 481.5 ps | R6, `make check_final` |
-| Static IR drop | at most 3% per rail | VDD 3.30% on R3 with the bump array counted from the die's corner, a miss, and VSS within; the array is now centred on the block, and S3's IR check on R6 had not reported when this landed | S2 on R3 |
+| Static IR drop | at most 3% per rail | VDD 2.57% (18.0 mV), VSS 2.53% (17.7 mV) at TT with the bump array centred on the block; S2 had read 3.30% on VDD with the array counted from the die's corner | S3 on R6 |
 | Latency without credit stall | at most 14 cycles | 13 (`FIGURE max_latency_cycles`) | bench at 24455ac |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`) | bench at 24455ac |
 | Testbench | every run passes, at most 12 runs | 12 runs of 19 tests pass (random in two seeds) | bench at 24455ac |
@@ -30,9 +30,9 @@ The block is **not signed off**. The full-size design has been taken through sca
 | Equivalence | final netlist equal to the RTL | equiv 6 of 6 on R6, rtl 7 of 7 on R3 | S3 on R6, S2 on R3 |
 | Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R6, `make scan_shift_final` |
 | Reset | no control output unknown after reset | none unknown in the final netlist | R6, `make reset_xcheck_final` |
-| Routing and DRC | no marker | the router left 0 markers on R6; sign-off's routing and DRC checks had not reported in S3 or S2 when this landed | run R6 |
+| Routing and DRC | no marker | the router left 0 markers on R6, and sign-off's DRC passes (3 of 3); its routing check had not reported when this landed | S3 on R6 |
 | Size | about 50,000 cells planned; sign-off limit 100,000, check at 1.5 times | 146,802 synthesized cells, size check passes | S3 on R6 |
-| Sign-off | SIGNOFF PASS | not signed off: S3 on R6 passed the 18 checks that had reported (power included), and IR drop, DRC, routing, clocks, constraints, mutants and goals had not reported; see `signoff/pending` | S3 on R6 |
+| Sign-off | SIGNOFF PASS | not signed off: S3 on R6 passed the 20 checks that had reported (power, IR drop and DRC included), and routing, clocks, constraints, mutants and goals had not reported; see `signoff/pending` | S3 on R6 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
