@@ -178,7 +178,7 @@ The RTL at 24455ac fixes the drop table's merge of two dropped words (found by t
 S3: the whole sign-off of R6
 ----------------------------
 
-``signoff run signoff/xgtc_rx.toml -j 8`` started on R6 at commit 26afdb7, with the feed points of the centred bump array. At the time of this record it had reported the following, after 104 minutes:
+``signoff run signoff/xgtc_rx.toml -j 8`` started on R6 at commit 26afdb7, with the feed points of the centred bump array. At the time of this record it had reported the following, after 106 minutes:
 
 ::
 
@@ -195,7 +195,8 @@ S3: the whole sign-off of R6
     PASS  power        4 of 4 items passed, 5454 s
     PASS  ir           2 of 2 items passed, 6175 s
     PASS  drc          3 of 3 items passed, 6220 s
+    PASS  mutants      2 of 2 items passed, 6373 s
 
 The IR-drop log reads 2.57% (18.0 mV) on VDD and 2.53% (17.7 mV) on VSS, fed at the 104 and 88 points of the centred bump array.
 
-Design, placement, bench, grid, macros, parasitics and corners passed too. The input buffers cleared the electrical miss of S2, and setup and hold pass in both modes at every corner. The routing, clock, constraint, mutant and goal checks had not reported yet. The cells' own power in power/instances.tsv sums to 42.4 mW at TT, before the macros' 45 mW. The own checks of R6 are in the R5 and R6 record and the README: all pass but the clock skew.
+Design, placement, bench, grid, macros, parasitics and corners passed too. The input buffers cleared the electrical miss of S2, and setup and hold pass in both modes at every corner. The routing, clock, constraint and goal checks had not reported yet. The cells' own power in power/instances.tsv sums to 42.4 mW at TT, before the macros' 45 mW. The own checks of R6 are in the R5 and R6 record and the README: all pass but the clock skew.

@@ -8,7 +8,7 @@ The routed design of run R6 (RTL 24455ac), drawn by `flow/picture.tcl` (`make fl
 
 ## Status
 
-The block is **not signed off**. The full-size design has been taken through scan, clock tree, routing, fill and the GDS merge (`make gds`), and the whole sign-off was run on it. When this landed, every check of that run that had reported passed, IR drop and DRC included, and routing, clocks, constraints, mutants and goals had not yet reported. The RTL is frozen at c6ece96, with one later change (24455ac) for a failing directed test, and the outline is frozen with it (see the plan's RTL freeze section). Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
+The block is **not signed off**. The full-size design has been taken through scan, clock tree, routing, fill and the GDS merge (`make gds`), and the whole sign-off was run on it. When this landed, every check of that run that had reported passed, IR drop, DRC and mutants included, and routing, clocks, constraints and goals had not yet reported. The RTL is frozen at c6ece96, with one later change (24455ac) for a failing directed test, and the outline is frozen with it (see the plan's RTL freeze section). Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ The block is **not signed off**. The full-size design has been taken through sca
 | Reset | no control output unknown after reset | none unknown in the final netlist | R6, `make reset_xcheck_final` |
 | Routing and DRC | no marker | the router left 0 markers on R6, and sign-off's DRC passes (3 of 3); its routing check had not reported when this landed | S3 on R6 |
 | Size | about 50,000 cells planned; sign-off limit 100,000, check at 1.5 times | 146,802 synthesized cells, size check passes | S3 on R6 |
-| Sign-off | SIGNOFF PASS | not signed off: S3 on R6 passed the 20 checks that had reported (power, IR drop and DRC included), and routing, clocks, constraints, mutants and goals had not reported; see `signoff/pending` | S3 on R6 |
+| Sign-off | SIGNOFF PASS | not signed off: S3 on R6 passed the 21 checks that had reported (power, IR drop, DRC and mutants included), and routing, clocks, constraints and goals had not reported; see `signoff/pending` | S3 on R6 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
