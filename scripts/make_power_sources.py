@@ -46,6 +46,11 @@ def read_def(path):
     return [value / units for value in die], scaled
 
 
+def first_bump(low, high, pitch):
+    offset = ((low + high) / 2 - pitch / 2 - low) % pitch
+    return low + offset
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -60,15 +65,11 @@ def main():
     # covers the M9 straps within PAD_HALF_UM.
     sources = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
-    centre_x = (die[0] + die[2]) / 2
-    centre_y = (die[1] + die[3]) / 2
-    first_x = centre_x - args.pitch / 2 - args.pitch * int((centre_x - args.pitch / 2 - die[0]) // args.pitch)
-    first_y = centre_y - args.pitch / 2 - args.pitch * int((centre_y - args.pitch / 2 - die[1]) // args.pitch)
     column = 0
-    x = first_x
+    x = first_bump(die[0], die[2], args.pitch)
     while x < die[2]:
         row = 0
-        y = first_y
+        y = first_bump(die[1], die[3], args.pitch)
         while y < die[3]:
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             points = []
