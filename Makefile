@@ -42,7 +42,9 @@ early: $(FLOW_RESULTS)/3_place.def
 # M9 straps under the chip's bump array, and are committed beside the
 # configuration that includes them.
 POWER_SOURCES := signoff/xgtc_rx_power.toml
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 6
+# make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv after a passing run.
+SIGNOFF_ARGS ?=
 
 .PHONY: power_sources signoff_run
 power_sources: $(FLOW_RESULTS)/6_final.def
@@ -50,7 +52,7 @@ power_sources: $(FLOW_RESULTS)/6_final.def
 	@git diff --quiet -- $(POWER_SOURCES) 2>/dev/null || echo "note: $(POWER_SOURCES) changed, commit it with the layout"
 
 signoff_run: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def power_sources
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/xgtc_rx
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/xgtc_rx
 
 .PHONY: scan_shift_final reset_xcheck_final
 scan_shift_final: $(FLOW_RESULTS)/6_final.def

@@ -1,5 +1,9 @@
 include = ["signoff/xgtc_rx.limits.toml", "signoff/xgtc_rx_power.toml"]
 design = "design.json"
+# Every port bit is traced on its own in the audit of the clocks and
+# constraints, which at 824 pins and 147,000 cells runs for hours at the
+# slow corner; the time-outs are six times the command's default.
+patience = 6
 
 [files]
 synth = "build/synth/xgtc_rx.v"
