@@ -94,5 +94,6 @@ help:
 	@echo "make reset_xcheck  four-state reset check (RESET_XCHECK_NETLIST=FILE adds a netlist)"
 	@echo "make scan_shift    scan shift through every chain of the placed design"
 	@echo "make model     model check of the reassembly protocol"
+	@echo "make model-bank    write-buffer depth, bank functions and access rules against the bank rule"
 	@echo "make views     hand-off views of the final layout in build/views (views_check holds the LEF)"
 	@echo "make signoff   the whole sign-off"

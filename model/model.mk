@@ -100,3 +100,36 @@ model-broken-run-%:
 	else \
 	  echo "model broken $*: NOT caught (exit $$status), see $(MODEL_BUILD)/broken_$*.log"; exit 1; \
 	fi
+
+# BANK ATTEMPTS
+# make model-bank runs the three attempts at the bank rule (about ten
+# minutes); BANK_ARGS passes options, such as --only depth or --cycles 20000.
+BANK_ARGS ?=
+
+# bad inputs and the message each must give
+bank_bad_args_1 := --function 00000,0001
+bank_bad_message_1 := row would need a table
+bank_bad_args_2 := --write-delay 1
+bank_bad_message_2 := slots held: 5 here, 6 by slots_held
+
+.PHONY: model-bank model-bank-bad
+
+model-bank:
+	@mkdir -p $(MODEL_BUILD)
+	@set -o pipefail; cd $(MODEL_DIR) && python3 bank_attempts.py $(BANK_ARGS) | tee $(abspath $(MODEL_BUILD))/bank_attempts.log
+
+# Each bad input must stop the script with its own message.
+model-bank-bad:
+	@set -e; for bad in 1 2; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-bank-bad-run-$$bad; \
+	done
+
+model-bank-bad-run-%:
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; log=$(abspath $(MODEL_BUILD))/bank_bad_$*.log; \
+	(cd $(MODEL_DIR) && python3 bank_attempts.py $(bank_bad_args_$*) --only depth --cycles 1000) > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -qF "$(bank_bad_message_$*)" $$log; then \
+	  echo "model bank bad $*: fails as expected ($(bank_bad_message_$*))"; \
+	else \
+	  echo "model bank bad $*: NOT caught (exit $$status), see $$log"; exit 1; \
+	fi
