@@ -190,7 +190,7 @@ The plan was reviewed once before design work by readers who had only the requir
    * - DR-36
      - Follows DR-26. The bank rule of 71 accesses in 100 cycles equalled the mean of the rated fragmented case. At 62% with 20-byte fragments in 28-byte frames that all switch between open contexts, the review's provisioning reached R = 12 and 88 accesses in 100 cycles, blocks of ids 0 to 31 R = 13 and 90, and contexts that alternate banks R = 4 and 78.
      - serious
-     - No design fix fits the outline, since each write-buffer slot is 256 flops a bank and the traffic's own windows exceed one access a cycle. The bank rule is now R at most 2, derived from the write-buffer depth with the slots in flight, and the window rule is gone, since R already bounds the rate. The specification states that the fragmented case with every frame switching is guaranteed only where it keeps that rule, and what happens beyond it.
+     - No design fix fits the outline, since each write-buffer slot is 256 flops a bank and the traffic's own windows exceed one access a cycle. The bank rule is now R at most 2, derived from the write-buffer depth with the slots in flight, and the window rule is gone, since R already bounds the rate. The specification states that the fragmented case with every frame switching is guaranteed only where it keeps that rule, and what happens beyond it. Three attempts to close it were measured in a model of the banks (``make model-bank``, see the plan's section Attempts at the bank rule). A deeper write buffer holds every case run at 17 slots a bank, 4,806 flops and 2,611 um2 against 3.7 um2 left. The best of 504 bank functions brings the worst R in the model from 24 to 12, and none reaches 2, since two words in a row with two switches each give R = 3 under any function. The RTL's bypass already cancels the write-back of a context fetched again before it drains, which removed under 1% of the accesses, and a last closed copy a port removes them only where a port alternates between two contexts, for 5,120 flops. The finding stays open.
      - ``review_bank_parity`` (the review's provisioning, no word dropped, worst latency 13 cycles on b2e8ac6). On the RTL of ca3ba95 (bench of 8722c5c) its 864 words reach R = 10 and 77 accesses of one bank in 100 cycles, past the bound, with no word dropped. ``review_bank_bound`` (bank 0 at R = 2, 704 words, 67 accesses in 100 cycles, no word dropped on ca3ba95)
    * - DR-37
      - Follows DR-26. The depth R + B at most 7 left out the slots reserved for write-backs still on their way and the ring's beats. A bank-0 sequence with R at most 3 and B at most 4 needs a ninth slot.

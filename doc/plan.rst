@@ -74,6 +74,58 @@ A ring access holds S4 and S5 for one cycle, and a write that disables a context
 
 The rated load does not keep the bank rule by itself. A frame that leaves one fragmented SDU for another brings a residue read and a write-back, so 20-byte fragments in 28-byte frames that all switch between open contexts bring 1.42 accesses a cycle at 62% input, 0.71 a bank when spread evenly, and a bank takes at most one. The order of the contexts decides the windows. The review of the frozen RTL worked this traffic over 200,000 cycles under the new bank function: with even ids in turn R reached 12 and one bank 88 accesses in 100 cycles, with blocks of ids 0 to 31 R reached 13 and 90, and with contexts that alternate banks R reached 4 and 78. Each further write-buffer slot costs 256 flops a bank, which the frozen outline does not hold, so the specification states that such traffic is guaranteed only where it keeps R within 2. The directed run ``review_bank_parity`` (three contexts a port of one parity, ten fragments a burst, 863 words at 62%) dropped no word, and its worst latency was 13 cycles over 672 output words, on the RTL at b2e8ac6. On the RTL of ca3ba95 the run reports R = 10 and at most 77 accesses of one bank in 100 cycles for its traffic, so it lies past the bank rule, and still drops no word.
 
+Attempts at the bank rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We made three attempts to hold the rated fragmented traffic within the bank rule, and measured each in a model of the banks (``make model-bank``, ``model/bank_attempts.py``). The model takes the bank function, the fetch, bypass and write-back rules and the slot timing of the RTL of e579938, and counts R as the arrival model does. It is checked against the write-buffer search before it reports: on the search's own sequences its R and its slots held must equal those of the search. A beat that cannot go waits whole in the model, where the RTL may send a shorter first part, and output space and ring accesses are left out.
+
+Each port sends 28-byte frames with 20-byte fragments (LF=0) back to back, on its contexts in turn, at 62% load in runs of at most 8 words, for 200,000 cycles. The ports either start together and are served in a fixed order (aligned), or start at random byte and context offsets and are served in a random order each round (random, two seeds). The families are those of the review of the frozen RTL: ids of the port's parity (16 a port, and the 4 a port of ``review_bank_parity``), ids 0 to 31, and two contexts in opposite banks (ids 0 and 1). The model gives R of 12 to 13 for the first with random arrival, 10 to 11 for the second and 5 for the third, against 12, 13 and 4 in the review. Aligned arrival gives 24, 9 and 8.
+
+The first attempt deepens the write buffer. The depth below is the smallest at which the model neither waits nor drops, with the RTL's bypass.
+
+=================================== =========== ====== ======= ================== ===================
+Traffic                             Arrival     R      Depth   Added flops        Added um2
+=================================== =========== ====== ======= ================== ===================
+ids of the port's parity, 16        aligned     24     17      4,806              2,611
+ids of the port's parity, 16        random      9-12   10-11   1,068 to 1,602     580 to 870
+ids of the port's parity, 4         aligned     24     17      4,806              2,611
+ids of the port's parity, 4         random      12-13  10-11   1,068 to 1,602     580 to 870
+ids 0 to 31                         aligned     9      3       0                  0
+ids 0 to 31                         random      10-11  10      1,068              580
+ids 0 and 1                         aligned     8      9       534                290
+ids 0 and 1                         random      5      6-7     0                  0
+=================================== =========== ====== ======= ================== ===================
+
+A slot is 267 flops (256 data bits, an 8-bit row, 2 state bits and the claim bit), and each bank needs it. The area counts a DFFHQNx1 at 0.2916 um2, as in the synthesized netlist, and one AO22 a bit for each of the two selects that widen. The floorplan reads 48.49% of the frozen core (25,503.1 um2 of cells and 7,383.6 um2 of macros), which leaves 3.7 um2 under the 48.5% ceiling, so not even one more slot fits. With 8 slots the aligned case of the parity family drops 4,954 of about 124,000 words, and its words wait up to 15 cycles at S4. Every other case drops nothing at 8 slots, but a word can spend up to 8 cycles at S4 from its arrival to its last beat, where the fixed path has 1 and the latency budget 4 more. Only the random cases of ids 0 and 1 stay at 1.
+
+The second attempt changes the bank function. The model tried the XOR of every subset of the five ``id`` bits and four port bits that holds at least one ``id`` bit (496 functions), and eight hashes without a table. Each must have an ``id`` bit that flips the bank on its own, so that the row is the ``id`` without that bit. Every function was run on the review's families and on plain provisioning (aligned blocks of 2 to 16 ids, every second, fourth, eighth or sixteenth id from several offsets and from the port's parity or the port number), 50,000 cycles a run.
+
+=================================================== ============ ================= ===============
+Bank function                                       Worst R      Worst R, review   Worst R, plain
+=================================================== ============ ================= ===============
+``id[0] xor port[0]`` (first build)                 20,844       20,816            20,844
+XOR of the five ``id`` bits and ``port[0]`` (RTL)   24           24                24
+XOR of ``id`` bits 4, 2, 1, 0 and ``port[2]``       12           12                12
+=================================================== ============ ================= ===============
+
+No function keeps R within 2 on every traffic, and none on the review's families alone, where the lowest is 10. The RTL's function meets its worst case in the aligned parity family, and the best function halves it. The access rate sets the floor. A word with two frames that each switch between open contexts brings 4 accesses, 2 a bank at best, so two such words in a row give R = 3 under any bank function, and a run of 8 gives 9. The sum of both banks' counts, drained at two a cycle, bounds the larger R from below on the model's own traffic, at 8 with aligned arrival and 6 with random arrival. The first build's function is in the table as a check of the model, since it puts every context of the parity family in one bank and R grows with the length of the run.
+
+The third attempt removes accesses rather than spreading them. The RTL already serves a fetch from the write buffer. A fetch whose context still waits there takes that copy with no residue read, and the merge frees the slot, which cancels its write-back. It reaches only as far as the copy has not drained, which is a few cycles unless the bank is loaded, so on this traffic it removed under 1% of the accesses (1.39 to 1.38 a cycle at most).
+
+=================================== ======================================== ================ ====== ===================
+Rule                                Traffic                                  Accesses a cycle R      Words dropped
+=================================== ======================================== ================ ====== ===================
+bypass and cancel (RTL)             all families                             1.36 to 1.42     5-23   4,954 aligned parity
+lazy drain, 2 slots kept free       ids of the port's parity, aligned        1.29             14     8,269
+lazy drain, 2 slots kept free       ids 0 and 1                              1.15 to 1.42     5-8    0
+last closed copy a port             ids 0 and 1                              0                0      0
+last closed copy a port             other families                           1.39 to 1.42     5-10   0
+=================================== ======================================== ================ ====== ===================
+
+Keeping copies in the write buffer until it is nearly full turns more fetches into bypasses, but the forced drains then take the bank from the reads, and more words are dropped. Holding the last closed context of each port beside its open copy removes every access where a port alternates between two contexts, and none where it takes three or more in turn. It moves each write-back one switch later, which pairs other banks and brings the aligned parity case from R = 24 to 8. It costs a second open copy a port, 16 x 320 = 5,120 flops (1,493 um2) and its select, against 3.7 um2 left.
+
+None of the three closes DR-36 within the frozen outline. The bank function cannot, whatever its cost, because of the floor set by the access rate. The depth closes every case that we ran at 17 slots a bank, and the last closed copy closes the alternating case, but each needs hundreds of times the 3.7 um2 left. The specification therefore keeps its guarantee of this traffic only where it keeps R within 2. A change of the bank function to the XOR of ``id`` bits 4, 2, 1 and 0 with ``port[2]`` would halve the worst R that we measured at no area, since ``row_of`` stays the ``id`` without bit 0. It would change ``bank_of`` in ``reasm_lookup``, the testbench's copy of it and the specification's Contexts section, and it does not restore the guarantee, so it is not made.
+
 Buffers and queues
 ------------------
 
