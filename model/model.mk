@@ -102,7 +102,7 @@ model-broken-run-%:
 	fi
 
 # BANK ATTEMPTS
-# make model-bank runs the three attempts at the bank rule (about ten
+# make model-bank runs the three attempts at the bank rule (about 15
 # minutes); BANK_ARGS passes options, such as --only depth or --cycles 20000.
 BANK_ARGS ?=
 
