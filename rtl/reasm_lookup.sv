@@ -541,13 +541,15 @@ module reasm_lookup
 
   // OUTPUT SPACE
   // S5 reserves for each beat a bound of its output words that needs no
-  // residue count; S6 gives back what the beat does not use. FIFO words with
-  // a credit in hand leave before the beat's words arrive, so they count as
-  // room.
+  // residue count; S6 finds what the beat does not use, which is room from
+  // the next cycle on. A beat's words reach the FIFO three cycles after it
+  // is decided, so the word being sent and the FIFO words with a credit in
+  // hand are gone by then and count as room too.
   logic [3:0] outstanding;   // output words reserved and not yet sent
+  logic [3:0] unused;        // words that S6 found the last beat not to need
   logic [3:0] space;
 
-  assign space = 4'(FIFO_WORDS) - outstanding + 4'(sure_to_leave);
+  assign space = 4'(FIFO_WORDS) - outstanding + unused + 4'(word_sent) + 4'(sure_to_leave);
 
   // S5: SEGMENTS
   // Every segment is evaluated with the bits left by the segments before it
@@ -2173,10 +2175,8 @@ module reasm_lookup
   end
 
   // OUTPUT SPACE UPDATE
-  // The words that S6 found a beat not to need are given back one cycle
-  // later, which only delays a little space.
-  logic [3:0] unused;
-
+  // The words that S6 found a beat not to need leave the count one cycle
+  // later, and the space adds them back meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
       unused <= '0;
