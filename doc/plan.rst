@@ -42,7 +42,7 @@ The backlog count B of the arrival model adds both excesses, (b - 1) + max(o - 1
 
 The review of the frozen RTL showed why both parts are needed. Five words in consecutive cycles that each complete two output words, or that each take two beats, raise B to 5, and the fifth word's output leaves 15 cycles after it (10 + 5). The model admits four such words in a row, and the fifth only after an idle cycle.
 
-The beat rule counts an output word for every frame and one more for every SDU end, because S5 reserves output space from that bound before the residue counts are known. S6 finds the beat's actual count, and the difference is given back in the cycle after, so a reservation stands at its bound for two cycles and the actual count holds from the third. A beat advances only when its bound fits the 8 FIFO words less those reserved, plus the FIFO words that will surely leave within three cycles, so the reserved total never exceeds the FIFO. A beat that does not fit waits at S5. We have not derived that this wait never occurs under the model, and the workload run, whose traffic reaches B = 4, measures it with the latency. A word that ends one SDU and carries a whole second one therefore takes two beats, though it completes only two output words. The arrival model counts such a word as it is taken (b = 2, o = 2), which keeps B an upper bound.
+The beat rule counts an output word for every frame and one more for every SDU end, because S5 reserves output space from that bound before the residue counts are known. S6 finds the beat's actual count in the cycle after the beat, and the difference counts as free space from the cycle after that, so a reservation stands at its bound for one cycle. A beat's words reach the FIFO three cycles after the beat, and by then the word being sent has left, as have the FIFO words that a credit in hand lets out (up to three). A beat advances only when its bound fits the 8 FIFO words less those reserved, plus the word being sent and those sure to leave, so the FIFO never overflows. A beat that does not fit waits at S5. Beats that each complete at most one output word never wait while three credits are in hand and at most three FIFO words wait behind the one being sent, since the bounds of the beat and the one before come to at most 6 and the two beats after them hold at most one word each. We have not derived that a wait never occurs under the model, and the workload run, whose traffic reaches B = 4, measures it with the latency. A word that ends one SDU and carries a whole second one therefore takes two beats, though it completes only two output words. The arrival model counts such a word as it is taken (b = 2, o = 2), which keeps B an upper bound.
 
 The testbench's workload run measures the worst latency of every output word, with runs of split words at the bound among its traffic, and the sign-off limit holds it to 14.
 
@@ -223,6 +223,10 @@ The review of these fixes (DR-31 to DR-40) led to one more change.
 - ca3ba95, for review findings DR-31 and DR-35: each port holds up to two lost ONUs, so two silent ONUs granted in consecutive bursts no longer send the port to the resync of every context on each frame, and a burst with a correct header that matches no descriptor is a lost burst of its header's ONU, so a second response to a discovery window no longer sets resync on the whole port. The sweep matches the places held when it starts. The due-time check reads the places of its port once for each side of the queue pair, and words are compared with the places of their port at S2, which keeps the comparators to eight. The places are written through 32 clock gates in place of enable multiplexers.
 
 The synthesized netlist goes from 146,958 cells and 25,248.4 um2 of standard cells (the RTL at b2e8ac6, synthesized again, which gave the same figures) to 147,307 cells and 25,324.8 um2, with 47,294 registers. The floorplan stage reads 48.47% against 48.35%, within 0.5% of the 48% target, so the outline stays. A first version with the places on enable multiplexers and a copy of both places in the sweep engine read 48.59%.
+
+A failing workload run led to one more change.
+
+- 830064d, for the workload run with seed 2, which read 15 cycles: the output space at S5 now adds back a beat's unused reservation in the cycle after S6 finds it, and counts the word being sent. A beat that ends an SDU reserves 3 words and mostly uses 1, and its reservation stood at the bound for two cycles. Such beats in consecutive cycles held S5 while the FIFO was empty and 8 credits were in hand, so the output was idle about one cycle in four. The synthesized netlist goes from 147,307 cells and 25,324.8 um2 of standard cells to 147,648 cells and 25,336.4 um2, and the floorplan stage reads 48.48% against 48.47%.
 
 At the starting utilization of 48% and an aspect of 1.6:1, the frozen netlist's 25,202.4 um2 of cells and 7,383.6 um2 of macros need a core of 67,888 um2, 329.57 x 206.23 um. Its width is snapped down to the 0.432 um macro grid and its height to the 0.27 um rows, which gives 48.05%:
 
