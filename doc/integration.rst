@@ -119,7 +119,7 @@ Port               Clock        Arc                  SS model SS layout SS diffe
 
 Setup and hold agree within 0.2 ps, but for the setup of ``ploam_ready`` (16.8 ps at SS, 5.3 ps at FF) and ``ring_in_valid`` (5.9 and 3.0 ps). There the model asks for the earlier arrival, so it errs on the safe side. We have not traced the cause. The clock-to-output arcs are about 5% short on the late side and 5% long on the early side, up to 28.5 ps at SS, because they carry no derate. With the cell derate of 0.95 and 1.05 on the model instance, the same script finds them within 1.5 ps of the layout at both corners.
 
-The model session links the wrapper against the LEF abstract, so OpenROAD reads the LEF, and the layout session reads the chip's SDC, which needs no sign-off helper.
+The model session links the wrapper against the LEF abstract, so OpenROAD reads the LEF, and the layout session reads the chip's SDC, which needs none of sign-off's own SDC procedures.
 
 Resets
 ------
@@ -145,13 +145,13 @@ The static IR-drop figure assumes the chip's feed model of the plan: a flip-chip
 The chip's grid adds its own drop to the block's, and the 3% limit a rail covers both.
 
 ===== ========================== ============================
-Rail  Block's drop (S3 on R6)    Left for the chip
+Rail  Block's drop (S5 on R9)    Left for the chip
 ===== ========================== ============================
-VDD   2.57% (18.0 mV)            0.43% (3.0 mV)
-VSS   2.53% (17.7 mV)            0.47% (3.3 mV)
+VDD   2.59% (18.1 mV)            0.41% (2.9 mV)
+VSS   2.55% (17.8 mV)            0.45% (3.2 mV)
 ===== ========================== ============================
 
-The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from sign-off S3 on R6 and will be replaced by those of the final sign-off run. A sparser bump array or smaller pads raise the block's drop.
+The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from sign-off S5 on run R9. S3 on R6 read 2.57% and 2.53%. A sparser bump array or smaller pads raise the block's drop.
 
 Scan
 ----

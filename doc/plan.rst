@@ -68,11 +68,11 @@ Fetches per bank follow the same way. A header on a context other than its port'
 
 The bank of a context is the XOR of the five bits of its ``id`` and bit 0 of its port. Two ids that differ in exactly one bit fall in different banks. A set of ids that takes every value of some n bits (n at least 1) and one fixed value of the others therefore splits evenly. That covers aligned blocks of 2, 4, 8, 16 or 32 ids, all even ids, all odd ids, and one id in every four or eight over the whole port. Other sets need not split, and ids {1, 2} or {2, 4} each fall in one bank. The first build took ``id[0] xor port[0]``, under which a port that uses only ids of its own parity (even ids on even ports, odd ids on odd ports) puts every context of every port in bank 0. The review of the frozen RTL worked that case at 62% with 20-byte fragments in 28-byte frames and found 1.42 accesses a cycle on bank 0, which filled the write buffer in about 19 cycles and dropped 29% of the words. Under the XOR of all bits that pattern splits evenly. No function of the id avoids every pattern, since half of each port's ids always share a bank (ids 0, 3, 5, 6 all fall in one), so the arrival model bounds the load of each bank instead of trusting the pattern.
 
-The residue pair of a bank takes one access a cycle. Fetches win it, and write-backs drain from the write buffer in the other cycles. S5 reserves a slot for each write-back in the cycle of its beat, the copy enters the slot at S6, and the drain picks its slot a cycle ahead, so a write-back is written two cycles after its beat at the earliest. A beat brings at most one read and one write-back to each bank. The slots held are then at most R, plus the accesses of words that the skid buffer bunches together (which B bounds at 4), plus the two cycles between reservation and the earliest write. With R at most 2 that is 8, the depth of a bank's buffer. A search of sequences that keep the arrival model (``model/write_buffer_bound.py``, 40 starts of 3,000 steps) held 8 slots at R = 2 and 9 at R = 3, so the bound is reached. A beat whose write-back finds no free slot waits at S5 while the bank drains, so a bank loaded past the bound first delays words, then fills the skid buffer, and the words dropped then are marked and counted.
+The residue pair of a bank takes one access a cycle. Fetches win it, and write-backs drain from the write buffer in the other cycles. S5 reserves a slot for each write-back in the cycle of its beat, the copy enters the slot at S6, and the drain picks its slot a cycle ahead, so a write-back is written two cycles after its beat at the earliest. A beat brings at most one read and one write-back to each bank. The slots held are then at most R, plus the accesses of words that the skid buffer bunches together (which B bounds at 4), plus the two cycles between reservation and the earliest write. With R at most 2 that is 8, the depth of a bank's buffer. A search of sequences that keep the arrival model (``model/write_buffer_bound.py``, 40 starts of 3,000 steps) held 8 slots at R = 2 and 9 at R = 3, so the bound is reached. The directed run ``review_write_buffer`` sends the 8-slot sequence on bank 0 of the RTL at ca3ba95, word by word with the accesses and beats that the search gave. One of its 32 words was dropped, in a cycle where the search counts 2 slots held. The cause was the skid buffer's drop check, not the write buffer (see RTL freeze), and with it fixed none is dropped. A beat whose write-back finds no free slot waits at S5 while the bank drains, so a bank loaded past the bound first delays words, then fills the skid buffer, and the words dropped then are marked and counted.
 
 A ring access holds S4 and S5 for one cycle, and a write that disables a context with an SDU open sends one more beat ahead of it, which can evict the port's open context. Ring requests come at most once in 160 cycles, and the model does not count them, so the words behind a ring access can take one or two cycles longer than 14.
 
-The rated load does not keep the bank rule by itself. A frame that leaves one fragmented SDU for another brings a residue read and a write-back, so 20-byte fragments in 28-byte frames that all switch between open contexts bring 1.42 accesses a cycle at 62% input, 0.71 a bank when spread evenly, and a bank takes at most one. The order of the contexts decides the windows. The review of the frozen RTL worked this traffic over 200,000 cycles under the new bank function: with even ids in turn R reached 12 and one bank 88 accesses in 100 cycles, with blocks of ids 0 to 31 R reached 13 and 90, and with contexts that alternate banks R reached 4 and 78. Each further write-buffer slot costs 256 flops a bank, which the frozen outline does not hold, so the specification states that such traffic is guaranteed only where it keeps R within 2. The directed run ``review_bank_parity`` (three contexts a port of one parity, ten fragments a burst, 863 words at 62%) dropped no word, and its worst latency was 13 cycles over 672 output words, on the RTL at b2e8ac6. The run does not report the R of its traffic yet.
+The rated load does not keep the bank rule by itself. A frame that leaves one fragmented SDU for another brings a residue read and a write-back, so 20-byte fragments in 28-byte frames that all switch between open contexts bring 1.42 accesses a cycle at 62% input, 0.71 a bank when spread evenly, and a bank takes at most one. The order of the contexts decides the windows. The review of the frozen RTL worked this traffic over 200,000 cycles under the new bank function: with even ids in turn R reached 12 and one bank 88 accesses in 100 cycles, with blocks of ids 0 to 31 R reached 13 and 90, and with contexts that alternate banks R reached 4 and 78. Each further write-buffer slot costs 256 flops a bank, which the frozen outline does not hold, so the specification states that such traffic is guaranteed only where it keeps R within 2. The directed run ``review_bank_parity`` (three contexts a port of one parity, ten fragments a burst, 863 words at 62%) dropped no word, and its worst latency was 13 cycles over 672 output words, on the RTL at b2e8ac6. On the RTL of ca3ba95 the run reports R = 10 and at most 77 accesses of one bank in 100 cycles for its traffic, so it lies past the bank rule, and still drops no word.
 
 Buffers and queues
 ------------------
@@ -224,9 +224,13 @@ The review of these fixes (DR-31 to DR-40) led to one more change.
 
 The synthesized netlist goes from 146,958 cells and 25,248.4 um2 of standard cells (the RTL at b2e8ac6, synthesized again, which gave the same figures) to 147,307 cells and 25,324.8 um2, with 47,294 registers. The floorplan stage reads 48.47% against 48.35%, within 0.5% of the 48% target, so the outline stays. A first version with the places on enable multiplexers and a copy of both places in the sweep engine read 48.59%.
 
-A failing workload run led to one more change.
+The directed run review_write_buffer then dropped a word inside the arrival model, which led to one more change.
 
-- 830064d, for the workload run with seed 2, which read 15 cycles: the output space at S5 now adds back a beat's unused reservation in the cycle after S6 finds it, and counts the word being sent. A beat that ends an SDU reserves 3 words and mostly uses 1, and its reservation stood at the bound for two cycles. Such beats in consecutive cycles held S5 while the FIFO was empty and 8 credits were in hand, so the output was idle about one cycle in four. The synthesized netlist goes from 147,307 cells and 25,324.8 um2 of standard cells to 147,648 cells and 25,336.4 um2, and the floorplan stage reads 48.48% against 48.47%.
+- The skid buffer's drop check counts the word that leaves S5 in the same cycle, for the failing directed run review_write_buffer. The check compared the registered count of held data slots with the five slots and did not see that the head word frees its slot at the same edge, so a word that arrived behind four waiting single-beat words was dropped where the arrival model lets it wait four cycles. The pipeline model already accepts a word into a full skid buffer when the oldest entry moves on in that cycle. The synthesized netlist goes to 147,526 cells, and the floorplan stage reads 48.49% against 48.47%, within 0.5% of the 48% target. This change is not in layout run R9.
+
+A failing workload run led to a further change.
+
+- 830064d, for the workload run with seed 2, which read 15 cycles: the output space at S5 now adds back a beat's unused reservation in the cycle after S6 finds it, and counts the word being sent. A beat that ends an SDU reserves 3 words and mostly uses 1, and its reservation stood at the bound for two cycles. Such beats in consecutive cycles held S5 while the FIFO was empty and 8 credits were in hand, so the output was idle about one cycle in four. Made beside the skid buffer change, it took the synthesized netlist from 147,307 cells and 25,324.8 um2 of standard cells to 147,648 cells and 25,336.4 um2, and the floorplan stage from 48.47% to 48.48%.
 
 At the starting utilization of 48% and an aspect of 1.6:1, the frozen netlist's 25,202.4 um2 of cells and 7,383.6 um2 of macros need a core of 67,888 um2, 329.57 x 206.23 um. Its width is snapped down to the 0.432 um macro grid and its height to the 0.27 um rows, which gives 48.05%:
 

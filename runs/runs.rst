@@ -17,6 +17,7 @@ R3    c6ece96        GDS           146,766   +27.8        0.0          +8.0    0
 R4    c6ece96        GDS           146,766   +41.1        0.0          +9.3    0         0    25,202           R3 without the tree's skew bound
 R5    24455ac        GDS           146,802   +38.6        0.0          +5.2    0         0    25,216           input buffers; clock slew missed at one leaf
 R6    24455ac        GDS           146,802   +30.8        0.0          +8.3    0         0    25,216           one macro a leaf; sign-off S3
+R6c   24455ac        GDS           146,802   +30.8        0.0          +8.3    0         0    25,216           R6 layout; sign-off routing passes
 R7a   24455ac        GDS           146,802   +38.1        0.0          +9.4    0         0    25,216           macro buffers at their pins, tree held
 R7b   24455ac        GDS           146,802   +37.2        0.0          +9.5    0         0    25,216           macro buffers at their tap points
 R7c   24455ac        clock tree    146,802   --           --           --      --        --   25,216           taps kept off register nets
@@ -24,6 +25,7 @@ R7d   24455ac        GDS           146,802   +26.5        0.0          +5.7    0
 R8    de1432e        GDS           147,307   +32.7        0.0          +9.2    0         0    25,325           RTL for DR-25 to DR-40, R6's flow
 R9    de1432e        GDS           147,307   +26.5        0.0          +9.3    0         0    25,325           R7d's flow; sign-off S5
 C1    24455ac        placement     146,802   +76.2        0.0          --      --        --   25,216           CI of f5027de on a clean clone: 8 of 8 steps pass in 39.1 min beside other jobs
+C2    e579938        placement     147,526   +51.1        0.0          --      --        --   25,343           CI of e579938 on a clean clone: 8 of 8 steps pass in 38.0 min on 10 threads beside S5
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
 
 Cells are those of the synthesized netlist. Cell area is the synthesized standard-cell area, before the scan swap, taps and repair. The core is 296.8 x 185.5 um in P3 (48.0% at the floorplan, 54.1% after placement), 309.7 x 193.9 um in P5, R1 and R2, and 329.184 x 206.010 um, frozen, from R3 on.
@@ -326,7 +328,7 @@ The build cache was gone, so R6 was rebuilt from commit fd3676e (``make gds``, 1
     figures: bench_max_latency_cycles=13 bench_sustained_load_pct=62 die_area_um2=70146
              core_area_um2=67815 cell_area_um2=33243 die_aspect=1.5856
 
-Routing: the items inside (no wire outside the die), opens (0 of 200,896 signal nets), shorts (0), top layer (no net above M7) and top supply layer pass. The rules item, which reads the final DEF into OpenROAD and runs its design-rule checker over strips of the die, had found 347 markers in 12 of its strips before its process was ended: 182 LEF58 end-of-line keep-out (mostly M3), 62 metal spacing (26 on M1), 28 minimum width, 26 LEF58 end-of-line spacing and 22 corner spacing, on about 190 nets. About a third of the nets belong to buffers that the timing repair added after detailed routing, a sixth are clock nets and the rest are untouched. The router had ended with 0 violations, and its own checker finds 0 markers where OpenROAD's finds 6 on the same routes read from the same DEF (a 6 x 30 um box). So the router and OpenROAD's checker do not read some of the LEF58 rules alike. The kit's DRC deck passed the same GDS in S3. Sign-off's check is the judge, so the routes must be made clean for it. This is the next layout work.
+Routing: the items inside (no wire outside the die), opens (0 of 200,896 signal nets), shorts (0), top layer (no net above M7) and top supply layer pass. The rules item ran OpenROAD's design-rule checker over strips of the die and was ended for lack of memory in its last strip. Its raw strip reports held 347 markers, which we first took for rule breaks that the router's own checker does not see. Run R6c below shows they are not: the check runs each strip at two tile sizes and leaves out markers at the tiles' edges, no marker of the 347 appears at both sizes, and the same check passes on the same layout when it has the memory to finish.
 
 Goals: the frozen outline meets the new goals (die 70,146 um2 against at most 70,146, aspect 1.586 within 1.57 to 1.63), and the bench figures meet theirs. Record fails until a passing whole run writes ``runs/signoff.csv``.
 
@@ -349,3 +351,89 @@ R8 took this RTL through R6's flow: setup +32.7 ps and hold +9.2 ps at the final
     check_final: 0 of 7 checks failed
 
 The skew is 63.7 ps on this RTL against 46.9 ps on R7d. The macros lie inside the flops' spread, and the spread of the flops alone sets it. R9 is judged by the whole sign-off S5.
+
+R6c: sign-off's routing check on R6
+-----------------------------------
+
+R6c is the layout of R6, rebuilt at fd3676e, under sign-off's routing check alone (``signoff run signoff/xgtc_rx.toml --only routing -j 4``). The layout is not changed. The first run of the check passed its opens, shorts, inside and top-layer items and stopped in the rules item:
+
+::
+
+    ERROR routing      5 of 6 items passed, 3068 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 69 STEP 3042 ;; see .../routing/tile21-6.log
+
+The rules item runs OpenROAD's ``drt::check_drc`` on the final DEF in seven strips across the die, with a global-routing grid of 17 um tiles, and again with 21.3 um tiles. The sign-off manual says that a bare check reports false markers at its tiles' edges and that the check leaves them out, which it does by checking the strips again at the second tile size. The raw strip reports held 352 markers, 315 at 17 um and 37 at 21.3 um (Lef58EolKeepOut, metal spacing, min width, end-of-line spacing and corner spacing on M1 to M6). Not one of them, and not one of the nets that they name, is found at both tile sizes. Most of them sit on a few straight lines across the die, several nets to a line (at 17 um, 17 nets on y = 117.0 um and 8 on x = 87.0 um), and 297 of the 352 name a single net, that is one net's spacing or width against itself. Nets of the router's timing repair are 64 of the 197 nets named (24% of all nets in the design), and clock nets 29 (2.5% of all nets). All 26 markers on M1 are spacing within one net on two vertical lines (x = 19.0 and 87.0 um), and none of the markers names a decap or filler cell.
+
+We checked the same DEF in OpenROAD, one box at a time with different grid steps, and the markers came and went with the grid:
+
+=================================== ================= ========== ========== ==========
+Box (um), grid step                 0.57 um (DEF's)   2.428 um   3.042 um   1.871 um
+=================================== ================= ========== ========== ==========
+x 50 to 56, y 50 to 80              6                 9          0          0
+x 269.9 to the die's east edge      --                46         26         94
+=================================== ================= ========== ========== ==========
+
+No marker is common to any two columns of either row. The second row is the strip that the first run never compared at 21.3 um, and its 2.428 um column holds exactly the markers of sign-off's report of that strip. The three checks of that strip took 4.6 minutes at four threads and peaked at 9.2 GB.
+
+The check did not fail on a marker. The process of the last strip was killed by the kernel when the shared machine ran out of memory (``openroad exited with -9``). Our first rerun, on the same DEF, was killed in the same way in its third strip, whose process held 11.3 GB when the kernel took it. The second rerun was started with over 20 GB free and passed:
+
+::
+
+    PASS  routing      6 of 6 items passed, 2158 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+===================================== ======================== ======================== ========================
+Routing check on the R6 DEF           first run                first rerun              second rerun (R6c)
+===================================== ======================== ======================== ========================
+rules item                            error, killed (-9)       error, killed (-9)       pass, 0 violations
+raw markers at 17 um                  315                      119 (2 of 7 strips)      315
+raw markers at 21.3 um                37 (6 of 7 strips)       --                       63
+markers found at both sizes           0 in 6 strips            --                       0
+opens, shorts, inside, top layers     pass                     pass                     pass
+time, peak memory of one strip        3068 s                   773 s, 11.6 GB           2158 s, 11.8 GB
+===================================== ======================== ======================== ========================
+
+Every raw strip report of the second rerun is identical to the first run's, and its last strip at 21.3 um, which the first run lost, holds exactly the 26 markers of our own check above. No strip was checked at a third tile size.
+
+The routes and the flow are left as they are. An extra stage that rerouted the nets of these markers in OpenROAD until a bare check came out clean would chase markers that move with the tile size, so it was not built, and the router's own options were not changed. Decap cells stay after routing, since no marker touches one. The check needs about 12 GB for its largest strip, on top of the rest of the machine, and must be run where that much memory is free.
+
+Not checked here: the spacing that the clock nets' non-default rule asks for (the note above), which this check does not hold them to. The flow was not rerun, so ``make gds`` and the final timing of R6 (setup +30.8 ps, hold +8.3 ps) stand as they were.
+
+S5: the whole sign-off of R9
+----------------------------
+
+``make signoff SIGNOFF_CORES=6`` ran on R9 (commit 01fc081, RTL of de1432e) in a worktree whose build folder already held R9, so the flow stages were found up to date and only the sign-off started afresh. It ran beside a clean-clone CI and other work. At the time of this record, after about 120 minutes, it had reported:
+
+::
+
+    N/A   lock         (the worktree holds no locked copy to compare with)
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 142 s
+    PASS  size         2 of 2 items passed, 143 s
+    PASS  placement    4 of 4 items passed, 221 s
+    PASS  structure    7 of 7 items passed, 231 s
+    PASS  bench        9 of 9 items passed, 284 s
+    PASS  grid         7 of 7 items passed, 408 s
+    PASS  coverage     3 of 3 items passed, 523 s
+    PASS  crossings    7 of 7 items passed, 802 s
+    PASS  equiv        6 of 6 items passed, 1279 s
+    PASS  lvs          7 of 7 items passed, 1987 s
+    PASS  rtl          7 of 7 items passed, 4134 s
+    PASS  gatesim      10 of 10 items passed, 4445 s
+    PASS  macros       15 of 15 items passed, 4953 s
+    PASS  electrical   13 of 13 items passed, 5446 s
+    PASS  parasitics   3 of 3 items passed, 5463 s
+    PASS  slack        36 of 36 items passed, 5480 s
+    PASS  corners      11 of 11 items passed, 5480 s
+    PASS  power        4 of 4 items passed, 5582 s
+    PASS  ir           2 of 2 items passed, 6251 s
+    PASS  drc          3 of 3 items passed, 7103 s
+    PASS  mutants      2 of 2 items passed, 7126 s
+
+The IR-drop logs read 2.59% (18.1 mV) on VDD and 2.55% (17.8 mV) on VSS. Setup and hold pass in both modes at every corner with the new clock tree and the hold buffers that its tree stage added. The rtl check's proof left 496 of 143,141 compare points, the error counters of the boundary tracker, to 20,000 random cycles, and passed.
+
+The DRC deck ran on 150 of the die's 748 windows, as the check draws them. Mutants caught 27 of 30 and 15 of 20 in control logic. Routing, clocks, sdc, constrained, exceptions, goals and record had not reported. The clock, constraint and exception checks were in their audit stage, which took over two hours on R7a. The worktree had no locked limits beside it to compare with, so the lock was not checked in this run. CI compares it on every landing, and it passed in the clean-clone CI of e579938.
+
+The scan shift passes through all 16 chains of R9's final netlist (3,288 edges), and the four-state reset check passes on it (``make scan_shift_final reset_xcheck_final``).
+
+The RTL then took one more change (e579938, the skid buffer's drop check), which R9 does not hold. The next layout run takes it, and the whole sign-off is run on that with the machine to itself.

@@ -10,6 +10,11 @@
         "review_split_words":       test_review_split_words();
         "review_bank_parity":       test_review_bank_parity();
         "review_bank_bound":        test_review_bank_bound();
+        "review_two_silent_onus":   test_review_two_silent_onus();
+        "review_lost_middle":       test_review_lost_middle();
+        "review_orphan_head":       test_review_orphan_head();
+        "review_discovery_responses": test_review_discovery_responses();
+        "review_write_buffer":      test_review_write_buffer();
         default: known = 0;
       endcase
     endtask
@@ -698,6 +703,525 @@
       expect_true(first_end_error(context_handle[base + 5], since) == 0, "ONU 9's second SDU on context 5 marked or missing");
       case_end();
       wait_output_quiet();
+    endtask
+
+    // LOST ONUS
+
+    // Port 4 with contexts of five ONUs and one context without an ONU.
+    localparam int ONU_OWNER[10] = '{3, 3, 7, 7, 9, 9, 12, 12, 15, -1};
+
+    task automatic provision_onus(int port, string name);
+      int base;
+      int contexts[$];
+      base = port * CONTEXTS_PER_PORT;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      write_base(port, seed_base(port));
+      foreach (ONU_OWNER[id]) begin
+        write_context(base + id, first_handle(base + id), 1, ONU_OWNER[id]);
+        contexts.push_back(base + id);
+      end
+      ring_expect(ADDRESS_CONTEXT + 16'(base + 6), {4'h0, 1'b1, 10'd12, 1'b1, context_handle[base + 6]});
+      ring_expect(ADDRESS_CONTEXT + 16'(base + 9), {4'h0, 1'b0, 10'd0, 1'b1, context_handle[base + 9]});
+      case_begin(name, contexts);
+
+      // every context leaves the resync of its enable
+      send_and_settle(single_burst(port, 3, '{data_frame(port, 0, 20, 1), data_frame(port, 1, 20, 1),
+                                              data_frame(port, 9, 20, 1)}));
+      send_and_settle(single_burst(port, 7, '{data_frame(port, 2, 20, 1), data_frame(port, 3, 20, 1)}));
+      send_and_settle(single_burst(port, 9, '{data_frame(port, 4, 20, 1), data_frame(port, 5, 20, 1)}));
+      send_and_settle(single_burst(port, 12, '{data_frame(port, 6, 20, 1), data_frame(port, 7, 20, 1)}));
+      send_and_settle(single_burst(port, 15, '{data_frame(port, 8, 20, 1)}));
+    endtask
+
+    function automatic void expect_end_error(int port, int id, longint since, int expected, string when);
+      int seen;
+      seen = first_end_error(context_handle[port * CONTEXTS_PER_PORT + id], since);
+      if (seen != expected)
+        fail($sformatf("%s: next SDU on context %0d (ONU %0d) %s", when, id, ONU_OWNER[id],
+                       (seen < 0) ? "missing" : (seen == 1) ? "ended with pb_err" : "ended without pb_err"));
+    endfunction
+
+    // TWO SILENT ONUS
+
+    // ONUs 9 and 12 sleep while the DBA block grants both in every round, with due times 8 block time units
+    // (64 cycles) apart, ONU 3's burst between them and ONU 7's after. The port holds both lost ONUs, so the
+    // SDUs of ONUs 3 and 7 leave clean, also the one on context 1 that stays open over the rounds, and the
+    // next SDU of each silent ONU on each of its contexts ends with pb_err. Then bursts of ONUs 9, 12 and
+    // 15 that match no descriptor come back to back. A sweep reads two entries a cycle, so none has ended
+    // by the third loss, which must fall back to resync on every context of the port.
+    task automatic test_review_two_silent_onus();
+      int port;
+      int rounds;
+      int ends;
+      int marked;
+      longint since;
+      bit [15:0] last_due;
+      burst_spec unmatched[$];
+      observed_word found[$];
+      port = 4;
+      rounds = 4;
+      provision_onus(port, "review_two_silent_onus");
+
+      // contexts 5 and 7 keep an SDU open over the misses
+      send_and_settle(single_burst(port, 9, '{data_frame(port, 5, 40, 0)}));
+      send_and_settle(single_burst(port, 12, '{data_frame(port, 7, 36, 0)}));
+      since = cycle;
+
+      for (int r = 0; r < rounds; r++) begin
+        burst_spec first_missed;
+        burst_spec second_missed;
+        burst_spec first;
+        burst_spec second;
+        first_missed = due_burst(port, 9, '{data_frame(port, 4, 60, 1), data_frame(port, 5, 40, 1)}, 20);
+        first = single_burst(port, 3, '{data_frame(port, 0, 20 + 4 * r, 1, 1), data_frame(port, 1, 24, r == rounds - 1, 2)});
+        second_missed = due_burst(port, 12, '{data_frame(port, 6, 44, 1), data_frame(port, 7, 28, 1)}, 28);
+        second = single_burst(port, 7, '{data_frame(port, 2, 28, 1, 3), data_frame(port, 3, 32 + 8 * r, 1)});
+        expect_true(16'(second_missed.due - first_missed.due) == 16'd8, "due times of ONUs 9 and 12 not 8 units apart");
+        last_due = second_missed.due;
+        announce('{first_missed, first, second_missed, second});
+        wait_block_time(first_missed.due + 16'd4);
+        push_burst(first);
+        wait_direct();
+        wait_block_time(second_missed.due + 16'd4);
+        push_burst(second);
+        wait_direct();
+        wait_cycles(60);
+      end
+      expect_counter(CNT_DESCRIPTORS_RETIRED, 2 * rounds);
+
+      ends = 0;
+      marked = 0;
+      for (int id = 0; id < 4; id++) begin
+        sdu_ends(context_handle[port * CONTEXTS_PER_PORT + id], since, found);
+        foreach (found[i]) begin
+          ends++;
+          marked += found[i].err;
+        end
+      end
+      $display("ONUs 3 and 7 beside two silent ONUs: %0d of %0d SDUs ended with pb_err", marked, ends);
+      expect_true(ends == 3 * rounds + 1, $sformatf("%0d SDU ends of ONUs 3 and 7, expected %0d", ends, 3 * rounds + 1));
+      expect_true(marked == 0, $sformatf("%0d SDUs of ONUs 3 and 7 ended with pb_err though nothing of theirs was lost",
+                                         marked));
+
+      // ONUs 9 and 12 wake after the last sweep
+      wait_block_time(last_due + SWEEP_UNITS);
+      since = cycle;
+      send_and_settle(single_burst(port, 9, '{data_frame(port, 4, 24, 1, 1), data_frame(port, 5, 28, 1)}));
+      send_and_settle(single_burst(port, 12, '{data_frame(port, 6, 32, 1, 1), data_frame(port, 7, 20, 1)}));
+      for (int id = 4; id < 8; id++)
+        expect_end_error(port, id, since, 1, "silent ONU wakes");
+      since = cycle;
+      send_and_settle(single_burst(port, 9, '{data_frame(port, 4, 36, 1, 2), data_frame(port, 5, 20, 1, 2)}));
+      send_and_settle(single_burst(port, 12, '{data_frame(port, 6, 20, 1, 2), data_frame(port, 7, 44, 1, 2)}));
+      for (int id = 4; id < 8; id++)
+        expect_end_error(port, id, since, 0, "second SDU after the wake");
+
+      // a third lost ONU while two are held
+      foreach (ONU_OWNER[id])
+        if (id == 4 || id == 6 || id == 8)
+          unmatched.push_back(single_burst(port, 10'(ONU_OWNER[id]), '{data_frame(port, id, 20, 1)}));
+      foreach (unmatched[k])
+        push_burst(unmatched[k]);
+      wait_direct();
+      wait_block_time(bwm_time + SWEEP_UNITS);
+      expect_counter(CNT_BURSTS_UNMATCHED, unmatched.size());
+      since = cycle;
+      send_and_settle(single_burst(port, 3, '{data_frame(port, 0, 20, 1), data_frame(port, 1, 24, 1)}));
+      send_and_settle(single_burst(port, 7, '{data_frame(port, 2, 28, 1), data_frame(port, 3, 20, 1)}));
+      for (int id = 0; id < 4; id++)
+        expect_end_error(port, id, since, 1, "third lost ONU");
+      case_end();
+      wait_output_quiet();
+    endtask
+
+    // LOST MIDDLE
+
+    // SDU S on context 4 (ONU 9) has its first fragment in burst N-1, its second in burst N, which never
+    // comes, and its LF=1 fragment in burst N+1. Burst N is retired when ONU 3's burst matches behind it, and
+    // burst N+1 follows ONU 3's burst at once, before a sweep can have reached the context. The lost bit acts
+    // before the word's frames are merged, so S ends with pb_err. The second variant retires burst N by its
+    // due time, on context 5.
+    task automatic test_review_lost_middle();
+      int port;
+      longint since;
+      burst_spec middle;
+      burst_spec other;
+      burst_spec last;
+      port = 4;
+      provision_onus(port, "review_lost_middle");
+
+      // retired behind an older match
+      send_and_settle(single_burst(port, 9, '{data_frame(port, 4, 60, 0, 1)}));
+      since = cycle;
+      middle = single_burst(port, 9, '{data_frame(port, 4, 48, 0, 1)});
+      other = single_burst(port, 3, '{data_frame(port, 0, 24, 1)});
+      last = single_burst(port, 9, '{data_frame(port, 4, 40, 1, 1)});
+      announce('{middle, other, last});
+      push_burst(other);
+      push_burst(last);
+      wait_direct();
+      wait_cycles(60);
+      expect_counter(CNT_DESCRIPTORS_RETIRED, 1);
+      expect_end_error(port, 4, since, 1, "S after its middle burst was retired by an older match");
+      expect_end_error(port, 0, since, 0, "ONU 3's burst behind the lost one");
+
+      // retired by its due time, once the first sweep has ended
+      wait_block_time(bwm_time + SWEEP_UNITS);
+      send_and_settle(single_burst(port, 9, '{data_frame(port, 5, 20, 1)}));
+      send_and_settle(single_burst(port, 9, '{data_frame(port, 5, 52, 0, 2)}));
+      since = cycle;
+      middle = due_burst(port, 9, '{data_frame(port, 5, 48, 0, 2)}, 20);
+      last = single_burst(port, 9, '{data_frame(port, 5, 36, 1, 2)});
+      announce('{middle, last});
+      wait_block_time(middle.due + 16'd4);
+      push_burst(last);
+      wait_direct();
+      wait_cycles(60);
+      expect_counter(CNT_DESCRIPTORS_RETIRED, 2);
+      expect_end_error(port, 5, since, 1, "S after its middle burst missed its due time");
+      case_end();
+      wait_output_quiet();
+    endtask
+
+    // ORPHAN HEAD
+
+    // ONU 3's eight bursts fill the queue of port 4, and the first descriptor of a two-allocation burst of
+    // ONU 12 is dropped there. Its second descriptor is sent once the eight have run, so it heads the queue
+    // without its first flag. ONU 7's burst then matches behind it and retires it as a lost burst of ONU 12,
+    // the ONU-ID of its own descriptor: only ONU 12's contexts and the one without an ONU get resync.
+    task automatic test_review_orphan_head();
+      int port;
+      longint since;
+      burst_spec fill[$];
+      burst_spec orphan;
+      burst_spec match;
+      port = 4;
+      provision_onus(port, "review_orphan_head");
+      for (int k = 0; k < 8; k++)
+        fill.push_back(single_burst(port, 3, '{data_frame(port, k % 2, 20 + 4 * k, 1)}));
+      orphan = empty_burst(port, 12);
+      orphan.allocations.push_back(frames_allocation('{data_frame(port, 6, 40, 1)}));
+      orphan.allocations.push_back(frames_allocation('{data_frame(port, 7, 40, 1)}));
+      build_burst(orphan, random);
+      expect_true(orphan.descriptors.size() == 2 && orphan.descriptors[0][59] && !orphan.descriptors[1][59],
+                  "ONU 12's burst is not one first and one later descriptor");
+      announce(fill);
+
+      // the first descriptor finds the queue full
+      descriptor_ignore_room = 1;
+      descriptor_fifo.push_back(orphan.descriptors[0]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(orphan.due_tolerance);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      descriptor_ignore_room = 0;
+      wait_cycles(descriptor_margin);
+      expect_counter(CNT_DESCRIPTORS_DROPPED, 1);
+      foreach (fill[k])
+        push_burst(fill[k]);
+      wait_direct();
+      wait_cycles(60);
+
+      // the second one heads the empty queue
+      descriptor_fifo.push_back(orphan.descriptors[1]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(-1);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(descriptor_margin);
+      since = cycle;
+      match = single_burst(port, 7, '{data_frame(port, 2, 32, 1)});
+      send_and_settle(match);
+      expect_counter(CNT_DESCRIPTORS_RETIRED, 1);
+      expect_end_error(port, 2, since, 0, "the match behind the orphan");
+
+      wait_block_time(bwm_time + SWEEP_UNITS);
+      since = cycle;
+      send_and_settle(single_burst(port, 3, '{data_frame(port, 0, 20, 1), data_frame(port, 1, 24, 1),
+                                              data_frame(port, 9, 28, 1)}));
+      send_and_settle(single_burst(port, 9, '{data_frame(port, 4, 20, 1), data_frame(port, 5, 24, 1)}));
+      send_and_settle(single_burst(port, 12, '{data_frame(port, 6, 20, 1), data_frame(port, 7, 24, 1)}));
+      foreach (ONU_OWNER[id])
+        if (id != 2 && id != 3 && id != 8)
+          expect_end_error(port, id, since, (ONU_OWNER[id] == 12 || ONU_OWNER[id] < 0) ? 1 : 0, "after the orphan head");
+      case_end();
+      wait_output_quiet();
+    endtask
+
+    // DISCOVERY RESPONSES
+
+    // Two ONUs answer one discovery window (ONU-ID 1023). The first response matches its descriptor and the
+    // second matches none, which makes it a lost burst of ONU 1023: only the context without an ONU gets
+    // resync. Then ONU 12 sends a burst that was never granted, a lost burst of ONU 12. Context 1 (ONU 3)
+    // keeps an SDU open across both.
+    task automatic test_review_discovery_responses();
+      int port;
+      longint since;
+      burst_spec first;
+      burst_spec second;
+      port = 4;
+      provision_onus(port, "review_discovery_responses");
+      send_and_settle(single_burst(port, 3, '{data_frame(port, 1, 44, 0, 1)}));
+      since = cycle;
+
+      // two responses to one window
+      first = single_burst(port, 10'h3FF, '{}, 0, 16);
+      second = single_burst(port, 10'h3FF, '{}, 0, 16);
+      announce('{first});
+      push_burst(first);
+      push_burst(second);
+      wait_direct();
+      wait_block_time(bwm_time + SWEEP_UNITS);
+      expect_counter(CNT_BURSTS_UNMATCHED, 1);
+      send_and_settle(single_burst(port, 3, '{data_frame(port, 0, 20, 1), data_frame(port, 9, 24, 1)}));
+      send_and_settle(single_burst(port, 12, '{data_frame(port, 6, 28, 1)}));
+      expect_end_error(port, 0, since, 0, "second discovery response");
+      expect_end_error(port, 6, since, 0, "second discovery response");
+      expect_end_error(port, 9, since, 1, "second discovery response");
+
+      // a burst of ONU 12 without a grant
+      since = cycle;
+      push_burst(single_burst(port, 12, '{data_frame(port, 7, 36, 1)}));
+      wait_direct();
+      wait_block_time(bwm_time + SWEEP_UNITS);
+      expect_counter(CNT_BURSTS_UNMATCHED, 2);
+      send_and_settle(single_burst(port, 3, '{data_frame(port, 0, 20, 1), data_frame(port, 1, 24, 1, 1),
+                                              data_frame(port, 9, 24, 1)}));
+      send_and_settle(single_burst(port, 9, '{data_frame(port, 4, 20, 1)}));
+      send_and_settle(single_burst(port, 12, '{data_frame(port, 6, 20, 1), data_frame(port, 7, 32, 1)}));
+      expect_end_error(port, 0, since, 0, "ONU 12 burst without a grant");
+      expect_end_error(port, 1, since, 0, "ONU 12 burst without a grant");
+      expect_end_error(port, 4, since, 0, "ONU 12 burst without a grant");
+      expect_end_error(port, 6, since, 1, "ONU 12 burst without a grant");
+      expect_end_error(port, 7, since, 1, "ONU 12 burst without a grant");
+      expect_end_error(port, 9, since, 1, "ONU 12 burst without a grant");
+      case_end();
+      wait_output_quiet();
+    endtask
+
+    // WRITE BUFFER
+
+    // The worst bank-0 sequence that model/write_buffer_bound.py found at R at most 2 and B at most 4 (8
+    // slots held), one entry a cycle: residue reads, write-backs and beats of that cycle's word, or an idle
+    // cycle.
+    localparam int SEQUENCE_LENGTH = 40;
+    localparam int SEQUENCE[SEQUENCE_LENGTH][3] = '{
+      '{0, 0, 1}, '{0, 0, 1}, '{1, 1, 1}, '{-1, 0, 0}, '{0, 0, 2}, '{0, 0, 2}, '{0, 0, 1}, '{0, 1, 1},
+      '{0, 0, 1}, '{0, 2, 2}, '{0, 0, 2}, '{0, 0, 1}, '{-1, 0, 0}, '{0, 0, 1}, '{0, 0, 1}, '{0, 0, 2},
+      '{0, 1, 1}, '{0, 1, 1}, '{1, 0, 1}, '{1, 0, 1}, '{1, 1, 1}, '{-1, 0, 0}, '{1, 1, 1}, '{-1, 0, 0},
+      '{1, 1, 1}, '{-1, 0, 0}, '{1, 0, 1}, '{1, 1, 1}, '{-1, 0, 0}, '{1, 0, 1}, '{1, 0, 1}, '{1, 1, 1},
+      '{0, 1, 1}, '{-1, 0, 0}, '{2, 0, 2}, '{0, 0, 2}, '{0, 1, 1}, '{-1, 0, 0}, '{0, 1, 1}, '{1, 1, 1}};
+
+    // Each word of the sequence is one word of one port's burst. A word of one frame has its header at byte
+    // 0 and 24 bytes of payload; one that starts two frames follows a word that ends with the first
+    // header, and is followed by a word of the second frame's payload. Every SDU left open is opened before
+    // with 32 bytes, so that its residue is empty and each word completes at most one output word, and
+    // closed with 48, so that no fragmented SDU is 64 bytes or less.
+    // Ports 0 to 8 send two one-frame words each, ports 9 to 15 one two-frame word, and the words without
+    // bank-0 work are the spare payload words of the two-frame ports and frames that stay on their context.
+    task automatic test_review_write_buffer();
+      int single_cycles[9][2];
+      int double_cycles[7];
+      int filler_cycles[3][2];
+      int spare_cycles[7];
+      int sent_cycle[$];
+      int owner_port[SEQUENCE_LENGTH];
+      int bank0[PORTS][$];
+      int bank1[PORTS][$];
+      burst_spec setups[$];
+      burst_spec bursts[$];
+      burst_spec ends[$];
+      int first_word;
+      int sent;
+      int gap;
+      int mismatches;
+      int backlog_after[$];
+      int backlog_top;
+      int bank_top;
+      int window_top;
+      bit [31:0] value;
+      string line;
+      single_cycles = '{'{7, 18}, '{16, 19}, '{17, 26}, '{2, 20}, '{29, 32}, '{30, 36}, '{22, 38}, '{24, 27}, '{31, 39}};
+      double_cycles = '{4, 5, 9, 10, 15, 34, 35};
+      filler_cycles = '{'{4, 0}, '{5, 1}, '{6, 14}};
+      spare_cycles = '{6, 8, 11, 13, -1, -1, -1};
+      foreach (owner_port[i])
+        owner_port[i] = -1;
+
+      for (int p = 0; p < PORTS; p++) begin
+        load_ids[p].delete();
+        for (int id = 0; id < 8; id++) begin
+          load_ids[p].push_back(id);
+          if (bank_of(p * CONTEXTS_PER_PORT + id) == 0)
+            bank0[p].push_back(id);
+          else
+            bank1[p].push_back(id);
+        end
+      end
+      provision_load("review_write_buffer");
+      credit_delay_min = 1;
+      credit_delay_max = 2;
+      latency_limit = 14;
+
+      // open SDUs of 32 bytes on three bank-0 contexts of every port
+      for (int p = 0; p < PORTS; p++)
+        setups.push_back(frames_burst(p, '{data_frame(p, bank1[p][0], 20, 1), data_frame(p, bank1[p][1], 20, 1),
+                                           data_frame(p, bank1[p][2], 20, 1), data_frame(p, bank0[p][3], 20, 1),
+                                           data_frame(p, bank0[p][0], 32, 0), data_frame(p, bank0[p][1], 32, 0),
+                                           data_frame(p, bank0[p][2], 32, 0)}));
+
+      // ports 0 to 8: a first frame that sets the port's context, spare frames, then two one-frame words
+      for (int k = 0; k < 9; k++) begin
+        frame_spec frames[$];
+        int types[2];
+        int previous;
+        bit open;
+        foreach (types[t])
+          types[t] = SEQUENCE[single_cycles[k][t]][0] * 2 + SEQUENCE[single_cycles[k][t]][1];
+        // 3: read and write-back, 1: write-back alone, 2: read alone
+        if (types[0] == 2) begin
+          previous = bank1[k][0];
+          open = 0;
+        end else begin
+          previous = bank0[k][0];
+          open = 1;
+        end
+        frames.push_back(data_frame(k, previous, 20, !open));
+        owner_port[single_cycles[k][0]] = k;
+        owner_port[single_cycles[k][1]] = k;
+        foreach (filler_cycles[f])
+          if (filler_cycles[f][0] == k) begin
+            frames.push_back(data_frame(k, previous, 24, !open));
+            owner_port[filler_cycles[f][1]] = k;
+          end
+        for (int t = 0; t < 2; t++) begin
+          int id;
+          case (types[t])
+            1: id = bank1[k][1];
+            default: id = bank0[k][1 + t];
+          endcase
+          frames.push_back(data_frame(k, id, 24, types[t] == 1));
+        end
+        bursts.push_back(frames_burst(k, frames));
+        expect_true(bursts[k].words.size() == frames.size() + 1, $sformatf("burst of port %0d is %0d words, expected %0d",
+                                                                           k, bursts[k].words.size(), frames.size() + 1));
+      end
+
+      // ports 9 to 15: one word that starts two frames
+      for (int k = 0; k < 7; k++) begin
+        int p;
+        int reads;
+        int writes;
+        frame_spec frames[$];
+        p = 9 + k;
+        reads = SEQUENCE[double_cycles[k]][0];
+        writes = SEQUENCE[double_cycles[k]][1];
+        owner_port[double_cycles[k]] = p;
+        if (writes == 2) begin
+          frames.push_back(data_frame(p, bank0[p][0], 44, 0));
+          frames.push_back(data_frame(p, bank0[p][3], 20, 0));
+          frames.push_back(data_frame(p, bank1[p][1], 36, 0));
+        end else if (reads == 2) begin
+          frames.push_back(data_frame(p, bank1[p][0], 44, 1));
+          frames.push_back(data_frame(p, bank0[p][1], 20, 1));
+          frames.push_back(data_frame(p, bank0[p][2], 36, 0));
+        end else begin
+          frames.push_back(data_frame(p, bank1[p][0], 44, 1));
+          frames.push_back(data_frame(p, bank1[p][1], 20, 1));
+          frames.push_back(data_frame(p, bank1[p][2], 36, 0));
+        end
+        bursts.push_back(frames_burst(p, frames));
+        expect_true(bursts[9 + k].words.size() == 5, $sformatf("burst of port %0d is %0d words, expected 5", p,
+                                                                bursts[9 + k].words.size()));
+      end
+
+      // the spare payload word after a two-frame word
+      foreach (spare_cycles[k])
+        if (spare_cycles[k] >= 0)
+          owner_port[spare_cycles[k]] = 9 + k;
+      foreach (owner_port[c])
+        if (SEQUENCE[c][0] >= 0 && owner_port[c] < 0)
+          fail($sformatf("write-buffer sequence: no port for cycle %0d", c));
+
+      // setup, then every word ahead of the window
+      announce(setups);
+      foreach (setups[k])
+        push_burst(setups[k], 3);
+      wait_direct();
+      wait_output_quiet();
+      announce(bursts);
+      foreach (bursts[k]) begin
+        bursts[k].next_word = (k >= 9) ? 2 : 1;
+        for (int w = 0; w < bursts[k].next_word; w++)
+          push_direct(bursts[k].port, bursts[k].words[w], bursts[k].word_sob[w], bursts[k].word_eob[w], 3);
+      end
+      wait_direct();
+      wait_output_quiet();
+
+      // the window, one word a cycle as the sequence gives it, with its drops read from the output
+      first_word = words_logged;
+      inferred_first = first_word;
+      gap = 0;
+      sent = 0;
+      foreach (owner_port[c]) begin
+        int k;
+        if (SEQUENCE[c][0] < 0) begin
+          gap++;
+          continue;
+        end
+        k = owner_port[c];
+        push_direct(bursts[k].port, bursts[k].words[bursts[k].next_word], bursts[k].word_sob[bursts[k].next_word],
+                    bursts[k].word_eob[bursts[k].next_word], gap);
+        bursts[k].next_word++;
+        gap = 0;
+        sent++;
+        sent_cycle.push_back(c);
+      end
+      wait_direct();
+      inferred_last = words_logged - 1;
+      wait_output_quiet();
+
+      // the rest of every burst, then every SDU ends
+      foreach (bursts[k])
+        for (int w = bursts[k].next_word; w < bursts[k].words.size(); w++)
+          push_direct(bursts[k].port, bursts[k].words[w], bursts[k].word_sob[w], bursts[k].word_eob[w], 3);
+      wait_direct();
+      wait_output_quiet();
+      for (int p = 0; p < PORTS; p++)
+        ends.push_back(frames_burst(p, '{data_frame(p, bank0[p][0], 48, 1), data_frame(p, bank0[p][1], 48, 1),
+                                         data_frame(p, bank0[p][2], 48, 1), data_frame(p, bank0[p][3], 48, 1),
+                                         data_frame(p, bank1[p][1], 48, 1), data_frame(p, bank1[p][2], 48, 1)}));
+      announce(ends);
+      foreach (ends[k])
+        push_burst(ends[k], 3);
+      wait_direct();
+      wait_output_quiet();
+
+      // the words as sent against the sequence
+      arrival_counts(first_word, first_word + sent - 1, backlog_after, backlog_top, bank_top, window_top);
+      mismatches = 0;
+      line = "";
+      foreach (events[i]) begin
+        int c;
+        if (events[i].kind != EV_WORD || events[i].number < first_word || events[i].number >= first_word + sent)
+          continue;
+        c = sent_cycle[events[i].number - first_word];
+        if (events[i].accesses[0] != SEQUENCE[c][0] + SEQUENCE[c][1] || events[i].accesses[1] != 0 ||
+            events[i].beats != SEQUENCE[c][2]) begin
+          mismatches++;
+          line = $sformatf("%s cycle %0d: %0d+%0d accesses %0d beats;", line, c, events[i].accesses[0],
+                           events[i].accesses[1], events[i].beats);
+        end
+      end
+      ring_read(ADDRESS_COUNTER + 16'(CNT_WORDS_DROPPED), value);
+      $display("write-buffer sequence: %0d words in cycles %0d to %0d, %0d dropped; arrival model B %0d, R %0d, %0d accesses in 100 cycles",
+               sent, word_cycle[first_word], word_cycle[first_word + sent - 1], value, backlog_top, bank_top, window_top);
+      expect_true(mismatches == 0, $sformatf("%0d words differ from the sequence:%s", mismatches, line));
+      expect_true(bank_top == BANK_LIMIT && backlog_top <= BACKLOG_LIMIT,
+                  $sformatf("sequence at R %0d and B %0d, expected R %0d and B at most %0d", bank_top, backlog_top,
+                            BANK_LIMIT, BACKLOG_LIMIT));
+      expect_true(value == 0, $sformatf("%0d words dropped", value));
+      case_end();
     endtask
 
     // SPLIT WORDS
