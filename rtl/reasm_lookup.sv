@@ -515,8 +515,6 @@ module reasm_lookup
   logic [BANKS_MAX-1:0]           drain_ready;
   logic [BANKS_MAX-1:0]           drain;          // a write-back takes its bank's residue pair this cycle
 
-  logic [BANKS_MAX-1:0][WB_SLOTS-1:0] wb_wanted;      // a context of the head word waits in this slot
-
   // The slot to write back is chosen a cycle ahead, so that the select of
   // the macros' data pins comes straight from a register.
   logic [BANKS_MAX-1:0]               drain_pending;
@@ -690,14 +688,6 @@ module reasm_lookup
         end
       end
     end
-    wb_wanted = '0;
-    for (int k = 0; k < SEGMENTS; k++) begin
-      for (int s = 0; s < WB_SLOTS; s++) begin
-        if (beat_slot & candidate[k] & (wb_row[bank[k]][s] == row[k])) begin
-          wb_wanted[bank[k]][s] = 1'b1;
-        end
-      end
-    end
     bank_read = '0;
     bank_first = '0;
     residue_read = '0;
@@ -799,11 +789,6 @@ module reasm_lookup
             fits = 1'b0;
           end
           if ((fresh[k].open | fresh[k].close) & !residue_read[bank[k]] & !fetch_bypass[k]) begin
-            fits = 1'b0;
-          end
-          // Its copy leaves the write buffer for the macro in this very cycle:
-          // the fetch reads the row in the next.
-          if (fetch_bypass[k] & drain[bank[k]] & (wb_row[bank[k]][drain_slot[bank[k]]] == row[k])) begin
             fits = 1'b0;
           end
         end
@@ -1386,8 +1371,8 @@ module reasm_lookup
 
   // next write-back
   // The slot chosen last time goes behind the others: it has either been
-  // written back or lost the bank to a read. A copy that the head word is
-  // about to take by bypass stays while another slot is free.
+  // written back or lost the bank to a read. A copy that a fetch takes by
+  // bypass may drain in the same cycle (see the state update below).
   always_comb begin
     for (int b = 0; b < BANKS_MAX; b++) begin
       logic [WB_SLOTS-1:0] ready;
@@ -1395,7 +1380,7 @@ module reasm_lookup
 
       for (int s = 0; s < WB_SLOTS; s++) begin
         ready[s] = ((wb_state[b][s] == WB_VALID) | (s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == WB_BITS'(s))))
-                   & !wb_claimed[b][s] & (!wb_wanted[b][s] | !wb_free[b]);
+                   & !wb_claimed[b][s];
         other[s] = ready[s] & !(drain_pending[b] & (drain_slot[b] == WB_BITS'(s)));
       end
       drain_slot_next[b] = '0;
@@ -1453,6 +1438,10 @@ module reasm_lookup
   // WRITE BUFFER STATE UPDATE
   // S5 reserves a slot for each eviction and claims the slot that a fetch
   // takes by bypass; the merge fills and consumes them; the drain frees them.
+  // A slot can drain in the cycle in which a fetch claims it, and then stays
+  // claimed while free. A new reservation clears the claim, so that the merge
+  // of the fetch does not free the slot again. Its eviction is written after
+  // that merge has read the old copy.
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_state <= '0;
@@ -1463,7 +1452,8 @@ module reasm_lookup
           if (s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == WB_BITS'(s))) begin
             wb_state[b][s] <= WB_VALID;
           end
-          if (s6_beat.valid & s6_beat.fetch[b].valid & s6_beat.fetch[b].bypass & (s6_beat.fetch[b].slot == WB_BITS'(s))) begin
+          if (s6_beat.valid & s6_beat.fetch[b].valid & s6_beat.fetch[b].bypass & (s6_beat.fetch[b].slot == WB_BITS'(s))
+              & wb_claimed[b][s]) begin
             wb_state[b][s] <= WB_FREE;
             wb_claimed[b][s] <= 1'b0;
           end
@@ -1472,6 +1462,7 @@ module reasm_lookup
           end
           if (advance & reserve[b] & (reserve_slot[b] == WB_BITS'(s))) begin
             wb_state[b][s] <= WB_RESERVED;
+            wb_claimed[b][s] <= 1'b0;
             wb_row[b][s] <= reserve_row[b];
           end
           if (advance & claim[b] & (claim_slot[b] == WB_BITS'(s))) begin
