@@ -83,6 +83,7 @@ What they leave out:
 - The frame count is modulo 4 in pipe_frames and modulo 2 elsewhere.
 - A 4-word skid buffer is checked only without holds, so the skid buffer fills only through write-buffer stalls there.
 - No configuration has a third bank (more than 32 contexts per port), and none says anything about latency or throughput.
+- Every fetch reads its row at S5, and a drain is held while a fetch of its context is in flight. The RTL instead skips the residue read of a context whose copy waits in the write buffer and claims that slot, and the slot may drain in the same cycle while its copy stays readable until the merge. That rule is checked by the testbench alone.
 
 Results
 ~~~~~~~

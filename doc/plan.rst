@@ -232,6 +232,12 @@ A failing workload run led to a further change.
 
 - 830064d, for the workload run with seed 2, which read 15 cycles: the output space at S5 now adds back a beat's unused reservation in the cycle after S6 finds it, and counts the word being sent. A beat that ends an SDU reserves 3 words and mostly uses 1, and its reservation stood at the bound for two cycles. Such beats in consecutive cycles held S5 while the FIFO was empty and 8 credits were in hand, so the output was idle about one cycle in four. Made beside the skid buffer change, it took the synthesized netlist from 147,307 cells and 25,324.8 um2 of standard cells to 147,648 cells and 25,336.4 um2, and the floorplan stage from 48.47% to 48.48%.
 
+With both changes, the workload run reads 14 cycles with seeds 1 to 10, but the bench's same_context run read 15, which led to one more change. The two changes together synthesize to 147,659 cells and 25,526.1 um2 of standard cells, and the floorplan stage reads 48.53%, over the 48.5% that the frozen outline holds.
+
+- 63b5e42, for the same_context run, which read 15 cycles: a fetch whose context's copy waits in the write buffer no longer waits at S5 when that slot drains in the same cycle. A trace of the run on the merged RTL showed 73 such one-cycle waits at S5. Two of them, in cycles 34962 and 34964, held the words ahead of port 0's word of cycle 34960, where the same run on 830064d alone had placed its 15-cycle word. The arrival model counts none of them. The fetch now takes the copy by bypass as in any other cycle. The drained slot stays claimed while free, so that the merge can still read it two cycles later. A reservation of the slot in between clears the claim, so that the merge does not free the slot under the new eviction, which is written a cycle after that read at the earliest. Since a drain in the same cycle no longer costs a fetch anything, the drain also stops passing over slots that the head word is about to take, which removes the comparators of every head segment against every slot. The synthesized netlist goes to 147,002 cells and 25,477.1 um2, and the floorplan stage reads 48.46%, so the outline stays. The first part alone read 48.62% (149,883 cells), most of it in ``reasm_merge``, which neither part touches, so that figure reflects a different mapping by synthesis rather than more logic.
+
+With this change all 5 bench runs pass, the same_context run reads 14 cycles, and the workload run reads 14 cycles with seeds 1 to 10 (``scripts/run_bench.sh``, and the workload run alone for the seeds). The directed run review_bank_parity, which lies past the bank rule, reads 15 cycles over 640 output words, against 14 before. The specification allows that past the bank rule, and the testbench does not hold that run to 14.
+
 At the starting utilization of 48% and an aspect of 1.6:1, the frozen netlist's 25,202.4 um2 of cells and 7,383.6 um2 of macros need a core of 67,888 um2, 329.57 x 206.23 um. Its width is snapped down to the 0.432 um macro grid and its height to the 0.27 um rows, which gives 48.05%:
 
 ============ ============ ============ =============

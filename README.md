@@ -8,7 +8,7 @@ The routed design of run R9 (commit 01fc081), drawn by `flow/picture.tcl` (`make
 
 ## Status
 
-The block is **not signed off**. The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), and once more for a failing directed test (the skid buffer's drop check, e579938); each change is listed under the plan's RTL freeze section, and the outline stayed frozen. Run R9 takes the RTL of de1432e through the whole flow with each macro clock pin on a buffer of its own and the ECO stage, and every own check of its final layout passes. The whole sign-off S5 on R9 passed every one of the 21 checks that had reported when this landed, slack, electrical, IR drop, DRC, LVS, gate-level simulation and mutants among them. Routing, clocks, sdc, constrained, exceptions, goals and record had not reported. The last RTL change is not laid out yet. Two functional items are open: rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule (review finding DR-36, which no design within the frozen outline met), and a workload probe with another seed reads 15 cycles of latency against 14, with its cause found at S5's output-space check. Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
+The block is **not signed off**. The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42); each change is listed under the plan's RTL freeze section, and the outline stayed frozen. Run R9 takes the RTL of de1432e through the whole flow with each macro clock pin on a buffer of its own and the ECO stage, and every own check of its final layout passes. The whole sign-off S5 on R9 passed every one of the 21 checks that had reported when this landed, slack, electrical, IR drop, DRC, LVS, gate-level simulation and mutants among them. Routing, clocks, sdc, constrained, exceptions, goals and record had not reported. The last three RTL changes are not laid out yet. One functional item is open: rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule (review finding DR-36, which no design within the frozen outline met). Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The block is **not signed off**. The RTL was changed after its freeze for the fi
 | SLVT share | at most 32% of cells | 8.35% of 203,565 standard cells | R9, `make check_final` |
 | Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 63.7 ps with each macro on a buffer of its own (flops 346.2 to 409.9 ps, macros 370.1 to 381.1 ps); R6 had read 107.0 ps with the macros on leaves | R9, `make check_final` |
 | Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.55% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.45% for the chip's grid | S5 on R9 |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound); 15 in a probe with another seed, a listed miss | clean-clone CI of e579938 |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound) with seeds 1 to 10, and 14 in the same_context run | `scripts/run_bench.sh` and the workload run alone on 63b5e42 |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); 61 in a probe with another seed, a listed miss of the bench's traffic shaping | clean-clone CI of e579938 |
 | Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items) in 36.6 s, measured beside other jobs | clean-clone CI of e579938 |
 | Coverage | 90% of lines and branches | 98.79% of lines, 97.2% of branches | clean-clone CI of e579938 |
