@@ -515,8 +515,6 @@ module reasm_lookup
   logic [BANKS_MAX-1:0]           drain_ready;
   logic [BANKS_MAX-1:0]           drain;          // a write-back takes its bank's residue pair this cycle
 
-  logic [BANKS_MAX-1:0][WB_SLOTS-1:0] wb_wanted;      // a context of the head word waits in this slot
-
   // The slot to write back is chosen a cycle ahead, so that the select of
   // the macros' data pins comes straight from a register.
   logic [BANKS_MAX-1:0]               drain_pending;
@@ -541,13 +539,15 @@ module reasm_lookup
 
   // OUTPUT SPACE
   // S5 reserves for each beat a bound of its output words that needs no
-  // residue count; S6 gives back what the beat does not use. FIFO words with
-  // a credit in hand leave before the beat's words arrive, so they count as
-  // room.
+  // residue count; S6 finds what the beat does not use, which is room from
+  // the next cycle on. A beat's words reach the FIFO three cycles after it
+  // is decided, so the word being sent and the FIFO words with a credit in
+  // hand are gone by then and count as room too.
   logic [3:0] outstanding;   // output words reserved and not yet sent
+  logic [3:0] unused;        // words that S6 found the last beat not to need
   logic [3:0] space;
 
-  assign space = 4'(FIFO_WORDS) - outstanding + 4'(sure_to_leave);
+  assign space = 4'(FIFO_WORDS) - outstanding + unused + 4'(word_sent) + 4'(sure_to_leave);
 
   // S5: SEGMENTS
   // Every segment is evaluated with the bits left by the segments before it
@@ -688,14 +688,6 @@ module reasm_lookup
         end
       end
     end
-    wb_wanted = '0;
-    for (int k = 0; k < SEGMENTS; k++) begin
-      for (int s = 0; s < WB_SLOTS; s++) begin
-        if (beat_slot & candidate[k] & (wb_row[bank[k]][s] == row[k])) begin
-          wb_wanted[bank[k]][s] = 1'b1;
-        end
-      end
-    end
     bank_read = '0;
     bank_first = '0;
     residue_read = '0;
@@ -797,11 +789,6 @@ module reasm_lookup
             fits = 1'b0;
           end
           if ((fresh[k].open | fresh[k].close) & !residue_read[bank[k]] & !fetch_bypass[k]) begin
-            fits = 1'b0;
-          end
-          // Its copy leaves the write buffer for the macro in this very cycle:
-          // the fetch reads the row in the next.
-          if (fetch_bypass[k] & drain[bank[k]] & (wb_row[bank[k]][drain_slot[bank[k]]] == row[k])) begin
             fits = 1'b0;
           end
         end
@@ -1384,8 +1371,8 @@ module reasm_lookup
 
   // next write-back
   // The slot chosen last time goes behind the others: it has either been
-  // written back or lost the bank to a read. A copy that the head word is
-  // about to take by bypass stays while another slot is free.
+  // written back or lost the bank to a read. A copy that a fetch takes by
+  // bypass may drain in the same cycle (see the state update below).
   always_comb begin
     for (int b = 0; b < BANKS_MAX; b++) begin
       logic [WB_SLOTS-1:0] ready;
@@ -1393,7 +1380,7 @@ module reasm_lookup
 
       for (int s = 0; s < WB_SLOTS; s++) begin
         ready[s] = ((wb_state[b][s] == WB_VALID) | (s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == WB_BITS'(s))))
-                   & !wb_claimed[b][s] & (!wb_wanted[b][s] | !wb_free[b]);
+                   & !wb_claimed[b][s];
         other[s] = ready[s] & !(drain_pending[b] & (drain_slot[b] == WB_BITS'(s)));
       end
       drain_slot_next[b] = '0;
@@ -1451,6 +1438,10 @@ module reasm_lookup
   // WRITE BUFFER STATE UPDATE
   // S5 reserves a slot for each eviction and claims the slot that a fetch
   // takes by bypass; the merge fills and consumes them; the drain frees them.
+  // A slot can drain in the cycle in which a fetch claims it, and then stays
+  // claimed while free. A new reservation clears the claim, so that the merge
+  // of the fetch does not free the slot again. Its eviction is written after
+  // that merge has read the old copy.
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_state <= '0;
@@ -1461,7 +1452,8 @@ module reasm_lookup
           if (s6_beat.valid & s6_beat.evict[b].valid & (s6_beat.evict[b].slot == WB_BITS'(s))) begin
             wb_state[b][s] <= WB_VALID;
           end
-          if (s6_beat.valid & s6_beat.fetch[b].valid & s6_beat.fetch[b].bypass & (s6_beat.fetch[b].slot == WB_BITS'(s))) begin
+          if (s6_beat.valid & s6_beat.fetch[b].valid & s6_beat.fetch[b].bypass & (s6_beat.fetch[b].slot == WB_BITS'(s))
+              & wb_claimed[b][s]) begin
             wb_state[b][s] <= WB_FREE;
             wb_claimed[b][s] <= 1'b0;
           end
@@ -1470,6 +1462,7 @@ module reasm_lookup
           end
           if (advance & reserve[b] & (reserve_slot[b] == WB_BITS'(s))) begin
             wb_state[b][s] <= WB_RESERVED;
+            wb_claimed[b][s] <= 1'b0;
             wb_row[b][s] <= reserve_row[b];
           end
           if (advance & claim[b] & (claim_slot[b] == WB_BITS'(s))) begin
@@ -2173,10 +2166,8 @@ module reasm_lookup
   end
 
   // OUTPUT SPACE UPDATE
-  // The words that S6 found a beat not to need are given back one cycle
-  // later, which only delays a little space.
-  logic [3:0] unused;
-
+  // The words that S6 found a beat not to need leave the count one cycle
+  // later, and the space adds them back meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
       unused <= '0;
