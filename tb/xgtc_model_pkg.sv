@@ -315,12 +315,16 @@ package xgtc_model_pkg;
 
     // PROVISIONING
 
-    function void add_base_change(int port, bit [31:0] value, realtime time_request, realtime time_response);
+    function setting_change new_change(bit [31:0] value, realtime time_request, realtime time_response);
       setting_change change = new();
       change.value = value;
       change.time_request = time_request;
       change.time_response = time_response;
-      ports[port].base_changes.push_back(change);
+      return change;
+    endfunction
+
+    function void add_base_change(int port, bit [31:0] value, realtime time_request, realtime time_response);
+      ports[port].base_changes.push_back(new_change(value, time_request, time_response));
     endfunction
 
     function bit [15:0] base_at(int port, realtime at);
@@ -338,23 +342,15 @@ package xgtc_model_pkg;
     // A context write as the block applies it: an owed close word goes first, a disable closes the
     // open SDU under the old handle, and the handle of an enabled context that stays enabled is kept.
     function void context_write(int index, bit [31:0] value, realtime time_request, realtime time_response);
-      setting_change change = new();
-      change.value = value;
-      change.time_request = time_request;
-      change.time_response = time_response;
+      setting_change change;
+      change = new_change(value, time_request, time_response);
       change.toggles = enabled[index] != value[16];
       contexts[index].changes.push_back(change);
 
       if (close_owed[index])
         send_owed_close(index);
-      if (enabled[index] && !value[16] && sdu_open[index]) begin
-        residue_count[index] = 0;
-        residue_data[index] = 0;
-        contexts[index].residue_sources.delete();
-        sdu_err[index] = 1;
-        emit(index, 1, 0, 0);
-        close_sdu(index);
-      end
+      if (enabled[index] && !value[16] && sdu_open[index])
+        close_errored(index, 0);
       if (!(enabled[index] && value[16])) begin
         int port;
         port = index / CONTEXTS_PER_PORT;
@@ -946,6 +942,16 @@ package xgtc_model_pkg;
       contexts[index].residue_sources.delete();
     endfunction
 
+    // The open SDU ends at once with pb_err and its residue dropped, in a zero-byte word that is sent now or owed.
+    function void close_errored(int index, bit owed);
+      residue_count[index] = 0;
+      residue_data[index] = 0;
+      contexts[index].residue_sources.delete();
+      sdu_err[index] = 1;
+      emit(index, 1, owed, 0);
+      close_sdu(index);
+    endfunction
+
     function void close_sdu(int index);
       sdu_open[index] = 0;
       sdu_err[index] = 0;
@@ -1007,14 +1013,8 @@ package xgtc_model_pkg;
       int index;
       index = segment.context_index;
       if (segment.eof && segment.lf) begin
-        if (sdu_open[index]) begin
-          residue_count[index] = 0;
-          residue_data[index] = 0;
-          contexts[index].residue_sources.delete();
-          sdu_err[index] = 1;
-          emit(index, 1, 1, 0);
-          close_sdu(index);
-        end
+        if (sdu_open[index])
+          close_errored(index, 1);
         resync[index] = 0;
         resync_maybe[index] = 0;
       end else begin

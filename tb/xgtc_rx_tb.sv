@@ -568,44 +568,34 @@ module xgtc_rx_tb;
       end
     endfunction
 
+    function automatic void record_output(bit stalled);
+      observed_word word;
+      word = new();
+      word.cycle = cycle;
+      word.time_at = $realtime;
+      word.epoch = bench_epoch;
+      word.data = pb_data;
+      word.bytes = pb_bytes;
+      word.sop = pb_sop;
+      word.eop = pb_eop;
+      word.err = pb_err;
+      word.handle = pb_handle;
+      word.key = pb_key;
+      word.stalled = stalled;
+      observed.push_back(word);
+    endfunction
+
     function automatic void packet_buffer(output bit credit);
       credit = 0;
       if (!core_rst_n) begin
         buffer_free = 8;
         credit_due.delete();
         credit = 0;
-        if (pb_valid && core_monitoring && edges_in_reset <= 3) begin
-          observed_word word;
-          word = new();
-          word.cycle = cycle;
-          word.time_at = $realtime;
-          word.epoch = bench_epoch;
-          word.data = pb_data;
-          word.bytes = pb_bytes;
-          word.sop = pb_sop;
-          word.eop = pb_eop;
-          word.err = pb_err;
-          word.handle = pb_handle;
-          word.key = pb_key;
-          word.stalled = 1;
-          observed.push_back(word);
-        end
+        if (pb_valid && core_monitoring && edges_in_reset <= 3)
+          record_output(1);
       end else begin
         if (pb_valid && core_monitoring && edges_since_release > 3) begin
-          observed_word word;
-          word = new();
-          word.cycle = cycle;
-          word.time_at = $realtime;
-          word.epoch = bench_epoch;
-          word.data = pb_data;
-          word.bytes = pb_bytes;
-          word.sop = pb_sop;
-          word.eop = pb_eop;
-          word.err = pb_err;
-          word.handle = pb_handle;
-          word.key = pb_key;
-          word.stalled = 0;
-          observed.push_back(word);
+          record_output(0);
           if (buffer_free == 0)
             fail($sformatf("packet buffer overrun at cycle %0d", cycle));
           else
@@ -797,6 +787,16 @@ module xgtc_rx_tb;
       ring_read(ADDRESS_COUNTER + 16'(CNT_WORDS_DROPPED), value);
       drop_window_count.push_back(int'(value - drop_counter_base));
       drop_counter_base = value;
+    endtask
+
+    // Ends a window sent with credits withheld: close it after its last word, return the credits, count once quiet.
+    task automatic release_held_window();
+      wait_direct();
+      drop_window_close();
+      wait_cycles(10);
+      credit_hold = 0;
+      wait_output_quiet();
+      drop_window_count_read();
     endtask
 
     function automatic bit core_taking();
@@ -2012,6 +2012,25 @@ module xgtc_rx_tb;
       return frames_burst(port, frames);
     endfunction
 
+    // A burst of the traffic source with a PLOAMu message added.
+    function automatic burst_spec ploam_burst(int port);
+      burst_spec burst;
+      burst = source.next_burst(port);
+      burst.ploam = 1;
+      build_burst(burst, random);
+      return burst;
+    endfunction
+
+    // A burst of a PLOAMu message and one DBRu-only allocation, outside the traffic source.
+    function automatic burst_spec ploam_dbru_burst(int port);
+      burst_spec burst;
+      burst = empty_burst(port, source.onu[port]);
+      burst.ploam = 1;
+      burst.allocations.push_back(frames_allocation('{}, 1, 1));
+      build_burst(burst, random);
+      return burst;
+    endfunction
+
     // Queues the descriptors of several bursts and waits until all are taken.
     task automatic announce(burst_spec bursts[$]);
       bit waiting;
@@ -2124,10 +2143,33 @@ module xgtc_rx_tb;
                split_runs_at_bound, longest_split_run, bank_peak, bank_window_peak);
     endtask
 
-    task automatic test_same_context();
-      int ids[$];
+    typedef struct {
+      int id;
+      int length;
+      bit lf;
+      bit [1:0] key;
+    } frame_plan;
+
+    // One burst of the planned frames on each of the ports first to last - 1.
+    task automatic send_plan(int first, int last, frame_plan plan[$]);
       burst_spec burst;
       frame_spec frames[$];
+      for (int port = first; port < last; port++) begin
+        burst = empty_burst(port, source.onu[port]);
+        frames.delete();
+        foreach (plan[f])
+          frames.push_back(data_frame(port, plan[f].id, plan[f].length, plan[f].lf, plan[f].key));
+        burst.allocations.push_back(frames_allocation(frames));
+        build_burst(burst, random);
+        send_burst_now(burst, 0);
+      end
+      wait_direct();
+      wait_cycles(100);
+    endtask
+
+    task automatic test_same_context();
+      int ids[$];
+      frame_plan plan[$];
       ids = '{0, 1, 2, 3};
       provision(ids);
       use_streams(ids);
@@ -2135,50 +2177,17 @@ module xgtc_rx_tb;
 
       // A-B-A over two consecutive words of one port: A's fragment ends at lane 2, B fills the word,
       // A continues at lane 0 of the next word
-      for (int port = 2; port < 6; port++) begin
-        burst = empty_burst(port, source.onu[port]);
-        frames.delete();
-        frames.push_back(data_frame(port, 0, 64, 0, 1));
-        frames.push_back(data_frame(port, 1, 12, 1, 2));
-        frames.push_back(data_frame(port, 0, 40, 0, 1));
-        frames.push_back(data_frame(port, 1, 12, 1, 3));
-        frames.push_back(data_frame(port, 0, 40, 1, 1));
-        burst.allocations.push_back(frames_allocation(frames));
-        build_burst(burst, random);
-        send_burst_now(burst, 0);
-      end
-      wait_direct();
-      wait_cycles(100);
+      send_plan(2, 6, '{'{0, 64, 0, 1}, '{1, 12, 1, 2}, '{0, 40, 0, 1}, '{1, 12, 1, 3}, '{0, 40, 1, 1}});
 
       // A-B-A inside one word: A ends at lane 0, a 16-byte frame B, A again at byte 20
-      for (int port = 6; port < 10; port++) begin
-        burst = empty_burst(port, source.onu[port]);
-        frames.delete();
-        frames.push_back(data_frame(port, 2, 20, 0, 2));
-        frames.push_back(data_frame(port, 2, 24, 0, 2));
-        frames.push_back(data_frame(port, 3, 8, 1, 0));
-        frames.push_back(data_frame(port, 2, 40, 1, 2));
-        frames.push_back(data_frame(port, 3, 8, 1, 0));
-        frames.push_back(data_frame(port, 2, 8, 1, 1));
-        burst.allocations.push_back(frames_allocation(frames));
-        build_burst(burst, random);
-        send_burst_now(burst, 0);
-      end
-      wait_direct();
-      wait_cycles(100);
+      send_plan(6, 10, '{'{2, 20, 0, 2}, '{2, 24, 0, 2}, '{3, 8, 1, 0}, '{2, 40, 1, 2}, '{3, 8, 1, 0},
+                         '{2, 8, 1, 1}});
 
       // back-to-back frames of one context, one word per cycle
-      for (int port = 10; port < 12; port++) begin
-        burst = empty_burst(port, source.onu[port]);
-        frames.delete();
-        for (int f = 0; f < 9; f++)
-          frames.push_back(data_frame(port, 1, 20 + 4 * f, f == 8, 0));
-        burst.allocations.push_back(frames_allocation(frames));
-        build_burst(burst, random);
-        send_burst_now(burst, 0);
-        wait_direct();
-        wait_cycles(100);
-      end
+      for (int f = 0; f < 9; f++)
+        plan.push_back('{1, 20 + 4 * f, f == 8, 0});
+      for (int port = 10; port < 12; port++)
+        send_plan(port, port + 1, plan);
 
       case_stale_row();
       case_loss_before_first_fragment();
@@ -2421,10 +2430,7 @@ module xgtc_rx_tb;
       case_begin("PLOAMu message half drained at a core reset", '{});
       ploam_ready_mode = READY_BUDGET;
       ploam_beat_budget = 3;
-      burst = empty_burst(6, source.onu[6]);
-      burst.ploam = 1;
-      burst.allocations.push_back(frames_allocation('{}, 1, 1));
-      build_burst(burst, random);
+      burst = ploam_dbru_burst(6);
       send_burst_now(burst, 0);
       wait_direct();
       waited = 0;
@@ -2441,10 +2447,7 @@ module xgtc_rx_tb;
 
       ploam_ready_mode = READY_ALWAYS;
       seen_before = ploam_seen_port.size();
-      burst = empty_burst(6, source.onu[6]);
-      burst.ploam = 1;
-      burst.allocations.push_back(frames_allocation('{}, 1, 1));
-      build_burst(burst, random);
+      burst = ploam_dbru_burst(6);
       send_burst_now(burst, 0);
       wait_direct();
       wait_cycles(60);
@@ -2855,39 +2858,25 @@ module xgtc_rx_tb;
       source.settings.allocation_lanes_max = 50;
 
       // capture and drain on several ports
-      for (int port = 0; port < 6; port++) begin
-        burst = source.next_burst(port);
-        burst.ploam = 1;
-        build_burst(burst, random);
-        next_directed[port].push_back(burst);
-      end
+      for (int port = 0; port < 6; port++)
+        next_directed[port].push_back(ploam_burst(port));
       engine_on = 1;
       wait_cycles(400);
 
       // a busy slot: the second message on port 3 is dropped, the first drains whole
       ploam_ready_mode = READY_LOW;
-      burst = source.next_burst(3);
-      burst.ploam = 1;
-      build_burst(burst, random);
-      send_burst_now(burst, 0);
+      send_burst_now(ploam_burst(3), 0);
       wait_direct();
       wait_cycles(100);
-      burst = source.next_burst(3);
-      burst.ploam = 1;
-      build_burst(burst, random);
-      send_burst_now(burst, 2);
+      send_burst_now(ploam_burst(3), 2);
       wait_direct();
       wait_cycles(100);
 
       // capture on one port while another drains slowly
       ploam_ready_mode = READY_RANDOM;
       ploam_ready_percent = 20;
-      for (int port = 8; port < 12; port++) begin
-        burst = source.next_burst(port);
-        burst.ploam = 1;
-        build_burst(burst, random);
-        next_directed[port].push_back(burst);
-      end
+      for (int port = 8; port < 12; port++)
+        next_directed[port].push_back(ploam_burst(port));
       wait_cycles(600);
 
       // a PLOAMu cut short by the end of its burst is dropped
@@ -3100,12 +3089,7 @@ module xgtc_rx_tb;
       drop_window_open();
       credit_hold = 1;
       push_burst(filler);
-      wait_direct();
-      drop_window_close();
-      wait_cycles(10);
-      credit_hold = 0;
-      wait_output_quiet();
-      drop_window_count_read();
+      release_held_window();
       taken = filler.words.size() - drop_window_count[drop_window_count.size() - 1];
       $display("with credits withheld the block takes %0d words and drops the next", taken);
       if (taken >= filler.words.size())
@@ -3195,12 +3179,7 @@ module xgtc_rx_tb;
         push_burst(filler);
         foreach (probe.words[w])
           push_direct(10, probe.words[w], probe.word_sob[w], probe.word_eob[w], (w == 2) ? 1 : 0);
-        wait_direct();
-        drop_window_close();
-        wait_cycles(10);
-        credit_hold = 0;
-        wait_output_quiet();
-        drop_window_count_read();
+        release_held_window();
         reach_name.push_back("counterexample 3 (drop applied when dropped)");
         reach_kept.push_back(first_word + 2);
         reach_dropped.push_back(first_word + 3);
