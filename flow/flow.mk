@@ -157,7 +157,7 @@ $(FLOW_RESULTS)/$(DESIGN).png: $(PICTURE_DEF) $(FLOW_RESULTS)/$(DESIGN).inputs.s
 	magick $(basename $@)_cells.png -resize $(PICTURE_WIDTH)x -alpha off -strip -colors 64 $@
 
 # FLOORPLAN AND SCAN CHECK
-$(FLOW_RESULTS)/check_floorplan.txt: scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/check_floorplan.txt: scripts/check_floorplan.py scripts/layout_common.py $(FLOW_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --results $(FLOW_RESULTS) --memory-list $(MEMORY_LIST) \
 	  --platform $(PLATFORM_DIR) > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@

@@ -31,7 +31,7 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(VIEWS_SPEF)
 	cp $< $@
 
 # LEF ABSTRACT
-$(VIEWS_DIR)/$(DESIGN).lef: flow/write_lef.py scripts/check_m7_reservation.py $(VIEWS_DEF) $(MEMORY_LIST)
+$(VIEWS_DIR)/$(DESIGN).lef: flow/write_lef.py scripts/check_m7_reservation.py scripts/layout_common.py $(VIEWS_DEF) $(MEMORY_LIST)
 	@mkdir -p $(dir $@)
 	python3 flow/write_lef.py --def $(VIEWS_DEF) --platform $(PLATFORM_DIR) --memory-list $(MEMORY_LIST) --out $@.tmp
 	mv $@.tmp $@

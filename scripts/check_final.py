@@ -5,7 +5,8 @@ import os
 import re
 import sys
 
-from check_floorplan import CheckError, Report, core_box, read_def, read_lef_cells
+from check_floorplan import core_box, read_def, read_lef_cells
+from layout_common import CHECK_ERRORS, CheckError, Report, could_not_run
 
 TARGET_UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 0.5
@@ -116,14 +117,9 @@ def main():
             check_utilization(report, args.final_def, args.floorplan_def, cells)
         if args.only in (None, "slvt"):
             check_slvt(report, args.final_def, cells)
-    except (CheckError, OSError, KeyError, ValueError, IndexError, TypeError) as error:
-        print(f"FAIL check could not run: {type(error).__name__}: {error}")
-        return 1
-    if report.failed:
-        print(f"{report.failed} checks failed")
-        return 1
-    print("all checks passed")
-    return 0
+    except CHECK_ERRORS as error:
+        return could_not_run(error)
+    return report.verdict()
 
 
 if __name__ == "__main__":

@@ -7,6 +7,8 @@ import sys
 import tomllib
 from collections import defaultdict
 
+from layout_common import CHECK_ERRORS, CheckError, Report, could_not_run, def_statements, plain, read_header
+
 TARGET_UTILIZATION = 48.0
 UTILIZATION_TOLERANCE = 1.0
 MACRO_HALO_UM = 1.08
@@ -29,14 +31,6 @@ PIN_RULES = [
     (re.compile(r"^scan_"), "south", {"M5"}),
 ]
 CLOCK_PINS = {"core_clk", "ring_clk", "core_rst_n", "ring_rst_n"}
-
-
-class CheckError(Exception):
-    pass
-
-
-def plain(name):
-    return name.replace("\\", "")
 
 
 # LEF
@@ -72,52 +66,11 @@ def read_lef_cells(paths):
 
 # DEF
 
-def def_statements(path, section):
-    """Yield the statements of one DEF section, each as a list of words."""
-    inside = False
-    statement = []
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if not inside:
-                if words[0] == section:
-                    inside = True
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == section:
-                return
-            statement.extend(words)
-            if statement[-1] == ";":
-                yield statement
-                statement = []
-    if not inside:
-        raise CheckError(f"{path} has no {section} section")
-
-
 def read_def(path):
-    layout = {"rows": [], "tracks": {}, "components": {}, "pins": {}, "blockages": [],
-              "vias": {}, "special": [], "nets": {}}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS":
-                layout["dbu"] = int(words[3])
-            elif words[0] == "DIEAREA":
-                numbers = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
-                layout["die"] = tuple(numbers[:4])
-            elif words[0] == "ROW":
-                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
-                layout["rows"].append((x, y, x + count * step))
-            elif words[0] == "TRACKS":
-                layer = words[words.index("LAYER") + 1]
-                layout["tracks"][(layer, words[1])] = (int(words[2]), int(words[4]), int(words[6]))
-            elif words[0] == "COMPONENTS":
-                break
-    if "die" not in layout or "dbu" not in layout:
-        raise CheckError(f"{path} has no DIEAREA or UNITS")
+    header = read_header(path)
+    layout = {"dbu": header["dbu"], "die": header["die"], "rows": header["rows"],
+              "tracks": {key: grids[-1] for key, grids in header["tracks"].items()},
+              "components": {}, "pins": {}, "blockages": [], "vias": {}, "special": [], "nets": {}}
 
     for words in def_statements(path, "COMPONENTS"):
         name, master = plain(words[1]), words[2]
@@ -209,16 +162,6 @@ def read_nets(path):
 
 
 # CHECKS
-
-class Report:
-    def __init__(self):
-        self.failed = 0
-
-    def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
-            self.failed += 1
-
 
 def area_of(layout, cells, predicate):
     total = 0.0
@@ -615,14 +558,9 @@ def main():
             check_reservation(report, placed, shapes)
             check_scan(report, placed, nets, args.chains or os.path.join(args.results, "scan_chains.txt"), cells)
             check_layers(report, args.setup, args.limits)
-    except (CheckError, OSError, KeyError, ValueError, IndexError, TypeError) as error:
-        print(f"FAIL check could not run: {type(error).__name__}: {error}")
-        return 1
-    if report.failed:
-        print(f"{report.failed} checks failed")
-        return 1
-    print("all checks passed")
-    return 0
+    except CHECK_ERRORS as error:
+        return could_not_run(error)
+    return report.verdict()
 
 
 if __name__ == "__main__":

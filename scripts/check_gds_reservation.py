@@ -7,7 +7,7 @@ import sys
 
 import klayout.db as db
 
-from check_floorplan import CheckError, Report
+from layout_common import CHECK_ERRORS, CheckError, Report, could_not_run
 from check_m7_reservation import LAYER, read_header, read_lef
 
 
@@ -89,14 +89,9 @@ def main():
                      f"read {', '.join(read)} in cell {top.name}"
                      + ("; first at " + ", ".join(f"({x * layout.dbu:.3f}, {y * layout.dbu:.3f}) um"
                                                    for x, y in boxes[:6]) if boxes else ""))
-    except (CheckError, OSError, RuntimeError, KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
-        print(f"FAIL check could not run: {type(error).__name__}: {error}")
-        return 1
-    if report.failed:
-        print(f"{report.failed} checks failed")
-        return 1
-    print("all checks passed")
-    return 0
+    except CHECK_ERRORS as error:
+        return could_not_run(error)
+    return report.verdict()
 
 
 if __name__ == "__main__":

@@ -6,7 +6,8 @@ import os
 import re
 import sys
 
-from check_floorplan import CheckError, Report, def_statements
+import layout_common
+from layout_common import CHECK_ERRORS, CheckError, Report, could_not_run, def_statements
 
 LAYER = "M7"
 CUT_LAYERS = {"V6", "V7"}
@@ -111,27 +112,12 @@ def read_lef(paths, dbu):
 
 # DEF
 def read_header(path):
-    header = {"tracks": []}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS":
-                header["dbu"] = int(words[3])
-            elif words[0] == "DIEAREA":
-                values = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
-                header["die"] = (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))
-            elif words[0] == "TRACKS" and words[1] == "X" and words[words.index("LAYER") + 1:][:1] == [LAYER]:
-                start, count, step = int(words[2]), int(words[4]), int(words[6])
-                header["tracks"].extend(start + k * step for k in range(count))
-            elif words[0] == "COMPONENTS":
-                break
-    if "dbu" not in header or "die" not in header:
-        raise CheckError(f"{path} has no UNITS or DIEAREA")
-    if not header["tracks"]:
+    """Units, die box and every vertical M7 track position."""
+    header = layout_common.read_header(path)
+    tracks = [start + k * step for start, count, step in header["tracks"].get((LAYER, "X"), []) for k in range(count)]
+    if not tracks:
         raise CheckError(f"{path} has no TRACKS X for {LAYER}")
-    return header
+    return {"dbu": header["dbu"], "die": header["die"], "tracks": tracks}
 
 
 def read_def_vias(path, vias):
@@ -468,14 +454,9 @@ def main():
                      f"({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))}; "
                      f"{counts['NETS']} nets and {counts['SPECIALNETS']} special nets read)"
                      + ("; " + "; ".join(hits[:8]) if hits else ""))
-    except (CheckError, OSError, KeyError, ValueError, IndexError, TypeError, StopIteration) as error:
-        print(f"FAIL check could not run: {type(error).__name__}: {error}")
-        return 1
-    if report.failed:
-        print(f"{report.failed} checks failed")
-        return 1
-    print("all checks passed")
-    return 0
+    except CHECK_ERRORS as error:
+        return could_not_run(error)
+    return report.verdict()
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from check_floorplan import CheckError, Report, def_statements
+from layout_common import CHECK_ERRORS, CheckError, Report, could_not_run, def_statements
 from check_m7_reservation import read_def_vias, read_header, read_lef, read_rules, rotate, routing_shapes, shift, tokens
 
 RESERVED_LAYER = "M7"
@@ -372,14 +372,9 @@ def main():
         report.check(f"{RESERVED_LAYER} obstructions", not uncovered,
                      f"{used - len(uncovered)} of {used} {RESERVED_LAYER} shapes of the DEF lie inside the "
                      f"{len(obstructions)} obstructions" + (f"; {'; '.join(uncovered[:8])}" if uncovered else ""))
-    except (CheckError, OSError, KeyError, ValueError, IndexError, TypeError) as error:
-        print(f"FAIL check could not run: {type(error).__name__}: {error}")
-        return 1
-    if report.failed:
-        print(f"{report.failed} checks failed")
-        return 1
-    print("all checks passed")
-    return 0
+    except CHECK_ERRORS as error:
+        return could_not_run(error)
+    return report.verdict()
 
 
 if __name__ == "__main__":

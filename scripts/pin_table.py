@@ -4,8 +4,8 @@ import math
 import re
 import sys
 
-from check_floorplan import CheckError
 from check_views import read_def_pins, side_of
+from layout_common import CheckError, def_statements, plain, read_header
 
 EDGE_ORDER = ["west", "north", "east", "south", "over the die"]
 # Pin layers and the track direction that holds their pins, with the M7
@@ -13,29 +13,6 @@ EDGE_ORDER = ["west", "north", "east", "south", "over the die"]
 PIN_LAYERS = {"M4": "Y", "M5": "X", "M6": "Y"}
 RESERVED_LAYER = "M7"
 ORIENTATIONS = [("R0", False, False), ("MY", True, False), ("MX", False, True), ("R180", True, True)]
-
-
-def read_tracks(path):
-    tracks = {}
-    header = {}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS":
-                header["dbu"] = int(words[3])
-            elif words[0] == "DIEAREA":
-                values = [int(w) for w in words if re.fullmatch(r"-?\d+", w)]
-                header["die"] = (min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2]))
-            elif words[0] == "TRACKS":
-                layer = words[words.index("LAYER") + 1]
-                tracks.setdefault((layer, words[1]), (int(words[2]), int(words[6])))
-            elif words[0] == "COMPONENTS":
-                break
-    if "dbu" not in header or "die" not in header:
-        raise CheckError(f"{path} has no UNITS or DIEAREA")
-    return header, tracks
 
 
 def bus_of(name):
@@ -59,23 +36,14 @@ def main():
     args = parser.parse_args()
 
     try:
-        header, tracks = read_tracks(args.def_path)
+        header = read_header(args.def_path)
+        tracks = {key: (grids[0][0], grids[0][2]) for key, grids in header["tracks"].items()}
         dbu = header["dbu"]
         die = header["die"]
         width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
         pins = read_def_pins(args.def_path, dbu, die[:2])
-        directions = {}
-        with open(args.def_path) as handle:
-            inside = False
-            for line in handle:
-                if line.startswith("PINS"):
-                    inside = True
-                elif line.startswith("END PINS"):
-                    break
-                elif inside and line.strip().startswith("- "):
-                    words = line.split()
-                    if "DIRECTION" in words:
-                        directions[words[1].replace("\\", "")] = words[words.index("DIRECTION") + 1].lower()
+        directions = {plain(words[1]): words[words.index("DIRECTION") + 1].lower()
+                      for words in def_statements(args.def_path, "PINS") if "DIRECTION" in words}
 
         # PINS BY BUS
         buses = {}
