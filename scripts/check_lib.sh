@@ -1,5 +1,23 @@
 # Shell functions shared by the reset and scan simulation checks. Sourced, not run.
 
+# OPTIONS
+# Sets the variable NAME for each --NAME VALUE pair, for the names listed only.
+# Usage: read_options TOOL "NAME ..." "$@"
+read_options() {
+  local tool="$1" names="$2" name
+  shift 2
+  while [ $# -gt 0 ]; do
+    name="${1#--}"
+    if [ "--$name" != "$1" ] || [[ " $names " != *" $name "* ]]; then
+      echo "$tool: unknown argument $1"
+      exit 2
+    fi
+    [ $# -ge 2 ] || { echo "$tool: $1 needs a value"; exit 2; }
+    printf -v "$name" '%s' "$2"
+    shift 2
+  done
+}
+
 # GATE MODELS
 # Prints the kit's cell models, one a line, and writes the LVT and SLVT
 # wrappers of the RVT models into OUT/vt_models.v, whose name it prints last.

@@ -8,22 +8,14 @@ source scripts/check_lib.sh
 
 out=""
 netlist=""
-patch_file=""
+patch=""
 expect=""
-while [ $# -gt 0 ]; do
-  case "$1" in
-    --out) out="$2"; shift 2 ;;
-    --netlist) netlist="$2"; shift 2 ;;
-    --patch) patch_file="$2"; shift 2 ;;
-    --expect) expect="$2"; shift 2 ;;
-    *) echo "reset_xcheck: unknown argument $1"; exit 2 ;;
-  esac
-done
+read_options reset_xcheck "out netlist patch expect" "$@"
 if [ -z "$out" ] || [ -z "${SIMULATOR:-}" ]; then
   echo "reset_xcheck: FAIL, --out and SIMULATOR must be given"
   exit 2
 fi
-if [ -n "$patch_file" ] && [ -n "$netlist" ]; then
+if [ -n "$patch" ] && [ -n "$netlist" ]; then
   echo "reset_xcheck: FAIL, a patch applies to the RTL only"
   exit 2
 fi
@@ -35,14 +27,14 @@ gate_options=""
 # DESIGN FILES
 if [ -z "$netlist" ]; then
   rtl_files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-  if [ -n "$patch_file" ]; then
+  if [ -n "$patch" ]; then
     mkdir -p "$out/copy"
     for file in $rtl_files; do
       mkdir -p "$out/copy/$(dirname "$file")"
       cp "$file" "$out/copy/$file"
     done
-    patch --batch --forward -p1 -d "$out/copy" < "$patch_file" > "$out/patch.log" \
-      || { cat "$out/patch.log"; echo "reset_xcheck: FAIL, $patch_file does not apply"; exit 1; }
+    patch --batch --forward -p1 -d "$out/copy" < "$patch" > "$out/patch.log" \
+      || { cat "$out/patch.log"; echo "reset_xcheck: FAIL, $patch does not apply"; exit 1; }
     rtl_files=$(for file in $rtl_files; do echo "$out/copy/$file"; done)
   fi
   { echo "$rtl_files"; ls tb/models/*.sv; } > "$files"
@@ -61,7 +53,7 @@ status=0
 $SIMULATOR -f "$files" --top reset_xcheck_tb $gate_options "+cycles=${RESET_XCHECK_CYCLES:-3000}" \
   > "$out/sim.log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
-design="${netlist:-RTL${patch_file:+ with $patch_file}}"
+design="${netlist:-RTL${patch:+ with $patch}}"
 
 # VERDICT
 grep -E "is [01xz]+ at|^reset_xcheck:" "$out/sim.log" | sed 's/^[A-Z]*: [^ ]*: //' || true

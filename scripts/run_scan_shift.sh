@@ -11,16 +11,7 @@ def=""
 chains=""
 swap=""
 expect=""
-while [ $# -gt 0 ]; do
-  case "$1" in
-    --out) out="$2"; shift 2 ;;
-    --def) def="$2"; shift 2 ;;
-    --chains) chains="$2"; shift 2 ;;
-    --swap) swap="$2"; shift 2 ;;
-    --expect) expect="$2"; shift 2 ;;
-    *) echo "scan_shift: unknown argument $1"; exit 2 ;;
-  esac
-done
+read_options scan_shift "out def chains swap expect" "$@"
 if [ -z "$out" ] || [ -z "$def" ] || [ -z "$chains" ] || [ -z "${SIMULATOR:-}" ]; then
   echo "scan_shift: FAIL, --out, --def, --chains and SIMULATOR must be given"
   exit 2
