@@ -47,7 +47,7 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v &: flow/views_netlist
 # One session for each mode and corner.
 # $(call views_lib,MODE,CORNER)
 define views_lib
-$(VIEWS_DIR)/lib/$(DESIGN)_$(1)_$(2).lib: flow/views.tcl constraints/$(DESIGN)_$(1).sdc $(VIEWS_INPUT) $(VIEWS_SPEF) $(MEMORY_LIST)
+$(VIEWS_DIR)/lib/$(DESIGN)_$(1)_$(2).lib: flow/views.tcl flow/timing_lib.tcl constraints/$(DESIGN)_$(1).sdc $(VIEWS_INPUT) $(VIEWS_SPEF) $(MEMORY_LIST)
 	@mkdir -p $$(dir $$@)
 	VIEWS_MODE=$(1) VIEWS_CORNER=$(shell echo $(2) | tr a-z A-Z) VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_SPEF=$(VIEWS_SPEF) \
 	  VIEWS_SDC=constraints/$(DESIGN)_$(1).sdc VIEWS_OUTPUT=$$@ FLOW_THREADS=$(VIEWS_THREADS) \

@@ -4,20 +4,12 @@ set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set output $::env(VIEWS_OUTPUT)
 source $::env(MEMORY_LIST)
+source [file dirname [info script]]/timing_lib.tcl
 
 # LIBRARIES
 # One corner a session: with several loaded, every model gets the slow
-# corner's clock-to-output. The macros have one typical view for all three.
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                 OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
-  }
-}
-foreach lib $memory_libs {
-  read_liberty $lib
-}
+# corner's clock-to-output.
+read_corner_liberty $platform $corner $memory_libs
 
 # FINAL DESIGN
 read_db $::env(VIEWS_INPUT)
@@ -28,16 +20,7 @@ read_spef $::env(VIEWS_SPEF)
 # clock ports' included, so the mode's file is read without set_driving_cell.
 # Derates, the macros' double one too, stay as sign-off times them. The model
 # keeps them in its setup and hold arcs only, so the chip derates the instance.
-set source [open $::env(VIEWS_SDC)]
-set constraints [read $source]
-close $source
-set dropped [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints]
-set model_sdc [file rootname $output]_model.sdc
-set sink [open $model_sdc w]
-puts $sink $constraints
-close $sink
-set ::clock_tree_built 1
-read_sdc $model_sdc
+set dropped [read_sdc_without_driving_cells $::env(VIEWS_SDC) [file rootname $output]_model.sdc]
 puts "constraints: $::env(VIEWS_SDC) less $dropped set_driving_cell lines"
 
 # In shift mode scan_en is left free, so that the model carries its setup and

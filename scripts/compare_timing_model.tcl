@@ -1,6 +1,8 @@
 # Usage: COMPARE_SIDE=block|model ... openroad -no_splash -exit scripts/compare_timing_model.tcl
 # (the settings come from scripts/compare_timing_model.py)
 
+source [file join [file dirname [info script]] .. flow timing_lib.tcl]
+
 proc fail {message} {
   puts "FAIL timing model comparison could not run: $message"
   exit 1
@@ -18,16 +20,7 @@ if {[catch {
     # FINAL LAYOUT
     set platform $::env(PLATFORM_DIR)
     source $::env(MEMORY_LIST)
-    foreach vt {RVT LVT SLVT} {
-      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                     OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                     SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
-      }
-    }
-    foreach lib $memory_libs {
-      read_liberty $lib
-    }
+    read_corner_liberty $platform $corner $memory_libs
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach tag {R L SL} {
       read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -39,16 +32,7 @@ if {[catch {
     read_spef $::env(COMPARE_SPEF)
     # The chip's constraints, less set_driving_cell as the model was made,
     # which also shows that they read without sign-off's own SDC procedures.
-    set source [open $::env(COMPARE_SDC)]
-    set constraints [read $source]
-    close $source
-    regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints
-    set block_sdc [file join $::env(COMPARE_WORK) block.sdc]
-    set sink [open $block_sdc w]
-    puts $sink $constraints
-    close $sink
-    set ::clock_tree_built 1
-    read_sdc $block_sdc
+    read_sdc_without_driving_cells $::env(COMPARE_SDC) [file join $::env(COMPARE_WORK) block.sdc]
   } else {
     # MODEL ALONE
     # A wrapper with the block's ports instantiates the model, so that the
