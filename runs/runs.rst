@@ -1,7 +1,7 @@
 Runs
 ====
 
-Runs P1 to P5 are the layout flow through placement (``make place``) at the slow corner with ideal clocks, scan flops swapped and chains stitched, clock gates, 5% OCV and 30 ps of setup uncertainty. Runs R1 to R9 go on to GDS (``make gds``): clock tree, global and detailed route, the ECO stage from R7d on, and fillers, at the slow and fast corners. Slacks in the table are the flow's own (placement estimate for P runs, its extraction of the final routes for R runs), not sign-off figures. Overflow counts global-route edges over their full capacity, and DRC counts the router's markers.
+Runs P1 to P5 are the layout flow through placement (``make place``) at the slow corner with ideal clocks, scan flops swapped and chains stitched, clock gates, 5% OCV and 30 ps of setup uncertainty. Runs R1 to R11 go on to GDS (``make gds``): clock tree, global and detailed route, the ECO stage from R7d on, and fillers, at the slow and fast corners. Slacks in the table are the flow's own (placement estimate for P runs, its extraction of the final routes for R runs), not sign-off figures. Overflow counts global-route edges over their full capacity, and DRC counts the router's markers.
 
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
 Run   RTL commit     Stage         Cells     WNS (ps)     TNS (ns)     Hold    Overflow  DRC  Cell area (um2)  Note
@@ -24,6 +24,8 @@ R7c   24455ac        clock tree    146,802   --           --           --      -
 R7d   24455ac        GDS           146,802   +26.5        0.0          +5.7    0         0    25,216           R7b with extraction-rule estimates
 R8    de1432e        GDS           147,307   +32.7        0.0          +9.2    0         0    25,325           RTL for DR-25 to DR-40, R6's flow
 R9    de1432e        GDS           147,307   +26.5        0.0          +9.3    0         0    25,325           R7d's flow; sign-off S5
+R10   e579938        GDS           147,526   +36.5        0.0          +5.6    0         0    25,503           R9's flow; sign-off S6, stopped
+R11   2387983        GDS           147,002   +32.3        0.0          +9.0    0         0    25,477           R9's flow; sign-off S7
 C1    24455ac        placement     146,802   +76.2        0.0          --      --        --   25,216           CI of f5027de on a clean clone: 8 of 8 steps pass in 39.1 min beside other jobs
 C2    e579938        placement     147,526   +51.1        0.0          --      --        --   25,343           CI of e579938 on a clean clone: 8 of 8 steps pass in 38.0 min on 10 threads beside S5
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
@@ -437,3 +439,19 @@ The DRC deck ran on 150 of the die's 748 windows, as the check draws them. Mutan
 The scan shift passes through all 16 chains of R9's final netlist (3,288 edges), and the four-state reset check passes on it (``make scan_shift_final reset_xcheck_final``).
 
 The RTL then took one more change (e579938, the skid buffer's drop check), which R9 does not hold. The next layout run takes it, and the whole sign-off is run on that with the machine to itself.
+
+S5 did not end. Its audit of the clocks and constraints, which traces each of the 824 pins on its own at the slow corner of each mode, started 94 minutes into the run and was still writing when the machine was stopped about 50 minutes later. The audit runs under the command's default time-out of one hour, so it would have failed on time alone. The configuration now sets ``patience = 6``.
+
+R10 and S6: the skid buffer's drop check laid out
+-------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of b8ccce4 (RTL of e579938) with an empty build folder. Synthesis gave 147,526 cells (25,503.1 um2 of standard cells, 48.49% at the floorplan), and the flow reached GDS in about eight minutes of wall time. The ECO stage found nothing failing. The final report of R10 reads:
+
+::
+
+    slow  setup    36.7 ps (TNS 0.0 ns), hold    24.5 ps (TNS 0.0 ns)
+    fast  setup   254.4 ps (TNS 0.0 ns), hold     5.6 ps (TNS 0.0 ns)
+    limits: 0 slew, 0 capacitance, 0 fanout
+
+The sign-off S6 passed lock, size, design, placement, structure, bench, grid, coverage, crossings and equiv in its first 19 minutes. We then stopped it, because the RTL had moved on to the fix of the two S5 waits (63b5e42), and the whole run belongs on that RTL. S6 has no verdict.
+
