@@ -12,6 +12,37 @@ repair_tie_fanout -separation 5
 # its pin so that no port meets logic directly.
 buffer_ports -inputs
 
+# An input net that ends on buffers alone is held from here to the end of
+# the flow. Setup repair otherwise takes out the buffer of an input on a late
+# path (ploam_ready in R11, at this stage) and leaves the port on logic. The
+# buffer can still be sized. scan_en gets its tree below and is held after it,
+# and the clock ports are left to the tree builder.
+proc hold_input_port_nets {block} {
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getName] in {core_clk ring_clk}} {
+      continue
+    }
+    set loads [$net getITerms]
+    set buffered [expr {[llength $loads] > 0}]
+    foreach iterm $loads {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "input port nets held: $held"
+}
+hold_input_port_nets $block
+
 # ELECTRICAL REPAIR
 # scan_en is held by case analysis in the functional constraints, so its
 # port net is buffered only when asked; that builds its tree.
@@ -68,6 +99,7 @@ repair_timing -setup -setup_margin 50
 foreach object [concat $scan_tree_nets $scan_tree_cells] {
   $object setDoNotTouch 0
 }
+hold_input_port_nets $block
 global_connect
 detailed_placement
 check_placement -verbose
