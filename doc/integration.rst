@@ -3,7 +3,7 @@ Integration notes
 
 The chip carries two instances of xgtc_rx, one for each group of 16 PON ports. Each instance is a hard block, closed flat on ASAP7 at 1.0 GHz with seven SRAM macros. The ports, formats and registers are specified in the interface note, and the sizes, floorplan and clocking in the plan. These notes give what the chip must do to place, connect, clock, reset, feed and test the block.
 
-Figures in these notes come from run R6 rebuilt at commit fd3676e (``make gds``, then ``make views``), unless another run is named. The RTL and outline of that run are those of R6. A later run on new RTL replaces them.
+Figures in these notes come from run R12 at commit e0df264 (``make gds``, then ``make views``, ``make views_check`` and ``make views_compare``), unless another run is named.
 
 Views
 -----
@@ -24,7 +24,7 @@ File                            Content
 ``xgtc_rx_shift.sdc``
 =============================== ===================================================================================
 
-``make views_check`` holds the LEF to the final DEF (size, pin names, edges, layers and shapes, obstructions) and to the M7 reservation, and the ports of the six timing models and both netlists to the LEF's pins. On R6 rebuilt all 14 of its checks pass. ``make views_check_case`` shows it failing on an abstract with M7 obstructed over the whole die, on one with a pin moved to another edge, and on a model whose ports differ.
+``make views_check`` holds the LEF to the final DEF (size, pin names, edges, layers and shapes, obstructions) and to the M7 reservation, and the ports of the six timing models and both netlists to the LEF's pins. On R12 all 14 of its checks pass. ``make views_check_case`` shows it failing on an abstract with M7 obstructed over the whole die, on one with a pin moved to another edge, and on a model whose ports differ.
 
 Instances and placement
 -----------------------
@@ -48,7 +48,7 @@ The table is written from the final DEF by ``scripts/pin_table.py`` (``make pin_
 
 In the LEF, M4, M5 and M6 are open within one pitch around each pin and out to the die edge, so that the chip can reach the pin. Everything else on M1 to M6 and M8 is obstructed.
 
-M7 tracks run north-south at x = 0.016 + 0.064k um from the die's west edge. Every third one, x = 0.016 + 0.192m um for m = 0 to 1,736, is free over the whole height of the die for the chip's buses: the block has no metal there, and the LEF has no obstruction or pin on it. On R6 rebuilt, ``make final_m7_def final_m7_gds`` found none of the 142,462 M7 and via shapes of the final DEF and none of the M7 metal of the GDS on a reserved track. The block's own M7 wires and the M7 pads of its supply via stacks lie on the two tracks between, and the LEF obstructs each of them exactly (21,460 rectangles on R6 rebuilt), with no margin, so a chip wire on a reserved track keeps the minimum spacing to them.
+M7 tracks run north-south at x = 0.016 + 0.064k um from the die's west edge. Every third one, x = 0.016 + 0.192m um for m = 0 to 1,736, is free over the whole height of the die for the chip's buses: the block has no metal there, and the LEF has no obstruction or pin on it. On R12, ``make check_final`` found none of the 140,798 M7 and via shapes of the final DEF and none of the M7 metal of the GDS on a reserved track. The block's own M7 wires and the M7 pads of its supply via stacks lie on the two tracks between, and the LEF obstructs each of them exactly (21,172 rectangles on R12), with no margin, so a chip wire on a reserved track keeps the minimum spacing to them.
 
 Connections
 -----------
@@ -67,17 +67,17 @@ The port budgets count from the mean arrival of the clock at the block's registe
 ============ ======== ================= ================= ================= ==================
 Clock        Corner   Flops (ps)        Macros (ps)       All sinks (ps)    Model's arcs (ps)
 ============ ======== ================= ================= ================= ==================
-``core_clk`` SS       306.6 to 426.2    364.8 to 461.4    306.6 to 461.4    322.8 to 439.5
-``core_clk`` TT       231.0 to 318.6    273.4 to 350.7    231.0 to 350.7    243.2 to 334.0
-``core_clk`` FF       188.3 to 257.6    222.0 to 289.7    188.3 to 289.7    198.3 to 275.9
-``ring_clk`` SS       87.7 to 103.8     none              87.7 to 103.8     92.3 to 98.9
-``ring_clk`` TT       67.5 to 80.6      none              67.5 to 80.6      71.0 to 76.8
-``ring_clk`` FF       56.0 to 67.6      none              56.0 to 67.6      58.9 to 64.4
+``core_clk`` SS       311.4 to 413.2    328.9 to 410.4    311.4 to 413.2    327.8 to 393.6
+``core_clk`` TT       235.0 to 309.1    247.9 to 319.9    235.0 to 319.9    247.4 to 304.7
+``core_clk`` FF       189.5 to 254.2    202.0 to 268.6    189.5 to 268.6    199.5 to 255.8
+``ring_clk`` SS       91.0 to 107.0     none              91.0 to 107.0     95.8 to 101.9
+``ring_clk`` TT       70.5 to 83.3      none              70.5 to 83.3      74.2 to 79.3
+``ring_clk`` FF       58.9 to 69.9      none              58.9 to 69.9      62.0 to 66.6
 ============ ======== ================= ================= ================= ==================
 
-``core_clk`` reaches 46,793 flops and the 7 macros, ``ring_clk`` 114 flops.
+``core_clk`` reaches 47,180 flops and the 7 macros, ``ring_clk`` 114 flops.
 
-The macros are hung on the register tree after it is built and arrive later than most flops, by the load of their clock pins, which comes from the SRAMs' typical-only views. The macro columns are therefore estimates. The last column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional models for a rising clock at zero transition. The layout tool computes them itself, and they lie inside the measured spread.
+Each macro clock pin has a buffer of its own, tapped on the register tree where its arrival meets the flops' mean, so the macros arrive inside the flops' spread at SS and up to 15 ps after the latest flop at TT and FF. Their arrival rests on the load of their clock pins, which comes from the SRAMs' typical-only views. The macro columns are therefore estimates. The last column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional models for a rising clock at zero transition. The layout tool computes them itself, and they lie inside the measured spread.
 
 ``core_clk`` and ``ring_clk`` are asynchronous, and every crossing inside the block is synchronized, so the chip needs no phase relation between them.
 
@@ -90,34 +90,34 @@ Setup, hold and clock-to-output arcs count from the clock edge at the block's cl
 
 We write models for the shift mode as well as the functional one, because the chip's test controller drives ``scan_in`` and ``scan_en`` and takes ``scan_out`` through chip wiring at 100 MHz, and the chip must time those paths. The functional model holds ``scan_en`` at 0 and has no arc for it. The shift model leaves ``scan_en`` free, so that its setup and hold against both clocks, for the step from shift to capture, are in the model.
 
-``make views_compare`` times a few ports of the functional model alone and the same paths on the final layout with its SPEF, with every port delay at 0 against its clock, no uncertainty, no input transition and a load of 4 fF, both in OpenROAD. Setup and hold are the times at the pin from the clock edge at the clock pin, and clock-to-output is the arrival at the pin. The figures in ps, from R6 rebuilt at commit fd3676e:
+``make views_compare`` times a few ports of the functional model alone and the same paths on the final layout with its SPEF, with every port delay at 0 against its clock, no uncertainty, no input transition and a load of 4 fF, both in OpenROAD. Setup and hold are the times at the pin from the clock edge at the clock pin, and clock-to-output is the arrival at the pin. The figures in ps, from R12:
 
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
 Port               Clock        Arc                  SS model SS layout SS difference FF model FF layout FF difference
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
-``in_valid``       ``core_clk`` setup                -141.1   -141.1    +0.0          -110.0   -110.0    +0.0
-``in_valid``       ``core_clk`` hold                 236.5    236.5     +0.0          166.2    166.1     +0.1
-``in_data[0]``     ``core_clk`` setup                -133.4   -133.4    +0.0          -112.0   -112.0    +0.0
-``in_data[0]``     ``core_clk`` hold                 236.0    235.9     +0.1          170.8    170.8     +0.0
-``bwm_valid``      ``core_clk`` setup                -17.5    -17.5     +0.0          -45.0    -45.0     +0.0
-``bwm_valid``      ``core_clk`` hold                 243.8    243.8     +0.0          167.7    167.7     +0.0
-``pb_credit``      ``core_clk`` setup                -86.9    -87.0     +0.1          -71.7    -71.8     +0.1
-``pb_credit``      ``core_clk`` hold                 201.1    201.3     -0.2          126.6    126.5     +0.1
-``ploam_ready``    ``core_clk`` setup                39.8     23.0      +16.8         -6.1     -11.4     +5.3
-``ploam_ready``    ``core_clk`` hold                 255.4    255.4     +0.0          157.5    157.6     -0.1
-``ring_in_valid``  ``ring_clk`` setup                660.7    654.8     +5.9          306.3    303.3     +3.0
-``ring_in_valid``  ``ring_clk`` hold                 -14.8    -14.8     +0.0          10.4     10.5      -0.1
-``pb_valid``       ``core_clk`` clock to output, max 574.1    602.6     -28.5         328.9    345.1     -16.2
-``pb_valid``       ``core_clk`` clock to output, min 551.9    524.6     +27.3         317.3    301.5     +15.8
-``pb_data[255]``   ``core_clk`` clock to output, max 496.7    521.3     -24.6         280.9    294.8     -13.9
-``pb_data[255]``   ``core_clk`` clock to output, min 457.5    435.5     +22.0         264.8    252.2     +12.6
-``bwm_ready``      ``core_clk`` clock to output, max 540.8    567.9     -27.1         305.8    321.0     -15.2
-``bwm_ready``      ``core_clk`` clock to output, min 493.4    470.2     +23.2         286.4    272.9     +13.5
-``ring_out_valid`` ``ring_clk`` clock to output, max 321.2    337.5     -16.3         164.6    173.1     -8.5
-``ring_out_valid`` ``ring_clk`` clock to output, min 296.6    282.2     +14.4         156.1    148.7     +7.4
+``in_valid``       ``core_clk`` setup                -130.0   -129.9    -0.1          -105.7   -105.7    +0.0
+``in_valid``       ``core_clk`` hold                 233.8    233.7     +0.1          168.5    168.5     +0.0
+``in_data[0]``     ``core_clk`` setup                -126.5   -126.4    -0.1          -105.3   -105.3    +0.0
+``in_data[0]``     ``core_clk`` hold                 231.6    231.7     -0.1          166.4    166.4     +0.0
+``bwm_valid``      ``core_clk`` setup                -22.5    -23.6     +1.1          -49.9    -49.9     +0.0
+``bwm_valid``      ``core_clk`` hold                 256.8    256.7     +0.1          173.0    173.0     +0.0
+``pb_credit``      ``core_clk`` setup                -106.5   -106.4    -0.1          -80.4    -80.4     +0.0
+``pb_credit``      ``core_clk`` hold                 215.9    215.7     +0.2          143.4    143.3     +0.1
+``ploam_ready``    ``core_clk`` setup                -8.7     -18.8     +10.1         -15.9    -20.3     +4.4
+``ploam_ready``    ``core_clk`` hold                 289.7    289.7     +0.0          177.2    177.2     +0.0
+``ring_in_valid``  ``ring_clk`` setup                569.4    559.2     +10.2         262.3    257.4     +4.9
+``ring_in_valid``  ``ring_clk`` hold                 -33.6    -33.6     +0.0          2.2      2.3       -0.1
+``pb_valid``       ``core_clk`` clock to output, max 589.5    618.9     -29.4         329.8    346.2     -16.4
+``pb_valid``       ``core_clk`` clock to output, min 553.5    526.3     +27.2         316.3    300.5     +15.8
+``pb_data[255]``   ``core_clk`` clock to output, max 498.4    523.1     -24.7         280.0    293.8     -13.8
+``pb_data[255]``   ``core_clk`` clock to output, min 458.7    436.6     +22.1         264.5    251.8     +12.7
+``bwm_ready``      ``core_clk`` clock to output, max 541.7    568.4     -26.7         303.0    317.9     -14.9
+``bwm_ready``      ``core_clk`` clock to output, min 509.0    484.1     +24.9         288.9    274.8     +14.1
+``ring_out_valid`` ``ring_clk`` clock to output, max 381.0    400.0     -19.0         191.4    200.9     -9.5
+``ring_out_valid`` ``ring_clk`` clock to output, min 354.4    336.6     +17.8         182.0    172.9     +9.1
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
 
-Setup and hold agree within 0.2 ps, but for the setup of ``ploam_ready`` (16.8 ps at SS, 5.3 ps at FF) and ``ring_in_valid`` (5.9 and 3.0 ps). There the model asks for the earlier arrival, so it errs on the safe side. We have not traced the cause. The clock-to-output arcs are about 5% short on the late side and 5% long on the early side, up to 28.5 ps at SS, because they carry no derate. With the cell derate of 0.95 and 1.05 on the model instance, the same script finds them within 1.5 ps of the layout at both corners.
+Setup and hold agree within 0.2 ps, but for the setup of ``bwm_valid`` (1.1 ps at SS), ``ploam_ready`` (10.1 ps at SS, 4.4 ps at FF) and ``ring_in_valid`` (10.2 and 4.9 ps). There the model asks for the earlier arrival, so it errs on the safe side. We have not traced the cause. The clock-to-output arcs are about 5% short on the late side and 5% long on the early side, up to 29.4 ps at SS, because they carry no derate. With the cell derate of 0.95 and 1.05 on the model instance, the same script finds them within 0.8 ps of the layout at both corners.
 
 The model session links the wrapper against the LEF abstract, so OpenROAD reads the LEF, and the layout session reads the chip's SDC, which needs none of sign-off's own SDC procedures.
 
@@ -151,7 +151,7 @@ VDD   2.59% (18.1 mV)            0.41% (2.9 mV)
 VSS   2.55% (17.8 mV)            0.45% (3.2 mV)
 ===== ========================== ============================
 
-The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from sign-off S5 on run R9. S3 on R6 read 2.57% and 2.53%. A sparser bump array or smaller pads raise the block's drop.
+The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from sign-off S5 on run R9, and S7 on R11 read the same. S3 on R6 read 2.57% and 2.53%. A sparser bump array or smaller pads raise the block's drop.
 
 Scan
 ----
@@ -161,26 +161,26 @@ The block has full scan in 16 chains, stitched by location after placement. Shif
 ======== ============ ======================================= ===================
 Chains   Clock        Ports                                   Length (flops)
 ======== ============ ======================================= ===================
-0 to 14  ``core_clk`` ``scan_in[k]`` to ``scan_out[k]``       3,119 or 3,120
+0 to 14  ``core_clk`` ``scan_in[k]`` to ``scan_out[k]``       3,145 or 3,146
 15       ``ring_clk`` ``scan_in[15]`` to ``scan_out[15]``     111
 ======== ============ ======================================= ===================
 
-The lengths are those of ``build/flow/scan_chains.txt``. A full load takes 3,120 shift cycles, 31.2 us at 100 MHz.
+The lengths are those of ``build/flow/scan_chains.txt``. A full load takes 3,146 shift cycles, 31.5 us at 100 MHz.
 
 ``scan_en`` drives a buffer tree to every scan flop and to the test enable of every clock gate. Both modes hold it constant, so the sign-off times no path from it. The shift model gives its setup and hold at the pin, from the clock edge at the clock pin, at zero input transition:
 
 ============ ======== ============== =============
 Clock        Corner   Setup (ps)     Hold (ps)
 ============ ======== ============== =============
-``core_clk`` SS       1,970          397
-``core_clk`` TT       1,290          299
-``core_clk`` FF       905            248
-``ring_clk`` SS       1,179          -551
-``ring_clk`` TT       775            -364
-``ring_clk`` FF       547            -248
+``core_clk`` SS       1,453          365
+``core_clk`` TT       944            272
+``core_clk`` FF       663            224
+``ring_clk`` SS       983            -272
+``ring_clk`` TT       650            -177
+``ring_clk`` FF       467            -118
 ============ ======== ============== =============
 
-A change of ``scan_en`` must reach the pin at least the setup figure before the next clock edge at the block's clock pin, and no sooner than the hold figure after the edge before it. At 100 MHz and SS that leaves about 7.6 ns of the 10 ns period for the chip's own ``scan_en`` path. ``scan_mode`` is read by no logic in the block.
+A change of ``scan_en`` must reach the pin at least the setup figure before the next clock edge at the block's clock pin, and no sooner than the hold figure after the edge before it. At 100 MHz and SS that leaves about 8.2 ns of the 10 ns period for the chip's own ``scan_en`` path. ``scan_mode`` is read by no logic in the block.
 
 Estimates
 ---------
