@@ -4,7 +4,7 @@ xgtc_rx is the XGS-PON upstream TC deframer and reassembly block of a 32-port OL
 
 ![Layout of xgtc_rx](doc/figures/xgtc_rx_routed.png)
 
-The routed design of run R9 (commit 01fc081), drawn by `flow/picture.tcl` (`make flow_picture`) without wiring or supply straps: the standard-cell area in grey, the macro row on the south edge of the east half (two context macros in a column, then the four residue macros in face-to-face pairs), the PLOAMu macro on the east edge, and the pins on the west (input words), east (packet buffer and PLOAMu), north (descriptors, DBRu, ring, clocks and resets) and south (scan) edges.
+The routed design of run R12 (commit e0df264), drawn by `flow/picture.tcl` (`make flow_picture`) without wiring or supply straps: the standard-cell area in grey, the macro row on the south edge of the east half (two context macros in a column, then the four residue macros in face-to-face pairs), the PLOAMu macro on the east edge, and the pins on the west (input words), east (packet buffer and PLOAMu), north (descriptors, DBRu, ring, clocks and resets) and south (scan) edges.
 
 ## Status
 
