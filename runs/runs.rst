@@ -1,7 +1,7 @@
 Runs
 ====
 
-Runs P1 to P5 are the layout flow through placement (``make place``) at the slow corner with ideal clocks, scan flops swapped and chains stitched, clock gates, 5% OCV and 30 ps of setup uncertainty. Runs R1 to R11 go on to GDS (``make gds``): clock tree, global and detailed route, the ECO stage from R7d on, and fillers, at the slow and fast corners. Slacks in the table are the flow's own (placement estimate for P runs, its extraction of the final routes for R runs), not sign-off figures. Overflow counts global-route edges over their full capacity, and DRC counts the router's markers.
+Runs P1 to P5 are the layout flow through placement (``make place``) at the slow corner with ideal clocks, scan flops swapped and chains stitched, clock gates, 5% OCV and 30 ps of setup uncertainty. Runs R1 to R12 go on to GDS (``make gds``): clock tree, global and detailed route, the ECO stage from R7d on, and fillers, at the slow and fast corners. Slacks in the table are the flow's own (placement estimate for P runs, its extraction of the final routes for R runs), not sign-off figures. Overflow counts global-route edges over their full capacity, and DRC counts the router's markers.
 
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
 Run   RTL commit     Stage         Cells     WNS (ps)     TNS (ns)     Hold    Overflow  DRC  Cell area (um2)  Note
@@ -25,7 +25,8 @@ R7d   24455ac        GDS           146,802   +26.5        0.0          +5.7    0
 R8    de1432e        GDS           147,307   +32.7        0.0          +9.2    0         0    25,325           RTL for DR-25 to DR-40, R6's flow
 R9    de1432e        GDS           147,307   +26.5        0.0          +9.3    0         0    25,325           R7d's flow; sign-off S5
 R10   e579938        GDS           147,526   +36.5        0.0          +5.6    0         0    25,503           R9's flow; sign-off S6, stopped
-R11   2387983        GDS           147,002   +32.3        0.0          +9.0    0         0    25,477           R9's flow; sign-off S7
+R11   2387983        GDS           147,002   +32.3        0.0          +9.0    0         0    25,477           R9's flow; sign-off S7, stopped
+R12   2387983        GDS           147,002   +43.0        0.0          +6.1    0         0    25,477           input port nets held (e0df264)
 C1    24455ac        placement     146,802   +76.2        0.0          --      --        --   25,216           CI of f5027de on a clean clone: 8 of 8 steps pass in 39.1 min beside other jobs
 C2    e579938        placement     147,526   +51.1        0.0          --      --        --   25,343           CI of e579938 on a clean clone: 8 of 8 steps pass in 38.0 min on 10 threads beside S5
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
@@ -454,4 +455,54 @@ R10 and S6: the skid buffer's drop check laid out
     limits: 0 slew, 0 capacitance, 0 fanout
 
 The sign-off S6 passed lock, size, design, placement, structure, bench, grid, coverage, crossings and equiv in its first 19 minutes. We then stopped it, because the RTL had moved on to the fix of the two S5 waits (63b5e42), and the whole run belongs on that RTL. S6 has no verdict.
+
+R11 and S7: the fix of the two S5 waits
+---------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10`` ran on a clean clone of 2387983 with an empty build folder. Synthesis gave 147,002 cells (25,477.1 um2, 48.46% at the floorplan), and the flow reached GDS in about fifteen minutes. The ECO stage found nothing failing:
+
+::
+
+    slow  setup    32.4 ps (TNS 0.0 ns), hold    16.9 ps (TNS 0.0 ns)
+    fast  setup   244.4 ps (TNS 0.0 ns), hold     9.0 ps (TNS 0.0 ns)
+    limits: 0 slew, 0 capacitance, 0 fanout
+
+In its first 79 minutes the sign-off S7 reported:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 95 s
+    PASS  placement    4 of 4 items passed, 168 s
+    PASS  structure    7 of 7 items passed, 185 s
+    PASS  bench        9 of 9 items passed, 192 s
+    PASS  design       14 of 14 items passed, 196 s
+    PASS  grid         7 of 7 items passed, 216 s
+    PASS  coverage     3 of 3 items passed, 443 s
+    PASS  crossings    7 of 7 items passed, 658 s
+    PASS  equiv        6 of 6 items passed, 692 s
+    PASS  lvs          7 of 7 items passed, 1610 s
+    PASS  gatesim      10 of 10 items passed, 3006 s
+    PASS  macros       15 of 15 items passed, 3712 s
+    PASS  mutants      2 of 2 items passed, 3817 s
+    PASS  rtl          7 of 7 items passed, 3860 s
+    PASS  drc          3 of 3 items passed, 4059 s
+    FAIL  electrical   12 of 13 items passed, 4203 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ploam_ready
+    PASS  parasitics   3 of 3 items passed, 4216 s
+    PASS  slack        36 of 36 items passed, 4233 s
+    PASS  corners      11 of 11 items passed, 4234 s
+    PASS  power        4 of 4 items passed, 4333 s
+    PASS  ir           2 of 2 items passed, 4726 s
+
+The lock is compared in this run, since the clone lies beside the locked limits. IR drop reads 2.59% on VDD and 2.55% on VSS, as in S5. Mutants caught 27 of 30 and 15 of 20 in control logic, with the same eight survivors as S5 at their new line numbers.
+
+The port check failed on ``ploam_ready``. In R11's placed DEF the port net ends on an AND4 and an OR2 of the PLOAMu capture, where R9 had the input buffer ``input22033``. Placement adds a buffer to every input, and its setup repair then took this one out, since ``ploam_ready`` is on a late path to the capture's enables. In R10 the tree stage's repair had taken it out, and a hold buffer took its place by chance. The fix (e0df264) holds every input port net that ends on buffers from placement on, so that repair can size the buffer but not remove it.
+
+The audit of clocks and constraints started 75 minutes into the run. It read the constraints in 15 minutes and then traced the ports one at a time, 363 of 824 at the slow corner of the functional mode after 58 minutes, so at that rate its two passes over the ports would have taken about four hours. We stopped S7 at that point, because its verdicts would have come after the session and on a layout that the port fix replaces. Routing, clocks, sdc, constrained, exceptions, goals and record did not report.
+
+R12: input port nets held
+-------------------------
+
+R12 takes the RTL of R11 through the flow with the port nets held (e0df264), from the placement stage on. Placement held 354 port nets and read +45.6 ps after setup repair (R11: +50.5 ps). The final report reads setup +43.0 ps and hold +6.1 ps, and ``make check_final`` passes 0 of 7 failed, with 48.0 ps of skew over 47,187 sinks and 385.4 to 433.5 ps of insertion delay. Every input of the final DEF but ``scan_en`` ends on buffers alone. ``scan_en`` ends on an inverter of its tree in R11 and R12 alike, and S7 did not flag it, since both modes hold it constant. On R12 ``make views views_check`` passes 14 of 14, and ``make check_floorplan``, ``make equiv``, ``make scan_shift`` and ``make reset_xcheck`` pass on the placed design.
 
