@@ -8,35 +8,45 @@ The routed design of run R12 (commit e0df264), drawn by `flow/picture.tcl` (`mak
 
 ## Status
 
-The block is **not signed off**. The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42); each change is listed under the plan's RTL freeze section, and the outline stayed frozen. Run R9 takes the RTL of de1432e through the whole flow with each macro clock pin on a buffer of its own and the ECO stage, and every own check of its final layout passes. The whole sign-off S5 on R9 passed every one of the 21 checks that had reported when this landed, slack, electrical, IR drop, DRC, LVS, gate-level simulation and mutants among them. Routing, clocks, sdc, constrained, exceptions, goals and record had not reported. The last three RTL changes are not laid out yet. One functional item is open: rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule (review finding DR-36, which no design within the frozen outline met). Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
+The block is **not signed off**, and release 1.0 is not made. No whole sign-off run has a verdict yet.
+
+The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42). Each change is listed under the plan's RTL freeze section, and the outline stayed frozen.
+
+The whole sign-off S7 ran on R11, the layout of the present RTL, from a clean clone. It passed 21 checks in its first 79 minutes, among them slack, IR drop, DRC, LVS, equivalence, gate-level simulation and mutants, and failed electrical on one port: placement's setup repair had removed the input buffer of ``ploam_ready``. The flow now holds the input port nets (e0df264), and in R12 every switching input ends on buffers, with +43.0 ps of setup and +6.1 ps of hold slack at the flow's final report and every own check of the layout passing. No sign-off run has judged R12's electrical check yet. The audit behind the clocks, sdc, constrained and exceptions checks traces each of the 824 pins on its own at the slow corner of each mode and takes about four hours on this design, so S7 was stopped before it reported, and routing, clocks, sdc, constrained, exceptions, goals and record have not reported on the present RTL. A whole run takes about five hours.
+
+One functional item is open: rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule (review finding DR-36). Three measured attempts, a deeper write buffer, other bank functions and fewer accesses, did not close it within the frozen outline. Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | sign-off slack passes in func and shift at every corner (36 of 36 items); the flow's own extraction reads setup +26.5 ps, hold +9.3 ps, TNS 0 | S5 on R9 |
-| ring_clk, scan shift | 100 MHz | in the same slack check | S5 on R9 |
-| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13 (slew, load, port buffers) | S5 on R9 |
-| Starting utilization | 48% +- 0.5 (the plan's) | 48.47% at the floorplan, 60.80% final (taps, decaps and fill left out) | R9, `make check_final` |
-| SLVT share | at most 32% of cells | 8.35% of 203,565 standard cells | R9, `make check_final` |
-| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 63.7 ps with each macro on a buffer of its own (flops 346.2 to 409.9 ps, macros 370.1 to 381.1 ps); R6 had read 107.0 ps with the macros on leaves | R9, `make check_final` |
-| Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.55% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.45% for the chip's grid | S5 on R9 |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound) with seeds 1 to 10, and 14 in the same_context run | `scripts/run_bench.sh` and the workload run alone on 63b5e42 |
-| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); 61 in a probe with another seed, a listed miss of the bench's traffic shaping | clean-clone CI of e579938 |
-| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items) in 36.6 s, measured beside other jobs | clean-clone CI of e579938 |
-| Coverage | 90% of lines and branches | 98.79% of lines, 97.2% of branches | clean-clone CI of e579938 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | clean-clone CI of e579938 |
-| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R9, `make check_final` |
-| M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 165,916 M7 and via shapes on them in the final DEF, none in the GDS | R9, `make check_final` |
-| Pin sides and macros | as the floorplan states | pass on the final DEF | R9, `make check_final` |
-| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,737 of 1,737 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R9, `make views_check` (also R6 rebuilt) |
-| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 | S5 on R9 |
-| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R9, `make scan_shift_final` |
-| Reset | no control output unknown after reset | none unknown in the final netlist | R9, `make reset_xcheck_final` |
-| Routing and DRC | no marker | sign-off's DRC passes (3 of 3) and the router left 0 markers on R9; sign-off's routing check passes on R6 (6 of 6) and had not reported on R9 | S5 on R9; R6c |
-| Size | planned size corrected to 146,766 synthesized cells; sign-off limit 294,000 (twice that) | 147,307 synthesized cells | R9 |
-| Outline goals | die at most 70,146 um2, aspect 1.57 to 1.63 | 70,146 um2, 1.586 | S4 on R6 rebuilt |
-| Sign-off | SIGNOFF PASS | not signed off: S5 passed the 21 checks that reported, and seven had not reported; no whole run has a verdict; see `signoff/pending` | S5 on R9 |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | sign-off slack passes in func and shift at every corner (36 of 36 items) on R11; the flow's own extraction of R12 reads setup +43.0 ps, hold +6.1 ps, TNS 0 | S7 on R11; R12 |
+| ring_clk, scan shift | 100 MHz | in the same slack check | S7 on R11 |
+| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 12 of 13, failing on the lost input buffer of ``ploam_ready``, which R12 keeps | S7 on R11 |
+| Starting utilization | 48% +- 0.5 (the plan's) | 48.46% at the floorplan | R12, `make check_final` |
+| SLVT share | at most 32% of cells | 8.64% of 193,297 standard cells | R12, `make check_final` |
+| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 48.0 ps over 47,187 sinks with each macro on a buffer of its own, insertion 385.4 to 433.5 ps; R6 had read 107.0 ps with the macros on leaves | R12, `make check_final` |
+| Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.55% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.45% for the chip's grid | S7 on R11 (S5 on R9 read the same) |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound) in the bench, 14 with workload seeds 1 to 10 and in the same_context run | clean-clone CI of 310889d; the workload run alone on 63b5e42 |
+| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); 61 in a probe with another seed on ca3ba95, a listed miss of the bench's traffic shaping | clean-clone CI of 310889d |
+| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 32.3 s in S7 and 41.4 s in the CI beside other jobs | S7 on R11; clean-clone CI of 310889d |
+| Coverage | 90% of lines and branches | 98.79% of lines, 97.19% of branches | clean-clone CI of 310889d |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | clean-clone CI of 310889d; S7 on R11 |
+| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R12, `make check_final` |
+| M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 140,798 M7 and via shapes on them in the final DEF, none in the GDS | R12, `make check_final` |
+| Pin sides and macros | as the floorplan states | pass on the final DEF | R12, `make check_final` |
+| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,737 of 1,737 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R12, `make views_check` |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 on R11; the placed netlist of R12 proved equal | S7 on R11; R12, `make equiv` |
+| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R12, `make scan_shift_final` |
+| Reset | no control output unknown after reset | none unknown in the final netlist | R12, `make reset_xcheck_final` |
+| Routing and DRC | no marker | sign-off's DRC passes (3 of 3) on R11 and the router left 0 markers on R11 and R12; sign-off's routing check passes on R6 (6 of 6) and ROUTING_R12 | S7 on R11; R6c; R12 |
+| Size | planned size corrected to 146,766 synthesized cells; sign-off limit 294,000 (twice that) | 147,002 synthesized cells | S7 on R11 |
+| Outline goals | die at most 70,146 um2, aspect 1.57 to 1.63 | 70,146 um2, 1.586 (the frozen outline) | S4 on R6 rebuilt |
+| Sign-off | SIGNOFF PASS | not signed off: no whole run has a verdict; S7 passed 21 checks and failed electrical on R11, and seven checks did not report; see `signoff/pending` | S7 on R11 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
+
+## Release
+
+Release 1.0 is not made. It is to be made from the first commit whose whole sign-off ends in SIGNOFF PASS, with `signoff run signoff/xgtc_rx.toml --release` on a clean checkout of that commit, and recorded in `runs/runs.rst`. Until then the hand-off views can be built from any commit with `make gds views views_check` (into `build/views/`), and the integration notes give them from R12 at e0df264. What is open is in the status above and in `signoff/pending`.
 
 ## Documents
 
