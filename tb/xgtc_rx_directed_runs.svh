@@ -307,6 +307,7 @@
         enable_ids_of_port(ports[i], ids);
       enable_ids_of_port(12, all_ids);
       enable_ids_of_port(7, all_ids);
+      enable_ids_of_port(2, all_ids);
       credit_delay_min = 1;
       credit_delay_max = 3;
 
@@ -315,6 +316,7 @@
       case_drop_table_ends(taken);
       case_drop_table_every_context(taken);
       case_drop_table_again(taken);
+      case_drop_table_quiet_contexts(taken);
       wait_output_quiet();
     endtask
 
@@ -458,6 +460,49 @@
       stall_and_drop(taken, probes);
       release_credits();
       send_burst_and_wait(frames_burst(1, '{data_frame(1, 1, 24, 1, 1), data_frame(1, 2, 20, 1, 2)}), 0);
+      case_end();
+    endtask
+
+    // The drop table applies to every context of port 2, and one word in it carries the LF=1 end of one
+    // context's SDU. The other contexts were left alone by the dropped words, and must leave the table as
+    // they entered it: the SDUs open on one half go on, and the other half, idle in resync, passes its
+    // next SDU with pb_err. The closed context's next frame is the third segment of a word behind two
+    // other contexts, and its close word must still come first. The halves swap for the second stall,
+    // ahead of which a cut burst puts the whole port in resync.
+    task automatic case_drop_table_quiet_contexts(int taken);
+      int ids[$];
+      int contexts[$];
+      int halves[2][$];
+      int ended[2];
+      int ahead[2][2];
+      ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1);
+      contexts_of_ids(contexts, 2, ids);
+      ids_from_to(halves[0], 0, CONTEXTS_PER_PORT - 1, 2);
+      ids_from_to(halves[1], 1, CONTEXTS_PER_PORT - 1, 2);
+      ended = '{6, 9};
+      ahead = '{'{1, 5}, '{2, 4}};
+      case_begin("drop table: contexts that the dropped words left alone", contexts);
+      for (int stall = 0; stall < 2; stall++) begin
+        int rest[$];
+        burst_spec probes[$];
+        if (stall == 1)
+          send_burst_and_wait(cut_burst(2, ended[1]), 0);
+        send_burst_in_runs(burst_of_equal_frames(2, halves[stall], 20, 0), 2, 4);
+        probes.push_back(one_word_burst(3, 3, 1));
+        probes.push_back(one_word_burst(4, 0, 1));
+        probes.push_back(one_word_burst(5, 0, 1));
+        probes.push_back(one_word_burst(2, ended[stall], 1));
+        stall_and_drop(taken, probes);
+        release_credits();
+
+        send_burst_and_wait(frames_burst(2, '{data_frame(2, ahead[stall][0], 24, 1, 2'(ahead[stall][0] % 4)),
+                                              data_frame(2, ahead[stall][1], 8, 1, 2'(ahead[stall][1] % 4)),
+                                              data_frame(2, ended[stall], 20, 1, 2'(ended[stall] % 4))}), 0);
+        foreach (ids[i])
+          if (ids[i] != ended[stall] && ids[i] != ahead[stall][0] && ids[i] != ahead[stall][1])
+            rest.push_back(ids[i]);
+        send_burst_in_runs(burst_of_equal_frames(2, rest, 20, 1), 2, 4);
+      end
       case_end();
     endtask
 
