@@ -80,9 +80,12 @@
       enable_ids_of_port(13, first_ids);
       for (int port = 0; port < 8; port++)
         enable_ids_of_port(port, first_ids);
+      enable_ids_of_port(0, '{0, 1});
+      enable_ids_of_port(15, '{30, 31});
 
       case_every_context();
       case_full_write_buffer();
+      case_edge_rows();
       case_bypass_before_idle();
       case_three_segments();
       case_long_frame();
@@ -122,29 +125,56 @@
       case_end();
     endtask
 
-    // The even ids of port 12 share bank 0. Each 32-byte frame ends in lane 0 of the next word, so every
+    // The ids of port 12 in one bank, each 32-byte frame ending in lane 0 of the next word, so that every
     // word fetches one context with its residue and evicts the one before. Back to back, the fetches keep
     // the bank busy, so the eight write-buffer slots fill and further evictions wait for forced drains.
-    // The second round takes the copies of the first from the buffer or the macro again.
+    // The later rounds take the copies of the earlier ones from the buffer or the macro again. Each bank
+    // in turn, since a slot that stays held or a full buffer taken for free shows only on its own bank.
     task automatic case_full_write_buffer();
-      int ids[$];
-      int contexts[$];
-      int rounds[2][$];
-      ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1, 2);
-      contexts_of_ids(contexts, 12, ids);
-      // the fourth context evicted in each round has an id of 4 to 7 modulo 8
-      rounds[0] = '{0, 2, 6, 4, 8, 10, 14, 12, 16, 18, 22, 20};
-      rounds[1] = '{28, 24, 30, 26, 20, 22, 16, 18, 12, 14, 8, 10};
-      case_begin("write buffer filled on one bank", contexts);
-      send_burst_and_wait(burst_of_equal_frames(12, ids, 24, 0), 12);
-      foreach (rounds[r]) begin
-        send_burst_now(burst_of_equal_frames(12, rounds[r], 24, 0), 0);
-        wait_direct();
-        wait_cycles(60);
+      for (int bank = 0; bank < 2; bank++) begin
+        int ids[$];
+        int contexts[$];
+        int rounds[2][$];
+        for (int id = 0; id < CONTEXTS_PER_PORT; id++)
+          if (bank_of(12 * CONTEXTS_PER_PORT + id) == bank)
+            ids.push_back(id);
+        contexts_of_ids(contexts, 12, ids);
+        for (int i = 0; i < 12; i++) begin
+          rounds[0].push_back(ids[i]);
+          rounds[1].push_back(ids[ids.size() - 1 - i]);
+        end
+        case_begin($sformatf("write buffer filled on bank %0d", bank), contexts);
+        send_burst_and_wait(burst_of_equal_frames(12, ids, 24, 0), 12);
+        foreach (rounds[r]) begin
+          send_burst_now(burst_of_equal_frames(12, rounds[r], 24, 0), 0);
+          wait_direct();
+          wait_cycles(60);
+        end
+        shuffle_id_order(ids);
+        send_burst_in_runs(burst_of_equal_frames(12, ids, 24, 0), 6, 4);
+        send_burst_and_wait(burst_of_equal_frames(12, ids, 20, 1), 4);
+        case_end();
       end
-      shuffle_id_order(ids);
-      send_burst_in_runs(burst_of_equal_frames(12, ids, 24, 0), 6, 4);
-      send_burst_and_wait(burst_of_equal_frames(12, ids, 20, 1), 4);
+    endtask
+
+    // The contexts at the first and last rows of both banks (ids 0 and 1 of port 0, ids 30 and 31 of port
+    // 15) take turns with fragments, so that every frame writes back the other context's residue and
+    // fetches its own. The output goes quiet between the bursts, which leaves the write buffer time to
+    // drain, so the fetches read the macros.
+    task automatic case_edge_rows();
+      int ports[2];
+      int ids[2][$];
+      ports = '{0, 15};
+      ids[0] = '{0, 1};
+      ids[1] = '{30, 31};
+      case_begin("contexts at the first and last rows",
+                 '{0, 1, 15 * CONTEXTS_PER_PORT + 30, 15 * CONTEXTS_PER_PORT + 31});
+      for (int round = 0; round < 4; round++)
+        foreach (ports[p]) begin
+          if (round == 2)
+            ids[p].push_back(ids[p].pop_front());
+          send_burst_and_wait(burst_of_equal_frames(ports[p], ids[p], 24, round == 3), 4);
+        end
       case_end();
     endtask
 
