@@ -21,9 +21,9 @@ The block is **not signed off**. The RTL was changed after its freeze for the fi
 | Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.55% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.45% for the chip's grid | S5 on R9 |
 | Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound) with seeds 1 to 10, and 14 in the same_context run | `scripts/run_bench.sh` and the workload run alone on 63b5e42 |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); 61 in a probe with another seed, a listed miss of the bench's traffic shaping | clean-clone CI of e579938 |
-| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items) in 36.6 s, measured beside other jobs | clean-clone CI of e579938 |
+| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items) in 25.7 s, measured beside other jobs (35.7 s under heavier load) | `signoff run --only design,bench` on bd4bac6 |
 | Coverage | 90% of lines and branches | 98.79% of lines, 97.2% of branches | clean-clone CI of e579938 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | clean-clone CI of e579938 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20; the three survivors (17, 23 and 90) change, by our reading of the RTL, nothing that the specification fixes | `signoff run --only mutants` on bd4bac6 |
 | No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R9, `make check_final` |
 | M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 165,916 M7 and via shapes on them in the final DEF, none in the GDS | R9, `make check_final` |
 | Pin sides and macros | as the floorplan states | pass on the final DEF | R9, `make check_final` |
