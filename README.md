@@ -27,9 +27,9 @@ One functional item is open: rated fragmented traffic that switches context on e
 | Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.55% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.45% for the chip's grid | S7 on R11 (S5 on R9 read the same) |
 | Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound) in the bench, 14 with workload seeds 1 to 10 and in the same_context run | clean-clone CI of 310889d; the workload run alone on 63b5e42 |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); 61 in a probe with another seed on ca3ba95, a listed miss of the bench's traffic shaping | clean-clone CI of 310889d |
-| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 32.3 s in S7 and 41.4 s in the CI beside other jobs | S7 on R11; clean-clone CI of 310889d |
+| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 25.7 s with the tests for the mutants on bd4bac6, 32.3 s in S7, and 41.4 s in the CI of 310889d beside other jobs | `signoff run --only design,bench` on bd4bac6; S7 on R11; clean-clone CI of 310889d |
 | Coverage | 90% of lines and branches | 98.79% of lines, 97.19% of branches | clean-clone CI of 310889d |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 15 of 20 | clean-clone CI of 310889d; S7 on R11 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 with the tests for the mutants (27 of 30 and 15 of 20 before them); the three survivors (17, 23 and 90) change, by our reading of the RTL, nothing that the specification fixes | `signoff run --only mutants` on bd4bac6; clean-clone CI of 310889d |
 | No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R12, `make check_final` |
 | M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 140,798 M7 and via shapes on them in the final DEF, none in the GDS | R12, `make check_final` |
 | Pin sides and macros | as the floorplan states | pass on the final DEF | R12, `make check_final` |
