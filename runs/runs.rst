@@ -29,6 +29,7 @@ R11   2387983        GDS           147,002   +32.3        0.0          +9.0    0
 R12   2387983        GDS           147,002   +43.0        0.0          +6.1    0         0    25,477           input port nets held (e0df264)
 C1    24455ac        placement     146,802   +76.2        0.0          --      --        --   25,216           CI of f5027de on a clean clone: 8 of 8 steps pass in 39.1 min beside other jobs
 C2    e579938        placement     147,526   +51.1        0.0          --      --        --   25,343           CI of e579938 on a clean clone: 8 of 8 steps pass in 38.0 min on 10 threads beside S5
+C3    2387983        placement     147,002   +45.6        0.0          --      --        --   25,477           CI of 310889d on a clean clone: 8 of 8 steps pass in 37.5 min on 10 threads beside other jobs
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
 
 Cells are those of the synthesized netlist. Cell area is the synthesized standard-cell area, before the scan swap, taps and repair. The core is 296.8 x 185.5 um in P3 (48.0% at the floorplan, 54.1% after placement), 309.7 x 193.9 um in P5, R1 and R2, and 329.184 x 206.010 um, frozen, from R3 on.
@@ -504,5 +505,13 @@ The audit of clocks and constraints started 75 minutes into the run. It read the
 R12: input port nets held
 -------------------------
 
-R12 takes the RTL of R11 through the flow with the port nets held (e0df264), from the placement stage on. Placement held 354 port nets and read +45.6 ps after setup repair (R11: +50.5 ps). The final report reads setup +43.0 ps and hold +6.1 ps, and ``make check_final`` passes 0 of 7 failed, with 48.0 ps of skew over 47,187 sinks and 385.4 to 433.5 ps of insertion delay. Every input of the final DEF but ``scan_en`` ends on buffers alone. ``scan_en`` ends on an inverter of its tree in R11 and R12 alike, and S7 did not flag it, since both modes hold it constant. On R12 ``make views views_check`` passes 14 of 14, and ``make check_floorplan``, ``make equiv``, ``make scan_shift`` and ``make reset_xcheck`` pass on the placed design.
+R12 takes the RTL of R11 through the flow with the port nets held (e0df264), from the placement stage on. Placement held 354 port nets and read +45.6 ps after setup repair (R11: +50.5 ps). The final report reads setup +43.0 ps and hold +6.1 ps, and ``make check_final`` passes 0 of 7 failed, with 48.0 ps of skew over 47,187 sinks and 385.4 to 433.5 ps of insertion delay. Every input of the final DEF but ``scan_en`` ends on buffers alone. ``scan_en`` ends on an inverter of its tree in R11 and R12 alike, and S7 did not flag it, since both modes hold it constant. On R12 ``make views views_check`` passes 14 of 14, ``make check_floorplan``, ``make equiv``, ``make scan_shift`` and ``make reset_xcheck`` pass on the placed design, and ``make scan_shift_final reset_xcheck_final`` pass on the final netlist.
+
+Sign-off's routing check alone (``signoff run signoff/xgtc_rx.toml --only routing -j 4``) passes on R12 in 2,145 s:
+
+::
+
+    PASS  routing      6 of 6 items passed, 2145 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=1.6775e+06
 

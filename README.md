@@ -37,7 +37,7 @@ One functional item is open: rated fragmented traffic that switches context on e
 | Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 on R11; the placed netlist of R12 proved equal | S7 on R11; R12, `make equiv` |
 | Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R12, `make scan_shift_final` |
 | Reset | no control output unknown after reset | none unknown in the final netlist | R12, `make reset_xcheck_final` |
-| Routing and DRC | no marker | sign-off's DRC passes (3 of 3) on R11 and the router left 0 markers on R11 and R12; sign-off's routing check passes on R6 (6 of 6) and ROUTING_R12 | S7 on R11; R6c; R12 |
+| Routing and DRC | no marker | sign-off's DRC passes (3 of 3) on R11 and the router left 0 markers on R11 and R12; sign-off's routing check passes on R12 (6 of 6, `--only routing`) | S7 on R11; R12 |
 | Size | planned size corrected to 146,766 synthesized cells; sign-off limit 294,000 (twice that) | 147,002 synthesized cells | S7 on R11 |
 | Outline goals | die at most 70,146 um2, aspect 1.57 to 1.63 | 70,146 um2, 1.586 (the frozen outline) | S4 on R6 rebuilt |
 | Sign-off | SIGNOFF PASS | not signed off: no whole run has a verdict; S7 passed 21 checks and failed electrical on R11, and seven checks did not report; see `signoff/pending` | S7 on R11 |
@@ -70,19 +70,19 @@ It runs `signoff lock`, the sign-off of the design description, the testbench, i
 
 The steps run side by side on the machine's cores. In `CI_STEPS` each step gives its threads and the steps it waits for, and `scripts/run_ci.sh` starts a step when those have passed and its threads are free, so the steps together never take more than `CI_THREADS` (all cores by default). The function sign-off (`-j 7`) runs beside synthesis and the layout flow (8 threads). After placement, equivalence and then the early sign-off (`-j 6`, one core for each mode and corner that it times) go ahead of the short checks. A step whose prerequisite failed is not run and fails. Each step's log is in `build/ci/`.
 
-We measured CI on a clean clone of e579938, with an empty `build` folder and an empty HOME (`bash .ci/run`, `CI_THREADS=10`), while the whole sign-off S5 ran on the same 15-core machine. Every step passed, in 38.0 minutes of wall time:
+We measured CI on a clean clone of 310889d, with an empty `build` folder and an empty HOME (`bash .ci/run`, `CI_THREADS=10`), while sign-off's routing check of R12 and a testbench job ran on the same 15-core machine. Every step passed, in 37.5 minutes of wall time:
 
 | Step | Threads | Start (s) | End (s) | Verdict |
 |---|---|---|---|---|
-| function | 7 | 0 | 928 | PASS |
-| lock | 1 | 928 | 930 | PASS |
-| place | 8 | 928 | 1111 | PASS |
-| reset_xcheck | 4 | 1111 | 1113 | PASS |
-| equiv | 8 | 1113 | 1244 | PASS |
-| check_floorplan | 1 | 1244 | 1258 | PASS |
-| scan_shift | 4 | 1258 | 1283 | PASS |
-| early | 6 | 1244 | 2279 | PASS |
+| function | 7 | 0 | 988 | PASS |
+| lock | 1 | 988 | 990 | PASS |
+| place | 8 | 988 | 1201 | PASS |
+| reset_xcheck | 4 | 1201 | 1202 | PASS |
+| equiv | 8 | 1202 | 1343 | PASS |
+| check_floorplan | 1 | 1343 | 1355 | PASS |
+| scan_shift | 4 | 1355 | 1423 | PASS |
+| early | 6 | 1343 | 2248 | PASS |
 
-With ten threads, placement waited for the function step instead of running beside it. The longest chain is then function, place, equiv and early, and the six timing runs of early take most of the time. An earlier clean-clone run of f5027de on all 15 threads, under heavier load, took 39.1 minutes. The aim of 20 minutes has not been shown, because no run was made on an idle machine.
+With ten threads, placement waits for the function step instead of running beside it. The longest chain is then function, place, equiv and early, and the six timing runs of early take most of the time. The CI run when 2e95ed6 landed, on its own machine, passed in 1,376 s (22.9 minutes). The aim of 20 minutes has not been shown.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check.
