@@ -75,11 +75,12 @@ signoff:
 # floorplan and scan check, equivalence of the placed netlist, the early
 # sign-off of the placed design, and the reset and scan simulations.
 # Each step gives its threads and the steps it waits for (scripts/run_ci.sh).
-# The function sign-off runs beside synthesis and the flow. Equivalence and
-# the early sign-off of the placed design, the two longest checks after it,
-# go ahead of the short ones.
+# The function sign-off runs beside synthesis and the flow. The early
+# sign-off of the placed design, the longest check after it, goes first, so
+# that it runs beside the function sign-off while equivalence waits for that
+# to end.
 CI_STEPS := function:$(SIGNOFF_FUNCTION_CORES) place:$(FLOW_THREADS) lock:1 reset_xcheck:4 \
-  equiv:$(EQUIV_THREADS):place early:$(SIGNOFF_EARLY_CORES):place check_floorplan:1:place scan_shift:4:place
+  early:$(SIGNOFF_EARLY_CORES):place equiv:$(EQUIV_THREADS):place check_floorplan:1:place scan_shift:4:place
 
 .PHONY: ci
 ci:

@@ -68,7 +68,7 @@ The project needs `signoff` (the sign-off command), the team's synthesis, layout
 
 It runs `signoff lock`, the sign-off of the design description, the testbench, its coverage and its mutants (`signoff run signoff/xgtc_rx.toml --only lock,design,bench,coverage,mutants`), synthesis and the layout flow through placement, the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the placed design, the four-state reset check and the scan shift simulation. A step that fails is a CI failure unless `signoff/pending` lists it with its reason.
 
-The steps run side by side on the machine's cores. In `CI_STEPS` each step gives its threads and the steps it waits for, and `scripts/run_ci.sh` starts a step when those have passed and its threads are free, so the steps together never take more than `CI_THREADS` (all cores by default). The function sign-off (`-j 7`) runs beside synthesis and the layout flow (8 threads). After placement, equivalence and then the early sign-off (`-j 6`, one core for each mode and corner that it times) go ahead of the short checks. A step whose prerequisite failed is not run and fails. Each step's log is in `build/ci/`.
+The steps run side by side on the machine's cores. In `CI_STEPS` each step gives its threads and the steps it waits for, and `scripts/run_ci.sh` starts a step when those have passed and its threads are free, so the steps together never take more than `CI_THREADS` (all cores by default). The function sign-off (`-j 7`) runs beside synthesis and the layout flow (8 threads). After placement the early sign-off (`-j 6`, one core for each mode and corner that it times), the longest step, starts first and runs beside the function sign-off, and equivalence and the short checks follow. The table below was measured with equivalence ahead of the early sign-off; the new order has not been timed yet. A step whose prerequisite failed is not run and fails. Each step's log is in `build/ci/`.
 
 We measured CI on a clean clone of 310889d, with an empty `build` folder and an empty HOME (`bash .ci/run`, `CI_THREADS=10`), while sign-off's routing check of R12 and a testbench job ran on the same 15-core machine. Every step passed, in 37.5 minutes of wall time:
 
