@@ -502,6 +502,8 @@ The port check failed on ``ploam_ready``. In R11's placed DEF the port net ends 
 
 The audit of clocks and constraints started 75 minutes into the run. It read the constraints in 15 minutes and then traced the ports one at a time, 363 of 824 at the slow corner of the functional mode after 58 minutes, so at that rate its two passes over the ports would have taken about four hours. We stopped S7 at that point, because its verdicts would have come after the session and on a layout that the port fix replaces. Routing, clocks, sdc, constrained, exceptions, goals and record did not report.
 
+The timing sessions that the audit starts from had finished, and we read their clock facts ourselves as a first look, not as a verdict. Every ``core_clk`` flop lay within 22.5 ps of the mean arrival at SS, 19.9 ps at TT and 18.9 ps at FF, in both modes, and ``ring_clk`` within 2.4 ps, against the clocks check's bar of 50 ps for registers on port paths. The largest flop clock-pin slew at TT was 39.3 ps against 60 ps. Three residue macros' clock pins read 72 to 122 ps at TT, and the check holds only register pins that are not on a macro to the slew limit.
+
 R12: input port nets held
 -------------------------
 
