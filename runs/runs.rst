@@ -517,3 +517,11 @@ Sign-off's routing check alone (``signoff run signoff/xgtc_rx.toml --only routin
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
     figures: wire_length_um=1.6775e+06
 
+Sign-off's electrical and slack checks alone (``--only electrical,slack -j 8``) pass on R12 in 43 minutes, with the port check among the 13 electrical items:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 2571 s
+    PASS  slack        36 of 36 items passed, 2578 s
+    figures: period_ns=1 setup_slack_ns=0.054603 hold_slack_ns=0.006472
+

@@ -12,15 +12,15 @@ The block is **not signed off**, and release 1.0 is not made. No whole sign-off 
 
 The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42). Each change is listed under the plan's RTL freeze section, and the outline stayed frozen.
 
-The whole sign-off S7 ran on R11, the layout of the present RTL, from a clean clone. It passed 21 checks in its first 79 minutes, among them slack, IR drop, DRC, LVS, equivalence, gate-level simulation and mutants, and failed electrical on one port: placement's setup repair had removed the input buffer of ``ploam_ready``. The flow now holds the input port nets (e0df264), and in R12 every switching input ends on buffers, with +43.0 ps of setup and +6.1 ps of hold slack at the flow's final report and every own check of the layout passing. No sign-off run has judged R12's electrical check yet. The audit behind the clocks, sdc, constrained and exceptions checks traces each of the 824 pins on its own at the slow corner of each mode and takes about four hours on this design, so S7 was stopped before it reported, and routing, clocks, sdc, constrained, exceptions, goals and record have not reported on the present RTL. A whole run takes about five hours.
+The whole sign-off S7 ran on R11, the layout of the present RTL, from a clean clone. It passed 21 checks in its first 79 minutes, among them slack, IR drop, DRC, LVS, equivalence, gate-level simulation and mutants, and failed electrical on one port: placement's setup repair had removed the input buffer of `ploam_ready`. The flow now holds the input port nets (e0df264), and in R12 every switching input ends on buffers, with +43.0 ps of setup and +6.1 ps of hold slack at the flow's final report and every own check of the layout passing. Sign-off's electrical (13 of 13), slack (36 of 36, setup +54.6 ps, hold +6.5 ps) and routing (6 of 6) checks pass on R12, each run alone. The audit behind the clocks, sdc, constrained and exceptions checks traces each of the 824 pins on its own at the slow corner of each mode and takes about four hours on this design, so S7 was stopped before it reported, and clocks, sdc, constrained, exceptions, goals and record have not reported on the present RTL. CI's early sign-off passes sdc, constrained and exceptions on the placed design. A whole run takes about five hours.
 
 One functional item is open: rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule (review finding DR-36). Three measured attempts, a deeper write buffer, other bank functions and fewer accesses, did not close it within the frozen outline. Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | sign-off slack passes in func and shift at every corner (36 of 36 items) on R11; the flow's own extraction of R12 reads setup +43.0 ps, hold +6.1 ps, TNS 0 | S7 on R11; R12 |
-| ring_clk, scan shift | 100 MHz | in the same slack check | S7 on R11 |
-| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 12 of 13, failing on the lost input buffer of ``ploam_ready``, which R12 keeps | S7 on R11 |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | sign-off slack passes in func and shift at every corner (36 of 36 items), setup +54.6 ps and hold +6.5 ps; the flow's own extraction reads setup +43.0 ps, hold +6.1 ps, TNS 0 | R12, `--only electrical,slack`; S7 on R11 passed too |
+| ring_clk, scan shift | 100 MHz | in the same slack check | R12 |
+| Port budgets and crossings | as the limits state | crossings 7 of 7 on R11; port budgets in the slack check; electrical 13 of 13 on R12 (12 of 13 on R11, which had lost the input buffer of `ploam_ready`) | S7 on R11; R12, `--only electrical,slack` |
 | Starting utilization | 48% +- 0.5 (the plan's) | 48.46% at the floorplan | R12, `make check_final` |
 | SLVT share | at most 32% of cells | 8.64% of 193,297 standard cells | R12, `make check_final` |
 | Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 48.0 ps over 47,187 sinks with each macro on a buffer of its own, insertion 385.4 to 433.5 ps; R6 had read 107.0 ps with the macros on leaves | R12, `make check_final` |
@@ -40,7 +40,7 @@ One functional item is open: rated fragmented traffic that switches context on e
 | Routing and DRC | no marker | sign-off's DRC passes (3 of 3) on R11 and the router left 0 markers on R11 and R12; sign-off's routing check passes on R12 (6 of 6, `--only routing`) | S7 on R11; R12 |
 | Size | planned size corrected to 146,766 synthesized cells; sign-off limit 294,000 (twice that) | 147,002 synthesized cells | S7 on R11 |
 | Outline goals | die at most 70,146 um2, aspect 1.57 to 1.63 | 70,146 um2, 1.586 (the frozen outline) | S4 on R6 rebuilt |
-| Sign-off | SIGNOFF PASS | not signed off: no whole run has a verdict; S7 passed 21 checks and failed electrical on R11, and seven checks did not report; see `signoff/pending` | S7 on R11 |
+| Sign-off | SIGNOFF PASS | not signed off: no whole run has a verdict; S7 passed 21 checks and failed electrical on R11, and seven checks did not report; electrical, slack and routing pass on R12 alone; see `signoff/pending` | S7 on R11; R12 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
