@@ -30,6 +30,7 @@ R12   2387983        GDS           147,002   +43.0        0.0          +6.1    0
 C1    24455ac        placement     146,802   +76.2        0.0          --      --        --   25,216           CI of f5027de on a clean clone: 8 of 8 steps pass in 39.1 min beside other jobs
 C2    e579938        placement     147,526   +51.1        0.0          --      --        --   25,343           CI of e579938 on a clean clone: 8 of 8 steps pass in 38.0 min on 10 threads beside S5
 C3    2387983        placement     147,002   +45.6        0.0          --      --        --   25,477           CI of 310889d on a clean clone: 8 of 8 steps pass in 37.5 min on 10 threads beside other jobs
+C4    2387983        placement     147,002   +45.6        0.0          --      --        --   25,477           CI of f9a50eb on a clean clone: 8 of 8 steps pass in 18.4 min on 15 threads, machine otherwise idle
 ===== ============== ============= ========= ============ ============ ======= ========= ==== ================ ========================================
 
 Cells are those of the synthesized netlist. Cell area is the synthesized standard-cell area, before the scan swap, taps and repair. The core is 296.8 x 185.5 um in P3 (48.0% at the floorplan, 54.1% after placement), 309.7 x 193.9 um in P5, R1 and R2, and 329.184 x 206.010 um, frozen, from R3 on.

@@ -25,11 +25,11 @@ One functional item is open: rated fragmented traffic that switches context on e
 | SLVT share | at most 32% of cells | 8.64% of 193,297 standard cells | R12, `make check_final` |
 | Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 48.0 ps over 47,187 sinks with each macro on a buffer of its own, insertion 385.4 to 433.5 ps; R6 had read 107.0 ps with the macros on leaves | R12, `make check_final` |
 | Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.55% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.45% for the chip's grid | S7 on R11 (S5 on R9 read the same) |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound) in the bench, 14 with workload seeds 1 to 10 and in the same_context run | clean-clone CI of 310889d; the workload run alone on 63b5e42 |
-| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); 61 in a probe with another seed on ca3ba95, a listed miss of the bench's traffic shaping | clean-clone CI of 310889d |
-| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 25.7 s with the tests for the mutants on bd4bac6, 32.3 s in S7, and 41.4 s in the CI of 310889d beside other jobs | `signoff run --only design,bench` on bd4bac6; S7 on R11; clean-clone CI of 310889d |
-| Coverage | 90% of lines and branches | 98.79% of lines, 97.19% of branches | clean-clone CI of 310889d |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 with the tests for the mutants (27 of 30 and 15 of 20 before them); the three survivors (17, 23 and 90) change, by our reading of the RTL, nothing that the specification fixes | `signoff run --only mutants` on bd4bac6; clean-clone CI of 310889d |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound) in the bench, 14 with workload seeds 1 to 10 and in the same_context run | clean-clone CI of f9a50eb; the workload run alone on 63b5e42 |
+| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); 61 in a probe with another seed on ca3ba95, a listed miss of the bench's traffic shaping | clean-clone CI of f9a50eb |
+| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 33.7 s in the CI of f9a50eb, 25.7 s on bd4bac6 and 32.3 s in S7 | clean-clone CI of f9a50eb |
+| Coverage | 90% of lines and branches | 98.87% of lines, 97.30% of branches | clean-clone CI of f9a50eb |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 with the tests for the mutants (27 of 30 and 15 of 20 before them); the three survivors (17, 23 and 90) change, by our reading of the RTL, nothing that the specification fixes | clean-clone CI of f9a50eb; `signoff run --only mutants` on bd4bac6 |
 | No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R12, `make check_final` |
 | M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 140,798 M7 and via shapes on them in the final DEF, none in the GDS | R12, `make check_final` |
 | Pin sides and macros | as the floorplan states | pass on the final DEF | R12, `make check_final` |
@@ -68,21 +68,21 @@ The project needs `signoff` (the sign-off command), the team's synthesis, layout
 
 It runs `signoff lock`, the sign-off of the design description, the testbench, its coverage and its mutants (`signoff run signoff/xgtc_rx.toml --only lock,design,bench,coverage,mutants`), synthesis and the layout flow through placement, the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, the early sign-off of the placed design, the four-state reset check and the scan shift simulation. A step that fails is a CI failure unless `signoff/pending` lists it with its reason.
 
-The steps run side by side on the machine's cores. In `CI_STEPS` each step gives its threads and the steps it waits for, and `scripts/run_ci.sh` starts a step when those have passed and its threads are free, so the steps together never take more than `CI_THREADS` (all cores by default). The function sign-off (`-j 7`) runs beside synthesis and the layout flow (8 threads). After placement the early sign-off (`-j 6`, one core for each mode and corner that it times), the longest step, starts first and runs beside the function sign-off, and equivalence and the short checks follow. The table below was measured with equivalence ahead of the early sign-off; the new order has not been timed yet. A step whose prerequisite failed is not run and fails. Each step's log is in `build/ci/`.
+The steps run side by side on the machine's cores. In `CI_STEPS` each step gives its threads and the steps it waits for, and `scripts/run_ci.sh` starts a step when those have passed and its threads are free, so the steps together never take more than `CI_THREADS` (all cores by default). The function sign-off (`-j 7`) runs beside synthesis and the layout flow (8 threads). After placement the early sign-off (`-j 6`, one core for each mode and corner that it times), the longest step, starts first and runs beside the function sign-off, and equivalence and the short checks follow. A step whose prerequisite failed is not run and fails. Each step's log is in `build/ci/`.
 
-We measured CI on a clean clone of 310889d, with an empty `build` folder and an empty HOME (`bash .ci/run`, `CI_THREADS=10`), while sign-off's routing check of R12 and a testbench job ran on the same 15-core machine. Every step passed, in 37.5 minutes of wall time:
+We measured CI on a clean clone of f9a50eb, with an empty `build` folder and an empty HOME (`bash .ci/run` with `CI_THREADS` unset, so all 15 cores), with no other job on the machine. Every step passed, in 18.4 minutes of wall time (1,101 s):
 
 | Step | Threads | Start (s) | End (s) | Verdict |
 |---|---|---|---|---|
-| function | 7 | 0 | 988 | PASS |
-| lock | 1 | 988 | 990 | PASS |
-| place | 8 | 988 | 1201 | PASS |
-| reset_xcheck | 4 | 1201 | 1202 | PASS |
-| equiv | 8 | 1202 | 1343 | PASS |
-| check_floorplan | 1 | 1343 | 1355 | PASS |
-| scan_shift | 4 | 1355 | 1423 | PASS |
-| early | 6 | 1343 | 2248 | PASS |
+| place | 8 | 0 | 168 | PASS |
+| function | 7 | 0 | 743 | PASS |
+| reset_xcheck | 4 | 168 | 170 | PASS |
+| lock | 1 | 168 | 170 | PASS |
+| early | 6 | 170 | 1101 | PASS |
+| check_floorplan | 1 | 743 | 752 | PASS |
+| equiv | 8 | 743 | 852 | PASS |
+| scan_shift | 4 | 852 | 862 | PASS |
 
-With ten threads, placement waits for the function step instead of running beside it. The longest chain is then function, place, equiv and early, and the six timing runs of early take most of the time. The CI run when 2e95ed6 landed, on its own machine, passed in 1,376 s (22.9 minutes). The aim of 20 minutes has not been shown.
+The early sign-off, the longest step, starts as soon as placement is done and runs beside the function sign-off, and equivalence and the short checks follow the function step. The longest chain is place and early. In that run the testbench's runs took 33.7 s, coverage read 98.87% of lines and 97.30% of branches, and mutants caught 28 of 30 and 19 of 20. An earlier clean clone of 310889d, on ten threads and beside other jobs, took 37.5 minutes with equivalence ahead of the early sign-off.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check.
