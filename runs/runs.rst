@@ -526,3 +526,5 @@ Sign-off's electrical and slack checks alone (``--only electrical,slack -j 8``) 
     PASS  slack        36 of 36 items passed, 2578 s
     figures: period_ns=1 setup_slack_ns=0.054603 hold_slack_ns=0.006472
 
+DRC and LVS alone (``--only drc,lvs,goals -j 8``) pass on R12 as well, LVS 7 of 7 in 580 s and DRC 3 of 3 in 1,650 s, with the deck on 150 of the die's 748 windows as the check draws them. Goals could not be judged in that run (0 of 4, an error), because its figures come from checks that the run left out, such as bench and size.
+

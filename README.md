@@ -12,7 +12,7 @@ The block is **not signed off**, and release 1.0 is not made. No whole sign-off 
 
 The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42). Each change is listed under the plan's RTL freeze section, and the outline stayed frozen.
 
-The whole sign-off S7 ran on R11, the layout of the present RTL, from a clean clone. It passed 21 checks in its first 79 minutes, among them slack, IR drop, DRC, LVS, equivalence, gate-level simulation and mutants, and failed electrical on one port: placement's setup repair had removed the input buffer of `ploam_ready`. The flow now holds the input port nets (e0df264), and in R12 every switching input ends on buffers, with +43.0 ps of setup and +6.1 ps of hold slack at the flow's final report and every own check of the layout passing. Sign-off's electrical (13 of 13), slack (36 of 36, setup +54.6 ps, hold +6.5 ps) and routing (6 of 6) checks pass on R12, each run alone. The audit behind the clocks, sdc, constrained and exceptions checks traces each of the 824 pins on its own, twice, at the slow corner of each mode, and at the rate measured in S7 that takes about four hours. S7 was stopped before it reported, so clocks, sdc, constrained, exceptions, goals and record have not reported on the present RTL. CI's early sign-off passes sdc, constrained and exceptions on the placed design, and S7's finished timing sessions put every flop within 22.5 ps of the mean clock arrival (the clocks check allows 50 ps at port registers), which is a first look, not a verdict. A whole run takes about five hours.
+The whole sign-off S7 ran on R11, the layout of the present RTL, from a clean clone. It passed 21 checks in its first 79 minutes, among them slack, IR drop, DRC, LVS, equivalence, gate-level simulation and mutants, and failed electrical on one port: placement's setup repair had removed the input buffer of `ploam_ready`. The flow now holds the input port nets (e0df264), and in R12 every switching input ends on buffers, with +43.0 ps of setup and +6.1 ps of hold slack at the flow's final report and every own check of the layout passing. Sign-off's electrical (13 of 13), slack (36 of 36, setup +54.6 ps, hold +6.5 ps), routing (6 of 6), DRC (3 of 3) and LVS (7 of 7) checks pass on R12, run alone with `--only`. The audit behind the clocks, sdc, constrained and exceptions checks traces each of the 824 pins on its own, twice, at the slow corner of each mode, and at the rate measured in S7 that takes about four hours. S7 was stopped before it reported, so clocks, sdc, constrained, exceptions, goals and record have not reported on the present RTL. CI's early sign-off passes sdc, constrained and exceptions on the placed design, and S7's finished timing sessions put every flop within 22.5 ps of the mean clock arrival (the clocks check allows 50 ps at port registers), which is a first look, not a verdict. A whole run takes about five hours.
 
 One functional item is open: rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule (review finding DR-36). Three measured attempts, a deeper write buffer, other bank functions and fewer accesses, did not close it within the frozen outline. Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
@@ -37,7 +37,7 @@ One functional item is open: rated fragmented traffic that switches context on e
 | Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 on R11; the placed netlist of R12 proved equal | S7 on R11; R12, `make equiv` |
 | Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R12, `make scan_shift_final` |
 | Reset | no control output unknown after reset | none unknown in the final netlist | R12, `make reset_xcheck_final` |
-| Routing and DRC | no marker | sign-off's DRC passes (3 of 3) on R11 and the router left 0 markers on R11 and R12; sign-off's routing check passes on R12 (6 of 6, `--only routing`) | S7 on R11; R12 |
+| Routing and DRC | no marker | sign-off's DRC (3 of 3) and routing (6 of 6) checks pass on R12 (`--only`), and DRC passed on R11 in S7; the router left 0 markers on R11 and R12 | R12; S7 on R11 |
 | Size | planned size corrected to 146,766 synthesized cells; sign-off limit 294,000 (twice that) | 147,002 synthesized cells | S7 on R11 |
 | Outline goals | die at most 70,146 um2, aspect 1.57 to 1.63 | 70,146 um2, 1.586 (the frozen outline) | S4 on R6 rebuilt |
 | Sign-off | SIGNOFF PASS | not signed off: no whole run has a verdict; S7 passed 21 checks and failed electrical on R11, and seven checks did not report; electrical, slack and routing pass on R12 alone; see `signoff/pending` | S7 on R11; R12 |
