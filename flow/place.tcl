@@ -15,8 +15,10 @@ buffer_ports -inputs
 # An input net that ends on buffers alone is held from here to the end of
 # the flow. Setup repair otherwise takes out the buffer of an input on a late
 # path (ploam_ready in R11, at this stage) and leaves the port on logic. The
-# buffer can still be sized. scan_en gets its tree below and is held after it,
-# and the clock ports are left to the tree builder.
+# buffer can still be sized. The nets are checked again after electrical and
+# setup repair, which may have buffered more of them. scan_en's port ends on
+# an inverter of its tree and is not held; both modes hold it constant. The
+# clock ports are left to the tree builder.
 proc hold_input_port_nets {block} {
   set held 0
   foreach bterm [$block getBTerms] {
