@@ -3,7 +3,7 @@ Integration notes
 
 The chip carries two instances of xgtc_rx, one for each group of 16 PON ports. Each instance is a hard block, closed flat on ASAP7 at 1.0 GHz with seven SRAM macros. The ports, formats and registers are specified in the interface note, and the sizes, floorplan and clocking in the plan. These notes give what the chip must do to place, connect, clock, reset, feed and test the block.
 
-Figures in these notes come from run R12 at commit e0df264 (``make gds``, then ``make views``, ``make views_check`` and ``make views_compare``), unless another run is named.
+Figures in these notes come from run R12 at commit e0df264 (``make gds``, then ``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. R13, the layout that the whole sign-off S8 judged, is R12 rebuilt from a clean clone, with the same final DEF and netlist.
 
 Views
 -----
@@ -148,10 +148,10 @@ The chip's grid adds its own drop to the block's, and the 3% limit a rail covers
 Rail  Block's drop (S5 on R9)    Left for the chip
 ===== ========================== ============================
 VDD   2.59% (18.1 mV)            0.41% (2.9 mV)
-VSS   2.55% (17.8 mV)            0.45% (3.2 mV)
+VSS   2.54% (17.8 mV)            0.46% (3.2 mV)
 ===== ========================== ============================
 
-The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from sign-off S5 on run R9, and S7 on R11 read the same. S3 on R6 read 2.57% and 2.53%. A sparser bump array or smaller pads raise the block's drop.
+The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from the whole sign-off S8 on run R13. S5 on R9 and S7 on R11 read 2.59% and 2.55%, and S3 on R6 read 2.57% and 2.53%. A sparser bump array or smaller pads raise the block's drop.
 
 Scan
 ----

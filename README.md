@@ -8,45 +8,50 @@ The routed design of run R12 (commit e0df264), drawn by `flow/picture.tcl` (`mak
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not made. No whole sign-off run has a verdict yet.
+The whole sign-off S8 ends in **SIGNOFF PASS**: `make signoff SIGNOFF_ARGS=--record` on a clean clone of 9942ad0 (RTL 2387983, flow e0df264), with an empty build folder, passed all 28 checks that apply, among them clocks, sdc, constrained, exceptions, routing, goals and every timing, electrical, power, DRC, LVS and function check. The layout it judged, R13, is R12 rebuilt byte for byte. The record check was not applicable in that run, because the run wrote `runs/signoff.csv`, and the next whole run compares against it. A whole run takes about 5 hours 30 minutes, most of it in the audit of clocks and constraints.
 
-The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42). Each change is listed under the plan's RTL freeze section, and the outline stayed frozen.
+Release 1.0 is not made (see Release below). Two items stay open in `signoff/pending`, both the project's own:
 
-The whole sign-off S7 ran on R11, the layout of the present RTL, from a clean clone. It passed 21 checks in its first 79 minutes, among them slack, IR drop, DRC, LVS, equivalence, gate-level simulation and mutants, and failed electrical on one port: placement's setup repair had removed the input buffer of `ploam_ready`. The flow now holds the input port nets (e0df264), and in R12 every switching input ends on buffers, with +43.0 ps of setup and +6.1 ps of hold slack at the flow's final report and every own check of the layout passing. Sign-off's electrical (13 of 13), slack (36 of 36, setup +54.6 ps, hold +6.5 ps), routing (6 of 6), DRC (3 of 3) and LVS (7 of 7) checks pass on R12, run alone with `--only`. The audit behind the clocks, sdc, constrained and exceptions checks traces each of the 824 pins on its own, twice, at the slow corner of each mode, and at the rate measured in S7 that takes about four hours. S7 was stopped before it reported, so clocks, sdc, constrained, exceptions, goals and record have not reported on the present RTL. CI's early sign-off passes sdc, constrained and exceptions on the placed design, and S7's finished timing sessions put every flop within 22.5 ps of the mean clock arrival (the clocks check allows 50 ps at port registers), which is a first look, not a verdict. A whole run takes about five hours.
+- Rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule (review finding DR-36). Three measured attempts, a deeper write buffer, other bank functions and fewer accesses, did not close it within the frozen outline. The best bank function reaches R = 12 against the rule's 2.
+- The workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Workload seeds 1 to 30 read 62 on 9942ad0, but a probe with an earlier bench read 61.
 
-One functional item is open: rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule (review finding DR-36). Three measured attempts, a deeper write buffer, other bank functions and fewer accesses, did not close it within the frozen outline. Open items stand in `signoff/pending`. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
+The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42). Each change is listed under the plan's RTL freeze section, and the outline stayed frozen. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | sign-off slack passes in func and shift at every corner (36 of 36 items), setup +54.6 ps and hold +6.5 ps; the flow's own extraction reads setup +43.0 ps, hold +6.1 ps, TNS 0 | R12, `--only electrical,slack`; S7 on R11 passed too |
-| ring_clk, scan shift | 100 MHz | in the same slack check | R12 |
-| Port budgets and crossings | as the limits state | crossings 7 of 7 on R11; port budgets in the slack check; electrical 13 of 13 on R12 (12 of 13 on R11, which had lost the input buffer of `ploam_ready`) | S7 on R11; R12, `--only electrical,slack` |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | slack passes in func and shift at every corner (36 of 36 items), setup +54.6 ps at SS, hold +6.5 ps at FF; the flow's own extraction reads setup +43.2 ps, hold +6.1 ps, TNS 0 | S8 on R13 |
+| ring_clk, scan shift | 100 MHz | in the same slack check | S8 on R13 |
+| Clocks | as the limits state | clocks 16 of 16: skew 45.4 ps, port registers within 23.3 ps of the mean arrival, register clock-pin slew 35.5 ps at TT, mean `core_clk` arrival 375.5 ps at SS | S8 on R13 |
+| Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 endpoints) | S8 on R13 |
+| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13 | S8 on R13 |
 | Starting utilization | 48% +- 0.5 (the plan's) | 48.46% at the floorplan | R12, `make check_final` |
-| SLVT share | at most 32% of cells | 8.64% of 193,297 standard cells | R12, `make check_final` |
-| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | skew 48.0 ps over 47,187 sinks with each macro on a buffer of its own, insertion 385.4 to 433.5 ps; R6 had read 107.0 ps with the macros on leaves | R12, `make check_final` |
-| Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.55% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.45% for the chip's grid | S7 on R11 (S5 on R9 read the same) |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound) in the bench, 14 with workload seeds 1 to 10 and in the same_context run | clean-clone CI of f9a50eb; the workload run alone on 63b5e42 |
-| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); 61 in a probe with another seed on ca3ba95, a listed miss of the bench's traffic shaping | clean-clone CI of f9a50eb |
-| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 33.7 s in the CI of f9a50eb, 25.7 s on bd4bac6 and 32.3 s in S7 | clean-clone CI of f9a50eb |
-| Coverage | 90% of lines and branches | 98.87% of lines, 97.30% of branches | clean-clone CI of f9a50eb |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20 with the tests for the mutants (27 of 30 and 15 of 20 before them); the three survivors (17, 23 and 90) change, by our reading of the RTL, nothing that the specification fixes | clean-clone CI of f9a50eb; `signoff run --only mutants` on bd4bac6 |
+| SLVT share | at most 32% of cells | 8.64% of 193,297 standard cells | R12 and R13, `make check_final` |
+| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 48.0 ps over 47,187 sinks with each macro on a buffer of its own, insertion 385.4 to 433.5 ps; R6 had read 107.0 ps with the macros on leaves | R12, `make check_final` |
+| Power | the workload's activity at TT | 88.9 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S8 on R13 |
+| Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.54% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.46% for the chip's grid | S8 on R13 |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound); workload seeds 1 to 30 read 14 on 9942ad0 | S8 on R13 (goals 5 of 5) |
+| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`), and 62 on workload seeds 1 to 30 on 9942ad0; 61 in a probe with an earlier bench, a listed weakness of the run's traffic shaping | S8 on R13 (goals 5 of 5) |
+| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 37.9 s | S8 on R13 |
+| Coverage | 90% of lines and branches | 98.87% of lines, 97.30% of branches | S8 on R13 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20; the three survivors (17, 23 and 90) change, by our reading of the RTL, nothing that the specification fixes, which is not proved | S8 on R13 |
 | No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R12, `make check_final` |
 | M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 140,798 M7 and via shapes on them in the final DEF, none in the GDS | R12, `make check_final` |
-| Pin sides and macros | as the floorplan states | pass on the final DEF | R12, `make check_final` |
+| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R12, `make check_final`; S8 on R13 |
 | Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,737 of 1,737 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R12, `make views_check` |
-| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 on R11; the placed netlist of R12 proved equal | S7 on R11; R12, `make equiv` |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (139 of 143,149 compare points by 20,000 random cycles, not by proof) | S8 on R13 |
+| Gate-level simulation | the bench on the final netlist | gatesim 10 of 10 | S8 on R13 |
 | Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R12, `make scan_shift_final` |
 | Reset | no control output unknown after reset | none unknown in the final netlist | R12, `make reset_xcheck_final` |
-| Routing and DRC | no marker | sign-off's DRC (3 of 3) and routing (6 of 6) checks pass on R12 (`--only`), and DRC passed on R11 in S7; the router left 0 markers on R11 and R12 | R12; S7 on R11 |
-| Size | planned size corrected to 146,766 synthesized cells; sign-off limit 294,000 (twice that) | 147,002 synthesized cells | S7 on R11 |
-| Outline goals | die at most 70,146 um2, aspect 1.57 to 1.63 | 70,146 um2, 1.586 (the frozen outline) | S4 on R6 rebuilt |
-| Sign-off | SIGNOFF PASS | not signed off: no whole run has a verdict; S7 passed 21 checks and failed electrical on R11, and seven checks did not report; electrical, slack and routing pass on R12 alone; see `signoff/pending` | S7 on R11; R12 |
+| Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (150 of 748 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S8 on R13 |
+| Size | planned size corrected to 146,766 synthesized cells; sign-off limit 294,000 (twice that) | 146,995 synthesized cells as sign-off counts them (147,002 in the synthesis report) | S8 on R13 |
+| Outline goals | die at most 70,146 um2, aspect 1.57 to 1.63 | 70,145.9 um2, 1.586 (the frozen outline) | S8 on R13 (goals 5 of 5) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable | S8 on R13 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
 ## Release
 
-Release 1.0 is not made. It is to be made from the first commit whose whole sign-off ends in SIGNOFF PASS, with `signoff run signoff/xgtc_rx.toml --release` on a clean checkout of that commit, and recorded in `runs/runs.rst`. Until then the hand-off views can be built from any commit with `make gds views views_check` (into `build/views/`), and the integration notes give them from R12 at e0df264. What is open is in the status above and in `signoff/pending`.
+Release 1.0 is not made. It is to be made from a commit that holds the figures of S8 (`runs/signoff.csv`), with `signoff run signoff/xgtc_rx.toml --release` on a clean checkout of that commit, and recorded in `runs/runs.rst`. That run takes about 5 hours 30 minutes and had no room left in this round of work. The release bars fail on any open item, so with the two rows of `signoff/pending` still open we expect the release run to fail on them even where every check passes; the block would then be released with those two items stated as misses. Until then the hand-off views can be built from any commit with `make gds views views_check` (into `build/views/`), and the integration notes give them from R12, which R13 equals.
 
 ## Documents
 
