@@ -145,7 +145,7 @@ The static IR-drop figure assumes the chip's feed model of the plan: a flip-chip
 The chip's grid adds its own drop to the block's, and the 3% limit a rail covers both.
 
 ===== ========================== ============================
-Rail  Block's drop (S5 on R9)    Left for the chip
+Rail  Block's drop (S8 on R13)   Left for the chip
 ===== ========================== ============================
 VDD   2.59% (18.1 mV)            0.41% (2.9 mV)
 VSS   2.54% (17.8 mV)            0.46% (3.2 mV)

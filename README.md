@@ -8,7 +8,7 @@ The routed design of run R12 (commit e0df264), drawn by `flow/picture.tcl` (`mak
 
 ## Status
 
-The whole sign-off S8 ends in **SIGNOFF PASS**: `make signoff SIGNOFF_ARGS=--record` on a clean clone of 9942ad0 (RTL 2387983, flow e0df264), with an empty build folder, passed all 28 checks that apply, among them clocks, sdc, constrained, exceptions, routing, goals and every timing, electrical, power, DRC, LVS and function check. The layout it judged, R13, is R12 rebuilt byte for byte. The record check was not applicable in that run, because the run wrote `runs/signoff.csv`, and the next whole run compares against it. A whole run takes about 5 hours 30 minutes, most of it in the audit of clocks and constraints.
+The whole sign-off S8 ends in **SIGNOFF PASS**: `make signoff SIGNOFF_ARGS=--record` on a clean clone of 9942ad0 (RTL 2387983, flow e0df264), with an empty build folder, passed all 28 checks that apply, among them clocks, sdc, constrained, exceptions, routing, goals and every timing, electrical, power, DRC, LVS and function check. The layout it judged, R13, is R12 rebuilt: its final DEF and netlist are byte for byte those of R12. The record check was not applicable in that run, because the run wrote `runs/signoff.csv`, and the next whole run compares against it. A whole run takes about 5 hours 30 minutes, most of it in the audit of clocks and constraints.
 
 Release 1.0 is not made (see Release below). Two items stay open in `signoff/pending`, both the project's own:
 
