@@ -117,7 +117,9 @@ Port               Clock        Arc                  SS model SS layout SS diffe
 ``ring_out_valid`` ``ring_clk`` clock to output, min 354.4    336.6     +17.8         182.0    172.9     +9.1
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
 
-Setup and hold agree within 0.2 ps, but for the setup of ``bwm_valid`` (1.1 ps at SS), ``ploam_ready`` (10.1 ps at SS, 4.4 ps at FF) and ``ring_in_valid`` (10.2 and 4.9 ps). There the model asks for the earlier arrival, so it errs on the safe side. We have not traced the cause. The clock-to-output arcs are about 5% short on the late side and 5% long on the early side, up to 29.4 ps at SS, because they carry no derate. With the cell derate of 0.95 and 1.05 on the model instance, the same script finds them within 0.8 ps of the layout at both corners.
+Setup and hold agree within 0.2 ps, but for the setup of ``bwm_valid`` (1.1 ps at SS), ``ploam_ready`` (10.1 ps at SS, 4.4 ps at FF) and ``ring_in_valid`` (10.2 and 4.9 ps). There the model asks for the earlier arrival, so it errs on the safe side. The clock-to-output arcs are about 5% short on the late side and 5% long on the early side, up to 29.4 ps at SS, because they carry no derate. With the cell derate of 0.95 and 1.05 on the model instance, the same script finds them within 0.8 ps of the layout at both corners.
+
+The setup differences of ``ploam_ready`` and ``ring_in_valid`` come from the timer, not from the model. The layout tool writes the model, and the script times both sides with OpenROAD 26Q2 unless ``TIMER`` names another. We traced both by hand on the final database of R13, the layout that S8 judged, at SS. On the latest path from a falling ``ploam_ready`` (to ``u_ploam_capture.ploam_port[3]``) the two timers agree within 0.1 ps on every stage but one OA332x2 gate, which drives 20.8 fF with an output transition of 145 ps. The layout tool's timer gives it 98.8 ps, and OpenROAD 26Q2 gives it 92.4 ps. On the latest path from a falling ``ring_in_valid`` (to ``u_reg_ring.out_data[6]``) 9.4 ps of the 10.2 ps come from one AO221x1 gate, which drives 8.7 fF with an output transition of 137 ps: 131.6 ps against 122.2 ps. The layout tool's timer, reading either the final database or the final DEF, gives those two ports the model's own figures: setup -8.7 ps rising and -12.3 ps falling for ``ploam_ready``, and 557.0 and 569.4 ps for ``ring_in_valid``. We then ran the script of ``make views_compare`` (``scripts/compare_timing_model.py``) on S8's views and R13's database, with ``--timer`` set to the layout tool's command (``tools/README.rst``). Setup and hold then agree within 1.2 ps at both corners, and the clock-to-output arcs with the derate agree within 0.9 ps. The 1.2 ps is the setup of ``bwm_valid`` at SS, which we did not trace. We did not examine which of the two timers is nearer the cells' real delays. The model keeps the layout tool's figures, which are the later arrivals on these paths.
 
 The model session links the wrapper against the LEF abstract, so OpenROAD reads the LEF, and the layout session reads the chip's SDC, which needs none of sign-off's own SDC procedures.
 
