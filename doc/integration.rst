@@ -3,7 +3,7 @@ Integration notes
 
 The chip carries two instances of xgtc_rx, one for each group of 16 PON ports. Each instance is a hard block, closed flat on ASAP7 at 1.0 GHz with seven SRAM macros. The ports, formats and registers are specified in the interface note, and the sizes, floorplan and clocking in the plan. These notes give what the chip must do to place, connect, clock, reset, feed and test the block.
 
-Figures in these notes come from run R12 at commit e0df264 (``make gds``, then ``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. R13, the layout that the whole sign-off S8 judged, is R12 rebuilt from a clean clone, with the same final DEF and netlist.
+Figures in these notes come from run R12 at commit e0df264 (``make gds``, then ``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. R13, the layout that the whole sign-off S8 judged, is R12 rebuilt from a clean clone, with the same final DEF and netlist. R14, the layout that the release run S9 of release 1.0 judged, is R12 rebuilt again from a clean clone of 46005ba, with the same final DEF (compared by checksum), and S9 read the same figures as S8.
 
 Views
 -----

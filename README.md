@@ -8,50 +8,56 @@ The routed design of run R12 (commit e0df264), drawn by `flow/picture.tcl` (`mak
 
 ## Status
 
-The whole sign-off S8 ends in **SIGNOFF PASS**: `make signoff SIGNOFF_ARGS=--record` on a clean clone of 9942ad0 (RTL 2387983, flow e0df264), with an empty build folder, passed all 28 checks that apply, among them clocks, sdc, constrained, exceptions, routing, goals and every timing, electrical, power, DRC, LVS and function check. The layout it judged, R13, is R12 rebuilt: its final DEF and netlist are byte for byte those of R12. The record check was not applicable in that run, because the run wrote `runs/signoff.csv`, and the next whole run compares against it. A whole run takes about 5 hours 30 minutes, most of it in the audit of clocks and constraints.
+Release 1.0 is commit 46005ba. Its release run S9, `make signoff SIGNOFF_ARGS=--release` on a clean clone of 46005ba with an empty build folder, ends in **SIGNOFF PASS** under the release bars (`signoff run signoff/xgtc_rx.toml --release`): all 29 checks that apply passed, among them clocks, sdc, constrained, exceptions, routing, goals, every timing, electrical, power, DRC, LVS and function check, and record, which held 18 of 18 figures to those of the earlier whole run S8 in `runs/signoff.csv`. The layout it judged, R14, is R12 rebuilt: its final DEF is byte for byte that of R13 and R12. The sign-off step took 4 hours 37 minutes, most of it in the audit of clocks and constraints.
 
-Release 1.0 is not made (see Release below). Two items stay open in `signoff/pending`, both the project's own:
+Two items stay open in `signoff/pending`. Both are the project's own rows, which name no check of the sign-off command, so the release bars did not judge them and the release passed with them open. They are misses that the block carries into release 1.0:
 
-- Rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule (review finding DR-36). Three measured attempts, a deeper write buffer, other bank functions and fewer accesses, did not close it within the frozen outline. The best bank function reaches R = 12 against the rule's 2.
-- The workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Workload seeds 1 to 30 read 62 on 9942ad0, but a probe with an earlier bench read 61.
+- bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2 where 3.7 um2 is left within the frozen outline. Three measured attempts, a deeper write buffer, other bank functions and fewer accesses, did not close it.
+- workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, and 62 in S9; a probe with an earlier bench read 61. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
 
 The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42). Each change is listed under the plan's RTL freeze section, and the outline stayed frozen. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | slack passes in func and shift at every corner (36 of 36 items), setup +54.6 ps at SS, hold +6.5 ps at FF; the flow's own extraction reads setup +43.2 ps, hold +6.1 ps, TNS 0 | S8 on R13 |
-| ring_clk, scan shift | 100 MHz | in the same slack check | S8 on R13 |
-| Clocks | as the limits state | clocks 16 of 16: skew 45.4 ps, port registers within 23.3 ps of the mean arrival, register clock-pin slew 35.5 ps at TT, mean `core_clk` arrival 375.5 ps at SS | S8 on R13 |
-| Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 endpoints) | S8 on R13 |
-| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13 | S8 on R13 |
-| Starting utilization | 48% +- 0.5 (the plan's) | 48.46% at the floorplan | R12, `make check_final` |
-| SLVT share | at most 32% of cells | 8.64% of 193,297 standard cells | R12 and R13, `make check_final` |
-| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 48.0 ps over 47,187 sinks with each macro on a buffer of its own, insertion 385.4 to 433.5 ps; R6 had read 107.0 ps with the macros on leaves | R12, `make check_final` |
-| Power | the workload's activity at TT | 88.9 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S8 on R13 |
-| Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.54% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.46% for the chip's grid | S8 on R13 |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound); workload seeds 1 to 30 read 14 on 9942ad0 | S8 on R13 (goals 5 of 5) |
-| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`), and 62 on workload seeds 1 to 30 on 9942ad0; 61 in a probe with an earlier bench, a listed weakness of the run's traffic shaping | S8 on R13 (goals 5 of 5) |
-| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 37.9 s | S8 on R13 |
-| Coverage | 90% of lines and branches | 98.87% of lines, 97.30% of branches | S8 on R13 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20; the three survivors (17, 23 and 90) change, by our reading of the RTL, nothing that the specification fixes, which is not proved | S8 on R13 |
-| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R12, `make check_final` |
-| M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 140,798 M7 and via shapes on them in the final DEF, none in the GDS | R12, `make check_final` |
-| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R12, `make check_final`; S8 on R13 |
-| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,737 of 1,737 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R12, `make views_check` |
-| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (139 of 143,149 compare points by 20,000 random cycles, not by proof) | S8 on R13 |
-| Gate-level simulation | the bench on the final netlist | gatesim 10 of 10 | S8 on R13 |
-| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R12, `make scan_shift_final` |
-| Reset | no control output unknown after reset | none unknown in the final netlist | R12, `make reset_xcheck_final` |
-| Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (150 of 748 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S8 on R13 |
-| Size | planned size corrected to 146,766 synthesized cells; sign-off limit 294,000 (twice that) | 146,995 synthesized cells as sign-off counts them (147,002 in the synthesis report) | S8 on R13 |
-| Outline goals | die at most 70,146 um2, aspect 1.57 to 1.63 | 70,145.9 um2, 1.586 (the frozen outline) | S8 on R13 (goals 5 of 5) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable | S8 on R13 |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | slack passes in func and shift at every corner (36 of 36 items), setup +54.6 ps at SS, hold +6.5 ps at FF; the flow's own extraction reads setup +43.2 ps, hold +6.1 ps, TNS 0 | S9 on R14 |
+| ring_clk, scan shift | 100 MHz | in the same slack check | S9 on R14 |
+| Clocks | as the limits state | clocks 16 of 16: skew 45.4 ps, port registers within 23.3 ps of the mean arrival, register clock-pin slew 35.5 ps at TT, mean `core_clk` arrival 375.5 ps at SS | S9 on R14 |
+| Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 endpoints) | S9 on R14 |
+| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13 | S9 on R14 |
+| Starting utilization | 48% +- 0.5 (the plan's) | 48.46% at the floorplan | R12 and R14, `make check_final` |
+| SLVT share | at most 32% of cells | 8.64% of 193,297 standard cells | R12, R13 and R14, `make check_final` |
+| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 48.0 ps over 47,187 sinks with each macro on a buffer of its own, insertion 385.4 to 433.5 ps; R6 had read 107.0 ps with the macros on leaves | R12 and R14, `make check_final` |
+| Power | the workload's activity at TT | 88.9 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S9 on R14 |
+| Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.54% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.46% for the chip's grid | S9 on R14 |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound); workload seeds 1 to 30 read 14 on 9942ad0 | S9 on R14 (goals 5 of 5) |
+| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`), and 62 on workload seeds 1 to 30 on 9942ad0; 61 in a probe with an earlier bench, a listed weakness of the run's traffic shaping | S9 on R14 (goals 5 of 5) |
+| Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 35.4 s | S9 on R14 |
+| Coverage | 90% of lines and branches | 98.87% of lines, 97.30% of branches | S9 on R14 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 19 of 20; the three survivors (17, 23 and 90) change, by our reading of the RTL, nothing that the specification fixes, which is not proved | S9 on R14 |
+| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R12 and R14, `make check_final` |
+| M7 reservation | every third M7 track free over the outline | 1,737 of 1,737 reserved tracks blocked, 0 of 140,798 M7 and via shapes on them in the final DEF, none in the GDS | R12 and R14, `make check_final` |
+| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R12 and R14, `make check_final`; S9 on R14 |
+| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,737 of 1,737 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R12 and R14, `make views_check` |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (139 of 143,149 compare points by 20,000 random cycles, not by proof) | S9 on R14 |
+| Gate-level simulation | the bench on the final netlist | gatesim 10 of 10 | S9 on R14 |
+| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | R12 and R14, `make scan_shift_final` |
+| Reset | no control output unknown after reset | none unknown in the final netlist | R12 and R14, `make reset_xcheck_final` |
+| Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (150 of 748 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S9 on R14 |
+| Size | planned size corrected to 146,766 synthesized cells; sign-off limit 294,000 (twice that) | 146,995 synthesized cells as sign-off counts them (147,002 in the synthesis report) | S9 on R14 |
+| Outline goals | die at most 70,146 um2, aspect 1.57 to 1.63 | 70,145.9 um2, 1.586 (the frozen outline) | S9 on R14 (goals 5 of 5) |
+| Sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS with `--release`, 29 checks passed, record 18 of 18 against S8; frozen, antenna, rebuilt, levels and faults not applicable | S9 on R14 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
 ## Release
 
-Release 1.0 is not made. It is to be made from a commit that holds the figures of S8 (`runs/signoff.csv`), with `signoff run signoff/xgtc_rx.toml --release` on a clean checkout of that commit, and recorded in `runs/runs.rst`. That run takes about 5 hours 30 minutes and had no room left in this round of work. The release bars fail on any open item, so with the two rows of `signoff/pending` still open we expect the release run to fail on them even where every check passes; the block would then be released with those two items stated as misses. Until then the hand-off views can be built from any commit with `make gds views views_check` (into `build/views/`), and the integration notes give them from R12, which R13 equals.
+Release 1.0 is commit 46005ba. `signoff run signoff/xgtc_rx.toml --release`, run by `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10` on a clean clone of that commit with an empty build folder (run S9 on layout R14, recorded in `runs/runs.rst`), ends in:
+
+    SIGNOFF PASS xgtc_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The block is signed off at the sign-off command's release bars. It is not free of misses: the two rows of `signoff/pending` above, bank_rule (DR-36, best R = 12 against 2) and workload_load (a weakness of the bench's traffic shaping), are the project's own and stay open in this release. The three surviving mutants (17, 23 and 90) are argued equivalent by reading the RTL, not proved.
+
+The hand-off views are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S9's run they were built from R14 in 324 s, and `views_check` passed 14 of 14. The integration notes give their figures from R12, whose final DEF R13 and R14 repeat (R13 its netlist too).
 
 ## Documents
 
@@ -88,6 +94,6 @@ We measured CI on a clean clone of f9a50eb, with an empty `build` folder and an 
 | equiv | 8 | 743 | 852 | PASS |
 | scan_shift | 4 | 852 | 862 | PASS |
 
-The early sign-off, the longest step, starts as soon as placement is done and runs beside the function sign-off, and equivalence and the short checks follow the function step. The longest chain is place and early. In that run the testbench's runs took 33.7 s, coverage read 98.87% of lines and 97.30% of branches, and mutants caught 28 of 30 and 19 of 20. A clean clone of 64c3b21, which holds S8's figures, passed 8 of 8 in 24.2 minutes while the views of `make signoff` were still being written beside it (C5). An earlier clean clone of 310889d, on ten threads and beside other jobs, took 37.5 minutes with equivalence ahead of the early sign-off.
+The early sign-off, the longest step, starts as soon as placement is done and runs beside the function sign-off, and equivalence and the short checks follow the function step. The longest chain is place and early. In that run the testbench's runs took 33.7 s, coverage read 98.87% of lines and 97.30% of branches, and mutants caught 28 of 30 and 19 of 20. A clean clone of 64c3b21, which holds S8's figures, passed 8 of 8 in 24.2 minutes while the views of `make signoff` were still being written beside it (C5). A clean clone of 46005ba, the release commit, passed 8 of 8 in 20.5 minutes beside the release run's final checks and views (C6). An earlier clean clone of 310889d, on ten threads and beside other jobs, took 37.5 minutes with equivalence ahead of the early sign-off.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check.
