@@ -55,8 +55,8 @@ Connections
 
 - The FEC neighbour sends at most one word per cycle and cannot be stalled. Traffic beyond the arrival model of the interface note can lose words, which the block counts and marks with ``pb_err``.
 - All descriptors of a burst must reach ``bwm_*`` before the burst's first word. The DBA block sends a port's descriptor only while that port's bit of ``bwm_room`` is high, and fills each burst's due time from ``bwm_time`` with the ONU's timing tolerance added, so that a burst that never arrives is retired.
-- The register ring master sends one request at a time and waits for its response.
-- Software writes every port base and every context it uses after power-up. Both are kept over a core reset and are unknown after power-up. Each context is written first with its enable low and its handle, then enabled, since a write that leaves an enabled context enabled keeps its handle.
+- The register ring master sends one request at a time, waits for its response and sends no other frame while the request is outstanding.
+- Software writes every port base, and every context of the block, after power-up. Both are kept over a core reset and are unknown after power-up. Each context is written first with its enable low, its handle and ONU-ID, and then the contexts in use are enabled, since a write that leaves an enabled context enabled changes nothing. The enable that the lookup acts on has no reset while a ring read returns the table's row, so a context never written can pass or discard frames whatever a read of it returns.
 - Port budgets count from the mean clock arrival at the block's registers. Inputs on the west edge have 400 ps of input delay, descriptors 450 ps, north outputs 450 ps, east outputs 550 ps, ``pb_credit`` and ``ploam_ready`` 500 ps, and ring ports 4 ns.
 
 Clocks

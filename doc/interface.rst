@@ -58,7 +58,7 @@ Clocks and resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each goes through its own two-stage synchronizer into a synchronous reset of its domain, and each is also synchronized into the other domain. A reset must be held low for at least 4 ``ring_clk`` cycles (40 ns), and both clocks must run while it is low.
 
-Words are taken from the third ``core_clk`` rising edge after ``core_rst_n`` rises. A word presented before that edge is ignored and not counted. ``bwm_ready`` rises after the third edge, so descriptors are taken from the fourth. ``bwm_ready``, ``pb_valid``, ``ploam_valid`` and ``dbru_valid`` are low during a core reset and ``pb_credit`` is ignored. Ring frames whose first byte comes before the third ``ring_clk`` rising edge after ``ring_rst_n`` rises are ignored, and ``ring_out_valid`` is low during a ring reset.
+Words are taken from the third ``core_clk`` rising edge after ``core_rst_n`` rises. A word presented before that edge is ignored and not counted. ``bwm_ready`` rises after the third edge, so descriptors are taken from the fourth. ``bwm_ready``, ``pb_valid``, ``ploam_valid`` and ``dbru_valid`` are low from the third ``core_clk`` rising edge after ``core_rst_n`` falls until the reset ends, and ``pb_credit`` is ignored during a core reset. Ring frames whose first byte comes before the third ``ring_clk`` rising edge after ``ring_rst_n`` rises are ignored, and ``ring_out_valid`` is low during a ring reset.
 
 A core reset alone does the following.
 
@@ -72,7 +72,7 @@ A core reset alone does the following.
 
 A ring reset alone aborts any ring frame in progress and leaves the traffic running. A request whose execution has started in the core domain may or may not take effect, and gets no answer. The core domain, on leaving either reset, takes the bridge's current request state as already served, so no stale request is executed.
 
-After power-up the port bases and the context table are unknown until they are written over the ring. Software writes the port base of every port and every context that it uses before traffic starts, each context first disabled with its handle and ONU-ID and then enabled.
+After power-up the port bases and the context table are unknown until they are written over the ring. Software writes the port base of every port before traffic starts. It also writes every context after power-up, each one first disabled with its handle and ONU-ID, and then enables those that it uses. The enable that the lookup acts on has no reset, while a ring read returns the table's row, so a context never written since power-up can pass or discard frames whatever a read of it returns.
 
 Input word stream
 -----------------
@@ -93,7 +93,7 @@ The allocations follow each other in the order of their descriptors. Each one oc
 
 Words that break this layout are handled as follows. Each case counts one ``framing_errors``.
 
-- A word of a port with no open burst and without ``in_sob`` is a stray word and is discarded.
+- A word of a port with no open burst and without ``in_sob`` is a stray word and is discarded. It sets no resync, and its burst is retired at its due time.
 - A word with ``in_sob`` on a port whose burst is still open aborts that burst first.
 - A burst that ends (``in_eob``) before its trailer is cut at that word.
 
@@ -111,7 +111,7 @@ The corrected ONU-ID is compared with the queued descriptors of the port whose f
 Trailer
 ~~~~~~~
 
-The trailer follows the last lane of the burst's last allocation. The burst's last allocation is the last queue entry before the next entry with its first flag set, or before the end of the queue. It holds the XOR of all lanes from the burst header to the last allocation lane. A mismatch counts ``bip_errors``, and the data are passed all the same.
+The trailer follows the last lane of the burst's last allocation. The burst's last allocation is the last queue entry before the next entry with its first flag set, or before the end of the queue. It holds the XOR of all lanes from the burst header to the last allocation lane, as received, before any header correction. A mismatch counts ``bip_errors``, and the data are passed all the same.
 
 A burst that runs longer than its descriptors announce has its trailer taken at the lane after the last announced allocation. The rest of the burst is ignored. A burst is walked through its first 4 allocations only. A burst with more allocations, whether they were announced or not, is therefore seen as a BIP error, and the DBRu reports and frames of the allocations after the fourth are lost. Queued entries of such a burst after its fourth stay in the queue until the port's next match retires them.
 
@@ -134,7 +134,7 @@ Bits        Field   Meaning
 [2:0]       zero    reserved, ignored
 =========== ======= =====================================================================
 
-Each port has a queue of 8 descriptors, so the descriptors of a port's next burst can be sent while a burst of 4 allocations runs. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut.
+Each port has a queue of 8 descriptors, so the descriptors of a port's next burst can be sent while a burst of 4 allocations runs. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut. Allocations that a discarded, aborted or cut burst had not reached count ``descriptors_retired``.
 
 Bit p of ``bwm_room`` is high when port p's queue can take another descriptor, counting every descriptor already taken. A descriptor for port p that is sent in a cycle in which bit p is high is never dropped. The DBA block sends a port's descriptors only then. A descriptor that is sent anyway to a full queue is dropped and counts ``descriptors_dropped``. Its grant still counts in the start lane of the burst's later allocations, so they keep their places. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others.
 
@@ -163,14 +163,14 @@ Bits        Field      Meaning
 [12:0]      HEC        as for the burst header
 =========== ========== ========================================================
 
-The first frame starts at the first payload lane of the allocation, and each next frame starts at the lane after the previous frame's padding. Frames must be at least 16 bytes long, that is PLI of at least 8, so that at most two headers start in one word. When less than 16 bytes are left in the allocation, they are padding and are ignored.
+The first frame starts at the first payload lane of the allocation, and each next frame starts at the lane after the previous frame's padding. Frames must be at least 16 bytes long, that is PLI of at least 8, so that at most two headers start in one word. When less than 16 bytes are left in the allocation, they are padding and are ignored. A frame whose header ends a word belongs to the next word, which carries its payload, and a frame whose burst ends before that word counts nowhere.
 
 Delineation is lost in the following cases. Each one counts ``framing_errors`` or ``xgem_hec_failed`` as stated, and the rest of the allocation is discarded.
 
 - The header is uncorrectable. This counts ``xgem_hec_failed``.
-- PLI is less than 8, or the frame would end past the end of its allocation. This counts ``framing_errors``.
+- PLI is less than 8, also in an idle frame, or the frame would end past the end of its allocation. This counts ``framing_errors``.
 
-A corrected header counts ``xgem_hec_corrected`` and is used as corrected. A frame with the idle Port-ID 0xFFFF is discarded without a count.
+A corrected header counts ``xgem_hec_corrected`` and is used as corrected. A frame with the idle Port-ID 0xFFFF is discarded without a count. An idle frame counts only the correction of its header (``xgem_hec_corrected``).
 
 DBRu reports
 ------------
@@ -192,7 +192,7 @@ The CRC-8 uses the polynomial x^8 + x^2 + x + 1 with initial value 0, no reflect
 PLOAMu messages
 ---------------
 
-The 48 bytes after the burst header of a burst whose first descriptor has its PLOAMu flag are one message. Each port has one message slot. A message is captured only when the burst header was accepted and all 48 bytes arrived, and only if the port's slot is free. Otherwise the message is dropped and counts ``reports_dropped``. The slot is checked at the burst's first word. Capture writes pass through a write queue that wins the macro over drain reads, so no message is lost to the macro's write rate. Each input word of a message gives 3 beats and the macro takes one a cycle, so the queue holds 22 groups of 3 beats. That is enough for 16 messages whose 32 words arrive in consecutive cycles, so no message of a burst that keeps the layout is lost to the queue. A PLOAMu burst aborted by a new ``in_sob`` on its second word frees its slot but leaves its first beats in the queue, so repeated aborts can still fill it, and the message that finds it full is dropped and counts ``reports_dropped``. A slot is freed when the last beat of its message is taken.
+The 48 bytes after the burst header of a burst whose first descriptor has its PLOAMu flag are one message. Each port has one message slot. A message is captured only when the burst header was accepted and all 48 bytes arrived, and only if the port's slot is free. Otherwise the message is dropped and counts ``reports_dropped``. The message of a burst whose header is uncorrectable or matches no descriptor is not counted in ``reports_dropped``, since the burst counts ``burst_hec_failed`` or ``bursts_unmatched``. The slot is checked at the burst's first word, and a first word presented up to 3 cycles before the last beat of the slot's message is taken finds the slot free. Capture writes pass through a write queue that wins the macro over drain reads, so no message is lost to the macro's write rate. Each input word of a message gives 3 beats and the macro takes one a cycle, so the queue holds 22 groups of 3 beats. That is enough for 16 messages whose 32 words arrive in consecutive cycles, so no message of a burst that keeps the layout is lost to the queue. A PLOAMu burst aborted by a new ``in_sob`` on its second word frees its slot but leaves its first beats in the queue, so repeated aborts can still fill it, and the message that finds it full is dropped and counts ``reports_dropped``. A slot is freed when the last beat of its message is taken.
 
 A core reset empties every slot, also one whose message is being drained. The beat on ``ploam_data`` is withdrawn even if ``ploam_ready`` has not taken it, so the consumer sees a message without ``ploam_last``. The PLOAMu consumer must be reset with ``core_rst_n``, like the packet buffer manager's receive side, so that it discards such a partial message.
 
@@ -213,7 +213,7 @@ Each context has a flow handle, an enable and an ONU-ID with its valid bit, writ
 
 A core reset clears SDU open and sets resync on every context. The first SDU on each context after a core reset is therefore sent with ``pb_err``.
 
-The handle of a context can change only while the context is disabled. A write that disables a context whose SDU is open closes that SDU with a close word (see Loss) under the old handle. A write that enables a disabled context sets resync on it. A write that leaves an enabled context enabled keeps its handle and ONU-ID and is answered with status 0x00. So every word of one SDU carries one handle, and a context's ONU-ID changes only while the context is disabled or by the write that enables it.
+The handle of a context can change only while the context is disabled. A write that disables a context whose SDU is open closes that SDU with a close word (see Loss) under the old handle. A write that enables a disabled context sets resync on it. A write that leaves an enabled context enabled changes nothing, so it keeps the handle, the ONU-ID and ONU valid, and is answered with status 0x00. So every word of one SDU carries one handle, and a context's ONU-ID changes only while the context is disabled or by the write that enables it.
 
 The contexts are split over two banks, each one context memory and its residue memories. The bank of a context is the XOR of the five bits of its ``id`` and bit 0 of its port. Each bank can be read or written once a cycle. Only the arrival model (see Rated traffic and latency) refers to the banks.
 
@@ -237,6 +237,7 @@ The block falls back to resync on every context of the port, for the frames that
 - The descriptors that one match retires hold more than one ONU-ID.
 - The port already holds 2 lost ONUs and the loss is of a third.
 - The burst header was uncorrectable.
+- The match comes with an ``in_sob`` that aborts the port's open burst.
 
 Output words
 ~~~~~~~~~~~~
@@ -266,9 +267,9 @@ The block holds a credit counter, set to 8 by a core reset. Each ``pb_valid`` us
 Loss
 ~~~~
 
-The block has no backpressure on its input. When credits are withheld long enough, or traffic exceeds the rated load, the skid buffer fills and the next word is dropped whole and counts ``words_dropped``. For each context that the dropped word carried, the last of its frames in that word decides. If that frame's LF=1 end was in the word, the SDU is closed by a close word (``pb_bytes`` 0, ``pb_eop`` 1, ``pb_err`` 1, ``pb_sop`` 1 if no word of the SDU had left), its residue is discarded, and resync is cleared. Otherwise the context gets resync. An SDU that lay wholly inside the dropped word gives nothing.
+The block has no backpressure on its input. When credits are withheld long enough, or traffic exceeds the rated load, the skid buffer fills and the next word is dropped whole and counts ``words_dropped``. Only words that carry frame payload or a resync enter the skid buffer, so only those are dropped and counted in ``words_dropped``. For each context that the dropped word carried, the last of its frames in that word decides. If that frame's LF=1 end was in the word, the SDU is closed by a close word (``pb_bytes`` 0, ``pb_eop`` 1, ``pb_err`` 1, ``pb_sop`` 1 if no word of the SDU had left), its residue is discarded, and resync is cleared. Otherwise the context gets resync. An SDU that lay wholly inside the dropped word gives nothing.
 
-The close word is sent on its context before any later word of that context. It is owed in a state bit and sent when the context is next merged, that is with the context's next frame or ring write, since only then is its handle at hand. A core reset clears an owed close word, since the reset ends every SDU. Several dropped words in a row are taken one by one, so a close word owed by one is not lost to a later one.
+The close word is sent on its context before any later word of that context. It is owed in a state bit and sent when the context is next merged, that is with the context's next frame or a ring write that disables it, since only then is its handle at hand. A core reset clears an owed close word, since the reset ends every SDU. Several dropped words in a row are taken one by one, so a close word owed by one is not lost to a later one.
 
 The skid buffer keeps the effect of each of the first few dropped words in a row on its own. When those places run out, the next dropped word starts a table with a row for each port, and every word that arrives while the table waits in the skid buffer is dropped into it as well, including one that would have found room. This keeps the table behind every word that it follows, so that the words are applied in their order of arrival, and no dropped word is ever merged into a resync of whole ports.
 
@@ -286,7 +287,7 @@ Byte    Content
 7       status
 ======= ============================================================
 
-Op 1 is a read request, op 2 a write request, op 3 a response and op 0 is passed on unchanged. A request with hop above 0 is passed on with hop less one. A request with hop 0 is for this node. It is executed and replaced by a response with the same address, the read data (or the write data), and the status. Responses are passed on unchanged. A passed frame leaves ``ring_out`` one ``ring_clk`` cycle after it arrives. A response starts within 64 ``ring_clk`` cycles after the last byte of its request. The ring master sends one request at a time and waits for its response.
+Op 1 is a read request, op 2 a write request, op 3 a response and op 0 is passed on unchanged. A request with hop above 0 is passed on with hop less one. A request with hop 0 is for this node. It is executed and replaced by a response with hop 0, the same address, the read data (or the write data), and the status. Responses are passed on unchanged. A passed frame leaves ``ring_out`` one ``ring_clk`` cycle after it arrives. A response starts within 64 ``ring_clk`` cycles after the last byte of its request. The ring master sends one request at a time and waits for its response, and it sends no other frame while its request is outstanding.
 
 ======= ====================================================================
 Status  Meaning
@@ -342,7 +343,7 @@ Case                                             Outcome
 Ring write to a context while its SDU is open    An enabled context keeps its handle (status 0x00). A disable closes the SDU with
                                                  a close word under the old handle. The write reaches the table through the
                                                  reassembly pipeline and is answered once it is in the SRAM.
-Ring write to ``PORT_BASE`` during traffic       Frames whose input word arrived before the request's last byte use the old base,
+Ring write to ``PORT_BASE`` during traffic       Frames whose input word arrived before the ``ring_clk`` cycle that carries the request's last byte use the old base,
                                                  frames after the response's first byte the new one, and the order is free in
                                                  between.
 Ring read of a context                           Returns the context's handle, enable, ONU-ID and ONU valid as they are, after every
