@@ -432,9 +432,10 @@ module reasm_lookup
     if (ring_state == RING_DECIDE) begin
       next_item = close_item;
       next_valid = ring_write & !ring_wdata[16] & (close_bits.open | close_bits.close);
-    end else if (ring_owns | (update.valid & update.drop_table)) begin
-      // A row of the drop table reaches the bits a cycle after S5 and is not
-      // forwarded, so the next item waits for it.
+    end else if (ring_owns | (head_valid & (head.kind == ITEM_PORTS)) | (update.valid & update.drop_table)) begin
+      // The drop table's rows reach the bits a cycle after the table leaves
+      // S5 and are not forwarded, so the next item waits for them from the
+      // cycle in which the table is the head.
       next_item = close_item;
       next_valid = 1'b0;
     end else begin
@@ -480,6 +481,22 @@ module reasm_lookup
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
       fresh[k] = forward(head_bits[k], head.port, head.segment[k].id, update);
+    end
+  end
+
+  // SWEEP MARK FORWARDING
+  // A sweep mark reaches the bits at the next edge, while the head's bits,
+  // the next item's bits and the beat's writes taken at that edge were read
+  // before it. Each of them takes the mark as well, or a write-back would
+  // clear it; the sweep only adds resync.
+  logic [SEGMENTS-1:0] head_marked;
+  logic [SEGMENTS-1:0] next_marked;
+
+  always_comb begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      head_marked[k] = sweep_mark_valid & (sweep_current == head.port) & pick_bit(sweep_mark, head.segment[k].id);
+      next_marked[k] = sweep_mark_valid & (sweep_current == next_item.port)
+                       & pick_bit(sweep_mark, next_item.segment[k].id);
     end
   end
 
@@ -1009,6 +1026,7 @@ module reasm_lookup
       update_next.write[k] = included[k] & live[k] & writes[k];
       update_next.id[k] = head.segment[k].id;
       update_next.bits[k] = bits_out[k];
+      update_next.bits[k].resync = bits_out[k].resync | head_marked[k];
     end
     if (head.kind == ITEM_PORTS) begin
       update_next.drop_table = 1'b1;
@@ -1123,10 +1141,14 @@ module reasm_lookup
   // The head's bits take every beat's writes as they pass, also while the
   // head waits.
   always_ff @(posedge clk) begin
-    if (head_free) begin
-      head_bits <= next_bits;
-    end else begin
-      head_bits <= fresh;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (head_free) begin
+        head_bits[k] <= next_bits[k];
+        head_bits[k].resync <= next_bits[k].resync | next_marked[k];
+      end else begin
+        head_bits[k] <= fresh[k];
+        head_bits[k].resync <= fresh[k].resync | head_marked[k];
+      end
     end
   end
 
