@@ -10,7 +10,9 @@ The routed design of run R12 (commit e0df264), drawn by `flow/picture.tcl` (`mak
 
 Release 1.0 is commit 46005ba. Its release run S9, `make signoff SIGNOFF_ARGS=--release` on a clean clone of 46005ba with an empty build folder, ends in **SIGNOFF PASS** under the release bars (`signoff run signoff/xgtc_rx.toml --release`): all 29 checks that apply passed, among them clocks, sdc, constrained, exceptions, routing, goals, every timing, electrical, power, DRC, LVS and function check, and record, which held 18 of 18 figures to those of the earlier whole run S8 in `runs/signoff.csv`. The layout it judged, R14, is R12 rebuilt: its final DEF is byte for byte that of R13 and R12. The sign-off step took 4 hours 37 minutes, most of it in the audit of clocks and constraints.
 
-Two items stay open in `signoff/pending`. Both are the project's own rows, which name no check of the sign-off command, so the release bars did not judge them and the release passed with them open. They are misses that the block carries into release 1.0:
+The RTL at the head of the tree has moved on from release 1.0. Two repairs of the reassembly lookup (282ef19) stop an old resync from being written back by the word behind the drop table and by a beat that meets a sweep mark, so that such SDUs end with `pb_err`. They pass the bench's five runs and the function sign-off (bench, coverage 98.88% and 97.30%, mutants 28 of 30 and 19 of 20, in a run on 282ef19's RTL), but have no directed run of their own yet, and are not laid out. The layout and sign-off figures in the table below are those of release 1.0's RTL, and the layout run that takes the repairs, with an outline derived again from its synthesis, is still to be made. Four more faults found in reports stay open with them: a `PORT_BASE` write during traffic can split a frame, ring accesses to contexts wait while credits are withheld, a descriptor dropped for a full queue can lose frames without `pb_err`, and a burst's last allocation is retired only with its trailer. The 14-cycle latency is not held behind ring accesses to contexts. Each has a row in `signoff/pending`.
+
+Two further items stay open in `signoff/pending` from release 1.0. Both are the project's own rows, which name no check of the sign-off command, so the release bars did not judge them and the release passed with them open. They are misses that the block carries into release 1.0:
 
 - bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2 where 3.7 um2 is left within the frozen outline. Three measured attempts, a deeper write buffer, other bank functions and fewer accesses, did not close it.
 - workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, and 62 in S9; a probe with an earlier bench read 61. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
@@ -29,7 +31,7 @@ The RTL was changed after its freeze for the findings of a review of the frozen 
 | Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 48.0 ps over 47,187 sinks with each macro on a buffer of its own, insertion 385.4 to 433.5 ps; R6 had read 107.0 ps with the macros on leaves | R12 and R14, `make check_final` |
 | Power | the workload's activity at TT | 88.9 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S9 on R14 |
 | Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.54% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.46% for the chip's grid | S9 on R14 |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound); workload seeds 1 to 30 read 14 on 9942ad0 | S9 on R14 (goals 5 of 5) |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound); workload seeds 1 to 30 read 14 on 9942ad0; not held behind ring accesses to contexts, where the bench leaves nearby words out of the figure and a report read 15 (`ring_latency` in `signoff/pending`, not reproduced here) | S9 on R14 (goals 5 of 5) |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`), and 62 on workload seeds 1 to 30 on 9942ad0; 61 in a probe with an earlier bench, a listed weakness of the run's traffic shaping | S9 on R14 (goals 5 of 5) |
 | Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 35.4 s | S9 on R14 |
 | Coverage | 90% of lines and branches | 98.87% of lines, 97.30% of branches | S9 on R14 |
