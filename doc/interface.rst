@@ -134,7 +134,7 @@ Bits        Field   Meaning
 [2:0]       zero    reserved, ignored
 =========== ======= =====================================================================
 
-Each port has a queue of 8 descriptors, so the descriptors of a port's next burst can be sent while a burst of 4 allocations runs. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut. Allocations that a discarded, aborted or cut burst had not reached count ``descriptors_retired``.
+Each port has a queue of 8 descriptors, so the descriptors of a port's next burst can be sent while a burst of 4 allocations runs. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut. Allocations whose last lane a discarded, aborted or cut burst had not passed count ``descriptors_retired``.
 
 Bit p of ``bwm_room`` is high when port p's queue can take another descriptor, counting every descriptor already taken. A descriptor for port p that is sent in a cycle in which bit p is high is never dropped. The DBA block sends a port's descriptors only then. A descriptor that is sent anyway to a full queue is dropped and counts ``descriptors_dropped``. Its grant still counts in the start lane of the burst's later allocations, so they keep their places. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others.
 
@@ -163,7 +163,7 @@ Bits        Field      Meaning
 [12:0]      HEC        as for the burst header
 =========== ========== ========================================================
 
-The first frame starts at the first payload lane of the allocation, and each next frame starts at the lane after the previous frame's padding. Frames must be at least 16 bytes long, that is PLI of at least 8, so that at most two headers start in one word. When less than 16 bytes are left in the allocation, they are padding and are ignored. A frame whose header ends a word belongs to the next word, which carries its payload, and a frame whose burst ends before that word counts nowhere.
+The first frame starts at the first payload lane of the allocation, and each next frame starts at the lane after the previous frame's padding. Frames must be at least 16 bytes long, that is PLI of at least 8, so that at most two headers start in one word. When less than 16 bytes are left in the allocation, they are padding and are ignored. A frame whose header ends a word belongs to the next word, which carries its payload, and a frame whose burst ends before that word counts only the correction of its header.
 
 Delineation is lost in the following cases. Each one counts ``framing_errors`` or ``xgem_hec_failed`` as stated, and the rest of the allocation is discarded.
 
