@@ -5,6 +5,7 @@
         "drop_table":   test_drop_table();
         "drop_merge":   test_drop_merge();
         "drop_table_refill": test_drop_table_refill();
+        "drop_table_head_bits": test_drop_table_head_bits();
         default: known = 0;
       endcase
     endtask
@@ -670,4 +671,90 @@
       // the next SDUs of contexts 1 start clean, and the SDUs open on contexts 2 end clean
       send_burst_and_wait(frames_burst(4, '{data_frame(4, 1, 20, 1, 1), data_frame(4, 2, 24, 1, 2)}), 0);
       send_burst_and_wait(frames_burst(5, '{data_frame(5, 1, 20, 1, 1), data_frame(5, 2, 24, 1, 2)}), 0);
+    endtask
+
+    // HEAD BEHIND THE DROP TABLE
+
+    // On port 11, context 1 has an SDU open while credits are withheld and SDUs of context 2 fill the block
+    // up to its measured room. The same burst goes on with a frame of context 2 over three words, which
+    // become the skid buffer's records, and then with pairs of a whole 64-byte SDU of context 3 and a 60-byte
+    // LF=0 fragment of context 1, which go to the drop table. Credits return while the words keep coming, and
+    // the first word kept behind the table may carry the rest of a fragment of context 1 whose start was
+    // dropped. Every SDU of context 1 must end with pb_err, and no SDU may come out that was not sent. The
+    // trials sweep the word spacing and the cycle at which the credits return.
+    task automatic test_drop_table_head_bits();
+      int ids[$];
+      int taken;
+      ids = '{1, 2, 3};
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(11, ids);
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      measure_absorption(taken);
+
+      // every context used leaves the resync of its enable
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 20, 1, 1), data_frame(11, 2, 20, 1),
+                                             data_frame(11, 3, 20, 1, 3)}), 0);
+
+      for (int gap = 0; gap <= 2; gap++)
+        for (int credit_cycles = 0; credit_cycles < 16; credit_cycles++)
+          head_bits_trial(taken, gap, credit_cycles);
+      wait_output_quiet();
+    endtask
+
+    task automatic head_bits_trial(int taken, int gap, int credit_cycles);
+      frame_spec frames[$];
+      burst_spec burst;
+      string name;
+      int first_word;
+      int stream_words;
+      int pairs;
+      int dropped;
+      name = $sformatf("drop table head bits, gap %0d, credits after %0d cycles", gap, credit_cycles);
+      case_begin(name, '{11 * CONTEXTS_PER_PORT + 1, 11 * CONTEXTS_PER_PORT + 2, 11 * CONTEXTS_PER_PORT + 3});
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 40, 0, 1)}), 0);
+
+      // Whole SDUs of 20 and 24 bytes fill one word each, and the records carry context 2 alone, so that
+      // context 1 gets its resync from the table. The pairs behind take 35 lanes each, and there are enough
+      // of them to go on past the drain of the skid buffer that follows the credits.
+      frames.push_back(data_frame(11, 2, 20, 1));
+      for (int w = 1; w < taken; w++)
+        frames.push_back(data_frame(11, 2, 24, 1));
+      frames.push_back(data_frame(11, 2, 88, 0));
+      pairs = (4 + (credit_cycles + 2 * taken + 24) / (gap + 1)) * 8 / 35 + 1;
+      for (int p = 0; p < pairs; p++) begin
+        frames.push_back(data_frame(11, 3, 64, 1, 3));
+        frames.push_back(data_frame(11, 1, 60, 0, 1));
+      end
+      burst = frames_burst(11, frames);
+      stream_words = burst.words.size() - taken;
+
+      wait_output_quiet();
+      announce('{burst});
+      drop_window_open();
+      first_word = words_logged;
+      credit_hold = 1;
+      foreach (burst.words[w])
+        push_direct(11, burst.words[w], burst.word_sob[w], burst.word_eob[w], (w < taken) ? 0 : gap);
+
+      // credits return a number of cycles after the eighth word past the room
+      while (direct_data.size() > stream_words - 8)
+        @(posedge core_clk);
+      wait_cycles(credit_cycles);
+      credit_hold = 0;
+      wait_direct();
+      wait_output_quiet();
+      drop_window_count_read();
+
+      // The drops form one run from the first word past the room, so the window ends with its last word.
+      dropped = drop_window_count[drop_window_count.size() - 1];
+      drop_window_last.push_back(first_word + taken + dropped - 1);
+      $display("%s: %0d of %0d words past the room dropped", name, dropped, stream_words);
+      if (dropped < 4 || dropped >= stream_words)
+        fail_in_case(name, $sformatf("%0d of %0d words past the room dropped, so no word was kept behind the table",
+                                     dropped, stream_words));
+
+      // the open SDUs end
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 20, 1, 1), data_frame(11, 2, 20, 1)}), 0);
+      case_end();
     endtask
