@@ -306,4 +306,4 @@ After release 1.0, reports of SDUs that lost bytes and ended without ``pb_err`` 
 - The next item at S4 also waits while the drop table is the head at S5. The table's rows reach the context bits a cycle after the table leaves S5, and the word that became the head at that edge took bits read before them, so its beat wrote the old resync back.
 - A sweep mark also sets resync in the head's bits, in the next item's bits and in the beat's writes that are taken at the edge at which the mark reaches the context bits. Each of these copies was read before the mark, and a beat's write-back cleared it.
 
-No directed run that fails without these changes exists yet. The bench's five runs pass with them. The synthesized netlist goes from 147,002 cells and 32,700.8 um2 (macros included) to 147,916 cells and 32,804.5 um2.
+The directed run ``drop_table_head_bits`` covers the first change: on the RTL before it, 27 of its 48 trials end an SDU that lost bytes without ``pb_err``, and with it all pass. The second change has no directed run yet. The bench's five runs pass with both. The synthesized netlist goes from 147,002 cells and 32,700.8 um2 (macros included) to 147,916 cells and 32,804.5 um2.

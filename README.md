@@ -10,7 +10,7 @@ The routed design of run R12 (commit e0df264), drawn by `flow/picture.tcl` (`mak
 
 Release 1.0 is commit 46005ba. Its release run S9, `make signoff SIGNOFF_ARGS=--release` on a clean clone of 46005ba with an empty build folder, ends in **SIGNOFF PASS** under the release bars (`signoff run signoff/xgtc_rx.toml --release`): all 29 checks that apply passed, among them clocks, sdc, constrained, exceptions, routing, goals, every timing, electrical, power, DRC, LVS and function check, and record, which held 18 of 18 figures to those of the earlier whole run S8 in `runs/signoff.csv`. The layout it judged, R14, is R12 rebuilt: its final DEF is byte for byte that of R13 and R12. The sign-off step took 4 hours 37 minutes, most of it in the audit of clocks and constraints.
 
-The RTL at the head of the tree has moved on from release 1.0. Two repairs of the reassembly lookup (282ef19) stop an old resync from being written back by the word behind the drop table and by a beat that meets a sweep mark, so that such SDUs end with `pb_err`. They pass the bench's five runs and the function sign-off (bench, coverage 98.88% and 97.30%, mutants 28 of 30 and 19 of 20, in a run on 282ef19's RTL), but have no directed run of their own yet, and are not laid out. The layout and sign-off figures in the table below are those of release 1.0's RTL, and the layout run that takes the repairs, with an outline derived again from its synthesis, is still to be made. Four more faults found in reports stay open with them: a `PORT_BASE` write during traffic can split a frame, ring accesses to contexts wait while credits are withheld, a descriptor dropped for a full queue can lose frames without `pb_err`, and a burst's last allocation is retired only with its trailer. The 14-cycle latency is not held behind ring accesses to contexts. Each has a row in `signoff/pending`.
+The RTL at the head of the tree has moved on from release 1.0. Two repairs of the reassembly lookup (282ef19) stop an old resync from being written back by the word behind the drop table and by a beat that meets a sweep mark, so that such SDUs end with `pb_err`. They pass the bench's five runs and the function sign-off (bench, coverage 98.88% and 97.30%, mutants 28 of 30 and 19 of 20, in a run on 282ef19's RTL). The directed run `drop_table_head_bits` fails in 27 of its 48 trials without the first repair and passes with it; the second has no directed run yet. Neither is laid out. The layout and sign-off figures in the table below are those of release 1.0's RTL, and the layout run that takes the repairs, with an outline derived again from its synthesis, is still to be made. Four more faults found in reports stay open with them: a `PORT_BASE` write during traffic can split a frame, ring accesses to contexts wait while credits are withheld, a descriptor dropped for a full queue can lose frames without `pb_err`, and a burst's last allocation is retired only with its trailer. The 14-cycle latency is not held behind ring accesses to contexts. Each has a row in `signoff/pending`.
 
 Two further items stay open in `signoff/pending` from release 1.0. Both are the project's own rows, which name no check of the sign-off command, so the release bars did not judge them and the release passed with them open. They are misses that the block carries into release 1.0:
 
