@@ -96,6 +96,6 @@ We measured CI on a clean clone of f9a50eb, with an empty `build` folder and an 
 | equiv | 8 | 743 | 852 | PASS |
 | scan_shift | 4 | 852 | 862 | PASS |
 
-The early sign-off, the longest step, starts as soon as placement is done and runs beside the function sign-off, and equivalence and the short checks follow the function step. The longest chain is place and early. In that run the testbench's runs took 33.7 s, coverage read 98.87% of lines and 97.30% of branches, and mutants caught 28 of 30 and 19 of 20. A clean clone of 64c3b21, which holds S8's figures, passed 8 of 8 in 24.2 minutes while the views of `make signoff` were still being written beside it (C5). A clean clone of 46005ba, the release commit, passed 8 of 8 in 20.5 minutes beside the release run's final checks and views (C6). A clean clone of 54529d2, which holds the two reassembly repairs, passed 8 of 8 in 10.6 minutes on the otherwise idle machine (C7). An earlier clean clone of 310889d, on ten threads and beside other jobs, took 37.5 minutes with equivalence ahead of the early sign-off.
+The early sign-off, the longest step, starts as soon as placement is done and runs beside the function sign-off, and equivalence and the short checks follow the function step. The longest chain is place and early. In that run the testbench's runs took 33.7 s, coverage read 98.87% of lines and 97.30% of branches, and mutants caught 28 of 30 and 19 of 20. A clean clone of 64c3b21, which holds S8's figures, passed 8 of 8 in 24.2 minutes while the views of `make signoff` were still being written beside it (C5). A clean clone of 46005ba, the release commit, passed 8 of 8 in 20.5 minutes beside the release run's final checks and views (C6). A clean clone of 54529d2, which holds the two reassembly repairs, passed 8 of 8 in 10.6 minutes on the otherwise idle machine (C7). A clean clone of f46a745, with the directed run `drop_table_head_bits` added, passed 8 of 8 in 9.6 minutes (C8). An earlier clean clone of 310889d, on ten threads and beside other jobs, took 37.5 minutes with equivalence ahead of the early sign-off.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check.
