@@ -136,7 +136,7 @@ Bits        Field   Meaning
 
 Each port has a queue of 8 descriptors, so the descriptors of a port's next burst can be sent while a burst of 4 allocations runs. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut. Allocations whose last lane a discarded, aborted or cut burst had not passed count ``descriptors_retired``.
 
-Bit p of ``bwm_room`` is high when port p's queue can take another descriptor, counting every descriptor already taken. A descriptor for port p that is sent in a cycle in which bit p is high is never dropped. The DBA block sends a port's descriptors only then. A descriptor that is sent anyway to a full queue is dropped and counts ``descriptors_dropped``. Its grant still counts in the start lane of the burst's later allocations, so they keep their places. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others.
+Bit p of ``bwm_room`` is high when port p's queue can take another descriptor, counting every descriptor already taken. A descriptor for port p that is sent in a cycle in which bit p is high is never dropped. The DBA block sends a port's descriptors only then. A descriptor that is sent anyway to a full queue is dropped and counts ``descriptors_dropped``. Its grant still counts in the start lane of the burst's later allocations, so they keep their places. The lanes of a dropped allocation that lies between two queued allocations of its burst are skipped. They may have held a fragment of any SDU, so every context of the port gets resync, as for a cut burst, for the frames whose header comes in a later word than the last lane of the queued allocation ahead of them. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others.
 
 Block time
 ~~~~~~~~~~
@@ -358,6 +358,8 @@ Two fetches on one bank in one word              The word takes one more beat in
 Same context in two frames of one word           The second frame continues after the first, with no SRAM access.
 Same context in the next word of the port        The frame sees the update of the word before.
 Descriptor for a full queue                      Dropped and counted. ``bwm_room`` was low for the port, and ``bwm_ready`` does not stay low for it.
+                                                 Between two queued allocations of its burst, its lanes are skipped with resync on
+                                                 every context of the port (see Descriptors).
 Burst start within 16 cycles after its due time  The burst matches its descriptors, or finds them retired and is discarded. The
                                                  order is free.
 PLOAMu bursts starting on all ports together     Every message whose slot is free is captured and drained intact.

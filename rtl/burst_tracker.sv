@@ -336,6 +336,7 @@ module burst_tracker (
   logic [SLOTS-1:0][7:0]  end_lanes;
   logic [SLOTS-1:0]       passed;
   logic [SLOTS-1:0]       closed;
+  logic [SLOTS-1:0]       gap_reached;   // the entry before ends in this word, and dropped lanes follow it
   logic [SLOTS-1:0][12:0] end_distance;
   logic [SLOTS-1:0][SLOTS-1:0] group;
   logic [SLOTS-1:0][3:0]       group_size;
@@ -346,6 +347,8 @@ module burst_tracker (
   assign index_minus = s1_index_before;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_lanes
+    localparam int PREVIOUS = (slot + SLOTS - 1) % SLOTS;
+
     logic [14:0] word_distance;
 
     assign start_lane[slot] = relative_lane(queue_start[slot], s1_index, index_plus, index_minus);
@@ -364,6 +367,10 @@ module burst_tracker (
 
     assign passed[slot] = end_lane[slot] <= 6'd40;
     assign closed[slot] = end_lane[slot] <= 6'd39;
+
+    // A descriptor dropped for a full queue still moved the start of the next entry, so a start
+    // other than the end of the entry before marks lanes that no queued allocation covers.
+    assign gap_reached[slot] = passed[PREVIOUS] && queue_start[slot] != queue_end[PREVIOUS];
 
     assign word_distance = {1'b0, queue_end[slot][16:3]} - {1'b0, s1_index};
 
@@ -466,6 +473,7 @@ module burst_tracker (
   logic [SLOTS-1:0][7:0]   ahead_end_lanes;
   logic [SLOTS-1:0]        ahead_passed;
   logic [SLOTS-1:0]        ahead_closed;
+  logic [SLOTS-1:0]        ahead_gap_reached;
   logic [SLOTS-1:0][12:0]  ahead_end_distance;
   logic [SLOTS-1:0][SLOTS-1:0] ahead_group;
   logic [SLOTS-1:0][3:0]   ahead_group_size;
@@ -508,6 +516,7 @@ module burst_tracker (
     ahead_end_lanes <= end_lanes;
     ahead_passed <= passed;
     ahead_closed <= closed;
+    ahead_gap_reached <= gap_reached;
     ahead_end_distance <= end_distance;
     ahead_group <= group;
     ahead_group_size <= group_size;
@@ -657,6 +666,8 @@ module burst_tracker (
   logic             cut;
   logic             open_trailer;
   logic             open_cut;      // the cut of a word that continues a burst, without the match
+  logic [SLOTS-1:0] before_in_burst; // the slot before is in the burst
+  logic             gap;             // the walk reaches lanes of a dropped descriptor
   logic [3:0]       retire_count;
   logic [SLOTS-1:0] unpassed_slots;
   logic [8:0]       open_header_lanes;
@@ -671,6 +682,8 @@ module burst_tracker (
   assign trailer = s2_sob ? accept && match_trailer : open_trailer;
   assign cut = run && s2_eob && !trailer;
   assign retire_count = count_ones(open_cut ? open_slots : open_passed);
+  assign before_in_burst = {in_burst[SLOTS-2:0], in_burst[SLOTS-1]};
+  assign gap = run && (in_burst & before_in_burst & ahead_gap_reached) != '0;
   assign unpassed_slots = cut ? in_burst & ~ahead_passed : '0;
 
   always_comb begin
@@ -1115,8 +1128,9 @@ module burst_tracker (
   // A discarded burst also sets resync on its whole port: its lost frames may have continued an
   // open SDU. So do bursts whose descriptors were retired without them, by a match further down
   // the queue or at their due time, when the port cannot hold their ONU. A burst with a correct
-  // header and no match sets it only in that case too.
+  // header and no match sets it only in that case too. The lanes of a dropped descriptor are
+  // skipped like the rest of a cut burst, from the word in which the allocation before them ends.
   assign burst_resync_before = s2_valid && (abort || (skipped && !skip_lost) || ahead_owed);
-  assign burst_resync_after = cut || (s2_valid && s2_sob && !accept && !unmatched_lost);
+  assign burst_resync_after = cut || gap || (s2_valid && s2_sob && !accept && !unmatched_lost);
 
 endmodule
