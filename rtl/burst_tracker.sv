@@ -75,9 +75,10 @@ module burst_tracker (
   localparam logic [1:0] CORRECTED = 2'd1;
 
   typedef enum logic [1:0] {
-    IDLE   = 2'd0,
-    ACTIVE = 2'd1,
-    IGNORE = 2'd2
+    IDLE    = 2'd0,
+    ACTIVE  = 2'd1,
+    IGNORE  = 2'd2,
+    TRAILER = 2'd3    // every allocation passed, and the trailer opens the next word
   } mode_t;
 
   typedef struct packed {
@@ -623,6 +624,7 @@ module burst_tracker (
   logic [SLOTS-1:0][SLOTS-1:0] pass_mask;     // allocations that the first word passes
   logic [SLOTS-1:0][SLOTS-1:0] keep_mask;     // allocations left open after the first word
   logic [SLOTS-1:0]            group_trailer; // the trailer is in the first word
+  logic [SLOTS-1:0]            group_ends;    // the last allocation ends with the first word
   logic [SLOTS-1:0][3:0]       outcome_next;
   logic [SLOTS-1:0][3:0]       failed_next;   // {0, s} plus the descriptors of its burst
   logic [SLOTS-1:0]            below_head;    // slot s comes before the head slot in its number
@@ -630,8 +632,9 @@ module burst_tracker (
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_outcome
     logic cut_here;
 
-    assign pass_mask[slot] = ahead_group[slot] & ((ahead_group_last[slot] & ahead_closed) | (~ahead_group_last[slot] & ahead_passed));
+    assign pass_mask[slot] = ahead_group[slot] & ahead_passed;
     assign group_trailer[slot] = (ahead_group[slot] & ahead_group_last[slot] & ahead_closed) != '0;
+    assign group_ends[slot] = (ahead_group[slot] & ahead_group_last[slot] & ahead_passed & ~ahead_closed) != '0;
     assign cut_here = s2_eob && !group_trailer[slot];
     assign outcome_next[slot] = 4'(slot) + (cut_here ? count_ones(ahead_group[slot]) : count_ones(pass_mask[slot]));
     assign keep_mask[slot] = cut_here ? '0 : ahead_group[slot] & ~pass_mask[slot];
@@ -642,17 +645,20 @@ module burst_tracker (
   logic [3:0]       match_next;
   logic [SLOTS-1:0] match_keep;
   logic             match_trailer;
+  logic             match_ends;
   logic             match_wrap;
 
   always_comb begin
     match_next = '0;
     match_keep = '0;
     match_trailer = 1'b0;
+    match_ends = 1'b0;
     match_wrap = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       match_next = match_next | ({4{match[slot]}} & outcome_next[slot]);
       match_keep = match_keep | ({SLOTS{match[slot]}} & keep_mask[slot]);
       match_trailer = match_trailer | (match[slot] && group_trailer[slot]);
+      match_ends = match_ends | (match[slot] && group_ends[slot]);
       match_wrap = match_wrap | (match[slot] && below_head[slot]);
     end
   end
@@ -665,6 +671,7 @@ module burst_tracker (
   logic             trailer;
   logic             cut;
   logic             open_trailer;
+  logic             open_ends;     // the last allocation ends with this word
   logic             open_cut;      // the cut of a word that continues a burst, without the match
   logic [SLOTS-1:0] before_in_burst; // the slot before is in the burst
   logic             gap;             // the walk reaches lanes of a dropped descriptor
@@ -675,9 +682,12 @@ module burst_tracker (
 
   assign in_burst = s2_sob ? (accept ? match_group : '0) : open_slots;
   assign last_slot = s2_sob ? match_last : control_in.last;
-  assign run = s2_valid && (s2_sob ? accept : control_in.mode == ACTIVE);
-  assign open_passed = open_slots & ((control_in.last & ahead_closed) | (~control_in.last & ahead_passed));
-  assign open_trailer = (open_slots & control_in.last & ahead_closed) != '0;
+  assign run = s2_valid && (s2_sob ? accept : control_in.mode == ACTIVE || control_in.mode == TRAILER);
+  // The last allocation passes with its last lane, as the others do, so that its entry is free
+  // before the trailer arrives. One that ends with the word leaves the trailer to TRAILER mode.
+  assign open_passed = open_slots & ahead_passed;
+  assign open_trailer = control_in.mode == TRAILER || (open_slots & control_in.last & ahead_closed) != '0;
+  assign open_ends = (open_slots & control_in.last & ahead_passed & ~ahead_closed) != '0;
   assign open_cut = s2_eob && !open_trailer;
   assign trailer = s2_sob ? accept && match_trailer : open_trailer;
   assign cut = run && s2_eob && !trailer;
@@ -786,9 +796,11 @@ module burst_tracker (
     if (s2_eob)
       control_next.mode = IDLE;
     else if (s2_sob)
-      control_next.mode = (accept && !trailer) ? ACTIVE : IGNORE;
-    else if (control_in.mode == ACTIVE && open_trailer)
+      control_next.mode = (accept && !trailer) ? (match_ends ? TRAILER : ACTIVE) : IGNORE;
+    else if (control_in.mode == TRAILER || (control_in.mode == ACTIVE && open_trailer))
       control_next.mode = IGNORE;
+    else if (control_in.mode == ACTIVE && open_ends)
+      control_next.mode = TRAILER;
 
     control_next.ploam_pending = accept && match_ploam && !s2_eob;
   end
@@ -811,6 +823,8 @@ module burst_tracker (
       if (in_burst[slot] && last_slot[slot])
         trailer_lanes = trailer_lanes | ahead_end_lanes[slot];
     end
+    if (!s2_sob && control_in.mode == TRAILER)
+      trailer_lanes[0] = 1'b1;
   end
 
   assign lane_mismatch[0] = bip_base != lane_of(s2_data, 0);
