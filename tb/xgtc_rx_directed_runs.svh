@@ -6,6 +6,7 @@
         "drop_merge":   test_drop_merge();
         "drop_table_refill": test_drop_table_refill();
         "drop_table_head_bits": test_drop_table_head_bits();
+        "sweep_meets_frame": test_sweep_meets_frame();
         default: known = 0;
       endcase
     endtask
@@ -756,5 +757,97 @@
 
       // the open SDUs end
       send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 20, 1, 1), data_frame(11, 2, 20, 1)}), 0);
+      case_end();
+    endtask
+
+    // SWEEP MARK MET BY A FRAME
+
+    // On port 4, contexts 0 and 1 belong to ONU 3 and the others have no ONU. A loss on the port (a burst of
+    // ONU 7 that matches no descriptor, or a discovery window that ONU 3's burst retires by matching behind
+    // it) starts a sweep that marks every context without an ONU. ONU 3's burst follows at once, with a frame
+    // on each of its own contexts and then a whole SDU on context N without an ONU, so that N's frame meets
+    // the sweep. Once every sweep has ended, N gets its next SDU, and one of the two must end with pb_err.
+    // The trials take N at three places in the port's entries and sweep the idle cycles before the burst of
+    // ONU 3 (or between its words, where it retires the window itself) over 12 cycles, the time in which a
+    // sweep reads 24 entries. The two frames ahead of N's end in the word where N's header starts.
+    localparam int SWEEP_IDS[3] = '{2, 10, 18};
+
+    task automatic test_sweep_meets_frame();
+      int port;
+      int base;
+      int ids[$];
+      int missed;
+      int trials;
+      port = 4;
+      base = port * CONTEXTS_PER_PORT;
+      source.onu[port] = 10'd3;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      write_base(port, seed_base(port));
+      for (int id = 0; id < CONTEXTS_PER_PORT; id++)
+        write_context(base + id, first_handle(base + id), 1, (id < 2) ? 3 : -1);
+      ring_expect(ADDRESS_CONTEXT + 16'(base + 1), {4'h0, 1'b1, 10'd3, 1'b1, context_handle[base + 1]});
+      ring_expect(ADDRESS_CONTEXT + 16'(base + 10), {4'h0, 1'b0, 10'd0, 1'b1, context_handle[base + 10]});
+
+      // every context used leaves the resync of its enable
+      ids_from_to(ids, 2, CONTEXTS_PER_PORT - 1);
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 0, 20, 1), data_frame(port, 1, 20, 1)}), 0);
+      send_burst_in_runs(burst_of_equal_frames(port, ids, 8, 1), 2, 4);
+
+      missed = 0;
+      trials = 0;
+      for (int variant = 0; variant < 2; variant++)
+        for (int ahead = 0; ahead < 2; ahead++)
+          foreach (SWEEP_IDS[k])
+            for (int gap = 0; gap < 12; gap++) begin
+              sweep_trial(variant, SWEEP_IDS[k], gap, ahead, missed);
+              trials++;
+            end
+      $display("sweep meets frame: %0d of %0d trials ended neither SDU of N with pb_err", missed, trials);
+      wait_output_quiet();
+    endtask
+
+    task automatic sweep_trial(int variant, int id, int gap, int ahead, ref int missed);
+      int port;
+      int base;
+      int lengths[2];
+      string loss;
+      string name;
+      longint since;
+      burst_spec lost;
+      burst_spec carrier;
+      observed_word found[$];
+      port = 4;
+      base = port * CONTEXTS_PER_PORT;
+      lengths = '{8 + 4 * ahead, 8 + 8 * ahead};
+      loss = (variant == 0) ? "unmatched burst" : "discovery window";
+      name = $sformatf("sweep meets frame, %s, context %0d, gap %0d, frames of %0d and %0d bytes ahead", loss, id, gap,
+                       lengths[0], lengths[1]);
+      case_begin(name, '{base, base + 1, base + id});
+      since = cycle;
+      carrier = frames_burst(port, '{data_frame(port, 0, lengths[0], 1), data_frame(port, 1, lengths[1], 1),
+                                     data_frame(port, id, 24, 1, 2'(id % 4))});
+      if (variant == 0) begin
+        lost = single_burst(port, 7, '{data_frame(port, 2, 16, 1)});
+        announce('{carrier});
+        push_burst(lost);
+        foreach (carrier.words[w])
+          push_direct(port, carrier.words[w], carrier.word_sob[w], carrier.word_eob[w], (w == 0) ? gap : 0);
+      end else begin
+        lost = single_burst(port, 10'h3FF, '{}, 0, 16);
+        announce('{lost, carrier});
+        push_burst(carrier, gap);
+      end
+      wait_direct();
+      wait_block_time(bwm_time + SWEEP_UNITS);
+
+      // N's next SDU, after every sweep
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, id, 20, 1, 2'(id % 4))}), 0);
+      sdu_ends(context_handle[base + id], since, found);
+      if (found.size() != 2) begin
+        fail_in_case(name, $sformatf("%0d SDU ends on context %0d, expected 2", found.size(), id));
+      end else if (!found[0].err && !found[1].err) begin
+        missed++;
+        fail_in_case(name, $sformatf("neither SDU of context %0d ended with pb_err", id));
+      end
       case_end();
     endtask
