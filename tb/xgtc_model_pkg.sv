@@ -206,6 +206,8 @@ package xgtc_model_pkg;
     bit        frame_counted = 0;   // the frame counted frames_discarded at its header
     bit [9:0]  burst_onu = 0;
     bit [63:0]    queue[$];
+    int           queue_start[$];   // start lane of each entry, computed when it was taken
+    int           next_start = 1;   // start lane of the next non-first descriptor, dropped ones counted
     bit           missed = 0;       // a burst was retired at its due time
     bit [15:0]    missed_time = 0;
     int           room_low_run = 0;
@@ -407,6 +409,8 @@ package xgtc_model_pkg;
         ports[p].lane = 0;
         ports[p].frame_phase = FRAME_DEAD;
         ports[p].queue.delete();
+        ports[p].queue_start.delete();
+        ports[p].next_start = 1;
         ports[p].missed = 0;
         ports[p].room_low_run = 0;
         slot_busy[p] = 0;
@@ -472,13 +476,19 @@ package xgtc_model_pkg;
 
     // DESCRIPTORS
 
+    // A dropped descriptor's grant still counts in the start lane of the later allocations of its burst.
     function void descriptor_in(bit [63:0] descriptor);
       int port;
+      int start;
       port = descriptor[63:60];
-      if (ports[port].queue.size() >= QUEUE_DEPTH)
+      start = descriptor[59] ? (descriptor[58] ? 13 : 1) : ports[port].next_start;
+      ports[port].next_start = start + int'(descriptor[32:19]);
+      if (ports[port].queue.size() >= QUEUE_DEPTH) begin
         counters[CNT_DESCRIPTORS_DROPPED]++;
-      else
+      end else begin
         ports[port].queue.push_back(descriptor);
+        ports[port].queue_start.push_back(start);
+      end
     endfunction
 
     // BLOCK TIME
@@ -552,6 +562,7 @@ package xgtc_model_pkg;
       if (ports[port].queue.size() == 0)
         return;
       void'(ports[port].queue.pop_front());
+      void'(ports[port].queue_start.pop_front());
       if (counted)
         counters[CNT_DESCRIPTORS_RETIRED]++;
     endfunction
@@ -678,6 +689,14 @@ package xgtc_model_pkg;
       if (lane < state.trailer_lane) begin
         int k;
         k = state.retired;
+        // The lanes of a dropped descriptor's allocation are skipped. Passing them puts the whole port in
+        // resync, as a cut does, since they may have held a fragment of any context's SDU.
+        if (lane < state.alloc_start[k]) begin
+          if (k > 0 && lane == state.alloc_end[k - 1])
+            add_loss(port);
+          state.frame_phase = FRAME_DEAD;
+          return;
+        end
         if (lane == state.alloc_start[k]) begin
           state.frame_phase = FRAME_START;
           if (state.alloc_dbru[k]) begin
@@ -764,13 +783,13 @@ package xgtc_model_pkg;
       state.ploam_count = 0;
       state.retired = 0;
       state.allocations = 0;
-      start = state.ploam ? 13 : 1;
+      start = 0;
       foreach (ports[port].queue[i]) begin
         if (i == state.allocations && (i == 0 || !ports[port].queue[i][59])) begin
           state.alloc_dbru[i] = ports[port].queue[i][57];
           state.alloc_id[i] = ports[port].queue[i][46:33];
-          state.alloc_start[i] = start;
-          start += int'(ports[port].queue[i][32:19]);
+          state.alloc_start[i] = ports[port].queue_start[i];
+          start = ports[port].queue_start[i] + int'(ports[port].queue[i][32:19]);
           state.alloc_end[i] = start;
           state.allocations++;
         end

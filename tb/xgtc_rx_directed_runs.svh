@@ -7,6 +7,7 @@
         "drop_table_refill": test_drop_table_refill();
         "drop_table_head_bits": test_drop_table_head_bits();
         "sweep_meets_frame": test_sweep_meets_frame();
+        "dropped_descriptor_lanes": test_dropped_descriptor_lanes();
         default: known = 0;
       endcase
     endtask
@@ -849,5 +850,114 @@
         missed++;
         fail_in_case(name, $sformatf("neither SDU of context %0d ended with pb_err", id));
       end
+      case_end();
+    endtask
+
+    // LANES OF A DROPPED DESCRIPTOR
+
+    // On port 6, SDU X of context 0 comes in three 40-byte fragments over the three allocations of one burst.
+    // Seven one-frame bursts and the burst's first descriptor fill the queue, so that the second descriptor
+    // is sent to a full queue and dropped. The first filler burst then frees an entry and the third
+    // descriptor is taken. The burst skips the second allocation's lanes, so X loses its middle fragment
+    // and must end with pb_err on its last word. Every context of the port gets resync there: the SDU of
+    // context 1 that runs from the first allocation to the third, and the whole SDU of context 2 in the third,
+    // end with pb_err too, though nothing of theirs was lost. A last burst gives every context one more SDU,
+    // clean on contexts 0 to 2 and marked on context 3, whose resync was still set. The trials move the
+    // skipped lanes within their words by the length of the first allocation's fragment of context 1.
+    task automatic test_dropped_descriptor_lanes();
+      int port;
+      int base;
+      int ids[$];
+      port = 6;
+      base = port * CONTEXTS_PER_PORT;
+      ids_from_to(ids, 0, 3);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(port, ids);
+
+      // every context used leaves the resync of its enable
+      send_burst_and_wait(burst_of_equal_frames(port, ids, 20, 1), 0);
+
+      for (int trial = 0; trial < 3; trial++)
+        dropped_lanes_trial(trial);
+      wait_output_quiet();
+    endtask
+
+    task automatic dropped_lanes_trial(int trial);
+      int port;
+      int base;
+      string name;
+      longint since;
+      burst_spec fill[$];
+      burst_spec burst;
+      observed_word found[$];
+      port = 6;
+      base = port * CONTEXTS_PER_PORT;
+      name = $sformatf("dropped descriptor lanes, trial %0d", trial);
+      case_begin(name, '{base, base + 1, base + 2, base + 3});
+      since = cycle;
+
+      burst = empty_burst(port, source.onu[port]);
+      burst.allocations.push_back(frames_allocation('{data_frame(port, 1, 20 + 12 * trial, 0, 1),
+                                                      data_frame(port, 0, 40, 0)}));
+      burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 40, 0)}));
+      burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 40, 1), data_frame(port, 1, 20, 1, 1),
+                                                      data_frame(port, 2, 24, 1, 2)}));
+      build_burst(burst, random);
+      for (int k = 0; k < QUEUE_DEPTH - 1; k++)
+        fill.push_back(frames_burst(port, '{data_frame(port, 3, 20 + 4 * k, 1, 3)}));
+      announce(fill);
+
+      // the first descriptor fills the queue, and the second finds it full
+      descriptor_fifo.push_back(burst.descriptors[0]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(burst.due_tolerance);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(4);
+      if (bwm_room[port] !== 1'b0)
+        fail_in_case(name, "bwm_room high with eight descriptors queued");
+      descriptor_ignore_room = 1;
+      descriptor_fifo.push_back(burst.descriptors[1]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(-1);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      descriptor_ignore_room = 0;
+      wait_cycles(descriptor_margin);
+      expect_counter(CNT_DESCRIPTORS_DROPPED, trial + 1);
+
+      // the first filler frees an entry for the third descriptor
+      push_burst(fill[0]);
+      wait_direct();
+      descriptor_fifo.push_back(burst.descriptors[2]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(-1);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(descriptor_margin);
+      for (int k = 1; k < fill.size(); k++)
+        push_burst(fill[k]);
+      push_burst(burst);
+      wait_direct();
+      wait_output_quiet();
+
+      for (int id = 0; id < 3; id++) begin
+        int bytes;
+        bytes = 0;
+        foreach (observed[i])
+          if (observed[i].cycle > since && observed[i].handle == context_handle[base + id])
+            bytes += observed[i].bytes;
+        sdu_ends(context_handle[base + id], since, found);
+        $display("%s: context %0d ends %0d SDUs with %0d bytes, pb_err %0d on the first end", name, id, found.size(),
+                 bytes, (found.size() > 0) ? found[0].err : 0);
+        if (found.size() != 1)
+          fail_in_case(name, $sformatf("context %0d ends %0d SDUs, expected 1", id, found.size()));
+        else if (!found[0].err)
+          fail_in_case(name, $sformatf("SDU of context %0d ended without pb_err after the dropped descriptor's lanes", id));
+      end
+
+      // the next SDUs start clean
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 0, 28, 1), data_frame(port, 1, 24, 1, 1),
+                                              data_frame(port, 2, 20, 1, 2), data_frame(port, 3, 20, 1, 3)}), 0);
       case_end();
     endtask
