@@ -8,6 +8,7 @@
         "drop_table_head_bits": test_drop_table_head_bits();
         "sweep_meets_frame": test_sweep_meets_frame();
         "dropped_descriptor_lanes": test_dropped_descriptor_lanes();
+        "last_allocation_retired": test_last_allocation_retired();
         default: known = 0;
       endcase
     endtask
@@ -959,5 +960,128 @@
       // the next SDUs start clean
       send_burst_and_wait(frames_burst(port, '{data_frame(port, 0, 28, 1), data_frame(port, 1, 24, 1, 1),
                                               data_frame(port, 2, 20, 1, 2), data_frame(port, 3, 20, 1, 3)}), 0);
+      case_end();
+    endtask
+
+    // LAST ALLOCATION OF A BURST
+
+    // On port 9, bursts whose last allocation ends with the last lane of a word, so that the trailer opens
+    // the port's next word. In the first two cases (one allocation, then two) the next burst's in_sob word
+    // comes in place of the trailer word and aborts the burst after all its lanes, so descriptors_retired
+    // must not rise. In the third, the burst's one allocation and seven one-frame bursts fill the queue, and
+    // the trailer word is held back for 100 cycles: bwm_room[9] must rise within the model's room lag of
+    // the word with the last lane, not with the trailer.
+    task automatic test_last_allocation_retired();
+      int port;
+      int ids[$];
+      port = 9;
+      ids_from_to(ids, 0, 2);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(port, ids);
+
+      // every context used leaves the resync of its enable
+      send_burst_and_wait(burst_of_equal_frames(port, ids, 20, 1), 0);
+
+      for (int allocations = 1; allocations <= 2; allocations++)
+        last_allocation_abort(allocations);
+      last_allocation_room();
+      wait_output_quiet();
+    endtask
+
+    // A burst of 31 lanes after its header: one allocation, or two of 12 and 19 lanes.
+    function automatic burst_spec word_end_burst(int port, int allocations);
+      burst_spec burst;
+      burst = empty_burst(port, source.onu[port]);
+      if (allocations == 1) begin
+        burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 20, 1), data_frame(port, 1, 76, 1, 1)}, 0, 31));
+      end else begin
+        burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 20, 1)}, 0, 12));
+        burst.allocations.push_back(frames_allocation('{data_frame(port, 1, 40, 1, 1)}, 0, 19));
+      end
+      build_burst(burst, random);
+      return burst;
+    endfunction
+
+    task automatic last_allocation_abort(int allocations);
+      int port;
+      int base;
+      string name;
+      bit [31:0] retired_before;
+      bit [31:0] retired_after;
+      burst_spec cut;
+      burst_spec next;
+      port = 9;
+      base = port * CONTEXTS_PER_PORT;
+      name = "last allocation retired, abort in place of the trailer, ";
+      name = {name, (allocations == 1) ? "one allocation" : "two allocations"};
+      case_begin(name, '{base, base + 1, base + 2});
+      cut = word_end_burst(port, allocations);
+      next = frames_burst(port, '{data_frame(port, 2, 24, 1, 2)});
+      if (cut.words.size() != 5)
+        fail_in_case(name, $sformatf("burst of %0d words, expected 4 and a trailer word", cut.words.size()));
+      announce('{cut, next});
+      ring_read(ADDRESS_COUNTER + 16'(CNT_DESCRIPTORS_RETIRED), retired_before);
+      for (int w = 0; w < cut.words.size() - 1; w++)
+        push_direct(port, cut.words[w], cut.word_sob[w], 0, 0);
+      push_burst(next);
+      wait_direct();
+      wait_output_quiet();
+      ring_read(ADDRESS_COUNTER + 16'(CNT_DESCRIPTORS_RETIRED), retired_after);
+      $display("%s: descriptors_retired rose by %0d", name, retired_after - retired_before);
+      if (retired_after != retired_before)
+        fail_in_case(name, $sformatf("descriptors_retired rose by %0d, expected 0 since every lane arrived",
+                                     retired_after - retired_before));
+
+      // the abort put the port in resync, and the SDUs after it are clean
+      send_burst_and_wait(burst_of_equal_frames(port, '{0, 1, 2}, 20, 1), 0);
+      send_burst_and_wait(burst_of_equal_frames(port, '{0, 1, 2}, 24, 1), 0);
+      case_end();
+    endtask
+
+    task automatic last_allocation_room();
+      int port;
+      int base;
+      string name;
+      longint last_lane;
+      longint risen;
+      burst_spec held;
+      burst_spec fill[$];
+      port = 9;
+      base = port * CONTEXTS_PER_PORT;
+      name = "last allocation retired, room with the trailer held back";
+      case_begin(name, '{base, base + 1, base + 2});
+      held = word_end_burst(port, 1);
+      for (int k = 0; k < QUEUE_DEPTH - 1; k++)
+        fill.push_back(frames_burst(port, '{data_frame(port, 2, 20 + 4 * k, 1, 2)}));
+      announce('{held});
+      announce(fill);
+      wait_cycles(4);
+      if (bwm_room[port] !== 1'b0)
+        fail_in_case(name, "bwm_room high with eight descriptors queued");
+
+      for (int w = 0; w < held.words.size() - 1; w++)
+        push_direct(port, held.words[w], held.word_sob[w], 0, 0);
+      push_direct(port, held.words[held.words.size() - 1], 0, held.word_eob[held.words.size() - 1], 100);
+      while (direct_data.size() > 1)
+        @(posedge core_clk);
+      last_lane = cycle;
+      risen = 0;
+      while (direct_data.size() > 0) begin
+        @(posedge core_clk);
+        if (risen == 0 && bwm_room[port] === 1'b1)
+          risen = cycle;
+      end
+      if (risen == 0)
+        $display("%s: bwm_room[%0d] still low when the trailer word came, %0d cycles after the last lane", name,
+                 port, cycle - last_lane);
+      else
+        $display("%s: bwm_room[%0d] rose %0d cycles after the last lane", name, port, risen - last_lane);
+      if (risen == 0 || risen - last_lane > ROOM_LAG)
+        fail_in_case(name, $sformatf("bwm_room[%0d] did not rise within %0d cycles after the last lane", port, ROOM_LAG));
+      wait_direct();
+      foreach (fill[k])
+        push_burst(fill[k]);
+      wait_direct();
+      wait_output_quiet();
       case_end();
     endtask
