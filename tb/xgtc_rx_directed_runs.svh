@@ -6,6 +6,9 @@
         "drop_merge":   test_drop_merge();
         "drop_table_refill": test_drop_table_refill();
         "drop_table_head_bits": test_drop_table_head_bits();
+        "sweep_meets_frame": test_sweep_meets_frame();
+        "dropped_descriptor_lanes": test_dropped_descriptor_lanes();
+        "last_allocation_retired": test_last_allocation_retired();
         default: known = 0;
       endcase
     endtask
@@ -756,5 +759,329 @@
 
       // the open SDUs end
       send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 20, 1, 1), data_frame(11, 2, 20, 1)}), 0);
+      case_end();
+    endtask
+
+    // SWEEP MARK MET BY A FRAME
+
+    // On port 4, contexts 0 and 1 belong to ONU 3 and the others have no ONU. A loss on the port (a burst of
+    // ONU 7 that matches no descriptor, or a discovery window that ONU 3's burst retires by matching behind
+    // it) starts a sweep that marks every context without an ONU. ONU 3's burst follows at once, with a frame
+    // on each of its own contexts and then a whole SDU on context N without an ONU, so that N's frame meets
+    // the sweep. Once every sweep has ended, N gets its next SDU, and one of the two must end with pb_err.
+    // The trials take N at three places in the port's entries and sweep the idle cycles before the burst of
+    // ONU 3 (or between its words, where it retires the window itself) over 12 cycles, the time in which a
+    // sweep reads 24 entries. The two frames ahead of N's end in the word where N's header starts.
+    localparam int SWEEP_IDS[3] = '{2, 10, 18};
+
+    task automatic test_sweep_meets_frame();
+      int port;
+      int base;
+      int ids[$];
+      int missed;
+      int trials;
+      port = 4;
+      base = port * CONTEXTS_PER_PORT;
+      source.onu[port] = 10'd3;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      write_base(port, seed_base(port));
+      for (int id = 0; id < CONTEXTS_PER_PORT; id++)
+        write_context(base + id, first_handle(base + id), 1, (id < 2) ? 3 : -1);
+      ring_expect(ADDRESS_CONTEXT + 16'(base + 1), {4'h0, 1'b1, 10'd3, 1'b1, context_handle[base + 1]});
+      ring_expect(ADDRESS_CONTEXT + 16'(base + 10), {4'h0, 1'b0, 10'd0, 1'b1, context_handle[base + 10]});
+
+      // every context used leaves the resync of its enable
+      ids_from_to(ids, 2, CONTEXTS_PER_PORT - 1);
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 0, 20, 1), data_frame(port, 1, 20, 1)}), 0);
+      send_burst_in_runs(burst_of_equal_frames(port, ids, 8, 1), 2, 4);
+
+      missed = 0;
+      trials = 0;
+      for (int variant = 0; variant < 2; variant++)
+        for (int ahead = 0; ahead < 2; ahead++)
+          foreach (SWEEP_IDS[k])
+            for (int gap = 0; gap < 12; gap++) begin
+              sweep_trial(variant, SWEEP_IDS[k], gap, ahead, missed);
+              trials++;
+            end
+      $display("sweep meets frame: %0d of %0d trials ended neither SDU of N with pb_err", missed, trials);
+      wait_output_quiet();
+    endtask
+
+    task automatic sweep_trial(int variant, int id, int gap, int ahead, ref int missed);
+      int port;
+      int base;
+      int lengths[2];
+      string loss;
+      string name;
+      longint since;
+      burst_spec lost;
+      burst_spec carrier;
+      observed_word found[$];
+      port = 4;
+      base = port * CONTEXTS_PER_PORT;
+      lengths = '{8 + 4 * ahead, 8 + 8 * ahead};
+      loss = (variant == 0) ? "unmatched burst" : "discovery window";
+      name = $sformatf("sweep meets frame, %s, context %0d, gap %0d, frames of %0d and %0d bytes ahead", loss, id, gap,
+                       lengths[0], lengths[1]);
+      case_begin(name, '{base, base + 1, base + id});
+      since = cycle;
+      carrier = frames_burst(port, '{data_frame(port, 0, lengths[0], 1), data_frame(port, 1, lengths[1], 1),
+                                     data_frame(port, id, 24, 1, 2'(id % 4))});
+      if (variant == 0) begin
+        lost = single_burst(port, 7, '{data_frame(port, 2, 16, 1)});
+        announce('{carrier});
+        push_burst(lost);
+        foreach (carrier.words[w])
+          push_direct(port, carrier.words[w], carrier.word_sob[w], carrier.word_eob[w], (w == 0) ? gap : 0);
+      end else begin
+        lost = single_burst(port, 10'h3FF, '{}, 0, 16);
+        announce('{lost, carrier});
+        push_burst(carrier, gap);
+      end
+      wait_direct();
+      wait_block_time(bwm_time + SWEEP_UNITS);
+
+      // N's next SDU, after every sweep
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, id, 20, 1, 2'(id % 4))}), 0);
+      sdu_ends(context_handle[base + id], since, found);
+      if (found.size() != 2) begin
+        fail_in_case(name, $sformatf("%0d SDU ends on context %0d, expected 2", found.size(), id));
+      end else if (!found[0].err && !found[1].err) begin
+        missed++;
+        fail_in_case(name, $sformatf("neither SDU of context %0d ended with pb_err", id));
+      end
+      case_end();
+    endtask
+
+    // LANES OF A DROPPED DESCRIPTOR
+
+    // On port 6, SDU X of context 0 comes in three 40-byte fragments over the three allocations of one burst.
+    // Seven one-frame bursts and the burst's first descriptor fill the queue, so that the second descriptor
+    // is sent to a full queue and dropped. The first filler burst then frees an entry and the third
+    // descriptor is taken. The burst skips the second allocation's lanes, so X loses its middle fragment
+    // and must end with pb_err on its last word. Every context of the port gets resync there: the SDU of
+    // context 1 that runs from the first allocation to the third, and the whole SDU of context 2 in the third,
+    // end with pb_err too, though nothing of theirs was lost. A last burst gives every context one more SDU,
+    // clean on contexts 0 to 2 and marked on context 3, whose resync was still set. The trials move the
+    // skipped lanes within their words by the length of the first allocation's fragment of context 1.
+    task automatic test_dropped_descriptor_lanes();
+      int port;
+      int base;
+      int ids[$];
+      port = 6;
+      base = port * CONTEXTS_PER_PORT;
+      ids_from_to(ids, 0, 3);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(port, ids);
+
+      // every context used leaves the resync of its enable
+      send_burst_and_wait(burst_of_equal_frames(port, ids, 20, 1), 0);
+
+      for (int trial = 0; trial < 3; trial++)
+        dropped_lanes_trial(trial);
+      wait_output_quiet();
+    endtask
+
+    task automatic dropped_lanes_trial(int trial);
+      int port;
+      int base;
+      string name;
+      longint since;
+      burst_spec fill[$];
+      burst_spec burst;
+      observed_word found[$];
+      port = 6;
+      base = port * CONTEXTS_PER_PORT;
+      name = $sformatf("dropped descriptor lanes, trial %0d", trial);
+      case_begin(name, '{base, base + 1, base + 2, base + 3});
+      since = cycle;
+
+      burst = empty_burst(port, source.onu[port]);
+      burst.allocations.push_back(frames_allocation('{data_frame(port, 1, 20 + 12 * trial, 0, 1),
+                                                      data_frame(port, 0, 40, 0)}));
+      burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 40, 0)}));
+      burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 40, 1), data_frame(port, 1, 20, 1, 1),
+                                                      data_frame(port, 2, 24, 1, 2)}));
+      build_burst(burst, random);
+      for (int k = 0; k < QUEUE_DEPTH - 1; k++)
+        fill.push_back(frames_burst(port, '{data_frame(port, 3, 20 + 4 * k, 1, 3)}));
+      announce(fill);
+
+      // the first descriptor fills the queue, and the second finds it full
+      descriptor_fifo.push_back(burst.descriptors[0]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(burst.due_tolerance);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(4);
+      if (bwm_room[port] !== 1'b0)
+        fail_in_case(name, "bwm_room high with eight descriptors queued");
+      descriptor_ignore_room = 1;
+      descriptor_fifo.push_back(burst.descriptors[1]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(-1);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      descriptor_ignore_room = 0;
+      wait_cycles(descriptor_margin);
+      expect_counter(CNT_DESCRIPTORS_DROPPED, trial + 1);
+
+      // the first filler frees an entry for the third descriptor
+      push_burst(fill[0]);
+      wait_direct();
+      descriptor_fifo.push_back(burst.descriptors[2]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(-1);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(descriptor_margin);
+      for (int k = 1; k < fill.size(); k++)
+        push_burst(fill[k]);
+      push_burst(burst);
+      wait_direct();
+      wait_output_quiet();
+
+      for (int id = 0; id < 3; id++) begin
+        int bytes;
+        bytes = 0;
+        foreach (observed[i])
+          if (observed[i].cycle > since && observed[i].handle == context_handle[base + id])
+            bytes += observed[i].bytes;
+        sdu_ends(context_handle[base + id], since, found);
+        $display("%s: context %0d ends %0d SDUs with %0d bytes, pb_err %0d on the first end", name, id, found.size(),
+                 bytes, (found.size() > 0) ? found[0].err : 0);
+        if (found.size() != 1)
+          fail_in_case(name, $sformatf("context %0d ends %0d SDUs, expected 1", id, found.size()));
+        else if (!found[0].err)
+          fail_in_case(name, $sformatf("SDU of context %0d ended without pb_err after the dropped descriptor's lanes", id));
+      end
+
+      // the next SDUs start clean
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 0, 28, 1), data_frame(port, 1, 24, 1, 1),
+                                              data_frame(port, 2, 20, 1, 2), data_frame(port, 3, 20, 1, 3)}), 0);
+      case_end();
+    endtask
+
+    // LAST ALLOCATION OF A BURST
+
+    // On port 9, bursts whose last allocation ends with the last lane of a word, so that the trailer opens
+    // the port's next word. In the first two cases (one allocation, then two) the next burst's in_sob word
+    // comes in place of the trailer word and aborts the burst after all its lanes, so descriptors_retired
+    // must not rise. In the third, the burst's one allocation and seven one-frame bursts fill the queue, and
+    // the trailer word is held back for 100 cycles: bwm_room[9] must rise within the model's room lag of
+    // the word with the last lane, not with the trailer.
+    task automatic test_last_allocation_retired();
+      int port;
+      int ids[$];
+      port = 9;
+      ids_from_to(ids, 0, 2);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(port, ids);
+
+      // every context used leaves the resync of its enable
+      send_burst_and_wait(burst_of_equal_frames(port, ids, 20, 1), 0);
+
+      for (int allocations = 1; allocations <= 2; allocations++)
+        last_allocation_abort(allocations);
+      last_allocation_room();
+      wait_output_quiet();
+    endtask
+
+    // A burst of 31 lanes after its header: one allocation, or two of 12 and 19 lanes.
+    function automatic burst_spec word_end_burst(int port, int allocations);
+      burst_spec burst;
+      burst = empty_burst(port, source.onu[port]);
+      if (allocations == 1) begin
+        burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 20, 1), data_frame(port, 1, 76, 1, 1)}, 0, 31));
+      end else begin
+        burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 20, 1)}, 0, 12));
+        burst.allocations.push_back(frames_allocation('{data_frame(port, 1, 40, 1, 1)}, 0, 19));
+      end
+      build_burst(burst, random);
+      return burst;
+    endfunction
+
+    task automatic last_allocation_abort(int allocations);
+      int port;
+      int base;
+      string name;
+      bit [31:0] retired_before;
+      bit [31:0] retired_after;
+      burst_spec cut;
+      burst_spec next;
+      port = 9;
+      base = port * CONTEXTS_PER_PORT;
+      name = "last allocation retired, abort in place of the trailer, ";
+      name = {name, (allocations == 1) ? "one allocation" : "two allocations"};
+      case_begin(name, '{base, base + 1, base + 2});
+      cut = word_end_burst(port, allocations);
+      next = frames_burst(port, '{data_frame(port, 2, 24, 1, 2)});
+      if (cut.words.size() != 5)
+        fail_in_case(name, $sformatf("burst of %0d words, expected 4 and a trailer word", cut.words.size()));
+      announce('{cut, next});
+      ring_read(ADDRESS_COUNTER + 16'(CNT_DESCRIPTORS_RETIRED), retired_before);
+      for (int w = 0; w < cut.words.size() - 1; w++)
+        push_direct(port, cut.words[w], cut.word_sob[w], 0, 0);
+      push_burst(next);
+      wait_direct();
+      wait_output_quiet();
+      ring_read(ADDRESS_COUNTER + 16'(CNT_DESCRIPTORS_RETIRED), retired_after);
+      $display("%s: descriptors_retired rose by %0d", name, retired_after - retired_before);
+      if (retired_after != retired_before)
+        fail_in_case(name, $sformatf("descriptors_retired rose by %0d, expected 0 since every lane arrived",
+                                     retired_after - retired_before));
+
+      // the abort put the port in resync, and the SDUs after it are clean
+      send_burst_and_wait(burst_of_equal_frames(port, '{0, 1, 2}, 20, 1), 0);
+      send_burst_and_wait(burst_of_equal_frames(port, '{0, 1, 2}, 24, 1), 0);
+      case_end();
+    endtask
+
+    task automatic last_allocation_room();
+      int port;
+      int base;
+      string name;
+      longint last_lane;
+      longint risen;
+      burst_spec held;
+      burst_spec fill[$];
+      port = 9;
+      base = port * CONTEXTS_PER_PORT;
+      name = "last allocation retired, room with the trailer held back";
+      case_begin(name, '{base, base + 1, base + 2});
+      held = word_end_burst(port, 1);
+      for (int k = 0; k < QUEUE_DEPTH - 1; k++)
+        fill.push_back(frames_burst(port, '{data_frame(port, 2, 20 + 4 * k, 1, 2)}));
+      announce('{held});
+      announce(fill);
+      wait_cycles(4);
+      if (bwm_room[port] !== 1'b0)
+        fail_in_case(name, "bwm_room high with eight descriptors queued");
+
+      for (int w = 0; w < held.words.size() - 1; w++)
+        push_direct(port, held.words[w], held.word_sob[w], 0, 0);
+      push_direct(port, held.words[held.words.size() - 1], 0, held.word_eob[held.words.size() - 1], 100);
+      while (direct_data.size() > 1)
+        @(posedge core_clk);
+      last_lane = cycle;
+      risen = 0;
+      while (direct_data.size() > 0) begin
+        @(posedge core_clk);
+        if (risen == 0 && bwm_room[port] === 1'b1)
+          risen = cycle;
+      end
+      if (risen == 0)
+        $display("%s: bwm_room[%0d] still low when the trailer word came, %0d cycles after the last lane", name,
+                 port, cycle - last_lane);
+      else
+        $display("%s: bwm_room[%0d] rose %0d cycles after the last lane", name, port, risen - last_lane);
+      if (risen == 0 || risen - last_lane > ROOM_LAG)
+        fail_in_case(name, $sformatf("bwm_room[%0d] did not rise within %0d cycles after the last lane", port, ROOM_LAG));
+      wait_direct();
+      foreach (fill[k])
+        push_burst(fill[k]);
+      wait_direct();
+      wait_output_quiet();
       case_end();
     endtask
