@@ -255,7 +255,7 @@ Field           Value
 ``pb_key``      the key index of the SDU's first frame
 =============== ==============================================================================
 
-An SDU that lost bytes inside the block always ends with ``pb_err`` on its last word. One that lost none has ``pb_err`` only if its context was in resync when it started (after a core reset, a drop, a lost burst of its ONU or of its port, or an enable) or its fragments changed key index. Each last word with ``pb_err`` counts ``sdus_errored``.
+An SDU that lost bytes inside the block always ends with ``pb_err`` on its last word. One that lost none has ``pb_err`` only if its context was in resync when it started (after a core reset, a drop, a lost burst of its ONU or of its port, an enable, or a change of its port's base), it was open when its port's base changed, or its fragments changed key index. Each last word with ``pb_err`` counts ``sdus_errored``.
 
 Words of one context leave in order. Words of different contexts may leave in any order.
 
@@ -345,7 +345,11 @@ Ring write to a context while its SDU is open    An enabled context keeps its ha
                                                  reassembly pipeline and is answered once it is in the SRAM.
 Ring write to ``PORT_BASE`` during traffic       Frames whose input word arrived before the ``ring_clk`` cycle that carries the request's last byte use the old base,
                                                  frames after the response's first byte the new one, and the order is free in
-                                                 between.
+                                                 between. A frame keeps the base of its input word in all its words. A write
+                                                 that changes the value sets resync on every context of the port, after the
+                                                 frames that use the old base and before those that use the new one. So on
+                                                 each context of the port the SDU left open, or else the next one to start,
+                                                 ends with ``pb_err``. A write of the value held changes nothing.
 Ring read of a context                           Returns the context's handle, enable, ONU-ID and ONU valid as they are, after every
                                                  earlier write.
 Ring write of a context's ONU-ID during a sweep  The ONU-ID changes only while the context is disabled or by the write that

@@ -10,6 +10,7 @@ module reasm_lookup
   input  logic                                test_enable,
 
   // S3
+  input  logic [3:0]                          s2_port,          // port of the word that S3 takes next
   input  logic                                s3_valid,
   input  logic [3:0]                          s3_port,
   input  logic [255:0]                        s3_data,
@@ -28,6 +29,7 @@ module reasm_lookup
 
   // PROVISIONING AND RING ACCESS
   input  logic [15:0][15:0]                   port_base,
+  input  logic [15:0]                         base_changed,
   input  logic                                ctx_req_valid,
   output logic                                ctx_req_ready,
   input  logic                                ctx_req_write,
@@ -83,6 +85,8 @@ module reasm_lookup
     logic                           resync_before;
     logic                           resync_after;
     logic                           lost;       // resync on the contexts of its frames
+    logic                           base_resync; // resync on every context of the port for its new base
+    logic                           old_first;   // segment 0 ends a frame of the old base, which comes first
     lookup_segment_t [SEGMENTS-1:0] segment;
   } item_t;
 
@@ -375,8 +379,113 @@ module reasm_lookup
   item_t                    skid_front;        // a copy of the oldest item, so S4 reads no item multiplexer
   logic [2:0]               skid_front_slot;
 
+  // FRAME CONTEXTS
+  typedef struct packed {
+    logic       in_range;
+    logic [5:0] id;
+  } frame_context_t;
+
+  // A frame is looked up once, with the base in force when its first
+  // segment is here. Every later word of the frame takes the context kept
+  // for its port, so a new base never splits a frame. A segment at byte 0
+  // without the frame's first byte continues the port's running frame.
+  // A running context is written a cycle late, and the port's next word
+  // takes it from the update register meanwhile, so that neither the write
+  // nor the read hangs on the Port-ID difference.
+  frame_context_t [15:0] running;          // the frame that runs past each port's last word
+  logic                  running_update_valid;
+  logic [3:0]            running_update_port;
+  frame_context_t        running_update;
+  frame_context_t        running_now;
+  logic                  running_write;
+  logic                  update_clk;
+  logic                  follows;          // segment 0 continues the port's running frame
+  logic [1:0]            last_segment;
+
+  assign follows = s3_seg[0].valid & (s3_seg[0].first == 5'd0) & !s3_seg[0].sof;
+
+  always_comb begin
+    last_segment = 2'd0;
+    for (int k = 1; k < SEGMENTS; k++) begin
+      if (s3_seg[k].valid) begin
+        last_segment = 2'(k);
+      end
+    end
+  end
+
+  assign running_write = s3_valid & s3_seg[last_segment].valid & !s3_seg[last_segment].eof;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running_update_valid <= 1'b0;
+    end else begin
+      running_update_valid <= running_write;
+    end
+  end
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (running_write | rst),
+    .test_enable (test_enable),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    running_update_port <= s3_port;
+    running_update.in_range <= s3_item.segment[last_segment].in_range;
+    running_update.id <= s3_item.segment[last_segment].id;
+  end
+
+  for (genvar q = 0; q < 16; q++) begin : g_running
+    logic           write;
+    logic           running_clk;
+    frame_context_t entry;
+
+    assign write = running_update_valid & (running_update_port == 4'(q));
+
+    clock_gate u_running_gate (
+      .clk         (clk),
+      .enable      (write | rst),
+      .test_enable (test_enable),
+      .gated_clk   (running_clk)
+    );
+
+    always_ff @(posedge running_clk) begin
+      entry <= running_update;
+    end
+
+    assign running[q] = entry;
+  end
+
+  assign running_now = (running_update_valid & (running_update_port == s3_port)) ? running_update : running[s3_port];
+
+  // BASE CHANGES
+  // A base that takes another value puts every context of its port in
+  // resync, after the frames of the old base and before those of the new.
+  // The port's next word carries it. A word that only continues a frame of
+  // the old base passes it on, and the word that ends that frame carries it
+  // after that end. The flag of the S3 word's port is registered from S2.
+  logic [15:0] base_resync_pending;
+  logic [15:0] base_resync_pending_next;
+  logic        base_resync_here;
+  logic        base_resync_take;
+
+  assign base_resync_take = s3_valid & base_resync_here & !(follows & !s3_seg[0].eof);
+  assign base_resync_pending_next = (base_resync_pending & ~(16'(base_resync_take) << s3_port)) | base_changed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      base_resync_pending <= '0;
+      base_resync_here <= 1'b0;
+    end else begin
+      base_resync_pending <= base_resync_pending_next;
+      base_resync_here <= base_resync_pending_next[s2_port];
+    end
+  end
+
   assign skid_empty = (item_count == 4'd0);
-  assign s3_work = s3_valid & (s3_seg[0].valid | s3_seg[1].valid | s3_seg[2].valid | s3_resync_before | s3_resync_after);
+  assign s3_work = s3_valid & (s3_seg[0].valid | s3_seg[1].valid | s3_seg[2].valid | s3_resync_before | s3_resync_after
+                               | base_resync_here);
 
   always_comb begin
     s3_item.kind = ITEM_WORD;
@@ -384,8 +493,14 @@ module reasm_lookup
     s3_item.resync_before = s3_resync_before;
     s3_item.resync_after = s3_resync_after;
     s3_item.lost = s3_lost;
+    s3_item.base_resync = base_resync_take;
+    s3_item.old_first = base_resync_take & follows;
     for (int k = 0; k < SEGMENTS; k++) begin
       s3_item.segment[k] = resolve(s3_seg[k], port_base[s3_port]);
+    end
+    if (follows) begin
+      s3_item.segment[0].in_range = running_now.in_range;
+      s3_item.segment[0].id = running_now.id;
     end
   end
 
@@ -615,7 +730,7 @@ module reasm_lookup
       live[k] = segment.valid & segment.in_range;
 
       bits_in[k] = fresh[k];
-      if (head.resync_before | head.lost) begin
+      if (head.resync_before | head.lost | (head.base_resync & !((k == 0) & head.old_first))) begin
         bits_in[k].resync = 1'b1;
       end
       for (int j = 0; j < k; j++) begin
@@ -649,6 +764,10 @@ module reasm_lookup
             bits_out[k].open = !ends[k];
             bits_out[k].close = 1'b0;
             bits_out[k].resync = !ends[k] & seg_err[k];
+          end
+          // base resync after the old frame's end
+          if ((k == 0) & head.old_first) begin
+            bits_out[k].resync = 1'b1;
           end
         end else if (head.kind == ITEM_DROPPED) begin
           // The context's last frame in the word decides. A lost LF=1 end
@@ -1020,7 +1139,7 @@ module reasm_lookup
     update_next = '0;
     update_next.valid = advance;
     update_next.port = head.port;
-    update_next.resync_before = head.resync_before & (head.kind != ITEM_PORTS);
+    update_next.resync_before = (head.resync_before | head.base_resync) & (head.kind != ITEM_PORTS);
     update_next.resync_after = head.resync_after & head_done & (head.kind != ITEM_PORTS);
     for (int k = 0; k < SEGMENTS; k++) begin
       update_next.write[k] = included[k] & live[k] & writes[k];
@@ -1103,6 +1222,8 @@ module reasm_lookup
     end
     if (advance) begin
       head_rest.resync_before = 1'b0;
+      head_rest.base_resync = 1'b0;
+      head_rest.old_first = 1'b0;
     end
   end
 
@@ -1243,7 +1364,7 @@ module reasm_lookup
     if (word.resync_before) begin
       masks.cuts = masks.cuts | ~masks.ends;
     end
-    if (word.resync_after) begin
+    if (word.resync_after | word.base_resync) begin
       masks.cuts = '1;
     end
     return masks;
@@ -1343,6 +1464,12 @@ module reasm_lookup
   always_comb begin
     new_item = s3_item;
     new_item.kind = s3_drop ? ITEM_DROPPED : ITEM_WORD;
+    // Every frame of a dropped word is lost, so its base resync simply follows it.
+    if (s3_drop) begin
+      new_item.resync_after = s3_item.resync_after | s3_item.base_resync;
+      new_item.base_resync = 1'b0;
+      new_item.old_first = 1'b0;
+    end
     if (table_create) begin
       new_item.kind = ITEM_PORTS;
       new_item.resync_before = 1'b0;

@@ -14,6 +14,7 @@ module reg_ring #(
   output logic                ring_out_valid,
   output logic [7:0]          ring_out_data,
   output logic [15:0][15:0]   port_base,
+  output logic [15:0]         base_changed,   // the port's base takes another value at the next edge
   input  logic [15:0][2:0]    count_incr,
   output logic                ctx_req_valid,
   input  logic                ctx_req_ready,
@@ -436,6 +437,11 @@ module reg_ring #(
   logic base_clk;
 
   assign base_write = (command_state == COMMAND_EXECUTE) & command_write & command_is_base & !bridge_idle;
+
+  always_comb begin
+    base_changed = '0;
+    base_changed[command_address[3:0]] = base_write & (command_data[15:0] != port_base[command_address[3:0]]);
+  end
 
   clock_gate u_base_gate (
     .clk         (core_clk),

@@ -426,6 +426,7 @@ module xgtc_rx
   // ==========================================================================
 
   logic [PORTS-1:0][15:0]           port_base;
+  logic [PORTS-1:0]                 base_changed;
   logic                             ctx_req_valid;
   logic                             ctx_req_ready;
   logic                             ctx_req_write;
@@ -451,6 +452,7 @@ module xgtc_rx
     .clk                  (core_clk),
     .rst                  (core_rst),
     .test_enable          (scan_en),
+    .s2_port              (s2_port),
     .s3_valid             (s3_valid),
     .s3_port              (s3_port),
     .s3_data              (s3_data),
@@ -465,6 +467,7 @@ module xgtc_rx
     .sweep_onu            (sweep_onu),
     .sweep_onu_valid      (sweep_onu_valid),
     .port_base            (port_base),
+    .base_changed         (base_changed),
     .ctx_req_valid        (ctx_req_valid),
     .ctx_req_ready        (ctx_req_ready),
     .ctx_req_write        (ctx_req_write),
@@ -601,6 +604,7 @@ module xgtc_rx
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
     .port_base        (port_base),
+    .base_changed     (base_changed),
     .count_incr       (count_incr),
     .ctx_req_valid    (ctx_req_valid),
     .ctx_req_ready    (ctx_req_ready),
