@@ -118,12 +118,30 @@ package xgtc_model_pkg;
     int          accesses[2];
   endclass
 
+  // A frame whose header word arrived while a PORT_BASE write was under way, with its context under the
+  // old and the new base (-1 where it is discarded) and its payload, so that the output can tell which it used.
+  class base_frame;
+    int        serial = 0;
+    int        word = 0;          // input word of its header
+    int        last_word = 0;     // input word of its last payload lane
+    longint    cycle = 0;
+    realtime   time_at = 0;
+    bit [15:0] port_id = 0;
+    int        targets[2];
+    bit        lf = 0;
+    bit [7:0]  bytes[$];
+  endclass
+
   // A register write with the time of its request's last byte and of its response's first byte.
   class setting_change;
     realtime   time_request = 0;
     realtime   time_response = 0;
     bit [31:0] value = 0;
     bit        toggles = 0;       // the write changed the context's enable
+    int        write_index = -1;  // PORT_BASE: the bench's record of the write
+    int        switch_serial = -1;  // PORT_BASE: first frame in the write that uses the new base, -1 undecided
+    bit        passed = 0;        // PORT_BASE: a frame has used the new base
+    base_frame frames[$];         // PORT_BASE: frames whose header word arrived inside the write
   endclass
 
   // A counter read during traffic, bounded by the counts previous and after it.
@@ -204,6 +222,7 @@ package xgtc_model_pkg;
     bit [15:0] frame_port_id = 0;
     bit        frame_seen = 0;
     bit        frame_counted = 0;   // the frame counted frames_discarded at its header
+    base_frame window_frame;        // the frame met a PORT_BASE write, or null
     bit [9:0]  burst_onu = 0;
     bit [63:0]    queue[$];
     bit           missed = 0;       // a burst was retired at its due time
@@ -323,18 +342,63 @@ package xgtc_model_pkg;
       return change;
     endfunction
 
-    function void add_base_change(int port, bit [31:0] value, realtime time_request, realtime time_response);
-      ports[port].base_changes.push_back(new_change(value, time_request, time_response));
+    function void add_base_change(int port, bit [31:0] value, realtime time_request, realtime time_response,
+                                  int switch_serial = -1, int write_index = -1);
+      setting_change change;
+      change = new_change(value, time_request, time_response);
+      change.switch_serial = switch_serial;
+      change.write_index = write_index;
+      ports[port].base_changes.push_back(change);
     endfunction
 
-    function bit [15:0] base_at(int port, realtime at);
+    // The context of a Port-ID under a base, or -1 when the frame is discarded.
+    function int context_of(int port, bit [15:0] port_id, bit [15:0] base);
+      bit [15:0] id;
+      id = port_id - base;
+      if (id >= CONTEXTS_PER_PORT || !enabled[port * CONTEXTS_PER_PORT + int'(id)])
+        return -1;
+      return port * CONTEXTS_PER_PORT + int'(id);
+    endfunction
+
+    // The base that the current frame's header meets. A write with the header word between its request and
+    // its response is in force from its switch frame on, which the replay reads from the output. While that
+    // is undecided the frame counts as a conflict and takes the old base. A write that changes the value sets
+    // resync on every context of the port just ahead of the first frame that takes it, so between the frames
+    // of the old base and those of the new one. The first base of a run has no value before it.
+    function bit [15:0] frame_base(int port, bit [15:0] port_id, bit lf);
+      port_state state = ports[port];
       bit [15:0] value;
       value = 0;
-      foreach (ports[port].base_changes[i]) begin
-        if (ports[port].base_changes[i].time_response < at)
-          value = ports[port].base_changes[i].value[15:0];
-        else if (ports[port].base_changes[i].time_request <= at)
-          provisioning_conflicts++;
+      foreach (state.base_changes[i]) begin
+        setting_change change;
+        bit taken;
+        change = state.base_changes[i];
+        taken = change.time_response < current.time_at;
+        if (!taken && change.time_request <= current.time_at) begin
+          base_frame frame = new();
+          frame.serial = state.frame_serial;
+          frame.word = current.number;
+          frame.last_word = current.number;
+          frame.cycle = current.cycle;
+          frame.time_at = current.time_at;
+          frame.port_id = port_id;
+          frame.targets[0] = context_of(port, port_id, value);
+          frame.targets[1] = context_of(port, port_id, change.value[15:0]);
+          frame.lf = lf;
+          change.frames.push_back(frame);
+          state.window_frame = frame;
+          if (change.switch_serial < 0)
+            provisioning_conflicts++;
+          taken = change.switch_serial >= 0 && state.frame_serial >= change.switch_serial;
+        end
+        if (!taken)
+          break;
+        if (!change.passed) begin
+          change.passed = 1;
+          if (i > 0 && change.value[15:0] != value)
+            add_loss(port);
+        end
+        value = change.value[15:0];
       end
       return value;
     endfunction
@@ -824,6 +888,11 @@ package xgtc_model_pkg;
           if (state.frame_target >= 0)
             for (int b = 0; b < count; b++)
               add_byte(value[31 - 8 * b -: 8]);
+          if (state.window_frame != null) begin
+            for (int b = 0; b < count; b++)
+              state.window_frame.bytes.push_back(value[31 - 8 * b -: 8]);
+            state.window_frame.last_word = current.number;
+          end
           state.payload_bytes_left -= count;
           state.payload_lanes_left--;
           if (state.payload_lanes_left == 0) begin
@@ -844,6 +913,7 @@ package xgtc_model_pkg;
       int length;
       int lanes;
       bit [15:0] port_id;
+      bit [15:0] base;
       bit [15:0] id;
 
       status = hec_decode(header, 64, corrected);
@@ -866,21 +936,19 @@ package xgtc_model_pkg;
       end
 
       port_id = corrected[47:32];
+      state.frame_serial = frame_serials++;
       state.frame_target = -1;
       state.frame_counted = 0;
+      state.window_frame = null;
       if (port_id != 16'hFFFF) begin
-        id = port_id - base_at(port, current.time_at);
-        if (id >= CONTEXTS_PER_PORT) begin
+        base = frame_base(port, port_id, corrected[13]);
+        id = port_id - base;
+        if (id < CONTEXTS_PER_PORT)
+          note_enable_conflict(port * CONTEXTS_PER_PORT + int'(id), current.time_at);
+        state.frame_target = context_of(port, port_id, base);
+        if (state.frame_target < 0) begin
           counters[CNT_FRAMES_DISCARDED]++;
           state.frame_counted = 1;
-        end else begin
-          note_enable_conflict(port * CONTEXTS_PER_PORT + int'(id), current.time_at);
-          if (!enabled[port * CONTEXTS_PER_PORT + int'(id)]) begin
-            counters[CNT_FRAMES_DISCARDED]++;
-            state.frame_counted = 1;
-          end else begin
-            state.frame_target = port * CONTEXTS_PER_PORT + int'(id);
-          end
         end
       end
       state.frame_key = corrected[49:48];
@@ -888,7 +956,6 @@ package xgtc_model_pkg;
       state.payload_bytes_left = length;
       state.payload_lanes_left = lanes;
       state.frame_sof_pending = 1;
-      state.frame_serial = frame_serials++;
       state.frame_port_id = port_id;
       state.frame_seen = 0;
       state.frame_phase = FRAME_PAYLOAD;

@@ -260,6 +260,7 @@ module xgtc_rx_tb;
   localparam bit [15:0] ADDRESS_PORT_BASE = 16'h0010;
   localparam bit [15:0] ADDRESS_COUNTER = 16'h0100;
   localparam bit [15:0] ADDRESS_CONTEXT = 16'h1000;
+  localparam realtime   RING_PERIOD = 10.0;
 
   class byte_stream;
     bit [7:0] bytes[$];
@@ -312,6 +313,11 @@ module xgtc_rx_tb;
   string      reach_name[$];
   int         reach_kept[$];
   int         reach_dropped[$];
+
+  // PORT_BASE writes during traffic: the first frame that took each one, by the bench's write record
+  int         base_switch[int];
+  bit         base_split_needed;        // some write must fall between a frame's header word and its rest
+  int         base_splits_reached;
 
   // END-OF-RUN CHECKS
 
@@ -1438,7 +1444,8 @@ module xgtc_rx_tb;
         checked = last;
     endfunction
 
-    // Context writes take effect in the event order at the last byte of their request.
+    // Context writes take effect in the event order at the last byte of their request. A PORT_BASE write
+    // leaves the old base in force for words before the ring cycle that carries its last byte.
     function automatic xgtc_model build_model(bit dropped_words[int]);
       xgtc_model model = new();
       model_event writes[$];
@@ -1449,7 +1456,8 @@ module xgtc_rx_tb;
         bit [15:0] address;
         address = write_address[i];
         if (address >= ADDRESS_PORT_BASE && address < ADDRESS_PORT_BASE + PORTS)
-          model.add_base_change(address - ADDRESS_PORT_BASE, write_value[i], write_request[i], write_response[i]);
+          model.add_base_change(address - ADDRESS_PORT_BASE, write_value[i], write_request[i] - RING_PERIOD,
+                                write_response[i], base_switch.exists(i) ? base_switch[i] : -1, i);
         if (address >= ADDRESS_CONTEXT && address < ADDRESS_CONTEXT + CONTEXTS) begin
           model_event e;
           e = new();
@@ -1605,11 +1613,89 @@ module xgtc_rx_tb;
       $display("words %0d to %0d: %0d dropped, read from the output", inferred_first, inferred_last, count);
     endfunction
 
+    // Frames whose header word arrived while a PORT_BASE write was under way may use either base, and the
+    // write takes effect at one point in the port's order of frames. That point is read from the output, at
+    // the first such frame whose payload came out whole on its context under the new base, and the model is
+    // built again with it. A frame of an SDU that ended with it must come out whole on one of the two contexts,
+    // and no frame may take the old base after one took the new. Frames of dropped words tell nothing.
+    function automatic bit decide_base_switches(xgtc_model model);
+      byte_stream streams[int];
+      bit decided;
+      output_streams(streams);
+      decided = 0;
+      for (int p = 0; p < PORTS; p++)
+        foreach (model.ports[p].base_changes[j]) begin
+          setting_change change;
+          int first_new;
+          change = model.ports[p].base_changes[j];
+          if (change.frames.size() == 0 || change.switch_serial >= 0 || change.write_index < 0)
+            continue;
+          first_new = -1;
+          foreach (change.frames[f]) begin
+            base_frame frame;
+            bit found[2];
+            bit lost;
+            string name;
+            frame = change.frames[f];
+            lost = 0;
+            for (int w = frame.word; w <= frame.last_word; w++)
+              if (model.dropped.exists(w))
+                lost = 1;
+            if (lost)
+              continue;
+            foreach (found[k])
+              found[k] = frame.targets[k] >= 0 && streams.exists(frame.targets[k]) &&
+                         contains(streams[frame.targets[k]].bytes, frame.bytes);
+            name = case_of(frame.targets[found[1] ? 1 : 0], frame.cycle);
+
+            // +show_base lists the frames inside each write, timed from the start of the request's last ring cycle
+            if ($test$plusargs("show_base"))
+              $display("frame %0d at %0.1f ns, Port-ID %04h, words %0d to %0d, %0d bytes, lf %0d: context %0d %0s, context %0d %0s",
+                       frame.serial, frame.time_at - change.time_request, frame.port_id, frame.word, frame.last_word,
+                       frame.bytes.size(), frame.lf, frame.targets[0], found[0] ? "found" : "not found",
+                       frame.targets[1], found[1] ? "found" : "not found");
+
+            if (found[1] && !found[0] && first_new < 0)
+              first_new = f;
+            if (found[0] && !found[1] && first_new >= 0)
+              fail_in_case(name, $sformatf("frame of Port-ID %04h in input word %0d (cycle %0d) took the old base of port %0d after the frame in word %0d took the new one",
+                                           frame.port_id, frame.word, frame.cycle, p, change.frames[first_new].word));
+            if (!found[0] && !found[1] && frame.lf && frame.targets[0] >= 0 && frame.targets[1] >= 0)
+              fail_in_case(name, $sformatf("frame of Port-ID %04h in input words %0d to %0d (cycle %0d) came out whole on neither context %0d nor %0d around a PORT_BASE write",
+                                           frame.port_id, frame.word, frame.last_word, frame.cycle, frame.targets[0],
+                                           frame.targets[1]));
+          end
+          if (first_new >= 0)
+            base_switch[change.write_index] = change.frames[first_new].serial;
+          else
+            base_switch[change.write_index] = change.frames[change.frames.size() - 1].serial + 1;
+          decided = 1;
+
+          // the write took effect between the header word of the frame before and the word with its rest
+          if (first_new > 0) begin
+            base_frame previous;
+            previous = change.frames[first_new - 1];
+            if (previous.word < previous.last_word && change.frames[first_new].word == previous.last_word)
+              base_splits_reached++;
+          end
+          $display("PORT_BASE write of port %0d to %04h: %0d frames inside, the first on the new base in word %0d", p,
+                   change.value[15:0], change.frames.size(), (first_new >= 0) ? change.frames[first_new].word : -1);
+        end
+      return decided;
+    endfunction
+
     function automatic xgtc_model replay();
       bit dropped_words[int];
       xgtc_model model;
       window_drops(dropped_words);
       model = build_model(dropped_words);
+      if (decide_base_switches(model))
+        model = build_model(dropped_words);
+      if (base_split_needed)
+        $display("PORT_BASE writes between the header word of a frame and the word with its rest: %0d",
+                 base_splits_reached);
+      if (base_split_needed && base_splits_reached == 0)
+        fail("no PORT_BASE write took effect between the header word of a frame and the word with its rest");
       if (inferred_first >= 0) begin
         infer_drops(model, dropped_words);
         model = build_model(dropped_words);
@@ -3512,6 +3598,9 @@ module xgtc_rx_tb;
     reach_name.delete();
     reach_kept.delete();
     reach_dropped.delete();
+    base_switch.delete();
+    base_split_needed = 0;
+    base_splits_reached = 0;
 
     // end-of-run checks
     drop_window_first.delete();
