@@ -6,6 +6,7 @@
         "drop_merge":   test_drop_merge();
         "drop_table_refill": test_drop_table_refill();
         "drop_table_head_bits": test_drop_table_head_bits();
+        "port_base_traffic": test_port_base_traffic();
         default: known = 0;
       endcase
     endtask
@@ -756,5 +757,92 @@
 
       // the open SDUs end
       send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 20, 1, 1), data_frame(11, 2, 20, 1)}), 0);
+      case_end();
+    endtask
+
+    // PORT_BASE WRITTEN DURING TRAFFIC
+
+    // Contexts 0 to 7 of port 6 are enabled, with base B. On the quiet port, writes of the base meet an SDU
+    // between its fragments, with the value that the base holds and with a new one. Then whole SDUs on
+    // Port-IDs B+4 to B+7 meet writes of the base to B+4 and back.
+    task automatic test_port_base_traffic();
+      int ids[$];
+      int port;
+      bit [15:0] base;
+      port = 6;
+      ids_from_to(ids, 0, 7);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(port, ids);
+      base = port_base[port];
+
+      // every context used leaves the resync of its enable
+      send_burst_and_wait(burst_of_equal_frames(port, ids, 20, 1), 0);
+      case_base_same_value(port, base);
+      case_base_stranded_sdu(port, base);
+
+      // and the resync of the base written back
+      write_base(port, base);
+      send_burst_and_wait(burst_of_equal_frames(port, ids, 20, 1), 0);
+      case_base_during_frames(port, base, 8);
+      wait_output_quiet();
+    endtask
+
+    // One frame per SDU, 20 to 32 bytes on a random Port-ID of B+4 to B+7, a word every 4 to 9 cycles,
+    // while the base goes to B+4 and back in each round. A frame whose header word arrives inside a write
+    // may use either base, and the replay reads the point at which each write took effect from the output.
+    // No frame may be split between two contexts, and the first SDU of every context after each change ends
+    // with pb_err. Some write must take effect between the header word of a frame and the next word, which
+    // carries the rest of it and the header of the next frame.
+    task automatic case_base_during_frames(int port, bit [15:0] base, int rounds);
+      frame_spec frames[$];
+      burst_spec burst;
+      int ids[$];
+      int contexts[$];
+      ids_from_to(ids, 0, 7);
+      contexts_of_ids(contexts, port, ids);
+      case_begin("PORT_BASE written during whole SDUs", contexts);
+      base_split_needed = 1;
+      for (int f = 0; f < 80 * rounds; f++) begin
+        int id;
+        id = random.range(4, 7);
+        frames.push_back(data_frame(port, id, random.range(20, 32), 1, 2'(id % 4)));
+      end
+      burst = frames_burst(port, frames);
+      announce('{burst});
+      foreach (burst.words[w])
+        push_direct(port, burst.words[w], burst.word_sob[w], burst.word_eob[w], (w == 0) ? 0 : random.range(3, 8));
+
+      for (int round = 0; round < rounds; round++) begin
+        wait_cycles(random.range(8, 40));
+        write_base(port, base + 16'd4);
+        wait_cycles(random.range(8, 40));
+        write_base(port, base);
+      end
+      $display("%0d of %0d words left after the last PORT_BASE write", direct_data.size(), burst.words.size());
+      if (direct_data.size() == 0)
+        fail("the burst ended before the last PORT_BASE write");
+      wait_direct();
+      wait_output_quiet();
+      case_end();
+    endtask
+
+    // A write of the value that the base holds, between two fragments of one SDU, changes nothing.
+    task automatic case_base_same_value(int port, bit [15:0] base);
+      case_begin("PORT_BASE written with the value it holds", '{port * CONTEXTS_PER_PORT + 2});
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 2, 40, 0, 2)}), 0);
+      ring_write(ADDRESS_PORT_BASE + 16'(port), {16'h0, base});
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 2, 30, 1, 2)}), 0);
+      case_end();
+    endtask
+
+    // The first fragment of an SDU on Port-ID B+5 (context 5, 40 bytes) is followed, on the quiet port, by a
+    // write of the base to B+2. The 30-byte LF=1 tail on B+5 then maps to context 3, and a whole 24-byte
+    // SDU on B+7 to context 5, where it meets the 8 bytes left open. Both must end with pb_err.
+    task automatic case_base_stranded_sdu(int port, bit [15:0] base);
+      case_begin("PORT_BASE written between the fragments of an SDU",
+                 '{port * CONTEXTS_PER_PORT + 3, port * CONTEXTS_PER_PORT + 5});
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 5, 40, 0, 1)}), 0);
+      write_base(port, base + 16'd2);
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 3, 30, 1, 1), data_frame(port, 5, 24, 1, 1)}), 0);
       case_end();
     endtask
