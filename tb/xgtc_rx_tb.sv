@@ -330,6 +330,8 @@ module xgtc_rx_tb;
   int         load_ids[PORTS][$];       // contexts of each port in the bank load runs
   int         load_dropped;
   int         max_latency;
+  longint     worst_input_cycle;        // the word of max_latency
+  longint     worst_output_cycle;
   int         latency_words;
   int         stalled_words;
 
@@ -1122,11 +1124,9 @@ module xgtc_rx_tb;
                                output realtime time_request, output realtime time_response);
       bit [7:0] bytes[8];
       realtime  time_first;
-      longint   held_from;
       make_request(bytes, op, 6'd0, address, data);
       ring_send(bytes, time_first, time_request);
       ring_requests++;
-      held_from = cycle;
       answered = 0;
       answer_data = 0;
       status = 8'hFF;
@@ -1152,11 +1152,6 @@ module xgtc_rx_tb;
             fail($sformatf("ring write answer to 0x%04h carries 0x%08h", address, answer_data));
         end
       end
-      // A context access holds the reassembly, which the arrival model leaves out, so words completed
-      // around it are not held to the latency bound.
-      if (address >= ADDRESS_CONTEXT)
-        for (longint c = held_from; c <= cycle + 16; c++)
-          stall_flag[c] = 1;
     endtask
 
     function automatic void forget_kept(bit [15:0] address);
@@ -1647,6 +1642,7 @@ module xgtc_rx_tb;
       bit group_marked[int];
       int final_epoch;
       int shown_context;
+      int shown_latency;
       final_epoch = bench_epoch;
 
       foreach (observed[i]) begin
@@ -1676,6 +1672,11 @@ module xgtc_rx_tb;
       max_latency = 0;
       latency_words = 0;
       stalled_words = 0;
+      worst_input_cycle = 0;
+      worst_output_cycle = 0;
+      // +show_latency=N lists every timed word of N cycles or more
+      if (!$value$plusargs("show_latency=%d", shown_latency))
+        shown_latency = -1;
       group_marked.delete();
       for (int c = 0; c < CONTEXTS; c++) begin
         int seen_index;
@@ -1736,8 +1737,14 @@ module xgtc_rx_tb;
                 stalled_words++;
               end else begin
                 latency_words++;
-                if (latency > max_latency)
+                if (latency > max_latency) begin
                   max_latency = latency;
+                  worst_input_cycle = expected[i].complete_cycle;
+                  worst_output_cycle = seen[i].cycle;
+                end
+                if (shown_latency >= 0 && latency >= shown_latency)
+                  $display("context %0d word %0d: input cycle %0d, output cycle %0d, %0d cycles", c, i,
+                           expected[i].complete_cycle, seen[i].cycle, latency);
               end
             end
           end
@@ -1885,8 +1892,9 @@ module xgtc_rx_tb;
                words_logged, observed.size(), reports_seen.size(), ploam_seen_port.size(), ring_requests);
       for (int n = 0; n < COUNTERS; n++)
         $display("counter %-20s %0d", counter_name(n), final_counters[n]);
-      $display("latency: %0d words, max %0d cycles, %0d words with a credit stall; backlog peak %0d, missed slots %0d",
-               latency_words, max_latency, stalled_words, backlog_peak, slots_missed);
+      $display("latency: %0d words, max %0d cycles (input cycle %0d, output cycle %0d), %0d words with a credit stall; backlog peak %0d, missed slots %0d",
+               latency_words, max_latency, worst_input_cycle, worst_output_cycle, stalled_words, backlog_peak,
+               slots_missed);
 
       if (latency_limit > 0 && max_latency > latency_limit)
         fail($sformatf("latency %0d cycles, limit %0d", max_latency, latency_limit));
@@ -3531,6 +3539,8 @@ module xgtc_rx_tb;
       load_ids[p].delete();
     load_dropped = 0;
     max_latency = 0;
+    worst_input_cycle = 0;
+    worst_output_cycle = 0;
     latency_words = 0;
     stalled_words = 0;
 
