@@ -6,6 +6,7 @@
         "drop_merge":   test_drop_merge();
         "drop_table_refill": test_drop_table_refill();
         "drop_table_head_bits": test_drop_table_head_bits();
+        "ring_credit_stall": test_ring_credit_stall();
         default: known = 0;
       endcase
     endtask
@@ -757,4 +758,210 @@
       // the open SDUs end
       send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 20, 1, 1), data_frame(11, 2, 20, 1)}), 0);
       case_end();
+    endtask
+
+    // RING REQUESTS WHILE CREDITS ARE WITHHELD
+
+    realtime credits_held_until;
+
+    // On port 11, credits are withheld while words fill the packet buffer, the output FIFO and the skid
+    // buffer, short of a drop, and each stall then meets one kind of ring request. Credits stay withheld
+    // until 200 ring cycles after the last request of the stall, and every answer must start within 64.
+    // Context 1 keeps an SDU open over the stalls, with a fragment among the waiting words of each.
+    task automatic test_ring_credit_stall();
+      int taken;
+      int unused;
+      int open_index;
+      int closing_index;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(11, '{1, 2, 3});
+      open_index = 11 * CONTEXTS_PER_PORT + 1;
+      closing_index = 11 * CONTEXTS_PER_PORT + 3;
+      unused = 11 * CONTEXTS_PER_PORT + 9;
+      write_context(unused, 16'h5B09, 0);
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      measure_absorption(taken);
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 40, 0, 1), data_frame(11, 3, 20, 1, 3)}), 0);
+
+      // context read
+      stall_port_11(taken, 1, 0);
+      held_expect("context read", ADDRESS_CONTEXT + 16'(open_index), kept_entry[open_index]);
+      release_held_credits();
+
+      // write that keeps an enabled context enabled, with another handle
+      stall_port_11(taken, 1, 0);
+      held_write("context write that keeps it enabled", ADDRESS_CONTEXT + 16'(open_index),
+                 {15'h0, 1'b1, 16'h5B01});
+      held_expect("context read after it", ADDRESS_CONTEXT + 16'(open_index), kept_entry[open_index]);
+      release_held_credits();
+
+      // unused disabled context
+      stall_port_11(taken, 1, 0);
+      held_expect("read of an unused disabled context", ADDRESS_CONTEXT + 16'(unused), kept_entry[unused]);
+      release_held_credits();
+      stall_port_11(taken, 1, 0);
+      held_write("write of an unused disabled context", ADDRESS_CONTEXT + 16'(unused), {15'h0, 1'b0, 16'h5C09});
+      held_expect("context read after it", ADDRESS_CONTEXT + 16'(unused), kept_entry[unused]);
+      release_held_credits();
+
+      // disable of a context whose SDU is open among the waiting words; its close word must follow them
+      stall_port_11(taken, 3, 0);
+      held_write("disable of a context with an SDU open", ADDRESS_CONTEXT + 16'(closing_index),
+                 {15'h0, 1'b0, context_handle[closing_index]});
+      held_expect("context read after it", ADDRESS_CONTEXT + 16'(closing_index), kept_entry[closing_index]);
+      release_held_credits();
+
+      // counter read
+      stall_port_11(taken, 1, 0);
+      held_counter_read("counter read", CNT_WORDS_ACCEPTED);
+      release_held_credits();
+
+      // ring reset while a context read waits, then a counter read
+      stall_port_11(taken, 1, 0);
+      reset_behind_context_read(open_index);
+      held_counter_read("counter read after a ring reset", CNT_SDUS_ERRORED);
+      release_held_credits();
+
+      // new base of port 11 while its words wait, with context 1's SDU ending among them; no frame of
+      // the port follows
+      stall_port_11(taken, 1, 1);
+      port_base[11] = port_base[11] + 16'h0040;
+      held_write("PORT_BASE write", ADDRESS_PORT_BASE + 16'd11, {16'h0, port_base[11]});
+      held_expect("PORT_BASE read after it", ADDRESS_PORT_BASE + 16'd11, {16'h0, port_base[11]});
+      release_held_credits();
+    endtask
+
+    // Whole SDUs of context 2, one a word, then a 56-byte fragment of the given context over the last two
+    // words, one word short of the measured room. Words wait once all 8 credits are used.
+    task automatic stall_port_11(int taken, int id, bit last);
+      frame_spec frames[$];
+      burst_spec burst;
+      frames.push_back(data_frame(11, 2, 20, 1));
+      for (int w = 1; w < taken - 3; w++)
+        frames.push_back(data_frame(11, 2, 24, 1));
+      frames.push_back(data_frame(11, id, 56, last, 2'(id)));
+      burst = frames_burst(11, frames);
+      wait_output_quiet();
+      announce('{burst});
+      credit_hold = 1;
+      push_burst(burst);
+      wait_direct();
+      wait_cycles(40);
+      if (buffer_free != 0)
+        fail($sformatf("%0d credits left in a stall", buffer_free));
+    endtask
+
+    task automatic release_held_credits();
+      while ($realtime < credits_held_until)
+        @(posedge ring_clk);
+      credit_hold = 0;
+      wait_output_quiet();
+    endtask
+
+    // One request while credits are withheld. Credits return 200 ring cycles after its last byte if it is
+    // still unanswered by then, so a late answer is measured too.
+    task automatic held_request(string name, bit [1:0] op, bit [15:0] address, bit [31:0] data, output bit answered,
+                                output bit [31:0] answer, output bit [7:0] status, output realtime time_request,
+                                output realtime time_response);
+      bit [7:0] bytes[8];
+      realtime time_first;
+      string credits;
+      make_request(bytes, op, 6'd0, address, data);
+      ring_send(bytes, time_first, time_request);
+      ring_requests++;
+      credits_held_until = time_request + 200 * 10.0;
+      answered = 0;
+      answer = 0;
+      status = 8'hFF;
+      time_response = 0;
+      for (int k = 0; k < 400 && !answered; k++) begin
+        @(posedge ring_clk);
+        #0.1;
+        if (credit_hold && $realtime >= credits_held_until)
+          credit_hold = 0;
+        if (ring_received.size() > 0) begin
+          ring_frame frame;
+          frame = ring_received.pop_front();
+          answered = 1;
+          time_response = frame.time_first;
+          answer = {frame.bytes[3], frame.bytes[4], frame.bytes[5], frame.bytes[6]};
+          status = frame.bytes[7];
+          if (frame.bytes[0][7:6] != OP_RESPONSE || {frame.bytes[1], frame.bytes[2]} != address)
+            fail($sformatf("%s: answer op %0d address 0x%02h%02h, request to 0x%04h", name, frame.bytes[0][7:6],
+                           frame.bytes[1], frame.bytes[2], address));
+        end
+      end
+      if (!answered) begin
+        fail($sformatf("%s: no answer", name));
+        return;
+      end
+      credits = credit_hold ? "still withheld" : "returned";
+      $display("%s: answer %0.0f ring cycles after the request's last byte, credits %s", name,
+               (time_response - time_request) / 10.0, credits);
+      if (time_response - time_request > 64 * 10.0 + 0.5)
+        fail($sformatf("%s: answer %0.0f ring cycles after the request's last byte, limit 64", name,
+                       (time_response - time_request) / 10.0));
+    endtask
+
+    task automatic held_expect(string name, bit [15:0] address, bit [31:0] expected);
+      bit answered;
+      bit [31:0] value;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      held_request(name, OP_READ, address, 0, answered, value, status, time_request, time_response);
+      if (answered && (status != 8'h00 || value != expected))
+        fail($sformatf("%s: 0x%08h status 0x%02h, expected 0x%08h status 0x00", name, value, status, expected));
+    endtask
+
+    task automatic held_write(string name, bit [15:0] address, bit [31:0] value);
+      bit answered;
+      bit [31:0] answer;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      held_request(name, OP_WRITE, address, value, answered, answer, status, time_request, time_response);
+      if (answered && (status != 8'h00 || answer != value))
+        fail($sformatf("%s: answer 0x%08h status 0x%02h", name, answer, status));
+      if (answered && status == 8'h00)
+        note_write(address, value, time_request, time_response);
+    endtask
+
+    task automatic held_counter_read(string name, int index);
+      bit answered;
+      bit [31:0] value;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      counter_read read;
+      held_request(name, OP_READ, ADDRESS_COUNTER + 16'(index), 0, answered, value, status, time_request,
+                   time_response);
+      if (!answered || status != 8'h00) begin
+        fail($sformatf("%s: status 0x%02h", name, status));
+        return;
+      end
+      read = new();
+      read.index = index;
+      read.time_low = time_request - 40 * core_period;
+      read.time_high = time_response;
+      read.observed = value;
+      counter_reads.push_back(read);
+    endtask
+
+    // The read is abandoned by a ring reset two ring cycles after its last byte and must never be
+    // answered. The next request starts on the fourth ring edge after the reset.
+    task automatic reset_behind_context_read(int index);
+      bit [7:0] bytes[8];
+      realtime time_first;
+      realtime time_last;
+      make_request(bytes, OP_READ, 6'd0, ADDRESS_CONTEXT + 16'(index), 0);
+      ring_send(bytes, time_first, time_last);
+      ring_requests++;
+      credits_held_until = time_last + 200 * 10.0;
+      @(posedge ring_clk);
+      ring_reset(50.0);
+      repeat (4) @(posedge ring_clk);
+      if (ring_received.size() != 0)
+        fail("answer to a context read abandoned by a ring reset");
     endtask
