@@ -65,7 +65,8 @@
       "+test=same_context+random+all_contexts+drop_table+drop_merge+drop_table_refill+drop_table_head_bits +seed=1",
       "+test=review_missed_burst+review_lost_fragment+review_descriptor_room+review_ploam_all_ports+review_ring_handle+review_silent_onu+review_two_silent_onus+review_lost_middle+review_orphan_head+review_discovery_responses+review_split_words",
       "+test=review_bank_parity+review_bank_bound+random+review_write_buffer +seed=2",
-      "+test=ring_credit_stall"
+      "+test=ring_credit_stall",
+      "+test=ring_access_latency"
     ]
   },
   "spec": "doc/interface.rst",

@@ -7,6 +7,7 @@
         "drop_table_refill": test_drop_table_refill();
         "drop_table_head_bits": test_drop_table_head_bits();
         "ring_credit_stall": test_ring_credit_stall();
+        "ring_access_latency": test_ring_access_latency();
         default: known = 0;
       endcase
     endtask
@@ -964,4 +965,106 @@
       repeat (4) @(posedge ring_clk);
       if (ring_received.size() != 0)
         fail("answer to a context read abandoned by a ring reset");
+    endtask
+
+    // RING ACCESSES AMONG TRAFFIC
+
+    // Words on all 16 ports inside the arrival model, with credits always available, and one ring access to
+    // a context (a read, or a rewrite of an enabled context as it stands) ahead of each run of words. Each
+    // run comes after the reassembly has emptied and takes B to its bound, so its last output words take
+    // exactly 14 cycles and any cycle that the access holds a word of the run shows above the bound. The
+    // run starts 0 to 23 cycles after the request's last byte, which sweeps the access over the run.
+    task automatic test_ring_access_latency();
+      int first_word;
+      int trial;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      for (int p = 0; p < PORTS; p++)
+        enable_ids_of_port(p, '{0});
+      credit_delay_min = 1;
+      credit_delay_max = 2;
+      latency_limit = 14;
+      first_word = words_logged;
+      trial = 0;
+      for (int delay = 0; delay < 24; delay++)
+        for (int rewrite = 0; rewrite < 2; rewrite++) begin
+          latency_trial(8 * (trial % 2), delay, rewrite);
+          trial++;
+        end
+      wait_output_quiet();
+      check_arrival_model(first_word, words_logged - 1);
+    endtask
+
+    // Four ports end a 100-byte SDU with a word that completes two output words, and four more send a
+    // one-word SDU each, in eight consecutive cycles.
+    task automatic latency_trial(int first_port, int delay, bit rewrite);
+      burst_spec ending[4];
+      burst_spec single[4];
+      burst_spec all[$];
+      int index;
+      string kind;
+      kind = rewrite ? "rewrite" : "read";
+      foreach (ending[k]) begin
+        ending[k] = frames_burst(first_port + k, '{data_frame(first_port + k, 0, 100, 1)});
+        single[k] = filler_burst(first_port + 4 + k, 0, 1);
+        all.push_back(ending[k]);
+        all.push_back(single[k]);
+      end
+      wait_output_quiet();
+      announce(all);
+      for (int w = 0; w < 3; w++)
+        foreach (ending[k])
+          push_direct(ending[k].port, ending[k].words[w], ending[k].word_sob[w], ending[k].word_eob[w], 3);
+      wait_direct();
+      wait_output_quiet();
+
+      index = (first_port + delay % 8) * CONTEXTS_PER_PORT;
+      fork
+        if (rewrite)
+          write_context(index, context_handle[index], 1);
+        else
+          ring_expect(ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b1, context_handle[index]});
+        begin
+          @(posedge ring_in_valid);
+          @(negedge ring_in_valid);
+          wait_cycles(delay);
+          $display("ring %s of context %0d, run %0d cycles after the request, from cycle %0d", kind, index, delay,
+                   cycle + 1);
+          foreach (ending[k])
+            push_direct(ending[k].port, ending[k].words[3], ending[k].word_sob[3], ending[k].word_eob[3], 0);
+          foreach (single[k])
+            push_direct(single[k].port, single[k].words[0], single[k].word_sob[0], single[k].word_eob[0], 0);
+          wait_direct();
+        end
+      join
+      wait_cycles(160);
+    endtask
+
+    // The run's own words must keep the arrival model, or its latency figure would prove nothing.
+    task automatic check_arrival_model(int first, int last);
+      int backlog_after[$];
+      int backlog_top;
+      int bank_top;
+      int window_top;
+      int run;
+      int longest_run;
+      int densest;
+      arrival_counts(first, last, backlog_after, backlog_top, bank_top, window_top);
+      run = 0;
+      longest_run = 0;
+      densest = 0;
+      for (int n = first; n <= last; n++) begin
+        int count;
+        run = (n > first && word_cycle[n] == word_cycle[n - 1] + 1) ? run + 1 : 1;
+        if (run > longest_run)
+          longest_run = run;
+        count = 0;
+        for (int m = n; m <= last && word_cycle[m] < word_cycle[n] + 100; m++)
+          count++;
+        if (count > densest)
+          densest = count;
+      end
+      $display("words %0d to %0d: arrival model B %0d, R %0d, longest run %0d, at most %0d words in 100 cycles", first,
+               last, backlog_top, bank_top, longest_run, densest);
+      if (backlog_top > BACKLOG_LIMIT || bank_top > BANK_LIMIT || longest_run > 8 || densest > 62)
+        fail("the run's words break the arrival model");
     endtask

@@ -31,7 +31,7 @@ The RTL was changed after its freeze for the findings of a review of the frozen 
 | Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 48.0 ps over 47,187 sinks with each macro on a buffer of its own, insertion 385.4 to 433.5 ps; R6 had read 107.0 ps with the macros on leaves | R12 and R14, `make check_final` |
 | Power | the workload's activity at TT | 88.9 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S9 on R14 |
 | Static IR drop | at most 3% per rail, block and chip together | VDD 2.59% (18.1 mV), VSS 2.54% (17.8 mV) at TT with the bump array centred on the block, which leaves 0.41% and 0.46% for the chip's grid | S9 on R14 |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound); workload seeds 1 to 30 read 14 on 9942ad0; not held behind ring accesses to contexts, where the bench leaves nearby words out of the figure and a report read 15 (`ring_latency` in `signoff/pending`, not reproduced here) | S9 on R14 (goals 5 of 5) |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`, with runs of split words at the arrival model's bound); workload seeds 1 to 30 read 14 on 9942ad0; not held behind ring accesses to contexts, where the directed run `ring_access_latency` reads 17 on the RTL of a54c435 (`ring_latency` in `signoff/pending`) | S9 on R14 (goals 5 of 5) |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`), and 62 on workload seeds 1 to 30 on 9942ad0; 61 in a probe with an earlier bench, a listed weakness of the run's traffic shaping | S9 on R14 (goals 5 of 5) |
 | Testbench | every run passes, within 40 s | 5 runs of 30 tests pass (9 of 9 items); the runs took 35.4 s | S9 on R14 |
 | Coverage | 90% of lines and branches | 98.87% of lines, 97.30% of branches | S9 on R14 |
