@@ -33,6 +33,7 @@ module reasm_lookup
   input  logic                                ctx_req_write,
   input  logic [9:0]                          ctx_req_index,
   input  logic [27:0]                         ctx_req_wdata,
+  input  logic                                ctx_req_abort,    // the ring side was reset: a waiting request is dropped
   output logic                                ctx_rsp_valid,
   output logic [27:0]                         ctx_rsp_rdata,
 
@@ -57,13 +58,12 @@ module reasm_lookup
   localparam int ROWS = (C + BANKS - 1) / BANKS;   // rows of one port in one bank
   localparam int ITEMS = 8;                        // skid items: words and records of dropped words
   localparam int SLOTS = 5;                        // data slots: the word at S5 and 4 waiting
-  localparam int RING_DELAY = 7;                   // words that were at S0 to S3 when a request came go first
 
   // ITEMS
   localparam logic [1:0] ITEM_WORD = 2'd0;     // a word with its data slot
   localparam logic [1:0] ITEM_DROPPED = 2'd1;  // a dropped word: its effect on the context state only
   localparam logic [1:0] ITEM_PORTS = 2'd2;    // dropped words past the records: the drop table
-  localparam logic [1:0] ITEM_CLOSE = 2'd3;    // ring disable of a context with an SDU to close
+  localparam logic [1:0] ITEM_CLOSE = 2'd3;    // ring change of an enable, with the close word of a disable
 
   typedef struct packed {
     logic       valid;
@@ -132,6 +132,7 @@ module reasm_lookup
     logic                           install;
     logic [1:0]                     last;
     logic                           patch;
+    logic [3:0]                     patch_port;
     logic [15:0]                    handle;
     logic [2:0]                     words;   // output words reserved
   } plan_beat_t;
@@ -184,6 +185,57 @@ module reasm_lookup
     end
     return result;
   endfunction
+
+  // RING REQUEST AND CHANGE STATE
+  localparam logic [3:0] REQUEST_IDLE = 4'd0;
+  localparam logic [3:0] REQUEST_PORT = 4'd1;
+  localparam logic [3:0] REQUEST_DECIDE = 4'd2;
+  localparam logic [3:0] REQUEST_MACRO = 4'd3;
+  localparam logic [3:0] REQUEST_DATA = 4'd4;
+  localparam logic [3:0] REQUEST_CHANGE = 4'd5;   // a change waits for its answer
+  localparam logic [3:0] REQUEST_ENABLE = 4'd6;   // the row of an enable is written
+  localparam logic [3:0] REQUEST_DIRECT = 4'd7;   // the enable flop is written
+
+  localparam logic [2:0] CHANGE_IDLE = 3'd0;
+  localparam logic [2:0] CHANGE_AHEAD = 3'd1;   // items that stood ahead of the request wait for S5
+  localparam logic [2:0] CHANGE_ITEM = 3'd2;    // the change's item is the head
+  localparam logic [2:0] CHANGE_APPLY = 3'd3;   // the enable flop takes the new value
+  localparam logic [2:0] CHANGE_WRITE = 3'd4;   // the disabled context's row is written
+
+  logic [3:0]  request_state;
+  logic        ring_write;
+  logic [9:0]  ring_index;
+  logic [27:0] ring_wdata;
+  logic [3:0]  ring_port;
+  logic [5:0]  ring_id;
+  logic        ring_row_read;    // a read, or a write that keeps an enabled context
+  logic        ring_toggle;      // the write changes the enable
+  logic        ring_direct;      // the enable changes at once
+
+  logic [2:0]  change_state;
+  logic        change_valid;
+  logic [9:0]  change_index;
+  logic [27:0] change_wdata;
+  logic [3:0]  change_port;
+  logic [5:0]  change_id;
+  logic [3:0]  change_ahead;     // items ahead of the change still in the skid buffer
+  logic [5:0]  change_age;
+  logic        change_late;      // answered before it took effect: its item goes first
+  logic        change_go;        // its item enters the head register when that is free
+  logic        change_flip;      // the enable of the change's context is about to change
+  logic        change_lookup;    // the change's context bits are looked up, else the request's
+
+  logic [BANKS_MAX-1:0] ring_steal; // the ring takes a context macro that the head reads
+  logic        direct_apply;     // the ring writes an enable flop at once
+
+  logic        head_valid;
+  logic [3:0]  item_count;
+
+  assign ctx_req_ready = (request_state == REQUEST_IDLE) & !rst;
+  assign change_valid = (change_state != CHANGE_IDLE);
+  assign change_late = change_age[5];
+  assign change_flip = (change_state == CHANGE_ITEM) | (change_state == CHANGE_APPLY);
+  assign change_lookup = (change_state == CHANGE_AHEAD) & (change_ahead == 4'd0);
 
   // CONTEXT BITS
   // Flops beside the table, one row per port. The enables are provisioning
@@ -264,6 +316,15 @@ module reasm_lookup
     return result;
   endfunction
 
+  // An enable written at once by the ring sets resync beside the update.
+  logic [C-1:0] ring_mark;
+
+  always_comb begin
+    for (int i = 0; i < C; i++) begin
+      ring_mark[i] = (ring_id == 6'(i));
+    end
+  end
+
   // Every row applies the update to itself; the clock gate picks the port.
   // Each row takes the reset from a register of its own, a cycle late, so
   // that the reset does not fan out to all 1,536 bits from one flop; no word
@@ -284,6 +345,7 @@ module reasm_lookup
     bits_update_t row_update;
     logic         row_hit;
     logic         row_sweep;
+    logic         row_enable;
 
     // The drop table applies to every port of its mask in the same cycle.
     always_comb begin
@@ -293,6 +355,7 @@ module reasm_lookup
 
     assign row_hit = update_table.valid & ((update_table.port == 4'(q)) | row_update.drop_table);
     assign row_sweep = sweep_mark_valid & (sweep_current == 4'(q));
+    assign row_enable = direct_apply & ring_wdata[16] & (ring_port == 4'(q));
     assign current.open = open;
     assign current.resync = resync;
     assign current.close = close;
@@ -307,11 +370,14 @@ module reasm_lookup
       if (row_sweep) begin
         next.resync = next.resync | sweep_mark;
       end
+      if (row_enable) begin
+        next.resync = next.resync | ring_mark;
+      end
     end
 
     clock_gate u_bits_gate (
       .clk         (clk),
-      .enable      (row_hit | row_sweep | rst | row_rst[q]),
+      .enable      (row_hit | row_sweep | row_enable | rst | row_rst[q]),
       .test_enable (test_enable),
       .gated_clk   (bits_clk)
     );
@@ -332,30 +398,6 @@ module reasm_lookup
     assign bits_resync[q] = resync;
     assign bits_close[q] = close;
   end
-
-  // RING REQUEST
-  localparam logic [2:0] RING_IDLE = 3'd0;
-  localparam logic [2:0] RING_WAIT = 3'd1;
-  localparam logic [2:0] RING_DECIDE = 3'd3;
-  localparam logic [2:0] RING_CLOSE = 3'd4;
-  localparam logic [2:0] RING_ACCESS = 3'd5;
-  localparam logic [2:0] RING_ANSWER = 3'd6;
-
-  logic [2:0]  ring_state;
-  logic [2:0]  ring_delay;
-  logic        ring_write;
-  logic [9:0]  ring_index;
-  logic [27:0] ring_wdata;
-  logic [3:0]  ring_port;
-  logic [5:0]  ring_id;
-  logic        ring_owns;       // the ring access holds S4 and S5
-  logic        ring_start;
-  logic        head_valid;
-  logic [3:0]  item_count;
-
-  assign ctx_req_ready = (ring_state == RING_IDLE) & !rst;
-  assign ring_start = (ring_state == RING_WAIT) & (ring_delay == 3'd0) & (item_count == 4'd0) & !head_valid;
-  assign ring_owns = ring_start | (ring_state == RING_DECIDE) | (ring_state == RING_CLOSE) | (ring_state == RING_ACCESS);
 
   // SKID BUFFER
   // Items wait in arrival order. Every word holds a data slot from S4 until
@@ -409,33 +451,47 @@ module reasm_lookup
   context_bits_t [1:0][SEGMENTS-1:0] side_bits;
   logic [1:0][SEGMENTS-1:0]      side_enable;
 
-  // The ring's close item is looked up on its own, in a cycle with no beat,
-  // so that the ring state does not steer the lookup of the words.
+  // The item of a ring change is looked up on its own, so that the ring
+  // state does not steer the lookup of the words.
   item_t         close_item;
   context_bits_t close_bits;
   item_t         word_item;
+  logic          table_hold;
 
   always_comb begin
+    context_bits_t looked;
+    logic [3:0]    looked_port;
+    logic [5:0]    looked_id;
     close_item = '0;
     close_item.kind = ITEM_CLOSE;
-    close_item.port = ring_port;
+    close_item.port = change_port;
     close_item.segment[0].valid = 1'b1;
     close_item.segment[0].in_range = 1'b1;
-    close_item.segment[0].id = ring_id;
-    close_bits.open = pick_bit(bits_open[ring_port], ring_id);
-    close_bits.resync = pick_bit(bits_resync[ring_port], ring_id);
-    close_bits.close = pick_bit(bits_close[ring_port], ring_id);
+    close_item.segment[0].id = change_id;
+    looked_port = change_lookup ? change_port : ring_port;
+    looked_id = change_lookup ? change_id : ring_id;
+    looked.open = pick_bit(bits_open[looked_port], looked_id);
+    looked.resync = pick_bit(bits_resync[looked_port], looked_id);
+    looked.close = pick_bit(bits_close[looked_port], looked_id);
+    close_bits = forward(looked, looked_port, looked_id, update);
+
+    // The drop table's rows reach the bits a cycle after the table leaves
+    // S5 and are not forwarded, so the next item waits for them from the
+    // cycle in which the table is the head.
+    table_hold = (head_valid & (head.kind == ITEM_PORTS)) | (update.valid & update.drop_table);
+
+    // A change goes in a cycle with nothing else to look up, unless it has
+    // been answered already; then it goes as soon as the items ahead are in.
+    change_go = (change_state == CHANGE_AHEAD) & (change_ahead == 4'd0) & (change_late | (skid_empty & !s3_work))
+                & !table_hold;
 
     word_item = skid_empty ? s3_item : skid_front;
     next_from_skid = 1'b0;
     next_from_s3 = 1'b0;
-    if (ring_state == RING_DECIDE) begin
+    if (change_go) begin
       next_item = close_item;
-      next_valid = ring_write & !ring_wdata[16] & (close_bits.open | close_bits.close);
-    end else if (ring_owns | (head_valid & (head.kind == ITEM_PORTS)) | (update.valid & update.drop_table)) begin
-      // The drop table's rows reach the bits a cycle after the table leaves
-      // S5 and are not forwarded, so the next item waits for them from the
-      // cycle in which the table is the head.
+      next_valid = 1'b1;
+    end else if (table_hold) begin
       next_item = close_item;
       next_valid = 1'b0;
     end else begin
@@ -448,7 +504,8 @@ module reasm_lookup
     // The skid buffer's front and the S3 word are looked up side by side,
     // and the pending update is applied to the port's row before the context
     // is picked, so that neither waits for the choice or the Port-ID
-    // difference.
+    // difference. An item looked up while an enable is being written takes
+    // the new value, and the resync that an enable sets.
     for (int side = 0; side < 2; side++) begin
       item_t candidate_item;
       port_bits_t row_bits;
@@ -464,13 +521,20 @@ module reasm_lookup
         side_bits[side][k].resync = pick_bit(row_bits.resync, candidate_item.segment[k].id);
         side_bits[side][k].close = pick_bit(row_bits.close, candidate_item.segment[k].id);
         side_enable[side][k] = pick_bit(bits_enable[candidate_item.port], candidate_item.segment[k].id);
+        if (change_flip & (candidate_item.port == change_port) & (candidate_item.segment[k].id == change_id)) begin
+          side_enable[side][k] = change_wdata[16];
+        end
+        if (direct_apply & (candidate_item.port == ring_port) & (candidate_item.segment[k].id == ring_id)) begin
+          side_enable[side][k] = ring_wdata[16];
+          side_bits[side][k].resync = side_bits[side][k].resync | ring_wdata[16];
+        end
       end
     end
     next_bits = skid_empty ? side_bits[0] : side_bits[1];
     next_enable = skid_empty ? side_enable[0] : side_enable[1];
-    if (ring_state == RING_DECIDE) begin
+    if (change_go) begin
       next_bits[0] = close_bits;
-      next_enable[0] = 1'b1;
+      next_enable[0] = !change_wdata[16];
     end
   end
 
@@ -666,10 +730,13 @@ module reasm_lookup
             end
           end
         end else if (head.kind == ITEM_CLOSE) begin
+          // A disable sends the open SDU's close word under the handle still
+          // in the table; an enable starts the context in resync.
           writes[k] = 1'b1;
-          touch[k] = bits_in[k].open | bits_in[k].close;
-          close_first[k] = bits_in[k].open | bits_in[k].close;
+          touch[k] = (bits_in[k].open | bits_in[k].close) & !change_wdata[16];
+          close_first[k] = (bits_in[k].open | bits_in[k].close) & !change_wdata[16];
           bits_out[k] = '0;
+          bits_out[k].resync = change_wdata[16];
         end
       end
       bound[k] = 2'(close_first[k]) + 2'(deliver[k]) + 2'(deliver[k] & ends[k]);
@@ -808,6 +875,9 @@ module reasm_lookup
           if ((fresh[k].open | fresh[k].close) & !residue_read[bank[k]] & !fetch_bypass[k]) begin
             fits = 1'b0;
           end
+          if (ring_steal[bank[k]]) begin
+            fits = 1'b0;
+          end
         end
       end
 
@@ -907,11 +977,9 @@ module reasm_lookup
   logic [BANKS_MAX-1:0][7:0] reserve_row;
   logic [BANKS_MAX-1:0]      claim;
   logic [BANKS_MAX-1:0][WB_BITS-1:0] claim_slot;
-  logic                      ring_access;
-  logic                      ring_enabled;
-  logic                      ring_accepted;
-  logic                      ring_macro_write;
-  logic                      patch_next;
+  logic                      patch_next;       // a ring write reaches the port's open copy
+  logic [3:0]                patch_port;
+  logic [15:0]               patch_handle;
 
   always_comb begin
     logic [1:0] source;
@@ -1010,11 +1078,9 @@ module reasm_lookup
     end
 
     beat.valid = advance & (beat.install | (beat.evict != '0));
-    if (ring_access) begin
-      beat.port = ring_port;
-    end
     beat.patch = patch_next;
-    beat.handle = ring_wdata[15:0];
+    beat.patch_port = patch_port;
+    beat.handle = patch_handle;
 
     // bit writes
     update_next = '0;
@@ -1031,16 +1097,6 @@ module reasm_lookup
     if (head.kind == ITEM_PORTS) begin
       update_next.drop_table = 1'b1;
       update_next.ports = table_ports;
-    end
-    if (ring_macro_write) begin
-      // Disabling leaves the context idle and clean; enabling starts it in
-      // resync, since its frames were ignored meanwhile.
-      update_next.valid = 1'b1;
-      update_next.port = ring_port;
-      update_next.write[0] = ring_enabled != ring_wdata[16];
-      update_next.id[0] = ring_id;
-      update_next.bits[0] = '0;
-      update_next.bits[0].resync = ring_wdata[16];
     end
   end
 
@@ -1496,75 +1552,185 @@ module reasm_lookup
   end
 
   // RING ACCESS
-  // A context access waits until the words ahead of it have left the skid
-  // buffer and S5, and then holds S4 and S5, so that it falls between the
-  // words in the order of arrival. A write that disables a context with an
-  // SDU open first sends that SDU's zero-byte pb_err EOP through the
-  // pipeline.
-  logic [1:0] ring_bank;
-  logic [7:0] ring_row;
+  // Reads and writes that leave the enable as it is only take the context
+  // macro, in a cycle in which traffic does not read that bank; after 32
+  // cycles without one the ring takes the bank and the head's fetch from it
+  // waits, so that a head held by withheld credits cannot keep the ring out.
+  // A write that changes the enable of a context with no word in the skid
+  // buffer, at S3 or at S5, and no SDU to close, takes effect at once.
+  // Otherwise it is a change: its item passes S5 behind the items that stood
+  // ahead, so that a disable sends the open SDU's close word after the SDU's
+  // earlier words and under the handle still in the table, whose row is
+  // written after it. A read of the changing context returns the written
+  // value. A change is answered once it has taken effect, or after 32 cycles,
+  // and only one can wait at a time.
+  logic        request_same;       // the request is for the context that changes
+  logic        request_enabled;    // as it will be once the change is done
+  logic        request_toggle;
+  logic        request_clear;      // no word of the context waits in the block
+  logic        request_direct;     // the enable can change at once
+  logic [3:0]  request_next;
+  logic        request_answer;     // answered now, from a register
+  logic        request_merge;      // a write to the disabled changing context joins the change
+  logic        change_create;
+  logic        change_apply;       // the enable flop of the change is written
+  logic        ring_macro_want;
+  logic        ring_macro_change;  // the change's row write has the macro port
+  logic [3:0]  ring_macro_port;
+  logic [5:0]  ring_macro_id;
+  logic [27:0] ring_macro_wdata;
+  logic        ring_macro_we;
+  logic [1:0]  ring_macro_bank;
+  logic [7:0]  ring_macro_row;
+  logic [BANKS_MAX-1:0] ring_macro_go;
+  logic        ring_macro_done;
+  logic [5:0]  ring_wait;
+  logic        ring_starved;
 
-  assign ring_bank = bank_of(ring_port, ring_id);
-  assign ring_row = row_of(ring_port, ring_id);
-  assign ring_access = (ring_state == RING_ACCESS);
+  function automatic logic carries(item_t entry, logic [3:0] port, logic [5:0] id);
+    logic result;
+    result = 1'b0;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if ((entry.port == port) & entry.segment[k].valid & entry.segment[k].in_range & (entry.segment[k].id == id)) begin
+        result = 1'b1;
+      end
+    end
+    return result;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (ring_state == RING_DECIDE) begin
-      ring_enabled <= pick_bit(bits_enable[ring_port], ring_id);
+  // Every skid entry is compared, also a free one, which can only send the
+  // request the slower way.
+  always_comb begin
+    request_clear = !(head_valid & carries(head, ring_port, ring_id)) & !(s3_work & carries(s3_item, ring_port, ring_id))
+                    & !(table_pending & table_ports[ring_port])
+                    & !(update.valid & update.drop_table & update.ports[ring_port]);
+    for (int e = 0; e < ITEMS; e++) begin
+      if (carries(item[e], ring_port, ring_id)) begin
+        request_clear = 1'b0;
+      end
     end
   end
 
-  // The handle of an enabled context is not rewritten, so that every SDU
-  // carries one handle; such a write changes nothing and answers the value
-  // held.
-  assign ring_accepted = !ring_enabled | !ring_wdata[16];
-  assign ring_macro_write = ring_access & ring_write & ring_accepted;
-  assign patch_next = ring_macro_write & open_valid[ring_port] & (open_id[ring_port] == ring_id);
+  assign request_same = change_valid & (change_index == ring_index);
+  assign request_enabled = request_same ? change_wdata[16] : pick_bit(bits_enable[ring_port], ring_id);
+  assign request_toggle = ring_write & (request_enabled != ring_wdata[16]);
 
-  always_ff @(posedge clk) begin
+  // The bits of the context share their lookup with the change's item, so a
+  // disable goes at once only while that item is not about to go.
+  assign request_direct = request_clear & (ring_wdata[16] | (!change_lookup & !close_bits.open & !close_bits.close));
+
+  always_comb begin
+    request_next = request_state;
+    request_answer = 1'b0;
+    request_merge = 1'b0;
+    change_create = 1'b0;
+    case (request_state)
+      REQUEST_IDLE: begin
+        if (ctx_req_valid) begin
+          request_next = REQUEST_PORT;
+        end
+      end
+      REQUEST_PORT: begin
+        request_next = REQUEST_DECIDE;
+      end
+      REQUEST_DECIDE: begin
+        if (ctx_req_abort | (!ring_write & request_same)) begin
+          request_answer = 1'b1;
+        end else if (!ring_write) begin
+          request_next = REQUEST_MACRO;
+        end else if (request_same) begin
+          // An enabled context keeps its row; a disabled one takes the new
+          // row when the change writes it. A second change waits.
+          if (!request_toggle & (ring_wdata[16] | (change_state != CHANGE_WRITE))) begin
+            request_answer = 1'b1;
+            request_merge = !ring_wdata[16];
+          end
+        end else if (!request_toggle) begin
+          request_next = REQUEST_MACRO;
+        end else if (!ring_wdata[16]) begin
+          if (request_direct) begin
+            request_next = REQUEST_DIRECT;
+          end else if (!change_valid) begin
+            change_create = 1'b1;
+            request_next = REQUEST_CHANGE;
+          end
+        end else if (request_direct | !change_valid) begin
+          request_next = REQUEST_MACRO;
+        end
+      end
+      REQUEST_MACRO: begin
+        if (ring_macro_done & !ring_macro_change) begin
+          if (ring_row_read) begin
+            request_next = REQUEST_DATA;
+          end else if (ring_toggle & ring_wdata[16]) begin
+            request_next = REQUEST_ENABLE;
+          end else begin
+            request_answer = 1'b1;
+          end
+        end
+      end
+      REQUEST_DATA: begin
+        if (ctx_rsp_valid) begin
+          request_next = REQUEST_IDLE;
+        end
+      end
+      REQUEST_ENABLE: begin
+        // A word of the context that came since the decision came after the
+        // request, and may see either state.
+        if (ring_direct) begin
+          request_next = REQUEST_DIRECT;
+        end else begin
+          change_create = 1'b1;
+          request_next = REQUEST_CHANGE;
+        end
+      end
+      REQUEST_DIRECT: begin
+        if (ring_wdata[16]) begin
+          request_answer = 1'b1;
+        end else begin
+          request_next = REQUEST_MACRO;
+        end
+      end
+      default: begin
+        request_answer = !change_valid | change_late | ctx_req_abort;
+      end
+    endcase
+    if (request_answer) begin
+      request_next = REQUEST_IDLE;
+    end
+
+    // A core reset drops a request that has changed nothing yet, and
+    // finishes one whose row or enable is half written.
     if (rst) begin
-      ring_state <= RING_IDLE;
-    end else begin
-      case (ring_state)
-        RING_IDLE: begin
-          if (ctx_req_valid) begin
-            ring_state <= RING_WAIT;
-          end
-        end
-        RING_WAIT: begin
-          // The last beat's bit writes reach the table with this edge.
-          if (ring_start) begin
-            ring_state <= RING_DECIDE;
-          end
-        end
-        RING_DECIDE: begin
-          ring_state <= next_valid ? RING_CLOSE : RING_ACCESS;
-        end
-        RING_CLOSE: begin
-          if (head_done) begin
-            ring_state <= RING_ACCESS;
-          end
-        end
-        RING_ACCESS: begin
-          ring_state <= RING_ANSWER;
-        end
-        default: begin
-          if (ctx_rsp_valid) begin
-            ring_state <= RING_IDLE;
-          end
-        end
-      endcase
+      request_answer = 1'b0;
+      request_merge = 1'b0;
+      change_create = 1'b0;
+      if (request_state == REQUEST_ENABLE) begin
+        request_next = REQUEST_DIRECT;
+      end else if ((request_state == REQUEST_MACRO) & ring_toggle & !ring_wdata[16]) begin
+        request_next = ring_macro_done ? REQUEST_IDLE : REQUEST_MACRO;
+      end else begin
+        request_next = REQUEST_IDLE;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((ring_state == RING_IDLE) & ctx_req_valid) begin
+    request_state <= request_next;
+  end
+
+  assign direct_apply = (request_state == REQUEST_DIRECT);
+
+  always_ff @(posedge clk) begin
+    if ((request_state == REQUEST_IDLE) & ctx_req_valid) begin
       ring_write <= ctx_req_write;
       ring_index <= ctx_req_index;
       ring_wdata <= ctx_req_wdata;
-      ring_delay <= 3'(RING_DELAY);
-    end else if (ring_delay != 3'd0) begin
-      ring_delay <= ring_delay - 3'd1;
+    end
+    if (request_state == REQUEST_DECIDE) begin
+      ring_row_read <= !ring_write | (request_enabled & ring_wdata[16]);
+      ring_toggle <= request_toggle;
+      ring_direct <= request_direct;
     end
   end
 
@@ -1579,12 +1745,92 @@ module reasm_lookup
     end
   end
 
+  // CHANGE OF AN ENABLE
+  // The items that stood in the skid buffer when the change was made go
+  // first; a word then at S0 to S3 arrived after the request's last byte. A
+  // core reset still writes the enable and the row of a change, since the
+  // change may have been answered.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      if (ring_macro_change & !ring_macro_done) begin
+        change_state <= CHANGE_WRITE;
+      end else if (change_apply & !change_wdata[16]) begin
+        change_state <= CHANGE_WRITE;
+      end else if (direct_apply & ((change_state == CHANGE_AHEAD) | change_flip)) begin
+        change_state <= CHANGE_APPLY;
+      end else begin
+        change_state <= CHANGE_IDLE;
+      end
+    end else begin
+      case (change_state)
+        CHANGE_IDLE: begin
+          if (change_create) begin
+            change_state <= CHANGE_AHEAD;
+          end
+        end
+        CHANGE_AHEAD: begin
+          if (change_go & head_free) begin
+            change_state <= CHANGE_ITEM;
+          end
+        end
+        CHANGE_ITEM: begin
+          if (head_done) begin
+            change_state <= CHANGE_APPLY;
+          end
+        end
+        CHANGE_APPLY: begin
+          if (change_apply) begin
+            change_state <= change_wdata[16] ? CHANGE_IDLE : CHANGE_WRITE;
+          end
+        end
+        default: begin
+          if (ring_macro_change & ring_macro_done) begin
+            change_state <= CHANGE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (change_create | request_merge) begin
+      change_wdata <= ring_wdata;
+    end
+    if (change_create) begin
+      change_index <= ring_index;
+      change_port <= ring_port;
+      change_id <= ring_id;
+      change_ahead <= item_count - 4'(skid_pop);
+      change_age <= '0;
+    end else begin
+      if (skid_pop & (change_ahead != 4'd0)) begin
+        change_ahead <= change_ahead - 4'd1;
+      end
+      if (change_valid & !change_late) begin
+        change_age <= change_age + 6'd1;
+      end
+    end
+  end
+
+  // The request's own write of an enable goes first, and the change's then
+  // waits a cycle, since both take the one write port of the enables.
+  assign change_apply = ((change_state == CHANGE_APPLY)
+                         | (rst & ((change_state == CHANGE_AHEAD) | (change_state == CHANGE_ITEM)))) & !direct_apply;
+
+  logic [3:0] enable_port;
+  logic [5:0] enable_id;
+  logic       enable_value;
+
+  assign enable_port = direct_apply ? ring_port : change_port;
+  assign enable_id = direct_apply ? ring_id : change_id;
+  assign enable_value = direct_apply ? ring_wdata[16] : change_wdata[16];
+
   for (genvar q = 0; q < 16; q++) begin : g_enable
     logic         write;
     logic         enable_clk;
     logic [C-1:0] enable;
 
-    assign write = ring_macro_write & (ring_port == 4'(q));
+    assign write = (direct_apply | change_apply) & (enable_port == 4'(q));
 
     clock_gate u_enable_gate (
       .clk         (clk),
@@ -1595,8 +1841,8 @@ module reasm_lookup
 
     always_ff @(posedge enable_clk) begin
       for (int i = 0; i < C; i++) begin
-        if (write & (ring_id == 6'(i))) begin
-          enable[i] <= ring_wdata[16];
+        if (write & (enable_id == 6'(i))) begin
+          enable[i] <= enable_value;
         end
       end
     end
@@ -1604,24 +1850,65 @@ module reasm_lookup
     assign bits_enable[q] = enable;
   end
 
+  // CONTEXT MACRO PORT OF THE RING
+  // The change's row write goes ahead of a request's access.
+  always_comb begin
+    ring_macro_change = (change_state == CHANGE_WRITE);
+    ring_macro_want = ring_macro_change | (request_state == REQUEST_MACRO);
+    ring_macro_port = ring_macro_change ? change_port : ring_port;
+    ring_macro_id = ring_macro_change ? change_id : ring_id;
+    ring_macro_wdata = ring_macro_change ? change_wdata : ring_wdata;
+    ring_macro_we = ring_macro_change | !ring_row_read;
+    ring_macro_bank = bank_of(ring_macro_port, ring_macro_id);
+    ring_macro_row = row_of(ring_macro_port, ring_macro_id);
+    ring_starved = ring_wait[5];
+    for (int b = 0; b < BANKS_MAX; b++) begin
+      ring_steal[b] = ring_macro_want & ring_starved & (ring_macro_bank == 2'(b));
+      ring_macro_go[b] = ring_macro_want & (ring_macro_bank == 2'(b)) & (!bank_read[b] | ring_starved);
+    end
+    ring_macro_done = (ring_macro_go != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | !ring_macro_want | ring_macro_done) begin
+      ring_wait <= '0;
+    end else if (!ring_starved) begin
+      ring_wait <= ring_wait + 6'd1;
+    end
+  end
+
+  // A row write also reaches the port's open copy when that copy is the
+  // context's, through the beat registers, so that it comes after any beat
+  // that fetched the old row.
+  assign patch_next = ring_macro_done & ring_macro_we & open_valid[ring_macro_port]
+                      & (open_id[ring_macro_port] == ring_macro_id);
+  assign patch_port = ring_macro_port;
+  assign patch_handle = ring_macro_wdata[15:0];
+
+  // ANSWER
   logic [1:0]  ring_answer_stage;
-  logic        ring_answer_write;
+  logic        ring_answer_now;
+  logic        ring_answer_write;  // the answer comes from a register, not the macro
   logic [1:0]  ring_answer_bank;
   logic [27:0] ring_answer_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_answer_stage <= '0;
+      ring_answer_now <= 1'b0;
     end else begin
-      ring_answer_stage <= {ring_answer_stage[0], ring_access};
+      ring_answer_stage <= {ring_answer_stage[0], ring_macro_done & !ring_macro_change & ring_row_read};
+      ring_answer_now <= request_answer;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ring_access) begin
-      ring_answer_write <= ring_macro_write;
-      ring_answer_bank <= ring_bank;
-      ring_answer_data <= ring_wdata;
+    if (request_answer) begin
+      ring_answer_write <= 1'b1;
+      ring_answer_data <= request_same ? change_wdata : ring_wdata;
+    end else if (ring_macro_done & !ring_macro_change) begin
+      ring_answer_write <= 1'b0;
+      ring_answer_bank <= ring_macro_bank;
     end
   end
 
@@ -1694,7 +1981,7 @@ module reasm_lookup
       sweep_address[b] = 8'(int'(sweep_current) * ROWS + int'(sweep_row[b]));
       if (b < BANKS) begin
         sweep_read[b] = (sweep_state == SWEEP_READ) & (int'(sweep_row[b]) != ROWS) & !bank_read[b]
-                        & !(ring_access & (ring_bank == 2'(b)));
+                        & !(ring_macro_want & (ring_macro_bank == 2'(b)));
         if ((int'(sweep_row[b]) != ROWS) | (sweep_flight[b] != '0)) begin
           sweep_end = 1'b0;
         end
@@ -1791,10 +2078,10 @@ module reasm_lookup
     residue_wdata = '0;
     for (int b = 0; b < BANKS; b++) begin
       drain[b] = drain_ready[b] & !residue_read[b];
-      if (ring_access & (ring_bank == 2'(b))) begin
+      if (ring_macro_go[b]) begin
         context_ce[b] = 1'b1;
-        context_we[b] = ring_macro_write;
-        context_addr[b] = ring_row;
+        context_we[b] = ring_macro_we;
+        context_addr[b] = ring_macro_row;
       end else if (sweep_read[b]) begin
         context_ce[b] = 1'b1;
         context_we[b] = 1'b0;
@@ -1820,7 +2107,7 @@ module reasm_lookup
         .ce          (context_ce[b]),
         .we          (context_we[b]),
         .addr        (context_addr[b]),
-        .wdata       ({36'd0, ring_wdata}),
+        .wdata       ({36'd0, ring_macro_wdata}),
         .rdata       (context_rdata[b])
       );
 
@@ -1853,7 +2140,7 @@ module reasm_lookup
         .ce          (context_ce[b]),
         .we          (context_we[b]),
         .addr        (context_addr[b]),
-        .wdata       ({36'd0, ring_wdata}),
+        .wdata       ({36'd0, ring_macro_wdata}),
         .rdata       (context_rdata[b])
       );
 
@@ -1886,7 +2173,7 @@ module reasm_lookup
         .ce          (context_ce[b]),
         .we          (context_we[b]),
         .addr        (context_addr[b]),
-        .wdata       ({36'd0, ring_wdata}),
+        .wdata       ({36'd0, ring_macro_wdata}),
         .rdata       (context_rdata[b])
       );
 
@@ -1933,7 +2220,7 @@ module reasm_lookup
     end
   end
 
-  assign ctx_rsp_valid = ring_answer_stage[1];
+  assign ctx_rsp_valid = ring_answer_stage[1] | ring_answer_now;
   assign ctx_rsp_rdata = ring_answer_write ? ring_answer_data : context_rdata[ring_answer_bank][27:0];
 
   // S5 REGISTERS
@@ -2098,6 +2385,7 @@ module reasm_lookup
     plan.install = s5_body.install;
     plan.last = s5_body.last;
     plan.patch = s5_patch;
+    plan.patch_port = s5_body.patch_port;
     plan.handle = s5_body.handle;
     for (int k = 0; k < SEGMENTS; k++) begin
       logic [1:0] full_slot;

@@ -39,13 +39,11 @@ module reasm_merge
   always_comb begin
     port_copy_next = open_copy[s5_port];
     port_handle_next = open_handle[s5_port];
-    if (s6_beat.port == s5_port) begin
-      if (s6_beat.valid & s6_beat.install) begin
-        port_copy_next = copy_after;
-        port_handle_next = handle_after;
-      end else if (s6_beat.patch) begin
-        port_handle_next = s6_beat.handle;
-      end
+    if (s6_beat.valid & s6_beat.install & (s6_beat.port == s5_port)) begin
+      port_copy_next = copy_after;
+      port_handle_next = handle_after;
+    end else if (s6_beat.patch & (s6_beat.patch_port == s5_port)) begin
+      port_handle_next = s6_beat.handle;
     end
   end
 
@@ -240,7 +238,7 @@ module reasm_merge
     logic [15:0]  handle;
 
     assign install = s6_beat.valid & s6_beat.install & (s6_beat.port == 4'(q));
-    assign patch = s6_beat.patch & (s6_beat.port == 4'(q));
+    assign patch = s6_beat.patch & (s6_beat.patch_port == 4'(q));
 
     clock_gate u_open_gate (
       .clk         (clk),

@@ -101,6 +101,7 @@ package reasm_pkg;
     logic                                install;   // the open copy becomes the copy left by `last`
     logic [1:0]                          last;
     logic                                patch;     // ring write of the open context's handle
+    logic [3:0]                          patch_port;
     logic [15:0]                         handle;
   } merge_beat_t;
 

@@ -470,6 +470,7 @@ module xgtc_rx
     .ctx_req_write        (ctx_req_write),
     .ctx_req_index        (ctx_req_index),
     .ctx_req_wdata        (ctx_req_wdata),
+    .ctx_req_abort        (ring_rst_in_core),
     .ctx_rsp_valid        (ctx_rsp_valid),
     .ctx_rsp_rdata        (ctx_rsp_rdata),
     .s5_port              (s5_merge_port),
