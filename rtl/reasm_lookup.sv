@@ -230,6 +230,7 @@ module reasm_lookup
 
   logic        head_valid;
   logic [3:0]  item_count;
+  logic [3:0]  outstanding;      // output words reserved and not yet sent
 
   assign ctx_req_ready = (request_state == REQUEST_IDLE) & !rst;
   assign change_valid = (change_state != CHANGE_IDLE);
@@ -480,10 +481,12 @@ module reasm_lookup
     // cycle in which the table is the head.
     table_hold = (head_valid & (head.kind == ITEM_PORTS)) | (update.valid & update.drop_table);
 
-    // A change goes in a cycle with nothing else to look up, unless it has
-    // been answered already; then it goes as soon as the items ahead are in.
-    change_go = (change_state == CHANGE_AHEAD) & (change_ahead == 4'd0) & (change_late | (skid_empty & !s3_work))
-                & !table_hold;
+    // A change goes in a cycle with nothing else to look up, and a disable,
+    // whose close word is an output word, only with no output word reserved,
+    // so that neither delays a word. One that has been answered already goes
+    // as soon as the items ahead are in.
+    change_go = (change_state == CHANGE_AHEAD) & (change_ahead == 4'd0)
+                & (change_late | (skid_empty & !s3_work & (change_wdata[16] | (outstanding == 4'd0)))) & !table_hold;
 
     word_item = skid_empty ? s3_item : skid_front;
     next_from_skid = 1'b0;
@@ -624,7 +627,6 @@ module reasm_lookup
   // the next cycle on. A beat's words reach the FIFO three cycles after it
   // is decided, so the word being sent and the FIFO words with a credit in
   // hand are gone by then and count as room too.
-  logic [3:0] outstanding;   // output words reserved and not yet sent
   logic [3:0] unused;        // words that S6 found the last beat not to need
   logic [3:0] space;
 
