@@ -70,7 +70,7 @@ The bank of a context is the XOR of the five bits of its ``id`` and bit 0 of its
 
 The residue pair of a bank takes one access a cycle. Fetches win it, and write-backs drain from the write buffer in the other cycles. S5 reserves a slot for each write-back in the cycle of its beat, the copy enters the slot at S6, and the drain picks its slot a cycle ahead, so a write-back is written two cycles after its beat at the earliest. A beat brings at most one read and one write-back to each bank. The slots held are then at most R, plus the accesses of words that the skid buffer bunches together (which B bounds at 4), plus the two cycles between reservation and the earliest write. With R at most 2 that is 8, the depth of a bank's buffer. A search of sequences that keep the arrival model (``model/write_buffer_bound.py``, 40 starts of 3,000 steps) held 8 slots at R = 2 and 9 at R = 3, so the bound is reached. The directed run ``review_write_buffer`` sends the 8-slot sequence on bank 0 of the RTL at ca3ba95, word by word with the accesses and beats that the search gave. One of its 32 words was dropped, in a cycle where the search counts 2 slots held. The cause was the skid buffer's drop check, not the write buffer (see RTL freeze), and with it fixed none is dropped. A beat whose write-back finds no free slot waits at S5 while the bank drains, so a bank loaded past the bound first delays words, then fills the skid buffer, and the words dropped then are marked and counted.
 
-A ring access holds S4 and S5 for one cycle, and a write that disables a context with an SDU open sends one more beat ahead of it, which can evict the port's open context. Ring requests come at most once in 160 cycles, and the model does not count them, so the words behind a ring access can take one or two cycles longer than 14.
+A ring access to a context reads or writes the context macro in a cycle in which traffic does not read that bank, as the sweep does, so it holds no word. Only after 32 cycles without such a cycle does it take the bank, and the word at S5 then waits a cycle for its fetch. Traffic would need to read one bank in 32 cycles in a row for that, and we have not derived that the arrival model rules it out. A write that changes an enable applies it at once when no word of its context is in the block and no SDU is to be closed. Otherwise its item passes S5 behind the items that stood ahead of the request, in a cycle in which nothing else is looked up, and for a disable, whose close word is an output word, also with no output word reserved, so the item adds to neither queue of the budget. After 32 cycles such a change is answered and its item goes as soon as the items ahead are in, which can then delay a word by a cycle. Ring requests come at most once in 160 cycles, and the model does not count them.
 
 The rated load does not keep the bank rule by itself. A frame that leaves one fragmented SDU for another brings a residue read and a write-back, so 20-byte fragments in 28-byte frames that all switch between open contexts bring 1.42 accesses a cycle at 62% input, 0.71 a bank when spread evenly, and a bank takes at most one. The order of the contexts decides the windows. The review of the frozen RTL worked this traffic over 200,000 cycles under the new bank function: with even ids in turn R reached 12 and one bank 88 accesses in 100 cycles, with blocks of ids 0 to 31 R reached 13 and 90, and with contexts that alternate banks R reached 4 and 78. Each further write-buffer slot costs 256 flops a bank, which the frozen outline does not hold, so the specification states that such traffic is guaranteed only where it keeps R within 2. The directed run ``review_bank_parity`` (three contexts a port of one parity, ten fragments a burst, 863 words at 62%) dropped no word, and its worst latency was 13 cycles over 672 output words, on the RTL at b2e8ac6. On the RTL of ca3ba95 the run reports R = 10 and at most 77 accesses of one bank in 100 cycles for its traffic, so it lies past the bank rule, and still drops no word.
 
@@ -190,7 +190,7 @@ The sweep must be ordered against the port's words on both sides.
 
 A frame of a lost ONU can therefore get resync from its own bit and again from the sweep, which can mark the SDU after it too. That is a conservative error, and the specification states it.
 
-The sweep reads both context macros in cycles in which neither fetches nor ring accesses use them, one row a bank a cycle, 16 rows a port. The bound on its length comes from the worst window, not from the mean rate. In any 200 cycles at most 124 words arrive. A port whose words there number n can have at most (32n + 4) / 28 + 1 frame headers in them, since frames are at least 28 bytes and a straddled header is taken with the next word, so all ports together have at most 160. The skid buffer and the beats that B counts can bring the reads of 8 more words of 2 frames each into the window, and the ring reads each macro at most twice. A macro is therefore free for at least 200 - 178 = 22 cycles in any 200, enough for 16 rows even when every fetch falls on one bank. With up to 14 cycles for the items ahead, a sweep ends within 256 cycles after it takes its port. Ports are swept in turn, and a loss that finds its own port's sweep running waits for it and for the other 15 ports, so the sweep of a loss ends within 17 x 256 = 4,352 cycles.
+The sweep reads both context macros in cycles in which neither fetches nor ring accesses use them, one row a bank a cycle, 16 rows a port. The bound on its length comes from the worst window, not from the mean rate. In any 200 cycles at most 124 words arrive. A port whose words there number n can have at most (32n + 4) / 28 + 1 frame headers in them, since frames are at least 28 bytes and a straddled header is taken with the next word, so all ports together have at most 160. The skid buffer and the beats that B counts can bring the reads of 8 more words of 2 frames each into the window, and the ring takes each macro at most four times (two requests, each with a row access and the read of a disable's item). A macro is therefore free for at least 200 - 180 = 20 cycles in any 200, enough for 16 rows even when every fetch falls on one bank. With up to 14 cycles for the items ahead, a sweep ends within 256 cycles after it takes its port. Ports are swept in turn, and a loss that finds its own port's sweep running waits for it and for the other 15 ports, so the sweep of a loss ends within 17 x 256 = 4,352 cycles.
 
 The cost is the lost-ONU registers (368 flops with their valid and waiting bits), 32 clock gates for the places, the sweep engine with its row counters, the word's lost bit down the pipeline and through the skid items, and an 11-bit wider context path through the register ring. 5,120 flops of per-context ONU-IDs would not have fitted the frozen outline.
 
@@ -307,3 +307,9 @@ After release 1.0, reports of SDUs that lost bytes and ended without ``pb_err`` 
 - A sweep mark also sets resync in the head's bits, in the next item's bits and in the beat's writes that are taken at the edge at which the mark reaches the context bits. Each of these copies was read before the mark, and a beat's write-back cleared it.
 
 The directed run ``drop_table_head_bits`` covers the first change: on the RTL before it, 27 of its 48 trials end an SDU that lost bytes without ``pb_err``, and with it all pass. The second change has no directed run yet. The bench's five runs pass with both. The synthesized netlist goes from 147,002 cells and 32,700.8 um2 (macros included) to 147,916 cells and 32,804.5 um2.
+
+Reports that ring accesses to contexts waited for withheld credits, and that words behind them took 15 cycles, led to a third change of ``reasm_lookup``, also not laid out yet.
+
+- A ring access no longer waits for an empty skid buffer and S5, nor holds S4 and S5. It takes the context macro in a cycle that traffic leaves free. A change of an enable whose context still has words in the block or an SDU to close passes S5 as an item of its own, in a cycle with nothing else to look up, and any other change of an enable takes effect at once (see Latency budget). A request that waits when the ring side is reset is dropped, so the bridge is not held.
+
+The bench's five runs pass with it. Synthesis of fa70927, the change without its condition on reserved output words, gives 150,884 cells and 33,089.0 um2 (macros included) against 147,916 and 32,804.5 um2, and its layout estimate misses the clock by 92 ps against 9 ps.
