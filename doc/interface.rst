@@ -287,7 +287,7 @@ Byte    Content
 7       status
 ======= ============================================================
 
-Op 1 is a read request, op 2 a write request, op 3 a response and op 0 is passed on unchanged. A request with hop above 0 is passed on with hop less one. A request with hop 0 is for this node. It is executed and replaced by a response with hop 0, the same address, the read data (or the write data), and the status. Responses are passed on unchanged. A passed frame leaves ``ring_out`` one ``ring_clk`` cycle after it arrives. A response starts within 64 ``ring_clk`` cycles after the last byte of its request, also while the packet buffer withholds its credits, except for a write that changes an enable while an earlier such change waits (see Requests that meet). The ring master sends one request at a time and waits for its response, and it sends no other frame while its request is outstanding.
+Op 1 is a read request, op 2 a write request, op 3 a response and op 0 is passed on unchanged. A request with hop above 0 is passed on with hop less one. A request with hop 0 is for this node. It is executed and replaced by a response with hop 0, the same address, the read data (or the write data), and the status. Responses are passed on unchanged. A passed frame leaves ``ring_out`` one ``ring_clk`` cycle after it arrives. A response starts within 64 ``ring_clk`` cycles after the last byte of its request, also while the packet buffer withholds its credits. The ring master sends one request at a time and waits for its response, and it sends no other frame while its request is outstanding.
 
 ======= ====================================================================
 Status  Meaning
@@ -348,15 +348,6 @@ Ring write to a context while its SDU is open    An enabled context keeps its ha
 Ring write that changes an enable during traffic Frames whose input word arrived before the ``ring_clk`` cycle that carries the
                                                  request's last byte see the old enable, frames after the response's first
                                                  byte the new one, and the order is free in between.
-Ring write that changes an enable while an       A change of a context whose words may still be in the block, or whose SDU is
-earlier change waits                             open or owes a close word, waits until the words that arrived before it have
-                                                 passed the reassembly, which while credits are withheld is when they return.
-                                                 Every skid buffer entry that last held a word of the context counts, and so
-                                                 does a drop table that holds its port. Such a change is answered all the
-                                                 same, and only one can wait. While it waits, a write of its context that
-                                                 changes the enable again, and any other change that would itself wait, is
-                                                 answered only after the waiting change has taken effect. So is a disable
-                                                 while the waiting change is next to pass the reassembly.
 Ring write to ``PORT_BASE`` during traffic       Frames whose input word arrived before the ``ring_clk`` cycle that carries the request's last byte use the old base,
                                                  frames after the response's first byte the new one, and the order is free in
                                                  between. A frame keeps the base of its input word in all its words. A write
@@ -403,7 +394,7 @@ The plan derives the 14 cycles and the write-buffer depth from this model, and t
 
 The bank rule does not follow from the load. Each bank takes one residue access a cycle, and a frame that leaves one fragmented SDU for another brings two. At the rated load with 20-byte fragments in 28-byte frames and every frame switching between open contexts, the two banks see 1.42 accesses a cycle, 0.71 each when the contexts spread evenly, and the order of the contexts decides whether R stays within 2. Such traffic is guaranteed only where it keeps the bank rule. Beyond it, fetches wait for forced write-backs, latency can exceed 14 cycles, and words can be dropped. Whole SDUs, and fragments that follow each other on one context, bring no residue access and are not limited by the banks.
 
-A ring access to a context uses the context memory in a cycle in which traffic does not read that bank, and takes the bank from the word at the reassembly only after 32 cycles without one. A change of an enable that waits (see Requests that meet) passes the reassembly in a cycle in which no word waits there, and for a disable also no output word is reserved, unless it has waited 32 cycles. The model does not count ring accesses.
+A ring access to a context uses the context memory in a cycle in which traffic does not read that bank, and takes the bank from the word at the reassembly only after 32 cycles without one. A write that changes the enable of a context whose words may still be in the block, or whose SDU is open or owes a close word, passes the reassembly as an item of its own, behind the words that arrived before it. The item goes in a cycle in which no word waits there, and for a disable also with no output word reserved, unless it has waited 32 cycles. The model does not count ring accesses.
 
 The testbench's workload run prints ``FIGURE max_latency_cycles N``, the worst latency of any output word with no credit stall, and ``FIGURE sustained_load_pct N``, the percentage of cycles in its window whose input word was carried, meaning that none of its bytes was dropped and all came out in order.
 
