@@ -68,6 +68,7 @@
       "+test=dropped_descriptor_lanes +seed=1",
       "+test=last_allocation_retired +seed=1",
       "+test=ring_credit_stall",
+      "+test=ring_change_wait",
       "+test=ring_access_latency"
     ]
   },

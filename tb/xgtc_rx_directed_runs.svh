@@ -11,6 +11,7 @@
         "last_allocation_retired": test_last_allocation_retired();
         "port_base_traffic": test_port_base_traffic();
         "ring_credit_stall": test_ring_credit_stall();
+        "ring_change_wait": test_ring_change_wait();
         "ring_access_latency": test_ring_access_latency();
         default: known = 0;
       endcase
@@ -1380,6 +1381,72 @@
       repeat (4) @(posedge ring_clk);
       if (ring_received.size() != 0)
         fail("answer to a context read abandoned by a ring reset");
+    endtask
+
+    // TWO ENABLE CHANGES WHILE CREDITS ARE WITHHELD
+
+    // Stalls as ring_credit_stall does, and each stall meets two writes that change an enable of a context
+    // with waiting words: a disable of context 3 with its SDU open and then its re-enable under a new handle,
+    // and a disable of context 4 and then one of context 1, each with its SDU open. Every answer must start
+    // within 64 ring cycles. The close words must follow the waiting words of their SDUs, under their old
+    // handles. The first SDU on each context after its enable takes the resync, so that the SDUs closed here
+    // start without pb_err.
+    task automatic test_ring_change_wait();
+      int taken;
+      int reopened;
+      int first_closed;
+      int second_closed;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(11, '{1, 2, 3, 4});
+      reopened = 11 * CONTEXTS_PER_PORT + 3;
+      first_closed = 11 * CONTEXTS_PER_PORT + 4;
+      second_closed = 11 * CONTEXTS_PER_PORT + 1;
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      measure_absorption(taken);
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 20, 1, 1), data_frame(11, 4, 20, 1, 0),
+                                              data_frame(11, 3, 20, 1, 3), data_frame(11, 1, 40, 0, 1),
+                                              data_frame(11, 4, 40, 0, 0)}), 0);
+
+      // disable and re-enable of one context
+      stall_port_11(taken, 3, 0);
+      held_write("disable of context 3 with its SDU open", ADDRESS_CONTEXT + 16'(reopened),
+                 {15'h0, 1'b0, context_handle[reopened]});
+      held_write("re-enable of context 3", ADDRESS_CONTEXT + 16'(reopened), {15'h0, 1'b1, 16'h5D03});
+      release_held_credits();
+      ring_expect(ADDRESS_CONTEXT + 16'(reopened), kept_entry[reopened]);
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 3, 24, 1, 3)}), 0);
+
+      // disables of two contexts
+      stall_port_11_pair(taken, 4, 1);
+      held_write("disable of context 4 with its SDU open", ADDRESS_CONTEXT + 16'(first_closed),
+                 {15'h0, 1'b0, context_handle[first_closed]});
+      held_write("disable of context 1 with its SDU open", ADDRESS_CONTEXT + 16'(second_closed),
+                 {15'h0, 1'b0, context_handle[second_closed]});
+      release_held_credits();
+      ring_expect(ADDRESS_CONTEXT + 16'(first_closed), kept_entry[first_closed]);
+      ring_expect(ADDRESS_CONTEXT + 16'(second_closed), kept_entry[second_closed]);
+    endtask
+
+    // As stall_port_11, with a 24-byte fragment of each of the two contexts in the last two words. Both
+    // contexts have 8 bytes of their open SDU in the residue, so each fragment completes an output word.
+    task automatic stall_port_11_pair(int taken, int first, int second);
+      frame_spec frames[$];
+      burst_spec burst;
+      frames.push_back(data_frame(11, 2, 20, 1));
+      for (int w = 1; w < taken - 3; w++)
+        frames.push_back(data_frame(11, 2, 24, 1));
+      frames.push_back(data_frame(11, first, 24, 0, 2'(first)));
+      frames.push_back(data_frame(11, second, 24, 0, 2'(second)));
+      burst = frames_burst(11, frames);
+      wait_output_quiet();
+      announce('{burst});
+      credit_hold = 1;
+      push_burst(burst);
+      wait_direct();
+      wait_cycles(40);
+      if (buffer_free != 0)
+        fail($sformatf("%0d credits left in a stall", buffer_free));
     endtask
 
     // RING ACCESSES AMONG TRAFFIC
