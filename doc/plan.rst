@@ -290,26 +290,24 @@ With both changes, the workload run reads 14 cycles with seeds 1 to 10, but the 
 
 With this change all 5 bench runs pass, the same_context run reads 14 cycles, and the workload run reads 14 cycles with seeds 1 to 10 (``scripts/run_bench.sh``, and the workload run alone for the seeds). The directed run review_bank_parity, which lies past the bank rule, reads 15 cycles over 640 output words, against 14 before. The specification allows that past the bank rule, and the testbench does not hold that run to 14.
 
-At the starting utilization of 48% and an aspect of 1.6:1, the frozen netlist's 25,202.4 um2 of cells and 7,383.6 um2 of macros need a core of 67,888 um2, 329.57 x 206.23 um. Its width is snapped down to the 0.432 um macro grid and its height to the 0.27 um rows, which gives 48.05%:
+Release 1.0 (46005ba) holds these changes in a core of 329.184 x 206.010 um, frozen at 48% and 1.6:1 from the netlist of 63b5e42.
+
+After release 1.0, reports of faults against the interface note led to six repairs. Each has a directed run that fails on the RTL before it and passes with it.
+
+- 282ef19, ``drop_table_head_bits``: the next item at S4 also waits while the drop table is the head at S5. The table's rows reach the context bits a cycle after the table leaves S5, and the word that became the head at that edge took bits read before them.
+- 282ef19, ``sweep_meets_frame``: a sweep mark also sets resync in the head's bits, in the next item's bits and in the beat's writes that are taken at the edge at which the mark reaches the context bits, since a beat's write-back of an earlier copy cleared it.
+- ee7de81, ``port_base_traffic``: the lookup keeps for each port the context of the frame that runs past its last word, and a segment that continues a frame takes that context, so a frame keeps one base. A ``PORT_BASE`` write that changes the value sets resync on every context of the port. The port's next word carries it, after the end of a frame of the old base that it continues.
+- d695293, ``dropped_descriptor_lanes``: a queued allocation whose start lane differs from the end of the one before it follows a dropped descriptor. When the burst passes that gap, every context of the port gets resync for later frames, as for a cut burst.
+- e05d3ec, ``last_allocation_retired``: a burst's last allocation passes and retires with its last lane, the last one included. A trailer that opens the next word is kept in the burst mode, so an abort there retires nothing.
+- fa70927 and 4d815c3, ``ring_credit_stall`` and ``ring_access_latency``: a ring access to a context no longer waits for an empty skid buffer and S5, nor holds S4 and S5 (see Latency budget), so it is answered while credits are withheld and adds nothing to the latency of the words. A request that waits when the ring side is reset is dropped, so the bridge is not held.
+
+The repaired RTL synthesizes to 154,748 cells and 33,298.7 um2 (macros included), with 47,556 registers, against 147,002 cells and 32,700.8 um2 for release 1.0. In the frozen core that is 49.3%, so the outline was derived again from this first synthesis of the repaired RTL, with the formula of the floorplan note. Its 26,075.0 um2 of cells and 7,383.6 um2 of macros need a core of 69,705 um2 at 48%, 333.96 x 208.72 um at 1.6:1. The width is snapped down to the 0.432 um macro grid and the height to the 0.27 um rows, which gives 48.01%:
 
 ============ ============ ============ =============
 Outline      Width (um)   Height (um)  Area (um2)
 ============ ============ ============ =============
-core         329.184      206.010      67,815.2
-die          333.504      210.330      70,145.9
+core         333.936      208.710      69,695.8
+die          338.256      213.030      72,058.7
 ============ ============ ============ =============
 
-The die adds a margin of 2.16 um on each side. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold the core, so the outline no longer follows the netlist.
-
-After release 1.0, reports of SDUs that lost bytes and ended without ``pb_err`` led to two changes of ``reasm_lookup``. Neither is laid out yet.
-
-- The next item at S4 also waits while the drop table is the head at S5. The table's rows reach the context bits a cycle after the table leaves S5, and the word that became the head at that edge took bits read before them, so its beat wrote the old resync back.
-- A sweep mark also sets resync in the head's bits, in the next item's bits and in the beat's writes that are taken at the edge at which the mark reaches the context bits. Each of these copies was read before the mark, and a beat's write-back cleared it.
-
-The directed run ``drop_table_head_bits`` covers the first change: on the RTL before it, 27 of its 48 trials end an SDU that lost bytes without ``pb_err``, and with it all pass. The second change has no directed run yet. The bench's five runs pass with both. The synthesized netlist goes from 147,002 cells and 32,700.8 um2 (macros included) to 147,916 cells and 32,804.5 um2.
-
-Reports that ring accesses to contexts waited for withheld credits, and that words behind them took 15 cycles, led to a third change of ``reasm_lookup``, also not laid out yet.
-
-- A ring access no longer waits for an empty skid buffer and S5, nor holds S4 and S5. It takes the context macro in a cycle that traffic leaves free. A change of an enable whose context still has words in the block or an SDU to close passes S5 as an item of its own, in a cycle with nothing else to look up, and any other change of an enable takes effect at once (see Latency budget). A request that waits when the ring side is reset is dropped, so the bridge is not held.
-
-The bench's five runs pass with it. Synthesis of fa70927, the change without its condition on reserved output words, gives 150,884 cells and 33,089.0 um2 (macros included) against 147,916 and 32,804.5 um2, and its layout estimate misses the clock by 92 ps against 9 ps.
+The die adds a margin of 2.16 um on each side, and stays within the limit of 79,000 um2. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold the core. The macro row, pins, power grid, M7 reservation and supply points follow from the same scripts, which take their positions from the outline.

@@ -11,12 +11,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 8
 
 # Outline: frozen with the RTL. It is what 48% utilization and 1.6:1 give
-# for the frozen netlist (25,202.4 um2 of cells and 7,383.6 um2 of macros).
+# for the repaired netlist (26,075.0 um2 of cells and 7,383.6 um2 of macros).
 # Emptied, both sizes are derived from the netlist again.
 CORE_UTILIZATION ?= 48
 CORE_ASPECT ?= 1.6
-CORE_WIDTH ?= 329.184
-CORE_HEIGHT ?= 206.010
+CORE_WIDTH ?= 333.936
+CORE_HEIGHT ?= 208.710
 PLACE_DENSITY ?= 0.62
 
 export DESIGN = xgtc_rx
