@@ -98,6 +98,8 @@
       case_long_frame();
       case_short_length();
       case_disable_every_context();
+      case_enable_pattern(12);
+      case_enable_pattern(11);
       wait_output_quiet();
     endtask
 
@@ -284,6 +286,42 @@
       foreach (ids[i])
         write_context(12 * CONTEXTS_PER_PORT + ids[i], context_handle[12 * CONTEXTS_PER_PORT + ids[i]], 0);
       wait_output_quiet();
+      case_end();
+    endtask
+
+    // ENABLES OF ONE PORT
+
+    // One whole SDU on every context of the port: enabled contexts pass it, disabled ones discard it.
+    task automatic frame_on_every_context(int port);
+      int ids[$];
+      ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1);
+      shuffle_id_order(ids);
+      send_burst_and_wait(burst_of_equal_frames(port, ids, 16, 1), 2);
+    endtask
+
+    // Each context's enable is written on its own, so a write must leave the other contexts of the port
+    // as they are. The first round writes ids upward with the even ones enabled, the second downward with
+    // the odd ones enabled, so that every context is found both ways and each round ends on a write whose
+    // value differs from what the other contexts of one parity must keep.
+    task automatic case_enable_pattern(int port);
+      int ids[$];
+      int contexts[$];
+      ids_from_to(ids, 0, CONTEXTS_PER_PORT - 1);
+      contexts_of_ids(contexts, port, ids);
+      case_begin($sformatf("enables of port %0d in alternate patterns", port), contexts);
+      write_base(port, seed_base(port));
+      foreach (contexts[i])
+        if (context_mode[contexts[i]] != CONTEXT_DISABLED)
+          write_context(contexts[i], first_handle(contexts[i]), 0);
+      wait_output_quiet();
+
+      for (int id = 0; id < CONTEXTS_PER_PORT; id++)
+        write_context(port * CONTEXTS_PER_PORT + id, first_handle(port * CONTEXTS_PER_PORT + id), id % 2 == 0);
+      frame_on_every_context(port);
+
+      for (int id = CONTEXTS_PER_PORT - 1; id >= 0; id--)
+        write_context(port * CONTEXTS_PER_PORT + id, first_handle(port * CONTEXTS_PER_PORT + id), id % 2 == 1);
+      frame_on_every_context(port);
       case_end();
     endtask
 
