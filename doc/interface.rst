@@ -113,7 +113,7 @@ Trailer
 
 The trailer follows the last lane of the burst's last allocation. The burst's last allocation is the last queue entry before the next entry with its first flag set, or before the end of the queue. It holds the XOR of all lanes from the burst header to the last allocation lane, as received, before any header correction. A mismatch counts ``bip_errors``, and the data are passed all the same.
 
-A burst that runs longer than its descriptors announce has its trailer taken at the lane after the last announced allocation. The rest of the burst is ignored. A burst is walked through its first 4 allocations only. A burst with more allocations, whether they were announced or not, is therefore seen as a BIP error, and the DBRu reports and frames of the allocations after the fourth are lost. Queued entries of such a burst after its fourth stay in the queue until the port's next match retires them.
+A burst that runs longer than its descriptors announce has its trailer taken at the lane after the last announced allocation, unless a dropped descriptor follows that allocation (see Descriptors). The rest of the burst is ignored. A burst is walked through its first 4 allocations only. A burst with more allocations, whether they were announced or not, is therefore seen as a BIP error, and the DBRu reports and frames of the allocations after the fourth are lost. Queued entries of such a burst after its fourth stay in the queue until the port's next match retires them.
 
 Descriptors
 -----------
@@ -136,7 +136,7 @@ Bits        Field   Meaning
 
 Each port has a queue of 8 descriptors, so the descriptors of a port's next burst can be sent while a burst of 4 allocations runs. The block supports at most 4 allocations in one burst. All descriptors of a burst must be taken before the burst's first word arrives. An allocation is retired from the queue when the burst passes its last lane, or when the burst is discarded, aborted or cut. Allocations whose last lane a discarded, aborted or cut burst had not passed count ``descriptors_retired``.
 
-Bit p of ``bwm_room`` is high when port p's queue can take another descriptor, counting every descriptor already taken. A descriptor for port p that is sent in a cycle in which bit p is high is never dropped. The DBA block sends a port's descriptors only then. A descriptor that is sent anyway to a full queue is dropped and counts ``descriptors_dropped``. Its grant still counts in the start lane of the burst's later allocations, so they keep their places. The lanes of a dropped allocation that lies between two queued allocations of its burst are skipped. They may have held a fragment of any SDU, so every context of the port gets resync, as for a cut burst, for the frames whose header comes in a later word than the last lane of the queued allocation ahead of them. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others.
+Bit p of ``bwm_room`` is high when port p's queue can take another descriptor, counting every descriptor already taken. A descriptor for port p that is sent in a cycle in which bit p is high is never dropped. The DBA block sends a port's descriptors only then. A descriptor that is sent anyway to a full queue is dropped and counts ``descriptors_dropped``. Its grant still counts in the start lane of the burst's later allocations, so they keep their places. The lanes of a dropped allocation are skipped. When the burst's first descriptor was queued, every context of the port gets resync, as for a cut burst, for the frames whose header comes in a later word than the last lane of the queued allocation ahead of the dropped one, because the skipped lanes may have held a fragment of any SDU. When no queued allocation of the burst follows the dropped one, the burst ends with the last lane of the allocation ahead of it. Its trailer is not checked, and the rest of the burst is ignored without a count. ``bwm_ready`` is low only during a core reset and while the intake register holds a descriptor that has not yet been written to its queue, so a full queue on one port never stalls the others.
 
 Block time
 ~~~~~~~~~~
@@ -367,8 +367,8 @@ Two fetches on one bank in one word              The word takes one more beat in
 Same context in two frames of one word           The second frame continues after the first, with no SRAM access.
 Same context in the next word of the port        The frame sees the update of the word before.
 Descriptor for a full queue                      Dropped and counted. ``bwm_room`` was low for the port, and ``bwm_ready`` does not stay low for it.
-                                                 Between two queued allocations of its burst, its lanes are skipped with resync on
-                                                 every context of the port (see Descriptors).
+                                                 Its lanes are skipped, with the resync and the end of the burst that Descriptors
+                                                 states.
 Burst start within 16 cycles after its due time  The burst matches its descriptors, or finds them retired and is discarded. The
                                                  order is free.
 PLOAMu bursts starting on all ports together     Every message whose slot is free is captured and drained intact.

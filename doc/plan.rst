@@ -292,12 +292,13 @@ With this change all 5 bench runs pass, the same_context run reads 14 cycles, an
 
 Release 1.0 (46005ba) holds these changes in a core of 329.184 x 206.010 um, frozen at 48% and 1.6:1 from the netlist of 63b5e42.
 
-After release 1.0, reports of faults against the interface note led to six repairs. Each has a directed run that fails on the RTL before it and passes with it.
+After release 1.0, reports of faults against the interface note led to seven repairs. Each has a directed run that fails on the RTL before it and passes with it.
 
 - 282ef19, ``drop_table_head_bits``: the next item at S4 also waits while the drop table is the head at S5. The table's rows reach the context bits a cycle after the table leaves S5, and the word that became the head at that edge took bits read before them.
 - 282ef19, ``sweep_meets_frame``: a sweep mark also sets resync in the head's bits, in the next item's bits and in the beat's writes that are taken at the edge at which the mark reaches the context bits, since a beat's write-back of an earlier copy cleared it.
 - ee7de81, ``port_base_traffic``: the lookup keeps for each port the context of the frame that runs past its last word, and a segment that continues a frame takes that context, so a frame keeps one base. A ``PORT_BASE`` write that changes the value sets resync on every context of the port. The port's next word carries it, after the end of a frame of the old base that it continues.
 - d695293, ``dropped_descriptor_lanes``: a queued allocation whose start lane differs from the end of the one before it follows a dropped descriptor. When the burst passes that gap, every context of the port gets resync for later frames, as for a cut burst.
+- ``review_dropped_last``: a descriptor dropped after a queued first descriptor of its burst marks the port's newest queued entry, and the burst sets resync on every context of the port when it passes that entry's last lane. This replaces the comparison of start lanes of d695293, which needs a queued allocation after the dropped one and so missed a dropped last descriptor. A marked last allocation ends the burst without a trailer check, since the trailer's lane is not known. The marks cost a flop for each of the 128 queue entries and one for each port, where the comparison took eight 17-bit comparators.
 - e05d3ec, ``last_allocation_retired``: a burst's last allocation passes and retires with its last lane, the last one included. A trailer that opens the next word is kept in the burst mode, so an abort there retires nothing.
 - fa70927 and 4d815c3, ``ring_credit_stall`` and ``ring_access_latency``: a ring access to a context no longer waits for an empty skid buffer and S5, nor holds S4 and S5 (see Latency budget), so it is answered while credits are withheld and adds nothing to the latency of the words. A request that waits when the ring side is reset is dropped, so the bridge is not held.
 

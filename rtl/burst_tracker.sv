@@ -24,6 +24,7 @@ module burst_tracker (
   input  logic [7:0][13:0] queue_alloc,
   input  logic [7:0][16:0] queue_start,
   input  logic [7:0][16:0] queue_end,
+  input  logic [7:0]       queue_dropped,
   input  logic [3:0]       queue_tail,
   output logic             queue_head_valid,
   output logic [3:0]       queue_head_port,
@@ -337,7 +338,7 @@ module burst_tracker (
   logic [SLOTS-1:0][7:0]  end_lanes;
   logic [SLOTS-1:0]       passed;
   logic [SLOTS-1:0]       closed;
-  logic [SLOTS-1:0]       gap_reached;   // the entry before ends in this word, and dropped lanes follow it
+  logic [SLOTS-1:0]       gap_reached;   // the entry ends in this word, and dropped lanes follow it
   logic [SLOTS-1:0][12:0] end_distance;
   logic [SLOTS-1:0][SLOTS-1:0] group;
   logic [SLOTS-1:0][3:0]       group_size;
@@ -348,8 +349,6 @@ module burst_tracker (
   assign index_minus = s1_index_before;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_lanes
-    localparam int PREVIOUS = (slot + SLOTS - 1) % SLOTS;
-
     logic [14:0] word_distance;
 
     assign start_lane[slot] = relative_lane(queue_start[slot], s1_index, index_plus, index_minus);
@@ -367,11 +366,11 @@ module burst_tracker (
     end
 
     assign passed[slot] = end_lane[slot] <= 6'd40;
-    assign closed[slot] = end_lane[slot] <= 6'd39;
+    assign gap_reached[slot] = passed[slot] && queue_dropped[slot];
 
-    // A descriptor dropped for a full queue still moved the start of the next entry, so a start
-    // other than the end of the entry before marks lanes that no queued allocation covers.
-    assign gap_reached[slot] = passed[PREVIOUS] && queue_start[slot] != queue_end[PREVIOUS];
+    // An allocation followed by dropped lanes ends the walk at its last lane, even at the end of
+    // the word, so that a last one leaves no trailer for the next word.
+    assign closed[slot] = end_lane[slot] <= 6'd39 || gap_reached[slot];
 
     assign word_distance = {1'b0, queue_end[slot][16:3]} - {1'b0, s1_index};
 
@@ -673,8 +672,8 @@ module burst_tracker (
   logic             open_trailer;
   logic             open_ends;     // the last allocation ends with this word
   logic             open_cut;      // the cut of a word that continues a burst, without the match
-  logic [SLOTS-1:0] before_in_burst; // the slot before is in the burst
-  logic             gap;             // the walk reaches lanes of a dropped descriptor
+  logic             gap;           // the walk reaches lanes of a dropped descriptor
+  logic             unchecked;     // and they follow the last allocation, so no trailer is known
   logic [3:0]       retire_count;
   logic [SLOTS-1:0] unpassed_slots;
   logic [8:0]       open_header_lanes;
@@ -692,8 +691,8 @@ module burst_tracker (
   assign trailer = s2_sob ? accept && match_trailer : open_trailer;
   assign cut = run && s2_eob && !trailer;
   assign retire_count = count_ones(open_cut ? open_slots : open_passed);
-  assign before_in_burst = {in_burst[SLOTS-2:0], in_burst[SLOTS-1]};
-  assign gap = run && (in_burst & before_in_burst & ahead_gap_reached) != '0;
+  assign gap = run && (in_burst & ahead_gap_reached) != '0;
+  assign unchecked = (in_burst & last_slot & ahead_gap_reached) != '0;
   assign unpassed_slots = cut ? in_burst & ~ahead_passed : '0;
 
   always_comb begin
@@ -841,6 +840,7 @@ module burst_tracker (
   logic [LANES-1:0] mismatch_seen;
   logic             base_checked_seen;
   logic             base_mismatch_seen;
+  logic             unchecked_seen;
 
   assign base_mismatch = bip_base != '0;
   assign trailer_checked = (run && trailer) ? trailer_lanes : '0;
@@ -850,9 +850,11 @@ module burst_tracker (
     if (rst) begin
       checked_seen <= '0;
       base_checked_seen <= 1'b0;
+      unchecked_seen <= 1'b0;
     end else begin
       checked_seen <= trailer_checked;
       base_checked_seen <= base_checked;
+      unchecked_seen <= unchecked;
     end
   end
 
@@ -861,7 +863,9 @@ module burst_tracker (
     base_mismatch_seen <= base_mismatch;
   end
 
-  assign bip_error = (checked_seen & mismatch_seen) != '0 || (base_checked_seen && base_mismatch_seen);
+  // The lane after a last allocation that dropped lanes follow is picked as usual and its result
+  // discarded here, to keep the drop off the path of the pick.
+  assign bip_error = !unchecked_seen && ((checked_seen & mismatch_seen) != '0 || (base_checked_seen && base_mismatch_seen));
 
   // DBRU REPORTS
   // Reports are sent in queue order, which is lane order.
@@ -1143,7 +1147,7 @@ module burst_tracker (
   // open SDU. So do bursts whose descriptors were retired without them, by a match further down
   // the queue or at their due time, when the port cannot hold their ONU. A burst with a correct
   // header and no match sets it only in that case too. The lanes of a dropped descriptor are
-  // skipped like the rest of a cut burst, from the word in which the allocation before them ends.
+  // skipped like the rest of a cut burst, from the word in which the allocation ahead of them ends.
   assign burst_resync_before = s2_valid && (abort || (skipped && !skip_lost) || ahead_owed);
   assign burst_resync_after = cut || gap || (s2_valid && s2_sob && !accept && !unmatched_lost);
 

@@ -18,6 +18,7 @@ module bwm_queue (
   output logic [7:0][13:0] read_alloc,
   output logic [7:0][16:0] read_start,   // first lane of the allocation, counted from the burst header
   output logic [7:0][16:0] read_end,     // lane after the allocation
+  output logic [7:0]       read_dropped, // a later descriptor of the entry's burst was dropped after it
   output logic [3:0]       read_tail,    // sequence number of the next entry to be written
   input  logic             head_valid,
   input  logic [3:0]       head_port,
@@ -173,25 +174,34 @@ module bwm_queue (
   logic [PORTS-1:0][3:0]            tail;
   logic [PORTS-1:0][16:0]           last_end;
   entry_t [PORTS-1:0][SLOTS-1:0]    slots;
+  logic [PORTS-1:0][SLOTS-1:0]      dropped;
+  logic [PORTS-1:0]                 first_queued;  // the port's newest first descriptor was queued
   logic [3:0]                       staged_count;
   logic                             staged_full;
   logic                             staged_write;
+  logic                             staged_drop;   // a descriptor after a queued first one is dropped
 
   assign previous_end = last_end[intake_port];
   assign staged_count = tail[staged_port] - head[staged_port];
   assign staged_full = staged_count == 4'(SLOTS);
   assign staged_write = staged_valid && !staged_full;
+  assign staged_drop = staged_valid && staged_full && !staged_entry.first && first_queued[staged_port];
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     logic                    end_clk;
     logic                    tail_clk;
+    logic                    mark_clk;
     logic                    intake_hit;
     logic                    staged_hit;
     logic [3:0]              port_tail;
     logic [16:0]             port_end;
+    logic                    port_first_queued;
+    logic [SLOTS-1:0]        port_dropped;
+    logic                    staged_first;
     entry_t [SLOTS-1:0]      port_slots;
 
     assign intake_hit = intake_valid && intake_port == 4'(port);
+    assign staged_first = (port < PORTS / 2) ? staged_entry.first : staged_upper.first;
     assign staged_hit = staged_valid && staged_port == 4'(port);
 
     clock_gate u_end_gate (
@@ -243,9 +253,36 @@ module bwm_queue (
       assign port_slots[slot] = slot_entry;
     end
 
+    // DROPPED MARKS
+    // A dropped descriptor after a queued first one marks the newest queued entry, which is the
+    // allocation ahead of it in its burst. Nothing after the dropped lanes need be queued, so the
+    // mark is the only record of them. A new entry is written unmarked.
+    clock_gate u_mark_gate (
+      .clk         (core_clk),
+      .enable      (staged_hit || rst),
+      .test_enable (test_enable),
+      .gated_clk   (mark_clk)
+    );
+
+    always_ff @(posedge mark_clk) begin
+      if (rst) begin
+        port_first_queued <= 1'b0;
+        port_dropped <= '0;
+      end else begin
+        if (staged_first)
+          port_first_queued <= !staged_full;
+        if (!staged_full)
+          port_dropped[port_tail[2:0]] <= 1'b0;
+        else if (staged_drop)
+          port_dropped[port_tail[2:0] - 3'd1] <= 1'b1;
+      end
+    end
+
     assign tail[port] = port_tail;
     assign last_end[port] = port_end;
     assign slots[port] = port_slots;
+    assign dropped[port] = port_dropped;
+    assign first_queued[port] = port_first_queued;
   end
 
   // ROOM
@@ -413,19 +450,26 @@ module bwm_queue (
   // the tracker's S2 registers and are read in S1.
   entry_t [SLOTS-1:0] read_slots;
   entry_t [SLOTS-1:0] early_slots;
+  logic [SLOTS-1:0]   early_dropped;
   logic [3:0]         early_tail;
   logic               early_hit;
+  logic               early_drop;
   logic               early_clk;
 
   assign early_hit = staged_write && staged_port == early_port;
+  assign early_drop = staged_drop && staged_port == early_port;
 
   always_comb begin
     early_slots = slots[early_port];
+    early_dropped = dropped[early_port];
     early_tail = tail[early_port];
     if (early_hit) begin
       early_slots[early_tail[2:0]] = staged_entry;
+      early_dropped[early_tail[2:0]] = 1'b0;
       early_tail = early_tail + 4'd1;
     end
+    if (early_drop)
+      early_dropped[early_tail[2:0] - 3'd1] = 1'b1;
   end
 
   clock_gate u_early_gate (
@@ -437,6 +481,7 @@ module bwm_queue (
 
   always_ff @(posedge early_clk) begin
     read_tail <= early_tail;
+    read_dropped <= early_dropped;
     for (int slot = 0; slot < SLOTS; slot++) begin
       read_first[slot] <= early_slots[slot].first;
       read_dbru[slot] <= early_slots[slot].dbru;

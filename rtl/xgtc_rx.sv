@@ -195,6 +195,7 @@ module xgtc_rx
   logic [7:0][13:0] queue_alloc;
   logic [7:0][16:0] queue_start;
   logic [7:0][16:0] queue_end;
+  logic [7:0]       queue_dropped;
   logic [3:0]       queue_tail;
   logic             queue_head_valid;
   logic [3:0]       queue_head_port;
@@ -226,6 +227,7 @@ module xgtc_rx
     .read_alloc              (queue_alloc),
     .read_start              (queue_start),
     .read_end                (queue_end),
+    .read_dropped            (queue_dropped),
     .read_tail               (queue_tail),
     .head_valid              (queue_head_valid),
     .head_port               (queue_head_port),
@@ -295,6 +297,7 @@ module xgtc_rx
     .queue_alloc             (queue_alloc),
     .queue_start             (queue_start),
     .queue_end               (queue_end),
+    .queue_dropped           (queue_dropped),
     .queue_tail              (queue_tail),
     .queue_head_valid        (queue_head_valid),
     .queue_head_port         (queue_head_port),
