@@ -70,7 +70,9 @@ The bank of a context is the XOR of the five bits of its ``id`` and bit 0 of its
 
 The residue pair of a bank takes one access a cycle. Fetches win it, and write-backs drain from the write buffer in the other cycles. S5 reserves a slot for each write-back in the cycle of its beat, the copy enters the slot at S6, and the drain picks its slot a cycle ahead, so a write-back is written two cycles after its beat at the earliest. A beat brings at most one read and one write-back to each bank. The slots held are then at most R, plus the accesses of words that the skid buffer bunches together (which B bounds at 4), plus the two cycles between reservation and the earliest write. With R at most 2 that is 8, the depth of a bank's buffer. A search of sequences that keep the arrival model (``model/write_buffer_bound.py``, 40 starts of 3,000 steps) held 8 slots at R = 2 and 9 at R = 3, so the bound is reached. The directed run ``review_write_buffer`` sends the 8-slot sequence on bank 0 of the RTL at ca3ba95, word by word with the accesses and beats that the search gave. One of its 32 words was dropped, in a cycle where the search counts 2 slots held. The cause was the skid buffer's drop check, not the write buffer (see RTL freeze), and with it fixed none is dropped. A beat whose write-back finds no free slot waits at S5 while the bank drains, so a bank loaded past the bound first delays words, then fills the skid buffer, and the words dropped then are marked and counted.
 
-A ring access to a context reads or writes the context macro in a cycle in which traffic does not read that bank, as the sweep does, so it holds no word. Only after 32 cycles without such a cycle does it take the bank, and the word at S5 then waits a cycle for its fetch. Traffic would need to read one bank in 32 cycles in a row for that, and we have not derived that the arrival model rules it out. A write that changes an enable applies it at once when no word of its context is in the block and no SDU is to be closed. Otherwise its item passes S5 behind the items that stood ahead of the request, in a cycle in which nothing else is looked up, and for a disable, whose close word is an output word, also with no output word reserved, so the item adds to neither queue of the budget. After 32 cycles such a change is answered and its item goes as soon as the items ahead are in, which can then delay a word by a cycle. Ring requests come at most once in 160 cycles, and the model does not count them.
+A ring access to a context reads or writes the context macro in a cycle in which traffic does not read that bank, as the sweep does, so it holds no word. Only after 32 cycles without such a cycle does it take the bank, and the word at S5 then waits a cycle for its fetch. Traffic would need to read one bank in 32 cycles in a row for that, and we have not derived that the arrival model rules it out. A write that changes an enable applies it at once when no word of its context is in the block and no SDU is to be closed. Otherwise it joins a queue of two changes. A change writes its enable flop once the items that stood in the skid buffer at its request have been looked up, and it is answered then or after 32 cycles. A word that arrived after an answer is held at S4 while that change still waits for its flop, which happens only while an older change of the same context is in the queue or another write takes the flops' one write port. A disable then sends an item through S5 for the close word of an open SDU, and its row is written after the item. The item goes only in a cycle in which nothing else is looked up and no output word is reserved, so it adds to neither queue of the budget. Ring requests come at most once in 160 cycles, and the model does not count them.
+
+The arrival model does not bound the wait for such a cycle. Words that each complete two output words, one every other cycle, keep B at 1 and the output busy in every cycle, and a close word sent among them would delay every later word by a cycle. A disable's item therefore waits for as long as such traffic lasts, and no queue depth rules out a full queue. The oldest item is sent ahead of the words when a request finds the queue full, and when an answered change waits for an older change of its own context (a re-enable sent while the disable's close word waits). Words can then exceed 14 cycles. While credits are withheld no item goes, so a request that finds the queue full then waits for the credits, past the 64 ``ring_clk`` cycles of the interface note. A queue entry holds the context, the row to write, the count of items ahead and three flags, 46 flops.
 
 The rated load does not keep the bank rule by itself. A frame that leaves one fragmented SDU for another brings a residue read and a write-back, so 20-byte fragments in 28-byte frames that all switch between open contexts bring 1.42 accesses a cycle at 62% input, 0.71 a bank when spread evenly, and a bank takes at most one. The order of the contexts decides the windows. The review of the frozen RTL worked this traffic over 200,000 cycles under the new bank function: with even ids in turn R reached 12 and one bank 88 accesses in 100 cycles, with blocks of ids 0 to 31 R reached 13 and 90, and with contexts that alternate banks R reached 4 and 78. Each further write-buffer slot costs 256 flops a bank, which the frozen outline does not hold, so the specification states that such traffic is guaranteed only where it keeps R within 2. The directed run ``review_bank_parity`` (three contexts a port of one parity, ten fragments a burst, 863 words at 62%) dropped no word, and its worst latency was 13 cycles over 672 output words, on the RTL at b2e8ac6. On the RTL of ca3ba95 the run reports R = 10 and at most 77 accesses of one bank in 100 cycles for its traffic, so it lies past the bank rule, and still drops no word.
 
@@ -299,7 +301,7 @@ After release 1.0, reports of faults against the interface note led to six repai
 - ee7de81, ``port_base_traffic``: the lookup keeps for each port the context of the frame that runs past its last word, and a segment that continues a frame takes that context, so a frame keeps one base. A ``PORT_BASE`` write that changes the value sets resync on every context of the port. The port's next word carries it, after the end of a frame of the old base that it continues.
 - d695293, ``dropped_descriptor_lanes``: a queued allocation whose start lane differs from the end of the one before it follows a dropped descriptor. When the burst passes that gap, every context of the port gets resync for later frames, as for a cut burst.
 - e05d3ec, ``last_allocation_retired``: a burst's last allocation passes and retires with its last lane, the last one included. A trailer that opens the next word is kept in the burst mode, so an abort there retires nothing.
-- fa70927 and 4d815c3, ``ring_credit_stall`` and ``ring_access_latency``: a ring access to a context no longer waits for an empty skid buffer and S5, nor holds S4 and S5 (see Latency budget), so it is answered while credits are withheld and adds nothing to the latency of the words. A request that waits when the ring side is reset is dropped, so the bridge is not held.
+- fa70927, 4d815c3 and the change queue after them, ``ring_credit_stall``, ``ring_access_latency`` and ``ring_change_wait``: a ring access to a context no longer waits for an empty skid buffer and S5, nor holds S4 and S5, and a change of an enable waits in a queue of two (see Latency budget). So it is answered while credits are withheld, and a disable's close word takes no cycle from a word except in the cases that the Latency budget lists. A request that waits when the ring side is reset is dropped, so the bridge is not held.
 
 The repaired RTL synthesizes to 154,748 cells and 33,298.7 um2 (macros included), with 47,556 registers, against 147,002 cells and 32,700.8 um2 for release 1.0. In the frozen core that is 49.3%, so the outline was derived again from this first synthesis of the repaired RTL, with the formula of the floorplan note. Its 26,075.0 um2 of cells and 7,383.6 um2 of macros need a core of 69,705 um2 at 48%, 333.96 x 208.72 um at 1.6:1. The width is snapped down to the 0.432 um macro grid and the height to the 0.27 um rows, which gives 48.01%:
 

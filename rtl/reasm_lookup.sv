@@ -200,11 +200,18 @@ module reasm_lookup
   localparam logic [3:0] REQUEST_ENABLE = 4'd6;   // the row of an enable is written
   localparam logic [3:0] REQUEST_DIRECT = 4'd7;   // the enable flop is written
 
-  localparam logic [2:0] CHANGE_IDLE = 3'd0;
-  localparam logic [2:0] CHANGE_AHEAD = 3'd1;   // items that stood ahead of the request wait for S5
-  localparam logic [2:0] CHANGE_ITEM = 3'd2;    // the change's item is the head
-  localparam logic [2:0] CHANGE_APPLY = 3'd3;   // the enable flop takes the new value
-  localparam logic [2:0] CHANGE_WRITE = 3'd4;   // the disabled context's row is written
+  localparam int CHANGES = 2;   // changes of an enable that can wait at once
+
+  typedef struct packed {
+    logic        valid;
+    logic [3:0]  port;
+    logic [5:0]  id;
+    logic [27:0] wdata;
+    logic [3:0]  ahead;     // items ahead of the change still in the skid buffer
+    logic        applied;   // the enable flop holds the new value
+    logic        item;      // a disable's item has still to pass S5
+    logic        row;       // the row has still to be written
+  } change_t;
 
   logic [3:0]  request_state;
   logic        ring_write;
@@ -216,31 +223,32 @@ module reasm_lookup
   logic        ring_toggle;      // the write changes the enable
   logic        ring_direct;      // the enable changes at once
 
-  logic [2:0]  change_state;
+  change_t [CHANGES-1:0] change;  // oldest first
   logic        change_valid;
-  logic [9:0]  change_index;
-  logic [27:0] change_wdata;
-  logic [3:0]  change_port;
-  logic [5:0]  change_id;
-  logic [3:0]  change_ahead;     // items ahead of the change still in the skid buffer
-  logic [5:0]  change_age;
-  logic        change_late;      // answered before it took effect: its item goes first
-  logic        change_go;        // its item enters the head register when that is free
-  logic        change_flip;      // the enable of the change's context is about to change
-  logic        change_lookup;    // the change's context bits are looked up, else the request's
+  logic        change_full;
+  logic [5:0]  change_age;       // cycles the request has waited for its change
+  logic        change_item;      // the oldest change has an item ready for S5
+  logic        change_late;      // that item goes ahead of words
+  logic        change_go;        // the item enters the head register when that is free
+  logic        change_hold;      // an answered change waits to apply, so no word is looked up
+  logic        change_lookup;    // the item's context bits are looked up, else the request's
 
   logic [BANKS_MAX-1:0] ring_steal; // the ring takes a context macro that the head reads
   logic        direct_apply;     // the ring writes an enable flop at once
+  logic        change_apply;     // a waiting change writes its enable flop
+  logic        enable_write;
+  logic [3:0]  enable_port;
+  logic [5:0]  enable_id;
+  logic        enable_value;
 
   logic        head_valid;
   logic [3:0]  item_count;
   logic [3:0]  outstanding;      // output words reserved and not yet sent
 
   assign ctx_req_ready = (request_state == REQUEST_IDLE) & !rst;
-  assign change_valid = (change_state != CHANGE_IDLE);
-  assign change_late = change_age[5];
-  assign change_flip = (change_state == CHANGE_ITEM) | (change_state == CHANGE_APPLY);
-  assign change_lookup = (change_state == CHANGE_AHEAD) & (change_ahead == 4'd0);
+  assign change_valid = change[0].valid;
+  assign change_full = change[CHANGES-1].valid;
+  assign change_lookup = change_item;
 
   // CONTEXT BITS
   // Flops beside the table, one row per port. The enables are provisioning
@@ -321,12 +329,12 @@ module reasm_lookup
     return result;
   endfunction
 
-  // An enable written at once by the ring sets resync beside the update.
+  // An enable written by the ring sets resync beside the update.
   logic [C-1:0] ring_mark;
 
   always_comb begin
     for (int i = 0; i < C; i++) begin
-      ring_mark[i] = (ring_id == 6'(i));
+      ring_mark[i] = (enable_id == 6'(i));
     end
   end
 
@@ -360,7 +368,7 @@ module reasm_lookup
 
     assign row_hit = update_table.valid & ((update_table.port == 4'(q)) | row_update.drop_table);
     assign row_sweep = sweep_mark_valid & (sweep_current == 4'(q));
-    assign row_enable = direct_apply & ring_wdata[16] & (ring_port == 4'(q));
+    assign row_enable = enable_write & enable_value & (enable_port == 4'(q));
     assign current.open = open;
     assign current.resync = resync;
     assign current.close = close;
@@ -580,12 +588,12 @@ module reasm_lookup
     logic [5:0]    looked_id;
     close_item = '0;
     close_item.kind = ITEM_CLOSE;
-    close_item.port = change_port;
+    close_item.port = change[0].port;
     close_item.segment[0].valid = 1'b1;
     close_item.segment[0].in_range = 1'b1;
-    close_item.segment[0].id = change_id;
-    looked_port = change_lookup ? change_port : ring_port;
-    looked_id = change_lookup ? change_id : ring_id;
+    close_item.segment[0].id = change[0].id;
+    looked_port = change_lookup ? change[0].port : ring_port;
+    looked_id = change_lookup ? change[0].id : ring_id;
     looked.open = pick_bit(bits_open[looked_port], looked_id);
     looked.resync = pick_bit(bits_resync[looked_port], looked_id);
     looked.close = pick_bit(bits_close[looked_port], looked_id);
@@ -596,12 +604,10 @@ module reasm_lookup
     // cycle in which the table is the head.
     table_hold = (head_valid & (head.kind == ITEM_PORTS)) | (update.valid & update.drop_table);
 
-    // A change goes in a cycle with nothing else to look up, and a disable,
-    // whose close word is an output word, only with no output word reserved,
-    // so that neither delays a word. One that has been answered already goes
-    // as soon as the items ahead are in.
-    change_go = (change_state == CHANGE_AHEAD) & (change_ahead == 4'd0)
-                & (change_late | (skid_empty & !s3_work & (change_wdata[16] | (outstanding == 4'd0)))) & !table_hold;
+    // The item of a disable goes in a cycle with nothing else to look up and
+    // no output word reserved, so that its close word delays no word. It
+    // goes ahead of words only when a later change waits for it.
+    change_go = change_item & (change_late | (skid_empty & !s3_work & (outstanding == 4'd0))) & !table_hold;
 
     word_item = skid_empty ? s3_item : skid_front;
     next_from_skid = 1'b0;
@@ -609,7 +615,7 @@ module reasm_lookup
     if (change_go) begin
       next_item = close_item;
       next_valid = 1'b1;
-    end else if (table_hold) begin
+    end else if (table_hold | change_hold) begin
       next_item = close_item;
       next_valid = 1'b0;
     end else begin
@@ -639,12 +645,9 @@ module reasm_lookup
         side_bits[side][k].resync = pick_bit(row_bits.resync, candidate_item.segment[k].id);
         side_bits[side][k].close = pick_bit(row_bits.close, candidate_item.segment[k].id);
         side_enable[side][k] = pick_bit(bits_enable[candidate_item.port], candidate_item.segment[k].id);
-        if (change_flip & (candidate_item.port == change_port) & (candidate_item.segment[k].id == change_id)) begin
-          side_enable[side][k] = change_wdata[16];
-        end
-        if (direct_apply & (candidate_item.port == ring_port) & (candidate_item.segment[k].id == ring_id)) begin
-          side_enable[side][k] = ring_wdata[16];
-          side_bits[side][k].resync = side_bits[side][k].resync | ring_wdata[16];
+        if (enable_write & (candidate_item.port == enable_port) & (candidate_item.segment[k].id == enable_id)) begin
+          side_enable[side][k] = enable_value;
+          side_bits[side][k].resync = side_bits[side][k].resync | enable_value;
         end
       end
     end
@@ -652,7 +655,7 @@ module reasm_lookup
     next_enable = skid_empty ? side_enable[0] : side_enable[1];
     if (change_go) begin
       next_bits[0] = close_bits;
-      next_enable[0] = !change_wdata[16];
+      next_enable[0] = 1'b1;
     end
   end
 
@@ -852,12 +855,11 @@ module reasm_lookup
           end
         end else if (head.kind == ITEM_CLOSE) begin
           // A disable sends the open SDU's close word under the handle still
-          // in the table; an enable starts the context in resync.
+          // in the table.
           writes[k] = 1'b1;
-          touch[k] = (bits_in[k].open | bits_in[k].close) & !change_wdata[16];
-          close_first[k] = (bits_in[k].open | bits_in[k].close) & !change_wdata[16];
+          touch[k] = bits_in[k].open | bits_in[k].close;
+          close_first[k] = bits_in[k].open | bits_in[k].close;
           bits_out[k] = '0;
-          bits_out[k].resync = change_wdata[16];
         end
       end
       bound[k] = 2'(close_first[k]) + 2'(deliver[k]) + 2'(deliver[k] & ends[k]);
@@ -1687,14 +1689,17 @@ module reasm_lookup
   // waits, so that a head held by withheld credits cannot keep the ring out.
   // A write that changes the enable of a context with no word in the skid
   // buffer, at S3 or at S5, and no SDU to close, takes effect at once.
-  // Otherwise it is a change: its item passes S5 behind the items that stood
-  // ahead, so that a disable sends the open SDU's close word after the SDU's
-  // earlier words and under the handle still in the table, whose row is
-  // written after it. A read of the changing context returns the written
-  // value. A change is answered once it has taken effect, or after 32 cycles,
-  // and only one can wait at a time.
-  logic        request_same;       // the request is for the context that changes
-  logic        request_enabled;    // as it will be once the change is done
+  // Otherwise it is a change and waits in the change queue. Its enable flop
+  // is written once the items that stood in the skid buffer when it was
+  // made have been looked up. A disable then sends its item through S5, to
+  // close the open SDU after the SDU's earlier words and under the handle
+  // still in the table, and writes the row after it. A change is answered
+  // once its enable is written, or after 32 cycles.
+  logic        request_same;       // a change of the request's context waits
+  logic        request_enabled;    // as it will be once the changes are done
+  logic [27:0] request_row;        // the row as the newest waiting change leaves it
+  logic        request_row_due;    // that change has its row still to write
+  logic [CHANGES-1:0] request_newest;  // that change
   logic        request_toggle;
   logic        request_clear;      // no word of the context waits in the block
   logic        request_direct;     // the enable can change at once
@@ -1702,9 +1707,18 @@ module reasm_lookup
   logic        request_answer;     // answered now, from a register
   logic        request_merge;      // a write to the disabled changing context joins the change
   logic        change_create;
-  logic        change_apply;       // the enable flop of the change is written
+  logic [CHANGES-1:0] change_same;      // a change of the same context is older
+  logic [CHANGES-1:0] change_ready;     // may write its enable flop
+  logic [CHANGES-1:0] change_answered;
+  logic [CHANGES-1:0] change_waits;     // answered, items ahead looked up, enable not written
+  logic [CHANGES-1:0] change_newest;
+  logic [CHANGES-1:0] change_pick;      // writes its enable flop this cycle
+  logic        change_retire;
+  logic        change_item_done;
+  logic        change_request_done;  // the request's own change has written its enable
+  logic [7:0]  change_flush;
   logic        ring_macro_want;
-  logic        ring_macro_change;  // the change's row write has the macro port
+  logic        ring_macro_change;  // the oldest change's row write has the macro port
   logic [3:0]  ring_macro_port;
   logic [5:0]  ring_macro_id;
   logic [27:0] ring_macro_wdata;
@@ -1740,8 +1754,24 @@ module reasm_lookup
     end
   end
 
-  assign request_same = change_valid & (change_index == ring_index);
-  assign request_enabled = request_same ? change_wdata[16] : pick_bit(bits_enable[ring_port], ring_id);
+  // The newest waiting change of the context stands for its state.
+  always_comb begin
+    request_same = 1'b0;
+    request_row = ring_wdata;
+    request_row_due = 1'b0;
+    request_newest = '0;
+    for (int e = 0; e < CHANGES; e++) begin
+      if (change[e].valid & (change[e].port == ring_port) & (change[e].id == ring_id)) begin
+        request_same = 1'b1;
+        request_row = change[e].wdata;
+        request_row_due = change[e].row & !((e == 0) & ring_macro_change & ring_macro_done);
+        request_newest = '0;
+        request_newest[e] = 1'b1;
+      end
+    end
+  end
+
+  assign request_enabled = request_same ? request_row[16] : pick_bit(bits_enable[ring_port], ring_id);
   assign request_toggle = ring_write & (request_enabled != ring_wdata[16]);
 
   // The bits of the context share their lookup with the change's item, so a
@@ -1769,8 +1799,14 @@ module reasm_lookup
           request_next = REQUEST_MACRO;
         end else if (request_same) begin
           // An enabled context keeps its row; a disabled one takes the new
-          // row when the change writes it. A second change waits.
-          if (!request_toggle & (ring_wdata[16] | (change_state != CHANGE_WRITE))) begin
+          // row when its change writes it. A change that toggles the enable
+          // again queues behind.
+          if (request_toggle) begin
+            if (!change_full) begin
+              change_create = 1'b1;
+              request_next = REQUEST_CHANGE;
+            end
+          end else if (ring_wdata[16] | request_row_due) begin
             request_answer = 1'b1;
             request_merge = !ring_wdata[16];
           end
@@ -1779,11 +1815,11 @@ module reasm_lookup
         end else if (!ring_wdata[16]) begin
           if (request_direct) begin
             request_next = REQUEST_DIRECT;
-          end else if (!change_valid) begin
+          end else if (!change_full) begin
             change_create = 1'b1;
             request_next = REQUEST_CHANGE;
           end
-        end else if (request_direct | !change_valid) begin
+        end else if (request_direct | !change_full) begin
           request_next = REQUEST_MACRO;
         end
       end
@@ -1821,7 +1857,7 @@ module reasm_lookup
         end
       end
       default: begin
-        request_answer = !change_valid | change_late | ctx_req_abort;
+        request_answer = change_request_done | change_age[5] | ctx_req_abort;
       end
     endcase
     if (request_answer) begin
@@ -1874,92 +1910,145 @@ module reasm_lookup
     end
   end
 
-  // CHANGE OF AN ENABLE
-  // The items that stood in the skid buffer when the change was made go
-  // first; a word then at S0 to S3 arrived after the request's last byte. A
-  // core reset still writes the enable and the row of a change, since the
-  // change may have been answered.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      if (ring_macro_change & !ring_macro_done) begin
-        change_state <= CHANGE_WRITE;
-      end else if (change_apply & !change_wdata[16]) begin
-        change_state <= CHANGE_WRITE;
-      end else if (direct_apply & ((change_state == CHANGE_AHEAD) | change_flip)) begin
-        change_state <= CHANGE_APPLY;
-      end else begin
-        change_state <= CHANGE_IDLE;
+  // CHANGE QUEUE
+  // Changes are kept oldest first and leave in order. Each writes its
+  // enable flop once the items that stood ahead of it have been looked up,
+  // one change a cycle, after an older change of the same context has left
+  // and, for an enable, after its row is written. Only the request's own
+  // change can be unanswered, so a word that came after any other answer is
+  // held at S4 while an answered change still waits for its enable. The
+  // oldest change alone sends its item and writes its row.
+  always_comb begin
+    logic picked;
+    picked = 1'b0;
+    change_pick = '0;
+    change_hold = 1'b0;
+    for (int e = 0; e < CHANGES; e++) begin
+      change_same[e] = 1'b0;
+      for (int i = 0; i < e; i++) begin
+        if (change[i].valid & (change[i].port == change[e].port) & (change[i].id == change[e].id)) begin
+          change_same[e] = 1'b1;
+        end
       end
-    end else begin
-      case (change_state)
-        CHANGE_IDLE: begin
-          if (change_create) begin
-            change_state <= CHANGE_AHEAD;
-          end
-        end
-        CHANGE_AHEAD: begin
-          if (change_go & head_free) begin
-            change_state <= CHANGE_ITEM;
-          end
-        end
-        CHANGE_ITEM: begin
-          if (head_done) begin
-            change_state <= CHANGE_APPLY;
-          end
-        end
-        CHANGE_APPLY: begin
-          if (change_apply) begin
-            change_state <= change_wdata[16] ? CHANGE_IDLE : CHANGE_WRITE;
-          end
-        end
-        default: begin
-          if (ring_macro_change & ring_macro_done) begin
-            change_state <= CHANGE_IDLE;
-          end
-        end
-      endcase
+      change_newest[e] = change[e].valid & ((e == CHANGES - 1) || !change[(e + 1) % CHANGES].valid);
+      change_answered[e] = !(change_newest[e] & (request_state == REQUEST_CHANGE));
+      change_ready[e] = change[e].valid & !change[e].applied & (change[e].ahead == 4'd0) & !change_same[e]
+                        & !(change[e].row & change[e].wdata[16]);
+      if (change_ready[e] & !picked & !direct_apply) begin
+        change_pick[e] = 1'b1;
+        picked = 1'b1;
+      end
+      change_waits[e] = change[e].valid & !change[e].applied & (change[e].ahead == 4'd0) & change_answered[e]
+                        & !change_pick[e];
+      change_hold = change_hold | change_waits[e];
     end
+    change_apply = picked;
+    change_request_done = 1'b1;
+    for (int e = 0; e < CHANGES; e++) begin
+      if (change_newest[e] & !change[e].applied & !change_pick[e]) begin
+        change_request_done = 1'b0;
+      end
+    end
+
+    change_item = change[0].valid & change[0].item & change[0].applied & !(head_valid & (head.kind == ITEM_CLOSE));
+    change_late = change_hold | (change_full & (request_state == REQUEST_DECIDE));
+    change_item_done = head_done & (head.kind == ITEM_CLOSE);
+    change_retire = change[0].valid & change[0].applied & !change[0].item & !change[0].row;
   end
 
+  // A core reset closes every SDU, so no item is owed; the enables and rows
+  // of the changes are still written, since they may have been answered.
   always_ff @(posedge clk) begin
-    if (change_create | request_merge) begin
-      change_wdata <= ring_wdata;
+    change_t [CHANGES-1:0] next;
+    next = change;
+    for (int e = 0; e < CHANGES; e++) begin
+      if (rst) begin
+        next[e].ahead = '0;
+        next[e].item = 1'b0;
+      end else if (skid_pop & (change[e].ahead != 4'd0)) begin
+        next[e].ahead = change[e].ahead - 4'd1;
+      end
+      if (change_pick[e]) begin
+        next[e].applied = 1'b1;
+      end
+      if (request_merge & request_newest[e]) begin
+        next[e].wdata = ring_wdata;
+      end
+    end
+    if (change_item_done) begin
+      next[0].item = 1'b0;
+    end
+    if (ring_macro_change & ring_macro_done) begin
+      next[0].row = 1'b0;
+    end
+    if (change_retire) begin
+      for (int e = 0; e < CHANGES - 1; e++) begin
+        next[e] = next[e + 1];
+      end
+      next[CHANGES-1] = '0;
     end
     if (change_create) begin
-      change_index <= ring_index;
-      change_port <= ring_port;
-      change_id <= ring_id;
-      change_ahead <= item_count - 4'(skid_pop);
+      logic placed;
+      placed = 1'b0;
+      for (int e = 0; e < CHANGES; e++) begin
+        if (!next[e].valid & !placed) begin
+          placed = 1'b1;
+          next[e] = '0;
+          next[e].valid = 1'b1;
+          next[e].port = ring_port;
+          next[e].id = ring_id;
+          next[e].wdata = ring_wdata;
+          next[e].ahead = item_count - 4'(skid_pop);
+          next[e].item = !ring_wdata[16];
+          next[e].row = !ring_wdata[16] | request_same;
+        end
+      end
+    end
+    if (change_flush[7]) begin
+      next = '0;
+    end
+    change <= next;
+  end
+
+  // The queue is emptied once a core reset has lasted 8 cycles, by which
+  // time every change has written its enable and row. Without that, the
+  // queue would have no defined state after power-up.
+  always_ff @(posedge clk) begin
+    change_flush <= rst ? {change_flush[6:0], 1'b1} : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (change_create) begin
       change_age <= '0;
-    end else begin
-      if (skid_pop & (change_ahead != 4'd0)) begin
-        change_ahead <= change_ahead - 4'd1;
-      end
-      if (change_valid & !change_late) begin
-        change_age <= change_age + 6'd1;
-      end
+    end else if ((request_state == REQUEST_CHANGE) & !change_age[5]) begin
+      change_age <= change_age + 6'd1;
     end
   end
 
-  // The request's own write of an enable goes first, and the change's then
+  // The request's own write of an enable goes first, and a change's then
   // waits a cycle, since both take the one write port of the enables.
-  assign change_apply = ((change_state == CHANGE_APPLY)
-                         | (rst & ((change_state == CHANGE_AHEAD) | (change_state == CHANGE_ITEM)))) & !direct_apply;
-
-  logic [3:0] enable_port;
-  logic [5:0] enable_id;
-  logic       enable_value;
-
-  assign enable_port = direct_apply ? ring_port : change_port;
-  assign enable_id = direct_apply ? ring_id : change_id;
-  assign enable_value = direct_apply ? ring_wdata[16] : change_wdata[16];
+  always_comb begin
+    enable_write = direct_apply | change_apply;
+    enable_port = ring_port;
+    enable_id = ring_id;
+    enable_value = ring_wdata[16];
+    if (!direct_apply) begin
+      for (int e = 0; e < CHANGES; e++) begin
+        if (change_pick[e]) begin
+          enable_port = change[e].port;
+          enable_id = change[e].id;
+          enable_value = change[e].wdata[16];
+        end
+      end
+    end
+  end
 
   for (genvar q = 0; q < 16; q++) begin : g_enable
     logic         write;
     logic         enable_clk;
     logic [C-1:0] enable;
 
-    assign write = (direct_apply | change_apply) & (enable_port == 4'(q));
+    assign write = enable_write & (enable_port == 4'(q));
 
     clock_gate u_enable_gate (
       .clk         (clk),
@@ -1982,11 +2071,11 @@ module reasm_lookup
   // CONTEXT MACRO PORT OF THE RING
   // The change's row write goes ahead of a request's access.
   always_comb begin
-    ring_macro_change = (change_state == CHANGE_WRITE);
+    ring_macro_change = change[0].valid & change[0].row & (change[0].wdata[16] | (change[0].applied & !change[0].item));
     ring_macro_want = ring_macro_change | (request_state == REQUEST_MACRO);
-    ring_macro_port = ring_macro_change ? change_port : ring_port;
-    ring_macro_id = ring_macro_change ? change_id : ring_id;
-    ring_macro_wdata = ring_macro_change ? change_wdata : ring_wdata;
+    ring_macro_port = ring_macro_change ? change[0].port : ring_port;
+    ring_macro_id = ring_macro_change ? change[0].id : ring_id;
+    ring_macro_wdata = ring_macro_change ? change[0].wdata : ring_wdata;
     ring_macro_we = ring_macro_change | !ring_row_read;
     ring_macro_bank = bank_of(ring_macro_port, ring_macro_id);
     ring_macro_row = row_of(ring_macro_port, ring_macro_id);
@@ -2034,7 +2123,7 @@ module reasm_lookup
   always_ff @(posedge clk) begin
     if (request_answer) begin
       ring_answer_write <= 1'b1;
-      ring_answer_data <= request_same ? change_wdata : ring_wdata;
+      ring_answer_data <= request_same ? request_row : ring_wdata;
     end else if (ring_macro_done & !ring_macro_change) begin
       ring_answer_write <= 1'b0;
       ring_answer_bank <= ring_macro_bank;
