@@ -394,7 +394,7 @@ The plan derives the 14 cycles and the write-buffer depth from this model, and t
 
 The bank rule does not follow from the load. Each bank takes one residue access a cycle, and a frame that leaves one fragmented SDU for another brings two. At the rated load with 20-byte fragments in 28-byte frames and every frame switching between open contexts, the two banks see 1.42 accesses a cycle, 0.71 each when the contexts spread evenly, and the order of the contexts decides whether R stays within 2. Such traffic is guaranteed only where it keeps the bank rule. Beyond it, fetches wait for forced write-backs, latency can exceed 14 cycles, and words can be dropped. Whole SDUs, and fragments that follow each other on one context, bring no residue access and are not limited by the banks.
 
-A ring access to a context uses the context memory in a cycle in which traffic does not read that bank, and takes the bank from the word at the reassembly only after 32 cycles without one. A write that changes the enable of a context whose words may still be in the block, or whose SDU is open or owes a close word, waits as a change, and up to two changes wait at once. A change takes effect for every frame looked up after the words that arrived before its request, and is answered then or after 32 cycles. The close word of a disable passes the reassembly as an item of its own, behind those words, in a cycle in which no word waits there and no output word is reserved, so it delays no word. The model does not count ring accesses, and the arrival model does not bound how long such a close word waits. When a request finds two changes waiting, or a change of a context is answered while the close word of an earlier disable of that context still waits, that close word goes ahead of the words, and words can then exceed 14 cycles. While credits are withheld no close word goes, so a request that finds two changes waiting then is answered only after the credits return.
+A ring access to a context uses the context memory in a cycle in which traffic does not read that bank, and takes the bank from the word at the reassembly only after 32 cycles without one. A write that changes the enable of a context whose words may still be in the block, or whose SDU is open or owes a close word, waits as a change, and up to two changes wait at once. A change takes effect for every frame looked up after the words that arrived before its request, and is answered then or after 32 cycles. The close word of a disable passes the reassembly as an item of its own, behind those words, in a cycle in which no word waits there and no output word is reserved, so it delays no word. The model does not count ring accesses.
 
 The testbench's workload run prints ``FIGURE max_latency_cycles N``, the worst latency of any output word with no credit stall, and ``FIGURE sustained_load_pct N``, the percentage of cycles in its window whose input word was carried, meaning that none of its bytes was dropped and all came out in order.
 
