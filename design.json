@@ -69,7 +69,8 @@
       "+test=last_allocation_retired +seed=1",
       "+test=ring_credit_stall",
       "+test=ring_change_wait",
-      "+test=ring_access_latency"
+      "+test=ring_access_latency",
+      "+test=review_late_disable"
     ]
   },
   "spec": "doc/interface.rst",

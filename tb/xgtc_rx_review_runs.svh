@@ -15,6 +15,7 @@
         "review_orphan_head":       test_review_orphan_head();
         "review_discovery_responses": test_review_discovery_responses();
         "review_write_buffer":      test_review_write_buffer();
+        "review_late_disable":      test_review_late_disable();
         default: known = 0;
       endcase
     endtask
@@ -1453,3 +1454,87 @@
       end
       return frames_burst(port, frames);
     endfunction
+
+    // LATE DISABLE
+
+    // A ring write disables context 480 (port 15, id 0) while its SDU is open. Ports 8 to 11 send one-word
+    // SDUs in four runs of 8 words with one idle cycle between runs, and an eight-word run like that of
+    // ring_access_latency then takes B to its bound. The trials sweep the start of the words over 47 to 95
+    // cycles after the request's first byte, so that the change takes effect among them. Every output word is
+    // held to 14 cycles with no credit stall to excuse one, and the model checks the close word of the
+    // disable. With +keep_enable the write keeps the context enabled and changes nothing.
+    task automatic test_review_late_disable();
+      int first_word;
+      int delay_first;
+      int delay_last;
+      int target;
+      if (!$value$plusargs("delay_first=%d", delay_first))
+        delay_first = 47;
+      if (!$value$plusargs("delay_last=%d", delay_last))
+        delay_last = 95;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      for (int p = 0; p < 12; p++)
+        enable_ids_of_port(p, '{0});
+      enable_ids_of_port(15, '{0});
+      target = 15 * CONTEXTS_PER_PORT;
+      credit_delay_min = 1;
+      credit_delay_max = 2;
+      latency_limit = 14;
+      first_word = words_logged;
+      for (int delay = delay_first; delay <= delay_last; delay += 3)
+        late_disable_trial(delay, target);
+      wait_output_quiet();
+      check_arrival_model(first_word, words_logged - 1);
+      expect_true(stall_flag.size() == 0,
+                  $sformatf("%0d cycles of credit stall in a run whose every word must be timed", stall_flag.size()));
+    endtask
+
+    task automatic late_disable_trial(int delay, int target);
+      burst_spec ending[4];
+      burst_spec single[4];
+      burst_spec filler[4];
+      burst_spec all[$];
+      wait_output_quiet();
+
+      // a whole SDU takes the resync of the enable, so that the open SDU is clean until the disable closes it
+      write_context(target, context_handle[target], 1);
+      send_burst_and_wait(frames_burst(15, '{data_frame(15, 0, 20, 1), data_frame(15, 0, 40, 0)}), 0);
+
+      // the 100-byte SDUs of ports 0 to 3 stop one word before their end
+      foreach (ending[k]) begin
+        ending[k] = frames_burst(k, '{data_frame(k, 0, 100, 1)});
+        single[k] = filler_burst(4 + k, 0, 1);
+        filler[k] = filler_burst(8 + k, 0, 8);
+        all.push_back(ending[k]);
+        all.push_back(single[k]);
+        all.push_back(filler[k]);
+      end
+      announce(all);
+      for (int w = 0; w < 3; w++)
+        foreach (ending[k])
+          push_direct(ending[k].port, ending[k].words[w], ending[k].word_sob[w], ending[k].word_eob[w], 3);
+      wait_direct();
+      wait_output_quiet();
+
+      fork
+        write_context(target, context_handle[target], $test$plusargs("keep_enable") ? 1'b1 : 1'b0);
+        begin
+          @(posedge ring_in_valid);
+          wait_cycles(delay);
+          $display("late disable: words %0d cycles after the request's first byte, from cycle %0d", delay, cycle + 1);
+          for (int r = 0; r < 4; r++)
+            for (int w = 0; w < 2; w++)
+              foreach (filler[k])
+                push_direct(filler[k].port, filler[k].words[2 * r + w], filler[k].word_sob[2 * r + w],
+                            filler[k].word_eob[2 * r + w], (r > 0 && w == 0 && k == 0) ? 1 : 0);
+          foreach (ending[k])
+            push_direct(ending[k].port, ending[k].words[3], ending[k].word_sob[3], ending[k].word_eob[3], (k == 0) ? 1 : 0);
+          foreach (single[k])
+            push_direct(single[k].port, single[k].words[0], single[k].word_sob[0], single[k].word_eob[0], 0);
+          wait_direct();
+        end
+      join
+      wait_cycles(160);
+      wait_output_quiet();
+    endtask
+
