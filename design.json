@@ -70,7 +70,8 @@
       "+test=ring_credit_stall",
       "+test=ring_change_wait",
       "+test=ring_access_latency",
-      "+test=review_late_disable"
+      "+test=review_late_disable",
+      "+test=review_dropped_last"
     ]
   },
   "spec": "doc/interface.rst",

@@ -226,6 +226,8 @@ package xgtc_model_pkg;
     bit [9:0]  burst_onu = 0;
     bit [63:0]    queue[$];
     int           queue_start[$];   // start lane of each entry, computed when it was taken
+    bit           queue_cut[$];     // a later descriptor of the entry's burst was dropped
+    bit           first_dropped = 0; // the first descriptor of the latest burst was dropped
     int           next_start = 1;   // start lane of the next non-first descriptor, dropped ones counted
     bit           missed = 0;       // a burst was retired at its due time
     bit [15:0]    missed_time = 0;
@@ -474,6 +476,8 @@ package xgtc_model_pkg;
         ports[p].frame_phase = FRAME_DEAD;
         ports[p].queue.delete();
         ports[p].queue_start.delete();
+        ports[p].queue_cut.delete();
+        ports[p].first_dropped = 0;
         ports[p].next_start = 1;
         ports[p].missed = 0;
         ports[p].room_low_run = 0;
@@ -541,6 +545,9 @@ package xgtc_model_pkg;
     // DESCRIPTORS
 
     // A dropped descriptor's grant still counts in the start lane of the later allocations of its burst.
+    // A dropped descriptor that is not the first of its burst marks the port's last queued entry, which is
+    // then of the same burst, since the burst may end its walk there and skip the dropped lanes with no
+    // later allocation to show the gap. A burst whose first descriptor was dropped is never walked.
     function void descriptor_in(bit [63:0] descriptor);
       int port;
       int start;
@@ -549,9 +556,16 @@ package xgtc_model_pkg;
       ports[port].next_start = start + int'(descriptor[32:19]);
       if (ports[port].queue.size() >= QUEUE_DEPTH) begin
         counters[CNT_DESCRIPTORS_DROPPED]++;
+        if (descriptor[59])
+          ports[port].first_dropped = 1;
+        else if (!ports[port].first_dropped)
+          ports[port].queue_cut[ports[port].queue_cut.size() - 1] = 1;
       end else begin
+        if (descriptor[59])
+          ports[port].first_dropped = 0;
         ports[port].queue.push_back(descriptor);
         ports[port].queue_start.push_back(start);
+        ports[port].queue_cut.push_back(0);
       end
     endfunction
 
@@ -627,6 +641,7 @@ package xgtc_model_pkg;
         return;
       void'(ports[port].queue.pop_front());
       void'(ports[port].queue_start.pop_front());
+      void'(ports[port].queue_cut.pop_front());
       if (counted)
         counters[CNT_DESCRIPTORS_RETIRED]++;
     endfunction
@@ -772,7 +787,10 @@ package xgtc_model_pkg;
         end else begin
           payload_lane(port, value, state.alloc_end[k] - lane);
         end
+        // passing the last lane of a marked entry puts the whole port in resync, as the gap does
         if (lane == state.alloc_end[k] - 1) begin
+          if (ports[port].queue_cut[0])
+            add_loss(port);
           retire_front(port, 0);
           state.retired++;
         end

@@ -16,6 +16,7 @@
         "review_discovery_responses": test_review_discovery_responses();
         "review_write_buffer":      test_review_write_buffer();
         "review_late_disable":      test_review_late_disable();
+        "review_dropped_last":      test_review_dropped_last();
         default: known = 0;
       endcase
     endtask
@@ -1538,3 +1539,77 @@
       wait_output_quiet();
     endtask
 
+    // DROPPED LAST DESCRIPTOR
+
+    // Port 6's queue is filled by seven one-frame bursts and the first descriptor of a two-allocation burst,
+    // and the burst's second descriptor is sent to the full queue and dropped. Its allocation held the middle
+    // fragment of context 0's SDU, which the next burst ends, so that SDU must end with pb_err.
+    task automatic test_review_dropped_last();
+      int port;
+      int base;
+      int ids[$];
+      string name;
+      longint since;
+      burst_spec fill[$];
+      burst_spec burst;
+      observed_word found[$];
+      port = 6;
+      base = port * CONTEXTS_PER_PORT;
+      ids_from_to(ids, 0, 3);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(port, ids);
+
+      // every context used leaves the resync of its enable
+      send_burst_and_wait(burst_of_equal_frames(port, ids, 20, 1), 0);
+
+      name = "dropped last descriptor";
+      case_begin(name, '{base, base + 1, base + 2, base + 3});
+      since = cycle;
+      burst = empty_burst(port, source.onu[port]);
+      burst.allocations.push_back(frames_allocation('{data_frame(port, 1, 20, 1, 1), data_frame(port, 0, 40, 0)}));
+      burst.allocations.push_back(frames_allocation('{data_frame(port, 0, 40, 0)}));
+      build_burst(burst, random);
+      for (int k = 0; k < QUEUE_DEPTH - 1; k++)
+        fill.push_back(frames_burst(port, '{data_frame(port, 3, 20 + 4 * k, 1, 3)}));
+      announce(fill);
+
+      // the first descriptor fills the queue, and the second finds it full
+      descriptor_fifo.push_back(burst.descriptors[0]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(burst.due_tolerance);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(4);
+      if (bwm_room[port] !== 1'b0)
+        fail_in_case(name, "bwm_room high with eight descriptors queued");
+      descriptor_ignore_room = 1;
+      descriptor_fifo.push_back(burst.descriptors[1]);
+      descriptor_owner.push_back(null);
+      descriptor_tolerance.push_back(-1);
+      while (descriptor_fifo.size() > 0)
+        @(posedge core_clk);
+      descriptor_ignore_room = 0;
+      wait_cycles(descriptor_margin);
+      expect_counter(CNT_DESCRIPTORS_DROPPED, 1);
+      foreach (fill[k])
+        push_burst(fill[k]);
+      push_burst(burst);
+      wait_direct();
+      wait_output_quiet();
+
+      // the next burst ends the SDU
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 0, 40, 1)}), 0);
+      sdu_ends(context_handle[base], since, found);
+      $display("%s: context 0 ends %0d SDUs, pb_err %0d on the first end", name, found.size(),
+               (found.size() > 0) ? found[0].err : 0);
+      if (found.size() != 1)
+        fail_in_case(name, $sformatf("context 0 ends %0d SDUs, expected 1", found.size()));
+      else if (!found[0].err)
+        fail_in_case(name, "SDU of context 0 lost its middle fragment in the dropped last allocation and ended without pb_err");
+
+      // the resync of the whole port marks the next SDU of contexts 1 to 3, and context 0 starts clean
+      send_burst_and_wait(frames_burst(port, '{data_frame(port, 0, 28, 1), data_frame(port, 1, 24, 1, 1),
+                                              data_frame(port, 2, 20, 1, 2), data_frame(port, 3, 20, 1, 3)}), 0);
+      case_end();
+      wait_output_quiet();
+    endtask
