@@ -210,6 +210,7 @@ package xgtc_model_pkg;
     bit        alloc_dbru[QUEUE_DEPTH];
     bit [13:0] alloc_id[QUEUE_DEPTH];
     int        trailer_lane = 0;
+    bit        trailer_early = 0;   // a later descriptor of the last allocation's burst was dropped
     int        frame_phase = 0;
     bit [31:0] header_first = 0;
     int        payload_lanes_left = 0;
@@ -797,8 +798,9 @@ package xgtc_model_pkg;
         return;
       end
 
+      // a burst whose last descriptor was dropped ends here without a trailer check
       if (lane == state.trailer_lane) begin
-        if (value != state.bip)
+        if (value != state.bip && !state.trailer_early)
           counters[CNT_BIP_ERRORS]++;
         state.phase = BURST_DONE;
       end
@@ -877,6 +879,7 @@ package xgtc_model_pkg;
         end
       end
       state.trailer_lane = start;
+      state.trailer_early = state.allocations > 0 && ports[port].queue_cut[state.allocations - 1];
       state.frame_phase = FRAME_DEAD;
     endfunction
 
