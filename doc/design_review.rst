@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed once before design work by readers who had only the requirements and the plan, again after the RTL froze (DR-25 to DR-30), and a third time on the fixes of DR-25 to DR-27 by readers who had the requirements and the changed documents (DR-31 to DR-40). Each finding below has the case that broke the plan, the change we made, and the test or run that covers it. Test names are tests of the top-level testbench. Each runs alone with ``+test=NAME``, and the sign-off runs join several with ``+``. The status of each run is in the README and in ``signoff/pending``.
+The plan was reviewed once before design work by readers who had only the requirements and the plan, again after the RTL froze (DR-25 to DR-30), a third time on the fixes of DR-25 to DR-27 by readers who had the requirements and the changed documents (DR-31 to DR-40), and a fourth time on the repairs after release 1.0, which changed how ring accesses meet the reassembly (DR-41 to DR-43). Each finding below has the case that broke the plan, the change we made, and the test or run that covers it. Test names are tests of the top-level testbench. Each runs alone with ``+test=NAME``, and the sign-off runs join several with ``+``. The status of each run is in the README and in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,18 @@ The plan was reviewed once before design work by readers who had only the requir
      - minor
      - The plan states the RTL's rule: S5 reserves the bound, S6 finds the actual count and gives the rest back a cycle later, and a beat advances only when its bound fits the free FIFO places, so the reserved total never exceeds 8. A beat that does not fit waits, and whether it ever waits under the model is measured, not derived.
      - ``workload`` (``FIGURE max_latency_cycles`` 13 on b2e8ac6)
+   * - DR-41
+     - A ring write disables context 480, whose SDU is open, so the change waits. Ports 8 to 11 send one-word SDUs in runs of 8 with one idle cycle, and every idle cycle still has an output word reserved, so the close word finds no free cycle. After 32 cycles it goes ahead of the word at S3, and a run of 8 words that takes B to 4 leaves a cycle late: input cycle 9204, output 9219, 15 cycles, with credits in hand and the arrival model kept.
+     - serious
+     - Changes of an enable wait in a queue of two (72c7ff0). A change writes its enable flop once the words that arrived before it have been looked up, and is answered then or after 32 cycles. A disable's close word goes only in a cycle with nothing to look up and no output word reserved. The close word still goes ahead of words when a request finds the queue full, or when a change of a context is answered while an earlier disable of it waits, which the arrival model does not rule out (``ring_change_queue`` in ``signoff/pending``).
+     - ``review_late_disable`` (15 cycles on 7319da0, 14 with 72c7ff0), ``ring_change_wait``
+   * - DR-42
+     - The last descriptor of a burst is sent to a full queue and dropped. Its lanes held the middle fragment of an SDU. No queued allocation follows it, so no gap of start lanes shows the loss, the burst takes its trailer at the dropped allocation's first lane, and the SDU ends with 80 of its 120 bytes and no ``pb_err``.
+     - moderate
+     - A dropped descriptor whose burst's first descriptor was queued marks the port's newest queued entry, and the burst sets resync on every context of the port when it passes that entry's last lane. A marked last allocation ends the burst without a trailer check (2da9d8f).
+     - ``review_dropped_last``, ``dropped_descriptor_lanes``
+   * - DR-43
+     - The plan's list of repairs said that a ring access adds nothing to the latency of the words, while its latency budget said that a late change can delay a word by a cycle.
+     - minor
+     - The plan states the cases in which a waiting change can still take a cycle from a word, in its latency budget, and the list of repairs refers to them.
+     - none, a wording fix

@@ -300,9 +300,9 @@ After release 1.0, reports of faults against the interface note led to seven rep
 - 282ef19, ``sweep_meets_frame``: a sweep mark also sets resync in the head's bits, in the next item's bits and in the beat's writes that are taken at the edge at which the mark reaches the context bits, since a beat's write-back of an earlier copy cleared it.
 - ee7de81, ``port_base_traffic``: the lookup keeps for each port the context of the frame that runs past its last word, and a segment that continues a frame takes that context, so a frame keeps one base. A ``PORT_BASE`` write that changes the value sets resync on every context of the port. The port's next word carries it, after the end of a frame of the old base that it continues.
 - d695293, ``dropped_descriptor_lanes``: a queued allocation whose start lane differs from the end of the one before it follows a dropped descriptor. When the burst passes that gap, every context of the port gets resync for later frames, as for a cut burst.
-- ``review_dropped_last``: a descriptor dropped after a queued first descriptor of its burst marks the port's newest queued entry, and the burst sets resync on every context of the port when it passes that entry's last lane. This replaces the comparison of start lanes of d695293, which needs a queued allocation after the dropped one and so missed a dropped last descriptor. A marked last allocation ends the burst without a trailer check, since the trailer's lane is not known. The marks cost a flop for each of the 128 queue entries and one for each port, where the comparison took eight 17-bit comparators.
+- 2da9d8f, ``review_dropped_last``: a descriptor dropped after a queued first descriptor of its burst marks the port's newest queued entry, and the burst sets resync on every context of the port when it passes that entry's last lane. This replaces the comparison of start lanes of d695293, which needs a queued allocation after the dropped one and so missed a dropped last descriptor. A marked last allocation ends the burst without a trailer check, since the trailer's lane is not known. The marks cost a flop for each of the 128 queue entries and one for each port, where the comparison took eight 17-bit comparators.
 - e05d3ec, ``last_allocation_retired``: a burst's last allocation passes and retires with its last lane, the last one included. A trailer that opens the next word is kept in the burst mode, so an abort there retires nothing.
-- fa70927, 4d815c3 and the change queue after them, ``ring_credit_stall``, ``ring_access_latency`` and ``ring_change_wait``: a ring access to a context no longer waits for an empty skid buffer and S5, nor holds S4 and S5, and a change of an enable waits in a queue of two (see Latency budget). So it is answered while credits are withheld, and a disable's close word takes no cycle from a word except in the cases that the Latency budget lists. A request that waits when the ring side is reset is dropped, so the bridge is not held.
+- fa70927, 4d815c3 and 72c7ff0, ``ring_credit_stall``, ``ring_access_latency``, ``ring_change_wait`` and ``review_late_disable``: a ring access to a context no longer waits for an empty skid buffer and S5, nor holds S4 and S5, and a change of an enable waits in a queue of two (see Latency budget). So it is answered while credits are withheld, and a disable's close word takes no cycle from a word except in the cases that the Latency budget lists. A request that waits when the ring side is reset is dropped, so the bridge is not held.
 
 The repaired RTL synthesizes to 154,748 cells and 33,298.7 um2 (macros included), with 47,556 registers, against 147,002 cells and 32,700.8 um2 for release 1.0. In the frozen core that is 49.3%, so the outline was derived again from this first synthesis of the repaired RTL, with the formula of the floorplan note. Its 26,075.0 um2 of cells and 7,383.6 um2 of macros need a core of 69,705 um2 at 48%, 333.96 x 208.72 um at 1.6:1. The width is snapped down to the 0.432 um macro grid and the height to the 0.27 um rows, which gives 48.01%:
 
@@ -313,4 +313,4 @@ core         333.936      208.710      69,695.8
 die          338.256      213.030      72,058.7
 ============ ============ ============ =============
 
-The die adds a margin of 2.16 um on each side, and stays within the limit of 79,000 um2. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold the core. The macro row, pins, power grid, M7 reservation and supply points follow from the same scripts, which take their positions from the outline.
+The die adds a margin of 2.16 um on each side, and stays within the limit of 79,000 um2. The last two repairs (2da9d8f and 72c7ff0), which followed a review of the others, take the netlist to 155,362 cells and 33,442.2 um2 with 47,754 registers, which the floorplan stage reads as 48.21% of the derived core, so the outline stays. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold the core. The macro row, pins, power grid, M7 reservation and supply points follow from the same scripts, which take their positions from the outline.
