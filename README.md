@@ -4,20 +4,39 @@ xgtc_rx is the XGS-PON upstream TC deframer and reassembly block of a 32-port OL
 
 ![Layout of xgtc_rx](doc/figures/xgtc_rx_routed.png)
 
-The routed design of run R12 (commit e0df264), drawn by `flow/picture.tcl` (`make flow_picture`) without wiring or supply straps: the standard-cell area in grey, the macro row on the south edge of the east half (two context macros in a column, then the four residue macros in face-to-face pairs), the PLOAMu macro on the east edge, and the pins on the west (input words), east (packet buffer and PLOAMu), north (descriptors, DBRu, ring, clocks and resets) and south (scan) edges.
+The routed design of run R16 (the repaired RTL of 7c84089 on the outline derived again for it, built from cdcc31a), drawn by `flow/picture.tcl` (`make flow_picture`) without wiring or supply straps: the standard-cell area in grey, the macro row on the south edge of the east half (two context macros in a column, then the four residue macros in face-to-face pairs), the PLOAMu macro on the east edge, and the pins on the west (input words), east (packet buffer and PLOAMu), north (descriptors, DBRu, ring, clocks and resets) and south (scan) edges. Release 1.0's picture, of R12, is in the tree at 46005ba.
 
 ## Status
 
 Release 1.0 is commit 46005ba. Its release run S9, `make signoff SIGNOFF_ARGS=--release` on a clean clone of 46005ba with an empty build folder, ends in **SIGNOFF PASS** under the release bars (`signoff run signoff/xgtc_rx.toml --release`): all 29 checks that apply passed, among them clocks, sdc, constrained, exceptions, routing, goals, every timing, electrical, power, DRC, LVS and function check, and record, which held 18 of 18 figures to those of the earlier whole run S8 in `runs/signoff.csv`. The layout it judged, R14, is R12 rebuilt: its final DEF is byte for byte that of R13 and R12. The sign-off step took 4 hours 37 minutes, most of it in the audit of clocks and constraints.
 
-The RTL at the head of the tree has moved on from release 1.0. Two repairs of the reassembly lookup (282ef19) stop an old resync from being written back by the word behind the drop table and by a beat that meets a sweep mark, so that such SDUs end with `pb_err`. They pass the bench's five runs and the function sign-off (bench, coverage 98.88% and 97.30%, mutants 28 of 30 and 19 of 20, in a run on 282ef19's RTL). The directed run `drop_table_head_bits` fails in 27 of its 48 trials without the first repair and passes with it; the second has no directed run yet. Neither is laid out. The layout and sign-off figures in the table below are those of release 1.0's RTL, and the layout run that takes the repairs, with an outline derived again from its synthesis, is still to be made. Four more faults found in reports stay open with them: a `PORT_BASE` write during traffic can split a frame, ring accesses to contexts wait while credits are withheld, a descriptor dropped for a full queue can lose frames without `pb_err`, and a burst's last allocation is retired only with its trailer. The 14-cycle latency is not held behind ring accesses to contexts. Each has a row in `signoff/pending`.
+The RTL at the head of the tree has moved on from release 1.0, and its whole sign-off has not been run yet. Seven repairs of faults against the interface note changed the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues. Each has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), and `last_allocation_retired` (the last allocation retired only with its trailer). The plan's RTL freeze section lists them. The repaired netlist did not fit release 1.0's frozen outline (49.3%), so the outline was derived again from its first synthesis at 48% and 1.6:1: a core of 333.936 x 208.710 um and a die of 72,058.7 um2.
 
-Two further items stay open in `signoff/pending` from release 1.0. Both are the project's own rows, which name no check of the sign-off command, so the release bars did not judge them and the release passed with them open. They are misses that the block carries into release 1.0:
+Layout R16 of the repaired RTL (7c84089) reads 48.21% at the floorplan, and in the flow's own extraction +54.6 ps setup and +9.8 ps hold with 0 router markers. A sign-off run with `--only` on R16, not the whole sign-off, passed the checks in the head table below. The clocks and constraints audit (about 3 hours), record and the project's final checks and views have not been run on R16, so the head carries no SIGNOFF PASS. The release table further down is release 1.0's.
 
-- bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2 where 3.7 um2 is left within the frozen outline. Three measured attempts, a deeper write buffer, other bank functions and fewer accesses, did not close it.
-- workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, and 62 in S9; a probe with an earlier bench read 61. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
+| Target | Specification | Measured at the head | Source |
+|---|---|---|---|
+| Outline | die at most 79,000 um2, aspect 1.57 to 1.63, 48% starting utilization | die 338.256 x 213.030 um (72,058.7 um2), core 1.600:1; 48.21% at the floorplan | R16 |
+| core_clk | as release 1.0 | the flow's extraction: setup +54.6 ps (SS), hold +9.8 ps (FF), TNS 0; placement +58.2 ps after repair | R16 |
+| Size | sign-off limit 294,000 | 155,362 synthesized cells, 47,754 registers, 33,442.2 um2 with macros | synthesis of 7c84089 |
+| Testbench | every run passes, within 40 s | 12 runs pass (16 of 16 items); the runs took 40.4 s, with another sign-off run on the machine | `make function` on f13fe4e |
+| Latency without credit stall | at most 14 cycles | 14 in every run, now also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`); the bench no longer leaves words near ring accesses out | `make function` on f13fe4e |
+| Sustained load | at least 62% | 62 | `make function` on f13fe4e |
+| Coverage | 90% of lines and branches | 98.72% of lines, 96.59% of branches | `make function` on f13fe4e |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; survivors 17, 25, 91 and 105, argued equivalent by reading the RTL, not proved | `make function` on f13fe4e |
 
-The RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42). Each change is listed under the plan's RTL freeze section, and the outline stayed frozen. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
+These items stay open in `signoff/pending`. None of them names a check of the sign-off command.
+
+- ring_change_queue: a change of a context's enable that must wait joins a queue of two, and a disable's close word waits for a cycle with nothing to look up and no output word reserved, which the arrival model does not bound. When a request finds the queue full, or a change of a context is answered while an earlier disable of it still waits, that close word goes ahead of the words and words can take more than 14 cycles. While credits are withheld, a request that finds the queue full is answered only after they return, past the interface note's 64 `ring_clk` cycles. Found by reasoning on the RTL; no run reaches either case yet.
+- ring_bank_steal: a ring access takes its context bank from the word at S5 after 32 cycles in which traffic read that bank in every cycle. We have not derived that the arrival model rules that out, so the 14-cycle bound behind ring accesses rests on the bench's runs. No run has shown the case.
+- bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2, which release 1.0's outline did not have. The attempts were made on release 1.0's RTL.
+- workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, in S9 and at the head. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
+- credit_drop_guess: the bench's credit test guesses which words a credit stall dropped as the last N words of the stall, but a word with no frame payload is neither dropped nor counted. `+test=credit` therefore fails on seeds 5 and 7 of 1 to 20, on this RTL and on release 1.0's, by a fault of the testbench. The bench runs it with seed 1, which passes.
+- Mutants 17, 25, 91 and 105 survive at the head. We argue them equivalent by reading the RTL (105 only by reading, since no run reaches its condition), which is not a proof.
+
+Up to release 1.0, the RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (S5's output space, 830064d, and a fetch meeting the drain of its write-buffer slot, 63b5e42). Each change is listed under the plan's RTL freeze section, and the outline stayed frozen. The block is flat with one level, so no flat-timing script across a hierarchy is needed.
+
+Release 1.0's figures, on its RTL and outline:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -57,9 +76,9 @@ Release 1.0 is commit 46005ba. `signoff run signoff/xgtc_rx.toml --release`, run
 
     SIGNOFF PASS xgtc_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The block is signed off at the sign-off command's release bars. It is not free of misses: the two rows of `signoff/pending` above, bank_rule (DR-36, best R = 12 against 2) and workload_load (a weakness of the bench's traffic shaping), are the project's own and stay open in this release. The three surviving mutants (17, 23 and 90) are argued equivalent by reading the RTL, not proved.
+The block is signed off at the sign-off command's release bars. It is not free of misses: two rows of `signoff/pending` at its commit, bank_rule (DR-36, best R = 12 against 2) and workload_load (a weakness of the bench's traffic shaping), are the project's own and stay open in this release. The three surviving mutants (17, 23 and 90) are argued equivalent by reading the RTL, not proved.
 
-The hand-off views are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S9's run they were built from R14 in 324 s, and `views_check` passed 14 of 14. The integration notes give their figures from R12, whose final DEF R13 and R14 repeat (R13 its netlist too).
+The hand-off views are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S9's run they were built from R14 in 324 s, and `views_check` passed 14 of 14. The integration notes give their figures from R12, whose final DEF R13 and R14 repeat (R13 its netlist too). At the head, `make gds` builds R16 on the new outline, and `doc/pins.rst` is written from R16's final DEF, but the views have not been built from R16 and the integration notes still give release 1.0's figures. They are to be brought to the layout that the head's whole sign-off judges.
 
 ## Documents
 
