@@ -12,12 +12,15 @@ Release 1.0 is commit 46005ba. Its release run S9, `make signoff SIGNOFF_ARGS=--
 
 The RTL at the head of the tree has moved on from release 1.0, and its whole sign-off has not been run yet. Seven repairs of faults against the interface note changed the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues. Each has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), and `last_allocation_retired` (the last allocation retired only with its trailer). The plan's RTL freeze section lists them. The repaired netlist did not fit release 1.0's frozen outline (49.3%), so the outline was derived again from its first synthesis at 48% and 1.6:1: a core of 333.936 x 208.710 um and a die of 72,058.7 um2.
 
-Layout R16 of the repaired RTL (7c84089) reads 48.21% at the floorplan, and in the flow's own extraction +54.6 ps setup and +9.8 ps hold with 0 router markers. A sign-off run with `--only` on R16, not the whole sign-off, passed the checks in the head table below. The clocks and constraints audit (about 3 hours), record and the project's final checks and views have not been run on R16, so the head carries no SIGNOFF PASS. The release table further down is release 1.0's.
+Layout R16 of the repaired RTL (7c84089) reads 48.21% at the floorplan, and in the flow's own extraction +54.6 ps setup and +9.8 ps hold with 0 router markers. A sign-off run with `--only` on R16 (S10, not the whole sign-off) passed 18 checks: size, placement, structure, grid, crossings, equiv, lvs, electrical, parasitics, slack, corners, macros, rtl, power, gatesim, ir, routing and drc. Its goals check passed the die area and aspect, and erred on the two bench figures, which that selection of checks does not measure and the function run gives. A clean-clone CI of 3665de6 passed 8 of 8 steps in 17.0 minutes (C9). The clocks and constraints audit (about 3 hours), record and the project's final checks and views have not been run on R16, so the head carries no SIGNOFF PASS. The release table further down is release 1.0's.
 
 | Target | Specification | Measured at the head | Source |
 |---|---|---|---|
 | Outline | die at most 79,000 um2, aspect 1.57 to 1.63, 48% starting utilization | die 338.256 x 213.030 um (72,058.7 um2), core 1.600:1; 48.21% at the floorplan | R16 |
 | core_clk | as release 1.0 | the flow's extraction: setup +54.6 ps (SS), hold +9.8 ps (FF), TNS 0; placement +58.2 ps after repair | R16 |
+| Timing sign-off | slack in func and shift at every corner | slack 36 of 36: setup +63.0 ps (func, SS), hold +7.9 ps (FF); electrical 13 of 13, corners 11 of 11 | S10 on R16 |
+| Power and static IR drop | workload at TT; at most 3% per rail | 90.6 mW, of which the macros 64.8 mW; VDD 2.40% (16.8 mV), VSS 2.66% (18.6 mV) | S10 on R16 |
+| Routing, DRC, LVS, equivalence, gate-level simulation | no marker, netlists equal, bench on the netlists | routing 6 of 6, drc 3 of 3, lvs 7 of 7, equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24 | S10 on R16 |
 | Size | sign-off limit 294,000 | 155,362 synthesized cells, 47,754 registers, 33,442.2 um2 with macros | synthesis of 7c84089 |
 | Testbench | every run passes, within 40 s | 12 runs pass (16 of 16 items); the runs took 40.4 s, with another sign-off run on the machine | `make function` on f13fe4e |
 | Latency without credit stall | at most 14 cycles | 14 in every run, now also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`); the bench no longer leaves words near ring accesses out | `make function` on f13fe4e |
