@@ -1865,12 +1865,17 @@ module reasm_lookup
     end
 
     // A core reset drops a request that has changed nothing yet, and
-    // finishes one whose row or enable is half written.
+    // finishes one whose row or enable is half written. Once the reset has
+    // lasted 8 cycles, when the queue of changes is emptied, the request is
+    // idle whatever its state, so that a state with no defined value after
+    // power-up leaves the reset idle too.
     if (rst) begin
       request_answer = 1'b0;
       request_merge = 1'b0;
       change_create = 1'b0;
-      if (request_state == REQUEST_ENABLE) begin
+      if (change_flush[7]) begin
+        request_next = REQUEST_IDLE;
+      end else if (request_state == REQUEST_ENABLE) begin
         request_next = REQUEST_DIRECT;
       end else if ((request_state == REQUEST_MACRO) & ring_toggle & !ring_wdata[16]) begin
         request_next = ring_macro_done ? REQUEST_IDLE : REQUEST_MACRO;
