@@ -54,6 +54,13 @@ power_sources: $(FLOW_RESULTS)/6_final.def
 signoff_run: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def power_sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/xgtc_rx
 
+# The four-state reset check of the synthesized netlist, in CI: a state that
+# has no defined value after power-up and decides its own reset can stay
+# unknown in a netlist, where the RTL simulation gives it a value.
+.PHONY: reset_xcheck_synth
+reset_xcheck_synth: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory reset_xcheck_netlist RESET_XCHECK_NETLIST=$< CHECKS_DIR=build/checks_synth
+
 .PHONY: scan_shift_final reset_xcheck_final
 scan_shift_final: $(FLOW_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory scan_shift SCAN_SHIFT_DEF=$< CHECKS_DIR=build/checks_final
@@ -80,7 +87,8 @@ signoff:
 # that it runs beside the function sign-off while equivalence waits for that
 # to end.
 CI_STEPS := function:$(SIGNOFF_FUNCTION_CORES) place:$(FLOW_THREADS) lock:1 reset_xcheck:4 \
-  early:$(SIGNOFF_EARLY_CORES):place equiv:$(EQUIV_THREADS):place check_floorplan:1:place scan_shift:4:place
+  early:$(SIGNOFF_EARLY_CORES):place equiv:$(EQUIV_THREADS):place check_floorplan:1:place scan_shift:4:place \
+  reset_xcheck_synth:4:place
 
 .PHONY: ci
 ci:
