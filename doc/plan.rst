@@ -313,4 +313,10 @@ core         333.936      208.710      69,695.8
 die          338.256      213.030      72,058.7
 ============ ============ ============ =============
 
-The die adds a margin of 2.16 um on each side, and stays within the limit of 79,000 um2. The last two repairs (2da9d8f and 72c7ff0), which followed a review of the others, take the netlist to 155,362 cells and 33,442.2 um2 with 47,754 registers, which the floorplan stage reads as 48.21% of the derived core, so the outline stays. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold the core. The macro row, pins, power grid, M7 reservation and supply points follow from the same scripts, which take their positions from the outline.
+The die adds a margin of 2.16 um on each side, and stays within the limit of 79,000 um2. The last two repairs (2da9d8f and 72c7ff0), which followed a review of the others, take the netlist to 155,362 cells and 33,442.2 um2 with 47,754 registers, which the floorplan stage reads as 48.21% of the derived core, so the outline stays. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/flow.mk`` hold the core.
+
+The project's four-state reset check of the final netlist then failed, which led to one more change.
+
+- fc9b1bc, for the reset check of the final netlist, which read ``pb_valid``, ``pb_sop``, ``pb_eop`` and ``pb_err`` unknown 11 ns after reset release: a ring request is idle once a core reset has lasted 8 cycles, whatever its state. Under reset the request's next state depends on its own, to finish a half-written row or enable, so a state with no defined value after power-up stayed unknown in the netlist, where the RTL simulation gives it a value. The synthesized netlist then passes the check, and CI runs it there too.
+
+The netlist goes to 152,574 cells and 33,300.6 um2 with 47,754 registers, which the floorplan stage reads as 48.01%, so the outline stays. The macro row, pins, power grid, M7 reservation and supply points follow from the same scripts, which take their positions from the outline.
