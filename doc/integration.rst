@@ -3,7 +3,7 @@ Integration notes
 
 The chip carries two instances of xgtc_rx, one for each group of 16 PON ports. Each instance is a hard block, closed flat on ASAP7 at 1.0 GHz with seven SRAM macros. The ports, formats and registers are specified in the interface note, and the sizes, floorplan and clocking in the plan. These notes give what the chip must do to place, connect, clock, reset, feed and test the block.
 
-Figures in these notes come from run R12 at commit e0df264 (``make gds``, then ``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. R13, the layout that the whole sign-off S8 judged, is R12 rebuilt from a clean clone, with the same final DEF and netlist. R14, the layout that the release run S9 of release 1.0 judged, is R12 rebuilt again from a clean clone of 46005ba, with the same final DEF (compared by checksum), and S9 read the same figures as S8.
+Figures in these notes come from layout R18, built by ``make gds`` at commit fc9b1bc, and from its views (``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. R19, the layout that the whole sign-off S12 judged, is R18 rebuilt from a clean clone of 3a2c7fb, and its final database, DEF, netlist and SPEF are byte for byte R18's (compared by sha256). Release 1.0's notes, with the figures of its layouts R12 to R14, are in the tree at 46005ba.
 
 Views
 -----
@@ -24,7 +24,7 @@ File                            Content
 ``xgtc_rx_shift.sdc``
 =============================== ===================================================================================
 
-``make views_check`` holds the LEF to the final DEF (size, pin names, edges, layers and shapes, obstructions) and to the M7 reservation, and the ports of the six timing models and both netlists to the LEF's pins. On R12 all 14 of its checks pass. ``make views_check_case`` shows it failing on an abstract with M7 obstructed over the whole die, on one with a pin moved to another edge, and on a model whose ports differ.
+``make views_check`` holds the LEF to the final DEF (size, pin names, edges, layers and shapes, obstructions) and to the M7 reservation, and the ports of the six timing models and both netlists to the LEF's pins. On R18 all 14 of its checks pass. ``make views_check_case`` shows it failing on an abstract with M7 obstructed over the whole die, on one with a pin moved to another edge, and on a model whose ports differ.
 
 Instances and placement
 -----------------------
@@ -33,8 +33,8 @@ Both instances are placed in R0. The LEF has no SYMMETRY statement, so R0 is the
 
 A mirrored copy cannot keep everything on track. Mirroring takes a grid that starts at offset c to one that starts at the die's width or height less c, and since the M4 and M5 tracks start at 0.012 um and the M6 and M7 tracks at 0.016 um, the grids move by different amounts:
 
-- mirrored about the y axis (MY), the north and south pins need an x origin of 0.024 + 0.048k um and the reserved M7 tracks one of 0.032 + 0.192k um, which no origin meets;
-- mirrored about the x axis (MX), the west and east pins on M4 need a y origin of 0.030 + 0.048k um and those on M6 one of 0.006 + 0.064k um, which no origin meets either;
+- mirrored about the y axis (MY), the north and south pins need an x origin of 0.024 + 0.048k um and the reserved M7 tracks one of 0.080 + 0.192k um, which no origin meets;
+- mirrored about the x axis (MX), the west and east pins on M4 need a y origin of 0.018 + 0.048k um and those on M6 one of 0.058 + 0.064k um, which no origin meets either;
 - R180 has both faults.
 
 A mirrored copy would therefore need its pins moved to grids that map onto themselves, which is a change to the block's pin placement.
@@ -48,7 +48,7 @@ The table is written from the final DEF by ``scripts/pin_table.py`` (``make pin_
 
 In the LEF, M4, M5 and M6 are open within one pitch around each pin and out to the die edge, so that the chip can reach the pin. Everything else on M1 to M6 and M8 is obstructed.
 
-M7 tracks run north-south at x = 0.016 + 0.064k um from the die's west edge. Every third one, x = 0.016 + 0.192m um for m = 0 to 1,736, is free over the whole height of the die for the chip's buses: the block has no metal there, and the LEF has no obstruction or pin on it. On R12, ``make check_final`` found none of the 140,798 M7 and via shapes of the final DEF and none of the M7 metal of the GDS on a reserved track. The block's own M7 wires and the M7 pads of its supply via stacks lie on the two tracks between, and the LEF obstructs each of them exactly (21,172 rectangles on R12), with no margin, so a chip wire on a reserved track keeps the minimum spacing to them.
+M7 tracks run north-south at x = 0.016 + 0.064k um from the die's west edge. Every third one, x = 0.016 + 0.192m um for m = 0 to 1,761, is free over the whole height of the die for the chip's buses: the block has no metal there, and the LEF has no obstruction or pin on it. On R18, ``make check_final`` found none of the 183,964 M7 and via shapes of the final DEF and none of the M7 metal of the GDS on a reserved track. The block's own M7 wires and the M7 pads of its supply via stacks lie on the two tracks between, and the LEF obstructs each of them exactly (28,283 rectangles on R18), with no margin, so a chip wire on a reserved track keeps the minimum spacing to them.
 
 Connections
 -----------
@@ -67,17 +67,17 @@ The port budgets count from the mean arrival of the clock at the block's registe
 ============ ======== ================= ================= ================= ==================
 Clock        Corner   Flops (ps)        Macros (ps)       All sinks (ps)    Model's arcs (ps)
 ============ ======== ================= ================= ================= ==================
-``core_clk`` SS       311.4 to 413.2    328.9 to 410.4    311.4 to 413.2    327.8 to 393.6
-``core_clk`` TT       235.0 to 309.1    247.9 to 319.9    235.0 to 319.9    247.4 to 304.7
-``core_clk`` FF       189.5 to 254.2    202.0 to 268.6    189.5 to 268.6    199.5 to 255.8
-``ring_clk`` SS       91.0 to 107.0     none              91.0 to 107.0     95.8 to 101.9
-``ring_clk`` TT       70.5 to 83.3      none              70.5 to 83.3      74.2 to 79.3
-``ring_clk`` FF       58.9 to 69.9      none              58.9 to 69.9      62.0 to 66.6
+``core_clk`` SS       298.9 to 400.2    326.1 to 385.5    298.9 to 400.2    314.6 to 381.1
+``core_clk`` TT       229.5 to 309.5    252.3 to 294.3    229.5 to 309.5    241.6 to 294.8
+``core_clk`` FF       189.6 to 259.2    206.8 to 246.2    189.6 to 259.2    199.6 to 246.9
+``ring_clk`` SS       94.5 to 112.3     none              94.5 to 112.3     99.5 to 106.9
+``ring_clk`` TT       73.5 to 88.0      none              73.5 to 88.0      77.4 to 83.8
+``ring_clk`` FF       61.4 to 74.6      none              61.4 to 74.6      64.7 to 71.1
 ============ ======== ================= ================= ================= ==================
 
-``core_clk`` reaches 47,180 flops and the 7 macros, ``ring_clk`` 114 flops.
+``core_clk`` reaches 47,640 flops and the 7 macros, ``ring_clk`` 114 flops.
 
-Each macro clock pin has a buffer of its own, tapped on the register tree where its arrival meets the flops' mean, so the macros arrive inside the flops' spread at SS and up to 15 ps after the latest flop at TT and FF. Their arrival rests on the load of their clock pins, which comes from the SRAMs' typical-only views. The macro columns are therefore estimates. The last column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional models for a rising clock at zero transition. The layout tool computes them itself, and they lie inside the measured spread.
+Each macro clock pin has a buffer of its own, tapped on the register tree where its arrival meets the flops' mean, so the macros arrive inside the flops' spread at every corner. Their arrival rests on the load of their clock pins, which comes from the SRAMs' typical-only views. The macro columns are therefore estimates. The last column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional models for a rising clock at zero transition. The layout tool computes them itself, and they lie inside the measured spread.
 
 ``core_clk`` and ``ring_clk`` are asynchronous, and every crossing inside the block is synchronized, so the chip needs no phase relation between them.
 
@@ -90,36 +90,36 @@ Setup, hold and clock-to-output arcs count from the clock edge at the block's cl
 
 We write models for the shift mode as well as the functional one, because the chip's test controller drives ``scan_in`` and ``scan_en`` and takes ``scan_out`` through chip wiring at 100 MHz, and the chip must time those paths. The functional model holds ``scan_en`` at 0 and has no arc for it. The shift model leaves ``scan_en`` free, so that its setup and hold against both clocks, for the step from shift to capture, are in the model.
 
-``make views_compare`` times a few ports of the functional model alone and the same paths on the final layout with its SPEF, with every port delay at 0 against its clock, no uncertainty, no input transition and a load of 4 fF, both in OpenROAD. Setup and hold are the times at the pin from the clock edge at the clock pin, and clock-to-output is the arrival at the pin. The figures in ps, from R12:
+``make views_compare`` times a few ports of the functional model alone and the same paths on the final layout with its SPEF, with every port delay at 0 against its clock, no uncertainty, no input transition and a load of 4 fF, both in OpenROAD. Setup and hold are the times at the pin from the clock edge at the clock pin, and clock-to-output is the arrival at the pin. The figures in ps, from R18:
 
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
 Port               Clock        Arc                  SS model SS layout SS difference FF model FF layout FF difference
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
-``in_valid``       ``core_clk`` setup                -130.0   -129.9    -0.1          -105.7   -105.7    +0.0
-``in_valid``       ``core_clk`` hold                 233.8    233.7     +0.1          168.5    168.5     +0.0
-``in_data[0]``     ``core_clk`` setup                -126.5   -126.4    -0.1          -105.3   -105.3    +0.0
-``in_data[0]``     ``core_clk`` hold                 231.6    231.7     -0.1          166.4    166.4     +0.0
-``bwm_valid``      ``core_clk`` setup                -22.5    -23.6     +1.1          -49.9    -49.9     +0.0
-``bwm_valid``      ``core_clk`` hold                 256.8    256.7     +0.1          173.0    173.0     +0.0
-``pb_credit``      ``core_clk`` setup                -106.5   -106.4    -0.1          -80.4    -80.4     +0.0
-``pb_credit``      ``core_clk`` hold                 215.9    215.7     +0.2          143.4    143.3     +0.1
-``ploam_ready``    ``core_clk`` setup                -8.7     -18.8     +10.1         -15.9    -20.3     +4.4
-``ploam_ready``    ``core_clk`` hold                 289.7    289.7     +0.0          177.2    177.2     +0.0
-``ring_in_valid``  ``ring_clk`` setup                569.4    559.2     +10.2         262.3    257.4     +4.9
-``ring_in_valid``  ``ring_clk`` hold                 -33.6    -33.6     +0.0          2.2      2.3       -0.1
-``pb_valid``       ``core_clk`` clock to output, max 589.5    618.9     -29.4         329.8    346.2     -16.4
-``pb_valid``       ``core_clk`` clock to output, min 553.5    526.3     +27.2         316.3    300.5     +15.8
-``pb_data[255]``   ``core_clk`` clock to output, max 498.4    523.1     -24.7         280.0    293.8     -13.8
-``pb_data[255]``   ``core_clk`` clock to output, min 458.7    436.6     +22.1         264.5    251.8     +12.7
-``bwm_ready``      ``core_clk`` clock to output, max 541.7    568.4     -26.7         303.0    317.9     -14.9
-``bwm_ready``      ``core_clk`` clock to output, min 509.0    484.1     +24.9         288.9    274.8     +14.1
-``ring_out_valid`` ``ring_clk`` clock to output, max 381.0    400.0     -19.0         191.4    200.9     -9.5
-``ring_out_valid`` ``ring_clk`` clock to output, min 354.4    336.6     +17.8         182.0    172.9     +9.1
+``in_valid``       ``core_clk`` setup                -141.9   -141.8    -0.1          -116.4   -116.4    +0.0
+``in_valid``       ``core_clk`` hold                 248.6    248.4     +0.2          177.8    177.8     +0.0
+``in_data[0]``     ``core_clk`` setup                -138.3   -138.2    -0.1          -109.6   -109.6    +0.0
+``in_data[0]``     ``core_clk`` hold                 238.0    238.0     +0.0          169.8    169.8     +0.0
+``bwm_valid``      ``core_clk`` setup                -18.2    -18.1     -0.1          -57.3    -57.3     +0.0
+``bwm_valid``      ``core_clk`` hold                 245.8    245.6     +0.2          180.3    180.3     +0.0
+``pb_credit``      ``core_clk`` setup                -48.5    -48.5     +0.0          -61.6    -61.5     -0.1
+``pb_credit``      ``core_clk`` hold                 163.8    163.8     +0.0          126.0    126.0     +0.0
+``ploam_ready``    ``core_clk`` setup                -11.0    -22.7     +11.7         -39.6    -45.3     +5.7
+``ploam_ready``    ``core_clk`` hold                 270.2    270.1     +0.1          181.5    181.5     +0.0
+``ring_in_valid``  ``ring_clk`` setup                619.6    619.7     -0.1          274.5    274.5     +0.0
+``ring_in_valid``  ``ring_clk`` hold                 -57.5    -57.4     -0.1          -8.8     -8.8      +0.0
+``pb_valid``       ``core_clk`` clock to output, max 543.8    570.6     -26.8         320.3    336.1     -15.8
+``pb_valid``       ``core_clk`` clock to output, min 505.2    480.0     +25.2         305.1    290.0     +15.1
+``pb_data[255]``   ``core_clk`` clock to output, max 575.3    603.8     -28.5         322.8    338.9     -16.1
+``pb_data[255]``   ``core_clk`` clock to output, min 521.8    496.3     +25.5         303.8    289.1     +14.7
+``bwm_ready``      ``core_clk`` clock to output, max 558.6    586.2     -27.6         322.8    338.6     -15.8
+``bwm_ready``      ``core_clk`` clock to output, min 515.1    489.3     +25.8         304.5    289.3     +15.2
+``ring_out_valid`` ``ring_clk`` clock to output, max 380.9    400.0     -19.1         195.7    205.5     -9.8
+``ring_out_valid`` ``ring_clk`` clock to output, min 355.8    338.3     +17.5         185.7    176.5     +9.2
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
 
-Setup and hold agree within 0.2 ps, but for the setup of ``bwm_valid`` (1.1 ps at SS), ``ploam_ready`` (10.1 ps at SS, 4.4 ps at FF) and ``ring_in_valid`` (10.2 and 4.9 ps). There the model asks for the earlier arrival, so it errs on the safe side. The clock-to-output arcs are about 5% short on the late side and 5% long on the early side, up to 29.4 ps at SS, because they carry no derate. With the cell derate of 0.95 and 1.05 on the model instance, the same script finds them within 0.8 ps of the layout at both corners.
+Setup and hold agree within 0.2 ps, but for the setup of ``ploam_ready`` (11.7 ps at SS, 5.7 ps at FF), where the model asks for the earlier arrival and so errs on the safe side. The clock-to-output arcs are about 5% short on the late side and 5% long on the early side, up to 28.5 ps at SS, because they carry no derate. With the cell derate of 0.95 and 1.05 on the model instance, the same script finds them within 0.6 ps of the layout at both corners.
 
-The setup differences of ``ploam_ready`` and ``ring_in_valid`` come from the timer, not from the model. The layout tool writes the model, and the script times both sides with OpenROAD 26Q2 unless ``TIMER`` names another. We traced both by hand on the final database of R13, the layout that S8 judged, at SS. On the latest path from a falling ``ploam_ready`` (to ``u_ploam_capture.ploam_port[3]``) the two timers agree within 0.1 ps on every stage but one OA332x2 gate, which drives 20.8 fF with an output transition of 145 ps. The layout tool's timer gives it 98.8 ps, and OpenROAD 26Q2 gives it 92.4 ps. On the latest path from a falling ``ring_in_valid`` (to ``u_reg_ring.out_data[6]``) 9.4 ps of the 10.2 ps come from one AO221x1 gate, which drives 8.7 fF with an output transition of 137 ps: 131.6 ps against 122.2 ps. The layout tool's timer, reading either the final database or the final DEF, gives those two ports the model's own figures: setup -8.7 ps rising and -12.3 ps falling for ``ploam_ready``, and 557.0 and 569.4 ps for ``ring_in_valid``. We then ran the script of ``make views_compare`` (``scripts/compare_timing_model.py``) on S8's views and R13's database, with ``--timer`` set to the layout tool's command (``tools/README.rst``). Setup and hold then agree within 1.2 ps at both corners, and the clock-to-output arcs with the derate agree within 0.9 ps. The 1.2 ps is the setup of ``bwm_valid`` at SS, which we did not trace. We did not examine which of the two timers is nearer the cells' real delays. The model keeps the layout tool's figures, which are the later arrivals on these paths.
+On R13 of release 1.0 the same kind of difference on ``ploam_ready`` was traced by hand to the timers, not to the model: the layout tool, which writes the model, timed one OA332x2 gate on the latest path 6.4 ps slower than OpenROAD 26Q2, which the script uses unless ``TIMER`` names another, and with the layout tool's timer on both sides the compare agreed within 1.2 ps. We did not trace the difference on R18.
 
 The model session links the wrapper against the LEF abstract, so OpenROAD reads the LEF, and the layout session reads the chip's SDC, which needs none of sign-off's own SDC procedures.
 
@@ -140,20 +140,20 @@ Two neighbours must be reset with ``core_rst_n``:
 Power
 -----
 
-The block's supply pins are its M9 straps, 1.6 um wide and running north-south over the full core height: VSS at x = 3.36 + 10.8k um (31 straps) and VDD at x = 8.76 + 10.8k um (30 straps), from the die's west edge. They cross the block's east-west M8 straps, and the grid goes down through the M6 and M5 straps to the M1 and M2 rails. On M7 the grid has only the via stacks between M6 and M8, on unreserved tracks.
+The block's supply pins are its M9 straps, 1.6 um wide and running north-south over the full core height: VSS at x = 3.36 + 10.8k um and VDD at x = 8.76 + 10.8k um, 31 straps each, from the die's west edge. They cross the block's east-west M8 straps, and the grid goes down through the M6 and M5 straps to the M1 and M2 rails. On M7 the grid has only the via stacks between M6 and M8, on unreserved tracks.
 
-The static IR-drop figure assumes the chip's feed model of the plan: a flip-chip bump array over the block at a pitch of 40 um in both directions, centred on the block, with power and ground bumps in a checkerboard, each bump on a 16 um pad joined to the M9 straps of its net beneath. The analysis takes three feed points on each strap under each pad (104 on VDD and 88 on VSS), and the macros draw the specification's powers (8 mW for each 256x128, 5 mW for each 256x64 and 3 mW for the 128x64).
+The static IR-drop figure assumes the chip's feed model of the plan: a flip-chip bump array over the block at a pitch of 40 um in both directions, centred on the block, with power and ground bumps in a checkerboard, each bump on a 16 um pad joined to the M9 straps of its net beneath. The analysis takes three feed points on each strap under each pad (96 on VDD and 96 on VSS, under 24 bumps of each net), and the macros draw the specification's powers (8 mW for each 256x128, 5 mW for each 256x64 and 3 mW for the 128x64).
 
 The chip's grid adds its own drop to the block's, and the 3% limit a rail covers both.
 
 ===== ========================== ============================
-Rail  Block's drop (S8 on R13)   Left for the chip
+Rail  Block's drop (S12 on R19)  Left for the chip
 ===== ========================== ============================
-VDD   2.59% (18.1 mV)            0.41% (2.9 mV)
-VSS   2.54% (17.8 mV)            0.46% (3.2 mV)
+VDD   2.40% (16.8 mV)            0.60% (4.2 mV)
+VSS   2.67% (18.7 mV)            0.33% (2.3 mV)
 ===== ========================== ============================
 
-The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from the whole sign-off S8 on run R13. S5 on R9 and S7 on R11 read 2.59% and 2.55%, and S3 on R6 read 2.57% and 2.53%. A sparser bump array or smaller pads raise the block's drop.
+The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from the whole sign-off S12 on run R19. S11 on R17, the layout before the last RTL change, read 2.40% and 2.66%, and release 1.0's S8 on R13 read 2.59% and 2.54%. A sparser bump array or smaller pads raise the block's drop.
 
 Scan
 ----
@@ -163,23 +163,23 @@ The block has full scan in 16 chains, stitched by location after placement. Shif
 ======== ============ ======================================= ===================
 Chains   Clock        Ports                                   Length (flops)
 ======== ============ ======================================= ===================
-0 to 14  ``core_clk`` ``scan_in[k]`` to ``scan_out[k]``       3,145 or 3,146
+0 to 14  ``core_clk`` ``scan_in[k]`` to ``scan_out[k]``       3,175 or 3,176
 15       ``ring_clk`` ``scan_in[15]`` to ``scan_out[15]``     111
 ======== ============ ======================================= ===================
 
-The lengths are those of ``build/flow/scan_chains.txt``. A full load takes 3,146 shift cycles, 31.5 us at 100 MHz.
+The lengths are those of ``build/flow/scan_chains.txt``. A full load takes 3,176 shift cycles, 31.8 us at 100 MHz.
 
-``scan_en`` drives a buffer tree to every scan flop and to the test enable of every clock gate. Both modes hold it constant, so the sign-off times no path from it. The shift model gives its setup and hold at the pin, from the clock edge at the clock pin, at zero input transition:
+``scan_en`` drives a buffer tree to every scan flop and to the test enable of every clock gate. Both modes hold it constant, so the sign-off times no path from it. The shift model gives its setup and hold at the pin, from the clock edge at the clock pin, at zero input transition, the larger of the rising and falling figures (R18):
 
 ============ ======== ============== =============
 Clock        Corner   Setup (ps)     Hold (ps)
 ============ ======== ============== =============
-``core_clk`` SS       1,453          365
-``core_clk`` TT       944            272
-``core_clk`` FF       663            224
-``ring_clk`` SS       983            -272
-``ring_clk`` TT       650            -177
-``ring_clk`` FF       467            -118
+``core_clk`` SS       1,410          398
+``core_clk`` TT       952            301
+``core_clk`` FF       693            249
+``ring_clk`` SS       643            -188
+``ring_clk`` TT       434            -123
+``ring_clk`` FF       313            -85
 ============ ======== ============== =============
 
 A change of ``scan_en`` must reach the pin at least the setup figure before the next clock edge at the block's clock pin, and no sooner than the hold figure after the edge before it. At 100 MHz and SS that leaves about 8.2 ns of the 10 ns period for the chip's own ``scan_en`` path. ``scan_mode`` is read by no logic in the block.
