@@ -70,6 +70,8 @@ Release 1.0 is commit 46005ba. `signoff run signoff/xgtc_rx.toml --release`, run
 
 Release 1.0's README, integration notes and layout picture, with its figures, are in the tree at that commit, and a clean clone of it rebuilt its layout and views in S9. Its open items were bank_rule and workload_load, and mutants 17, 23 and 90 survived.
 
+The locked limits were changed after release 1.0: the die-area ceiling rose from 70,146 to 79,000 um2 and the outline is derived again at 48%. Release 1.0's limits file holds the old ceiling, so `signoff lock` on a checkout of 46005ba now reports that file changed (LOCK FAIL, run on 2026-12-23). The lock check of a sign-off run compares the same files; no sign-off run of 46005ba has been made since the change, and S9 ran before it. Release 1.0's layout, at 70,146 um2, is within both ceilings.
+
 The hand-off views of the head are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S12 they were built from R19 in 195 s, and `views_check` passed 14 of 14. The integration notes give their figures from R18's views, and R19's timing models, LEF and netlists are byte for byte the same.
 
 ## Documents
