@@ -147,7 +147,7 @@ credits              8           the packet buffer's receive depth
 Size
 ----
 
-The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The reassembly's eight write-buffer slots a bank (run P5) took it to 128,771 cells. The second review's fixes then added queues of 8 descriptors with due times and room bits, and a PLOAMu write queue of 22 groups. The frozen RTL (c6ece96) synthesizes to 146,766 cells with 46,907 registers, 25,202 um2 of standard cells and 7,384 um2 of macros. The first sign-off limits held 100,000 cells, twice the first estimate. With the planned size corrected to 146,766 cells, the limit is now 294,000 cells, twice the corrected plan. The sign-off limits also hold the frozen outline as goals: a die of at most 70,146 um2, and a die aspect (width over height) between 1.57 and 1.63. The frozen die, 333.504 x 210.330 um, has 70,145.9 um2 and an aspect of 1.586.
+The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The reassembly's eight write-buffer slots a bank (run P5) took it to 128,771 cells. The second review's fixes then added queues of 8 descriptors with due times and room bits, and a PLOAMu write queue of 22 groups. The frozen RTL (c6ece96) synthesizes to 146,766 cells with 46,907 registers, 25,202 um2 of standard cells and 7,384 um2 of macros. The first sign-off limits held 100,000 cells, twice the first estimate. With the planned size corrected to 146,766 cells, the limit is now 294,000 cells, twice the corrected plan. The sign-off limits also hold the outline as goals: a die of at most 79,000 um2, and a die aspect (width over height) between 1.57 and 1.63. The die, derived again for the repaired RTL (see RTL freeze), is 338.256 x 213.030 um, with 72,058.7 um2 and an aspect of 1.588. Release 1.0 froze a die of 333.504 x 210.330 um (70,145.9 um2, aspect 1.586) under a ceiling of 70,146 um2.
 
 ======================= ========= ========== ===============================================================
 Unit                    Cells     Registers  Main contents

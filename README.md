@@ -12,7 +12,7 @@ The head is signed off. Its whole sign-off S12, `make signoff SIGNOFF_ARGS=--rec
 
 S12 ran without `--release`. The sign-off command refuses `--record` together with `--release` ("CI and releases compare figures with the record; write it in a run of your own"), and the repaired RTL's figures had to be recorded first. The release bars add nothing else for this configuration, which lists no fault and no extra bench, and no row of `signoff/pending` names a check of the sign-off command. A release run that compares with this record has not been made.
 
-The RTL at the head differs from release 1.0 by seven repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), and `last_allocation_retired` (the last allocation retired only with its trailer). The last change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles: the first whole sign-off of the repaired RTL, S11 on R17 (RTL of 7c84089), passed 28 checks of the sign-off command, but the project's four-state reset check of its final netlist read `pb_valid`, `pb_sop`, `pb_eop` and `pb_err` unknown 11 ns after reset release, because the request's state decided its own reset. CI now runs that check on the synthesized netlist too. The plan's RTL freeze section lists every change. The repaired netlist did not fit release 1.0's frozen outline (49.3%), so the outline was derived again at 48% and 1.6:1: a core of 333.936 x 208.710 um and a die of 72,058.7 um2.
+The RTL at the head differs from release 1.0 by seven repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), and `last_allocation_retired` (the last allocation retired only with its trailer). The other change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles, so that no control output of the netlist is unknown after reset in the project's four-state reset check, which CI runs on the synthesized netlist and `make signoff` on the final one. The plan's RTL freeze section lists every change. The repaired netlist did not fit release 1.0's frozen outline (49.3%), so the outline was derived again at 48% and 1.6:1: a core of 333.936 x 208.710 um and a die of 72,058.7 um2.
 
 | Target | Specification | Measured at the head | Source |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The RTL at the head differs from release 1.0 by seven repairs of faults against 
 | Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (135 of 144,529 compare points by 20,000 random cycles, not by proof) | S12 on R19 |
 | Gate-level simulation | the bench on the final netlist | gatesim 24 of 24 | S12 on R19 |
 | Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | S12, `make scan_shift_final` |
-| Reset | no control output unknown after reset | none unknown in the final netlist (R17's read 4, see Status) | S12, `make reset_xcheck_final`; R18 |
+| Reset | no control output unknown after reset | none unknown in the final netlist | S12, `make reset_xcheck_final`; R18 |
 | Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (150 of 748 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S12 on R19 |
 | Size | sign-off limit 294,000 planned cells | 152,567 synthesized cells as sign-off counts them, 47,754 registers | S12 on R19 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable (the run wrote the record) | S12 on R19 |
