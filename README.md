@@ -28,7 +28,7 @@ The RTL at the head differs from release 1.0 by seven repairs of faults against 
 | Static IR drop | at most 3% per rail, block and chip together | VDD 2.40% (16.8 mV), VSS 2.67% (18.7 mV) at TT with the bump array centred on the block, which leaves 0.60% and 0.33% for the chip's grid | S12 on R19 |
 | Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`), also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`); the bench counts every output word outside a credit stall | S12 on R19 (goals) |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); a listed weakness of the run's traffic shaping (workload_load) | S12 on R19 (goals) |
-| Testbench | every run passes, within 40 s (the sign-off command's) | 12 runs pass (16 of 16 items); the runs took 38.0 s, beside the other checks of the run; 29.5 s in the function run of C10 | S12 on R19; C10 |
+| Testbench | every run passes, within 40 s (the sign-off command's) | 12 runs pass (16 of 16 items); the runs took 38.0 s, beside the other checks of the run; 41.5 s in the function run of C11 | S12 on R19; C11 |
 | Coverage | 90% of lines and branches | 98.72% of lines, 96.59% of branches | S12 on R19 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 18 of 20; survivors 17, 25, 91 and 105, argued equivalent by reading the RTL, not proved | S12 on R19 |
 | No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R18 and R19, `make check_final` |
@@ -55,7 +55,7 @@ These items stay open in `signoff/pending`. None of them names a check of the si
 
 Also open, and not in `signoff/pending` since nothing fails:
 
-- The bench's 12 runs took 38.0 s together in S12 and 29.5 s in C10, under the 40 s that the sign-off command asks for, but 42 s in S11 and 40.4 s in an earlier function run, each beside other jobs, where the bench check passed with a note. The margin is small, and the bench has 12 runs, the most the command allows.
+- The bench's 12 runs took 38.0 s together in S12 and 29.5 s in C10, under the 40 s that the sign-off command asks for, but 42 s in S11, 40.4 s in an earlier function run and 41.5 s in C11, where the bench check passed with a note. The longest run in C11, the one with `same_context` and the drop-table runs, took 13.3 s. The margin is small, and the bench has 12 runs, the most the command allows.
 - Mutants 17, 25, 91 and 105 survive. We argue them equivalent by reading the RTL (105 only by reading, since no run reaches its condition), which is not a proof.
 
 No layout of this project has needed an ECO or a metal change outside the flow. The flow's own ECO stage after detailed routing runs in every build and found nothing failing on R18, so no ECO script or patch lies outside the build.
@@ -96,20 +96,20 @@ It runs `signoff lock`, the sign-off of the design description, the testbench, i
 
 The steps run side by side on the machine's cores. In `CI_STEPS` each step gives its threads and the steps it waits for, and `scripts/run_ci.sh` starts a step when those have passed and its threads are free, so the steps together never take more than `CI_THREADS` (all cores by default). The function sign-off (`-j 7`) runs beside synthesis and the layout flow (8 threads). After placement the early sign-off (`-j 6`, one core for each mode and corner that it times), the longest step, starts first and runs beside the function sign-off, and equivalence and the short checks follow. A step whose prerequisite failed is not run and fails. Each step's log is in `build/ci/`.
 
-We measured CI on a clean clone of 9c87829 (C10), which holds the head's RTL, with an empty `build` folder and an empty HOME (`bash .ci/run` with `CI_THREADS=12`), beside the audit of clocks and constraints of the sign-off run S12, which held one or two cores. Every step passed, in 25.8 minutes of wall time (1,548 s):
+We measured CI on a clean clone of fee231e (C11), whose RTL, constraints, flow and bench are the head's, with an empty `build` folder and an empty HOME (`bash .ci/run` with `CI_THREADS=12`), on a newly set-up machine, beside two synthesis runs of two threads each during its first five minutes. Every step passed, in 27.5 minutes of wall time (1,651 s):
 
 | Step | Threads | Start (s) | End (s) | Verdict |
 |---|---|---|---|---|
-| function | 7 | 0 | 879 | PASS |
-| lock | 1 | 879 | 880 | PASS |
-| reset_xcheck | 4 | 880 | 881 | PASS |
-| place | 8 | 879 | 957 | PASS |
-| early | 6 | 957 | 1466 | PASS |
-| check_floorplan | 1 | 1466 | 1473 | PASS |
-| scan_shift | 4 | 1473 | 1481 | PASS |
-| reset_xcheck_synth | 4 | 1481 | 1484 | PASS |
-| equiv | 8 | 1466 | 1548 | PASS |
+| function | 7 | 0 | 979 | PASS |
+| lock | 1 | 979 | 980 | PASS |
+| reset_xcheck | 4 | 980 | 981 | PASS |
+| place | 8 | 979 | 1079 | PASS |
+| early | 6 | 1079 | 1579 | PASS |
+| check_floorplan | 1 | 1579 | 1586 | PASS |
+| scan_shift | 4 | 1586 | 1594 | PASS |
+| reset_xcheck_synth | 4 | 1594 | 1597 | PASS |
+| equiv | 8 | 1579 | 1651 | PASS |
 
-With 12 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C4, a clean clone of f9a50eb on the idle machine, which passed its 8 steps in 18.4 minutes. In C10 the testbench's runs took 29.5 s, coverage read 98.72% of lines and 96.59% of branches, mutants caught 28 of 30 and 18 of 20, and placement read +60.7 ps after setup repair and 48.01% at the floorplan. The earlier CI runs C1 to C9 are in `runs/runs.rst`.
+With 12 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C4, a clean clone of f9a50eb on the idle machine, which passed its 8 steps in 18.4 minutes. In C11 the testbench's runs took 41.5 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow), coverage read 98.72% of lines and 96.59% of branches, mutants caught 28 of 30 and 18 of 20, and placement read +60.7 ps after setup repair and 48.01% at the floorplan, as in C10. The earlier CI runs C1 to C10 are in `runs/runs.rst`.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check. `make reset_xcheck_synth` runs the reset check on the synthesized netlist.
