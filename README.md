@@ -68,7 +68,7 @@ Release 1.0 is commit 46005ba. `signoff run signoff/xgtc_rx.toml --release`, run
 
     SIGNOFF PASS xgtc_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0's README, integration notes and layout picture, with its figures, are in the tree at that commit, and a clean clone of it rebuilt its layout and views in S9. Its open items were bank_rule and workload_load, and mutants 17, 23 and 90 survived.
+Release 1.0's README, integration notes and layout picture, with its figures, are in the tree at that commit, and a clean clone of it rebuilt its layout and views in S9. On the present machine, `make gds` on a clean clone of it rebuilt its final DEF byte for byte (R21, by sha256). Its open items were bank_rule and workload_load, and mutants 17, 23 and 90 survived.
 
 The locked limits were changed after release 1.0: the die-area ceiling rose from 70,146 to 79,000 um2 and the outline is derived again at 48%. Release 1.0's limits file holds the old ceiling, so `signoff lock` on a checkout of 46005ba now reports that file changed (LOCK FAIL, run on 2026-12-23). The lock check of a sign-off run compares the same files; no sign-off run of 46005ba has been made since the change, and S9 ran before it. Release 1.0's layout, at 70,146 um2, is within both ceilings.
 
