@@ -8,40 +8,44 @@ The routed design of run R18 (the RTL of fc9b1bc on the outline derived again fo
 
 ## Status
 
-The head is signed off. Its whole sign-off S12, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` on a clean clone of 3a2c7fb with an empty build folder, ends in **SIGNOFF PASS** (`signoff run signoff/xgtc_rx.toml --record`): all 28 checks that apply passed, among them clocks, sdc, constrained, exceptions, routing, goals, every timing, electrical, power, DRC, LVS and function check; frozen, antenna, rebuilt, levels, faults and record were not applicable. The project's own steps of `make signoff` then passed on the same layout: `check_final`, `check_final_case`, `scan_shift_final`, `reset_xcheck_final`, `views`, `views_check` and `views_check_case`. The layout it judged, R19, is R18 rebuilt: its final database, DEF, netlist and SPEF are byte for byte R18's. The run wrote its 16 recorded figures to `runs/signoff.csv`, so its record check is not applicable, and later runs compare with them. The sign-off step took 2 hours 1 minute (7,238 s), of which the audit of clocks and constraints about 66 minutes. The RTL, constraints, flow and bench at the head are those of 3a2c7fb: the commits after it change only documents, the run record, `runs/signoff.csv`, the wording of a `signoff/pending` row and a tool log excerpt.
+The head is signed off, with the release bars. Its release run S13, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10` on a clean clone of 61be74e with an empty build folder on a newly set-up machine, ends in **SIGNOFF PASS** (`signoff run signoff/xgtc_rx.toml --release`):
 
-S12 ran without `--release`. The sign-off command refuses `--record` together with `--release` ("CI and releases compare figures with the record; write it in a run of your own"), and the repaired RTL's figures had to be recorded first. The release bars add nothing else for this configuration, which lists no fault and no extra bench, and no row of `signoff/pending` names a check of the sign-off command. A release run that compares with this record has not been made.
+    SIGNOFF PASS xgtc_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All 29 checks that apply passed, among them clocks, sdc, constrained, exceptions, routing, goals, every timing, electrical, power, DRC, LVS and function check, and record, which held all 16 recorded figures of `runs/signoff.csv` to within 2% (18 of 18 items); every figure equals the recorded one as written there. The project's own steps of `make signoff` then passed on the same layout: `check_final`, `check_final_case`, `scan_shift_final`, `reset_xcheck_final`, `views`, `views_check` and `views_check_case` (8 of 8 with the sign-off step, 9,241 s in all). The layout it judged, R20, was rebuilt from the checkout in about 6 minutes; its flow figures, pin table and picture are those of R18, whose figures this README gives.
+
+The record was written by the whole sign-off S12, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` on a clean clone of 3a2c7fb (layout R19, byte for byte R18's final database, DEF, netlist and SPEF), which ended in SIGNOFF PASS with 28 checks, record not applicable, and passed the same project steps. The sign-off command refuses `--record` together with `--release`, so the two are separate runs. The sign-off step took 8,628 s in S13, and 7,238 s in S12. The RTL, constraints, flow and bench at the head are those of 3a2c7fb: the commits after it change only documents, the run record, `runs/signoff.csv`, the wording of a `signoff/pending` row and a tool log excerpt.
 
 The RTL at the head differs from release 1.0 by seven repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), and `last_allocation_retired` (the last allocation retired only with its trailer). The other change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles, so that no control output of the netlist is unknown after reset in the project's four-state reset check, which CI runs on the synthesized netlist and `make signoff` on the final one. The plan's RTL freeze section lists every change. The repaired netlist did not fit release 1.0's frozen outline (49.3%), so the outline was derived again at 48% and 1.6:1: a core of 333.936 x 208.710 um and a die of 72,058.7 um2.
 
 | Target | Specification | Measured at the head | Source |
 |---|---|---|---|
-| Outline | die at most 79,000 um2, aspect 1.57 to 1.63, 48% starting utilization | die 338.256 x 213.030 um (72,058.7 um2), aspect 1.588; 48.01% at the floorplan | S12 on R19 (goals 5 of 5); R18 and R19, `make check_final` |
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | slack passes in func and shift at every corner (36 of 36 items), setup +30.4 ps (func, SS), hold +4.1 ps (FF); the flow's own extraction reads setup +20.7 ps, hold +5.7 ps, TNS 0 | S12 on R19; R18 |
-| ring_clk, scan shift | 100 MHz | in the same slack check; the shift mode's worst setup slack is +742.6 ps at SS | S12 on R19 |
-| Clocks | as the limits state | clocks 16 of 16: skew 45.8 ps, port registers within 15.7 ps of the mean arrival, register clock-pin slew 35.8 ps at TT, mean `core_clk` arrival 372.9 ps at SS | S12 on R19 |
-| Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 of 194,222 timed endpoints) | S12 on R19 |
-| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13, corners 11 of 11 | S12 on R19 |
-| SLVT share | at most 32% of cells | 6.54% of 202,037 standard cells | R18 and R19, `make check_final` |
-| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 50.2 ps over 47,647 sinks, insertion 376.6 to 426.9 ps | R18 and R19, `make check_final` |
-| Power | the workload's activity at TT | 89.8 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S12 on R19 |
-| Static IR drop | at most 3% per rail, block and chip together | VDD 2.40% (16.8 mV), VSS 2.67% (18.7 mV) at TT with the bump array centred on the block, which leaves 0.60% and 0.33% for the chip's grid | S12 on R19 |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`), also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`); the bench counts every output word outside a credit stall | S12 on R19 (goals) |
-| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); a listed weakness of the run's traffic shaping (workload_load) | S12 on R19 (goals) |
-| Testbench | every run passes, within 40 s (the sign-off command's) | 12 runs pass (16 of 16 items); the runs took 38.0 s, beside the other checks of the run; 41.5 s in the function run of C11 | S12 on R19; C11 |
-| Coverage | 90% of lines and branches | 98.72% of lines, 96.59% of branches | S12 on R19 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 18 of 20; survivors 17, 25, 91 and 105, argued equivalent by reading the RTL, not proved | S12 on R19 |
-| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R18 and R19, `make check_final` |
-| M7 reservation | every third M7 track free over the outline | 1,762 of 1,762 reserved tracks blocked, 0 of 183,964 M7 and via shapes on them in the final DEF, none in the GDS | R18 and R19, `make check_final` |
-| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R18 and R19, `make check_final`; S12 on R19 |
-| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,762 of 1,762 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R18 and S12, `make views_check` |
-| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (135 of 144,529 compare points by 20,000 random cycles, not by proof) | S12 on R19 |
-| Gate-level simulation | the bench on the final netlist | gatesim 24 of 24 | S12 on R19 |
-| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | S12, `make scan_shift_final` |
-| Reset | no control output unknown after reset | none unknown in the final netlist | S12, `make reset_xcheck_final`; R18 |
-| Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (150 of 748 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S12 on R19 |
-| Size | sign-off limit 294,000 planned cells | 152,567 synthesized cells as sign-off counts them, 47,754 registers | S12 on R19 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable (the run wrote the record) | S12 on R19 |
+| Outline | die at most 79,000 um2, aspect 1.57 to 1.63, 48% starting utilization | die 338.256 x 213.030 um (72,058.7 um2), aspect 1.588; 48.01% at the floorplan | S12 on R19 and S13 on R20 (goals 5 of 5); R18, R19 and R20, `make check_final` |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | slack passes in func and shift at every corner (36 of 36 items), setup +30.4 ps (func, SS), hold +4.1 ps (FF); the flow's own extraction reads setup +20.7 ps, hold +5.7 ps, TNS 0 | S12 on R19 and S13 on R20; R18 |
+| ring_clk, scan shift | 100 MHz | in the same slack check; the shift mode's worst setup slack is +742.6 ps at SS | S12 on R19 and S13 on R20 |
+| Clocks | as the limits state | clocks 16 of 16: skew 45.8 ps, port registers within 15.7 ps of the mean arrival, register clock-pin slew 35.8 ps at TT, mean `core_clk` arrival 372.9 ps at SS | S12 on R19 and S13 on R20 |
+| Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 of 194,222 timed endpoints) | S12 on R19 and S13 on R20 |
+| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13, corners 11 of 11 | S12 on R19 and S13 on R20 |
+| SLVT share | at most 32% of cells | 6.54% of 202,037 standard cells | R18, R19 and R20, `make check_final` |
+| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 50.2 ps over 47,647 sinks, insertion 376.6 to 426.9 ps | R18, R19 and R20, `make check_final` |
+| Power | the workload's activity at TT | 89.8 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S12 on R19 and S13 on R20 |
+| Static IR drop | at most 3% per rail, block and chip together | VDD 2.40% (16.8 mV), VSS 2.67% (18.7 mV) at TT with the bump array centred on the block, which leaves 0.60% and 0.33% for the chip's grid | S12 on R19 and S13 on R20 |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`), also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`); the bench counts every output word outside a credit stall | S12 on R19 and S13 on R20 (goals) |
+| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); a listed weakness of the run's traffic shaping (workload_load) | S12 on R19 and S13 on R20 (goals) |
+| Testbench | every run passes, within 40 s (the sign-off command's) | 12 runs pass (16 of 16 items); the runs took 33.4 s in S13 and 38.0 s in S12, beside the other checks of each run; 41.5 s in the function run of C11 | S12 on R19 and S13 on R20; C11 |
+| Coverage | 90% of lines and branches | 98.72% of lines, 96.59% of branches | S12 on R19 and S13 on R20 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 18 of 20; survivors 17, 25, 91 and 105, argued equivalent by reading the RTL, not proved | S12 on R19 and S13 on R20 |
+| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R18, R19 and R20, `make check_final` |
+| M7 reservation | every third M7 track free over the outline | 1,762 of 1,762 reserved tracks blocked, 0 of 183,964 M7 and via shapes on them in the final DEF, none in the GDS | R18, R19 and R20, `make check_final` |
+| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R18, R19 and R20, `make check_final`; S12 on R19 and S13 on R20 |
+| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,762 of 1,762 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R18, S12 and S13, `make views_check` |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (135 of 144,529 compare points by 20,000 random cycles, not by proof) | S12 on R19 and S13 on R20 |
+| Gate-level simulation | the bench on the final netlist | gatesim 24 of 24 | S12 on R19 and S13 on R20 |
+| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | S12 and S13, `make scan_shift_final` |
+| Reset | no control output unknown after reset | none unknown in the final netlist | S12 and S13, `make reset_xcheck_final`; R18 |
+| Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (150 of 748 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S12 on R19 and S13 on R20 |
+| Size | sign-off limit 294,000 planned cells | 152,567 synthesized cells as sign-off counts them, 47,754 registers | S12 on R19 and S13 on R20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed, record 18 of 18 against S12's figures; frozen, antenna, rebuilt, levels and faults not applicable | S13 on R20 (S12 on R19 wrote the record: 28 passed) |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
@@ -72,7 +76,7 @@ Release 1.0's README, integration notes and layout picture, with its figures, ar
 
 The locked limits were changed after release 1.0: the die-area ceiling rose from 70,146 to 79,000 um2 and the outline is derived again at 48%. Release 1.0's limits file holds the old ceiling, so `signoff lock` on a checkout of 46005ba now reports that file changed (LOCK FAIL, run on 2026-12-23). The lock check of a sign-off run compares the same files; no sign-off run of 46005ba has been made since the change, and S9 ran before it. Release 1.0's layout, at 70,146 um2, is within both ceilings.
 
-The hand-off views of the head are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S12 they were built from R19 in 195 s, and `views_check` passed 14 of 14. The integration notes give their figures from R18's views, and R19's timing models, LEF and netlists are byte for byte the same.
+The hand-off views of the head are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S12 they were built from R19 in 195 s, and in S13 from R20 in 150 s; `views_check` passed 14 of 14 in both. The integration notes give their figures from R18's views, and R19's timing models, LEF and netlists are byte for byte the same.
 
 ## Documents
 
