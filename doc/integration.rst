@@ -3,7 +3,7 @@ Integration notes
 
 The chip carries two instances of xgtc_rx, one for each group of 16 PON ports. Each instance is a hard block, closed flat on ASAP7 at 1.0 GHz with seven SRAM macros. The ports, formats and registers are specified in the interface note, and the sizes, floorplan and clocking in the plan. These notes give what the chip must do to place, connect, clock, reset, feed and test the block.
 
-Figures in these notes come from layout R18, built by ``make gds`` at commit fc9b1bc, and from its views (``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. R19, the layout that the whole sign-off S12 judged, is R18 rebuilt from a clean clone of 3a2c7fb, and its final database, DEF, netlist and SPEF are byte for byte R18's (compared by sha256). Release 1.0's notes, with the figures of its layouts R12 to R14, are in the tree at 46005ba.
+Figures in these notes come from layout R18, built by ``make gds`` at commit fc9b1bc, and from its views (``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. R19, the layout that the whole sign-off S12 judged, is R18 rebuilt from a clean clone of 3a2c7fb, and its final database, DEF, netlist and SPEF are byte for byte R18's (compared by sha256). The release run S13 judged R20, built from a clean clone of 61be74e with the same RTL, constraints and flow; its pin table and layout picture equal R18's, its sign-off figures equal S12's, and its views passed the same 14 checks. Release 1.0's notes, with the figures of its layouts R12 to R14, are in the tree at 46005ba.
 
 Views
 -----
@@ -153,7 +153,7 @@ VDD   2.40% (16.8 mV)            0.60% (4.2 mV)
 VSS   2.67% (18.7 mV)            0.33% (2.3 mV)
 ===== ========================== ============================
 
-The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from the whole sign-off S12 on run R19. S11 on R17, the layout before the last RTL change, read 2.40% and 2.66%, and release 1.0's S8 on R13 read 2.59% and 2.54%. A sparser bump array or smaller pads raise the block's drop.
+The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from the whole sign-off S12 on run R19, and the release run S13 on R20 read the same. S11 on R17, the layout before the last RTL change, read 2.40% and 2.66%, and release 1.0's S8 on R13 read 2.59% and 2.54%. A sparser bump array or smaller pads raise the block's drop.
 
 Scan
 ----
