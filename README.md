@@ -114,6 +114,6 @@ We measured CI on a clean clone of fee231e (C11), whose RTL, constraints, flow a
 | reset_xcheck_synth | 4 | 1594 | 1597 | PASS |
 | equiv | 8 | 1579 | 1651 | PASS |
 
-With 12 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C4, a clean clone of f9a50eb on the idle machine, which passed its 8 steps in 18.4 minutes. In C11 the testbench's runs took 41.5 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow), coverage read 98.72% of lines and 96.59% of branches, mutants caught 28 of 30 and 18 of 20, and placement read +60.7 ps after setup repair and 48.01% at the floorplan, as in C10. The earlier CI runs C1 to C10 are in `runs/runs.rst`.
+With 12 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C4, a clean clone of f9a50eb on the idle machine, which passed its 8 steps in 18.4 minutes. In C11 the testbench's runs took 41.5 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow), coverage read 98.72% of lines and 96.59% of branches, mutants caught 28 of 30 and 18 of 20, and placement read +60.7 ps after setup repair and 48.01% at the floorplan, as in C10. A clean clone of 4f57c0c, which differs from fee231e only in documents and the run record, passed the same 9 steps in 14.9 minutes (895 s) with all 15 cores on the otherwise idle machine (C12), with the function step and the layout flow side by side and the bench runs at 30.9 s. The earlier CI runs C1 to C10 are in `runs/runs.rst`.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check. `make reset_xcheck_synth` runs the reset check on the synthesized netlist.
