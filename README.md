@@ -49,16 +49,16 @@ The RTL at the head differs from release 1.0 by seven repairs of faults against 
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
-These items stay open in `signoff/pending`. None of them names a check of the sign-off command.
+These misses stay open in `signoff/pending`, each with its figure and cause. None of them names a check of the sign-off command.
 
 - ring_change_queue: a change of a context's enable that must wait joins a queue of two, and a disable's close word waits for a cycle with nothing to look up and no output word reserved, which the arrival model does not bound. When a request finds the queue full, or a change of a context is answered while an earlier disable of it still waits, that close word goes ahead of the words and words can take more than 14 cycles. While credits are withheld, a request that finds the queue full is answered only after they return, past the interface note's 64 `ring_clk` cycles. Found by reasoning on the RTL; no run reaches either case yet.
-- ring_bank_steal: a ring access takes its context bank from the word at S5 after 32 cycles in which traffic read that bank in every cycle. We have not derived that the arrival model rules that out, so the 14-cycle bound behind ring accesses rests on the bench's runs. No run has shown the case.
 - bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2, which release 1.0's outline did not have. The attempts were made on release 1.0's RTL.
-- workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, in S9, S11, S12 and S13. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
 - credit_drop_guess: the bench's credit test guesses which words a credit stall dropped as the last N words of the stall, but a word with no frame payload is neither dropped nor counted. `+test=credit` therefore fails on seeds 5 and 7 of 1 to 20, on the RTL of 7c84089 and on release 1.0's, by a fault of the testbench. The bench runs it with seed 1, which passes.
 
 Also open, and not in `signoff/pending` since nothing fails:
 
+- workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, in S9, S11, S12 and S13. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
+- ring_bank_steal: a ring access takes its context bank from the word at S5 after 32 cycles in which traffic read that bank in every cycle. We have not derived that the arrival model rules that out, so the 14-cycle bound behind ring accesses rests on the bench's runs. No run has shown the case.
 - The bench's 12 runs took 33.4 s together in S13, 38.0 s in S12, 29.5 s in C10 and 30.9 s in C12, under the 40 s that the sign-off command asks for, but 42 s in S11, 40.4 s in an earlier function run and 41.5 s in C11, where the bench check passed with a note. The longest run in C11, the one with `same_context` and the drop-table runs, took 13.3 s. The margin is small, and the bench has 12 runs, the most the command allows.
 - Mutants 17, 25, 91 and 105 survive. We argue them equivalent by reading the RTL (105 only by reading, since no run reaches its condition), which is not a proof.
 
