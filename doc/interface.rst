@@ -341,10 +341,11 @@ Requests that meet
 Case                                             Outcome
 ================================================ ================================================================================
 Ring write to a context while its SDU is open    An enabled context keeps its handle (status 0x00). A disable closes the SDU with
-                                                 a close word under the old handle, after every word of the SDU whose input
-                                                 word arrived before the ``ring_clk`` cycle that carries the request's last
-                                                 byte. The response does not wait for the close word, which leaves once
-                                                 credits allow.
+                                                 a close word under the old handle, after every word of the SDU whose input word
+                                                 arrived before the ``ring_clk`` cycle that carries the request's last byte. The
+                                                 response does not wait for the close word, which leaves in the first cycle in
+                                                 which no word waits at the reassembly and no output word is reserved, so traffic
+                                                 that keeps the output busy delays it.
 Ring write that changes an enable during traffic Frames whose input word arrived before the ``ring_clk`` cycle that carries the
                                                  request's last byte see the old enable, frames after the response's first
                                                  byte the new one, and the order is free in between.
