@@ -12,6 +12,7 @@
         "port_base_traffic": test_port_base_traffic();
         "ring_credit_stall": test_ring_credit_stall();
         "ring_change_wait": test_ring_change_wait();
+        "ring_change_third": test_ring_change_third();
         "ring_access_latency": test_ring_access_latency();
         default: known = 0;
       endcase
@@ -1476,6 +1477,54 @@
         frames.push_back(data_frame(11, 2, 24, 1));
       frames.push_back(data_frame(11, first, 24, 0, 2'(first)));
       frames.push_back(data_frame(11, second, 24, 0, 2'(second)));
+      burst = frames_burst(11, frames);
+      wait_output_quiet();
+      announce('{burst});
+      credit_hold = 1;
+      push_burst(burst);
+      wait_direct();
+      wait_cycles(40);
+      if (buffer_free != 0)
+        fail($sformatf("%0d credits left in a stall", buffer_free));
+    endtask
+
+    // THIRD ENABLE CHANGE WHILE CREDITS ARE WITHHELD
+
+    // Stalls port 11 with a fragment of contexts 4, 1 and 3 in the last three waiting words, each SDU open,
+    // and disables the three contexts one at a time. Every answer must start within 64 ring cycles, also
+    // the third, which finds two changes waiting. The close words must follow the waiting words of their
+    // SDUs, under their old handles.
+    task automatic test_ring_change_third();
+      int taken;
+      int closed[3];
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(11, '{1, 2, 3, 4});
+      closed = '{11 * CONTEXTS_PER_PORT + 4, 11 * CONTEXTS_PER_PORT + 1, 11 * CONTEXTS_PER_PORT + 3};
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      measure_absorption(taken);
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 1, 20, 1, 1), data_frame(11, 4, 20, 1, 0),
+                                              data_frame(11, 3, 20, 1, 3), data_frame(11, 1, 40, 0, 1),
+                                              data_frame(11, 4, 40, 0, 0), data_frame(11, 3, 40, 0, 3)}), 0);
+
+      stall_port_11_three(taken, '{4, 1, 3});
+      foreach (closed[k])
+        held_write($sformatf("disable %0d of 3, context %0d with its SDU open", k + 1, closed[k]),
+                   ADDRESS_CONTEXT + 16'(closed[k]), {15'h0, 1'b0, context_handle[closed[k]]});
+      release_held_credits();
+      foreach (closed[k])
+        ring_expect(ADDRESS_CONTEXT + 16'(closed[k]), kept_entry[closed[k]]);
+    endtask
+
+    // As stall_port_11_pair, with a 24-byte fragment of each of three contexts in the last three words.
+    task automatic stall_port_11_three(int taken, int ids[3]);
+      frame_spec frames[$];
+      burst_spec burst;
+      frames.push_back(data_frame(11, 2, 20, 1));
+      for (int w = 1; w < taken - 4; w++)
+        frames.push_back(data_frame(11, 2, 24, 1));
+      foreach (ids[k])
+        frames.push_back(data_frame(11, ids[k], 24, 0, 2'(ids[k])));
       burst = frames_burst(11, frames);
       wait_output_quiet();
       announce('{burst});
