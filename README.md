@@ -59,7 +59,7 @@ Also open, and not in `signoff/pending` since nothing fails:
 
 - workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, in S9, S11, S12 and S13. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
 - ring_bank_steal: a ring access takes its context bank from the word at S5 after 32 cycles in which traffic read that bank in every cycle. We have not derived that the arrival model rules that out, so the 14-cycle bound behind ring accesses rests on the bench's runs. No run has shown the case.
-- The bench's 12 runs took 33.4 s together in S13, 38.0 s in S12, 29.5 s in C10 and 30.9 s in C12, under the 40 s that the sign-off command asks for, but 42 s in S11, 40.4 s in an earlier function run and 41.5 s in C11, where the bench check passed with a note. The longest run in C11, the one with `same_context` and the drop-table runs, took 13.3 s. The margin is small, and the bench has 12 runs, the most the command allows.
+- The bench's 12 runs took 33.4 s together in S13, 38.0 s in S12, 29.5 s in C10, 30.9 s in C12 and 29.7 s in C13, under the 40 s that the sign-off command asks for, but 42 s in S11, 40.4 s in an earlier function run and 41.5 s in C11, where the bench check passed with a note. The longest run in C11, the one with `same_context` and the drop-table runs, took 13.3 s. The margin is small, and the bench has 12 runs, the most the command allows.
 - Mutants 17, 25, 91 and 105 survive. We argue them equivalent by reading the RTL (105 only by reading, since no run reaches its condition), which is not a proof.
 
 No layout of this project has needed an ECO or a metal change outside the flow. The flow's own ECO stage after detailed routing runs in every build and found nothing failing on R18, so no ECO script or patch lies outside the build.
@@ -114,6 +114,6 @@ We measured CI on a clean clone of fee231e (C11), whose RTL, constraints, flow a
 | reset_xcheck_synth | 4 | 1594 | 1597 | PASS |
 | equiv | 8 | 1579 | 1651 | PASS |
 
-With 12 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C12 below. In C11 the testbench's runs took 41.5 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow), coverage read 98.72% of lines and 96.59% of branches, mutants caught 28 of 30 and 18 of 20, and placement read +60.7 ps after setup repair and 48.01% at the floorplan, as in C10. A clean clone of 4f57c0c, which differs from fee231e only in documents and the run record, passed the same 9 steps in 14.9 minutes (895 s) with all 15 cores on the otherwise idle machine (C12), with the function step and the layout flow side by side and the bench runs at 30.9 s. The earlier CI runs C1 to C10 are in `runs/runs.rst`.
+With 12 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C12 below. In C11 the testbench's runs took 41.5 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow), coverage read 98.72% of lines and 96.59% of branches, mutants caught 28 of 30 and 18 of 20, and placement read +60.7 ps after setup repair and 48.01% at the floorplan, as in C10. A clean clone of 4f57c0c, which differs from fee231e only in documents and the run record, passed the same 9 steps in 14.9 minutes (895 s) with all 15 cores on the otherwise idle machine (C12), with the function step and the layout flow side by side and the bench runs at 30.9 s. A clean clone of 8e1a46b, which adds the failing directed run `ring_change_third` to the testbench outside the list of runs, passed them in 880 s in the same way (C13), with the bench runs at 29.7 s. The earlier CI runs C1 to C10 are in `runs/runs.rst`.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check. `make reset_xcheck_synth` runs the reset check on the synthesized netlist.
