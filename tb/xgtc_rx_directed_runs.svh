@@ -1457,7 +1457,7 @@
       send_burst_and_wait(frames_burst(11, '{data_frame(11, 3, 24, 1, 3)}), 0);
 
       // disables of two contexts
-      stall_port_11_pair(taken, 4, 1);
+      stall_port_11_fragments(taken, '{4, 1});
       held_write("disable of context 4 with its SDU open", ADDRESS_CONTEXT + 16'(first_closed),
                  {15'h0, 1'b0, context_handle[first_closed]});
       held_write("disable of context 1 with its SDU open", ADDRESS_CONTEXT + 16'(second_closed),
@@ -1467,16 +1467,16 @@
       ring_expect(ADDRESS_CONTEXT + 16'(second_closed), kept_entry[second_closed]);
     endtask
 
-    // As stall_port_11, with a 24-byte fragment of each of the two contexts in the last two words. Both
-    // contexts have 8 bytes of their open SDU in the residue, so each fragment completes an output word.
-    task automatic stall_port_11_pair(int taken, int first, int second);
+    // As stall_port_11, with a 24-byte fragment of each given context in the last words, one a word. Each
+    // context has 8 bytes of its open SDU in the residue, so each fragment completes an output word.
+    task automatic stall_port_11_fragments(int taken, int ids[$]);
       frame_spec frames[$];
       burst_spec burst;
       frames.push_back(data_frame(11, 2, 20, 1));
-      for (int w = 1; w < taken - 3; w++)
+      for (int w = 1; w < taken - 1 - ids.size(); w++)
         frames.push_back(data_frame(11, 2, 24, 1));
-      frames.push_back(data_frame(11, first, 24, 0, 2'(first)));
-      frames.push_back(data_frame(11, second, 24, 0, 2'(second)));
+      foreach (ids[k])
+        frames.push_back(data_frame(11, ids[k], 24, 0, 2'(ids[k])));
       burst = frames_burst(11, frames);
       wait_output_quiet();
       announce('{burst});
@@ -1496,10 +1496,11 @@
     // SDUs, under their old handles.
     task automatic test_ring_change_third();
       int taken;
-      int closed[3];
+      int ids[$] = '{4, 1, 3};
+      int closed[$];
       ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
       enable_ids_of_port(11, '{1, 2, 3, 4});
-      closed = '{11 * CONTEXTS_PER_PORT + 4, 11 * CONTEXTS_PER_PORT + 1, 11 * CONTEXTS_PER_PORT + 3};
+      contexts_of_ids(closed, 11, ids);
       credit_delay_min = 1;
       credit_delay_max = 3;
       measure_absorption(taken);
@@ -1507,33 +1508,13 @@
                                               data_frame(11, 3, 20, 1, 3), data_frame(11, 1, 40, 0, 1),
                                               data_frame(11, 4, 40, 0, 0), data_frame(11, 3, 40, 0, 3)}), 0);
 
-      stall_port_11_three(taken, '{4, 1, 3});
+      stall_port_11_fragments(taken, ids);
       foreach (closed[k])
         held_write($sformatf("disable %0d of 3, context %0d with its SDU open", k + 1, closed[k]),
                    ADDRESS_CONTEXT + 16'(closed[k]), {15'h0, 1'b0, context_handle[closed[k]]});
       release_held_credits();
       foreach (closed[k])
         ring_expect(ADDRESS_CONTEXT + 16'(closed[k]), kept_entry[closed[k]]);
-    endtask
-
-    // As stall_port_11_pair, with a 24-byte fragment of each of three contexts in the last three words.
-    task automatic stall_port_11_three(int taken, int ids[3]);
-      frame_spec frames[$];
-      burst_spec burst;
-      frames.push_back(data_frame(11, 2, 20, 1));
-      for (int w = 1; w < taken - 4; w++)
-        frames.push_back(data_frame(11, 2, 24, 1));
-      foreach (ids[k])
-        frames.push_back(data_frame(11, ids[k], 24, 0, 2'(ids[k])));
-      burst = frames_burst(11, frames);
-      wait_output_quiet();
-      announce('{burst});
-      credit_hold = 1;
-      push_burst(burst);
-      wait_direct();
-      wait_cycles(40);
-      if (buffer_free != 0)
-        fail($sformatf("%0d credits left in a stall", buffer_free));
     endtask
 
     // RING ACCESSES AMONG TRAFFIC
