@@ -14,6 +14,8 @@
         "ring_change_wait": test_ring_change_wait();
         "ring_change_third": test_ring_change_third();
         "ring_access_latency": test_ring_access_latency();
+        "ring_change_many": test_ring_change_many();
+        "ring_change_busy": test_ring_change_busy();
         default: known = 0;
       endcase
     endtask
@@ -1468,12 +1470,13 @@
     endtask
 
     // As stall_port_11, with a 24-byte fragment of each given context in the last words, one a word. Each
-    // context has 8 bytes of its open SDU in the residue, so each fragment completes an output word.
-    task automatic stall_port_11_fragments(int taken, int ids[$]);
+    // context has 8 bytes of its open SDU in the residue, so each fragment completes an output word. The
+    // stall is the given number of words short of the measured room.
+    task automatic stall_port_11_fragments(int taken, int ids[$], int spare = 1);
       frame_spec frames[$];
       burst_spec burst;
       frames.push_back(data_frame(11, 2, 20, 1));
-      for (int w = 1; w < taken - 1 - ids.size(); w++)
+      for (int w = 1; w < taken - spare - ids.size(); w++)
         frames.push_back(data_frame(11, 2, 24, 1));
       foreach (ids[k])
         frames.push_back(data_frame(11, ids[k], 24, 0, 2'(ids[k])));
@@ -1516,6 +1519,109 @@
       foreach (closed[k])
         ring_expect(ADDRESS_CONTEXT + 16'(closed[k]), kept_entry[closed[k]]);
     endtask
+
+    // TEN ENABLE CHANGES WHILE CREDITS ARE WITHHELD
+
+    // Stalls port 11 as ring_change_third does, with a fragment of nine open SDUs among the waiting words,
+    // and makes ten changes of an enable one request at a time while credits stay withheld. Contexts 4, 1
+    // and 3 are disabled first, context 3 with a new handle, then contexts 5 and 6. Context 3 is enabled
+    // again under a third handle, and after its answer two one-word SDUs on it join the waiting words.
+    // Contexts 7 to 10 are disabled last. Every answer must start within 64 ring cycles. Once the credits
+    // return, each close word must follow the waiting words of its SDU under the old handle, and the two
+    // SDUs of context 3 must follow its close word under the newest handle, the first with pb_err from the
+    // enable's resync. The stall leaves room for those two words.
+    task automatic test_ring_change_many();
+      int taken;
+      int stalled_ids[$] = '{5, 6, 7, 8, 9, 10, 4, 1, 3};
+      int disable_order[$] = '{4, 1, 3, 5, 6, 7, 8, 9, 10};
+      int enabled_ids[$];
+      frame_spec frames[$];
+      burst_spec reopening;
+      bit [15:0] first_handle_of_3;
+      int reopened;
+      int change;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      ids_from_to(enabled_ids, 1, 10);
+      enable_ids_of_port(11, enabled_ids);
+      reopened = 11 * CONTEXTS_PER_PORT + 3;
+      first_handle_of_3 = context_handle[reopened];
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      measure_absorption(taken);
+
+      // whole SDUs take the resync of the enables, then each context opens an SDU with 8 bytes of residue
+      foreach (stalled_ids[k])
+        frames.push_back(data_frame(11, stalled_ids[k], 20, 1, 2'(stalled_ids[k])));
+      foreach (stalled_ids[k])
+        frames.push_back(data_frame(11, stalled_ids[k], 40, 0, 2'(stalled_ids[k])));
+      send_burst_and_wait(frames_burst(11, frames), 1);
+
+      stall_port_11_fragments(taken, stalled_ids, 3);
+      change = 0;
+      foreach (disable_order[k]) begin
+        int index;
+        bit [15:0] handle;
+        string name;
+        index = 11 * CONTEXTS_PER_PORT + disable_order[k];
+        change++;
+        name = $sformatf("change %0d of 10, disable of context %0d", change, index);
+        handle = context_handle[index];
+        if (index == reopened) begin
+          name = {name, " under a new handle"};
+          handle = 16'h5E03;
+        end
+        held_write(name, ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b0, handle});
+        if (k == 4) begin
+          change++;
+          held_write($sformatf("change %0d of 10, enable of context %0d under a third handle", change, reopened),
+                     ADDRESS_CONTEXT + 16'(reopened), {15'h0, 1'b1, 16'h5F03});
+          if (!credit_hold)
+            fail("credits returned before the frames on the context enabled again");
+          reopening = frames_burst(11, '{data_frame(11, 3, 20, 1, 3), data_frame(11, 3, 24, 1, 3)});
+          announce('{reopening});
+          push_burst(reopening);
+          wait_direct();
+        end
+      end
+      release_held_credits();
+      foreach (enabled_ids[k])
+        ring_expect(ADDRESS_CONTEXT + 16'(11 * CONTEXTS_PER_PORT + enabled_ids[k]),
+                    kept_entry[11 * CONTEXTS_PER_PORT + enabled_ids[k]]);
+      check_reopened_context(first_handle_of_3, 16'h5F03);
+    endtask
+
+    // The old SDU of the context ends with a close word under its first handle, and the two SDUs under the
+    // newest handle leave after it, the first with pb_err and the second without.
+    function automatic void check_reopened_context(bit [15:0] old_handle, bit [15:0] new_handle);
+      observed_word old_words[$];
+      observed_word new_words[$];
+      observed_word close;
+      foreach (observed[i]) begin
+        if (observed[i].handle == old_handle)
+          old_words.push_back(observed[i]);
+        if (observed[i].handle == new_handle)
+          new_words.push_back(observed[i]);
+      end
+      if (old_words.size() == 0 || new_words.size() != 2) begin
+        fail($sformatf("%0d words under handle %04h and %0d under handle %04h, expected 2 under the second",
+                       old_words.size(), old_handle, new_words.size(), new_handle));
+        return;
+      end
+      close = old_words[old_words.size() - 1];
+      if (close.bytes != 0 || !close.eop || !close.err)
+        fail($sformatf("last word under handle %04h is not a close word (bytes %0d eop %0d err %0d)", old_handle,
+                       close.bytes, close.eop, close.err));
+      if (new_words[0].cycle <= close.cycle)
+        fail($sformatf("SDU under handle %04h left in cycle %0d, before the close word under %04h in cycle %0d",
+                       new_handle, new_words[0].cycle, old_handle, close.cycle));
+      if (!new_words[0].sop || !new_words[0].eop || !new_words[0].err || !new_words[1].sop || !new_words[1].eop ||
+          new_words[1].err)
+        fail($sformatf("SDUs under handle %04h: sop %0d%0d eop %0d%0d err %0d%0d, expected 11, 11 and 10", new_handle,
+                       new_words[0].sop, new_words[1].sop, new_words[0].eop, new_words[1].eop, new_words[0].err,
+                       new_words[1].err));
+      $display("context enabled again: close word under %04h in cycle %0d, SDUs under %04h in cycles %0d and %0d",
+               old_handle, close.cycle, new_handle, new_words[0].cycle, new_words[1].cycle);
+    endfunction
 
     // RING ACCESSES AMONG TRAFFIC
 
@@ -1618,3 +1724,265 @@
       if (backlog_top > BACKLOG_LIMIT || bank_top > BANK_LIMIT || longest_run > 8 || densest > 62)
         fail("the run's words break the arrival model");
     endtask
+
+    // ENABLE CHANGES AMONG BUSY TRAFFIC
+
+    // Port 9 has an SDU open on each of 28 contexts, from a 72-byte first fragment, and the ring master
+    // disables them one request at a time while port 2 carries one long burst at the arrival model's bound
+    // of B. Every 24 cycles the burst brings four one-word final fragments in consecutive cycles, each of
+    // 24 bytes on an SDU with 24 bytes of residue, so that each completes two output words and B reaches 4.
+    // Four idle cycles follow, then the 56-byte first fragments of the next four SDUs on the other set of
+    // contexts, a word every other cycle. The sets alternate banks so that R stays at 1. Credits are at hand
+    // throughout, so every output word is held to 14 cycles, and a close word may take no cycle from a word.
+    // Each request waits up to 11 ring cycles so that its last byte falls in a phase of the period that no
+    // request has met. Ring edges reach every other phase, so one period is stretched to 25 cycles after the
+    // fourteenth request, and the requests meet all 24. With +without_requests the burst runs alone.
+    task automatic test_ring_change_busy();
+      int busy_port;
+      int closing_port;
+      int first_set[$];
+      int second_set[$];
+      int busy_ids[$];
+      int closing_ids[$];
+      int closing[$];
+      frame_spec frames[$];
+      burst_spec burst;
+      int word_gap[$];
+      bit period_start[$];
+      int first_word;
+      int first_busy_word;
+      int last_busy_word;
+      int backlog_after[$];
+      int backlog_top;
+      int bank_top;
+      int window_top;
+      bit requests;
+      bit stretch_asked;
+      int stretched_word;
+      bit phases_met[24];
+      int phases_count;
+      realtime busy_end;
+      realtime last_response;
+      realtime slowest;
+      busy_port = 2;
+      closing_port = 9;
+      requests = !$test$plusargs("without_requests");
+
+      // banks 0, 1, 0, 1 on an even port, so that a set's first final fragment and the write-back of the
+      // other set's last open SDU fall in different banks
+      first_set = '{0, 1, 3, 2};
+      second_set = '{5, 4, 6, 7};
+      busy_ids = {first_set, second_set};
+      ids_from_to(closing_ids, 0, 27);
+      contexts_of_ids(closing, closing_port, closing_ids);
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(busy_port, busy_ids);
+      enable_ids_of_port(closing_port, closing_ids);
+      credit_delay_min = 1;
+      credit_delay_max = 2;
+      latency_limit = 14;
+      first_word = words_logged;
+
+      // whole SDUs take the resync of the enables, then port 9 opens an SDU on each of its contexts
+      foreach (closing_ids[k])
+        frames.push_back(data_frame(closing_port, closing_ids[k], 20, 1, 2'(closing_ids[k])));
+      foreach (closing_ids[k])
+        frames.push_back(data_frame(closing_port, closing_ids[k], 72, 0, 2'(closing_ids[k])));
+      send_burst_and_wait(frames_burst(closing_port, frames), 1);
+      frames.delete();
+      foreach (busy_ids[k])
+        frames.push_back(data_frame(busy_port, busy_ids[k], 20, 1, 2'(busy_ids[k])));
+      send_burst_and_wait(frames_burst(busy_port, frames), 1);
+
+      // long burst of port 2, fed as it goes so that one period can be stretched
+      build_busy_burst(busy_port, first_set, second_set, 600, burst, word_gap, period_start);
+      announce('{burst});
+      first_busy_word = words_logged;
+      stretch_asked = 0;
+      stretched_word = -1;
+      foreach (phases_met[i])
+        phases_met[i] = 0;
+      busy_end = 0;
+      last_response = 0;
+      slowest = 0;
+      fork
+        begin
+          foreach (burst.words[w]) begin
+            int gap;
+            while (direct_data.size() > 16)
+              @(posedge core_clk);
+            gap = word_gap[w];
+            if (period_start[w] && stretch_asked && stretched_word < 0) begin
+              gap++;
+              stretched_word = w;
+              $display("one period of port %0d stretched to 25 cycles before its word %0d", busy_port, w);
+            end
+            push_direct(busy_port, burst.words[w], burst.word_sob[w], burst.word_eob[w], gap);
+          end
+          wait_direct();
+          busy_end = $realtime;
+        end
+        if (requests) begin
+          while (words_logged < first_busy_word + 24)
+            @(posedge core_clk);
+          foreach (closing[k]) begin
+            bit answered;
+            int phase;
+            if (k == 14) begin
+              stretch_asked = 1;
+              while ((stretched_word < 0 || words_logged <= first_busy_word + stretched_word) && busy_end == 0)
+                @(posedge core_clk);
+            end
+            @(posedge ring_clk);
+            repeat (phase_wait(first_busy_word, period_start, phases_met, phase))
+              @(posedge ring_clk);
+            busy_disable(k, closing[k], phase, answered, slowest);
+            if (!answered)
+              break;
+            last_response = $realtime;
+          end
+        end
+      join
+      last_busy_word = words_logged - 1;
+      wait_output_quiet();
+
+      // the traffic keeps the arrival model, and the burst has the shape that it was built for
+      check_arrival_model(first_word, last_busy_word);
+      arrival_counts(first_busy_word, last_busy_word, backlog_after, backlog_top, bank_top, window_top);
+      expect_true(backlog_top == BACKLOG_LIMIT && bank_top <= 1,
+                  $sformatf("the burst of port %0d reaches B %0d and R %0d, built for B 4 and R 1", busy_port,
+                            backlog_top, bank_top));
+      expect_true(stall_flag.size() == 0,
+                  $sformatf("%0d cycles of credit stall in a run whose every word must be timed", stall_flag.size()));
+      if (requests) begin
+        phases_count = 0;
+        foreach (phases_met[i])
+          phases_count += phases_met[i];
+        $display("%0d disables, the slowest answered %0.0f ring cycles after the request's last byte, %0d phases met",
+                 closing.size(), slowest / RING_PERIOD, phases_count);
+        expect_true(phases_count == 24, $sformatf("the requests met %0d of the 24 phases of the period", phases_count));
+        expect_true(last_response > 0 && last_response < busy_end,
+                    $sformatf("the burst of port %0d ended before the last disable was answered", busy_port));
+        foreach (closing[k])
+          ring_expect(ADDRESS_CONTEXT + 16'(closing[k]), kept_entry[closing[k]]);
+        check_close_words(closing);
+      end
+    endtask
+
+    // The burst of ring_change_busy: an idle frame of 20 bytes that aligns the frames to words, the first
+    // fragments of the first set, then the periods, and the final fragments of the set left open. The
+    // allocations are split between periods to keep each grant within its field. word_gap holds the idle
+    // cycles ahead of each word of the built burst, and period_start marks each period's first word.
+    function automatic void build_busy_burst(int port, int first_set[$], int second_set[$], int periods,
+                                             output burst_spec burst, output int word_gap[$],
+                                             output bit period_start[$]);
+      allocation_spec allocation;
+      frame_spec idle[$];
+      int lanes;
+      burst = empty_burst(port, source.onu[port]);
+      word_gap.delete();
+      period_start.delete();
+      idle.push_back(builder::idle_frame(random, 7));
+      allocation = frames_allocation(idle);
+      lanes = 7;
+      word_gap.push_back(0);
+      period_start.push_back(0);
+      for (int p = 0; p <= periods; p++) begin
+        int ending[$];
+        int opening[$];
+        ending = (p % 2 == 1) ? first_set : second_set;
+        opening = (p % 2 == 0) ? first_set : second_set;
+        if (lanes + 96 > 16000) begin
+          burst.allocations.push_back(allocation);
+          allocation = frames_allocation('{});
+          lanes = 0;
+        end
+        if (p > 0)
+          foreach (ending[k]) begin
+            allocation.frames.push_back(data_frame(port, ending[k], 24, 1, 2'(ending[k])));
+            word_gap.push_back((k == 0) ? 1 : 0);
+            period_start.push_back(k == 0);
+            lanes += 8;
+          end
+        if (p < periods)
+          foreach (opening[k]) begin
+            allocation.frames.push_back(data_frame(port, opening[k], 56, 0, 2'(opening[k])));
+            word_gap.push_back((k == 0) ? 4 : 1);
+            word_gap.push_back(1);
+            period_start.push_back(0);
+            period_start.push_back(0);
+            lanes += 16;
+          end
+      end
+      burst.allocations.push_back(allocation);
+      build_burst(burst, random);
+
+      // the trailer's word
+      word_gap.push_back(1);
+      period_start.push_back(0);
+      if (burst.allocations.size() > 4 || burst.words.size() != word_gap.size())
+        fail($sformatf("burst of port %0d built with %0d allocations and %0d words, expected at most 4 and %0d",
+                       port, burst.allocations.size(), burst.words.size(), word_gap.size()));
+    endfunction
+
+    // Ring edges to wait after this one so that a request started then has its last byte in a phase of the
+    // period of port 2 that no request has met yet, counted from the first word of the latest period. Ring
+    // edges are 10 core cycles apart, so the 12 edges reach every other phase.
+    function automatic int phase_wait(int first_busy_word, bit period_start[$], ref bit phases_met[24], output int phase);
+      longint start;
+      longint last_byte;
+      start = -1;
+      for (int n = words_logged - 1; n >= first_busy_word && start < 0; n--)
+        if (period_start[n - first_busy_word])
+          start = word_cycle[n];
+      last_byte = cycle + longint'(8 * RING_PERIOD / core_period);
+      for (int edges = 0; edges < 12; edges++) begin
+        phase = int'((last_byte + edges * longint'(RING_PERIOD / core_period) - start) % 24);
+        if (!phases_met[phase]) begin
+          phases_met[phase] = 1;
+          return edges;
+        end
+      end
+      phase = int'((last_byte - start) % 24);
+      return 0;
+    endfunction
+
+    // One disable of a context whose SDU is open. The answer must start within 64 ring cycles, which the
+    // ring access checks.
+    task automatic busy_disable(int k, int index, int phase, output bit answered, ref realtime slowest);
+      bit [31:0] value;
+      bit [31:0] answer;
+      bit [7:0] status;
+      realtime time_request;
+      realtime time_response;
+      value = {15'h0, 1'b0, context_handle[index]};
+      ring_access(OP_WRITE, ADDRESS_CONTEXT + 16'(index), value, answered, answer, status, time_request, time_response);
+      if (!answered) begin
+        fail($sformatf("disable %0d of context %0d: no answer", k + 1, index));
+        return;
+      end
+      if (status != 8'h00)
+        fail($sformatf("disable %0d of context %0d: status 0x%02h", k + 1, index, status));
+      else
+        note_write(ADDRESS_CONTEXT + 16'(index), value, time_request, time_response);
+      if (time_response - time_request > slowest)
+        slowest = time_response - time_request;
+      $display("disable %0d of context %0d: request's last byte at %0.1f ns in phase %0d, answer %0.0f ring cycles after it",
+               k + 1, index, time_request, phase, (time_response - time_request) / RING_PERIOD);
+    endtask
+
+    // The last word under each context's handle is its close word, after the two full words of its SDU.
+    function automatic void check_close_words(int contexts[$]);
+      foreach (contexts[k]) begin
+        observed_word words[$];
+        int last;
+        foreach (observed[i])
+          if (observed[i].handle == context_handle[contexts[k]])
+            words.push_back(observed[i]);
+        last = words.size() - 1;
+        if (last < 2 || words[last].bytes != 0 || !words[last].eop || !words[last].err || words[last - 1].bytes != 32 ||
+            words[last - 2].bytes != 32)
+          fail($sformatf("context %0d: %0d words under handle %04h, the last not a close word after two full words",
+                         contexts[k], words.size(), context_handle[contexts[k]]));
+      end
+    endfunction
