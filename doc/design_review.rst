@@ -215,8 +215,8 @@ The plan was reviewed once before design work by readers who had only the requir
    * - DR-41
      - A ring write disables context 480, whose SDU is open, so the change waits. Ports 8 to 11 send one-word SDUs in runs of 8 with one idle cycle, and every idle cycle still has an output word reserved, so the close word finds no free cycle. After 32 cycles it goes ahead of the word at S3, and a run of 8 words that takes B to 4 leaves a cycle late: input cycle 9204, output 9219, 15 cycles, with credits in hand and the arrival model kept.
      - serious
-     - Changes of an enable wait in a queue of two (72c7ff0). A change writes its enable flop once the words that arrived before it have been looked up, and is answered then or after 32 cycles. A disable's close word goes only in a cycle with nothing to look up and no output word reserved. The close word still goes ahead of words when a request finds the queue full, or when a change of a context is answered while an earlier disable of it waits, which the arrival model does not rule out (``ring_change_queue`` in ``signoff/pending``).
-     - ``review_late_disable`` (15 cycles on 7319da0, 14 with 72c7ff0), ``ring_change_wait``
+     - Each input word takes the enables of its contexts as it arrives, so a ring write changes an enable at once, and a disable leaves its close word owed in a flop of its context, with the old handle kept in the row. The close word goes only in a cycle with nothing to look up, S5 empty and no output word reserved, or just ahead of a frame of its context after the context was enabled again, which the interface note counts in B. The queue of two changes of 72c7ff0, which still sent the close word ahead of words when a request found it full, is gone.
+     - ``review_late_disable`` (15 cycles on 7319da0, 14 with 72c7ff0), ``ring_change_wait``, ``ring_change_third``, ``ring_change_busy``
    * - DR-42
      - The last descriptor of a burst is sent to a full queue and dropped. Its lanes held the middle fragment of an SDU. No queued allocation follows it, so no gap of start lanes shows the loss, the burst takes its trailer at the dropped allocation's first lane, and the SDU ends with 80 of its 120 bytes and no ``pb_err``.
      - moderate

@@ -345,7 +345,9 @@ Ring write to a context while its SDU is open    An enabled context keeps its ha
                                                  arrived before the ``ring_clk`` cycle that carries the request's last byte. The
                                                  response does not wait for the close word, which leaves in the first cycle in
                                                  which no word waits at the reassembly and no output word is reserved, so traffic
-                                                 that keeps the output busy delays it.
+                                                 that keeps the output busy delays it. If the context is enabled again before
+                                                 then, the close word goes just ahead of the context's first frame after that
+                                                 enable.
 Ring write that changes an enable during traffic Frames whose input word arrived before the ``ring_clk`` cycle that carries the
                                                  request's last byte see the old enable, frames after the response's first
                                                  byte the new one, and the order is free in between.
@@ -395,7 +397,7 @@ The plan derives the 14 cycles and the write-buffer depth from this model, and t
 
 The bank rule does not follow from the load. Each bank takes one residue access a cycle, and a frame that leaves one fragmented SDU for another brings two. At the rated load with 20-byte fragments in 28-byte frames and every frame switching between open contexts, the two banks see 1.42 accesses a cycle, 0.71 each when the contexts spread evenly, and the order of the contexts decides whether R stays within 2. Such traffic is guaranteed only where it keeps the bank rule. Beyond it, fetches wait for forced write-backs, latency can exceed 14 cycles, and words can be dropped. Whole SDUs, and fragments that follow each other on one context, bring no residue access and are not limited by the banks.
 
-A ring access to a context uses the context memory in a cycle in which traffic does not read that bank, and takes the bank from the word at the reassembly only after 32 cycles without one. A write that changes the enable of a context whose words may still be in the block, or whose SDU is open or owes a close word, waits as a change, and up to two changes wait at once. A change takes effect for every frame looked up after the words that arrived before its request, and is answered then or after 32 cycles. The close word of a disable passes the reassembly as an item of its own, behind those words, in a cycle in which no word waits there and no output word is reserved, so it delays no word. The model does not count ring accesses.
+A ring access to a context uses the context memory in a cycle in which traffic does not read that bank, and takes the bank from the word at the reassembly only after 32 cycles without one. A write that changes an enable takes effect for every word that arrives after it, whatever still waits in the block. The close word of a disable passes the reassembly as an item of its own, after the words that arrived before the request, in a cycle in which no word waits there and no output word is reserved, so it delays no word. If the context is enabled again and one of its frames arrives while that close word is still owed, the close word goes just ahead of the frame, and in B the frame's input word counts one more beat, and one more output word if the SDU was open. The model does not count ring accesses otherwise.
 
 The testbench's workload run prints ``FIGURE max_latency_cycles N``, the worst latency of any output word with no credit stall, and ``FIGURE sustained_load_pct N``, the percentage of cycles in its window whose input word was carried, meaning that none of its bytes was dropped and all came out in order.
 

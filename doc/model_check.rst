@@ -134,7 +134,7 @@ Register ring
 15. The handle is written only while the context is disabled. A write of the handle to an enabled context gets the error answer, so that every word of an SDU carries one handle (counterexample 6). Disabling a context with an open SDU sends a close word, and enabling a context sets resync.
 16. The key index is taken from the SDU's first frame. A later fragment with another key index marks the SDU with ``pb_err``.
 
-The block keeps the aims of rules 14 and 15 by other means, which the interface note states (Contexts, Register ring) and the models do not describe. A write that leaves an enabled context enabled changes nothing and is answered with status 0x00, so no handle is written during an SDU and every word of an SDU carries one handle. A write that changes an enable and must wait is answered once it takes effect or after 32 cycles, so its answer can come before its row reaches the SRAM; the reassembly lookup then writes the enable and row of every waiting change during a core reset, before it empties the queue of changes 8 cycles into the reset. We read this in the RTL. The models were not changed for it and were not run on it, and we did not look for a run of the testbench that checks the reset case.
+The block keeps the aims of rules 14 and 15 by other means, which the interface note states (Contexts, Register ring) and the models do not describe. A write that leaves an enabled context enabled changes nothing and is answered with status 0x00, so no handle is written during an SDU and every word of an SDU carries one handle. A write is answered in the cycle after its row and its owed close word are written, which follows the write of its enable, so the answer never comes before the row reaches the SRAM. A core reset before that cycle drops the request, and the ring side answers with status 0x02. A disable keeps the old handle in the row for its close word, and a word that arrived before the disable fetches that handle. We read this in the RTL. The models were not changed for it and were not run on it.
 
 Counterexamples and directed tests
 ----------------------------------

@@ -70,9 +70,9 @@ The bank of a context is the XOR of the five bits of its ``id`` and bit 0 of its
 
 The residue pair of a bank takes one access a cycle. Fetches win it, and write-backs drain from the write buffer in the other cycles. S5 reserves a slot for each write-back in the cycle of its beat, the copy enters the slot at S6, and the drain picks its slot a cycle ahead, so a write-back is written two cycles after its beat at the earliest. A beat brings at most one read and one write-back to each bank. The slots held are then at most R, plus the accesses of words that the skid buffer bunches together (which B bounds at 4), plus the two cycles between reservation and the earliest write. With R at most 2 that is 8, the depth of a bank's buffer. A search of sequences that keep the arrival model (``model/write_buffer_bound.py``, 40 starts of 3,000 steps) held 8 slots at R = 2 and 9 at R = 3, so the bound is reached. The directed run ``review_write_buffer`` sends the 8-slot sequence on bank 0 of the RTL at ca3ba95, word by word with the accesses and beats that the search gave. One of its 32 words was dropped, in a cycle where the search counts 2 slots held. The cause was the skid buffer's drop check, not the write buffer (see RTL freeze), and with it fixed none is dropped. A beat whose write-back finds no free slot waits at S5 while the bank drains, so a bank loaded past the bound first delays words, then fills the skid buffer, and the words dropped then are marked and counted.
 
-A ring access to a context reads or writes the context macro in a cycle in which traffic does not read that bank, as the sweep does, so it holds no word. Only after 32 cycles without such a cycle does it take the bank, and the word at S5 then waits a cycle for its fetch. Traffic would need to read one bank in 32 cycles in a row for that, and we have not derived that the arrival model rules it out. A write that changes an enable applies it at once when no word of its context is in the block and no SDU is to be closed. Otherwise it joins a queue of two changes. A change writes its enable flop once the items that stood in the skid buffer at its request have been looked up, and it is answered then or after 32 cycles. A word that arrived after an answer is held at S4 while that change still waits for its flop, which happens only while an older change of the same context is in the queue or another write takes the flops' one write port. A disable then sends an item through S5 for the close word of an open SDU, and its row is written after the item. The item goes only in a cycle in which nothing else is looked up and no output word is reserved, so it adds to neither queue of the budget. Ring requests come at most once in 160 cycles, and the model does not count them.
+A ring access to a context reads or writes the context macro in a cycle in which traffic does not read that bank, as the sweep does, so it holds no word. Only after 32 cycles without such a cycle does it take the bank, and the word at S5 then waits a cycle for its fetch. Traffic would need to read one bank in 32 cycles in a row for that, and we have not derived that the arrival model rules it out. A write reads the row, writes the enable flop, then writes the row and, for a disable, the context's owed-close flop in one cycle, and is answered in the next. Each input word takes the enables of its contexts as it arrives, in two flags of each segment (the enable, and whether the context owed a close word then), so a write waits neither for the words ahead of it nor for credits. A disable keeps the handle that its close word needs in bits [43:28] of the row, where it stays while the close word is owed. A word that arrived before the disable fetches the kept handle, and the row's own handle serves every later word and every read. The port's open copy keeps the old handle too, and the close item takes the open tag away, so that the context's next word fetches the new row.
 
-The arrival model does not bound the wait for such a cycle. Words that each complete two output words, one every other cycle, keep B at 1 and the output busy in every cycle, and a close word sent among them would delay every later word by a cycle. A disable's item therefore waits for as long as such traffic lasts, and no queue depth rules out a full queue. The oldest item is sent ahead of the words when a request finds the queue full, and when an answered change waits for an older change of its own context (a re-enable sent while the disable's close word waits). Words can then exceed 14 cycles. While credits are withheld no item goes, so a request that finds the queue full then waits for the credits, past the 64 ``ring_clk`` cycles of the interface note. A queue entry holds the context, the row to write, the count of items ahead and three flags, 46 flops.
+The close word leaves as an item of its own, picked a cycle ahead from one flop per context. The item goes only in a cycle in which nothing is looked up, S5 is empty and no output word is reserved, so it adds to neither queue of the budget. The arrival model does not bound the wait for such a cycle. Words that each complete two output words, one every other cycle, keep B at 1 and the output busy in every cycle, and a close word sent among them would delay every later word by a cycle. The close word therefore waits for as long as such traffic lasts, and nothing else waits for it. The one exception is a context enabled again while its close word is owed. Its next frame cannot go before that close word, so the close word goes ahead of that frame's input word at S4, and the word takes one more beat, and one more output word when the SDU was still open. The interface note counts both in B. The close item also sets the resync of such an enable, after the words that came before it. A disable of such a context while its close word is still owed and one of its frames waits in the block needs a second kept handle, which the row does not have, so it waits until the close word has gone. While credits are withheld, that wait can pass the 64 ``ring_clk`` cycles of the interface note. Ring requests come at most once in 160 cycles, and the model does not count them.
 
 The rated load does not keep the bank rule by itself. A frame that leaves one fragmented SDU for another brings a residue read and a write-back, so 20-byte fragments in 28-byte frames that all switch between open contexts bring 1.42 accesses a cycle at 62% input, 0.71 a bank when spread evenly, and a bank takes at most one. The order of the contexts decides the windows. The review of the frozen RTL worked this traffic over 200,000 cycles under the new bank function: with even ids in turn R reached 12 and one bank 88 accesses in 100 cycles, with blocks of ids 0 to 31 R reached 13 and 90, and with contexts that alternate banks R reached 4 and 78. Each further write-buffer slot costs 256 flops a bank, which the frozen outline does not hold, so the specification states that such traffic is guaranteed only where it keeps R within 2. The directed run ``review_bank_parity`` (three contexts a port of one parity, ten fragments a burst, 863 words at 62%) dropped no word, and its worst latency was 13 cycles over 672 output words, on the RTL at b2e8ac6. On the RTL of ca3ba95 the run reports R = 10 and at most 77 accesses of one bank in 100 cycles for its traffic, so it lies past the bank rule, and still drops no word.
 
@@ -176,7 +176,7 @@ Reassembly
 
 Each port has 32 contexts, and a frame's context index is ``port x 32 + id`` with ``id = Port-ID - PORT_BASE[port]``. The contexts are split over two banks by the XOR of the five ``id`` bits and ``port[0]``, so that the ids of one port, provisioned in blocks or with a power-of-two step, spread over both banks, and ports working on equal offsets in step spread too. A bank is one 256x64 context macro and one pair of 256x128 residue macros at the same row, so the 256-bit residue of a context is read from both macros in one cycle.
 
-Single-port macros cannot read and write one bank in the same cycle. The context a port works on is therefore held in flops (index, context word, residue and count) and is not kept in SRAM while it is open. A header on the port's open context needs no SRAM access. Two flop bits per context sit beside the table, SDU open and resync. A core reset clears SDU open and sets resync for every context, so a reset needs no sweep of the table.
+Single-port macros cannot read and write one bank in the same cycle. The context a port works on is therefore held in flops (index, context word, residue and count) and is not kept in SRAM while it is open. A header on the port's open context needs no SRAM access. Five flop bits per context sit beside the table: SDU open, resync, the close word owed by a drop, the enable, and the close word owed by a disable. A core reset clears SDU open and sets resync for every context, so a reset needs no sweep of the table.
 
 Lost bursts
 ~~~~~~~~~~~

@@ -65,7 +65,7 @@ module reasm_lookup
   localparam logic [1:0] ITEM_WORD = 2'd0;     // a word with its data slot
   localparam logic [1:0] ITEM_DROPPED = 2'd1;  // a dropped word: its effect on the context state only
   localparam logic [1:0] ITEM_PORTS = 2'd2;    // dropped words past the records: the drop table
-  localparam logic [1:0] ITEM_CLOSE = 2'd3;    // ring change of an enable, with the close word of a disable
+  localparam logic [1:0] ITEM_CLOSE = 2'd3;    // the close word owed by a disable
 
   typedef struct packed {
     logic       valid;
@@ -77,6 +77,8 @@ module reasm_lookup
     logic       eof;
     logic       lf;
     logic [1:0] key;
+    logic       enabled;   // the context's enable as the word arrived
+    logic       owed;      // the context owed a disable's close word as the word arrived
   } lookup_segment_t;
 
   typedef struct packed {
@@ -133,6 +135,7 @@ module reasm_lookup
     plan_segment_t [SEGMENTS-1:0]   segment;
     merge_fetch_t [BANKS_MAX-1:0]   fetch;
     merge_evict_t [BANKS_MAX-1:0]   evict;
+    logic [BANKS_MAX-1:0]           kept;    // the fetch takes the handle kept for a close word
     logic                           install;
     logic [1:0]                     last;
     logic                           patch;
@@ -176,6 +179,8 @@ module reasm_lookup
     result.eof = segment.eof;
     result.lf = segment.lf;
     result.key = segment.key;
+    result.enabled = 1'b0;
+    result.owed = 1'b0;
     return result;
   endfunction
 
@@ -190,65 +195,55 @@ module reasm_lookup
     return result;
   endfunction
 
-  // RING REQUEST AND CHANGE STATE
-  localparam logic [3:0] REQUEST_IDLE = 4'd0;
-  localparam logic [3:0] REQUEST_PORT = 4'd1;
-  localparam logic [3:0] REQUEST_DECIDE = 4'd2;
-  localparam logic [3:0] REQUEST_MACRO = 4'd3;
-  localparam logic [3:0] REQUEST_DATA = 4'd4;
-  localparam logic [3:0] REQUEST_CHANGE = 4'd5;   // a change waits for its answer
-  localparam logic [3:0] REQUEST_ENABLE = 4'd6;   // the row of an enable is written
-  localparam logic [3:0] REQUEST_DIRECT = 4'd7;   // the enable flop is written
+  // RING REQUEST STATE
+  localparam logic [2:0] REQUEST_IDLE = 3'd0;
+  localparam logic [2:0] REQUEST_PORT = 3'd1;
+  localparam logic [2:0] REQUEST_DECIDE = 3'd2;
+  localparam logic [2:0] REQUEST_MACRO = 3'd3;    // the row is read
+  localparam logic [2:0] REQUEST_DATA = 3'd4;     // a read's answer waits for the row
+  localparam logic [2:0] REQUEST_FETCH = 3'd5;    // a write waits for the row it keeps a handle of
+  localparam logic [2:0] REQUEST_ENABLE = 3'd6;   // the enable is written
+  localparam logic [2:0] REQUEST_WRITE = 3'd7;    // the row and the owed close word are written
 
-  localparam int CHANGES = 2;   // changes of an enable that can wait at once
-
-  typedef struct packed {
-    logic        valid;
-    logic [3:0]  port;
-    logic [5:0]  id;
-    logic [27:0] wdata;
-    logic [3:0]  ahead;     // items ahead of the change still in the skid buffer
-    logic        applied;   // the enable flop holds the new value
-    logic        item;      // a disable's item has still to pass S5
-    logic        row;       // the row has still to be written
-  } change_t;
-
-  logic [3:0]  request_state;
+  logic [2:0]  request_state;
   logic        ring_write;
   logic [9:0]  ring_index;
   logic [27:0] ring_wdata;
   logic [3:0]  ring_port;
   logic [5:0]  ring_id;
   logic        ring_row_read;    // a read, or a write that keeps an enabled context
-  logic        ring_toggle;      // the write changes the enable
-  logic        ring_direct;      // the enable changes at once
+  logic        ring_disables;    // the write disabled an enabled context
+  logic [15:0] ring_old_handle;  // the handle of the row before the write
+  logic [15:0] ring_kept_handle; // the handle that an owed close word uses
+  logic [BANKS_MAX-1:0] s6_kept;  // the fetch at S6 takes the kept handle
 
-  change_t [CHANGES-1:0] change;  // oldest first
-  logic        change_valid;
-  logic        change_full;
-  logic [5:0]  change_age;       // cycles the request has waited for its change
-  logic        change_item;      // the oldest change has an item ready for S5
-  logic        change_late;      // that item goes ahead of words
-  logic        change_go;        // the item enters the head register when that is free
-  logic        change_hold;      // an answered change waits to apply, so no word is looked up
-  logic        change_lookup;    // the item's context bits are looked up, else the request's
+  // Owed close words: one a cycle, as an item of its own.
+  logic        close_go;         // a close item enters S5 when the head register is free
+  logic        closing;          // S5 sends the close word owed by a context of the head word first
+  logic [1:0]  closing_segment;
+  logic [5:0]  closing_id;       // the context of the close item or of the closing beat
+  logic        as_close;         // S5 works on a close word this cycle
+  logic        pick_valid;       // an owed close word picked from the flops, a cycle late
+  logic [3:0]  pick_port;
+  logic [5:0]  pick_id;
+  logic        owe_create;       // a disable makes its context owe a close word
+  logic        owe_clear;        // a close word leaves S5
+  logic        owe_clear_late;   // the flop clears a cycle later, and the lookups mask it meanwhile
+  logic [3:0]  owe_clear_port;
+  logic [5:0]  owe_clear_id;
 
   logic [BANKS_MAX-1:0] ring_steal; // the ring takes a context macro that the head reads
-  logic        direct_apply;     // the ring writes an enable flop at once
-  logic        change_apply;     // a waiting change writes its enable flop
   logic        enable_write;
   logic [3:0]  enable_port;
   logic [5:0]  enable_id;
   logic        enable_value;
+  logic        enable_mark;      // an enable sets resync a cycle after its write, as no close word is owed
 
   logic        head_valid;
   logic [3:0]  item_count;
   logic [3:0]  outstanding;      // output words reserved and not yet sent
 
   assign ctx_req_ready = (request_state == REQUEST_IDLE) & !rst;
-  assign change_valid = change[0].valid;
-  assign change_full = change[CHANGES-1].valid;
-  assign change_lookup = change_item;
 
   // CONTEXT BITS
   // Flops beside the table, one row per port. The enables are provisioning
@@ -258,6 +253,7 @@ module reasm_lookup
   logic [15:0][C-1:0] bits_resync;
   logic [15:0][C-1:0] bits_close;
   logic [15:0][C-1:0] bits_enable;
+  logic [15:0][C-1:0] bits_owe;       // a disable's close word waits
   logic [15:0][C-1:0] drop_end;       // drop table: an LF=1 end was the last frame lost
   logic [15:0][C-1:0] drop_mid;       // drop table: resync after the last end lost
   bits_update_t       update;         // read by the forwarding at S4 and S5
@@ -331,10 +327,14 @@ module reasm_lookup
 
   // An enable written by the ring sets resync beside the update.
   logic [C-1:0] ring_mark;
+  logic [C-1:0] owe_set_mark;
+  logic [C-1:0] owe_clear_mark;
 
   always_comb begin
     for (int i = 0; i < C; i++) begin
       ring_mark[i] = (enable_id == 6'(i));
+      owe_set_mark[i] = owe_create & (ring_id == 6'(i));
+      owe_clear_mark[i] = owe_clear_late & (owe_clear_id == 6'(i));
     end
   end
 
@@ -353,12 +353,14 @@ module reasm_lookup
     logic [C-1:0] open;
     logic [C-1:0] resync;
     logic [C-1:0] close;
+    logic [C-1:0] owe;
     port_bits_t   current;
     port_bits_t   next;
     bits_update_t row_update;
     logic         row_hit;
     logic         row_sweep;
     logic         row_enable;
+    logic         row_owe;
 
     // The drop table applies to every port of its mask in the same cycle.
     always_comb begin
@@ -368,7 +370,8 @@ module reasm_lookup
 
     assign row_hit = update_table.valid & ((update_table.port == 4'(q)) | row_update.drop_table);
     assign row_sweep = sweep_mark_valid & (sweep_current == 4'(q));
-    assign row_enable = enable_write & enable_value & (enable_port == 4'(q));
+    assign row_enable = enable_mark & (enable_port == 4'(q));
+    assign row_owe = (owe_create & (ring_port == 4'(q))) | (owe_clear_late & (owe_clear_port == 4'(q)));
     assign current.open = open;
     assign current.resync = resync;
     assign current.close = close;
@@ -390,7 +393,7 @@ module reasm_lookup
 
     clock_gate u_bits_gate (
       .clk         (clk),
-      .enable      (row_hit | row_sweep | row_enable | rst | row_rst[q]),
+      .enable      (row_hit | row_sweep | row_enable | row_owe | rst | row_rst[q]),
       .test_enable (test_enable),
       .gated_clk   (bits_clk)
     );
@@ -400,13 +403,16 @@ module reasm_lookup
         open <= '0;
         resync <= '1;
         close <= '0;
+        owe <= '0;
       end else begin
         open <= next.open;
         resync <= next.resync;
         close <= next.close;
+        owe <= (owe & ~((owe_clear_port == 4'(q)) ? owe_clear_mark : '0)) | ((ring_port == 4'(q)) ? owe_set_mark : '0);
       end
     end
 
+    assign bits_owe[q] = owe & ~((owe_clear_port == 4'(q)) ? owe_clear_mark : '0);
     assign bits_open[q] = open;
     assign bits_resync[q] = resync;
     assign bits_close[q] = close;
@@ -553,7 +559,26 @@ module reasm_lookup
       s3_item.segment[0].in_range = running_now.in_range;
       s3_item.segment[0].id = running_now.id;
     end
+    // A word takes the enables as it arrives, so that a ring write can
+    // change an enable at once whatever waits in the skid buffer.
+    for (int k = 0; k < SEGMENTS; k++) begin
+      s3_item.segment[k].enabled = pick_bit(bits_enable[s3_port], s3_item.segment[k].id);
+      s3_item.segment[k].owed = pick_bit(bits_owe[s3_port], s3_item.segment[k].id);
+    end
   end
+
+  // A disable that makes its context owe a close word clears the mark of
+  // the words already waiting, which come before that close word.
+  function automatic item_t clear_owed(item_t entry);
+    item_t result;
+    result = entry;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (owe_create & (entry.port == ring_port) & (entry.segment[k].id == ring_id)) begin
+        result.segment[k].owed = 1'b0;
+      end
+    end
+    return result;
+  endfunction
 
   // HEAD REGISTER
   // The item at S5, with the bits of its contexts as of the beat before the
@@ -575,61 +600,51 @@ module reasm_lookup
   context_bits_t [1:0][SEGMENTS-1:0] side_bits;
   logic [1:0][SEGMENTS-1:0]      side_enable;
 
-  // The item of a ring change is looked up on its own, so that the ring
-  // state does not steer the lookup of the words.
-  item_t         close_item;
-  context_bits_t close_bits;
-  item_t         word_item;
-  logic          table_hold;
+  // An owed close word goes as an item of its own, in a cycle with nothing
+  // to look up, no word at S5 and no output word reserved, so that it
+  // delays no word. Only a word of its context that arrived after the
+  // context was enabled again sends it ahead, since that word cannot go
+  // first. Such a word is marked here, and S5 sends the close word in a
+  // beat of its own before the word's first beat.
+  item_t                         close_item;
+  context_bits_t                 close_bits;
+  item_t                         word_item;
+  logic                          table_hold;
+  logic [1:0][SEGMENTS-1:0]      side_force;
+  logic [SEGMENTS-1:0]           next_force;
+  logic [SEGMENTS-1:0]           head_force;
+  logic [SEGMENTS-1:0]           head_only;     // the segments that S5 works on this cycle
+
+  function automatic logic [SEGMENTS-1:0] only_of(logic [SEGMENTS-1:0] force_mask);
+    logic [SEGMENTS-1:0] result;
+    result = '1;
+    for (int k = SEGMENTS - 1; k >= 0; k--) begin
+      if (force_mask[k]) begin
+        result = '0;
+        result[k] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
 
   always_comb begin
     context_bits_t looked;
-    logic [3:0]    looked_port;
-    logic [5:0]    looked_id;
-    close_item = '0;
-    close_item.kind = ITEM_CLOSE;
-    close_item.port = change[0].port;
-    close_item.segment[0].valid = 1'b1;
-    close_item.segment[0].in_range = 1'b1;
-    close_item.segment[0].id = change[0].id;
-    looked_port = change_lookup ? change[0].port : ring_port;
-    looked_id = change_lookup ? change[0].id : ring_id;
-    looked.open = pick_bit(bits_open[looked_port], looked_id);
-    looked.resync = pick_bit(bits_resync[looked_port], looked_id);
-    looked.close = pick_bit(bits_close[looked_port], looked_id);
-    close_bits = forward(looked, looked_port, looked_id, update);
+    looked.open = pick_bit(bits_open[pick_port], pick_id);
+    looked.resync = pick_bit(bits_resync[pick_port], pick_id);
+    looked.close = pick_bit(bits_close[pick_port], pick_id);
 
     // The drop table's rows reach the bits a cycle after the table leaves
     // S5 and are not forwarded, so the next item waits for them from the
     // cycle in which the table is the head.
     table_hold = (head_valid & (head.kind == ITEM_PORTS)) | (update.valid & update.drop_table);
 
-    // The item of a disable goes in a cycle with nothing else to look up and
-    // no output word reserved, so that its close word delays no word. It
-    // goes ahead of words only when a later change waits for it.
-    change_go = change_item & (change_late | (skid_empty & !s3_work & (outstanding == 4'd0))) & !table_hold;
-
     word_item = skid_empty ? s3_item : skid_front;
-    next_from_skid = 1'b0;
-    next_from_s3 = 1'b0;
-    if (change_go) begin
-      next_item = close_item;
-      next_valid = 1'b1;
-    end else if (table_hold | change_hold) begin
-      next_item = close_item;
-      next_valid = 1'b0;
-    end else begin
-      next_item = word_item;
-      next_valid = skid_empty ? s3_work : 1'b1;
-      next_from_skid = !skid_empty;
-      next_from_s3 = skid_empty;
-    end
 
     // The skid buffer's front and the S3 word are looked up side by side,
     // and the pending update is applied to the port's row before the context
     // is picked, so that neither waits for the choice or the Port-ID
     // difference. An item looked up while an enable is being written takes
-    // the new value, and the resync that an enable sets.
+    // the resync that the enable sets.
     for (int side = 0; side < 2; side++) begin
       item_t candidate_item;
       port_bits_t row_bits;
@@ -641,21 +656,77 @@ module reasm_lookup
         row_bits = apply_update(row_bits, update, '0, '0, '0);
       end
       for (int k = 0; k < SEGMENTS; k++) begin
-        side_bits[side][k].open = pick_bit(row_bits.open, candidate_item.segment[k].id);
-        side_bits[side][k].resync = pick_bit(row_bits.resync, candidate_item.segment[k].id);
-        side_bits[side][k].close = pick_bit(row_bits.close, candidate_item.segment[k].id);
-        side_enable[side][k] = pick_bit(bits_enable[candidate_item.port], candidate_item.segment[k].id);
-        if (enable_write & (candidate_item.port == enable_port) & (candidate_item.segment[k].id == enable_id)) begin
-          side_enable[side][k] = enable_value;
-          side_bits[side][k].resync = side_bits[side][k].resync | enable_value;
+        lookup_segment_t segment;
+        segment = candidate_item.segment[k];
+        side_bits[side][k].open = pick_bit(row_bits.open, segment.id);
+        side_bits[side][k].resync = pick_bit(row_bits.resync, segment.id);
+        side_bits[side][k].close = pick_bit(row_bits.close, segment.id);
+        side_enable[side][k] = segment.enabled;
+        if (enable_mark & (candidate_item.port == enable_port) & (segment.id == enable_id)) begin
+          side_bits[side][k].resync = 1'b1;
         end
+        side_force[side][k] = segment.valid & segment.in_range & segment.enabled & segment.owed
+                              & pick_bit(bits_owe[candidate_item.port], segment.id)
+                              & !(head_valid & (head.kind == ITEM_CLOSE) & (head.port == candidate_item.port)
+                                  & (head.segment[0].id == segment.id));
       end
     end
+    close_go = pick_valid & !(owe_clear_late & (owe_clear_port == pick_port) & (owe_clear_id == pick_id))
+               & !head_valid & skid_empty & !s3_work & (outstanding == 4'd0) & !table_hold;
+    close_bits = forward(looked, pick_port, pick_id, update);
+    next_force = close_go ? '0 : skid_empty ? side_force[0] : side_force[1];
+
+    close_item = '0;
+    close_item.kind = ITEM_CLOSE;
+    close_item.port = pick_port;
+    close_item.segment[0].valid = 1'b1;
+    close_item.segment[0].in_range = 1'b1;
+    close_item.segment[0].enabled = 1'b1;
+    close_item.segment[0].id = pick_id;
+
+    next_from_skid = 1'b0;
+    next_from_s3 = 1'b0;
+    if (close_go) begin
+      next_item = close_item;
+      next_valid = 1'b1;
+    end else if (table_hold) begin
+      next_item = close_item;
+      next_valid = 1'b0;
+    end else begin
+      next_item = word_item;
+      next_valid = skid_empty ? s3_work : 1'b1;
+      next_from_skid = !skid_empty;
+      next_from_s3 = skid_empty;
+    end
+
     next_bits = skid_empty ? side_bits[0] : side_bits[1];
     next_enable = skid_empty ? side_enable[0] : side_enable[1];
-    if (change_go) begin
+    if (close_go) begin
       next_bits[0] = close_bits;
+      next_enable = '0;
       next_enable[0] = 1'b1;
+    end
+  end
+
+  // The owed close words are found one port a cycle, and a pick is a cycle
+  // late, so a close word that has just left is not picked again.
+  logic [3:0] scan_port;
+
+  always_ff @(posedge clk) begin
+    logic [C-1:0] row;
+    row = bits_owe[scan_port];
+    if (rst) begin
+      scan_port <= '0;
+    end else if (row == '0) begin
+      scan_port <= scan_port + 4'd1;
+    end
+    pick_valid <= (row != '0) & !rst;
+    pick_port <= scan_port;
+    pick_id <= '0;
+    for (int i = C - 1; i >= 0; i--) begin
+      if (row[i]) begin
+        pick_id <= 6'(i);
+      end
     end
   end
 
@@ -669,17 +740,18 @@ module reasm_lookup
     end
   end
 
-  // SWEEP MARK FORWARDING
-  // A sweep mark reaches the bits at the next edge, while the head's bits,
-  // the next item's bits and the beat's writes taken at that edge were read
-  // before it. Each of them takes the mark as well, or a write-back would
-  // clear it; the sweep only adds resync.
+  // SWEEP AND ENABLE MARK FORWARDING
+  // A sweep mark or an enable's resync reaches the bits at the next edge,
+  // while the head's bits, the next item's bits and the beat's writes taken
+  // at that edge were read before it. Each of them takes the mark as well,
+  // or a write-back would clear it; both only add resync.
   logic [SEGMENTS-1:0] head_marked;
   logic [SEGMENTS-1:0] next_marked;
 
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
-      head_marked[k] = sweep_mark_valid & (sweep_current == head.port) & pick_bit(sweep_mark, head.segment[k].id);
+      head_marked[k] = (sweep_mark_valid & (sweep_current == head.port) & pick_bit(sweep_mark, head.segment[k].id))
+                       | (enable_mark & (enable_port == head.port) & (enable_id == head.segment[k].id));
       next_marked[k] = sweep_mark_valid & (sweep_current == next_item.port)
                        & pick_bit(sweep_mark, next_item.segment[k].id);
     end
@@ -750,6 +822,14 @@ module reasm_lookup
 
   assign space = 4'(FIFO_WORDS) - outstanding + unused + 4'(word_sent) + 4'(sure_to_leave);
 
+  // S5: CLOSING BEAT
+  always_comb begin
+    closing = head_valid & (head_force != '0);
+    closing_segment = head_force[0] ? 2'd0 : head_force[1] ? 2'd1 : head_force[2] ? 2'd2 : 2'd0;
+    closing_id = head.segment[closing_segment].id;
+    as_close = (head.kind == ITEM_CLOSE) | closing;
+  end
+
   // S5: SEGMENTS
   // Every segment is evaluated with the bits left by the segments before it
   // in the word, as if all of them went in this beat.
@@ -796,7 +876,7 @@ module reasm_lookup
       segment = head.segment[k];
       bank[k] = bank_of(head.port, segment.id);
       row[k] = row_of(head.port, segment.id);
-      live[k] = segment.valid & segment.in_range;
+      live[k] = segment.valid & segment.in_range & head_only[k];
 
       bits_in[k] = fresh[k];
       if (head.resync_before | head.lost | (head.base_resync & !((k == 0) & head.old_first))) begin
@@ -819,7 +899,16 @@ module reasm_lookup
       discard[k] = 1'b0;
 
       if (live[k]) begin
-        if (head.kind == ITEM_WORD) begin
+        if (as_close) begin
+          // The close item sets the resync of an enable written while the
+          // close word was owed, after the words that came before that enable.
+          writes[k] = 1'b1;
+          touch[k] = bits_in[k].open | bits_in[k].close;
+          close_first[k] = bits_in[k].open | bits_in[k].close;
+          bits_out[k].open = 1'b0;
+          bits_out[k].close = 1'b0;
+          bits_out[k].resync = 1'b1;
+        end else if (head.kind == ITEM_WORD) begin
           writes[k] = 1'b1;
           if (!head_enable[k]) begin
             discard[k] = segment.sof;
@@ -853,13 +942,6 @@ module reasm_lookup
               bits_out[k].resync = 1'b1;
             end
           end
-        end else if (head.kind == ITEM_CLOSE) begin
-          // A disable sends the open SDU's close word under the handle still
-          // in the table.
-          writes[k] = 1'b1;
-          touch[k] = bits_in[k].open | bits_in[k].close;
-          close_first[k] = bits_in[k].open | bits_in[k].close;
-          bits_out[k] = '0;
         end
       end
       bound[k] = 2'(close_first[k]) + 2'(deliver[k]) + 2'(deliver[k] & ends[k]);
@@ -877,11 +959,11 @@ module reasm_lookup
   logic [BANKS_MAX-1:0]      residue_read;
   logic                      beat_slot;      // S5 decides a beat this cycle
 
-  assign beat_slot = head_valid & ((head.kind == ITEM_WORD) | (head.kind == ITEM_CLOSE));
+  assign beat_slot = head_valid & ((head.kind == ITEM_WORD) | as_close);
 
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
-      candidate[k] = head.segment[k].valid & head.segment[k].in_range & head_enable[k]
+      candidate[k] = live[k] & head_enable[k]
                      & !(open_valid[head.port] & (open_id[head.port] == head.segment[k].id));
       candidate_bypass[k] = 1'b0;
       for (int s = 0; s < WB_SLOTS; s++) begin
@@ -1008,7 +1090,7 @@ module reasm_lookup
       // that a word delivers to stays live unless its last segment in the
       // beat ends the SDU, so only the open context that the beat does not
       // touch needs its bits here.
-      open_left = open_valid[head.port] & any & !is_open[last];
+      open_left = open_valid[head.port] & any & !is_open[last] & !as_close;
       open_live = open_bits.open | open_bits.close;
       for (int k = 0; k < n; k++) begin
         if (touch[k] & is_open[k]) begin
@@ -1075,13 +1157,13 @@ module reasm_lookup
       taken = 2'd0;
     end
     // Records and the drop table need no resource.
-    if ((head.kind == ITEM_DROPPED) | (head.kind == ITEM_PORTS)) begin
+    if (((head.kind == ITEM_DROPPED) | (head.kind == ITEM_PORTS)) & !closing) begin
       taken = 2'd3;
     end
     for (int k = 0; k < SEGMENTS; k++) begin
-      included[k] = head.segment[k].valid & (2'(k) < taken);
+      included[k] = head.segment[k].valid & (2'(k) < taken) & head_only[k];
     end
-    head_done = 1'b1;
+    head_done = !closing;
     for (int k = 0; k < SEGMENTS; k++) begin
       if (head.segment[k].valid & (2'(k) >= taken)) begin
         head_done = 1'b0;
@@ -1149,6 +1231,8 @@ module reasm_lookup
     for (int k = 0; k < SEGMENTS; k++) begin
       if (included[k] & fetch[k]) begin
         beat.fetch[bank[k]].valid = 1'b1;
+        beat.kept[bank[k]] = as_close
+                             | (pick_bit(bits_owe[head.port], head.segment[k].id) & !head.segment[k].owed);
         for (int s = 0; s < WB_SLOTS; s++) begin
           if ((wb_state[bank[k]][s] != WB_FREE) & !wb_claimed[bank[k]][s] & (wb_row[bank[k]][s] == row[k])) begin
             beat.fetch[bank[k]].bypass = 1'b1;
@@ -1196,11 +1280,11 @@ module reasm_lookup
           beat.evict[bank[k]].slot = reserve_slot[bank[k]];
         end
       end
-      beat.install = prefix_touch[taken];
+      beat.install = prefix_touch[taken] & !as_close;
       beat.last = prefix_last[taken];
     end
 
-    beat.valid = advance & (beat.install | (beat.evict != '0));
+    beat.valid = advance & (beat.install | (beat.evict != '0) | (as_close & touch[closing_segment]));
     beat.patch = patch_next;
     beat.patch_port = patch_port;
     beat.handle = patch_handle;
@@ -1209,7 +1293,7 @@ module reasm_lookup
     update_next = '0;
     update_next.valid = advance;
     update_next.port = head.port;
-    update_next.resync_before = (head.resync_before | head.base_resync) & (head.kind != ITEM_PORTS);
+    update_next.resync_before = (head.resync_before | head.base_resync) & (head.kind != ITEM_PORTS) & !closing;
     update_next.resync_after = head.resync_after & head_done & (head.kind != ITEM_PORTS);
     for (int k = 0; k < SEGMENTS; k++) begin
       update_next.write[k] = included[k] & live[k] & writes[k];
@@ -1237,6 +1321,12 @@ module reasm_lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       open_valid <= '0;
+    end else if (advance & as_close) begin
+      // A closed context's copy is dead, and its next word fetches the row
+      // that the ring wrote last.
+      if (open_id[head.port] == closing_id) begin
+        open_valid[head.port] <= 1'b0;
+      end
     end else if (advance & (taken != 2'd0) & prefix_touch[taken]) begin
       open_valid[head.port] <= 1'b1;
       open_id[head.port] <= head.segment[prefix_last[taken]].id;
@@ -1276,11 +1366,11 @@ module reasm_lookup
 
     head_rest = head;
     for (int k = 0; k < SEGMENTS; k++) begin
-      if (included[k]) begin
+      if (included[k] & !closing) begin
         head_rest.segment[k].valid = 1'b0;
       end
     end
-    if (advance) begin
+    if (advance & !closing) begin
       head_rest.resync_before = 1'b0;
       head_rest.base_resync = 1'b0;
       head_rest.old_first = 1'b0;
@@ -1300,22 +1390,33 @@ module reasm_lookup
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_free | advance | rst),
+    .enable      (head_free | advance | owe_create | rst),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
     if (head_free) begin
-      head <= next_item;
+      head <= clear_owed(next_item);
       head_enable <= next_enable;
+      head_force <= next_force;
+      head_only <= only_of(next_force);
       for (int l = 0; l < 8; l++) begin
         for (int k = 0; k < SLOTS; k++) begin
           head_slot_sel[l][k] <= (next_from_skid ? skid_front_slot : slot_tail) == 3'(k);
         end
       end
     end else begin
-      head <= head_rest;
+      logic [SEGMENTS-1:0] force_left;
+      head <= clear_owed(head_rest);
+      force_left = head_force;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        if (closing & advance & (head.segment[k].id == closing_id)) begin
+          force_left[k] = 1'b0;
+        end
+      end
+      head_force <= force_left;
+      head_only <= only_of(force_left);
     end
   end
 
@@ -1375,15 +1476,19 @@ module reasm_lookup
 
     clock_gate u_item_gate (
       .clk         (clk),
-      .enable      (write_new | rst),
+      .enable      (write_new | owe_create | rst),
       .test_enable (test_enable),
       .gated_clk   (item_clk)
     );
 
     // A dropped word keeps only its effect on the context bits.
     always_ff @(posedge item_clk) begin
-      entry <= new_item;
-      entry_slot <= slot_tail;
+      if (write_new) begin
+        entry <= new_item;
+        entry_slot <= slot_tail;
+      end else begin
+        entry <= clear_owed(entry);
+      end
     end
 
     assign item[e] = entry;
@@ -1433,6 +1538,9 @@ module reasm_lookup
   logic        table_fill;     // masks of a dropped word wait for the rows
   logic [3:0]  fill_port;
   drop_masks_t fill_masks;
+  drop_masks_t s3_masks;
+
+  assign s3_masks = word_masks(s3_item);
 
   assign table_create = s3_drop & !table_open & (item_count == 4'(ITEMS - 1));
   assign table_write = table_create | tail_merge;
@@ -1474,9 +1582,11 @@ module reasm_lookup
   end
 
   always_ff @(posedge clk) begin
+    // Contexts that were disabled as the word arrived take nothing from it.
     if (table_write) begin
       fill_port <= s3_port;
-      fill_masks <= word_masks(s3_item);
+      fill_masks.ends <= s3_masks.ends & bits_enable[s3_port];
+      fill_masks.cuts <= s3_masks.cuts & bits_enable[s3_port];
     end
   end
 
@@ -1542,17 +1652,19 @@ module reasm_lookup
 
   clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (front_load | rst),
+    .enable      (front_load | owe_create | rst),
     .test_enable (test_enable),
     .gated_clk   (front_clk)
   );
 
   always_ff @(posedge front_clk) begin
-    if (front_from_new) begin
+    if (!front_load) begin
+      skid_front <= clear_owed(skid_front);
+    end else if (front_from_new) begin
       skid_front <= new_item;
       skid_front_slot <= slot_tail;
     end else begin
-      skid_front <= item[item_head + 3'd1];
+      skid_front <= clear_owed(item[item_head + 3'd1]);
       skid_front_slot <= item_slot[item_head + 3'd1];
     end
   end
@@ -1683,106 +1795,79 @@ module reasm_lookup
   end
 
   // RING ACCESS
-  // Reads and writes that leave the enable as it is only take the context
-  // macro, in a cycle in which traffic does not read that bank; after 32
-  // cycles without one the ring takes the bank and the head's fetch from it
-  // waits, so that a head held by withheld credits cannot keep the ring out.
-  // A write that changes the enable of a context with no word in the skid
-  // buffer, at S3 or at S5, and no SDU to close, takes effect at once.
-  // Otherwise it is a change and waits in the change queue. Its enable flop
-  // is written once the items that stood in the skid buffer when it was
-  // made have been looked up. A disable then sends its item through S5, to
-  // close the open SDU after the SDU's earlier words and under the handle
-  // still in the table, and writes the row after it. A change is answered
-  // once its enable is written, or after 32 cycles.
-  logic        request_same;       // a change of the request's context waits
-  logic        request_enabled;    // as it will be once the changes are done
-  logic [27:0] request_row;        // the row as the newest waiting change leaves it
-  logic        request_row_due;    // that change has its row still to write
-  logic [CHANGES-1:0] request_newest;  // that change
-  logic        request_toggle;
-  logic        request_clear;      // no word of the context waits in the block
-  logic        request_direct;     // the enable can change at once
-  logic [3:0]  request_next;
+  // The ring takes the context macro in a cycle in which traffic does not
+  // read that bank. After 32 cycles without one it takes the bank and the
+  // head's fetch from it waits, so that a head held by withheld credits
+  // cannot keep the ring out. A write first reads the row, since a context
+  // that owes a close word keeps that close word's handle in bits [43:28]
+  // of its row. The enable is written next, and every word that arrives
+  // later takes it. The row and the owed close word follow together, so
+  // that a word in between still fetches the old row, which is its own.
+  //
+  // A disable of a context that still owes a close word, sent after the
+  // context was enabled again and one of its words arrived, waits until that
+  // close word has left S5, since the row holds one kept handle.
+  logic        request_enabled;    // the context's enable and owed close word, a cycle late, which no
+  logic        request_owed;       // other write changes meanwhile; valid from REQUEST_MACRO on
+  logic        mark_next;
+  logic        request_disable;    // the write disables an enabled context
+  logic        request_later;      // a word that arrived after an enable waits behind the owed close word
+  logic        request_hold;
+  logic [2:0]  request_next;
   logic        request_answer;     // answered now, from a register
-  logic        request_merge;      // a write to the disabled changing context joins the change
-  logic        change_create;
-  logic [CHANGES-1:0] change_same;      // a change of the same context is older
-  logic [CHANGES-1:0] change_ready;     // may write its enable flop
-  logic [CHANGES-1:0] change_answered;
-  logic [CHANGES-1:0] change_waits;     // answered, items ahead looked up, enable not written
-  logic [CHANGES-1:0] change_newest;
-  logic [CHANGES-1:0] change_pick;      // writes its enable flop this cycle
-  logic        change_retire;
-  logic        change_item_done;
-  logic        change_request_done;  // the request's own change has written its enable
-  logic [7:0]  change_flush;
   logic        ring_macro_want;
-  logic        ring_macro_change;  // the oldest change's row write has the macro port
-  logic [3:0]  ring_macro_port;
-  logic [5:0]  ring_macro_id;
-  logic [27:0] ring_macro_wdata;
   logic        ring_macro_we;
+  logic [63:0] ring_macro_wdata;
   logic [1:0]  ring_macro_bank;
   logic [7:0]  ring_macro_row;
   logic [BANKS_MAX-1:0] ring_macro_go;
   logic        ring_macro_done;
   logic [5:0]  ring_wait;
   logic        ring_starved;
+  logic [1:0]  ring_read_stage;    // the row arrives two cycles after its read
+  logic [ITEMS-1:0] item_live;
 
-  function automatic logic carries(item_t entry, logic [3:0] port, logic [5:0] id);
+  function automatic logic carries_later(item_t entry, logic [3:0] port, logic [5:0] id);
     logic result;
     result = 1'b0;
     for (int k = 0; k < SEGMENTS; k++) begin
-      if ((entry.port == port) & entry.segment[k].valid & entry.segment[k].in_range & (entry.segment[k].id == id)) begin
+      if ((entry.port == port) & entry.segment[k].valid & entry.segment[k].in_range & (entry.segment[k].id == id)
+          & entry.segment[k].enabled & entry.segment[k].owed) begin
         result = 1'b1;
       end
     end
     return result;
   endfunction
 
-  // Every skid entry is compared, also a free one, which can only send the
-  // request the slower way.
   always_comb begin
-    request_clear = !(head_valid & carries(head, ring_port, ring_id)) & !(s3_work & carries(s3_item, ring_port, ring_id))
-                    & !(table_pending & table_ports[ring_port])
-                    & !(update.valid & update.drop_table & update.ports[ring_port]);
     for (int e = 0; e < ITEMS; e++) begin
-      if (carries(item[e], ring_port, ring_id)) begin
-        request_clear = 1'b0;
-      end
+      item_live[e] = {1'b0, 3'(3'(e) - item_head)} < item_count;
     end
   end
 
-  // The newest waiting change of the context stands for its state.
+  always_ff @(posedge clk) begin
+    request_enabled <= pick_bit(bits_enable[ring_port], ring_id);
+    request_owed <= pick_bit(bits_owe[ring_port], ring_id);
+  end
+
+  // A word of the port at S3 counts as such a word, so that no Port-ID
+  // difference reaches the enable write.
   always_comb begin
-    request_same = 1'b0;
-    request_row = ring_wdata;
-    request_row_due = 1'b0;
-    request_newest = '0;
-    for (int e = 0; e < CHANGES; e++) begin
-      if (change[e].valid & (change[e].port == ring_port) & (change[e].id == ring_id)) begin
-        request_same = 1'b1;
-        request_row = change[e].wdata;
-        request_row_due = change[e].row & !((e == 0) & ring_macro_change & ring_macro_done);
-        request_newest = '0;
-        request_newest[e] = 1'b1;
+    request_disable = ring_write & request_enabled & !ring_wdata[16];
+    request_later = (head_valid & carries_later(head, ring_port, ring_id)) | (s3_work & (s3_port == ring_port));
+    for (int e = 0; e < ITEMS; e++) begin
+      if (item_live[e] & carries_later(item[e], ring_port, ring_id)) begin
+        request_later = 1'b1;
       end
     end
+    request_hold = request_disable & request_owed & request_later;
   end
-
-  assign request_enabled = request_same ? request_row[16] : pick_bit(bits_enable[ring_port], ring_id);
-  assign request_toggle = ring_write & (request_enabled != ring_wdata[16]);
-
-  // The bits of the context share their lookup with the change's item, so a
-  // disable goes at once only while that item is not about to go.
-  assign request_direct = request_clear & (ring_wdata[16] | (!change_lookup & !close_bits.open & !close_bits.close));
 
   always_comb begin
     request_next = request_state;
     request_answer = 1'b0;
-    request_merge = 1'b0;
-    change_create = 1'b0;
+    owe_create = 1'b0;
+    enable_write = 1'b0;
     case (request_state)
       REQUEST_IDLE: begin
         if (ctx_req_valid) begin
@@ -1793,45 +1878,15 @@ module reasm_lookup
         request_next = REQUEST_DECIDE;
       end
       REQUEST_DECIDE: begin
-        if (ctx_req_abort | (!ring_write & request_same)) begin
+        if (ctx_req_abort) begin
           request_answer = 1'b1;
-        end else if (!ring_write) begin
-          request_next = REQUEST_MACRO;
-        end else if (request_same) begin
-          // An enabled context keeps its row; a disabled one takes the new
-          // row when its change writes it. A change that toggles the enable
-          // again queues behind.
-          if (request_toggle) begin
-            if (!change_full) begin
-              change_create = 1'b1;
-              request_next = REQUEST_CHANGE;
-            end
-          end else if (ring_wdata[16] | request_row_due) begin
-            request_answer = 1'b1;
-            request_merge = !ring_wdata[16];
-          end
-        end else if (!request_toggle) begin
-          request_next = REQUEST_MACRO;
-        end else if (!ring_wdata[16]) begin
-          if (request_direct) begin
-            request_next = REQUEST_DIRECT;
-          end else if (!change_full) begin
-            change_create = 1'b1;
-            request_next = REQUEST_CHANGE;
-          end
-        end else if (request_direct | !change_full) begin
+        end else begin
           request_next = REQUEST_MACRO;
         end
       end
       REQUEST_MACRO: begin
-        if (ring_macro_done & !ring_macro_change) begin
-          if (ring_row_read) begin
-            request_next = REQUEST_DATA;
-          end else if (ring_toggle & ring_wdata[16]) begin
-            request_next = REQUEST_ENABLE;
-          end else begin
-            request_answer = 1'b1;
-          end
+        if (ring_macro_done) begin
+          request_next = ring_row_read ? REQUEST_DATA : REQUEST_FETCH;
         end
       end
       REQUEST_DATA: begin
@@ -1839,57 +1894,46 @@ module reasm_lookup
           request_next = REQUEST_IDLE;
         end
       end
-      REQUEST_ENABLE: begin
-        // A word of the context that came since the decision came after the
-        // request, and may see either state.
-        if (ring_direct) begin
-          request_next = REQUEST_DIRECT;
-        end else begin
-          change_create = 1'b1;
-          request_next = REQUEST_CHANGE;
+      REQUEST_FETCH: begin
+        if (ring_read_stage[1]) begin
+          request_next = REQUEST_ENABLE;
         end
       end
-      REQUEST_DIRECT: begin
-        if (ring_wdata[16]) begin
+      // The enable is written in the cycle in which no word that needs a
+      // second kept handle is found, so that no such word arrives after the
+      // check.
+      REQUEST_ENABLE: begin
+        if (!request_hold) begin
+          enable_write = request_enabled != ring_wdata[16];
+          request_next = REQUEST_WRITE;
+        end else if (ctx_req_abort) begin
           request_answer = 1'b1;
-        end else begin
-          request_next = REQUEST_MACRO;
         end
       end
       default: begin
-        request_answer = change_request_done | change_age[5] | ctx_req_abort;
+        if (ring_macro_done) begin
+          request_answer = 1'b1;
+          owe_create = ring_disables & !request_owed;
+        end
       end
     endcase
     if (request_answer) begin
       request_next = REQUEST_IDLE;
     end
 
-    // A core reset drops a request that has changed nothing yet, and
-    // finishes one whose row or enable is half written. Once the reset has
-    // lasted 8 cycles, when the queue of changes is emptied, the request is
-    // idle whatever its state, so that a state with no defined value after
-    // power-up leaves the reset idle too.
+    // A core reset drops the request before it has changed anything, so
+    // that the state has a defined value after power-up too.
     if (rst) begin
       request_answer = 1'b0;
-      request_merge = 1'b0;
-      change_create = 1'b0;
-      if (change_flush[7]) begin
-        request_next = REQUEST_IDLE;
-      end else if (request_state == REQUEST_ENABLE) begin
-        request_next = REQUEST_DIRECT;
-      end else if ((request_state == REQUEST_MACRO) & ring_toggle & !ring_wdata[16]) begin
-        request_next = ring_macro_done ? REQUEST_IDLE : REQUEST_MACRO;
-      end else begin
-        request_next = REQUEST_IDLE;
-      end
+      owe_create = 1'b0;
+      enable_write = 1'b0;
+      request_next = REQUEST_IDLE;
     end
   end
 
   always_ff @(posedge clk) begin
     request_state <= request_next;
   end
-
-  assign direct_apply = (request_state == REQUEST_DIRECT);
 
   always_ff @(posedge clk) begin
     if ((request_state == REQUEST_IDLE) & ctx_req_valid) begin
@@ -1898,9 +1942,10 @@ module reasm_lookup
       ring_wdata <= ctx_req_wdata;
     end
     if (request_state == REQUEST_DECIDE) begin
-      ring_row_read <= !ring_write | (request_enabled & ring_wdata[16]);
-      ring_toggle <= request_toggle;
-      ring_direct <= request_direct;
+      ring_row_read <= !ring_write | (pick_bit(bits_enable[ring_port], ring_id) & ring_wdata[16]);
+    end
+    if (request_state == REQUEST_ENABLE) begin
+      ring_disables <= request_disable;
     end
   end
 
@@ -1915,137 +1960,26 @@ module reasm_lookup
     end
   end
 
-  // CHANGE QUEUE
-  // Changes are kept oldest first and leave in order. Each writes its
-  // enable flop once the items that stood ahead of it have been looked up,
-  // one change a cycle, after an older change of the same context has left
-  // and, for an enable, after its row is written. Only the request's own
-  // change can be unanswered, so a word that came after any other answer is
-  // held at S4 while an answered change still waits for its enable. The
-  // oldest change alone sends its item and writes its row.
-  always_comb begin
-    logic picked;
-    picked = 1'b0;
-    change_pick = '0;
-    change_hold = 1'b0;
-    for (int e = 0; e < CHANGES; e++) begin
-      change_same[e] = 1'b0;
-      for (int i = 0; i < e; i++) begin
-        if (change[i].valid & (change[i].port == change[e].port) & (change[i].id == change[e].id)) begin
-          change_same[e] = 1'b1;
-        end
-      end
-      change_newest[e] = change[e].valid & ((e == CHANGES - 1) || !change[(e + 1) % CHANGES].valid);
-      change_answered[e] = !(change_newest[e] & (request_state == REQUEST_CHANGE));
-      change_ready[e] = change[e].valid & !change[e].applied & (change[e].ahead == 4'd0) & !change_same[e]
-                        & !(change[e].row & change[e].wdata[16]);
-      if (change_ready[e] & !picked & !direct_apply) begin
-        change_pick[e] = 1'b1;
-        picked = 1'b1;
-      end
-      change_waits[e] = change[e].valid & !change[e].applied & (change[e].ahead == 4'd0) & change_answered[e]
-                        & !change_pick[e];
-      change_hold = change_hold | change_waits[e];
-    end
-    change_apply = picked;
-    change_request_done = 1'b1;
-    for (int e = 0; e < CHANGES; e++) begin
-      if (change_newest[e] & !change[e].applied & !change_pick[e]) begin
-        change_request_done = 1'b0;
-      end
-    end
+  assign owe_clear = advance & as_close & (head_done | closing);
 
-    change_item = change[0].valid & change[0].item & change[0].applied & !(head_valid & (head.kind == ITEM_CLOSE));
-    change_late = change_hold | (change_full & (request_state == REQUEST_DECIDE));
-    change_item_done = head_done & (head.kind == ITEM_CLOSE);
-    change_retire = change[0].valid & change[0].applied & !change[0].item & !change[0].row;
-  end
-
-  // A core reset closes every SDU, so no item is owed; the enables and rows
-  // of the changes are still written, since they may have been answered.
+  // The S5 decision reaches the flops of owed close words a cycle late, off
+  // the path of their clock gates.
   always_ff @(posedge clk) begin
-    change_t [CHANGES-1:0] next;
-    next = change;
-    for (int e = 0; e < CHANGES; e++) begin
-      if (rst) begin
-        next[e].ahead = '0;
-        next[e].item = 1'b0;
-      end else if (skid_pop & (change[e].ahead != 4'd0)) begin
-        next[e].ahead = change[e].ahead - 4'd1;
-      end
-      if (change_pick[e]) begin
-        next[e].applied = 1'b1;
-      end
-      if (request_merge & request_newest[e]) begin
-        next[e].wdata = ring_wdata;
-      end
+    if (rst) begin
+      owe_clear_late <= 1'b0;
+    end else begin
+      owe_clear_late <= owe_clear;
     end
-    if (change_item_done) begin
-      next[0].item = 1'b0;
-    end
-    if (ring_macro_change & ring_macro_done) begin
-      next[0].row = 1'b0;
-    end
-    if (change_retire) begin
-      for (int e = 0; e < CHANGES - 1; e++) begin
-        next[e] = next[e + 1];
-      end
-      next[CHANGES-1] = '0;
-    end
-    if (change_create) begin
-      logic placed;
-      placed = 1'b0;
-      for (int e = 0; e < CHANGES; e++) begin
-        if (!next[e].valid & !placed) begin
-          placed = 1'b1;
-          next[e] = '0;
-          next[e].valid = 1'b1;
-          next[e].port = ring_port;
-          next[e].id = ring_id;
-          next[e].wdata = ring_wdata;
-          next[e].ahead = item_count - 4'(skid_pop);
-          next[e].item = !ring_wdata[16];
-          next[e].row = !ring_wdata[16] | request_same;
-        end
-      end
-    end
-    if (change_flush[7]) begin
-      next = '0;
-    end
-    change <= next;
+    owe_clear_port <= head.port;
+    owe_clear_id <= closing_id;
   end
-
-  // The queue is emptied once a core reset has lasted 8 cycles, by which
-  // time every change has written its enable and row. Without that, the
-  // queue would have no defined state after power-up.
-  always_ff @(posedge clk) begin
-    change_flush <= rst ? {change_flush[6:0], 1'b1} : '0;
-  end
+  assign enable_port = ring_port;
+  assign enable_id = ring_id;
+  assign enable_value = ring_wdata[16];
+  assign mark_next = (request_state == REQUEST_ENABLE) & ring_wdata[16] & !request_enabled & !request_owed & !rst;
 
   always_ff @(posedge clk) begin
-    if (change_create) begin
-      change_age <= '0;
-    end else if ((request_state == REQUEST_CHANGE) & !change_age[5]) begin
-      change_age <= change_age + 6'd1;
-    end
-  end
-
-  // The request's own write of an enable goes first, and a change's then
-  // waits a cycle, since both take the one write port of the enables.
-  always_comb begin
-    enable_write = direct_apply | change_apply;
-    enable_port = ring_port;
-    enable_id = ring_id;
-    enable_value = ring_wdata[16];
-    if (!direct_apply) begin
-      for (int e = 0; e < CHANGES; e++) begin
-        if (change_pick[e]) begin
-          enable_port = change[e].port;
-          enable_id = change[e].id;
-          enable_value = change[e].wdata[16];
-        end
-      end
-    end
+    enable_mark <= mark_next;
   end
 
   for (genvar q = 0; q < 16; q++) begin : g_enable
@@ -2074,16 +2008,14 @@ module reasm_lookup
   end
 
   // CONTEXT MACRO PORT OF THE RING
-  // The change's row write goes ahead of a request's access.
+  // The handle kept for a close word stays while the context owes one, and
+  // a disable that makes it owe one keeps the handle that the row had.
   always_comb begin
-    ring_macro_change = change[0].valid & change[0].row & (change[0].wdata[16] | (change[0].applied & !change[0].item));
-    ring_macro_want = ring_macro_change | (request_state == REQUEST_MACRO);
-    ring_macro_port = ring_macro_change ? change[0].port : ring_port;
-    ring_macro_id = ring_macro_change ? change[0].id : ring_id;
-    ring_macro_wdata = ring_macro_change ? change[0].wdata : ring_wdata;
-    ring_macro_we = ring_macro_change | !ring_row_read;
-    ring_macro_bank = bank_of(ring_macro_port, ring_macro_id);
-    ring_macro_row = row_of(ring_macro_port, ring_macro_id);
+    ring_macro_want = !rst & ((request_state == REQUEST_MACRO) | (request_state == REQUEST_WRITE));
+    ring_macro_we = (request_state == REQUEST_WRITE);
+    ring_macro_wdata = {20'd0, request_owed ? ring_kept_handle : ring_old_handle, ring_wdata};
+    ring_macro_bank = bank_of(ring_port, ring_id);
+    ring_macro_row = row_of(ring_port, ring_id);
     ring_starved = ring_wait[5];
     for (int b = 0; b < BANKS_MAX; b++) begin
       ring_steal[b] = ring_macro_want & ring_starved & (ring_macro_bank == 2'(b));
@@ -2102,14 +2034,14 @@ module reasm_lookup
 
   // A row write also reaches the port's open copy when that copy is the
   // context's, through the beat registers, so that it comes after any beat
-  // that fetched the old row.
-  assign patch_next = ring_macro_done & ring_macro_we & open_valid[ring_macro_port]
-                      & (open_id[ring_macro_port] == ring_macro_id);
-  assign patch_port = ring_macro_port;
-  assign patch_handle = ring_macro_wdata[15:0];
+  // that fetched the old row. While the context owes a close word the copy
+  // keeps the handle of that close word.
+  assign patch_next = ring_macro_done & ring_macro_we & open_valid[ring_port] & (open_id[ring_port] == ring_id)
+                      & !request_owed & !owe_create;
+  assign patch_port = ring_port;
+  assign patch_handle = ring_wdata[15:0];
 
   // ANSWER
-  logic [1:0]  ring_answer_stage;
   logic        ring_answer_now;
   logic        ring_answer_write;  // the answer comes from a register, not the macro
   logic [1:0]  ring_answer_bank;
@@ -2117,10 +2049,10 @@ module reasm_lookup
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_answer_stage <= '0;
+      ring_read_stage <= '0;
       ring_answer_now <= 1'b0;
     end else begin
-      ring_answer_stage <= {ring_answer_stage[0], ring_macro_done & !ring_macro_change & ring_row_read};
+      ring_read_stage <= {ring_read_stage[0], ring_macro_done & !ring_macro_we};
       ring_answer_now <= request_answer;
     end
   end
@@ -2128,8 +2060,8 @@ module reasm_lookup
   always_ff @(posedge clk) begin
     if (request_answer) begin
       ring_answer_write <= 1'b1;
-      ring_answer_data <= request_same ? request_row : ring_wdata;
-    end else if (ring_macro_done & !ring_macro_change) begin
+      ring_answer_data <= ring_wdata;
+    end else if (ring_macro_done & !ring_macro_we) begin
       ring_answer_write <= 1'b0;
       ring_answer_bank <= ring_macro_bank;
     end
@@ -2198,7 +2130,7 @@ module reasm_lookup
   assign sweep_port = (sweep_state == SWEEP_IDLE) ? sweep_pick : sweep_current;
 
   always_comb begin
-    sweep_end = (sweep_state == SWEEP_READ);
+    sweep_end = (sweep_state == SWEEP_READ) & !sweep_mark_valid;
     for (int b = 0; b < BANKS_MAX; b++) begin
       sweep_read[b] = 1'b0;
       sweep_address[b] = 8'(int'(sweep_current) * ROWS + int'(sweep_row[b]));
@@ -2269,9 +2201,12 @@ module reasm_lookup
   // ONU valid clear belong to every ONU. Only the places held at the start
   // are matched, since a loss during the sweep must wait for the words ahead
   // of it. A held place does not change until the sweep ends, so its ONU-ID
-  // is read where it stands.
+  // is read where it stands. The marks are registered before they reach the
+  // bits, so that the compare is off the paths of the beat's writes.
+  logic [C-1:0] sweep_found;
+
   always_comb begin
-    sweep_mark = '0;
+    sweep_found = '0;
     for (int b = 0; b < BANKS; b++) begin
       logic [6:0] found;
       found = id_of(sweep_current, 2'(b), sweep_flight_row[b][1]);
@@ -2280,14 +2215,22 @@ module reasm_lookup
           | (sweep_places[1] & (context_rdata[b][26:17] == sweep_onu[1])))) begin
         for (int i = 0; i < C; i++) begin
           if (found[5:0] == 6'(i)) begin
-            sweep_mark[i] = 1'b1;
+            sweep_found[i] = 1'b1;
           end
         end
       end
     end
   end
 
-  assign sweep_mark_valid = (sweep_mark != '0);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_mark <= '0;
+      sweep_mark_valid <= 1'b0;
+    end else begin
+      sweep_mark <= sweep_found;
+      sweep_mark_valid <= (sweep_found != '0);
+    end
+  end
 
   // MEMORIES
 
@@ -2330,7 +2273,7 @@ module reasm_lookup
         .ce          (context_ce[b]),
         .we          (context_we[b]),
         .addr        (context_addr[b]),
-        .wdata       ({36'd0, ring_macro_wdata}),
+        .wdata       (ring_macro_wdata),
         .rdata       (context_rdata[b])
       );
 
@@ -2363,7 +2306,7 @@ module reasm_lookup
         .ce          (context_ce[b]),
         .we          (context_we[b]),
         .addr        (context_addr[b]),
-        .wdata       ({36'd0, ring_macro_wdata}),
+        .wdata       (ring_macro_wdata),
         .rdata       (context_rdata[b])
       );
 
@@ -2396,7 +2339,7 @@ module reasm_lookup
         .ce          (context_ce[b]),
         .we          (context_we[b]),
         .addr        (context_addr[b]),
-        .wdata       ({36'd0, ring_macro_wdata}),
+        .wdata       (ring_macro_wdata),
         .rdata       (context_rdata[b])
       );
 
@@ -2433,7 +2376,7 @@ module reasm_lookup
   // path.
   always_comb begin
     for (int b = 0; b < BANKS_MAX; b++) begin
-      s6_fetch_handle[b] = context_rdata[b][15:0];
+      s6_fetch_handle[b] = s6_kept[b] ? context_rdata[b][43:28] : context_rdata[b][15:0];
       for (int i = 0; i < 32; i++) begin
         s6_fetch_residue[b][8*i +: 8] = residue_rdata[b][8*i +: 8];
         if (s6_lane[i/4].bypass[b]) begin
@@ -2443,7 +2386,14 @@ module reasm_lookup
     end
   end
 
-  assign ctx_rsp_valid = ring_answer_stage[1] | ring_answer_now;
+  always_ff @(posedge clk) begin
+    if (ring_read_stage[1]) begin
+      ring_old_handle <= context_rdata[ring_answer_bank][15:0];
+      ring_kept_handle <= context_rdata[ring_answer_bank][43:28];
+    end
+  end
+
+  assign ctx_rsp_valid = (ring_read_stage[1] & ring_row_read) | ring_answer_now;
   assign ctx_rsp_rdata = ring_answer_write ? ring_answer_data : context_rdata[ring_answer_bank][27:0];
 
   // S5 REGISTERS
@@ -2736,6 +2686,7 @@ module reasm_lookup
 
   always_ff @(posedge s6_clk) begin
     s6_body <= plan;
+    s6_kept <= s5_body.kept;
     s6_data <= s5_data;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int k = 0; k < SEGMENTS; k++) begin
@@ -2776,7 +2727,7 @@ module reasm_lookup
     end else begin
       cnt_words_dropped <= {2'd0, s3_drop};
       cnt_frames_discarded <= '0;
-      if (advance & (head.kind == ITEM_WORD)) begin
+      if (advance & (head.kind == ITEM_WORD) & !closing) begin
         cnt_frames_discarded <= {2'd0, included[0] & (discard[0] | (head.segment[0].sof & !head.segment[0].in_range))}
                               + {2'd0, included[1] & (discard[1] | (head.segment[1].sof & !head.segment[1].in_range))}
                               + {2'd0, included[2] & (discard[2] | (head.segment[2].sof & !head.segment[2].in_range))};

@@ -1495,8 +1495,8 @@
 
     // Stalls port 11 with a fragment of contexts 4, 1 and 3 in the last three waiting words, each SDU open,
     // and disables the three contexts one at a time. Every answer must start within 64 ring cycles, also
-    // the third, which finds two changes waiting. The close words must follow the waiting words of their
-    // SDUs, under their old handles.
+    // the third, while the first two close words still wait. The close words must follow the waiting words
+    // of their SDUs, under their old handles.
     task automatic test_ring_change_third();
       int taken;
       int ids[$] = '{4, 1, 3};
