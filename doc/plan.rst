@@ -147,7 +147,7 @@ credits              8           the packet buffer's receive depth
 Size
 ----
 
-The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The reassembly's eight write-buffer slots a bank (run P5) took it to 128,771 cells. The second review's fixes then added queues of 8 descriptors with due times and room bits, and a PLOAMu write queue of 22 groups. The frozen RTL (c6ece96) synthesizes to 146,766 cells with 46,907 registers, 25,202 um2 of standard cells and 7,384 um2 of macros. The first sign-off limits held 100,000 cells, twice the first estimate. With the planned size corrected to 146,766 cells, the limit is now 294,000 cells, twice the corrected plan. The sign-off limits also hold the outline as goals: a die of at most 79,000 um2, and a die aspect (width over height) between 1.57 and 1.63. The die, derived again for the repaired RTL (see RTL freeze), is 338.256 x 213.030 um, with 72,058.7 um2 and an aspect of 1.588. Release 1.0 froze a die of 333.504 x 210.330 um (70,145.9 um2, aspect 1.586) under a ceiling of 70,146 um2.
+The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The reassembly's eight write-buffer slots a bank (run P5) took it to 128,771 cells. The second review's fixes then added queues of 8 descriptors with due times and room bits, and a PLOAMu write queue of 22 groups. The frozen RTL (c6ece96) synthesizes to 146,766 cells with 46,907 registers, 25,202 um2 of standard cells and 7,384 um2 of macros. The first sign-off limits held 100,000 cells, twice the first estimate. With the planned size corrected to 146,766 cells, the limit is now 294,000 cells, twice the corrected plan. The sign-off limits also hold the outline as goals: a die of at most 79,000 um2, and a die aspect (width over height) between 1.57 and 1.63. The die, derived again for the change of the enable path (see RTL freeze), is 340.848 x 214.920 um, with 73,255.1 um2 and an aspect of 1.586. The one before it, for the repaired RTL, was 338.256 x 213.030 um (72,058.7 um2). Release 1.0 froze a die of 333.504 x 210.330 um (70,145.9 um2, aspect 1.586) under a ceiling of 70,146 um2.
 
 ======================= ========= ========== ===============================================================
 Unit                    Cells     Registers  Main contents
@@ -320,3 +320,18 @@ The project's four-state reset check of the final netlist then failed, which led
 - fc9b1bc, for the reset check of the final netlist, which read ``pb_valid``, ``pb_sop``, ``pb_eop`` and ``pb_err`` unknown 11 ns after reset release: a ring request is idle once a core reset has lasted 8 cycles, whatever its state. Under reset the request's next state depends on its own, to finish a half-written row or enable, so a state with no defined value after power-up stayed unknown in the netlist, where the RTL simulation gives it a value. The synthesized netlist then passes the check, and CI runs it there too.
 
 The netlist goes to 152,574 cells and 33,300.6 um2 with 47,754 registers, which the floorplan stage reads as 48.01%, so the outline stays. The macro row, pins, power grid, M7 reservation and supply points follow from the same scripts, which take their positions from the outline.
+
+A report against the interface note then showed that the queue of two changes broke both the 64-cycle answer of the ring and the 14-cycle latency, which led to one more change.
+
+- 1114e29, ``ring_change_third``, ``ring_change_many`` and ``ring_change_busy``: a change of an enable no longer waits. Each input word takes the enables of its contexts as it arrives, a write writes the enable at once and the row after it, and a disable leaves its close word owed in a flop of its context, with the old handle kept in the row (see Latency budget). A third disable while credits are withheld was answered 206 ring cycles after its request (limit 64), and a close word sent ahead of rated traffic took a word to 15 cycles. With the change the runs read 13 ring cycles at most and 14 cycles. The queue's entries and their counters go, and 512 owed-close flops, two flags on each skid segment and the scan of the flops come in.
+
+The netlist goes to 156,819 cells and 33,856.6 um2 with 48,337 registers, which the floorplan stage would read as 48.81% of the core above, over the 48.5% that an outline holds. The outline was therefore derived again with the same formula, from the first synthesis of this change (26,644.1 um2 of cells and 7,383.6 um2 of macros, a core of 70,891 um2 at 48%):
+
+============ ============ ============ =============
+Outline      Width (um)   Height (um)  Area (um2)
+============ ============ ============ =============
+core         336.528      210.600      70,872.8
+die          340.848      214.920      73,255.1
+============ ============ ============ =============
+
+The die stays within the limit of 79,000 um2, at an aspect of 1.586. The netlist of 1114e29, whose RTL was reworked for timing after that first synthesis, reads 48.00% at the floorplan stage.

@@ -15,8 +15,8 @@ FLOW_THREADS ?= 8
 # Emptied, both sizes are derived from the netlist again.
 CORE_UTILIZATION ?= 48
 CORE_ASPECT ?= 1.6
-CORE_WIDTH ?= 333.936
-CORE_HEIGHT ?= 208.710
+CORE_WIDTH ?= 336.528
+CORE_HEIGHT ?= 210.600
 PLACE_DENSITY ?= 0.62
 
 export DESIGN = xgtc_rx
