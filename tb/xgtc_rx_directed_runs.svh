@@ -1520,31 +1520,39 @@
         ring_expect(ADDRESS_CONTEXT + 16'(closed[k]), kept_entry[closed[k]]);
     endtask
 
-    // TEN ENABLE CHANGES WHILE CREDITS ARE WITHHELD
+    // TWELVE ENABLE CHANGES WHILE CREDITS ARE WITHHELD
 
-    // Stalls port 11 as ring_change_third does, with a fragment of nine open SDUs among the waiting words,
-    // and makes ten changes of an enable one request at a time while credits stay withheld. Contexts 4, 1
-    // and 3 are disabled first, context 3 with a new handle, then contexts 5 and 6. Context 3 is enabled
-    // again under a third handle, and after its answer two one-word SDUs on it join the waiting words.
-    // Contexts 7 to 10 are disabled last. Every answer must start within 64 ring cycles. Once the credits
-    // return, each close word must follow the waiting words of its SDU under the old handle, and the two
-    // SDUs of context 3 must follow its close word under the newest handle, the first with pb_err from the
-    // enable's resync. The stall leaves room for those two words.
+    // Stalls port 11 as ring_change_third does, with a fragment of ten open SDUs among the waiting words,
+    // and makes twelve changes of an enable one request at a time while credits stay withheld. Contexts 4,
+    // 1, 3 and 15 are disabled first, 3 and 15 with new handles, then contexts 5 and 6. Contexts 3 and 15
+    // are enabled again under third handles, and after the answers a burst of three 8-byte SDUs on context 3
+    // and a 24-byte SDU on context 15 joins the waiting words. Its second word ends a frame of context 3,
+    // holds another, and starts the frame of context 15, so that context 15's first frame is the third part
+    // of a word that waits behind a word of context 3. Contexts 7 to 10 are disabled last, while those words
+    // wait. Every answer must start within 64 ring cycles. Once the credits return, each close word must
+    // follow the waiting words of its SDU under the old handle, and the SDUs of contexts 3 and 15 must follow
+    // their close words under the newest handles, the first with pb_err from the enable's resync. The stall
+    // leaves room for the burst's three words. A last burst then sends one more SDU on each of contexts 3
+    // and 15, each after a frame of another context, so that the context is fetched from its row after its
+    // close word has gone, and must carry the newest handle.
     task automatic test_ring_change_many();
       int taken;
-      int stalled_ids[$] = '{5, 6, 7, 8, 9, 10, 4, 1, 3};
-      int disable_order[$] = '{4, 1, 3, 5, 6, 7, 8, 9, 10};
+      int stalled_ids[$] = '{5, 6, 7, 8, 9, 10, 4, 1, 3, 15};
+      int disable_order[$] = '{4, 1, 3, 15, 5, 6, 7, 8, 9, 10};
+      int reopened_ids[$] = '{3, 15};
+      bit [15:0] disable_handles[$] = '{16'h5E03, 16'h5E0F};
+      bit [15:0] enable_handles[$] = '{16'h5F03, 16'h5F0F};
+      bit [15:0] first_handles[$];
       int enabled_ids[$];
       frame_spec frames[$];
       burst_spec reopening;
-      bit [15:0] first_handle_of_3;
-      int reopened;
       int change;
       ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
       ids_from_to(enabled_ids, 1, 10);
+      enabled_ids.push_back(15);
       enable_ids_of_port(11, enabled_ids);
-      reopened = 11 * CONTEXTS_PER_PORT + 3;
-      first_handle_of_3 = context_handle[reopened];
+      foreach (reopened_ids[r])
+        first_handles.push_back(context_handle[11 * CONTEXTS_PER_PORT + reopened_ids[r]]);
       credit_delay_min = 1;
       credit_delay_max = 3;
       measure_absorption(taken);
@@ -1559,25 +1567,33 @@
       stall_port_11_fragments(taken, stalled_ids, 3);
       change = 0;
       foreach (disable_order[k]) begin
+        int id;
         int index;
         bit [15:0] handle;
         string name;
-        index = 11 * CONTEXTS_PER_PORT + disable_order[k];
+        id = disable_order[k];
+        index = 11 * CONTEXTS_PER_PORT + id;
         change++;
-        name = $sformatf("change %0d of 10, disable of context %0d", change, index);
+        name = $sformatf("change %0d of 12, disable of context %0d", change, index);
         handle = context_handle[index];
-        if (index == reopened) begin
-          name = {name, " under a new handle"};
-          handle = 16'h5E03;
-        end
+        foreach (reopened_ids[r])
+          if (reopened_ids[r] == id) begin
+            name = {name, " under a new handle"};
+            handle = disable_handles[r];
+          end
         held_write(name, ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b0, handle});
-        if (k == 4) begin
-          change++;
-          held_write($sformatf("change %0d of 10, enable of context %0d under a third handle", change, reopened),
-                     ADDRESS_CONTEXT + 16'(reopened), {15'h0, 1'b1, 16'h5F03});
+        if (id == 6) begin
+          foreach (reopened_ids[r]) begin
+            change++;
+            held_write($sformatf("change %0d of 12, enable of context %0d under a third handle", change,
+                                 11 * CONTEXTS_PER_PORT + reopened_ids[r]),
+                       ADDRESS_CONTEXT + 16'(11 * CONTEXTS_PER_PORT + reopened_ids[r]),
+                       {15'h0, 1'b1, enable_handles[r]});
+          end
           if (!credit_hold)
-            fail("credits returned before the frames on the context enabled again");
-          reopening = frames_burst(11, '{data_frame(11, 3, 20, 1, 3), data_frame(11, 3, 24, 1, 3)});
+            fail("credits returned before the frames on the contexts enabled again");
+          reopening = frames_burst(11, '{data_frame(11, 3, 8, 1, 3), data_frame(11, 3, 8, 1, 3),
+                                         data_frame(11, 3, 8, 1, 3), data_frame(11, 15, 24, 1, 3)});
           announce('{reopening});
           push_burst(reopening);
           wait_direct();
@@ -1587,24 +1603,31 @@
       foreach (enabled_ids[k])
         ring_expect(ADDRESS_CONTEXT + 16'(11 * CONTEXTS_PER_PORT + enabled_ids[k]),
                     kept_entry[11 * CONTEXTS_PER_PORT + enabled_ids[k]]);
-      check_reopened_context(first_handle_of_3, 16'h5F03);
+
+      // contexts fetched after their close words have gone
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 2, 20, 1), data_frame(11, 3, 28, 1, 3),
+                                              data_frame(11, 15, 28, 1, 3), data_frame(11, 2, 28, 1)}), 0);
+      check_reopened_context(first_handles[0], enable_handles[0], 4);
+      check_reopened_context(first_handles[1], enable_handles[1], 2);
     endtask
 
-    // The old SDU of the context ends with a close word under its first handle, and the two SDUs under the
-    // newest handle leave after it, the first with pb_err and the second without.
-    function automatic void check_reopened_context(bit [15:0] old_handle, bit [15:0] new_handle);
+    // The old SDU of the context ends with a close word under its first handle, and the SDUs under the
+    // newest handle, one word each, leave after it, the first with pb_err and the others without.
+    function automatic void check_reopened_context(bit [15:0] old_handle, bit [15:0] new_handle, int sdus);
       observed_word old_words[$];
       observed_word new_words[$];
       observed_word close;
+      string flags;
+      bit flags_right;
       foreach (observed[i]) begin
         if (observed[i].handle == old_handle)
           old_words.push_back(observed[i]);
         if (observed[i].handle == new_handle)
           new_words.push_back(observed[i]);
       end
-      if (old_words.size() == 0 || new_words.size() != 2) begin
-        fail($sformatf("%0d words under handle %04h and %0d under handle %04h, expected 2 under the second",
-                       old_words.size(), old_handle, new_words.size(), new_handle));
+      if (old_words.size() == 0 || new_words.size() != sdus) begin
+        fail($sformatf("%0d words under handle %04h and %0d under handle %04h, expected %0d under the second",
+                       old_words.size(), old_handle, new_words.size(), new_handle, sdus));
         return;
       end
       close = old_words[old_words.size() - 1];
@@ -1614,13 +1637,17 @@
       if (new_words[0].cycle <= close.cycle)
         fail($sformatf("SDU under handle %04h left in cycle %0d, before the close word under %04h in cycle %0d",
                        new_handle, new_words[0].cycle, old_handle, close.cycle));
-      if (!new_words[0].sop || !new_words[0].eop || !new_words[0].err || !new_words[1].sop || !new_words[1].eop ||
-          new_words[1].err)
-        fail($sformatf("SDUs under handle %04h: sop %0d%0d eop %0d%0d err %0d%0d, expected 11, 11 and 10", new_handle,
-                       new_words[0].sop, new_words[1].sop, new_words[0].eop, new_words[1].eop, new_words[0].err,
-                       new_words[1].err));
-      $display("context enabled again: close word under %04h in cycle %0d, SDUs under %04h in cycles %0d and %0d",
-               old_handle, close.cycle, new_handle, new_words[0].cycle, new_words[1].cycle);
+      flags = "";
+      flags_right = 1;
+      foreach (new_words[i]) begin
+        flags = $sformatf("%s %0d%0d%0d", flags, new_words[i].sop, new_words[i].eop, new_words[i].err);
+        if (!new_words[i].sop || !new_words[i].eop || new_words[i].err != (i == 0))
+          flags_right = 0;
+      end
+      if (!flags_right)
+        fail($sformatf("SDUs under handle %04h: sop, eop and err%s, expected 111 and then 110", new_handle, flags));
+      $display("context enabled again: close word under %04h in cycle %0d, %0d SDUs under %04h from cycle %0d",
+               old_handle, close.cycle, sdus, new_handle, new_words[0].cycle);
     endfunction
 
     // RING ACCESSES AMONG TRAFFIC
