@@ -16,6 +16,7 @@
         "ring_access_latency": test_ring_access_latency();
         "ring_change_many": test_ring_change_many();
         "ring_change_busy": test_ring_change_busy();
+        "ring_change_chain": test_ring_change_chain();
         default: known = 0;
       endcase
     endtask
@@ -1648,6 +1649,83 @@
         fail($sformatf("SDUs under handle %04h: sop, eop and err%s, expected 111 and then 110", new_handle, flags));
       $display("context enabled again: close word under %04h in cycle %0d, %0d SDUs under %04h from cycle %0d",
                old_handle, close.cycle, sdus, new_handle, new_words[0].cycle);
+    endfunction
+
+    // A DISABLE WHILE THE CONTEXT STILL OWES A CLOSE WORD
+
+    // Stalls port 11 as ring_change_third does, with a fragment of context 3's open SDU among the waiting
+    // words. Context 3 is disabled, then enabled again under a new handle, and after that answer a 40-byte
+    // first fragment on it joins the waiting words, while the close word of the disable is still owed.
+    // Context 3 is then disabled a second time. Every answer must start within 64 ring cycles while the
+    // credits stay withheld. Once they return, the words under the first handle must end with a close word,
+    // and the fragment's full word must follow it under the new handle, with pb_err from the enable's
+    // resync, and then a close word of the second disable.
+    task automatic test_ring_change_chain();
+      int taken;
+      int index;
+      bit [15:0] first;
+      bit [15:0] second;
+      burst_spec reopening;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(11, '{1, 2, 3});
+      index = 11 * CONTEXTS_PER_PORT + 3;
+      first = context_handle[index];
+      second = 16'h5D13;
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      measure_absorption(taken);
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 3, 20, 1, 3), data_frame(11, 3, 40, 0, 3)}), 0);
+
+      stall_port_11_fragments(taken, '{3}, 3);
+      held_write($sformatf("disable of context %0d with its SDU open", index), ADDRESS_CONTEXT + 16'(index),
+                 {15'h0, 1'b0, first});
+      held_write($sformatf("enable of context %0d under a new handle", index), ADDRESS_CONTEXT + 16'(index),
+                 {15'h0, 1'b1, second});
+      if (!credit_hold)
+        fail("credits returned before the frame on the context enabled again");
+      reopening = frames_burst(11, '{data_frame(11, 3, 40, 0, 3)});
+      announce('{reopening});
+      push_burst(reopening);
+      wait_direct();
+      held_write($sformatf("second disable of context %0d, with the first close word still owed", index),
+                 ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b0, second});
+      release_held_credits();
+      ring_expect(ADDRESS_CONTEXT + 16'(index), kept_entry[index]);
+      check_chained_closes(first, second);
+    endtask
+
+    // Under the first handle the last word is a close word. Under the second come a full first word with
+    // pb_err and then a close word, both after that first close word.
+    function automatic void check_chained_closes(bit [15:0] first, bit [15:0] second);
+      observed_word first_words[$];
+      observed_word second_words[$];
+      observed_word close;
+      foreach (observed[i]) begin
+        if (observed[i].handle == first)
+          first_words.push_back(observed[i]);
+        if (observed[i].handle == second)
+          second_words.push_back(observed[i]);
+      end
+      if (first_words.size() == 0 || second_words.size() != 2) begin
+        fail($sformatf("%0d words under handle %04h and %0d under handle %04h, expected 2 under the second",
+                       first_words.size(), first, second_words.size(), second));
+        return;
+      end
+      close = first_words[first_words.size() - 1];
+      if (close.bytes != 0 || !close.eop || !close.err)
+        fail($sformatf("last word under handle %04h is not a close word (bytes %0d eop %0d err %0d)", first,
+                       close.bytes, close.eop, close.err));
+      if (second_words[0].cycle <= close.cycle)
+        fail($sformatf("word under handle %04h left in cycle %0d, before the close word under %04h in cycle %0d",
+                       second, second_words[0].cycle, first, close.cycle));
+      if (second_words[0].bytes != 32 || !second_words[0].sop || second_words[0].eop || !second_words[0].err)
+        fail($sformatf("first word under handle %04h: bytes %0d sop %0d eop %0d err %0d, expected 32 1 0 1", second,
+                       second_words[0].bytes, second_words[0].sop, second_words[0].eop, second_words[0].err));
+      if (second_words[1].bytes != 0 || second_words[1].sop || !second_words[1].eop || !second_words[1].err)
+        fail($sformatf("second word under handle %04h: bytes %0d sop %0d eop %0d err %0d, expected a close word 0 0 1 1",
+                       second, second_words[1].bytes, second_words[1].sop, second_words[1].eop, second_words[1].err));
+      $display("close word under %04h in cycle %0d, words under %04h in cycles %0d and %0d", first, close.cycle,
+               second, second_words[0].cycle, second_words[1].cycle);
     endfunction
 
     // RING ACCESSES AMONG TRAFFIC

@@ -52,6 +52,7 @@ Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 These misses stay open in `signoff/pending`, each with its figure and cause. None of them names a check of the sign-off command.
 
 - ring_change_queue: a change of a context's enable that must wait joins a queue of two, and leaves it only after the words ahead of it have been looked up, its close word has passed and its row is written, which all wait for output space. While credits are withheld, a request that finds the queue full is therefore answered only after they return, past the interface note's 64 `ring_clk` cycles. The directed run `ring_change_third` shows it: with three open SDUs among the words of a credit stall, the first two disables are answered in 10 ring cycles and the third in 207, once the credits return. It is kept out of the bench's list because it fails; it runs with `+test=ring_change_third`. A deeper queue would only move the limit, since every disable of an open SDU needs a close word that cannot leave without credits. A mend that holds for any number of disables reworks the change path: enables taken with each word as it arrives, owed close words and their handles kept per context, and a picker for them. It has not been made. Besides, a disable's close word waits for a cycle with nothing to look up and no output word reserved, which the arrival model does not bound, and when a request finds the queue full, or a change of a context is answered while an earlier disable of it still waits, that close word goes ahead of the words and words can take more than 14 cycles. That case was found by reasoning on the RTL, and no run reaches it.
+- ring_change_chain: a disable of a context that still owes the close word of an earlier disable, sent after the context was enabled again and one of its frames arrived, waits until that close word has left the reassembly, since the context's row keeps one handle for owed close words. While credits are withheld that close word cannot leave, so the answer passes the interface note's 64 `ring_clk` cycles. The directed run `ring_change_chain` builds the case on port 11 with credits withheld and reads 206 ring cycles for the second disable, which is answered only after the run returns the credits 200 ring cycles after the request. The output order and handles are right once the credits return. The run is kept out of the bench's list because it fails, and runs with `+test=ring_change_chain`.
 - bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2, which release 1.0's outline did not have. The attempts were made on release 1.0's RTL.
 - credit_drop_guess: the bench's credit test guesses which words a credit stall dropped as the last N words of the stall, but a word with no frame payload is neither dropped nor counted. `+test=credit` therefore fails on seeds 5 and 7 of 1 to 20, on the RTL of 7c84089 and on release 1.0's, by a fault of the testbench. The bench runs it with seed 1, which passes.
 
