@@ -4,66 +4,32 @@ xgtc_rx is the XGS-PON upstream TC deframer and reassembly block of a 32-port OL
 
 ![Layout of xgtc_rx](doc/figures/xgtc_rx_routed.png)
 
-The routed design of run R18 (the RTL of fc9b1bc on the outline derived again for the repaired RTL, built from fc9b1bc), drawn by `flow/picture.tcl` (`make flow_picture`) without wiring or supply straps: the standard-cell area in grey, the macro row on the south edge of the east half (two context macros in a column, then the four residue macros in face-to-face pairs), the PLOAMu macro on the east edge, and the pins on the west (input words), east (packet buffer and PLOAMu), north (descriptors, DBRu, ring, clocks and resets) and south (scan) edges. Release 1.0's picture, of R12, is in the tree at 46005ba.
+The routed design of run R22 (the RTL of 1114e29 on the outline derived again for it, built from 1114e29), drawn by `flow/picture.tcl` (`make flow_picture`) without wiring or supply straps: the standard-cell area in grey, the macro row on the south edge of the east half (two context macros in a column, then the four residue macros in face-to-face pairs), the PLOAMu macro on the east edge, and the pins on the west (input words), east (packet buffer and PLOAMu), north (descriptors, DBRu, ring, clocks and resets) and south (scan) edges. Release 1.0's picture, of R12, is in the tree at 46005ba.
 
 ## Status
 
-The head is signed off, with the release bars. Its release run S13, `make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=10` on a clean clone of 61be74e with an empty build folder on a newly set-up machine, ends in **SIGNOFF PASS** (`signoff run signoff/xgtc_rx.toml --release`):
+SIGNOFF_STATUS_PARAGRAPH
 
-    SIGNOFF PASS xgtc_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+The RTL at the head differs from release 1.0 by eight repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), `last_allocation_retired` (the last allocation retired only with its trailer), and `ring_change_third`, `ring_change_many` and `ring_change_busy` (a third enable change answered only once withheld credits returned, and a disable's close word sent ahead of rated words, which took one to 15 cycles). The last repair, 1114e29, removes the queue of two enable changes: each input word takes its contexts' enables as it arrives, a write changes the enable at once, and a disable's close word is owed in a flop of its context with the old handle kept in the context's row, so that it waits for a cycle with no word to delay. The other change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles, so that no control output of the netlist is unknown after reset in the project's four-state reset check, which CI runs on the synthesized netlist and `make signoff` on the final one. The plan's RTL freeze section lists every change. The netlist of 1114e29 did not fit the outline of the repaired RTL (48.8% of its core), so the outline was derived again at 48% and 1.6:1: a core of 336.528 x 210.600 um and a die of 340.848 x 214.920 um (73,255.1 um2).
 
-All 29 checks that apply passed, among them clocks, sdc, constrained, exceptions, routing, goals, every timing, electrical, power, DRC, LVS and function check, and record, which held all 16 recorded figures of `runs/signoff.csv` to within 2% (18 of 18 items); every figure equals the recorded one as written there. The project's own steps of `make signoff` then passed on the same layout: `check_final`, `check_final_case`, `scan_shift_final`, `reset_xcheck_final`, `views`, `views_check` and `views_check_case` (8 of 8 with the sign-off step, 9,241 s in all). The layout it judged, R20, was rebuilt from the checkout in about 6 minutes; its flow figures, pin table and picture are those of R18, whose figures this README gives.
-
-The record was written by the whole sign-off S12, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` on a clean clone of 3a2c7fb (layout R19, byte for byte R18's final database, DEF, netlist and SPEF), which ended in SIGNOFF PASS with 28 checks, record not applicable, and passed the same project steps. The sign-off command refuses `--record` together with `--release`, so the two are separate runs. The sign-off step took 8,628 s in S13, and 7,238 s in S12. The RTL, constraints, flow and list of bench runs at the head are those of 3a2c7fb: the commits after it change documents, the run record, `runs/signoff.csv`, `signoff/pending` and a tool log excerpt, and add the directed run `ring_change_third` to the testbench outside the list of runs, since it fails (see ring_change_queue below).
-
-The RTL at the head differs from release 1.0 by seven repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), and `last_allocation_retired` (the last allocation retired only with its trailer). The other change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles, so that no control output of the netlist is unknown after reset in the project's four-state reset check, which CI runs on the synthesized netlist and `make signoff` on the final one. The plan's RTL freeze section lists every change. The repaired netlist did not fit release 1.0's frozen outline (49.3%), so the outline was derived again at 48% and 1.6:1: a core of 333.936 x 208.710 um and a die of 72,058.7 um2.
-
-| Target | Specification | Measured at the head | Source |
-|---|---|---|---|
-| Outline | die at most 79,000 um2, aspect 1.57 to 1.63, 48% starting utilization | die 338.256 x 213.030 um (72,058.7 um2), aspect 1.588; 48.01% at the floorplan | S12 on R19 and S13 on R20 (goals 5 of 5); R18, R19 and R20, `make check_final` |
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | slack passes in func and shift at every corner (36 of 36 items), setup +30.4 ps (func, SS), hold +4.1 ps (FF); the flow's own extraction reads setup +20.7 ps, hold +5.7 ps, TNS 0 | S12 on R19 and S13 on R20; R18 |
-| ring_clk, scan shift | 100 MHz | in the same slack check; the shift mode's worst setup slack is +742.6 ps at SS | S12 on R19 and S13 on R20 |
-| Clocks | as the limits state | clocks 16 of 16: skew 45.8 ps, port registers within 15.7 ps of the mean arrival, register clock-pin slew 35.8 ps at TT, mean `core_clk` arrival 372.9 ps at SS | S12 on R19 and S13 on R20 |
-| Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 of 194,222 timed endpoints) | S12 on R19 and S13 on R20 |
-| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13, corners 11 of 11 | S12 on R19 and S13 on R20 |
-| SLVT share | at most 32% of cells | 6.54% of 202,037 standard cells | R18, R19 and R20, `make check_final` |
-| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 50.2 ps over 47,647 sinks, insertion 376.6 to 426.9 ps | R18, R19 and R20, `make check_final` |
-| Power | the workload's activity at TT | 89.8 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S12 on R19 and S13 on R20 |
-| Static IR drop | at most 3% per rail, block and chip together | VDD 2.40% (16.8 mV), VSS 2.67% (18.7 mV) at TT with the bump array centred on the block, which leaves 0.60% and 0.33% for the chip's grid | S12 on R19 and S13 on R20 |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`), also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`); the bench counts every output word outside a credit stall | S12 on R19 and S13 on R20 (goals) |
-| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); a listed weakness of the run's traffic shaping (workload_load) | S12 on R19 and S13 on R20 (goals) |
-| Testbench | every run passes, within 40 s (the sign-off command's) | 12 runs pass (16 of 16 items); the runs took 33.4 s in S13 and 38.0 s in S12, beside the other checks of each run; 41.5 s in the function run of C11 | S12 on R19 and S13 on R20; C11 |
-| Coverage | 90% of lines and branches | 98.72% of lines, 96.59% of branches | S12 on R19 and S13 on R20 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 18 of 20; survivors 17, 25, 91 and 105, argued equivalent by reading the RTL, not proved | S12 on R19 and S13 on R20 |
-| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R18, R19 and R20, `make check_final` |
-| M7 reservation | every third M7 track free over the outline | 1,762 of 1,762 reserved tracks blocked, 0 of 183,964 M7 and via shapes on them in the final DEF, none in the GDS | R18, R19 and R20, `make check_final` |
-| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R18, R19 and R20, `make check_final`; S12 on R19 and S13 on R20 |
-| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,762 of 1,762 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R18, S12 and S13, `make views_check` |
-| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (135 of 144,529 compare points by 20,000 random cycles, not by proof) | S12 on R19 and S13 on R20 |
-| Gate-level simulation | the bench on the final netlist | gatesim 24 of 24 | S12 on R19 and S13 on R20 |
-| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | S12 and S13, `make scan_shift_final` |
-| Reset | no control output unknown after reset | none unknown in the final netlist | S12 and S13, `make reset_xcheck_final`; R18 |
-| Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (150 of 748 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S12 on R19 and S13 on R20 |
-| Size | sign-off limit 294,000 planned cells | 152,567 synthesized cells as sign-off counts them, 47,754 registers | S12 on R19 and S13 on R20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed, record 18 of 18 against S12's figures; frozen, antenna, rebuilt, levels and faults not applicable | S13 on R20 (S12 on R19 wrote the record: 28 passed) |
+TARGET_TABLE
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
 These misses stay open in `signoff/pending`, each with its figure and cause. None of them names a check of the sign-off command.
 
-- ring_change_queue: a change of a context's enable that must wait joins a queue of two, and leaves it only after the words ahead of it have been looked up, its close word has passed and its row is written, which all wait for output space. While credits are withheld, a request that finds the queue full is therefore answered only after they return, past the interface note's 64 `ring_clk` cycles. The directed run `ring_change_third` shows it: with three open SDUs among the words of a credit stall, the first two disables are answered in 10 ring cycles and the third in 207, once the credits return. It is kept out of the bench's list because it fails; it runs with `+test=ring_change_third`. A deeper queue would only move the limit, since every disable of an open SDU needs a close word that cannot leave without credits. A mend that holds for any number of disables reworks the change path: enables taken with each word as it arrives, owed close words and their handles kept per context, and a picker for them. It has not been made. Besides, a disable's close word waits for a cycle with nothing to look up and no output word reserved, which the arrival model does not bound, and when a request finds the queue full, or a change of a context is answered while an earlier disable of it still waits, that close word goes ahead of the words and words can take more than 14 cycles. That case was found by reasoning on the RTL, and no run reaches it.
-- ring_change_chain: a disable of a context that still owes the close word of an earlier disable, sent after the context was enabled again and one of its frames arrived, waits until that close word has left the reassembly, since the context's row keeps one handle for owed close words. While credits are withheld that close word cannot leave, so the answer passes the interface note's 64 `ring_clk` cycles. The directed run `ring_change_chain` builds the case on port 11 with credits withheld and reads 206 ring cycles for the second disable, which is answered only after the run returns the credits 200 ring cycles after the request. The output order and handles are right once the credits return. The run is kept out of the bench's list because it fails, and runs with `+test=ring_change_chain`.
-- bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2, which release 1.0's outline did not have. The attempts were made on release 1.0's RTL.
+- ring_change_chain: a disable of a context that still owes the close word of an earlier disable, sent after the context was enabled again and one of its frames arrived, waits until that close word has left the reassembly, since the context's row keeps one handle for owed close words. While credits are withheld that close word cannot leave, so the answer passes the interface note's 64 `ring_clk` cycles. The directed run `ring_change_chain` builds the case on port 11 with credits withheld and reads 206 ring cycles for the second disable, which is answered only after the run returns the credits 200 ring cycles after the request. The output order and handles are right once the credits return. The run is kept out of the bench's list because it fails, and runs with `+test=ring_change_chain`. A second kept handle in the row would only move the case one step further, since each generation of words still waiting needs its own. Found by reasoning on the RTL of 1114e29 and then reached by the run.
+- bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2, which release 1.0's outline did not have, nor the outline of the head, which leaves about 360 um2 under 48.5%. The attempts were made on release 1.0's RTL.
 - credit_drop_guess: the bench's credit test guesses which words a credit stall dropped as the last N words of the stall, but a word with no frame payload is neither dropped nor counted. `+test=credit` therefore fails on seeds 5 and 7 of 1 to 20, on the RTL of 7c84089 and on release 1.0's, by a fault of the testbench. The bench runs it with seed 1, which passes.
 
 Also open, and not in `signoff/pending` since nothing fails:
 
 - workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, in S9, S11, S12 and S13. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
 - ring_bank_steal: a ring access takes its context bank from the word at S5 after 32 cycles in which traffic read that bank in every cycle. We have not derived that the arrival model rules that out, so the 14-cycle bound behind ring accesses rests on the bench's runs. No run has shown the case.
-- The bench's 12 runs took 33.4 s together in S13, 38.0 s in S12, 29.5 s in C10, 30.9 s in C12 and 29.7 s in C13, under the 40 s that the sign-off command asks for, but 42 s in S11, 40.4 s in an earlier function run and 41.5 s in C11, where the bench check passed with a note. The longest run in C11, the one with `same_context` and the drop-table runs, took 13.3 s. The margin is small, and the bench has 12 runs, the most the command allows.
-- Mutants 17, 25, 91 and 105 survive. We argue them equivalent by reading the RTL (105 only by reading, since no run reaches its condition), which is not a proof.
+- BENCH_TIME_ITEM
+MUTANTS_ITEM
 
-No layout of this project has needed an ECO or a metal change outside the flow. The flow's own ECO stage after detailed routing runs in every build and found nothing failing on R18, so no ECO script or patch lies outside the build.
+No layout of this project has needed an ECO or a metal change outside the flow. The flow's own ECO stage after detailed routing runs in every build and found nothing failing on R18 or on R22, so no ECO script or patch lies outside the build.
 
 Up to release 1.0, the RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (830064d and 63b5e42). The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
