@@ -8,11 +8,43 @@ The routed design of run R22 (the RTL of 1114e29 on the outline derived again fo
 
 ## Status
 
-SIGNOFF_STATUS_PARAGRAPH
+The head is signed off. Its whole sign-off S14, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` on a clean clone of 01f195d with an empty build folder on a newly set-up machine, ends in **SIGNOFF PASS** (`signoff run signoff/xgtc_rx.toml --record`):
+
+    SIGNOFF PASS xgtc_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All 28 checks that apply passed, among them clocks, sdc, constrained, exceptions, routing, goals, every timing, electrical, power, IR, DRC, LVS and function check. Record is not applicable because the run wrote the 16 recorded figures of `runs/signoff.csv`. The project's own steps of `make signoff` then passed on the same layout: `check_final`, `check_final_case`, `scan_shift_final`, `reset_xcheck_final`, `views`, `views_check` and `views_check_case` (8 of 8 with the sign-off step, 10,660 s in all, of which the sign-off step 9,868 s). The layout it judged, R24, was rebuilt from the checkout, and its final DEF, netlist and SPEF are byte for byte those of R23 (by sha256), which was built from 40b1cdc with the same RTL, constraints and flow and whose flow reports read as R22's. The pin table and picture come from R22, and the integration notes' figures from R23's views. The commits after 01f195d change documents, the run record and `runs/signoff.csv` only. No run with the release bars (`--release`) has been made on the head, which the command does not combine with `--record`, so the head is not a release.
 
 The RTL at the head differs from release 1.0 by eight repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), `last_allocation_retired` (the last allocation retired only with its trailer), and `ring_change_third`, `ring_change_many` and `ring_change_busy` (a third enable change answered only once withheld credits returned, and a disable's close word sent ahead of rated words, which took one to 15 cycles). The last repair, 1114e29, removes the queue of two enable changes: each input word takes its contexts' enables as it arrives, a write changes the enable at once, and a disable's close word is owed in a flop of its context with the old handle kept in the context's row, so that it waits for a cycle with no word to delay. The other change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles, so that no control output of the netlist is unknown after reset in the project's four-state reset check, which CI runs on the synthesized netlist and `make signoff` on the final one. The plan's RTL freeze section lists every change. The netlist of 1114e29 did not fit the outline of the repaired RTL (48.8% of its core), so the outline was derived again at 48% and 1.6:1: a core of 336.528 x 210.600 um and a die of 340.848 x 214.920 um (73,255.1 um2).
 
-TARGET_TABLE
+| Target | Specification | Measured at the head | Source |
+|---|---|---|---|
+| Outline | die at most 79,000 um2, aspect 1.57 to 1.63, 48% starting utilization | die 340.848 x 214.920 um (73,255.1 um2), aspect 1.586; 48.00% at the floorplan | S14 on R24 (goals 5 of 5); R23 and R24, `make check_final` |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | slack passes in func and shift at every corner (36 of 36 items), setup +14.5 ps (func, SS), hold +8.7 ps (FF); the flow's own extraction reads setup +7.1 ps, hold +9.1 ps (fast), TNS 0 | S14 on R24; R23 |
+| ring_clk, scan shift | 100 MHz | in the same slack check; the shift mode's worst setup slack is +726.6 ps at SS | S14 on R24 |
+| Clocks | as the limits state | clocks 16 of 16: skew 45.7 ps, port registers within 14.4 ps of the mean arrival, register clock-pin slew 26.9 ps at TT, mean `core_clk` arrival 352.4 ps at SS | S14 on R24 |
+| Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 of 196,612 timed endpoints) | S14 on R24 |
+| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13, corners 11 of 11 | S14 on R24 |
+| SLVT share | at most 32% of cells | 9.94% of 210,913 standard cells | R23 and R24, `make check_final` |
+| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 51.9 ps over 48,230 sinks, insertion 358.1 to 410.0 ps | R23 and R24, `make check_final` |
+| Power | the workload's activity at TT | 90.7 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S14 on R24 |
+| Static IR drop | at most 3% per rail, block and chip together | VDD 2.97% (20.8 mV), VSS 2.91% (20.4 mV) at TT with the bump array centred on the block, both at the PLOAMu macro; that leaves 0.03% and 0.09% for the chip's grid (ir_share below) | S14 on R24 |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`), also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`, and `ring_change_busy` with 28 disables beside a port at the arrival model's bound, 7,292 words); the bench counts every output word outside a credit stall | S14 on R24 (goals); the bench's runs on 01f195d |
+| Ring response | within 64 `ring_clk` cycles of the request's last byte, also while credits are withheld | at most 13 in the bench's runs (`ring_change_third` 7, `ring_change_many` 13 over 12 changes with credits withheld); `ring_change_chain`, outside the list, reads 206 (ring_change_chain below) | the bench's runs on 01f195d |
+| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); a listed weakness of the run's traffic shaping (workload_load) | S14 on R24 (goals) |
+| Testbench | every run passes, within 40 s (the sign-off command's) | 10 runs pass (14 of 14 items); the runs took 59 s together in S14 and 61 s in C14, beside other work, and 49.6 s one after another on this machine with a load of about 3, over the 40 s (bench_time below) | S14 on R24; C14; the bench's runs on 01f195d |
+| Coverage | 90% of lines and branches | 98.98% of lines, 97.33% of branches | S14 on R24 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 19 of 20 (1 other proved equivalent); survivors 17, 25 and 91, argued equivalent by reading the RTL, not proved | S14 on R24 |
+| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R23 and R24, `make check_final` |
+| M7 reservation | every third M7 track free over the outline | 1,776 of 1,776 reserved tracks blocked, 0 of 195,933 M7 and via shapes on them in the final DEF, none in the GDS | R23 and R24, `make check_final` |
+| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R23 and R24, `make check_final`; S14 on R24 |
+| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,776 of 1,776 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R23 and S14, `make views_check` |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (132 of 146,278 compare points by 20,000 random cycles, not by proof) | S14 on R24 |
+| Gate-level simulation | the bench on the final netlist | gatesim 20 of 20 | S14 on R24 |
+| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | S14, `make scan_shift_final` |
+| Reset | no control output unknown after reset | none unknown in the final netlist | S14, `make reset_xcheck_final` |
+| Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (154 of 770 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S14 on R24 |
+| Size | sign-off limit 294,000 planned cells | 156,812 synthesized cells as sign-off counts them, 48,337 registers | S14 on R24 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, record written; frozen, antenna, rebuilt, levels and faults not applicable; no release run on the head | S14 on R24 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
@@ -24,12 +56,13 @@ These misses stay open in `signoff/pending`, each with its figure and cause. Non
 
 Also open, and not in `signoff/pending` since nothing fails:
 
-- workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, in S9, S11, S12 and S13. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
+- workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, in S9, S11, S12 and S13, and 62 in S14. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
 - ring_bank_steal: a ring access takes its context bank from the word at S5 after 32 cycles in which traffic read that bank in every cycle. We have not derived that the arrival model rules that out, so the 14-cycle bound behind ring accesses rests on the bench's runs. No run has shown the case.
-- BENCH_TIME_ITEM
-MUTANTS_ITEM
+- bench_time: the bench's 10 runs took 59 s together in S14 and 61 s in the function step of C14, where other runs shared the machine, and 49.6 s one after another on this machine with a load average of about 3 (the ring runs 2.9 s and 5.6 s of it, the run with `same_context` 18.0 s). The sign-off command asks for under 40 s, since gatesim and mutants repeat the runs, and passes the bench check with a note. On this machine, side by side with other runs at a load average of 11 to 15, the list of 40b1cdc took 40.7 s and that of df03697 41.4 s. C13's list of 12 runs took 29.7 s on the machine of that session. The list has 10 of the 12 runs that the command allows.
+- Mutants 17, 25 and 91 survive. We argue them equivalent by reading the RTL, which is not a proof. Mutant 106 is caught only because, in `ring_change_many`, context 15's word lands in slot 2 of the skid items, which rests on the number of words queued ahead of it.
+- ir_share: the block's static drop is 2.97% on VDD and 2.91% on VSS, within the 3% that sign-off holds the block to, but the 3% covers the block and the chip together, which leaves the chip's grid 0.03% and 0.09%. S12 read 2.40% and 2.67% on the outline before. The worst point on both rails is the PLOAMu macro on the east edge. With the bump array centred on the new outline the analysis takes 88 feed points on VDD, against 96 before, since the VDD straps end short of the points of the northmost pads. We have not traced which part of the rise each of these explains, and the grid has not been changed for it.
 
-No layout of this project has needed an ECO or a metal change outside the flow. The flow's own ECO stage after detailed routing runs in every build and found nothing failing on R18 or on R22, so no ECO script or patch lies outside the build.
+No layout of this project has needed an ECO or a metal change outside the flow. The flow's own ECO stage after detailed routing runs in every build and found nothing failing on R18 or on R22 to R24, so no ECO script or patch lies outside the build.
 
 Up to release 1.0, the RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (830064d and 63b5e42). The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
@@ -43,7 +76,7 @@ Release 1.0's README, integration notes and layout picture, with its figures, ar
 
 The locked limits were changed after release 1.0: the die-area ceiling rose from 70,146 to 79,000 um2 and the outline is derived again at 48%. Release 1.0's limits file holds the old ceiling, so `signoff lock` on a checkout of 46005ba now reports that file changed (LOCK FAIL, run on 2026-12-23). The lock check of a sign-off run compares the same files; no sign-off run of 46005ba has been made since the change, and S9 ran before it. Release 1.0's layout, at 70,146 um2, is within both ceilings.
 
-The hand-off views of the head are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S12 they were built from R19 in 195 s, and in S13 from R20 in 150 s; `views_check` passed 14 of 14 in both. The integration notes give their figures from R18's views, and R19's timing models, LEF and netlists are byte for byte the same.
+The hand-off views of the head are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S14 they were built from R24 in 206 s, and `views_check` passed 14 of 14. The integration notes give their figures from R23's views, whose layout is byte for byte R24's.
 
 ## Documents
 
@@ -67,20 +100,20 @@ It runs `signoff lock`, the sign-off of the design description, the testbench, i
 
 The steps run side by side on the machine's cores. In `CI_STEPS` each step gives its threads and the steps it waits for, and `scripts/run_ci.sh` starts a step when those have passed and its threads are free, so the steps together never take more than `CI_THREADS` (all cores by default). The function sign-off (`-j 7`) runs beside synthesis and the layout flow (8 threads). After placement the early sign-off (`-j 6`, one core for each mode and corner that it times), the longest step, starts first and runs beside the function sign-off, and equivalence and the short checks follow. A step whose prerequisite failed is not run and fails. Each step's log is in `build/ci/`.
 
-We measured CI on a clean clone of fee231e (C11), whose RTL, constraints, flow and bench are the head's, with an empty `build` folder and an empty HOME (`bash .ci/run` with `CI_THREADS=12`), on a newly set-up machine, beside two synthesis runs of two threads each during its first five minutes. Every step passed, in 27.5 minutes of wall time (1,651 s):
+We measured CI on a clean clone of 01f195d (C14), the head's RTL, constraints, flow and bench, with an empty `build` folder and an empty HOME (`bash .ci/run` with `CI_THREADS=13`), on a newly set-up machine beside the last hour of the whole sign-off S14, which then ran one or two threads. Every step passed, in 36.4 minutes of wall time (2,184 s):
 
 | Step | Threads | Start (s) | End (s) | Verdict |
 |---|---|---|---|---|
-| function | 7 | 0 | 979 | PASS |
-| lock | 1 | 979 | 980 | PASS |
-| reset_xcheck | 4 | 980 | 981 | PASS |
-| place | 8 | 979 | 1079 | PASS |
-| early | 6 | 1079 | 1579 | PASS |
-| check_floorplan | 1 | 1579 | 1586 | PASS |
-| scan_shift | 4 | 1586 | 1594 | PASS |
-| reset_xcheck_synth | 4 | 1594 | 1597 | PASS |
-| equiv | 8 | 1579 | 1651 | PASS |
+| function | 7 | 0 | 1285 | PASS |
+| reset_xcheck | 4 | 1285 | 1286 | PASS |
+| lock | 1 | 1285 | 1286 | PASS |
+| place | 8 | 1285 | 1440 | PASS |
+| early | 6 | 1440 | 2110 | PASS |
+| check_floorplan | 1 | 2110 | 2117 | PASS |
+| scan_shift | 4 | 2110 | 2118 | PASS |
+| reset_xcheck_synth | 4 | 2118 | 2121 | PASS |
+| equiv | 8 | 2110 | 2184 | PASS |
 
-With 12 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C12 below. In C11 the testbench's runs took 41.5 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow), coverage read 98.72% of lines and 96.59% of branches, mutants caught 28 of 30 and 18 of 20, and placement read +60.7 ps after setup repair and 48.01% at the floorplan, as in C10. A clean clone of 4f57c0c, which differs from fee231e only in documents and the run record, passed the same 9 steps in 14.9 minutes (895 s) with all 15 cores on the otherwise idle machine (C12), with the function step and the layout flow side by side and the bench runs at 30.9 s. A clean clone of 8e1a46b, which adds the failing directed run `ring_change_third` to the testbench outside the list of runs, passed them in 880 s in the same way (C13), with the bench runs at 29.7 s. The earlier CI runs C1 to C10 are in `runs/runs.rst`.
+With 13 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C12 and C13 (14.9 and 14.7 minutes on the machine of that session). In C14 the testbench's runs took 61 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow, see bench_time), mutants caught 28 of 30 and 19 of 20, and placement read -8.9 ps after setup repair and 48.00% at the floorplan, as in R23. The earlier CI runs C1 to C13 are in `runs/runs.rst`.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check. `make reset_xcheck_synth` runs the reset check on the synthesized netlist.
