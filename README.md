@@ -114,6 +114,6 @@ We measured CI on a clean clone of 01f195d (C14), the head's RTL, constraints, f
 | reset_xcheck_synth | 4 | 2118 | 2121 | PASS |
 | equiv | 8 | 2110 | 2184 | PASS |
 
-With 13 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C12 and C13 (14.9 and 14.7 minutes on the machine of that session). In C14 the testbench's runs took 61 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow, see bench_time), mutants caught 28 of 30 and 19 of 20, and placement read -8.9 ps after setup repair and 48.00% at the floorplan, as in R23. The earlier CI runs C1 to C13 are in `runs/runs.rst`.
+With 13 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C12 and C13 (14.9 and 14.7 minutes, on the machine of an earlier session). In C14 the testbench's runs took 61 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow, see bench_time), mutants caught 28 of 30 and 19 of 20, and placement read -8.9 ps after setup repair and 48.00% at the floorplan, as in R23. The earlier CI runs C1 to C13 are in `runs/runs.rst`.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check. `make reset_xcheck_synth` runs the reset check on the synthesized netlist.
