@@ -79,6 +79,10 @@ module reasm_lookup
     logic [1:0] key;
     logic       enabled;   // the context's enable as the word arrived
     logic       owed;      // the context owed a disable's close word as the word arrived
+    logic       carried;   // a later disable wrote the handles below into the segment
+    logic [15:0] handle;   // the handle of the segment's SDU
+    logic [15:0] prior;    // the handle of a close word that goes ahead of it
+    logic       ahead;     // that close word goes ahead of this word
   } lookup_segment_t;
 
   typedef struct packed {
@@ -136,6 +140,8 @@ module reasm_lookup
     merge_fetch_t [BANKS_MAX-1:0]   fetch;
     merge_evict_t [BANKS_MAX-1:0]   evict;
     logic [BANKS_MAX-1:0]           kept;    // the fetch takes the handle kept for a close word
+    logic [BANKS_MAX-1:0]           carry;   // the fetch takes the handle that the segment carries
+    logic [BANKS_MAX-1:0][15:0]     carry_handle;
     logic                           install;
     logic [1:0]                     last;
     logic                           patch;
@@ -181,6 +187,10 @@ module reasm_lookup
     result.key = segment.key;
     result.enabled = 1'b0;
     result.owed = 1'b0;
+    result.carried = 1'b0;
+    result.handle = '0;
+    result.prior = '0;
+    result.ahead = 1'b0;
     return result;
   endfunction
 
@@ -216,6 +226,8 @@ module reasm_lookup
   logic [15:0] ring_old_handle;  // the handle of the row before the write
   logic [15:0] ring_kept_handle; // the handle that an owed close word uses
   logic [BANKS_MAX-1:0] s6_kept;  // the fetch at S6 takes the kept handle
+  logic [BANKS_MAX-1:0] s6_carry;
+  logic [BANKS_MAX-1:0][15:0] s6_carry_handle;
 
   // Owed close words: one a cycle, as an item of its own.
   logic        close_go;         // a close item enters S5 when the head register is free
@@ -227,6 +239,10 @@ module reasm_lookup
   logic [3:0]  pick_port;
   logic [5:0]  pick_id;
   logic        owe_create;       // a disable makes its context owe a close word
+  logic        owe_renew;        // a chained disable makes the owed close word its own
+  logic        ring_carry;       // a disable writes the handles into the waiting words of its context
+  logic        ring_chained;     // and found words that came after the last enable
+  logic [ITEMS-1:0] carry_ahead; // the oldest waiting item with such words, when the head has none
   logic        owe_clear;        // a close word leaves S5
   logic        owe_clear_late;   // the flop clears a cycle later, and the lookups mask it meanwhile
   logic [3:0]  owe_clear_port;
@@ -333,7 +349,7 @@ module reasm_lookup
   always_comb begin
     for (int i = 0; i < C; i++) begin
       ring_mark[i] = (enable_id == 6'(i));
-      owe_set_mark[i] = owe_create & (ring_id == 6'(i));
+      owe_set_mark[i] = (owe_create | owe_renew) & (ring_id == 6'(i));
       owe_clear_mark[i] = owe_clear_late & (owe_clear_id == 6'(i));
     end
   end
@@ -371,7 +387,7 @@ module reasm_lookup
     assign row_hit = update_table.valid & ((update_table.port == 4'(q)) | row_update.drop_table);
     assign row_sweep = sweep_mark_valid & (sweep_current == 4'(q));
     assign row_enable = enable_mark & (enable_port == 4'(q));
-    assign row_owe = (owe_create & (ring_port == 4'(q))) | (owe_clear_late & (owe_clear_port == 4'(q)));
+    assign row_owe = ((owe_create | owe_renew) & (ring_port == 4'(q))) | (owe_clear_late & (owe_clear_port == 4'(q)));
     assign current.open = open;
     assign current.resync = resync;
     assign current.close = close;
@@ -569,12 +585,36 @@ module reasm_lookup
 
   // A disable that makes its context owe a close word clears the mark of
   // the words already waiting, which come before that close word.
+  //
+  // A disable of a context that already owes one, sent after the context
+  // was enabled again and a word of it arrived, keeps its own close word's
+  // handle in the row in place of the older one. The waiting words of the
+  // context take their handles with them instead: words from before the
+  // older disable the kept handle, later words the row's handle, with the
+  // kept one for the close word that goes ahead of the oldest of them,
+  // unless that close word has already gone or waits as the head's closing
+  // beat.
   function automatic item_t clear_owed(item_t entry);
     item_t result;
     result = entry;
     for (int k = 0; k < SEGMENTS; k++) begin
       if (owe_create & (entry.port == ring_port) & (entry.segment[k].id == ring_id)) begin
         result.segment[k].owed = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic item_t ring_patch(item_t entry, logic ahead);
+    item_t result;
+    result = clear_owed(entry);
+    for (int k = 0; k < SEGMENTS; k++) begin
+      if (ring_carry & (entry.port == ring_port) & (entry.segment[k].id == ring_id) & entry.segment[k].valid
+          & entry.segment[k].in_range & entry.segment[k].enabled & !entry.segment[k].carried) begin
+        result.segment[k].carried = 1'b1;
+        result.segment[k].handle = entry.segment[k].owed ? ring_old_handle : ring_kept_handle;
+        result.segment[k].prior = ring_kept_handle;
+        result.segment[k].ahead = entry.segment[k].owed & ahead;
       end
     end
     return result;
@@ -666,9 +706,10 @@ module reasm_lookup
           side_bits[side][k].resync = 1'b1;
         end
         side_force[side][k] = segment.valid & segment.in_range & segment.enabled & segment.owed
-                              & pick_bit(bits_owe[candidate_item.port], segment.id)
-                              & !(head_valid & (head.kind == ITEM_CLOSE) & (head.port == candidate_item.port)
-                                  & (head.segment[0].id == segment.id));
+                              & (segment.carried ? segment.ahead
+                                 : (pick_bit(bits_owe[candidate_item.port], segment.id)
+                                    & !(head_valid & (head.kind == ITEM_CLOSE) & (head.port == candidate_item.port)
+                                        & (head.segment[0].id == segment.id))));
       end
     end
     close_go = pick_valid & !(owe_clear_late & (owe_clear_port == pick_port) & (owe_clear_id == pick_id))
@@ -1233,6 +1274,8 @@ module reasm_lookup
         beat.fetch[bank[k]].valid = 1'b1;
         beat.kept[bank[k]] = as_close
                              | (pick_bit(bits_owe[head.port], head.segment[k].id) & !head.segment[k].owed);
+        beat.carry[bank[k]] = head.segment[k].carried;
+        beat.carry_handle[bank[k]] = closing ? head.segment[k].prior : head.segment[k].handle;
         for (int s = 0; s < WB_SLOTS; s++) begin
           if ((wb_state[bank[k]][s] != WB_FREE) & !wb_claimed[bank[k]][s] & (wb_row[bank[k]][s] == row[k])) begin
             beat.fetch[bank[k]].bypass = 1'b1;
@@ -1347,6 +1390,7 @@ module reasm_lookup
   logic  s3_slot;      // the S3 word takes a data slot
   logic  word_done;    // the head's data slot is freed
   item_t head_rest;
+  item_t head_load;
 
   always_comb begin
     head_free = !head_valid | head_done;
@@ -1364,7 +1408,17 @@ module reasm_lookup
     tail_merge = s3_drop & table_open;
     s3_slot = s3_work & !s3_drop;
 
-    head_rest = head;
+    // The head is patched as it stands, so that the patch waits for no beat
+    // decision. The S3 word is never patched, since a disable that patches
+    // waits while a word of its port is there.
+    if (close_go | table_hold) begin
+      head_load = close_item;
+    end else if (skid_empty) begin
+      head_load = clear_owed(s3_item);
+    end else begin
+      head_load = ring_patch(skid_front, carry_ahead[item_head]);
+    end
+    head_rest = ring_patch(head, 1'b0);
     for (int k = 0; k < SEGMENTS; k++) begin
       if (included[k] & !closing) begin
         head_rest.segment[k].valid = 1'b0;
@@ -1390,14 +1444,14 @@ module reasm_lookup
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_free | advance | owe_create | rst),
+    .enable      (head_free | advance | owe_create | ring_carry | rst),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
     if (head_free) begin
-      head <= clear_owed(next_item);
+      head <= head_load;
       head_enable <= next_enable;
       head_force <= next_force;
       head_only <= only_of(next_force);
@@ -1408,7 +1462,7 @@ module reasm_lookup
       end
     end else begin
       logic [SEGMENTS-1:0] force_left;
-      head <= clear_owed(head_rest);
+      head <= head_rest;
       force_left = head_force;
       for (int k = 0; k < SEGMENTS; k++) begin
         if (closing & advance & (head.segment[k].id == closing_id)) begin
@@ -1476,7 +1530,7 @@ module reasm_lookup
 
     clock_gate u_item_gate (
       .clk         (clk),
-      .enable      (write_new | owe_create | rst),
+      .enable      (write_new | owe_create | ring_carry | rst),
       .test_enable (test_enable),
       .gated_clk   (item_clk)
     );
@@ -1487,7 +1541,7 @@ module reasm_lookup
         entry <= new_item;
         entry_slot <= slot_tail;
       end else begin
-        entry <= clear_owed(entry);
+        entry <= ring_patch(entry, carry_ahead[e]);
       end
     end
 
@@ -1652,19 +1706,19 @@ module reasm_lookup
 
   clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (front_load | owe_create | rst),
+    .enable      (front_load | owe_create | ring_carry | rst),
     .test_enable (test_enable),
     .gated_clk   (front_clk)
   );
 
   always_ff @(posedge front_clk) begin
     if (!front_load) begin
-      skid_front <= clear_owed(skid_front);
+      skid_front <= ring_patch(skid_front, carry_ahead[item_head]);
     end else if (front_from_new) begin
       skid_front <= new_item;
       skid_front_slot <= slot_tail;
     end else begin
-      skid_front <= clear_owed(item[item_head + 3'd1]);
+      skid_front <= ring_patch(item[item_head + 3'd1], carry_ahead[item_head + 3'd1]);
       skid_front_slot <= item_slot[item_head + 3'd1];
     end
   end
@@ -1803,15 +1857,11 @@ module reasm_lookup
   // of its row. The enable is written next, and every word that arrives
   // later takes it. The row and the owed close word follow together, so
   // that a word in between still fetches the old row, which is its own.
-  //
-  // A disable of a context that still owes a close word, sent after the
-  // context was enabled again and one of its words arrived, waits until that
-  // close word has left S5, since the row holds one kept handle.
   logic        request_enabled;    // the context's enable and owed close word, a cycle late, which no
   logic        request_owed;       // other write changes meanwhile; valid from REQUEST_MACRO on
   logic        mark_next;
   logic        request_disable;    // the write disables an enabled context
-  logic        request_later;      // a word that arrived after an enable waits behind the owed close word
+  logic        request_later;      // a word of the context that came after its last enable waits, with no handle of its own
   logic        request_hold;
   logic [2:0]  request_next;
   logic        request_answer;     // answered now, from a register
@@ -1832,7 +1882,7 @@ module reasm_lookup
     result = 1'b0;
     for (int k = 0; k < SEGMENTS; k++) begin
       if ((entry.port == port) & entry.segment[k].valid & entry.segment[k].in_range & (entry.segment[k].id == id)
-          & entry.segment[k].enabled & entry.segment[k].owed) begin
+          & entry.segment[k].enabled & entry.segment[k].owed & !entry.segment[k].carried) begin
         result = 1'b1;
       end
     end
@@ -1850,23 +1900,38 @@ module reasm_lookup
     request_owed <= pick_bit(bits_owe[ring_port], ring_id);
   end
 
-  // A word of the port at S3 counts as such a word, so that no Port-ID
-  // difference reaches the enable write.
+  // A disable of a context that owes a close word waits while a word of
+  // the port is at S3, which the patch does not reach, so that no Port-ID
+  // difference meets the enable write. It also waits while the owed close
+  // word itself is the head, which leaves within a beat, so that no word
+  // behind it sends the same close word again.
   always_comb begin
+    logic [ITEMS-1:0] later;
     request_disable = ring_write & request_enabled & !ring_wdata[16];
-    request_later = (head_valid & carries_later(head, ring_port, ring_id)) | (s3_work & (s3_port == ring_port));
+    request_later = head_valid & carries_later(head, ring_port, ring_id);
     for (int e = 0; e < ITEMS; e++) begin
-      if (item_live[e] & carries_later(item[e], ring_port, ring_id)) begin
-        request_later = 1'b1;
+      later[e] = item_live[e] & carries_later(item[e], ring_port, ring_id);
+    end
+    for (int e = 0; e < ITEMS; e++) begin
+      carry_ahead[e] = later[e] & !request_later;
+      for (int f = 0; f < ITEMS; f++) begin
+        if (later[f] & (3'(3'(f) - item_head) < 3'(3'(e) - item_head))) begin
+          carry_ahead[e] = 1'b0;
+        end
       end
     end
-    request_hold = request_disable & request_owed & request_later;
+    request_later = request_later | (later != '0);
+    request_hold = request_disable & request_owed
+                   & ((s3_work & (s3_port == ring_port))
+                      | (head_valid & (head.kind == ITEM_CLOSE) & (head.port == ring_port) & (head.segment[0].id == ring_id)));
   end
 
   always_comb begin
     request_next = request_state;
     request_answer = 1'b0;
     owe_create = 1'b0;
+    owe_renew = 1'b0;
+    ring_carry = 1'b0;
     enable_write = 1'b0;
     case (request_state)
       REQUEST_IDLE: begin
@@ -1899,12 +1964,10 @@ module reasm_lookup
           request_next = REQUEST_ENABLE;
         end
       end
-      // The enable is written in the cycle in which no word that needs a
-      // second kept handle is found, so that no such word arrives after the
-      // check.
       REQUEST_ENABLE: begin
         if (!request_hold) begin
           enable_write = request_enabled != ring_wdata[16];
+          ring_carry = request_disable & request_owed;
           request_next = REQUEST_WRITE;
         end else if (ctx_req_abort) begin
           request_answer = 1'b1;
@@ -1913,7 +1976,8 @@ module reasm_lookup
       default: begin
         if (ring_macro_done) begin
           request_answer = 1'b1;
-          owe_create = ring_disables & !request_owed;
+          owe_create = ring_disables & !request_owed & !ring_chained;
+          owe_renew = ring_chained;
         end
       end
     endcase
@@ -1926,6 +1990,8 @@ module reasm_lookup
     if (rst) begin
       request_answer = 1'b0;
       owe_create = 1'b0;
+      owe_renew = 1'b0;
+      ring_carry = 1'b0;
       enable_write = 1'b0;
       request_next = REQUEST_IDLE;
     end
@@ -1946,6 +2012,7 @@ module reasm_lookup
     end
     if (request_state == REQUEST_ENABLE) begin
       ring_disables <= request_disable;
+      ring_chained <= ring_carry & request_later;
     end
   end
 
@@ -1960,7 +2027,7 @@ module reasm_lookup
     end
   end
 
-  assign owe_clear = advance & as_close & (head_done | closing);
+  assign owe_clear = advance & as_close & (head_done | closing) & !(closing & head.segment[closing_segment].carried);
 
   // The S5 decision reaches the flops of owed close words a cycle late, off
   // the path of their clock gates.
@@ -2013,7 +2080,7 @@ module reasm_lookup
   always_comb begin
     ring_macro_want = !rst & ((request_state == REQUEST_MACRO) | (request_state == REQUEST_WRITE));
     ring_macro_we = (request_state == REQUEST_WRITE);
-    ring_macro_wdata = {20'd0, request_owed ? ring_kept_handle : ring_old_handle, ring_wdata};
+    ring_macro_wdata = {20'd0, (request_owed & !ring_chained) ? ring_kept_handle : ring_old_handle, ring_wdata};
     ring_macro_bank = bank_of(ring_port, ring_id);
     ring_macro_row = row_of(ring_port, ring_id);
     ring_starved = ring_wait[5];
@@ -2037,7 +2104,7 @@ module reasm_lookup
   // that fetched the old row. While the context owes a close word the copy
   // keeps the handle of that close word.
   assign patch_next = ring_macro_done & ring_macro_we & open_valid[ring_port] & (open_id[ring_port] == ring_id)
-                      & !request_owed & !owe_create;
+                      & !request_owed & !owe_create & !ring_chained;
   assign patch_port = ring_port;
   assign patch_handle = ring_wdata[15:0];
 
@@ -2376,7 +2443,7 @@ module reasm_lookup
   // path.
   always_comb begin
     for (int b = 0; b < BANKS_MAX; b++) begin
-      s6_fetch_handle[b] = s6_kept[b] ? context_rdata[b][43:28] : context_rdata[b][15:0];
+      s6_fetch_handle[b] = s6_carry[b] ? s6_carry_handle[b] : s6_kept[b] ? context_rdata[b][43:28] : context_rdata[b][15:0];
       for (int i = 0; i < 32; i++) begin
         s6_fetch_residue[b][8*i +: 8] = residue_rdata[b][8*i +: 8];
         if (s6_lane[i/4].bypass[b]) begin
@@ -2687,6 +2754,8 @@ module reasm_lookup
   always_ff @(posedge s6_clk) begin
     s6_body <= plan;
     s6_kept <= s5_body.kept;
+    s6_carry <= s5_body.carry;
+    s6_carry_handle <= s5_body.carry_handle;
     s6_data <= s5_data;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int k = 0; k < SEGMENTS; k++) begin
