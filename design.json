@@ -67,7 +67,7 @@
       "+test=review_bank_parity+review_bank_bound+random+review_write_buffer +seed=2",
       "+test=dropped_descriptor_lanes +seed=1",
       "+test=last_allocation_retired +seed=1",
-      "+test=ring_credit_stall+ring_change_wait+ring_change_third+ring_change_many",
+      "+test=ring_credit_stall+ring_change_wait+ring_change_third+ring_change_many+ring_change_chain",
       "+test=ring_access_latency+review_late_disable+ring_change_busy",
       "+test=review_dropped_last"
     ]

@@ -1615,117 +1615,213 @@
     // The old SDU of the context ends with a close word under its first handle, and the SDUs under the
     // newest handle, one word each, leave after it, the first with pb_err and the others without.
     function automatic void check_reopened_context(bit [15:0] old_handle, bit [15:0] new_handle, int sdus);
-      observed_word old_words[$];
-      observed_word new_words[$];
-      observed_word close;
+      observed_word words[$][$];
       string flags;
       bit flags_right;
-      foreach (observed[i]) begin
-        if (observed[i].handle == old_handle)
-          old_words.push_back(observed[i]);
-        if (observed[i].handle == new_handle)
-          new_words.push_back(observed[i]);
-      end
-      if (old_words.size() == 0 || new_words.size() != sdus) begin
-        fail($sformatf("%0d words under handle %04h and %0d under handle %04h, expected %0d under the second",
-                       old_words.size(), old_handle, new_words.size(), new_handle, sdus));
+      if (!check_handle_chain('{old_handle, new_handle}, '{1}, words))
+        return;
+      if (words[1].size() != sdus) begin
+        fail($sformatf("%0d words under handle %04h, expected %0d", words[1].size(), new_handle, sdus));
         return;
       end
-      close = old_words[old_words.size() - 1];
-      if (close.bytes != 0 || !close.eop || !close.err)
-        fail($sformatf("last word under handle %04h is not a close word (bytes %0d eop %0d err %0d)", old_handle,
-                       close.bytes, close.eop, close.err));
-      if (new_words[0].cycle <= close.cycle)
-        fail($sformatf("SDU under handle %04h left in cycle %0d, before the close word under %04h in cycle %0d",
-                       new_handle, new_words[0].cycle, old_handle, close.cycle));
       flags = "";
       flags_right = 1;
-      foreach (new_words[i]) begin
-        flags = $sformatf("%s %0d%0d%0d", flags, new_words[i].sop, new_words[i].eop, new_words[i].err);
-        if (!new_words[i].sop || !new_words[i].eop || new_words[i].err != (i == 0))
+      foreach (words[1][i]) begin
+        flags = $sformatf("%s %0d%0d%0d", flags, words[1][i].sop, words[1][i].eop, words[1][i].err);
+        if (!words[1][i].sop || !words[1][i].eop || words[1][i].err != (i == 0))
           flags_right = 0;
       end
       if (!flags_right)
         fail($sformatf("SDUs under handle %04h: sop, eop and err%s, expected 111 and then 110", new_handle, flags));
       $display("context enabled again: close word under %04h in cycle %0d, %0d SDUs under %04h from cycle %0d",
-               old_handle, close.cycle, sdus, new_handle, new_words[0].cycle);
+               old_handle, words[0][words[0].size() - 1].cycle, sdus, new_handle, words[1][0].cycle);
     endfunction
 
-    // A DISABLE WHILE THE CONTEXT STILL OWES A CLOSE WORD
+    // The words under the handles that one context had, oldest first. Every word under a handle must leave
+    // after the last word under the handle before it. A handle that was disabled (one flag each in
+    // open_at_disable, oldest first) ends with one close word exactly when its SDU was open at the disable,
+    // and no word under it follows that close word. Returns 0 when a handle has no word.
+    function automatic bit check_handle_chain(bit [15:0] handles[$], bit open_at_disable[$],
+                                              ref observed_word words[$][$]);
+      bit complete;
+      words.delete();
+      foreach (handles[g]) begin
+        observed_word under[$];
+        foreach (observed[i])
+          if (observed[i].handle == handles[g])
+            under.push_back(observed[i]);
+        words.push_back(under);
+      end
 
-    // Stalls port 11 as ring_change_third does, with a fragment of context 3's open SDU among the waiting
-    // words. Context 3 is disabled, then enabled again under a new handle, and after that answer a 40-byte
-    // first fragment on it joins the waiting words, while the close word of the disable is still owed.
-    // Context 3 is then disabled a second time. Every answer must start within 64 ring cycles while the
-    // credits stay withheld. Once they return, the words under the first handle must end with a close word,
-    // and the fragment's full word must follow it under the new handle, with pb_err from the enable's
-    // resync, and then a close word of the second disable.
+      complete = 1;
+      foreach (handles[g]) begin
+        int close_at;
+        int last;
+        if (words[g].size() == 0) begin
+          fail($sformatf("handle chain: no word under handle %04h", handles[g]));
+          complete = 0;
+          continue;
+        end
+        if (g > 0 && words[g - 1].size() > 0) begin
+          last = words[g - 1].size() - 1;
+          if (words[g][0].cycle <= words[g - 1][last].cycle)
+            fail($sformatf("handle order: word under %04h left in cycle %0d, not after the last word under %04h in cycle %0d (bytes %0d eop %0d)",
+                           handles[g], words[g][0].cycle, handles[g - 1], words[g - 1][last].cycle,
+                           words[g - 1][last].bytes, words[g - 1][last].eop));
+        end
+        if (g >= open_at_disable.size())
+          continue;
+        close_at = -1;
+        foreach (words[g][i])
+          if (close_at < 0 && words[g][i].bytes == 0)
+            close_at = i;
+        last = words[g].size() - 1;
+        if (open_at_disable[g] && close_at < 0) begin
+          fail($sformatf("close word: none under handle %04h, whose SDU was open at its disable (last word bytes %0d eop %0d err %0d)",
+                         handles[g], words[g][last].bytes, words[g][last].eop, words[g][last].err));
+        end else if (open_at_disable[g]) begin
+          if (!words[g][close_at].eop || !words[g][close_at].err)
+            fail($sformatf("close word under handle %04h in cycle %0d: eop %0d err %0d, expected 1 1", handles[g],
+                           words[g][close_at].cycle, words[g][close_at].eop, words[g][close_at].err));
+          if (close_at < last)
+            fail($sformatf("word after close word: %0d words under handle %04h after its close word in cycle %0d",
+                           last - close_at, handles[g], words[g][close_at].cycle));
+        end else if (close_at >= 0) begin
+          fail($sformatf("close word: under handle %04h in cycle %0d, whose SDU was not open at its disable",
+                         handles[g], words[g][close_at].cycle));
+        end
+      end
+      return complete;
+    endfunction
+
+    // CHAINED CHANGES OF A CONTEXT WHILE CREDITS ARE WITHHELD
+
+    // Stalls port 11 as ring_change_third does, with fragments of the open SDUs of contexts 1 and 3 in the
+    // last words that the output can hold, so that every later word of the port waits at the reassembly.
+    // While the credits stay withheld, context 3 is disabled with its SDU open and then three times enabled
+    // again under a handle of its own, given a frame that waits, and disabled again: an 8-byte first
+    // fragment, a whole SDU of 20 bytes and a 12-byte first fragment, so each later disable meets one or two
+    // close words still owed. Context 1 is disabled and enabled again beside the first change, and its
+    // 20-byte SDU starts in the waiting word that carries context 3's 8-byte fragment. Context 1 is disabled
+    // last. Every answer must start within 64 ring cycles. Once the credits return, the words under each
+    // handle of a context must follow those under its handle before, end with a close word exactly when
+    // that SDU was open at the disable, and carry pb_err over the first SDU after each enable.
     task automatic test_ring_change_chain();
       int taken;
-      int index;
-      bit [15:0] first;
-      bit [15:0] second;
-      burst_spec reopening;
+      int third;
+      int first;
+      bit [15:0] third_handles[$];
+      bit [15:0] first_handles[$];
+      int change;
+      bit released;
       ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
       enable_ids_of_port(11, '{1, 2, 3});
-      index = 11 * CONTEXTS_PER_PORT + 3;
-      first = context_handle[index];
-      second = 16'h5D13;
+      third = 11 * CONTEXTS_PER_PORT + 3;
+      first = 11 * CONTEXTS_PER_PORT + 1;
+      third_handles = '{context_handle[third], 16'h5D13, 16'h5D23, 16'h5D33};
+      first_handles = '{context_handle[first], 16'h5D11};
+      foreach (third_handles[g])
+        if (handle_owner.exists(third_handles[g]) && handle_owner[third_handles[g]] != third)
+          fail($sformatf("handle %04h of the chain belongs to context %0d", third_handles[g],
+                         handle_owner[third_handles[g]]));
+      if (handle_owner.exists(first_handles[1]))
+        fail($sformatf("handle %04h of the chain belongs to context %0d", first_handles[1],
+                       handle_owner[first_handles[1]]));
       credit_delay_min = 1;
       credit_delay_max = 3;
       measure_absorption(taken);
-      send_burst_and_wait(frames_burst(11, '{data_frame(11, 3, 20, 1, 3), data_frame(11, 3, 40, 0, 3)}), 0);
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 3, 20, 1, 3), data_frame(11, 1, 20, 1, 1),
+                                              data_frame(11, 3, 40, 0, 3), data_frame(11, 1, 40, 0, 1)}), 0);
 
-      stall_port_11_fragments(taken, '{3}, 3);
-      held_write($sformatf("disable of context %0d with its SDU open", index), ADDRESS_CONTEXT + 16'(index),
-                 {15'h0, 1'b0, first});
-      held_write($sformatf("enable of context %0d under a new handle", index), ADDRESS_CONTEXT + 16'(index),
-                 {15'h0, 1'b1, second});
-      if (!credit_hold)
-        fail("credits returned before the frame on the context enabled again");
-      reopening = frames_burst(11, '{data_frame(11, 3, 40, 0, 3)});
-      announce('{reopening});
-      push_burst(reopening);
-      wait_direct();
-      held_write($sformatf("second disable of context %0d, with the first close word still owed", index),
-                 ADDRESS_CONTEXT + 16'(index), {15'h0, 1'b0, second});
+      // The stall fills the packet buffer and the output FIFO and leaves the skid buffer empty, so the
+      // chain's four words wait there with room for one more.
+      stall_port_11_fragments(taken, '{1, 3}, 4);
+      change = 0;
+      released = 0;
+
+      // generation 1
+      chain_change(third, third_handles[0], 0, "its SDU open", change, released);
+      chain_change(first, first_handles[0], 0, "its SDU open", change, released);
+      chain_change(third, third_handles[1], 1, "", change, released);
+      chain_change(first, first_handles[1], 1, "", change, released);
+      chain_frames('{data_frame(11, 3, 8, 0, 3), data_frame(11, 1, 20, 1, 1)});
+
+      // generation 2
+      chain_change(third, third_handles[1], 0, "its SDU open", change, released);
+      chain_change(third, third_handles[2], 1, "", change, released);
+      chain_frames('{data_frame(11, 3, 20, 1, 3)});
+
+      // generation 3
+      chain_change(third, third_handles[2], 0, "no SDU open", change, released);
+      chain_change(third, third_handles[3], 1, "", change, released);
+      chain_frames('{data_frame(11, 3, 12, 0, 3)});
+
+      chain_change(third, third_handles[3], 0, "its SDU open", change, released);
+      chain_change(first, first_handles[1], 0, "no SDU open", change, released);
       release_held_credits();
-      ring_expect(ADDRESS_CONTEXT + 16'(index), kept_entry[index]);
-      check_chained_closes(first, second);
+      ring_expect(ADDRESS_CONTEXT + 16'(third), kept_entry[third]);
+      ring_expect(ADDRESS_CONTEXT + 16'(first), kept_entry[first]);
+      check_chained_closes(third_handles, '{1, 1, 0, 1}, '{4, 1, 1, 1});
+      check_chained_closes(first_handles, '{1, 0}, '{4, 1});
     endtask
 
-    // Under the first handle the last word is a close word. Under the second come a full first word with
-    // pb_err and then a close word, both after that first close word.
-    function automatic void check_chained_closes(bit [15:0] first, bit [15:0] second);
-      observed_word first_words[$];
-      observed_word second_words[$];
-      observed_word close;
-      foreach (observed[i]) begin
-        if (observed[i].handle == first)
-          first_words.push_back(observed[i]);
-        if (observed[i].handle == second)
-          second_words.push_back(observed[i]);
+    // One change of the chain while the credits are withheld. Credits that came back early are reported
+    // once, at the first change after them, since the later changes then meet no waiting words.
+    task automatic chain_change(int index, bit [15:0] handle, bit enable, string state, ref int change,
+                                ref bit released);
+      string name;
+      change++;
+      if (enable)
+        name = $sformatf("change %0d, enable of context %0d under %04h", change, index, handle);
+      else
+        name = $sformatf("change %0d, disable of context %0d under %04h with %s", change, index, handle, state);
+      held_write(name, ADDRESS_CONTEXT + 16'(index), {15'h0, enable, handle});
+      if (!credit_hold && !released) begin
+        fail($sformatf("credits returned after %s", name));
+        released = 1;
       end
-      if (first_words.size() == 0 || second_words.size() != 2) begin
-        fail($sformatf("%0d words under handle %04h and %0d under handle %04h, expected 2 under the second",
-                       first_words.size(), first, second_words.size(), second));
+    endtask
+
+    // A burst of port 11 whose words join the waiting words.
+    task automatic chain_frames(frame_spec frames[$]);
+      burst_spec burst;
+      burst = frames_burst(11, frames);
+      announce('{burst});
+      push_burst(burst);
+      wait_direct();
+    endtask
+
+    // The handle chain of one context and the number of words under each handle. The first SDU under each
+    // handle after the first started in the resync of its enable, so its words up to its end carry pb_err,
+    // and its first word pb_sop.
+    function automatic void check_chained_closes(bit [15:0] handles[$], bit open_at_disable[$], int counts[$]);
+      observed_word words[$][$];
+      if (!check_handle_chain(handles, open_at_disable, words))
         return;
+      foreach (handles[g]) begin
+        string flags;
+        flags = "";
+        foreach (words[g][i])
+          flags = $sformatf("%s %0d:%0d%0d%0d", flags, words[g][i].bytes, words[g][i].sop, words[g][i].eop,
+                            words[g][i].err);
+        $display("handle %04h: %0d words, cycles %0d to %0d, bytes:sop eop err%s", handles[g], words[g].size(),
+                 words[g][0].cycle, words[g][words[g].size() - 1].cycle, flags);
+        if (words[g].size() != counts[g])
+          fail($sformatf("word count: %0d words under handle %04h, expected %0d", words[g].size(), handles[g],
+                         counts[g]));
+        if (g == 0)
+          continue;
+        if (!words[g][0].sop)
+          fail($sformatf("first word after an enable: under handle %04h in cycle %0d without pb_sop", handles[g],
+                         words[g][0].cycle));
+        foreach (words[g][i]) begin
+          if (!words[g][i].err)
+            fail($sformatf("resync after an enable: word %0d under handle %04h in cycle %0d without pb_err", i,
+                           handles[g], words[g][i].cycle));
+          if (words[g][i].eop)
+            break;
+        end
       end
-      close = first_words[first_words.size() - 1];
-      if (close.bytes != 0 || !close.eop || !close.err)
-        fail($sformatf("last word under handle %04h is not a close word (bytes %0d eop %0d err %0d)", first,
-                       close.bytes, close.eop, close.err));
-      if (second_words[0].cycle <= close.cycle)
-        fail($sformatf("word under handle %04h left in cycle %0d, before the close word under %04h in cycle %0d",
-                       second, second_words[0].cycle, first, close.cycle));
-      if (second_words[0].bytes != 32 || !second_words[0].sop || second_words[0].eop || !second_words[0].err)
-        fail($sformatf("first word under handle %04h: bytes %0d sop %0d eop %0d err %0d, expected 32 1 0 1", second,
-                       second_words[0].bytes, second_words[0].sop, second_words[0].eop, second_words[0].err));
-      if (second_words[1].bytes != 0 || second_words[1].sop || !second_words[1].eop || !second_words[1].err)
-        fail($sformatf("second word under handle %04h: bytes %0d sop %0d eop %0d err %0d, expected a close word 0 0 1 1",
-                       second, second_words[1].bytes, second_words[1].sop, second_words[1].eop, second_words[1].err));
-      $display("close word under %04h in cycle %0d, words under %04h in cycles %0d and %0d", first, close.cycle,
-               second, second_words[0].cycle, second_words[1].cycle);
     endfunction
 
     // RING ACCESSES AMONG TRAFFIC
