@@ -7,3 +7,4 @@ PICTURE ?= openroad -no_splash -exit
 FLOW_HOOK_CTS ?= tools/hooks/cts.tcl
 FLOW_HOOK_ROUTE ?= tools/hooks/route.tcl
 FLOW_HOOK_ECO ?= tools/hooks/eco.tcl
+FLOW_HOOK_REPAIR ?= tools/hooks/repair.tcl

@@ -70,10 +70,14 @@ if {[llength $clock_gates]} {
 }
 
 # SYNTHESIS
+# At the default effort the clock is out of reach (FLOW-042) by about 400 ps
+# of the estimate, and the misses of the S5 decision and the S3 lookup pull
+# every other path down with them; the high effort keeps the better of two
+# builds and read 344 ps on the netlist of the chained-disable change.
 if {$::env(SYNTH_STAGES) ne ""} {
-  synthesize -stages $::env(SYNTH_STAGES)
+  synthesize -effort high -stages $::env(SYNTH_STAGES)
 } else {
-  synthesize
+  synthesize -effort high
 }
 
 # REPORTS
