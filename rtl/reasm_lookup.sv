@@ -140,8 +140,6 @@ module reasm_lookup
     merge_fetch_t [BANKS_MAX-1:0]   fetch;
     merge_evict_t [BANKS_MAX-1:0]   evict;
     logic [BANKS_MAX-1:0]           kept;    // the fetch takes the handle kept for a close word
-    logic [BANKS_MAX-1:0]           carry;   // the fetch takes the handle that the segment carries
-    logic [BANKS_MAX-1:0][15:0]     carry_handle;
     logic                           install;
     logic [1:0]                     last;
     logic                           patch;
@@ -194,15 +192,12 @@ module reasm_lookup
     return result;
   endfunction
 
+  // An index into the vector padded to 64, not a chain of compares, so that
+  // the select is a tree.
   function automatic logic pick_bit(logic [C-1:0] vector, logic [5:0] id);
-    logic result;
-    result = 1'b0;
-    for (int i = 0; i < C; i++) begin
-      if (id == 6'(i)) begin
-        result = vector[i];
-      end
-    end
-    return result;
+    logic [63:0] padded;
+    padded = 64'(vector);
+    return padded[id];
   endfunction
 
   // RING REQUEST STATE
@@ -226,6 +221,8 @@ module reasm_lookup
   logic [15:0] ring_old_handle;  // the handle of the row before the write
   logic [15:0] ring_kept_handle; // the handle that an owed close word uses
   logic [BANKS_MAX-1:0] s6_kept;  // the fetch at S6 takes the kept handle
+  logic [SEGMENTS-1:0] s5_carry;       // the segment's fetch takes the handle that it carries
+  logic [SEGMENTS-1:0][15:0] s5_carry_handle;
   logic [BANKS_MAX-1:0] s6_carry;
   logic [BANKS_MAX-1:0][15:0] s6_carry_handle;
 
@@ -628,6 +625,7 @@ module reasm_lookup
   context_bits_t [SEGMENTS-1:0]  head_bits;
   logic [SEGMENTS-1:0]           head_enable;
   logic                          head_done;     // the head leaves S5 this cycle
+  item_t                         head_view;     // the head with its carried handles
   logic                          head_free;     // the head register takes a new item
 
   // S4: NEXT ITEM
@@ -689,6 +687,12 @@ module reasm_lookup
       item_t candidate_item;
       port_bits_t row_bits;
       candidate_item = (side == 0) ? s3_item : skid_front;
+      if (side == 1) begin
+        for (int k = 0; k < SEGMENTS; k++) begin
+          candidate_item.segment[k].carried = item[item_head].segment[k].carried;
+          candidate_item.segment[k].ahead = item[item_head].segment[k].ahead;
+        end
+      end
       row_bits.open = bits_open[candidate_item.port];
       row_bits.resync = bits_resync[candidate_item.port];
       row_bits.close = bits_close[candidate_item.port];
@@ -1274,8 +1278,6 @@ module reasm_lookup
         beat.fetch[bank[k]].valid = 1'b1;
         beat.kept[bank[k]] = as_close
                              | (pick_bit(bits_owe[head.port], head.segment[k].id) & !head.segment[k].owed);
-        beat.carry[bank[k]] = head.segment[k].carried;
-        beat.carry_handle[bank[k]] = closing ? head.segment[k].prior : head.segment[k].handle;
         for (int s = 0; s < WB_SLOTS; s++) begin
           if ((wb_state[bank[k]][s] != WB_FREE) & !wb_claimed[bank[k]][s] & (wb_row[bank[k]][s] == row[k])) begin
             beat.fetch[bank[k]].bypass = 1'b1;
@@ -1391,6 +1393,7 @@ module reasm_lookup
   logic  word_done;    // the head's data slot is freed
   item_t head_rest;
   item_t head_load;
+  item_t front_carry;   // the oldest item's carried handles, which the skid front copy leaves out
 
   always_comb begin
     head_free = !head_valid | head_done;
@@ -1416,9 +1419,16 @@ module reasm_lookup
     end else if (skid_empty) begin
       head_load = clear_owed(s3_item);
     end else begin
-      head_load = ring_patch(skid_front, carry_ahead[item_head]);
+      head_load = clear_owed(skid_front);
     end
-    head_rest = ring_patch(head, 1'b0);
+    front_carry = ring_patch(item[item_head], carry_ahead[item_head]);
+    for (int k = 0; k < SEGMENTS; k++) begin
+      head_load.segment[k].carried = front_carry.segment[k].carried & next_from_skid;
+      head_load.segment[k].handle = front_carry.segment[k].handle;
+      head_load.segment[k].prior = front_carry.segment[k].prior;
+      head_load.segment[k].ahead = front_carry.segment[k].ahead;
+    end
+    head_rest = ring_patch(head_view, 1'b0);
     for (int k = 0; k < SEGMENTS; k++) begin
       if (included[k] & !closing) begin
         head_rest.segment[k].valid = 1'b0;
@@ -1444,7 +1454,7 @@ module reasm_lookup
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_free | advance | owe_create | ring_carry | rst),
+    .enable      (head_free | advance | owe_create | rst),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
@@ -1471,6 +1481,43 @@ module reasm_lookup
       end
       head_force <= force_left;
       head_only <= only_of(force_left);
+    end
+  end
+
+  // HEAD HANDLES
+  // The carried handles of the head sit in flops of their own, off the head's
+  // clock gate, so that they do not deepen its subtree. Only ring requests and
+  // the S6 handle read them. Each cycle keeps the handles of the item that
+  // the head may take, and a flop says whether it took them, so that the
+  // late choice of the head drives one flop here.
+  typedef struct packed {
+    logic        carried;
+    logic [15:0] handle;
+    logic [15:0] prior;
+  } head_carry_t;
+
+  head_carry_t [SEGMENTS-1:0] head_carry;
+  head_carry_t [SEGMENTS-1:0] load_carry;
+  logic                       head_loaded;
+
+  always_comb begin
+    head_view = head;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      head_view.segment[k].carried = head_loaded ? load_carry[k].carried : head_carry[k].carried;
+      head_view.segment[k].handle = head_loaded ? load_carry[k].handle : head_carry[k].handle;
+      head_view.segment[k].prior = head_loaded ? load_carry[k].prior : head_carry[k].prior;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_loaded <= head_free;
+    for (int k = 0; k < SEGMENTS; k++) begin
+      load_carry[k].carried <= head_load.segment[k].carried;
+      load_carry[k].handle <= head_load.segment[k].handle;
+      load_carry[k].prior <= head_load.segment[k].prior;
+      head_carry[k].carried <= head_rest.segment[k].carried;
+      head_carry[k].handle <= head_rest.segment[k].handle;
+      head_carry[k].prior <= head_rest.segment[k].prior;
     end
   end
 
@@ -1528,24 +1575,66 @@ module reasm_lookup
 
     assign write_new = s3_queue & !tail_merge & (item_tail == 3'(e));
 
+    // The gate opens for every word at S3 while this item is the tail, and
+    // the late choice of the skid buffer picks the data.
     clock_gate u_item_gate (
       .clk         (clk),
-      .enable      (write_new | owe_create | ring_carry | rst),
+      .enable      ((s3_work & (item_tail == 3'(e))) | owe_create | ring_carry | rst),
       .test_enable (test_enable),
       .gated_clk   (item_clk)
     );
 
     // A dropped word keeps only its effect on the context bits.
+    item_t patched;
+    item_t view;
+    logic  handles_clk;
+
+    typedef struct packed {
+      logic [15:0] handle;
+      logic [15:0] prior;
+      logic        ahead;
+    } item_handles_t;
+
+    item_handles_t [SEGMENTS-1:0] handles;
+
+    always_comb begin
+      view = entry;
+      for (int k = 0; k < SEGMENTS; k++) begin
+        view.segment[k].handle = handles[k].handle;
+        view.segment[k].prior = handles[k].prior;
+        view.segment[k].ahead = handles[k].ahead;
+      end
+    end
+
+    assign patched = ring_patch(view, carry_ahead[e]);
+
     always_ff @(posedge item_clk) begin
       if (write_new) begin
         entry <= new_item;
         entry_slot <= slot_tail;
       end else begin
-        entry <= ring_patch(entry, carry_ahead[e]);
+        entry <= patched;
       end
     end
 
-    assign item[e] = entry;
+    // The handles count only while carried is set, which a new word clears,
+    // so they are written by the patch alone, behind a gate of their own.
+    clock_gate u_handles_gate (
+      .clk         (clk),
+      .enable      (ring_carry | rst),
+      .test_enable (test_enable),
+      .gated_clk   (handles_clk)
+    );
+
+    always_ff @(posedge handles_clk) begin
+      for (int k = 0; k < SEGMENTS; k++) begin
+        handles[k].handle <= patched.segment[k].handle;
+        handles[k].prior <= patched.segment[k].prior;
+        handles[k].ahead <= patched.segment[k].ahead;
+      end
+    end
+
+    assign item[e] = view;
     assign item_slot[e] = entry_slot;
   end
 
@@ -1704,21 +1793,23 @@ module reasm_lookup
     front_load = (s3_queue & !tail_merge & skid_empty) | (skid_pop & ((item_count != 4'd1) | (s3_queue & !tail_merge)));
   end
 
+  // The gate opens whenever the copy may load, and the late choice of S5
+  // picks the data.
   clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (front_load | owe_create | ring_carry | rst),
+    .enable      ((s3_work & skid_empty) | !skid_empty | owe_create | rst),
     .test_enable (test_enable),
     .gated_clk   (front_clk)
   );
 
   always_ff @(posedge front_clk) begin
     if (!front_load) begin
-      skid_front <= ring_patch(skid_front, carry_ahead[item_head]);
+      skid_front <= clear_owed(skid_front);
     end else if (front_from_new) begin
       skid_front <= new_item;
       skid_front_slot <= slot_tail;
     end else begin
-      skid_front <= ring_patch(item[item_head + 3'd1], carry_ahead[item_head + 3'd1]);
+      skid_front <= clear_owed(item[item_head + 3'd1]);
       skid_front_slot <= item_slot[item_head + 3'd1];
     end
   end
@@ -1730,15 +1821,20 @@ module reasm_lookup
 
     assign write = s3_slot & (slot_tail == 3'(s));
 
+    // The gate opens for every word at S3 that this slot would take, and the
+    // drop decision, which waits for S5's beat, picks the data, so that it
+    // meets no clock gate.
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (write | rst),
+      .enable      ((s3_work & (slot_tail == 3'(s))) | rst),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      entry <= s3_data;
+      if (write | rst) begin
+        entry <= s3_data;
+      end
     end
 
     assign slot_data[s] = entry;
@@ -1908,7 +2004,7 @@ module reasm_lookup
   always_comb begin
     logic [ITEMS-1:0] later;
     request_disable = ring_write & request_enabled & !ring_wdata[16];
-    request_later = head_valid & carries_later(head, ring_port, ring_id);
+    request_later = head_valid & carries_later(head_view, ring_port, ring_id);
     for (int e = 0; e < ITEMS; e++) begin
       later[e] = item_live[e] & carries_later(item[e], ring_port, ring_id);
     end
@@ -2027,7 +2123,7 @@ module reasm_lookup
     end
   end
 
-  assign owe_clear = advance & as_close & (head_done | closing) & !(closing & head.segment[closing_segment].carried);
+  assign owe_clear = advance & as_close & (head_done | closing) & !(closing & head_view.segment[closing_segment].carried);
 
   // The S5 decision reaches the flops of owed close words a cycle late, off
   // the path of their clock gates.
@@ -2484,15 +2580,28 @@ module reasm_lookup
     end
   end
 
+  // The gate opens for any head, and the beat's own decision, which comes
+  // late in the cycle, picks the data of the flops, so that it meets no
+  // clock gate.
   clock_gate u_s5_gate (
     .clk         (clk),
-    .enable      (beat.valid | beat.patch | rst),
+    .enable      (head_valid | beat.patch | rst),
     .test_enable (test_enable),
     .gated_clk   (s5_clk)
   );
 
   always_ff @(posedge s5_clk) begin
-    s5_body <= beat;
+    if (beat.valid | beat.patch | rst) begin
+      s5_body <= beat;
+      s5_count_row <= count[head.port];
+    end
+  end
+
+  // S5 DATA AND CARRIED HANDLES
+  // These flops run every cycle, off the S5 clock gate, whose enable comes
+  // late in the cycle and whose subtree they would deepen. S6 reads them
+  // only in the cycle after a beat, when they hold that beat's values.
+  always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
       logic [31:0] lane;
       lane = '0;
@@ -2501,7 +2610,24 @@ module reasm_lookup
       end
       s5_data[l*32 +: 32] <= lane;
     end
-    s5_count_row <= count[head.port];
+    for (int k = 0; k < SEGMENTS; k++) begin
+      s5_carry[k] <= head_view.segment[k].carried;
+      s5_carry_handle[k] <= closing ? head_view.segment[k].prior : head_view.segment[k].handle;
+    end
+
+    // A bank is fetched for one segment of the beat at most, which the beat's
+    // sources name.
+    for (int b = 0; b < BANKS_MAX; b++) begin
+      s6_carry[b] <= 1'b0;
+      s6_carry_handle[b] <= '0;
+      for (int k = SEGMENTS - 1; k >= 0; k--) begin
+        if (s5_body.segment[k].touch & (s5_body.segment[k].source == SOURCE_FETCH)
+            & (s5_body.segment[k].link == 2'(b))) begin
+          s6_carry[b] <= s5_carry[k];
+          s6_carry_handle[b] <= s5_carry_handle[k];
+        end
+      end
+    end
   end
 
   // S6: OUTPUT WORDS OF THE BEAT
@@ -2754,8 +2880,6 @@ module reasm_lookup
   always_ff @(posedge s6_clk) begin
     s6_body <= plan;
     s6_kept <= s5_body.kept;
-    s6_carry <= s5_body.carry;
-    s6_carry_handle <= s5_body.carry_handle;
     s6_data <= s5_data;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int k = 0; k < SEGMENTS; k++) begin
