@@ -11,12 +11,13 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 8
 
 # Outline: frozen with the RTL. It is what 48% utilization and 1.6:1 give
-# for the repaired netlist (26,075.0 um2 of cells and 7,383.6 um2 of macros).
-# Emptied, both sizes are derived from the netlist again.
+# for the netlist of the chained-disable change (27,251.1 um2 of cells and
+# 7,383.6 um2 of macros). Emptied, both sizes are derived from the netlist
+# again.
 CORE_UTILIZATION ?= 48
 CORE_ASPECT ?= 1.6
-CORE_WIDTH ?= 336.528
-CORE_HEIGHT ?= 210.600
+CORE_WIDTH ?= 340.416
+CORE_HEIGHT ?= 212.760
 PLACE_DENSITY ?= 0.62
 
 export DESIGN = xgtc_rx
@@ -27,10 +28,11 @@ export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
 FLOW_HOOK_CTS ?=
 FLOW_HOOK_ROUTE ?=
 FLOW_HOOK_ECO ?=
+FLOW_HOOK_REPAIR ?=
 FLOW_HOOKS = $(FLOW_HOOK_CTS)
-export FLOW_HOOK_CTS FLOW_HOOK_ROUTE FLOW_HOOK_ECO
+export FLOW_HOOK_CTS FLOW_HOOK_ROUTE FLOW_HOOK_ECO FLOW_HOOK_REPAIR
 
-FLOW_SETUP = flow/setup.tcl $(MEMORY_LIST)
+FLOW_SETUP = flow/setup.tcl $(MEMORY_LIST) $(FLOW_HOOK_REPAIR)
 
 # INPUT STAMPS
 # A stage depends on the stamp of its inputs rather than on their dates. The

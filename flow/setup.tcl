@@ -84,3 +84,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* SDFL* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 set_thread_count $thread_count
+
+# REPAIR SETTINGS
+# Settings of the layout tool's own that steer every repair, if its include
+# names them.
+if {[info exists ::env(FLOW_HOOK_REPAIR)] && $::env(FLOW_HOOK_REPAIR) ne ""} {
+  source $::env(FLOW_HOOK_REPAIR)
+}
