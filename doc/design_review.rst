@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed once before design work by readers who had only the requirements and the plan, again after the RTL froze (DR-25 to DR-30), a third time on the fixes of DR-25 to DR-27 by readers who had the requirements and the changed documents (DR-31 to DR-40), and a fourth time on the repairs after release 1.0, which changed how ring accesses meet the reassembly (DR-41 to DR-43). Each finding below has the case that broke the plan, the change we made, and the test or run that covers it. Test names are tests of the top-level testbench. Each runs alone with ``+test=NAME``, and the sign-off runs join several with ``+``. The status of each run is in the README and in ``signoff/pending``.
+The plan was reviewed once before design work by readers who had only the requirements and the plan, again after the RTL froze (DR-25 to DR-30), a third time on the fixes of DR-25 to DR-27 by readers who had the requirements and the changed documents (DR-31 to DR-40), and a fourth time on the repairs after release 1.0, which changed how ring accesses meet the reassembly (DR-41 to DR-43), and a fifth time on the handles that a chained disable writes into the waiting words (DR-44 to DR-46), by a reader who had the requirements, the interface note and the changed paragraphs of the plan. Each finding below has the case that broke the plan, the change we made, and the test or run that covers it. Test names are tests of the top-level testbench. Each runs alone with ``+test=NAME``, and the sign-off runs join several with ``+``. The status of each run is in the README and in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -226,4 +226,19 @@ The plan was reviewed once before design work by readers who had only the requir
      - The plan's list of repairs said that a ring access adds nothing to the latency of the words, while its latency budget said that a late change can delay a word by a cycle.
      - minor
      - The plan states the cases in which a waiting change can still take a cycle from a word, in its latency budget, and the list of repairs refers to them.
+     - none, a wording fix
+   * - DR-44
+     - A core reset arrives while a ring write to a context waits for its row write, after its enable write (1 to about 33 cycles while traffic reads that bank). The request is dropped and answered 0x02, but the enable has changed. An enable then leaves the old handle in the row, so the context's next SDU leaves under the old handle, and a disable leaves a row that reads enabled while the context discards its frames. The RTL of 7b88c99 does the same.
+     - moderate
+     - None in this change, which asked for no other work. Listed as open (reset_half_write in the README).
+     - none; seen in a run of the review's own testbench
+   * - DR-45
+     - The testbench's arrival-model count leaves out the beat and output word that a close word ahead of a re-enabled frame adds to B, so its check of the model undercounts B for such traffic.
+     - minor
+     - None. No run of the list sends such traffic at the model's bound. Listed as open (arrival_count in the README).
+     - none
+   * - DR-46
+     - The plan said that a chained disable waits a cycle or two while a word of its port is at S3. Words of one port can follow each other for a run of 8 cycles under the arrival model, and the wait lasts for the run.
+     - minor
+     - The plan states the bound of 8 cycles, far inside the 64 ``ring_clk`` cycles.
      - none, a wording fix

@@ -74,7 +74,7 @@ A ring access to a context reads or writes the context macro in a cycle in which
 
 The close word leaves as an item of its own, picked a cycle ahead from one flop per context. The item goes only in a cycle in which nothing is looked up, S5 is empty and no output word is reserved, so it adds to neither queue of the budget. The arrival model does not bound the wait for such a cycle. Words that each complete two output words, one every other cycle, keep B at 1 and the output busy in every cycle, and a close word sent among them would delay every later word by a cycle. The close word therefore waits for as long as such traffic lasts, and nothing else waits for it. The one exception is a context enabled again while its close word is owed. Its next frame cannot go before that close word, so the close word goes ahead of that frame's input word at S4, and the word takes one more beat, and one more output word when the SDU was still open. The interface note counts both in B. The close item also sets the resync of such an enable, after the words that came before it. Ring requests come at most once in 160 cycles, and the model does not count them.
 
-Such a context can be disabled again while its first close word is still owed and a frame of it waits in the block, and so on for any number of changes while credits are withheld. The row keeps one handle, so the disable writes the handles into the waiting words of the context instead, in the cycle of its enable write. Each skid segment has a flag and two 16-bit handles for this. A word from before the first disable takes the kept handle. A word that came after the last enable takes the row's handle for itself and the kept handle for the close word that goes ahead of it, and the oldest such word also takes the flag that sends that close word at S4. The row then keeps the new disable's handle, and its owed-close flop stays set for the new close word. A generation of waiting words thus carries everything it needs, and the row and the flop always serve the youngest close word, which leaves as an owed close word does. The write waits only while a word of its port is at S3 or the context's own close item is the head, a cycle or two. The waiting words are bounded by the skid buffer, so the patch needs no further storage. A re-enabled frame still has at most one close word ahead of it, which B counts as above.
+Such a context can be disabled again while its first close word is still owed and a frame of it waits in the block, and so on for any number of changes while credits are withheld. The row keeps one handle, so the disable writes the handles into the waiting words of the context instead, in the cycle of its enable write. Each skid segment has a flag and two 16-bit handles for this. A word from before the first disable takes the kept handle. A word that came after the last enable takes the row's handle for itself and the kept handle for the close word that goes ahead of it, and the oldest such word also takes the flag that sends that close word at S4. The row then keeps the new disable's handle, and its owed-close flop stays set for the new close word. A generation of waiting words thus carries everything it needs, and the row and the flop always serve the youngest close word, which leaves as an owed close word does. The write waits only while words of its port pass S3, for a run of 8 cycles at most under the arrival model, or while the context's own close item is the head, which was sent with no output word reserved and leaves within a few cycles. The waiting words are bounded by the skid buffer, so the patch needs no further storage. A re-enabled frame still has at most one close word ahead of it, which B counts as above.
 
 The rated load does not keep the bank rule by itself. A frame that leaves one fragmented SDU for another brings a residue read and a write-back, so 20-byte fragments in 28-byte frames that all switch between open contexts bring 1.42 accesses a cycle at 62% input, 0.71 a bank when spread evenly, and a bank takes at most one. The order of the contexts decides the windows. The review of the frozen RTL worked this traffic over 200,000 cycles under the new bank function: with even ids in turn R reached 12 and one bank 88 accesses in 100 cycles, with blocks of ids 0 to 31 R reached 13 and 90, and with contexts that alternate banks R reached 4 and 78. Each further write-buffer slot costs 256 flops a bank, which the frozen outline does not hold, so the specification states that such traffic is guaranteed only where it keeps R within 2. The directed run ``review_bank_parity`` (three contexts a port of one parity, ten fragments a burst, 863 words at 62%) dropped no word, and its worst latency was 13 cycles over 672 output words, on the RTL at b2e8ac6. On the RTL of ca3ba95 the run reports R = 10 and at most 77 accesses of one bank in 100 cycles for its traffic, so it lies past the bank rule, and still drops no word.
 
