@@ -4,22 +4,18 @@ xgtc_rx is the XGS-PON upstream TC deframer and reassembly block of a 32-port OL
 
 ![Layout of xgtc_rx](doc/figures/xgtc_rx_routed.png)
 
-The routed design of run R22 (the RTL of 1114e29 on the outline derived again for it, built from 1114e29), drawn by `flow/picture.tcl` (`make flow_picture`) without wiring or supply straps: the standard-cell area in grey, the macro row on the south edge of the east half (two context macros in a column, then the four residue macros in face-to-face pairs), the PLOAMu macro on the east edge, and the pins on the west (input words), east (packet buffer and PLOAMu), north (descriptors, DBRu, ring, clocks and resets) and south (scan) edges. Release 1.0's picture, of R12, is in the tree at 46005ba.
+The routed design of run R36 (the RTL of 501ce6f on the outline derived again for it, built from fbebbcc), drawn by `flow/picture.tcl` (`make flow_picture`) without wiring or supply straps: the standard-cell area in grey, the macro row on the south edge of the east half (two context macros in a column, then the four residue macros in face-to-face pairs), the PLOAMu macro on the east edge, and the pins on the west (input words), east (packet buffer and PLOAMu), north (descriptors, DBRu, ring, clocks and resets) and south (scan) edges. Release 1.0's picture, of R12, is in the tree at 46005ba.
 
 ## Status
 
-The head is signed off. Its whole sign-off S14, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` on a clean clone of 01f195d with an empty build folder on a newly set-up machine, ends in **SIGNOFF PASS** (`signoff run signoff/xgtc_rx.toml --record`):
+The head's RTL is not yet signed off. It mends the last open fault, a ring answer that waited for withheld credits when a context that still owed a close word was disabled again (ring_change_chain), and its layout R36 closes in the flow (setup +33.2 ps, hold +5.5 ps). Its whole sign-off S15, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` on a clean clone of fbebbcc, was started and has not ended at this commit. The last finished sign-off is S14 on 01f195d (the RTL of 1114e29, layout R24), which ended in **SIGNOFF PASS** with 28 checks passed and the project's final steps 8 of 8; the figures below marked S14 are of that layout, not of the head's. No run with the release bars (`--release`) has been made since release 1.0.
 
-    SIGNOFF PASS xgtc_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-All 28 checks that apply passed, among them clocks, sdc, constrained, exceptions, routing, goals, every timing, electrical, power, IR, DRC, LVS and function check. Record is not applicable because the run wrote the 16 recorded figures of `runs/signoff.csv`. The project's own steps of `make signoff` then passed on the same layout: `check_final`, `check_final_case`, `scan_shift_final`, `reset_xcheck_final`, `views`, `views_check` and `views_check_case` (8 of 8 with the sign-off step, 10,660 s in all, of which the sign-off step 9,868 s). The layout it judged, R24, was rebuilt from the checkout, and its final DEF, netlist and SPEF are byte for byte those of R23 (by sha256), which was built from 40b1cdc with the same RTL, constraints and flow and whose flow reports read as R22's. The pin table and picture come from R22, and the integration notes' figures from R23's views. The commits after 01f195d change documents, the run record and `runs/signoff.csv` only. No run with the release bars (`--release`) has been made on the head, which the command does not combine with `--record`, so the head is not a release.
-
-The RTL at the head differs from release 1.0 by eight repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), `last_allocation_retired` (the last allocation retired only with its trailer), and `ring_change_third`, `ring_change_many` and `ring_change_busy` (a third enable change answered only once withheld credits returned, and a disable's close word sent ahead of rated words, which took one to 15 cycles). The last repair, 1114e29, removes the queue of two enable changes: each input word takes its contexts' enables as it arrives, a write changes the enable at once, and a disable's close word is owed in a flop of its context with the old handle kept in the context's row, so that it waits for a cycle with no word to delay. The other change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles, so that no control output of the netlist is unknown after reset in the project's four-state reset check, which CI runs on the synthesized netlist and `make signoff` on the final one. The plan's RTL freeze section lists every change. The netlist of 1114e29 did not fit the outline of the repaired RTL (48.8% of its core), so the outline was derived again at 48% and 1.6:1: a core of 336.528 x 210.600 um and a die of 340.848 x 214.920 um (73,255.1 um2).
+The RTL at the head differs from release 1.0 by eight repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), `last_allocation_retired` (the last allocation retired only with its trailer), `ring_change_third`, `ring_change_many` and `ring_change_busy` (a third enable change answered only once withheld credits returned, and a disable's close word sent ahead of rated words, which took one to 15 cycles), and `ring_change_chain` (a disable of a context enabled again while its close word was owed, answered after 206 ring cycles). The last repair, 1114e29, removes the queue of two enable changes: each input word takes its contexts' enables as it arrives, a write changes the enable at once, and a disable's close word is owed in a flop of its context with the old handle kept in the context's row, so that it waits for a cycle with no word to delay. ab9b082 lets a disable of a context that still owes a close word write the handles into the context's waiting words, so that the row keeps the newest close word's handle and no answer waits for that close word; 501ce6f reworks its timing. The other change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles, so that no control output of the netlist is unknown after reset in the project's four-state reset check, which CI runs on the synthesized netlist and `make signoff` on the final one. The plan's RTL freeze section lists every change. The netlist of the change did not fit the outline of 1114e29, so the outline was derived again at 48% and 1.6:1 from the high-effort netlist of 501ce6f: a core of 340.416 x 212.760 um and a die of 344.736 x 217.080 um (74,835.3 um2). Synthesis now runs at high effort, and the layout tool's repair prices area lower against period (see the run record, Chained disables).
 
 | Target | Specification | Measured at the head | Source |
 |---|---|---|---|
-| Outline | die at most 79,000 um2, aspect 1.57 to 1.63, 48% starting utilization | die 340.848 x 214.920 um (73,255.1 um2), aspect 1.586; 48.00% at the floorplan | S14 on R24 (goals 5 of 5); R23 and R24, `make check_final` |
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | slack passes in func and shift at every corner (36 of 36 items), setup +14.5 ps (func, SS), hold +8.7 ps (FF); the flow's own extraction reads setup +7.1 ps, hold +9.1 ps (fast), TNS 0 | S14 on R24; R23 |
+| Outline | die at most 79,000 um2, aspect 1.57 to 1.63, 48% starting utilization | die 344.736 x 217.080 um (74,835.3 um2), aspect 1.588; 48.04% at the floorplan | R36 |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | the flow's own extraction of R36 reads setup +33.2 ps (slow), hold +5.5 ps (fast), TNS 0; sign-off's slack check not yet run on it (S14 on R24 read +14.5 ps and +8.7 ps) | R36; S14 on R24 |
 | ring_clk, scan shift | 100 MHz | in the same slack check; the shift mode's worst setup slack is +726.6 ps at SS | S14 on R24 |
 | Clocks | as the limits state | clocks 16 of 16: skew 45.7 ps, port registers within 14.4 ps of the mean arrival, register clock-pin slew 26.9 ps at TT, mean `core_clk` arrival 352.4 ps at SS | S14 on R24 |
 | Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 of 196,612 timed endpoints) | S14 on R24 |
@@ -29,7 +25,7 @@ The RTL at the head differs from release 1.0 by eight repairs of faults against 
 | Power | the workload's activity at TT | 90.7 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S14 on R24 |
 | Static IR drop | at most 3% per rail, block and chip together | VDD 2.97% (20.8 mV), VSS 2.91% (20.4 mV) at TT with the bump array centred on the block, both at the PLOAMu macro; that leaves 0.03% and 0.09% for the chip's grid (ir_share below) | S14 on R24 |
 | Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`), also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`, and `ring_change_busy` with 28 disables beside a port at the arrival model's bound, 7,292 words); the bench counts every output word outside a credit stall | S14 on R24 (goals); the bench's runs on 01f195d |
-| Ring response | within 64 `ring_clk` cycles of the request's last byte, also while credits are withheld | at most 13 in the bench's runs (`ring_change_third` 7, `ring_change_many` 13 over 12 changes with credits withheld); `ring_change_chain`, outside the list, reads 206 (ring_change_chain below) | the bench's runs on 01f195d |
+| Ring response | within 64 `ring_clk` cycles of the request's last byte, also while credits are withheld | at most 13 in the bench's runs (`ring_change_third` 7, `ring_change_many` 13 over 12 changes, `ring_change_chain` 7 on each of 10 changes of two chained contexts, all with credits withheld) | the bench's runs on 501ce6f |
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); a listed weakness of the run's traffic shaping (workload_load) | S14 on R24 (goals) |
 | Testbench | every run passes, within 40 s (the sign-off command's) | 10 runs pass (14 of 14 items); the runs took 59 s together in S14 and 61 s in C14, beside other work, and 49.6 s one after another on this machine with a load of about 3, over the 40 s (bench_time below) | S14 on R24; C14; the bench's runs on 01f195d |
 | Coverage | 90% of lines and branches | 98.98% of lines, 97.33% of branches | S14 on R24 |
@@ -50,8 +46,7 @@ Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
 These misses stay open in `signoff/pending`, each with its figure and cause. None of them names a check of the sign-off command.
 
-- ring_change_chain: a disable of a context that still owes the close word of an earlier disable, sent after the context was enabled again and one of its frames arrived, waits until that close word has left the reassembly, since the context's row keeps one handle for owed close words. While credits are withheld that close word cannot leave, so the answer passes the interface note's 64 `ring_clk` cycles. The directed run `ring_change_chain` builds the case on port 11 with credits withheld and reads 206 ring cycles for the second disable, which is answered only after the run returns the credits 200 ring cycles after the request. The output order and handles are right once the credits return. The run is kept out of the bench's list because it fails, and runs with `+test=ring_change_chain`. A second kept handle in the row would only move the case one step further, since each generation of words still waiting needs its own. Found by reasoning on the RTL of 1114e29 and then reached by the run.
-- bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2, which release 1.0's outline did not have, nor the outline of the head, which leaves about 360 um2 under 48.5%. The attempts were made on release 1.0's RTL.
+- bank_rule (review finding DR-36): rated fragmented traffic that switches context on every frame is guaranteed only while it keeps the arrival model's bank rule, R at most 2. Best figure: R = 12, with the best of 504 bank functions, over every traffic run of `make model-bank`. Cause: the access rate of such traffic alone forces R of at least 3 under any bank function, and the deeper write buffer that held every case run (17 slots a bank) needs 2,611 um2, which release 1.0's outline did not have, nor the outline of the head, which was derived at 48% for the netlist it holds. The attempts were made on release 1.0's RTL.
 - credit_drop_guess: the bench's credit test guesses which words a credit stall dropped as the last N words of the stall, but a word with no frame payload is neither dropped nor counted. `+test=credit` therefore fails on seeds 5 and 7 of 1 to 20, on the RTL of 7c84089 and on release 1.0's, by a fault of the testbench. The bench runs it with seed 1, which passes.
 
 Also open, and not in `signoff/pending` since nothing fails:
@@ -60,9 +55,11 @@ Also open, and not in `signoff/pending` since nothing fails:
 - ring_bank_steal: a ring access takes its context bank from the word at S5 after 32 cycles in which traffic read that bank in every cycle. We have not derived that the arrival model rules that out, so the 14-cycle bound behind ring accesses rests on the bench's runs. No run has shown the case.
 - bench_time: the bench's 10 runs took 59 s together in S14 and 61 s in the function step of C14, where other runs shared the machine, and 49.6 s one after another on this machine with a load average of about 3 (the ring runs 2.9 s and 5.6 s of it, the run with `same_context` 18.0 s). The sign-off command asks for under 40 s, since gatesim and mutants repeat the runs, and passes the bench check with a note. On this machine, side by side with other runs at a load average of 11 to 15, the list of 40b1cdc took 40.7 s and that of df03697 41.4 s. C13's list of 12 runs took 29.7 s on the machine of that session. The list has 10 of the 12 runs that the command allows.
 - Mutants 17, 25 and 91 survive. We argue them equivalent by reading the RTL, which is not a proof. Mutant 106 is caught only because, in `ring_change_many`, context 15's word lands in slot 2 of the skid items, which rests on the number of words queued ahead of it.
-- ir_share: the block's static drop is 2.97% on VDD and 2.91% on VSS, within the 3% that sign-off holds the block to, but the 3% covers the block and the chip together, which leaves the chip's grid 0.03% and 0.09%. S12 read 2.40% and 2.67% on the outline before. The worst point on both rails is the PLOAMu macro on the east edge. With the bump array centred on the new outline the analysis takes 88 feed points on VDD, against 96 before, since the VDD straps end short of the points of the northmost pads. We have not traced which part of the rise each of these explains, and the grid has not been changed for it.
+- reset_half_write (review finding DR-44): a core reset that arrives while a ring write to a context waits for its row write, after its enable write, drops the request (answer 0x02) but leaves the new enable in place, so the row and the enable disagree until the context is written again. The RTL of 7b88c99 does the same. Seen in a run of the review's own testbench; no run of the bench reaches it, and the RTL is unchanged for it.
+- arrival_count (review finding DR-45): the bench's arrival-model count leaves out the beat and output word that a close word ahead of a re-enabled frame adds to B, so its model check undercounts B for such traffic. No listed run sends such traffic at the bound.
+- ir_share: on R24 (S14) the block's static drop was 2.97% on VDD and 2.91% on VSS, within the 3% that sign-off holds the block to, but the 3% covers the block and the chip together, which leaves the chip's grid 0.03% and 0.09%. S12 read 2.40% and 2.67% on the outline before. The worst point on both rails is the PLOAMu macro on the east edge. With the bump array centred on the new outline the analysis takes 88 feed points on VDD, against 96 before, since the VDD straps end short of the points of the northmost pads. We have not traced which part of the rise each of these explains, and the grid has not been changed for it. On R36's outline the supply points number 99 on VDD and 117 on VSS; its drop is read by S15.
 
-No layout of this project has needed an ECO or a metal change outside the flow. The flow's own ECO stage after detailed routing runs in every build and found nothing failing on R18 or on R22 to R24, so no ECO script or patch lies outside the build.
+No layout of this project has needed an ECO or a metal change outside the flow. The flow's own ECO stage after detailed routing runs in every build and found nothing failing on R18, on R22 to R24 or on R36, so no ECO script or patch lies outside the build.
 
 Up to release 1.0, the RTL was changed after its freeze for the findings of a review of the frozen RTL and of a second review of those changes (DR-25 to DR-40), once more for a failing directed test (the skid buffer's drop check, e579938), and twice for runs that read 15 cycles of latency (830064d and 63b5e42). The block is flat with one level, so no flat-timing script across a hierarchy is needed.
 
