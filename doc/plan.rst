@@ -149,7 +149,7 @@ credits              8           the packet buffer's receive depth
 Size
 ----
 
-The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The reassembly's eight write-buffer slots a bank (run P5) took it to 128,771 cells. The second review's fixes then added queues of 8 descriptors with due times and room bits, and a PLOAMu write queue of 22 groups. The frozen RTL (c6ece96) synthesizes to 146,766 cells with 46,907 registers, 25,202 um2 of standard cells and 7,384 um2 of macros. The first sign-off limits held 100,000 cells, twice the first estimate. With the planned size corrected to 146,766 cells, the limit is now 294,000 cells, twice the corrected plan. The sign-off limits also hold the outline as goals: a die of at most 79,000 um2, and a die aspect (width over height) between 1.57 and 1.63. The die, derived again for the change of the enable path (see RTL freeze), is 340.848 x 214.920 um, with 73,255.1 um2 and an aspect of 1.586. The one before it, for the repaired RTL, was 338.256 x 213.030 um (72,058.7 um2). Release 1.0 froze a die of 333.504 x 210.330 um (70,145.9 um2, aspect 1.586) under a ceiling of 70,146 um2.
+The first plan estimated about 50,000 cells and 18,000 flops. The first synthesis of the full block gave 103,507 cells with 33,579 registers. The reassembly's eight write-buffer slots a bank (run P5) took it to 128,771 cells. The second review's fixes then added queues of 8 descriptors with due times and room bits, and a PLOAMu write queue of 22 groups. The frozen RTL (c6ece96) synthesizes to 146,766 cells with 46,907 registers, 25,202 um2 of standard cells and 7,384 um2 of macros. The first sign-off limits held 100,000 cells, twice the first estimate. With the planned size corrected to 146,766 cells, the limit is now 294,000 cells, twice the corrected plan. The sign-off limits also hold the outline as goals: a die of at most 79,000 um2, and a die aspect (width over height) between 1.57 and 1.63. The die, derived again for the chained-disable change (see RTL freeze), is 344.736 x 217.080 um, with 74,835.3 um2 and an aspect of 1.588. The ones before it were 340.848 x 214.920 um (73,255.1 um2) for the change of the enable path and 338.256 x 213.030 um (72,058.7 um2) for the repaired RTL. Release 1.0 froze a die of 333.504 x 210.330 um (70,145.9 um2, aspect 1.586) under a ceiling of 70,146 um2.
 
 ======================= ========= ========== ===============================================================
 Unit                    Cells     Registers  Main contents
@@ -337,3 +337,18 @@ die          340.848      214.920      73,255.1
 ============ ============ ============ =============
 
 The die stays within the limit of 79,000 um2, at an aspect of 1.586. The netlist of 1114e29, whose RTL was reworked for timing after that first synthesis, reads 48.00% at the floorplan stage.
+
+That change left one case of its cause, found by reasoning on the RTL and then by a run, which led to one more change.
+
+- ab9b082 and 501ce6f, ``ring_change_chain``: a disable of a context that still owes a close word, sent after the context was enabled again and a frame of it arrived, waited until that close word had left, and so for withheld credits (206 ring cycles). The disable now writes the handles into the context's waiting words (see Latency budget), and every answer of a chain of ten changes comes after 7 ring cycles. 501ce6f reworks the timing of the change: the carried handles sit in flops of their own, the S3 lookup's bit select is an index rather than a chain of compares, and the S5 registers, data slots, skid items and skid front copy have clock gates that open on early conditions, with the late decisions selecting their data. Synthesis runs at high effort from this change on.
+
+The high-effort netlist of 501ce6f has 163,587 cells, 49,458 registers and 34,634.7 um2 with macros (27,251.1 um2 of cells), which the outline of 1114e29 does not hold under 48.5%. The outline was derived again with the same formula:
+
+============ ============ ============ =============
+Outline      Width (um)   Height (um)  Area (um2)
+============ ============ ============ =============
+core         340.416      212.760      72,426.9
+die          344.736      217.080      74,835.3
+============ ============ ============ =============
+
+The die stays within the limit of 79,000 um2, at an aspect of 1.588, and the netlist reads 48.04% at the floorplan stage.
