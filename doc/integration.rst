@@ -3,7 +3,7 @@ Integration notes
 
 The chip carries two instances of xgtc_rx, one for each group of 16 PON ports. Each instance is a hard block, closed flat on ASAP7 at 1.0 GHz with seven SRAM macros. The ports, formats and registers are specified in the interface note, and the sizes, floorplan and clocking in the plan. These notes give what the chip must do to place, connect, clock, reset, feed and test the block.
 
-Figures in these notes come from layout R23, built by ``make gds`` at commit 40b1cdc, and from its views (``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. R23 has the RTL, constraints and flow of 1114e29 on the outline derived again for it, and its flow reports read as those of R22, from which the pin table and the layout picture come. The whole sign-off S14 judged R24, built from a clean clone of 01f195d, whose final database, DEF, netlist and SPEF are byte for byte R23's (compared by sha256), and its views passed the same 14 checks. Release 1.0's notes, with the figures of its layouts R12 to R14, are in the tree at 46005ba.
+Figures in these notes come from layout R36, built by ``make gds`` at commit fbebbcc (the RTL of 501ce6f, on the outline derived again for it), and from its views (``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. The pin table and the layout picture come from R36 too. The whole sign-off S15 of the head was not finished when these figures were written, and the static drop below is still that of S14 on the outline before. Release 1.0's notes, with the figures of its layouts R12 to R14, are in the tree at 46005ba.
 
 Views
 -----
@@ -24,7 +24,7 @@ File                            Content
 ``xgtc_rx_shift.sdc``
 =============================== ===================================================================================
 
-``make views_check`` holds the LEF to the final DEF (size, pin names, edges, layers and shapes, obstructions) and to the M7 reservation, and the ports of the six timing models and both netlists to the LEF's pins. On R23 all 14 of its checks pass. ``make views_check_case`` shows it failing on an abstract with M7 obstructed over the whole die, on one with a pin moved to another edge, and on a model whose ports differ.
+``make views_check`` holds the LEF to the final DEF (size, pin names, edges, layers and shapes, obstructions) and to the M7 reservation, and the ports of the six timing models and both netlists to the LEF's pins. On R36 all 14 of its checks pass. ``make views_check_case`` shows it failing on an abstract with M7 obstructed over the whole die, on one with a pin moved to another edge, and on a model whose ports differ.
 
 Instances and placement
 -----------------------
@@ -48,7 +48,7 @@ The table is written from the final DEF by ``scripts/pin_table.py`` (``make pin_
 
 In the LEF, M4, M5 and M6 are open within one pitch around each pin and out to the die edge, so that the chip can reach the pin. Everything else on M1 to M6 and M8 is obstructed.
 
-M7 tracks run north-south at x = 0.016 + 0.064k um from the die's west edge. Every third one, x = 0.016 + 0.192m um for m = 0 to 1,775, is free over the whole height of the die for the chip's buses: the block has no metal there, and the LEF has no obstruction or pin on it. On R23, ``make check_final`` found none of the 195,933 M7 and via shapes of the final DEF and none of the M7 metal of the GDS on a reserved track. The block's own M7 wires and the M7 pads of its supply via stacks lie on the two tracks between, and the LEF obstructs each of them exactly (30,123 rectangles on R23), with no margin, so a chip wire on a reserved track keeps the minimum spacing to them.
+M7 tracks run north-south at x = 0.016 + 0.064k um from the die's west edge. Every third one, x = 0.016 + 0.192m um for m = 0 to 1,795, is free over the whole height of the die for the chip's buses: the block has no metal there, and the LEF has no obstruction or pin on it. On R36, ``make check_final`` found none of the 154,756 M7 and via shapes of the final DEF and none of the M7 metal of the GDS on a reserved track. The block's own M7 wires and the M7 pads of its supply via stacks lie on the two tracks between, and the LEF obstructs each of them exactly (23,156 rectangles on R36), with no margin, so a chip wire on a reserved track keeps the minimum spacing to them.
 
 Connections
 -----------
@@ -67,15 +67,15 @@ The port budgets count from the mean arrival of the clock at the block's registe
 ============ ======== ================= ================= ================= ==================
 Clock        Corner   Flops (ps)        Macros (ps)       All sinks (ps)    Model's arcs (ps)
 ============ ======== ================= ================= ================= ==================
-``core_clk`` SS       291.5 to 393.3    310.3 to 370.8    291.5 to 393.3    306.9 to 374.6
-``core_clk`` TT       220.9 to 296.6    236.7 to 288.6    220.9 to 296.6    232.5 to 282.5
-``core_clk`` FF       180.2 to 244.8    195.4 to 244.7    180.2 to 244.8    189.7 to 233.1
-``ring_clk`` SS       91.5 to 108.7     none              91.5 to 108.7     96.3 to 103.6
-``ring_clk`` TT       71.4 to 85.4      none              71.4 to 85.4      75.1 to 81.4
-``ring_clk`` FF       60.4 to 72.9      none              60.4 to 72.9      63.6 to 69.4
+``core_clk`` SS       294.8 to 393.5    314.9 to 377.9    294.8 to 393.5    310.3 to 374.7
+``core_clk`` TT       222.9 to 298.0    238.7 to 286.9    222.9 to 298.0    234.7 to 283.9
+``core_clk`` FF       179.8 to 246.2    195.6 to 236.4    179.8 to 246.2    189.2 to 234.5
+``ring_clk`` SS       92.9 to 110.1     none              92.9 to 110.1     97.8 to 104.9
+``ring_clk`` TT       73.7 to 87.6      none              73.7 to 87.6      77.6 to 83.4
+``ring_clk`` FF       62.9 to 74.9      none              62.9 to 74.9      66.2 to 71.3
 ============ ======== ================= ================= ================= ==================
 
-``core_clk`` reaches 48,223 flops and the 7 macros, ``ring_clk`` 114 flops.
+``core_clk`` reaches 49,344 flops and the 7 macros, ``ring_clk`` 114 flops.
 
 Each macro clock pin has a buffer of its own, tapped on the register tree where its arrival meets the flops' mean, so the macros arrive inside the flops' spread at every corner. Their arrival rests on the load of their clock pins, which comes from the SRAMs' typical-only views. The macro columns are therefore estimates. The last column is the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the functional models for a rising clock at zero transition. The layout tool computes them itself, and they lie inside the measured spread.
 
@@ -90,36 +90,36 @@ Setup, hold and clock-to-output arcs count from the clock edge at the block's cl
 
 We write models for the shift mode as well as the functional one, because the chip's test controller drives ``scan_in`` and ``scan_en`` and takes ``scan_out`` through chip wiring at 100 MHz, and the chip must time those paths. The functional model holds ``scan_en`` at 0 and has no arc for it. The shift model leaves ``scan_en`` free, so that its setup and hold against both clocks, for the step from shift to capture, are in the model.
 
-``make views_compare`` times a few ports of the functional model alone and the same paths on the final layout with its SPEF, with every port delay at 0 against its clock, no uncertainty, no input transition and a load of 4 fF, both in OpenROAD. Setup and hold are the times at the pin from the clock edge at the clock pin, and clock-to-output is the arrival at the pin. The figures in ps, from R23:
+``make views_compare`` times a few ports of the functional model alone and the same paths on the final layout with its SPEF, with every port delay at 0 against its clock, no uncertainty, no input transition and a load of 4 fF, both in OpenROAD. Setup and hold are the times at the pin from the clock edge at the clock pin, and clock-to-output is the arrival at the pin. The figures in ps, from R36:
 
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
 Port               Clock        Arc                  SS model SS layout SS difference FF model FF layout FF difference
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
-``in_valid``       ``core_clk`` setup                -121.1   -121.0    -0.1          -100.2   -100.2    +0.0
-``in_valid``       ``core_clk`` hold                 221.1    220.9     +0.2          159.3    159.2     +0.1
-``in_data[0]``     ``core_clk`` setup                -130.4   -130.3    -0.1          -107.3   -107.2    -0.1
-``in_data[0]``     ``core_clk`` hold                 226.8    226.6     +0.2          161.9    161.9     +0.0
-``bwm_valid``      ``core_clk`` setup                55.7     36.4      +19.3         -28.4    -34.8     +6.4
-``bwm_valid``      ``core_clk`` hold                 173.7    173.6     +0.1          144.8    144.8     +0.0
-``pb_credit``      ``core_clk`` setup                -51.2    -51.1     -0.1          -65.9    -65.8     -0.1
-``pb_credit``      ``core_clk`` hold                 172.9    172.8     +0.1          130.7    130.5     +0.2
-``ploam_ready``    ``core_clk`` setup                28.9     19.5      +9.4          -2.5     -7.4      +4.9
-``ploam_ready``    ``core_clk`` hold                 258.6    258.7     -0.1          165.4    165.2     +0.2
-``ring_in_valid``  ``ring_clk`` setup                596.5    595.6     +0.9          268.3    267.7     +0.6
-``ring_in_valid``  ``ring_clk`` hold                 -81.2    -81.3     +0.1          -13.9    -13.9     +0.0
-``pb_valid``       ``core_clk`` clock to output, max 476.3    500.1     -23.8         279.5    293.1     -13.6
-``pb_valid``       ``core_clk`` clock to output, min 448.9    426.8     +22.1         266.2    252.8     +13.4
-``pb_data[255]``   ``core_clk`` clock to output, max 486.2    510.4     -24.2         276.7    290.4     -13.7
-``pb_data[255]``   ``core_clk`` clock to output, min 445.9    424.5     +21.4         260.2    247.8     +12.4
-``bwm_ready``      ``core_clk`` clock to output, max 505.2    530.2     -25.0         291.4    305.8     -14.4
-``bwm_ready``      ``core_clk`` clock to output, min 466.7    445.2     +21.5         276.3    263.4     +12.9
-``ring_out_valid`` ``ring_clk`` clock to output, max 355.2    372.8     -17.6         185.9    195.1     -9.2
-``ring_out_valid`` ``ring_clk`` clock to output, min 330.4    314.2     +16.2         175.1    166.4     +8.7
+``in_valid``       ``core_clk`` setup                -100.1   -100.2    +0.1          -93.1    -93.1     +0.0
+``in_valid``       ``core_clk`` hold                 224.6    224.5     +0.1          159.4    159.3     +0.1
+``in_data[0]``     ``core_clk`` setup                -149.9   -149.9    +0.0          -117.8   -117.9    +0.1
+``in_data[0]``     ``core_clk`` hold                 249.2    249.1     +0.1          178.1    178.1     +0.0
+``bwm_valid``      ``core_clk`` setup                -0.7     -0.7      +0.0          -37.9    -38.0     +0.1
+``bwm_valid``      ``core_clk`` hold                 248.2    248.1     +0.1          166.7    166.7     +0.0
+``pb_credit``      ``core_clk`` setup                -65.2    -65.1     -0.1          -79.5    -79.7     +0.2
+``pb_credit``      ``core_clk`` hold                 189.1    188.9     +0.2          142.9    143.0     -0.1
+``ploam_ready``    ``core_clk`` setup                -15.3    -33.1     +17.8         -27.5    -35.1     +7.6
+``ploam_ready``    ``core_clk`` hold                 260.4    260.3     +0.1          167.1    167.1     +0.0
+``ring_in_valid``  ``ring_clk`` setup                602.5    602.3     +0.2          268.6    268.2     +0.4
+``ring_in_valid``  ``ring_clk`` hold                 -44.5    -44.5     +0.0          1.2      1.2       +0.0
+``pb_valid``       ``core_clk`` clock to output, max 622.7    654.0     -31.3         353.4    371.1     -17.7
+``pb_valid``       ``core_clk`` clock to output, min 600.7    571.2     +29.5         339.9    323.3     +16.6
+``pb_data[255]``   ``core_clk`` clock to output, max 519.8    545.6     -25.8         292.4    307.0     -14.6
+``pb_data[255]``   ``core_clk`` clock to output, min 477.0    453.3     +23.7         276.3    262.7     +13.6
+``bwm_ready``      ``core_clk`` clock to output, max 619.9    650.4     -30.5         341.2    358.1     -16.9
+``bwm_ready``      ``core_clk`` clock to output, min 581.2    552.1     +29.1         323.7    307.6     +16.1
+``ring_out_valid`` ``ring_clk`` clock to output, max 332.3    349.1     -16.8         176.9    185.7     -8.8
+``ring_out_valid`` ``ring_clk`` clock to output, min 297.9    283.2     +14.7         167.2    158.9     +8.3
 ================== ============ ==================== ======== ========= ============= ======== ========= =============
 
-Setup and hold agree within 0.9 ps, but for the setup of ``bwm_valid`` (19.3 ps at SS, 6.4 ps at FF) and of ``ploam_ready`` (9.4 ps at SS, 4.9 ps at FF), where the model asks for the earlier arrival and so errs on the safe side. The clock-to-output arcs are about 5% short on the late side and 5% long on the early side, up to 25.0 ps at SS, because they carry no derate. With the cell derate of 0.95 and 1.05 on the model instance, the same script finds them within 1.9 ps of the layout at both corners.
+Setup and hold agree within 0.4 ps, but for the setup of ``ploam_ready`` (17.8 ps at SS, 7.6 ps at FF), where the model asks for the earlier arrival and so errs on the safe side. The clock-to-output arcs are about 5% short on the late side and 5% long on the early side, up to 31.3 ps at SS, because they carry no derate. With the cell derate of 0.95 and 1.05 on the model instance, the same script finds them within 0.5 ps of the layout at both corners. The clock-to-output of ``pb_valid`` and ``bwm_ready`` at SS is about 150 ps longer than on R23 (654.0 and 650.4 ps against 500.1 and 530.2 ps on the layout); it stays within their port budgets in the flow's timing of R36, and we have not traced it.
 
-On R13 of release 1.0 the same kind of difference on ``ploam_ready`` was traced by hand to the timers, not to the model: the layout tool, which writes the model, timed one OA332x2 gate on the latest path 6.4 ps slower than OpenROAD 26Q2, which the script uses unless ``TIMER`` names another, and with the layout tool's timer on both sides the compare agreed within 1.2 ps. We did not trace the differences on R23.
+On R13 of release 1.0 the same kind of difference on ``ploam_ready`` was traced by hand to the timers, not to the model: the layout tool, which writes the model, timed one OA332x2 gate on the latest path 6.4 ps slower than OpenROAD 26Q2, which the script uses unless ``TIMER`` names another, and with the layout tool's timer on both sides the compare agreed within 1.2 ps. We did not trace the differences on R36.
 
 The model session links the wrapper against the LEF abstract, so OpenROAD reads the LEF, and the layout session reads the chip's SDC, which needs none of sign-off's own SDC procedures.
 
@@ -142,7 +142,7 @@ Power
 
 The block's supply pins are its M9 straps, 1.6 um wide and running north-south over the full core height: VSS at x = 3.36 + 10.8k um and VDD at x = 8.76 + 10.8k um, 31 straps each, from the die's west edge. They cross the block's east-west M8 straps, and the grid goes down through the M6 and M5 straps to the M1 and M2 rails. On M7 the grid has only the via stacks between M6 and M8, on unreserved tracks.
 
-The static IR-drop figure assumes the chip's feed model of the plan: a flip-chip bump array over the block at a pitch of 40 um in both directions, centred on the block, with power and ground bumps in a checkerboard, each bump on a 16 um pad joined to the M9 straps of its net beneath. The analysis takes three feed points on each strap under each pad (88 on VDD and 96 on VSS, under 24 bumps of each net, since the VDD straps end short of the points of the northmost pads), and the macros draw the specification's powers (8 mW for each 256x128, 5 mW for each 256x64 and 3 mW for the 128x64).
+The static IR-drop figure assumes the chip's feed model of the plan: a flip-chip bump array over the block at a pitch of 40 um in both directions, centred on the block, with power and ground bumps in a checkerboard, each bump on a 16 um pad joined to the M9 straps of its net beneath. The analysis takes three feed points on each strap under each pad (on R36, 99 on VDD and 117 on VSS under 24 bumps of each net; on R24, 88 and 96, since the VDD straps ended short of the points of the northmost pads), and the macros draw the specification's powers (8 mW for each 256x128, 5 mW for each 256x64 and 3 mW for the 128x64).
 
 The chip's grid adds its own drop to the block's, and the 3% limit a rail covers both.
 
@@ -153,7 +153,7 @@ VDD   2.97% (20.8 mV)            0.03% (0.2 mV)
 VSS   2.91% (20.4 mV)            0.09% (0.6 mV)
 ===== ========================== ============================
 
-The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from the whole sign-off S14 on run R24. The worst point of both rails is the PLOAMu macro on the east edge. On the outline before this one, S12 on R19 read 2.40% and 2.67%, and release 1.0's S8 on R13 read 2.59% and 2.54%. The block now leaves the chip's grid almost none of the 3%: a chip grid that adds more than 0.2 mV on VDD or 0.6 mV on VSS at the block's bumps breaks the limit, unless the block's grid is strengthened near its east edge, which has not been done. A sparser bump array or smaller pads raise the block's drop.
+The drops are at TT (0.7 V) with the workload's activity, on R24's outline; S15 reads them on R36's. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from the whole sign-off S14 on run R24. The worst point of both rails is the PLOAMu macro on the east edge. On the outline before this one, S12 on R19 read 2.40% and 2.67%, and release 1.0's S8 on R13 read 2.59% and 2.54%. The block now leaves the chip's grid almost none of the 3%: a chip grid that adds more than 0.2 mV on VDD or 0.6 mV on VSS at the block's bumps breaks the limit, unless the block's grid is strengthened near its east edge, which has not been done. A sparser bump array or smaller pads raise the block's drop.
 
 Scan
 ----
@@ -163,26 +163,26 @@ The block has full scan in 16 chains, stitched by location after placement. Shif
 ======== ============ ======================================= ===================
 Chains   Clock        Ports                                   Length (flops)
 ======== ============ ======================================= ===================
-0 to 14  ``core_clk`` ``scan_in[k]`` to ``scan_out[k]``       3,214 or 3,215
+0 to 14  ``core_clk`` ``scan_in[k]`` to ``scan_out[k]``       3,289 or 3,290
 15       ``ring_clk`` ``scan_in[15]`` to ``scan_out[15]``     111
 ======== ============ ======================================= ===================
 
-The lengths are those of ``build/flow/scan_chains.txt``. A full load takes 3,215 shift cycles, 32.2 us at 100 MHz.
+The lengths are those of ``build/flow/scan_chains.txt``. A full load takes 3,290 shift cycles, 32.9 us at 100 MHz.
 
-``scan_en`` drives a buffer tree to every scan flop and to the test enable of every clock gate. Both modes hold it constant, so the sign-off times no path from it. The shift model gives its setup and hold at the pin, from the clock edge at the clock pin, at zero input transition, the larger of the rising and falling figures (R23):
+``scan_en`` drives a buffer tree to every scan flop and to the test enable of every clock gate. Both modes hold it constant, so the sign-off times no path from it. The shift model gives its setup and hold at the pin, from the clock edge at the clock pin, at zero input transition, the larger of the rising and falling figures (R36):
 
 ============ ======== ============== =============
 Clock        Corner   Setup (ps)     Hold (ps)
 ============ ======== ============== =============
-``core_clk`` SS       2,049          395
-``core_clk`` TT       1,380          297
-``core_clk`` FF       1,011          246
-``ring_clk`` SS       1,206          -531
-``ring_clk`` TT       808            -353
-``ring_clk`` FF       580            -253
+``core_clk`` SS       1,269          389
+``core_clk`` TT       855            293
+``core_clk`` FF       625            242
+``ring_clk`` SS       812            -248
+``ring_clk`` TT       537            -154
+``ring_clk`` FF       388            -99
 ============ ======== ============== =============
 
-A change of ``scan_en`` must reach the pin at least the setup figure before the next clock edge at the block's clock pin, and no sooner than the hold figure after the edge before it. At 100 MHz and SS that leaves about 7.9 ns of the 10 ns period for the chip's own ``scan_en`` path. ``scan_mode`` is read by no logic in the block.
+A change of ``scan_en`` must reach the pin at least the setup figure before the next clock edge at the block's clock pin, and no sooner than the hold figure after the edge before it. At 100 MHz and SS that leaves about 8.7 ns of the 10 ns period for the chip's own ``scan_en`` path. ``scan_mode`` is read by no logic in the block.
 
 Estimates
 ---------

@@ -20,8 +20,8 @@ The RTL at the head differs from release 1.0 by eight repairs of faults against 
 | Clocks | as the limits state | clocks 16 of 16: skew 45.7 ps, port registers within 14.4 ps of the mean arrival, register clock-pin slew 26.9 ps at TT, mean `core_clk` arrival 352.4 ps at SS | S14 on R24 |
 | Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 of 196,612 timed endpoints) | S14 on R24 |
 | Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13, corners 11 of 11 | S14 on R24 |
-| SLVT share | at most 32% of cells | 9.94% of 210,913 standard cells | R23 and R24, `make check_final` |
-| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 51.9 ps over 48,230 sinks, insertion 358.1 to 410.0 ps | R23 and R24, `make check_final` |
+| SLVT share | at most 32% of cells | 10.39% of 216,341 standard cells | R36, `make check_final` (7 of 7) |
+| Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 47.7 ps over 49,351 sinks, insertion 362.6 to 410.3 ps | R36, `make check_final` |
 | Power | the workload's activity at TT | 90.7 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S14 on R24 |
 | Static IR drop | at most 3% per rail, block and chip together | VDD 2.97% (20.8 mV), VSS 2.91% (20.4 mV) at TT with the bump array centred on the block, both at the PLOAMu macro; that leaves 0.03% and 0.09% for the chip's grid (ir_share below) | S14 on R24 |
 | Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`), also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`, and `ring_change_busy` with 28 disables beside a port at the arrival model's bound, 7,292 words); the bench counts every output word outside a credit stall | S14 on R24 (goals); the bench's runs on 01f195d |
@@ -30,10 +30,10 @@ The RTL at the head differs from release 1.0 by eight repairs of faults against 
 | Testbench | every run passes, within 40 s (the sign-off command's) | 10 runs pass (14 of 14 items); the runs took 59 s together in S14 and 61 s in C14, beside other work, and 49.6 s one after another on this machine with a load of about 3, over the 40 s (bench_time below) | S14 on R24; C14; the bench's runs on 01f195d |
 | Coverage | 90% of lines and branches | 98.98% of lines, 97.33% of branches | S14 on R24 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 19 of 20 (1 other proved equivalent); survivors 17, 25 and 91, argued equivalent by reading the RTL, not proved | S14 on R24 |
-| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R23 and R24, `make check_final` |
-| M7 reservation | every third M7 track free over the outline | 1,776 of 1,776 reserved tracks blocked, 0 of 195,933 M7 and via shapes on them in the final DEF, none in the GDS | R23 and R24, `make check_final` |
-| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R23 and R24, `make check_final`; S14 on R24 |
-| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,776 of 1,776 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R23 and S14, `make views_check` |
+| No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R36, `make check_final` |
+| M7 reservation | every third M7 track free over the outline | 1,796 of 1,796 reserved tracks blocked, 0 of 154,756 M7 and via shapes on them in the final DEF, none in the GDS | R36, `make check_final` |
+| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R36, `make check_final`; S14 on R24 |
+| Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,796 of 1,796 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R36, `make views_check` |
 | Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (132 of 146,278 compare points by 20,000 random cycles, not by proof) | S14 on R24 |
 | Gate-level simulation | the bench on the final netlist | gatesim 20 of 20 | S14 on R24 |
 | Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | S14, `make scan_shift_final` |
