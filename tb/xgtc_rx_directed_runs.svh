@@ -17,6 +17,7 @@
         "ring_change_many": test_ring_change_many();
         "ring_change_busy": test_ring_change_busy();
         "ring_change_chain": test_ring_change_chain();
+        "ring_change_chain_mixed": test_ring_change_chain_mixed();
         default: known = 0;
       endcase
     endtask
@@ -1705,7 +1706,8 @@
     // 20-byte SDU starts in the waiting word that carries context 3's 8-byte fragment. Context 1 is disabled
     // last. Every answer must start within 64 ring cycles. Once the credits return, the words under each
     // handle of a context must follow those under its handle before, end with a close word exactly when
-    // that SDU was open at the disable, and carry pb_err over the first SDU after each enable.
+    // that SDU was open at the disable, and carry pb_err over the first SDU after each enable. The chain of
+    // ring_change_chain_mixed follows on the same port.
     task automatic test_ring_change_chain();
       int taken;
       int third;
@@ -1763,7 +1765,101 @@
       ring_expect(ADDRESS_CONTEXT + 16'(first), kept_entry[first]);
       check_chained_closes(third_handles, '{1, 1, 0, 1}, '{4, 1, 1, 1});
       check_chained_closes(first_handles, '{1, 0}, '{4, 1});
+      chain_in_third_segments(taken);
     endtask
+
+    task automatic test_ring_change_chain_mixed();
+      int taken;
+      ring_expect(ADDRESS_ID, 32'h5847_0000 + CONTEXTS_PER_PORT);
+      enable_ids_of_port(11, '{2});
+      credit_delay_min = 1;
+      credit_delay_max = 3;
+      measure_absorption(taken);
+      chain_in_third_segments(taken);
+    endtask
+
+    // CHAINED CHANGES OF TWO CONTEXTS IN THIRD SEGMENTS
+
+    // Contexts 5 and 6 of port 11 open SDUs, and a stall as in ring_change_chain keeps every later word of
+    // the port waiting. Both are disabled with their SDUs open and enabled again under new handles. A burst
+    // then joins the waiting words, laid out so that the frame of each context is the third payload segment
+    // of its word:
+    //
+    //   word 0: a 24-byte SDU of context 2
+    //   word 1: its end, an 8-byte SDU of context 2, the first half of an 8-byte SDU of context 5
+    //   word 2: the end of that SDU, an 8-byte SDU of context 2, the first half of an 8-byte SDU of context 6
+    //   word 3: the end of that SDU and the trailer
+    //
+    // Both contexts are then disabled again, so that words 1 and 2 carry their handles. Each of them sends
+    // the close word under the first handle in a beat of its own, ahead of the beat that fetches its context,
+    // and word 1 has word 2, with the other handle in the same segment, waiting behind it. Once the credits
+    // return, the close words must leave under the first handles and each 8-byte SDU after them, with its
+    // own payload, under its second handle, with pb_err from the enable's resync.
+    task automatic chain_in_third_segments(int taken);
+      int fifth;
+      int sixth;
+      bit [15:0] fifth_handles[$];
+      bit [15:0] sixth_handles[$];
+      frame_spec fifth_frame;
+      frame_spec sixth_frame;
+      int change;
+      bit released;
+      enable_ids_of_port(11, '{5, 6});
+      fifth = 11 * CONTEXTS_PER_PORT + 5;
+      sixth = 11 * CONTEXTS_PER_PORT + 6;
+      fifth_handles = '{context_handle[fifth], 16'h5C15};
+      sixth_handles = '{context_handle[sixth], 16'h5C16};
+      foreach (fifth_handles[g])
+        if (handle_owner.exists(fifth_handles[g]) && handle_owner[fifth_handles[g]] != fifth)
+          fail($sformatf("handle %04h of the chain belongs to context %0d", fifth_handles[g],
+                         handle_owner[fifth_handles[g]]));
+      foreach (sixth_handles[g])
+        if (handle_owner.exists(sixth_handles[g]) && handle_owner[sixth_handles[g]] != sixth)
+          fail($sformatf("handle %04h of the chain belongs to context %0d", sixth_handles[g],
+                         handle_owner[sixth_handles[g]]));
+      send_burst_and_wait(frames_burst(11, '{data_frame(11, 5, 20, 1, 1), data_frame(11, 6, 20, 1, 2),
+                                              data_frame(11, 5, 40, 0, 1), data_frame(11, 6, 40, 0, 2)}), 0);
+
+      stall_port_11_fragments(taken, '{5, 6}, 4);
+      change = 0;
+      released = 0;
+      chain_change(fifth, fifth_handles[0], 0, "its SDU open", change, released);
+      chain_change(sixth, sixth_handles[0], 0, "its SDU open", change, released);
+      chain_change(fifth, fifth_handles[1], 1, "", change, released);
+      chain_change(sixth, sixth_handles[1], 1, "", change, released);
+      fifth_frame = data_frame(11, 5, 8, 1, 1);
+      sixth_frame = data_frame(11, 6, 8, 1, 2);
+      chain_frames('{data_frame(11, 2, 24, 1), data_frame(11, 2, 8, 1), fifth_frame, data_frame(11, 2, 8, 1),
+                     sixth_frame});
+      chain_change(fifth, fifth_handles[1], 0, "no SDU open", change, released);
+      chain_change(sixth, sixth_handles[1], 0, "no SDU open", change, released);
+      release_held_credits();
+      ring_expect(ADDRESS_CONTEXT + 16'(fifth), kept_entry[fifth]);
+      ring_expect(ADDRESS_CONTEXT + 16'(sixth), kept_entry[sixth]);
+      check_chained_closes(fifth_handles, '{1, 0}, '{4, 1});
+      check_chained_closes(sixth_handles, '{1, 0}, '{4, 1});
+      check_sdu_handle(fifth, fifth_frame, fifth_handles[1]);
+      check_sdu_handle(sixth, sixth_frame, sixth_handles[1]);
+    endtask
+
+    // The one-word SDU of a frame must leave under the given handle.
+    function automatic void check_sdu_handle(int index, frame_spec frame, bit [15:0] handle);
+      int found;
+      found = -1;
+      foreach (observed[i]) begin
+        bit same;
+        same = observed[i].bytes == frame.length;
+        for (int b = 0; b < frame.length && same; b++)
+          same = observed[i].data[255 - 8 * b -: 8] == frame.payload[b];
+        if (same && found < 0)
+          found = i;
+      end
+      if (found < 0)
+        fail($sformatf("%0d-byte SDU of context %0d: no output word carries its payload", frame.length, index));
+      else if (observed[found].handle != handle)
+        fail($sformatf("handle: %0d-byte SDU of context %0d left in cycle %0d under handle %04h, expected %04h",
+                       frame.length, index, observed[found].cycle, observed[found].handle, handle));
+    endfunction
 
     // One change of the chain while the credits are withheld. Credits that came back early are reported
     // once, at the first change after them, since the later changes then meet no waiting words.
