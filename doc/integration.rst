@@ -3,7 +3,7 @@ Integration notes
 
 The chip carries two instances of xgtc_rx, one for each group of 16 PON ports. Each instance is a hard block, closed flat on ASAP7 at 1.0 GHz with seven SRAM macros. The ports, formats and registers are specified in the interface note, and the sizes, floorplan and clocking in the plan. These notes give what the chip must do to place, connect, clock, reset, feed and test the block.
 
-Figures in these notes come from layout R36, built by ``make gds`` at commit fbebbcc (the RTL of 501ce6f, on the outline derived again for it), and from its views (``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. The pin table and the layout picture come from R36 too. The whole sign-off S15 of the head was not finished when these figures were written, and the static drop below is still that of S14 on the outline before. Release 1.0's notes, with the figures of its layouts R12 to R14, are in the tree at 46005ba.
+Figures in these notes come from layout R36, built by ``make gds`` at commit fbebbcc (the RTL of 501ce6f, on the outline derived again for it), and from its views (``make views``, ``make views_check`` and ``make views_compare``), unless another run is named. The pin table and the layout picture come from R36 too. The whole sign-off S15 judged R37, rebuilt from a clean clone of fbebbcc, whose final DEF is byte for byte R36's (sha256), and the static drop below is S15's. Release 1.0's notes, with the figures of its layouts R12 to R14, are in the tree at 46005ba.
 
 Views
 -----
@@ -147,13 +147,13 @@ The static IR-drop figure assumes the chip's feed model of the plan: a flip-chip
 The chip's grid adds its own drop to the block's, and the 3% limit a rail covers both.
 
 ===== ========================== ============================
-Rail  Block's drop (S14 on R24)  Left for the chip
+Rail  Block's drop (S15 on R37)  Left for the chip
 ===== ========================== ============================
-VDD   2.97% (20.8 mV)            0.03% (0.2 mV)
-VSS   2.91% (20.4 mV)            0.09% (0.6 mV)
+VDD   2.96% (20.7 mV)            0.04% (0.3 mV)
+VSS   2.33% (16.3 mV)            0.67% (4.7 mV)
 ===== ========================== ============================
 
-The drops are at TT (0.7 V) with the workload's activity, on R24's outline; S15 reads them on R36's. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from the whole sign-off S14 on run R24. The worst point of both rails is the PLOAMu macro on the east edge. On the outline before this one, S12 on R19 read 2.40% and 2.67%, and release 1.0's S8 on R13 read 2.59% and 2.54%. The block now leaves the chip's grid almost none of the 3%: a chip grid that adds more than 0.2 mV on VDD or 0.6 mV on VSS at the block's bumps breaks the limit, unless the block's grid is strengthened near its east edge, which has not been done. A sparser bump array or smaller pads raise the block's drop.
+The drops are at TT (0.7 V) with the workload's activity. The macros' share rests on the specification's assumed powers, not on a model, so the figures are estimates. They come from the whole sign-off S15 on run R37. The worst point of both rails is the PLOAMu macro on the east edge. S14 on R24 read 2.97% and 2.91% on the outline before, S12 on R19 2.40% and 2.67%, and release 1.0's S8 on R13 2.59% and 2.54%. The block leaves the chip's grid almost none of the 3% on VDD: a chip grid that adds more than 0.3 mV on VDD or 4.7 mV on VSS at the block's bumps breaks the limit, unless the block's grid is strengthened near its east edge, which has not been done. A sparser bump array or smaller pads raise the block's drop.
 
 Scan
 ----

@@ -8,39 +8,43 @@ The routed design of run R36 (the RTL of 501ce6f on the outline derived again fo
 
 ## Status
 
-The head's RTL is not yet signed off. It mends the last open fault, a ring answer that waited for withheld credits when a context that still owed a close word was disabled again (ring_change_chain), and its layout R36 closes in the flow (setup +33.2 ps, hold +5.5 ps). Its whole sign-off S15, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` on a clean clone of fbebbcc, was started and has not ended at this commit. The last finished sign-off is S14 on 01f195d (the RTL of 1114e29, layout R24), which ended in **SIGNOFF PASS** with 28 checks passed and the project's final steps 8 of 8; the figures below marked S14 are of that layout, not of the head's. No run with the release bars (`--release`) has been made since release 1.0.
+The head is signed off but for one testbench addition. Its whole sign-off S15, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` on a clean clone of fbebbcc with an empty build folder, ends in **SIGNOFF PASS** (`signoff run signoff/xgtc_rx.toml --record`):
+
+    SIGNOFF PASS xgtc_rx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+All 27 checks that apply passed. Lock is not applicable because the clone lay outside the project's folder, where the locked limits are not found; `signoff lock` on the head's checkout passes, and CI's sign-off compares the lock. Record is not applicable because the run wrote the 16 figures of `runs/signoff.csv`. The project's own steps of `make signoff` passed 8 of 8 on the same layout (8,346 s in all). The layout it judged, R37, was rebuilt from the clone and its final DEF is byte for byte R36's (sha256), from which the pin table, picture and integration figures come. The mutants check left mutant 99 (a handle select of the chained disable) alive; aa4fd02, after S15, adds to `ring_change_chain` the case that catches it, and changes the testbench alone. CI on the head (below) runs the function sign-off with it. The commits after fbebbcc change documents, the run record, `runs/signoff.csv` and that testbench case. No run with the release bars (`--release`) has been made since release 1.0, so the head is not a release.
 
 The RTL at the head differs from release 1.0 by eight repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), `last_allocation_retired` (the last allocation retired only with its trailer), `ring_change_third`, `ring_change_many` and `ring_change_busy` (a third enable change answered only once withheld credits returned, and a disable's close word sent ahead of rated words, which took one to 15 cycles), and `ring_change_chain` (a disable of a context enabled again while its close word was owed, answered after 206 ring cycles). The last repair, 1114e29, removes the queue of two enable changes: each input word takes its contexts' enables as it arrives, a write changes the enable at once, and a disable's close word is owed in a flop of its context with the old handle kept in the context's row, so that it waits for a cycle with no word to delay. ab9b082 lets a disable of a context that still owes a close word write the handles into the context's waiting words, so that the row keeps the newest close word's handle and no answer waits for that close word; 501ce6f reworks its timing. The other change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles, so that no control output of the netlist is unknown after reset in the project's four-state reset check, which CI runs on the synthesized netlist and `make signoff` on the final one. The plan's RTL freeze section lists every change. The netlist of the change did not fit the outline of 1114e29, so the outline was derived again at 48% and 1.6:1 from the high-effort netlist of 501ce6f: a core of 340.416 x 212.760 um and a die of 344.736 x 217.080 um (74,835.3 um2). Synthesis now runs at high effort, and the layout tool's repair prices area lower against period (see the run record, Chained disables).
 
 | Target | Specification | Measured at the head | Source |
 |---|---|---|---|
 | Outline | die at most 79,000 um2, aspect 1.57 to 1.63, 48% starting utilization | die 344.736 x 217.080 um (74,835.3 um2), aspect 1.588; 48.04% at the floorplan | R36 |
-| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | the flow's own extraction of R36 reads setup +33.2 ps (slow), hold +5.5 ps (fast), TNS 0; sign-off's slack check not yet run on it (S14 on R24 read +14.5 ps and +8.7 ps) | R36; S14 on R24 |
-| ring_clk, scan shift | 100 MHz | in the same slack check; the shift mode's worst setup slack is +726.6 ps at SS | S14 on R24 |
-| Clocks | as the limits state | clocks 16 of 16: skew 45.7 ps, port registers within 14.4 ps of the mean arrival, register clock-pin slew 26.9 ps at TT, mean `core_clk` arrival 352.4 ps at SS | S14 on R24 |
-| Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 of 196,612 timed endpoints) | S14 on R24 |
-| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13, corners 11 of 11 | S14 on R24 |
+| core_clk | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty, hold also at FF | slack passes in func and shift at every corner (36 of 36 items), setup +39.5 ps (func, SS), hold +4.6 ps (FF); the flow's own extraction reads setup +33.2 ps, hold +5.5 ps (fast), TNS 0 | S15 on R37; R36 |
+| ring_clk, scan shift | 100 MHz | in the same slack check; the shift mode's worst setup slack is +732.0 ps at SS | S15 on R37 |
+| Clocks | as the limits state | clocks 16 of 16: skew 45.7 ps, port registers within 16.8 ps of the mean arrival, register clock-pin slew 32.4 ps at TT, mean `core_clk` arrival 354.5 ps at SS | S15 on R37 |
+| Constraints | every path timed, every exception with a reason | sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (14 exceptions over 332 of 201,126 timed endpoints) | S15 on R37 |
+| Port budgets and crossings | as the limits state | crossings 7 of 7; port budgets in the slack check; electrical 13 of 13, corners 11 of 11 | S15 on R37 |
 | SLVT share | at most 32% of cells | 10.39% of 216,341 standard cells | R36, `make check_final` (7 of 7) |
 | Clock skew and insertion | at most 80 ps and 500 ps (the plan's) | the project's check reads skew 47.7 ps over 49,351 sinks, insertion 362.6 to 410.3 ps | R36, `make check_final` |
-| Power | the workload's activity at TT | 90.7 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S14 on R24 |
-| Static IR drop | at most 3% per rail, block and chip together | VDD 2.97% (20.8 mV), VSS 2.91% (20.4 mV) at TT with the bump array centred on the block, both at the PLOAMu macro; that leaves 0.03% and 0.09% for the chip's grid (ir_share below) | S14 on R24 |
-| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`), also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`, and `ring_change_busy` with 28 disables beside a port at the arrival model's bound, 7,292 words); the bench counts every output word outside a credit stall | S14 on R24 (goals); the bench's runs on 01f195d |
+| Power | the workload's activity at TT | 92.1 mW, of which the SRAM macros 64.8 mW (an estimate from the specification's macro powers) | S15 on R37 |
+| Static IR drop | at most 3% per rail, block and chip together | VDD 2.96% (20.7 mV), VSS 2.33% (16.3 mV) at TT with the bump array centred on the block, both at the PLOAMu macro; that leaves 0.04% and 0.67% for the chip's grid (ir_share below) | S15 on R37 |
+| Latency without credit stall | at most 14 cycles | 14 (`FIGURE max_latency_cycles`), also behind ring accesses to contexts (`ring_access_latency`, `review_late_disable`, and `ring_change_busy` with 28 disables beside a port at the arrival model's bound, 7,292 words); the bench counts every output word outside a credit stall | S15 on R37 (goals) |
 | Ring response | within 64 `ring_clk` cycles of the request's last byte, also while credits are withheld | at most 13 in the bench's runs (`ring_change_third` 7, `ring_change_many` 13 over 12 changes, `ring_change_chain` 7 on each of 10 changes of two chained contexts, all with credits withheld) | the bench's runs on 501ce6f |
-| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); a listed weakness of the run's traffic shaping (workload_load) | S14 on R24 (goals) |
-| Testbench | every run passes, within 40 s (the sign-off command's) | 10 runs pass (14 of 14 items); the runs took 59 s together in S14 and 61 s in C14, beside other work, and 49.6 s one after another on this machine with a load of about 3, over the 40 s (bench_time below) | S14 on R24; C14; the bench's runs on 01f195d |
-| Coverage | 90% of lines and branches | 98.98% of lines, 97.33% of branches | S14 on R24 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 19 of 20 (1 other proved equivalent); survivors 17, 25 and 91, argued equivalent by reading the RTL, not proved | S14 on R24 |
+| Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); a listed weakness of the run's traffic shaping (workload_load) | S15 on R37 (goals) |
+| Testbench | every run passes, within 40 s (the sign-off command's) | 10 runs pass (14 of 14 items), and the bench check gave no note of the 40 s; the runs took 59 s in S14 (bench_time below) | S15 on R37; S14 |
+| Coverage | 90% of lines and branches | 99.01% of lines, 97.40% of branches | S15 on R37 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 18 of 20; survivors 17, 25 and 91, argued equivalent by reading the RTL, not proved, and 99, which aa4fd02 catches (see the run record) | S15 on R37 |
 | No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R36, `make check_final` |
 | M7 reservation | every third M7 track free over the outline | 1,796 of 1,796 reserved tracks blocked, 0 of 154,756 M7 and via shapes on them in the final DEF, none in the GDS | R36, `make check_final` |
-| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R36, `make check_final`; S14 on R24 |
+| Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R36, `make check_final`; S15 on R37 |
 | Hand-off views | GDS, netlist, LEF abstract, timing model and constraints, with the M7 reservation intact | all written by `make views`; the LEF leaves 1,796 of 1,796 reserved tracks free and matches the final DEF, and the models and netlists have its ports (14 of 14 checks) | R36, `make views_check` |
-| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (132 of 146,278 compare points by 20,000 random cycles, not by proof) | S14 on R24 |
-| Gate-level simulation | the bench on the final netlist | gatesim 20 of 20 | S14 on R24 |
-| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | S14, `make scan_shift_final` |
-| Reset | no control output unknown after reset | none unknown in the final netlist | S14, `make reset_xcheck_final` |
-| Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (154 of 770 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S14 on R24 |
-| Size | sign-off limit 294,000 planned cells | 156,812 synthesized cells as sign-off counts them, 48,337 registers | S14 on R24 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, record written; frozen, antenna, rebuilt, levels and faults not applicable; no release run on the head | S14 on R24 |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 7 of 7 (161 of 149,632 compare points by 20,000 random cycles, not by proof) | S15 on R37 |
+| Gate-level simulation | the bench on the final netlist | gatesim 20 of 20 | S15 on R37 |
+| Scan chains | full scan, shift through every chain | 16 chains shift correctly in the final netlist | S15, `make scan_shift_final` |
+| Reset | no control output unknown after reset | none unknown in the final netlist | S15, `make reset_xcheck_final` |
+| Routing, DRC and LVS | no marker | routing 6 of 6, DRC 3 of 3 (154 of 770 windows, as the check draws them), LVS 7 of 7; the router left 0 markers | S15 on R37; R36 |
+| Size | sign-off limit 294,000 planned cells | 163,580 synthesized cells as sign-off counts them, 49,458 registers | S15 on R37 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record written; lock (clone outside the project's folder), frozen, antenna, rebuilt, levels and faults not applicable; no release run since 1.0 | S15 on R37 |
 
 Figures name the run that made them. Runs are recorded in `runs/runs.rst`.
 
@@ -53,11 +57,11 @@ Also open, and not in `signoff/pending` since nothing fails:
 
 - workload_load: the workload run offers exactly the arrival model's 62 words in 100 cycles, so one slot in which no port's word keeps the model would read a sustained load of 61. Best figure: 62 on workload seeds 1 to 30 on 9942ad0, in S9, S11, S12 and S13, and 62 in S14. Cause: the bench's traffic shaping cannot make up a lost slot without passing the model's bound, so the figure holds by the traffic's draw, not by construction.
 - ring_bank_steal: a ring access takes its context bank from the word at S5 after 32 cycles in which traffic read that bank in every cycle. We have not derived that the arrival model rules that out, so the 14-cycle bound behind ring accesses rests on the bench's runs. No run has shown the case.
-- bench_time: the bench's 10 runs took 59 s together in S14 and 61 s in the function step of C14, where other runs shared the machine, and 49.6 s one after another on this machine with a load average of about 3 (the ring runs 2.9 s and 5.6 s of it, the run with `same_context` 18.0 s). The sign-off command asks for under 40 s, since gatesim and mutants repeat the runs, and passes the bench check with a note. On this machine, side by side with other runs at a load average of 11 to 15, the list of 40b1cdc took 40.7 s and that of df03697 41.4 s. C13's list of 12 runs took 29.7 s on the machine of that session. The list has 10 of the 12 runs that the command allows.
+- bench_time: the bench's 10 runs took 59 s together in S14 and 61 s in the function step of C14, where other runs shared the machine, over the 40 s that the sign-off command asks for, since gatesim and mutants repeat the runs; it passes the bench check with a note. In S15 the check gave no such note, which we read as the runs taking under 40 s there; we did not time them, and the figure rests on the load of the machine. The list has 10 of the 12 runs that the command allows.
 - Mutants 17, 25 and 91 survive. We argue them equivalent by reading the RTL, which is not a proof. Mutant 106 is caught only because, in `ring_change_many`, context 15's word lands in slot 2 of the skid items, which rests on the number of words queued ahead of it.
 - reset_half_write (review finding DR-44): a core reset that arrives while a ring write to a context waits for its row write, after its enable write, drops the request (answer 0x02) but leaves the new enable in place, so the row and the enable disagree until the context is written again. The RTL of 7b88c99 does the same. Seen in a run of the review's own testbench; no run of the bench reaches it, and the RTL is unchanged for it.
 - arrival_count (review finding DR-45): the bench's arrival-model count leaves out the beat and output word that a close word ahead of a re-enabled frame adds to B, so its model check undercounts B for such traffic. No listed run sends such traffic at the bound.
-- ir_share: on R24 (S14) the block's static drop was 2.97% on VDD and 2.91% on VSS, within the 3% that sign-off holds the block to, but the 3% covers the block and the chip together, which leaves the chip's grid 0.03% and 0.09%. S12 read 2.40% and 2.67% on the outline before. The worst point on both rails is the PLOAMu macro on the east edge. With the bump array centred on the new outline the analysis takes 88 feed points on VDD, against 96 before, since the VDD straps end short of the points of the northmost pads. We have not traced which part of the rise each of these explains, and the grid has not been changed for it. On R36's outline the supply points number 99 on VDD and 117 on VSS; its drop is read by S15.
+- ir_share: S15 reads the block's static drop at 2.96% on VDD and 2.33% on VSS, within the 3% that sign-off holds the block to, but the 3% covers the block and the chip together, which leaves the chip's grid 0.04% and 0.67%. S14 read 2.97% and 2.91% on the outline before, and S12 2.40% and 2.67% on the one before that. The worst point on both rails is the PLOAMu macro on the east edge. R36's outline gives 99 feed points on VDD and 117 on VSS, against 88 and 96 on R24. We have not traced the rise, and the grid has not been changed for it.
 
 No layout of this project has needed an ECO or a metal change outside the flow. The flow's own ECO stage after detailed routing runs in every build and found nothing failing on R18, on R22 to R24 or on R36, so no ECO script or patch lies outside the build.
 
@@ -73,7 +77,7 @@ Release 1.0's README, integration notes and layout picture, with its figures, ar
 
 The locked limits were changed after release 1.0: the die-area ceiling rose from 70,146 to 79,000 um2 and the outline is derived again at 48%. Release 1.0's limits file holds the old ceiling, so `signoff lock` on a checkout of 46005ba now reports that file changed (LOCK FAIL, run on 2026-12-23). The lock check of a sign-off run compares the same files; no sign-off run of 46005ba has been made since the change, and S9 ran before it. Release 1.0's layout, at 70,146 um2, is within both ceilings.
 
-The hand-off views of the head are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S14 they were built from R24 in 206 s, and `views_check` passed 14 of 14. The integration notes give their figures from R23's views, whose layout is byte for byte R24's.
+The hand-off views of the head are built from a checkout with `make gds views views_check` (into `build/views/`: GDS, LEF abstract, Liberty for each mode at SS, TT and FF, netlists with and without physical cells, SPEF and the chip's SDC); `make signoff` builds and checks them after the sign-off. In S15 they were built from R37 and `views_check` passed 14 of 14; on R36, whose final DEF is R37's, `make views views_check views_compare check_final` passed and the integration notes give their figures from those views.
 
 ## Documents
 
