@@ -12,7 +12,7 @@ The head is signed off but for one testbench addition. Its whole sign-off S15, `
 
     SIGNOFF PASS xgtc_rx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-All 27 checks that apply passed. Lock is not applicable because the clone lay outside the project's folder, where the locked limits are not found; `signoff lock` on the head's checkout passes, and CI's sign-off compares the lock. Record is not applicable because the run wrote the 16 figures of `runs/signoff.csv`. The project's own steps of `make signoff` passed 8 of 8 on the same layout (8,346 s in all). The layout it judged, R37, was rebuilt from the clone and its final DEF is byte for byte R36's (sha256), from which the pin table, picture and integration figures come. The mutants check left mutant 99 (a handle select of the chained disable) alive; aa4fd02, after S15, adds to `ring_change_chain` the case that catches it, and changes the testbench alone. CI on the head (below) runs the function sign-off with it. The commits after fbebbcc change documents, the run record, `runs/signoff.csv` and that testbench case. No run with the release bars (`--release`) has been made since release 1.0, so the head is not a release.
+All 27 checks that apply passed. Lock is not applicable because the clone lay outside the project's folder, where the locked limits are not found; `signoff lock` on the head's checkout passes, and CI's sign-off compares the lock. Record is not applicable because the run wrote the 16 figures of `runs/signoff.csv`. The project's own steps of `make signoff` passed 8 of 8 on the same layout (8,346 s in all). The layout it judged, R37, was rebuilt from the clone and its final DEF is byte for byte R36's (sha256), from which the pin table, picture and integration figures come. The mutants check left mutant 99 (a handle select of the chained disable) alive; aa4fd02, after S15, adds to `ring_change_chain` the case that catches it, and changes the testbench alone. CI C15 on the head (below) ran the function sign-off with it and caught mutant 99. The commits after fbebbcc change documents, the run record, `runs/signoff.csv` and that testbench case. No run with the release bars (`--release`) has been made since release 1.0, so the head is not a release.
 
 The RTL at the head differs from release 1.0 by eight repairs of faults against the interface note, in the reassembly lookup, the boundary tracker, the burst tracker and the descriptor queues, and by one change for the project's reset check. Each repair has a directed run that fails on the RTL before it and passes with it: `drop_table_head_bits` and `sweep_meets_frame` (lost resync behind the drop table and a sweep), `port_base_traffic` (a `PORT_BASE` write that split frames), `ring_credit_stall`, `ring_change_wait`, `ring_access_latency` and `review_late_disable` (ring accesses that waited for withheld credits or delayed words past 14 cycles), `dropped_descriptor_lanes` and `review_dropped_last` (frames lost without `pb_err` behind a descriptor dropped for a full queue), `last_allocation_retired` (the last allocation retired only with its trailer), `ring_change_third`, `ring_change_many` and `ring_change_busy` (a third enable change answered only once withheld credits returned, and a disable's close word sent ahead of rated words, which took one to 15 cycles), and `ring_change_chain` (a disable of a context enabled again while its close word was owed, answered after 206 ring cycles). The last repair, 1114e29, removes the queue of two enable changes: each input word takes its contexts' enables as it arrives, a write changes the enable at once, and a disable's close word is owed in a flop of its context with the old handle kept in the context's row, so that it waits for a cycle with no word to delay. ab9b082 lets a disable of a context that still owes a close word write the handles into the context's waiting words, so that the row keeps the newest close word's handle and no answer waits for that close word; 501ce6f reworks its timing. The other change, fc9b1bc, makes a ring request idle once a core reset has lasted 8 cycles, so that no control output of the netlist is unknown after reset in the project's four-state reset check, which CI runs on the synthesized netlist and `make signoff` on the final one. The plan's RTL freeze section lists every change. The netlist of the change did not fit the outline of 1114e29, so the outline was derived again at 48% and 1.6:1 from the high-effort netlist of 501ce6f: a core of 340.416 x 212.760 um and a die of 344.736 x 217.080 um (74,835.3 um2). Synthesis now runs at high effort, and the layout tool's repair prices area lower against period (see the run record, Chained disables).
 
@@ -33,7 +33,7 @@ The RTL at the head differs from release 1.0 by eight repairs of faults against 
 | Sustained load | at least 62% | 62 (`FIGURE sustained_load_pct`); a listed weakness of the run's traffic shaping (workload_load) | S15 on R37 (goals) |
 | Testbench | every run passes, within 40 s (the sign-off command's) | 10 runs pass (14 of 14 items), and the bench check gave no note of the 40 s; the runs took 59 s in S14 (bench_time below) | S15 on R37; S14 |
 | Coverage | 90% of lines and branches | 99.01% of lines, 97.40% of branches | S15 on R37 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 18 of 20; survivors 17, 25 and 91, argued equivalent by reading the RTL, not proved, and 99, which aa4fd02 catches (see the run record) | S15 on R37 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (2 others proved equivalent by the command) and 18 of 20 in S15, 28 of 30 and 19 of 20 in C15 with the case of aa4fd02, which catches mutant 99; survivors 17, 25 and 91, argued equivalent by reading the RTL, not proved | S15 on R37; C15 |
 | No 256x256 macro | none in any netlist or layout | none in the synthesized, placed and final netlists, every DEF and the GDS | R36, `make check_final` |
 | M7 reservation | every third M7 track free over the outline | 1,796 of 1,796 reserved tracks blocked, 0 of 154,756 M7 and via shapes on them in the final DEF, none in the GDS | R36, `make check_final` |
 | Pin sides and macros | as the floorplan states | pass on the final DEF; macros 15 of 15 | R36, `make check_final`; S15 on R37 |
@@ -101,20 +101,20 @@ It runs `signoff lock`, the sign-off of the design description, the testbench, i
 
 The steps run side by side on the machine's cores. In `CI_STEPS` each step gives its threads and the steps it waits for, and `scripts/run_ci.sh` starts a step when those have passed and its threads are free, so the steps together never take more than `CI_THREADS` (all cores by default). The function sign-off (`-j 7`) runs beside synthesis and the layout flow (8 threads). After placement the early sign-off (`-j 6`, one core for each mode and corner that it times), the longest step, starts first and runs beside the function sign-off, and equivalence and the short checks follow. A step whose prerequisite failed is not run and fails. Each step's log is in `build/ci/`.
 
-We measured CI on a clean clone of 01f195d (C14), the head's RTL, constraints, flow and bench, with an empty `build` folder and an empty HOME (`bash .ci/run` with `CI_THREADS=13`), on a newly set-up machine beside the last hour of the whole sign-off S14, which then ran one or two threads. Every step passed, in 36.4 minutes of wall time (2,184 s):
+We measured CI on a clean clone of 16a7522 (C15), the head's RTL, constraints, flow and bench, with an empty `build` folder and an empty HOME (`bash .ci/run` with `CI_THREADS=11`), started as the whole sign-off S15 ended, on an otherwise idle machine. Every step passed, in 25.2 minutes of wall time (1,511 s):
 
 | Step | Threads | Start (s) | End (s) | Verdict |
 |---|---|---|---|---|
-| function | 7 | 0 | 1285 | PASS |
-| reset_xcheck | 4 | 1285 | 1286 | PASS |
-| lock | 1 | 1285 | 1286 | PASS |
-| place | 8 | 1285 | 1440 | PASS |
-| early | 6 | 1440 | 2110 | PASS |
-| check_floorplan | 1 | 2110 | 2117 | PASS |
-| scan_shift | 4 | 2110 | 2118 | PASS |
-| reset_xcheck_synth | 4 | 2118 | 2121 | PASS |
-| equiv | 8 | 2110 | 2184 | PASS |
+| function | 7 | 0 | 777 | PASS |
+| lock | 1 | 777 | 778 | PASS |
+| place | 8 | 777 | 905 | PASS |
+| reset_xcheck | 4 | 905 | 905 | PASS |
+| early | 6 | 905 | 1423 | PASS |
+| check_floorplan | 1 | 1423 | 1431 | PASS |
+| equiv | 8 | 1423 | 1500 | PASS |
+| reset_xcheck_synth | 4 | 1500 | 1503 | PASS |
+| scan_shift | 4 | 1500 | 1511 | PASS |
 
-With 13 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together, as in C12 and C13 (14.9 and 14.7 minutes, on the machine of an earlier session). In C14 the testbench's runs took 61 s together (the bench check passed with the command's note that over 40 s makes gatesim and mutants slow, see bench_time), mutants caught 28 of 30 and 19 of 20, and placement read -8.9 ps after setup repair and 48.00% at the floorplan, as in R23. The earlier CI runs C1 to C13 are in `runs/runs.rst`.
+With 11 threads the function sign-off (7) and the layout flow (8) did not fit side by side, so the flow waited for the function step; with all 15 cores they run together. The function step ran the head's bench, with the case of aa4fd02: mutants caught 28 of 30 and 19 of 20 (survivors 17, 25 and 91; mutant 99 of S15 is caught), coverage read 99.01% and 97.40%, and the bench check gave no note of the 40 s. Placement read +35.5 ps after repair and 48.04% at the floorplan, as in R36. The earlier CI runs C1 to C14 are in `runs/runs.rst`.
 
 Other targets: `make synth`, `make place`, `make gds` (the layout flow to the merged GDS, with an ECO stage after detailed routing that repairs what still fails on the extracted routes), `make cts_clock_tree` (the clock-tree check at the clock-tree stage), `make eco_case` (the ECO stage on a copy with slowed paths), `make check_final` (the project's own checks of the final layout), `make views` (the hand-off views in `build/views`: GDS, LEF, Liberty by mode and corner, netlists, SPEF and SDC), `make views_check` (the LEF against the final DEF and the M7 reservation), `make views_compare` (the timing model's port arcs against the layout's), `make model` (outside CI), and `make signoff`, which runs outside CI: it rebuilds the design from the checkout to GDS, runs the whole sign-off (`signoff run signoff/xgtc_rx.toml`), and then the own checks of the final layout, the scan shift through every chain of the final netlist, the four-state reset check of the final netlist, and the hand-off views with their check. `make reset_xcheck_synth` runs the reset check on the synthesized netlist.
