@@ -1722,10 +1722,7 @@
       first = 11 * CONTEXTS_PER_PORT + 1;
       third_handles = '{context_handle[third], 16'h5D13, 16'h5D23, 16'h5D33};
       first_handles = '{context_handle[first], 16'h5D11};
-      foreach (third_handles[g])
-        if (handle_owner.exists(third_handles[g]) && handle_owner[third_handles[g]] != third)
-          fail($sformatf("handle %04h of the chain belongs to context %0d", third_handles[g],
-                         handle_owner[third_handles[g]]));
+      check_chain_handles(third, third_handles);
       if (handle_owner.exists(first_handles[1]))
         fail($sformatf("handle %04h of the chain belongs to context %0d", first_handles[1],
                        handle_owner[first_handles[1]]));
@@ -1809,14 +1806,8 @@
       sixth = 11 * CONTEXTS_PER_PORT + 6;
       fifth_handles = '{context_handle[fifth], 16'h5C15};
       sixth_handles = '{context_handle[sixth], 16'h5C16};
-      foreach (fifth_handles[g])
-        if (handle_owner.exists(fifth_handles[g]) && handle_owner[fifth_handles[g]] != fifth)
-          fail($sformatf("handle %04h of the chain belongs to context %0d", fifth_handles[g],
-                         handle_owner[fifth_handles[g]]));
-      foreach (sixth_handles[g])
-        if (handle_owner.exists(sixth_handles[g]) && handle_owner[sixth_handles[g]] != sixth)
-          fail($sformatf("handle %04h of the chain belongs to context %0d", sixth_handles[g],
-                         handle_owner[sixth_handles[g]]));
+      check_chain_handles(fifth, fifth_handles);
+      check_chain_handles(sixth, sixth_handles);
       send_burst_and_wait(frames_burst(11, '{data_frame(11, 5, 20, 1, 1), data_frame(11, 6, 20, 1, 2),
                                               data_frame(11, 5, 40, 0, 1), data_frame(11, 6, 40, 0, 2)}), 0);
 
@@ -1841,6 +1832,13 @@
       check_sdu_handle(fifth, fifth_frame, fifth_handles[1]);
       check_sdu_handle(sixth, sixth_frame, sixth_handles[1]);
     endtask
+
+    // No handle of a context's chain may belong to another context.
+    function automatic void check_chain_handles(int index, bit [15:0] handles[$]);
+      foreach (handles[g])
+        if (handle_owner.exists(handles[g]) && handle_owner[handles[g]] != index)
+          fail($sformatf("handle %04h of the chain belongs to context %0d", handles[g], handle_owner[handles[g]]));
+    endfunction
 
     // The one-word SDU of a frame must leave under the given handle.
     function automatic void check_sdu_handle(int index, frame_spec frame, bit [15:0] handle);
